@@ -217,6 +217,7 @@ module normalizer
   // ----------------------------------------------------------------------------------------------
   logic record_zero;
   logic record_zero_q;
+
   logic packet_take;
 
   assign record_zero = record_zero_q;
@@ -224,7 +225,9 @@ module normalizer
   assign loop_start  = state_q == STATE_START
                        || (state_q == STATE_SCALE && scale_step_q == 3'd6 && !record_zero);
 
-  assign complete_ready_o  = state_q == STATE_IDLE && !list_done_valid_i;
+  // Ready is gated by the reset itself, so no slot is taken during reset and one can be taken
+  // in the first cycle after it
+  assign complete_ready_o  = rst_core_n_i && state_q == STATE_IDLE && !list_done_valid_i;
   assign list_done_ready_o = state_q == STATE_DRAIN && packet_ready_i && !packet_record_q;
   assign info_slot_o       = slot_q;
   assign info_request_o    = !info_asked_q && (state_q == STATE_START || state_q == STATE_SUMS

@@ -63,7 +63,8 @@ module stripe_builder
   assign run_end = running_q && !request_valid_q && rows_open_q == 2'd0
                    && (stopping_q || stop_i || request_row_q > 10'(run_q.row_last));
 
-  assign run_ready_o = !running_q;
+  // Readies are gated by the reset itself, so no run or word is taken during reset
+  assign run_ready_o = !running_q && rst_core_n_i;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
@@ -129,15 +130,8 @@ module stripe_builder
   // Integration pipeline, one word of four pixels a cycle
   // ----------------------------------------------------------------------------------------------
   // Words of another epoch, or arriving with no row open, are taken and dropped.
-  logic alive_q;
-
-  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
-    if (!rst_core_n_i) alive_q <= 1'b0;
-    else alive_q <= 1'b1;
-  end
-
   assign advance            = !write_valid_o || write_ready_i;
-  assign fetch_data_ready_o = advance && alive_q;
+  assign fetch_data_ready_o = advance && rst_core_n_i;
 
   typedef struct packed {
     row_t        row;

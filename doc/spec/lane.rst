@@ -408,14 +408,14 @@ The resources and the maximum frequency of each unit are listed below.
 Unit                LUT4    CCU2C  FF     DPR16   EBR   MULT    Fmax, seed 1     Fmax, seed 2
 ==================  ======  =====  =====  ======  ====  ======  ===============  ===============
 ``cell_scheduler``  2,675   691    2,341  300     6     4       155.9 MHz        153.5 MHz
-``stripe_builder``  374     115    716    0       2     0       183.4 MHz        186.0 MHz
+``stripe_builder``  380     115    715    0       2     0       183.4 MHz        181.8 MHz
 ``partial_store``   705     17     507    56      12    0       178.9 MHz        181.5 MHz
-``normalizer``      721     87     484    8       1     1       152.4 MHz        161.7 MHz
+``normalizer``      719     86     484    8       1     1       155.7 MHz        149.9 MHz
 ==================  ======  =====  =====  ======  ====  ======  ===============  ===============
 
-A lane has one scheduler, two builders, one partial store and one normalizer: 4,849 LUT4,
-1,025 carry cells, 4,764 flip-flops, 23 DP16KD and 5 MULT18X18D, besides its datapaths. The
-worst paths are the normalizer's multiplier and its product register (6.56 ns, seed 1), the
+A lane has one scheduler, two builders, one partial store and one normalizer: 4,859 LUT4,
+1,024 carry cells, 4,762 flip-flops, 23 DP16KD and 5 MULT18X18D, besides its datapaths. The
+worst paths of seed 1 are the normalizer's multiplier and its product register (6.42 ns), the
 D stage's issue queue head to the pipe top registers (6.41 ns), the partial store's block RAM
 to its output register (5.59 ns) and the builder's row buffer to its register (5.45 ns).
 

@@ -28,9 +28,9 @@ module tb_normalizer;
   localparam int unsigned OP_END       = 7;
 
   // Cycles from the edge that takes a slot to the edge that takes the record's last word, with
-  // the packet port ready and the information early: sums, scale, bytes, packet
-  localparam int TIMING_FULL = 68 + 7 + 69 + 21;
-  localparam int TIMING_ZERO = 68 + 7 + 21;
+  // the packet port ready and the information early (lane section, record timing table)
+  localparam int TIMING_FULL = 171;
+  localparam int TIMING_ZERO = 100;
   localparam int TIMING_SLACK = 1;
 
   logic clk = 1'b0;
