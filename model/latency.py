@@ -5,8 +5,8 @@
 
 Specification, section Budgets, Latency. The model is a calculation, not a description of the
 RTL. It steps time in blocks of ``Design.step`` clk_core cycles and moves work through two
-lanes, each with an O stage (O builder, 44-row O stripe, orientation engine at one sample a
-cycle) and a D stage (D builder, 44-row D stripe, two sample pipes at one sample a cycle,
+lanes, each with an O stage (O builder, 44-row O stripe, orientation engine at one sample every
+three cycles) and a D stage (D builder, 44-row D stripe, two sample pipes at one sample a cycle,
 partial slots, cell buckets by top row, sweeps). The four builders share the SDRAM read rate
 that the budget leaves after the frame writers and refresh, by the arbiter priorities of
 section Budgets, SDRAM. Window rows and columns, cycles per sample and second read cycles at
@@ -63,6 +63,7 @@ NORMALIZER_CYCLES = 100                 # cell reads, sum of squares, table, pac
 
 CELL_SAMPLES = bitexact.CELL_SAMPLES
 CELLS = bitexact.CELLS
+ORIENT_BEATS = 3                        # one corner row of a sample a cycle
 ROW_STEP = 3                            # bank (x + 3 y) mod 29
 STRIPE_BANKS = bitexact.STRIPE_BANKS
 ANGLE_45 = 8192
@@ -218,7 +219,7 @@ def geometry(keypoints: Keypoints, angle: np.ndarray,
     half_o = (2 * sc + 32) >> 6
     u = (4 * x16[:, None] + sc[:, None] * bitexact.ORIENT_I[None, :] + 32) >> 6
     v = (4 * y16[:, None] + sc[:, None] * bitexact.ORIENT_J[None, :] + 32) >> 6
-    orient_cycles = sample_cycles(u, v, half_o[:, None]).sum(axis=1)
+    orient_cycles = np.full(len(x16), ORIENT_BEATS * u.shape[1], dtype=np.int64)
     orient_top = _clamp_rows(v.min(axis=1) - 1 - half_o)
     orient_bottom = _clamp_rows(v.max(axis=1) - 1 + half_o)
     orient_left = _clamp_columns(u.min(axis=1) - 1 - half_o)

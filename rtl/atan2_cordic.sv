@@ -1,14 +1,20 @@
 // ------------------------------------------------------------------------------------------------
-// atan2_cordic.sv : pipelined vectoring CORDIC arctangent
+// atan2_cordic.sv : vectoring CORDIC arctangent on an eight-stage ring
 // ------------------------------------------------------------------------------------------------
 
-// Specification, section Algorithm in fixed point, Fixed-point arctangent. One input a cycle,
-// output CORDIC_LATENCY cycles later, the tag alongside.
+// Specification, section Algorithm in fixed point, Fixed-point arctangent. Three front stages
+// take the half-plane and normalize with two multipliers, X = |x| 2^(17-n) 2^7 and
+// Y = +-y 2^(17-n) 2^7, which is x << (24 - n) when |x| and |y| are below 2^17. The 16
+// rotations then run on a ring of CORDIC_RING stages that each vector passes twice, stage k
+// rotating by step k on the first pass and k + 8 on the second. Inputs must arrive a multiple
+// of three cycles apart: a vector returns to stage 0 eight cycles after it entered, which is
+// then never the cycle of a new input. Output CORDIC_LATENCY cycles after the input, the tag
+// alongside.
 module atan2_cordic
   import surf_pkg::*;
   import orient_pkg::*;
 #(
-  parameter int unsigned IN_BITS  = 18,    // at most 24
+  parameter int unsigned IN_BITS  = 18,    // |x|, |y| below 2^17
   parameter int unsigned TAG_BITS = 1
 ) (
   input  logic                      clk_core_i,
@@ -22,119 +28,176 @@ module atan2_cordic
   output logic [TAG_BITS-1:0]       tag_o
 );
 
-  localparam int unsigned STAGES = CORDIC_LATENCY;   // 5 + 16
-  localparam int unsigned MSB    = CORDIC_BITS - 1;
+  localparam int unsigned MSB = CORDIC_BITS - 1;
 
   typedef logic signed [CORDIC_BITS-1:0] word_t;
+  typedef logic signed [17:0]            operand_t;
 
-  logic [STAGES-1:0]   valid_q;
-  logic [STAGES-2:0]   zero_q;       // stages 1 to 20
-  logic [TAG_BITS-1:0] tag_q [STAGES];
+  typedef struct packed {
+    logic                pass;
+    logic                zero;
+    word_t               x;
+    word_t               y;
+    angle_t              z;
+    logic [TAG_BITS-1:0] tag;
+  } vector_t;
 
-  logic [IN_BITS-1:0]        abs_x;
-  logic [IN_BITS-1:0]        abs_y;
-  logic signed [IN_BITS-1:0] x0_q;
-  logic signed [IN_BITS-1:0] y0_q;
-  logic [IN_BITS-1:0]        magnitude0_q;
-  word_t                     x1_q;
-  word_t                     y1_q;
-  logic [6:0]                magnitude1_high_q;   // bits 23:17
-  logic [6:0]                magnitude1_low_q;    // bits 15:9
-  logic                      shift8_q;
-  word_t                     x2_q;
-  word_t                     y2_q;
-  logic [2:0]                magnitude2_q;     // bits 23:21
-  word_t                     x3_q;
-  word_t                     y3_q;
-  word_t                     x_q [CORDIC_STEPS+1];
-  word_t                     y_q [CORDIC_STEPS+1];
-  angle_t                    z_q [CORDIC_STEPS+1];
-  logic [23:0]               magnitude_wide;
-  logic [23:17]              magnitude_by8;
-  logic                      shift4;
-  logic                      shift2;
-  logic                      shift1;
+  // ----------------------------------------------------------------------------------------------
+  // Stage 1: half-plane, x and y negated when x < 0, and the magnitude bits |x| | |y|
+  // ----------------------------------------------------------------------------------------------
+  logic                valid1_q;
+  logic                half1_q;
+  operand_t            x1_q;
+  operand_t            y1_q;
+  logic [16:0]         magnitude1_q;
+  logic [TAG_BITS-1:0] tag1_q;
+  operand_t            x_wide;
+  operand_t            y_wide;
+  operand_t            x_negated;
+  operand_t            y_negated;
+  operand_t            x_half;
+  logic [16:0]         y_abs;
 
-  // control pipeline
+  assign x_wide    = operand_t'(x_i);
+  assign y_wide    = operand_t'(y_i);
+  assign x_negated = -x_wide;
+  assign y_negated = -y_wide;
+  assign x_half    = x_wide[17] ? x_negated : x_wide;
+  assign y_abs     = y_wide[17] ? y_negated[16:0] : y_wide[16:0];
+
+  always_ff @(posedge clk_core_i) begin
+    half1_q      <= x_wide[17];
+    x1_q         <= x_half;
+    y1_q         <= x_wide[17] ? y_negated : y_wide;
+    magnitude1_q <= x_half[16:0] | y_abs;
+    tag1_q       <= tag_i;
+  end
+
+  // ----------------------------------------------------------------------------------------------
+  // Stage 2: scale 2^(17-n) from the leading one of the magnitude, bit-reversed
+  // ----------------------------------------------------------------------------------------------
+  logic                valid2_q;
+  logic                half2_q;
+  logic                zero2_q;
+  operand_t            x2_q;
+  operand_t            y2_q;
+  logic [16:0]         scale2_q;
+  logic [TAG_BITS-1:0] tag2_q;
+  logic [16:0]         leading;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int b = 16; b >= 0; b--) begin
+      leading[b] = magnitude1_q[b] && !seen;
+      seen       = seen || magnitude1_q[b];
+    end
+  end
+
+  always_ff @(posedge clk_core_i) begin
+    half2_q <= half1_q;
+    zero2_q <= (magnitude1_q == '0);
+    x2_q    <= x1_q;
+    y2_q    <= y1_q;
+    tag2_q  <= tag1_q;
+    for (int b = 0; b < 17; b++) scale2_q[b] <= leading[16 - b];
+  end
+
+  // ----------------------------------------------------------------------------------------------
+  // Stage 3: normalized X and Y (MULT18X18D), the ring entry
+  // ----------------------------------------------------------------------------------------------
+  logic signed [19:0] product_x3_q;   // below 2^17 in magnitude
+  logic signed [19:0] product_y3_q;
+  logic               valid3_q;
+  logic               half3_q;
+  logic               zero3_q;
+  logic [TAG_BITS-1:0] tag3_q;
+
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
-    if (!rst_core_n_i) valid_q <= '0;
-    else               valid_q <= {valid_q[STAGES-2:0], valid_i};
-  end
-
-  always_ff @(posedge clk_core_i) begin
-    zero_q   <= {zero_q[STAGES-3:0], (magnitude0_q == '0)};
-    tag_q[0] <= tag_i;
-    for (int s = 1; s < STAGES; s++) tag_q[s] <= tag_q[s-1];
-  end
-
-  // Normalization X = x << (24 - bitlen(max(|x|, |y|))): the magnitude bits |x| | |y| are shifted
-  // up by 16, 8, 4, 2 and 1 wherever their top bits are clear, which moves the leading one to
-  // bit 23 with the same total shift
-  assign abs_x          = x_i[IN_BITS-1] ? (~x_i + 1'b1) : x_i;
-  assign abs_y          = y_i[IN_BITS-1] ? (~y_i + 1'b1) : y_i;
-  assign magnitude_wide = 24'(magnitude0_q);
-  assign magnitude_by8  = shift8_q ? magnitude1_low_q : magnitude1_high_q;
-  assign shift4         = (magnitude_by8[23:20] == '0);
-  assign shift2         = (magnitude2_q[2:1] == '0);
-  assign shift1         = shift2 ? !magnitude2_q[0] : !magnitude2_q[2];
-
-  always_ff @(posedge clk_core_i) begin
-    x0_q         <= x_i;
-    y0_q         <= y_i;
-    magnitude0_q <= abs_x | abs_y;
-
-    if (magnitude_wide[23:8] == '0) begin
-      x1_q              <= word_t'(x0_q) <<< 16;
-      y1_q              <= word_t'(y0_q) <<< 16;
-      magnitude1_high_q <= magnitude_wide[7:1];
-      magnitude1_low_q  <= 7'd0;
-      shift8_q          <= (magnitude_wide[7:0] == '0);
+    if (!rst_core_n_i) begin
+      valid1_q <= 1'b0;
+      valid2_q <= 1'b0;
+      valid3_q <= 1'b0;
     end else begin
-      x1_q              <= word_t'(x0_q);
-      y1_q              <= word_t'(y0_q);
-      magnitude1_high_q <= magnitude_wide[23:17];
-      magnitude1_low_q  <= magnitude_wide[15:9];
-      shift8_q          <= (magnitude_wide[23:16] == '0);
+      valid1_q <= valid_i;
+      valid2_q <= valid1_q;
+      valid3_q <= valid2_q;
     end
-
-    x2_q         <= (x1_q <<< (shift8_q ? 8 : 0)) <<< (shift4 ? 4 : 0);
-    y2_q         <= (y1_q <<< (shift8_q ? 8 : 0)) <<< (shift4 ? 4 : 0);
-    magnitude2_q <= shift4 ? magnitude_by8[19:17] : magnitude_by8[23:21];
-
-    x3_q <= (x2_q <<< (shift2 ? 2 : 0)) <<< (shift1 ? 1 : 0);
-    y3_q <= (y2_q <<< (shift2 ? 2 : 0)) <<< (shift1 ? 1 : 0);
   end
 
-  // half-plane
   always_ff @(posedge clk_core_i) begin
-    if (x3_q[MSB]) begin
-      x_q[0] <= -x3_q;
-      y_q[0] <= -y3_q;
-      z_q[0] <= 16'h8000;
-    end else begin
-      x_q[0] <= x3_q;
-      y_q[0] <= y3_q;
-      z_q[0] <= 16'h0000;
+    product_x3_q <= 20'(x2_q * $signed({1'b0, scale2_q}));
+    product_y3_q <= 20'(y2_q * $signed({1'b0, scale2_q}));
+    half3_q      <= half2_q;
+    zero3_q      <= zero2_q;
+    tag3_q       <= tag2_q;
+  end
+
+  // ----------------------------------------------------------------------------------------------
+  // Ring: stage k rotates by step k + 8 pass
+  // ----------------------------------------------------------------------------------------------
+  vector_t entry;
+  vector_t ring_in  [CORDIC_RING];
+  vector_t ring_q   [CORDIC_RING];
+  logic    valid_in [CORDIC_RING];
+  logic    valid_q  [CORDIC_RING];
+  logic    returning;
+
+  assign entry = '{pass: 1'b0, zero: zero3_q,
+                   x: word_t'(product_x3_q) <<< 7, y: word_t'(product_y3_q) <<< 7,
+                   z: half3_q ? 16'h8000 : 16'h0000, tag: tag3_q};
+
+  assign returning = valid_q[CORDIC_RING-1] && !ring_q[CORDIC_RING-1].pass;
+
+  always_comb begin
+    ring_in[0]      = returning ? ring_q[CORDIC_RING-1] : entry;
+    ring_in[0].pass = returning;
+    valid_in[0]     = returning || valid3_q;
+    for (int k = 1; k < int'(CORDIC_RING); k++) begin
+      ring_in[k]  = ring_q[k-1];
+      valid_in[k] = valid_q[k-1];
     end
   end
 
-  // rotations
-  always_ff @(posedge clk_core_i) begin
-    for (int i = 0; i < int'(CORDIC_STEPS); i++) begin
-      if (!y_q[i][MSB]) begin
-        x_q[i+1] <= x_q[i] + (y_q[i] >>> i);
-        y_q[i+1] <= y_q[i] - (x_q[i] >>> i);
-        z_q[i+1] <= z_q[i] + cordic_angle(4'(i));
-      end else begin
-        x_q[i+1] <= x_q[i] - (y_q[i] >>> i);
-        y_q[i+1] <= y_q[i] + (x_q[i] >>> i);
-        z_q[i+1] <= z_q[i] - cordic_angle(4'(i));
-      end
+  for (genvar k = 0; k < CORDIC_RING; k++) begin : g_stage
+    localparam logic [3:0] FIRST_STEP  = 4'(k);
+    localparam logic [3:0] SECOND_STEP = 4'(k + CORDIC_RING);
+
+    word_t  shifted_x;
+    word_t  shifted_y;
+    angle_t angle;
+    logic   negative;
+
+    // y < 0 rotates the other way: add the complement and one
+    assign negative  = ring_in[k].y[MSB];
+    assign shifted_x = ring_in[k].pass ? (ring_in[k].x >>> SECOND_STEP)
+                                       : (ring_in[k].x >>> FIRST_STEP);
+    assign shifted_y = ring_in[k].pass ? (ring_in[k].y >>> SECOND_STEP)
+                                       : (ring_in[k].y >>> FIRST_STEP);
+    assign angle     = ring_in[k].pass ? cordic_angle(SECOND_STEP) : cordic_angle(FIRST_STEP);
+
+    always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+      if (!rst_core_n_i) valid_q[k] <= 1'b0;
+      else               valid_q[k] <= valid_in[k];
+    end
+
+    always_ff @(posedge clk_core_i) begin
+      ring_q[k].pass <= ring_in[k].pass;
+      ring_q[k].zero <= ring_in[k].zero;
+      ring_q[k].tag  <= ring_in[k].tag;
+      ring_q[k].x    <= ring_in[k].x + (shifted_y ^ {CORDIC_BITS{negative}})
+                        + word_t'(negative);
+      ring_q[k].y    <= ring_in[k].y + (shifted_x ^ {CORDIC_BITS{!negative}})
+                        + word_t'(!negative);
+      ring_q[k].z    <= ring_in[k].z + (angle ^ {16{negative}}) + angle_t'(negative);
     end
   end
 
-  assign valid_o = valid_q[STAGES-1];
-  assign angle_o = zero_q[STAGES-2] ? 16'h0000 : z_q[CORDIC_STEPS];
-  assign tag_o   = tag_q[STAGES-1];
+  // ----------------------------------------------------------------------------------------------
+  // Output after the second pass
+  // ----------------------------------------------------------------------------------------------
+  assign valid_o = valid_q[CORDIC_RING-1] && ring_q[CORDIC_RING-1].pass;
+  assign angle_o = ring_q[CORDIC_RING-1].zero ? 16'h0000 : ring_q[CORDIC_RING-1].z;
+  assign tag_o   = ring_q[CORDIC_RING-1].tag;
 
 endmodule

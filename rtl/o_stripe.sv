@@ -2,8 +2,10 @@
 // o_stripe.sv : 29-bank integral stripe of the O stage
 // ------------------------------------------------------------------------------------------------
 
-// Specification, section O stripe and orientation engine. A group of four values goes to four
-// consecutive banks (mod 29) in one cycle on port A; port B serves the engine's 29 addresses.
+// Specification, section O stripe and orientation engine. Column c of a row is kept in bank
+// c mod 29, so a group of four values goes to four consecutive banks (mod 29) in one cycle on
+// port A; port B serves the engine's 29 addresses. Only the low 16 bits of each value are kept,
+// which is all the orientation engine reads; the top two bits are written as 0.
 module o_stripe
   import surf_pkg::*;
   import orient_pkg::*;
@@ -38,32 +40,26 @@ module o_stripe
   always_ff @(posedge clk_core_i) begin
     last_q     <= {last_q[STAGES-2:0], write_i.last};
     row_q[0]   <= write_i.row;
-    value_q[0] <= write_i.value;
+    for (int k = 0; k < 4; k++) value_q[0][k] <= {2'b00, write_i.value[k][HAAR_BITS-1:0]};
     for (int s = 1; s < int'(STAGES); s++) row_q[s] <= row_q[s-1];
     for (int s = 1; s < int'(STAGES) - 2; s++) value_q[s] <= value_q[s-1];
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Write address arithmetic: divmod 29 of the first column, row mod 44 and mod 29
+  // Write address arithmetic: divmod 29 of the first column, row mod 44
   // ----------------------------------------------------------------------------------------------
   logic [9:0]   column_q [4];             // stages 1 to 4
   logic [19:0]  column_high2_q;
   logic [19:0]  column_low2_q;
   logic [17:0]  row_high44_2_q;
   logic [17:0]  row_low44_2_q;
-  logic [19:0]  row_high29_2_q;
-  logic [19:0]  row_low29_2_q;
   logic [4:0]   quotient_q [3:6];
   logic [3:0]   row_quotient44_3_q;
-  logic [4:0]   row_quotient29_3_q;
   logic [9:0]   multiple4_q;
   logic [8:0]   row_multiple44_4_q;
-  logic [9:0]   row_multiple29_4_q;
   logic [4:0]   residue_q [5:6];
   logic [5:0]   row_residue44_5_q;
-  logic [4:0]   row_residue29_5_q;
   stripe_addr_t row_base6_q;
-  logic [4:0]   row_triple6_q;
   logic [4:0]   first_bank7_q;
   logic [3:0]   carry7_q;
   stripe_addr_t address7_q;
@@ -79,34 +75,28 @@ module o_stripe
     column_low2_q  <= times565_low(column_q[0]);
     row_high44_2_q <= times373_high(row_q[0]);
     row_low44_2_q  <= times373_low(row_q[0]);
-    row_high29_2_q <= times565_high({1'b0, row_q[0]});
-    row_low29_2_q  <= times565_low({1'b0, row_q[0]});
 
     // stage 3: quotients
     quotient_q[3]      <= quotient29(column_high2_q, column_low2_q);
     row_quotient44_3_q <= quotient44(row_high44_2_q, row_low44_2_q);
-    row_quotient29_3_q <= quotient29(row_high29_2_q, row_low29_2_q);
 
     // stage 4: multiples
     quotient_q[4]      <= quotient_q[3];
     multiple4_q        <= times29(quotient_q[3]);
     row_multiple44_4_q <= times44(row_quotient44_3_q);
-    row_multiple29_4_q <= times29(row_quotient29_3_q);
 
     // stage 5: residues
     quotient_q[5]     <= quotient_q[4];
     residue_q[5]      <= 5'(column_q[3] - multiple4_q);
     row_residue44_5_q <= 6'(row_q[3] - row_multiple44_4_q);
-    row_residue29_5_q <= 5'({1'b0, row_q[3]} - row_multiple29_4_q);
 
-    // stage 6: row word base and bank offset
+    // stage 6: row word base
     quotient_q[6]  <= quotient_q[5];
     residue_q[6]   <= residue_q[5];
     row_base6_q    <= row_base(row_residue44_5_q);
-    row_triple6_q  <= triple29(row_residue29_5_q);
 
     // stage 7: first bank, word address, and which of the four columns reach the next word
-    first_bank7_q   <= sum29(residue_q[6], row_triple6_q);
+    first_bank7_q   <= residue_q[6];
     address7_q      <= row_base6_q + stripe_addr_t'(quotient_q[6]);
     address_next7_q <= row_base6_q + stripe_addr_t'(quotient_q[6]) + 10'd1;
     for (int k = 0; k < 4; k++) carry7_q[k] <= ({1'b0, residue_q[6]} + 6'(k) >= 6'd29);

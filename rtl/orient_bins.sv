@@ -6,7 +6,8 @@
 // alternate between two banks of 72 (BX, BY) pairs in distributed RAM. The window stage reads
 // a full bank and clears each bin on its last read, so a bank is all zero when it is filled
 // again. After reset both banks are cleared before they are handed out. A window stage read
-// requested in one cycle is made in the next, from registered addresses.
+// requested in one cycle is made in the next, from registered addresses. Samples arrive at
+// least three cycles apart, so a sample's sum is written before the next sample reads.
 module orient_bins
   import surf_pkg::*;
   import orient_pkg::*;
@@ -98,19 +99,15 @@ module orient_bins
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Stage 2: read the bin, note whether the sample ahead writes the same bin
+  // Stage 2: read the bin
   // ----------------------------------------------------------------------------------------------
-  // The sample ahead writes its sum at the edge that ends this read, so its sum is forwarded.
   logic   valid2_q;
   bin_t   bin2_q;
   pair_t  sample2_q;
   pair_t  stored2_q;
-  logic   forward2_q;
   logic   bank2_q;
   logic   last2_q;
-  pair_t  sum2_q;
   pair_t  sum;
-  pair_t  base;
   total_t [1:0] total_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
@@ -122,7 +119,6 @@ module orient_bins
     bin2_q     <= bin1_q;
     sample2_q  <= sample1_q;
     stored2_q  <= read_data[bank1_q];
-    forward2_q <= valid2_q && (bank2_q == bank1_q) && (bin2_q == bin1_q);
     bank2_q    <= bank1_q;
     last2_q    <= last1_q;
     if (valid1_q) begin
@@ -133,13 +129,8 @@ module orient_bins
   // ----------------------------------------------------------------------------------------------
   // Stage 3: accumulate and write back
   // ----------------------------------------------------------------------------------------------
-  assign base = forward2_q ? sum2_q : stored2_q;
-  assign sum  = {base[2*BIN_BITS-1:BIN_BITS] + sample2_q[2*BIN_BITS-1:BIN_BITS],
-                 base[BIN_BITS-1:0] + sample2_q[BIN_BITS-1:0]};
-
-  always_ff @(posedge clk_core_i) begin
-    sum2_q <= sum;
-  end
+  assign sum = {stored2_q[2*BIN_BITS-1:BIN_BITS] + sample2_q[2*BIN_BITS-1:BIN_BITS],
+                stored2_q[BIN_BITS-1:0] + sample2_q[BIN_BITS-1:0]};
 
   // ----------------------------------------------------------------------------------------------
   // Clearing after reset

@@ -3,10 +3,10 @@
 // ------------------------------------------------------------------------------------------------
 
 // Specification, section O stripe and orientation engine. Five stages work on successive
-// keypoints at once: sampling (109 cycles and one more for each two-beat sample), window sums
-// (89 cycles), second window (82 cycles) and angles (up to 43 cycles), so the sampler sets the
-// rate. Results leave in job order through an 8-entry FIFO, and a job is only accepted while
-// fewer than 8 are in flight, so the last stage never waits for the result port.
+// keypoints at once: sampling (327 cycles, one sample every three), window sums (89 cycles),
+// second window (82 cycles) and angles (at most 92 cycles), so the sampler sets the rate. Results
+// leave in job order through an 8-entry FIFO, and a job is only accepted while fewer than 8 are
+// in flight, so the last stage never waits for the result port.
 module orient_engine
   import surf_pkg::*;
   import orient_pkg::*;
@@ -26,10 +26,10 @@ module orient_engine
 );
 
   // The sequencer may start filling a bank once the window stage has released it. From the start
-  // decision to the first bin read of the new keypoint there are at least 35 cycles (2 in the
-  // sequencer, 11 in orient_haar, CORDIC_LATENCY, 1 in orient_bins). The window stage makes its
-  // last read 83 - RELEASE_READ cycles after its release pulse, whose effect is seen a cycle
-  // later. 83 - RELEASE_READ < 1 + 35 holds for RELEASE_READ >= 48; 52 leaves four cycles.
+  // decision to the first bin read of the new keypoint there are 43 cycles (11 in the sequencer,
+  // 12 in orient_haar, CORDIC_LATENCY, 1 in orient_bins). The window stage makes its last read
+  // 83 - RELEASE_READ cycles after its release pulse, whose effect is seen a cycle later.
+  // 83 - RELEASE_READ < 1 + 43 holds for RELEASE_READ >= 40; 52 leaves twelve cycles.
   localparam int unsigned RELEASE_READ = 52;
 
   // ----------------------------------------------------------------------------------------------
@@ -51,18 +51,12 @@ module orient_engine
   // ----------------------------------------------------------------------------------------------
   // Sampling
   // ----------------------------------------------------------------------------------------------
-  logic               fill_start;
-  logic               fill_bank;
-  kp_index_t          fill_index;
-  logic [1:0]         bank_free;
-  logic               advance;
-  logic               sample_valid;
-  column_info_t [2:0] sample_column;
-  row_info_t    [2:0] sample_row;
-  logic [7:0]         sample_weight_value;
-  logic               sample_bank;
-  logic               sample_first;
-  logic               sample_last;
+  logic       fill_start;
+  logic       fill_bank;
+  kp_index_t  fill_index;
+  logic [1:0] bank_free;
+  logic       sample_valid;
+  sample_t    sample;
 
   orient_sequencer #(
     .FRAME_LINES (FRAME_LINES)
@@ -76,14 +70,8 @@ module orient_engine
     .start_o        (fill_start),
     .start_bank_o   (fill_bank),
     .start_index_o  (fill_index),
-    .advance_i      (advance),
     .sample_valid_o (sample_valid),
-    .column_o       (sample_column),
-    .row_o          (sample_row),
-    .weight_o       (sample_weight_value),
-    .sample_bank_o  (sample_bank),
-    .sample_first_o (sample_first),
-    .sample_last_o  (sample_last)
+    .sample_o       (sample)
   );
 
   logic      response_valid;
@@ -97,13 +85,7 @@ module orient_engine
     .clk_core_i       (clk_core_i),
     .rst_core_n_i     (rst_core_n_i),
     .sample_valid_i   (sample_valid),
-    .column_i         (sample_column),
-    .row_i            (sample_row),
-    .weight_i         (sample_weight_value),
-    .sample_bank_i    (sample_bank),
-    .sample_first_i   (sample_first),
-    .sample_last_i    (sample_last),
-    .advance_o        (advance),
+    .sample_i         (sample),
     .read_address_o   (read_address_o),
     .read_data_i      (read_data_i),
     .response_valid_o (response_valid),

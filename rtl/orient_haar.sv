@@ -1,26 +1,21 @@
 // ------------------------------------------------------------------------------------------------
-// orient_haar.sv : corner reads through the stripe crossbars, weighted Haar responses
+// orient_haar.sv : three-beat corner reads and weighted Haar responses
 // ------------------------------------------------------------------------------------------------
 
-// Specification, section Algorithm in fixed point, Haar response and Orientation, steps 4 to 6.
-// Corners are numbered 0 (L,T), 1 (M,T), 2 (R,T), 3 (L,N), 4 (R,N), 5 (L,B), 6 (M,B), 7 (R,B).
-// A sample whose corners hold two distinct words of one bank is issued in two beats: the first
-// word of every bank in beat 0, the other words in beat 1, while the stages before the issue
-// register hold.
+// Specification, section Algorithm in fixed point, Haar response and Orientation, steps 4 to 6,
+// and section O stripe and orientation engine. A sample is read in three beats, one corner row
+// a beat (T, N, B) with the columns L, M, R on three read lanes. The three corners of a row are
+// one word or lie in three distinct banks, so a beat never meets a bank conflict. Every
+// orientation box sum is below 2^15, so the responses are formed modulo 2^16 from the low 16
+// bits of the stripe and are exact.
 module orient_haar
   import surf_pkg::*;
   import orient_pkg::*;
 (
   input  logic                              clk_core_i,
   input  logic                              rst_core_n_i,
-  input  logic                              sample_valid_i,
-  input  column_info_t [2:0]                column_i,
-  input  row_info_t    [2:0]                row_i,
-  input  logic [7:0]                        weight_i,
-  input  logic                              sample_bank_i,
-  input  logic                              sample_first_i,
-  input  logic                              sample_last_i,
-  output logic                              advance_o,
+  input  logic                              sample_valid_i,   // at most one in three cycles
+  input  sample_t                           sample_i,
   output stripe_addr_t [STRIPE_BANKS-1:0]   read_address_o,
   input  integral_t    [STRIPE_BANKS-1:0]   read_data_i,
   output logic                              response_valid_o,
@@ -31,7 +26,7 @@ module orient_haar
   output logic                              response_last_o
 );
 
-  typedef logic [4:0] bank_t;
+  typedef logic [READ_LANES-1:0][STRIPE_BANKS-1:0] select_t;
 
   typedef struct packed {
     logic [7:0] weight;
@@ -40,302 +35,225 @@ module orient_haar
     logic       last;
   } meta_t;
 
-  // corner k reads column COLUMN_OF[k] (L, M, R) and row ROW_OF[k] (T, N, B)
-  localparam int unsigned COLUMN_OF [CORNERS] = '{0, 1, 2, 0, 2, 0, 1, 2};
-  localparam int unsigned ROW_OF    [CORNERS] = '{0, 0, 0, 1, 1, 2, 2, 2};
-
-  meta_t sample_meta;
-  logic  advance;
-
-  assign sample_meta = '{weight: weight_i, bank: sample_bank_i, first: sample_first_i,
-                         last: sample_last_i};
+  // Beat record, carried while the banks read
+  typedef struct packed {
+    logic [1:0] beat;
+    logic       zero;      // row above the frame, the beat reads 0
+    meta_t      meta;
+  } beat_t;
 
   // ----------------------------------------------------------------------------------------------
-  // Stage 2: bank, word address and presence of each corner
+  // Sample register and beat counter: beats T, N, B in the three cycles after the sample
   // ----------------------------------------------------------------------------------------------
-  logic                       valid2_q;
-  meta_t                      meta2_q;
-  bank_t        [CORNERS-1:0] bank2_q;
-  stripe_addr_t [CORNERS-1:0] address2_q;
-  logic         [CORNERS-1:0] present2_q;
+  sample_t    sample_q;
+  logic       beat_run_q;
+  logic [1:0] beat_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
-    if (!rst_core_n_i) valid2_q <= 1'b0;
-    else if (advance)  valid2_q <= sample_valid_i;
+    if (!rst_core_n_i) begin
+      beat_run_q <= 1'b0;
+      beat_q     <= 2'd0;
+    end else if (sample_valid_i) begin
+      beat_run_q <= 1'b1;
+      beat_q     <= 2'd0;
+    end else begin
+      if (beat_q == 2'd2) beat_run_q <= 1'b0;
+      beat_q <= (beat_q == 2'd2) ? 2'd0 : beat_q + 2'd1;
+    end
   end
 
   always_ff @(posedge clk_core_i) begin
-    if (advance) begin
-      meta2_q <= sample_meta;
-      for (int k = 0; k < int'(CORNERS); k++) begin
-        bank2_q[k]    <= sum29(column_i[COLUMN_OF[k]].residue, row_i[ROW_OF[k]].residue);
-        address2_q[k] <= row_i[ROW_OF[k]].base + stripe_addr_t'(column_i[COLUMN_OF[k]].quotient);
-        present2_q[k] <= !column_i[COLUMN_OF[k]].zero && !row_i[ROW_OF[k]].zero;
-      end
-    end
+    if (sample_valid_i) sample_q <= sample_i;
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Stage 3: pairwise bank and word matches, and the earliest corner of each bank
+  // Stage A: word of the reference column in the beat's row, and the next word
   // ----------------------------------------------------------------------------------------------
-  // For half sizes 2 to 6 at most two distinct words share a bank after clamping, so two beats
-  // always suffice. A corner goes to beat 1 when the earliest corner of its bank holds the other
-  // word.
-  logic                                    valid3_q;
-  meta_t                                   meta3_q;
-  bank_t        [CORNERS-1:0]              bank3_q;
-  stripe_addr_t [CORNERS-1:0]              address3_q;
-  logic         [CORNERS-1:0]              present3_q;
-  logic         [CORNERS-1:0][CORNERS-1:0] same_bank3_q;   // [i][j], i < j
-  logic         [CORNERS-1:0][CORNERS-1:0] same_word3_q;
-  logic         [CORNERS-1:0]              leader3_q;
-  logic         [CORNERS-1:0][CORNERS-1:0] same_bank;
-  logic         [CORNERS-1:0]              leader;
+  logic                    valid_a_q;
+  beat_t                   beat_a_q;
+  stripe_addr_t            word_a_q;
+  stripe_addr_t            next_a_q;
+  logic [STRIPE_BANKS-1:0] wrap_a_q;
+  select_t                 select_a_q;
+  stripe_addr_t            beat_base;
 
-  always_comb begin
-    same_bank = '0;
-    for (int i = 0; i < int'(CORNERS); i++) begin
-      for (int j = i + 1; j < int'(CORNERS); j++) begin
-        same_bank[i][j] = present2_q[i] && present2_q[j] && (bank2_q[i] == bank2_q[j]);
-      end
-    end
-    for (int i = 0; i < int'(CORNERS); i++) begin
-      leader[i] = 1'b1;
-      for (int p = 0; p < i; p++) if (same_bank[p][i]) leader[i] = 1'b0;
-    end
-  end
+  assign beat_base = sample_q.row_base[beat_q];
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
-    if (!rst_core_n_i) valid3_q <= 1'b0;
-    else if (advance)  valid3_q <= valid2_q;
+    if (!rst_core_n_i) valid_a_q <= 1'b0;
+    else               valid_a_q <= beat_run_q;
   end
 
   always_ff @(posedge clk_core_i) begin
-    if (advance) begin
-      meta3_q      <= meta2_q;
-      bank3_q      <= bank2_q;
-      address3_q   <= address2_q;
-      present3_q   <= present2_q;
-      same_bank3_q <= same_bank;
-      leader3_q    <= leader;
-      same_word3_q <= '0;
-      for (int i = 0; i < int'(CORNERS); i++) begin
-        for (int j = i + 1; j < int'(CORNERS); j++) begin
-          same_word3_q[i][j] <= (address2_q[i] == address2_q[j]);
-        end
-      end
-    end
+    beat_a_q.beat <= beat_q;
+    beat_a_q.zero <= sample_q.row_zero[beat_q];
+    beat_a_q.meta <= '{weight: sample_q.weight, bank: sample_q.bank, first: sample_q.first,
+                       last: sample_q.last};
+    word_a_q      <= beat_base + stripe_addr_t'(sample_q.quotient);
+    next_a_q      <= beat_base + stripe_addr_t'(sample_q.quotient) + 10'd1;
+    wrap_a_q      <= sample_q.wrap;
+    select_a_q    <= sample_q.select;
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Stage 4: beat of each corner and one-hot bank selects
+  // Stage B: bank addresses; a bank left of the reference residue holds the next word
   // ----------------------------------------------------------------------------------------------
-  logic                                         valid4_q;
-  meta_t                                        meta4_q;
-  stripe_addr_t [CORNERS-1:0]                   address4_q;
-  logic         [CORNERS-1:0]                   beat4_q;
-  logic                                         split4_q;
-  logic         [CORNERS-1:0][STRIPE_BANKS-1:0] select4_q;
-  logic         [CORNERS-1:0]                   second;
-
-  always_comb begin
-    for (int j = 0; j < int'(CORNERS); j++) begin
-      second[j] = 1'b0;
-      for (int i = 0; i < j; i++) begin
-        if (leader3_q[i] && same_bank3_q[i][j] && !same_word3_q[i][j]) second[j] = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
-    if (!rst_core_n_i) valid4_q <= 1'b0;
-    else if (advance)  valid4_q <= valid3_q;
-  end
+  stripe_addr_t [STRIPE_BANKS-1:0] read_address_q;
+  logic                            valid_q3 [3];    // stages B, C, D
+  beat_t                           beat_q3 [3];
+  select_t                         select_q3 [3];
 
   always_ff @(posedge clk_core_i) begin
-    if (advance) begin
-      meta4_q    <= meta3_q;
-      address4_q <= address3_q;
-      beat4_q    <= second;
-      split4_q   <= |second;
-      for (int k = 0; k < int'(CORNERS); k++) begin
-        for (int b = 0; b < int'(STRIPE_BANKS); b++) begin
-          select4_q[k][b] <= present3_q[k] && (bank3_q[k] == 5'(b));
-        end
-      end
-    end
-  end
-
-  // ----------------------------------------------------------------------------------------------
-  // Stage 5: issue, address crossbar
-  // ----------------------------------------------------------------------------------------------
-  logic                             issue_beat_q;
-  logic                             stall;
-  stripe_addr_t [STRIPE_BANKS-1:0]  address_cross;
-  stripe_addr_t [STRIPE_BANKS-1:0]  read_address_q;
-
-  assign stall     = valid4_q && split4_q && !issue_beat_q;
-  assign advance   = !stall;
-  assign advance_o = advance;
-
-  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
-    if (!rst_core_n_i) issue_beat_q <= 1'b0;
-    else               issue_beat_q <= stall;
-  end
-
-  always_comb begin
     for (int b = 0; b < int'(STRIPE_BANKS); b++) begin
-      address_cross[b] = '0;
-      for (int k = 0; k < int'(CORNERS); k++) begin
-        if (select4_q[k][b] && (beat4_q[k] == issue_beat_q)) address_cross[b] |= address4_q[k];
-      end
+      read_address_q[b] <= wrap_a_q[b] ? next_a_q : word_a_q;
     end
-  end
-
-  always_ff @(posedge clk_core_i) begin
-    read_address_q <= address_cross;
   end
 
   assign read_address_o = read_address_q;
 
-  // Beat record, carried while the banks read
-  logic                                 beat_valid_q [4];    // stages 5 to 8
-  logic                                 beat_index_q [4];
-  logic                                 beat_final_q [4];
-  meta_t                                beat_meta_q [4];
-  logic [CORNERS-1:0]                   beat_corner_q [4];
-  logic [CORNERS-1:0][STRIPE_BANKS-1:0] beat_select_q [3];   // stages 5 to 7
-
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
-      for (int s = 0; s < 4; s++) beat_valid_q[s] <= 1'b0;
+      for (int s = 0; s < 3; s++) valid_q3[s] <= 1'b0;
     end else begin
-      beat_valid_q[0] <= valid4_q;
-      for (int s = 1; s < 4; s++) beat_valid_q[s] <= beat_valid_q[s-1];
+      valid_q3[0] <= valid_a_q;
+      for (int s = 1; s < 3; s++) valid_q3[s] <= valid_q3[s-1];
     end
   end
 
   always_ff @(posedge clk_core_i) begin
-    beat_index_q[0]   <= issue_beat_q;
-    beat_final_q[0]   <= !split4_q || issue_beat_q;
-    beat_meta_q[0]    <= meta4_q;
-    beat_corner_q[0]  <= beat4_q;
-    beat_select_q[0]  <= select4_q;
-    for (int s = 1; s < 4; s++) begin
-      beat_index_q[s]  <= beat_index_q[s-1];
-      beat_final_q[s]  <= beat_final_q[s-1];
-      beat_meta_q[s]   <= beat_meta_q[s-1];
-      beat_corner_q[s] <= beat_corner_q[s-1];
+    beat_q3[0]   <= beat_a_q;
+    select_q3[0] <= select_a_q;
+    for (int s = 1; s < 3; s++) begin
+      beat_q3[s]   <= beat_q3[s-1];
+      select_q3[s] <= select_q3[s-1];
     end
-    for (int s = 1; s < 3; s++) beat_select_q[s] <= beat_select_q[s-1];
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Stages 8 and 9: read crossbar on the bank data, two cycles after the address
+  // Stages E and F: read crossbar on the bank data, two cycles after the address
   // ----------------------------------------------------------------------------------------------
-  // Each group of neighbouring banks is reduced to one partial word a corner in stage 8, so
-  // that the selects and data of a group stay close to its block RAMs; stage 9 joins the groups.
+  // Each group of neighbouring banks is reduced to one partial word a lane in stage E, so that
+  // the selects and data of a group stay close to its block RAMs; stage F joins the groups.
   localparam int unsigned GROUPS     = 4;
   localparam int unsigned GROUP_SIZE = 8;
 
-  integral_t [CORNERS-1:0][GROUPS-1:0] partial_cross;
-  integral_t [CORNERS-1:0][GROUPS-1:0] partial8_q;
-  integral_t [CORNERS-1:0]             corner_q;
-  logic                                valid9_q;
-  meta_t                               meta9_q;
+  haar_word_t [READ_LANES-1:0][GROUPS-1:0] partial_cross;
+  haar_word_t [READ_LANES-1:0][GROUPS-1:0] partial_e_q;
+  logic                                    valid_e_q;
+  beat_t                                   beat_e_q;
+  haar_word_t [READ_LANES-1:0]             corner_f_q;
+  logic                                    valid_f_q;
+  logic [1:0]                              beat_f_q;
+  meta_t                                   meta_f_q;
 
   always_comb begin
     partial_cross = '0;
-    for (int k = 0; k < int'(CORNERS); k++) begin
+    for (int k = 0; k < int'(READ_LANES); k++) begin
       for (int b = 0; b < int'(STRIPE_BANKS); b++) begin
-        if (beat_select_q[2][k][b]) partial_cross[k][b / GROUP_SIZE] |= read_data_i[b];
+        if (select_q3[2][k][b]) partial_cross[k][b / GROUP_SIZE] |= read_data_i[b][HAAR_BITS-1:0];
       end
     end
   end
-
-  always_ff @(posedge clk_core_i) begin
-    partial8_q <= partial_cross;
-  end
-
-  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
-    if (!rst_core_n_i) valid9_q <= 1'b0;
-    else               valid9_q <= beat_valid_q[3] && beat_final_q[3];
-  end
-
-  always_ff @(posedge clk_core_i) begin
-    meta9_q <= beat_meta_q[3];
-    for (int k = 0; k < int'(CORNERS); k++) begin
-      if (beat_valid_q[3] && (beat_corner_q[3][k] == beat_index_q[3])) begin
-        corner_q[k] <= partial8_q[k][0] | partial8_q[k][1] | partial8_q[k][2] | partial8_q[k][3];
-      end
-    end
-  end
-
-  // ----------------------------------------------------------------------------------------------
-  // Stages 10 and 11: Haar responses modulo 2^18
-  // ----------------------------------------------------------------------------------------------
-  // dx = (RB - RT) + 2 (MT - MB) + (LB - LT), dy = (RB - LB) + 2 (LN - RN) + (RT - LT)
-  integral_t [2:0] part_x10_q;
-  integral_t [2:0] part_y10_q;
-  logic            valid10_q;
-  meta_t           meta10_q;
-  response_t       dx11_q;
-  response_t       dy11_q;
-  logic            valid11_q;
-  meta_t           meta11_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
-      valid10_q <= 1'b0;
-      valid11_q <= 1'b0;
+      valid_e_q <= 1'b0;
+      valid_f_q <= 1'b0;
     end else begin
-      valid10_q <= valid9_q;
-      valid11_q <= valid10_q;
+      valid_e_q <= valid_q3[2];
+      valid_f_q <= valid_e_q;
     end
   end
 
   always_ff @(posedge clk_core_i) begin
-    meta10_q      <= meta9_q;
-    part_x10_q[0] <= corner_q[7] - corner_q[2];
-    part_x10_q[1] <= corner_q[1] - corner_q[6];
-    part_x10_q[2] <= corner_q[5] - corner_q[0];
-    part_y10_q[0] <= corner_q[7] - corner_q[5];
-    part_y10_q[1] <= corner_q[3] - corner_q[4];
-    part_y10_q[2] <= corner_q[2] - corner_q[0];
-
-    meta11_q <= meta10_q;
-    dx11_q   <= response_t'(part_x10_q[0] + (part_x10_q[1] << 1) + part_x10_q[2]);
-    dy11_q   <= response_t'(part_y10_q[0] + (part_y10_q[1] << 1) + part_y10_q[2]);
+    partial_e_q   <= partial_cross;
+    beat_e_q      <= beat_q3[2];
+    beat_f_q      <= beat_e_q.beat;
+    meta_f_q      <= beat_e_q.meta;
+    for (int k = 0; k < int'(READ_LANES); k++) begin
+      if (beat_e_q.zero) corner_f_q[k] <= '0;
+      else corner_f_q[k] <= partial_e_q[k][0] | partial_e_q[k][1] | partial_e_q[k][2]
+                            | partial_e_q[k][3];
+    end
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Stage 12: weighted responses px = (dx wo) >> 6 (MULT18X18D)
+  // Stages G and H: row terms and the responses modulo 2^16
   // ----------------------------------------------------------------------------------------------
-  logic signed [26:0] product_x_q;
-  logic signed [26:0] product_y_q;
-  logic               valid12_q;
-  logic               bank12_q;
-  logic               first12_q;
-  logic               last12_q;
+  // With f = 2 M - L - R and g = R - L of each row, dx = f(T) - f(B) and
+  // dy = g(T) - 2 g(N) + g(B).
+  haar_t      f_g_q;
+  haar_t      g_g_q;
+  logic       valid_g_q;
+  logic [1:0] beat_g_q;
+  meta_t      meta_g_q;
+  haar_t  dx_sum_q;
+  haar_t  dy_sum_q;
+  haar_t  dx_h_q;
+  haar_t  dy_h_q;
+  logic   valid_h_q;
+  meta_t  meta_h_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
-    if (!rst_core_n_i) valid12_q <= 1'b0;
-    else               valid12_q <= valid11_q;
+    if (!rst_core_n_i) begin
+      valid_g_q <= 1'b0;
+      valid_h_q <= 1'b0;
+    end else begin
+      valid_g_q <= valid_f_q;
+      valid_h_q <= valid_g_q && (beat_g_q == 2'd2);
+    end
   end
 
   always_ff @(posedge clk_core_i) begin
-    bank12_q    <= meta11_q.bank;
-    first12_q   <= meta11_q.first;
-    last12_q    <= meta11_q.last;
-    product_x_q <= dx11_q * $signed({1'b0, meta11_q.weight});
-    product_y_q <= dy11_q * $signed({1'b0, meta11_q.weight});
+    f_g_q         <= haar_t'({corner_f_q[1], 1'b0} - corner_f_q[0] - corner_f_q[2]);
+    g_g_q         <= haar_t'(corner_f_q[2] - corner_f_q[0]);
+    beat_g_q      <= beat_f_q;
+    meta_g_q      <= meta_f_q;
+
+    case (beat_g_q)
+      2'd0: begin
+        dx_sum_q <= f_g_q;
+        dy_sum_q <= g_g_q;
+      end
+      2'd1: begin
+        dy_sum_q <= dy_sum_q - (g_g_q <<< 1);
+      end
+      default: begin
+        dx_h_q   <= dx_sum_q - f_g_q;
+        dy_h_q   <= dy_sum_q + g_g_q;
+        meta_h_q <= meta_g_q;
+      end
+    endcase
   end
 
-  assign response_valid_o = valid12_q;
+  // ----------------------------------------------------------------------------------------------
+  // Stage I: weighted responses px = (dx wo) >> 6 (MULT18X18D)
+  // ----------------------------------------------------------------------------------------------
+  logic signed [24:0] product_x_q;
+  logic signed [24:0] product_y_q;
+  logic               valid_i_q;
+  logic               bank_i_q;
+  logic               first_i_q;
+  logic               last_i_q;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) valid_i_q <= 1'b0;
+    else               valid_i_q <= valid_h_q;
+  end
+
+  always_ff @(posedge clk_core_i) begin
+    bank_i_q    <= meta_h_q.bank;
+    first_i_q   <= meta_h_q.first;
+    last_i_q    <= meta_h_q.last;
+    product_x_q <= dx_h_q * $signed({1'b0, meta_h_q.weight});
+    product_y_q <= dy_h_q * $signed({1'b0, meta_h_q.weight});
+  end
+
+  assign response_valid_o = valid_i_q;
   assign response_x_o     = response_t'(product_x_q >>> 6);
   assign response_y_o     = response_t'(product_y_q >>> 6);
-  assign response_bank_o  = bank12_q;
-  assign response_first_o = first12_q;
-  assign response_last_o  = last12_q;
+  assign response_bank_o  = bank_i_q;
+  assign response_first_o = first_i_q;
+  assign response_last_o  = last_i_q;
 
 endmodule

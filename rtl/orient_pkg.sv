@@ -9,18 +9,20 @@ package orient_pkg;
   // ----------------------------------------------------------------------------------------------
   // Sizes (Specification, section Algorithm in fixed point, Orientation)
   // ----------------------------------------------------------------------------------------------
-  localparam int unsigned CORNERS        = 8;
+  localparam int unsigned READ_LANES     = 3;      // corner columns L, M, R of one row
+  localparam int unsigned BEATS          = 3;      // corner rows T, N, B, one a cycle
   localparam int unsigned SPAN           = 11;     // offsets -5..5 on each axis
   localparam int unsigned CORDIC_STEPS   = 16;
   localparam int unsigned CORDIC_BITS    = 27;
+  localparam int unsigned CORDIC_RING    = 8;      // rotation stages, each passed twice
   localparam int unsigned RESPONSE_BITS  = 18;
+  localparam int unsigned HAAR_BITS      = 16;     // Haar responses, integral modulo 2^16
   localparam int unsigned BIN_BITS       = 24;
   localparam int unsigned TOTAL_BITS     = 25;
   localparam int unsigned MAGNITUDE_BITS = 36;
   localparam int unsigned WINDOW_READS   = ORIENT_BINS + ORIENT_WINDOW - 1;   // 83
   localparam int unsigned PEAK_READS     = ORIENT_BINS + 2;                   // 74
   localparam int unsigned RESULT_DEPTH   = 8;      // result FIFO, also the job credit
-  localparam int unsigned CORDIC_LATENCY = 5 + CORDIC_STEPS;   // atan2_cordic, input to output
   localparam int unsigned LAST_COLUMN    = FRAME_WIDTH - 1;
 
   typedef logic [6:0]                        bin_t;
@@ -30,19 +32,23 @@ package orient_pkg;
   typedef logic [MAGNITUDE_BITS-1:0]         magnitude_t;
   typedef logic [3:0]                        span_t;   // offset + 5
 
-  // Clamped corner column: divmod 29 for the bank and word, zero left of the frame
-  typedef struct packed {
-    logic       zero;
-    logic [4:0] quotient;    // c div 29
-    logic [4:0] residue;     // c mod 29
-  } column_info_t;
+  typedef logic [HAAR_BITS-1:0]              haar_word_t;
+  typedef logic signed [HAAR_BITS-1:0]       haar_t;
 
-  // Clamped corner row: word base and bank offset, zero above the frame
+  // One sample's corners, sequencer to Haar stage. Bank b of the O stripe holds the columns
+  // c with c mod 29 = b. The read columns lie within 12 of the reference column (L clamped
+  // into the frame), so bank b reads word base + quotient, plus one where b < residue.
   typedef struct packed {
-    logic         zero;
-    stripe_addr_t base;      // (r mod 44) * 23
-    logic [4:0]   residue;   // (3 r) mod 29
-  } row_info_t;
+    logic [READ_LANES-1:0][STRIPE_BANKS-1:0] select;     // one-hot bank of L, M, R, 0 if off
+    logic [STRIPE_BANKS-1:0]                 wrap;       // bank b < reference residue
+    logic [4:0]                              quotient;   // reference column div 29
+    logic [BEATS-1:0]                        row_zero;   // T, N, B above the frame
+    stripe_addr_t [BEATS-1:0]                row_base;   // (r mod 44) * 23 of T, N, B
+    logic [7:0]                              weight;
+    logic                                    bank;       // bin bank of the keypoint
+    logic                                    first;      // first sample of the keypoint
+    logic                                    last;       // last sample of the keypoint
+  } sample_t;
 
   // Window stage to peak stage
   typedef struct packed {
@@ -173,22 +179,6 @@ package orient_pkg;
     stripe_addr_t wide;
     wide = {4'd0, residue};
     return (wide << 4) + (wide << 2) + (wide << 1) + wide;
-  endfunction
-
-  // (3 r) mod 29 from r mod 29
-  function automatic logic [4:0] triple29(input logic [4:0] residue);
-    logic [6:0] triple;
-    triple = {2'd0, residue} + {1'b0, residue, 1'b0};
-    if (triple >= 7'd58)      return 5'(triple - 7'd58);
-    else if (triple >= 7'd29) return 5'(triple - 7'd29);
-    else                      return triple[4:0];
-  endfunction
-
-  // (a + b) mod 29 for a, b < 29
-  function automatic logic [4:0] sum29(input logic [4:0] a, input logic [4:0] b);
-    logic [5:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return (sum >= 6'd29) ? 5'(sum - 6'd29) : sum[4:0];
   endfunction
 
   // bitlen of a non-negative value of up to 25 bits

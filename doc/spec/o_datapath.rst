@@ -3,10 +3,10 @@ O stripe and orientation engine
 
 ``o_datapath`` holds the O stripe of a lane and its orientation engine, both on clk_core. The
 stripe builder writes integral values into 29 block RAM banks. The engine reads the eight
-corners of one Haar sample a cycle from them, 109 samples a keypoint, and returns the dominant
-angle of the keypoint, the angle of its best separate window and two flags (section Algorithm in
-fixed point, Orientation). The scheduler decides which rows the stripe holds and when a job may
-read them.
+corners of one Haar sample in three cycles, one corner row a cycle, 109 samples a keypoint, and
+returns the dominant angle of the keypoint, the angle of its best separate window and two flags
+(section Algorithm in fixed point, Orientation). The scheduler decides which rows the stripe
+holds and when a job may read them.
 
 Ports
 -----
@@ -38,10 +38,12 @@ output depends on a valid input.
 Stripe
 ------
 
-Integral value ``S(x, y)`` is stored in bank ``(x + 3 y) mod 29`` at address
-``(y mod 44) * 23 + x div 29`` (``stripe_bank`` and ``stripe_addr`` of ``surf_pkg``), the same
-mapping as the D stripe, in 29 DP16KD of 1,024 x 18 bits. Port A of every bank takes the
-builder's writes and port B the engine's reads.
+Integral value ``S(x, y)`` is stored in bank ``x mod 29`` at address
+``(y mod 44) * 23 + x div 29``, in 29 DP16KD of 1,024 x 18 bits. The address is that of
+``stripe_addr`` of ``surf_pkg``. The bank leaves out the row term of ``stripe_bank``, because
+the engine reads one row at a time. Port A of every bank takes the builder's writes and port B
+the engine's reads. Each value is stored modulo 2^16, its top two bits written as 0, since the
+engine reads no more (section Engine).
 
 A group holds columns ``4 word`` to ``4 word + 3`` of one row. These fall in four consecutive
 banks (mod 29), so every group is written in one cycle, and ``write_ready_o`` is high in every
@@ -52,15 +54,16 @@ group accepted in cycle ``t`` is in the banks at the end of cycle ``t + 9``. If 
 that cycle or later reads the row. The pulses follow the order of the ``last`` groups. The unit
 keeps no row state and does not check ``word < 160`` or ``row < FRAME_LINES``.
 
-The engine reads the corners of a sample through a 29-way address crossbar and an 8 x (29:1)
-read crossbar. Corners are clamped as section Algorithm in fixed point, Integral image states,
-with the bottom row at ``FRAME_LINES - 1``. A corner left of column 0 or above row 0 reads 0
-and addresses no bank, and corners clamped to one word share one read. Where two distinct words
-fall in one bank, the sample is issued in two beats: every bank's first word in the first beat
-and the other words in the second, while the sampler holds for a cycle. For half sizes 2 to 6
-no bank ever holds three distinct words of one clamped corner set, which was enumerated over
-every grid point for ``FRAME_LINES`` of 8, 12, 20, 30, 40, 44, 64, 96 and 480. Two-beat samples
-occur only near the right and bottom edges of the frame.
+The engine reads a sample in three beats, one corner row a beat: row ``T`` with columns ``L``,
+``M`` and ``R``, row ``N`` with ``L`` and ``R``, and row ``B`` with ``L``, ``M`` and ``R``.
+Corners are clamped as section Algorithm in fixed point, Integral image states, with the bottom
+row at ``FRAME_LINES - 1``. A corner left of column 0 or above row 0 reads 0 and addresses no
+bank. After clamping, the columns of a beat lie within 12 of the leftmost one, the reference
+column ``L`` clamped into the frame, so they are one word or lie in distinct banks, and a beat
+never meets a bank conflict. Every bank takes the same word address, that of the reference
+column in the beat's row, plus one for the banks below the reference column's bank, which hold
+the columns of the next 29. Three read lanes take the words through a 3 x (29:1) read
+crossbar. Corners clamped onto one word are read once and given to both lanes.
 
 Engine
 ------
@@ -71,12 +74,12 @@ time, and successive keypoints occupy different stages at once, so the sampler s
 ==============  ====================================================  ====================
 Stage           Work                                                  Cycles a keypoint
 ==============  ====================================================  ====================
-Grid tables     clamped corner columns of the 11 values of ``i`` and  42 from acceptance
-                corner rows of the 11 values of ``j``, into one of
-                two table buffers
-Sampling        109 samples in rows ``j = -5..5``, one beat a cycle,  109 + S
-                Haar responses, weights, ``atan2q`` of every sample
-                (21-stage CORDIC), bin accumulation
+Setup           ``ho`` and the grid numerators of ``i = -5, -3`` and  4 from acceptance
+                ``j = -5``, in the job slot
+Sampling        109 samples in rows ``j = -5..5``, three beats a      327
+                sample, corner clamps and bank words, Haar
+                responses, weights, ``atan2q`` of every sample,
+                bin accumulation
 Window sums     83 bin reads, 72 window sums, lengths ``m[k]``,       90
                 ``k1``, window sums to the window buffer
 Second window   74 reads of the window buffer, lengths again, local   83
@@ -85,14 +88,37 @@ Angles          ``atan2q`` of the window sums of ``k1`` and ``k2``,   at most 92
                 two cycles a rotation
 ==============  ====================================================  ====================
 
-``S`` is the number of two-beat samples of the keypoint. The 72 bin pairs of a keypoint live
-in one of two banks of distributed RAM, so the window sums of one keypoint overlap the sampling
-of the next. Consecutive samples in one bin are added through a forwarding path, because a bin
-is read a cycle before the sum of the previous sample is written back. The window stage clears
+The sampler steps one sample every three cycles on a phase that runs freely from reset, so
+samples reach every later stage a multiple of three cycles apart, and a keypoint starts only
+on that phase. In the three cycles of a sample the clamped corner column and corner row of
+each offset ``-ho``, 0 and ``+ho`` pass one divide pipeline (division by 29 and by 44 as
+shift-and-add products), which yields the bank selects of the three lanes and the word base of
+each row.
+
+Every orientation box sum is below 2^15 (section Algorithm in fixed point, Orientation, step 4
+gives ``|dx|, |dy| <= 18,360``), so the responses ``dx`` and ``dy`` lie in 16-bit two's
+complement, and the engine forms them modulo 2^16 from the low 16 bits of the corners. With
+``f = 2 M - L - R`` and ``g = R - L`` of a row, ``dx = f(T) - f(B)`` and
+``dy = g(T) - 2 g(N) + g(B)``. This is the exact result of section Algorithm in fixed point,
+Integral image, which forms the responses modulo 2^18, because both fit 16 bits.
+
+``atan2q`` of the weighted responses runs in three front stages and a ring of eight rotation
+stages. The front stages take the half-plane by negating ``x`` and ``y`` when ``x < 0``, and
+normalize with two multipliers, ``X = x 2^(17 - n)`` shifted left by 7, which is
+``x << (24 - n)`` because ``|px|, |py| < 2^17`` for any 16-bit response. Each vector then
+passes the ring twice, stage ``k`` applying rotation ``k`` on the first pass and ``k + 8`` on
+the second, with the arithmetic, widths and table of section Algorithm in fixed point,
+Fixed-point arctangent. A vector returns to the ring's first stage eight cycles after it
+entered, which is never the cycle of a new sample, since samples are a multiple of three
+cycles apart.
+
+The 72 bin pairs of a keypoint live in one of two banks of distributed RAM, so the window sums
+of one keypoint overlap the sampling of the next. A bin is read and its new sum written back in
+the next cycle, three cycles at least before the next sample reads. The window stage clears
 each bin on its last read and releases the bank before its last read, early enough that the
-first sample of the keypoint after next, at least 35 cycles behind the sampler, finds it clear.
-The second window stage reads the stored window sums in the order 71, 0..71, 0, so that every
-``k`` is seen with both neighbours.
+first sample of the keypoint after next, at least 43 cycles behind the sampler's start, finds
+it clear. The second window stage reads the stored window sums in the order 71, 0..71, 0, so
+that every ``k`` is seen with both neighbours.
 
 The result fields are defined below.
 
@@ -113,35 +139,35 @@ Timing and ordering
 Results leave in job order, one for every accepted job. With the engine idle, the result of a
 job accepted in cycle ``t`` is valid from cycle ``t + L`` with
 
-``L = 365 + S + A1 + A2``,
+``L = 551 + P + A1 + A2``,
 
-where ``A1`` is 0 for a zero vector and ``36 + n1`` otherwise, and ``A2`` is ``36 + n2`` when a
-``k2`` exists and 0 otherwise. ``n1`` and ``n2`` count the normalization steps of the two angles:
-starting from ``|x| | |y|`` of the window sums, a step shifts left by 8 while the value is below
-2^16 and by 1 otherwise, until bit 23 is set, so ``n`` lies in 0..9. ``L`` therefore lies between
-365 and 564 cycles. The formula was checked against every job of the design's own test runs
-with one job at a time, which are not part of the repository. The unit testbench
-(``tb/o_datapath/run.sh``) measures 109.000 cycles a keypoint inside the frame with jobs waiting.
-The timing figures are listed below.
+where ``P`` (0 to 2) is the wait for the sampler's phase, ``A1`` is 0 for a zero vector and
+``36 + n1`` otherwise, and ``A2`` is ``36 + n2`` when a ``k2`` exists and 0 otherwise. ``n1``
+and ``n2`` count the normalization steps of the two angles: starting from ``|x| | |y|`` of the
+window sums, a step shifts left by 8 while the value is below 2^16 and by 1 otherwise, until
+bit 23 is set, so ``n`` lies in 0..9. ``L`` therefore lies between 551 and 643 cycles. The
+unit testbench (``tb/o_datapath/run.sh``, seed 1) checks the formula on every idle job and
+measures 551 to 640 cycles for them, and 327.000 cycles a keypoint with jobs waiting in each of
+its timed groups. The first job after a reset also waits for the 72-cycle clearing of the bins. The timing figures are listed below.
 
 =====================================================  =======================================
 Figure                                                 Value
 =====================================================  =======================================
 Group accepted to ``row_done_valid_o``                 10 cycles
-Job accepted to the start of its sampling, idle        42 cycles
-Sampler time a keypoint                                109 + S cycles
+Job accepted to the start of its sampling, idle        5 to 7 cycles
+Sampler time a keypoint                                327 cycles
 Gap between keypoints with jobs waiting                none
-Job accepted to ``result_valid_o``, idle               ``L``, 365 to 564 cycles
+Job accepted to ``result_valid_o``, idle               ``L``, 551 to 643 cycles
 Jobs accepted and not yet taken as results             at most 8
 =====================================================  =======================================
 
 ``job_ready_o`` is high when the job slot is empty and fewer than 8 jobs are in flight. The slot
 empties when its keypoint starts sampling, so one job waits in the slot while another samples,
 and the next keypoint starts in the cycle after the last sample of the previous one when its job
-was accepted at least 42 cycles earlier. Results wait in an 8-entry FIFO. Since no more than 8
-jobs are ever in flight, no stage waits for ``result_ready_i``; a low ``result_ready_i`` only
-closes ``job_ready_o`` once 8 jobs are waiting or being computed. ``write_ready_o`` never
-depends on the engine.
+was accepted at least 4 cycles before that sample's last cycle. Results wait in an 8-entry
+FIFO. Since no more than 8 jobs are ever in flight, no stage waits for ``result_ready_i``; a
+low ``result_ready_i`` only closes ``job_ready_o`` once 8 jobs are waiting or being computed.
+``write_ready_o`` never depends on the engine.
 
 A job reads the clamped rows from ``v - 1 - ho`` of its first sample row to ``v - 1 + ho`` of
 its last, at most 41 rows. The scheduler issues a job only after ``row_done`` of the last of
@@ -152,10 +178,10 @@ normal time.
 Reset
 -----
 
-``rst_core_n_i`` clears the job slot, the sampler, every pipeline stage, the bin bank states, the
-job credit, the result FIFO and the write pipeline. Jobs in flight are dropped without a result,
-and groups accepted in the last nine cycles before the reset may not reach the banks. The banks,
-the grid tables and the window buffer keep their contents, but the scheduler must treat every
+``rst_core_n_i`` clears the job slot, the sampler and its phase, every pipeline stage, the bin
+bank states, the job credit, the result FIFO and the write pipeline. Jobs in flight are dropped
+without a result, and groups accepted in the last nine cycles before the reset may not reach the
+banks. The banks and the window buffer keep their contents, but the scheduler must treat every
 row as unwritten after a reset. After the release both bin banks are cleared in 72 cycles. Jobs
 are taken during that time, and sampling starts after it.
 
@@ -176,22 +202,41 @@ Resources and timing
 --------------------
 
 The figures below are from yosys ``synth_ecp5 -nowidelut`` and from nextpnr-ecp5 0.11.1 out of
-context at 146 MHz with ``--placer static``, made by ``python3 flow/ooc.py o_datapath --seeds 1 2``
-on commit 560b564.
+context at 146 MHz with ``--placer static``, with the options of
+``python3 flow/ooc.py o_datapath --seeds 1 2``, run on the working tree before its commit.
 
 =========================  ==========================================
 Resource or figure         Value
 =========================  ==========================================
-LUT4                       10,270
-CCU2C                      1,858
-TRELLIS_COMB (nextpnr)     15,948 (19 % of the device)
-TRELLIS_DPR16X4            185
-TRELLIS_FF                 9,257
+LUT4                       5,051
+CCU2C                      1,032
+TRELLIS_DPR16X4            143
+LUT equivalents            7,973 (LUT4 + 2 CCU2C + 6 DPR16X4)
+TRELLIS_COMB (nextpnr)     8,477 (10 % of the device)
+TRELLIS_FF                 7,050
 DP16KD                     31
-MULT18X18D                 6
-Fmax, seeds 1 and 2        151.4 and 170.9 MHz
+MULT18X18D                 8
+Fmax, seeds 1 and 2        146.7 and 160.0 MHz
 =========================  ==========================================
 
 The block RAMs are the 29 stripe banks and two for the window buffer. The distributed RAM holds
-the bin banks, the grid tables and the window delay line. The multipliers form the weighted
-responses ``px`` and ``py`` and the lengths of the window and second window stages.
+the bin banks and the window delay line. The multipliers form the weighted responses ``px`` and
+``py``, the normalized ``X`` and ``Y`` of the sample arctangent, and the lengths of the window
+and second window stages. The worst path of both seeds runs in the angle stage's arctangent,
+from its magnitude register through the normalization shift to ``X`` or ``Y`` (6.82 ns on
+seed 1, 6.25 ns on seed 2).
+
+The parts of the engine, each synthesized alone, are listed below in LUT equivalents.
+
+======================  ==========
+Module                  LUT equiv.
+======================  ==========
+``o_stripe``            959
+``orient_sequencer``    722
+``orient_haar``         1,358
+``atan2_cordic``        1,171
+``orient_bins``         1,490
+``orient_window``       680
+``orient_peak``         642
+``orient_finish``       925
+======================  ==========

@@ -12,7 +12,8 @@ Usage::
 Plan ``main`` runs on a short frame. It has full-width and column-hull runs, rows written in
 shuffled word order, jobs at every frame edge and corner and of every half size, a flat image,
 single edges at known angles, and near-tied windows and second windows found by search. Three
-timed streams run back-to-back jobs, a result hold fills all eight credits, and three resets in
+timed streams run back-to-back jobs at 327 cycles a keypoint, a result hold fills all eight
+credits, two phases offer one job at a time for the idle latency, and three resets in
 mid-traffic are each followed by a job offered in the first cycle that can take it. Keypoints
 outside the valid range are checked for their index and order alone. Plan ``sweep`` slides the
 stripe down a full frame for the detector stand-in's keypoints plus keypoints at the edges.
@@ -38,9 +39,9 @@ phases.hex      phase, flags, write gap %, job gap %, result ready %, hold cycle
 writes.hex      phase, results taken before the group (row's first group only), row, word,
                 last, value0..3
 jobs.hex        phase, row_done count needed, index, x16, y16, scale, angle, angle_second,
-                second_valid, zero_vector, two-beat samples, case flags, ho, group
-faults.txt      a job line, and a write line, value and bit whose corruption changes a result
-summary.txt     planned cases, the model's angles of the known edges, the bank enumeration
+                second_valid, zero_vector, latency terms A1 and A2, case flags, ho, group
+faults.txt      a job line, and write lines (write, value, bit) whose corruption changes a result
+summary.txt     planned cases, the model's angles of the known edges, the beat enumeration
 ==============  ================================================================================
 """
 
@@ -70,10 +71,11 @@ CORNERS = 8
 SCALE_CLASSES = {2: (76, 79), 3: (80, 111), 4: (112, 143), 5: (144, 175), 6: (176, 180)}
 
 # Phase flags
-PHASE_TIMED = 1              # intervals of back-to-back jobs checked against 109 + S
+PHASE_TIMED = 1              # intervals of back-to-back jobs checked against 327 cycles
 PHASE_FIRST_AT_RELEASE = 2   # first job offered during the previous reset, taken at edge 2
 PHASE_READY_BURSTS = 4       # result ready held at a random level for 1..hold cycles
 PHASE_HOLD_FIRST = 8         # result ready low from 8 jobs in flight for 2000 cycles more
+PHASE_ONE_AT_A_TIME = 16     # a job offered only with none in flight, for the idle latency
 
 # Timed groups
 GROUP_NAMES = {1: "interior", 2: "right edge", 3: "bottom edge and bottom-right corner",
@@ -90,8 +92,8 @@ CASE_NAMES = [
     "bottom-left corner of the frame",
     "bottom-right corner of the frame",
     "two corners clamped onto one word",
-    "two-beat samples",
-    "three distinct words in one bank",
+    "beat across two blocks of 29 columns",
+    "sample across the 44-row wrap of the stripe",
     "zero vector",
     "flat image",
     "single edge at a known angle",
@@ -114,7 +116,7 @@ CASE_NAMES = [
 CASE = {name: 1 << bit for bit, name in enumerate(CASE_NAMES)}
 C_LEFT, C_TOP, C_RIGHT, C_BOTTOM = (1 << 0), (1 << 1), (1 << 2), (1 << 3)
 C_TL, C_TR, C_BL, C_BR = (1 << 4), (1 << 5), (1 << 6), (1 << 7)
-C_SHARED, C_TWO_BEAT, C_TRIPLE = (1 << 8), (1 << 9), (1 << 10)
+C_SHARED, C_BLOCK_SPAN, C_ROW_WRAP = (1 << 8), (1 << 9), (1 << 10)
 C_ZERO, C_FLAT, C_EDGE = (1 << 11), (1 << 12), (1 << 13)
 C_TIE, C_TIE_WRAP, C_NEAR_TIE = (1 << 14), (1 << 15), (1 << 16)
 C_SECOND_VALID, C_SECOND_INVALID, C_SECOND_NONE, C_THRESHOLD = (1 << 17), (1 << 18), (1 << 19), \
@@ -133,13 +135,36 @@ class Reads:
 
     column: np.ndarray   # (N, 109, 8)
     row: np.ndarray
-    splits: np.ndarray   # (N,) two-beat samples
     flags: np.ndarray    # (N,) geometric case flags
     half: np.ndarray     # (N,) ho
 
 
+# Corners of the three beats of a sample: row T (L, M, R), row N (L, R), row B (L, M, R)
+BEATS = ((0, 1, 2), (3, 4), (5, 6, 7))
+BEAT_SPAN = 12
+
+
+def beat_columns(columns: np.ndarray, none: np.ndarray) -> tuple[np.ndarray, np.ndarray]:
+    """Offset of every accessed corner from its beat's reference column, and whether it lies
+    in the next block of 29 columns (word address plus one); 0 and False where no access.
+
+    Specification, section O stripe and orientation engine, Stripe.
+    """
+    clamped = np.minimum(columns, WIDTH - 1)
+    offset = np.zeros(columns.shape, dtype=np.int64)
+    next_block = np.zeros(columns.shape, dtype=bool)
+    for beat in BEATS:
+        reference = np.clip(columns[..., beat[0]], 0, WIDTH - 1)
+        for corner in beat:
+            offset[..., corner] = np.where(none[..., corner], 0,
+                                           clamped[..., corner] - reference)
+            next_block[..., corner] = ~none[..., corner] & \
+                (clamped[..., corner] // BANKS != reference // BANKS)
+    return offset, next_block
+
+
 def analyse(x16: np.ndarray, y16: np.ndarray, scale: np.ndarray, lines: int) -> Reads:
-    """Corner reads, clamping and bank use of every sample.
+    """Corner reads, clamping and stripe addressing of every sample.
 
     Specification, sections Algorithm in fixed point (Integral image, Haar response,
     Orientation) and O stripe and orientation engine (Stripe).
@@ -160,18 +185,19 @@ def analyse(x16: np.ndarray, y16: np.ndarray, scale: np.ndarray, lines: int) -> 
     column = np.where(none, -1, clamped_c)
     row = np.where(none, -1, clamped_r)
 
-    # Distinct words per bank
+    # Corners clamped onto one value
     sentinel = -1 - np.arange(CORNERS)[None, None, :]
     word = np.where(none, sentinel, clamped_r * WIDTH + clamped_c)
-    bank = np.where(none, 100 + np.arange(CORNERS)[None, None, :],
-                    (clamped_c + 3 * clamped_r) % BANKS)
     same_word = word[..., :, None] == word[..., None, :]
-    same_bank = bank[..., :, None] == bank[..., None, :]
     earlier = np.tril(np.ones((CORNERS, CORNERS), dtype=bool), -1)
     first = ~(same_word & earlier[None, None]).any(axis=-1)
-    distinct = (same_bank & (~none & first)[..., None, :]).sum(axis=-1)
-    distinct = np.where(none, 0, distinct).max(axis=-1)
     shared = ((~none) & ~first).any(axis=-1)
+
+    # Beats across two column blocks, samples across the row wrap of the stripe
+    _, next_block = beat_columns(columns, none)
+    block = np.where(none, -1, clamped_r // ROWS)
+    wrap = (block.max(axis=-1) >= 0) & \
+        (np.where(none, 1 << 30, block).min(axis=-1) != block.max(axis=-1))
 
     flags = np.zeros(len(x16), dtype=np.int64)
     left_hit = (columns < 0).any(axis=(1, 2))
@@ -187,12 +213,11 @@ def analyse(x16: np.ndarray, y16: np.ndarray, scale: np.ndarray, lines: int) -> 
     flags |= np.where(left_hit & bottom_hit, C_BL, 0)
     flags |= np.where(right_hit & bottom_hit, C_BR, 0)
     flags |= np.where(shared.any(axis=1), C_SHARED, 0)
-    splits = (distinct >= 2).sum(axis=1)
-    flags |= np.where(splits > 0, C_TWO_BEAT, 0)
-    flags |= np.where((distinct >= 3).any(axis=1), C_TRIPLE, 0)
+    flags |= np.where(next_block.any(axis=(1, 2)), C_BLOCK_SPAN, 0)
+    flags |= np.where(wrap.any(axis=1), C_ROW_WRAP, 0)
     flags |= np.where(sc[:, 0] == bitexact.SCALE_CODE_MIN, C_SCALE_MIN, 0)
     flags |= np.where(sc[:, 0] == bitexact.SCALE_CODE_MAX, C_SCALE_MAX, 0)
-    return Reads(column, row, splits, flags, half[:, 0])
+    return Reads(column, row, flags, half[:, 0])
 
 
 def analyse_batched(x16: np.ndarray, y16: np.ndarray, scale: np.ndarray, lines: int,
@@ -201,17 +226,19 @@ def analyse_batched(x16: np.ndarray, y16: np.ndarray, scale: np.ndarray, lines: 
     parts = [analyse(x16[i:i + batch], y16[i:i + batch], scale[i:i + batch], lines)
              for i in range(0, len(x16), batch)]
     return Reads(*(np.concatenate([getattr(p, n) for p in parts])
-                   for n in ("column", "row", "splits", "flags", "half")))
+                   for n in ("column", "row", "flags", "half")))
 
 
-def enumerate_banks(lines: int) -> tuple[int, int, int]:
+def enumerate_beats(lines: int) -> tuple[int, int, int]:
     """Every grid point ``(u, v)`` from -8 to 8 beyond the frame on each side and every half
-    size 2..6: samples, samples with two distinct words in one bank and with three. Any
-    keypoint's sample is one of these, so a zero third count covers every keypoint.
+    size 2..6: samples, samples with a beat across two blocks of 29 columns, and samples with
+    an accessed corner outside 0..12 columns right of its beat's reference column. Any
+    keypoint's sample is one of these, so a zero third count shows that no beat of any
+    keypoint meets a bank conflict.
 
     Specification, section O stripe and orientation engine, Stripe.
     """
-    total = two = three = 0
+    total = span = outside = 0
     columns = np.arange(-8, WIDTH + 8)
     for half in range(2, 7):
         for v in range(-8, lines + 8):
@@ -222,20 +249,68 @@ def enumerate_banks(lines: int) -> tuple[int, int, int]:
             rows = np.broadcast_to(np.array([top, top, top, centre, centre, bottom, bottom,
                                              bottom])[None, :], cols.shape)
             none = (cols < 0) | (rows < 0)
-            cc = np.minimum(cols, WIDTH - 1)
-            rr = np.minimum(rows, lines - 1)
-            word = np.where(none, -1 - np.arange(CORNERS)[None, :], rr * WIDTH + cc)
-            bank = np.where(none, 100 + np.arange(CORNERS)[None, :], (cc + 3 * rr) % BANKS)
-            same_word = word[:, :, None] == word[:, None, :]
-            same_bank = bank[:, :, None] == bank[:, None, :]
-            earlier = np.tril(np.ones((CORNERS, CORNERS), dtype=bool), -1)
-            first = ~(same_word & earlier[None]).any(axis=-1)
-            distinct = (same_bank & (~none & first)[:, None, :]).sum(axis=-1)
-            distinct = np.where(none, 0, distinct).max(axis=-1)
+            offset, next_block = beat_columns(cols, none)
             total += len(columns)
-            two += int((distinct >= 2).sum())
-            three += int((distinct >= 3).sum())
-    return total, two, three
+            span += int(next_block.any(axis=1).sum())
+            outside += int(((offset < 0) | (offset > BEAT_SPAN)).any(axis=1).sum())
+    return total, span, outside
+
+
+STORED_BITS = 16
+
+
+def orient_narrow(integral: np.ndarray, x16: np.ndarray, y16: np.ndarray,
+                  scale: np.ndarray) -> bitexact.OrientationResult:
+    """``orient`` with the engine's responses: the low 16 bits of every corner, ``dx`` and
+    ``dy`` formed modulo 2^16 and sign extended from 16 bits.
+
+    Specification, section O stripe and orientation engine, Engine.
+    """
+    full = bitexact.haar
+
+    def haar16(stored: np.ndarray, u: np.ndarray, v: np.ndarray, half: np.ndarray,
+               modular: bool = True) -> tuple[np.ndarray, np.ndarray]:
+        dx, dy = full(stored & ((1 << STORED_BITS) - 1), u, v, half, modular=False)
+        return (bitexact.sign_extend(dx & ((1 << STORED_BITS) - 1), STORED_BITS),
+                bitexact.sign_extend(dy & ((1 << STORED_BITS) - 1), STORED_BITS))
+
+    # orient() looks up haar in its module at call time
+    bitexact.haar = haar16
+    try:
+        return bitexact.orient(integral, x16, y16, scale)
+    finally:
+        bitexact.haar = full
+
+
+def normalization_steps(x: np.ndarray, y: np.ndarray) -> np.ndarray:
+    """Steps ``n`` of the angle stage: from ``|x| | |y|``, shift left by 8 while below 2^16
+    and by 1 otherwise, until bit 23 is set (0 for a zero vector).
+
+    Specification, section O stripe and orientation engine, Timing and ordering.
+    """
+    value = np.abs(np.asarray(x, dtype=np.int64)) | np.abs(np.asarray(y, dtype=np.int64))
+    steps = np.zeros(value.shape, dtype=np.int64)
+    for _ in range(16):
+        active = (value > 0) & (value < (1 << 23))
+        value = np.where(active, np.where(value < (1 << 16), value << 8, value << 1), value)
+        steps += active
+    return steps
+
+
+def latency_terms(result: bitexact.OrientationResult) -> tuple[np.ndarray, np.ndarray]:
+    """``A1`` (0 for a zero vector, else ``36 + n1``) and ``A2`` (``36 + n2`` when a ``k2``
+    exists, else 0) of the idle latency ``L = 551 + P + A1 + A2``.
+
+    Specification, section O stripe and orientation engine, Timing and ordering.
+    """
+    rows = np.arange(result.first.shape[0])
+    n1 = normalization_steps(result.window_x[rows, result.first],
+                             result.window_y[rows, result.first])
+    pick = np.maximum(result.second, 0)
+    n2 = normalization_steps(result.window_x[rows, pick], result.window_y[rows, pick])
+    a1 = np.where(result.zero_vector, 0, 36 + n1)
+    a2 = np.where(result.second >= 0, 36 + n2, 0)
+    return a1, a2
 
 
 def result_flags(result: bitexact.OrientationResult) -> np.ndarray:
@@ -298,12 +373,12 @@ class Job:
     y16: int
     scale: int
     flags: int
-    splits: int
     half: int
     group: int
     low: int = 0              # first row_done count at which every word read is valid
     high: int = 0             # last row write after which it is still valid
     expected: tuple = ()      # angle, angle_second, second_valid, zero_vector
+    latency: tuple = (0, 0)   # A1, A2 of the idle latency
     reads: tuple = ()         # (rows, columns) of the words read
     index: int = 0
 
@@ -453,7 +528,7 @@ class Plan:
                     flags |= C_HULL_EDGE
             pairs = np.unique(reads.row[item][valid] * WIDTH + columns)
             phase.jobs.append(Job(run, int(x16[item]), int(y16[item]), int(scale[item]), flags,
-                                  int(reads.splits[item]), int(reads.half[item]), group,
+                                  int(reads.half[item]), group,
                                   low, high, reads=(pairs // WIDTH, pairs % WIDTH)))
             taken += 1
         return taken
@@ -481,10 +556,21 @@ class Plan:
                                      np.array([j.y16 for j in members]),
                                      np.array([j.scale for j in members]))
             flags = result_flags(result)
+            a1, a2 = latency_terms(result)
             for n, job in enumerate(members):
                 job.expected = (int(result.angle[n]), int(result.angle_second[n]),
                                 int(result.second_valid[n]), int(result.zero_vector[n]))
+                job.latency = (int(a1[n]), int(a2[n]))
                 job.flags |= int(flags[n])
+            # The 16-bit responses of the engine give the model's result for every job
+            narrow = orient_narrow(self.runs[run].integral,
+                                   np.array([j.x16 for j in members]),
+                                   np.array([j.y16 for j in members]),
+                                   np.array([j.scale for j in members]))
+            if not (np.array_equal(narrow.dx, result.dx) and np.array_equal(narrow.dy, result.dy)
+                    and np.array_equal(narrow.angle, result.angle)):
+                raise AssertionError(f"phase {phase.name}: 16-bit responses differ from the "
+                                     "model")
         for job in phase.jobs:
             job.index = self.index_counter
             self.index_counter = (self.index_counter + int(self.rng.integers(1, 1024))) % 1024
@@ -534,7 +620,7 @@ class Plan:
                        "reset_length group"]
         write_lines = ["// phase wait_taken row word last value0 value1 value2 value3"]
         job_lines = ["// phase wait_done index x16 y16 scale angle angle_second second_valid "
-                     "zero_vector splits flags half group"]
+                     "zero_vector a1 a2 flags half group"]
         write_origin: list[tuple[int, int, int]] = []   # (phase, row, word) per write line
         job_origin: list[tuple[int, Job]] = []
         for number, phase in enumerate(self.phases):
@@ -554,7 +640,7 @@ class Plan:
                 angle, second, valid, zero = job.expected
                 job_lines.append(" ".join(format(int(v), "x") for v in (
                     number, job.low, job.index, job.x16, job.y16, job.scale, angle, second, valid,
-                    zero, job.splits, job.flags, job.half, job.group)))
+                    zero, *job.latency, job.flags, job.half, job.group)))
                 job_origin.append((number, job))
         (out / "phases.hex").write_text("\n".join(phase_lines) + "\n")
         (out / "writes.hex").write_text("\n".join(write_lines) + "\n")
@@ -567,49 +653,63 @@ class Plan:
         lines = [f"generated by: {command}",
                  f"FRAME_LINES {self.lines}, {counts['phases']} phases, {counts['writes']} "
                  f"groups, {counts['jobs']} jobs, {counts['jobs'] * SAMPLES} samples, "
-                 f"{sum(j.splits for j in jobs)} two-beat samples"]
+                 f"A1 + A2 from {min(sum(j.latency) for j in jobs)} to "
+                 f"{max(sum(j.latency) for j in jobs)}"]
         for bit, name in enumerate(CASE_NAMES):
             lines.append(f"planned {sum(1 for j in jobs if j.flags >> bit & 1):5d}  {name}")
         for half in range(2, 7):
             lines.append(f"planned {sum(1 for j in jobs if j.half == half):5d}  half size {half}")
-        total, two, three = enumerate_banks(self.lines)
-        lines.append(f"bank enumeration, every grid point and half size 2..6: {total} samples, "
-                     f"{two} with two distinct words in one bank, {three} with three")
-        if three:
-            raise AssertionError("a sample has three distinct words in one bank")
+        total, span, outside = enumerate_beats(self.lines)
+        lines.append(f"beat enumeration, every grid point and half size 2..6: {total} samples, "
+                     f"{span} with a beat across two blocks of 29 columns, {outside} with a "
+                     f"corner outside 0..{BEAT_SPAN} columns of the reference column")
+        if outside:
+            raise AssertionError("a beat reads a corner outside the span of the reference column")
         lines.extend(self.notes)
         (out / "summary.txt").write_text("\n".join(lines) + "\n")
         return counts
 
     def write_faults(self, out: pathlib.Path, write_origin: list, job_origin: list) -> None:
-        """A job whose expected angle is flipped, and a stripe word whose top bit is flipped
-        with the model showing that a job reading it changes."""
+        """A job whose expected angle is flipped, and for bits 15 and 0, the top and bottom bit
+        the stripe keeps, a stripe value with that bit flipped, where the engine's 16-bit
+        responses show that a job reading it changes its result."""
         fault_job = next(n for n, (_, job) in enumerate(job_origin)
                          if not job.flags & C_ZERO and job.expected[0] != 0)
         text = [f"job {fault_job}"]
         lines_of = {origin: line for line, origin in enumerate(write_origin)}
+        for bit in (STORED_BITS - 1, 0):
+            found = self.fault_write(bit, lines_of, job_origin)
+            if found is None:
+                raise ValueError(f"no stripe value whose bit {bit} changes a result")
+            line, value = found
+            text.append(f"write {line} {value} {bit}")
+        (out / "faults.txt").write_text("\n".join(text) + "\n")
+
+    def fault_write(self, bit: int, lines_of: dict, job_origin: list) -> tuple[int, int] | None:
+        """Write line and value index of the first stripe value, in job order, whose bit
+        ``bit`` flipped changes the result of a checked job that reads it."""
         for number, job in job_origin:
             phase = self.phases[number]
-            if job.flags & (C_BOTTOM | C_ZERO) or phase.reset_after or not phase.writes:
+            if job.flags & (C_BOTTOM | C_ZERO | C_INVALID) or phase.reset_after \
+                    or not phase.writes:
                 continue
             rows, columns = job.reads
             inner = rows < self.lines - 1
             hits = [(lines_of[(number, int(r), int(c) // 4)], int(r), int(c))
                     for r, c in zip(rows[inner], columns[inner])
                     if (number, int(r), int(c) // 4) in lines_of]
-            if not hits:
-                continue
-            line, row, column = hits[len(hits) // 2]
-            integral = self.runs[job.run].integral.copy()
-            integral[row, column] ^= 1 << (bitexact.INTEGRAL_BITS - 1)
-            result = bitexact.orient(integral, np.array([job.x16]), np.array([job.y16]),
-                                     np.array([job.scale]))
-            changed = (int(result.angle[0]), int(result.angle_second[0]),
-                       int(result.second_valid[0]), int(result.zero_vector[0])) != job.expected
-            if changed:
-                text.append(f"write {line} {column % 4} {bitexact.INTEGRAL_BITS - 1}")
-                break
-        (out / "faults.txt").write_text("\n".join(text) + "\n")
+            middle = len(hits) // 2
+            for line, row, column in (hits[middle:] + hits[:middle])[:8]:
+                integral = self.runs[job.run].integral.copy()
+                integral[row, column] ^= 1 << bit
+                result = orient_narrow(integral, np.array([job.x16]), np.array([job.y16]),
+                                       np.array([job.scale]))
+                changed = (int(result.angle[0]), int(result.angle_second[0]),
+                           int(result.second_valid[0]), int(result.zero_vector[0])) \
+                    != job.expected
+                if changed:
+                    return line, column % 4
+        return None
 
 
 # ================================================================================================
@@ -759,11 +859,10 @@ def plan_main(seed: int, lines: int) -> Plan:
         phase = Phase(f"timed, {GROUP_NAMES[group]}", flags=PHASE_TIMED, ready=100, group=group)
         avoid = (C_LEFT | C_RIGHT | C_TOP | C_BOTTOM) if group == 1 else 0
         if group == 3:
-            # Most two-beat samples of one keypoint near the bottom-right corner (44), three
-            # times back to back
-            worst = np.array([9840, 9840, 9840]), np.full(3, 16 * lines - 32), np.full(3, 80)
-            if plan.add_jobs(phase, run_a, *worst, 3, group) != 3:
-                raise ValueError("worst two-beat keypoint not readable")
+            # One keypoint near the bottom-right corner three times back to back
+            corner = np.array([9840, 9840, 9840]), np.full(3, 16 * lines - 32), np.full(3, 80)
+            if plan.add_jobs(phase, run_a, *corner, 3, group) != 3:
+                raise ValueError("bottom-right keypoint not readable")
         mixed(phase, run_a, kinds, group, rows=(top / lines, 1.0), need=need, avoid=avoid)
         plan.close(phase)
 
@@ -823,7 +922,17 @@ def plan_main(seed: int, lines: int) -> Plan:
     mixed(phase, run_flat, [("left", 5), ("top", 5)], limits=left_half, tries=20)
     plan.close(phase)
 
-    # 12 to 14. Single edges at known angles, ten tiles a band
+    # 12. One job at a time on the flat image: zero vectors and the step at column 320
+    phase = Phase("flat image, one job at a time", flags=PHASE_ONE_AT_A_TIME, ready=100)
+    mixed(phase, run_flat, [("interior", 8)], limits=(4, WIDTH // 2 - 4),
+          avoid=C_LEFT | C_TOP | C_RIGHT | C_BOTTOM, tries=20)
+    step = (16 * (WIDTH // 2) + rng.integers(-48, 49, 12), rng.integers(16 * 16, 16 * 28, 12),
+            rng.integers(76, 112, 12))
+    if plan.add_jobs(phase, run_flat, *step, 12) != 12:
+        raise ValueError("keypoint on the flat step not readable")
+    plan.close(phase)
+
+    # 13 to 15. Single edges at known angles, ten tiles a band
     angles = [0.0, 45.0, 90.0, 135.0, 180.0, 225.0, 270.0, 315.0] + \
         [10.0 + 15.0 * k for k in range(22)]
     known: list[tuple[float, Job]] = []
@@ -851,7 +960,12 @@ def plan_main(seed: int, lines: int) -> Plan:
     plan.notes.append(f"known edges: {len(known)} keypoints, {len(angles)} angles, model angle "
                       f"within {max(errors):.2f} degrees of the edge direction")
 
-    # 15. Near ties and the 80 % test, found by search on texture A, top band rewritten
+    # 16. One job at a time on the last band of edges
+    phase = Phase("single edges, one job at a time", flags=PHASE_ONE_AT_A_TIME, ready=100)
+    mixed(phase, run_edge, [("interior", 12)], rows=(0.0, ROWS / lines), tries=20)
+    plan.close(phase)
+
+    # 17. Near ties and the 80 % test, found by search on texture A, top band rewritten
     phase = Phase("near ties and second windows", write_gap=0, ready=70)
     plan.write_rows(phase, run_a, range(0, ROWS))
     x16, y16, sc, tie, threshold, second_valid = search(plan, run_a, 30000, (0, ROWS - 20), rng)
@@ -868,28 +982,28 @@ def plan_main(seed: int, lines: int) -> Plan:
                       f"{np.min(tie):.2e}, best 80 % margin {np.min(threshold):.2e}")
     plan.close(phase)
 
-    # 16. Reset in mid-sampling with results waiting, rows of the bottom band being written
+    # 18. Reset in mid-sampling with results waiting, rows of the bottom band being written
     phase = Phase("reset while sampling", write_gap=30, ready=30, reset_after=6,
                   reset_delay=60, reset_length=4)
     plan.write_rows(phase, run_a, range(ROWS, lines))
     mixed(phase, run_a, [("any", 30)], rows=(0.0, (ROWS - 20) / lines))
     plan.close(phase)
 
-    # 17. First job at the release, then reset again during the bin clear
+    # 19. First job at the release, then reset again during the bin clear
     phase = Phase("job at release, reset during bin clear", flags=PHASE_FIRST_AT_RELEASE,
                   ready=100, reset_after=1, reset_delay=30, reset_length=1)
-    middle = (top / lines, ROWS / lines)     # rows the bottom-band writes of phase 16 spare
+    middle = (top / lines, ROWS / lines)     # rows the bottom-band writes of phase 18 spare
     mixed(phase, run_a, [("any", 8)], rows=middle, tries=20)
     plan.close(phase)
 
-    # 18. First job at the release, results held, reset with eight jobs in flight
+    # 20. First job at the release, results held, reset with eight jobs in flight
     phase = Phase("job at release, reset with all credits used",
                   flags=PHASE_FIRST_AT_RELEASE | PHASE_HOLD_FIRST, ready=0, hold=1,
                   reset_after=8, reset_delay=150, reset_length=20)
     mixed(phase, run_a, [("any", 14)], rows=middle, tries=20)
     plan.close(phase)
 
-    # 19. First job at the release, rows rewritten, back to normal traffic with the bottom band
+    # 21. First job at the release, rows rewritten, back to normal traffic with the bottom band
     phase = Phase("job at release, recovery", flags=PHASE_FIRST_AT_RELEASE, write_gap=10,
                   ready=70)
     mixed(phase, run_a, [("right", 1)], rows=middle, need=C_RIGHT, tries=40)

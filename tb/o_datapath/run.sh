@@ -4,7 +4,8 @@
 # ------------------------------------------------------------------------------------------------
 # Usage: tb/o_datapath/run.sh [--seed N] [--keypoints K] [--no-sweep]
 # Exits non-zero on a vector or build error, a failed check, a missing summary line, or a
-# planted fault that the testbench does not report.
+# planted fault that the testbench does not report. Planted faults: one expected angle, stripe
+# values with bit 15 and bit 0 flipped, and wrong keypoint time and idle latency figures.
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -21,7 +22,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-build=build/test_o
+build=build/test_o2
 mkdir -p "$build"
 status=0
 units=$(ls rtl/atan2_cordic.sv rtl/orient_*.sv rtl/o_*.sv | grep -v '_pkg\.sv$' | tr '\n' ' ')
@@ -84,32 +85,37 @@ report='^(timed|latency|results checked|rows done|jobs in flight|jobs taken|rese
 report+='|rule|case|half|plan |phase [0-9]+: [0-9]+ results)'
 
 vectors main64 --plan main --frame-lines 64 --seed "$seed"
-cat "$build/main64/summary.txt" | grep -E '^(FRAME_LINES|known|near-tie)'
+grep -E '^(FRAME_LINES|known|near-tie|beat)' "$build/main64/summary.txt"
 simulator 64
 run main64 pass 64 main64
 grep -E "$report" "$build/main64.log"
 grep '^FAIL' "$build/main64.log" | head -40
 
-# Planted faults: one expected angle, one stripe word
+# Planted faults: one expected angle, a stripe value in bit 15 and in bit 0 (the top and bottom
+# bits the stripe keeps), and the two timing figures
 fault_job=$(awk '$1 == "job" {print $2}' "$build/main64/faults.txt")
-read -r fault_write fault_value fault_bit < <(awk '$1 == "write" {print $2, $3, $4}' \
-  "$build/main64/faults.txt")
-if [ -z "$fault_job" ] || [ -z "$fault_write" ]; then
+mapfile -t fault_writes < <(awk '$1 == "write" {print $2, $3, $4}' "$build/main64/faults.txt")
+if [ -z "$fault_job" ] || [ "${#fault_writes[@]}" -ne 2 ]; then
   echo "faults.txt lacks a planted fault"
   status=1
 else
   run fault_expected fail 64 main64 +corrupt_expected="$fault_job"
-  run fault_write fail 64 main64 +corrupt_write="$fault_write" +corrupt_value="$fault_value" \
-    +corrupt_bit="$fault_bit"
+  for entry in "${fault_writes[@]}"; do
+    read -r fault_write fault_value fault_bit <<< "$entry"
+    run "fault_write_bit$fault_bit" fail 64 main64 +corrupt_write="$fault_write" \
+      +corrupt_value="$fault_value" +corrupt_bit="$fault_bit"
+  done
 fi
+run fault_keypoint_time fail 64 main64 +keypoint_cycles=326
+run fault_latency_base fail 64 main64 +latency_base=552
 
 if [ "$sweep" -eq 1 ]; then
   vectors sweep480 --plan sweep --frame-lines 480 --seed "$seed" --keypoints "$keypoints"
   grep -E '^(FRAME_LINES|sweep)' "$build/sweep480/summary.txt"
   simulator 480
   run sweep480 pass 480 sweep480
-  grep -E '^(latency|results checked|rows done|jobs in flight|case .*(edge,|corner of|two-beat))' \
-    "$build/sweep480.log"
+  grep -E '^(latency|results checked|rows done|jobs in flight)' "$build/sweep480.log"
+  grep -E '^case .*(edge,|corner of|blocks|wrap)' "$build/sweep480.log"
   grep '^FAIL' "$build/sweep480.log" | head -20
 fi
 

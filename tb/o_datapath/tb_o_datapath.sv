@@ -10,7 +10,13 @@ module tb_o_datapath;
 
   parameter int unsigned FRAME_LINES = 64;
 
-  localparam int     SAMPLE_CYCLES  = 109;
+  localparam int     SAMPLES          = 109;
+  localparam int     KEYPOINT_CYCLES  = 327;
+  localparam int     LATENCY_BASE     = 551;
+  localparam int     PHASE_WAIT_MAX   = 2;
+  localparam int     LATENCY_MIN      = 551;
+  localparam int     LATENCY_MAX      = 643;
+  localparam int     BIN_CLEAR_CYCLES = 72;
   localparam int     ROW_DONE_DELAY = 10;
   localparam int     CREDITS        = 8;
   localparam int     HOLD_CYCLES    = 2000;
@@ -19,15 +25,15 @@ module tb_o_datapath;
   localparam int     CASES          = 29;
   localparam int     GROUPS         = 5;
   localparam int     RULES          = 9;
-  localparam int     CARRY_LIMIT    = 8;
 
   localparam int PHASE_TIMED            = 1;
   localparam int PHASE_FIRST_AT_RELEASE = 2;
   localparam int PHASE_READY_BURSTS     = 4;
   localparam int PHASE_HOLD_FIRST       = 8;
+  localparam int PHASE_ONE_AT_A_TIME    = 16;
 
-  localparam int CASE_TRIPLE  = 10;
-  localparam int CASE_INVALID = 28;
+  localparam int CASE_POST_RESET = 26;
+  localparam int CASE_INVALID    = 28;
 
   // ----------------------------------------------------------------------------------------------
   // Plan records
@@ -59,7 +65,8 @@ module tb_o_datapath;
     int             wait_done;
     orient_job_t    job;
     orient_result_t expected;
-    int             splits;
+    int             a1;
+    int             a2;
     int             flags;
     int             half;
     int             group;
@@ -139,18 +146,15 @@ module tb_o_datapath;
   int unsigned half_hits [7];
   longint      group_intervals [GROUPS];
   longint      group_cycles [GROUPS];
-  longint      group_expected [GROUPS];
-  longint      group_splits [GROUPS];
   int unsigned group_jobs [GROUPS];
-  int unsigned group_carried [GROUPS];
+  int unsigned group_off [GROUPS];
   int unsigned group_breaks [GROUPS];
   int          group_first_gap [GROUPS];
-  int          group_deviation_min [GROUPS];
-  int          group_deviation_last [GROUPS];
+  int          group_interval_min [GROUPS];
+  int          group_interval_max [GROUPS];
   int unsigned results_checked = 0;
   int unsigned results_good = 0;
   longint      samples_checked = 0;
-  longint      splits_checked = 0;
   int unsigned rows_done = 0;
   int unsigned jobs_dropped = 0;
   int unsigned rows_dropped = 0;
@@ -162,8 +166,17 @@ module tb_o_datapath;
   int          latency_min = 1 << 30;
   int          latency_max = 0;
   int unsigned latency_count = 0;
+  int          wait_min = 1 << 30;
+  int          wait_max = 0;
+  int unsigned formula_count = 0;
+  int unsigned phase_count = 0;
   int          reset_latency_min = 1 << 30;
   int          reset_latency_max = 0;
+  int          reset_extra_min = 1 << 30;
+  int          reset_extra_max = 0;
+  int          sampler_phase = -1;
+  int          keypoint_cycles = KEYPOINT_CYCLES;
+  int          latency_base = LATENCY_BASE;
   longint      probes = 0;
   int unsigned jobs_with_row_done = 0;
 
@@ -192,8 +205,8 @@ module tb_o_datapath;
       6:       return "bottom-left corner of the frame";
       7:       return "bottom-right corner of the frame";
       8:       return "two corners clamped onto one word";
-      9:       return "two-beat samples";
-      10:      return "three distinct words in one bank";
+      9:       return "beat across two blocks of 29 columns";
+      10:      return "sample across the 44-row wrap of the stripe";
       11:      return "zero vector";
       12:      return "flat image";
       13:      return "single edge at a known angle";
@@ -319,9 +332,10 @@ module tb_o_datapath;
     while ($fgets(line, fd) != 0) begin
       job_t record;
       if (line.len() < 2 || line.substr(0, 1) == "//") continue;
-      count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h", f[0], f[1], f[2],
-                      f[3], f[4], f[5], f[6], f[7], f[8], f[9], f[10], f[11], f[12], f[13]);
-      if (count != 14 || f[0] >= phases.size()) unparsed(path, line);
+      count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", f[0], f[1], f[2],
+                      f[3], f[4], f[5], f[6], f[7], f[8], f[9], f[10], f[11], f[12], f[13],
+                      f[14]);
+      if (count != 15 || f[0] >= phases.size()) unparsed(path, line);
       record.phase = f[0];
       record.wait_done = f[1];
       record.job.index = kp_index_t'(f[2]);
@@ -333,10 +347,11 @@ module tb_o_datapath;
       record.expected.angle_second = angle_t'(f[7]);
       record.expected.second_valid = f[8][0];
       record.expected.zero_vector = f[9][0];
-      record.splits = f[10];
-      record.flags = f[11];
-      record.half = f[12];
-      record.group = f[13];
+      record.a1 = f[10];
+      record.a2 = f[11];
+      record.flags = f[12];
+      record.half = f[13];
+      record.group = f[14];
       jobs.push_back(record);
     end
     $fclose(fd);
@@ -395,8 +410,7 @@ module tb_o_datapath;
                     want.expected.zero_vector));
     good = got == want.expected;
     results_checked++;
-    samples_checked += longint'(SAMPLE_CYCLES);
-    splits_checked += longint'(want.splits);
+    samples_checked += longint'(SAMPLES);
     if (good) begin
       results_good++;
       for (int c = 0; c < CASES; c++)
@@ -437,8 +451,6 @@ module tb_o_datapath;
     int             accept_count;
     int             done_now;
     int             done_before;
-    int             stream_deviation;
-    int             previous_splits [$];
     bit             finished;
 
     pending_t       scoreboard [$];
@@ -451,12 +463,17 @@ module tb_o_datapath;
     bit             held;
     orient_result_t held_result;
 
-    if (!$value$plusargs("vectors=%s", directory)) directory = "build/test_o/main64";
+    if (!$value$plusargs("vectors=%s", directory)) directory = "build/test_o2/main64";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("corrupt_expected=%d", corrupt_job)) corrupt_job = -1;
     if (!$value$plusargs("corrupt_write=%d", corrupt_write)) corrupt_write = -1;
     if (!$value$plusargs("corrupt_value=%d", corrupt_value)) corrupt_value = 0;
     if (!$value$plusargs("corrupt_bit=%d", corrupt_bit)) corrupt_bit = 0;
+    // Wrong timing figures, to show that the timing checks fail
+    if ($value$plusargs("keypoint_cycles=%d", keypoint_cycles))
+      $display("planted fault: %0d cycles a keypoint expected", keypoint_cycles);
+    if ($value$plusargs("latency_base=%d", latency_base))
+      $display("planted fault: idle latency base %0d expected", latency_base);
     void'($urandom(seed));
     load(directory);
     if (corrupt_job >= 0 && corrupt_job < jobs.size()) begin
@@ -493,8 +510,11 @@ module tb_o_datapath;
     stream_gap = 1'b1;
     last_accept = -1;
     accept_count = 0;
-    stream_deviation = 0;
     finished = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_interval_min[g] = 1 << 30;
+      group_interval_max[g] = 0;
+    end
     write_fire = 1'b0;
     job_fire = 1'b0;
     result_fire = 1'b0;
@@ -547,6 +567,7 @@ module tb_o_datapath;
         reset_at = -1;
         reset_left = phases[phase].reset_length;
         held = 1'b0;
+        sampler_phase = -1;
         // The next phase starts during the reset: its first job and group wait at the ports
         write_valid = 1'b0;
         job_valid = 1'b0;
@@ -567,7 +588,6 @@ module tb_o_datapath;
           stream_gap = 1'b1;
           last_accept = -1;
           accept_count = 0;
-          previous_splits.delete();
         end
       end
 
@@ -583,6 +603,7 @@ module tb_o_datapath;
       foreach (row_waits[r])
         if (row_waits[r].due == clock_edge + 1) done_now++;
       if (!job_valid && job_next < plan.end_job && jobs[job_next].wait_done <= done_now
+          && ((plan.flags & PHASE_ONE_AT_A_TIME) == 0 || scoreboard.size() == 0)
           && (job_next == plan.first_job || $urandom_range(99) >= plan.job_gap)) begin
         job_word = jobs[job_next].job;
         job_valid = 1'b1;
@@ -703,16 +724,53 @@ module tb_o_datapath;
       if (result_valid && scoreboard.size() == 0) begin
         rule(8, 1'b0, $sformatf("result index %0d with no job in flight", result.index));
       end else if (result_valid && scoreboard[0].first_valid < 0) begin
-        int latency;
+        int    latency;
+        int    wait_cycles;
+        int    start_phase;
+        job_t  want;
+        string where;
         scoreboard[0].first_valid = clock_edge + 1;
         latency = int'(clock_edge + 1 - scoreboard[0].accepted);
+        want = jobs[scoreboard[0].job];
+        wait_cycles = latency - latency_base - want.a1 - want.a2;
+        where = $sformatf("job %0d (phase %0d, index %0d), A1 %0d, A2 %0d", scoreboard[0].job,
+                          want.phase, want.job.index, want.a1, want.a2);
         if (scoreboard[0].after_reset) begin
+          // Sampling waits for the bin clear after the release
           if (latency < reset_latency_min) reset_latency_min = latency;
           if (latency > reset_latency_max) reset_latency_max = latency;
+          if (!want.flags[CASE_INVALID]) begin
+            if (wait_cycles < reset_extra_min) reset_extra_min = wait_cycles;
+            if (wait_cycles > reset_extra_max) reset_extra_max = wait_cycles;
+            check(wait_cycles >= 0 && wait_cycles <= PHASE_WAIT_MAX + BIN_CLEAR_CYCLES,
+                  $sformatf("%s, after a reset: latency %0d, expected %0d + A1 + A2 + 0..%0d",
+                            where, latency, latency_base, PHASE_WAIT_MAX + BIN_CLEAR_CYCLES));
+          end
         end else if (scoreboard[0].idle) begin
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
           latency_count++;
+          check(latency >= LATENCY_MIN && latency <= LATENCY_MAX,
+                $sformatf("%s: idle latency %0d, expected %0d to %0d", where, latency,
+                          LATENCY_MIN, LATENCY_MAX));
+          if (!want.flags[CASE_INVALID]) begin
+            // L = 551 + P + A1 + A2, and the sampler phase runs freely from the release
+            formula_count++;
+            if (wait_cycles < wait_min) wait_min = wait_cycles;
+            if (wait_cycles > wait_max) wait_max = wait_cycles;
+            check(wait_cycles >= 0 && wait_cycles <= PHASE_WAIT_MAX,
+                  $sformatf("%s: idle latency %0d, expected %0d + A1 + A2 + P, P 0..%0d",
+                            where, latency, latency_base, PHASE_WAIT_MAX));
+            start_phase = int'((scoreboard[0].accepted + longint'(wait_cycles)) % 3);
+            if (sampler_phase < 0) begin
+              sampler_phase = start_phase;
+            end else begin
+              phase_count++;
+              check(start_phase == sampler_phase,
+                    $sformatf("%s: sampling started on phase %0d of 3, earlier jobs on %0d",
+                              where, start_phase, sampler_phase));
+            end
+          end
         end
       end
       if (result_fire && scoreboard.size() != 0) begin
@@ -744,7 +802,8 @@ module tb_o_datapath;
         g = jobs[job_next].group;
         scoreboard.push_back('{job: job_next, accepted: clock_edge + 1, first_valid: -1,
                                idle: scoreboard.size() == 0 && rst_core_n,
-                               after_reset: (jobs[job_next].flags & (1 << 26)) != 0});
+                               after_reset: jobs[job_next].flags[CASE_POST_RESET]
+                                 || clock_edge + 1 < release_edge + longint'(BIN_CLEAR_CYCLES)});
         accepted++;
         if (jobs[job_next].wait_done > done_before) jobs_with_row_done++;
         if (scoreboard.size() > outstanding_max) outstanding_max = scoreboard.size();
@@ -753,36 +812,25 @@ module tb_o_datapath;
           if (stream_gap && accept_count > 0) begin
             group_breaks[g]++;
             accept_count = 0;
-            previous_splits.delete();
           end
-          // Interval k-1 -> k is the sampler time of job k-2. Two-beat cycles of the last
-          // samples of a keypoint may fall into the next interval, so the running sum of the
-          // differences is checked to stay within CARRY_LIMIT cycles below zero.
+          // The slot empties when its keypoint starts sampling, so from the third job on the
+          // interval k-1 -> k is the sampler time of job k-2, which has no gap to job k-1
           if (accept_count == 1) begin
             group_first_gap[g] = int'(clock_edge + 1 - last_accept);
-            stream_deviation = 0;
           end else if (accept_count >= 2) begin
             int interval;
-            int want;
             interval = int'(clock_edge + 1 - last_accept);
-            want = SAMPLE_CYCLES + previous_splits[previous_splits.size() - 2];
-            stream_deviation += interval - want;
             group_intervals[g]++;
             group_cycles[g] += longint'(interval);
-            group_expected[g] += longint'(want);
-            if (interval != want) group_carried[g]++;
-            if (stream_deviation < group_deviation_min[g])
-              group_deviation_min[g] = stream_deviation;
-            group_deviation_last[g] = stream_deviation;
-            check(stream_deviation <= 0 && stream_deviation >= -CARRY_LIMIT,
-                  {$sformatf("phase %0d: job %0d taken %0d cycles after the previous one, ",
-                             phase, job_next, interval),
-                   $sformatf("109 + %0d two-beat samples of job %0d, running difference %0d",
-                             want - SAMPLE_CYCLES, job_next - 2, stream_deviation)});
+            if (interval != keypoint_cycles) group_off[g]++;
+            if (interval < group_interval_min[g]) group_interval_min[g] = interval;
+            if (interval > group_interval_max[g]) group_interval_max[g] = interval;
+            check(interval == keypoint_cycles,
+                  $sformatf("phase %0d: job %0d taken %0d cycles after the previous one, %s %0d",
+                            phase, job_next, interval, "sampler time a keypoint",
+                            keypoint_cycles));
           end
           group_jobs[g]++;
-          group_splits[g] += longint'(jobs[job_next].splits);
-          previous_splits.push_back(jobs[job_next].splits);
           accept_count++;
           last_accept = clock_edge + 1;
           stream_gap = 1'b0;
@@ -826,7 +874,6 @@ module tb_o_datapath;
           stream_gap = 1'b1;
           last_accept = -1;
           accept_count = 0;
-          previous_splits.delete();
         end
       end
       if (clock_edge - phase_start > PHASE_LIMIT) begin
@@ -868,8 +915,8 @@ module tb_o_datapath;
         check(rule_checks[r] > 0, $sformatf("rule %s never checked", rule_name(r)));
       end
     end
-    $display("results checked %0d, all fields right %0d, samples %0d, two-beat samples %0d",
-             results_checked, results_good, samples_checked, splits_checked);
+    $display("results checked %0d, all fields right %0d, samples %0d", results_checked,
+             results_good, samples_checked);
     $display("%s%s", $sformatf("rows done %0d, resets %0d, jobs dropped by reset %0d, ",
                                rows_done, resets, jobs_dropped),
              $sformatf("rows dropped %0d, jobs not offered %0d, groups not offered %0d",
@@ -880,9 +927,18 @@ module tb_o_datapath;
     if (latency_count > 0)
       $display("latency, job accepted to result_valid, engine idle: %0d to %0d cycles, %0d %s",
                latency_min, latency_max, latency_count, "jobs");
+    if (formula_count > 0)
+      $display("latency rule %0d + P + A1 + A2: %0d jobs, P %0d to %0d, %0d %s", latency_base,
+               formula_count, wait_min, wait_max, phase_count,
+               "starts compared with the sampler phase");
+    check(formula_count > 0, "no idle job checked against the latency rule");
+    // More rule jobs than reset epochs puts two of them in one epoch
+    if (formula_count > resets + 1)
+      check(phase_count > 0, "no idle job start compared with the sampler phase");
     if (reset_latency_max > 0)
-      $display("latency of the first job after a reset: %0d to %0d cycles", reset_latency_min,
-               reset_latency_max);
+      $display("latency of the first job after a reset: %0d to %0d cycles, %0d + A1 + A2 + %s",
+               reset_latency_min, reset_latency_max, latency_base,
+               $sformatf("%0d to %0d", reset_extra_min, reset_extra_max));
     for (int g = 1; g < GROUPS; g++) begin
       if (group_jobs[g] == 0) continue;
       $display("%s%s%s", $sformatf("timed %-36s %0d jobs, %0d intervals, %0d cycles, ",
@@ -891,22 +947,19 @@ module tb_o_datapath;
                $sformatf("%0.3f a keypoint, %0.4f a sample, expected %0d; ",
                          real'(group_cycles[g]) / real'(group_intervals[g] > 0
                                                          ? group_intervals[g] : 1),
-                         real'(group_cycles[g]) / real'(SAMPLE_CYCLES)
+                         real'(group_cycles[g]) / real'(SAMPLES)
                            / real'(group_intervals[g] > 0 ? group_intervals[g] : 1),
-                         group_expected[g]),
-               $sformatf("%0d carried, running difference min %0d last %0d, %0d %s %0d, %s %0d",
-                         group_carried[g], group_deviation_min[g], group_deviation_last[g],
-                         group_splits[g], "two-beat samples, first gap", group_first_gap[g],
-                         "breaks", group_breaks[g]));
+                         keypoint_cycles),
+               $sformatf("intervals %0d to %0d, %0d off, first gap %0d, breaks %0d",
+                         group_interval_min[g], group_interval_max[g], group_off[g],
+                         group_first_gap[g], group_breaks[g]));
       check(group_intervals[g] > 0, $sformatf("timed group %s measured no interval",
                                               group_name(g)));
     end
     for (int c = 0; c < CASES; c++) begin
       $display("case %-50s %0d planned, %0d checked right", case_name(c), case_planned[c],
                case_hits[c]);
-      if (c == CASE_TRIPLE)
-        check(case_planned[c] == 0, "a planned sample has three distinct words in one bank");
-      else if (case_planned[c] > 0)
+      if (case_planned[c] > 0)
         check(case_hits[c] > 0, $sformatf("case %s never checked right", case_name(c)));
     end
     for (int h = 2; h <= 6; h++)
