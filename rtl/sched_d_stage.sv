@@ -193,11 +193,6 @@ module sched_d_stage
   logic signed [31:0] step_down_q;
   logic [1:0]    half_q;
 
-  logic          old_head_valid_q;
-  partial_slot_t old_head_slot_q;
-  slot_link_t    expand_link_q;
-  kp_index_t     info_keypoint_q;
-  kp_index_t     expand_keypoint_q;
   logic          bucket_empty_q;
   logic          bucket_check_q;
   logic          bucket_advance;
@@ -216,27 +211,44 @@ module sched_d_stage
   partial_slot_t expand_slot_q;
 
   // ----------------------------------------------------------------------------------------------
-  // Slots: fresh numbers first, then freed ones
+  // Slot memory: per slot its keypoint, rows issued so far (cells with bottom row below this
+  // value) and the next slot in its cell bucket, and above them the list of freed slots
   // ----------------------------------------------------------------------------------------------
+  typedef struct packed {
+    kp_index_t  keypoint;
+    logic [9:0] issued;
+    slot_link_t link;
+  } slot_word_t;
+
+  (* no_rw_check *) slot_word_t slot_memory_q [512];
+  logic          slot_write;
+  logic [8:0]    slot_write_address;
+  slot_word_t    slot_write_data;
+  logic [8:0]    slot_read_address;
+  slot_word_t    slot_read_q;
+
+  always_ff @(posedge clk_core_i) begin
+    if (slot_write) slot_memory_q[slot_write_address] <= slot_write_data;
+    slot_read_q <= slot_memory_q[slot_read_address];
+  end
+
+  // Slots: fresh numbers first, then freed ones
   logic [8:0]    fresh_q;
-  partial_slot_t recycle_q [256];
   logic [8:0]    recycle_write_q;
   logic [8:0]    recycle_read_q;
   logic          slot_available;
-  partial_slot_t slot_next_free;
+  logic          free_pending_q;
+  partial_slot_t free_pending_slot_q;
+  logic [7:0]    free_pending_index_q;
 
   assign slot_available = 32'(fresh_q) < PARTIAL_SLOTS || recycle_write_q != recycle_read_q;
-  assign slot_next_free = 32'(fresh_q) < PARTIAL_SLOTS ? fresh_q[7:0]
-                                                       : recycle_q[recycle_read_q[7:0]];
-
-  always_ff @(posedge clk_core_i) begin
-    if (slot_free_valid_i) recycle_q[recycle_write_q[7:0]] <= slot_free_i;
-  end
 
   // The next free slot and the availability are registered, so an admission does not see a
-  // slot freed in the cycle before it.
+  // slot freed in the cycle before it. A freed slot is read from the memory in the cycle before
+  // the admission.
   logic          slot_ready_q;
-  partial_slot_t slot_free_q;
+  logic          slot_fresh_q;
+  partial_slot_t slot_fresh_number_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
@@ -248,16 +260,15 @@ module sched_d_stage
     end
   end
 
-  always_ff @(posedge clk_core_i) slot_free_q <= slot_next_free;
-
-  // Per slot: keypoint, rows issued so far (cells with bottom row below this value) and the
-  // next slot in its cell bucket
-  (* ram_style = "distributed" *) kp_index_t     slot_keypoint_q [PARTIAL_SLOTS];
-  (* ram_style = "distributed" *) logic [9:0]    slot_issued_q [PARTIAL_SLOTS];
-  (* ram_style = "distributed" *) slot_link_t    slot_link_q [PARTIAL_SLOTS];
+  always_ff @(posedge clk_core_i) begin
+    slot_fresh_q        <= 32'(fresh_q) < PARTIAL_SLOTS;
+    slot_fresh_number_q <= fresh_q[7:0];
+  end
 
   // Cell buckets: slots by the lowest bottom row of their cells still to issue
   (* ram_style = "distributed" *) slot_link_t bucket_head_q [CELL_BUCKETS];
+  slot_link_t              bucket_read;
+  logic [6:0]              bucket_read_index_q;
   logic                    bucket_write;
   logic [6:0]              bucket_write_index;
   slot_link_t              bucket_write_head;
@@ -302,7 +313,6 @@ module sched_d_stage
   logic [1:0]      pipe_valid_q;
   cell_job_t [1:0] pipe_job_q;
   logic [2:0]      pipe_load_q [2];
-  logic [5:0]      pipe_top_q [2][TOP_DEPTH];
   logic [2:0]      pipe_top_write_q [2];
   logic [2:0]      pipe_top_read_q [2];
   logic [2:0]      pipe_done_q [2];
@@ -358,8 +368,14 @@ module sched_d_stage
   assign retire_pipe = pipe_done_q[0] == 3'd0;
   assign retire_top  = pipe_head_top_q[retire_pipe];
 
-  always_ff @(posedge clk_core_i) begin
-    for (int p = 0; p < 2; p++) pipe_head_top_q[p] <= pipe_top_q[p][pipe_top_read_q[p]];
+  // Tops of the cells of each pipe, in dispatch order
+  for (genvar p = 0; p < 2; p++) begin : g_pipe_top
+    logic [5:0] top_q [TOP_DEPTH];
+
+    always_ff @(posedge clk_core_i) begin
+      if (pipe_loaded[p]) top_q[pipe_top_write_q[p]] <= queue_head.top;
+      pipe_head_top_q[p] <= top_q[pipe_top_read_q[p]];
+    end
   end
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
@@ -399,12 +415,11 @@ module sched_d_stage
     end
   end
 
+  // A pipe register whose job is taken or empty takes the queue head, dispatched or not; its
+  // valid bit says whether it holds a job. This keeps the dispatch choice off its enables.
   always_ff @(posedge clk_core_i) begin
     for (int p = 0; p < 2; p++) begin
-      if (dispatch && dispatch_pipe == 1'(p)) begin
-        pipe_job_q[p] <= queue_head.job;
-        pipe_top_q[p][pipe_top_write_q[p]] <= queue_head.top;
-      end
+      if (!pipe_valid_q[p] || cell_job_ready_i[p]) pipe_job_q[p] <= queue_head.job;
     end
   end
 
@@ -630,7 +645,14 @@ module sched_d_stage
   assign camera_o     = job_q.camera;
   assign frame_o      = job_q.frame;
   assign stop_o       = run_state_q == RUN_STOPPING;
-  assign row_limit_o  = top_row_q + 10'(STRIPE_LOOKAHEAD);
+
+  // Builder row limit, registered: one cycle behind the top row, so never above the limit of
+  // the current top row while a run is open. The top row falls only at a sweep or job start,
+  // when the builder has no run, and the next run is offered two cycles later at the earliest.
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) row_limit_o <= 10'(STRIPE_LOOKAHEAD);
+    else row_limit_o <= top_row_q + 10'(STRIPE_LOOKAHEAD);
+  end
 
   assign list_done_o.camera  = job_q.camera;
   assign list_done_o.frame   = job_q.frame;
@@ -652,7 +674,6 @@ module sched_d_stage
       sweep_first_q      <= 1'b1;
       top_row_q          <= '0;
       rows_done_q        <= '0;
-      bucket_row_q       <= '0;
       rows_open_q        <= '0;
       run_valid_q        <= 1'b0;
       popped_q           <= '0;
@@ -664,13 +685,10 @@ module sched_d_stage
       later_tail_q       <= KEYPOINT_NONE;
       later_tail_angle_q <= '0;
       candidate_q        <= 1'b0;
-      slot_q             <= '0;
-      keypoint_index_q   <= '0;
       fresh_q            <= '0;
       recycle_write_q    <= '0;
       recycle_read_q     <= '0;
       loop_admit_q       <= 1'b0;
-      loop_issued_q      <= '0;
       loop_done_q        <= '0;
       queue_write_q      <= '0;
       queue_read_q       <= '0;
@@ -682,9 +700,6 @@ module sched_d_stage
       sweep_word_last_q  <= '0;
       later_word_first_q <= '0;
       later_word_last_q  <= '0;
-      old_head_valid_q   <= 1'b0;
-      old_head_slot_q    <= '0;
-      expand_link_q      <= '0;
     end else begin
       info_valid_o <= 1'b0;
       done_o       <= 1'b0;
@@ -708,9 +723,6 @@ module sched_d_stage
       if (queue_pop) queue_read_q <= queue_read_q + 6'd1;
       cells_open_q <= cells_open_q + (cells_admitted ? 12'(CELLS) : 12'd0)
                       - (retire ? 12'd1 : 12'd0);
-
-      // Cell bucket pointer follows the built rows past empty buckets
-      if (bucket_advance) bucket_row_q <= bucket_row_q + 10'd1;
 
       case (state_q)
         STATE_CLEAR: begin
@@ -739,7 +751,6 @@ module sched_d_stage
           later_word_first_q <= 8'(WORDS_PER_LINE - 1);
           later_word_last_q  <= '0;
           top_row_q      <= '0;
-          bucket_row_q   <= '0;
           candidate_q    <= 1'b0;
           current_head_q <= later_head_q;
           later_head_q   <= KEYPOINT_NONE;
@@ -753,18 +764,14 @@ module sched_d_stage
 
         STATE_DECIDE: begin
           if (flag_info_q) begin
-            keypoint_index_q <= info_keypoint_q;
             candidate_q      <= 1'b0;
             operation_q      <= OPERATION_INFO;
             state_q          <= STATE_LOAD_REQUEST;
           end else if (flag_expand_q) begin
-            slot_q           <= expand_slot_q;
-            expand_link_q    <= slot_link_q[expand_slot_q];
             candidate_q      <= 1'b0;
             operation_q      <= OPERATION_EXPAND;
             state_q          <= STATE_EXPAND_POP;
           end else if (flag_candidate_load_q) begin
-            keypoint_index_q <= current_head_q;
             operation_q      <= OPERATION_CANDIDATE;
             state_q          <= STATE_LOAD_REQUEST;
           end else if (flag_candidate_admit_q) begin
@@ -786,13 +793,11 @@ module sched_d_stage
         end
 
         STATE_EXPAND_POP: begin
-          keypoint_index_q             <= expand_keypoint_q;
           state_q                      <= STATE_LOAD_REQUEST;
         end
 
         // Sweep 1: the list of keypoints whose first cell row is the top row
         STATE_FIRST_HEAD: begin
-          keypoint_index_q <= first_data_i;
           state_q          <= STATE_FIRST_EVALUATE;
         end
         STATE_FIRST_EVALUATE: begin
@@ -825,7 +830,6 @@ module sched_d_stage
           case (operation_q)
             OPERATION_EXPAND: begin
               loop_admit_q  <= 1'b0;
-              loop_issued_q <= slot_issued_q[slot_q];
               loop_done_q   <= rows_done_q;
               state_q       <= STATE_CELLS;
             end
@@ -850,17 +854,14 @@ module sched_d_stage
           if (!slot_ready_q) begin
             state_q <= STATE_DEFER;
           end else if (admit_now) begin
-            slot_q <= slot_free_q;
             if (32'(fresh_q) < PARTIAL_SLOTS) fresh_q <= fresh_q + 9'd1;
             else recycle_read_q <= recycle_read_q + 9'd1;
             if (run_state_q == RUN_IDLE) begin
               run_state_q  <= RUN_ACTIVE;
               run_valid_q  <= 1'b1;
               rows_done_q  <= top_row_q;
-              bucket_row_q <= top_row_q;
             end
             loop_admit_q  <= 1'b1;
-            loop_issued_q <= '0;
             loop_done_q   <= run_state_q == RUN_IDLE ? top_row_q : rows_done_q;
             state_q       <= STATE_CELLS;
           end
@@ -890,17 +891,8 @@ module sched_d_stage
         STATE_CELLS_DRAIN: begin
           if (!loop_busy) state_q <= STATE_BUCKET_READ;
         end
-        STATE_BUCKET_READ: begin
-          old_head_valid_q <= bucket_head_q[remain_row_q[6:0]].valid;
-          old_head_slot_q  <= bucket_head_q[remain_row_q[6:0]].slot;
-          state_q          <= STATE_BUCKET_PUSH;
-        end
-        STATE_BUCKET_PUSH: begin
-          if (remain_q) begin
-            if (10'(remain_row_q) <= bucket_row_q) bucket_row_q <= 10'(remain_row_q);
-          end
-          state_q <= STATE_CHOOSE;
-        end
+        STATE_BUCKET_READ: state_q <= STATE_BUCKET_PUSH;
+        STATE_BUCKET_PUSH: state_q <= STATE_CHOOSE;
 
         STATE_INFO: begin
           info_valid_o <= 1'b1;
@@ -963,12 +955,142 @@ module sched_d_stage
     end
   end
 
-  // Slot lookups registered every cycle, from addresses that are stable when they are used
-  always_ff @(posedge clk_core_i) begin
-    expand_slot_q     <= bucket_head_q[bucket_index].slot;
-    info_keypoint_q   <= slot_keypoint_q[info_slot_i];
-    expand_keypoint_q <= slot_keypoint_q[expand_slot_q];
+  // Keypoint, slot and rows issued of an operation. The slot memory's output is selected by
+  // registers, so that it passes a single level of logic after the block RAM.
+  logic          keypoint_from_slot_q;
+  logic          slot_from_memory;
+  kp_index_t     keypoint_other;
+  partial_slot_t slot_other;
+
+  always_comb begin
+    keypoint_other = keypoint_index_q;
+    case (state_q)
+      STATE_DECIDE: begin
+        if (!flag_info_q && !flag_expand_q && flag_candidate_load_q) begin
+          keypoint_other = current_head_q;
+        end
+      end
+      STATE_FIRST_HEAD: keypoint_other = first_data_i;
+      default: ;
+    endcase
+    slot_other = slot_q;
+    if (state_q == STATE_DECIDE && !flag_info_q && flag_expand_q) slot_other = expand_slot_q;
+    if (cells_admitted && slot_fresh_q) slot_other = slot_fresh_number_q;
+    slot_from_memory = cells_admitted && !slot_fresh_q;
   end
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      keypoint_from_slot_q <= 1'b0;
+      keypoint_index_q     <= '0;
+      slot_q               <= '0;
+      loop_issued_q        <= '0;
+    end else begin
+      // Next state: decide with a record info request, or the expansion pop
+      keypoint_from_slot_q <= (state_q == STATE_CHOOSE && info_request_i && !loop_busy)
+                              || (state_q == STATE_DECIDE && !flag_info_q && flag_expand_q);
+      keypoint_index_q     <= keypoint_from_slot_q ? slot_read_q.keypoint : keypoint_other;
+      slot_q               <= slot_from_memory ? partial_slot_t'(slot_read_q.keypoint)
+                                               : slot_other;
+      if (state_q == STATE_EXPAND_POP) loop_issued_q <= slot_read_q.issued;
+      else if (cells_admitted) loop_issued_q <= '0;
+    end
+  end
+
+  // Slot memory read: the info slot, registered in the choose state for the decide state; the
+  // expansion slot in the decide state; the next freed slot before an admission
+  always_comb begin
+    slot_read_address = {1'b0, info_slot_i};
+    case (state_q)
+      STATE_DECIDE: begin
+        slot_read_address = flag_expand_q ? {1'b0, expand_slot_q}
+                                          : {1'b1, recycle_read_q[7:0]};
+      end
+      STATE_FIRST_POP, STATE_ADMIT: slot_read_address = {1'b1, recycle_read_q[7:0]};
+      default: ;
+    endcase
+  end
+
+  // Slot memory write: the slot's word after its cells, else a freed slot, kept in the keypoint
+  // field. A slot freed in the cycle of a push waits one cycle; slots are freed at most once a
+  // record, so at most one waits. The admission that could read it is three cycles after the
+  // push. The link field always takes the bucket head, which keeps its path free of a select.
+  always_comb begin
+    slot_write         = 1'b1;
+    slot_write_address = {1'b0, slot_q};
+    slot_write_data    = '{keypoint: keypoint_index_q, issued: loop_done_q, link: bucket_read};
+    if (state_q != STATE_BUCKET_PUSH) begin
+      if (free_pending_q) begin
+        slot_write_address       = {1'b1, free_pending_index_q};
+        slot_write_data.keypoint = kp_index_t'(free_pending_slot_q);
+      end else begin
+        slot_write               = slot_free_valid_i;
+        slot_write_address       = {1'b1, recycle_write_q[7:0]};
+        slot_write_data.keypoint = kp_index_t'(slot_free_i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      free_pending_q <= 1'b0;
+    end else begin
+      free_pending_q <= state_q == STATE_BUCKET_PUSH ? free_pending_q || slot_free_valid_i
+                                                     : free_pending_q && slot_free_valid_i;
+    end
+  end
+
+  always_ff @(posedge clk_core_i) begin
+    if (slot_free_valid_i) begin
+      free_pending_slot_q  <= slot_free_i;
+      free_pending_index_q <= recycle_write_q[7:0];
+    end
+  end
+
+  // Cell bucket pointer: follows the built rows past empty buckets, starts at the top row of a
+  // run, and moves back to a lower bucket pushed to. Whether the pushed bucket is lower is
+  // compared in the read state, for the pointer with and without a step in that state.
+  logic [9:0] bucket_row_d;
+  logic       push_lower_q;
+  logic       push_lower_stepped_q;
+  logic       push_stepped_q;
+
+  always_ff @(posedge clk_core_i) begin
+    push_lower_q         <= remain_q && 10'(remain_row_q) <= bucket_row_q;
+    push_lower_stepped_q <= remain_q && 11'(remain_row_q) <= 11'(bucket_row_q) + 11'd1;
+    push_stepped_q       <= bucket_advance;
+  end
+
+  always_comb begin
+    bucket_row_d = bucket_row_q;
+    if (bucket_advance) bucket_row_d = bucket_row_q + 10'd1;
+    case (state_q)
+      STATE_SWEEP_START: bucket_row_d = '0;
+      STATE_ADMIT: if (admit_now && run_state_q == RUN_IDLE) bucket_row_d = top_row_q;
+      STATE_BUCKET_PUSH: begin
+        if (push_stepped_q ? push_lower_stepped_q : push_lower_q) bucket_row_d = 10'(remain_row_q);
+      end
+      default: ;
+    endcase
+  end
+
+  // Bucket head lookup, one read port from a registered address: the pointer's bucket,
+  // registered every cycle, and in the push state the bucket pushed to, whose head becomes the
+  // slot's link. The registered values of the push state are not used, since the push stops
+  // the next check.
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      bucket_row_q      <= '0;
+      bucket_read_index_q <= '0;
+    end else begin
+      bucket_row_q      <= bucket_row_d;
+      bucket_read_index_q <= state_q == STATE_BUCKET_READ ? remain_row_q[6:0] : bucket_row_d[6:0];
+    end
+  end
+
+  assign bucket_read = bucket_head_q[bucket_read_index_q];
+
+  always_ff @(posedge clk_core_i) expand_slot_q <= bucket_read.slot;
 
   // The bucket pointer moves on a registered emptiness check, taken only when neither the
   // pointer nor any bucket changed in the cycle of the check.
@@ -982,7 +1104,7 @@ module sched_d_stage
       bucket_empty_q <= 1'b0;
       bucket_check_q <= 1'b0;
     end else begin
-      bucket_empty_q <= !bucket_head_q[bucket_index].valid;
+      bucket_empty_q <= !bucket_read.valid;
       bucket_check_q <= !bucket_touch;
     end
   end
@@ -991,7 +1113,7 @@ module sched_d_stage
   always_comb begin
     bucket_write       = 1'b0;
     bucket_write_index = bucket_index;
-    bucket_write_head  = expand_link_q;
+    bucket_write_head  = slot_read_q.link;
     case (state_q)
       STATE_CLEAR: begin
         bucket_write       = 1'b1;
@@ -1010,19 +1132,6 @@ module sched_d_stage
 
   always_ff @(posedge clk_core_i) begin
     if (bucket_write) bucket_head_q[bucket_write_index] <= bucket_write_head;
-  end
-
-  // Slot tables
-  always_ff @(posedge clk_core_i) begin
-    if (cells_admitted) begin
-      slot_keypoint_q[slot_free_q] <= keypoint_index_q;
-    end
-    if (state_q == STATE_BUCKET_PUSH) begin
-      slot_issued_q[slot_q] <= loop_done_q;
-      if (remain_q) begin
-        slot_link_q[slot_q] <= '{valid: old_head_valid_q, slot: old_head_slot_q};
-      end
-    end
   end
 
   // Geometry of the loaded keypoint: cell offsets -15 (sc S + sc C), 10 sc S and

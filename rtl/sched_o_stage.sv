@@ -220,7 +220,14 @@ module sched_o_stage
   // ----------------------------------------------------------------------------------------------
   assign flight_head = flight_q[flight_read_q];
   assign frontier_o  = flight_count_q != 3'd0 ? 10'(flight_head.bottom) : bucket_next_q;
-  assign row_limit_o = frontier_o + 10'(STRIPE_LOOKAHEAD - ORIENT_ROW_SPAN);
+
+  // Builder row limit, registered: one cycle behind the frontier, which does not fall within a
+  // job. At a job's start the run is offered with the new frontier, and the builder requests its
+  // first row in the cycle after it takes the run, when the limit has followed.
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) row_limit_o <= 10'(STRIPE_LOOKAHEAD - ORIENT_ROW_SPAN);
+    else row_limit_o <= frontier_o + 10'(STRIPE_LOOKAHEAD - ORIENT_ROW_SPAN);
+  end
 
   // ----------------------------------------------------------------------------------------------
   // Memory ports

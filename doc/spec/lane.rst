@@ -153,7 +153,11 @@ reported its row done, with at most four jobs in flight.
 The frontier ``F`` is the bottom row of the oldest keypoint in flight, or the next bucket row
 when none is in flight. Every keypoint not yet oriented has its bottom row at ``F`` or below it
 in the frame, so its window starts at ``F - 41`` or lower. The O builder's row limit is
-``F + 2``, which keeps those rows in the stripe.
+``F + 2``, which keeps those rows in the stripe. The limit is registered, so the builder sees
+``F + 2`` of the cycle before. ``F`` does not fall within a job, so the registered limit is
+never above the current one. ``F`` falls at the start of a job, in the cycle the run is
+offered, and the builder requests its first row in the cycle after it takes the run, when the
+limit has followed.
 
 For each result, in job order, the stage looks up the cosine and sine of the angle (Descriptor
 step 2), forms ``sc C`` and ``sc S`` with two multipliers, computes the keypoint's first row and
@@ -188,9 +192,16 @@ room for 16. A keypoint load takes 11 cycles and the 16 cells 19.
 The queue feeds the two pipes. A cell goes to the pipe with fewer cells accepted or waiting,
 pipe 1 on a tie, with at most four a pipe. When a cell's result is taken by the partial store,
 its top row's counter counts down. The top row ``t`` advances when its counter is 0 and no
-keypoint remains to be admitted at ``t``. The D builder's row limit is ``t + 43``. When no cell
-is open and the builder has not reached ``t``, the run is stopped and the next admission starts
-a new run at its own row, so rows without windows are skipped.
+keypoint remains to be admitted at ``t``. The D builder's row limit is ``t + 43``, registered,
+so the builder sees ``t + 43`` of the cycle before. ``t`` moves up one row at a time within a
+sweep, so the registered limit is never above the current one and at most one row below it.
+``t`` falls only at the start of a sweep or a job, when the builder has no run, and the next run
+is offered two cycles later at the earliest. When no cell is open and the builder has not
+reached ``t``, the run is stopped and the next admission starts a new run at its own row, so
+rows without windows are skipped.
+
+A pipe's job register whose job was taken, or that holds none, loads the queue head in every
+cycle, so ``cell_job_o`` may change while its valid bit is low.
 
 A sweep ends when every keypoint of the sweep has been admitted or deferred and every admitted
 cell is done. The builder is then stopped. If keypoints were deferred, the next sweep starts at
@@ -209,12 +220,20 @@ keypoint store              2048 x 26     3 EBR    angle and list link, per cont
 first-row lists             1024 x 10     1 EBR    D list heads, per context and row
 O buckets                   512 x 10      1 EBR    O list heads by bottom row
 cosine table                1024 x 16     1 EBR    ``C(t)``, two read ports
-slot tables                 192 x 29      LUT RAM  keypoint, rows issued, bucket link
+slot memory                 512 x 29      1 EBR    slot words and freed slots
 cell bucket heads           128 x 9       LUT RAM  slot lists by bottom row
 top counters                64 x 10       LUT RAM  open cells by top row
 issue queue                 32 x 85       LUT RAM  cell jobs with their top rows
-freed slots                 256 x 8       LUT RAM  slots returned by the normalizer
 ==========================  ============  =======  ============================================
+
+The slot memory holds one word for each of slots 0 to 255 and, at addresses 256 to 511, the list
+of slots freed by the normalizer. Its read is registered and serves one request a cycle. The
+record information of a slot is read in the cycle its request is chosen, a slot to be expanded
+in the cycle the expansion is decided, and the next freed slot in the cycle before an admission.
+A slot's word is written after its cells have been run, and a freed slot in the cycle it is
+freed, or one cycle later when that cycle writes a slot's word. Slots are freed at most once a
+record, so at most one freed slot waits. The cell bucket heads have one read port, for the
+pointer's bucket, and for the bucket a slot is pushed to in the cycle of the push.
 
 After a reset the O stage clears the bucket and list heads (1,024 cycles) and the D stage its
 counters and cell bucket heads (128 cycles) before the lane takes a job.
@@ -407,7 +426,7 @@ The resources and the maximum frequency of each unit are listed below.
 ==================  ======  =====  =====  ======  ====  ======  ===============  ===============
 Unit                LUT4    CCU2C  FF     DPR16   EBR   MULT    Fmax, seed 1     Fmax, seed 2
 ==================  ======  =====  =====  ======  ====  ======  ===============  ===============
-``cell_scheduler``  2,675   691    2,341  300     6     4       155.9 MHz        153.5 MHz
+``cell_scheduler``  2,064   691    2,256  104     7     4       150.3 MHz        156.9 MHz
 ``stripe_builder``  380     115    715    0       2     0       183.4 MHz        181.8 MHz
 ``partial_store``   705     17     507    56      12    0       178.9 MHz        181.5 MHz
 ``normalizer``      719     86     484    8       1     1       155.7 MHz        149.9 MHz
