@@ -57,14 +57,14 @@ module dispatcher
   output buffer_t                             scan_buffer_o,
   output kp_index_t                           scan_index_o,
   output logic                                scan_read_o,
+  input  logic                                scan_ready_i,
   input  list_entry_t                         scan_entry_i,
   input  logic                                scan_mark_i,
 
   input  stream_word_t                        parser_packet_i,
   input  logic                                parser_valid_i,
   output logic                                parser_ready_o,
-  input  logic                                parser_latency_valid_i,
-  input  timestamp_t                          parser_latency_i,
+  input  logic                                parser_done_i,
   input  stream_word_t                        reply_i,
   input  logic                                reply_valid_i,
   output logic                                reply_ready_o,
@@ -102,21 +102,24 @@ module dispatcher
 
   localparam int unsigned GUARD_BITS = $clog2(ABORT_GUARD + 1);
   localparam int unsigned MERGE_SOURCES = LANES + 4;   // lanes, abort scan, parser, reply, event
+  localparam int unsigned LATENCY_SOURCES = LANES + 2;    // parser, lanes, abort scan
+  localparam int unsigned PARSER_END      = LIST_BUFFERS;  // end memory entry of the parser
+
+  logic                       job_take;
+  logic [LATENCY_SOURCES-1:0] latency_pending_q;
 
   // ----------------------------------------------------------------------------------------------
   // Buffer table
   // ----------------------------------------------------------------------------------------------
   buffer_state_e  state_q      [LIST_BUFFERS];
-  lane_job_t      job_q        [LIST_BUFFERS];
-  camera_t        job_camera_q [LIST_BUFFERS];   // copies of job_q fields for the slot lookup
+  camera_t        job_camera_q [LIST_BUFFERS];   // job fields for the slot lookup
   slot_t          job_slot_q   [LIST_BUFFERS];
-  timestamp_t     end_q        [LIST_BUFFERS];
   logic           lane_q       [LIST_BUFFERS];   // lane of a running or lane-aborted job
   logic           in_lane_q    [LIST_BUFFERS];   // aborted from a lane, not from waiting
   logic           frame_na_q   [LIST_BUFFERS];   // aborting with FRAME_NA, else ABORTED
   logic           finished_q   [LIST_BUFFERS];   // aborting after its LIST_DONE: release only
   logic [LIST_BUFFERS-1:0] list_done_seen_q;     // the lane's LIST_DONE is committed
-  frame_t         job_frame_q  [LIST_BUFFERS];   // copy of job_q frame for the packet match
+  frame_t         job_frame_q  [LIST_BUFFERS];   // job frame for the packet match
   logic [LIST_BUFFERS-1:0] older_q [LIST_BUFFERS];  // older_q[b][x]: x waits longer than b
 
   logic [LIST_BUFFERS-1:0] slot_ok_q;               // frame committed, one cycle late
@@ -148,12 +151,14 @@ module dispatcher
     end
   end
 
-  // slot state of each buffer's frame, cleared for the cycle in which a new job arrives; the
-  // flags are laid out eight slots a camera so that {camera, slot} indexes them
-  logic [CAMERAS*8-1:0]    slot_ready_flat;
-  logic [CAMERAS*8-1:0]    slot_failed_flat;
-  logic [LIST_BUFFERS-1:0] slot_ready_now;
-  logic [LIST_BUFFERS-1:0] slot_failed_now;
+  // slot state of each buffer's frame, looked up for one buffer a cycle in turn and cleared
+  // for the cycle in which a new job arrives; the flags are laid out eight slots a camera so
+  // that {camera, slot} indexes them
+  logic [CAMERAS*8-1:0] slot_ready_flat;
+  logic [CAMERAS*8-1:0] slot_failed_flat;
+  buffer_t              look_q;
+  logic                 look_ready;
+  logic                 look_failed;
 
   always_comb begin
     slot_ready_flat  = '0;
@@ -162,25 +167,24 @@ module dispatcher
       slot_ready_flat[8*c +: RING_SLOTS]  = slot_ready_i[c];
       slot_failed_flat[8*c +: RING_SLOTS] = slot_failed_i[c];
     end
-  end
-
-  for (genvar b = 0; b < int'(LIST_BUFFERS); b++) begin : g_slot
-    assign slot_ready_now[b]  = slot_ready_flat[{job_camera_q[b], job_slot_q[b]}];
-    assign slot_failed_now[b] = slot_failed_flat[{job_camera_q[b], job_slot_q[b]}];
+    look_ready  = slot_ready_flat[{job_camera_q[look_q], job_slot_q[look_q]}];
+    look_failed = slot_failed_flat[{job_camera_q[look_q], job_slot_q[look_q]}];
   end
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
+      look_q     <= '0;
       slot_ok_q  <= '0;
       slot_bad_q <= '0;
     end else begin
+      look_q <= (look_q == buffer_t'(LIST_BUFFERS - 1)) ? '0 : look_q + 1'b1;
       for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
-        if (job_valid_i && job_i.list_buffer == buffer_t'(b)) begin
+        if (job_take && job_i.list_buffer == buffer_t'(b)) begin
           slot_ok_q[b]  <= 1'b0;
           slot_bad_q[b] <= 1'b0;
-        end else begin
-          slot_bad_q[b] <= slot_failed_now[b];
-          slot_ok_q[b]  <= slot_ready_now[b] && !slot_failed_now[b];
+        end else if (look_q == buffer_t'(b)) begin
+          slot_bad_q[b] <= look_failed;
+          slot_ok_q[b]  <= look_ready && !look_failed;
         end
       end
     end
@@ -208,11 +212,15 @@ module dispatcher
   logic [LANES-1:0]      accept;
   logic [LANES-1:0]      stage_empty;
   logic [LANES-1:0]      lane_aborting;
+  lane_job_t             offer_job_q;       // job of offer_buffer_q
+  lane_job_t             scan_job_q;        // job of scan_buffer_q
+  lane_job_t             job_read;          // job memory output
+  logic                  offer_load;
 
   assign accept = offer_q & lane_job_ready_i & ~lane_reset_i & ~blocked_q;
 
   for (genvar l = 0; l < int'(LANES); l++) begin : g_lane_out
-    assign lane_job_o[l]       = job_q[offer_buffer_q];
+    assign lane_job_o[l]       = offer_job_q;
     assign lane_job_valid_o[l] = offer_q[l] && !lane_reset_i[l] && !blocked_q[l];
   end
 
@@ -272,7 +280,7 @@ module dispatcher
     end
   end
 
-  assign scan_job    = job_q[scan_buffer_q];
+  assign scan_job    = scan_job_q;
   always_comb begin
     if (frame_na_q[scan_buffer_q]) scan_status = STATUS_FRAME_NA;
     else                           scan_status = STATUS_ABORTED;
@@ -326,6 +334,7 @@ module dispatcher
       scan_index_q    <= '0;
       scan_word_q     <= '0;
       scan_keypoint_q <= '0;
+      scan_job_q      <= '0;
     end else begin
       unique case (scan_state_q)
         SCAN_IDLE: begin
@@ -336,13 +345,14 @@ module dispatcher
           end
         end
         SCAN_START: begin
+          scan_job_q <= job_read;
           if (finished_q[scan_buffer_q]) scan_state_q <= SCAN_RELEASE;
           else                           scan_state_q <= SCAN_READ;
         end
         SCAN_READ: begin
           scan_word_q  <= '0;
           if (scan_index_q >= scan_job.count) scan_state_q <= SCAN_DONE;
-          else                                scan_state_q <= SCAN_WAIT;
+          else if (scan_ready_i)              scan_state_q <= SCAN_WAIT;
         end
         SCAN_WAIT: scan_state_q <= SCAN_CHECK;
         SCAN_CHECK: begin
@@ -376,11 +386,37 @@ module dispatcher
   end
 
   // ----------------------------------------------------------------------------------------------
+  // Job memory: the jobs and their list end times in distributed RAM. The job is read into the
+  // offer register, or into the scan register in SCAN_START, which goes first. The read
+  // address comes straight from registers.
+  // ----------------------------------------------------------------------------------------------
+  lane_job_t  job_memory_q [8];
+  timestamp_t end_memory_q [8];
+  buffer_t    job_read_buffer;
+
+  // the parser's end time, for a list that never reaches a lane, goes to an entry of its own
+  always_ff @(posedge clk_core_i) begin
+    if (job_take) job_memory_q[job_i.list_buffer] <= job_i;
+    if (job_take || parser_done_i) begin
+      end_memory_q[parser_done_i ? buffer_t'(PARSER_END) : job_i.list_buffer] <= job_end_i;
+    end
+  end
+
+  assign offer_load      = (scan_state_q != SCAN_START) && (offer_q == '0) && oldest_valid_q
+                           && eligible[oldest_buffer_q];
+  assign job_read_buffer = (scan_state_q == SCAN_START) ? scan_buffer_q : oldest_buffer_q;
+  assign job_read        = job_memory_q[job_read_buffer];
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i)   offer_job_q <= '0;
+    else if (offer_load) offer_job_q <= job_read;
+  end
+
+  // ----------------------------------------------------------------------------------------------
   // Lane packets as they complete in the staging FIFOs
   // ----------------------------------------------------------------------------------------------
   logic [LIST_BUFFERS-1:0] list_done_now;
-  logic [LIST_BUFFERS-1:0] record_match [LANES];
-  logic [LIST_BUFFERS-1:0] done_match [LANES];
+  logic [LIST_BUFFERS-1:0] job_match [LANES];
   logic [LANES-1:0]        done_take;
 
   for (genvar l = 0; l < int'(LANES); l++) begin : g_track
@@ -392,6 +428,7 @@ module dispatcher
     logic         mark_q;
     buffer_t      mark_buffer_q;
     kp_index_t    mark_index_q;
+    logic         done_q;
     stream_word_t word;
     logic         take;
     buffer_t      record_buffer;
@@ -399,25 +436,28 @@ module dispatcher
     assign word = lane_packet_i[l];
     assign take = lane_packet_valid_i[l] && lane_packet_ready_o[l] && !blocked_q[l];
 
-    // the lane's running job of the packet: camera and frame tell its two jobs apart
+    // The lane's job of the packet: camera and frame tell its two jobs apart. A RECORD is
+    // matched at its last word, a LIST_DONE in the cycle after its last word, both on the
+    // registered camera and frame. A job that a lane reset turned to aborting in that cycle
+    // still matches, since the lane's words are no longer taken after it.
     always_comb begin
       record_buffer = '0;
       for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
-        record_match[l][b] = (state_q[b] == BUFFER_RUNNING) && (lane_q[b] == 1'(l))
-                             && (job_camera_q[b] == camera_q) && (job_frame_q[b] == frame_q);
-        done_match[l][b]   = (state_q[b] == BUFFER_RUNNING) && (lane_q[b] == 1'(l))
-                             && (job_camera_q[b] == camera_q)
-                             && (job_frame_q[b] == word.data[15:0]);
-        if (record_match[l][b]) record_buffer = buffer_t'(b);
+        job_match[l][b] = ((state_q[b] == BUFFER_RUNNING)
+                           || (state_q[b] == BUFFER_ABORTING && in_lane_q[b]))
+                          && (lane_q[b] == 1'(l))
+                          && (job_camera_q[b] == camera_q) && (job_frame_q[b] == frame_q);
+        if (job_match[l][b]) record_buffer = buffer_t'(b);
       end
     end
 
-    assign done_take[l] = take && word.last && !record_q && (position_q == 5'd1);
+    assign done_take[l] = done_q;
 
     always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
       if (!rst_core_n_i) begin
         position_q    <= '0;
         record_q      <= 1'b0;
+        done_q        <= 1'b0;
         frame_q       <= '0;
         camera_q      <= '0;
         index_q       <= '0;
@@ -433,14 +473,15 @@ module dispatcher
             record_q <= (word.data[31:24] == PACKET_RECORD);
             camera_q <= word.data[17:16];
           end
-          if (position_q == 5'd1 && record_q) frame_q  <= word.data[31:16];
+          if (position_q == 5'd1) frame_q <= record_q ? word.data[31:16] : word.data[15:0];
           if (position_q == 5'd2 && record_q) camera_q <= word.data[1:0];
           if (position_q == 5'd4 && record_q) index_q  <= word.data[25:16];
         end
         if (lane_reset_i[l]) position_q <= '0;
+        done_q <= take && word.last && !record_q && (position_q == 5'd1);
 
         // a record is marked once its last word is in
-        mark_q        <= take && word.last && record_q && (|record_match[l]);
+        mark_q        <= take && word.last && record_q && (|job_match[l]);
         mark_buffer_q <= record_buffer;
         mark_index_q  <= index_q;
       end
@@ -454,7 +495,7 @@ module dispatcher
   always_comb begin
     list_done_now = '0;
     for (int l = 0; l < int'(LANES); l++) begin
-      if (done_take[l]) list_done_now = list_done_now | done_match[l];
+      if (done_take[l]) list_done_now = list_done_now | job_match[l];
     end
   end
 
@@ -474,16 +515,12 @@ module dispatcher
 
   logic alive_q;
 
-  assign job_ready_o = alive_q;
-
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
       for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
-        state_q[b]    <= BUFFER_FREE;
-        job_q[b]        <= '0;
+        state_q[b]      <= BUFFER_FREE;
         job_camera_q[b] <= '0;
         job_slot_q[b]   <= '0;
-        end_q[b]      <= '0;
         lane_q[b]     <= 1'b0;
         in_lane_q[b]  <= 1'b0;
         frame_na_q[b] <= 1'b0;
@@ -506,14 +543,12 @@ module dispatcher
 
       // allocation and filled lists
       if (alloc_take_i) state_q[alloc_buffer_o] <= BUFFER_FILLING;
-      if (job_valid_i) begin
-        state_q[job_i.list_buffer] <= BUFFER_WAITING;
-        job_q[job_i.list_buffer]        <= job_i;
+      if (job_take) begin
+        state_q[job_i.list_buffer]      <= BUFFER_WAITING;
         job_camera_q[job_i.list_buffer] <= job_i.camera;
         job_frame_q[job_i.list_buffer]  <= job_i.frame;
         job_slot_q[job_i.list_buffer]   <= job_i.slot;
-        end_q[job_i.list_buffer]   <= job_end_i;
-        older_q[job_i.list_buffer] <= waiting;
+        older_q[job_i.list_buffer]      <= waiting;
         for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
           older_q[b][job_i.list_buffer] <= 1'b0;
         end
@@ -536,7 +571,7 @@ module dispatcher
         offer_q                 <= '0;
       end else if (offer_q != '0 && failing[offer_buffer_q]) begin
         offer_q <= '0;
-      end else if (offer_q == '0 && oldest_valid_q && eligible[oldest_buffer_q]) begin
+      end else if (offer_load) begin
         offer_buffer_q <= oldest_buffer_q;
         if (lane_job_ready_i[0] && !blocked_q[0] && !lane_reset_i[0]) begin
           offer_q <= 2'b01;
@@ -547,7 +582,7 @@ module dispatcher
 
       // LIST_DONE of a running job committed
       list_done_seen_q <= list_done_seen_q | list_done_now;
-      if (job_valid_i) list_done_seen_q[job_i.list_buffer] <= 1'b0;
+      if (job_take) list_done_seen_q[job_i.list_buffer] <= 1'b0;
 
       // lane completion
       for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
@@ -572,6 +607,11 @@ module dispatcher
           if (guard_q[l] != '0) guard_q[l] <= guard_q[l] - 1'b1;
           if (blocked_q[l] && guard_q[l] == '0 && !lane_aborting[l]) blocked_q[l] <= 1'b0;
         end
+      end
+
+      // a LIST_DONE taken in the cycle of the lane reset is matched in the next
+      for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
+        if (state_q[b] == BUFFER_ABORTING && list_done_now[b]) finished_q[b] <= 1'b1;
       end
 
       // end of an abort scan
@@ -635,56 +675,63 @@ module dispatcher
   );
 
   // ----------------------------------------------------------------------------------------------
-  // List latency, one report a cycle
+  // List latency, one report a cycle. Each report keeps the time of its event and the entry of
+  // its list end in the end memory, and one subtractor takes the difference as the report is
+  // served, the parser's first. A buffer takes no new job while a report is pending
+  // (job_ready_o), so its end time stays in place until then, and the parser ends its next
+  // list at least four cycles after its last.
   // ----------------------------------------------------------------------------------------------
-  localparam int unsigned LATENCY_SOURCES = LANES + 2;   // lanes, abort scan, parser
-
-  logic [LATENCY_SOURCES-1:0] latency_pending_q;
-  timestamp_t                 latency_value_q [LATENCY_SOURCES];
   logic [LATENCY_SOURCES-1:0] latency_fire;
-  timestamp_t                 latency_fire_value [LATENCY_SOURCES];
+  timestamp_t                 fire_time_q [LATENCY_SOURCES];
+  buffer_t                    fire_buffer_q [LATENCY_SOURCES];
+  buffer_t                    fire_buffer [LATENCY_SOURCES];
   logic                       latency_serve_valid;
-  logic [1:0]                 latency_serve;
+  timestamp_t                 serve_time;
+  buffer_t                    serve_buffer;
+  logic [LATENCY_SOURCES-1:0] serve_one;
   logic                       latency_valid_q;
   timestamp_t                 latency_q;
 
   always_comb begin
+    latency_fire[0] = parser_done_i;
+    fire_buffer[0]  = buffer_t'(PARSER_END);
     for (int l = 0; l < int'(LANES); l++) begin
-      latency_fire[l]       = d_done_valid_i[l];
-      latency_fire_value[l] = time_i - end_q[d_done_job_i[l].list_buffer];
+      latency_fire[1+l] = d_done_valid_i[l];
+      fire_buffer[1+l]  = d_done_job_i[l].list_buffer;
     end
-    latency_fire[LANES]         = release_done;
-    latency_fire_value[LANES]   = time_i - end_q[scan_buffer_q];
-    latency_fire[LANES+1]       = parser_latency_valid_i;
-    latency_fire_value[LANES+1] = parser_latency_i;
+    latency_fire[LANES+1] = release_done;
+    fire_buffer[LANES+1]  = scan_buffer_q;
 
-    latency_serve_valid = 1'b0;
-    latency_serve       = '0;
-    for (int s = int'(LATENCY_SOURCES) - 1; s >= 0; s--) begin
-      if (latency_pending_q[s]) begin
-        latency_serve_valid = 1'b1;
-        latency_serve       = 2'(s);
-      end
+    // lowest pending source first
+    serve_one = latency_pending_q & ~(latency_pending_q - 1'b1);
+    latency_serve_valid = |latency_pending_q;
+    serve_time   = '0;
+    serve_buffer = '0;
+    for (int s = 0; s < int'(LATENCY_SOURCES); s++) begin
+      serve_time   = serve_time | (fire_time_q[s] & {$bits(timestamp_t){serve_one[s]}});
+      serve_buffer = serve_buffer | (fire_buffer_q[s] & {$bits(buffer_t){serve_one[s]}});
     end
   end
+
+  assign job_ready_o = alive_q && (latency_pending_q[LATENCY_SOURCES-1:1] == '0);
+  assign job_take    = job_valid_i && job_ready_o;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
       latency_pending_q <= '0;
       latency_valid_q   <= 1'b0;
-      latency_q         <= '0;
-      for (int s = 0; s < int'(LATENCY_SOURCES); s++) latency_value_q[s] <= '0;
     end else begin
-      latency_valid_q <= latency_serve_valid;
-      if (latency_serve_valid) begin
-        latency_q                        <= latency_value_q[latency_serve];
-        latency_pending_q[latency_serve] <= 1'b0;
-      end
-      for (int s = 0; s < int'(LATENCY_SOURCES); s++) begin
-        if (latency_fire[s]) begin
-          latency_pending_q[s] <= 1'b1;
-          latency_value_q[s]   <= latency_fire_value[s];
-        end
+      latency_valid_q   <= latency_serve_valid;
+      latency_pending_q <= (latency_pending_q & ~serve_one) | latency_fire;
+    end
+  end
+
+  always_ff @(posedge clk_core_i) begin
+    if (latency_serve_valid) latency_q <= serve_time - end_memory_q[serve_buffer];
+    for (int s = 0; s < int'(LATENCY_SOURCES); s++) begin
+      if (latency_fire[s]) begin
+        fire_time_q[s]   <= time_i;
+        fire_buffer_q[s] <= fire_buffer[s];
       end
     end
   end

@@ -51,6 +51,7 @@ module host_event
   logic [SOURCES-1:0] taken;
   logic               pick_valid;
   logic [4:0]         pick;
+  frame_t             pick_frame;
   event_e             code;
   camera_t            camera;
 
@@ -73,6 +74,14 @@ module host_event
 
   assign pick       = visit_q;
   assign pick_valid = |(pending_q & visit_mask_q);
+
+  // frame of the visited source, an AND-OR on the one-hot pointer
+  always_comb begin
+    pick_frame = '0;
+    for (int s = 0; s < int'(SOURCES); s++) begin
+      pick_frame = pick_frame | (frame_q[s] & {$bits(frame_t){visit_mask_q[s]}});
+    end
+  end
   assign taken      = (!sending_q) ? (pending_q & visit_mask_q) : '0;
 
   // event code and camera of the source being sent
@@ -123,7 +132,7 @@ module host_event
       end else if (!sending_q && pick_valid) begin
         sending_q       <= 1'b1;
         source_q        <= pick;
-        send_frame_q    <= frame_q[pick];
+        send_frame_q    <= pick_frame;
         send_camera_q   <= refused_camera_q;
         pending_q[pick] <= 1'b0;
       end

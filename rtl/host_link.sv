@@ -510,8 +510,7 @@ module host_link
   logic         job_ready;
   lane_job_t    job;
   timestamp_t   job_end;
-  logic         parser_latency_valid;
-  timestamp_t   parser_latency;
+  logic         parser_done;
 
   list_parser u_parser (
     .clk_core_i             (clk_core_i),
@@ -545,13 +544,13 @@ module host_link
     .job_o                  (job),
     .job_end_o              (job_end),
     .keypoint_o             (keypoint_in),
-    .latency_valid_o        (parser_latency_valid),
-    .latency_o              (parser_latency)
+    .done_o                 (parser_done)
   );
 
   buffer_t     scan_buffer;
   kp_index_t   scan_index;
   logic        scan_read;
+  logic        scan_ready;
   list_entry_t scan_entry;
   logic        scan_mark;
   logic        mark_lost;
@@ -575,6 +574,7 @@ module host_link
     .scan_buffer_i  (scan_buffer),
     .scan_index_i   (scan_index),
     .scan_read_i    (scan_read),
+    .scan_ready_o   (scan_ready),
     .scan_entry_o   (scan_entry),
     .scan_mark_o    (scan_mark),
     .mark_valid_i   (mark_valid),
@@ -618,13 +618,13 @@ module host_link
     .scan_buffer_o          (scan_buffer),
     .scan_index_o           (scan_index),
     .scan_read_o            (scan_read),
+    .scan_ready_i           (scan_ready),
     .scan_entry_i           (scan_entry),
     .scan_mark_i            (scan_mark),
     .parser_packet_i        (parser_packet),
     .parser_valid_i         (parser_valid),
     .parser_ready_o         (parser_ready),
-    .parser_latency_valid_i (parser_latency_valid),
-    .parser_latency_i       (parser_latency),
+    .parser_done_i          (parser_done),
     .reply_i                (reply),
     .reply_valid_i          (reply_valid),
     .reply_ready_o          (reply_ready),

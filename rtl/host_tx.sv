@@ -57,15 +57,13 @@ module host_tx
     end
   end
 
-  // granted source
+  // granted source, an AND-OR on the one-hot grant
   always_comb begin
-    word       = core_word_i;
+    word       = core_word_i & {$bits(stream_word_t){grant_q[0]}};
     word_valid = grant_q[0] && core_valid_i;
     for (int s = 0; s < int'(LINE_SOURCES); s++) begin
-      if (grant_q[s+1]) begin
-        word       = line_i[s];
-        word_valid = line_valid_i[s];
-      end
+      word       = word | (line_i[s] & {$bits(stream_word_t){grant_q[s+1]}});
+      word_valid = word_valid | (line_valid_i[s] && grant_q[s+1]);
     end
   end
 

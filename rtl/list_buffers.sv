@@ -2,13 +2,20 @@
 // list_buffers.sv : five keypoint list buffers and record marks
 // ------------------------------------------------------------------------------------------------
 
-// Each buffer is 1024 x 54 bits (three DP16KD), written by the list parser and read by the
-// lane that runs its job or by the abort scan, two cycles after the address. The record-sent
-// marks of all buffers share one 8K x 1 memory. The parser clears an entry's mark when it
-// writes the entry, and the marks of each lane's records are queued one deep, which is enough
-// because a lane completes at most one record every 21 cycles. A buffer is filled before its job starts and an
-// aborted buffer is no longer written, so no read ever meets a write of the same entry: the
-// memories carry no_rw_check to spare yosys the collision bypass logic.
+// Specification, section Host link. Each buffer is 1024 x 54 bits (three DP16KD), written by the
+// list parser and read by the lane that runs its job or by the abort scan, two cycles after the
+// address. Port B of every buffer serves lane 0 and port A the parser's writes, lane 1 and the
+// abort scan. A port that does not read clears its output register (synchronous reset of the
+// DP16KD), so the lane 0 data is a plain OR of the five B outputs and the lane 1 and scan data
+// an OR of the five A outputs. A buffer is read by at most one lane at a time, since it runs in
+// one lane only, and the scan reads only in cycles without a lane 1 read (scan_ready_o).
+//
+// The record-sent marks of all buffers share one 8K x 1 memory. The parser clears an entry's
+// mark when it writes the entry, and the marks of each lane's records are queued one deep,
+// which is enough because a lane completes at most one record every 21 cycles. A buffer is
+// filled before its job starts and an aborted buffer is no longer written, so no read ever
+// meets a write of the same entry: the memories carry no_rw_check to spare yosys the collision
+// bypass logic.
 module list_buffers
   import surf_pkg::*;
   import host_pkg::*;
@@ -30,6 +37,7 @@ module list_buffers
   input  buffer_t                  scan_buffer_i,
   input  kp_index_t                scan_index_i,
   input  logic                     scan_read_i,
+  output logic                     scan_ready_o,
   output list_entry_t              scan_entry_o,
   output logic                     scan_mark_o,
 
@@ -41,75 +49,76 @@ module list_buffers
 
   localparam int unsigned ENTRY_BITS = $bits(list_entry_t);
 
+  // scan reads take the A ports in cycles without a lane 1 read
+  logic      scan_go;
+  logic      write_go;
+  kp_index_t index_a;
+
+  assign scan_ready_o = !lane_read_i[1];
+  assign scan_go      = scan_read_i && !lane_read_i[1];
+  assign write_go     = write_valid_i && write_ready_o;
+  assign index_a      = lane_read_i[1] ? lane_index_i[1] : scan_index_i;
+
   // entry memories
-  logic [LIST_BUFFERS-1:0][ENTRY_BITS-1:0] read_data;
+  logic [LIST_BUFFERS-1:0][ENTRY_BITS-1:0] data_a;
+  logic [LIST_BUFFERS-1:0][ENTRY_BITS-1:0] data_b;
 
   for (genvar b = 0; b < int'(LIST_BUFFERS); b++) begin : g_buffer
     (* no_rw_check *) logic [ENTRY_BITS-1:0] memory_q [LIST_BUFFER_DEPTH];
-    logic [ENTRY_BITS-1:0] read_q;
-    kp_index_t             read_index;
-    logic                  read_enable;
+    logic [ENTRY_BITS-1:0] read_a_q;
+    logic [ENTRY_BITS-1:0] read_b_q;
+    logic                  write;
+    logic                  read_a;
+    logic                  read_b;
+    kp_index_t             address_a;
 
-    always_comb begin
-      read_index  = scan_index_i;
-      read_enable = scan_read_i && (scan_buffer_i == buffer_t'(b));
-      for (int l = int'(LANES) - 1; l >= 0; l--) begin
-        if (lane_read_i[l] && (lane_buffer_i[l] == buffer_t'(b))) begin
-          read_index  = lane_index_i[l];
-          read_enable = 1'b1;
-        end
-      end
-    end
+    assign write     = write_go && (write_buffer_i == buffer_t'(b));
+    assign read_a    = (lane_read_i[1] && (lane_buffer_i[1] == buffer_t'(b)))
+                       || (scan_go && (scan_buffer_i == buffer_t'(b)));
+    assign read_b    = lane_read_i[0] && (lane_buffer_i[0] == buffer_t'(b));
+    assign address_a = write ? write_index_i : index_a;
 
+    // port A keeps its output during a write (DP16KD write mode NORMAL)
     always_ff @(posedge clk_core_i) begin
-      if (write_valid_i && write_ready_o && (write_buffer_i == buffer_t'(b))) begin
-        memory_q[write_index_i] <= write_entry_i;
-      end
-      if (read_enable) read_q <= memory_q[read_index];
+      if (write) memory_q[address_a] <= write_entry_i;
+      if (!write) read_a_q <= read_a ? memory_q[address_a] : '0;
+      read_b_q <= read_b ? memory_q[lane_index_i[0]] : '0;
     end
 
-    assign read_data[b] = read_q;
+    assign data_a[b] = read_a_q;
+    assign data_b[b] = read_b_q;
   end
 
-  // output selection, second cycle: one-hot AND-OR so that only two logic levels follow the
-  // memory's slow clock-to-output
-  logic [LIST_BUFFERS-1:0] scan_select_q;
-  logic [ENTRY_BITS-1:0]   scan_pick;
+  // outputs, loaded in the cycle after the memory read
+  logic [LANES-1:0]      lane_read_q;
+  logic                  scan_read_q;
+  logic [ENTRY_BITS-1:0] any_a;
+  logic [ENTRY_BITS-1:0] any_b;
 
-  for (genvar l = 0; l < int'(LANES); l++) begin : g_lane_out
-    logic [LIST_BUFFERS-1:0] select_q;
-    logic [ENTRY_BITS-1:0]   pick;
-
-    always_ff @(posedge clk_core_i) begin
-      for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
-        select_q[b] <= (lane_buffer_i[l] == buffer_t'(b));
-      end
+  always_comb begin
+    any_a = '0;
+    any_b = '0;
+    for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
+      any_a = any_a | data_a[b];
+      any_b = any_b | data_b[b];
     end
+  end
 
-    always_comb begin
-      pick = '0;
-      for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
-        pick = pick | (read_data[b] & {ENTRY_BITS{select_q[b]}});
-      end
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      lane_read_q <= '0;
+      scan_read_q <= 1'b0;
+    end else begin
+      lane_read_q <= lane_read_i;
+      scan_read_q <= scan_go;
     end
-
-    always_ff @(posedge clk_core_i) lane_entry_o[l] <= pick;
   end
 
   always_ff @(posedge clk_core_i) begin
-    for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
-      scan_select_q[b] <= (scan_buffer_i == buffer_t'(b));
-    end
+    if (lane_read_q[0]) lane_entry_o[0] <= any_b;
+    if (lane_read_q[1]) lane_entry_o[1] <= any_a;
+    if (scan_read_q)    scan_entry_o    <= any_a;
   end
-
-  always_comb begin
-    scan_pick = '0;
-    for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
-      scan_pick = scan_pick | (read_data[b] & {ENTRY_BITS{scan_select_q[b]}});
-    end
-  end
-
-  always_ff @(posedge clk_core_i) scan_entry_o <= scan_pick;
 
   // record marks
   (* no_rw_check *) logic mark_memory_q [LIST_BUFFERS * LIST_BUFFER_DEPTH];
@@ -143,7 +152,7 @@ module list_buffers
 
   always_ff @(posedge clk_core_i) begin
     if (mark_write) mark_memory_q[mark_address] <= mark_value;
-    if (scan_read_i) mark_read_q <= mark_memory_q[{scan_buffer_i, scan_index_i}];
+    if (scan_go) mark_read_q <= mark_memory_q[{scan_buffer_i, scan_index_i}];
     scan_mark_o <= mark_read_q;
   end
 

@@ -50,8 +50,7 @@ module list_parser
   output timestamp_t   job_end_o,
 
   output logic         keypoint_o,
-  output logic         latency_valid_o,
-  output timestamp_t   latency_o
+  output logic         done_o
 );
 
   typedef enum logic [3:0] {
@@ -93,8 +92,6 @@ module list_parser
   logic         list_end_q;         // the entry in hand closes the list
   timestamp_t   end_time_q;
   logic         keypoint_q;
-  logic         latency_valid_q;
-  timestamp_t   latency_q;
 
   logic         take;
   logic         query_answered;
@@ -169,31 +166,21 @@ module list_parser
       state_q         <= PARSE_HEADER;
       camera_q        <= '0;
       entries_q       <= '0;
-      frame_q         <= '0;
-      index_q         <= '0;
       more_q          <= 1'b0;
       over_limit_q    <= 1'b0;
       position_bad_q  <= 1'b0;
       scale_bad_q     <= 1'b0;
-      x16_q           <= '0;
-      y16_q           <= '0;
-      scale_q         <= '0;
-      id_q            <= '0;
       accepted_q      <= 1'b0;
       list_status_q   <= STATUS_FRAME_NA;
       slot_q          <= '0;
       buffer_q        <= '0;
-      stored_q        <= '0;
       record_status_q <= STATUS_OK;
       record_word_q   <= '0;
       list_end_q      <= 1'b0;
       end_time_q      <= '0;
       keypoint_q      <= 1'b0;
-      latency_valid_q <= 1'b0;
-      latency_q       <= '0;
     end else begin
       keypoint_q      <= 1'b0;
-      latency_valid_q <= 1'b0;
       more_q          <= (index_q < entries_q);
       over_limit_q    <= (index_q >= 16'(KEYPOINTS_MAX));
 
@@ -201,10 +188,6 @@ module list_parser
       if (take && word_i.cut) begin
         record_status_q <= STATUS_TRUNCATED;
         record_word_q   <= '0;
-        x16_q           <= '0;
-        y16_q           <= '0;
-        scale_q         <= '0;
-        id_q            <= '0;
       end
 
       unique case (state_q)
@@ -213,11 +196,8 @@ module list_parser
           if (take && !word_i.cut) begin
             camera_q      <= word_i.data[17:16];
             entries_q     <= word_i.data[15:0];
-            frame_q       <= '0;
-            index_q       <= '0;
             accepted_q    <= 1'b0;
             list_status_q <= STATUS_FRAME_NA;
-            stored_q      <= '0;
             list_end_q    <= 1'b0;
             state_q       <= PARSE_FRAME;
           end
@@ -230,7 +210,6 @@ module list_parser
               end_time_q <= time_i;
               state_q    <= PARSE_TRUNCATE;
             end else begin
-              frame_q    <= word_i.data[15:0];
               list_end_q <= word_i.last;
               if (word_i.last) end_time_q <= time_i;
               if (engine_enable_i)  state_q <= PARSE_QUERY;
@@ -266,8 +245,6 @@ module list_parser
               end_time_q <= time_i;
               state_q    <= PARSE_TRUNCATE;
             end else begin
-              x16_q          <= word_i.data[15:0];
-              y16_q          <= word_i.data[31:16];
               position_bad_q <= (word_i.data[15:0] >= POSITION_X_LIMIT)
                                 || (word_i.data[31:16] >= POSITION_Y_LIMIT);
               state_q        <= PARSE_SCALE;
@@ -281,10 +258,8 @@ module list_parser
               end_time_q <= time_i;
               state_q    <= PARSE_TRUNCATE;
             end else begin
-              scale_q     <= word_i.data[7:0];
               scale_bad_q <= (word_i.data[7:0] < SCALE_CODE_MIN)
                              || (word_i.data[7:0] > SCALE_CODE_MAX);
-              id_q        <= word_i.data[31:16];
               list_end_q <= word_i.last;
               if (word_i.last) end_time_q <= time_i;
               keypoint_q <= 1'b1;
@@ -296,13 +271,11 @@ module list_parser
         // write the entry and answer a rejected one
         PARSE_STORE: begin
           if (!store_entry || write_ready_i) begin
-            if (store_entry) stored_q <= stored_q + 1'b1;
             record_status_q <= entry_status;
             record_word_q   <= '0;
             if (entry_status != STATUS_OK) begin
               state_q <= PARSE_RECORD;
             end else begin
-              index_q <= index_q + 1'b1;
               state_q <= next_entry_state(list_end_q, accepted_q);
             end
           end
@@ -313,7 +286,6 @@ module list_parser
             record_word_q <= record_word_q + 1'b1;
             if (record_last) begin
               record_word_q <= '0;
-              index_q       <= index_q + 1'b1;
               state_q       <= next_entry_state(list_end_q, accepted_q);
             end
           end
@@ -329,7 +301,6 @@ module list_parser
             record_word_q <= record_word_q + 1'b1;
             if (record_last) begin
               record_word_q <= '0;
-              index_q       <= index_q + 1'b1;
               state_q       <= PARSE_TRUNCATE_GAP;
             end
           end
@@ -347,10 +318,8 @@ module list_parser
           if (packet_ready_i) begin
             record_word_q <= record_word_q + 1'b1;
             if (record_word_q[0]) begin
-              record_word_q   <= '0;
-              latency_valid_q <= 1'b1;
-              latency_q       <= time_i - end_time_q;
-              state_q         <= PARSE_HEADER;
+              record_word_q <= '0;
+              state_q       <= PARSE_HEADER;
             end
           end
         end
@@ -358,6 +327,43 @@ module list_parser
         default: state_q <= PARSE_HEADER;
       endcase
     end
+  end
+
+  // Echo fields, frame and counts have no reset, so that their clears can use the flip-flops'
+  // synchronous reset; each is loaded or cleared before it is used.
+  logic header_take;
+  logic entry_next;
+
+  assign header_take = (state_q == PARSE_HEADER) && take && !word_i.cut;
+  assign entry_next  = ((state_q == PARSE_STORE) && (!store_entry || write_ready_i)
+                        && (entry_status == STATUS_OK))
+                       || ((state_q == PARSE_RECORD) && packet_ready_i && record_last)
+                       || ((state_q == PARSE_TRUNCATE) && more_q && packet_ready_i
+                           && record_last);
+
+  always_ff @(posedge clk_core_i) begin
+    // a cut list leaves its remaining entries without echo fields
+    if (take && word_i.cut) begin
+      x16_q   <= '0;
+      y16_q   <= '0;
+      scale_q <= '0;
+      id_q    <= '0;
+    end else if (take && state_q == PARSE_POSITION) begin
+      x16_q   <= word_i.data[15:0];
+      y16_q   <= word_i.data[31:16];
+    end else if (take && state_q == PARSE_SCALE) begin
+      scale_q <= word_i.data[7:0];
+      id_q    <= word_i.data[31:16];
+    end
+
+    if (header_take) frame_q <= '0;
+    else if (take && !word_i.cut && state_q == PARSE_FRAME) frame_q <= word_i.data[15:0];
+
+    if (header_take)     index_q <= '0;
+    else if (entry_next) index_q <= index_q + 1'b1;
+
+    if (header_take) stored_q <= '0;
+    else if (state_q == PARSE_STORE && store_entry && write_ready_i) stored_q <= stored_q + 1'b1;
   end
 
   // ring query
@@ -392,8 +398,8 @@ module list_parser
   end
   assign job_end_o   = end_time_q;
 
-  assign keypoint_o      = keypoint_q;
-  assign latency_valid_o = latency_valid_q;
-  assign latency_o       = latency_q;
+  // the parser's own LIST_DONE leaves: the end of a list that never reaches a lane
+  assign keypoint_o = keypoint_q;
+  assign done_o     = (state_q == PARSE_DONE) && packet_ready_i && record_word_q[0];
 
 endmodule

@@ -76,15 +76,32 @@ module reg_file
   logic               latency_valid_q;
   timestamp_t         latency_q;
 
-  // saturating counter; a write clears it and keeps the increment of the same cycle
-  function automatic logic [31:0] count_up(input logic [31:0] value, input logic [2:0] step,
-                                           input logic clear);
-    logic [32:0] sum;
-    sum = {1'b0, value} + 33'(step);
-    if (clear)       return 32'(step);
-    else if (sum[32]) return 32'hFFFF_FFFF;
-    else             return sum[31:0];
+  // counter sums; a carry out means the counter saturates
+  logic [32:0] lost_lines_sum;
+  logic [32:0] keypoints_in_sum;
+  logic [32:0] records_out_sum;
+  logic [32:0] frames_dropped_sum;
+
+  // Saturating count. A step of at most 4 overflows only from 0xFFFFFFFC up, where bits 31:2
+  // are already set, so on a carry out those bits hold and only bits 1:0 are forced to one.
+  // Bits 31:2 thus need no logic beyond the adder (enable and synchronous clear).
+  function automatic logic [31:0] count_up(input logic [31:0] value, input logic [32:0] sum,
+                                           input logic [2:0] step, input logic clear);
+    logic [31:0] next;
+    next = value;
+    if (clear) begin
+      next = 32'(step);
+    end else begin
+      if (!sum[32]) next[31:2] = sum[31:2];
+      next[1:0] = sum[1:0] | {2{sum[32]}};
+    end
+    return next;
   endfunction
+
+  assign lost_lines_sum     = {1'b0, lost_lines_q} + 33'(lost_line_count_q);
+  assign keypoints_in_sum   = {1'b0, keypoints_in_q} + 33'(keypoint_in_q);
+  assign records_out_sum    = {1'b0, records_out_q} + 33'(record_out_q);
+  assign frames_dropped_sum = {1'b0, frames_dropped_q} + 33'(frame_dropped_count_q);
 
   assign lost_line_count     = 3'(lost_line_i[0]) + 3'(lost_line_i[1]) + 3'(lost_line_i[2])
                                + 3'(lost_line_i[3]);
@@ -121,35 +138,49 @@ module reg_file
       trigger_period_q <= TRIGGER_PERIOD_DEFAULT;
       frame_timeout_q  <= FRAME_TIMEOUT_DEFAULT;
       scratch_q        <= '0;
-      soft_reset_q     <= '0;
-      lost_lines_q     <= '0;
-      keypoints_in_q   <= '0;
-      records_out_q    <= '0;
-      latency_max_q    <= '0;
       latency_last_q   <= '0;
-      frames_dropped_q <= '0;
+      soft_reset_q     <= '0;
     end else begin
       // read-write registers
       if (strobe_q[STROBE_CONTROL])        control_q        <= write_data_q[7:0];
       if (strobe_q[STROBE_TRIGGER_PERIOD]) trigger_period_q <= write_data_q;
       if (strobe_q[STROBE_FRAME_TIMEOUT])  frame_timeout_q  <= write_data_q;
       if (strobe_q[STROBE_SCRATCH])        scratch_q        <= write_data_q;
+      if (latency_valid_q)                 latency_last_q   <= latency_q;
 
       // self-clearing soft resets
       soft_reset_q <= strobe_q[STROBE_SOFT_RESET] ? write_data_q[7:0] : 8'h00;
+    end
+  end
 
-      // counters
-      lost_lines_q     <= count_up(lost_lines_q, lost_line_count_q,
+  // Counters and LATENCY_MAX are cleared synchronously while clear_q is set, in reset and the
+  // cycle after, so that this clear and a host write share the flip-flops' synchronous reset.
+  logic clear_q;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) clear_q <= 1'b1;
+    else               clear_q <= 1'b0;
+  end
+
+  always_ff @(posedge clk_core_i) begin
+    if (clear_q) begin
+      lost_lines_q     <= '0;
+      keypoints_in_q   <= '0;
+      records_out_q    <= '0;
+      latency_max_q    <= '0;
+      frames_dropped_q <= '0;
+    end else begin
+      // counters: a write clears the counter and keeps the increment of the same cycle
+      lost_lines_q     <= count_up(lost_lines_q, lost_lines_sum, lost_line_count_q,
                                    strobe_q[STROBE_LOST_LINES]);
-      keypoints_in_q   <= count_up(keypoints_in_q, 3'(keypoint_in_q),
+      keypoints_in_q   <= count_up(keypoints_in_q, keypoints_in_sum, 3'(keypoint_in_q),
                                    strobe_q[STROBE_KEYPOINTS_IN]);
-      records_out_q    <= count_up(records_out_q, 3'(record_out_q),
+      records_out_q    <= count_up(records_out_q, records_out_sum, 3'(record_out_q),
                                    strobe_q[STROBE_RECORDS_OUT]);
-      frames_dropped_q <= count_up(frames_dropped_q, frame_dropped_count_q,
+      frames_dropped_q <= count_up(frames_dropped_q, frames_dropped_sum, frame_dropped_count_q,
                                    strobe_q[STROBE_FRAMES_DROPPED]);
 
-      // list latency
-      if (latency_valid_q) latency_last_q <= latency_q;
+      // largest list latency
       if (strobe_q[STROBE_LATENCY_MAX]) begin
         latency_max_q <= latency_valid_q ? latency_q : 32'd0;
       end else if (latency_valid_q && (latency_q > latency_max_q)) begin

@@ -169,7 +169,11 @@ The list end is the cycle in which the list parser takes the last entry word of 
 cut word of a list cut short. Its LIST_DONE time is the lane's ``d_done``, the release of an
 aborted job, or the parser's own LIST_DONE for a list that never reaches a lane. The crossing
 and the bridge add a few hundred nanoseconds to the latency the host sees, and more while the
-host stalls the bus.
+host stalls the bus. The dispatcher notes the time of each of these events and takes the list
+end from its job memory, so one subtractor serves all of them, one report a cycle with the
+parser's first. When several lists complete within four cycles, LATENCY_LAST holds the last
+one served. While a report of a lane or of the abort scan waits, the parser's next job waits
+too (at most three cycles), so that the list end of a freed buffer stays in place.
 
 SOFT_RESET bits leave as one-cycle pulses on ``soft_reset_o``. Bit 7 must be turned into a
 reset of clk_ft (``rst_ft_n_i``) by the top. ``lane_reset_o[l]`` is the lane soft reset bit or
@@ -209,9 +213,14 @@ List buffers
 
 Each of the five buffers is 1024 x 54 bits in three DP16KD, written by the parser and read by
 the lane running its job or by the abort scan. A read returns ``list_entry_t`` two clk_core
-cycles after the address. Reads of a blocked lane are ignored. One 8K x 1 DP16KD holds a
-record-sent mark per entry of every buffer. The parser clears an entry's mark when it writes
-the entry, and the dispatcher sets it through a one-deep queue per lane.
+cycles after the address, and ``list_entry_o[l]`` keeps that entry until the next read of lane
+``l``. Reads of a blocked lane are ignored. Port B of every buffer serves lane 0, and port A
+serves the parser's writes, lane 1 and the abort scan. A port that does not read clears its
+output register, so each lane's entry is the OR of five port outputs rather than a
+multiplexer. Since the abort scan shares the A ports with lane 1, it reads only in cycles
+without a lane 1 read and waits otherwise. One 8K x 1 DP16KD holds a record-sent mark per
+entry of every buffer. The parser clears an entry's mark when it writes the entry, and the
+dispatcher sets it through a one-deep queue per lane.
 
 Dispatcher
 ----------
@@ -230,29 +239,38 @@ aborting    job ended early, the abort scan answers its entries
 
 A waiting job becomes eligible when ``slot_ready_i`` shows its frame committed. The oldest
 eligible job by list end is offered to lane 0 when its ``job_ready`` is high, else to lane 1.
-A waiting job whose slot shows ``slot_failed_i`` is aborted with FRAME_NA. A running job ends
-with the lane's ``d_done``, which frees its buffer. The ring manager takes the end of a
-running job from the lane's ``d_done`` directly.
+A waiting job whose slot shows ``slot_failed_i`` is aborted with FRAME_NA. The slot flags are
+looked up for one buffer a cycle in turn, so a job sees a change of its slot two to six cycles
+later. A running job ends with the lane's ``d_done``, which frees its buffer. The ring manager
+takes the end of a running job from the lane's ``d_done`` directly.
+
+The jobs and their list end times are kept in distributed RAM. A job is read from it into the
+offer register when it is offered and into the scan register when its abort scan starts. The
+scan goes first, so an offer may follow one cycle later.
 
 Lane packets enter a 64-word store-and-forward FIFO per lane and are merged with the parser's
 records, the abort scan, REG_DATA replies and EVENT packets, whole packets in round robin,
 into the outbound crossing FIFO. As each lane packet completes in its FIFO, the dispatcher
 finds the lane's running job by the camera and frame the packet carries: a RECORD sets the
 mark of its list index, a LIST_DONE notes that the job has answered every entry. The marks
-thus describe exactly what will reach the host. The lanes' own ``record_mark`` outputs are not
-used, because a mark given a cycle after its record would be lost to a lane reset in that
-cycle.
+thus describe exactly what will reach the host. A RECORD is matched at its last word and a
+LIST_DONE in the cycle after its last word, both on registered camera and frame fields. A job
+that a lane reset turned to aborting in that cycle still matches, which is safe because a
+blocked lane's words are no longer taken. The lanes' own ``record_mark`` outputs are not used,
+because a mark given a cycle after its record would be lost to a lane reset in that cycle.
 
 On ``lane_reset_o[l]`` every job running in lane ``l`` (up to two) turns to aborting, the
 packet the lane was writing is rolled back unless its last word is taken in that very cycle,
 and the lane is blocked: its packets are dropped and no job is offered to it. A job whose
 LIST_DONE is already committed is only released to the ring manager, since the lane's
-``d_done`` for it may have been cut off by the reset. After ``ABORT_GUARD`` (16) cycles, and once
-the lane's committed packets have left, the abort scan reads each stored entry and its mark
-and sends an ABORTED record for every entry with ``check`` 0 and no mark, then LIST_DONE with
-count N. It then releases the job to the ring manager (``job_release``) and frees the buffer.
-The lane is unblocked when none of its jobs is left aborting. A waiting job whose frame failed
-goes through the same scan with FRAME_NA and no guard time.
+``d_done`` for it may have been cut off by the reset. A LIST_DONE taken in the cycle of the
+reset is matched one cycle later and still marks its job this way, so ``ABORT_GUARD`` must be 2
+or more. After ``ABORT_GUARD`` (16) cycles, and once the lane's committed packets have left,
+the abort scan reads each stored entry and its mark and sends an ABORTED record for every entry
+with ``check`` 0 and no mark, then LIST_DONE with count N. It then releases the job to the ring
+manager (``job_release``) and frees the buffer. The lane is unblocked when none of its jobs is
+left aborting. A waiting job whose frame failed goes through the same scan with FRAME_NA and no
+guard time.
 
 Replay and events
 -----------------
@@ -323,28 +341,34 @@ The unit relies on the following behaviour of the units around it.
 Resources and timing
 --------------------
 
-The figures below come from ``tb/host_link/ooc.sh 1 2`` (yosys ``synth_ecp5 -nowidelut``,
-``nextpnr-ecp5 --out-of-context --freq 146 --placer static``, seeds 1 and 2). Out of context
-the bridge tristates are turned into outputs and ``syn_useioff`` is removed, so the pin paths
-are left to the I/O budget.
+The figures below come from the flow of ``tb/host_link/ooc.sh`` (yosys ``synth_ecp5
+-nowidelut``, ``nextpnr-ecp5 --out-of-context --freq 146 --placer static``, seeds 1 and 2),
+run with the I/O cell modules and the device primitive declarations added to its file list and
+each DELAYG replaced by a wire before placement, since out of context the delay cells cannot
+reach a pin. The script itself stops at the missing I/O cell modules. Out of context the
+bridge tristates are turned into outputs and ``syn_useioff`` is removed, so the pin paths are
+left to the I/O budget.
 
 ===========================  ================  ===============================================
 Figure                       Value             Note
 ===========================  ================  ===============================================
-LUT4                         4,511             including the two crossing FIFOs
-TRELLIS_FF                   2,996
-CCU2C                        337
-TRELLIS_DPR16X4              8                 write retry buffer
+LUT4                         3,329             including the two crossing FIFOs
+TRELLIS_FF                   2,854
+CCU2C                        289
+TRELLIS_DPR16X4              29                8 write retry buffer, 13 job memory, 8 list
+                                               end times
 DP16KD                       21                15 list buffers, 1 marks, 2 crossings, 3 packet
                                                FIFOs
 MULT18X18D                   0
-clk_core Fmax                130.1, 130.4 MHz  110 MHz clock, aim 146 MHz: not met
-clk_ft Fmax                  142.9, 136.3 MHz  100 MHz clock, aim 133 MHz: met
+clk_core Fmax                138.6, 142.4 MHz  110 MHz clock, aim 146 MHz: not met
+clk_ft Fmax                  163.9, 163.3 MHz  100 MHz clock, aim 133 MHz: met
 ===========================  ================  ===============================================
 
-On both seeds and both clocks the worst path lies inside ``cdc_fifo``: the write side compares
-the synchronized read pointer with its own, after Gray decoding and a subtraction, and gates
-the memory write with the result.
+The worst clk_core paths run from the DP16KD outputs of the list buffers through the OR of
+the five buffers to the lane entry register (seed 2), and from the buffer table through the
+packet match of a lane (seed 1). In LUT equivalents (LUT4 + 2 x CCU2C + 6 x DPR16X4) the unit
+takes 4,081 flattened; by module, in a hierarchical run, the dispatcher takes 1,190, the
+register file 641, the list buffers 339, the event unit 324 and the list parser 323.
 
 Verification
 ------------
@@ -382,4 +406,6 @@ the testbench fails on each of the eight (``8 passed, 0 failed``).
 
 The testbench does not cover the bus timing itself (the I/O budget does), a bridge that
 breaks the assumed TXE_N rule, BE other than 1111 on reads, or the idle time-out while the
-host stalls in the middle of a packet for longer than 1 ms.
+host stalls in the middle of a packet for longer than 1 ms. Nor does it reset a lane in the
+cycle in which the lane's LIST_DONE ends. A probe run with the late marking of such a job
+removed from the dispatcher still ended with ``672 passed, 0 failed``.
