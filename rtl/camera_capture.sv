@@ -97,8 +97,14 @@ module camera_capture
   logic             pending_store_q;
   slot_t            pending_slot_q;
   frame_t           pending_frame_q;
-  logic [1:0]       marker_count_q;
-  line_word_t [1:0] marker_q;
+  logic             start_valid_q;
+  logic             start_store_q;
+  slot_t            start_slot_q;
+  frame_t           start_frame_q;
+  logic             end_valid_q;
+  logic             end_clean_q;
+  fault_e           end_fault_q;
+  logic             end_first_q;
   logic [3:0]       activity_q;
   logic             lost_line_q;
 
@@ -133,6 +139,8 @@ module camera_capture
   logic        close_clean;
   fault_e      close_fault;
   logic        marker_pop;
+  logic        marker_any;
+  logic        marker_end;
   logic        start_push;
   logic        end_push;
 
@@ -152,7 +160,7 @@ module camera_capture
 
   // A line is stored or sent only if its whole length fits, so a FIFO never holds a partial
   // line except after a reset of its other side or a stopped pixel clock
-  assign accept_store = frame_ok_q && store_q && (marker_count_q == '0) && line_room;
+  assign accept_store = frame_ok_q && store_q && !marker_any && line_room;
   assign accept_live  = frame_ok_q && live_q && host_room;
   assign start_fail   = (line_count_q == LINES) || (frame_ok_q && store_q && !accept_store);
   assign line_go      = line_start && !start_fail;
@@ -163,7 +171,7 @@ module camera_capture
   assign pad_host = line_live_q && (host_words_q != HOST_WORDS);
   assign pad_done = (state_q == STATE_PAD) && !pad_line && !pad_host;
 
-  assign marker_write = (marker_count_q != '0) && !line_data_write
+  assign marker_write = marker_any && !line_data_write
                         && !((state_q == STATE_PAD) && pad_line);
   assign marker_pop   = marker_write && line_ready_i;
 
@@ -220,48 +228,53 @@ module camera_capture
   assign close_fault = (frame_ok_q && fault_hit) ? fault_new : fault_q;
 
   // Markers: START when a tagged frame begins, END when it closes, in order through a
-  // two-word queue; a frame whose START finds the queue full is not tagged
+  // two-word queue of one START and one END; a frame whose START finds the queue full is not
+  // tagged. The queue holds at most one of each, since every tagged frame queues its START
+  // before its END, and an untagged frame queues neither.
+  assign marker_any = start_valid_q || end_valid_q;
+  assign marker_end = end_valid_q && (!start_valid_q || end_first_q);
   assign start_push = frame_start && pending_valid_q
-                      && ((marker_count_q != 2'd2) || marker_pop);
+                      && (!(start_valid_q && end_valid_q) || marker_pop);
   assign end_push   = close && tagged_q;
 
   // ----------------------------------------------------------------------------------------------
   // FIFO write ports
   // ----------------------------------------------------------------------------------------------
-  always_comb begin
-    line_valid_o = 1'b0;
-    line_o.kind  = LINE_DATA;
-    line_o.data  = word;
-    if ((state_q == STATE_PAD) && pad_line) begin
-      line_valid_o = 1'b1;
-      line_o.data  = '0;
-    end else if (line_data_write) begin
-      line_valid_o = 1'b1;
-    end else if (marker_write) begin
-      line_valid_o = 1'b1;
-      line_o       = marker_q[0];
-    end
-  end
+  // Pixels, zeros while padding, or the marker at the head of the queue; the three never meet
+  assign line_valid_o = ((state_q == STATE_PAD) && pad_line) || line_data_write || marker_write;
+  assign line_o.kind  = !marker_write ? LINE_DATA : marker_end ? LINE_END : LINE_START;
+  assign line_o.data  = ({32{line_data_write}} & word)
+                        | ({32{marker_write}} & (marker_end ? end_word() : start_word()));
 
   always_comb begin
     host_valid_o = 1'b0;
     host_o.last  = 1'b0;
-    host_o.data  = word;
     if (state_q == STATE_PAD) begin
       host_valid_o = pad_host;
       host_o.last  = (host_words_q == HOST_WORDS - 8'd1);
-      host_o.data  = (host_words_q == 8'd1) ? line_header1(dropped_q, frame_q) : '0;
     end else if (line_go && accept_live) begin
       host_valid_o = 1'b1;
-      host_o.data  = line_header0(1'b0, dropped_q != '0, camera_t'(CAMERA), line_count_q);
     end else if ((state_q == STATE_FRAME) && line_live_q && (host_words_q == 8'd1)) begin
       host_valid_o = 1'b1;
-      host_o.data  = line_header1(dropped_q, frame_q);
     end else if (word_done && line_live_q) begin
       host_valid_o = 1'b1;
       host_o.last  = (pixel_count_q == LAST_PIXEL);
     end
   end
+
+  // Packet word: header 0 at a line start, header 1 as the second word, zeros while padding,
+  // else pixels; each source is gated by its own select and the results are ORed
+  logic host_header0;
+  logic host_header1;
+  logic host_pixels;
+
+  assign host_header0 = line_go && accept_live;
+  assign host_header1 = !host_header0 && (host_words_q == 8'd1);
+  assign host_pixels  = !host_header0 && !host_header1 && (state_q != STATE_PAD);
+  assign host_o.data  = ({32{host_header0}}
+                         & line_header0(1'b0, dropped_q != '0, camera_t'(CAMERA), line_count_q))
+                        | ({32{host_header1}} & line_header1(dropped_q, frame_q))
+                        | ({32{host_pixels}} & word);
 
   // ----------------------------------------------------------------------------------------------
   // Framing
@@ -289,8 +302,14 @@ module camera_capture
       pending_store_q <= 1'b0;
       pending_slot_q  <= '0;
       pending_frame_q <= '0;
-      marker_count_q  <= '0;
-      marker_q        <= '0;
+      start_valid_q   <= 1'b0;
+      start_store_q   <= 1'b0;
+      start_slot_q    <= '0;
+      start_frame_q   <= '0;
+      end_valid_q     <= 1'b0;
+      end_clean_q     <= 1'b0;
+      end_fault_q     <= FAULT_NONE;
+      end_first_q     <= 1'b0;
       activity_q      <= '0;
       lost_line_q     <= 1'b0;
     end else begin
@@ -407,24 +426,23 @@ module camera_capture
       if (end_push) tagged_q <= 1'b0;
 
       // marker queue
-      case ({start_push || end_push, marker_pop})
-        2'b01: begin
-          marker_q[0]    <= marker_q[1];
-          marker_count_q <= marker_count_q - 2'd1;
-        end
-        2'b10: begin
-          marker_q[marker_count_q[0]] <= start_push ? start_word() : end_word();
-          marker_count_q              <= marker_count_q + 2'd1;
-        end
-        2'b11: begin
-          if (marker_count_q == 2'd1) marker_q[0] <= start_push ? start_word() : end_word();
-          else begin
-            marker_q[0] <= marker_q[1];
-            marker_q[1] <= start_push ? start_word() : end_word();
-          end
-        end
-        default: ;
-      endcase
+      if (marker_pop) begin
+        if (marker_end) end_valid_q   <= 1'b0;
+        else            start_valid_q <= 1'b0;
+      end
+      if (start_push) begin
+        start_valid_q <= 1'b1;
+        start_store_q <= pending_store_q && camera_enable_i;
+        start_slot_q  <= pending_slot_q;
+        start_frame_q <= pending_frame_q;
+        end_first_q   <= 1'b1;
+      end
+      if (end_push) begin
+        end_valid_q <= 1'b1;
+        end_clean_q <= close_clean;
+        end_fault_q <= close_fault;
+        end_first_q <= 1'b0;
+      end
 
       // assignment from clk_core; a frame start spends the pending one first
       if (frame_start) pending_valid_q <= 1'b0;
@@ -443,21 +461,21 @@ module camera_capture
 
   // A START and an END are never pushed in the same cycle, since pixels are taken from the cycle
   // after the FV rise on
-  function automatic line_word_t start_word();
+  function automatic logic [31:0] start_word();
     start_marker_t marker;
     marker       = '0;
-    marker.store = pending_store_q && camera_enable_i;
-    marker.slot  = pending_slot_q;
-    marker.frame = pending_frame_q;
-    return '{kind: LINE_START, data: marker};
+    marker.store = start_store_q;
+    marker.slot  = start_slot_q;
+    marker.frame = start_frame_q;
+    return marker;
   endfunction
 
-  function automatic line_word_t end_word();
+  function automatic logic [31:0] end_word();
     end_marker_t marker;
     marker       = '0;
-    marker.clean = close_clean;
-    marker.fault = close_fault;
-    return '{kind: LINE_END, data: marker};
+    marker.clean = end_clean_q;
+    marker.fault = end_fault_q;
+    return marker;
   endfunction
 
   // ----------------------------------------------------------------------------------------------

@@ -69,7 +69,7 @@ module camera_monitor
   logic        trigger_q;
   frame_t      trigger_frame_q;
   logic [7:0]  pulse_count_q;
-
+  logic [31:0] deadline_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
@@ -79,9 +79,11 @@ module camera_monitor
       trigger_q       <= 1'b0;
       trigger_frame_q <= '0;
       pulse_count_q   <= '0;
+      deadline_q      <= '0;
     end else begin
-      now_q     <= now_q + 1'b1;
-      trigger_q <= 1'b0;
+      now_q      <= now_q + 1'b1;
+      deadline_q <= now_q + frame_timeout_i;
+      trigger_q  <= 1'b0;
 
       if (!trigger_enable_i) begin
         period_count_q <= '0;
@@ -111,7 +113,7 @@ module camera_monitor
   assign trigger_frame_o = trigger_frame_q;
 
   // ----------------------------------------------------------------------------------------------
-  // Watchdogs
+  // Watchdogs, sharing the deadline of an assignment accepted now
   // ----------------------------------------------------------------------------------------------
   for (genvar c = 0; c < int'(CAMERAS); c++) begin : g_camera
     mem_camera_watchdog #(
@@ -120,7 +122,7 @@ module camera_monitor
       .clk_core_i      (clk_core_i),
       .rst_core_n_i    (rst_core_n_i),
       .now_i           (now_q),
-      .frame_timeout_i (frame_timeout_i),
+      .deadline_i      (deadline_q),
       .camera_enable_i (camera_enable_i[c]),
       .sdram_ready_i   (sdram_ready_i),
       .pix_reset_i     (pix_reset_i[c]),

@@ -106,15 +106,23 @@ module cdc_fifo #(
 
   // The decoded read pointer and the full flag are registered to keep the Gray decode and the
   // compare out of the write path. Both lag by a cycle, which only understates the free space.
+  // The full flag is decided from registered state for both outcomes of the write, which then
+  // only selects one, so the write enable does not pass through the subtraction.
   logic [DEPTH_LOG2:0] rd_pointer_at_wr_q;
-  logic [DEPTH_LOG2:0] wr_pointer_next;
+  logic [DEPTH_LOG2:0] wr_pointer_plus;
+  logic [DEPTH_LOG2:0] wr_used;
   logic                wr_ready_q;
+  logic                wr_room_if_push;
+  logic                wr_room_if_idle;
 
   assign rd_pointer_at_wr = from_gray(rd_gray_at_wr);
-  assign wr_level_o       = wr_pointer_q - rd_pointer_at_wr_q;
+  assign wr_used          = wr_pointer_q - rd_pointer_at_wr_q;
+  assign wr_level_o       = wr_used;
   assign wr_ready_o       = wr_ready_q;
   assign wr_push          = wr_valid_i && wr_ready_q;
-  assign wr_pointer_next  = wr_pointer_q + {{DEPTH_LOG2{1'b0}}, wr_push};
+  assign wr_pointer_plus  = wr_pointer_q + 1'b1;
+  assign wr_room_if_push  = wr_used != (DEPTH_LOG2+1)'(DEPTH - 1);
+  assign wr_room_if_idle  = wr_used != (DEPTH_LOG2+1)'(DEPTH);
 
   always_ff @(posedge clk_wr_i or negedge rst_wr_both_n) begin
     if (!rst_wr_both_n) begin
@@ -123,11 +131,13 @@ module cdc_fifo #(
       rd_pointer_at_wr_q <= '0;
       wr_ready_q         <= 1'b0;
     end else begin
-      wr_pointer_q       <= wr_pointer_next;
-      wr_gray_q          <= to_gray(wr_pointer_next);
+      if (wr_push) begin
+        wr_pointer_q <= wr_pointer_plus;
+        wr_gray_q    <= to_gray(wr_pointer_plus);
+      end
       rd_pointer_at_wr_q <= rd_pointer_at_wr;
       wr_ready_q         <= wr_alive_q && rd_alive_at_wr
-                            && ((wr_pointer_next - rd_pointer_at_wr_q) != (DEPTH_LOG2+1)'(DEPTH));
+                            && (wr_push ? wr_room_if_push : wr_room_if_idle);
     end
   end
 

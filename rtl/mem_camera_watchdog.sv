@@ -2,6 +2,9 @@
 // mem_camera_watchdog.sv : assigned frames, frame ends, drop and rejoin of one camera
 // ------------------------------------------------------------------------------------------------
 
+// Open assignments stay in the place where they were accepted; an age matrix gives their order,
+// so an entry is never moved. Only the oldest entry's deadline is ever read, so the deadlines
+// sit in a small distributed RAM.
 module mem_camera_watchdog
   import surf_pkg::*;
   import mem_pkg::*;
@@ -13,7 +16,7 @@ module mem_camera_watchdog
   input  logic            rst_core_n_i,
 
   input  logic [31:0]     now_i,
-  input  logic [31:0]     frame_timeout_i,
+  input  logic [31:0]     deadline_i,       // registered now_i + FRAME_TIMEOUT
   input  logic            camera_enable_i,
   input  logic            sdram_ready_i,
   input  logic            pix_reset_i,
@@ -51,28 +54,31 @@ module mem_camera_watchdog
   output logic            stored_o
 );
 
-  typedef struct packed {
-    logic        valid;
-    frame_t      frame;
-    slot_t       slot;
-    logic        store;
-    logic [31:0] deadline;
-    logic        sent;
-    logic        fv_seen;
-    logic        disturbed;     // the SDRAM was not ready at some time in the entry's life
-    logic        closing;
-    logic        committed;
-    logic        clean;
-    fault_e      fault;
-  } entry_t;
+  localparam int unsigned INDEX_BITS = (ENTRIES > 1) ? $clog2(ENTRIES) : 1;
 
-  entry_t [ENTRIES-1:0] entry_q;
-  entry_t [ENTRIES-1:0] marked;
-  entry_t [ENTRIES-1:0] entry_d;
+  typedef logic [ENTRIES-1:0] entry_mask_t;
+
+  // ----------------------------------------------------------------------------------------------
+  // Entry table
+  // ----------------------------------------------------------------------------------------------
+  entry_mask_t                valid_q;
+  entry_mask_t                sent_q;
+  entry_mask_t                fv_seen_q;
+  entry_mask_t                disturbed_q;    // the SDRAM was not ready at some time in its life
+  entry_mask_t                closing_q;
+  entry_mask_t                committed_q;
+  entry_mask_t                clean_q;
+  frame_t [ENTRIES-1:0]       frame_q;
+  slot_t  [ENTRIES-1:0]       slot_q;
+  entry_mask_t                store_q;
+  fault_e [ENTRIES-1:0]       fault_q;
+  logic   [31:0]              deadline_ram [ENTRIES];
+
+  // older_q[i][j], i < j: entry i was accepted before entry j
+  logic [ENTRIES-1:0][ENTRIES-1:0] older_q;
+
   logic                 alive_q;
-  logic [31:0]          deadline_q;
   logic                 timeout_q;
-  frame_t               timeout_frame_q;
   logic                 ready_q;
   logic                 ready_prev_q;
   logic                 fv_q;
@@ -83,7 +89,7 @@ module mem_camera_watchdog
   logic                 cancel_q;
   frame_t               cancel_frame_q;
   logic                 dropped_q;
-  fault_e               fault_q;
+  fault_e               camera_fault_q;
   logic                 drop_q;
   logic                 rejoin_q;
   logic                 stored_q;
@@ -98,16 +104,26 @@ module mem_camera_watchdog
   logic                 stopped;
   logic                 stop_now;
   logic                 timed_out;
-  logic                 emit;
-  int unsigned          emit_index;
-  logic                 send_pick;
-  int unsigned          send_index;
-  int unsigned          newest_sent;
-  logic                 any_sent;
+  logic                 timeout_close;
   logic                 accept;
-  logic [ENTRIES-1:0]   insert_at;
-  logic                 cancel_d;
-  frame_t               cancel_frame_d;
+  entry_mask_t          oldest;
+  entry_mask_t          send_pick;
+  entry_mask_t          emit_pick;
+  entry_mask_t          newest_sent;
+  entry_mask_t          insert;
+  entry_mask_t          close;
+  entry_mask_t          report_hit;
+  logic                 emit;
+  logic [INDEX_BITS-1:0] oldest_index;
+  logic [INDEX_BITS-1:0] insert_index;
+  logic [31:0]          oldest_deadline;
+  fault_e               timeout_fault;
+  frame_t               oldest_frame;
+  frame_t               emit_frame;
+  slot_t                emit_slot;
+  logic                 emit_committed;
+  logic                 emit_clean;
+  fault_e               emit_fault;
 
   assign sdram_fall = ready_prev_q && !ready_q;
   assign fv_rise    = fv_q && !fv_prev_q;
@@ -116,129 +132,116 @@ module mem_camera_watchdog
                       && (idle_q == 12'(CLOCK_TIMEOUT - 1));
   assign accept     = assign_valid_i && assign_ready_o;
 
-  // Frame timeout of the oldest entry, counted from its acceptance, which follows the trigger by
-  // the ring manager's response time. The comparison is registered and used only while the
-  // same entry is still the oldest.
-  assign timed_out  = timeout_q && entry_q[0].valid && !entry_q[0].closing
-                      && (entry_q[0].frame == timeout_frame_q);
+  // entry j was accepted before entry i
+  function automatic logic earlier(input int unsigned j, input int unsigned i);
+    if (j < i) return older_q[j][i];
+    else       return !older_q[i][j];
+  endfunction
+
+  // The oldest (or newest) entry of a set
+  function automatic entry_mask_t first_of(input entry_mask_t set, input logic newest);
+    entry_mask_t pick;
+    for (int i = 0; i < int'(ENTRIES); i++) begin
+      pick[i] = set[i];
+      for (int j = 0; j < int'(ENTRIES); j++) begin
+        if (j != i && set[j] && (earlier(j, i) != newest)) pick[i] = 1'b0;
+      end
+    end
+    return pick;
+  endfunction
 
   function automatic fault_e camera_fault(input fault_e fault);
     return (fault == FAULT_OVERFLOW) ? FAULT_NONE : fault;
   endfunction
 
   // ----------------------------------------------------------------------------------------------
-  // Entry table: close, emit the oldest closed entry, accept a new one, send
+  // Order: oldest entry, oldest unsent, oldest closed, newest sent
   // ----------------------------------------------------------------------------------------------
   always_comb begin
-    marked      = entry_q;
-    any_sent    = 1'b0;
-    newest_sent = 0;
-    for (int k = 0; k < int'(ENTRIES); k++) begin
-      if (entry_q[k].valid && entry_q[k].sent) begin
-        any_sent    = 1'b1;
-        newest_sent = k;
+    oldest      = first_of(valid_q, 1'b0);
+    send_pick   = first_of(valid_q & ~sent_q & ~closing_q, 1'b0);
+    emit_pick   = first_of(valid_q & closing_q, 1'b0);
+    newest_sent = first_of(valid_q & sent_q, 1'b1);
+    emit        = |emit_pick;
+
+    // new entry in the lowest free place
+    insert       = '0;
+    insert_index = '0;
+    for (int i = int'(ENTRIES) - 1; i >= 0; i--) begin
+      if (!valid_q[i]) begin
+        insert       = '0;
+        insert[i]    = accept;
+        insert_index = INDEX_BITS'(i);
       end
     end
 
-    cancel_d       = cancel_q;
-    cancel_frame_d = cancel_frame_q;
-
-    // send the oldest unsent entry, else a cancel
-    send_pick  = 1'b0;
-    send_index = 0;
-    for (int k = int'(ENTRIES) - 1; k >= 0; k--) begin
-      if (entry_q[k].valid && !entry_q[k].sent && !entry_q[k].closing) begin
-        send_pick  = 1'b1;
-        send_index = k;
-      end
-    end
-    if (send_pick && send_ready_i) marked[send_index].sent = 1'b1;
-    if (send_ready_i && (send_pick || cancel_q)) cancel_d = 1'b0;
-
-    for (int k = 0; k < int'(ENTRIES); k++) begin
-      if (entry_q[k].valid) begin
-        if (!ready_q) marked[k].disturbed = 1'b1;
-        if (fv_rise && any_sent && (k == newest_sent)) marked[k].fv_seen = 1'b1;
-        if (!entry_q[k].closing) begin
-          marked[k].closing   = 1'b1;
-          marked[k].committed = 1'b0;
-          marked[k].clean     = 1'b0;
-          if (pix_reset_i || sdram_fall) begin
-            marked[k].fault = FAULT_NONE;
-          end else if (stopped) begin
-            marked[k].fault = FAULT_CLOCK_STOPPED;
-          end else if (report_valid_i && (report_i.frame == entry_q[k].frame)
-                   && (report_i.slot == entry_q[k].slot)) begin
-            marked[k].committed = report_i.committed;
-            marked[k].clean     = report_i.clean;
-            marked[k].fault     = report_i.fault;
-          end else if ((k == 0) && timed_out) begin
-            if (entry_q[k].disturbed || !ready_q) marked[k].fault = FAULT_NONE;
-            else if (entry_q[k].fv_seen || fv_rise)     marked[k].fault = FAULT_FRAME_TIMEOUT;
-            else                                        marked[k].fault = FAULT_NO_FRAME;
-            if (entry_q[k].sent) begin
-              cancel_d       = 1'b1;
-              cancel_frame_d = entry_q[k].frame;
-            end
-          end else begin
-            marked[k].closing = 1'b0;
-          end
-        end
-      end
-    end
-
-    // the oldest entry closed in an earlier cycle leaves
-    emit       = 1'b0;
-    emit_index = 0;
-    for (int k = int'(ENTRIES) - 1; k >= 0; k--) begin
-      if (entry_q[k].valid && entry_q[k].closing) begin
-        emit       = 1'b1;
-        emit_index = k;
-      end
-    end
-
-    entry_d = marked;
-    if (emit) begin
-      for (int k = 0; k < int'(ENTRIES) - 1; k++) begin
-        if (k >= int'(emit_index)) entry_d[k] = marked[k+1];
-      end
-      entry_d[ENTRIES-1] = '0;
-    end
-
-    // new entry at the tail: the first free place, one lower when an entry leaves
-    for (int k = 0; k < int'(ENTRIES); k++) begin
-      if (emit) begin
-        insert_at[k] = accept && entry_q[k].valid
-                       && ((k == int'(ENTRIES) - 1) || !entry_q[(k + 1) % ENTRIES].valid);
-      end else begin
-        insert_at[k] = accept && !entry_q[k].valid
-                       && ((k == 0) || entry_q[(k + ENTRIES - 1) % ENTRIES].valid);
-      end
-      if (insert_at[k]) begin
-        entry_d[k]           = '0;
-        entry_d[k].valid     = 1'b1;
-        entry_d[k].frame     = assign_frame_i;
-        entry_d[k].slot      = assign_slot_i;
-        entry_d[k].store     = assign_store_i && camera_enable_i && ready_q;
-        entry_d[k].deadline  = deadline_q;
-        entry_d[k].disturbed = !ready_q;
-        if (pix_reset_i || stopped) begin
-          entry_d[k].closing = 1'b1;
-          entry_d[k].fault   = pix_reset_i ? FAULT_NONE : FAULT_CLOCK_STOPPED;
-        end
-      end
+    oldest_index = '0;
+    for (int i = 0; i < int'(ENTRIES); i++) begin
+      if (oldest[i]) oldest_index = INDEX_BITS'(i);
     end
   end
 
+  // Frame timeout of the oldest entry, counted from its acceptance, which follows the trigger by
+  // the ring manager's response time. The comparison is registered; the oldest entry of the
+  // cycle before is still the oldest, since an entry leaves only a cycle after it closes.
+  assign oldest_deadline = deadline_ram[oldest_index];
+  assign timed_out       = timeout_q && |(oldest & ~closing_q);
+
+  always_ff @(posedge clk_core_i) begin
+    if (accept) deadline_ram[insert_index] <= deadline_i;
+  end
+
+  // ----------------------------------------------------------------------------------------------
+  // Closing causes, one entry each
+  // ----------------------------------------------------------------------------------------------
   always_comb begin
-    send_valid_o = 1'b0;
-    send_o       = '0;
-    if (send_pick) begin
-      send_valid_o = 1'b1;
-      send_o.store = entry_q[send_index].store;
-      send_o.slot  = entry_q[send_index].slot;
-      send_o.frame = entry_q[send_index].frame;
-    end else if (cancel_q) begin
+    for (int i = 0; i < int'(ENTRIES); i++) begin
+      report_hit[i] = report_valid_i && (report_i.frame == frame_q[i])
+                      && (report_i.slot == slot_q[i]);
+      close[i]      = valid_q[i] && !closing_q[i]
+                      && (pix_reset_i || sdram_fall || stopped || report_hit[i]
+                          || (oldest[i] && timed_out));
+    end
+  end
+
+  // the timeout is the cause only when nothing else closes the oldest entry
+  assign timeout_close = timed_out && !pix_reset_i && !sdram_fall && !stopped
+                         && !(|(oldest & report_hit));
+
+  always_comb begin
+    if (|(oldest & disturbed_q) || !ready_q) timeout_fault = FAULT_NONE;
+    else if (|(oldest & fv_seen_q) || fv_rise) timeout_fault = FAULT_FRAME_TIMEOUT;
+    else                                     timeout_fault = FAULT_NO_FRAME;
+  end
+
+  // Fields of the picked entries
+  always_comb begin
+    oldest_frame   = '0;
+    emit_frame     = '0;
+    emit_slot      = '0;
+    emit_committed = 1'b0;
+    emit_clean     = 1'b0;
+    emit_fault     = FAULT_NONE;
+    send_valid_o   = 1'b0;
+    send_o         = '0;
+    for (int i = 0; i < int'(ENTRIES); i++) begin
+      if (oldest[i]) oldest_frame = oldest_frame | frame_q[i];
+      if (emit_pick[i]) begin
+        emit_frame     = emit_frame | frame_q[i];
+        emit_slot      = emit_slot | slot_q[i];
+        emit_committed = emit_committed | committed_q[i];
+        emit_clean     = emit_clean | clean_q[i];
+        emit_fault     = fault_e'(emit_fault | fault_q[i]);
+      end
+      if (send_pick[i]) begin
+        send_valid_o = 1'b1;
+        send_o.store = send_o.store | store_q[i];
+        send_o.slot  = send_o.slot | slot_q[i];
+        send_o.frame = send_o.frame | frame_q[i];
+      end
+    end
+    // a cancel when no entry is waiting to be sent
+    if (!(|send_pick) && cancel_q) begin
       send_valid_o  = 1'b1;
       send_o.cancel = 1'b1;
       send_o.frame  = cancel_frame_q;
@@ -246,18 +249,76 @@ module mem_camera_watchdog
   end
 
   // A full table refuses; the ring manager then holds the assignment
-  assign assign_ready_o = alive_q && !entry_q[ENTRIES-1].valid;
+  assign assign_ready_o = alive_q && !(&valid_q);
+
+  // ----------------------------------------------------------------------------------------------
+  // Entry registers
+  // ----------------------------------------------------------------------------------------------
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      valid_q     <= '0;
+      sent_q      <= '0;
+      fv_seen_q   <= '0;
+      disturbed_q <= '0;
+      closing_q   <= '0;
+      committed_q <= '0;
+      clean_q     <= '0;
+      frame_q     <= '0;
+      slot_q      <= '0;
+      store_q     <= '0;
+      fault_q     <= '{default: FAULT_NONE};
+      older_q     <= '0;
+    end else begin
+      for (int i = 0; i < int'(ENTRIES); i++) begin
+        if (insert[i]) begin
+          valid_q[i]     <= 1'b1;
+          sent_q[i]      <= 1'b0;
+          fv_seen_q[i]   <= 1'b0;
+          disturbed_q[i] <= !ready_q;
+          closing_q[i]   <= pix_reset_i || stopped;
+          committed_q[i] <= 1'b0;
+          clean_q[i]     <= 1'b0;
+          fault_q[i]     <= (stopped && !pix_reset_i) ? FAULT_CLOCK_STOPPED : FAULT_NONE;
+          frame_q[i]     <= assign_frame_i;
+          slot_q[i]      <= assign_slot_i;
+          store_q[i]     <= assign_store_i && camera_enable_i && ready_q;
+          for (int j = 0; j < int'(ENTRIES); j++) begin
+            if (j < i) older_q[j][i] <= 1'b1;
+            if (j > i) older_q[i][j] <= 1'b0;
+          end
+        end else begin
+          if (emit_pick[i]) valid_q[i] <= 1'b0;
+          if (send_pick[i] && send_ready_i) sent_q[i] <= 1'b1;
+          if (fv_rise && newest_sent[i]) fv_seen_q[i] <= 1'b1;
+          if (!ready_q) disturbed_q[i] <= 1'b1;
+          if (close[i]) begin
+            closing_q[i]   <= 1'b1;
+            committed_q[i] <= 1'b0;
+            clean_q[i]     <= 1'b0;
+            if (pix_reset_i || sdram_fall) begin
+              fault_q[i] <= FAULT_NONE;
+            end else if (stopped) begin
+              fault_q[i] <= FAULT_CLOCK_STOPPED;
+            end else if (report_hit[i]) begin
+              committed_q[i] <= report_i.committed;
+              clean_q[i]     <= report_i.clean;
+              fault_q[i]     <= report_i.fault;
+            end else begin
+              fault_q[i] <= timeout_fault;
+            end
+          end
+        end
+      end
+    end
+  end
 
   // ----------------------------------------------------------------------------------------------
   // Registers
   // ----------------------------------------------------------------------------------------------
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
-      entry_q        <= '0;
       alive_q        <= 1'b0;
-      deadline_q     <= '0;
       timeout_q      <= 1'b0;
-      timeout_frame_q <= '0;
       ready_q        <= 1'b0;
       ready_prev_q   <= 1'b0;
       fv_q           <= 1'b0;
@@ -268,32 +329,30 @@ module mem_camera_watchdog
       cancel_q       <= 1'b0;
       cancel_frame_q <= '0;
       dropped_q      <= 1'b0;
-      fault_q        <= FAULT_NONE;
+      camera_fault_q <= FAULT_NONE;
       drop_q         <= 1'b0;
       rejoin_q       <= 1'b0;
       stored_q       <= 1'b0;
-      end_valid_q     <= 1'b0;
-      end_frame_q     <= '0;
-      end_slot_q      <= '0;
-      end_committed_q <= 1'b0;
-      end_fault_q     <= FAULT_NONE;
+      end_valid_q    <= 1'b0;
     end else begin
-      entry_q        <= entry_d;
-      alive_q        <= 1'b1;
-      deadline_q     <= now_i + frame_timeout_i;
-      timeout_q      <= entry_q[0].valid && !entry_q[0].closing
-                        && !(now_i - entry_q[0].deadline >= 32'h8000_0000);
-      timeout_frame_q <= entry_q[0].frame;
-      ready_q        <= sdram_ready_i;
-      ready_prev_q   <= ready_q;
-      fv_q           <= fv_i;
-      fv_prev_q      <= fv_q;
-      activity_q     <= activity_i;
-      cancel_q       <= cancel_d;
-      cancel_frame_q <= cancel_frame_d;
-      drop_q         <= 1'b0;
-      rejoin_q       <= 1'b0;
-      stored_q       <= 1'b0;
+      alive_q      <= 1'b1;
+      timeout_q    <= |(oldest & ~closing_q) && deadline_passed(now_i, oldest_deadline);
+      ready_q      <= sdram_ready_i;
+      ready_prev_q <= ready_q;
+      fv_q         <= fv_i;
+      fv_prev_q    <= fv_q;
+      activity_q   <= activity_i;
+      drop_q       <= 1'b0;
+      rejoin_q     <= 1'b0;
+      end_valid_q  <= emit;
+      stored_q     <= emit && emit_committed;
+
+      // a timed-out entry already sent is cancelled at the capture
+      if (send_ready_i && (|send_pick || cancel_q)) cancel_q <= 1'b0;
+      if (timeout_close && |(oldest & sent_q)) begin
+        cancel_q       <= 1'b1;
+        cancel_frame_q <= oldest_frame;
+      end
 
       // pixel clock activity
       if (activity_i != activity_q || pix_reset_i) begin
@@ -305,27 +364,19 @@ module mem_camera_watchdog
         idle_q <= idle_q + 1'b1;
       end
 
-      // frame end
-      end_valid_q     <= emit;
-      end_frame_q     <= entry_q[emit_index].frame;
-      end_slot_q      <= entry_q[emit_index].slot;
-      end_committed_q <= entry_q[emit_index].committed;
-      end_fault_q     <= entry_q[emit_index].fault;
-      if (emit) stored_q <= entry_q[emit_index].committed;
-
       // drop and rejoin
       if (camera_enable_i) begin
         if (stop_now) begin
-          fault_q   <= FAULT_CLOCK_STOPPED;
-          dropped_q <= 1'b1;
-          drop_q    <= !dropped_q;
-        end else if (emit && entry_q[emit_index].fault != FAULT_NONE) begin
-          fault_q <= entry_q[emit_index].fault;
-          if (camera_fault(entry_q[emit_index].fault) != FAULT_NONE) begin
+          camera_fault_q <= FAULT_CLOCK_STOPPED;
+          dropped_q      <= 1'b1;
+          drop_q         <= !dropped_q;
+        end else if (emit && emit_fault != FAULT_NONE) begin
+          camera_fault_q <= emit_fault;
+          if (camera_fault(emit_fault) != FAULT_NONE) begin
             dropped_q <= 1'b1;
             drop_q    <= !dropped_q;
           end
-        end else if (emit && entry_q[emit_index].clean && dropped_q) begin
+        end else if (emit && emit_clean && dropped_q) begin
           dropped_q <= 1'b0;
           rejoin_q  <= 1'b1;
         end
@@ -333,13 +384,33 @@ module mem_camera_watchdog
     end
   end
 
+  // The end fields are loaded with each end event and held between them
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      end_frame_q     <= '0;
+      end_slot_q      <= '0;
+      end_committed_q <= 1'b0;
+      end_fault_q     <= FAULT_NONE;
+    end else if (emit) begin
+      end_frame_q     <= emit_frame;
+      end_slot_q      <= emit_slot;
+      end_committed_q <= emit_committed;
+      end_fault_q     <= emit_fault;
+    end
+  end
+
+  // The deadline has passed when now - deadline, taken modulo 2^32, is below 2^31
+  function automatic logic deadline_passed(input logic [31:0] now, input logic [31:0] deadline);
+    return (now - deadline) < 32'h8000_0000;
+  endfunction
+
   assign end_valid_o     = end_valid_q;
   assign end_frame_o     = end_frame_q;
   assign end_slot_o      = end_slot_q;
   assign end_committed_o = end_committed_q;
   assign end_fault_o     = end_fault_q;
   assign dropped_o       = dropped_q;
-  assign fault_o         = fault_q;
+  assign fault_o         = camera_fault_q;
   assign drop_o          = drop_q;
   assign rejoin_o        = rejoin_q;
   assign stored_o        = stored_q;

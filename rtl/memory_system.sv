@@ -169,6 +169,12 @@ module memory_system
   fetch_data_t                               fetch_push_data;
   logic           [BUILDERS-1:0]             fetch_space;
   logic           [BUILDERS-1:0][FETCH_DEPTH_LOG2:0] fetch_level;
+  logic                                      rst_fetch_n;
+  logic           [BUILDERS-1:0]             fetch_rd_valid;
+  logic           [BUILDERS-1:0]             fetch_rd_ready;
+  fetch_data_t    [BUILDERS-1:0]             fetch_rd;
+  logic           [BUILDERS-1:0]             fetch_valid_q;
+  fetch_data_t    [BUILDERS-1:0]             fetch_data_q;
 
   logic                                      replay_busy_q;
   logic                                      replay_src_ready;
@@ -391,6 +397,15 @@ module memory_system
   // ----------------------------------------------------------------------------------------------
   // Builder fetch crossings
   // ----------------------------------------------------------------------------------------------
+
+  // The output registers of the read-data FIFOs are cleared with the FIFOs' read sides, which a
+  // reset of either clk_core or clk_sdr resets
+  cdc_reset_sync u_fetch_reset (
+    .clk_i         (clk_core_i),
+    .rst_async_n_i (rst_core_n_i & rst_sdr_n_i),
+    .rst_sync_n_o  (rst_fetch_n)
+  );
+
   for (genvar b = 0; b < int'(BUILDERS); b++) begin : g_builder
 
     // A purge resets the request FIFO; both sides stay not-ready until it is clear again
@@ -431,13 +446,29 @@ module memory_system
       .wr_level_o (fetch_level[b]),
       .clk_rd_i   (clk_core_i),
       .rst_rd_n_i (rst_core_n_i),
-      .rd_valid_o (fetch_data_valid_o[b]),
-      .rd_ready_i (fetch_data_ready_i[b]),
-      .rd_data_o  (fetch_data_o[b]),
+      .rd_valid_o (fetch_rd_valid[b]),
+      .rd_ready_i (fetch_rd_ready[b]),
+      .rd_data_o  (fetch_rd[b]),
       .rd_level_o ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Output register: the block RAM output reaches the builder through a flip-flop. It takes a
+    // word whenever it is empty or its word leaves, so the stream keeps one word a cycle.
+    assign fetch_rd_ready[b] = !fetch_valid_q[b] || fetch_data_ready_i[b];
+
+    always_ff @(posedge clk_core_i or negedge rst_fetch_n) begin
+      if (!rst_fetch_n)           fetch_valid_q[b] <= 1'b0;
+      else if (fetch_rd_ready[b]) fetch_valid_q[b] <= fetch_rd_valid[b];
+    end
+
+    always_ff @(posedge clk_core_i) begin
+      if (fetch_rd_ready[b] && fetch_rd_valid[b]) fetch_data_q[b] <= fetch_rd[b];
+    end
   end
+
+  assign fetch_data_valid_o = fetch_valid_q;
+  assign fetch_data_o       = fetch_data_q;
 
   // ----------------------------------------------------------------------------------------------
   // Replay

@@ -77,6 +77,11 @@ module sdram_arbiter
   port_t                                choice_port;
   burst_t                               choice_burst;
   logic [BUILDERS-1:0]                  fetch_ok;
+  logic [BUILDERS-1:0]                  fetch_pick;
+  logic                                 fetch_any;
+  fetch_request_t                       fetch_request;
+  logic                                 fetch_generation;
+  logic [1:0]                           fetch_index;
   logic                                 source_live;
   logic                                 accept;
 
@@ -95,7 +100,8 @@ module sdram_arbiter
       writer_pick_q       <= '0;
     end else begin
       for (int b = 0; b < int'(BUILDERS); b++) begin
-        room_q[b]  <= 32'(fetch_level_i[b]) + 32'(flight_q[b]) + WORDS_PER_LINE <= FETCH_DEPTH;
+        room_q[b]  <= ({1'b0, fetch_level_i[b]} + {1'b0, flight_q[b]})
+                      <= (FETCH_DEPTH_LOG2+2)'(FETCH_DEPTH - WORDS_PER_LINE);
         space_q[b] <= fetch_space_i[b];
       end
       for (int c = 0; c < int'(CAMERAS); c++) begin
@@ -140,67 +146,49 @@ module sdram_arbiter
     end
   end
 
-  function automatic burst_t fetch_burst(input fetch_request_t request,
-                                         input int unsigned builder);
-    burst_t burst;
-    burst.write          = 1'b0;
-    burst.tag.generation = generation_q[builder];
-    burst.address   = sdram_address(request.camera, request.slot, request.row,
-                                    request.word_first);
-    burst.count     = (request.word_count == '0) ? word_index_t'(1) : request.word_count;
-    burst.tag.port  = port_t'(PORT_FETCH + builder);
-    burst.tag.epoch = request.epoch;
-    return burst;
-  endfunction
-
+  // The fetch port: the D builders (1 and 3) in turn, then the O builders (0 and 2) in turn
   always_comb begin
-    int unsigned                d_first;
-    int unsigned                d_second;
-    int unsigned                o_first;
-    int unsigned                o_second;
+    fetch_pick[1] = fetch_ok[1] && (!round_d_q || !fetch_ok[3]);
+    fetch_pick[3] = fetch_ok[3] && (round_d_q || !fetch_ok[1]);
+    fetch_pick[0] = !fetch_ok[1] && !fetch_ok[3] && fetch_ok[0] && (!round_o_q || !fetch_ok[2]);
+    fetch_pick[2] = !fetch_ok[1] && !fetch_ok[3] && fetch_ok[2] && (round_o_q || !fetch_ok[0]);
+    fetch_any     = |fetch_ok;
 
-    choice_valid = 1'b0;
-    choice_port  = '0;
+    fetch_request    = '0;
+    fetch_generation = 1'b0;
+    fetch_index      = '0;
+    for (int b = 0; b < int'(BUILDERS); b++) begin
+      if (fetch_pick[b]) begin
+        fetch_request    = fetch_request | fetch_i[b];
+        fetch_generation = fetch_generation | generation_q[b];
+        fetch_index      = fetch_index | 2'(b);
+      end
+    end
+  end
+
+  // A choice that is not valid is never offered, so its fields are left as they fall
+  always_comb begin
+    choice_valid = writer_pick_valid_q || fetch_any || replay_valid_i;
     choice_burst = '0;
-
-    d_first  = round_d_q ? 3 : 1;
-    d_second = round_d_q ? 1 : 3;
-    o_first  = round_o_q ? 2 : 0;
-    o_second = round_o_q ? 0 : 2;
-
     if (writer_pick_valid_q) begin
-      choice_valid          = 1'b1;
       choice_port           = port_t'(PORT_WRITER) + port_t'(writer_pick_q);
       choice_burst.write    = 1'b1;
       choice_burst.address  = writer_address_i[writer_pick_q];
       choice_burst.count    = word_index_t'(WORDS_PER_LINE);
-      choice_burst.tag.port = port_t'(PORT_WRITER) + port_t'(writer_pick_q);
+    end else if (fetch_any) begin
+      choice_port           = port_t'(PORT_FETCH) + port_t'(fetch_index);
+      choice_burst.address  = sdram_address(fetch_request.camera, fetch_request.slot,
+                                            fetch_request.row, fetch_request.word_first);
+      choice_burst.count    = (fetch_request.word_count == '0) ? word_index_t'(1)
+                                                               : fetch_request.word_count;
+      choice_burst.tag.generation = fetch_generation;
+      choice_burst.tag.epoch      = fetch_request.epoch;
     end else begin
-      if (fetch_ok[d_first]) begin
-        choice_valid = 1'b1;
-        choice_port  = port_t'(PORT_FETCH + d_first);
-        choice_burst = fetch_burst(fetch_i[d_first], d_first);
-      end else if (fetch_ok[d_second]) begin
-        choice_valid = 1'b1;
-        choice_port  = port_t'(PORT_FETCH + d_second);
-        choice_burst = fetch_burst(fetch_i[d_second], d_second);
-      end else if (fetch_ok[o_first]) begin
-        choice_valid = 1'b1;
-        choice_port  = port_t'(PORT_FETCH + o_first);
-        choice_burst = fetch_burst(fetch_i[o_first], o_first);
-      end else if (fetch_ok[o_second]) begin
-        choice_valid = 1'b1;
-        choice_port  = port_t'(PORT_FETCH + o_second);
-        choice_burst = fetch_burst(fetch_i[o_second], o_second);
-      end else if (replay_valid_i) begin
-        choice_valid          = 1'b1;
-        choice_port           = port_t'(PORT_REPLAY);
-        choice_burst.write    = 1'b0;
-        choice_burst.address  = replay_address_i;
-        choice_burst.count    = word_index_t'(WORDS_PER_LINE);
-        choice_burst.tag.port = port_t'(PORT_REPLAY);
-      end
+      choice_port           = port_t'(PORT_REPLAY);
+      choice_burst.address  = replay_address_i;
+      choice_burst.count    = word_index_t'(WORDS_PER_LINE);
     end
+    choice_burst.tag.port = choice_port;
   end
 
   // The choice is registered; it is offered only while its source still requests, and the cycle

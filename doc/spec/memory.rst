@@ -111,6 +111,10 @@ frame and slot and pulses ``end_valid_o``. ``end_committed_o`` is set only when 
 to be stored, the capture found it clean and every one of its ``FRAME_LINES`` lines went to
 SDRAM without a missing word.
 
+The monitor keeps the open assignments of a camera where they were accepted and orders them
+by age. The end fields ``end_frame_o``, ``end_slot_o``, ``end_committed_o`` and ``end_fault_o``
+are loaded with each end event and hold their values until the next one.
+
 Every accepted assignment gets exactly one end event. Besides the writer's report, the
 monitor closes an open assignment itself in the cases below, and a writer report that
 arrives for an assignment already closed is dropped.
@@ -249,6 +253,12 @@ the core side of that FIFO changes the bit, and words of bursts granted before i
 instead of landing in the emptied FIFO, where they would look like the answer to the next
 request. Two such resets within one burst would defeat the bit; a burst lasts under 1.3 us.
 
+Each read-data FIFO is read through one output register, so the block RAM's output reaches
+``fetch_data_o`` through a flip-flop. The register takes a word whenever it is empty or its word
+leaves in the same cycle, so the stream still moves one word a cycle. A word appears on
+``fetch_data_o`` one clk_core cycle later than it would straight from the FIFO. The register is
+cleared with the FIFO's read side, by a reset of clk_core or of clk_sdr.
+
 Bandwidth
 ---------
 
@@ -375,43 +385,50 @@ Instance                 Module             From, to           Content
 Resources and timing
 --------------------
 
-The cell counts below are from synthesis of ``memory_system`` alone (``make -C
-tb/memory_system ooc``, yosys ``synth_ecp5 -nowidelut``).
+The cell counts below are from synthesis of ``memory_system`` alone (yosys ``read_slang`` of
+the memory-system sources with the device primitives as empty black boxes, ``synth_ecp5
+-nowidelut``). The same synthesis of the previous design gave 7,124 LUT4, 849 CCU2C, 32
+TRELLIS_DPR16X4 and 5,777 TRELLIS_FF, which is 9,014 LUT equivalents (LUT4 plus two for each
+CCU2C and six for each TRELLIS_DPR16X4) against 7,666 now.
 
 ===================  ======  ==============================================================
 Cell                 Count   Use
 ===================  ======  ==============================================================
-LUT4                 7,141   plus 849 CCU2C carry cells
-TRELLIS_FF           5,741
-TRELLIS_DPR16X4      32      the four request FIFOs
+LUT4                 5,722   plus 780 CCU2C carry cells
+TRELLIS_FF           5,245
+TRELLIS_DPR16X4      64      the four request FIFOs, the deadlines of the four watchdogs
 DP16KD               13      four line FIFOs, four pixel FIFOs, four read-data FIFOs, replay
 MULT18X18D           0
 ===================  ======  ==============================================================
 
-Out-of-context place and route (nextpnr-ecp5, ``--placer static``, seeds 1 and 2 side by
-side) asks each clock for about a third above its frequency. Without I/O cells the run cannot
-place the ``ODDRX1F``, the I/O-cell registers or the DQ tristate buffers, so they are removed
-after the cell count; the I/O paths and the capture-to-transfer path at its real phase belong
-to the I/O budget and the full-device run. The results are given below.
+Out-of-context place and route (nextpnr-ecp5, ``--placer static``, seeds 1 and 2, clock
+targets of ``tb/memory_system/ooc_clocks.py``) asks each clock for about a third above its
+frequency. Without I/O cells the run cannot place the ``ODDRX1F``, the I/O-cell registers or
+the DQ tristate buffers, so they are removed after the cell count; the I/O paths and the
+capture-to-transfer path at its real phase belong to the I/O budget and the full-device run.
+The results are given below, with the previous design's in brackets.
 
-==================  ========  ===========  ===================  ==================
-Clock               Runs at   Asked for    Seed 1 / seed 2      Verdict
-==================  ========  ===========  ===================  ==================
-clk_sdr             133.33    178          111.0 / 108.9 MHz    fails
-clk_core            110       146          113.1 / 114.5 MHz    met, target missed
-clk_ft              100       133          175.9 / 166.3 MHz    met
-clk_pix0..3         24        32           82 to 93 MHz         met
-==================  ========  ===========  ===================  ==================
+==================  ========  ===========  ===================================  ==============
+Clock               Runs at   Asked for    Seed 1 / seed 2, MHz                 Verdict
+==================  ========  ===========  ===================================  ==============
+clk_sdr             133.33    178          131.9 / 118.7 (111.0 / 108.9)        fails
+clk_core            110       146          127.2 / 124.0 (113.1 / 114.5)        met, target
+                                                                                missed
+clk_ft              100       133          175.7 / 177.7 (175.9 / 166.3)        met
+clk_pix0..3         24        32           95 to 118 (82 to 93)                 met
+==================  ========  ===========  ===================================  ==============
 
-The clk_sdr limit lies in the write side of the replay FIFO (``cdc_fifo``, 512 words): the
-ready decision decodes the synchronized Gray read pointer, subtracts and compares before it
-enables the pointer increment, 9.0 and 9.2 ns with two thirds of it routing. The same module
-alone reaches 177 MHz on its write clock. The worst clk_core path is the entry table of
-``mem_camera_watchdog`` (8.7 and 8.9 ns). The capture-to-transfer path takes 1.2 and 1.4 ns,
-within the 5.6 ns that the 1.875 ns phase leaves. The arbiter and controller alone
-(``make -C tb/memory_system ooc_core``: 865 LUT4, 359 FF) reach 165.6 and 169.7 MHz, which
-meets 133.33 MHz but not the 178 MHz asked for; the worst path runs from the registered
-choice through the controller's accept decision to its command registers.
+The write side of ``cdc_fifo`` decides its full flag for both outcomes of the current write
+from registered state and lets the write select one, so the write no longer passes through the
+subtraction. The replay FIFO's configuration alone (33 bits, 512 words) reaches 239.7 and 228.3
+MHz on its write clock, against 177.2 and 174.8 MHz before. The worst clk_sdr paths are now the
+frame writer's line-level decision (7.6 ns, seed 1) and the arbiter's registered choice through
+the controller to a frame writer's stage (8.4 ns, seed 2). The worst clk_core paths are the
+watchdog's deadline read and compare (7.9 ns) and its fault decision (8.1 ns). The
+capture-to-transfer path takes 1.2 and 1.1 ns, within the 5.6 ns that the 1.875 ns phase
+leaves. The arbiter and controller alone (``make -C tb/memory_system ooc_core``) were not run
+again; before the arbiter's fetch choice was reduced to one request multiplexer they reached
+165.6 and 169.7 MHz.
 
 Verification
 ------------
@@ -431,8 +448,13 @@ a replay; each camera fault of the fault table on one or two cameras while the o
 their rate, with the time of the flag and the rejoin; an SDRAM reset in mid-frame; a camera
 reset in mid-frame and another released just before a trigger; a host link reset; a 400 us
 host stall; a core reset in mid-frame; and a fetch held on the port through the SDRAM and core
-resets and their first cycle after. The last run reported 13,496 passed and 0 failed, with no
-SDRAM model violation; the figures in the sections above come from it.
+resets and their first cycle after. Every reset of the testbench starts high for a moment and
+falls at time zero, as the device's power-up state acts, so the controller's asynchronous reset
+acts before the first clk_sdr edge copies its command register into the I/O-cell registers,
+which have no reset. The last run reported 13,495 passed and 0 failed with no SDRAM model
+violation, and the figures in the sections above come from it. Before the testbench's resets
+fell at time zero, the same run reported four SDRAM model violations at start-up (a command with
+CKE low, MODE before the initialization refreshes, CAS latency 0, then refreshes overdue).
 
 ``make -C tb/memory_system mutants`` builds the testbench twice with a fault planted and
 requires failures within the first 6 ms: a read latency one cycle short (256 checks failed)
@@ -440,7 +462,11 @@ and an SDRAM model that needs 25 ns tRCD (641 failed).
 
 The following are not covered or not met.
 
-* clk_sdr misses 133.33 MHz out of context, in the shared ``cdc_fifo`` write side.
+* clk_sdr misses 133.33 MHz out of context (131.9 and 118.7 MHz), in the frame writer's
+  line-level decision and the path from the arbiter's choice to a writer's stage.
+* ``make -C tb/memory_system mutants`` and ``ooc_core`` were not run on this design, and the
+  ``ooc`` target fails to elaborate the I/O-cell primitives; the figures above come from the
+  same synthesis with ``flow/device_prims.sv`` as empty black boxes.
 * clk_core misses the 146 MHz asked for; clk_sdr logic of the arbiter and controller alone
   misses 178 MHz by about 5 %.
 * The I/O-cell packing of the ``syn_useioff`` registers and the capture-to-transfer path at the

@@ -101,6 +101,11 @@ module tb_memory_system #(
   logic               rst_ft_n;
   logic [CAMERAS-1:0] rst_pix_n;
 
+  // Each reset starts high for a moment and falls, so the asynchronous resets act at time zero
+  // as the device's power-up state does; a reset held low from time zero has no edge
+  logic power_up = 1'b1;
+  initial #0.001 power_up = 1'b0;
+
   always_ff @(posedge clk_core or posedge reset_core_request) begin
     if (reset_core_request) rst_core_chain <= '0;
     else                    rst_core_chain <= {rst_core_chain[0], 1'b1};
@@ -118,11 +123,11 @@ module tb_memory_system #(
       if (reset_pix_request[c]) rst_pix_chain[c] <= '0;
       else                      rst_pix_chain[c] <= {rst_pix_chain[c][0], 1'b1};
     end
-    assign rst_pix_n[c] = rst_pix_chain[c][1];
+    assign rst_pix_n[c] = power_up || rst_pix_chain[c][1];
   end
-  assign rst_core_n = rst_core_chain[1];
-  assign rst_sdr_n  = rst_sdr_chain[1];
-  assign rst_ft_n   = rst_ft_chain[1];
+  assign rst_core_n = power_up || rst_core_chain[1];
+  assign rst_sdr_n  = power_up || rst_sdr_chain[1];
+  assign rst_ft_n   = power_up || rst_ft_chain[1];
 
   // ----------------------------------------------------------------------------------------------
   // Sensors

@@ -73,7 +73,6 @@ by `make test` as known misses:
 |---|---|
 | `impl:fit` | The two-lane product needs 125 % of the device's logic cells (`runs/fit`). A lane needs about 43,000 placed logic cells; the crossbars of the 29-bank stripes dominate. The planned reductions are listed in `runs/fit` and are not built. |
 | `diag:timing` | The one-lane diagnostic build misses 110 MHz on clk_core and 133.33 MHz on clk_sdr (`runs/diag_pnr`). |
-| `memory_system` | The SDRAM model of the memory-system testbench reports a command with CKE low and a mode write before the initialization refreshes at start-up, and a refresh overdue later, since the I/O cell registers have no reset of their own. Forcing NOP into them during the sdr reset cleared this testbench but made the top-level runs see mode writes with CKE low at every refresh; the cause is not yet found, so the change is not in. The top-level runs, whose SDRAM model has the same checks, see no violation. |
 
 Open items, not built or not done:
 
