@@ -6,7 +6,9 @@
 // the same word share one read. Where two distinct words meet in a bank (the bottom edge), the
 // sample takes a second read cycle; no bank ever holds three distinct words of one sample.
 // Samples wait in a queue in front of the select stage. The generator sends a sample only
-// against a free queue entry, so every stage before the queue runs without a stall.
+// against a free queue entry, so every stage before the queue runs without a stall. A corner's
+// word is the word of column L in its row, plus one when its column lies in the next chunk, so
+// a bank's address is one of three row words and an increment.
 module d_bank_schedule
   import surf_pkg::*;
   import d_pkg::*;
@@ -16,7 +18,8 @@ module d_bank_schedule
 
   input  logic                              valid_i,
   input  logic [CORNERS-1:0][4:0]           bank_i,
-  input  stripe_addr_t [CORNERS-1:0]        address_i,
+  input  stripe_addr_t [2:0]                row_address_i,
+  input  logic [2:1]                        column_high_i,
   input  logic [CORNERS-1:0]                zero_i,
   input  logic [CORNERS-1:0][CORNERS-1:0]   same_word_i,
   input  sample_tag_t                       tag_i,
@@ -24,6 +27,7 @@ module d_bank_schedule
   output logic                              space_o,
 
   input  logic                              block_next_i,   // port A writes in the next cycle
+  input  stripe_addr_t                      write_address_next_i,   // address of that write
   output stripe_addr_t [BANKS-1:0]          bank_address_o,
   output logic                              fire_o,
   output bank_mask_t [CORNERS-1:0]          select_o,
@@ -35,7 +39,8 @@ module d_bank_schedule
   // ----------------------------------------------------------------------------------------------
   logic                               s6_valid_q;
   logic [CORNERS-1:0][4:0]            s6_bank_q;
-  stripe_addr_t [CORNERS-1:0]         s6_address_q;
+  stripe_addr_t [2:0]                 s6_row_address_q;
+  logic [2:1]                         s6_column_high_q;
   logic [CORNERS-1:0]                 s6_zero_q;
   logic [CORNERS-1:0][CORNERS-1:0]    s6_same_word_q;
   logic [CORNERS-1:0][CORNERS-1:0]    s6_same_bank_q;
@@ -52,11 +57,12 @@ module d_bank_schedule
         s6_same_bank_q[j][i] <= (j < i) & (bank_i[j] == bank_i[i]) & ~zero_i[j] & ~zero_i[i];
       end
     end
-    s6_bank_q      <= bank_i;
-    s6_address_q   <= address_i;
-    s6_zero_q      <= zero_i;
-    s6_same_word_q <= same_word_i;
-    s6_tag_q       <= tag_i;
+    s6_bank_q        <= bank_i;
+    s6_row_address_q <= row_address_i;
+    s6_column_high_q <= column_high_i;
+    s6_zero_q        <= zero_i;
+    s6_same_word_q   <= same_word_i;
+    s6_tag_q         <= tag_i;
   end
 
   // ----------------------------------------------------------------------------------------------
@@ -65,7 +71,8 @@ module d_bank_schedule
   // A corner reads in the second phase when the first corner of its bank holds another word
   logic                               s7_valid_q;
   logic [CORNERS-1:0][4:0]            s7_bank_q;
-  stripe_addr_t [CORNERS-1:0]         s7_address_q;
+  stripe_addr_t [2:0]                 s7_row_address_q;
+  logic [2:1]                         s7_column_high_q;
   logic [CORNERS-1:0]                 s7_zero_q;
   logic [CORNERS-1:0]                 s7_second_q;
   sample_tag_t                        s7_tag_q;
@@ -91,11 +98,12 @@ module d_bank_schedule
   end
 
   always_ff @(posedge clk_core_i) begin
-    s7_bank_q    <= s6_bank_q;
-    s7_address_q <= s6_address_q;
-    s7_zero_q    <= s6_zero_q;
-    s7_second_q  <= second;
-    s7_tag_q     <= s6_tag_q;
+    s7_bank_q        <= s6_bank_q;
+    s7_row_address_q <= s6_row_address_q;
+    s7_column_high_q <= s6_column_high_q;
+    s7_zero_q        <= s6_zero_q;
+    s7_second_q      <= second;
+    s7_tag_q         <= s6_tag_q;
   end
 
   // ----------------------------------------------------------------------------------------------
@@ -105,7 +113,8 @@ module d_bank_schedule
 
   typedef struct packed {
     logic [CORNERS-1:0][4:0]    bank;
-    stripe_addr_t [CORNERS-1:0] address;
+    stripe_addr_t [2:0]         row_address;
+    logic [2:1]                 column_high;
     logic [CORNERS-1:0]         zero;
     logic [CORNERS-1:0]         second;
     sample_tag_t                tag;
@@ -129,7 +138,8 @@ module d_bank_schedule
 
   always_ff @(posedge clk_core_i) begin
     if (s7_valid_q) begin
-      queue_q[queue_write_q[3:0]] <= '{bank: s7_bank_q, address: s7_address_q, zero: s7_zero_q,
+      queue_q[queue_write_q[3:0]] <= '{bank: s7_bank_q, row_address: s7_row_address_q,
+                                       column_high: s7_column_high_q, zero: s7_zero_q,
                                        second: s7_second_q, tag: s7_tag_q};
     end
   end
@@ -153,44 +163,36 @@ module d_bank_schedule
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Select stage: bank selects of the current read phase
+  // Select stage: bank selects of the head sample's current read phase
   // ----------------------------------------------------------------------------------------------
+  // A split sample stays at the head for both of its phases, so one bank decode serves both.
   logic                               s8_valid_q;
-  logic [CORNERS-1:0][4:0]            s8_bank_q;
-  stripe_addr_t [CORNERS-1:0]         s8_address_q;
-  logic [CORNERS-1:0]                 s8_zero_q;
-  logic [CORNERS-1:0]                 s8_second_q;
-  logic                               s8_split_q;
-  logic                               s8_phase_q;
-  logic                               s8_hold_q;     // split sample, first phase not yet read
+  logic                               s8_first_q;
+  logic                               s8_last_q;
+  stripe_addr_t [2:0]                 s8_row_address_q;
   bank_mask_t [CORNERS-1:0]           s8_select_q;
+  logic [2:1]                         s8_column_high_q;
   sample_tag_t                        s8_tag_q;
-  logic                               x_free;
+  logic                               head_phase_q;      // second phase of a split head
+  logic                               head_split;
   logic                               issue;
-  logic                               advance;
-  logic [CORNERS-1:0][3:0]            first_low;
-  logic [CORNERS-1:0][7:0]            first_high;
-  logic [CORNERS-1:0][3:0]            second_low;
-  logic [CORNERS-1:0][7:0]            second_high;
+  logic [CORNERS-1:0]                 enable;
   logic [CORNERS-1:0][3:0]            select_low;
   logic [CORNERS-1:0][7:0]            select_high;
   bank_mask_t [CORNERS-1:0]           select;
 
-  // Bank numbers are predecoded in two and four bits for the first phase of the next sample
-  // and the second phase of the current one, and one final AND serves both
+  assign head_split = |queue_head.second;
+
+  // Bank numbers are predecoded in two and four bits, and one AND forms each select
   always_comb begin
     for (int i = 0; i < int'(CORNERS); i++) begin
+      enable[i] = ~queue_head.zero[i] & (queue_head.second[i] == head_phase_q);
       for (int k = 0; k < 4; k++) begin
-        first_low[i][k]  = (queue_head.bank[i][1:0] == 2'(k)) & ~queue_head.zero[i]
-                         & ~queue_head.second[i];
-        second_low[i][k] = (s8_bank_q[i][1:0] == 2'(k)) & ~s8_zero_q[i] & s8_second_q[i];
+        select_low[i][k] = (queue_head.bank[i][1:0] == 2'(k)) & enable[i];
       end
       for (int m = 0; m < 8; m++) begin
-        first_high[i][m]  = queue_head.bank[i][4:2] == 3'(m);
-        second_high[i][m] = s8_bank_q[i][4:2] == 3'(m);
+        select_high[i][m] = queue_head.bank[i][4:2] == 3'(m);
       end
-      select_low[i]  = advance ? first_low[i] : second_low[i];
-      select_high[i] = advance ? first_high[i] : second_high[i];
       for (int b = 0; b < int'(BANKS); b++) begin
         select[i][b] = select_low[i][b % 4] & select_high[i][b / 4];
       end
@@ -198,49 +200,36 @@ module d_bank_schedule
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Issue: a read phase leaves the select stage for the read stage unless port A writes. The
-  // write is known a cycle ahead and kept in a local register equal to the writer's own.
+  // Issue: a read phase leaves the select stage for the read stage unless port A writes in the
+  // next cycle. The writer announces the write a cycle ahead, and in the write cycle the read
+  // stage drives the write address on every bank.
   // ----------------------------------------------------------------------------------------------
   logic                               x_valid_q;
-  logic                               block_q;
   logic                               fire;
 
-  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
-    if (!rst_core_n_i) block_q <= 1'b0;
-    else               block_q <= block_next_i;
-  end
-
-  assign fire    = x_valid_q & ~block_q;
-  assign x_free  = ~x_valid_q | ~block_q;
-  assign issue   = x_free;
-  assign advance = issue & ~s8_hold_q;
-  assign pop     = advance & queue_valid;
+  assign fire   = x_valid_q;
+  assign issue  = ~s8_valid_q | ~block_next_i;
+  assign pop    = issue & queue_valid & (~head_split | head_phase_q);
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
-      s8_valid_q <= 1'b0;
-      s8_phase_q <= 1'b0;
-      s8_hold_q  <= 1'b0;
-    end else if (advance) begin
-      s8_valid_q <= queue_valid;
-      s8_phase_q <= 1'b0;
-      s8_hold_q  <= queue_valid & (|queue_head.second);
+      s8_valid_q   <= 1'b0;
+      head_phase_q <= 1'b0;
     end else if (issue) begin
-      s8_phase_q <= 1'b1;
-      s8_hold_q  <= 1'b0;
+      s8_valid_q   <= queue_valid;
+      head_phase_q <= queue_valid & head_split & ~head_phase_q;
     end
   end
 
   always_ff @(posedge clk_core_i) begin
-    if (advance) begin
-      s8_bank_q    <= queue_head.bank;
-      s8_address_q <= queue_head.address;
-      s8_zero_q    <= queue_head.zero;
-      s8_second_q  <= queue_head.second;
-      s8_split_q   <= |queue_head.second;
-      s8_tag_q     <= queue_head.tag;
+    if (issue) begin
+      s8_first_q       <= ~head_phase_q;
+      s8_last_q        <= ~head_split | head_phase_q;
+      s8_row_address_q <= queue_head.row_address;
+      s8_select_q      <= select;
+      s8_column_high_q <= queue_head.column_high;
+      s8_tag_q         <= queue_head.tag;
     end
-    if (issue) s8_select_q <= select;
   end
 
   // ----------------------------------------------------------------------------------------------
@@ -250,30 +239,47 @@ module d_bank_schedule
   bank_mask_t [CORNERS-1:0]           x_select_q;
   read_tag_t                          x_tag_q;
   stripe_addr_t [BANKS-1:0]           crossbar;
+  stripe_addr_t [BANKS-1:0]           row_word;
+  bank_mask_t                         row_middle;
+  bank_mask_t                         row_bottom;
+  bank_mask_t                         increment;
 
-  // Corners sharing a bank in one phase share its word, so the OR is the word's address
+  stripe_addr_t                       top_word;
+
+  // A bank that no corner reads in this phase takes any address. For a write cycle
+  // every bank takes the write address in place of row T's word.
   always_comb begin
+    top_word = block_next_i ? write_address_next_i : s8_row_address_q[0];
     for (int b = 0; b < int'(BANKS); b++) begin
-      crossbar[b] = '0;
+      row_middle[b] = 1'b0;
+      row_bottom[b] = 1'b0;
+      increment[b]  = 1'b0;
       for (int i = 0; i < int'(CORNERS); i++) begin
-        crossbar[b] = crossbar[b] | (s8_address_q[i] & {ADDRESS_BITS{s8_select_q[i][b]}});
+        if (CORNER_ROW[i] == 1) row_middle[b] = row_middle[b] | s8_select_q[i][b];
+        if (CORNER_ROW[i] == 2) row_bottom[b] = row_bottom[b] | s8_select_q[i][b];
+        if (CORNER_COLUMN[i] != 0) begin
+          increment[b] = increment[b] | (s8_select_q[i][b] & s8_column_high_q[CORNER_COLUMN[i]]);
+        end
       end
+      if (row_bottom[b] && !block_next_i)      row_word[b] = s8_row_address_q[2];
+      else if (row_middle[b] && !block_next_i) row_word[b] = s8_row_address_q[1];
+      else                                     row_word[b] = top_word;
+      if (block_next_i) increment[b] = 1'b0;
+      crossbar[b] = row_word[b] + stripe_addr_t'(increment[b]);
     end
   end
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) x_valid_q <= 1'b0;
-    else if (x_free)   x_valid_q <= s8_valid_q;
+    else               x_valid_q <= s8_valid_q & ~block_next_i;
   end
 
   always_ff @(posedge clk_core_i) begin
-    if (x_free) begin
-      x_address_q        <= crossbar;
-      x_select_q         <= s8_select_q;
-      x_tag_q.tag        <= s8_tag_q;
-      x_tag_q.read_first <= ~s8_phase_q;
-      x_tag_q.read_last  <= ~s8_split_q | s8_phase_q;
-    end
+    x_address_q        <= crossbar;
+    x_select_q         <= s8_select_q;
+    x_tag_q.tag        <= s8_tag_q;
+    x_tag_q.read_first <= s8_first_q;
+    x_tag_q.read_last  <= s8_last_q;
   end
 
   assign bank_address_o = x_address_q;

@@ -2,8 +2,9 @@
 // d_cell_accumulator.sv : Haar, rotation, weights and cell sums
 // ------------------------------------------------------------------------------------------------
 
-// Corner values are the integral modulo 2^14. Every response lies within +-4,590, so the Haar
-// sums are formed modulo 2^14 and read as 14-bit two's complement.
+// Corner values are the integral modulo 2^13. Every box sum lies in 0..4,590, so the four box
+// sums are formed modulo 2^13 and read as unsigned, and each response is the 14-bit difference
+// of two of them.
 module d_cell_accumulator
   import surf_pkg::*;
   import d_pkg::*;
@@ -23,7 +24,7 @@ module d_cell_accumulator
   input  logic                          result_ready_i
 );
 
-  typedef logic signed [CORNER_BITS-1:0]   response_t;
+  typedef logic signed [RESPONSE_BITS-1:0] response_t;
   typedef logic signed [14:0]              rotated_t;
   typedef logic signed [PRODUCT_BITS-1:0]  product_t;
   typedef logic signed [SUM_BITS-1:0]      sum_t;
@@ -41,7 +42,8 @@ module d_cell_accumulator
   // ----------------------------------------------------------------------------------------------
   // Job information, one entry per job between the generator and the rotation
   // ----------------------------------------------------------------------------------------------
-  job_info_t   job_fifo_q [2];
+  // Both queues are registers: two entries cost less in flip-flops than in LUT RAM
+  job_info_t [1:0] job_fifo_q;
   logic        job_write_q;
   logic        job_read_q;
   logic        job_pop;
@@ -61,56 +63,63 @@ module d_cell_accumulator
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Haar partial sums
+  // Haar box sums
   // ----------------------------------------------------------------------------------------------
-  // dx = c7 - c0 + (c5 - c2) + 2 (c1 - c6) and dy = c7 - c0 - (c5 - c2) + 2 (c3 - c4)
-  logic           h1_valid_q;
-  read_tag_t      h1_tag_q;
-  corner_value_t  h1_diagonal_q;
-  corner_value_t  h1_cross_q;
-  corner_value_t  h1_column_q;
-  corner_value_t  h1_row_q;
+  // Corners 0 LT, 1 MT, 2 RT, 3 LN, 4 RN, 5 LB, 6 MB, 7 RB. The boxes of dx are
+  // (c7 - c2) + (c1 - c6) and (c0 - c5) - (c1 - c6), those of dy are (c7 - c5) + (c3 - c4) and
+  // (c0 - c2) - (c3 - c4).
+  logic                      h1_valid_q;
+  read_tag_t                 h1_tag_q;
+  corner_value_t [5:0]       h1_difference_q;
 
-  logic           h2_valid_q;
-  read_tag_t      h2_tag_q;
-  corner_value_t  h2_dx_q;
-  corner_value_t  h2_dy_q;
+  logic                      h2_valid_q;
+  read_tag_t                 h2_tag_q;
+  corner_value_t [3:0]       h2_box_q;
 
   always_ff @(posedge clk_core_i) begin
-    h1_tag_q      <= read_tag_i;
-    h1_diagonal_q <= corner_i[7] - corner_i[0];
-    h1_cross_q    <= corner_i[5] - corner_i[2];
-    h1_column_q   <= corner_i[1] - corner_i[6];
-    h1_row_q      <= corner_i[3] - corner_i[4];
+    h1_tag_q           <= read_tag_i;
+    h1_difference_q[0] <= corner_i[7] - corner_i[2];
+    h1_difference_q[1] <= corner_i[1] - corner_i[6];
+    h1_difference_q[2] <= corner_i[0] - corner_i[5];
+    h1_difference_q[3] <= corner_i[7] - corner_i[5];
+    h1_difference_q[4] <= corner_i[3] - corner_i[4];
+    h1_difference_q[5] <= corner_i[0] - corner_i[2];
 
-    h2_tag_q      <= h1_tag_q;
-    h2_dx_q       <= h1_diagonal_q + h1_cross_q + h1_column_q + h1_column_q;
-    h2_dy_q       <= h1_diagonal_q - h1_cross_q + h1_row_q + h1_row_q;
+    h2_tag_q    <= h1_tag_q;
+    h2_box_q[0] <= h1_difference_q[0] + h1_difference_q[1];
+    h2_box_q[1] <= h1_difference_q[2] - h1_difference_q[1];
+    h2_box_q[2] <= h1_difference_q[3] + h1_difference_q[4];
+    h2_box_q[3] <= h1_difference_q[5] - h1_difference_q[4];
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Merge of the two read phases of a split sample
+  // Merge of the two read phases of a split sample, then dx and dy
   // ----------------------------------------------------------------------------------------------
-  logic           h3_valid_q;
-  sample_tag_t    h3_tag_q;
-  response_t      h3_dx_q;
-  response_t      h3_dy_q;
-  job_info_t      h3_job_q;
-  corner_value_t  stash_dx_q;
-  corner_value_t  stash_dy_q;
-  logic           complete;
+  // Each corner is read in one phase and reads 0 in the other, so the box sums of the two phases
+  // add up modulo 2^13.
+  logic                      h3_valid_q;
+  sample_tag_t               h3_tag_q;
+  response_t                 h3_dx_q;
+  response_t                 h3_dy_q;
+  job_info_t                 h3_job_q;
+  corner_value_t [3:0]       stash_q;
+  corner_value_t [3:0]       merged;
+  logic                      complete;
 
   assign complete = h2_valid_q & h2_tag_q.read_last;
   assign job_pop  = complete & h2_tag_q.tag.first;
 
-  always_ff @(posedge clk_core_i) begin
-    if (h2_valid_q && h2_tag_q.read_first && !h2_tag_q.read_last) begin
-      stash_dx_q <= h2_dx_q;
-      stash_dy_q <= h2_dy_q;
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      merged[n] = h2_tag_q.read_first ? h2_box_q[n] : h2_box_q[n] + stash_q[n];
     end
+  end
+
+  always_ff @(posedge clk_core_i) begin
+    if (h2_valid_q && h2_tag_q.read_first && !h2_tag_q.read_last) stash_q <= h2_box_q;
     h3_tag_q <= h2_tag_q.tag;
-    h3_dx_q  <= h2_tag_q.read_first ? h2_dx_q : h2_dx_q + stash_dx_q;
-    h3_dy_q  <= h2_tag_q.read_first ? h2_dy_q : h2_dy_q + stash_dy_q;
+    h3_dx_q  <= response_t'(merged[0]) - response_t'(merged[1]);
+    h3_dy_q  <= response_t'(merged[2]) - response_t'(merged[3]);
     if (job_pop) h3_job_q <= job_fifo_q[job_read_q];
   end
 
@@ -127,16 +136,16 @@ module d_cell_accumulator
   product_t                              r1_dy_cos;
   product_t                              r1_dx_sin;
 
-  d_multiplier #(.A_BITS(CORNER_BITS), .B_BITS(16), .P_BITS(PRODUCT_BITS)) u_dx_cos (
+  d_multiplier #(.A_BITS(RESPONSE_BITS), .B_BITS(16), .P_BITS(PRODUCT_BITS)) u_dx_cos (
     .clk_core_i (clk_core_i), .a_i (h3_dx_q), .b_i (h3_job_q.cosine), .product_o (r1_dx_cos)
   );
-  d_multiplier #(.A_BITS(CORNER_BITS), .B_BITS(16), .P_BITS(PRODUCT_BITS)) u_dy_sin (
+  d_multiplier #(.A_BITS(RESPONSE_BITS), .B_BITS(16), .P_BITS(PRODUCT_BITS)) u_dy_sin (
     .clk_core_i (clk_core_i), .a_i (h3_dy_q), .b_i (h3_job_q.sine), .product_o (r1_dy_sin)
   );
-  d_multiplier #(.A_BITS(CORNER_BITS), .B_BITS(16), .P_BITS(PRODUCT_BITS)) u_dy_cos (
+  d_multiplier #(.A_BITS(RESPONSE_BITS), .B_BITS(16), .P_BITS(PRODUCT_BITS)) u_dy_cos (
     .clk_core_i (clk_core_i), .a_i (h3_dy_q), .b_i (h3_job_q.cosine), .product_o (r1_dy_cos)
   );
-  d_multiplier #(.A_BITS(CORNER_BITS), .B_BITS(16), .P_BITS(PRODUCT_BITS)) u_dx_sin (
+  d_multiplier #(.A_BITS(RESPONSE_BITS), .B_BITS(16), .P_BITS(PRODUCT_BITS)) u_dx_sin (
     .clk_core_i (clk_core_i), .a_i (h3_dx_q), .b_i (h3_job_q.sine), .product_o (r1_dx_sin)
   );
 
@@ -207,7 +216,9 @@ module d_cell_accumulator
   logic           a1_first_q;
   logic           a1_last_q;
   job_name_t      a1_name_q;
-  product_t [3:0] a1_term_q;
+  product_t [1:0] a1_term_q;
+  logic [1:0][PRODUCT_BITS-1:0] a1_flipped_q;   // |w| - 1 for w < 0, else w
+  logic [1:0]     a1_negative_q;
 
   always_ff @(posedge clk_core_i) begin
     a1_first_q   <= w_tag_q[MULTIPLY_CYCLES-1].first;
@@ -215,21 +226,27 @@ module d_cell_accumulator
     a1_name_q    <= w_name_q[MULTIPLY_CYCLES-1];
     a1_term_q[0] <= w_along;
     a1_term_q[1] <= w_across;
-    a1_term_q[2] <= w_along[PRODUCT_BITS-1] ? -w_along : w_along;
-    a1_term_q[3] <= w_across[PRODUCT_BITS-1] ? -w_across : w_across;
+    a1_flipped_q[0]  <= w_along ^ {PRODUCT_BITS{w_along[PRODUCT_BITS-1]}};
+    a1_flipped_q[1]  <= w_across ^ {PRODUCT_BITS{w_across[PRODUCT_BITS-1]}};
+    a1_negative_q[0] <= w_along[PRODUCT_BITS-1];
+    a1_negative_q[1] <= w_across[PRODUCT_BITS-1];
   end
 
   // ----------------------------------------------------------------------------------------------
   // Cell sums G SA, G SB, G UA, G UB
   // ----------------------------------------------------------------------------------------------
+  // Each sum starts at 2^16, the rounding term of the cell value. A magnitude is added as its
+  // ones' complement plus a carry in, so no separate negation is needed.
   logic           a2_last_q;
   job_name_t      a2_name_q;
   sum_t [3:0]     a2_sum_q;
 
   always_ff @(posedge clk_core_i) begin
     if (a1_valid_q) begin
-      for (int n = 0; n < 4; n++) begin
-        a2_sum_q[n] <= (a1_first_q ? sum_t'(0) : a2_sum_q[n]) + sum_t'(a1_term_q[n]);
+      for (int n = 0; n < 2; n++) begin
+        a2_sum_q[n]     <= (a1_first_q ? sum_t'(1 << 16) : a2_sum_q[n]) + sum_t'(a1_term_q[n]);
+        a2_sum_q[n + 2] <= (a1_first_q ? sum_t'(1 << 16) : a2_sum_q[n + 2])
+                         + sum_t'(a1_flipped_q[n]) + sum_t'(a1_negative_q[n]);
       end
       a2_name_q <= a1_name_q;
     end
@@ -264,21 +281,17 @@ module d_cell_accumulator
   // ----------------------------------------------------------------------------------------------
   // Cell values V = (G sum + 2^16) >> 17 and result queue
   // ----------------------------------------------------------------------------------------------
-  cell_result_t   result_fifo_q [RESULT_DEPTH];
+  cell_result_t [RESULT_DEPTH-1:0] result_fifo_q;
   logic           result_write_q;
   logic           result_read_q;
   logic [1:0]     result_count_q;
   cell_result_t   finished;
   logic           result_pop;
-  sum_t [3:0]     rounded;
 
   always_comb begin
     finished.slot       = a2_name_q.slot;
     finished.cell_index = a2_name_q.cell_index;
-    for (int n = 0; n < 4; n++) begin
-      rounded[n]        = a2_sum_q[n] + sum_t'(1 << 16);
-      finished.value[n] = rounded[n][CELL_VALUE_BITS+16:17];
-    end
+    for (int n = 0; n < 4; n++) finished.value[n] = a2_sum_q[n][CELL_VALUE_BITS+16:17];
   end
 
   assign result_pop = result_valid_o & result_ready_i;

@@ -19,7 +19,8 @@ module d_corner_map
 
   output logic                         valid_o,
   output logic [CORNERS-1:0][4:0]      bank_o,
-  output stripe_addr_t [CORNERS-1:0]   address_o,
+  output stripe_addr_t [2:0]           row_address_o,  // word of column L in rows T, N, B
+  output logic [2:1]                   column_high_o,  // M, R in the chunk after L's
   output logic [CORNERS-1:0]           zero_o,
   output logic [CORNERS-1:0][CORNERS-1:0] same_word_o,   // [j][i], j < i: clamped onto one word
   output sample_tag_t                  tag_o
@@ -86,6 +87,17 @@ module d_corner_map
   logic [2:0][8:0]       s2_row_q;
   sample_tag_t           s2_tag_q;
 
+  logic [2:0]            column_last;
+  logic [2:0]            row_last;
+
+  // Clamp tests against constants, in LUTs
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      column_last[a] = ~s1_column_q[a][11] & at_least(s1_column_q[a], LAST_COLUMN);
+      row_last[a]    = ~s1_row_q[a][11] & at_least(s1_row_q[a], LAST_ROW);
+    end
+  end
+
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) s2_valid_q <= 1'b0;
     else               s2_valid_q <= s1_valid_q;
@@ -93,14 +105,14 @@ module d_corner_map
 
   always_ff @(posedge clk_core_i) begin
     for (int a = 0; a < 3; a++) begin
-      s2_column_zero_q[a] <= s1_column_q[a] < 0;
-      s2_column_last_q[a] <= s1_column_q[a] >= edge_t'(LAST_COLUMN);
-      s2_column_q[a]      <= (s1_column_q[a] >= edge_t'(LAST_COLUMN))
-                           ? 10'(LAST_COLUMN) : s1_column_q[a][9:0];
-      s2_row_zero_q[a]    <= s1_row_q[a] < 0;
-      s2_row_last_q[a]    <= s1_row_q[a] >= edge_t'(LAST_ROW);
-      s2_row_q[a]         <= (s1_row_q[a] >= edge_t'(LAST_ROW))
-                           ? 9'(LAST_ROW) : s1_row_q[a][8:0];
+      s2_column_zero_q[a] <= s1_column_q[a][11];
+      s2_column_last_q[a] <= column_last[a];
+      if (column_last[a])                    s2_column_q[a] <= 10'(LAST_COLUMN);
+      else if (a == 0 && s1_column_q[a][11]) s2_column_q[a] <= '0;
+      else                                   s2_column_q[a] <= s1_column_q[a][9:0];
+      s2_row_zero_q[a]    <= s1_row_q[a][11];
+      s2_row_last_q[a]    <= row_last[a];
+      s2_row_q[a]         <= row_last[a] ? 9'(LAST_ROW) : s1_row_q[a][8:0];
     end
     s2_tag_q <= s1_tag_q;
   end
@@ -209,6 +221,9 @@ module d_corner_map
   // ----------------------------------------------------------------------------------------------
   // Stage 6: the eight corners
   // ----------------------------------------------------------------------------------------------
+  // Column L is clamped to 0 on the left for its chunk, so the clamped columns L <= M <= R lie
+  // within six columns and M and R are in L's chunk or the next. A corner's word is the word of
+  // L in its row plus one when its column is in the next chunk.
   logic                  s6_valid_q;
   logic [2:0][2:0]       column_equal;
   logic [2:0][2:0]       row_equal;
@@ -231,14 +246,16 @@ module d_corner_map
   always_ff @(posedge clk_core_i) begin
     for (int i = 0; i < int'(CORNERS); i++) begin
       bank_o[i]    <= add29(s5_offset_q[CORNER_COLUMN[i]], s5_row_bank_q[CORNER_ROW[i]]);
-      address_o[i] <= s5_row_base_q[CORNER_ROW[i]]
-                    + stripe_addr_t'(s5_chunk_q[CORNER_COLUMN[i]]);
       zero_o[i]    <= s5_column_zero_q[CORNER_COLUMN[i]] | s5_row_zero_q[CORNER_ROW[i]];
       for (int j = 0; j < int'(CORNERS); j++) begin
         same_word_o[j][i] <= column_equal[CORNER_COLUMN[j]][CORNER_COLUMN[i]]
                            & row_equal[CORNER_ROW[j]][CORNER_ROW[i]];
       end
     end
+    for (int r = 0; r < 3; r++) begin
+      row_address_o[r] <= s5_row_base_q[r] + stripe_addr_t'(s5_chunk_q[0]);
+    end
+    for (int a = 1; a < 3; a++) column_high_o[a] <= s5_chunk_q[a][0] ^ s5_chunk_q[0][0];
     tag_o <= s5_tag_q;
   end
 

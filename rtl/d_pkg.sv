@@ -9,12 +9,13 @@ package d_pkg;
   // ----------------------------------------------------------------------------------------------
   // Widths
   // ----------------------------------------------------------------------------------------------
-  // A descriptor response lies within +-4,590, so the low 14 bits of each integral value give
-  // the exact response and the D stripe stores only those.
-  localparam int unsigned CORNER_BITS   = 14;
+  // Every box sum of a descriptor Haar window (2h x h pixels, h <= 3) lies in 0..4,590, below
+  // 2^13, so the low 13 bits of each integral value give every box sum exactly and the D
+  // stripe stores only those. A response, the difference of two boxes, needs 14 bits.
+  localparam int unsigned CORNER_BITS   = 13;
+  localparam int unsigned RESPONSE_BITS = 14;
   localparam int unsigned CORNERS       = 8;
   localparam int unsigned BANKS         = STRIPE_BANKS;
-  localparam int unsigned ADDRESS_BITS  = 10;
   localparam int unsigned POSITION_BITS = 32;
   localparam int unsigned WEIGHT_BITS   = 16;
   localparam int unsigned PRODUCT_BITS  = 30;
@@ -167,44 +168,57 @@ package d_pkg;
     return twenty + 8'(y[5:0]);
   endfunction
 
-  // Quotient and remainder of t <= 127 by 29
+  // x >= k for a constant k, as a chain of ANDs and ORs from the low bit up. Written this way
+  // a comparison maps to a few LUTs instead of a carry chain.
+  function automatic logic at_least(input logic [11:0] x, input int unsigned k);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 12; i++) result = k[i] ? (x[i] & result) : (x[i] | result);
+    return result;
+  endfunction
+
+  // Quotient of t <= 127 by 29
   function automatic logic [2:0] quotient29(input partial29_t t);
-    if (t >= 7'd116)     return 3'd4;
-    else if (t >= 7'd87) return 3'd3;
-    else if (t >= 7'd58) return 3'd2;
-    else if (t >= 7'd29) return 3'd1;
-    else                 return 3'd0;
+    logic [3:0] above;
+    for (int n = 0; n < 4; n++) above[n] = at_least(12'(t), 29 * (n + 1));
+    unique case (above)
+      4'b1111: return 3'd4;
+      4'b0111: return 3'd3;
+      4'b0011: return 3'd2;
+      4'b0001: return 3'd1;
+      default: return 3'd0;
+    endcase
   endfunction
 
-  // Only the borrow and the low bits of each trial difference are used
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Remainder of t <= 127 by 29: t - 29 q modulo 32
   function automatic logic [4:0] remainder29(input partial29_t t);
-    logic [7:0] d1, d2, d3, d4;
-    d1 = {1'b0, t} - 8'd29;
-    d2 = {1'b0, t} - 8'd58;
-    d3 = {1'b0, t} - 8'd87;
-    d4 = {1'b0, t} - 8'd116;
-    if (!d4[7])      return d4[4:0];
-    else if (!d3[7]) return d3[4:0];
-    else if (!d2[7]) return d2[4:0];
-    else if (!d1[7]) return d1[4:0];
-    else             return t[4:0];
+    logic [2:0] quotient;
+    logic [4:0] correction;
+    quotient = quotient29(t);
+    unique case (quotient)
+      3'd0:    correction = 5'd0;
+      3'd1:    correction = 5'd3;     // -29 mod 32
+      3'd2:    correction = 5'd6;
+      3'd3:    correction = 5'd9;
+      default: correction = 5'd12;
+    endcase
+    return t[4:0] + correction;
   endfunction
 
-  // Remainder of t <= 203 by 44
+  // Remainder of t <= 203 by 44: t - 44 q modulo 64
   function automatic logic [5:0] remainder44(input partial44_t t);
-    logic [8:0] d1, d2, d3, d4;
-    d1 = {1'b0, t} - 9'd44;
-    d2 = {1'b0, t} - 9'd88;
-    d3 = {1'b0, t} - 9'd132;
-    d4 = {1'b0, t} - 9'd176;
-    if (!d4[8])      return d4[5:0];
-    else if (!d3[8]) return d3[5:0];
-    else if (!d2[8]) return d2[5:0];
-    else if (!d1[8]) return d1[5:0];
-    else             return t[5:0];
+    logic [3:0] above;
+    logic [5:0] correction;
+    for (int n = 0; n < 4; n++) above[n] = at_least(12'(t), 44 * (n + 1));
+    unique case (above)
+      4'b1111: correction = 6'd16;    // -176 mod 64
+      4'b0111: correction = 6'd60;
+      4'b0011: correction = 6'd40;
+      4'b0001: correction = 6'd20;
+      default: correction = 6'd0;
+    endcase
+    return t[5:0] + correction;
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // (a + b) mod 29 for residues a, b <= 28
   /* verilator lint_off UNUSEDSIGNAL */
@@ -235,5 +249,36 @@ package d_pkg;
 
   localparam bank_table_t TRIPLE29 = triple29_table();
   localparam base_table_t ROW_BASE = row_base_table();
+
+  // ----------------------------------------------------------------------------------------------
+  // Write lanes of the stripe writer
+  // ----------------------------------------------------------------------------------------------
+  // The four columns of a write group go to four consecutive banks modulo 29. Bank b listens to
+  // lane b mod 5, and banks 25 to 28 to lanes 0 to 3. Any four consecutive banks then have four
+  // different lanes, so each bank's staging register loads from one fixed lane.
+  localparam int unsigned WRITE_LANES = 5;
+
+  typedef logic [BANKS-1:0][2:0]                bank_lane_table_t;
+  typedef logic [31:0][WRITE_LANES-1:0][1:0]    lane_source_table_t;
+
+  function automatic bank_lane_table_t bank_lane_table();
+    bank_lane_table_t table_value;
+    for (int b = 0; b < int'(BANKS); b++) table_value[b] = 3'((b < 25) ? b % 5 : b - 25);
+    return table_value;
+  endfunction
+
+  localparam bank_lane_table_t BANK_LANE = bank_lane_table();
+
+  // Column of the group that each lane carries, by the bank of the group's first column
+  function automatic lane_source_table_t lane_source_table();
+    lane_source_table_t table_value;
+    table_value = '0;
+    for (int f = 0; f < int'(BANKS); f++) begin
+      for (int j = 0; j < 4; j++) table_value[f][BANK_LANE[(f + j) % int'(BANKS)]] = 2'(j);
+    end
+    return table_value;
+  endfunction
+
+  localparam lane_source_table_t LANE_SOURCE = lane_source_table();
 
 endpackage

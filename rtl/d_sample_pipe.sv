@@ -21,6 +21,7 @@ module d_sample_pipe
 
   output stripe_addr_t [BANKS-1:0]      bank_address_o,
   input  logic                          block_next_i,
+  input  stripe_addr_t                  write_address_next_i,
   input  corner_value_t [BANKS-1:0]     bank_data_i
 );
 
@@ -44,7 +45,8 @@ module d_sample_pipe
   sample_tag_t                    sample_tag;
   logic                           map_valid;
   logic [CORNERS-1:0][4:0]        map_bank;
-  stripe_addr_t [CORNERS-1:0]     map_address;
+  stripe_addr_t [2:0]             map_row_address;
+  logic [2:1]                     map_column_high;
   logic [CORNERS-1:0]             map_zero;
   logic [CORNERS-1:0][CORNERS-1:0] map_same_word;
   sample_tag_t                    map_tag;
@@ -120,37 +122,40 @@ module d_sample_pipe
   d_corner_map #(
     .FRAME_LINES (FRAME_LINES)
   ) u_corner_map (
-    .clk_core_i   (clk_core_i),
-    .rst_core_n_i (rst_core_n_i),
-    .valid_i      (sample_valid),
-    .u_i          (sample_u),
-    .v_i          (sample_v),
-    .half_i       (sample_half),
-    .tag_i        (sample_tag),
-    .valid_o      (map_valid),
-    .bank_o       (map_bank),
-    .address_o    (map_address),
-    .zero_o       (map_zero),
-    .same_word_o  (map_same_word),
-    .tag_o        (map_tag)
+    .clk_core_i    (clk_core_i),
+    .rst_core_n_i  (rst_core_n_i),
+    .valid_i       (sample_valid),
+    .u_i           (sample_u),
+    .v_i           (sample_v),
+    .half_i        (sample_half),
+    .tag_i         (sample_tag),
+    .valid_o       (map_valid),
+    .bank_o        (map_bank),
+    .row_address_o (map_row_address),
+    .column_high_o (map_column_high),
+    .zero_o        (map_zero),
+    .same_word_o   (map_same_word),
+    .tag_o         (map_tag)
   );
 
   d_bank_schedule u_schedule (
-    .clk_core_i     (clk_core_i),
-    .rst_core_n_i   (rst_core_n_i),
-    .valid_i        (map_valid),
-    .bank_i         (map_bank),
-    .address_i      (map_address),
-    .zero_i         (map_zero),
-    .same_word_i    (map_same_word),
-    .tag_i          (map_tag),
-    .emit_i         (sample_valid),
-    .space_o        (space),
-    .block_next_i   (block_next_i),
-    .bank_address_o (bank_address_o),
-    .fire_o         (fire),
-    .select_o       (select),
-    .read_tag_o     (read_tag)
+    .clk_core_i           (clk_core_i),
+    .rst_core_n_i         (rst_core_n_i),
+    .valid_i              (map_valid),
+    .bank_i               (map_bank),
+    .row_address_i        (map_row_address),
+    .column_high_i        (map_column_high),
+    .zero_i               (map_zero),
+    .same_word_i          (map_same_word),
+    .tag_i                (map_tag),
+    .emit_i               (sample_valid),
+    .space_o              (space),
+    .block_next_i         (block_next_i),
+    .write_address_next_i (write_address_next_i),
+    .bank_address_o       (bank_address_o),
+    .fire_o               (fire),
+    .select_o             (select),
+    .read_tag_o           (read_tag)
   );
 
   d_read_crossbar u_crossbar (

@@ -4,7 +4,8 @@
 
 // Values are staged per bank in two chunk buffers. A chunk is the 29 columns 29k..29k+28 of
 // one row, one value in every bank at one address, so a complete chunk is written to all banks
-// through port A in a single cycle.
+// through port A in a single cycle. The write and its address are announced one cycle ahead
+// from registers, and pipe 0 drives that address on port A in the write cycle.
 module d_stripe_writer
   import surf_pkg::*;
   import d_pkg::*;
@@ -19,10 +20,9 @@ module d_stripe_writer
   output logic                         row_done_valid_o,
   output row_t                         row_done_row_o,
 
-  output logic                         bank_write_o,
-  output logic                         bank_write_next_o,
+  output logic                         bank_write_next_o,     // chunk write in the next cycle
+  output stripe_addr_t                 bank_address_next_o,   // address of that write
   output bank_mask_t                   bank_enable_o,
-  output stripe_addr_t                 bank_address_o,
   output corner_value_t [BANKS-1:0]    bank_data_o
 );
 
@@ -40,8 +40,8 @@ module d_stripe_writer
     logic [1:0]                      open;       // buffers in which the group opens a chunk
     logic [1:0]                      complete;   // buffers whose chunk the group completes
     bank_mask_t [1:0]                touch;      // banks that take a column, per buffer
-    bank_mask_t                      wrap;       // banks below the first bank
-    logic [3:0][CORNER_BITS-1:0]     rotated;
+    logic [4:0]                      first;      // bank of the group's first column
+    logic [3:0][CORNER_BITS-1:0]     value;
   } staged_t;
 
   // ----------------------------------------------------------------------------------------------
@@ -251,10 +251,7 @@ module d_stripe_writer
   always_comb begin
     staged.row  = s4_q.row;
     staged.last = s4_q.last;
-    for (int b = 0; b < int'(BANKS); b++) begin
-      first_bank[b]  = s4_bank_q == 5'(b);
-      staged.wrap[b] = 5'(b) < s4_bank_q;
-    end
+    for (int b = 0; b < int'(BANKS); b++) first_bank[b] = s4_bank_q == 5'(b);
     for (int b = 0; b < int'(BANKS); b++) begin
       staged.touch[0][b] = 1'b0;
       staged.touch[1][b] = 1'b0;
@@ -276,9 +273,8 @@ module d_stripe_writer
       staged.used[p]     = (set_low == 1'(p)) | (s4_straddle_q & (set_high == 1'(p)));
       staged.complete[p] = s4_q.last | (s4_straddle_q & (set_low == 1'(p)));
     end
-    // Bank b takes column (b - first) mod 29, which is congruent to b - first (mod 4) without
-    // wrap and to b - first + 1 with it
-    for (int r = 0; r < 4; r++) staged.rotated[r] = s4_q.value[2'(r) - s4_bank_q[1:0]];
+    staged.first = s4_bank_q;
+    staged.value = s4_q.value;
   end
 
   // The head loads from the tail when the queue is full and from stage 4 otherwise, so the
@@ -319,7 +315,6 @@ module d_stripe_writer
 
   logic                      drain_q;
   logic                      drain_set_q;
-  stripe_addr_t              drain_address_q;
   bank_mask_t                drain_enable_q;
 
   logic                      flush_q;
@@ -334,12 +329,16 @@ module d_stripe_writer
   logic [1:0]                busy_next;
   logic [1:0]                finished_next;
   logic [1:0]                candidate;
+  logic [1:0]                candidate_q;
+  logic [1:0]                candidate_next;
+  logic [1:0]                draining_next;
   logic                      drain_set_next;
-  corner_value_t [BANKS-1:0] slot_value;
+  logic                      write_next_q;
+  stripe_addr_t              write_address_q;
+  stripe_addr_t [1:0]        address_next;
   logic                      store_q;
   bank_mask_t [1:0]          store_touch_q;
-  bank_mask_t                store_wrap_q;
-  logic [3:0][CORNER_BITS-1:0] store_rotated_q;
+  logic [WRITE_LANES-1:0][CORNER_BITS-1:0] store_lane_q;
 
   // A new chunk needs an empty buffer; one being drained this cycle is empty after the edge
   always_comb begin
@@ -366,23 +365,40 @@ module d_stripe_writer
       end else begin
         finished_next[p] = 1'b0;
       end
-      candidate[p] = busy_q[p] & finished_q[p] & ~draining[p];
     end
     drain_set_next = ~candidate[0];
   end
 
+  // A buffer is a drain candidate when it is busy, finished and not being drained. The flag is
+  // kept in a register, formed from the next state, so that the write announced to pipe 0 and
+  // its address leave the writer from flip-flops.
+  assign candidate = candidate_q;
+
+  always_comb begin
+    draining_next[0] = candidate[0];
+    draining_next[1] = candidate[1] & ~candidate[0];
+    for (int p = 0; p < 2; p++) begin
+      candidate_next[p] = busy_next[p] & finished_next[p] & ~draining_next[p];
+      address_next[p]   = load[p] ? head_q.address[p] : address_q[p];
+    end
+  end
+
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
-      busy_q     <= '0;
-      finished_q <= '0;
-      drain_q    <= 1'b0;
-      flush_q    <= 1'b0;
-      row_done_q <= 1'b0;
+      busy_q       <= '0;
+      finished_q   <= '0;
+      candidate_q  <= '0;
+      write_next_q <= 1'b0;
+      drain_q      <= 1'b0;
+      flush_q      <= 1'b0;
+      row_done_q   <= 1'b0;
     end else begin
-      busy_q     <= busy_next;
-      finished_q <= finished_next;
-      drain_q    <= |candidate;
-      row_done_q <= flush_q & ~busy_next[0] & ~busy_next[1];
+      busy_q       <= busy_next;
+      finished_q   <= finished_next;
+      candidate_q  <= candidate_next;
+      write_next_q <= |candidate_next;
+      drain_q      <= |candidate;
+      row_done_q   <= flush_q & ~busy_next[0] & ~busy_next[1];
       if (consume && head_q.last)                         flush_q <= 1'b1;
       else if (flush_q && !busy_next[0] && !busy_next[1]) flush_q <= 1'b0;
     end
@@ -395,26 +411,22 @@ module d_stripe_writer
     else               store_q <= consume;
   end
 
-  always_comb begin
-    for (int b = 0; b < int'(BANKS); b++) begin
-      slot_value[b] = store_wrap_q[b] ? store_rotated_q[(b + 1) % 4] : store_rotated_q[b % 4];
-    end
-  end
-
   always_ff @(posedge clk_core_i) begin
-    store_touch_q   <= head_q.touch;
-    store_wrap_q    <= head_q.wrap;
-    store_rotated_q <= head_q.rotated;
+    store_touch_q <= head_q.touch;
+    // Write lanes: each bank's register loads from its one lane
+    for (int l = 0; l < int'(WRITE_LANES); l++) begin
+      store_lane_q[l] <= head_q.value[LANE_SOURCE[head_q.first][l]];
+    end
     for (int p = 0; p < 2; p++) begin
       for (int b = 0; b < int'(BANKS); b++) begin
-        if (store_q && store_touch_q[p][b]) value_q[p][b] <= slot_value[b];
+        if (store_q && store_touch_q[p][b]) value_q[p][b] <= store_lane_q[BANK_LANE[b]];
       end
       filled_q[p] <= ((busy_q[p] && !draining[p]) ? filled_q[p] : '0)
                    | (head_q.touch[p] & {BANKS{consume}});
       if (load[p]) address_q[p] <= head_q.address[p];
     end
     drain_set_q     <= drain_set_next;
-    drain_address_q <= address_q[drain_set_next];
+    write_address_q <= address_next[~candidate_next[0]];
     drain_enable_q  <= |candidate ? filled_q[drain_set_next] : '0;
     if (consume && head_q.last) flush_row_q <= head_q.row;
     row_done_row_q <= flush_row_q;
@@ -423,12 +435,11 @@ module d_stripe_writer
   // ----------------------------------------------------------------------------------------------
   // Outputs
   // ----------------------------------------------------------------------------------------------
-  assign bank_write_o      = drain_q;
-  assign bank_write_next_o = |candidate;
-  assign bank_enable_o     = drain_enable_q & {BANKS{drain_q}};
-  assign bank_address_o    = drain_address_q;
-  assign bank_data_o       = value_q[drain_set_q];
-  assign row_done_valid_o  = row_done_q;
-  assign row_done_row_o    = row_done_row_q;
+  assign bank_write_next_o   = write_next_q;
+  assign bank_address_next_o = write_address_q;
+  assign bank_enable_o       = drain_enable_q & {BANKS{drain_q}};
+  assign bank_data_o         = value_q[drain_set_q];
+  assign row_done_valid_o    = row_done_q;
+  assign row_done_row_o      = row_done_row_q;
 
 endmodule

@@ -14,14 +14,14 @@ The following table lists the modules of the unit.
 Module                     Function
 =========================  ===============================================================
 ``d_datapath``             stripe and two pipes
-``d_stripe``               29 banks, port A shared by the writer and pipe 0
-``d_bank``                 one 1,012 x 14-bit bank in one DP16KD, registered outputs
-``d_stripe_writer``        row staging in chunks, bank writes, ``row_done``
+``d_stripe``               29 banks, port A addressed by pipe 0 for reads and writes
+``d_bank``                 one 1,012 x 13-bit bank in one DP16KD, registered outputs
+``d_stripe_writer``        row staging in chunks, write lanes, bank writes, ``row_done``
 ``d_sample_pipe``          one pipe and its job credits
 ``d_job_setup``            job intake and first grid point, one multiplier
 ``d_sample_generator``     grid points of the 81 samples
-``d_corner_map``           clamped corners to bank and address
-``d_bank_schedule``        bank conflicts, read phases, sample queue, address crossbar
+``d_corner_map``           clamped corners to bank, row words and chunk flags
+``d_bank_schedule``        bank conflicts, read phases, sample queue, bank addresses
 ``d_read_crossbar``        bank outputs to eight corner values
 ``d_cell_accumulator``     Haar, rotation, weights, cell sums, result queue
 ``d_multiplier``           one MULT18X18D with registers on both sides
@@ -65,11 +65,13 @@ Integral value ``S(x, y)`` is stored in bank ``(x + 3 y) mod 29`` at address
 uses 1,012 words of each bank. The eight corners of a Haar window of half size 1 to 3 fall in
 eight different banks unless clamping folds corners together.
 
-A bank keeps the low 14 bits of each value. Every descriptor response lies within +-4,590, so
-the Haar sums formed modulo 2^14 and read as 14-bit two's complement are the exact responses,
-the same integers as the 18-bit sums of section Algorithm in fixed point. The upper four bits
-of ``write_i.value`` are not stored. Each bank output passes through a fabric register right
-behind the EBR, because the EBR clock-to-output delay leaves no room for logic in that cycle.
+A bank keeps the low 13 bits of each value. A descriptor Haar window has half size 1 to 3, so
+each of its four boxes of ``2h x h`` pixels sums to 0 .. 4,590, below 2^13. The box sums formed
+modulo 2^13 and read as unsigned are therefore exact, and their 14-bit differences are the
+responses, the same integers as the 18-bit sums of section Algorithm in fixed point. The upper
+five bits of ``write_i.value`` are not stored. Each bank output passes through a fabric
+register right behind the EBR, because the EBR clock-to-output delay leaves no room for logic
+in that cycle.
 
 Writes
 ------
@@ -82,14 +84,20 @@ previous row's ``last`` is still stored correctly, but the unfinished row gets n
 
 The writer stages values per bank in two chunk buffers. A chunk is the 29 columns
 ``29 k .. 29 k + 28`` of one row, so it holds one value for every bank at one common address.
-A chunk is written to all banks through port A in one cycle as soon as a later group shows it
-complete (a group reaches a higher chunk, or ``last`` arrives). A full row therefore takes
-port A for 23 cycles, and a column hull for one cycle per chunk it touches. In each such cycle
-pipe 0 holds its read and loses one cycle, and pipe 1 is not affected.
+The four values of a group go to four consecutive banks modulo 29 over five write lanes. Bank
+``b`` listens to lane ``b mod 5``, and banks 25 to 28 to lanes 0 to 3, so any four consecutive
+banks listen to four different lanes and each staging register loads from one fixed lane. A
+chunk is written to all banks through port A in one cycle as soon as a later group shows it
+complete (a group reaches a higher chunk, or ``last`` arrives). A full row therefore takes port
+A for 23 cycles, and a column hull for one cycle per chunk it touches. In each such cycle pipe
+0 holds its read and loses one cycle, and pipe 1 is not affected. The writer announces each
+chunk write and its address one cycle ahead, both from registers, and in the write cycle the
+read stage of pipe 0 drives that address on port A of every bank. The writer itself drives only
+the write enables and data of port A.
 
 The write port takes one group a cycle. After a group with ``last`` the writer stores no
 further group until the row's chunks are written. Its input pipeline absorbs most of that
-pause, and a builder writing full rows back to back at one group a cycle spends 162 cycles a
+pause, and a builder writing full rows back to back at one group a cycle spends 163 cycles a
 row. ``write_ready_o`` is a register output.
 
 ``row_done_valid_o`` is high for exactly one cycle per row whose ``last`` group was accepted,
@@ -131,16 +139,23 @@ confirms both. Such a sample is split: it reads in two cycles, the corners on th
 bank in the first, and costs the pipe one extra cycle.
 
 Samples wait in a 16-entry queue in front of the read stage. The generator sends a sample only
-against a free entry, so the stages before the queue never stall. The read stage sends each
-bank its address through a 29-way crossbar, and a second crossbar returns the eight corner
-values two cycles after the bank outputs are registered. The pipe then forms ``dx`` and ``dy``
-modulo 2^14, merges the two reads of a split sample, rotates the responses (descriptor step 6,
-four multipliers), weights them and accumulates the four cell sums. The cell weight ``G`` is
-folded into the sample weight, so each sample is multiplied by ``wd(k, l) G`` (two
-multipliers) and the sums are ``G SA``, ``G SB``, ``G UA`` and ``G UB`` in 35 bits. Since
-``G > 0`` and every product is exact, ``V = (G sum + 2^16) >> 17`` is the value of descriptor
-step 9. ``result_o.value[0..3]`` carry ``V`` of ``SA``, ``SB``, ``UA`` and ``UB``, 18-bit
-two's complement.
+against a free entry, so the stages before the queue never stall. A split sample stays at the
+head of the queue for both of its reads, and one bank decode serves both. The corners lie in
+three columns ``L <= M <= R`` within six columns of each other once clamped (column ``L``
+clamped to 0 on the left for this purpose), so ``M`` and ``R`` lie in the chunk of ``L`` or the
+next one. The corner map therefore passes, besides the eight banks, the word of column ``L`` in
+each of the rows ``T``, ``N`` and ``B`` and one flag each for ``M`` and ``R``. The read stage
+gives each bank one of the three row words, plus one when the corner it reads lies in the next
+chunk. A crossbar returns the eight corner values two cycles after the bank outputs are
+registered. The pipe then forms the four box sums modulo 2^13, merges the two reads of a split
+sample, takes ``dx`` and ``dy`` as 14-bit differences of the box sums, rotates the responses
+(descriptor step 6, four multipliers), weights them and accumulates the four cell sums. The
+cell weight ``G`` is folded into the sample weight, so each sample is multiplied by ``wd(k, l)
+G`` (two multipliers) and the sums are ``G SA``, ``G SB``, ``G UA`` and ``G UB`` in 35 bits.
+Since ``G > 0`` and every product is exact, ``V = (G sum + 2^16) >> 17`` is the value of
+descriptor step 9. Each sum starts at 2^16, so ``V`` is bits 34 to 17 of the sum. A magnitude
+is added as its ones' complement with a carry in. ``result_o.value[0..3]`` carry ``V`` of
+``SA``, ``SB``, ``UA`` and ``UB``, 18-bit two's complement.
 
 The timing of one job at an idle pipe without split samples or write cycles is given below,
 counting edges from the edge that accepts the job (edge 0).
@@ -169,9 +184,9 @@ the pipe or waiting in the queue, so ``result_ready_i`` low stalls the start of 
 never the samples in flight. With ``result_ready_i`` held high this limit is never reached.
 
 Inside a pipe only the read stage stalls, for the second read of a split sample and, on
-pipe 0, for a chunk write. Pipe 0 learns of a chunk write one cycle ahead from the writer and
-keeps its own copy of the writer's port A flag. Every stage after the read stage runs freely
-with a valid flag.
+pipe 0, for a chunk write. Pipe 0 learns of a chunk write one cycle ahead from the writer. Its
+select stage then keeps its read phase for one more cycle, and its read stage drives the write
+address instead of a read. Every stage after the read stage runs freely with a valid flag.
 
 Reset
 -----
@@ -187,43 +202,48 @@ edge after the release. The lane soft reset reaches the unit as this reset.
 Resources and timing
 --------------------
 
-The figures below come from ``yosys`` with ``synth_ecp5 -nowidelut`` of each module alone
-and of ``d_datapath``, and from out-of-context place and route of ``d_datapath`` with
-``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static
---freq 146``, on the RTL of 2026-12-21. The LUT column counts LUT4 plus two per CCU2C and per
-TRELLIS_DPR16X4, as section Budgets does.
+The figures below come from ``yosys`` with ``synth_ecp5 -nowidelut`` of each module alone and
+of ``d_datapath`` (``read_slang`` of ``surf_pkg``, ``d_pkg`` and the ``d_*`` modules), on the
+RTL of 2026-12-21. The LUT column counts LUT4 plus two per CCU2C and six per TRELLIS_DPR16X4
+(four RAM LUTs and two write LUTs). The Before column is the same flow on the previous RTL, in
+which each bank took an eight-way AND-OR of corner addresses, the stripe kept 14 bits and the
+writer muxed its address onto port A.
 
-=========================  =======  ======  ======  ======  =====
-Module                     LUT      LUT4    CCU2C   FF      Mult
-=========================  =======  ======  ======  ======  =====
-``d_job_setup``            357      237     60      351     1
-``d_sample_generator``     378      250     64      205     0
-``d_corner_map``           1,242    570     336     609     0
-``d_bank_schedule``        2,242    2,152   9       1,253   0
-``d_read_crossbar``        2,129    2,129   0       1,060   0
-``d_cell_accumulator``     1,005    483     228     1,155   6
-``d_sample_pipe``          7,322    5,790   697     4,608   7
-``d_stripe``               2,366    2,140   113     2,826   0
-``d_datapath``             17,021   13,731  1,507   12,038  14
-=========================  =======  ======  ======  ======  =====
+=========================  =======  =======  ======  ======  =======  ======  =====
+Module                     Before   LUT      LUT4    CCU2C   DPR16X4  FF      Mult
+=========================  =======  =======  ======  ======  =======  ======  =====
+``d_job_setup``            357      357      237     60      0        351     1
+``d_sample_generator``     378      378      250     64      0        205     0
+``d_corner_map``           1,242    875      553     161     0        533     0
+``d_bank_schedule``        2,386    1,957    1,505   154     24       1,059   0
+``d_read_crossbar``        2,129    1,977    1,977   0       0        1,020   0
+``d_cell_accumulator``     1,137    1,023    595     214     0        1,485   6
+``d_sample_pipe``          7,598    6,294    4,844   653     24       4,628   7
+``d_stripe_writer``        2,062    1,545    1,427   59      0        1,869   0
+``d_stripe``               2,366    1,539    1,421   59      0        2,623   0
+``d_datapath``             17,573   14,099   11,081  1,365   48       11,877  14
+=========================  =======  =======  ======  ======  =======  ======  =====
 
-The two crossbars of a pipe (address crossbar in ``d_bank_schedule``, read crossbar) take
-about 4,300 of its 7,322 LUTs. ``d_datapath`` uses 29 DP16KD and 14 MULT18X18D, seven a pipe
-(one in the job setup, four for the rotation and two for the weights). Out-of-context place and
-route at 146 MHz with ``--placer static`` gave the results below, with 18,647 TRELLIS_COMB,
-12,038 TRELLIS_FF and 138 TRELLIS_RAMW placed. Seeds 1 and 2 were made by ``python3 flow/ooc.py
-d_datapath --seeds 1 2`` on commit 560b564 (156.3 and 159.5 MHz). Seeds 3 and 4 come from the
-same options on the same netlist outside that script, and seed 1's worst path is from that run.
+Alone, ``d_bank_schedule`` and ``d_sample_pipe`` include the write address path of pipe 0,
+which pipe 1, with its write inputs tied to 0, does not have in ``d_datapath``. The read
+crossbar and the bank addresses remain the largest parts of a pipe. ``d_datapath`` uses 29
+DP16KD and 14 MULT18X18D, seven a pipe (one in the job setup, four for the rotation and two for
+the weights). Out-of-context place and route of the ``d_datapath`` netlist above with
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 146``
+gave the results below, seeds 1 and 2 run side by side.
+
+These runs used the options of ``python3 flow/ooc.py d_datapath --seeds 1 2`` but were made
+outside that script, on the netlist of the table above. They placed 15,005 TRELLIS_COMB, 11,877
+TRELLIS_FF and 48 TRELLIS_RAMW, where the previous RTL, at commit 560b564, placed 18,647,
+12,038 and 138.
 
 ======  =========  ==========================================================================
 Seed    Fmax       Worst path
 ======  =========  ==========================================================================
-1       156.4 MHz  job setup multiplier, register to MULT18X18D to register (3.07 ns in the
-                   multiplier, 2.93 ns routing)
-2       159.5 MHz  weight multiplier of pipe 1, register to MULT18X18D to register
-3       159.0 MHz  pipe 1 generator through the sample queue space count and back (4.67 ns
-                   routing)
-4       153.2 MHz  the same path as seed 3 (4.91 ns routing)
+1       150.7 MHz  writer buffer state through the queue head load and the head multiplexer
+                   to the write lane register (6.64 ns, 5.16 ns of it routing)
+2       150.7 MHz  writer's registered write announcement to the pipe 0 bank addresses, through
+                   the row word choice and the incrementer (6.64 ns, 4.89 ns of it routing)
 ======  =========  ==========================================================================
 
 Out of context the placer is free to spread the banks, while the full chip places each D
