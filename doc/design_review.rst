@@ -8,6 +8,11 @@ run at review time.
 The figures of the failing cases are hand calculations and row-step estimates of the review.
 The latency figures in the fixes come later, from the schedule model of the specification's
 section Budgets. DR-1 to DR-9 come from the first round and DR-10 to DR-15 from the second.
+DR-16 to DR-20 come from a third round on the area changes that made the two-lane product fit
+the device (orientation engine in three row beats, 13-bit D stripe, scheduler slot tables in
+block RAM, registered row limits, the fetch output register, the host link's dispatcher). Its
+reviewers worked from the sections and from the schedule model, including a copy of it with the
+lane's O frontier rule added that is not part of the repository.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +165,53 @@ section Budgets. DR-1 to DR-9 come from the first round and DR-10 to DR-15 from 
        sends ABORTED records for the entries not yet sent.
      - Host-link testbench: lane resets inside a record and after LIST_DONE, every list buffer
        free after three resets; ``run_top.py --scenario resets``.
+   * - DR-16
+     - high
+     - Full-width tiling at 640 x 480 measures 15.27 ms against 14 ms (13.80 ms before the area
+       changes). In the first sweep the D stage waits at row ``t`` until ``t + 70 <= F``, and
+       ``F`` stays at the dense patch's bottom rows until every keypoint of the patch is
+       oriented, so the first job of each lane waits for the whole patch: N x 327 cycles
+       instead of N x 109. The extra N x 218 cycles match every clustered layout measured
+       (1.54 ms for 776 patch keypoints against +1.47 ms measured; sparse plus dense +1.55 ms
+       to 13.90 ms; point cluster +1.55 ms).
+     - Open. List each keypoint for the D stage at list load by the top row its cells can
+       reach at any angle, and at that row wait for the keypoint's own orientation flag, then
+       relink it to its first row or defer it, so only the first sweep's keypoints wait on the
+       engine (192 x 327 cycles, 0.57 ms). A lock on the first-row lists alone was tried and
+       gains nothing, because the sweep stops one row above the patch's first rows.
+     - ``run_top.py --scenario sparse_tiling``, ``sparse_dense``, ``cluster`` and ``corner``
+       after the change; record Top-level runs at full size.
+   * - DR-17
+     - high
+     - With the frontier wait kept, release 2 misses 14 ms even with the chosen design of
+       section Budgets (256 slots, multi-segment hulls, lane-aware arbitration): one line
+       14.51 ms, corner 13.37 ms, point cluster 13.05 ms in the model copy with the rule.
+     - Open. The fix of DR-16; the hulls, slots and arbitration do not remove the wait.
+     - ``python3 -m model.latency --terms --release 2`` once the model carries the rule as an
+       option; a top-level one-line scenario, not yet written.
+   * - DR-18
+     - medium
+     - The latency tables of section Budgets came from the model of the one-beat engine. With
+       327 cycles a keypoint the chosen design's worst bound is 12.80 ms, not 12.29 ms, and
+       its largest bound at 0.8 of the read rate 13.18 ms, not 12.65 ms.
+     - Fixed. Section Budgets carries the three-beat model's tables and method.
+     - ``python3 -m model.latency --terms`` and ``--read-share``; ``python3 -m
+       model.test_latency``.
+   * - DR-19
+     - low
+     - The dispatcher sees slot flags 2 to 6 cycles late. A list of a committed frame waiting
+       for a lane when an SDRAM reset makes its slot invalid can be offered up to 6 cycles
+       later, and its entries then get ABORTED where the ring rules give FRAME_NA.
+     - Open. Read the offered buffer's flags in the offer cycle and offer only when they show
+       the frame committed.
+     - Host-link testbench: an SDRAM reset with a list waiting, the lane ready 1 to 6 cycles
+       after the slot fails, every entry FRAME_NA. Not yet written.
+   * - DR-20
+     - low
+     - Nothing tests a lane reset in the cycle that takes LIST_DONE's last word, which needs the
+       one-cycle-late match and an abort guard of at least 2. Without them the host gets two
+       LIST_DONE packets for one list; the host-link testbench still passes with the late
+       marking removed.
+     - Open (test only). No design change.
+     - Host-link testbench: a lane reset in that cycle and in the next, exactly one LIST_DONE
+       and no ABORTED record. Not yet written.

@@ -20,12 +20,13 @@ Pixels, one camera                  18.43 Mpixel/s       18.43 Mpixel/s
 Pixels, four cameras                73.73 MB/s           73.73 MB/s
 Descriptors                         192,000/s            211,200/s
 Descriptor samples (16 x 81 each)   248.8 M/s            273.7 M/s            440 M/s, 57 % (62 %)
-Orientation samples (109 each)      20.9 M/s             20.9 M/s             220 M/s, 10 %
+Orientation samples (109 each)      20.9 M/s             20.9 M/s             73.3 M/s, 29 %
 Pipe-pair cycles a frame            518,400 (4.71 ms)    570,240 (5.18 ms)    one lane
-Orientation cycles a frame          87,200 (0.79 ms)     87,200 (0.79 ms)     one lane
+Orientation cycles a frame          261,600 (2.38 ms)    261,600 (2.38 ms)    one lane
 ==================================  ===================  ===================  =================
 
-The sample capacity is four pipes at one sample a clk_core cycle. A lane serves two of the four
+The sample capacity is four pipes at one sample a clk_core cycle. An orientation engine reads
+one corner row of a sample a cycle, so it takes a sample every three cycles. A lane serves two of the four
 frames of a trigger period, so its two D stages need 9.43 ms (10.37 ms in release 2) of the
 16.67 ms period when no sample is lost.
 
@@ -201,8 +202,9 @@ point, and counts a second read cycle wherever clamped corners put distinct word
 bank. Its rules are those of the architecture's banked stripe and scheduling, with the choices
 stated below.
 
-* The O engine orients keypoints in the order of their window top row, 109 cycles each plus
-  second cycles, once the O builder has written the window's last row.
+* The O engine orients keypoints in the order of their window top row, 327 cycles each (three
+  beats of one corner row for each of 109 samples), once the O builder has written the window's
+  last row.
 * A D builder fetches the rows of every window of its pass, over the rows and columns a window
   can reach at any angle, so it can run before the angles are known.
 * A job becomes a candidate when the D stripe top reaches the top row its cells can reach at any
@@ -253,28 +255,30 @@ lane-aware arbitration. The bounds below are from the run ``python3 -m model.lat
 =============  ===  =====  ========  ======  =====  ======  =====  =====  =====  ======  ======
 Layout         Rel  Lead   Sampling  Second  Stall  Bucket  Build  Waits  Drain  Bound   Result
 =============  ===  =====  ========  ======  =====  ======  =====  =====  =====  ======  ======
-spread         1    0.35   9.43      0.01    0.10   0.00    0.05   0.10   0.01   10.04   pass
+spread         1    0.35   9.43      0.01    0.10   0.00    0.11   0.07   0.01   10.07   pass
 spread         2    0.35   10.37     0.01    0.10   0.00    0.00   0.00   0.01   10.84   pass
-band           1    0.54   9.43      0.00    0.08   0.00    0.19   0.15   0.01   10.39   pass
-band           2    0.53   10.37     0.00    0.08   0.00    0.17   0.14   0.01   11.30   pass
-point cluster  1    0.06   9.43      0.00    0.00   0.01    0.12   0.27   0.01   9.90    pass
-point cluster  2    0.06   10.37     0.00    0.00   0.01    0.12   0.26   0.01   10.83   pass
+band           1    0.54   9.43      0.00    0.08   0.00    0.17   0.19   0.01   10.41   pass
+band           2    0.53   10.37     0.00    0.08   0.00    0.13   0.19   0.01   11.31   pass
+point cluster  1    0.06   9.43      0.00    0.00   0.01    0.12   0.78   0.01   10.41   pass
+point cluster  2    0.06   10.37     0.00    0.00   0.01    0.12   0.77   0.01   11.34   pass
 right edge     1    0.02   9.43      0.02    0.01   0.00    0.00   0.00   0.01   9.48    pass
 right edge     2    0.02   10.37     0.02    0.01   0.00    0.00   0.00   0.01   10.42   pass
-corner         1    0.04   9.43      0.43    0.00   0.02    0.01   0.27   0.01   10.21   pass
-corner         2    0.04   10.37     0.48    0.00   0.02    0.01   0.24   0.01   11.17   pass
-sparse, dense  1    0.20   9.43      0.00    0.02   0.02    0.40   0.38   0.01   10.45   pass
-sparse, dense  2    0.20   10.37     0.00    0.02   0.02    0.38   0.36   0.01   11.36   pass
-full tiling    1    0.07   9.43      0.00    0.03   0.02    0.84   0.51   0.01   10.90   pass
-full tiling    2    0.07   10.37     0.00    0.03   0.02    0.76   0.49   0.01   11.75   pass
-four lines     1    0.42   9.43      0.00    0.03   0.02    1.23   0.10   0.01   11.23   pass
-four lines     2    0.42   10.37     0.00    0.03   0.02    1.24   0.10   0.01   12.18   pass
-one line       1    0.41   9.43      0.00    0.01   0.02    0.41   0.44   0.01   10.73   pass
-one line       2    0.41   10.37     0.00    0.03   0.02    0.71   0.76   0.01   12.29   pass
+corner         1    0.04   9.43      0.43    0.00   0.02    0.01   0.74   0.01   10.68   pass
+corner         2    0.04   10.37     0.48    0.00   0.02    0.01   0.68   0.01   11.60   pass
+sparse, dense  1    0.21   9.43      0.00    0.02   0.02    0.36   1.13   0.01   11.17   pass
+sparse, dense  2    0.20   10.37     0.00    0.02   0.02    0.34   1.11   0.01   12.07   pass
+full tiling    1    0.08   9.43      0.00    0.03   0.02    0.86   1.28   0.01   11.69   pass
+full tiling    2    0.08   10.37     0.00    0.03   0.02    0.77   1.27   0.01   12.55   pass
+four lines     1    0.41   9.43      0.00    0.03   0.02    1.34   0.41   0.01   11.64   pass
+four lines     2    0.41   10.37     0.00    0.03   0.02    1.35   0.41   0.01   12.59   pass
+one line       1    0.41   9.43      0.00    0.01   0.02    0.43   0.93   0.01   11.23   pass
+one line       2    0.41   10.37     0.00    0.03   0.02    0.72   1.25   0.01   12.80   pass
 =============  ===  =====  ========  ======  =====  ======  =====  =====  =====  ======  ======
 
-Every layout meets 14 ms in both releases, the worst with 1.71 ms to spare (one line, release
-2). The point cluster and corner take four sweeps of 256 jobs, and the four lines take none
+Every layout meets 14 ms in both releases, the worst with 1.20 ms to spare (one line, release
+2). The model does not carry the built lane's wait on the O frontier (section Lane scheduling,
+D stage), which exposes the O time of a dense patch once a lane and which the measured
+latencies of the built lane show (record Top-level runs at full size). The point cluster and corner take four sweeps of 256 jobs, and the four lines take none
 (200 and 220 jobs a line). Full tiling has at most three hull segments live on one row, and
 sparse plus dense two. The corner's 0.43 ms of second cycles are 1.046 read cycles a sample, and the
 right edge's 1.002.
@@ -283,21 +287,21 @@ Plan before the fixes
 ~~~~~~~~~~~~~~~~~~~~~
 
 The same model with the architecture's design (192 slots, one column hull a run, D builders
-round robin) gives the bounds below, from ``python3 -m model.latency --plan --terms``. Three
-cases miss the target, and one meets it with no margin.
+round robin) gives the bounds below, from ``python3 -m model.latency --plan --terms``. Four
+cases miss the target in at least one release.
 
 =============  ==========  ==========  ====================================================
 Layout         Release 1   Release 2   Cause of the excess
 =============  ==========  ==========  ====================================================
-spread         10.05       10.84
-band           10.41       11.33
-point cluster  10.19       11.13       five sweeps
+spread         10.09       10.84
+band           10.42       11.34
+point cluster  10.57       11.51       five sweeps
 right edge     9.48        10.42
-corner         10.31       11.27       five sweeps
-sparse, dense  13.07       13.996      rows 0 to 479 fetched over a 100-word hull
-full tiling    17.65       18.27       every row fetched at full width by O and D builders
-four lines     12.76       16.18       8 (release 2, 28) jobs a line in a full-width sweep
-one line       11.67       13.95       five full-width sweeps
+corner         10.66       11.60       five sweeps
+sparse, dense  14.07       15.01       rows 0 to 479 fetched over a 100-word hull
+full tiling    19.24       19.65       every row fetched at full width by O and D builders
+four lines     13.07       16.49       8 (release 2, 28) jobs a line in a full-width sweep
+one line       11.98       14.26       five full-width sweeps
 =============  ==========  ==========  ====================================================
 
 In full tiling the first frame waits 2.1 ms for orientations, because the O builder fetches
@@ -309,8 +313,9 @@ bands for 112 jobs.
 Fixes and their cost
 ~~~~~~~~~~~~~~~~~~~~
 
-Three changes were chosen from runs of the model with each change alone and in pairs. Their
-costs are estimates except where a synthesis figure is named.
+Three changes were chosen from runs of the model with each change alone and in pairs, made
+while the orientation engine took one sample a cycle. Their costs are estimates except where a
+synthesis figure is named.
 
 =======================  ================================================  =====================
 Change                   Effect in the model                               Cost
@@ -341,11 +346,11 @@ each design at a fraction of the builders' budget rate (``--read-share``).
 =====================  ===========  =========================
 Builders' read rate    Largest      Layout
 =====================  ===========  =========================
-1.0 (255 MB/s)         12.29        one line, release 2
-0.8                    12.65        one line, release 2
-0.75                   13.31        spread, release 2
-0.72                   13.85        spread, release 2
-0.7                    14.21        spread, both releases
+1.0 (255 MB/s)         12.80        one line, release 2
+0.8                    13.18        one line, release 2
+0.75                   13.32        one line, release 2
+0.72                   13.83        spread, release 1
+0.7                    14.24        spread, release 2
 =====================  ===========  =========================
 
 The design therefore meets 14 ms while the builders get at least 72 % of the budget's read
