@@ -14,7 +14,7 @@ SEED        ?= 1
 SEEDS       ?= 1 2 3 4
 DEVICE      := --85k --package CABGA381 --speed 8
 
-.PHONY: test lint pins model-test synth fit pnr pack diag-pnr diag-pack diag-timing model \
+.PHONY: test lint pins model-test synth fit pnr pack timing placement diag-pnr diag-pack diag-timing model \
         full ooc clean
 
 # ------------------------------------------------------------------------------------------------
@@ -59,13 +59,14 @@ fit: synth
 	  --log $(BUILD)/fit/pack.log > /dev/null 2>&1
 	$(PYTHON) flow/fit_check.py $(BUILD)/fit/pack.log
 
+# The routed figures are wanted even when a clock misses, so the clocks are judged by timing
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
 	$(PYTHON) flow/stage.py pnr_seed$(SEED) \
 	  --inputs $(BUILD)/synth/surf_top.json $(LPF) \
 	  --outputs $(BUILD)/pnr/seed$(SEED)/surf_top.config -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/surf_top.json --lpf $(LPF) \
-	    --placer static --seed $(SEED) \
+	    --placer static --seed $(SEED) --timing-allow-fail \
 	    --textcfg $(BUILD)/pnr/seed$(SEED)/surf_top.config \
 	    --write $(BUILD)/pnr/seed$(SEED)/routed.json \
 	    --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
@@ -74,6 +75,19 @@ pnr: synth
 pack: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/surf_top.config \
 	  $(BUILD)/pnr/seed$(SEED)/surf_top.bit
+
+timing:
+	$(PYTHON) flow/pnr_summary.py $(BUILD)/pnr/seed$(SEED)/report.json \
+	  --expect-clock clk_core --expect-clock clk_sdr --expect-clock ft_clk_i
+
+placement:
+	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/seed$(SEED)/routed.json \
+	  $(BUILD)/pnr/seed$(SEED)/placement.png \
+	  --highlight g_lane[0].g_built.u_lane.u_d_datapath=magenta \
+	  --highlight g_lane[1].g_built.u_lane.u_d_datapath=magenta \
+	  --highlight g_lane[0].g_built.u_lane.u_o_datapath=yellow \
+	  --highlight g_lane[1].g_built.u_lane.u_o_datapath=yellow \
+	  --highlight u_memory_system=cyan
 
 $(BUILD)/diag/surf_top.json: $(RTL) flow/device_prims.sv
 	mkdir -p $(BUILD)/diag
@@ -109,7 +123,8 @@ model:
 	$(MAKE) -C model/ring model
 
 # Full-size runs: every top-level scenario at 640 x 480, the quality run, the units out of
-# context and the diagnostic build on four seeds (several hours on one machine)
+# context and the product placed, routed and packed on four seeds side by side, each with its
+# clock report and placement picture (several hours on one machine)
 SCENARIOS := full spread band cluster right_edge corner sparse_dense sparse_tiling lines faults
 
 full:
@@ -117,7 +132,11 @@ full:
 	for scenario in $(SCENARIOS); do $(PYTHON) tb/top/run_top.py --scenario $$scenario || exit 1; done
 	$(PYTHON) flow/ooc.py d_datapath --seeds 1 2 3
 	$(PYTHON) flow/ooc.py o_datapath --seeds 1 2 3
-	for seed in $(SEEDS); do $(MAKE) diag-pack SEED=$$seed; done
+	$(MAKE) synth
+	for seed in $(SEEDS); do $(MAKE) pack SEED=$$seed > $(BUILD)/pack_seed$$seed.log 2>&1 & done; wait
+	status=0; for seed in $(SEEDS); do \
+	  $(MAKE) placement SEED=$$seed || status=1; $(MAKE) timing SEED=$$seed || status=1; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

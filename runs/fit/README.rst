@@ -1,51 +1,44 @@
 Fit of the two-lane product
 ===========================
 
-The product was synthesized with ``make synth`` and packed with ``make fit`` on commit 560b564.
-Packing succeeds, but the logic cells needed exceed the device by a quarter, so the product cannot
-be placed. The figures after packing are listed below.
+The product was synthesized with ``make synth`` and packed with ``make fit``. On commit 560b564
+the logic cells needed exceeded the device by a quarter, so the product could not be placed.
+Five area reductions followed, one a unit, each keeping the unit's results bit for bit. On
+commit 875b577 the product packs into 91.6 % of the logic cells. ``fit_check.txt`` beside this file is the check's output for
+commit 875b577.
 
-==============  =========  ==========  ========
-Resource        Used       Available   Share
-==============  =========  ==========  ========
-TRELLIS_COMB    104,738    83,640      125.2 %
-TRELLIS_FF      61,650     83,640      73.7 %
-TRELLIS_RAMW    1,406      10,455      13.4 %
-DP16KD          200        208         96.2 %
-MULT18X18D      50         156         32.1 %
-IOLOGIC         97         224         43.3 %
-SIOLOGIC        41         141         29.1 %
-TRELLIS_IO      156        365         42.7 %
-==============  =========  ==========  ========
+The figures after packing are listed below.
 
-Synthesis gave 70,316 LUT4, 10,024 CCU2C, 1,406 TRELLIS_DPR16X4 and 61,923 flip-flops. The
-logic cells of each unit, from out-of-context synthesis of the same RTL (LUT4 plus two for each
-CCU2C), are listed below. A lane needs about 37,500 of them plus its LUT RAM, about 43,000
-logic cells once placed (record Diagnostic place and route), so two lanes alone exceed the
-device.
+==============  ==================  ==================  ==========
+Resource        560b564             875b577             Available
+==============  ==================  ==================  ==========
+TRELLIS_COMB    104,738 (125.2 %)   76,599 (91.6 %)     83,640
+TRELLIS_FF      61,650 (73.7 %)     55,970 (66.9 %)     83,640
+TRELLIS_RAMW    1,406 (13.4 %)      803 (7.7 %)         10,455
+DP16KD          200 (96.2 %)        202 (97.1 %)        208
+MULT18X18D      50 (32.1 %)         54 (34.6 %)         156
+==============  ==================  ==================  ==========
 
-==========================================  ===========  =======================================
-Unit                                        Cells        Largest parts
-==========================================  ===========  =======================================
-D datapath (stripe, two pipes), each lane   16,745       crossbars about 4,300 a pipe
-O datapath (stripe, engine), each lane      13,986       crossbars about 5,700, CORDIC 3,244
-Scheduler and keypoint store, each lane     4,057        plus 300 DPR16X4
-Builders, partial store, normalizer         2,702
-Memory system                               8,839
-Host link                                   5,185
-Ring manager                                2,166
-==========================================  ===========  =======================================
+Synthesis of commit 875b577 gives 51,063 LUT4, 7,950 CCU2C, 803 TRELLIS_DPR16X4 and 56,243
+flip-flops (70,318, 10,013, 1,406 and 61,927 on commit 560b564). Packing adds about 4,800 logic
+cells to the 71,781 LUTs counted before it, mostly carry-chain feed cells.
 
-The following reductions are planned, in order of their gain. None is built yet.
+The reductions are listed below in LUT equivalents (LUT4 plus two for each CCU2C and six for
+each TRELLIS_DPR16X4), from synthesis of each unit alone before and after its change.
 
-1. The orientation engine runs at one Haar sample a cycle but is needed for a fifth of that
-   (800 keypoints of 109 samples per frame and lane, about 0.8 ms of a 4.7 ms D stage). A
-   quarter-rate engine reading two corners a cycle keeps the O stage ahead of the D stage and
-   removes about three quarters of the O read crossbar and of the CORDIC stages.
-2. The D stripe writer stages 29 values a cycle; writing the builder's four values a cycle
-   directly costs 0.45 ms in the spread layout (section Budgets) and saves the staging.
-3. Both stripes keep 29 banks; the D pipes' address crossbar can use a 6-way select and derive
-   the outer corners from the centre (about 1,000 cells a pipe, estimated).
+==========================================  ========  ========  ===========================
+Change                                      Before    After     Commit
+==========================================  ========  ========  ===========================
+Orientation engine in three row beats,      15,096    7,973     b1a00e6
+each lane (o_datapath)
+Scheduler slot tables in one block RAM,     5,857     4,070     a29ae76
+each lane (cell_scheduler)
+Host link                                   5,288     4,081     76bff9c
+Memory system                               9,014     7,666     1b58b45
+D datapath, each lane                       17,573    14,099    875b577
+==========================================  ========  ========  ===========================
 
-The utilization budget must be recalculated from these figures, and the estimates of section
-Budgets, Resources, replaced by them.
+The orientation engine's change costs latency. It takes 327 cycles a keypoint instead of 109,
+and where many keypoints share rows the D stage waits for the O stage to pass them, so the O time
+of the dense rows is exposed (record Top-level runs at full size). The scheduler uses one more
+DP16KD a lane.

@@ -32,10 +32,14 @@ Each check's log is in `build/checks/`. Single checks:
 | `python3 -m model.test_latency` | latency of every review layout, schedule model |
 | `python3 flow/check_pins.py constraints/surf_top.lpf` | pin plan against the package data |
 | `bash tb/d_datapath/run.sh`, `bash tb/o_datapath/run.sh`, `bash tb/normalizer/run.sh` | unit testbenches against bit-exact vectors |
+| `bash tb/lane/run.sh` | lane testbench: scheduler, builders, partial store and normalizer with both datapaths |
 | `make -C tb/memory_system sim`, `bash tb/host_link/run.sh`, `make -C tb/ring_manager sim` | unit testbenches of the memory system, host link and ring manager |
 | `python3 tb/top/run_top.py --scenario S` | top-level testbench of the real top; S is `short`, `resets`, `faults`, `full`, or a review layout (`spread`, `band`, `cluster`, `right_edge`, `corner`, `sparse_dense`, `sparse_tiling`, `lines`) |
 | `make synth`, `make fit` | synthesis of the product and its fit after packing |
-| `make diag-pack SEED=n`, `make diag-timing SEED=n` | place, route and pack the one-lane diagnostic build, and report its clocks |
+| `make pack SEED=n`, `make timing SEED=n`, `make placement SEED=n` | place, route and pack the product, report its clocks, draw its placement (outside CI, about two hours a seed) |
+| `make diag-pack SEED=n`, `make diag-timing SEED=n` | place, route and pack the one-lane diagnostic build, and report its clocks (CI) |
+| `make full` | every full-size run: quality, all top-level scenarios at 640 x 480, the datapaths out of context, the product on four seeds |
+| `python3 flow/unit_resources.py TOP...` | LUT4, carry, LUT RAM, flip-flops, EBR and multipliers of every unit, hierarchical synthesis |
 | `make model` | Murphi models of the frame ring (outside CI, rumur) |
 
 `build/` may be a link to a folder under `/var/cache`; each flow stage reruns only when the
@@ -51,16 +55,16 @@ runs are in `runs/`.
 | Orientation, bit-exact against float | 99.22 % of 12,357 keypoints within 3 degrees | 98 % | yes | 94e7c05, `runs/quality` |
 | Nearest-neighbour agreement | 98.24 % of 19,914 matches | 95 % | yes | 94e7c05, `runs/quality` |
 | Window heights, bank mapping | orientation 42 rows, cell 39 rows at code 180; 9 distinct banks for every half size and position | fit the 44-row stripe | yes | 94e7c05, `runs/quality/enumerate_windows.txt` |
-| Latency at full size, real top | worst 13.80 ms (full-width tiling); spread 9.83, band 9.98, cluster 11.35, right edge 9.59, corner 11.06, sparse plus dense 12.41, four lines 12.00 ms; every record matches the bit-exact model | 14 ms | yes | 560b564, `runs/top_full` |
-| Latency, schedule model of the chosen design | release 1 worst 11.23 ms, release 2 worst 12.29 ms | 14 ms | yes (calculation) | d84fefc, `python3 -m model.test_latency` |
-| Camera faults | stopped clock, short line and a frame that never ends each flagged within one frame; other cameras at full rate; rejoin on the next clean frame | one frame | yes | 560b564, `runs/top_full` (faults) |
-| Resets of each domain alone, in traffic, with an access right after | 7,382 checks, every record exact, FRAME_NA for frames stored before an SDRAM reset | | yes | a3c4590, `python3 tb/top/run_top.py --scenario resets` |
+| Latency at full size, real top | full-width tiling 15.28 ms; sparse plus dense 13.90, cluster 12.90, corner 12.54, four lines 12.41, band 10.09, spread 9.92, right edge 9.75 ms; every record matches the bit-exact model | 14 ms | **no** (tiling) | 875b577, `runs/top_full` |
+| Latency, schedule model of the chosen design (not built) | release 1 worst 11.69 ms, release 2 worst 12.80 ms; the model does not carry the built lane's wait on the O frontier (design review DR-16, DR-17) | 14 ms | yes (calculation) | 8ac5284, `python3 -m model.latency --terms` |
+| Camera faults | stopped clock, short line and a frame that never ends each flagged within one frame; other cameras at full rate; rejoin on the next clean frame | one frame | yes | 875b577, `runs/top_full` (faults) |
+| Resets of each domain alone, in traffic, with an access right after | 7,398 checks, every record exact, FRAME_NA for frames stored before an SDRAM reset | | yes | 875b577, `python3 tb/top/run_top.py --scenario resets` |
 | Frame ring protocol | 4 Murphi configurations, no error; 43 model variants as expected | | yes | model files of 419a5c9, `make model`, `make -C model/ring variants` |
 | Pin plan | 156 pins, 2,364 checks; 17 bad cases each caught | 156 of 205 | yes | ec000db, `python3 flow/check_pins.py` |
 | SDRAM I/O budget at 133.33 MHz | read setup 0.73 ns, hold 0.88 ns; write and command slack 1.05 ns or more | closes by calculation | yes (assumed figures marked) | `doc/io_budget.rst` |
-| D stripe and pipes out of context | 156.3 and 159.5 MHz on seeds 1 and 2; 16,745 logic cells, 29 EBR, 14 multipliers | 146 MHz | yes | 560b564, `python3 flow/ooc.py d_datapath` |
-| Orientation engine and O stripe out of context | 151.4 and 170.9 MHz on seeds 1 and 2; 13,986 logic cells, 31 EBR, 6 multipliers | 146 MHz | yes | 560b564, `python3 flow/ooc.py o_datapath` |
-| Fit of the two-lane product | 104,738 of 83,640 logic cells (125 %), 200 of 208 EBR, 50 of 156 multipliers | fits the device | **no** | 560b564, `runs/fit` |
+| D stripe and pipes out of context | 150.7 and 150.7 MHz on seeds 1 and 2; 15,005 logic cells placed, 29 EBR, 14 multipliers | 146 MHz | yes | 875b577, section D stripe and sample pipes |
+| Orientation engine and O stripe out of context | 146.7 and 160.0 MHz on seeds 1 and 2; 8,477 logic cells placed, 31 EBR, 8 multipliers | 146 MHz | yes | b1a00e6, section O stripe and orientation engine |
+| Fit of the two-lane product | 76,599 of 83,640 logic cells (91.6 %), 202 of 208 EBR, 54 of 156 multipliers | fits the device | yes | 875b577, `runs/fit` |
 | One-lane diagnostic build, placed and routed | seeds 1 and 2: clk_core 97.7 and 97.5 MHz, clk_sdr 103.1 and 109.1 MHz, clk_ft 103.3 and 104.3 MHz, pixel clocks 62.9 MHz or more; 71.7 % of the logic cells; packed | every clock | **no** | 560b564, `runs/diag_pnr` |
 | clk_sdr and clk_sdr_rd transfers, routed | worst 1.51 ns (read) and 6.14 ns (write), shortest bound 1.41 and 2.30 ns | 0.73 (read) or 0.50 (write) to 7.20 ns | yes | 560b564, `runs/diag_pnr` |
 
@@ -71,7 +75,6 @@ by `make test` as known misses:
 
 | Check | Reason |
 |---|---|
-| `impl:fit` | The two-lane product needs 125 % of the device's logic cells (`runs/fit`). A lane needs about 43,000 placed logic cells; the crossbars of the 29-bank stripes dominate. The planned reductions are listed in `runs/fit` and are not built. |
 | `diag:timing` | The one-lane diagnostic build misses 110 MHz on clk_core and 133.33 MHz on clk_sdr (`runs/diag_pnr`). |
 
 Open items, not built or not done:
