@@ -202,16 +202,17 @@ lane's O frontier rule added that is not part of the repository.
      - The dispatcher sees slot flags 2 to 6 cycles late. A list of a committed frame waiting
        for a lane when an SDRAM reset makes its slot invalid can be offered up to 6 cycles
        later, and its entries then get ABORTED where the ring rules give FRAME_NA.
-     - Open. Read the offered buffer's flags in the offer cycle and offer only when they show
-       the frame committed.
+     - Fixed. The dispatcher reads the offered job's slot flag in the offer cycle and offers
+       only while it shows the frame committed; a withdrawn job takes the FRAME_NA path.
      - Host-link testbench: an SDRAM reset with a list waiting, the lane ready 1 to 6 cycles
-       after the slot fails, every entry FRAME_NA. Not yet written.
+       after the slot fails at each lookup phase, every entry FRAME_NA (10 of 30 runs failed
+       before the fix).
    * - DR-20
      - low
      - Nothing tests a lane reset in the cycle that takes LIST_DONE's last word, which needs the
        one-cycle-late match and an abort guard of at least 2. Without them the host gets two
        LIST_DONE packets for one list; the host-link testbench still passes with the late
        marking removed.
-     - Open (test only). No design change.
-     - Host-link testbench: a lane reset in that cycle and in the next, exactly one LIST_DONE
-       and no ABORTED record. Not yet written.
+     - Fixed (test only). No design change.
+     - Host-link testbench: a lane reset in that cycle and an SDRAM reset in the next, exactly
+       one LIST_DONE and no ABORTED record; the mutant without the late marking is caught.

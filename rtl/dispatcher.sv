@@ -4,7 +4,8 @@
 
 // Specification, section Host link. Each list buffer is free, filling (list parser), waiting,
 // running in a lane, or aborting. The oldest waiting job whose frame is committed goes to the
-// first ready lane. A lane reset turns the lane's running jobs into aborting ones: once the
+// first ready lane, which takes it only while the slot flags of the offer cycle show the frame
+// committed. A lane reset turns the lane's running jobs into aborting ones: once the
 // lane's committed packets have left, the abort scan sends an ABORTED record for every valid
 // entry without a record mark, then the LIST_DONE, releases the job to the ring manager and
 // frees the buffer. A waiting job whose frame fails gets the same treatment with FRAME_NA.
@@ -159,6 +160,11 @@ module dispatcher
   buffer_t              look_q;
   logic                 look_ready;
   logic                 look_failed;
+  logic [LANES-1:0]     offer_q;
+  buffer_t              offer_buffer_q;
+  lane_job_t            offer_job_q;       // job of offer_buffer_q
+  logic                 offer_committed;   // its slot flags in this cycle
+  logic                 offer_lost;        // offered, frame no longer committed
 
   always_comb begin
     slot_ready_flat  = '0;
@@ -169,6 +175,7 @@ module dispatcher
     end
     look_ready  = slot_ready_flat[{job_camera_q[look_q], job_slot_q[look_q]}];
     look_failed = slot_failed_flat[{job_camera_q[look_q], job_slot_q[look_q]}];
+    offer_committed = slot_ready_flat[{offer_job_q.camera, offer_job_q.slot}];
   end
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
@@ -185,6 +192,8 @@ module dispatcher
         end else if (look_q == buffer_t'(b)) begin
           slot_bad_q[b] <= look_failed;
           slot_ok_q[b]  <= look_ready && !look_failed;
+        end else if (offer_lost && offer_buffer_q == buffer_t'(b)) begin
+          slot_ok_q[b]  <= 1'b0;
         end
       end
     end
@@ -205,23 +214,26 @@ module dispatcher
   // ----------------------------------------------------------------------------------------------
   // Lane offers
   // ----------------------------------------------------------------------------------------------
-  logic [LANES-1:0]      offer_q;
-  buffer_t               offer_buffer_q;
   logic [LANES-1:0]      blocked_q;
   logic [GUARD_BITS-1:0] guard_q [LANES];
   logic [LANES-1:0]      accept;
   logic [LANES-1:0]      stage_empty;
   logic [LANES-1:0]      lane_aborting;
-  lane_job_t             offer_job_q;       // job of offer_buffer_q
   lane_job_t             scan_job_q;        // job of scan_buffer_q
   lane_job_t             job_read;          // job memory output
   logic                  offer_load;
 
-  assign accept = offer_q & lane_job_ready_i & ~lane_reset_i & ~blocked_q;
+  // The looked-up flags may be several cycles old, so a lane takes the job only while the flags
+  // of this cycle show its frame committed. An offer whose frame is no longer committed is
+  // withdrawn and the job made ineligible until the lookup reaches it again.
+  assign accept     = offer_q & lane_job_ready_i & ~lane_reset_i & ~blocked_q
+                      & {LANES{offer_committed}};
+  assign offer_lost = (offer_q != '0) && !offer_committed;
 
   for (genvar l = 0; l < int'(LANES); l++) begin : g_lane_out
     assign lane_job_o[l]       = offer_job_q;
-    assign lane_job_valid_o[l] = offer_q[l] && !lane_reset_i[l] && !blocked_q[l];
+    assign lane_job_valid_o[l] = offer_q[l] && !lane_reset_i[l] && !blocked_q[l]
+                                 && offer_committed;
   end
 
   always_comb begin
@@ -569,7 +581,7 @@ module dispatcher
         state_q[offer_buffer_q] <= BUFFER_RUNNING;
         lane_q[offer_buffer_q]  <= accept[1];
         offer_q                 <= '0;
-      end else if (offer_q != '0 && failing[offer_buffer_q]) begin
+      end else if (offer_lost || (offer_q != '0 && failing[offer_buffer_q])) begin
         offer_q <= '0;
       end else if (offer_load) begin
         offer_buffer_q <= oldest_buffer_q;

@@ -240,9 +240,25 @@ aborting    job ended early, the abort scan answers its entries
 A waiting job becomes eligible when ``slot_ready_i`` shows its frame committed. The oldest
 eligible job by list end is offered to lane 0 when its ``job_ready`` is high, else to lane 1.
 A waiting job whose slot shows ``slot_failed_i`` is aborted with FRAME_NA. The slot flags are
-looked up for one buffer a cycle in turn, so a job sees a change of its slot two to six cycles
-later. A running job ends with the lane's ``d_done``, which frees its buffer. The ring manager
-takes the end of a running job from the lane's ``d_done`` directly.
+looked up for one buffer a cycle in turn, so eligibility and failure follow a change of the
+slot two to six cycles later.
+
+Because the looked-up flags may be that old, the offer itself reads ``slot_ready_i`` of the
+offered job's camera and slot straight from the port, in every cycle of the offer.
+``lane_job_valid_o`` is high, and the lane may take the job, only in a cycle in which this
+flag shows the frame committed. ``lane_job_valid_o`` thus depends combinationally on
+``slot_ready_i``, through one selection of the 24 flags by registered camera and slot. An
+offer whose frame is no longer committed is withdrawn in that cycle, and the job stays
+waiting but is not eligible until the lookup reaches its buffer again. The lookup then finds
+the slot failed, and the job is aborted with FRAME_NA like any waiting job whose frame fails,
+two to six cycles after the slot changed. A job is therefore never started on a slot that the
+ring manager has already made INVALID, for example by an SDRAM reset, and its entries get
+FRAME_NA as the ring rules require. A slot that fails after its job was taken fails a running
+job, which the lane reset following the SDRAM reset aborts with ABORTED for its unanswered
+entries.
+
+A running job ends with the lane's ``d_done``, which frees its buffer. The ring manager takes
+the end of a running job from the lane's ``d_done`` directly.
 
 The jobs and their list end times are kept in distributed RAM. A job is read from it into the
 offer register when it is offered and into the scan register when its abort scan starts. The
@@ -332,9 +348,10 @@ The unit relies on the following behaviour of the units around it.
 * The top asserts the reset of lane ``l`` asynchronously, in the cycle of ``lane_reset_o[l]``
   or the next one at the latest, so that the lane hands over no word and gives no ``d_done``
   after that. Words and ``d_done`` of the pulse cycle itself are still taken.
-* The ring manager answers a query in the cycle it is taken or later, keeps ``slot_ready`` and
-  ``slot_failed`` stable while a job holds the slot, and counts the job of an accepted list
-  as a reader until ``d_done`` or ``job_release``.
+* The ring manager answers a query in the cycle it is taken or later, never returns a held
+  slot from failed to committed, and counts the job of an accepted list as a reader until
+  ``d_done`` or ``job_release``. A slot may fail while a job waits for a lane (an SDRAM reset,
+  an age-out), which the dispatcher checks in the offer cycle.
 * A pixel line source offers gap-free packets and keeps its packet boundaries across
   ``rst_ft_n_i``.
 
@@ -368,7 +385,11 @@ The worst clk_core paths run from the DP16KD outputs of the list buffers through
 the five buffers to the lane entry register (seed 2), and from the buffer table through the
 packet match of a lane (seed 1). In LUT equivalents (LUT4 + 2 x CCU2C + 6 x DPR16X4) the unit
 takes 4,081 flattened; by module, in a hierarchical run, the dispatcher takes 1,190, the
-register file 641, the list buffers 339, the event unit 324 and the list parser 323.
+register file 641, the list buffers 339, the event unit 324 and the list parser 323. These
+figures precede the offer-cycle slot check, which takes the dispatcher with its FIFO and merge
+from 1,451 to 1,461 LUT equivalents (flattened). The check puts the ring manager's slot flag
+on an unregistered path to ``lane_job_valid_o`` and the lane's job input, which out-of-context
+runs do not time.
 
 Verification
 ------------
@@ -397,15 +418,18 @@ events and counters                                     EVENT packets, register 
 core reset alone with pixel traffic                     lines keep flowing, waiting read answered
 bus rules at all times                                  bridge model faults, bus contention
 resets at all times                                     no transfer offered in reset, ``fault_o``
+lane reset in the cycle of LIST_DONE's last word, and   one LIST_DONE, no ABORTED record
+an SDRAM reset in the cycle after it
+slot failing 1 to 6 cycles before a lane is ready, at   every entry FRAME_NA, none ABORTED
+each of the five lookup phases
 ======================================================  ==========================================
 
 The bridge model refuses a write every 997 words (TXE_N high for three edges), so the write
-retry runs throughout. The run ends with ``672 passed, 0 failed``. ``tb/host_link/mutants.py``
-plants seven faults in copies of the RTL and corrupts one expected record of the vector file;
-the testbench fails on each of the eight (``8 passed, 0 failed``).
+retry runs throughout. The run ends with ``1468 passed, 0 failed``. ``tb/host_link/mutants.py``
+first runs the unmutated design, which must pass, then plants nine faults in copies of the RTL
+(among them the removal of the late LIST_DONE marking) and corrupts one expected record of the
+vector file; the testbench fails on each (``11 passed, 0 failed``).
 
 The testbench does not cover the bus timing itself (the I/O budget does), a bridge that
 breaks the assumed TXE_N rule, BE other than 1111 on reads, or the idle time-out while the
-host stalls in the middle of a packet for longer than 1 ms. Nor does it reset a lane in the
-cycle in which the lane's LIST_DONE ends. A probe run with the late marking of such a job
-removed from the dispatcher still ended with ``672 passed, 0 failed``.
+host stalls in the middle of a packet for longer than 1 ms.

@@ -7,7 +7,8 @@
 // descriptor byte j equal to id + j, pausing delay_i cycles after its tenth word so that a lane
 // reset can fall inside a packet; then LIST_DONE with job.entries and, done_delay_i cycles
 // after its last word, a d_done pulse. The record mark is given in the cycle the record's last
-// word is taken.
+// word is taken. While done_gate_i is low the last word of LIST_DONE is held back, so that the
+// testbench can place the cycle that takes it.
 `timescale 1ns/1ps
 module lane_stub
   import surf_pkg::*;
@@ -17,6 +18,7 @@ module lane_stub
   input  logic         hold_i,
   input  int unsigned  delay_i,
   input  int unsigned  done_delay_i,
+  input  logic         done_gate_i,
 
   input  lane_job_t    job_i,
   input  logic         job_valid_i,
@@ -58,7 +60,7 @@ module lane_stub
 
   assign job         = jobs_q[0];
   assign push        = job_valid_i && job_ready_o;
-  assign pop         = ((state_q == STUB_DONE) && packet_ready_i && word_q[0]
+  assign pop         = ((state_q == STUB_DONE) && packet_ready_i && word_q[0] && done_gate_i
                         && done_delay_i == 0) || ((state_q == STUB_FINISH) && delay_q == 0);
   assign job_ready_o = rst_core_n_i && !hold_i && (count_q < 2'd2);
 
@@ -141,7 +143,7 @@ module lane_stub
           delay_q <= (delay_q == 0) ? 0 : delay_q - 1;
         end
         STUB_DONE: begin
-          if (packet_ready_i) begin
+          if (packet_ready_i && (done_gate_i || !word_q[0])) begin
             word_q <= word_q + 1'b1;
             if (word_q[0]) begin
               delay_q <= done_delay_i;
@@ -168,7 +170,8 @@ module lane_stub
   assign list_index_o   = index_q;
   assign list_read_o    = (state_q == STUB_READ) && (index_q < job.count);
 
-  assign packet_valid_o = (state_q == STUB_RECORD) || (state_q == STUB_DONE);
+  assign packet_valid_o = (state_q == STUB_RECORD)
+                          || ((state_q == STUB_DONE) && (done_gate_i || !word_q[0]));
   assign packet_o       = (state_q == STUB_DONE)
                           ? '{last: word_q[0], data: word_q[0] ? {16'd0, job.frame}
                                                                : {PACKET_LIST_DONE, 6'd0,

@@ -2,14 +2,18 @@
 # mutants.py : planted faults that the host link testbench must catch
 # ------------------------------------------------------------------------------------------------
 """Runs tb/host_link/run.sh on copies of the RTL, each with one planted fault, and on one
-corrupted vector file, and expects every run to fail.
+corrupted vector file, and expects every run to fail. A first run on an unchanged copy must
+pass, since a testbench that already fails would catch every mutant.
 
 Usage::
 
     python3 tb/host_link/mutants.py [NAME ...]
 
 Prints one line per mutant and closes with 'N passed, N failed'; a mutant passes when the
-testbench fails on it. A mutant whose text is not found exactly once in its file fails too.
+testbench fails on it. A mutant whose text is not found exactly once in its file fails too, and
+so does the unchanged run ("unmutated") when the testbench fails on it. Naming mutants skips
+the unchanged run unless "unmutated" is named too. MUTANTS_RTL (default rtl) names the RTL
+that is copied and MUTANTS_OUT (default build/host/mutants) the build folder.
 """
 
 from __future__ import annotations
@@ -21,7 +25,8 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "host" / "mutants"
+SOURCE = ROOT / os.environ.get("MUTANTS_RTL", "rtl")
+BUILD = ROOT / os.environ.get("MUTANTS_OUT", "build/host/mutants")
 
 # name: (file, original text, planted text)
 MUTANTS: dict[str, tuple[str, str, str]] = {
@@ -53,6 +58,14 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
         "ft_phy.sv",
         "BUS_CLOSE:      state_d = BUS_CLOSE_WAIT;",
         "BUS_CLOSE:      state_d = BUS_DRIVE;"),
+    "late_list_done_unmarked": (
+        "dispatcher.sv",
+        "if (state_q[b] == BUFFER_ABORTING && list_done_now[b]) finished_q[b] <= 1'b1;",
+        "if (1'b0) finished_q[b] <= 1'b1;"),
+    "aborting_job_unmatched": (
+        "dispatcher.sv",
+        "|| (state_q[b] == BUFFER_ABORTING && in_lane_q[b]))",
+        "|| 1'b0)"),
 }
 
 
@@ -68,14 +81,22 @@ def run(name: str, rtl: pathlib.Path, vectors: pathlib.Path | None) -> bool:
 
 def main(argv: list[str]) -> int:
     """Plant each fault in turn and count the ones the testbench catches."""
-    names = argv[1:] or list(MUTANTS) + ["vector_status_flipped"]
+    names = argv[1:] or ["unmutated"] + list(MUTANTS) + ["vector_status_flipped"]
     passed = failed = 0
     for name in names:
         rtl = BUILD / name / "rtl"
         if rtl.exists():
             shutil.rmtree(rtl)
-        shutil.copytree(ROOT / "rtl", rtl)
+        shutil.copytree(SOURCE, rtl)
         vectors = None
+        if name == "unmutated":
+            if run(name, rtl, vectors):
+                print("passed: unmutated")
+                passed += 1
+            else:
+                print("FAIL: the testbench fails on the unmutated RTL")
+                failed += 1
+            continue
         if name == "vector_status_flipped":
             subprocess.run([sys.executable, str(ROOT / "tb" / "host_link" / "make_vectors.py"),
                             str(BUILD / name / "lists.hex")], check=True,

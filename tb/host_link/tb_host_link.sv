@@ -47,6 +47,7 @@ module tb_host_link;
   logic             ft_soft_reset = 1'b0;
   logic             rst_ft_n;
   logic [LANES-1:0] lane_reset_hold = '0;
+  logic [LANES-1:0] lane_reset_late = '0;
   logic [LANES-1:0] lane_rst_n;
 
   assign rst_ft_n = rst_ft_base_n && !ft_soft_reset;
@@ -268,7 +269,10 @@ module tb_host_link;
         lane_reset_hold[l] <= 1'b0;
       end
     end
-    assign lane_rst_n[l] = rst_core_n && !lane_reset[l] && !lane_reset_hold[l];
+    // a late lane reset acts one cycle after the pulse, so the lane's word of the pulse cycle
+    // is still handed over
+    assign lane_rst_n[l] = rst_core_n && !(lane_reset[l] && !lane_reset_late[l])
+                           && !lane_reset_hold[l];
   end
 
   // ring manager stand-in: answers the next cycle with ring_mode, slot = frame mod 6
@@ -305,6 +309,11 @@ module tb_host_link;
   logic [LANES-1:0] lane_hold = '0;
   int unsigned      lane_delay [LANES] = '{2, 2};
   int unsigned      lane_done_delay [LANES] = '{0, 0};
+  logic [LANES-1:0] done_hold = '0;
+  logic [LANES-1:0] done_gate;
+
+  // a held LIST_DONE end is let through by a lane reset in the same cycle
+  assign done_gate = ~done_hold | lane_reset;
   int unsigned      lane_records [LANES];
 
   for (genvar l = 0; l < int'(LANES); l++) begin : g_lane
@@ -314,6 +323,7 @@ module tb_host_link;
       .hold_i               (lane_hold[l]),
       .delay_i              (lane_delay[l]),
       .done_delay_i         (lane_done_delay[l]),
+      .done_gate_i          (done_gate[l]),
       .job_i                (lane_job[l]),
       .job_valid_i          (lane_job_valid[l]),
       .job_ready_o          (lane_job_ready[l]),
@@ -375,6 +385,8 @@ module tb_host_link;
   int unsigned list_records [LISTS_MAX];
   int unsigned list_ok [LISTS_MAX];
   int unsigned list_aborted [LISTS_MAX];
+  int unsigned list_frame_na [LISTS_MAX];
+  int unsigned list_done_extra [LISTS_MAX];
   bit          got [int];
 
   function automatic int unsigned entry_word(input int unsigned k, input int unsigned e,
@@ -538,6 +550,7 @@ module tb_host_link;
         if (w == 1) want[23:16] = STATUS_FRAME_NA;
         if (words[1 + w] != want) good = 1'b0;
       end
+      list_frame_na[k]++;
       check(good, $sformatf("list %0d entry %0d: FRAME_NA record against the model", k, index));
     end else begin
       check(0, $sformatf("list %0d entry %0d: status %0d where %0d was expected", k, index,
@@ -558,6 +571,11 @@ module tb_host_link;
     if (k < 0) begin
       check(0, $sformatf("LIST_DONE of camera %0d frame %0d before all its records", camera,
                          frame));
+      for (int j = 0; j < int'(lists); j++) begin
+        if (list_done[j] && list_camera[j] == camera && list_frame[j] == frame) begin
+          list_done_extra[j]++;
+        end
+      end
       return;
     end
     check(count == list_entries[k], $sformatf("list %0d: LIST_DONE count %0d", k, count));
@@ -600,6 +618,20 @@ module tb_host_link;
   end
 
   always @(posedge clk_ft) oe_high_edges <= ft_oe_n ? oe_high_edges + 1 : 0;
+
+  // clk_core cycles in which lane 0 last handed over a LIST_DONE end and last saw its reset
+  longint unsigned core_cycle = 0;
+  longint unsigned done_end_cycle = 0;
+  longint unsigned lane0_reset_cycle = 0;
+
+  always @(posedge clk_core) begin
+    if (lane_packet_valid[0] && lane_packet_ready[0] && lane_packet[0].last
+        && g_lane[0].u_lane.state_q == 3'd5) begin
+      done_end_cycle = core_cycle;
+    end
+    if (lane_reset[0]) lane0_reset_cycle = core_cycle;
+    core_cycle = core_cycle + 1;
+  end
 
   always @(negedge clk_core) begin
     if (!rst_core_n && (lane_packet_ready != '0 || lane_job_valid != '0 || ring_query_valid
@@ -707,6 +739,33 @@ module tb_host_link;
     return 1'b0;
   endfunction
 
+  // forget a completed list so that it can be sent again
+  function automatic void reopen_list(input int unsigned k);
+    for (int unsigned e = 0; e < list_entries[k]; e++) got.delete(int'(k) * 65536 + int'(e));
+    list_sent[k]       = 1'b0;
+    list_done[k]       = 1'b0;
+    list_records[k]    = 0;
+    list_ok[k]         = 0;
+    list_aborted[k]    = 0;
+    list_frame_na[k]   = 0;
+    list_done_extra[k] = 0;
+  endfunction
+
+  // a list whose LIST_DONE was taken before its lane reset: answered once by the lane, released
+  // once, buffer freed
+  task automatic check_answered_once(input int unsigned k, input int unsigned releases_before);
+    wait_done(k, 20_000);
+    wait_cycles(3000);
+    check(list_done_extra[k] == 0, $sformatf("list %0d: %0d LIST_DONE packets", k,
+                                             1 + list_done_extra[k]));
+    check(list_ok[k] == valid_entries(k) && list_aborted[k] == 0, $sformatf(
+          "list %0d: %0d OK of %0d, %0d ABORTED", k, list_ok[k], valid_entries(k),
+          list_aborted[k]));
+    check(releases == releases_before + 1, $sformatf("list %0d: %0d job releases", k,
+                                                     releases - releases_before));
+    check(buffers_free(), $sformatf("every list buffer free after list %0d", k));
+  endtask
+
   function automatic int unsigned open_lists();
     int unsigned count = 0;
     for (int k = 0; k < int'(lists); k++) if (list_sent[k] && !list_done[k]) count++;
@@ -721,6 +780,7 @@ module tb_host_link;
     int unsigned count;
     int unsigned events_before;
     bit          found;
+    int unsigned case_list;
 
     // reset, with an edge at the start so that the asynchronous resets act at once
     rst_ft_base_n = 1'b1;
@@ -733,7 +793,7 @@ module tb_host_link;
     @(posedge clk_core);
     rst_core_n <= 1'b1;
     wait_cycles(50);
-    check(lists == 20, $sformatf("vector file holds %0d lists", lists));
+    check(lists == 28, $sformatf("vector file holds %0d lists", lists));
 
     // registers
     expect_register(REG_ID, ID_VALUE, "ID");
@@ -876,6 +936,92 @@ module tb_host_link;
     check(releases == count + 1, "list 19 released after its lane reset");
     check(buffers_free(), "every list buffer free after the late reset");
     lane_done_delay[0] = 0;
+
+    // lane 0 reset in the cycle that takes the last word of its LIST_DONE, its d_done cut off:
+    // the late LIST_DONE match leaves the job answered, released only
+    lane_done_delay[0] = 400;
+    lane_reset_late[0] = 1'b1;
+    done_hold[0] = 1'b1;
+    list_abort_ok[20] = 1'b1;
+    count = releases;
+    send_list(20, list_entries[20], 1'b0);
+    wait (g_lane[0].u_lane.state_q == 3'd5 && g_lane[0].u_lane.word_q[0]);
+    reg_write(REG_SOFT_RESET, 32'h10);
+    wait (lane_rst_n[0] == 1'b0);
+    done_hold[0] = 1'b0;
+    check(done_end_cycle == lane0_reset_cycle, $sformatf(
+          "list 20: LIST_DONE end taken in cycle %0d, lane 0 reset in cycle %0d", done_end_cycle,
+          lane0_reset_cycle));
+    check_answered_once(20, count);
+    lane_reset_late[0] = 1'b0;
+
+    // lane 0 reset, by an SDRAM reset, in the cycle after the last word of its LIST_DONE
+    list_abort_ok[21] = 1'b1;
+    done_hold[0] = 1'b1;
+    count = releases;
+    send_list(21, list_entries[21], 1'b0);
+    wait (g_lane[0].u_lane.state_q == 3'd5 && g_lane[0].u_lane.word_q[0]);
+    @(posedge clk_core);
+    done_hold[0] <= 1'b0;
+    @(posedge clk_core);
+    sdram_reset <= 1'b1;
+    @(posedge clk_core);
+    sdram_reset <= 1'b0;
+    check(lane0_reset_cycle == done_end_cycle + 1, $sformatf(
+          "list 21: LIST_DONE end taken in cycle %0d, lane 0 reset in cycle %0d", done_end_cycle,
+          lane0_reset_cycle));
+    check_answered_once(21, count);
+    lane_done_delay[0] = 0;
+
+    // SDRAM reset while a list of a committed frame waits for a lane, lane 0 ready 1 to 6
+    // cycles after the slot fails: every entry FRAME_NA. Each delay is run with the slot
+    // failing in each of the five clk_core cycles modulo five, so that the slot lookup, one
+    // buffer a cycle in turn, is met at every position. The list is sent again each time. A
+    // lane given the job anyway gets no SDRAM data, so it stalls in its first record until the
+    // lane reset at the end of the SDRAM initialization.
+    for (int d = 1; d <= 6; d++) begin
+      for (int phase = 0; phase < int'(LIST_BUFFERS); phase++) begin
+        case_list = 21 + d;
+        reopen_list(case_list);
+        lane_hold = 2'b11;
+        lane_delay[0] = 1_000_000;
+        list_frame_na_ok[case_list] = 1'b1;
+        list_abort_ok[case_list] = 1'b1;
+        count = releases;
+        send_list(case_list, list_entries[case_list], 1'b0);
+        wait_cycles(3000);
+        check(!list_done[case_list]
+              && list_records[case_list] == list_entries[case_list] - valid_entries(case_list),
+              $sformatf("list %0d waits for a lane", case_list));
+        do @(negedge clk_core); while (core_cycle % LIST_BUFFERS != longint'(phase));
+        @(posedge clk_core);
+        slot_ready  <= '0;
+        slot_failed <= '1;
+        repeat (d) @(posedge clk_core);
+        lane_hold[0] <= 1'b0;
+        repeat (300) @(posedge clk_core);
+        sdram_reset <= 1'b1;
+        @(posedge clk_core);
+        sdram_reset <= 1'b0;
+        wait_done(case_list, 20_000);
+        wait_cycles(2000);
+        check(list_frame_na[case_list] == valid_entries(case_list) && list_ok[case_list] == 0
+              && list_aborted[case_list] == 0,
+              $sformatf("list %0d, lane ready %0d cycles after its slot failed, phase %0d: %s",
+                        case_list, d, phase,
+                        $sformatf("%0d of %0d FRAME_NA, %0d OK, %0d ABORTED",
+                                  list_frame_na[case_list], valid_entries(case_list),
+                                  list_ok[case_list], list_aborted[case_list])));
+        check(releases == count + 1, $sformatf("list %0d: %0d job releases", case_list,
+                                               releases - count));
+        check(buffers_free(), $sformatf("every list buffer free after list %0d", case_list));
+        slot_ready  = '1;
+        slot_failed = '0;
+        lane_hold   = 2'b00;
+        lane_delay[0] = 2;
+        wait_cycles(200);
+      end
+    end
 
     // no buffer free: six lists while both lanes hold, then a 2 ms stall with pixel traffic
     pixel_period = 1000;
