@@ -68,16 +68,23 @@ def main() -> int:
             print(f"FAIL expected clock {clock} is not in the report")
             failed += 1
 
-    print("\nWorst paths\n")
-    paths = report["critical_paths"]
-    for entry in paths[: args.paths]:
+    print("\nWorst paths, by slack against the launching clock's target\n")
+    targets = {clock: float(entry["constraint"]) for clock, entry in report["fmax"].items()}
+    ranked = []
+    for entry in report["critical_paths"]:
         steps = entry.get("path", [])
         total = sum(float(step.get("delay", 0.0)) for step in steps)
-        print(f"{entry.get('from', '?')} -> {entry.get('to', '?')}: {total:.2f} ns, "
-              f"{len(steps)} steps")
-        for step in steps[-6:]:
-            print(f"    {step.get('type', '?'):<8} {float(step.get('delay', 0.0)):6.2f} ns  "
-                  f"{step.get('to', {}).get('cell', '')}")
+        clock = entry.get("from", "?").split(" ")[-1]
+        period = 1000.0 / targets[clock] if clock in targets else float("inf")
+        ranked.append((period - total, total, entry, steps))
+    for slack, total, entry, steps in sorted(ranked, key=lambda item: item[0])[: args.paths]:
+        logic = sum(float(step.get("delay", 0.0)) for step in steps
+                    if step.get("type") not in ("routing",))
+        print(f"{entry.get('from', '?')} -> {entry.get('to', '?')}: {total:.2f} ns "
+              f"({logic:.2f} logic and setup, {total - logic:.2f} routing), slack {slack:.2f} ns")
+        if steps:
+            print(f"    from {steps[0].get('from', {}).get('cell', '?')}")
+            print(f"    to   {steps[-1].get('to', {}).get('cell', '?')}")
     print(f"\n{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
