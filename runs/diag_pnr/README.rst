@@ -61,3 +61,24 @@ multipliers in green, I/O in red, with dots marking the D datapath (magenta), th
 (yellow) and the memory system (cyan). An earlier run of the same build from the working tree
 before this commit gave clk_core 97.8 and 85.6 MHz and clk_sdr 107.1 and 113.4 MHz on seeds 1
 and 2.
+
+Run of commit 4573d2a
+---------------------
+
+The CI run of commit 4573d2a (``.ci/run`` from a clean checkout) placed, routed and packed the
+one-lane build of the reduced design on seed 1; ``summary_4573d2a_seed1.txt`` beside this file
+is ``flow/pnr_summary.py`` on its report. The figures are listed below.
+
+==============  ======================  ======================  ==========
+Figure          560b564, seed 1         4573d2a, seed 1         Target
+==============  ======================  ======================  ==========
+TRELLIS_COMB    60,010 (71.7 %)         44,909 (53.7 %)
+clk_core        97.69 MHz               103.56 MHz              110.00 MHz
+clk_sdr         103.11 MHz              128.25 MHz              133.33 MHz
+clk_ft          103.30 MHz              110.51 MHz              100.00 MHz
+==============  ======================  ======================  ==========
+
+Both earlier worst paths are gone. On clk_core the worst path now runs from a camera
+watchdog's register to the register file's read data (9.66 ns, 7.46 ns of it routing), and on
+clk_sdr from the arbiter's choice to a builder's request FIFO pointer (7.80 ns). Place and
+route, with the one-lane synthesis and the bitstream, took 22 minutes (check diag:pack).
