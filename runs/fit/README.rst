@@ -4,7 +4,8 @@ Fit of the two-lane product
 The product was synthesized with ``make synth`` and packed with ``make fit``. On commit 560b564
 the logic cells needed exceeded the device by a quarter, so the product could not be placed.
 Five area reductions followed, one a unit, each keeping the unit's results bit for bit. On
-commit 875b577 the product packs into 91.6 % of the logic cells. ``fit_check.txt`` beside this file is the check's output for
+commit 875b577 the product packs into 91.6 % of the logic cells and was placed, routed and
+packed (record Place and route of the product). ``fit_check.txt`` beside this file is the check's output for
 commit 875b577.
 
 The figures after packing are listed below.

@@ -1,0 +1,105 @@
+Place and route of the product
+==============================
+
+The two-lane product of commit 875b577 (every pin of the pin plan, both PLLs, four captures,
+the memory system, the ring manager, the host link and both lanes) was synthesized with
+``make synth``, placed and routed with nextpnr-ecp5 on LFE5U-85F-8BG381 with
+``constraints/surf_top.lpf``, and packed into a bitstream. Seeds 1 and 2 ran side by side with
+the command of ``make pnr`` and ``make pack``. At that commit the target lacked
+``--timing-allow-fail``, so nextpnr wrote the routed design, the report and the configuration
+and then exited with status 1 on the failing clocks; ``ecppack --compress`` was run on the seed 2
+configuration by hand, with the command of ``make pack``, and the bitstream packed. Seed 1 had
+95,800 arcs left to route after two hours and was stopped with the session; it has no result.
+
+On seed 2 placement took 14 minutes and routing 2 hours 10 minutes (router1, 333,848 arcs).
+``summary_seed2.txt`` is ``flow/pnr_summary.py`` on the report, ``crossings_seed2.txt`` is
+``flow/check_crossings.py`` on it, ``nextpnr_excerpt_seed2.txt`` holds the clock lines of the
+log after placement and after routing, and ``placement_seed2.png`` is ``make placement``'s
+picture.
+
+Utilization
+-----------
+
+The routed design uses the resources below.
+
+==============  =======  ==========  =======
+Resource        Used     Available   Share
+==============  =======  ==========  =======
+TRELLIS_COMB    76,599   83,640      91.6 %
+TRELLIS_FF      55,970   83,640      66.9 %
+TRELLIS_RAMW    803      10,455      7.7 %
+DP16KD          202      208         97.1 %
+MULT18X18D      54       156         34.6 %
+IOLOGIC         97       224         43.3 %
+SIOLOGIC        41       141         29.1 %
+TRELLIS_IO      156      365         42.7 %
+EHXPLLL         2        4           50.0 %
+==============  =======  ==========  =======
+
+Every registered pin was packed into its I/O cell (97 IOLOGIC, 41 SIOLOGIC).
+
+The resources of each unit come from ``python3 flow/unit_resources.py surf_lane memory_system
+host_link ring_manager`` on the same commit (hierarchical synthesis of each top alone, so the
+sums differ from the flat product by a few percent). Logic cells are LUT4 plus two for each
+CCU2C and six for each 16 x 4 LUT RAM, before packing. The ``units_*.txt`` files beside this
+one list every instance of 100 cells or more.
+
+=========================================  ===========  =====  =====
+Unit                                       Logic cells  EBR    MULT
+=========================================  ===========  =====  =====
+D stripe and two sample pipes, each lane   14,638       29     14
+O stripe and orientation engine, each      8,079        31     8
+lane
+Cell scheduler, each lane                  4,098        7      4
+Stripe builders, two a lane                1,198        4      0
+Partial store, each lane                   1,074        12     0
+Normalizer, each lane                      935          1      1
+Lane in all (each of two)                  30,026       84     27
+Memory system                              8,198        13     0
+Host link                                  4,232        21     0
+Ring manager                               2,143        0      0
+=========================================  ===========  =====  =====
+
+Clocks
+------
+
+No clock domain at 110 MHz or above meets its target. The figures after routing are below,
+with the placer's estimate, which was 23 to 34 % below the routed figure.
+
+==============  ==============  ==============  ==========  ====
+Clock           Placed, MHz     Routed, MHz     Target MHz  Met
+==============  ==============  ==============  ==========  ====
+clk_core        71.70           93.47           110.00      no
+clk_sdr         80.68           104.36          133.33      no
+clk_ft          69.55           99.65           100.00      no
+clk_pix0..3     35.40 to 65.13  53.69 to 89.65  24.00       yes
+==============  ==============  ==============  ==========  ====
+
+The worst path of each failing clock is listed below. In all three, routing is 77 to 82 % of
+the delay.
+
+==========  ========  ========  ================================================================
+Clock       Delay     Routing   From, to
+==========  ========  ========  ================================================================
+clk_sdr     9.58 ns   7.67 ns   camera 3's report handshake to its line FIFO's block RAM
+clk_core    10.70 ns  8.78 ns   lane 1's list-read register to list buffer 4's block RAM
+clk_ft      10.03 ns  7.65 ns   the bridge PHY's fill register to camera 3's pixel FIFO write
+                                side
+==========  ========  ========  ================================================================
+
+The one-lane build of the same design reached 103.56 and 128.25 MHz (record Diagnostic place
+and route, one lane). All three worst paths are nets between units, from a register to a block
+RAM of another unit, and their routing delay dominates, so the loss at 91.6 % of the logic cells
+is mostly distance. The fixes are a register stage on such nets (each lane's list-buffer read
+request, the capture-side FIFO write controls and the bridge PHY's FIFO controls), less logic
+in the fabric to give the placer room, and a floorplan that keeps each lane's stripes, pipes and
+scheduler together; none of them has been run.
+
+The transfers between clk_sdr and clk_sdr_rd meet the limits of the I/O budget: worst 1.66 ns
+and shortest 1.51 ns from clk_sdr_rd to clk_sdr (limits 0.73 to 7.20 ns), worst 6.82 ns and
+shortest 3.39 ns from clk_sdr to clk_sdr_rd (0.50 to 7.20 ns). Hold times were not analysed,
+since nextpnr-ecp5 reports none.
+
+``placement_seed2.png`` shows the placement: slices in blue by fill, block RAM in orange,
+multipliers in green and I/O in red, with dots marking the D datapaths (magenta), the O
+datapaths (yellow) and the memory system (cyan).

@@ -65,8 +65,9 @@ runs are in `runs/`.
 | D stripe and pipes out of context | 150.7 and 150.7 MHz on seeds 1 and 2; 15,005 logic cells placed, 29 EBR, 14 multipliers | 146 MHz | yes | 875b577, section D stripe and sample pipes |
 | Orientation engine and O stripe out of context | 146.7 and 160.0 MHz on seeds 1 and 2; 8,477 logic cells placed, 31 EBR, 8 multipliers | 146 MHz | yes | b1a00e6, section O stripe and orientation engine |
 | Fit of the two-lane product | 76,599 of 83,640 logic cells (91.6 %), 202 of 208 EBR, 54 of 156 multipliers | fits the device | yes | 875b577, `runs/fit` |
-| One-lane diagnostic build, placed and routed | seeds 1 and 2: clk_core 97.7 and 97.5 MHz, clk_sdr 103.1 and 109.1 MHz, clk_ft 103.3 and 104.3 MHz, pixel clocks 62.9 MHz or more; 71.7 % of the logic cells; packed | every clock | **no** | 560b564, `runs/diag_pnr` |
-| clk_sdr and clk_sdr_rd transfers, routed | worst 1.51 ns (read) and 6.14 ns (write), shortest bound 1.41 and 2.30 ns | 0.73 (read) or 0.50 (write) to 7.20 ns | yes | 560b564, `runs/diag_pnr` |
+| Product, placed, routed and packed | seed 2: clk_core 93.47 MHz, clk_sdr 104.36 MHz, clk_ft 99.65 MHz, pixel clocks 53.7 MHz or more; 91.6 % of the logic cells, 202 EBR, 54 multipliers; bitstream packed; seed 1 did not finish routing | every clock | **no** | 875b577, `runs/product_pnr` |
+| One-lane diagnostic build, placed and routed (CI) | seed 1: clk_core 103.56 MHz, clk_sdr 128.25 MHz, clk_ft 110.51 MHz; 53.7 % of the logic cells; packed | every clock | **no** | 4573d2a, `runs/diag_pnr` |
+| clk_sdr and clk_sdr_rd transfers, routed product | worst 1.66 ns (read) and 6.82 ns (write), shortest 1.51 and 3.39 ns | 0.73 (read) or 0.50 (write) to 7.20 ns | yes | 875b577, `runs/product_pnr` |
 
 ## Known misses and open items
 
@@ -79,12 +80,21 @@ by `make test` as known misses:
 
 Open items, not built or not done:
 
-- The product is not placed and routed, so no bitstream of it exists and the release timing
-  criteria (every clock on the committed seed and one of three others, hold included) are open.
-  CI places, routes and packs the one-lane diagnostic build instead.
-- The latency fixes chosen in section Budgets are not built: multi-segment hulls, 256 partial
-  slots a lane (192 are built) and lane-aware arbitration, including the O-builder-first rule.
-  The built lane meets 14 ms on every review layout, with 0.2 ms of margin on full-width tiling.
+- Latency: full-width tiling misses 14 ms at 15.28 ms on commit 875b577 (`runs/top_full`), and
+  sparse plus dense meets it with 0.10 ms to spare. The orientation engine takes 327 cycles a
+  keypoint since the area reduction, and the D stage's first sweep waits on the O frontier, so a
+  dense patch's whole O time is exposed once a lane (design review DR-16, DR-17). The fix, not
+  built, lists each keypoint for the D stage at list load and waits on its own orientation
+  flag. The latency fixes chosen in section Budgets are not built either: multi-segment hulls,
+  256 partial slots a lane (192 are built) and lane-aware arbitration, including the
+  O-builder-first rule.
+- Timing: the routed product misses every clock at or above 100 MHz (clk_core 93.47 MHz,
+  clk_sdr 104.36 MHz, clk_ft 99.65 MHz on seed 2, `runs/product_pnr`); its worst paths are
+  long nets between units. The release criteria (every clock, hold included, on the committed
+  seed and one of three others) are open.
+- The product's utilization is 91.6 % of the logic cells; routing it takes over two hours a seed
+  with router1, so CI keeps placing and routing the one-lane diagnostic build, and the product
+  is placed and routed by `make full` outside CI.
 - Release 2 (second descriptors) is not built; the orientation engine computes the second
   window, but the lane does not use it.
 - No I2C master is built; the sensor bus is left released.
@@ -100,6 +110,9 @@ Open items, not built or not done:
   DELAYG zero-hold delay and short traces for its budget to close.
 - The sensor model has no image input and no clock wander, so the top-level testbench replaces
   its pixels and gives each camera a fixed offset of up to 200 ppm.
+- `tb/host_link/ooc.sh` and `make -C tb/memory_system ooc` no longer elaborate, since the I/O
+  cells are explicit primitives; the out-of-context figures of the host-link and memory
+  sections come from the same synthesis with `flow/device_prims.sv` as empty black boxes.
 - Release sign-off items not yet done: 90 % line coverage, a smoke test on the synthesized
   netlist, a four-state Icarus run, faults planted by CI in copies of the whole design and flow
   (planted faults exist per unit testbench only), and full-length rate runs.
