@@ -9,7 +9,7 @@ the command of ``make pnr`` and ``make pack``. At that commit the target lacked
 ``--timing-allow-fail``, so nextpnr wrote the routed design, the report and the configuration
 and then exited with status 1 on the failing clocks; ``ecppack --compress`` was run on the seed 2
 configuration by hand, with the command of ``make pack``, and the bitstream packed. Seed 1 had
-95,800 arcs left to route after two hours and was stopped with the session; it has no result.
+95,800 arcs left to route after two hours and was stopped; it has no result.
 
 On seed 2 placement took 14 minutes and routing 2 hours 10 minutes (router1, 333,848 arcs).
 ``summary_seed2.txt`` is ``flow/pnr_summary.py`` on the report, ``crossings_seed2.txt`` is
