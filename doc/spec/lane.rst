@@ -432,9 +432,10 @@ Unit                LUT4    CCU2C  FF     DPR16   EBR   MULT    Fmax, seed 1    
 ``normalizer``      719     86     484    8       1     1       155.7 MHz        149.9 MHz
 ==================  ======  =====  =====  ======  ====  ======  ===============  ===============
 
-A lane has one scheduler, two builders, one partial store and one normalizer: 4,859 LUT4,
-1,024 carry cells, 4,762 flip-flops, 23 DP16KD and 5 MULT18X18D, besides its datapaths. The
-worst paths of seed 1 are the normalizer's multiplier and its product register (6.42 ns), the
-D stage's issue queue head to the pipe top registers (6.41 ns), the partial store's block RAM
-to its output register (5.59 ns) and the builder's row buffer to its register (5.45 ns).
+A lane has one scheduler, two builders, one partial store and one normalizer: 4,248 LUT4,
+1,024 carry cells, 4,677 flip-flops, 24 DP16KD and 5 MULT18X18D, besides its datapaths. The
+scheduler's worst path is now its O bucket block RAM into the keypoint store (6.65 ns); the
+others' worst paths of seed 1 are the normalizer's multiplier and its product register
+(6.42 ns), the partial store's block RAM to its output register (5.59 ns) and the builder's row
+buffer to its register (5.45 ns).
 
