@@ -82,3 +82,19 @@ Both earlier worst paths are gone. On clk_core the worst path now runs from a ca
 watchdog's register to the register file's read data (9.66 ns, 7.46 ns of it routing), and on
 clk_sdr from the arbiter's choice to a builder's request FIFO pointer (7.80 ns). Place and
 route, with the one-lane synthesis and the bitstream, took 22 minutes (check diag:pack).
+
+Run of commit 70c55ad
+---------------------
+
+The CI run of commit 70c55ad, which adds the dispatcher's offer-cycle slot check (design review
+DR-19), placed and routed the one-lane build on seed 1 with clk_core at 90.20 MHz, clk_sdr at
+111.83 MHz and clk_ft at 120.24 MHz (``summary_70c55ad_seed1.txt``). The offer-cycle check put
+the ring manager's slot state on an unregistered path through the dispatcher into the lane's O
+stage, which is now the worst clk_core path (11.09 ns, 9.07 ns of it routing); it must be
+registered with the offer held a cycle, and the DR-19 test then run again. On the same run the
+transfer from clk_sdr to clk_sdr_rd failed its limit: the controller's burst register reaches a
+DQ output register in 7.41 ns against 7.20 ns (``crossings_70c55ad_seed1.txt``), so
+``diag:crossings`` is a known miss. The write data and its controls leave fabric registers on
+clk_sdr that the placer may put far from the right-hand I/O; a clk_sdr register placed beside
+the pins, with the command path delayed to match, would bound that route, and it has not been
+built.

@@ -66,7 +66,7 @@ runs are in `runs/`.
 | Orientation engine and O stripe out of context | 146.7 and 160.0 MHz on seeds 1 and 2; 8,477 logic cells placed, 31 EBR, 8 multipliers | 146 MHz | yes | b1a00e6, section O stripe and orientation engine |
 | Fit of the two-lane product | 76,599 of 83,640 logic cells (91.6 %), 202 of 208 EBR, 54 of 156 multipliers | fits the device | yes | 875b577, `runs/fit` |
 | Product, placed, routed and packed | seed 2: clk_core 93.47 MHz, clk_sdr 104.36 MHz, clk_ft 99.65 MHz, pixel clocks 53.7 MHz or more; 91.6 % of the logic cells, 202 EBR, 54 multipliers; bitstream packed; seed 1 did not finish routing | every clock | **no** | 875b577, `runs/product_pnr` |
-| One-lane diagnostic build, placed and routed (CI) | seed 1: clk_core 103.56 MHz, clk_sdr 128.25 MHz, clk_ft 110.51 MHz; 53.7 % of the logic cells; packed | every clock | **no** | 4573d2a, `runs/diag_pnr` |
+| One-lane diagnostic build, placed and routed (CI) | seed 1: clk_core 90.20 MHz, clk_sdr 111.83 MHz, clk_ft 120.24 MHz on 70c55ad (103.56, 128.25 and 110.51 MHz on 4573d2a); packed | every clock | **no** | 70c55ad, `runs/diag_pnr` |
 | clk_sdr and clk_sdr_rd transfers, routed product | worst 1.66 ns (read) and 6.82 ns (write), shortest 1.51 and 3.39 ns | 0.73 (read) or 0.50 (write) to 7.20 ns | yes | 875b577, `runs/product_pnr` |
 
 ## Known misses and open items
@@ -76,7 +76,8 @@ by `make test` as known misses:
 
 | Check | Reason |
 |---|---|
-| `diag:timing` | The one-lane diagnostic build misses 110 MHz on clk_core and 133.33 MHz on clk_sdr (`runs/diag_pnr`). |
+| `diag:timing` | The one-lane diagnostic build misses 110 MHz on clk_core and 133.33 MHz on clk_sdr: 90.20 and 111.83 MHz on commit 70c55ad, whose worst clk_core path is the unregistered slot check that the DR-19 fix put between the ring manager, the dispatcher and the lane; 103.56 and 128.25 MHz on 4573d2a (`runs/diag_pnr`). |
+| `diag:crossings` | On the one-lane build of commit 70c55ad the clk_sdr to clk_sdr_rd transfer from the controller's burst register to a DQ output register takes 7.41 ns against the I/O budget's 7.20 ns (`runs/diag_pnr`); the routed product of 875b577 met it at 6.82 ns. A clk_sdr register beside the pins is not built. |
 
 Open items, not built or not done:
 
