@@ -175,12 +175,23 @@ module tb_surf_lane;
   string       vectors_line;
 
   // ----------------------------------------------------------------------------------------------
-  // List buffers: entry two cycles after the read
+  // List buffers: entry LIST_READ_LATENCY cycles after the read, held until the next one
   // ----------------------------------------------------------------------------------------------
-  list_entry_t list_stage_q;
+  list_entry_t list_stage_q [LIST_READ_LATENCY];
+  logic        list_valid_q [LIST_READ_LATENCY];
+  list_entry_t list_entry_hold_q;
   always_ff @(posedge clk) begin
-    list_stage_q <= list_read ? list_memory[list_buffer][list_index] : 'x;
-    list_entry   <= list_stage_q;
+    list_stage_q[0] <= list_read ? list_memory[list_buffer][list_index] : 'x;
+    list_valid_q[0] <= list_read;
+    for (int s = 1; s < LIST_READ_LATENCY; s++) begin
+      list_stage_q[s] <= list_stage_q[s-1];
+      list_valid_q[s] <= list_valid_q[s-1];
+    end
+  end
+  assign list_entry = list_valid_q[LIST_READ_LATENCY-1] ? list_stage_q[LIST_READ_LATENCY-1]
+                                                        : list_entry_hold_q;
+  always_ff @(posedge clk) begin
+    if (list_valid_q[LIST_READ_LATENCY-1]) list_entry_hold_q <= list_stage_q[LIST_READ_LATENCY-1];
   end
 
   // ----------------------------------------------------------------------------------------------
