@@ -13,8 +13,14 @@ section Budgets, SDRAM. Window rows and columns, cycles per sample and second re
 the clamped edges are computed exactly from the bit-exact model's sample grids.
 
 Run from the repository root as ``python3 -m model.latency``. The options of ``--help`` change
-the design (slots, builder rate, hulls, arbitration, read rate), so that a bad design can be
-seen to miss the target.
+the design (slots, builder rate, hulls, arbitration, read rate, first-sweep rule), so that a bad
+design can be seen to miss the target. ``--built`` runs the lane as built (section Lane
+scheduling): 192 slots, one column hull a run, D builders then O builders round robin, O
+keypoints issued by bottom row, deferral as soon as no slot is free, and the first sweep held
+at row ``t`` until ``t + 70 <= F`` (``--first-sweep frontier``). ``--first-sweep own`` lists
+each keypoint at its top row over every angle and waits there on its own orientation, the rule
+of section Budgets, Latency; a job for which no slot is free is deferred without its angle
+unless ``--defer-unoriented no``, which waits on every keypoint's orientation first.
 """
 
 from __future__ import annotations
@@ -64,6 +70,8 @@ NORMALIZER_CYCLES = 100                 # cell reads, sum of squares, table, pac
 CELL_SAMPLES = bitexact.CELL_SAMPLES
 CELLS = bitexact.CELLS
 ORIENT_BEATS = 3                        # one corner row of a sample a cycle
+ORIENT_TO_FIRST = 69                    # orientation bottom row minus first cell top row, at most
+FRONTIER_MARGIN = ORIENT_TO_FIRST + 1   # first sweep waits at t until t + 70 <= F (frontier)
 ROW_STEP = 3                            # bank (x + 3 y) mod 29
 STRIPE_BANKS = bitexact.STRIPE_BANKS
 ANGLE_45 = 8192
@@ -78,21 +86,43 @@ class Design:
     slots: int = 256                    # partial-descriptor slots a lane
     pixels_per_cycle: int = 4           # builder integration rate
     hull: str = "segments"              # "single" (one hull a run) or "segments"
-    arbitration: str = "need"           # "plan", "age" or "need"
+    arbitration: str = "need"           # "built", "plan", "age" or "need"
     stripe_rows: int = 44
     bucket_rows: int = 6                # cell tops t .. t+5 taken when the stripe top is t
     row_write_values: int = 29          # D stripe values written a port-A cycle
     read_share: float = 1.0             # scales the SDRAM read rate left to the builders
     step: int = 32                      # clk_core cycles a model step
+    first_sweep: str = "own"            # "own" (own orientation flag) or "frontier" (t + 70 <= F)
+    deferral: str = "wait"              # "wait" (until the stripe must advance) or "now"
+    o_order: str = "top"                # O keypoints by window "top" or "bottom" row
+    defer_unoriented: bool = True       # own rule: no free slot defers a job without its angle
+
+    def __post_init__(self) -> None:
+        if self.first_sweep not in ("own", "frontier"):
+            raise ValueError(f"unknown first-sweep rule {self.first_sweep}")
+        if self.deferral not in ("wait", "now"):
+            raise ValueError(f"unknown deferral rule {self.deferral}")
+        if self.o_order not in ("top", "bottom"):
+            raise ValueError(f"unknown O order {self.o_order}")
+        if self.arbitration not in ("built", "plan", "age", "need"):
+            raise ValueError(f"unknown arbitration {self.arbitration}")
+        # The frontier guarantees a keypoint's orientation at its first row only when F never
+        # falls, which holds when the O stage issues keypoints in bottom-row order.
+        if self.first_sweep == "frontier" and self.o_order != "bottom":
+            raise ValueError("the frontier rule needs the O stage in bottom-row order")
 
     def label(self) -> str:
         """Short name for tables."""
         return (f"{self.slots} slots, {self.pixels_per_cycle} px/cycle, {self.hull} hulls, "
-                f"{self.arbitration} arbitration")
+                f"{self.arbitration} arbitration, first sweep {self.first_sweep}, deferral "
+                f"{self.deferral}{'' if self.defer_unoriented else ' (oriented only)'}, "
+                f"O by {self.o_order} row")
 
 
 PLAN = Design(slots=192, hull="single", arbitration="plan")
 CHOSEN = Design(slots=256, hull="segments", arbitration="need")
+BUILT = Design(slots=192, hull="single", arbitration="built", first_sweep="frontier",
+               deferral="now", o_order="bottom")
 
 
 # ================================================================================================
@@ -412,9 +442,27 @@ class Frame:
     camera: int
     geometry: Geometry
     oriented: np.ndarray = field(init=False)        # clk_core time each keypoint is oriented
+    o_order: np.ndarray | None = field(init=False, default=None)   # O issue order
+    o_index: int = field(init=False, default=0)     # first keypoint of o_order not oriented
 
     def __post_init__(self) -> None:
         self.oriented = np.full(len(self.geometry.orient_top), np.inf)
+
+    def frontier(self, now: float) -> int | None:
+        """O frontier ``F`` at ``now``, None once every keypoint is oriented.
+
+        Specification, section Lane scheduling, O stage: the bottom row of the oldest keypoint
+        in flight, or the next bucket row when none is in flight. The engine orients in issue
+        order, so both are the bottom row of the first keypoint of the order not yet oriented.
+        """
+        if self.o_order is None:                     # O stage not started: hold every row
+            return -1
+        while (self.o_index < len(self.o_order)
+               and self.oriented[self.o_order[self.o_index]] <= now):
+            self.o_index += 1
+        if self.o_index == len(self.o_order):
+            return None
+        return int(self.geometry.orient_bottom[self.o_order[self.o_index]])
 
 
 class OStage:
@@ -429,7 +477,11 @@ class OStage:
     def start(self, frame: Frame, now: float) -> None:
         self.frame = frame
         g = frame.geometry
-        self.order = np.lexsort((g.orient_bottom, g.orient_top))
+        if self.design.o_order == "bottom":
+            self.order = np.lexsort((g.orient_top, g.orient_bottom))
+        else:
+            self.order = np.lexsort((g.orient_bottom, g.orient_top))
+        frame.o_order = self.order
         self.position = 0
         self.engine_free = max(self.engine_free, now)
         self.builder.start(build_pass(g.orient_top, g.orient_bottom, g.orient_left,
@@ -512,10 +564,16 @@ class DStage:
 
     def start_pass(self, jobs: np.ndarray) -> None:
         g = self.frame.geometry
-        order = jobs[np.lexsort((jobs, g.build_top[jobs]))]
-        self.candidates = list(order[::-1])         # by the earliest first top, next at the end
+        # Candidates are listed by their top row over every angle, except in a first sweep
+        # under the frontier rule, where the O stage lists each keypoint at its first cell top
+        # once oriented and the D stage admits the list of row t (section Lane scheduling).
+        self.frontier_rule = (self.design.first_sweep == "frontier"
+                              and self.terms[-1].sweeps == 0)
+        self.key = self.first if self.frontier_rule else g.build_top
+        order = jobs[np.lexsort((jobs, self.key[jobs]))]
+        self.candidates = list(order[::-1])         # by the earliest listing row, next at the end
         self.pending: list[tuple[int, int]] = []    # oriented, by first cell top
-        self.top = int(g.build_top[order[0]])
+        self.top = int(self.key[order[0]])
         self.cell_started = False
         rows = build_pass(g.build_top[jobs], g.build_bottom[jobs], g.build_left[jobs],
                           g.build_right[jobs], self.design.hull, self.design.row_write_values)
@@ -544,12 +602,21 @@ class DStage:
                 terms.end = max(terms.end, finish)
 
         self.waiting_orientation = False
+        # Frontier rule: row t is held until t + 70 <= F while the frame's O stage runs
+        frontier = self.frame.frontier(now) if self.frontier_rule else None
+
+        def clear(row: int) -> bool:
+            return frontier is None or row + FRONTIER_MARGIN <= frontier
+
         while True:
             while (self.top < HEIGHT and self.outstanding[self.top] == 0
-                   and (not self.candidates or g.build_top[self.candidates[-1]] > self.top)
-                   and (not self.pending or self.pending[0][0] > self.top)):
+                   and (not self.candidates or self.key[self.candidates[-1]] > self.top)
+                   and (not self.pending or self.pending[0][0] > self.top)
+                   and clear(self.top)):
                 self.top += 1
             moving = self.outstanding[self.top] == 0 if self.top < HEIGHT else True
+            if self.top < HEIGHT and not clear(self.top):
+                self.waiting_orientation = True
 
             # Oriented keypoints whose first cell top the stripe has reached
             if self.pending and self.pending[0][0] <= self.top:
@@ -558,10 +625,22 @@ class DStage:
                     heapq.heappop(self.pending)
                     self.admit(job)
                     continue
-                if moving:
+                if moving or self.design.deferral == "now":
                     heapq.heappop(self.pending)
                     self.defer(job)
                     continue
+
+            # Frontier rule: the list of row t, taken once the frontier clears t
+            if self.frontier_rule:
+                if (self.candidates and self.key[self.candidates[-1]] <= self.top
+                        and clear(self.top)):
+                    job = self.candidates.pop()
+                    if self.frame.oriented[g.job_keypoint[job]] > now:
+                        raise ArithmeticError(f"job {job} listed at row {self.top} before its "
+                                              f"orientation: the frontier rule does not hold")
+                    heapq.heappush(self.pending, (int(self.first[job]), int(job)))
+                    continue
+                break
 
             # Keypoints whose first cell top may be here: the angle is needed
             if self.candidates and g.build_top[self.candidates[-1]] <= self.top:
@@ -570,11 +649,11 @@ class DStage:
                     self.candidates.pop()
                     heapq.heappush(self.pending, (int(self.first[job]), int(job)))
                     continue
-                if self.slots_free == 0 and moving:
+                if self.slots_free == 0 and moving and self.design.defer_unoriented:
                     self.candidates.pop()
                     self.defer(job)
                     continue
-                if self.slots_free > 0:
+                if self.slots_free > 0 or not self.design.defer_unoriented:
                     self.waiting_orientation = True
             break
         terms.slots_peak = max(terms.slots_peak, self.design.slots - self.slots_free)
@@ -765,15 +844,17 @@ def simulate(layout: str, release: int, design: Design = CHOSEN,
             if o_stages[lane].busy():
                 o_stages[lane].run(now, end)
 
-        # SDRAM arbitration: O first where a D stage waits on orientation, then D, then O
+        # SDRAM arbitration: O first where a D stage waits on orientation (not in the built
+        # arbiter), then D, then O
         wants: dict[int, tuple[Builder, float]] = {}
         for lane in range(LANES):
             for index, stage in ((2 * lane, o_stages[lane]), (2 * lane + 1, d_stages[lane])):
                 stage.builder.grant_cycles = 0.0
                 if stage.busy():
                     wants[index] = (stage.builder, stage.builder.demand(stage.limit_row(), step))
+        rule_3 = design.arbitration != "built"
         urgent = [wants[2 * lane] for lane in range(LANES)
-                  if 2 * lane in wants and d_stages[lane].waiting_orientation]
+                  if 2 * lane in wants and rule_3 and d_stages[lane].waiting_orientation]
         d_order = sorted((lane for lane in range(LANES) if 2 * lane + 1 in wants),
                          key=lambda lane: (d_stages[lane].terms[-1].start, lane))
         if design.arbitration == "need":
@@ -783,7 +864,7 @@ def simulate(layout: str, release: int, design: Design = CHOSEN,
             starved = []
             d_group = [wants[2 * lane + 1] for lane in d_order]
         o_group = [wants[2 * lane] for lane in range(LANES)
-                   if 2 * lane in wants and not d_stages[lane].waiting_orientation]
+                   if 2 * lane in wants and not (rule_3 and d_stages[lane].waiting_orientation)]
         one_at_a_time = design.arbitration == "age"
         allocate([urgent, starved, d_group, o_group], per_cycle * step,
                  [False, True, one_at_a_time, False])
@@ -923,22 +1004,41 @@ def main(argv: list[str] | None = None) -> int:
     parser.add_argument("--slots", type=int, default=CHOSEN.slots)
     parser.add_argument("--pixels-per-cycle", type=int, default=CHOSEN.pixels_per_cycle)
     parser.add_argument("--hull", choices=("single", "segments"), default=CHOSEN.hull)
-    parser.add_argument("--arbitration", choices=("plan", "age", "need"),
+    parser.add_argument("--arbitration", choices=("built", "plan", "age", "need"),
                         default=CHOSEN.arbitration)
+    parser.add_argument("--first-sweep", choices=("own", "frontier"),
+                        help="first-sweep rule (default: own, frontier with --built)")
+    parser.add_argument("--deferral", choices=("wait", "now"), default=CHOSEN.deferral)
+    parser.add_argument("--o-order", choices=("top", "bottom"), default=CHOSEN.o_order)
+    parser.add_argument("--defer-unoriented", choices=("yes", "no"),
+                        help="own rule: defer a job with no free slot before its angle is known "
+                             "(default yes)")
     parser.add_argument("--read-share", type=float, default=1.0)
     parser.add_argument("--row-write-values", type=int, default=CHOSEN.row_write_values)
     parser.add_argument("--step", type=int, default=CHOSEN.step)
     parser.add_argument("--plan", action="store_true", help="the plan's design before the fixes")
+    parser.add_argument("--built", action="store_true",
+                        help="the lane as built in release 1 (section Lane scheduling)")
     parser.add_argument("--release", type=int, choices=(1, 2), action="append")
     parser.add_argument("--layout", choices=LAYOUTS, action="append")
     parser.add_argument("--terms", action="store_true", help="print the latency terms")
     args = parser.parse_args(argv)
 
-    design = PLAN if args.plan else replace(
-        CHOSEN, slots=args.slots, pixels_per_cycle=args.pixels_per_cycle, hull=args.hull,
-        arbitration=args.arbitration)
+    if args.plan and args.built:
+        parser.error("--plan and --built name two designs")
+    if args.plan or args.built:
+        design = PLAN if args.plan else BUILT
+    else:
+        design = replace(CHOSEN, slots=args.slots, pixels_per_cycle=args.pixels_per_cycle,
+                         hull=args.hull, arbitration=args.arbitration, deferral=args.deferral,
+                         o_order=args.o_order)
+    first_sweep = args.first_sweep or design.first_sweep
+    o_order = "bottom" if first_sweep == "frontier" else design.o_order
+    defer_unoriented = (design.defer_unoriented if args.defer_unoriented is None
+                        else args.defer_unoriented == "yes")
     design = replace(design, read_share=args.read_share, step=args.step,
-                     row_write_values=args.row_write_values)
+                     row_write_values=args.row_write_values, first_sweep=first_sweep,
+                     o_order=o_order, defer_unoriented=defer_unoriented)
     print_rates()
     results = run_table(design, tuple(args.release or (1, 2)), tuple(args.layout or LAYOUTS),
                         args.terms)

@@ -9,8 +9,16 @@ by default), the model must account for every sample and its rate figures must m
 calculation of section Budgets, SDRAM. With the default design the test also runs two designs
 that must miss the target (the plan before its fixes, and the chosen design with 40 % less SDRAM
 read rate), so that the check is seen to fail. Options such as ``--slots 128
---pixels-per-cycle 1`` run the whole test on a bad design, which must then fail. Prints one
-line per failed check and closes with 'N passed, N failed'; the exit code is 1 on any failure.
+--pixels-per-cycle 1`` run the whole test on a bad design, which must then fail.
+
+With the default design the test also compares the two first-sweep rules (section Budgets,
+Latency; section Lane scheduling, D stage) on the chosen design in both releases and on the
+lane as built in release 1: the own-orientation rule is never slower than the frontier rule,
+and where the frontier holds the first admission until every keypoint of the list is oriented,
+the gain lies between (N - S) x 327 and (N - 1) x 327 cycles. The chosen design with the
+frontier rule must miss 14 ms on the one-line layout in release 2. ``--swap-first-sweep`` runs
+these checks with the two rules exchanged, and they must then fail. Prints one line per failed
+check and closes with 'N passed, N failed'; the exit code is 1 on any failure.
 """
 
 from __future__ import annotations
@@ -22,6 +30,17 @@ import traceback
 from dataclasses import replace
 
 from model import latency
+
+
+_RESULTS: dict[tuple[latency.Design, str, int], latency.Result] = {}
+
+
+def simulate(design: latency.Design, name: str, release: int) -> latency.Result:
+    """The model's result, kept so that each design, layout and release runs once."""
+    key = (design, name, release)
+    if key not in _RESULTS:
+        _RESULTS[key] = latency.simulate(name, release, design)
+    return _RESULTS[key]
 
 
 class Suite:
@@ -53,7 +72,7 @@ def check_rates(suite: Suite) -> None:
 
 def check_layout(suite: Suite, design: latency.Design, name: str, release: int) -> bool:
     """One layout: every job completes, the samples add up and the bound meets 14 ms."""
-    result = latency.simulate(name, release, design)
+    result = simulate(design, name, release)
     geometry = latency.layout_geometry(name, release)
     jobs = len(geometry.job_keypoint)
     frames = [t for terms in result.lanes for t in terms]
@@ -79,12 +98,68 @@ def check_bad_design(suite: Suite, label: str, design: latency.Design,
     """A design that must miss the target on at least one of the cases."""
     misses = []
     for name, release in cases:
-        result = latency.simulate(name, release, design)
+        result = simulate(design, name, release)
         if not result.passed():
             misses.append(f"{name} release {release} {result.milliseconds():.2f} ms")
     suite.check(bool(misses), f"{label}: every case met {latency.TARGET_MS:.0f} ms, the check "
                               f"cannot tell this design from the chosen one")
     print(f"  {label}: misses {', '.join(misses) if misses else 'none'}")
+
+
+def with_rule(design: latency.Design, rule: str) -> latency.Design:
+    """The design with the given first-sweep rule; the frontier needs the bottom-row O order."""
+    if rule == "frontier":
+        return replace(design, first_sweep="frontier", o_order="bottom")
+    return replace(design, first_sweep="own")
+
+
+def whole_list_patch(name: str, release: int) -> int:
+    """Keypoints whose orientation bottom row holds the frontier within 70 rows of the list's
+    first admission row. When this is every keypoint, the frontier rule admits nothing until the
+    whole list is oriented (section Lane scheduling, D stage)."""
+    g = latency.layout_geometry(name, release)
+    first_row = int(g.first_top().min())
+    return int((g.orient_bottom < first_row + latency.FRONTIER_MARGIN).sum())
+
+
+def check_first_sweep(suite: Suite, label: str, design: latency.Design,
+                      releases: tuple[int, ...], swap: bool) -> None:
+    """The own-orientation rule against the frontier rule on one design, every layout.
+
+    The own rule is never slower, with no tolerance. Where the frontier holds the list's first
+    admission until all N keypoints are oriented, the frontier's first sweep starts N x 327
+    cycles after the first window is built and the own rule's first sweep waits only on its own
+    keypoints, at most S (the slots) of them, one after the other; the frames then run alike. So
+    the gain is at least (N - S) x 327 and at most (N - 1) x 327 cycles, less or more four model
+    steps for the quantization of the two runs' starts and ends. ``swap`` exchanges the rules.
+    """
+    own_rule, frontier_rule = ("frontier", "own") if swap else ("own", "frontier")
+    own = with_rule(design, own_rule)
+    frontier = with_rule(design, frontier_rule)
+    for name in latency.LAYOUTS:
+        for release in releases:
+            fast = simulate(own, name, release)
+            slow = simulate(frontier, name, release)
+            gain = slow.cycles - fast.cycles
+            suite.check(gain >= 0.0,
+                        f"{label}, {name} release {release}: own rule {fast.milliseconds():.2f} ms,"
+                        f" slower than the frontier rule {slow.milliseconds():.2f} ms")
+            line = (f"  {label:<16} {name:<14} release {release}: frontier "
+                    f"{slow.milliseconds():6.2f} ms, own {fast.milliseconds():6.2f} ms, gain "
+                    f"{gain / latency.CORE_HZ * 1e3:5.2f} ms")
+            keypoints = len(latency.layout_geometry(name, release).orient_top)
+            patch = whole_list_patch(name, release)
+            if patch == keypoints:
+                orient = int(latency.layout_geometry(name, release).orient_cycles.max())
+                slack = 4 * design.step
+                low = (patch - design.slots) * orient - slack
+                high = (patch - 1) * orient + slack
+                suite.check(low <= gain <= high,
+                            f"{label}, {name} release {release}: gain {gain:.0f} cycles outside "
+                            f"{low} .. {high} for a patch of {patch} keypoints")
+                line += (f" ({gain:.0f} cycles; N = {patch}: bounds {low} .. {high}, "
+                         f"N x 218 = {patch * 218})")
+            print(line)
 
 
 def main(argv: list[str] | None = None) -> int:
@@ -96,6 +171,8 @@ def main(argv: list[str] | None = None) -> int:
     parser.add_argument("--arbitration", choices=("plan", "age", "need"),
                         default=latency.CHOSEN.arbitration)
     parser.add_argument("--read-share", type=float, default=1.0)
+    parser.add_argument("--swap-first-sweep", action="store_true",
+                        help="exchange the two first-sweep rules in their checks (must fail)")
     args = parser.parse_args(argv)
     design = replace(latency.CHOSEN, slots=args.slots, pixels_per_cycle=args.pixels_per_cycle,
                      hull=args.hull, arbitration=args.arbitration, read_share=args.read_share)
@@ -112,6 +189,12 @@ def main(argv: list[str] | None = None) -> int:
                              (("sparse_tiling", 1),))
             check_bad_design(suite, "chosen design at 0.6 of the read rate",
                              replace(latency.CHOSEN, read_share=0.6), (("spread", 1),))
+            rule = "own" if args.swap_first_sweep else "frontier"
+            check_bad_design(suite, f"chosen design with the {rule} rule",
+                             with_rule(latency.CHOSEN, rule), (("one_line", 2),))
+            check_first_sweep(suite, "chosen design", latency.CHOSEN, (1, 2),
+                              args.swap_first_sweep)
+            check_first_sweep(suite, "built lane", latency.BUILT, (1,), args.swap_first_sweep)
     except Exception:   # a crash is a failure, never a skip
         suite.failed += 1
         print("FAIL the latency model raised:")
