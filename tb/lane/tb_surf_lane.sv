@@ -2,9 +2,30 @@
 // tb_surf_lane.sv : lane testbench against bit-exact records
 // ------------------------------------------------------------------------------------------------
 
+// Compares every record with the bit-exact model; Specification, section Lane scheduling,
+// builders and normalizer (Jobs, D stage, Verification).
 // Plusargs: +vectors=DIR (from tb/lane/make_vectors.py), +jobs=N, +seed=N, +fetch_ready=P,
 // +data_valid=P, +packet_ready=P (percent), +reset_at=CYCLE (lane reset in mid-traffic, then
 // every job again with a new epoch), +timeout=CYCLES.
+//
+// Every job prints the cycle of its first cell result, of its first record (last word taken)
+// with the number of its keypoints oriented by then, and of its last orientation result.
+// Orientation results belong to the job in the O stage (jobs leave it in order at o_done),
+// cell results to the job in the D stage (in order at d_done). DIR/checks.txt adds layout
+// checks, one a line:
+//   lead J P    D stage lead of the first sweep. The D stage lists each keypoint at the top row
+//               its cells reach at any angle and waits there for that keypoint's orientation
+//               only, so on a dense patch its work starts once the patch's first rows are
+//               oriented. Checked: job J's first record leaves (last word taken) while fewer
+//               than P % of J's valid keypoints have had their orientation result taken, and
+//               before J's last orientation result. A D stage that waits at row t for the O
+//               frontier (t + 70 <= F) fails it on the dense layout, where every orientation
+//               bottom row lies above the smallest any-angle row plus 70.
+//   sweeps J N  job J's D stage runs at least N sweeps, counted as one plus the falls of the
+//               D builder's row limit (t + 43; t falls only at a sweep start) while J is the
+//               D stage's job. Only for J = 0, the first job after reset.
+//   none        no layout check.
+// A missing or unparsed checks.txt fails.
 module tb_surf_lane;
   import surf_pkg::*;
 
@@ -106,6 +127,18 @@ module tb_surf_lane;
   bit          list_done_seen [MAX_JOBS];
   int          valid_entries [MAX_JOBS];
 
+  // Layout checks (checks.txt) and per-job timing
+  int          lead_job = -1;
+  int          lead_percent = 0;
+  int          sweeps_job = -1;
+  int          sweeps_minimum = 0;
+  int          oriented [MAX_JOBS];
+  longint      last_orient_cycle [MAX_JOBS];
+  longint      first_cell_cycle [MAX_JOBS];
+  longint      first_record_cycle [MAX_JOBS];
+  int          oriented_at_first_record [MAX_JOBS];
+  int          limit_falls = 0;
+
   task automatic check(bit condition, string message);
     if (condition) passed++;
     else begin
@@ -164,11 +197,42 @@ module tb_surf_lane;
       $readmemh($sformatf("%s/frame%0d.hex", vectors, j), frame_words, j * FRAME_LINES * 160);
       $readmemh($sformatf("%s/list%0d.hex", vectors, j), list_words, j * MAX_ENTRIES);
       $readmemh($sformatf("%s/records%0d.hex", vectors, j), record_words, j * MAX_ENTRIES * 20);
-      valid_entries[j] = 0;
+      valid_entries[j]      = 0;
+      oriented[j]           = 0;
+      last_orient_cycle[j]  = -1;
+      first_cell_cycle[j]   = -1;
+      first_record_cycle[j] = -1;
       for (int e = 0; e < int'(jobs_info[j].count); e++) begin
         list_memory[jobs_info[j].list_buffer][e] = list_entry_t'(list_words[j * MAX_ENTRIES + e]);
         if (list_words[j * MAX_ENTRIES + e][53:51] == 3'd0) valid_entries[j]++;
       end
+    end
+
+    file = $fopen({vectors, "/checks.txt"}, "r");
+    if (file == 0) begin
+      check(1'b0, $sformatf("missing %s/checks.txt", vectors));
+    end else begin
+      while (!$feof(file)) begin
+        string name;
+        int    first;
+        int    second;
+        code = $fscanf(file, "%s", name);
+        if (code != 1) break;
+        if (name == "none") continue;
+        code = $fscanf(file, "%d %d", first, second);
+        if (code != 2 || first < 0 || first >= jobs) begin
+          check(1'b0, $sformatf("checks.txt: unparsed line '%s', or job not run", name));
+        end else if (name == "lead") begin
+          lead_job     = first;
+          lead_percent = second;
+        end else if (name == "sweeps" && first == 0) begin
+          sweeps_job     = first;
+          sweeps_minimum = second;
+        end else begin
+          check(1'b0, $sformatf("checks.txt: unknown check '%s %0d %0d'", name, first, second));
+        end
+      end
+      $fclose(file);
     end
   end
 
@@ -308,6 +372,10 @@ module tb_surf_lane;
             check(!list_done_seen[job_index],
                   $sformatf("record of job %0d entry %0d before its LIST_DONE", job_index,
                             index));
+            if (records_seen[job_index] == 0) begin
+              first_record_cycle[job_index]       = cycle;
+              oriented_at_first_record[job_index] = oriented[job_index];
+            end
             received[job_index][index] = 1'b1;
             records_seen[job_index]++;
           end
@@ -392,6 +460,25 @@ module tb_surf_lane;
     end
   end
 
+  // ----------------------------------------------------------------------------------------------
+  // Timing of the stages: orientation results, cell results and sweeps of each job
+  // ----------------------------------------------------------------------------------------------
+  logic [9:0] d_row_limit_q;
+  always_ff @(posedge clk) begin
+    d_row_limit_q <= u_lane.d_row_limit;
+    if (rst_n) begin
+      if (u_lane.orient_result_valid && u_lane.orient_result_ready && o_done_count < jobs) begin
+        oriented[o_done_count]          <= oriented[o_done_count] + 1;
+        last_orient_cycle[o_done_count] <= cycle;
+      end
+      if ((u_lane.cell_result_valid & u_lane.cell_result_ready) != 2'b00 && d_done_count < jobs
+          && first_cell_cycle[d_done_count] < 0) begin
+        first_cell_cycle[d_done_count] <= cycle;
+      end
+      if (d_done_count == 0 && u_lane.d_row_limit < d_row_limit_q) limit_falls <= limit_falls + 1;
+    end
+  end
+
   initial begin
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
@@ -408,6 +495,13 @@ module tb_surf_lane;
         marked[j][e]   = 1'b0;
       end
       foreach (records_seen[j]) records_seen[j] = 0;
+      foreach (oriented[j]) begin
+        oriented[j]           = 0;
+        last_orient_cycle[j]  = -1;
+        first_cell_cycle[j]   = -1;
+        first_record_cycle[j] = -1;
+      end
+      limit_falls = 0;
       foreach (list_done_seen[j]) list_done_seen[j] = 1'b0;
       list_done_count = 0;
       d_done_count    = 0;
@@ -446,6 +540,31 @@ module tb_surf_lane;
     check(u_lane.u_o_datapath.bad_reads == 0, "O stripe rows present when read");
     check(u_lane.u_d_datapath.bad_reads == 0, "D stripe rows present when read");
 `endif
+    for (int j = 0; j < jobs; j++) begin
+      string line;
+      line = $sformatf("job %0d timing: first cell result at %0d, first record at %0d", j,
+                       first_cell_cycle[j], first_record_cycle[j]);
+      $display("%s with %0d of %0d oriented, last orientation result at %0d", line,
+               oriented_at_first_record[j], valid_entries[j], last_orient_cycle[j]);
+    end
+    $display("job 0: %0d sweeps", limit_falls + 1);
+    if (lead_job >= 0) begin
+      string line;
+      int    j;
+      j = lead_job;
+      line = $sformatf("D stage lead: job %0d's first record at %0d with %0d of %0d keypoints", j,
+                       first_record_cycle[j], oriented_at_first_record[j], valid_entries[j]);
+      check(first_record_cycle[j] >= 0 && last_orient_cycle[j] >= 0
+            && first_record_cycle[j] < last_orient_cycle[j]
+            && oriented_at_first_record[j] * 100 < lead_percent * valid_entries[j],
+            $sformatf("%s oriented, last orientation result at %0d; fewer than %0d %% asked", line,
+                      last_orient_cycle[j], lead_percent));
+    end
+    if (sweeps_job >= 0) begin
+      check(limit_falls + 1 >= sweeps_minimum,
+            $sformatf("job %0d ran %0d sweeps, %0d or more asked", sweeps_job, limit_falls + 1,
+                      sweeps_minimum));
+    end
     $display("cycles %0d", cycle);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
