@@ -15,12 +15,19 @@ the clamped edges are computed exactly from the bit-exact model's sample grids.
 Run from the repository root as ``python3 -m model.latency``. The options of ``--help`` change
 the design (slots, builder rate, hulls, arbitration, read rate, first-sweep rule), so that a bad
 design can be seen to miss the target. ``--built`` runs the lane as built (section Lane
-scheduling): 192 slots, one column hull a run, D builders then O builders round robin, O
-keypoints issued by bottom row, deferral as soon as no slot is free, and the first sweep held
-at row ``t`` until ``t + 70 <= F`` (``--first-sweep frontier``). ``--first-sweep own`` lists
-each keypoint at its top row over every angle and waits there on its own orientation, the rule
-of section Budgets, Latency; a job for which no slot is free is deferred without its angle
-unless ``--defer-unoriented no``, which waits on every keypoint's orientation first.
+scheduling): 192 slots, the column hulls of ``--hull job``, D builders then O builders round
+robin, O keypoints issued by bottom row, deferral as soon as no slot is free, and the first
+sweep held at row ``t`` until ``t + 70 <= F`` (``--first-sweep frontier``). ``--first-sweep
+own`` lists each keypoint at its top row over every angle and waits there on its own
+orientation, the rule of section Budgets, Latency; a job for which no slot is free is deferred
+without its angle unless ``--defer-unoriented no``, which waits on every keypoint's orientation
+first.
+
+``--hull`` sets the hull of every builder (``build_pass``), ``--o-hull``, ``--d-first-hull`` and
+``--d-later-hull`` that of the O builder, of a first-sweep D run and of a later-sweep D run
+alone, and ``--segments-limit`` the most segments live a builder. ``--hull job`` is the text of
+section Lane scheduling, Stripe builders: one O run over the rows and words of every window of
+the list, and D runs over the column hull of every job of the sweep.
 """
 
 from __future__ import annotations
@@ -79,13 +86,16 @@ SECONDARY_EVERY = 10                    # release 2: every tenth keypoint, 80 of
 SECONDARY_OFFSET = 16384                # second window a quarter turn from the first
 
 
+HULLS = ("single", "job", "union", "segments")
+
+
 @dataclass(frozen=True)
 class Design:
     """Design choices that set the latency (Specification, section Budgets, Latency)."""
 
     slots: int = 256                    # partial-descriptor slots a lane
     pixels_per_cycle: int = 4           # builder integration rate
-    hull: str = "segments"              # "single" (one hull a run) or "segments"
+    hull: str = "segments"              # "single", "job", "union" or "segments" (build_pass)
     arbitration: str = "need"           # "built", "plan", "age" or "need"
     stripe_rows: int = 44
     bucket_rows: int = 6                # cell tops t .. t+5 taken when the stripe top is t
@@ -96,8 +106,19 @@ class Design:
     deferral: str = "wait"              # "wait" (until the stripe must advance) or "now"
     o_order: str = "top"                # O keypoints by window "top" or "bottom" row
     defer_unoriented: bool = True       # own rule: no free slot defers a job without its angle
+    o_hull: str = ""                    # hull of the O builder, "" for ``hull``
+    d_first_hull: str = ""              # hull of a first-sweep D run, "" for ``hull``
+    d_later_hull: str = ""              # hull of a later-sweep D run, "" for ``hull``
+    segments_limit: int = 0             # most live segments a builder, 0 for no limit
 
     def __post_init__(self) -> None:
+        if self.hull not in HULLS:
+            raise ValueError(f"unknown hull mode {self.hull}")
+        for hull in (self.o_hull, self.d_first_hull, self.d_later_hull):
+            if hull and hull not in HULLS:
+                raise ValueError(f"unknown hull mode {hull}")
+        if self.segments_limit < 0:
+            raise ValueError("the segment limit is a count")
         if self.first_sweep not in ("own", "frontier"):
             raise ValueError(f"unknown first-sweep rule {self.first_sweep}")
         if self.deferral not in ("wait", "now"):
@@ -111,9 +132,23 @@ class Design:
         if self.first_sweep == "frontier" and self.o_order != "bottom":
             raise ValueError("the frontier rule needs the O stage in bottom-row order")
 
+    def hull_of(self, builder: str) -> str:
+        """Hull mode of the O builder (``o``), a first-sweep (``d1``) or later D run (``d2``)."""
+        mode = {"o": self.o_hull, "d1": self.d_first_hull, "d2": self.d_later_hull}[builder]
+        return mode or self.hull
+
+    def hull_label(self) -> str:
+        """Hull modes for tables: one name, or the O, first-sweep and later-sweep modes."""
+        modes = (self.hull_of("o"), self.hull_of("d1"), self.hull_of("d2"))
+        text = (f"{modes[0]}" if len(set(modes)) == 1
+                else f"O {modes[0]}, D first {modes[1]}, D later {modes[2]}")
+        if self.segments_limit:
+            text += f" (at most {self.segments_limit} segments)"
+        return text
+
     def label(self) -> str:
         """Short name for tables."""
-        return (f"{self.slots} slots, {self.pixels_per_cycle} px/cycle, {self.hull} hulls, "
+        return (f"{self.slots} slots, {self.pixels_per_cycle} px/cycle, {self.hull_label()} hulls, "
                 f"{self.arbitration} arbitration, first sweep {self.first_sweep}, deferral "
                 f"{self.deferral}{'' if self.defer_unoriented else ' (oriented only)'}, "
                 f"O by {self.o_order} row")
@@ -121,7 +156,7 @@ class Design:
 
 PLAN = Design(slots=192, hull="single", arbitration="plan")
 CHOSEN = Design(slots=256, hull="segments", arbitration="need")
-BUILT = Design(slots=192, hull="single", arbitration="built", first_sweep="frontier",
+BUILT = Design(slots=192, hull="job", arbitration="built", first_sweep="frontier",
                deferral="now", o_order="bottom")
 
 
@@ -304,18 +339,22 @@ class Pass:
     words: np.ndarray               # SDRAM words fetched for the row
     cost: np.ndarray                # clk_sdr cycles of the row's bursts
     stall: np.ndarray               # port-A write cycles of the row (pipe 0 stall)
-    segments_max: int               # most hull segments live on one row
+    segments_max: int               # most hull segments (bursts) live on one row
+    walk: np.ndarray | None = None  # words integrated for the row, None for ``words``
 
     def __post_init__(self) -> None:
+        if self.walk is None:
+            self.walk = self.words
         self.cost_sum = np.concatenate([[0.0], np.cumsum(self.cost, dtype=np.float64)])
         self.stall_sum = np.concatenate([[0], np.cumsum(self.stall)])
 
 
-def _components(top: np.ndarray, bottom: np.ndarray, first: np.ndarray,
-                last: np.ndarray) -> list[tuple[int, int, int, int]]:
+Box = tuple[int, int, int, int]         # rows top .. bottom, words first .. last
+
+
+def _merge_overlaps(boxes: list[Box]) -> list[Box]:
     """Rectangles (rows, words) merged until no two overlap."""
-    boxes = [(int(a), int(b), int(c), int(d)) for a, b, c, d in zip(top, bottom, first, last)]
-    boxes.sort()
+    boxes = sorted(boxes)
     merged = True
     while merged:
         merged = False
@@ -336,46 +375,122 @@ def _components(top: np.ndarray, bottom: np.ndarray, first: np.ndarray,
     return [tuple(b) for b in boxes]
 
 
+def _components(top: np.ndarray, bottom: np.ndarray, first: np.ndarray, last: np.ndarray,
+                limit: int = 0) -> list[Box]:
+    """Components of the windows, at most ``limit`` live on a row when ``limit`` is not 0.
+
+    Specification, section Budgets, Chosen design: windows that share a row and a word form a
+    component, overlapping components merge, and where more than ``limit`` would be live on a
+    row the two nearest of that row (fewest words between them) merge, top row first.
+    """
+    boxes = _merge_overlaps([(int(a), int(b), int(c), int(d))
+                             for a, b, c, d in zip(top, bottom, first, last)])
+    if limit <= 0:
+        return boxes
+    while True:
+        live = np.zeros(HEIGHT, dtype=np.int64)
+        for row_top, row_bottom, _, _ in boxes:
+            live[row_top:row_bottom + 1] += 1
+        if live.max(initial=0) <= limit:
+            return boxes
+        row = int(np.argmax(live > limit))
+        here = sorted((b for b in boxes if b[0] <= row <= b[1]), key=lambda b: b[2])
+        gaps = [here[i + 1][2] - here[i][3] for i in range(len(here) - 1)]
+        pair = here[int(np.argmin(gaps))], here[int(np.argmin(gaps)) + 1]
+        joined = (min(pair[0][0], pair[1][0]), max(pair[0][1], pair[1][1]),
+                  min(pair[0][2], pair[1][2]), max(pair[0][3], pair[1][3]))
+        rest = list(boxes)
+        rest.remove(pair[0])
+        rest.remove(pair[1])
+        boxes = _merge_overlaps(rest + [joined])
+
+
+def _runs(top: np.ndarray, bottom: np.ndarray, first: np.ndarray,
+          last: np.ndarray) -> list[list[int]]:
+    """Runs: windows chained by shared rows, each with the column hull of its windows and the
+    windows it serves (last element)."""
+    order = np.argsort(top, kind="stable")
+    runs: list[list] = []
+    for k in order:
+        if runs and top[k] <= runs[-1][1]:
+            run = runs[-1]
+            run[1] = max(run[1], int(bottom[k]))
+            run[2] = min(run[2], int(first[k]))
+            run[3] = max(run[3], int(last[k]))
+            run[4].append(int(k))
+        else:
+            runs.append([int(top[k]), int(bottom[k]), int(first[k]), int(last[k]), [int(k)]])
+    return runs
+
+
+def _union_bursts(first: np.ndarray, last: np.ndarray) -> list[tuple[int, int]]:
+    """Word intervals of the union of the given word ranges, a gap of at most READ_OVERHEAD
+    words read through, as it costs no more than a second burst."""
+    bursts: list[list[int]] = []
+    for a, b in sorted(zip(first.tolist(), last.tolist())):
+        if bursts and a <= bursts[-1][1] + READ_OVERHEAD + 1:
+            bursts[-1][1] = max(bursts[-1][1], b)
+        else:
+            bursts.append([a, b])
+    return [(a, b) for a, b in bursts]
+
+
 def build_pass(top: np.ndarray, bottom: np.ndarray, left: np.ndarray, right: np.ndarray,
-               hull: str, row_write_values: int = STRIPE_BANKS) -> Pass:
+               hull: str, row_write_values: int = STRIPE_BANKS, limit: int = 0) -> Pass:
     """Rows and bursts of a pass over the given windows.
 
-    Specification, section Banked stripe. ``single``: windows chained by shared rows form a
-    run fetched over one column hull. ``segments``: windows that share rows and words form a
-    component, and each row fetches one burst for every component live on it.
+    Specification, section Banked stripe; section Lane scheduling, Stripe builders; section
+    Budgets, Chosen design. ``single``: windows chained by shared rows form a run fetched over
+    the column hull of its own windows. ``job``: the same runs, each fetched over the column
+    hull of every window of the pass (a D run of section Stripe builders; the O run is one run
+    over the rows of every window, which the O stage asks for with a single window). ``union``:
+    the runs of ``single``, one integral origin a run, each row fetching one burst per interval
+    of the union of the windows live on the row and integrating and writing the run's whole
+    hull. ``segments``: windows that share rows and words form a component, and each row
+    fetches one burst for every component live on it, at most ``limit`` live when not 0.
     """
     first = left // 4
     last = right // 4
-    if hull == "single":
-        order = np.argsort(top, kind="stable")
-        runs: list[list[int]] = []
-        for k in order:
-            if runs and top[k] <= runs[-1][1]:
-                run = runs[-1]
-                run[1] = max(run[1], int(bottom[k]))
-                run[2] = min(run[2], int(first[k]))
-                run[3] = max(run[3], int(last[k]))
-            else:
-                runs.append([int(top[k]), int(bottom[k]), int(first[k]), int(last[k])])
-        boxes = [tuple(r) for r in runs]
-    elif hull == "segments":
-        boxes = _components(top, bottom, first, last)
-    else:
-        raise ValueError(f"unknown hull mode {hull}")
-
     words = np.zeros(HEIGHT, dtype=np.int64)
     cost = np.zeros(HEIGHT, dtype=np.int64)
     stall = np.zeros(HEIGHT, dtype=np.int64)
     live = np.zeros(HEIGHT, dtype=np.int64)
+    walk = np.zeros(HEIGHT, dtype=np.int64)
+    if hull in ("single", "job"):
+        runs = _runs(top, bottom, first, last)
+        if hull == "job" and runs:
+            for run in runs:
+                run[2], run[3] = int(first.min()), int(last.max())
+        boxes = [tuple(r[:4]) for r in runs]
+    elif hull == "segments":
+        boxes = _components(top, bottom, first, last, limit)
+    elif hull == "union":
+        boxes = []
+        for row_top, row_bottom, word_first, word_last, members in _runs(top, bottom, first,
+                                                                         last):
+            index = np.array(members)
+            width = word_last - word_first + 1
+            for row in range(row_top, row_bottom + 1):
+                here = index[(top[index] <= row) & (bottom[index] >= row)]
+                for a, b in _union_bursts(first[here], last[here]):
+                    words[row] += b - a + 1
+                    cost[row] += int(read_cycles(b - a + 1))
+                    live[row] += 1
+                walk[row] = width
+                stall[row] = math.ceil(4 * width / row_write_values)
+    else:
+        raise ValueError(f"unknown hull mode {hull}")
+
     for row_top, row_bottom, word_first, word_last in boxes:
         width = word_last - word_first + 1
         rows = slice(row_top, row_bottom + 1)
         words[rows] += width
+        walk[rows] += width
         cost[rows] += int(read_cycles(width))
         stall[rows] += math.ceil(4 * width / row_write_values)
         live[rows] += 1
-    used = np.nonzero(live)[0]
-    return Pass(used, words[used], cost[used], stall[used], int(live.max(initial=0)))
+    used = np.nonzero(walk)[0]
+    return Pass(used, words[used], cost[used], stall[used], int(live.max(initial=0)), walk[used])
 
 
 # ================================================================================================
@@ -414,7 +529,7 @@ class Builder:
         if allowed <= self.done:
             return 0.0
         left = rows.cost_sum[allowed] - self.paid
-        ratio = rows.cost[self.done] / max(rows.words[self.done], 1)
+        ratio = rows.cost[self.done] / max(rows.walk[self.done], 1)
         return max(0.0, min(left, step * self.words_per_cycle * ratio))
 
     def grant(self, cycles: float) -> int:
@@ -484,8 +599,16 @@ class OStage:
         frame.o_order = self.order
         self.position = 0
         self.engine_free = max(self.engine_free, now)
-        self.builder.start(build_pass(g.orient_top, g.orient_bottom, g.orient_left,
-                                      g.orient_right, self.design.hull))
+        hull = self.design.hull_of("o")
+        if hull == "job":       # one run over the rows and words of every window of the list
+            self.builder.start(build_pass(g.orient_top.min(keepdims=True),
+                                          g.orient_bottom.max(keepdims=True),
+                                          g.orient_left.min(keepdims=True),
+                                          g.orient_right.max(keepdims=True), "single"))
+        else:
+            self.builder.start(build_pass(g.orient_top, g.orient_bottom, g.orient_left,
+                                          g.orient_right, hull,
+                                          limit=self.design.segments_limit))
 
     def busy(self) -> bool:
         return self.frame is not None
@@ -575,8 +698,10 @@ class DStage:
         self.pending: list[tuple[int, int]] = []    # oriented, by first cell top
         self.top = int(self.key[order[0]])
         self.cell_started = False
+        hull = self.design.hull_of("d1" if self.terms[-1].sweeps == 0 else "d2")
         rows = build_pass(g.build_top[jobs], g.build_bottom[jobs], g.build_left[jobs],
-                          g.build_right[jobs], self.design.hull, self.design.row_write_values)
+                          g.build_right[jobs], hull, self.design.row_write_values,
+                          self.design.segments_limit)
         self.builder.start(rows)
         terms = self.terms[-1]
         terms.sweeps += 1
@@ -1003,7 +1128,16 @@ def main(argv: list[str] | None = None) -> int:
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--slots", type=int, default=CHOSEN.slots)
     parser.add_argument("--pixels-per-cycle", type=int, default=CHOSEN.pixels_per_cycle)
-    parser.add_argument("--hull", choices=("single", "segments"), default=CHOSEN.hull)
+    parser.add_argument("--hull", choices=HULLS,
+                        help="hull of every builder (default: segments, single with --plan, "
+                             "job with --built)")
+    parser.add_argument("--o-hull", choices=HULLS, help="hull of the O builder only")
+    parser.add_argument("--d-first-hull", choices=HULLS,
+                        help="hull of the D builder in a first sweep only")
+    parser.add_argument("--d-later-hull", choices=HULLS,
+                        help="hull of the D builder in later sweeps only")
+    parser.add_argument("--segments-limit", type=int, default=CHOSEN.segments_limit,
+                        help="most live segments a builder, 0 for no limit")
     parser.add_argument("--arbitration", choices=("built", "plan", "age", "need"),
                         default=CHOSEN.arbitration)
     parser.add_argument("--first-sweep", choices=("own", "frontier"),
@@ -1030,8 +1164,12 @@ def main(argv: list[str] | None = None) -> int:
         design = PLAN if args.plan else BUILT
     else:
         design = replace(CHOSEN, slots=args.slots, pixels_per_cycle=args.pixels_per_cycle,
-                         hull=args.hull, arbitration=args.arbitration, deferral=args.deferral,
+                         arbitration=args.arbitration, deferral=args.deferral,
                          o_order=args.o_order)
+    design = replace(design, hull=args.hull or design.hull, o_hull=args.o_hull or design.o_hull,
+                     d_first_hull=args.d_first_hull or design.d_first_hull,
+                     d_later_hull=args.d_later_hull or design.d_later_hull,
+                     segments_limit=args.segments_limit)
     first_sweep = args.first_sweep or design.first_sweep
     o_order = "bottom" if first_sweep == "frontier" else design.o_order
     defer_unoriented = (design.defer_unoriented if args.defer_unoriented is None

@@ -17,7 +17,10 @@ lane as built in release 1: the own-orientation rule is never slower than the fr
 and where the frontier holds the first admission until every keypoint of the list is oriented,
 the gain lies between (N - S) x 327 and (N - 1) x 327 cycles. The chosen design with the
 frontier rule must miss 14 ms on the one-line layout in release 2. ``--swap-first-sweep`` runs
-these checks with the two rules exchanged, and they must then fail. Prints one line per failed
+these checks with the two rules exchanged, and they must then fail. The hull modes of the
+builders' passes are checked on full tiling and sparse plus dense (every window's words fetched
+on each of its rows, no mode above the job hull, a segment limit kept); ``--unlimited-segments``
+builds the limited pass without its limit, which must then fail. Prints one line per failed
 check and closes with 'N passed, N failed'; the exit code is 1 on any failure.
 """
 
@@ -28,6 +31,8 @@ import math
 import sys
 import traceback
 from dataclasses import replace
+
+import numpy as np
 
 from model import latency
 
@@ -162,17 +167,70 @@ def check_first_sweep(suite: Suite, label: str, design: latency.Design,
             print(line)
 
 
+def union_words(top: list[int], bottom: list[int], first: list[int], last: list[int],
+                row: int) -> int:
+    """Words of the union of the windows live on ``row``, the least any hull must fetch."""
+    covered: set[int] = set()
+    for a, b, c, d in zip(top, bottom, first, last):
+        if a <= row <= b:
+            covered.update(range(c, d + 1))
+    return len(covered)
+
+
+def check_hull_modes(suite: Suite, mutant: bool) -> None:
+    """Hull modes of the D builder's first sweep on full tiling and sparse plus dense, release 1.
+
+    Every row of every window is fetched, with at least the words of the windows live on it; a
+    ``job`` run fetches the pass's whole column hull; a segment limit of 2 leaves at most two
+    bursts on a row; and no mode fetches more words than ``job``. ``mutant`` builds the limited
+    pass without its limit, which must then fail.
+    """
+    for name in ("sparse_tiling", "sparse_dense"):
+        g = latency.layout_geometry(name, 1)
+        top, bottom = g.build_top.tolist(), g.build_bottom.tolist()
+        first, last = (g.build_left // 4).tolist(), (g.build_right // 4).tolist()
+        rows_needed = sorted({r for a, b in zip(top, bottom) for r in range(a, b + 1)})
+        hull_words = max(last) - min(first) + 1
+        total_job = None
+        for hull, limit in (("job", 0), ("single", 0), ("union", 0), ("segments", 0),
+                            ("segments", 2)):
+            built = latency.build_pass(g.build_top, g.build_bottom, g.build_left, g.build_right,
+                                       hull, limit=0 if mutant else limit)
+            label = f"{name} {hull}{f' limit {limit}' if limit else ''}"
+            fetched = dict(zip(built.rows.tolist(), built.words.tolist()))
+            short = [r for r in rows_needed
+                     if fetched.get(r, 0) < union_words(top, bottom, first, last, r)]
+            suite.check(not short, f"{label}: {len(short)} rows fetch fewer words than their "
+                                   f"windows, first row {short[:1]}")
+            if hull == "job":
+                total_job = int(built.words.sum())
+                suite.check(bool(np.all(built.words == hull_words)),
+                            f"{label}: a row fetches other than the pass's {hull_words} words")
+            else:
+                suite.check(int(built.words.sum()) <= total_job,
+                            f"{label}: {int(built.words.sum())} words, more than the job hull's "
+                            f"{total_job}")
+            if limit:
+                suite.check(built.segments_max <= limit,
+                            f"{label}: {built.segments_max} segments live on a row")
+            print(f"  hull {label:<32} {int(built.words.sum()):>7} words, "
+                  f"{int(built.cost.sum()):>7} clk_sdr cycles, at most {built.segments_max} "
+                  f"bursts a row")
+
+
 def main(argv: list[str] | None = None) -> int:
     """Run every check."""
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--slots", type=int, default=latency.CHOSEN.slots)
     parser.add_argument("--pixels-per-cycle", type=int, default=latency.CHOSEN.pixels_per_cycle)
-    parser.add_argument("--hull", choices=("single", "segments"), default=latency.CHOSEN.hull)
+    parser.add_argument("--hull", choices=latency.HULLS, default=latency.CHOSEN.hull)
     parser.add_argument("--arbitration", choices=("plan", "age", "need"),
                         default=latency.CHOSEN.arbitration)
     parser.add_argument("--read-share", type=float, default=1.0)
     parser.add_argument("--swap-first-sweep", action="store_true",
                         help="exchange the two first-sweep rules in their checks (must fail)")
+    parser.add_argument("--unlimited-segments", action="store_true",
+                        help="build the limited hull pass without its limit (must fail)")
     args = parser.parse_args(argv)
     design = replace(latency.CHOSEN, slots=args.slots, pixels_per_cycle=args.pixels_per_cycle,
                      hull=args.hull, arbitration=args.arbitration, read_share=args.read_share)
@@ -181,6 +239,7 @@ def main(argv: list[str] | None = None) -> int:
     print(f"design: {design.label()}, read share {design.read_share}")
     try:
         check_rates(suite)
+        check_hull_modes(suite, args.unlimited_segments)
         for name in latency.LAYOUTS:
             for release in (1, 2):
                 check_layout(suite, design, name, release)
