@@ -1,5 +1,7 @@
 // ------------------------------------------------------------------------------------------------
 // cell_scheduler.sv : lane jobs, keypoint store, O and D scheduling
+// Specification, section Lane scheduling, builders and normalizer (Jobs, O stage, D stage,
+// Memories)
 // ------------------------------------------------------------------------------------------------
 
 module cell_scheduler
@@ -82,8 +84,10 @@ module cell_scheduler
   kp_index_t [1:0] context_valid_q;
   word_index_t [1:0] context_word_first_q;
   word_index_t [1:0] context_word_last_q;
+  row_t [1:0]      context_row_last_q;
   word_index_t     o_d_word_first;
   word_index_t     o_d_word_last;
+  row_t            o_d_row_last;
   logic            o_next_q;
   logic            o_context_q;
   logic            d_next_q;
@@ -92,7 +96,6 @@ module cell_scheduler
   logic            o_load_done;
   kp_index_t       o_valid_count;
   logic            o_done;
-  logic [9:0]      o_frontier;
   logic            d_idle;
   logic            d_done;
   logic            o_start;
@@ -112,6 +115,7 @@ module cell_scheduler
       context_valid_q    <= '0;
       context_word_first_q <= '0;
       context_word_last_q  <= '0;
+      context_row_last_q   <= '0;
       o_next_q           <= 1'b0;
       o_context_q        <= 1'b0;
       d_next_q           <= 1'b0;
@@ -133,6 +137,7 @@ module cell_scheduler
         context_valid_q[o_context_q]  <= o_valid_count;
         context_word_first_q[o_context_q] <= o_d_word_first;
         context_word_last_q[o_context_q]  <= o_d_word_last;
+        context_row_last_q[o_context_q]   <= o_d_row_last;
       end
       if (o_done) begin
         context_oriented_q[o_context_q] <= 1'b1;
@@ -175,7 +180,11 @@ module cell_scheduler
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Keypoint store, first-row lists of the D stage, trig table
+  // Keypoint store, D lists, trig table. Port A serves the O stage, port B the D stage. The O
+  // stage writes the store words of its own job, the D stage those of its job once their
+  // orientation flag is set, and the D stage polls a flag only in a cycle without an O access,
+  // so no word is addressed from both ports in one cycle. The O stage writes the D list heads
+  // only at list load, of a context the D stage has not started.
   // ----------------------------------------------------------------------------------------------
   logic        o_store_enable;
   logic        o_store_write;
@@ -233,15 +242,17 @@ module cell_scheduler
     .b_data_o    (d_first_read)
   );
 
-  logic [9:0] o_trig_address;
-  trig_t      o_trig_data;
+  logic       o_store_busy;
   logic [9:0] d_trig_address;
   trig_t      d_trig_data;
+  trig_t      unused_trig;
+
+  assign o_store_busy = o_store_enable;
 
   sched_trig_table u_trig_table (
     .clk_core_i  (clk_core_i),
-    .a_address_i (o_trig_address),
-    .a_data_o    (o_trig_data),
+    .a_address_i ('0),
+    .a_data_o    (unused_trig),
     .b_address_i (d_trig_address),
     .b_data_o    (d_trig_data)
   );
@@ -261,9 +272,9 @@ module cell_scheduler
     .load_done_o       (o_load_done),
     .valid_count_o     (o_valid_count),
     .done_o            (o_done),
-    .frontier_o        (o_frontier),
     .d_word_first_o    (o_d_word_first),
     .d_word_last_o     (o_d_word_last),
+    .d_row_last_o      (o_d_row_last),
     .list_request_o    (o_list_request),
     .list_buffer_o     (o_list_buffer),
     .list_index_o      (o_list_index),
@@ -279,8 +290,6 @@ module cell_scheduler
     .first_address_o   (o_first_address),
     .first_data_o      (o_first_data),
     .first_data_i      (o_first_read),
-    .trig_address_o    (o_trig_address),
-    .trig_data_i       (o_trig_data),
     .run_o             (o_run_o),
     .run_valid_o       (o_run_valid_o),
     .run_ready_i       (o_run_ready_i),
@@ -312,9 +321,9 @@ module cell_scheduler
     .job_i                (context_job_q[d_next_q]),
     .valid_count_i        (context_valid_q[d_next_q]),
     .orient_open_i        (orient_open),
-    .frontier_i           (o_frontier),
     .word_first_i         (context_word_first_q[d_next_q]),
     .word_last_i          (context_word_last_q[d_next_q]),
+    .row_last_i           (context_row_last_q[d_next_q]),
     .idle_o               (d_idle),
     .done_o               (d_done),
     .list_request_o       (d_list_request),
@@ -327,6 +336,7 @@ module cell_scheduler
     .store_address_o      (d_store_address),
     .store_data_o         (d_store_data),
     .store_data_i         (d_store_read),
+    .store_busy_i         (o_store_busy),
     .first_enable_o       (d_first_enable),
     .first_write_o        (d_first_write),
     .first_address_o      (d_first_address),

@@ -1,5 +1,6 @@
 // ------------------------------------------------------------------------------------------------
 // sched_d_stage.sv : descriptor stage of the cell scheduler
+// Specification, section Lane scheduling, builders and normalizer (D stage, Memories)
 // ------------------------------------------------------------------------------------------------
 
 module sched_d_stage
@@ -16,9 +17,9 @@ module sched_d_stage
   input  lane_job_t            job_i,
   input  kp_index_t            valid_count_i,
   input  logic                 orient_open_i,
-  input  logic [9:0]           frontier_i,
   input  word_index_t          word_first_i,
   input  word_index_t          word_last_i,
+  input  row_t                 row_last_i,
   output logic                 idle_o,
   output logic                 done_o,
 
@@ -33,6 +34,7 @@ module sched_d_stage
   output logic [10:0]          store_address_o,
   output store_word_t          store_data_o,
   input  store_word_t          store_data_i,
+  input  logic                 store_busy_i,
 
   output logic                 first_enable_o,
   output logic                 first_write_o,
@@ -81,7 +83,7 @@ module sched_d_stage
   localparam int unsigned PIPE_LOAD    = 4;
   localparam int unsigned TOP_DEPTH    = 8;
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     STATE_CLEAR,
     STATE_IDLE,
     STATE_SWEEP_START,
@@ -90,6 +92,8 @@ module sched_d_stage
     STATE_EXPAND_POP,
     STATE_FIRST_HEAD,
     STATE_FIRST_EVALUATE,
+    STATE_FIRST_POLL,
+    STATE_FIRST_FLAG,
     STATE_LOAD_REQUEST,
     STATE_LOAD_WAIT,
     STATE_LOAD_ENTRY,
@@ -102,10 +106,10 @@ module sched_d_stage
     STATE_LOAD_POSITION,
     STATE_LOAD_ROW,
     STATE_FIRST_POP,
+    STATE_RELINK_READ,
+    STATE_RELINK_PUSH,
     STATE_ADMIT,
-    STATE_DEFER,
-    STATE_DEFER_LINK,
-    STATE_DEFER_HULL,
+    STATE_DEFER_BACK,
     STATE_CELLS,
     STATE_CELLS_DRAIN,
     STATE_BUCKET_READ,
@@ -138,36 +142,31 @@ module sched_d_stage
   logic          context_q;
   lane_job_t     job_q;
   kp_index_t     valid_count_q;
-  logic          sweep_first_q;
+  logic          sweep_first_q;     // first sweep of the job, for the testbench's hang report
   logic [9:0]    top_row_q;
   logic [9:0]    rows_done_q;
   logic [9:0]    bucket_row_q;
   logic [2:0]    rows_open_q;
   logic          run_valid_q;
-  kp_index_t     popped_q;
+  kp_index_t     popped_q;          // keypoints admitted
   kp_index_t     records_sent_q;
   logic [11:0]   cells_open_q;
   logic [6:0]    clear_index_q;
 
-  // Column hulls: the job's over every angle for the first sweep, the deferred keypoints' for
-  // the next
+  // List reads in flight: bit k set k + 1 cycles after a grant, the entry valid at the last bit
+  logic [LIST_READ_LATENCY-1:0] list_shift_q;
+  logic                         list_arriving;
+
+  // Column hull of every sweep: the job's descriptors at any angle
   word_index_t   job_word_first_q;
   word_index_t   job_word_last_q;
-  word_index_t   sweep_word_first_q;
-  word_index_t   sweep_word_last_q;
-  word_index_t   later_word_first_q;
-  word_index_t   later_word_last_q;
-  signed_row_t   defer_centre_q;
-  logic [5:0]    defer_reach_q;
-  logic [1:0]    defer_half_q;
-  signed_row_t   defer_left_q;
-  signed_row_t   defer_right_q;
 
-  // Deferred keypoints, linked through the store in first-row order
+  // D lists: head of the top row's list, the first keypoint left in a list for the next sweep,
+  // the last row that holds a list, and whether the sweep has read down to that row
   kp_index_t     current_head_q;
   kp_index_t     later_head_q;
-  kp_index_t     later_tail_q;
-  angle_t        later_tail_angle_q;
+  row_t          list_last_q;
+  logic          sweep_passed_q;
 
   logic          admit_now;
   logic          cells_admitted;
@@ -179,7 +178,7 @@ module sched_d_stage
   kp_index_t     keypoint_index_q;
   keypoint_t     keypoint_q;
   store_word_t   keypoint_word_q;
-  logic          candidate_q;
+  logic          candidate_q;       // loaded keypoint not yet admitted or relinked
   trig_t         cosine_q;
   trig_t         sine_q;
   logic signed [23:0] scaled_cosine_q;
@@ -201,12 +200,10 @@ module sched_d_stage
   // Conditions of the next operation, registered in the choose state
   logic          flag_info_q;
   logic          flag_expand_q;
-  logic          flag_candidate_load_q;
-  logic          flag_candidate_admit_q;
   logic          flag_sweep_end_q;
   logic          flag_first_head_q;
-  logic          flag_advance_q;
   logic          flag_top_free_q;
+  logic          flag_advance_q;
   logic          flag_stop_q;
   partial_slot_t expand_slot_q;
 
@@ -596,44 +593,51 @@ module sched_d_stage
       STATE_DECIDE:      first_enable_o = 1'b1;
       STATE_LOAD_WAIT:   store_enable_o = 1'b1;
       STATE_LOAD_SINE:   trig_address_o = keypoint_trig - 10'd256;
+      // Poll the orientation flag, never in a cycle in which the O stage uses the store
+      STATE_FIRST_POLL:  store_enable_o = !store_busy_i;
       STATE_FIRST_POP: begin
         first_enable_o = 1'b1;
         first_write_o  = 1'b1;
       end
-      STATE_DEFER: begin
+      // Relink to the first row: read its list head, push the keypoint in front of it
+      STATE_RELINK_READ: begin
+        first_enable_o  = 1'b1;
+        first_address_o = {context_q, first_row_q};
+      end
+      STATE_RELINK_PUSH: begin
+        first_enable_o    = 1'b1;
+        first_write_o     = 1'b1;
+        first_address_o   = {context_q, first_row_q};
+        first_data_o      = keypoint_index_q;
         store_enable_o    = 1'b1;
         store_write_o     = 1'b1;
-        store_data_o.next = KEYPOINT_NONE;
+        store_data_o.next = first_data_i;
       end
-      STATE_DEFER_LINK: begin
-        store_enable_o     = later_head_q != KEYPOINT_NONE;
-        store_write_o      = 1'b1;
-        store_address_o    = {context_q, later_tail_q};
-        store_data_o.angle = later_tail_angle_q;
-        store_data_o.next  = keypoint_index_q;
+      // No slot after all: the keypoint goes back to the head of the top row's list
+      STATE_DEFER_BACK: begin
+        first_enable_o = 1'b1;
+        first_write_o  = 1'b1;
+        first_data_o   = keypoint_index_q;
       end
       default: ;
     endcase
   end
 
   assign list_request_o = state_q == STATE_LOAD_REQUEST;
+  assign list_arriving  = list_shift_q[LIST_READ_LATENCY-2];
   assign list_buffer_o  = job_q.list_buffer;
   assign list_index_o   = keypoint_index_q;
 
   // ----------------------------------------------------------------------------------------------
   // Control
   // ----------------------------------------------------------------------------------------------
-  logic       orient_clear;
   logic       top_may_advance;
   logic       admissions_over;
   logic [9:0] first_row_wide;
 
   assign first_row_wide  = 10'(first_row_q);
-  assign orient_clear    = !orient_open_i
-                           || top_row_q + 10'(ORIENT_TO_FIRST + 1) <= frontier_i;
   assign top_may_advance = top_count_here == '0 && top_row_q < 10'(FRAME_LINES - 1);
-  assign admissions_over = sweep_first_q ? (popped_q == valid_count_q && !orient_open_i)
-                                         : (current_head_q == KEYPOINT_NONE && !candidate_q);
+  assign admissions_over = sweep_passed_q || (popped_q == valid_count_q && !orient_open_i);
   assign run_may_start   = run_state_q == RUN_IDLE && run_ready_i && rows_open_q == 3'd0
                            && !run_valid_q;
   assign admit_now       = slot_ready_q && (run_state_q == RUN_ACTIVE || run_startable_q)
@@ -680,10 +684,11 @@ module sched_d_stage
       records_sent_q     <= '0;
       cells_open_q       <= '0;
       clear_index_q      <= '0;
+      list_shift_q       <= '0;
       current_head_q     <= KEYPOINT_NONE;
       later_head_q       <= KEYPOINT_NONE;
-      later_tail_q       <= KEYPOINT_NONE;
-      later_tail_angle_q <= '0;
+      list_last_q        <= '0;
+      sweep_passed_q     <= 1'b0;
       candidate_q        <= 1'b0;
       fresh_q            <= '0;
       recycle_write_q    <= '0;
@@ -696,13 +701,10 @@ module sched_d_stage
       done_o             <= 1'b0;
       job_word_first_q   <= '0;
       job_word_last_q    <= '0;
-      sweep_word_first_q <= '0;
-      sweep_word_last_q  <= '0;
-      later_word_first_q <= '0;
-      later_word_last_q  <= '0;
     end else begin
       info_valid_o <= 1'b0;
       done_o       <= 1'b0;
+      list_shift_q <= {list_shift_q[LIST_READ_LATENCY-2:0], list_grant_i};
 
       // Builder rows and run
       case ({row_written_i, row_done_valid_i})
@@ -737,28 +739,24 @@ module sched_d_stage
             valid_count_q  <= valid_count_i;
             job_word_first_q <= word_first_i;
             job_word_last_q  <= word_last_i;
+            list_last_q    <= row_last_i;
             sweep_first_q  <= 1'b1;
             popped_q       <= '0;
             records_sent_q <= '0;
-            later_head_q   <= KEYPOINT_NONE;
             state_q        <= STATE_SWEEP_START;
           end
         end
 
         STATE_SWEEP_START: begin
-          sweep_word_first_q <= sweep_first_q ? job_word_first_q : later_word_first_q;
-          sweep_word_last_q  <= sweep_first_q ? job_word_last_q : later_word_last_q;
-          later_word_first_q <= 8'(WORDS_PER_LINE - 1);
-          later_word_last_q  <= '0;
           top_row_q      <= '0;
           candidate_q    <= 1'b0;
-          current_head_q <= later_head_q;
+          current_head_q <= KEYPOINT_NONE;
           later_head_q   <= KEYPOINT_NONE;
-          later_tail_q   <= KEYPOINT_NONE;
+          sweep_passed_q <= 1'b0;
           state_q        <= STATE_CHOOSE;
         end
 
-        // One operation at a time: record info, expansion, admission, then the top row. The
+        // One operation at a time: record info, expansion, then the top row's list. The
         // conditions are registered in this state and acted on in the next one.
         STATE_CHOOSE: state_q <= STATE_DECIDE;
 
@@ -771,18 +769,12 @@ module sched_d_stage
             candidate_q      <= 1'b0;
             operation_q      <= OPERATION_EXPAND;
             state_q          <= STATE_EXPAND_POP;
-          end else if (flag_candidate_load_q) begin
-            operation_q      <= OPERATION_CANDIDATE;
-            state_q          <= STATE_LOAD_REQUEST;
-          end else if (flag_candidate_admit_q) begin
-            current_head_q <= keypoint_word_q.next;
-            candidate_q    <= 1'b0;
-            state_q        <= STATE_ADMIT;
           end else if (flag_sweep_end_q) begin
             state_q <= STATE_SWEEP_END;
           end else if (flag_first_head_q) begin
             state_q <= STATE_FIRST_HEAD;
           end else begin
+            // No list left to read: the top row follows the open cells
             if (flag_advance_q) top_row_q <= top_row_q + 10'd1;
             state_q <= STATE_CHOOSE;
           end
@@ -796,16 +788,31 @@ module sched_d_stage
           state_q                      <= STATE_LOAD_REQUEST;
         end
 
-        // Sweep 1: the list of keypoints whose first cell row is the top row
+        // The D list of the top row: keypoints whose any-angle top row or first cell row is the
+        // top row. With a slot free, the head waits for its own orientation flag. Without one,
+        // the list is left for the next sweep and the top row moves on.
         STATE_FIRST_HEAD: begin
-          state_q          <= STATE_FIRST_EVALUATE;
+          current_head_q <= first_data_i;
+          state_q        <= STATE_FIRST_EVALUATE;
         end
         STATE_FIRST_EVALUATE: begin
-          if (keypoint_index_q != KEYPOINT_NONE) begin
+          if (current_head_q != KEYPOINT_NONE && slot_ready_q) begin
+            state_q <= STATE_FIRST_POLL;
+          end else begin
+            if (current_head_q != KEYPOINT_NONE && later_head_q == KEYPOINT_NONE) begin
+              later_head_q <= current_head_q;
+            end
+            if (top_row_q >= 10'(list_last_q)) sweep_passed_q <= 1'b1;
+            else if (flag_top_free_q) top_row_q <= top_row_q + 10'd1;
+            state_q <= STATE_CHOOSE;
+          end
+        end
+        STATE_FIRST_POLL: if (!store_busy_i) state_q <= STATE_FIRST_FLAG;
+        STATE_FIRST_FLAG: begin
+          if (store_data_i.oriented) begin
             operation_q <= OPERATION_CANDIDATE;
             state_q     <= STATE_LOAD_REQUEST;
           end else begin
-            if (flag_top_free_q) top_row_q <= top_row_q + 10'd1;
             state_q <= STATE_CHOOSE;
           end
         end
@@ -814,7 +821,7 @@ module sched_d_stage
         STATE_LOAD_REQUEST: begin
           if (list_grant_i) state_q <= STATE_LOAD_WAIT;
         end
-        STATE_LOAD_WAIT: state_q <= STATE_LOAD_ENTRY;
+        STATE_LOAD_WAIT: if (list_arriving) state_q <= STATE_LOAD_ENTRY;
         STATE_LOAD_ENTRY: begin
           if (operation_q == OPERATION_INFO) state_q <= STATE_INFO;
           else state_q <= STATE_LOAD_COSINE;
@@ -834,26 +841,32 @@ module sched_d_stage
               state_q       <= STATE_CELLS;
             end
             default: begin
-              if (sweep_first_q) begin
-                state_q <= STATE_FIRST_POP;
-              end else begin
-                candidate_q <= 1'b1;
-                state_q     <= STATE_CHOOSE;
-              end
+              candidate_q <= 1'b1;
+              state_q     <= STATE_FIRST_POP;
             end
           endcase
         end
 
+        // Off the top row's list; admitted at its first row, else relinked to that row
         STATE_FIRST_POP: begin
-          popped_q <= popped_q + 10'd1;
-          state_q  <= STATE_ADMIT;
+          if (first_row_wide <= top_row_q) state_q <= STATE_ADMIT;
+          else state_q <= STATE_RELINK_READ;
+        end
+        STATE_RELINK_READ: state_q <= STATE_RELINK_PUSH;
+        STATE_RELINK_PUSH: begin
+          if (first_row_q > list_last_q) list_last_q <= first_row_q;
+          candidate_q <= 1'b0;
+          state_q     <= STATE_CHOOSE;
         end
 
-        // Admission into a free slot, or deferral to the next sweep
+        // Admission into a free slot. The slot was seen free before the load and only an
+        // admission takes one, so the keypoint goes back to its list only as a safeguard.
         STATE_ADMIT: begin
           if (!slot_ready_q) begin
-            state_q <= STATE_DEFER;
+            state_q <= STATE_DEFER_BACK;
           end else if (admit_now) begin
+            popped_q    <= popped_q + 10'd1;
+            candidate_q <= 1'b0;
             if (32'(fresh_q) < PARTIAL_SLOTS) fresh_q <= fresh_q + 9'd1;
             else recycle_read_q <= recycle_read_q + 9'd1;
             if (run_state_q == RUN_IDLE) begin
@@ -867,21 +880,9 @@ module sched_d_stage
           end
         end
 
-        STATE_DEFER: state_q <= STATE_DEFER_LINK;
-        STATE_DEFER_LINK: begin
-          if (later_head_q == KEYPOINT_NONE) later_head_q <= keypoint_index_q;
-          later_tail_q       <= keypoint_index_q;
-          later_tail_angle_q <= keypoint_word_q.angle;
-          state_q            <= STATE_DEFER_HULL;
-        end
-        STATE_DEFER_HULL: begin
-          if (8'(clamp_column(defer_left_q) >> 2) < later_word_first_q) begin
-            later_word_first_q <= 8'(clamp_column(defer_left_q) >> 2);
-          end
-          if (8'(clamp_column(defer_right_q) >> 2) > later_word_last_q) begin
-            later_word_last_q <= 8'(clamp_column(defer_right_q) >> 2);
-          end
-          state_q <= STATE_CHOOSE;
+        STATE_DEFER_BACK: begin
+          candidate_q <= 1'b0;
+          state_q     <= STATE_CHOOSE;
         end
 
         // Cells: count tops, issue those whose rows are built, keep the rest in a bucket
@@ -908,7 +909,7 @@ module sched_d_stage
             if (later_head_q != KEYPOINT_NONE) begin
               sweep_first_q <= 1'b0;
               state_q       <= STATE_SWEEP_START;
-            end else if (records_sent_q == valid_count_q) begin
+            end else if (records_sent_q == valid_count_q && !orient_open_i) begin
               state_q <= STATE_LIST_DONE;
             end
           end
@@ -932,24 +933,19 @@ module sched_d_stage
     if (!rst_core_n_i) begin
       flag_info_q            <= 1'b0;
       flag_expand_q          <= 1'b0;
-      flag_candidate_load_q  <= 1'b0;
-      flag_candidate_admit_q <= 1'b0;
       flag_sweep_end_q       <= 1'b0;
       flag_first_head_q      <= 1'b0;
-      flag_advance_q         <= 1'b0;
       flag_top_free_q        <= 1'b0;
+      flag_advance_q         <= 1'b0;
       flag_stop_q            <= 1'b0;
     end else begin
       flag_info_q            <= state_q == STATE_CHOOSE && info_request_i && !loop_busy;
       flag_expand_q          <= bucket_ready && queue_room_q && run_state_q == RUN_ACTIVE
                                 && !loop_busy;
-      flag_candidate_load_q  <= !sweep_first_q && !candidate_q && current_head_q != KEYPOINT_NONE;
-      flag_candidate_admit_q <= !sweep_first_q && candidate_q && first_row_wide == top_row_q;
       flag_sweep_end_q       <= admissions_over && cells_open_q == '0 && !loop_busy;
-      flag_first_head_q      <= sweep_first_q && orient_clear;
+      flag_first_head_q      <= !sweep_passed_q && popped_q != valid_count_q;
+      flag_advance_q         <= (sweep_passed_q || popped_q == valid_count_q) && top_may_advance;
       flag_top_free_q        <= top_may_advance;
-      flag_advance_q         <= !sweep_first_q && top_may_advance
-                                && !(candidate_q && first_row_wide <= top_row_q);
       flag_stop_q            <= run_state_q == RUN_ACTIVE && cells_open_q == '0 && !loop_busy
                                 && queue_count == 6'd0 && top_row_q >= rows_done_q;
     end
@@ -965,11 +961,6 @@ module sched_d_stage
   always_comb begin
     keypoint_other = keypoint_index_q;
     case (state_q)
-      STATE_DECIDE: begin
-        if (!flag_info_q && !flag_expand_q && flag_candidate_load_q) begin
-          keypoint_other = current_head_q;
-        end
-      end
       STATE_FIRST_HEAD: keypoint_other = first_data_i;
       default: ;
     endcase
@@ -1189,17 +1180,6 @@ module sched_d_stage
       end
       STATE_LOAD_ROW: first_row_q <= clamp_row(signed_row_t'(first_position_q >>> 21),
                                                FRAME_LINES);
-      STATE_DEFER: begin
-        defer_centre_q <= signed_row_t'({1'b0, 11'((15'(keypoint_q.x) + 15'd8) >> 4)});
-        defer_reach_q  <= descriptor_reach(keypoint_q.scale);
-        defer_half_q   <= half_q;
-      end
-      STATE_DEFER_LINK: begin
-        defer_left_q  <= defer_centre_q - signed_row_t'({1'b0, defer_reach_q})
-                         - signed_row_t'({1'b0, defer_half_q}) - 12'sd1;
-        defer_right_q <= defer_centre_q + signed_row_t'({1'b0, defer_reach_q})
-                         + signed_row_t'({1'b0, defer_half_q}) - 12'sd1;
-      end
       default: ;
     endcase
   end
@@ -1210,14 +1190,15 @@ module sched_d_stage
     run_o.slot       = job_q.slot;
     run_o.row_first  = row_t'(top_row_q);
     run_o.row_last   = row_t'(FRAME_LINES - 1);
-    run_o.word_first = sweep_word_first_q;
-    run_o.word_last  = sweep_word_last_q;
+    run_o.word_first = job_word_first_q;
+    run_o.word_last  = job_word_last_q;
   end
 
   assign run_valid_o = run_valid_q;
 
   logic unused_bits;
-  assign unused_bits = ^{list_entry_i.check, job_q.count, bound_top_q[8:6]};
+  assign unused_bits = ^{list_entry_i.check, job_q.count, bound_top_q[8:6], sweep_first_q,
+                         candidate_q};
 
   always_comb begin
     info_o          = '0;

@@ -1,5 +1,6 @@
 // ------------------------------------------------------------------------------------------------
 // sched_o_stage.sv : orientation stage of the cell scheduler
+// Specification, section Lane scheduling, builders and normalizer (O stage, Memories)
 // ------------------------------------------------------------------------------------------------
 
 module sched_o_stage
@@ -18,9 +19,9 @@ module sched_o_stage
   output logic           load_done_o,
   output kp_index_t      valid_count_o,
   output logic           done_o,
-  output logic [9:0]     frontier_o,
   output word_index_t    d_word_first_o,
   output word_index_t    d_word_last_o,
+  output row_t           d_row_last_o,
 
   output logic           list_request_o,
   output logic [2:0]     list_buffer_o,
@@ -39,9 +40,6 @@ module sched_o_stage
   output logic [9:0]     first_address_o,
   output kp_index_t      first_data_o,
   input  kp_index_t      first_data_i,
-
-  output logic [9:0]     trig_address_o,
-  input  trig_t          trig_data_i,
 
   output build_run_t     run_o,
   output logic           run_valid_o,
@@ -80,23 +78,13 @@ module sched_o_stage
     STATE_ISSUE_REQUEST,
     STATE_ISSUE_WAIT,
     STATE_ISSUE_ENTRY,
-    STATE_RESULT_COSINE,
-    STATE_RESULT_SINE,
-    STATE_RESULT_TRIG,
-    STATE_RESULT_SCALE,
-    STATE_RESULT_REACH,
-    STATE_RESULT_SPAN,
-    STATE_RESULT_POSITION,
-    STATE_RESULT_ROW,
     STATE_RESULT_READ,
     STATE_RESULT_PUSH,
     STATE_DONE
   } state_e;
 
+  // Keypoint in flight: the bottom row of its orientation window, for the frontier
   typedef struct packed {
-    kp_index_t   index;
-    logic [12:0] y;
-    logic [7:0]  scale;
     row_t        bottom;
   } flight_t;
 
@@ -124,17 +112,13 @@ module sched_o_stage
   logic [1:0]    flight_read_q;
   logic [1:0]    flight_write_q;
   flight_t       flight_head;
+  logic [9:0]    frontier;
 
   orient_result_t result_q;
-  trig_t          cosine_q;
-  trig_t          sine_q;
-  logic signed [23:0] scaled_cosine_q;
-  logic signed [23:0] scaled_sine_q;
-  logic [27:0]    reach_q;
-  logic [12:0]    result_y_q;
-  logic [7:0]     result_scale_q;
-  logic signed [31:0] position_q;
-  row_t           first_row_q;
+
+  // List reads in flight: bit k set k + 1 cycles after a grant, the entry valid at the last bit
+  logic [LIST_READ_LATENCY-1:0] list_shift_q;
+  logic                         list_arriving;
 
   // ----------------------------------------------------------------------------------------------
   // Window rows of a loaded entry: top (4 y16 + 32 - 5 sc) / 64 - 1 - ho and bottom
@@ -161,10 +145,13 @@ module sched_o_stage
   signed_row_t        d_left_q;
   signed_row_t        d_right_q;
   word_index_t        entry_d_right_q;
+  signed_row_t        d_top_q;
+  row_t               entry_d_top_q;
   word_index_t        o_word_min_q;
   word_index_t        o_word_max_q;
   word_index_t        d_word_min_q;
   word_index_t        d_word_max_q;
+  row_t               d_row_max_q;
 
   assign entry_half = orient_half(entry_q.keypoint.scale);
 
@@ -189,6 +176,7 @@ module sched_o_stage
                          - signed_row_t'({1'b0, d_half_q}) - 12'sd1;
       d_right_q       <= d_centre_q + signed_row_t'({1'b0, d_reach_q})
                          + signed_row_t'({1'b0, d_half_q}) - 12'sd1;
+      d_top_q         <= any_angle_top(entry_q.keypoint.y, entry_q.keypoint.scale);
     end
     if (state_q == STATE_LOAD_CLAMP) begin
       entry_top_row_q <= clamp_row(signed_row_t'(edge_top_q >>> 6), FRAME_LINES);
@@ -197,6 +185,7 @@ module sched_o_stage
       entry_right_q   <= 8'(clamp_column(signed_row_t'(edge_right_q >>> 6)) >> 2);
       entry_d_left_q  <= 8'(clamp_column(d_left_q) >> 2);
       entry_d_right_q <= 8'(clamp_column(d_right_q) >> 2);
+      entry_d_top_q   <= clamp_row(d_top_q, FRAME_LINES);
     end
   end
 
@@ -215,40 +204,53 @@ module sched_o_stage
     end
   end
 
+  // O links, the next keypoint of each keypoint's O bucket, for the job of the O stage only
+  logic        link_enable;
+  logic        link_write;
+  kp_index_t   link_address;
+  kp_index_t   link_next;
+  kp_index_t   link_memory_q [1024];
+
+  always_ff @(posedge clk_core_i) begin
+    if (link_enable) begin
+      if (link_write) link_memory_q[link_address] <= bucket_head;
+      link_next <= link_memory_q[link_address];
+    end
+  end
+
   // ----------------------------------------------------------------------------------------------
-  // Frontier: lowest bottom row whose keypoints are not all oriented and listed for the D stage
+  // Frontier: lowest bottom row whose keypoints are not all oriented
   // ----------------------------------------------------------------------------------------------
   assign flight_head = flight_q[flight_read_q];
-  assign frontier_o  = flight_count_q != 3'd0 ? 10'(flight_head.bottom) : bucket_next_q;
+  assign frontier    = flight_count_q != 3'd0 ? 10'(flight_head.bottom) : bucket_next_q;
 
   // Builder row limit, registered: one cycle behind the frontier, which does not fall within a
   // job. At a job's start the run is offered with the new frontier, and the builder requests its
   // first row in the cycle after it takes the run, when the limit has followed.
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) row_limit_o <= 10'(STRIPE_LOOKAHEAD - ORIENT_ROW_SPAN);
-    else row_limit_o <= frontier_o + 10'(STRIPE_LOOKAHEAD - ORIENT_ROW_SPAN);
+    else row_limit_o <= frontier + 10'(STRIPE_LOOKAHEAD - ORIENT_ROW_SPAN);
   end
 
   // ----------------------------------------------------------------------------------------------
   // Memory ports
   // ----------------------------------------------------------------------------------------------
-  logic [9:0] result_trig;
-  assign result_trig = 10'((result_q.angle + 16'd32) >> 6);
-
   always_comb begin
     bucket_enable   = 1'b0;
     bucket_write    = 1'b0;
     bucket_address  = bucket_next_q[8:0];
     bucket_data     = KEYPOINT_NONE;
+    link_enable     = 1'b0;
+    link_write      = 1'b0;
+    link_address    = bucket_head;
     store_enable_o  = 1'b0;
     store_write_o   = 1'b0;
-    store_address_o = {context_q, pop_index_q};
+    store_address_o = {context_q, result_q.index};
     store_data_o    = '0;
     first_enable_o  = 1'b0;
     first_write_o   = 1'b0;
-    first_address_o = {context_q, first_row_q};
-    first_data_o    = result_q.index;
-    trig_address_o  = result_trig;
+    first_address_o = {context_q, entry_d_top_q};
+    first_data_o    = entry_index_q;
 
     case (state_q)
       STATE_CLEAR: begin
@@ -260,47 +262,48 @@ module sched_o_stage
         first_address_o = clear_index_q[9:0];
         first_data_o    = KEYPOINT_NONE;
       end
+      // Load: the O bucket by bottom row and the D list of the any-angle top row
       STATE_LOAD_HEAD: begin
         bucket_enable  = 1'b1;
         bucket_address = bucket_q;
+        first_enable_o = 1'b1;
       end
       STATE_LOAD_PUSH: begin
         bucket_enable      = entry_q.check == 3'd0;
         bucket_write       = 1'b1;
         bucket_address     = bucket_q;
         bucket_data        = entry_index_q;
+        link_enable        = entry_q.check == 3'd0;
+        link_write         = 1'b1;
+        link_address       = entry_index_q;
+        first_enable_o     = entry_q.check == 3'd0;
+        first_write_o      = 1'b1;
         store_enable_o     = entry_q.check == 3'd0;
         store_write_o      = 1'b1;
         store_address_o    = {context_q, entry_index_q};
-        store_data_o.next  = bucket_head;
-        store_data_o.angle = '0;
+        store_data_o.next  = first_data_i;
       end
       STATE_CHOOSE: begin
         bucket_enable = 1'b1;
       end
       STATE_HEAD_READ: begin
-        store_enable_o  = 1'b1;
-        store_address_o = {context_q, bucket_head};
+        link_enable = 1'b1;
       end
       STATE_POP: begin
         bucket_enable = 1'b1;
         bucket_write  = 1'b1;
-        bucket_data   = store_data_i.next;
+        bucket_data   = link_next;
       end
-      STATE_RESULT_SINE: begin
-        trig_address_o = result_trig - 10'd256;
-      end
+      // Result: angle and orientation flag into the store, the D list link kept
       STATE_RESULT_READ: begin
-        first_enable_o = 1'b1;
+        store_enable_o = 1'b1;
       end
       STATE_RESULT_PUSH: begin
-        first_enable_o     = 1'b1;
-        first_write_o      = 1'b1;
-        store_enable_o     = 1'b1;
-        store_write_o      = 1'b1;
-        store_address_o    = {context_q, result_q.index};
-        store_data_o.angle = result_q.angle;
-        store_data_o.next  = first_data_i;
+        store_enable_o        = 1'b1;
+        store_write_o         = 1'b1;
+        store_data_o.oriented = 1'b1;
+        store_data_o.angle    = result_q.angle;
+        store_data_o.next     = store_data_i.next;
       end
       default: ;
     endcase
@@ -317,6 +320,8 @@ module sched_o_stage
                       && 32'(flight_count_q) < FLIGHT_DEPTH && !job_valid_q;
   assign flight_push = state_q == STATE_ISSUE_ENTRY;
   assign flight_pop  = state_q == STATE_RESULT_PUSH;
+
+  assign list_arriving  = list_shift_q[LIST_READ_LATENCY-2];
 
   assign idle_o         = state_q == STATE_IDLE;
   assign list_request_o = state_q == STATE_LOAD_REQUEST || state_q == STATE_ISSUE_REQUEST;
@@ -339,12 +344,14 @@ module sched_o_stage
       o_word_max_q   <= '0;
       d_word_min_q   <= '0;
       d_word_max_q   <= '0;
+      d_row_max_q    <= '0;
       bottom_min_q   <= '0;
       bottom_max_q   <= '0;
       bucket_next_q  <= '0;
       rows_done_q    <= '0;
       rows_open_q    <= '0;
       pop_index_q    <= '0;
+      list_shift_q   <= '0;
       run_valid_q    <= 1'b0;
       job_valid_q    <= 1'b0;
       job_q_out      <= '0;
@@ -357,6 +364,7 @@ module sched_o_stage
     end else begin
       load_done_o <= 1'b0;
       done_o      <= 1'b0;
+      list_shift_q <= {list_shift_q[LIST_READ_LATENCY-2:0], list_grant_i};
 
       // Rows written by the builder and not yet reported done
       case ({row_written_i, row_done_valid_i})
@@ -394,6 +402,7 @@ module sched_o_stage
             o_word_max_q  <= '0;
             d_word_min_q  <= 8'(WORDS_PER_LINE - 1);
             d_word_max_q  <= '0;
+            d_row_max_q   <= '0;
             bottom_min_q  <= row_t'(FRAME_LINES - 1);
             bottom_max_q  <= '0;
             state_q       <= job_i.count == '0 ? STATE_RUN_START : STATE_LOAD_REQUEST;
@@ -404,7 +413,7 @@ module sched_o_stage
         STATE_LOAD_REQUEST: begin
           if (list_grant_i) state_q <= STATE_LOAD_WAIT;
         end
-        STATE_LOAD_WAIT: state_q <= STATE_LOAD_ENTRY;
+        STATE_LOAD_WAIT: if (list_arriving) state_q <= STATE_LOAD_ENTRY;
         STATE_LOAD_ENTRY: begin
           entry_q <= list_entry_i;
           state_q <= STATE_LOAD_EDGES;
@@ -420,6 +429,7 @@ module sched_o_stage
             if (entry_right_q > o_word_max_q) o_word_max_q <= entry_right_q;
             if (entry_d_left_q < d_word_min_q) d_word_min_q <= entry_d_left_q;
             if (entry_d_right_q > d_word_max_q) d_word_max_q <= entry_d_right_q;
+            if (entry_d_top_q > d_row_max_q) d_row_max_q <= entry_d_top_q;
             if (bucket_q < bottom_min_q) bottom_min_q <= bucket_q;
             if (bucket_q > bottom_max_q) bottom_max_q <= bucket_q;
           end
@@ -448,7 +458,7 @@ module sched_o_stage
         STATE_CHOOSE: begin
           if (result_valid_i) begin
             result_q <= result_i;
-            state_q  <= STATE_RESULT_COSINE;
+            state_q  <= STATE_RESULT_READ;
           end else if (bucket_next_q > 10'(bottom_max_q)) begin
             if (flight_count_q == 3'd0 && !job_valid_q) state_q <= STATE_DONE;
           end else begin
@@ -476,29 +486,18 @@ module sched_o_stage
         STATE_ISSUE_REQUEST: begin
           if (list_grant_i) state_q <= STATE_ISSUE_WAIT;
         end
-        STATE_ISSUE_WAIT: state_q <= STATE_ISSUE_ENTRY;
+        STATE_ISSUE_WAIT: if (list_arriving) state_q <= STATE_ISSUE_ENTRY;
         STATE_ISSUE_ENTRY: begin
           job_q_out.index                  <= pop_index_q;
           job_q_out.x                      <= list_entry_i.keypoint.x;
           job_q_out.y                      <= list_entry_i.keypoint.y;
           job_q_out.scale                  <= list_entry_i.keypoint.scale;
           job_valid_q                      <= 1'b1;
-          flight_q[flight_write_q].index  <= pop_index_q;
-          flight_q[flight_write_q].y      <= list_entry_i.keypoint.y;
-          flight_q[flight_write_q].scale  <= list_entry_i.keypoint.scale;
           flight_q[flight_write_q].bottom <= row_t'(bucket_next_q);
           state_q                          <= STATE_CHOOSE;
         end
 
-        // Result: angle into the store, keypoint onto the D list of its first cell row
-        STATE_RESULT_COSINE: state_q <= STATE_RESULT_SINE;
-        STATE_RESULT_SINE:  state_q <= STATE_RESULT_TRIG;
-        STATE_RESULT_TRIG:  state_q <= STATE_RESULT_SCALE;
-        STATE_RESULT_SCALE: state_q <= STATE_RESULT_REACH;
-        STATE_RESULT_REACH:    state_q <= STATE_RESULT_SPAN;
-        STATE_RESULT_SPAN:     state_q <= STATE_RESULT_POSITION;
-        STATE_RESULT_POSITION: state_q <= STATE_RESULT_ROW;
-        STATE_RESULT_ROW:   state_q <= STATE_RESULT_READ;
+        // Result: read the keypoint's store word, then write it back with angle and flag
         STATE_RESULT_READ:  state_q <= STATE_RESULT_PUSH;
         STATE_RESULT_PUSH: begin
           state_q <= STATE_CHOOSE;
@@ -511,29 +510,6 @@ module sched_o_stage
 
         default: state_q <= STATE_IDLE;
       endcase
-    end
-  end
-
-  // First cell row of the result's keypoint: 23 (|sc S| + |sc C|) above the centre
-  always_ff @(posedge clk_core_i) begin
-    if (state_q == STATE_RESULT_COSINE) begin
-      result_y_q     <= flight_head.y;
-      result_scale_q <= flight_head.scale;
-    end
-    if (state_q == STATE_RESULT_SINE) cosine_q <= trig_data_i;
-    if (state_q == STATE_RESULT_TRIG) sine_q <= trig_data_i;
-    if (state_q == STATE_RESULT_SCALE) begin
-      scaled_cosine_q <= 24'($signed({1'b0, result_scale_q}) * cosine_q);
-      scaled_sine_q   <= 24'($signed({1'b0, result_scale_q}) * sine_q);
-    end
-    if (state_q == STATE_RESULT_REACH) reach_q <= cell_reach(scaled_sine_q, scaled_cosine_q);
-    if (state_q == STATE_RESULT_SPAN) reach_q <= times_23(reach_q);
-    if (state_q == STATE_RESULT_POSITION) begin
-      position_q <= grid_base(result_y_q) - $signed({4'd0, reach_q})
-                    - $signed({8'd0, 3'({1'b0, descriptor_half(result_scale_q)} + 3'd1), 21'd0});
-    end
-    if (state_q == STATE_RESULT_ROW) begin
-      first_row_q <= clamp_row(signed_row_t'(position_q >>> 21), FRAME_LINES);
     end
   end
 
@@ -550,10 +526,12 @@ module sched_o_stage
   assign run_valid_o    = run_valid_q;
   assign d_word_first_o = d_word_min_q;
   assign d_word_last_o  = d_word_max_q;
+  assign d_row_last_o   = d_row_max_q;
 
   logic unused_bits;
-  assign unused_bits = ^{store_data_i.angle, job_q.frame, job_q.entries, flight_head.index,
-                         result_q.angle_second, result_q.second_valid, result_q.zero_vector};
+  assign unused_bits = ^{store_data_i.oriented, store_data_i.angle, job_q.frame, job_q.entries,
+                         result_q.angle_second, result_q.second_valid,
+                         result_q.zero_vector};
   assign job_o       = job_q_out;
   assign job_valid_o = job_valid_q;
 

@@ -1,5 +1,6 @@
 // ------------------------------------------------------------------------------------------------
 // sched_pkg.sv : lane-internal types and row bounds
+// Specification, section Lane scheduling, builders and normalizer (Row bounds, Memories)
 // ------------------------------------------------------------------------------------------------
 
 package sched_pkg;
@@ -12,7 +13,6 @@ package sched_pkg;
   // Largest bottom minus top corner row over every scale code, angle and 1/16 pixel offset
   localparam int ORIENT_ROW_SPAN    = 41;   // orientation window
   localparam int CELL_ROW_SPAN      = 38;   // one descriptor cell
-  localparam int ORIENT_TO_FIRST    = 69;   // orientation bottom row minus first cell top row
   localparam int CELL_TOP_SPREAD    = 60;   // cell top row minus the keypoint's first top row
   localparam int KEYPOINT_ROW_SPAN  = 98;   // last cell bottom row minus first cell top row
 
@@ -65,8 +65,10 @@ package sched_pkg;
     partial_slot_t slot;
   } slot_link_t;
 
-  // Store word of keypoint {context, index}: angle and the next keypoint of its list
+  // Store word of keypoint {context, index}: orientation done, angle and the next keypoint of
+  // its D list or of the deferred list
   typedef struct packed {
+    logic      oriented;
     angle_t    angle;
     kp_index_t next;
   } store_word_t;
@@ -107,6 +109,14 @@ package sched_pkg;
   // from above and gives the exact ceiling for every scale code 76..180.
   function automatic logic [5:0] descriptor_reach(input logic [7:0] scale);
     return 6'(((20'(scale) << 10) + (20'(scale) << 4) + 20'(scale) + 20'd4095) >> 12);
+  endfunction
+
+  // Top row of a descriptor at any angle, c - r - 1 - hd with c = (y16 + 8) >> 4 and r of
+  // descriptor_reach, before clamping; never below the keypoint's first row at any angle
+  function automatic signed_row_t any_angle_top(input logic [12:0] y, input logic [7:0] scale);
+    return signed_row_t'({1'b0, 10'((14'(y) + 14'd8) >> 4)})
+           - signed_row_t'({1'b0, descriptor_reach(scale)})
+           - signed_row_t'({1'b0, descriptor_half(scale)}) - 12'sd1;
   endfunction
 
   function automatic column_t clamp_column(input signed_row_t value);

@@ -20,7 +20,7 @@ Module                   Function
 ``sched_o_stage``        list load, O buckets, orientation jobs and results
 ``sched_d_stage``        sweeps, admission, cell expansion, top counters, pipe dispatch
 ``sched_trig_table``     cosine table, two read ports
-``sched_dual_ram``       true dual-port block RAM of the store and the first-row lists
+``sched_dual_ram``       true dual-port block RAM of the store and the D list heads
 ``sched_pkg``            lane types, row bounds
 ``stripe_builder``       row fetch and integration, two per lane (O and D)
 ``partial_store``        cell results of the partial descriptors
@@ -98,7 +98,6 @@ Bound                                                 Rows   Use
 ====================================================  =====  ==================================
 orientation window, bottom minus top row              41     O builder lead, 2 rows
 cell, bottom minus top row                            38     D builder lead, 5 rows
-orientation bottom row minus first cell row           69     D stage behind the O stage
 cell top row minus the keypoint's first row           60     top counters, modulo 64
 last cell bottom row minus the keypoint's first row   98     cell buckets, modulo 128
 ====================================================  =====  ==================================
@@ -108,6 +107,14 @@ The columns of a descriptor at any angle lie within ``c -+ (r + 1) - 1 -+ hd``, 
 ``ceil(23 sc M / 2^21)`` for the largest ``|C| + |S|`` of the table, ``M = 23,170``. The same
 run of ``tb/lane/row_bounds.py`` checks that this bound is never narrower than a window. It is
 up to 15 columns wider at the angles where ``|C| + |S|`` is smallest.
+
+The rows of a descriptor at any angle start at its any-angle top row ``c - r - 1 - hd``, with
+``c = (y16 + 8) >> 4`` and ``r`` as above (``any_angle_top`` of ``sched_pkg``). The O stage
+lists a keypoint for the D stage by this row, clamped to the frame. The same run checks, for
+every scale code, every rotation step and every position ``y16`` of a 480-row frame
+(825,753,600 cases), that the clamped row is never below the clamped first row; it is up to 14
+rows above it. With the row moved one row down (``--top-offset 1``) the check fails in
+72,239,228 cases.
 
 A row of a stripe is written only when no job still to run or in flight reads the row 44
 rows above it, and a job is issued only after the datapath's ``row_done`` of its bottom row.
@@ -135,20 +142,21 @@ above that is written after its read was issued (hulls of one or two words) is t
 output registers.
 
 Each run fetches one column hull, the words of the union of the windows it serves. An O run
-covers the orientation windows of the job. A D run of the first sweep covers the job's
-descriptors at any angle, by the column bound of section Row bounds, and a D run of a later
-sweep covers the keypoints deferred to that sweep. A window clamped at the left edge makes the
+covers the orientation windows of the job. A D run of any sweep covers the job's descriptors at
+any angle, by the column bound of section Row bounds. A window clamped at the left edge makes the
 hull start at word 0, so its origin is column -1 as the algorithm requires.
 
 O stage
 -------
 
-The O stage loads the job's list, one entry in about 8 cycles. For each valid entry it computes
-the orientation window's top and bottom rows, clamped to the frame, and links the keypoint into
-an O bucket by its bottom row. A run then builds rows from the smallest top row to the largest
-bottom row. The stage walks the buckets in row order. A bucket's keypoints are issued as
-``orient_job_t`` (position and scale read again from the list buffer) once the O datapath has
-reported its row done, with at most four jobs in flight.
+The O stage loads the job's list, one entry in ``6 + LIST_READ_LATENCY`` cycles. For each valid
+entry it computes the orientation window's top and bottom rows, clamped to the frame, and links
+the keypoint into an O bucket by its bottom row, through the O links. It also links the
+keypoint into the D list of its any-angle top row (section Row bounds), one list per context
+and row, and writes its store word with the orientation flag clear. A run then builds rows
+from the smallest top row to the largest bottom row. The stage walks the buckets in row order.
+A bucket's keypoints are issued as ``orient_job_t`` (position and scale read again from the
+list buffer) once the O datapath has reported its row done, with at most four jobs in flight.
 
 The frontier ``F`` is the bottom row of the oldest keypoint in flight, or the next bucket row
 when none is in flight. Every keypoint not yet oriented has its bottom row at ``F`` or below it
@@ -157,56 +165,86 @@ in the frame, so its window starts at ``F - 41`` or lower. The O builder's row l
 ``F + 2`` of the cycle before. ``F`` does not fall within a job, so the registered limit is
 never above the current one. ``F`` falls at the start of a job, in the cycle the run is
 offered, and the builder requests its first row in the cycle after it takes the run, when the
-limit has followed.
+limit has followed. ``F`` is used by the O builder only.
 
-For each result, in job order, the stage looks up the cosine and sine of the angle (Descriptor
-step 2), forms ``sc C`` and ``sc S`` with two multipliers, computes the keypoint's first row and
-writes the angle into the keypoint store. It links the keypoint into the D list of its first
-row, one list per context and row. The result is taken when this is done, about 12 cycles after
-it is offered.
+For each result, in job order, the stage reads the keypoint's store word and writes it back
+with the angle and the orientation flag set, keeping its D list link. The result is taken in
+the write, two cycles after the stage turns to it.
 
 D stage
 -------
 
-The D stage runs sweeps. A sweep moves a top row ``t`` down the frame from row 0. In the first
-sweep the keypoints admitted at ``t`` are those of the D list of row ``t``. The stage waits at
-``t`` until ``t + 70 <= F`` while the job's O stage is running, so that every keypoint whose
-first row is ``t`` has been listed. Later sweeps take the keypoints deferred by the previous
-sweep, which are kept in one list in first-row order.
+The D stage runs sweeps. A sweep moves a top row ``t`` down the frame from row 0. The
+keypoints at ``t`` are those of the D list of row ``t``: those whose any-angle top row is ``t``,
+those relinked to ``t`` and those left at ``t`` by the previous sweep. While a partial slot is
+free, the stage takes them one at a time from the list's head. It reads the head's orientation
+flag from the store, in a cycle in which the O stage does not use the store. While the flag
+is clear it turns to its other operations and reads the flag again when it comes back to the
+list. Once the flag is set it loads the keypoint, computes its first row ``f`` from the angle
+and takes it off the list. If ``f = t`` the keypoint is admitted. If ``f > t`` it is relinked
+at the head of the D list of row ``f``. ``f`` is never above the any-angle top row, so ``t``
+has not passed ``f``. When no slot is free, the rest of the list stays where it is for the next
+sweep, with no flag read, so a keypoint waits on its orientation only when a slot is free for
+it. Every sweep works the same way. A keypoint left at ``t`` has its first row at ``t`` or
+below, so the next sweep finds it in time.
 
-Admission takes a free partial slot (192, fresh numbers first, then freed ones). The stage
-reads the keypoint's position and scale from the list buffer and its angle from the store,
-looks up ``C`` and ``S``, and computes the top and bottom rows of the 16 cells from the extreme
-offsets ``(10 ic - 15) sc S + (10 jc - 15) sc C +- 8 (|sc S| + |sc C|)``. Each cell's top row
-counts up a counter of open cells (modulo 64). Cells whose bottom row is already built go to
-the issue queue at once, and the slot is linked into a cell bucket (modulo 128) by the lowest
-bottom row of its remaining cells. A keypoint for which no slot is free is deferred to the next
-sweep. The first admission of a run starts the D builder at row ``t`` with a fresh origin.
+Admission takes a free partial slot (192, fresh numbers first, then freed ones). The stage reads
+the keypoint's position and scale from the list buffer and its angle from the store, looks up
+``C`` and ``S``, and computes the top and bottom rows of the 16 cells from the extreme offsets
+``(10 ic - 15) sc S + (10 jc - 15) sc C +- 8 (|sc S| + |sc C|)``. Each cell's top row counts up
+a counter of open cells (modulo 64). Cells whose bottom row is already built go to the issue
+queue at once, and the slot is linked into a cell bucket (modulo 128) by the lowest bottom row
+of its remaining cells. The first admission of a run starts the D builder at row ``t`` with a
+fresh origin.
 
 A bucket pointer follows the rows reported done. When it reaches a slot's bucket, the slot is
 expanded again: its cells are recomputed, those whose bottom row has been built since its last
 expansion are queued, and the slot is relinked by the lowest remaining bottom row. Expansions
 take priority over admissions, and either one starts only while the issue queue (32 cells) has
-room for 16. A keypoint load takes 11 cycles and the 16 cells 19.
+room for 16. A keypoint load takes ``9 + LIST_READ_LATENCY`` cycles and the 16 cells 19. A
+relink takes three cycles after the load, a flag read that finds the flag clear six cycles from
+the choice, and leaving a list four.
 
 The queue feeds the two pipes. A cell goes to the pipe with fewer cells accepted or waiting,
 pipe 1 on a tie, with at most four a pipe. When a cell's result is taken by the partial store,
-its top row's counter counts down. The top row ``t`` advances when its counter is 0 and no
-keypoint remains to be admitted at ``t``. The D builder's row limit is ``t + 43``, registered,
-so the builder sees ``t + 43`` of the cycle before. ``t`` moves up one row at a time within a
-sweep, so the registered limit is never above the current one and at most one row below it.
-``t`` falls only at the start of a sweep or a job, when the builder has no run, and the next run
-is offered two cycles later at the earliest. When no cell is open and the builder has not
-reached ``t``, the run is stopped and the next admission starts a new run at its own row, so
-rows without windows are skipped.
+its top row's counter counts down. The top row ``t`` advances when its counter is 0 and the D
+list of row ``t`` is empty or left for the next sweep. The lists are read down to the last row
+that holds one: the largest any-angle top row of the job, which the O stage hands over with the
+job, or a lower row that a relink went to. Past that row, or once every keypoint is admitted,
+``t`` follows its counters alone. The D builder's row limit is ``t + 43``, registered, so the
+builder sees ``t + 43`` of the cycle before. ``t`` moves up one row at a time within a sweep, so
+the registered limit is never above the current one and at most one row below it. ``t`` falls
+only at the start of a sweep or a job, when the builder has no run, and the next run is offered
+two cycles later at the earliest. When no cell is open and the builder has not reached ``t``,
+the run is stopped and the next admission starts a new run at its own row, so rows without
+windows are skipped.
 
 A pipe's job register whose job was taken, or that holds none, loads the queue head in every
 cycle, so ``cell_job_o`` may change while its valid bit is low.
 
-A sweep ends when every keypoint of the sweep has been admitted or deferred and every admitted
-cell is done. The builder is then stopped. If keypoints were deferred, the next sweep starts at
-row 0 and restarts the integral at its first admission. Otherwise the stage waits for the last
-record and sends LIST_DONE.
+A sweep ends when every keypoint has been admitted or the last list has been read, and every
+admitted cell is done. The builder is then stopped. If a list was left, the next sweep starts
+at row 0 and restarts the integral at its first admission. Otherwise the stage waits for the
+last record and for the end of the job's O stage, and sends LIST_DONE.
+
+The wait on a flag can not close a cycle with the O stage, because the O stage never waits on
+the D stage within a job:
+
+* The D stage waits only on keypoints of its own job. That job's list is loaded, so the O
+  stage is orienting it or has finished it, and later jobs go to the other context.
+* The O stage's load, issue and result steps use port A of the store and of the D list heads,
+  its own O buckets and O links, its own builder and fetch port, and the O datapath. Issue
+  waits only on the O builder's rows done and on its four jobs in flight, which the O datapath
+  returns in order; a result is taken by the O stage alone. The list port alternates between
+  the stages, so an O read waits for one D read at most.
+* The O stage takes a new job only when a context is free, which waits on the D stage of the
+  job two back. That D stage waits only on its own O stage, which has finished.
+
+So every flag the D stage waits on is set, in the O stage's bottom-row order. The D stage
+waits on a flag only with a free slot, and only an admission takes one. While it waits,
+the D stage still answers record information, expands slots and retires cells, so the
+normalizer and the pipes drain. No open cell has its top row above ``t``, so the D builder's
+rows up to ``t + 43`` are never held by the stripe-write rule of section Row bounds.
 
 Memories
 --------
@@ -216,15 +254,24 @@ The scheduler's memories are listed below.
 ==========================  ============  =======  ============================================
 Memory                      Size          Type     Content
 ==========================  ============  =======  ============================================
-keypoint store              2048 x 26     3 EBR    angle and list link, per context and entry
-first-row lists             1024 x 10     1 EBR    D list heads, per context and row
+keypoint store              2048 x 27     3 EBR    orientation flag, angle and D list link, per
+                                                   context and entry
+D list heads                1024 x 10     1 EBR    per context and row
 O buckets                   512 x 10      1 EBR    O list heads by bottom row
+O links                     1024 x 10     1 EBR    next keypoint of an O bucket, O stage's job
 cosine table                1024 x 16     1 EBR    ``C(t)``, two read ports
 slot memory                 512 x 29      1 EBR    slot words and freed slots
 cell bucket heads           128 x 9       LUT RAM  slot lists by bottom row
 top counters                64 x 10       LUT RAM  open cells by top row
 issue queue                 32 x 85       LUT RAM  cell jobs with their top rows
 ==========================  ============  =======  ============================================
+
+The store and the D list heads are true dual-port block RAM, port A for the O stage and port
+B for the D stage. The O stage writes the store words of its job's keypoints at load and at
+their results. The D stage writes a store word only once its orientation flag is set, which is
+after the O stage's last access to it, and reads a flag only in a cycle without an O access.
+The O stage writes the D list heads only at load, of the context the D stage has not yet
+started. So no word is addressed from both ports in one cycle.
 
 The slot memory holds one word for each of slots 0 to 255 and, at addresses 256 to 511, the list
 of slots freed by the normalizer. Its read is registered and serves one request a cycle. The
@@ -337,15 +384,15 @@ it. Words of requests made before the reset arrive with the old epoch and are dr
 What is built
 -------------
 
-The lane above is built with one column hull for every run, from the extents of the job or of
-the deferred keypoints. Several hull segments a row, which section Budgets requires for
-windows that tile every row, are not built, nor are the arbiter's status bits of section
-Budgets (D stage waiting on an orientation, pipes starved), which ``surf_lane`` has no ports
-for. The partial store and the scheduler take their slot count from ``PARTIAL_SLOTS``. They
-are built and tested with 192 slots. The slot counters and lists are sized for 256 as well,
-which has not been simulated. Second descriptors (release 2) are not built: the orientation
-engine's second angle is not stored, and ``secondary_enable_i`` is not used. A keypoint that
-finds no free slot is deferred at once, so the stage never waits for a slot to be freed.
+The lane above is built with one column hull for every run, from the extents of the job. Several
+hull segments a row, which section Budgets requires for windows that tile every row, are not
+built, nor are the arbiter's status bits of section Budgets (D stage waiting on an orientation,
+pipes starved), which ``surf_lane`` has no ports for. The partial store and the scheduler take
+their slot count from ``PARTIAL_SLOTS``. They are built and tested with 192 slots. The slot
+counters and lists are sized for 256 as well, which has not been simulated. Second descriptors
+(release 2) are not built: the orientation engine's second angle is not stored, and
+``secondary_enable_i`` is not used. A D list whose head finds no free slot is left for the next
+sweep at once, so the stage never waits for a slot to be freed.
 
 Verification
 ------------

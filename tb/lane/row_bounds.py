@@ -3,11 +3,16 @@
 # ------------------------------------------------------------------------------------------------
 """Row bounds that the cell scheduler relies on, enumerated over every scale code 76..180,
 every rotation step t (0..1023) and every 1/16 pixel row offset, and compared with the
-constants of ``rtl/sched_pkg.sv``.
+constants of ``rtl/sched_pkg.sv``. The any-angle top row, by which the O stage lists a
+keypoint for the D stage, is checked against the first row at every angle for every position
+``y16`` of the frame, after clamping as the scheduler clamps both.
 
 Usage::
 
-    python3 tb/lane/row_bounds.py [--package rtl/sched_pkg.sv]
+    python3 tb/lane/row_bounds.py [--package rtl/sched_pkg.sv] [--top-offset N]
+
+``--top-offset N`` moves the any-angle top row N rows down, a bad bound that the check must
+reject.
 
 Rows are corner rows before clamping: an orientation window reads ``T = vmin - 1 - ho`` to
 ``B = vmax - 1 + ho``, a cell ``T_c`` to ``B_c`` from the extreme offsets of its 81 samples,
@@ -75,7 +80,6 @@ def enumerate_bounds() -> dict[str, int]:
     return {
         "ORIENT_ROW_SPAN": int((orient_bottom - orient_top).max()),
         "CELL_ROW_SPAN": int((bottoms - tops).max()),
-        "ORIENT_TO_FIRST": int((orient_bottom - first).max()),
         "CELL_TOP_SPREAD": int((tops - first).max()),
         "KEYPOINT_ROW_SPAN": int((bottoms.max(axis=0) - first).max()),
         "first_row_formula": int(np.abs(first - first_closed).max()),
@@ -84,6 +88,38 @@ def enumerate_bounds() -> dict[str, int]:
         "column_bound_slack": int(max((exact_left - bound_left).max(),
                                       (bound_right - exact_right).max())),
     }
+
+
+def any_angle_top(y16: np.ndarray, scale: np.ndarray, offset: int = 0) -> np.ndarray:
+    """Top row of a descriptor at any angle before clamping, ``c - r - 1 - hd`` with
+    ``c = (y16 + 8) >> 4`` and ``r = (1,041 sc + 4,095) >> 12``, as ``any_angle_top`` of
+    ``sched_pkg`` (section Row bounds). ``offset`` moves it down, for the failing case."""
+    reach_pixels = (scale * 1041 + 4095) >> 12
+    half = (scale + 32) >> 6
+    return ((y16 + 8) >> 4) - reach_pixels - 1 - half + offset
+
+
+def check_any_angle_top(lines: int, offset: int = 0) -> tuple[int, int, int]:
+    """Every scale code 76..180, every rotation step and every position ``y16`` of a frame of
+    ``lines`` rows: the clamped any-angle top row against the clamped first row. Returns the
+    count of (scale, step, position) cases where the bound is below the first row (must be
+    0), the largest first row minus bound before clamping, and the cases checked."""
+    step = np.arange(1024, dtype=np.int64)
+    magnitude = np.abs(bitexact.COSINE_TABLE[step]) + np.abs(bitexact.SINE_TABLE[step])
+    y16 = np.arange(lines * 16, dtype=np.int64)[:, None]
+    base = y16 * (1 << 17) + (1 << 20)
+    below = 0
+    slack = -(1 << 30)
+    cases = 0
+    for scale in range(76, 181):
+        reach = scale * magnitude[None, :]
+        half = (scale + 32) >> 6
+        first = ((base - 23 * reach) >> 21) - 1 - half
+        bound = any_angle_top(y16, np.int64(scale), offset)
+        below += int((np.clip(bound, 0, lines - 1) > np.clip(first, 0, lines - 1)).sum())
+        slack = max(slack, int((first - bound).max()))
+        cases += first.size
+    return below, slack, cases
 
 
 def package_constants(path: pathlib.Path) -> dict[str, int]:
@@ -98,13 +134,14 @@ def main(argv: list[str] | None = None) -> int:
     root = pathlib.Path(__file__).resolve().parents[2]
     parser = argparse.ArgumentParser(description="scheduler row bounds")
     parser.add_argument("--package", type=pathlib.Path, default=root / "rtl" / "sched_pkg.sv")
+    parser.add_argument("--lines", type=int, default=480)
+    parser.add_argument("--top-offset", type=int, default=0)
     args = parser.parse_args(argv)
 
     bounds = enumerate_bounds()
     constants = package_constants(args.package)
     passed = failed = 0
-    for name in ("ORIENT_ROW_SPAN", "CELL_ROW_SPAN", "ORIENT_TO_FIRST", "CELL_TOP_SPREAD",
-                 "KEYPOINT_ROW_SPAN"):
+    for name in ("ORIENT_ROW_SPAN", "CELL_ROW_SPAN", "CELL_TOP_SPREAD", "KEYPOINT_ROW_SPAN"):
         if constants.get(name) == bounds[name]:
             passed += 1
         else:
@@ -120,6 +157,13 @@ def main(argv: list[str] | None = None) -> int:
     else:
         failed += 1
         print("descriptor column bound narrower than a window")
+    below, slack, cases = check_any_angle_top(args.lines, args.top_offset)
+    bounds["any_angle_top_slack"] = slack
+    if below == 0:
+        passed += 1
+    else:
+        failed += 1
+        print(f"any-angle top row below the first row in {below} of {cases} cases")
     stripe = 44
     checks = [
         ("orientation window fits the stripe", bounds["ORIENT_ROW_SPAN"] + 1 <= stripe),

@@ -48,4 +48,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_
   -GFRAME_LINES="$lines" "${defines[@]}" "${includes[@]}" --Mdir "$obj" -o tb_surf_lane \
   "${rtl[@]}" "$root/tb/lane/tb_surf_lane.sv" > "$build/verilator_$lines.log" 2>&1 \
   || { tail -40 "$build/verilator_$lines.log"; echo "0 passed, 1 failed"; exit 1; }
-"$obj/tb_surf_lane" +vectors="$vectors" +jobs="$jobs" +seed="$seed" "$@"
+log="$build/run_${lines}_${keypoints}_${jobs}_${layout}_${seed}.log"
+"$obj/tb_surf_lane" +vectors="$vectors" +jobs="$jobs" +seed="$seed" "$@" | tee "$log"
+# The run passes only when its last summary line reports no failed check
+grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1 | grep -q ' 0 failed$'

@@ -13,4 +13,6 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_
   "$root/rtl/stripe_builder.sv" "$root/tb/lane/tb_stripe_builder.sv" \
   > "$build/verilator_builder.log" 2>&1 \
   || { tail -40 "$build/verilator_builder.log"; echo "0 passed, 1 failed"; exit 1; }
-"$obj/tb_stripe_builder" "$@"
+"$obj/tb_stripe_builder" "$@" | tee "$build/run_builder.log"
+# The run passes only when its last summary line reports no failed check
+grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run_builder.log" | tail -n 1 | grep -q ' 0 failed$'
