@@ -3,12 +3,13 @@
 // ------------------------------------------------------------------------------------------------
 
 // Specification, section Host link. Each list buffer is free, filling (list parser), waiting,
-// running in a lane, or aborting. The oldest waiting job whose frame is committed goes to the
-// first ready lane, which takes it only while the slot flags of the offer cycle show the frame
-// committed. A lane reset turns the lane's running jobs into aborting ones: once the
-// lane's committed packets have left, the abort scan sends an ABORTED record for every valid
-// entry without a record mark, then the LIST_DONE, releases the job to the ring manager and
-// frees the buffer. A waiting job whose frame fails gets the same treatment with FRAME_NA.
+// running in a lane, or aborting. The oldest waiting job whose frame is committed goes to the first
+// ready lane. The offer is registered, and its valid is set for a cycle only if the slot flags of
+// the cycle before show the frame committed through it. A lane reset turns the lane's running jobs
+// into aborting ones: once the lane's committed packets have left, the abort scan sends an ABORTED
+// record for every valid entry without a record mark, then the LIST_DONE, releases the job to the
+// ring manager and frees the buffer. A waiting job whose frame fails gets the same treatment with
+// FRAME_NA.
 //
 // The record marks and the LIST_DONE of each running job are taken from the lane packets as
 // they complete in the staging FIFO, which is exactly what will reach the host; a lane's own
@@ -160,10 +161,11 @@ module dispatcher
   buffer_t              look_q;
   logic                 look_ready;
   logic                 look_failed;
-  logic [LANES-1:0]     offer_q;
+  logic [LANES-1:0]     offer_q;           // lane the job is offered to
+  logic [LANES-1:0]     offer_valid_q;     // lane_job_valid_o
   buffer_t              offer_buffer_q;
   lane_job_t            offer_job_q;       // job of offer_buffer_q
-  logic                 offer_committed;   // its slot flags in this cycle
+  logic                 offer_committed;   // its frame committed in this cycle and the next
   logic                 offer_lost;        // offered, frame no longer committed
 
   always_comb begin
@@ -223,17 +225,17 @@ module dispatcher
   lane_job_t             job_read;          // job memory output
   logic                  offer_load;
 
-  // The looked-up flags may be several cycles old, so a lane takes the job only while the flags
-  // of this cycle show its frame committed. An offer whose frame is no longer committed is
-  // withdrawn and the job made ineligible until the lookup reaches it again.
-  assign accept     = offer_q & lane_job_ready_i & ~lane_reset_i & ~blocked_q
-                      & {LANES{offer_committed}};
+  // The looked-up flags may be several cycles old, so the valid of the offer is set for the next
+  // cycle only while the flag of this cycle shows the frame committed through that cycle. An
+  // offer whose frame is no longer committed is withdrawn, and the job is not eligible until the
+  // lookup reaches it again. The ring manager changes no committed slot without lowering its
+  // flag a cycle before, so a lane never takes a job on a failed slot.
+  assign accept     = offer_valid_q & lane_job_ready_i & ~lane_reset_i & ~blocked_q;
   assign offer_lost = (offer_q != '0) && !offer_committed;
 
   for (genvar l = 0; l < int'(LANES); l++) begin : g_lane_out
     assign lane_job_o[l]       = offer_job_q;
-    assign lane_job_valid_o[l] = offer_q[l] && !lane_reset_i[l] && !blocked_q[l]
-                                 && offer_committed;
+    assign lane_job_valid_o[l] = offer_valid_q[l];
   end
 
   always_comb begin
@@ -263,6 +265,7 @@ module dispatcher
   logic         scan_packet_ready;
   lane_job_t    scan_job;
   status_e      scan_status;
+  logic         scan_frame_na_q;
   logic [31:0]  scan_data;
 
   // buffers ready for the scan, one cycle late: a lane abort waits for the guard time and for
@@ -294,8 +297,8 @@ module dispatcher
 
   assign scan_job    = scan_job_q;
   always_comb begin
-    if (frame_na_q[scan_buffer_q]) scan_status = STATUS_FRAME_NA;
-    else                           scan_status = STATUS_ABORTED;
+    if (scan_frame_na_q) scan_status = STATUS_FRAME_NA;
+    else                 scan_status = STATUS_ABORTED;
   end
 
   always_comb begin
@@ -347,6 +350,7 @@ module dispatcher
       scan_word_q     <= '0;
       scan_keypoint_q <= '0;
       scan_job_q      <= '0;
+      scan_frame_na_q <= 1'b0;
     end else begin
       unique case (scan_state_q)
         SCAN_IDLE: begin
@@ -357,7 +361,8 @@ module dispatcher
           end
         end
         SCAN_START: begin
-          scan_job_q <= job_read;
+          scan_job_q      <= job_read;
+          scan_frame_na_q <= frame_na_q[scan_buffer_q];
           if (finished_q[scan_buffer_q]) scan_state_q <= SCAN_RELEASE;
           else                           scan_state_q <= SCAN_READ;
         end
@@ -444,9 +449,48 @@ module dispatcher
     stream_word_t word;
     logic         take;
     buffer_t      record_buffer;
+    frame_t       frame_d;
+    camera_t      camera_d;
+    frame_t       word_frame;
+    camera_t      word_camera;
+    logic         load_frame;
+    logic         load_camera;
+    logic [LIST_BUFFERS-1:0] frame_equal_q;    // job_frame_q[b] == frame_q, retimed
+    logic [LIST_BUFFERS-1:0] camera_equal_q;   // job_camera_q[b] == camera_q, retimed
 
     assign word = lane_packet_i[l];
     assign take = lane_packet_valid_i[l] && lane_packet_ready_o[l] && !blocked_q[l];
+
+    // Next camera and frame of the packet. The comparisons with the buffer table are made on
+    // the next values of both sides, so that the match starts from registers; every pair is
+    // compared and the late take and job selects pick the result.
+    assign word_frame  = record_q ? word.data[31:16] : word.data[15:0];
+    assign word_camera = (position_q == 5'd0) ? word.data[17:16] : word.data[1:0];
+    assign load_frame  = take && (position_q == 5'd1);
+    assign load_camera = take && ((position_q == 5'd0) || (position_q == 5'd2 && record_q));
+    assign frame_d     = load_frame ? word_frame : frame_q;
+    assign camera_d    = load_camera ? word_camera : camera_q;
+
+    always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+      if (!rst_core_n_i) begin
+        frame_equal_q  <= '1;
+        camera_equal_q <= '1;
+      end else begin
+        for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
+          if (job_take && job_i.list_buffer == buffer_t'(b)) begin
+            frame_equal_q[b]  <= load_frame ? (job_i.frame == word_frame)
+                                            : (job_i.frame == frame_q);
+            camera_equal_q[b] <= load_camera ? (job_i.camera == word_camera)
+                                             : (job_i.camera == camera_q);
+          end else begin
+            frame_equal_q[b]  <= load_frame ? (job_frame_q[b] == word_frame)
+                                            : (job_frame_q[b] == frame_q);
+            camera_equal_q[b] <= load_camera ? (job_camera_q[b] == word_camera)
+                                             : (job_camera_q[b] == camera_q);
+          end
+        end
+      end
+    end
 
     // The lane's job of the packet: camera and frame tell its two jobs apart. A RECORD is
     // matched at its last word, a LIST_DONE in the cycle after its last word, both on the
@@ -458,7 +502,7 @@ module dispatcher
         job_match[l][b] = ((state_q[b] == BUFFER_RUNNING)
                            || (state_q[b] == BUFFER_ABORTING && in_lane_q[b]))
                           && (lane_q[b] == 1'(l))
-                          && (job_camera_q[b] == camera_q) && (job_frame_q[b] == frame_q);
+                          && camera_equal_q[b] && frame_equal_q[b];
         if (job_match[l][b]) record_buffer = buffer_t'(b);
       end
     end
@@ -478,15 +522,12 @@ module dispatcher
         mark_index_q  <= '0;
       end else begin
         // header, frame, camera and list index of RECORD and LIST_DONE packets
+        camera_q <= camera_d;
+        frame_q  <= frame_d;
         if (take) begin
           if (word.last)                  position_q <= '0;
           else if (position_q != 5'd31)   position_q <= position_q + 1'b1;
-          if (position_q == 5'd0) begin
-            record_q <= (word.data[31:24] == PACKET_RECORD);
-            camera_q <= word.data[17:16];
-          end
-          if (position_q == 5'd1) frame_q <= record_q ? word.data[31:16] : word.data[15:0];
-          if (position_q == 5'd2 && record_q) camera_q <= word.data[1:0];
+          if (position_q == 5'd0) record_q <= (word.data[31:24] == PACKET_RECORD);
           if (position_q == 5'd4 && record_q) index_q  <= word.data[25:16];
         end
         if (lane_reset_i[l]) position_q <= '0;
@@ -544,6 +585,7 @@ module dispatcher
       oldest_valid_q  <= 1'b0;
       oldest_buffer_q <= '0;
       offer_q         <= '0;
+      offer_valid_q   <= '0;
       list_done_seen_q <= '0;
       offer_buffer_q  <= '0;
       blocked_q       <= '0;
@@ -576,7 +618,10 @@ module dispatcher
         end
       end
 
-      // offer the oldest eligible job to the first ready lane
+      // offer the oldest eligible job to the first ready lane; the valid follows the offer a cycle
+      // later and stays only while the slot flag shows the frame committed
+      offer_valid_q <= offer_q & ~lane_reset_i & ~blocked_q
+                       & {LANES{offer_committed && !(|accept) && !failing[offer_buffer_q]}};
       if (|accept) begin
         state_q[offer_buffer_q] <= BUFFER_RUNNING;
         lane_q[offer_buffer_q]  <= accept[1];
@@ -688,8 +733,8 @@ module dispatcher
 
   // ----------------------------------------------------------------------------------------------
   // List latency, one report a cycle. Each report keeps the time of its event and the entry of
-  // its list end in the end memory, and one subtractor takes the difference as the report is
-  // served, the parser's first. A buffer takes no new job while a report is pending
+  // its list end in the end memory, and one subtractor takes the difference in the cycle after
+  // the report is served, the parser's first. A buffer takes no new job while a report is pending
   // (job_ready_o), so its end time stays in place until then, and the parser ends its next
   // list at least four cycles after its last.
   // ----------------------------------------------------------------------------------------------
@@ -703,6 +748,9 @@ module dispatcher
   logic [LATENCY_SOURCES-1:0] serve_one;
   logic                       latency_valid_q;
   timestamp_t                 latency_q;
+  logic                       serve_valid_q;     // the report served, one cycle before its
+  timestamp_t                 serve_time_q;      // subtraction
+  timestamp_t                 serve_end_q;
 
   always_comb begin
     latency_fire[0] = parser_done_i;
@@ -731,15 +779,21 @@ module dispatcher
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
       latency_pending_q <= '0;
+      serve_valid_q     <= 1'b0;
       latency_valid_q   <= 1'b0;
     end else begin
-      latency_valid_q   <= latency_serve_valid;
+      serve_valid_q     <= latency_serve_valid;
+      latency_valid_q   <= serve_valid_q;
       latency_pending_q <= (latency_pending_q & ~serve_one) | latency_fire;
     end
   end
 
   always_ff @(posedge clk_core_i) begin
-    if (latency_serve_valid) latency_q <= serve_time - end_memory_q[serve_buffer];
+    if (latency_serve_valid) begin
+      serve_time_q <= serve_time;
+      serve_end_q  <= end_memory_q[serve_buffer];
+    end
+    if (serve_valid_q) latency_q <= serve_time_q - serve_end_q;
     for (int s = 0; s < int'(LATENCY_SOURCES); s++) begin
       if (latency_fire[s]) begin
         fire_time_q[s]   <= time_i;

@@ -348,6 +348,39 @@ module host_link
   // ----------------------------------------------------------------------------------------------
   // Core side
   // ----------------------------------------------------------------------------------------------
+
+  // status and event pulses of the other units, registered once on entry
+  host_status_t         status_q;
+  logic [CAMERAS-1:0]   lost_line_q;
+  logic [CAMERAS-1:0]   camera_dropped_q;
+  logic [CAMERAS-1:0]   camera_rejoined_q;
+  logic [CAMERAS-1:0]   frame_aborted_q;
+  frame_t [CAMERAS-1:0] frame_aborted_frame_q;
+  logic [CAMERAS-1:0]   frame_dropped_q;
+  frame_t [CAMERAS-1:0] frame_dropped_frame_q;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      lost_line_q       <= '0;
+      camera_dropped_q  <= '0;
+      camera_rejoined_q <= '0;
+      frame_aborted_q   <= '0;
+      frame_dropped_q   <= '0;
+    end else begin
+      lost_line_q       <= lost_line_i;
+      camera_dropped_q  <= camera_dropped_i;
+      camera_rejoined_q <= camera_rejoined_i;
+      frame_aborted_q   <= frame_aborted_i;
+      frame_dropped_q   <= frame_dropped_i;
+    end
+  end
+
+  always_ff @(posedge clk_core_i) begin
+    status_q              <= status_i;
+    frame_aborted_frame_q <= frame_aborted_frame_i;
+    frame_dropped_frame_q <= frame_dropped_frame_i;
+  end
+
   timestamp_t   time_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
@@ -428,18 +461,85 @@ module host_link
     .read_data_o     (reg_read_data),
     .control_o       (control_o),
     .soft_reset_o    (soft_reset_o),
-    .status_i        (status_i),
-    .lost_line_i     (lost_line_i),
-    .frame_dropped_i (frame_dropped_i),
+    .status_i        (status_q),
+    .lost_line_i     (lost_line_q),
+    .frame_dropped_i (frame_dropped_q),
     .keypoint_in_i   (keypoint_in),
     .record_out_i    (record_out),
     .latency_valid_i (latency_valid),
     .latency_i       (latency)
   );
 
-  assign lane_reset_o = soft_reset_o[SOFT_RESET_LANE +: LANES] | {LANES{sdram_reset_i}};
+  // Lane resets leave a register, so that the dispatcher, the lanes' resets and the fetch purge
+  // see the same cycle one register away from the SDRAM reset pulse
+  logic [LANES-1:0] lane_reset_q;
+  logic             sdram_reset_q;
 
-  // replay
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      lane_reset_q  <= '0;
+      sdram_reset_q <= 1'b0;
+    end else begin
+      lane_reset_q  <= soft_reset_o[SOFT_RESET_LANE +: LANES] | {LANES{sdram_reset_i}};
+      sdram_reset_q <= sdram_reset_i;
+    end
+  end
+
+  assign lane_reset_o = lane_reset_q;
+
+  // replay; the query to the ring manager passes a register slice both ways
+  ring_query_t replay_ask;
+  logic        replay_ask_valid;
+  logic        replay_ask_ready;
+  ring_query_t replay_ask_q;
+
+  host_skid #(
+    .WIDTH ($bits(ring_query_t))
+  ) u_replay_query_slice (
+    .clk_i   (clk_core_i),
+    .rst_n_i (rst_core_n_i),
+    .flush_i (1'b0),
+    .data_i  (replay_ask),
+    .valid_i (replay_ask_valid),
+    .ready_o (replay_ask_ready),
+    .data_o  (replay_ask_q),
+    .valid_o (replay_query_valid_o),
+    .ready_i (replay_query_ready_i)
+  );
+
+  assign replay_query_camera_o = replay_ask_q.camera;
+  assign replay_query_frame_o  = replay_ask_q.frame;
+
+  // the request to the memory system passes a register slice both ways
+  typedef struct packed {
+    camera_t camera;
+    slot_t   slot;
+    frame_t  frame;
+  } replay_start_t;
+
+  replay_start_t replay_start;
+  logic          replay_start_valid;
+  logic          replay_start_ready;
+  replay_start_t replay_start_q;
+
+  host_skid #(
+    .WIDTH ($bits(replay_start_t))
+  ) u_replay_slice (
+    .clk_i   (clk_core_i),
+    .rst_n_i (rst_core_n_i),
+    .flush_i (1'b0),
+    .data_i  (replay_start),
+    .valid_i (replay_start_valid),
+    .ready_o (replay_start_ready),
+    .data_o  (replay_start_q),
+    .valid_o (replay_valid_o),
+    .ready_i (replay_ready_i)
+  );
+
+  assign replay_camera_o = replay_start_q.camera;
+  assign replay_slot_o   = replay_start_q.slot;
+  assign replay_frame_o  = replay_start_q.frame;
+
   logic    replay_refused;
   camera_t replay_refused_camera;
   frame_t  replay_refused_frame;
@@ -451,18 +551,18 @@ module host_link
     .request_ready_o   (replay_request_ready),
     .request_camera_i  (replay_request_camera),
     .request_frame_i   (replay_request_frame),
-    .query_valid_o     (replay_query_valid_o),
-    .query_ready_i     (replay_query_ready_i),
-    .query_camera_o    (replay_query_camera_o),
-    .query_frame_o     (replay_query_frame_o),
+    .query_valid_o     (replay_ask_valid),
+    .query_ready_i     (replay_ask_ready),
+    .query_camera_o    (replay_ask.camera),
+    .query_frame_o     (replay_ask.frame),
     .answer_valid_i    (replay_answer_valid_i),
     .answer_accepted_i (replay_answer_accepted_i),
     .answer_slot_i     (replay_answer_slot_i),
-    .replay_valid_o    (replay_valid_o),
-    .replay_ready_i    (replay_ready_i),
-    .replay_camera_o   (replay_camera_o),
-    .replay_slot_o     (replay_slot_o),
-    .replay_frame_o    (replay_frame_o),
+    .replay_valid_o    (replay_start_valid),
+    .replay_ready_i    (replay_start_ready),
+    .replay_camera_o   (replay_start.camera),
+    .replay_slot_o     (replay_start.slot),
+    .replay_frame_o    (replay_start.frame),
     .refused_o         (replay_refused),
     .refused_camera_o  (replay_refused_camera),
     .refused_frame_o   (replay_refused_frame)
@@ -477,14 +577,14 @@ module host_link
   host_event u_event (
     .clk_core_i              (clk_core_i),
     .rst_core_n_i            (rst_core_n_i),
-    .frame_number_i          (status_i.frame_number),
-    .camera_dropped_i        (camera_dropped_i),
-    .camera_rejoined_i       (camera_rejoined_i),
-    .frame_aborted_i         (frame_aborted_i),
-    .frame_aborted_frame_i   (frame_aborted_frame_i),
-    .frame_dropped_i         (frame_dropped_i),
-    .frame_dropped_frame_i   (frame_dropped_frame_i),
-    .sdram_reset_i           (sdram_reset_i),
+    .frame_number_i          (status_q.frame_number),
+    .camera_dropped_i        (camera_dropped_q),
+    .camera_rejoined_i       (camera_rejoined_q),
+    .frame_aborted_i         (frame_aborted_q),
+    .frame_aborted_frame_i   (frame_aborted_frame_q),
+    .frame_dropped_i         (frame_dropped_q),
+    .frame_dropped_frame_i   (frame_dropped_frame_q),
+    .sdram_reset_i           (sdram_reset_q),
     .replay_refused_i        (replay_refused),
     .replay_refused_camera_i (replay_refused_camera),
     .replay_refused_frame_i  (replay_refused_frame),
@@ -494,7 +594,29 @@ module host_link
     .lost_o                  (event_lost)
   );
 
-  // list parser and buffers
+  // list parser and buffers; the list query passes a register slice both ways
+  ring_query_t  list_ask;
+  logic         list_ask_valid;
+  logic         list_ask_ready;
+  ring_query_t  list_ask_q;
+
+  host_skid #(
+    .WIDTH ($bits(ring_query_t))
+  ) u_list_query_slice (
+    .clk_i   (clk_core_i),
+    .rst_n_i (rst_core_n_i),
+    .flush_i (1'b0),
+    .data_i  (list_ask),
+    .valid_i (list_ask_valid),
+    .ready_o (list_ask_ready),
+    .data_o  (list_ask_q),
+    .valid_o (ring_query_valid_o),
+    .ready_i (ring_query_ready_i)
+  );
+
+  assign ring_query_camera_o = list_ask_q.camera;
+  assign ring_query_frame_o  = list_ask_q.frame;
+
   logic         alloc_valid;
   buffer_t      alloc_buffer;
   logic         alloc_take;
@@ -520,10 +642,10 @@ module host_link
     .word_i                 (list_word),
     .word_valid_i           (list_valid),
     .word_ready_o           (list_ready),
-    .ring_query_valid_o     (ring_query_valid_o),
-    .ring_query_ready_i     (ring_query_ready_i),
-    .ring_query_camera_o    (ring_query_camera_o),
-    .ring_query_frame_o     (ring_query_frame_o),
+    .ring_query_valid_o     (list_ask_valid),
+    .ring_query_ready_i     (list_ask_ready),
+    .ring_query_camera_o    (list_ask.camera),
+    .ring_query_frame_o     (list_ask.frame),
     .ring_answer_valid_i    (ring_answer_valid_i),
     .ring_answer_accepted_i (ring_answer_accepted_i),
     .ring_answer_slot_i     (ring_answer_slot_i),
@@ -547,6 +669,27 @@ module host_link
     .done_o                 (parser_done)
   );
 
+  // Lane reads: a request register in front of the buffers, so that the nets from the lanes run
+  // from flop to flop; the buffers answer three cycles after it
+  if (LIST_READ_LATENCY != 4) begin : g_latency_check
+    $fatal(1, "the list buffers answer a lane read four cycles after it");
+  end
+
+  buffer_t [LANES-1:0]   read_buffer_q;
+  kp_index_t [LANES-1:0] read_index_q;
+  logic [LANES-1:0]      read_q;
+  logic [LANES-1:0]      lane_blocked;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) read_q <= '0;
+    else               read_q <= list_read_i;
+  end
+
+  always_ff @(posedge clk_core_i) begin
+    read_buffer_q <= list_buffer_i;
+    read_index_q  <= list_index_i;
+  end
+
   buffer_t     scan_buffer;
   kp_index_t   scan_index;
   logic        scan_read;
@@ -554,7 +697,6 @@ module host_link
   list_entry_t scan_entry;
   logic        scan_mark;
   logic        mark_lost;
-  logic [LANES-1:0] lane_blocked;
   logic [LANES-1:0] mark_valid;
   buffer_t [LANES-1:0] mark_buffer;
   kp_index_t [LANES-1:0] mark_index;
@@ -567,9 +709,9 @@ module host_link
     .write_buffer_i (write_buffer),
     .write_index_i  (write_index),
     .write_entry_i  (write_entry),
-    .lane_buffer_i  (list_buffer_i),
-    .lane_index_i   (list_index_i),
-    .lane_read_i    (list_read_i & ~lane_blocked),
+    .lane_buffer_i  (read_buffer_q),
+    .lane_index_i   (read_index_q),
+    .lane_read_i    (read_q & ~lane_blocked),
     .lane_entry_o   (list_entry_o),
     .scan_buffer_i  (scan_buffer),
     .scan_index_i   (scan_index),
@@ -581,6 +723,25 @@ module host_link
     .mark_buffer_i  (mark_buffer),
     .mark_index_i   (mark_index),
     .mark_lost_o    (mark_lost)
+  );
+
+  // job releases pass a register slice both ways on their way to the ring manager
+  logic      release_valid;
+  logic      release_ready;
+  lane_job_t release_job;
+
+  host_skid #(
+    .WIDTH ($bits(lane_job_t))
+  ) u_release_slice (
+    .clk_i   (clk_core_i),
+    .rst_n_i (rst_core_n_i),
+    .flush_i (1'b0),
+    .data_i  (release_job),
+    .valid_i (release_valid),
+    .ready_o (release_ready),
+    .data_o  (job_release_o),
+    .valid_o (job_release_valid_o),
+    .ready_i (job_release_ready_i)
   );
 
   dispatcher #(
@@ -599,9 +760,9 @@ module host_link
     .job_end_i              (job_end),
     .slot_ready_i           (slot_ready_i),
     .slot_failed_i          (slot_failed_i),
-    .job_release_valid_o    (job_release_valid_o),
-    .job_release_ready_i    (job_release_ready_i),
-    .job_release_o          (job_release_o),
+    .job_release_valid_o    (release_valid),
+    .job_release_ready_i    (release_ready),
+    .job_release_o          (release_job),
     .lane_reset_i           (lane_reset_o),
     .lane_job_o             (lane_job_o),
     .lane_job_valid_o       (lane_job_valid_o),

@@ -28,6 +28,12 @@ package host_pkg;
     logic [31:0] data;
   } host_word_t;
 
+  // camera and frame of a list or replay query to the ring manager
+  typedef struct packed {
+    camera_t camera;
+    frame_t  frame;
+  } ring_query_t;
+
   // ----------------------------------------------------------------------------------------------
   // Register bundles (Specification, section Registers)
   // ----------------------------------------------------------------------------------------------

@@ -3,11 +3,13 @@
 // ------------------------------------------------------------------------------------------------
 
 // Specification, section Host link. Each buffer is 1024 x 54 bits (three DP16KD), written by the
-// list parser and read by the lane that runs its job or by the abort scan, two cycles after the
-// address. Port B of every buffer serves lane 0 and port A the parser's writes, lane 1 and the
-// abort scan. A port that does not read clears its output register (synchronous reset of the
-// DP16KD), so the lane 0 data is a plain OR of the five B outputs and the lane 1 and scan data
-// an OR of the five A outputs. A buffer is read by at most one lane at a time, since it runs in
+// list parser and read by the lane that runs its job or by the abort scan. Port B of every
+// buffer serves lane 0 and port A the parser's writes, lane 1 and the abort scan. A port that
+// does not read clears its output (synchronous reset of the DP16KD), and a register beside each
+// port takes the output, so the lane 0 data is a plain OR of the five B registers and the lane 1
+// and scan data an OR of the five A registers. A lane's entry register takes the OR three cycles
+// after the address and holds it until the next read; the scan takes the OR unregistered, two
+// cycles after its address. A buffer is read by at most one lane at a time, since it runs in
 // one lane only, and the scan reads only in cycles without a lane 1 read (scan_ready_o).
 //
 // The record-sent marks of all buffers share one 8K x 1 memory. The parser clears an entry's
@@ -85,13 +87,22 @@ module list_buffers
       read_b_q <= read_b ? memory_q[lane_index_i[0]] : '0;
     end
 
-    assign data_a[b] = read_a_q;
-    assign data_b[b] = read_b_q;
+    // The block RAM output is slow (about 4 ns clock to output), so it goes to a register beside
+    // the buffer before the OR of the five buffers
+    logic [ENTRY_BITS-1:0] port_a_q;
+    logic [ENTRY_BITS-1:0] port_b_q;
+
+    always_ff @(posedge clk_core_i) begin
+      port_a_q <= read_a_q;
+      port_b_q <= read_b_q;
+    end
+
+    assign data_a[b] = port_a_q;
+    assign data_b[b] = port_b_q;
   end
 
-  // outputs, loaded in the cycle after the memory read
-  logic [LANES-1:0]      lane_read_q;
-  logic                  scan_read_q;
+  // entry registers, loaded two cycles after the memory read
+  logic [LANES-1:0]      lane_read_q [2];
   logic [ENTRY_BITS-1:0] any_a;
   logic [ENTRY_BITS-1:0] any_b;
 
@@ -106,19 +117,22 @@ module list_buffers
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
-      lane_read_q <= '0;
-      scan_read_q <= 1'b0;
+      lane_read_q[0] <= '0;
+      lane_read_q[1] <= '0;
     end else begin
-      lane_read_q <= lane_read_i;
-      scan_read_q <= scan_go;
+      lane_read_q[0] <= lane_read_i;
+      lane_read_q[1] <= lane_read_q[0];
     end
   end
 
   always_ff @(posedge clk_core_i) begin
-    if (lane_read_q[0]) lane_entry_o[0] <= any_b;
-    if (lane_read_q[1]) lane_entry_o[1] <= any_a;
-    if (scan_read_q)    scan_entry_o    <= any_a;
+    if (lane_read_q[1][0]) lane_entry_o[0] <= any_b;
+    if (lane_read_q[1][1]) lane_entry_o[1] <= any_a;
   end
+
+  // the A registers hold the scan's entry in the second cycle after its read, since lane 1 did
+  // not read in the scan's cycle
+  assign scan_entry_o = any_a;
 
   // record marks
   (* no_rw_check *) logic mark_memory_q [LIST_BUFFERS * LIST_BUFFER_DEPTH];

@@ -5,7 +5,8 @@
 // Specification, section Frame ring, subsection Pipeline. One event every two cycles: the
 // arbiter registers it, the decide cycle reads the slot table and registers what to change, and
 // the apply cycle writes it while the arbiter registers the next event. Frame ends and the SDRAM
-// ready level act on the table in every cycle.
+// ready level act on the table in every cycle. The slot flags for the dispatcher are registered
+// and look one cycle ahead (subsection Slot flags).
 module ring_manager
   import surf_pkg::*;
 (
@@ -106,6 +107,15 @@ module ring_manager
   logic        held_d   [CAMERAS][RING_SLOTS];
   logic [1:0]  replay_d [CAMERAS][RING_SLOTS];
   slots_t      older_d  [CAMERAS][RING_SLOTS];
+
+  // The SDRAM ready level is registered on entry, so that the slot flags see its loss one cycle
+  // before the table does
+  logic sdram_ready_q;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) sdram_ready_q <= 1'b0;
+    else               sdram_ready_q <= sdram_ready_i;
+  end
 
   // replay readers in acceptance order, since a replay end names no slot
   logic    [REPLAY_READERS-1:0] reader_valid_q;
@@ -327,13 +337,13 @@ module ring_manager
   always_comb begin
     for (int c = 0; c < int'(CAMERAS); c++) begin
       assign_now[c] = (event_q == EVENT_TRIGGER) && !assign_valid_q[c];
-      store_now[c]  = assign_now[c] && camera_enable_i[c] && sdram_ready_i && pick_valid[c];
+      store_now[c]  = assign_now[c] && camera_enable_i[c] && sdram_ready_q && pick_valid[c];
       drop_now[c]   = (event_q == EVENT_TRIGGER) && camera_enable_i[c]
-                      && (assign_valid_q[c] || (sdram_ready_i && !pick_valid[c]));
+                      && (assign_valid_q[c] || (sdram_ready_q && !pick_valid[c]));
     end
     query_accept  = (event_q == EVENT_QUERY) && live_found && !live_taken;
     query_status  = !live_found ? STATUS_FRAME_NA : live_taken ? STATUS_DUPLICATE : STATUS_OK;
-    replay_accept = (event_q == EVENT_REPLAY_QUERY) && committed_found && sdram_ready_i
+    replay_accept = (event_q == EVENT_REPLAY_QUERY) && committed_found && sdram_ready_q
                     && !reader_valid_q[REPLAY_READERS-1];
   end
 
@@ -442,7 +452,7 @@ module ring_manager
 
         // While the SDRAM is not ready every stored frame is lost, a slot assigned now included,
         // and no replay can run
-        if (!sdram_ready_i) begin
+        if (!sdram_ready_q) begin
           if (state_d[c][s] != SLOT_FREE) state_d[c][s] = SLOT_INVALID;
           replay_d[c][s] = 2'd0;
         end
@@ -465,7 +475,7 @@ module ring_manager
       reader_camera_d[reader_free] = apply_push_camera_q;
       reader_slot_d[reader_free]   = apply_push_slot_q;
     end
-    if (!sdram_ready_i) reader_valid_d = '0;
+    if (!sdram_ready_q) reader_valid_d = '0;
   end
 
   // ----------------------------------------------------------------------------------------------
@@ -538,7 +548,7 @@ module ring_manager
       end
 
       // replay ends are counted, since they carry no data
-      if (!sdram_ready_i) begin
+      if (!sdram_ready_q) begin
         done_pending_q <= '0;
       end else if (replay_done_i && event_d != EVENT_REPLAY_DONE) begin
         if (done_pending_q == 2'd3) error_q[0] <= 1'b1;
@@ -546,7 +556,7 @@ module ring_manager
       end else if (!replay_done_i && event_d == EVENT_REPLAY_DONE) begin
         done_pending_q <= done_pending_q - 2'd1;
       end
-      if (apply_pop_q && !reader_valid_q[0] && sdram_ready_i) error_q[1] <= 1'b1;
+      if (apply_pop_q && !reader_valid_q[0] && sdram_ready_q) error_q[1] <= 1'b1;
 
       for (int l = 0; l < int'(LANES); l++) begin
         if (take_d_done && d_done_lane == l) d_done_pending_q[l] <= 1'b0;
@@ -623,16 +633,43 @@ module ring_manager
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Outputs
+  // Slot flags, registered. A slot is shown ready only if it is COMMITTED in this cycle and in
+  // the next, so that the dispatcher can register its offer on it. A slot leaves COMMITTED only
+  // at the apply of a trigger (age-out, reuse by the writer) or on the registered ready level,
+  // and both are decided in the cycle before the change.
   // ----------------------------------------------------------------------------------------------
+  slots_t                             leave_next [CAMERAS];
+  logic [CAMERAS-1:0][RING_SLOTS-1:0] slot_ready_q;
+  logic [CAMERAS-1:0][RING_SLOTS-1:0] slot_failed_q;
+
   always_comb begin
     for (int c = 0; c < int'(CAMERAS); c++) begin
       for (int s = 0; s < int'(RING_SLOTS); s++) begin
-        slot_ready_o[c][s]  = (state_q[c][s] == SLOT_COMMITTED);
-        slot_failed_o[c][s] = (state_q[c][s] == SLOT_INVALID || state_q[c][s] == SLOT_FREE);
+        leave_next[c][s] = ((event_q == EVENT_TRIGGER) && aged[c][s])
+                           || (store_now[c] && pick[c][s]) || !sdram_ready_i;
       end
     end
   end
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      slot_ready_q  <= '0;
+      slot_failed_q <= '1;
+    end else begin
+      for (int c = 0; c < int'(CAMERAS); c++) begin
+        for (int s = 0; s < int'(RING_SLOTS); s++) begin
+          slot_ready_q[c][s]  <= (state_d[c][s] == SLOT_COMMITTED) && !leave_next[c][s];
+          slot_failed_q[c][s] <= (state_d[c][s] == SLOT_INVALID || state_d[c][s] == SLOT_FREE);
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------------------------
+  // Outputs
+  // ----------------------------------------------------------------------------------------------
+  assign slot_ready_o             = slot_ready_q;
+  assign slot_failed_o            = slot_failed_q;
 
   assign assign_valid_o           = assign_valid_q;
   assign assign_frame_o           = assign_frame_q;

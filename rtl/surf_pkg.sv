@@ -16,8 +16,8 @@ package surf_pkg;
   localparam int unsigned RING_SLOTS     = 6;
   localparam int unsigned LIST_BUFFERS   = 5;
   // clk_core cycles from a lane's list_read_o to its list_entry_i (section Host link, List
-  // buffers); the lane takes any value from 2 up
-  localparam int unsigned LIST_READ_LATENCY = 2;
+  // buffers); the scheduler takes any value from 2 up, the host link builds 4
+  localparam int unsigned LIST_READ_LATENCY = 4;
 
   typedef logic [1:0]  camera_t;
   typedef logic [2:0]  slot_t;

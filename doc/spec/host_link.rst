@@ -48,7 +48,7 @@ Port                                         Dir  Clock     Function
 ``line_i[4:0]``, valid, ready                in   clk_ft    PIXEL_LINE packets, 4 cameras, replay
 ``control_o``                                out  clk_core  CONTROL, TRIGGER_PERIOD, FRAME_TIMEOUT
 ``soft_reset_o[7:0]``                        out  clk_core  SOFT_RESET bits, one-cycle pulses
-``lane_reset_o[L]``                          out  clk_core  lane soft reset or SDRAM reset
+``lane_reset_o[L]``                          out  clk_core  lane soft or SDRAM reset, registered
 ``status_i``                                 in   clk_core  STATUS, FRAME_NUMBER, CAMERA_STATUS
 ``lost_line_i[C]``                           in   clk_core  a pixel line was dropped
 ``camera_dropped_i[C]``                      in   clk_core  camera dropped
@@ -58,22 +58,54 @@ Port                                         Dir  Clock     Function
 ``sdram_reset_i``                            in   clk_core  SDRAM initialized again
 ``ring_query_*``                             out  clk_core  camera and frame of a list
 ``ring_answer_*``                            in   clk_core  accepted, slot, status
-``slot_ready_i[C][6]``                       in   clk_core  slot committed, level
+``slot_ready_i[C][6]``                       in   clk_core  slot committed this cycle and the next
 ``slot_failed_i[C][6]``                      in   clk_core  slot aborted or invalid, level
 ``job_release_*``                            out  clk_core  job that ends without ``d_done``
 ``replay_query_*``                           out  clk_core  replay request to check
 ``replay_answer_*``                          in   clk_core  accepted, slot
 ``replay_valid_o``, its fields               out  clk_core  camera, slot, frame to the memory
-``lane_job_o[L]``, valid, ready              out  clk_core  ``lane_job_t``
+``lane_job_o[L]``, valid, ready              out  clk_core  ``lane_job_t``, job and valid registered
 ``list_buffer_i[L]``, ``list_index_i[L]``    in   clk_core  list buffer read address
 ``list_read_i[L]``                           in   clk_core  list buffer read
-``list_entry_o[L]``                          out  clk_core  ``list_entry_t``, two cycles later
+``list_entry_o[L]``                          out  clk_core  ``list_entry_t``, four cycles later
 ``lane_packet_i[L]``, valid, ready           in   clk_core  RECORD and LIST_DONE packets
 ``d_done_valid_i[L]``, ``d_done_job_i[L]``   in   clk_core  job complete, LIST_DONE sent
 ``record_mark_*[L]``                         in   clk_core  accepted, not used (see Dispatcher)
 ``fault_o[1:0]``                             out  clk_ft    sticky: word order, inbound overflow
 ``fault_o[3:2]``                             out  clk_core  sticky: record mark lost, event lost
 ===========================================  ===  ========  ======================================
+
+The clk_core connections with the ring manager, the memory system and the lanes are listed
+below with the host link's end of each. Valid and ready pairs pass a two-entry register slice
+(``host_skid``), which registers valid, data and ready, and pulses and status pass a plain
+register. Three inputs still enter logic before their first register, because a register on
+them would change the protocol: ``lane_job_ready_i`` decides the take of an offer in the cycle
+of the lane's take, a register slice on the offer would let a lane start a job on a slot that
+failed after the slice took it (see Dispatcher), and a lane's packet words and ``d_done`` must
+be counted in the cycle of a lane reset exactly as the lane hands them over.
+
+=======================================================  ===========================================
+Connection                                               Host link end
+=======================================================  ===========================================
+``ring_query_*``, ``replay_query_*``, ``job_release_*``  register slice
+``replay_valid_o`` and its fields, ``replay_ready_i``    register slice
+``ring_answer_*``, ``replay_answer_*``                   from the ring manager's registers, into the
+                                                         parser's and the replay unit's state
+``slot_ready_i``, ``slot_failed_i``                      from the ring manager's registers, through
+                                                         one selection into the offer and lookup
+                                                         registers
+``lane_job_o``, ``lane_job_valid_o``                     registers
+``lane_job_ready_i``                                     into the take of the offer
+``list_buffer_i``, ``list_index_i``, ``list_read_i``     request register
+``list_entry_o``                                         entry register
+``lane_packet_*``, ``lane_packet_ready_o``               into the staging FIFO and the packet match,
+                                                         ready from the FIFO's registers
+``d_done_*``                                             into the buffer table and the latency
+                                                         report
+``status_i``, ``lost_line_i``, the event inputs          register
+``sdram_reset_i``                                        register (``lane_reset_o``, the event)
+``lane_reset_o``, ``soft_reset_o``, ``control_o``        registers
+=======================================================  ===========================================
 
 Bridge bus
 ----------
@@ -177,8 +209,9 @@ too (at most three cycles), so that the list end of a freed buffer stays in plac
 
 SOFT_RESET bits leave as one-cycle pulses on ``soft_reset_o``. Bit 7 must be turned into a
 reset of clk_ft (``rst_ft_n_i``) by the top. ``lane_reset_o[l]`` is the lane soft reset bit or
-``sdram_reset_i``; the top resets lane ``l`` with it (see Requirements on the neighbours) and
-purges the lane's fetches.
+``sdram_reset_i``, registered, so it follows the soft reset pulse and the SDRAM reset pulse by
+one cycle. The top resets lane ``l`` with it (see Requirements on the neighbours) and purges
+the lane's fetches, and the dispatcher acts on the same cycle.
 
 List parser
 -----------
@@ -212,15 +245,33 @@ List buffers
 ------------
 
 Each of the five buffers is 1024 x 54 bits in three DP16KD, written by the parser and read by
-the lane running its job or by the abort scan. A read returns ``list_entry_t`` two clk_core
-cycles after the address, and ``list_entry_o[l]`` keeps that entry until the next read of lane
-``l``. Reads of a blocked lane are ignored. Port B of every buffer serves lane 0, and port A
-serves the parser's writes, lane 1 and the abort scan. A port that does not read clears its
-output register, so each lane's entry is the OR of five port outputs rather than a
-multiplexer. Since the abort scan shares the A ports with lane 1, it reads only in cycles
-without a lane 1 read and waits otherwise. One 8K x 1 DP16KD holds a record-sent mark per
-entry of every buffer. The parser clears an entry's mark when it writes the entry, and the
-dispatcher sets it through a one-deep queue per lane.
+the lane running its job or by the abort scan. Port B of every buffer serves lane 0, and port
+A serves the parser's writes, lane 1 and the abort scan. A port that does not read clears its
+output, and a register beside each port takes the output, since the DP16KD output without its
+own register comes about 4 ns after the clock. Each lane's entry is therefore the OR of five
+port registers rather than a multiplexer. A lane's read passes a request register first, so
+that the nets from the lane to the buffers and from the OR to the lane both run from flop to
+flop. A read returns ``list_entry_t`` four clk_core cycles after the address
+(``LIST_READ_LATENCY`` of ``surf_pkg``), and ``list_entry_o[l]`` keeps that entry until the
+next read of lane ``l``. Reads of a blocked lane are ignored. The stages of a lane read are
+listed below.
+
+=====  ==============================================================================
+Cycle  Lane read
+=====  ==============================================================================
+0      the lane drives ``list_buffer_i``, ``list_index_i`` and ``list_read_i``
+1      request register, block RAM address
+2      block RAM output
+3      port register, OR of the five buffers
+4      entry register, ``list_entry_o``
+=====  ==============================================================================
+
+The abort scan reads from its own registers, without the request register, and takes the OR
+of the A port registers unregistered two cycles after its address. Since it shares the A ports
+with lane 1, it reads only in cycles without a lane 1 read at the buffers and waits otherwise.
+One 8K x 1 DP16KD holds a record-sent mark per entry of every buffer. The parser clears an
+entry's mark when it writes the entry, and the dispatcher sets it through a one-deep queue per
+lane.
 
 Dispatcher
 ----------
@@ -243,19 +294,36 @@ A waiting job whose slot shows ``slot_failed_i`` is aborted with FRAME_NA. The s
 looked up for one buffer a cycle in turn, so eligibility and failure follow a change of the
 slot two to six cycles later.
 
-Because the looked-up flags may be that old, the offer itself reads ``slot_ready_i`` of the
-offered job's camera and slot straight from the port, in every cycle of the offer.
-``lane_job_valid_o`` is high, and the lane may take the job, only in a cycle in which this
-flag shows the frame committed. ``lane_job_valid_o`` thus depends combinationally on
-``slot_ready_i``, through one selection of the 24 flags by registered camera and slot. An
-offer whose frame is no longer committed is withdrawn in that cycle, and the job stays
+Because the looked-up flags may be that old, the offer is checked in every cycle against
+``slot_ready_i`` of the offered job's camera and slot, one selection of the 24 flags by
+registered camera and slot. The offer is registered: ``lane_job_o`` and ``lane_job_valid_o``
+come straight from flip-flops, and the job is loaded one cycle before its valid can rise.
+``lane_job_valid_o`` is high in a cycle only if, in the cycle before, the job was offered to
+that lane and its flag was high. An offer whose flag is low is withdrawn, and the job stays
 waiting but is not eligible until the lookup reaches its buffer again. The lookup then finds
-the slot failed, and the job is aborted with FRAME_NA like any waiting job whose frame fails,
-two to six cycles after the slot changed. A job is therefore never started on a slot that the
-ring manager has already made INVALID, for example by an SDRAM reset, and its entries get
-FRAME_NA as the ring rules require. A slot that fails after its job was taken fails a running
-job, which the lane reset following the SDRAM reset aborts with ABORTED for its unanswered
-entries.
+the slot failed, and the job is aborted with FRAME_NA like any waiting job whose frame fails.
+
+The registered valid relies on the meaning of ``slot_ready_i``: the ring manager shows a slot
+ready only while it is COMMITTED in that cycle and in the next (section Frame ring, Slot
+flags). A slot can therefore not fail between the flag register and the take, as follows. Let
+cycle n be a cycle in which a lane takes the job, with ``lane_job_valid_o`` and the lane's
+ready both high.
+
+1. The valid of cycle n was set in cycle n - 1, in which the job was offered and its flag was
+   high.
+2. A flag high in cycle n - 1 means that the slot is COMMITTED in cycles n - 1 and n.
+3. The slot is thus COMMITTED in the take cycle n, as the former check in the take cycle
+   itself ensured.
+
+The ring manager can make this promise because a slot leaves COMMITTED only at the apply cycle
+of a trigger (age-out of its frame number, or reuse by the writer), which it decides in the
+cycle before, or on the SDRAM ready level, which it registers on entry and therefore sees one
+cycle before its table does. A job is therefore never started on a slot that the ring manager
+has already made INVALID, for example by an SDRAM reset, and its entries get FRAME_NA as the
+ring rules require. A slot that fails after its job was taken fails a running job, which the
+lane reset following the SDRAM reset aborts with ABORTED for its unanswered entries. A valid
+in the cycle of ``lane_reset_o[l]`` is not counted as a take, even if lane ``l`` registers the
+job, because the lane is reset in that cycle or the next and forgets it.
 
 A running job ends with the lane's ``d_done``, which frees its buffer. The ring manager takes
 the end of a running job from the lane's ``d_done`` directly.
@@ -351,45 +419,47 @@ The unit relies on the following behaviour of the units around it.
 * The ring manager answers a query in the cycle it is taken or later, never returns a held
   slot from failed to committed, and counts the job of an accepted list as a reader until
   ``d_done`` or ``job_release``. A slot may fail while a job waits for a lane (an SDRAM reset,
-  an age-out), which the dispatcher checks in the offer cycle.
+  an age-out). ``slot_ready_i`` falls at least one cycle before its slot leaves COMMITTED,
+  which the registered offer relies on.
 * A pixel line source offers gap-free packets and keeps its packet boundaries across
   ``rst_ft_n_i``.
 
 Resources and timing
 --------------------
 
-The figures below come from the flow of ``tb/host_link/ooc.sh`` (yosys ``synth_ecp5
--nowidelut``, ``nextpnr-ecp5 --out-of-context --freq 146 --placer static``, seeds 1 and 2),
-run with the I/O cell modules and the device primitive declarations added to its file list and
-each DELAYG replaced by a wire before placement, since out of context the delay cells cannot
-reach a pin. The script itself stops at the missing I/O cell modules. Out of context the
-bridge tristates are turned into outputs and ``syn_useioff`` is removed, so the pin paths are
-left to the I/O budget.
+The figures below come from ``tb/host_link/ooc.sh`` with its defaults (yosys ``synth_ecp5
+-nowidelut``, ``nextpnr-ecp5 --out-of-context --freq 110 --placer static``, seeds 1 and 2), run
+on this revision. The script reads the I/O cell modules with the port-only device primitives
+and replaces the pin buffers and the DELAYG cells by wires, since out of context they cannot
+reach a pin. The bridge tristates thus become outputs and ``syn_useioff`` is removed, so the
+pin paths are left to the I/O budget. The earlier figures are from the same flow at
+``--freq 146``, before the registers at the unit boundary, when the script itself stopped at
+the missing I/O cell modules.
 
-===========================  ================  ===============================================
-Figure                       Value             Note
-===========================  ================  ===============================================
-LUT4                         3,329             including the two crossing FIFOs
-TRELLIS_FF                   2,854
-CCU2C                        289
-TRELLIS_DPR16X4              29                8 write retry buffer, 13 job memory, 8 list
-                                               end times
-DP16KD                       21                15 list buffers, 1 marks, 2 crossings, 3 packet
-                                               FIFOs
-MULT18X18D                   0
-clk_core Fmax                138.6, 142.4 MHz  110 MHz clock, aim 146 MHz: not met
-clk_ft Fmax                  163.9, 163.3 MHz  100 MHz clock, aim 133 MHz: met
-===========================  ================  ===============================================
+===========================  ================  ================  ==============================
+Figure                       This revision     Earlier           Note
+===========================  ================  ================  ==============================
+LUT4                         3,526             3,329             with the two crossing FIFOs
+TRELLIS_FF                   3,951             2,854
+CCU2C                        286               289
+TRELLIS_DPR16X4              29                29                8 write retry buffer, 13 job
+                                                                 memory, 8 list end times
+DP16KD                       21                21                15 list buffers, 1 marks,
+                                                                 2 crossings, 3 packet FIFOs
+MULT18X18D                   0                 0
+clk_core Fmax                148.4, 146.9 MHz  138.6, 142.4 MHz  110 MHz clock, aim 146 MHz: met
+clk_ft Fmax                  166.3, 176.0 MHz  163.9, 163.3 MHz  100 MHz clock, aim 133 MHz: met
+===========================  ================  ================  ==============================
 
-The worst clk_core paths run from the DP16KD outputs of the list buffers through the OR of
-the five buffers to the lane entry register (seed 2), and from the buffer table through the
-packet match of a lane (seed 1). In LUT equivalents (LUT4 + 2 x CCU2C + 6 x DPR16X4) the unit
-takes 4,081 flattened; by module, in a hierarchical run, the dispatcher takes 1,190, the
-register file 641, the list buffers 339, the event unit 324 and the list parser 323. These
-figures precede the offer-cycle slot check, which takes the dispatcher with its FIFO and merge
-from 1,451 to 1,461 LUT equivalents (flattened). The check puts the ring manager's slot flag
-on an unregistered path to ``lane_job_valid_o`` and the lane's job input, which out-of-context
-runs do not time.
+Most of the 1,097 added flip-flops are the port registers of the list buffers (540), the
+registered status and event inputs (about 300) and the register slices (about 220). The
+worst clk_core paths now run through the arbitration of the outbound merge (seed 1, 6.74 ns)
+and from the offered job's camera and slot through the selection of its slot flag into the
+offer registers (seed 2, 6.81 ns), both inside the unit. Before, they ran from the DP16KD
+outputs of the list buffers through the OR of the five buffers to the lane entry register and
+through the packet match of a lane; the port registers and the registered comparison of the
+packet match took them off. In LUT equivalents (LUT4 + 2 x CCU2C + 6 x DPR16X4) the unit takes
+4,272 flattened, against 4,081 before.
 
 Verification
 ------------
@@ -420,15 +490,23 @@ bus rules at all times                                  bridge model faults, bus
 resets at all times                                     no transfer offered in reset, ``fault_o``
 lane reset in the cycle of LIST_DONE's last word, and   one LIST_DONE, no ABORTED record
 an SDRAM reset in the cycle after it
-slot failing 1 to 6 cycles before a lane is ready, at   every entry FRAME_NA, none ABORTED
-each of the five lookup phases
+slot failing 0 to 6 cycles before a lane is ready, its  every entry FRAME_NA, none ABORTED
+ready flag one cycle earlier, at each of the five
+lookup phases
+every lane read of a list buffer                        entry four cycles after the read
+                                                        (``LIST_READ_LATENCY``), the previous one
+                                                        held until then
 ======================================================  ==========================================
 
 The bridge model refuses a write every 997 words (TXE_N high for three edges), so the write
-retry runs throughout. The run ends with ``1468 passed, 0 failed``. ``tb/host_link/mutants.py``
-first runs the unmutated design, which must pass, then plants nine faults in copies of the RTL
-(among them the removal of the late LIST_DONE marking) and corrupts one expected record of the
-vector file; the testbench fails on each (``11 passed, 0 failed``).
+retry runs throughout. The slot flags of the ring manager stand-in follow the rule of section
+Frame ring, Slot flags: a ready flag falls one cycle before its slot fails. The run ends with
+``1602 passed, 0 failed``. ``tb/host_link/mutants.py`` first runs the unmutated design, which
+must pass, then plants eleven faults in copies of the RTL and corrupts one expected record of
+the vector file; the testbench fails on each (``13 passed, 0 failed``). Among the faults are
+the removal of the late LIST_DONE marking, an offer valid set without the slot flag (6 of the
+35 slot failure runs end with ABORTED records), and a lane 0 entry register loaded one cycle
+early.
 
 The testbench does not cover the bus timing itself (the I/O budget does), a bridge that
 breaks the assumed TXE_N rule, BE other than 1111 on reads, or the idle time-out while the

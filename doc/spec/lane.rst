@@ -46,7 +46,7 @@ Port                         Dir  Type                    Function
 ``job_ready_o``              out                          job taken, the O stage is free
 ``list_buffer_o[2:0]``       out                          list buffer of a read
 ``list_index_o``             out  ``kp_index_t``          entry of a read
-``list_read_o``              out                          read, the entry follows 2 cycles later
+``list_read_o``              out                          read; entry after ``LIST_READ_LATENCY``
 ``list_entry_i``             in   ``list_entry_t``        entry read
 ``fetch_request_o[1:0]``     out  ``fetch_request_t``     row fetch, [0] O builder, [1] D builder
 ``fetch_request_valid_o``    out                          request valid
@@ -400,10 +400,10 @@ Verification
 The lane testbench (``tb/lane/tb_surf_lane.sv``, run by ``tb/lane/run.sh``) takes its jobs from
 ``tb/lane/make_vectors.py``, which runs the bit-exact model on frames of ``FRAME_LINES`` rows.
 Its fetch ports deliver each request's words in order at a random rate with random gaps, its
-list buffers answer two cycles after a read, and its packet port is ready at random. It
-compares every record word with the model, and checks that each valid entry gets one record,
-that LIST_DONE follows the job's records with ``job.entries``, the record marks, the done
-pulses and the job order. The ``mixed`` layout puts keypoints on every frame edge, three
+list buffers answer ``LIST_READ_LATENCY`` cycles after a read, and its packet port is ready at
+random. It compares every record word with the model, and checks that each valid entry gets
+one record, that LIST_DONE follows the job's records with ``job.entries``, the record marks,
+the done pulses and the job order. The ``mixed`` layout puts keypoints on every frame edge, three
 entries that the list parser rejects, and a keypoint on a flat band (status NO_GRADIENT). A run
 with ``+reset_at=N`` resets the lane at cycle ``N`` and holds the fetch words of the earlier
 requests until after the new job's first requests, so stale words meet open rows. The

@@ -156,7 +156,8 @@ Port                                               Dir  Meaning
 =================================================  ===  ============================================
 ``camera_enable_i[4]``                             in   a disabled camera gets assignments with store
                                                         clear, not counted as drops
-``sdram_ready_i``                                  in   SDRAM initialized, synchronized level
+``sdram_ready_i``                                  in   SDRAM initialized, synchronized level,
+                                                        registered on entry
 ``trigger_valid_i``, ``trigger_frame_i``           in   trigger pulse and its frame number
 ``assign_*_o[4]``, ``assign_ready_i[4]``           out  assignment of each camera (frame, slot, store),
                                                         held until taken
@@ -165,8 +166,9 @@ Port                                               Dir  Meaning
                                                         committed)
 ``query_*``, ``answer_*``                          out  list query (camera, frame) and its answer
                                                         (accepted, slot, status)
-``slot_ready_o[4][6]``                             out  slot COMMITTED
-``slot_failed_o[4][6]``                            out  slot INVALID or FREE
+``slot_ready_o[4][6]``                             out  slot COMMITTED in this cycle and the next,
+                                                        registered
+``slot_failed_o[4][6]``                            out  slot INVALID or FREE, registered
 ``d_done_valid_i[2]``, ``d_done_job_i[2]``         in   D pass done of each lane with its job
 ``job_release_*``                                  in   release of an aborted job by the dispatcher
 ``replay_query_*``, ``replay_answer_*``            out  replay query (camera, frame) and its answer
@@ -202,7 +204,29 @@ its frame fails is therefore held on an INVALID slot, and the dispatcher answers
 FRAME_NA.
 
 With one event every two cycles the ring manager takes 55 million events a second against a
-few thousand needed.
+few thousand needed. The SDRAM ready level is registered on entry, so the ring manager acts on
+it one cycle after the memory system gives it.
+
+Slot flags
+----------
+
+``slot_ready_o`` and ``slot_failed_o`` leave registers, computed from the table as it will be
+in their cycle. The dispatcher registers its lane offer on ``slot_ready_o`` (section Host link,
+Dispatcher), so a slot is shown ready only if it is COMMITTED in the flag's cycle and in the
+next. A slot leaves COMMITTED in three ways, each known one cycle before the table changes:
+
+==========================  ==================================================================
+Change                      Known in the cycle before from
+==========================  ==================================================================
+age-out at a trigger        the decide cycle of the trigger, which registers the age-out mask
+reuse by the writer         the decide cycle of the trigger, which registers the writer's pick
+SDRAM not ready             ``sdram_ready_i``, which the table sees one register later
+==========================  ==================================================================
+
+The ready flag of a slot is set when the slot is COMMITTED in the next state of the table and
+none of the three is decided for it. A frame end changes only a WRITING slot, so it cannot end a COMMITTED one,
+and a slot that becomes COMMITTED is shown ready one cycle after the table shows it.
+``slot_failed_o`` shows the state of its own cycle, INVALID or FREE.
 
 Model checking
 --------------
@@ -354,15 +378,19 @@ path (epochs and purges of lane requests) is not modelled. The pipeline model ha
 and checks the ring manager alone against its shadow. Neither model counts cycles: the
 assumption that an SDRAM initialization outlasts a decision is stated in the message model as
 the reset and the return of the ready level being separate steps, and in the pipeline model as
-a ready level that may change in any cycle.
+a ready level that may change in any cycle, which the registered level still is. The slot
+flags and their look-ahead are in neither model; the testbench checks them in every cycle.
 
 Verification
 ------------
 
 The testbench ``tb/ring_manager/tb_ring_manager.sv`` (Verilator) has one test for each finding
 in the table above and the tests below for the other rules. Every test starts from a core
-reset and writes out its expected results. ``make -C tb/ring_manager sim`` runs 18 tests with
-181 checks and printed '181 passed, 0 failed' on this revision.
+reset and writes out its expected results. A monitor checks the slot flags in every cycle of
+the run: a slot shown ready is COMMITTED in that cycle and the next, and every slot that
+leaves COMMITTED had its ready flag low in the cycle before (31 such changes in the run, from
+age-outs, reuse by the writer and SDRAM resets). ``make -C tb/ring_manager sim`` runs 18 tests
+and the monitor with 182 checks and printed '182 passed, 0 failed' on this revision.
 
 ==========================  ==================================================================
 Test                        Checks
@@ -383,12 +411,16 @@ The same testbench is run on broken copies of the RTL by ``make -C tb/ring_manag
 one copy for each rule. The first run caught six of eight. The two it missed (the not-ready
 level sparing a slot being written, and replay readers kept over an SDRAM reset) showed that
 the tests sdram_reset_invalidates and replay_reset lacked a check each. With those checks added,
-the testbench fails on all eight copies.
+the testbench fails on all eight copies. Two more copies take the look-ahead out of the ready
+flag, wholly or for the ready level only, and the monitor fails on both: '10 passed, 0 failed'
+(a mutant passes when the testbench fails on it).
 
 ``make -C tb/ring_manager lint slang`` runs Verilator with -Wall and yosys read_slang without a
 warning. The unused constants of the shared package are waived in ``lint.vlt``. The unit is
-synthesized alone by yosys (``synth_ecp5 -nowidelut``) into 2,103 LUT4, 1,120 flip-flops and
+synthesized alone by yosys (``synth_ecp5 -nowidelut``) into 2,194 LUT4, 1,169 flip-flops and
 20 carry cells, with no EBR and no multiplier. Placed and routed out of context at 146 MHz
-(``make -C tb/ring_manager ooc SEED=n``), it reaches 163.3, 158.8 and 160.6 MHz on seeds 1, 2
-and 3. A first structure that read and wrote the table in one cycle reached 82 to 97 MHz, which
+(``make -C tb/ring_manager ooc SEED=n``), it reaches 147.3 and 156.2 MHz on seeds 1 and 2
+(seed 3 was not run on this revision). Before the slot flags were registered it took 2,103
+LUT4 and 1,120 flip-flops and reached 163.3, 158.8 and 160.6 MHz on seeds 1 to 3. A first
+structure that read and wrote the table in one cycle reached 82 to 97 MHz, which
 is why an event is split into decide and apply cycles.

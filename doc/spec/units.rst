@@ -64,6 +64,6 @@ it accepted is in its banks. A stripe row may only be read by jobs issued after 
 ``row_done``, and may only be overwritten once no issued job still reads it. The scheduler enforces both rules, since
 the stripes keep no row state. A job's rows are free again when its result has been accepted.
 
-A lane reads its list buffer by address (buffer, entry) and gets the ``list_entry_t`` two
-clk_core cycles later. Records leave the lane as complete host-link packets, so the host link
+A lane reads its list buffer by address (buffer, entry) and gets the ``list_entry_t``
+``LIST_READ_LATENCY`` (4) clk_core cycles later, through a register at each end. Records leave the lane as complete host-link packets, so the host link
 only arbitrates whole packets.

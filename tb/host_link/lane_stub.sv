@@ -2,10 +2,12 @@
 // lane_stub.sv : lane stand-in that answers jobs with patterned records
 // ------------------------------------------------------------------------------------------------
 
-// Holds up to two jobs like a lane and answers them in turn. For every entry of its list buffer
-// with check 0 it sends a RECORD with status OK, the entry's fields echoed, angle 7 * id and
-// descriptor byte j equal to id + j, pausing delay_i cycles after its tenth word so that a lane
-// reset can fall inside a packet; then LIST_DONE with job.entries and, done_delay_i cycles
+// Holds up to two jobs like a lane and answers them in turn. It takes each entry of its list
+// buffer LIST_READ_LATENCY cycles after the read, and counts in entry_faults_o every cycle
+// between a read and its entry in which the entry of the previous read is not held. For every
+// entry with check 0 it sends a RECORD with status OK, the entry's fields echoed, angle 7 * id
+// and descriptor byte j equal to id + j, pausing delay_i cycles after its tenth word so that a
+// lane reset can fall inside a packet; then LIST_DONE with job.entries and, done_delay_i cycles
 // after its last word, a d_done pulse. The record mark is given in the cycle the record's last
 // word is taken. While done_gate_i is low the last word of LIST_DONE is held back, so that the
 // testbench can place the cycle that takes it.
@@ -38,7 +40,8 @@ module lane_stub
   output logic         record_mark_valid_o,
   output logic [2:0]   record_mark_buffer_o,
   output kp_index_t    record_mark_index_o,
-  output int unsigned  records_o
+  output int unsigned  records_o,
+  output int unsigned  entry_faults_o
 );
 
   typedef enum logic [2:0] {
@@ -116,7 +119,7 @@ module lane_stub
         end
         STUB_WAIT: begin
           wait_q <= wait_q + 1'b1;
-          if (wait_q == 2'd1) begin
+          if (wait_q == 2'(LIST_READ_LATENCY - 1)) begin
             keypoint_q <= list_entry_i.keypoint;
             delay_q    <= delay_i;
             if (list_entry_i.check == 3'd0) begin
@@ -165,6 +168,28 @@ module lane_stub
     if (!rst_core_n_i) records_q <= 0;
     else if (record_mark_valid_o) records_q <= records_q + 1;
   end
+
+  // entry timing: from the read to the cycle before the entry is due, the entry of the previous
+  // read must stay in place; the first read after a reset has none to compare
+  list_entry_t held_q;
+  logic        held_valid_q;
+  int unsigned entry_faults_q;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      held_valid_q   <= 1'b0;
+      entry_faults_q <= 0;
+    end else if (state_q == STUB_WAIT) begin
+      if (wait_q == 2'(LIST_READ_LATENCY - 1)) begin
+        held_q       <= list_entry_i;
+        held_valid_q <= 1'b1;
+      end else if (held_valid_q && list_entry_i != held_q) begin
+        entry_faults_q <= entry_faults_q + 1;
+      end
+    end
+  end
+
+  assign entry_faults_o = entry_faults_q;
 
   assign list_buffer_o  = job.list_buffer;
   assign list_index_o   = index_q;

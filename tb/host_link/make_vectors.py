@@ -72,7 +72,7 @@ CASES: list[ListCase] = [
     ListCase(0, 50, 12, seed=32),                                    # 20 reset, LIST_DONE end
     ListCase(0, 51, 12, seed=33),                                    # 21 reset after it
 ] + [
-    ListCase(2, 60 + d, 20, seed=40 + d) for d in range(6)          # 22..27 slot fails waiting
+    ListCase(2, 60 + d, 20, seed=40 + d) for d in range(7)          # 22..28 slot fails waiting
 ]
 
 

@@ -62,6 +62,14 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
         "dispatcher.sv",
         "if (state_q[b] == BUFFER_ABORTING && list_done_now[b]) finished_q[b] <= 1'b1;",
         "if (1'b0) finished_q[b] <= 1'b1;"),
+    "offer_ignores_slot_flag": (
+        "dispatcher.sv",
+        "& {LANES{offer_committed && !(|accept) && !failing[offer_buffer_q]}};",
+        "& {LANES{!(|accept) && !failing[offer_buffer_q]}};"),
+    "list_entry_early": (
+        "list_buffers.sv",
+        "if (lane_read_q[1][0]) lane_entry_o[0] <= any_b;",
+        "if (lane_read_q[0][0]) lane_entry_o[0] <= any_b;"),
     "aborting_job_unmatched": (
         "dispatcher.sv",
         "|| (state_q[b] == BUFFER_ABORTING && in_lane_q[b]))",

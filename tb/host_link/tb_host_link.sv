@@ -315,6 +315,7 @@ module tb_host_link;
   // a held LIST_DONE end is let through by a lane reset in the same cycle
   assign done_gate = ~done_hold | lane_reset;
   int unsigned      lane_records [LANES];
+  int unsigned      lane_entry_faults [LANES];
 
   for (genvar l = 0; l < int'(LANES); l++) begin : g_lane
     lane_stub u_lane (
@@ -339,7 +340,8 @@ module tb_host_link;
       .record_mark_valid_o  (record_mark_valid[l]),
       .record_mark_buffer_o (record_mark_buffer[l]),
       .record_mark_index_o  (record_mark_index[l]),
-      .records_o            (lane_records[l])
+      .records_o            (lane_records[l]),
+      .entry_faults_o       (lane_entry_faults[l])
     );
   end
 
@@ -793,7 +795,7 @@ module tb_host_link;
     @(posedge clk_core);
     rst_core_n <= 1'b1;
     wait_cycles(50);
-    check(lists == 28, $sformatf("vector file holds %0d lists", lists));
+    check(lists == 29, $sformatf("vector file holds %0d lists", lists));
 
     // registers
     expect_register(REG_ID, ID_VALUE, "ID");
@@ -963,25 +965,26 @@ module tb_host_link;
     wait (g_lane[0].u_lane.state_q == 3'd5 && g_lane[0].u_lane.word_q[0]);
     @(posedge clk_core);
     done_hold[0] <= 1'b0;
-    @(posedge clk_core);
     sdram_reset <= 1'b1;
     @(posedge clk_core);
     sdram_reset <= 1'b0;
+    @(posedge clk_core);
     check(lane0_reset_cycle == done_end_cycle + 1, $sformatf(
           "list 21: LIST_DONE end taken in cycle %0d, lane 0 reset in cycle %0d", done_end_cycle,
           lane0_reset_cycle));
     check_answered_once(21, count);
     lane_done_delay[0] = 0;
 
-    // SDRAM reset while a list of a committed frame waits for a lane, lane 0 ready 1 to 6
-    // cycles after the slot fails: every entry FRAME_NA. Each delay is run with the slot
-    // failing in each of the five clk_core cycles modulo five, so that the slot lookup, one
-    // buffer a cycle in turn, is met at every position. The list is sent again each time. A
-    // lane given the job anyway gets no SDRAM data, so it stalls in its first record until the
-    // lane reset at the end of the SDRAM initialization.
-    for (int d = 1; d <= 6; d++) begin
+    // SDRAM reset while a list of a committed frame waits for a lane, lane 0 ready 0 to 6
+    // cycles after the slot fails: every entry FRAME_NA. The ready flag falls a cycle before
+    // the slot fails, as the ring manager gives it. Each delay is run with the slot failing in
+    // each of the five clk_core cycles modulo five, so that the slot lookup, one buffer a cycle
+    // in turn, is met at every position. The list is sent again each time. A lane given the
+    // job anyway gets no SDRAM data, so it stalls in its first record until the lane reset at
+    // the end of the SDRAM initialization.
+    for (int d = 0; d <= 6; d++) begin
       for (int phase = 0; phase < int'(LIST_BUFFERS); phase++) begin
-        case_list = 21 + d;
+        case_list = 22 + d;
         reopen_list(case_list);
         lane_hold = 2'b11;
         lane_delay[0] = 1_000_000;
@@ -996,6 +999,7 @@ module tb_host_link;
         do @(negedge clk_core); while (core_cycle % LIST_BUFFERS != longint'(phase));
         @(posedge clk_core);
         slot_ready  <= '0;
+        @(posedge clk_core);
         slot_failed <= '1;
         repeat (d) @(posedge clk_core);
         lane_hold[0] <= 1'b0;
@@ -1143,6 +1147,10 @@ module tb_host_link;
     check(bridge_errors == 0, $sformatf("%0d bridge protocol faults", bridge_errors));
     check(u_host.errors == 0, $sformatf("%0d host framing faults", u_host.errors));
     check(fault == 4'b0000, $sformatf("fault flags %b", fault));
+    for (int l = 0; l < int'(LANES); l++) begin
+      check(lane_entry_faults[l] == 0, $sformatf("lane %0d: %0d list entries early or not held",
+                                                 l, lane_entry_faults[l]));
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -10,6 +10,7 @@ a build failure, a missing summary line or a clean run counts as a failure.
 
 from __future__ import annotations
 
+import os
 import re
 import subprocess
 import sys
@@ -17,7 +18,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
-BUILD = ROOT / "build" / "ring" / "rtl_mutants"
+BUILD = Path(os.environ.get("MUTANTS_OUT", ROOT / "build" / "ring" / "rtl_mutants"))
 RTL = ROOT / "rtl" / "ring_manager.sv"
 
 MUTANTS: dict[str, tuple[str, str]] = {
@@ -31,7 +32,7 @@ MUTANTS: dict[str, tuple[str, str]] = {
         "          if (state_d[c][s] != SLOT_FREE) state_d[c][s] = SLOT_INVALID;",
         "          if (state_d[c][s] == SLOT_COMMITTED) state_d[c][s] = SLOT_INVALID;"),
     "ready_keeps_replay_readers": (
-        "    if (!sdram_ready_i) reader_valid_d = '0;", ""),
+        "    if (!sdram_ready_q) reader_valid_d = '0;", ""),
     "writer_ignores_replay_reader": (
         "        unread[c][s]   = !held_q[c][s] && replay_q[c][s] == 2'd0;",
         "        unread[c][s]   = !held_q[c][s];"),
@@ -41,6 +42,12 @@ MUTANTS: dict[str, tuple[str, str]] = {
         "                        && state_q[c][s] == SLOT_WRITING"
         " && frame_q[c][s] == end_frame_i[c];",
         "                        && state_q[c][s] == SLOT_WRITING;"),
+    "ready_flag_not_ahead": (
+        "          slot_ready_q[c][s]  <= (state_d[c][s] == SLOT_COMMITTED) && !leave_next[c][s];",
+        "          slot_ready_q[c][s]  <= (state_d[c][s] == SLOT_COMMITTED);"),
+    "ready_flag_ignores_ready_level": (
+        "                           || (store_now[c] && pick[c][s]) || !sdram_ready_i;",
+        "                           || (store_now[c] && pick[c][s]);"),
     "no_stall_after_trigger": (
         "    if (event_q != EVENT_NONE || apply_trigger_q) begin",
         "    if (event_q != EVENT_NONE) begin"),

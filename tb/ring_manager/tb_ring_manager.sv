@@ -147,6 +147,42 @@ module tb_ring_manager;
   end
 
   // ----------------------------------------------------------------------------------------------
+  // Slot flag monitor: a slot shown ready is COMMITTED in that cycle and in the next, so every
+  // slot that leaves COMMITTED has lost its ready flag a cycle before
+  // ----------------------------------------------------------------------------------------------
+  logic [CAMERAS-1:0][RING_SLOTS-1:0] ready_before = '0;
+  logic [CAMERAS-1:0][RING_SLOTS-1:0] committed_before = '0;
+  logic [CAMERAS-1:0][RING_SLOTS-1:0] committed_now;
+  int unsigned                        slot_leaves = 0;
+
+  always @(negedge clk) begin
+    for (int c = 0; c < int'(CAMERAS); c++) begin
+      for (int s = 0; s < int'(RING_SLOTS); s++) begin
+        committed_now[c][s] = (u_dut.state_q[c][s] == 2'd2);
+        if (rst_n) begin
+          if (slot_ready[c][s] && !committed_now[c][s]) begin
+            check(1'b0, $sformatf("camera %0d slot %0d ready but not committed", c, s));
+          end
+          if (committed_before[c][s] && !committed_now[c][s]) begin
+            slot_leaves++;
+            if (ready_before[c][s]) begin
+              check(1'b0, $sformatf("camera %0d slot %0d left COMMITTED while shown ready", c, s));
+            end
+          end
+        end
+      end
+    end
+    ready_before     = rst_n ? slot_ready : '0;
+    committed_before = rst_n ? committed_now : '0;
+  end
+
+  // a core reset empties the table at once, and the dispatcher with it
+  always @(negedge rst_n) begin
+    ready_before     = '0;
+    committed_before = '0;
+  end
+
+  // ----------------------------------------------------------------------------------------------
   // Drivers; inputs change on the falling edge
   // ----------------------------------------------------------------------------------------------
   frame_t next_frame;
@@ -685,6 +721,9 @@ module tb_ring_manager;
     test_core_reset();
     test_query_behind_trigger();
     test_fault_flags();
+    test_name = "slot_flag_monitor";
+    check(slot_leaves > 0, "no slot left COMMITTED during the run");
+    $display("%0d slots left COMMITTED, each with its ready flag low a cycle before", slot_leaves);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
