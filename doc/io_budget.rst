@@ -50,12 +50,16 @@ Primary clock skew between sinks         0.10         assumed
 One PLL makes clk_sdr (CLKOP) and clk_sdr_rd (CLKOS) from the 25 MHz oscillator. The SDRAM clock
 leaves through an ODDRX1F clocked by clk_sdr with D0 = 0 and D1 = 1, so its rising edge follows
 the falling edge of clk_sdr. Commands, address, bank address, CKE and DQM leave through output
-registers on clk_sdr, and the SDRAM samples them on the forwarded edge half a period later.
+registers on clk_sdr, and the SDRAM samples them on the forwarded edge half a period later. Every
+output register of the SDRAM, DQ and DQ enables included, is fed by a clk_sdr flip-flop of its own
+with no logic between them (the pin-side stage), so the fabric path into each I/O register is one
+short route from a flip-flop placed beside the pad.
 
 An ECP5 I/O register block has one clock for its input, output and tristate registers (the
 nextpnr packer rejects a block with two), so the data pins cannot capture on clk_sdr_rd and
 launch on clk_sdr. All three registers of every DQ pin
-are clocked by clk_sdr_rd. The nextpnr acceptance run of the pin checker (flow/check_pins.py
+are clocked by clk_sdr_rd, and the pin-side stage in front of the DQ output and enable registers
+runs on clk_sdr. The nextpnr acceptance run of the pin checker (flow/check_pins.py
 with --nextpnr) placed the pins this way and packed all 150 I/O registers of the plan.
 
 The PLL settings are listed below. The phase step of CLKOS is one eighth of the VCO period, 0.234
@@ -153,8 +157,12 @@ Phase step   ns     Setup slack  Hold slack
 The chosen phase is step 0 (CLKOS_CPHASE = 3, CLKOS_FPHASE = 0), which gives the largest of the
 smaller slacks: 0.73 of setup at the slow corner and 0.88 of hold at the fast corner. Every step
 from -3 to +3 closes, so the phase can be moved by the PLL parameters alone. The first word of a
-read burst is in the input registers after the clk_sdr_rd edge five cycles after the clk_sdr edge
-that launched the READ command (CAS latency 3, plus two cycles of round trip).
+read burst is in the input registers after the clk_sdr_rd edge four cycles after the clk_sdr edge
+on which the command's I/O register launches the READ (CAS latency 3, plus one cycle of round
+trip). The controller's command register takes the READ two cycles before that launch, one cycle
+for the pin-side stage and one for the I/O register, and a transfer register on clk_sdr follows
+the input register, so the controller tags each read word seven clk_sdr cycles after its command
+register takes the READ.
 
 The slack at step 0 changes with the figures as follows.
 
@@ -173,17 +181,19 @@ Board traces 0.20-0.60                 0.43         0.68
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Read data leave the DQ input registers on clk_sdr_rd for registers on clk_sdr, and write data and
-output enables go the other way. At phase step 0 both clocks have the same phase, so each
-transfer has one period less 0.30 of uncertainty (jitter, CLKOS phase error and skew between the
-two networks). The routed delay of each transfer, from the launching clock pin to the capturing
-register, must lie within these limits.
+output enables go the other way, from the pin-side stage on clk_sdr to the DQ output and enable
+registers. Each of those transfers is a single route from one flip-flop to its own I/O cell. At
+phase step 0 both clocks have the same phase, so each transfer has one period less 0.30 of
+uncertainty (jitter, CLKOS phase error and skew between the two networks). The routed delay of
+each transfer, from the launching clock pin to the capturing register, must lie within these
+limits.
 
 ======================================  =========================  ==========================
 Transfer                                Maximum: clock to output,  Minimum: clock to output
                                         route and setup            and route
 ======================================  =========================  ==========================
 Read data, DQ registers to clk_sdr      7.20                       0.73 (0.44 at fast corner)
-Write data and enables, clk_sdr to DQ   7.20                       0.50 (0.30 at fast corner)
+Write data and enables, pin-side stage  7.20                       0.50 (0.30 at fast corner)
 ======================================  =========================  ==========================
 
 The maximum is compared with the cross-domain delay that nextpnr reports for each pair of
@@ -277,7 +287,10 @@ The following are not yet confirmed, and each budget holds only with them.
 * The sensor figures and the sensor's output edge are assumed.
 * The DQ bus turnaround between reads and writes (SDRAM tHZ against the FPGA tristate register)
   is not yet budgeted.
-* The routed limits of section 2.5 are not yet checked, because no routed design exists.
+* The routed limits of section 2.5 are checked on the routed full design by the crossing check
+  and on the memory system alone by its out-of-context run, which places the SDRAM pads on the
+  sites of the pin plan. The one-lane diagnostic build before the pin-side stage missed the
+  write-side maximum (7.41 ns); the full design has not been routed with the stage yet.
 
 The budgets also set these requirements outside the FPGA.
 

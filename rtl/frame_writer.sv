@@ -43,6 +43,7 @@ module frame_writer
   logic           store_q;
   logic           ok_q;
   row_t           line_q;
+  logic           lines_done_q;
   logic           request_q;
   logic           burst_q;
   word_index_t    pops_left_q;
@@ -50,30 +51,72 @@ module frame_writer
   writer_report_t report_data_q;
   logic           stage_valid_q;
   line_word_t     stage_q;
+  logic           skid_valid_q;
+  line_word_t     skid_q;
+  logic [DEPTH_LOG2:0] available_q;
+  logic           took_q;
+  logic           marker_take_q;
 
   logic           head_data;
   logic           head_start;
   logic           head_end;
   logic           idle;
+  logic           decide;
+  logic           marker_take;
   logic           writable;
   logic           discard;
   logic           burst_pop;
   logic           take;
+  logic           accept;
+  logic           head_free;
+  logic           line_whole;
   /* verilator lint_off UNUSEDSIGNAL */
   start_marker_t  start_marker;    // spare bits unused
   end_marker_t    end_marker;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // One-word stage after the FIFO, so the decision to take a word never waits on the RAM
-  // output of the FIFO
+  // Two words after the FIFO: the head, which the writer decides on, and a skid word behind it.
+  // The FIFO's read ready is the registered state of the skid word, so neither the decision to
+  // take a word nor the report handshake reaches the FIFO read in the same cycle.
+  assign line_ready_o = !skid_valid_q;
+  assign accept       = line_valid_i && !skid_valid_q;
+  assign head_free    = !stage_valid_q || take;
+
   always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
-    if (!rst_sdr_n_i)      stage_valid_q <= 1'b0;
-    else if (line_ready_o) stage_valid_q <= line_valid_i;
+    if (!rst_sdr_n_i) begin
+      stage_valid_q <= 1'b0;
+      skid_valid_q  <= 1'b0;
+    end else if (head_free) begin
+      stage_valid_q <= skid_valid_q || accept;
+      skid_valid_q  <= 1'b0;
+    end else if (accept) begin
+      skid_valid_q  <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk_sdr_i) begin
-    if (line_ready_o) stage_q <= line_i;
+    if (head_free) begin
+      stage_q <= skid_valid_q ? skid_q : line_i;
+    end else if (accept) begin
+      skid_q <= line_i;
+    end
   end
+
+  // Words held for the writer, in the FIFO, the head and the skid word, registered. Moves
+  // between them keep the sum, and new words only add to it, so one cycle later at least the sum
+  // less the word taken in that cycle is there. This keeps the level's subtraction out of the
+  // request decision.
+  always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
+    if (!rst_sdr_n_i) begin
+      available_q <= '0;
+      took_q      <= 1'b0;
+    end else begin
+      available_q <= line_level_i + (DEPTH_LOG2+1)'(stage_valid_q) + (DEPTH_LOG2+1)'(skid_valid_q);
+      took_q      <= take;
+    end
+  end
+
+  assign line_whole = 32'(available_q) >= WORDS_PER_LINE + 32'(took_q);
 
   assign head_data  = stage_valid_q && (stage_q.kind == LINE_DATA);
   assign head_start = stage_valid_q && (stage_q.kind == LINE_START);
@@ -82,25 +125,31 @@ module frame_writer
   assign start_marker = start_marker_t'(stage_q.data);
   assign end_marker   = end_marker_t'(stage_q.data);
 
+  // lines_done_q is the compare of the line count with the frame height, kept with the count
   assign idle     = !request_q && !burst_q && !report_q;
-  assign writable = open_q && store_q && ok_q && sdram_ready_i && (line_q != LINES);
-  assign discard  = idle && head_data && !writable;
+  assign writable = open_q && store_q && ok_q && sdram_ready_i && !lines_done_q;
+  assign discard  = head_data && !writable;
 
   // Words missing in mid-burst (a reset of the capture side) are written masked
   assign burst_pop = burst_q && data_pop_i && head_data;
 
-  assign take         = burst_pop || discard || (idle && head_end)
-                        || (idle && head_start && !open_q);
-  assign line_ready_o = !stage_valid_q || take;
+  // A marker or a discarded word is decided on in one cycle and taken in the next, which makes
+  // no decision, so only the burst's pop and a register reach the head and skid enables. The
+  // writer's state changes with the decision and the word leaves a cycle later.
+  assign decide      = idle && !marker_take_q;
+  assign marker_take = decide && (head_end || (head_start && !open_q) || discard);
+  assign take        = burst_pop || marker_take_q;
 
   always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
     if (!rst_sdr_n_i) begin
       open_q        <= 1'b0;
+      marker_take_q <= 1'b0;
       frame_q       <= '0;
       slot_q        <= '0;
       store_q       <= 1'b0;
       ok_q          <= 1'b0;
       line_q        <= '0;
+      lines_done_q  <= 1'b0;
       request_q     <= 1'b0;
       burst_q       <= 1'b0;
       pops_left_q   <= '0;
@@ -110,8 +159,10 @@ module frame_writer
       // report handshake
       if (report_q && report_ready_i) report_q <= 1'b0;
 
+      marker_take_q <= marker_take;
+
       // markers and line requests
-      if (idle) begin
+      if (decide) begin
         if (head_start) begin
           report_data_q.frame     <= frame_q;
           report_data_q.slot      <= slot_q;
@@ -123,12 +174,13 @@ module frame_writer
             open_q   <= 1'b0;
             report_q <= 1'b1;
           end else begin
-            open_q  <= 1'b1;
-            frame_q <= start_marker.frame;
-            slot_q  <= start_marker.slot;
-            store_q <= start_marker.store;
-            ok_q    <= start_marker.store;
-            line_q  <= '0;
+            open_q       <= 1'b1;
+            frame_q      <= start_marker.frame;
+            slot_q       <= start_marker.slot;
+            store_q      <= start_marker.store;
+            ok_q         <= start_marker.store;
+            line_q       <= '0;
+            lines_done_q <= (LINES == '0);
           end
         end else if (head_end) begin
           if (open_q) begin
@@ -136,13 +188,13 @@ module frame_writer
             report_q                <= 1'b1;
             report_data_q.frame     <= frame_q;
             report_data_q.slot      <= slot_q;
-            report_data_q.committed <= store_q && ok_q && end_marker.clean && (line_q == LINES);
+            report_data_q.committed <= store_q && ok_q && end_marker.clean && lines_done_q;
             report_data_q.clean     <= end_marker.clean;
             report_data_q.fault     <= end_marker.fault;
           end
         end else if (head_data) begin
           if (writable) begin
-            if (32'(line_level_i) + 32'(stage_valid_q) >= WORDS_PER_LINE) request_q <= 1'b1;
+            if (line_whole) request_q <= 1'b1;
           end else if (open_q) begin
             ok_q <= 1'b0;
           end
@@ -159,8 +211,9 @@ module frame_writer
         if (!head_data) ok_q <= 1'b0;
         pops_left_q <= pops_left_q - 1'b1;
         if (pops_left_q == word_index_t'(1)) begin
-          burst_q <= 1'b0;
-          line_q  <= line_q + 1'b1;
+          burst_q      <= 1'b0;
+          line_q       <= line_q + 1'b1;
+          lines_done_q <= (line_q + 1'b1 == LINES);
         end
       end
     end

@@ -73,12 +73,12 @@ module ft_phy
   logic [2:0]            pin_index_q;
   logic                  rd_judge_q;
   logic                  order_error_q;
-  logic                  alive_q;
 
   logic [31:0]           word_q [4];
   logic [2:0]            fill_q;
   logic [2:0]            send_q;
   logic [2:0]            ack_q;
+  logic                  tx_ready_q;
 
   logic                  write_taken;
   logic                  write_refused;
@@ -150,9 +150,10 @@ module ft_phy
   assign drive_word = (state_d == BUS_DRIVE) && !txe_n_q && (send_base != fill_q);
   assign read_word  = (state_d == BUS_READ) && want_rx;
 
-  // transmit buffer
-  assign tx_ready_o = alive_q && ((fill_q - ack_q) != 3'd4);
-  assign fill       = tx_valid_i && tx_ready_o;
+  // transmit buffer; the ready is decided a cycle ahead from the next fill and ack, so the host
+  // link sees a flip-flop and not the buffer's subtraction
+  assign tx_ready_o = tx_ready_q;
+  assign fill       = tx_valid_i && tx_ready_q;
 
   always_ff @(posedge clk_ft_i) begin
     if (fill) word_q[fill_q[1:0]] <= tx_data_i;
@@ -161,7 +162,7 @@ module ft_phy
   // bus control
   always_ff @(posedge clk_ft_i or negedge rst_ft_n_i) begin
     if (!rst_ft_n_i) begin
-      alive_q       <= 1'b0;
+      tx_ready_q    <= 1'b0;
       state_q       <= BUS_CLOSE;
       burst_q       <= '0;
       fill_q        <= '0;
@@ -175,8 +176,8 @@ module ft_phy
       wr_n_q        <= 1'b1;
       rd_n_q        <= 1'b1;
     end else begin
-      alive_q <= 1'b1;
-      state_q <= state_d;
+      tx_ready_q <= ((fill_q + {2'd0, fill}) - ack_d) != 3'd4;
+      state_q    <= state_d;
       if (state_d != state_q)    burst_q <= '0;
       else if (!burst_done)      burst_q <= burst_q + 1'b1;
 

@@ -4,7 +4,9 @@
 
 // A packet is started only when all of it is in the FIFO, so it then leaves at the host link's
 // rate. If the FIFO loses the rest of a started packet to a reset of its write side, the packet
-// is finished with zero words, so the host link never waits in mid-packet.
+// is finished with zero words, so the host link never waits in mid-packet. The packet leaves
+// through mem_skid, so the host link's ready ends at flip-flops here and never reaches the FIFO
+// read in the same cycle.
 module mem_packet_gate
   import surf_pkg::*;
 #(
@@ -29,12 +31,15 @@ module mem_packet_gate
 
   localparam logic [7:0] LAST_WORD = 8'(LINE_PACKET_WORDS - 1);
 
-  logic       busy_q;
-  logic       fill_q;
-  logic       whole_q;
-  logic [7:0] count_q;
-  logic       fill;
-  logic       start;
+  logic         busy_q;
+  logic         fill_q;
+  logic         whole_q;
+  logic [7:0]   count_q;
+  logic         fill;
+  logic         start;
+  logic         gate_valid;
+  logic         gate_ready;
+  stream_word_t gate_word;
 
   // The level is registered; the word taken in that cycle is allowed for, so a stale level
   // never starts a packet that is not all there
@@ -42,18 +47,18 @@ module mem_packet_gate
   assign fill  = fill_q || (busy_q && !fifo_valid_i);
 
   always_comb begin
-    line_valid_o = 1'b0;
-    fifo_ready_o = 1'b0;
-    line_o.data  = fifo_i.data;
-    line_o.last  = 1'b0;
+    gate_valid     = 1'b0;
+    fifo_ready_o   = 1'b0;
+    gate_word.data = fifo_i.data;
+    gate_word.last = 1'b0;
     if (busy_q && fill) begin
-      line_valid_o = 1'b1;
-      line_o.data  = '0;
-      line_o.last  = (count_q == LAST_WORD);
+      gate_valid     = 1'b1;
+      gate_word.data = '0;
+      gate_word.last = (count_q == LAST_WORD);
     end else if (busy_q || start) begin
-      line_valid_o = 1'b1;
-      fifo_ready_o = line_ready_i;
-      line_o.last  = (count_q == LAST_WORD);
+      gate_valid     = 1'b1;
+      fifo_ready_o   = gate_ready;
+      gate_word.last = (count_q == LAST_WORD);
     end
   end
 
@@ -70,7 +75,7 @@ module mem_packet_gate
       busy_q  <= 1'b0;
       fill_q  <= 1'b0;
       count_q <= '0;
-    end else if (line_valid_o && line_ready_i) begin
+    end else if (gate_valid && gate_ready) begin
       if (count_q == LAST_WORD) begin
         busy_q  <= 1'b0;
         fill_q  <= 1'b0;
@@ -84,5 +89,17 @@ module mem_packet_gate
       fill_q <= 1'b1;
     end
   end
+
+  // output register
+  mem_skid #(.WIDTH($bits(stream_word_t))) u_output (
+    .clk_i       (clk_ft_i),
+    .rst_n_i     (rst_ft_n_i),
+    .in_valid_i  (gate_valid),
+    .in_ready_o  (gate_ready),
+    .in_data_i   (gate_word),
+    .out_valid_o (line_valid_o),
+    .out_ready_i (line_ready_i),
+    .out_data_o  (line_o)
+  );
 
 endmodule

@@ -7,7 +7,7 @@ module memory_system
   import mem_pkg::*;
 #(
   parameter int unsigned FRAME_LINES        = FRAME_HEIGHT,
-  parameter int unsigned SDRAM_READ_LATENCY = 6,
+  parameter int unsigned SDRAM_READ_LATENCY = 7,
   parameter int unsigned SDRAM_INIT_WAIT    = SDRAM_INIT_CYCLES
 ) (
   // clocks and resets
@@ -173,8 +173,6 @@ module memory_system
   logic           [BUILDERS-1:0]             fetch_rd_valid;
   logic           [BUILDERS-1:0]             fetch_rd_ready;
   fetch_data_t    [BUILDERS-1:0]             fetch_rd;
-  logic           [BUILDERS-1:0]             fetch_valid_q;
-  fetch_data_t    [BUILDERS-1:0]             fetch_data_q;
 
   logic                                      replay_busy_q;
   logic                                      replay_src_ready;
@@ -192,8 +190,7 @@ module memory_system
   logic                                      burst_valid;
   logic                                      burst_ready;
   burst_t                                    burst;
-  logic                                      write_pop;
-  port_t                                     write_port;
+  logic           [CAMERAS-1:0]              write_pop;
   logic [31:0]                               write_data;
   logic                                      write_mask;
   logic                                      read_valid;
@@ -453,22 +450,19 @@ module memory_system
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // Output register: the block RAM output reaches the builder through a flip-flop. It takes a
-    // word whenever it is empty or its word leaves, so the stream keeps one word a cycle.
-    assign fetch_rd_ready[b] = !fetch_valid_q[b] || fetch_data_ready_i[b];
-
-    always_ff @(posedge clk_core_i or negedge rst_fetch_n) begin
-      if (!rst_fetch_n)           fetch_valid_q[b] <= 1'b0;
-      else if (fetch_rd_ready[b]) fetch_valid_q[b] <= fetch_rd_valid[b];
-    end
-
-    always_ff @(posedge clk_core_i) begin
-      if (fetch_rd_ready[b] && fetch_rd_valid[b]) fetch_data_q[b] <= fetch_rd[b];
-    end
+    // Output register: the block RAM output reaches the builder through a flip-flop, and the
+    // builder's ready ends at flip-flops here instead of running on into the FIFO read
+    mem_skid #(.WIDTH($bits(fetch_data_t))) u_fetch_output (
+      .clk_i       (clk_core_i),
+      .rst_n_i     (rst_fetch_n),
+      .in_valid_i  (fetch_rd_valid[b]),
+      .in_ready_o  (fetch_rd_ready[b]),
+      .in_data_i   (fetch_rd[b]),
+      .out_valid_o (fetch_data_valid_o[b]),
+      .out_ready_i (fetch_data_ready_i[b]),
+      .out_data_o  (fetch_data_o[b])
+    );
   end
-
-  assign fetch_data_valid_o = fetch_valid_q;
-  assign fetch_data_o       = fetch_data_q;
 
   // ----------------------------------------------------------------------------------------------
   // Replay
@@ -595,7 +589,6 @@ module memory_system
     .burst_ready_i       (burst_ready),
     .burst_o             (burst),
     .write_pop_i         (write_pop),
-    .write_port_i        (write_port),
     .write_data_o        (write_data),
     .write_mask_o        (write_mask),
     .read_valid_i        (read_valid),
@@ -613,7 +606,6 @@ module memory_system
     .burst_ready_o   (burst_ready),
     .burst_i         (burst),
     .write_pop_o     (write_pop),
-    .write_port_o    (write_port),
     .write_data_i    (write_data),
     .write_mask_i    (write_mask),
     .read_valid_o    (read_valid),

@@ -43,8 +43,7 @@ module sdram_arbiter
   output logic                                     burst_valid_o,
   input  logic                                     burst_ready_i,
   output burst_t                                   burst_o,
-  input  logic                                     write_pop_i,
-  input  port_t                                    write_port_i,
+  input  logic [CAMERAS-1:0]                       write_pop_i,
   output logic [31:0]                              write_data_o,
   output logic                                     write_mask_o,
   input  logic                                     read_valid_i,
@@ -72,11 +71,18 @@ module sdram_arbiter
   logic [1:0]                           writer_pick_q;
   logic                                 writer_pick_valid;
   logic [1:0]                           writer_pick;
+  logic [BUILDERS-1:0]                  fetch_pick_q;
+  logic                                 fetch_any_q;
 
   logic                                 choice_valid;
   port_t                                choice_port;
   burst_t                               choice_burst;
   logic [BUILDERS-1:0]                  fetch_ok;
+  logic [BUILDERS-1:0]                  fetch_grant;
+  logic [CAMERAS-1:0]                   writer_grant;
+  logic                                 replay_grant;
+  logic [CAMERAS-1:0]                   writer_grant_q;
+  logic                                 replay_grant_q;
   logic [BUILDERS-1:0]                  fetch_pick;
   logic                                 fetch_any;
   fetch_request_t                       fetch_request;
@@ -98,6 +104,8 @@ module sdram_arbiter
       urgency_q           <= '0;
       writer_pick_valid_q <= 1'b0;
       writer_pick_q       <= '0;
+      fetch_pick_q        <= '0;
+      fetch_any_q         <= 1'b0;
     end else begin
       for (int b = 0; b < int'(BUILDERS); b++) begin
         room_q[b]  <= ({1'b0, fetch_level_i[b]} + {1'b0, flight_q[b]})
@@ -109,12 +117,16 @@ module sdram_arbiter
       end
       writer_pick_valid_q <= writer_pick_valid;
       writer_pick_q       <= writer_pick;
+      fetch_pick_q        <= fetch_pick;
+      fetch_any_q         <= fetch_any;
     end
   end
 
+  // A granted request leaves its FIFO one cycle after the grant, so it is not chosen again in
+  // that cycle
   always_comb begin
     for (int b = 0; b < int'(BUILDERS); b++) begin
-      fetch_ok[b] = fetch_valid_i[b] && space_q[b] && room_q[b];
+      fetch_ok[b] = fetch_valid_i[b] && space_q[b] && room_q[b] && !granted_q[b];
     end
   end
 
@@ -146,7 +158,10 @@ module sdram_arbiter
     end
   end
 
-  // The fetch port: the D builders (1 and 3) in turn, then the O builders (0 and 2) in turn
+  // The fetch port: the D builders (1 and 3) in turn, then the O builders (0 and 2) in turn. The
+  // pick is registered like the writers', so a choice can be a cycle older than the room and
+  // grant figures. The controller takes no burst in the six cycles after one, and a choice offered
+  // five cycles after an acceptance already sees that grant in the room figure and the mask.
   always_comb begin
     fetch_pick[1] = fetch_ok[1] && (!round_d_q || !fetch_ok[3]);
     fetch_pick[3] = fetch_ok[3] && (round_d_q || !fetch_ok[1]);
@@ -158,7 +173,7 @@ module sdram_arbiter
     fetch_generation = 1'b0;
     fetch_index      = '0;
     for (int b = 0; b < int'(BUILDERS); b++) begin
-      if (fetch_pick[b]) begin
+      if (fetch_pick_q[b]) begin
         fetch_request    = fetch_request | fetch_i[b];
         fetch_generation = fetch_generation | generation_q[b];
         fetch_index      = fetch_index | 2'(b);
@@ -168,14 +183,14 @@ module sdram_arbiter
 
   // A choice that is not valid is never offered, so its fields are left as they fall
   always_comb begin
-    choice_valid = writer_pick_valid_q || fetch_any || replay_valid_i;
+    choice_valid = writer_pick_valid_q || fetch_any_q || replay_valid_i;
     choice_burst = '0;
     if (writer_pick_valid_q) begin
       choice_port           = port_t'(PORT_WRITER) + port_t'(writer_pick_q);
       choice_burst.write    = 1'b1;
       choice_burst.address  = writer_address_i[writer_pick_q];
       choice_burst.count    = word_index_t'(WORDS_PER_LINE);
-    end else if (fetch_any) begin
+    end else if (fetch_any_q) begin
       choice_port           = port_t'(PORT_FETCH) + port_t'(fetch_index);
       choice_burst.address  = sdram_address(fetch_request.camera, fetch_request.slot,
                                             fetch_request.row, fetch_request.word_first);
@@ -191,20 +206,24 @@ module sdram_arbiter
     choice_burst.tag.port = choice_port;
   end
 
-  // The choice is registered; it is offered only while its source still requests, and the cycle
-  // after an acceptance offers nothing, so a stale room figure is never used
+  // The choice is registered only while its source still requests, and the cycle after an
+  // acceptance offers nothing, so the offer is a register and the controller's acceptance does
+  // not wait on the sources. A writer or the replay withdraws a request only when granted. A
+  // fetch request purged, or a read-data FIFO reset, in the cycle of its offer can still be
+  // granted; its words come back like those of a burst granted just before, and are dropped by
+  // the builder's epoch or by the generation bit.
   always_comb begin
     source_live = 1'b0;
-    if (choice_port_q < port_t'(PORT_FETCH)) begin
-      source_live = writer_valid_i[choice_port_q[1:0]];
-    end else if (choice_port_q < port_t'(PORT_REPLAY)) begin
-      source_live = fetch_valid_i[choice_port_q[1:0]] && space_q[choice_port_q[1:0]];
+    if (choice_port < port_t'(PORT_FETCH)) begin
+      source_live = writer_valid_i[choice_port[1:0]];
+    end else if (choice_port < port_t'(PORT_REPLAY)) begin
+      source_live = fetch_valid_i[choice_port[1:0]] && space_q[choice_port[1:0]];
     end else begin
       source_live = replay_valid_i;
     end
   end
 
-  assign burst_valid_o = choice_valid_q && source_live && sdram_ready_i;
+  assign burst_valid_o = choice_valid_q && sdram_ready_i;
   assign burst_o       = choice_burst_q;
   assign accept        = burst_valid_o && burst_ready_i;
 
@@ -216,7 +235,7 @@ module sdram_arbiter
       round_d_q      <= 1'b0;
       round_o_q      <= 1'b0;
     end else begin
-      choice_valid_q <= choice_valid && !accept;
+      choice_valid_q <= choice_valid && source_live && !accept;
       choice_port_q  <= choice_port;
       choice_burst_q <= choice_burst;
       if (accept && (choice_port_q == port_t'(PORT_FETCH + 1) ||
@@ -234,27 +253,53 @@ module sdram_arbiter
   // Grants
   // ----------------------------------------------------------------------------------------------
   always_comb begin
-    writer_grant_o = '0;
-    fetch_ready_o  = '0;
-    replay_grant_o = 1'b0;
+    writer_grant = '0;
+    fetch_grant  = '0;
+    replay_grant = 1'b0;
     if (accept) begin
-      if (choice_port_q < port_t'(PORT_FETCH))       writer_grant_o[choice_port_q[1:0]] = 1'b1;
-      else if (choice_port_q < port_t'(PORT_REPLAY)) fetch_ready_o[choice_port_q[1:0]]  = 1'b1;
-      else                                           replay_grant_o                     = 1'b1;
+      if (choice_port_q < port_t'(PORT_FETCH))       writer_grant[choice_port_q[1:0]] = 1'b1;
+      else if (choice_port_q < port_t'(PORT_REPLAY)) fetch_grant[choice_port_q[1:0]]  = 1'b1;
+      else                                           replay_grant                     = 1'b1;
     end
   end
+
+  // Every grant leaves registered, a cycle after the acceptance, so the controller's acceptance
+  // ends here. A source still requests in that cycle; the choice registered from it is offered
+  // while the controller is busy with the burst and is gone before the controller can take
+  // another.
+  always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
+    if (!rst_sdr_n_i) begin
+      writer_grant_q <= '0;
+      replay_grant_q <= 1'b0;
+    end else begin
+      writer_grant_q <= writer_grant;
+      replay_grant_q <= replay_grant;
+    end
+  end
+
+  assign writer_grant_o = writer_grant_q;
+  assign replay_grant_o = replay_grant_q;
+
+  // The request FIFO is read with the registered grant, so the acceptance by the controller does
+  // not run on into the FIFO read
+  assign fetch_ready_o = granted_q;
 
   // ----------------------------------------------------------------------------------------------
   // Write data
   // ----------------------------------------------------------------------------------------------
+  // The controller decodes the writer of the burst into its own register, so a writer's pop is
+  // a flip-flop and not a compare of the burst's port
+  assign writer_pop_o = write_pop_i;
+
+  // Exactly one pop is high during a write burst; outside one the data are not driven
   always_comb begin
+    write_data_o = '0;
+    write_mask_o = 1'b1;
     for (int c = 0; c < int'(CAMERAS); c++) begin
-      writer_pop_o[c] = write_pop_i && (write_port_i == port_t'(PORT_WRITER + c));
+      write_data_o = write_data_o | (writer_data_i[c] & {32{write_pop_i[c]}});
+      if (write_pop_i[c] && writer_data_valid_i[c]) write_mask_o = 1'b0;
     end
   end
-
-  assign write_data_o = writer_data_i[write_port_i[1:0]];
-  assign write_mask_o = !writer_data_valid_i[write_port_i[1:0]];
 
   // ----------------------------------------------------------------------------------------------
   // Read return
@@ -310,7 +355,7 @@ module sdram_arbiter
       down_q          <= down;
       generation_q    <= generation_q ^ (down & ~down_q);
       return_q        <= fetch_return;
-      granted_q       <= fetch_ready_o;
+      granted_q       <= fetch_grant;
       granted_count_q <= choice_burst_q.count;
     end
   end

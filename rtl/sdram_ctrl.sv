@@ -6,7 +6,7 @@ module sdram_ctrl
   import surf_pkg::*;
   import mem_pkg::*;
 #(
-  parameter int unsigned READ_LATENCY   = 6,
+  parameter int unsigned READ_LATENCY   = 7,
   parameter int unsigned INIT_CYCLES    = SDRAM_INIT_CYCLES,
   parameter int unsigned REFRESH_CYCLES = SDRAM_REFRESH_CYCLES
 ) (
@@ -19,9 +19,8 @@ module sdram_ctrl
   output logic           burst_ready_o,
   input  burst_t         burst_i,
 
-  // write data, one word a cycle while write_pop_o is high
-  output logic           write_pop_o,
-  output port_t          write_port_o,
+  // write data, one word a cycle from the writer whose write_pop_o bit is high
+  output logic [CAMERAS-1:0] write_pop_o,
   input  logic [31:0]    write_data_i,
   input  logic           write_mask_i,
 
@@ -29,7 +28,7 @@ module sdram_ctrl
   output logic           read_valid_o,
   output read_word_t     read_o,
 
-  // PHY, registered again in the I/O cells
+  // PHY: pin-side stage, then the I/O cells
   output sdram_command_e phy_command_o,
   output logic [11:0]    phy_address_o,
   output logic [1:0]     phy_bank_o,
@@ -69,6 +68,7 @@ module sdram_ctrl
   burst_t         burst_q;
   word_index_t    left_q;
   logic           write_phase_q;
+  logic [CAMERAS-1:0] write_pop_q;
   logic           read_phase_q;
   logic [2:0]     ras_q;
   logic [1:0]     recovery_q;
@@ -115,6 +115,7 @@ module sdram_ctrl
       burst_q         <= '0;
       left_q          <= '0;
       write_phase_q   <= 1'b0;
+      write_pop_q     <= '0;
       read_phase_q    <= 1'b0;
       ras_q           <= '0;
       recovery_q      <= '0;
@@ -210,6 +211,9 @@ module sdram_ctrl
             left_q        <= burst_q.count - 1'b1;
             write_phase_q <= burst_q.write;
             read_phase_q  <= !burst_q.write;
+            for (int c = 0; c < int'(CAMERAS); c++) begin
+              write_pop_q[c] <= burst_q.write && (burst_q.tag.port == port_t'(PORT_WRITER + c));
+            end
             state_q       <= STATE_DATA;
           end
         end
@@ -220,6 +224,7 @@ module sdram_ctrl
             left_q <= left_q - 1'b1;
           end else begin
             write_phase_q <= 1'b0;
+            write_pop_q   <= '0;
             read_phase_q  <= 1'b0;
             if (!burst_q.write && ras_q == '0) begin
               command_q      <= COMMAND_PRECHARGE;
@@ -272,8 +277,7 @@ module sdram_ctrl
   // Outputs
   // ----------------------------------------------------------------------------------------------
   assign ready_o       = ready_q;
-  assign write_pop_o   = write_phase_q;
-  assign write_port_o  = burst_q.tag.port;
+  assign write_pop_o   = write_pop_q;
   assign phy_command_o = command_q;
   assign phy_address_o = address_q;
   assign phy_bank_o    = bank_q;

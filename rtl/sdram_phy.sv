@@ -11,9 +11,7 @@ module sdram_phy
 ) (
   input  logic           clk_sdr_i,
   input  logic           clk_sdr_rd_i,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic           rst_sdr_n_i,     // the I/O cell registers have no reset
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic           rst_sdr_n_i,     // pin-side stage only, the I/O cells have no reset
 
   // controller side
   input  sdram_command_e command_i,
@@ -39,6 +37,64 @@ module sdram_phy
 );
 
   // ----------------------------------------------------------------------------------------------
+  // Pin-side stage
+  // ----------------------------------------------------------------------------------------------
+
+  // Every output I/O register is fed by exactly one clk_sdr flip-flop of its own, with nothing
+  // between them, so the placer can put it beside the pad and the route to the I/O cell stays
+  // short. keep stops synthesis from merging the copies of the shared mask and write enable.
+  // The stage delays commands, address, mask and write data alike by one cycle.
+  localparam logic [3:0] COMMAND_IDLE = 4'(COMMAND_NOP);
+
+  logic [3:0]  command_pin_q;
+  logic [14:0] control_pin_q;
+  logic [3:0]  mask_pin_q;
+  logic [31:0] data_pin_q;
+  logic [31:0] release_pin_q;
+  logic [14:0] control_next;
+
+  assign control_next = {cke_i, bank_i, address_i};
+
+  for (genvar i = 0; i < 4; i++) begin : g_command_pin
+    (* keep *)
+    always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
+      if (!rst_sdr_n_i) command_pin_q[i] <= COMMAND_IDLE[i];
+      else              command_pin_q[i] <= command_i[i];
+    end
+  end
+
+  for (genvar i = 0; i < 15; i++) begin : g_control_pin
+    (* keep *)
+    always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
+      if (!rst_sdr_n_i) control_pin_q[i] <= 1'b0;
+      else              control_pin_q[i] <= control_next[i];
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_mask_pin
+    (* keep *)
+    always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
+      if (!rst_sdr_n_i) mask_pin_q[i] <= 1'b0;
+      else              mask_pin_q[i] <= mask_i;
+    end
+  end
+
+  // The enable copies hold the release level, so the I/O cell's tristate register takes them
+  // without an inverter in between
+  for (genvar i = 0; i < 32; i++) begin : g_data_pin
+    (* keep *)
+    always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
+      if (!rst_sdr_n_i) begin
+        data_pin_q[i]    <= 1'b0;
+        release_pin_q[i] <= 1'b1;
+      end else begin
+        data_pin_q[i]    <= data_i[i];
+        release_pin_q[i] <= !write_i;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------------------------
   // Command, address and mask registers in the I/O cells
   // ----------------------------------------------------------------------------------------------
   io_output_reg #(
@@ -46,7 +102,7 @@ module sdram_phy
     .RESET_VALUE (4'(COMMAND_NOP))
   ) u_command (
     .clk_i   (clk_sdr_i),
-    .data_i  (command_i),
+    .data_i  (command_pin_q),
     .pad_o   ({sdram_cs_n_o, sdram_ras_n_o, sdram_cas_n_o, sdram_we_n_o})
   );
 
@@ -55,7 +111,7 @@ module sdram_phy
     .RESET_VALUE (19'h0_0000)
   ) u_address (
     .clk_i   (clk_sdr_i),
-    .data_i  ({cke_i, {4{mask_i}}, bank_i, address_i}),
+    .data_i  ({control_pin_q[14], mask_pin_q, control_pin_q[13:0]}),
     .pad_o   ({sdram_cke_o, sdram_dqm_o, sdram_ba_o, sdram_a_o})
   );
 
@@ -65,15 +121,16 @@ module sdram_phy
 
   // The I/O cell of a DQ pin has one clock, so its output, enable and capture registers all run
   // on clk_sdr_rd. The I/O budget sets clk_sdr_rd in phase with clk_sdr, so the transfers from
-  // the controller and to mem_read_capture are single-cycle paths bounded in the routed design.
+  // the pin-side stage and to mem_read_capture are single-cycle paths bounded in the routed
+  // design.
   logic [31:0] dq_captured;
 
   io_bidir_reg #(
     .WIDTH (32)
   ) u_data (
     .clk_i   (clk_sdr_rd_i),
-    .data_i  (data_i),
-    .drive_i ({32{write_i}}),
+    .data_i  (data_pin_q),
+    .drive_i (~release_pin_q),
     .data_o  (dq_captured),
     .pad_io  (sdram_dq_io)
   );

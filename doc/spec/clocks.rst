@@ -38,8 +38,11 @@ Same-phase transfers
 --------------------
 
 An I/O cell has one clock, so the output, enable and capture registers of every DQ pin run on
-clk_sdr_rd while the controller runs on clk_sdr. The two clocks are outputs of one PLL with
-zero phase between them, so these transfers are single-cycle register paths, not crossings.
+clk_sdr_rd while the controller runs on clk_sdr. Each DQ output and enable register is fed by a
+clk_sdr flip-flop of its own in the pin-side stage of ``sdram_phy``, with no logic between them,
+so the transfer is one route from a flip-flop that can sit beside the pad. The two clocks are
+outputs of one PLL with zero phase between them, so these transfers are single-cycle register
+paths, not crossings.
 nextpnr treats the two nets as unrelated clocks and does not time them, so their routed delays
 are checked separately against the limits below, which the I/O budget derives.
 
@@ -47,7 +50,7 @@ are checked separately against the limits below, which the I/O budget derives.
 Transfer                                    Maximum, ns    Minimum, ns
 ==========================================  =============  =============
 DQ input register to ``mem_read_capture``   7.20           0.73
-controller to DQ output and enable regs     7.20           0.50
+pin-side stage to DQ output and enable      7.20           0.50
 ==========================================  =============  =============
 
 Crossings

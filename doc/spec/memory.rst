@@ -81,8 +81,9 @@ Port                              Dir    Clock       Meaning
 ``line_o[p]``                     out
 ================================  =====  ==========  =============================================
 
-Parameter ``FRAME_LINES`` (480) sets the frame height, ``SDRAM_READ_LATENCY`` (6) the read
-latency in clk_sdr cycles that the read-capture phase gives (section Read capture), and
+Parameter ``FRAME_LINES`` (480) sets the frame height, ``SDRAM_READ_LATENCY`` (7) the read
+latency in clk_sdr cycles that the pin-side stage and the read-capture phase give (section Read
+capture), and
 ``SDRAM_INIT_WAIT`` the power-up wait in clk_sdr cycles (13,400, 100 us).
 
 Trigger and frame numbers
@@ -178,6 +179,17 @@ the capture side can cause, is written masked and fails the frame. Lines of a fr
 not stored, already failed, or arrives while the SDRAM is not ready are read out of the FIFO
 and discarded, so the line FIFO keeps draining.
 
+The writer holds two words taken from the FIFO, the head that it decides on and one behind it,
+and reads the FIFO only while the second place is free, so the FIFO's read ready is a register
+and neither the writer's decisions nor the frame report handshake reach the FIFO read in the
+same cycle. The sum of the words in the FIFO and in both places is registered, and a line is
+requested when that sum, less the word taken in the cycle it was formed, reaches 160. Words
+moving from the FIFO to the writer keep the sum and new words only add to it, so the line is all
+there, and the level's subtraction stays out of the request decision. A START or END word, or a
+word to be discarded, is decided on in one cycle and leaves the head in the next, in which the
+writer decides nothing, so only the burst's pop and a register move the two words. Discarded
+lines drain at one word every two clk_sdr cycles, more than ten times the camera's word rate.
+
 SDRAM controller
 ----------------
 
@@ -219,45 +231,70 @@ A 160-word read burst occupies the bus for 164 cycles and a write burst for 165,
 Read capture
 ------------
 
-Commands, addresses, DQM and write data leave from I/O-cell output registers on clk_sdr. The
-SDRAM clock is clk_sdr inverted, formed by an ``ODDRX1F``, so the SDRAM takes every command and
-write word in the middle of its output cycle. Read data are taken into the I/O-cell register
-``u_phy/u_capture/capture_q`` on clk_sdr_rd and moved to clk_sdr by ``transfer_q`` on the next
-clk_sdr edge. Both clocks come from one PLL, so this is an ordinary register-to-register path
-of fixed phase, timed by the placer, not a clock-domain crossing.
+Commands, addresses, DQM and write data leave from I/O-cell output registers. Each of these
+registers is fed by exactly one flip-flop on clk_sdr, the pin-side stage in ``sdram_phy``, with
+no logic between them and no other load, so the placer can put the flip-flop beside its pad. The
+stage delays commands, address, CKE, DQM, write data and the DQ output enables alike by one
+cycle, so the SDRAM sees the same command and data timing as without it. The enable copies hold
+the release level, which the tristate register takes as it is. CS_N and A11 never leave 0, so
+synthesis removes their stage and their I/O registers take the constant. Before place and route,
+``make -C tb/memory_system ooc`` checks the synthesized netlist with ``check_pin_stage.py``:
+each of the 87 SDRAM output and enable I/O registers must be fed by a flip-flop with no other
+load, or by a constant. The design before the stage failed 70 of them. The SDRAM clock is clk_sdr
+inverted, formed by an ``ODDRX1F``, so the SDRAM takes every command and write word in the middle
+of its output cycle.
 
-The controller tags each read word ``SDRAM_READ_LATENCY`` cycles after its READ cycle. With
-clk_sdr_rd 1.875 ns after clk_sdr (the clock generator's default), 4 ns from the FPGA to the
-SDRAM for clock and commands, 5.4 ns access time, 2.7 ns hold time and 1.5 ns for the data
-back, a word is valid at the FPGA pin from 4.95 to 5.59 clk_sdr cycles after its READ
-cycle's edge, the capture edge falls at 5.25 cycles and the transfer at 6. The I/O budget
-owns these figures; a different phase can change the latency parameter, not the logic.
+The I/O cell of a DQ pin has one clock, so the DQ output, enable and input registers run on
+clk_sdr_rd, which the I/O budget sets in phase with clk_sdr. The pin-side stage to the DQ output
+and enable registers and the DQ input register ``u_phy/u_data`` to the transfer register
+``u_phy/u_capture/transfer_q`` on clk_sdr are single-cycle paths of fixed phase, not
+clock-domain crossings; their routed delays are bounded by the limits of section Same-phase
+transfers.
+
+The controller tags each read word ``SDRAM_READ_LATENCY`` (7) cycles after its command register
+takes the READ: one cycle to the pin-side stage, one to the I/O register that launches the
+command, CAS latency 3 and one cycle of round trip to the DQ input register, and one to the
+transfer register. The I/O budget owns the capture timing; a different capture phase can change
+the latency parameter, not the logic.
 
 Port arbiter
 ------------
 
 The arbiter offers one burst at a time to the controller in this order: refresh (inside the
 controller), the writer whose line FIFO is fullest, the two D builders in turn, the two O
-builders in turn, and the replay. The choice is registered from registered FIFO levels and is
-offered only while its source still requests.
+builders in turn, and the replay. The writer pick and the fetch pick are registered from
+registered FIFO levels, and the choice built from them is registered together with its source's
+request, so the offer to the controller is a register. The cycle after an acceptance offers
+nothing, and the controller takes no burst in the six cycles after one, so every choice that can
+be accepted sees the previous grant. A writer or the replay withdraws a request only when
+granted. A fetch request purged, or a read-data FIFO reset, in the cycle of its offer can still
+be granted; its words return like those of a burst granted just before and are dropped by epoch
+or generation as described below.
 
-A builder's request is granted only if its read-data FIFO (512 words, three lines) has room
-for a whole line beyond the words it holds and the words already granted, since a read burst
-cannot stall. Each builder's request FIFO holds four requests. The words come back in request
-order with the request's epoch; the arbiter drops none by epoch, and a builder discards the
-words of an epoch it has left. ``purge_i`` resets the builder's request FIFO, which drops every
-queued request; a burst already granted still returns its words.
+A builder's request is granted only if its read-data FIFO (512 words, three lines) has room for
+a whole line beyond the words it holds and the words already granted, since a read burst cannot
+stall. Each builder's request FIFO holds four requests. Every grant leaves the arbiter
+registered, one cycle after the controller accepts the burst, so the acceptance does not run on
+into a writer, the replay engine or a request FIFO read. A granted fetch request leaves its FIFO
+then, and its builder is not chosen again in that cycle. During a write burst the controller
+drives one registered pop a writer, decoded from the burst's port when the burst starts, and the
+write data are taken from the writer whose pop is high. The words come back in request order
+with the request's epoch; the arbiter drops none by epoch, and a builder discards the words of
+an epoch it has left. ``purge_i`` resets the builder's request FIFO, which drops every queued
+request; a burst already granted still returns its words.
 
 Each fetch burst also carries a generation bit of its builder's read-data FIFO. A reset of
 the core side of that FIFO changes the bit, and words of bursts granted before it are dropped
 instead of landing in the emptied FIFO, where they would look like the answer to the next
 request. Two such resets within one burst would defeat the bit; a burst lasts under 1.3 us.
 
-Each read-data FIFO is read through one output register, so the block RAM's output reaches
-``fetch_data_o`` through a flip-flop. The register takes a word whenever it is empty or its word
-leaves in the same cycle, so the stream still moves one word a cycle. A word appears on
-``fetch_data_o`` one clk_core cycle later than it would straight from the FIFO. The register is
-cleared with the FIFO's read side, by a reset of clk_core or of clk_sdr.
+Each read-data FIFO is read through ``mem_skid``, an output register with a second word behind
+it, so the block RAM's output reaches ``fetch_data_o`` through a flip-flop and the builder's
+``fetch_data_ready_i`` ends at flip-flops instead of running on into the FIFO read. The FIFO is
+read while the second word's place is free, which is a registered state, and the stream still
+moves one word a cycle. A word appears on ``fetch_data_o`` one clk_core cycle later than it would
+straight from the FIFO. Both words are cleared with the FIFO's read side, by a reset of clk_core
+or of clk_sdr.
 
 Bandwidth
 ---------
@@ -270,9 +307,9 @@ Traffic                                    Needed        Measured
 =========================================  ============  ======================================
 camera writes, four cameras                73.7 MB/s     68.6 MB/s at the testbench's frame rate
 builder reads, average                     147.5 MB/s
-builder reads, latency window              about 250     442.5 MB/s with all four builders
+builder reads, latency window              about 250     441.4 MB/s with all four builders
                                            MB/s          saturating, writers at full rate
-SDRAM data bus busy, saturated                           95.9 %
+SDRAM data bus busy, saturated                           95.7 %
 =========================================  ============  ======================================
 
 Under saturation no writer lost a line and every frame of the window was committed, since the
@@ -292,7 +329,10 @@ Packets to the host link
 ------------------------
 
 Each of the five FIFOs to clk_ft is read through ``mem_packet_gate``, which starts a packet
-only when all 162 words are in the FIFO, so a packet leaves at the host link's rate. If the
+only when all 162 words are in the FIFO, so a packet leaves at the host link's rate. The gate's
+words leave through ``mem_skid``, so ``line_valid_o`` and ``line_o`` come from flip-flops, the
+host link's ``line_ready_i`` ends at flip-flops in the gate and never reaches the FIFO read in the
+same cycle, and a packet leaves one clk_ft cycle after the gate releases it. If the
 FIFO loses the rest of a started packet to a reset of its write side, the gate completes the
 packet with zero words, so the host link never waits in mid-packet.
 
@@ -385,50 +425,68 @@ Instance                 Module             From, to           Content
 Resources and timing
 --------------------
 
-The cell counts below are from synthesis of ``memory_system`` alone (yosys ``read_slang`` of
-the memory-system sources with the device primitives as empty black boxes, ``synth_ecp5
--nowidelut``). The same synthesis of the previous design gave 7,124 LUT4, 849 CCU2C, 32
-TRELLIS_DPR16X4 and 5,777 TRELLIS_FF, which is 9,014 LUT equivalents (LUT4 plus two for each
-CCU2C and six for each TRELLIS_DPR16X4) against 7,666 now.
+The cell counts below are from the synthesis step of ``make -C tb/memory_system ooc``: yosys
+``read_slang`` of the memory-system sources with the device primitives of
+``flow/device_prims.sv`` as black boxes, then ``synth_ecp5 -nowidelut``. The same synthesis of
+the design before the pin-side stage and the registered handshakes gave 5,722 LUT4, 780 CCU2C,
+64 TRELLIS_DPR16X4 and 5,245 TRELLIS_FF, which is 7,666 LUT equivalents (LUT4 plus two for each
+CCU2C and six for each TRELLIS_DPR16X4) against 8,343 now. Most of the difference is the
+multiplexers of the ``mem_skid`` registers and the skid words of the frame writers.
 
 ===================  ======  ==============================================================
 Cell                 Count   Use
 ===================  ======  ==============================================================
-LUT4                 5,722   plus 780 CCU2C carry cells
-TRELLIS_FF           5,245
+LUT4                 6,391   plus 784 CCU2C carry cells
+TRELLIS_FF           6,029   including 85 pin-side flip-flops and 160 I/O registers
 TRELLIS_DPR16X4      64      the four request FIFOs, the deadlines of the four watchdogs
 DP16KD               13      four line FIFOs, four pixel FIFOs, four read-data FIFOs, replay
 MULT18X18D           0
 ===================  ======  ==============================================================
 
-Out-of-context place and route (nextpnr-ecp5, ``--placer static``, seeds 1 and 2, clock
-targets of ``tb/memory_system/ooc_clocks.py``) asks each clock for about a third above its
-frequency. Without I/O cells the run cannot place the ``ODDRX1F``, the I/O-cell registers or
-the DQ tristate buffers, so they are removed after the cell count; the I/O paths and the
-capture-to-transfer path at its real phase belong to the I/O budget and the full-device run.
-The results are given below, with the previous design's in brackets.
+The out-of-context run places and routes this netlist with nextpnr-ecp5 (``--out-of-context
+--placer static``, seeds 1 and 2 side by side). The SDRAM and camera ports get pads that
+``tb/memory_system/ooc_pads.py`` puts on their sites of the pin plan, so the I/O registers, the
+DQ tristate registers and the forwarded clock's ``ODDRX1F`` are packed into the I/O cells and
+every path to them is routed at its real length. Each clock is asked for at the frequency it
+runs at (``tb/memory_system/ooc_clocks.py``). ``ooc_report.py`` fails the run when a clock
+misses that frequency or when a transfer between clk_sdr and clk_sdr_rd is missing or above the
+7.20 ns limit of section Same-phase transfers. The results below come from
+``make -C tb/memory_system ooc`` on this design, with the same run of the design before in
+brackets.
 
-==================  ========  ===========  ===================================  ==============
-Clock               Runs at   Asked for    Seed 1 / seed 2, MHz                 Verdict
-==================  ========  ===========  ===================================  ==============
-clk_sdr             133.33    178          131.9 / 118.7 (111.0 / 108.9)        fails
-clk_core            110       146          127.2 / 124.0 (113.1 / 114.5)        met, target
-                                                                                missed
-clk_ft              100       133          175.7 / 177.7 (175.9 / 166.3)        met
-clk_pix0..3         24        32           95 to 118 (82 to 93)                 met
-==================  ========  ===========  ===================================  ==============
+==================  ========  ===================================  ======================
+Clock               Runs at   Seed 1 / seed 2, MHz                 Verdict
+==================  ========  ===================================  ======================
+clk_sdr             133.33    145.3 / 159.2 (125.7 / 127.3)        met, 160 not reached
+clk_core            110       123.2 / 120.0 (125.4 / 115.1)        met
+clk_ft              100       162.3 / 165.2 (183.5 / 181.3)        met
+clk_pix0..3         24        85.8 to 106.5 (84.7 to 111.2)        met
+==================  ========  ===================================  ======================
 
-The write side of ``cdc_fifo`` decides its full flag for both outcomes of the current write
-from registered state and lets the write select one, so the write no longer passes through the
-subtraction. The replay FIFO's configuration alone (33 bits, 512 words) reaches 239.7 and 228.3
-MHz on its write clock, against 177.2 and 174.8 MHz before. The worst clk_sdr paths are now the
-frame writer's line-level decision (7.6 ns, seed 1) and the arbiter's registered choice through
-the controller to a frame writer's stage (8.4 ns, seed 2). The worst clk_core paths are the
-watchdog's deadline read and compare (7.9 ns) and its fault decision (8.1 ns). The
-capture-to-transfer path takes 1.2 and 1.1 ns, within the 5.6 ns that the 1.875 ns phase
-leaves. The arbiter and controller alone (``make -C tb/memory_system ooc_core``) were not run
-again; before the arbiter's fetch choice was reduced to one request multiplexer they reached
-165.6 and 169.7 MHz.
+The same runs give these same-phase transfers, against the 7.20 ns limit. Before the pin-side
+stage, the controller's registers fed the DQ output registers.
+
+======================================  =============  =============
+Transfer                                Seed 1 / 2     Before
+======================================  =============  =============
+pin-side stage to DQ output registers   6.13 / 5.25    6.90 / 6.67
+DQ input registers to ``transfer_q``    1.35 / 1.44    1.38 / 1.38
+======================================  =============  =============
+
+The worst clk_sdr paths before were the frame writer's line-level decision (7.9 ns) and the
+arbiter's choice through the controller's acceptance into a request FIFO read (8.0 ns). Both
+are gone: the writer registers the sum of its words, the FIFO read ready, the pops and the
+grants are registers, and the offer to the controller is registered with its source's request.
+The worst clk_sdr paths now are the controller's own burst decision into its address register
+(6.9 ns, seed 1) and a read-data FIFO's write pointer into a request FIFO's read side (6.3 ns,
+seed 2). The worst clk_ft path is a pixel FIFO's block RAM output through the packet gate into
+its new output register (6.2 ns, against 5.5 ns for the worst clk_ft path before), and the worst
+clk_core paths are the watchdog's deadline read and fault decision (8.1 and 8.3 ns), as before.
+The pin-side stage shortens the clk_sdr to clk_sdr_rd transfer, but nextpnr does not time it,
+so the placer does not pull the flip-flop to its pad; its route still takes 5.25 and 6.13 ns.
+
+The arbiter and controller alone (``make -C tb/memory_system ooc_core``, clocks as above) reach
+186.6 and 196.0 MHz on clk_sdr.
 
 Verification
 ------------
@@ -442,35 +500,44 @@ contention), a ring manager stub, four builder stubs and a host stub. It checks 
 event against the frame's expected outcome, every fetched word and every live and replayed
 line packet against the sensor's pixels, and prints one line for each failed check.
 
-The run covers 23 triggers: full-rate capture with fetches of whole and partial lines under
-random backpressure; all four builders saturating the SDRAM for 4.7 ms; a purge in mid-burst;
-a replay; each camera fault of the fault table on one or two cameras while the others keep
-their rate, with the time of the flag and the rejoin; an SDRAM reset in mid-frame; a camera
-reset in mid-frame and another released just before a trigger; a host link reset; a 400 us
-host stall; a core reset in mid-frame; and a fetch held on the port through the SDRAM and core
-resets and their first cycle after. Every reset of the testbench starts high for a moment and
-falls at time zero, as the device's power-up state acts, so the controller's asynchronous reset
-acts before the first clk_sdr edge copies its command register into the I/O-cell registers,
-which have no reset. The last run reported 13,495 passed and 0 failed with no SDRAM model
-violation, and the figures in the sections above come from it. Before the testbench's resets
-fell at time zero, the same run reported four SDRAM model violations at start-up (a command with
-CKE low, MODE before the initialization refreshes, CAS latency 0, then refreshes overdue).
+The run covers 23 triggers: full-rate capture with fetches of whole and partial lines under random
+backpressure; all four builders saturating the SDRAM for 4.7 ms; a purge in mid-burst; a replay;
+each camera fault of the fault table on one or two cameras while the others keep their rate, with
+the time of the flag and the rejoin; an SDRAM reset in mid-frame; a camera reset in mid-frame and
+another released just before a trigger; a host link reset; a 400 us host stall; a core reset in
+mid-frame; and a fetch held on the port through the SDRAM and core resets and their first cycle
+after. Every reset of the testbench starts high for a moment and falls at time zero, as the
+device's power-up state acts, so the asynchronous reset of the controller and the pin-side stage
+acts before the first clk_sdr edge copies the stage into the I/O-cell registers, which have no
+reset. The last run reported 13,487 passed and 0 failed with no SDRAM model violation, and the
+figures in the sections above come from it. The design before the pin-side stage reported 13,495
+passed in the same run; the number of checks follows the traffic, and the saturated window
+checked 7,629 fetch requests instead of 7,638, since the picks and grants are now registered. Before the testbench's resets fell at time zero, the
+same run reported four SDRAM model violations at start-up (a command with CKE low, MODE before the
+initialization refreshes, CAS latency 0, then refreshes overdue).
+
+The testbench also checks every burst the controller accepts against the one before: the
+arbiter's registered picks, offer and grants are correct only because the controller takes no
+burst in the six cycles after one, and an acceptance within that spacing fails a check. With the
+spacing set to 200 cycles in a copy of the testbench, the run to 8 ms failed 1,430 of these
+checks, the first at 2,558 us, where full-line bursts follow each other 167 cycles apart.
 
 ``make -C tb/memory_system mutants`` builds the testbench twice with a fault planted and
-requires failures within the first 6 ms: a read latency one cycle short (256 checks failed)
-and an SDRAM model that needs 25 ns tRCD (641 failed).
+requires failures within the first 6 ms: a read latency one cycle short (``READ_LATENCY`` 6,
+256 checks failed) and an SDRAM model that needs 25 ns tRCD (641 failed).
 
 The following are not covered or not met.
 
-* clk_sdr misses 133.33 MHz out of context (131.9 and 118.7 MHz), in the frame writer's
-  line-level decision and the path from the arbiter's choice to a writer's stage.
-* ``make -C tb/memory_system mutants`` and ``ooc_core`` were not run on this design, and the
-  ``ooc`` target fails to elaborate the I/O-cell primitives; the figures above come from the
-  same synthesis with ``flow/device_prims.sv`` as empty black boxes.
-* clk_core misses the 146 MHz asked for; clk_sdr logic of the arbiter and controller alone
-  misses 178 MHz by about 5 %.
-* The I/O-cell packing of the ``syn_useioff`` registers and the capture-to-transfer path at the
-  PLL phase are not checked out of context.
+* clk_sdr reaches 145.3 and 159.2 MHz out of context; 160 MHz, a fifth above its frequency, is not
+  reached on either seed. The limit is the controller's burst decision (state, refresh debt, bank
+  timers and the offer) into its command and address registers; registered refresh and bank-ready
+  flags would be the next step.
+* nextpnr does not time the transfers between clk_sdr and clk_sdr_rd, so nothing pulls the
+  pin-side flip-flops to their pads, and the full-device figure of the transfer into the DQ
+  output registers (7.41 ns in the one-lane diagnostic build before the pin-side stage) has not
+  been measured again.
+* The testbench runs clk_sdr_rd 1.875 ns after clk_sdr, not in phase as the I/O budget sets it,
+  so the read latency of 7 is simulated at that phase only.
 * Giving the O builders precedence while a D stage waits on orientation, as the plan of record
   allows, is not implemented: no port carries that state.
 * Full 480-line frames were not simulated, nor were a replay cut by an SDRAM reset, disabled

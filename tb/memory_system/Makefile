@@ -10,7 +10,7 @@ RTL := $(addprefix $(ROOT)/rtl/, surf_pkg.sv mem_pkg.sv cdc_reset_sync.sv cdc_sy
          cdc_fifo.sv cdc_handshake.sv cdc_pulse.sv camera_capture.sv frame_writer.sv \
          sdram_ctrl.sv sdram_arbiter.sv sdram_phy.sv mem_read_capture.sv mem_replay.sv \
          mem_packet_gate.sv mem_camera_watchdog.sv camera_monitor.sv memory_system.sv \
-         io_input_reg.sv io_output_reg.sv io_bidir_reg.sv)
+         mem_skid.sv io_input_reg.sv io_output_reg.sv io_bidir_reg.sv)
 
 MODELS := $(sort $(wildcard $(ROOT)/tb/prims/*.sv)) $(ROOT)/tb/models/sdram_model.sv \
           $(ROOT)/tb/models/sensor_model.sv
@@ -47,9 +47,10 @@ sim: $(BUILD)/obj/tb_memory_system
 # Two wrong builds that the testbench must reject within the first frames: a read latency one
 # cycle short (fetched words shifted) and an SDRAM model with a longer tRCD than the controller
 # allows for (timing check)
-MUTANTS := READ_LATENCY=5 MODEL_T_RCD=25.0
+MUTANTS := READ_LATENCY=6 MODEL_T_RCD=25.0
 
 mutants: $(RTL) $(MODELS) tb_memory_system.sv
+	mkdir -p $(BUILD)
 	for mutant in $(MUTANTS); do \
 	  name=$$(echo $$mutant | tr '=.' '__'); \
 	  verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -65,25 +66,35 @@ mutants: $(RTL) $(MODELS) tb_memory_system.sv
 # ------------------------------------------------------------------------------------------------
 # Out-of-context synthesis and place and route, seeds side by side
 # ------------------------------------------------------------------------------------------------
-# Without I/O cells the forwarded clock ODDRX1F, the I/O register attribute and the DQ tristate
-# buffers cannot be placed, so they are taken out after the cell count; the I/O paths are
-# covered by the I/O budget, not by this run.
-$(BUILD)/memory_system.json: $(RTL)
+# The device primitives are black boxes for synthesis, and the ports of the SDRAM and camera
+# pins get pads (TRELLIS_IO) that ooc_pads.py puts on their sites of the pin plan, so nextpnr
+# packs the I/O registers and the forwarded clock into the I/O cells and routes the paths to them
+# at their real length. The clocks are asked for at the frequencies they run at (ooc_clocks.py).
+PADS := sdram_clk_o sdram_cke_o sdram_cs_n_o sdram_ras_n_o sdram_cas_n_o sdram_we_n_o sdram_ba_o \
+        sdram_a_o sdram_dqm_o cam_d_i cam_fv_i cam_lv_i cam_trigger_o
+
+$(BUILD)/memory_system.json: $(RTL) $(ROOT)/flow/device_prims.sv
 	mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-	  read_slang $(RTL) --top memory_system; \
+	yosys -q -l $(BUILD)/synth.log -p "read_slang $(RTL) $(ROOT)/flow/device_prims.sv \
+	  --top memory_system --empty-blackboxes; \
 	  synth_ecp5 -nowidelut -top memory_system; \
 	  tee -o $(BUILD)/memory_system_stat.txt stat; \
-	  delete t:ODDRX1F; setattr -unset syn_useioff t:* w:*; tribuf -formal; \
+	  iopadmap -bits -ignore TRELLIS_IO B -outpad \$$__OB I:B -inpad \$$__IB O:B \
+	    $(addprefix memory_system/w:,$(PADS)); \
+	  setparam -set DIR \"OUTPUT\" t:\$$__OB; setparam -set DIR \"INPUT\" t:\$$__IB; \
+	  chtype -set TRELLIS_IO t:\$$__OB t:\$$__IB; \
 	  write_json $@"
 
+# Every SDRAM output and enable I/O register must be fed by its own pin-side flip-flop
 ooc: $(BUILD)/memory_system.json
+	python3 check_pin_stage.py $<
 	for seed in $(SEEDS); do \
 	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-	    --seed $$seed --pre-pack ooc_clocks.py --json $< \
+	    --seed $$seed --pre-pack ooc_clocks.py --pre-pack ooc_pads.py --json $< \
 	    --report $(BUILD)/memory_system_$$seed.json > $(BUILD)/pnr_$$seed.log 2>&1 & \
 	done; wait
-	python3 ooc_report.py $(addprefix $(BUILD)/memory_system_, $(addsuffix .json, $(SEEDS)))
+	python3 ooc_report.py --transfers \
+	  $(addprefix $(BUILD)/memory_system_, $(addsuffix .json, $(SEEDS)))
 
 # The arbiter and controller alone, clk_sdr only
 $(BUILD)/sdram_core.json: $(ROOT)/rtl/surf_pkg.sv $(ROOT)/rtl/mem_pkg.sv $(ROOT)/rtl/sdram_ctrl.sv \

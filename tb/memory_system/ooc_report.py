@@ -5,9 +5,11 @@
 
 Specification, section Cameras, frame ring storage and SDRAM, subsection Resources and timing.
 
-Exits with status 1 when a report is missing or unreadable, or when a clock misses the
-frequency it runs at in the device (the out-of-context targets are a third higher and are
-reported, not enforced).
+Exits with status 1 when a report is missing or unreadable, when a clock misses the
+frequency it runs at in the device, or when a same-phase transfer between clk_sdr and
+clk_sdr_rd is missing from the report or longer than the limit of section Clocks, resets and
+crossings, Same-phase transfers (7.20 ns). The transfers are checked only with --transfers, for
+the run of the whole memory system with its pads; a run of part of it has no clk_sdr_rd.
 """
 
 import json
@@ -23,11 +25,15 @@ REQUIRED = {
     "clk_pix_i[2]": 24.0,
     "clk_pix_i[3]": 24.0,
 }
-CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_RAMW")
+CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_RAMW", "IOLOGIC",
+         "TRELLIS_IO")
+TRANSFER_LIMIT = 7.20
+TRANSFERS = (("clk_sdr_i", "clk_sdr_rd_i"), ("clk_sdr_rd_i", "clk_sdr_i"))
 
 
-def summarize(path: str) -> bool:
-    """Print one report; return True when every clock meets its device frequency."""
+def summarize(path: str, check_transfers: bool) -> bool:
+    """Print one report; return True when every clock meets its device frequency and, when
+    asked, both transfers between clk_sdr and clk_sdr_rd are within their limit."""
     with open(path, encoding="ascii") as handle:
         report = json.load(handle)
     ok = True
@@ -50,30 +56,46 @@ def summarize(path: str) -> bool:
         use = report["utilization"].get(cell)
         if use is not None:
             print(f"  {cell:14s} {use['used']:6d} of {use['available']}")
+    transfers = {}
     for path_report in report.get("critical_paths", []):
-        start = path_report.get("from", "?")
-        end = path_report.get("to", "?")
-        if start.split()[-1] != end.split()[-1] and "clk_sdr_rd_i" not in start:
-            continue
+        start = path_report.get("from", "?").split()[-1]
+        end = path_report.get("to", "?").split()[-1]
         steps = path_report.get("path", [])
         delay = sum(step.get("delay", 0.0) for step in steps)
         source = steps[0]["from"]["cell"] if steps else "?"
         sink = steps[-1]["to"]["cell"] if steps else "?"
+        if (start, end) in TRANSFERS:
+            transfers[(start, end)] = delay
+        elif start != end:
+            continue
         print(f"  worst {start} -> {end}: {delay:.2f} ns, {source} -> {sink}")
+    if check_transfers:
+        for start, end in TRANSFERS:
+            delay = transfers.get((start, end))
+            if delay is None:
+                print(f"  FAIL {start} -> {end}: no path in the report")
+                ok = False
+            elif delay > TRANSFER_LIMIT:
+                print(f"  FAIL {start} -> {end}: {delay:.2f} ns above {TRANSFER_LIMIT:.2f} ns")
+                ok = False
+            else:
+                print(f"  ok   {start} -> {end}: {delay:.2f} ns, limit {TRANSFER_LIMIT:.2f} ns")
     return ok
 
 
 def main() -> int:
     """Summarize every report; any failure gives a non-zero status."""
     status = 0
-    for path in sys.argv[1:]:
+    check_transfers = "--transfers" in sys.argv[1:]
+    paths = [arg for arg in sys.argv[1:] if arg != "--transfers"]
+    for path in paths:
         try:
-            if not summarize(path):
+            if not summarize(path, check_transfers):
                 status = 1
         except (OSError, KeyError, ValueError) as error:
             print(f"{path}: unreadable report ({error})")
             status = 1
-    if len(sys.argv) < 2:
+    if not paths:
         print("no report given")
         status = 1
     return status

@@ -44,8 +44,7 @@ module sdram_core_ooc
   logic       burst_valid;
   logic       burst_ready;
   burst_t     burst;
-  logic       write_pop;
-  port_t      write_port;
+  logic [CAMERAS-1:0] write_pop;
   logic [31:0] write_data;
   logic       write_mask;
   logic       read_valid;
@@ -79,7 +78,6 @@ module sdram_core_ooc
     .burst_ready_i       (burst_ready),
     .burst_o             (burst),
     .write_pop_i         (write_pop),
-    .write_port_i        (write_port),
     .write_data_o        (write_data),
     .write_mask_o        (write_mask),
     .read_valid_i        (read_valid),
@@ -94,7 +92,6 @@ module sdram_core_ooc
     .burst_ready_o   (burst_ready),
     .burst_i         (burst),
     .write_pop_o     (write_pop),
-    .write_port_o    (write_port),
     .write_data_i    (write_data),
     .write_mask_i    (write_mask),
     .read_valid_o    (read_valid),

@@ -8,7 +8,7 @@
 `timescale 1ns/1ps
 module tb_memory_system #(
   // overridden only to show that the checks catch a wrong design or a wrong figure
-  parameter int unsigned READ_LATENCY = 6,
+  parameter int unsigned READ_LATENCY = 7,
   parameter real         MODEL_T_RCD  = 20.0
 );
 
@@ -374,6 +374,25 @@ module tb_memory_system #(
     .line_ready_i          (line_ready),
     .line_o                (line)
   );
+
+  // The arbiter's registered picks, offer and grants are safe only because the controller takes
+  // no burst in the six cycles after one; every acceptance is checked against that spacing.
+  localparam int unsigned ACCEPT_SPACING = 7;
+
+  int unsigned accept_close = 0;
+  int unsigned accept_gap   = ACCEPT_SPACING;
+
+  always @(posedge clk_sdr) begin
+    if (u_dut.u_ctrl.burst_valid_i && u_dut.u_ctrl.burst_ready_o) begin
+      if (accept_gap < ACCEPT_SPACING) begin
+        accept_close++;
+        check(0, $sformatf("burst accepted %0d cycles after the one before", accept_gap));
+      end
+      accept_gap = 1;
+    end else if (accept_gap < ACCEPT_SPACING) begin
+      accept_gap++;
+    end
+  end
 
   // ----------------------------------------------------------------------------------------------
   // Trigger pin count: the sensors number their frames the same way
@@ -1145,6 +1164,8 @@ module tb_memory_system #(
                                          ready_in_reset));
     check(requests_checked > 1000, $sformatf("only %0d fetch requests checked",
                                              requests_checked));
+    check(accept_close == 0, $sformatf("%0d bursts accepted within %0d cycles of the one before",
+                                       accept_close, ACCEPT_SPACING));
 
     $display("     triggers %0d, commits %0d %0d %0d %0d, packets %0d %0d %0d %0d replay %0d",
              tb_triggers, commits[0], commits[1], commits[2], commits[3], packets[0], packets[1],
