@@ -174,21 +174,28 @@ lane's O frontier rule added that is not part of the repository.
        instead of N x 109. The extra N x 218 cycles match every clustered layout measured
        (1.54 ms for 776 patch keypoints against +1.47 ms measured; sparse plus dense +1.55 ms
        to 13.90 ms; point cluster +1.55 ms).
-     - Open. List each keypoint for the D stage at list load by the top row its cells can
-       reach at any angle, and at that row wait for the keypoint's own orientation flag, then
-       relink it to its first row or defer it, so only the first sweep's keypoints wait on the
-       engine (192 x 327 cycles, 0.57 ms). A lock on the first-row lists alone was tried and
-       gains nothing, because the sweep stops one row above the patch's first rows.
-     - ``run_top.py --scenario sparse_tiling``, ``sparse_dense``, ``cluster`` and ``corner``
-       after the change; record Top-level runs at full size.
+     - Fixed as far as the rule goes, target still missed. Each keypoint is listed for the D
+       stage at list load by its any-angle top row; at that row the stage waits on the
+       keypoint's own orientation flag only while a partial slot is free, then admits or
+       relinks it; with no slot free the rest of the row's list is left for the next sweep
+       (section Lane scheduling, D stage). Measured at the real top: sparse plus dense 13.04,
+       point cluster 12.61, full-width tiling 14.85 ms (record Top-level runs at full size).
+       The schedule model with the built lane's hulls gives tiling 15.48 ms with the rule and
+       12.70 ms once the O builder and first-sweep D runs fetch up to three hull segments, which
+       are not built (section Budgets).
+     - ``tb/lane/run_layouts.sh`` (dense layout: first record before half of the patch is
+       oriented; fails on the frontier-wait RTL), ``run_top.py --scenario sparse_tiling``,
+       ``sparse_dense``, ``cluster`` and ``corner``; record Top-level runs at full size.
    * - DR-17
      - high
      - With the frontier wait kept, release 2 misses 14 ms even with the chosen design of
        section Budgets (256 slots, multi-segment hulls, lane-aware arbitration): one line
        14.51 ms, corner 13.37 ms, point cluster 13.05 ms in the model copy with the rule.
-     - Open. The fix of DR-16; the hulls, slots and arbitration do not remove the wait.
-     - ``python3 -m model.latency --terms --release 2`` once the model carries the rule as an
-       option; a top-level one-line scenario, not yet written.
+     - Fixed in the model and in the lane: with the own-flag rule the chosen design's worst
+       release-2 bound is 12.80 ms (one line). Release 2 is not built.
+     - ``python3 -m model.latency --first-sweep frontier --terms --release 2`` (one line
+       14.51 ms) against the default ``own``; the checks of ``python3 -m model.test_latency``
+       that ``own`` is never slower and that the frontier rule misses on one line in release 2.
    * - DR-18
      - medium
      - The latency tables of section Budgets came from the model of the one-beat engine. With
@@ -202,11 +209,16 @@ lane's O frontier rule added that is not part of the repository.
      - The dispatcher sees slot flags 2 to 6 cycles late. A list of a committed frame waiting
        for a lane when an SDRAM reset makes its slot invalid can be offered up to 6 cycles
        later, and its entries then get ABORTED where the ring rules give FRAME_NA.
-     - Fixed. The dispatcher reads the offered job's slot flag in the offer cycle and offers
-       only while it shows the frame committed; a withdrawn job takes the FRAME_NA path.
-     - Host-link testbench: an SDRAM reset with a list waiting, the lane ready 1 to 6 cycles
-       after the slot fails at each lookup phase, every entry FRAME_NA (10 of 30 runs failed
-       before the fix).
+     - Fixed. The ring manager's slot flags are registered and show a slot ready only when it
+       stays committed in the next cycle (age-out, reuse and SDRAM loss are each known a
+       cycle ahead); the dispatcher's offer is registered and valid only after a ready flag in
+       the cycle before, so a slot is committed in every take cycle. A withdrawn job takes the
+       FRAME_NA path (section Host link, Dispatcher; section Frame ring, Slot flags). The first
+       fix read the flag in the offer cycle on an unregistered path that limited clk_core.
+     - Host-link testbench: an SDRAM reset with a list waiting, the lane ready 0 to 6 cycles
+       after the slot fails at each lookup phase (35 runs), every entry FRAME_NA; 6 of the 35
+       fail without the guard (mutant in ``tb/host_link/mutants.py``). The ring-manager
+       testbench checks the flag rule in every cycle.
    * - DR-20
      - low
      - Nothing tests a lane reset in the cycle that takes LIST_DONE's last word, which needs the

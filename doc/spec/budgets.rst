@@ -26,8 +26,8 @@ Orientation cycles a frame          261,600 (2.38 ms)    261,600 (2.38 ms)    on
 ==================================  ===================  ===================  =================
 
 The sample capacity is four pipes at one sample a clk_core cycle. An orientation engine reads
-one corner row of a sample a cycle, so it takes a sample every three cycles. A lane serves two of the four
-frames of a trigger period, so its two D stages need 9.43 ms (10.37 ms in release 2) of the
+one corner row of a sample a cycle, so it takes a sample every three cycles. A lane serves two
+of the four frames of a trigger period, so its two D stages need 9.43 ms (10.37 ms in release 2) of the
 16.67 ms period when no sample is lost.
 
 SDRAM
@@ -276,12 +276,36 @@ one line       2    0.41   10.37     0.00    0.03   0.02    0.72   1.25   0.01  
 =============  ===  =====  ========  ======  =====  ======  =====  =====  =====  ======  ======
 
 Every layout meets 14 ms in both releases, the worst with 1.20 ms to spare (one line, release
-2). The model does not carry the built lane's wait on the O frontier (section Lane scheduling,
-D stage), which exposes the O time of a dense patch once a lane and which the measured
-latencies of the built lane show (record Top-level runs at full size). The point cluster and corner take four sweeps of 256 jobs, and the four lines take none
-(200 and 220 jobs a line). Full tiling has at most three hull segments live on one row, and
-sparse plus dense two. The corner's 0.43 ms of second cycles are 1.046 read cycles a sample, and the
-right edge's 1.002.
+2). The bounds assume the lane's first-sweep rule of section Lane scheduling, D stage: each
+keypoint waits on its own orientation flag only while a partial slot is free
+(``--first-sweep own``, the default). With the earlier wait on the O frontier
+(``--first-sweep frontier``) the one line misses 14 ms in release 2 (14.51 ms). The point
+cluster and corner take four sweeps of 256 jobs, and the four lines take none (200 and 220 jobs
+a line). Full tiling has at most three hull segments live on one row, and sparse plus dense
+two. The corner's 0.43 ms of second cycles are 1.046 read cycles a sample, and the right
+edge's 1.002.
+
+The built lane (``--built``: 192 slots, one column hull a run as section Lane scheduling,
+Stripe builders gives it, D builders then O builders round robin) is short of the chosen
+design on full-width tiling. The runs below are release 1 at read share 1.68, the testbench's
+SDRAM rate, with ``--built --first-sweep own``; the measured figure at the real top is
+14.85 ms (record Top-level runs at full size).
+
+==============================================  ===========  ============
+Hulls (``--o-hull``, ``--d-first-hull``,        Full tiling  Worst layout
+``--d-later-hull``, ``--segments-limit``)       ms           ms
+==============================================  ===========  ============
+one hull a run (built)                          15.48        15.48
+segments for the O builder only                 14.41        14.41
+segments for D runs only                        13.01        13.01
+segments for O and first-sweep D runs, 3 live   12.70        12.70
+segments everywhere, 3 or 4 live                11.94        11.96
+segments everywhere, 2 live                     14.09        14.09
+==============================================  ===========  ============
+
+Two segments fail because the left and right columns of full tiling are each one component
+over all 480 rows. O and first-sweep D segments with three live is the least change that
+leaves 1.3 ms; at read share 1.0 it gives 14.31 ms, where segments everywhere give 12.96 ms.
 
 Plan before the fixes
 ~~~~~~~~~~~~~~~~~~~~~
