@@ -98,3 +98,33 @@ DQ output register in 7.41 ns against 7.20 ns (``crossings_70c55ad_seed1.txt``),
 clk_sdr that the placer may put far from the right-hand I/O; a clk_sdr register placed beside
 the pins, with the command path delayed to match, would bound that route, and it has not been
 built.
+
+Run of commit fd4230a
+---------------------
+
+The one-lane build of commit fd4230a (registered DR-19 check and offer, list reads through a
+register at each end, registered unit outputs of the host link and the memory system, a
+pin-side clk_sdr register for every SDRAM output) was placed, routed and packed on seed 1 with
+``make diag-pack SEED=1`` in a worktree whose files equal that commit, the machine shared with four
+product runs; placement and routing took 19 minutes. ``summary_fd4230a_seed1.txt`` is
+``make diag-timing SEED=1`` and ``crossings_fd4230a_seed1.txt`` is ``flow/check_crossings.py``
+on its report, and ``placement_fd4230a_seed1.png`` its placement.
+
+==============  ======================  ======================  ==========
+Figure          70c55ad, seed 1         fd4230a, seed 1         Target
+==============  ======================  ======================  ==========
+TRELLIS_COMB    (not recorded)          45,341 (54.2 %)
+clk_core        90.20 MHz               104.55 MHz              110.00 MHz
+clk_sdr         111.83 MHz              117.88 MHz              133.33 MHz
+clk_ft          120.24 MHz              124.49 MHz              100.00 MHz
+clk_sdr to DQ   7.41 ns (over 7.20)     6.80 ns                 7.20 ns
+==============  ======================  ======================  ==========
+
+The clk_sdr to clk_sdr_rd transfers now meet the I/O budget (worst 6.80 ns, shortest 1.45 ns
+write side; 1.40 and 1.41 ns read side), so ``diag:crossings`` passes; the margin is 0.40 ns
+and nothing pulls the pin-side flip-flops to their pads, so it rests on the placer. Two paths
+limit the clocks. On clk_sdr the SDRAM-domain reset register reaches the PHY's pin-side
+registers in 8.48 ns, 7.62 ns of it routing: the reset fans out over the whole memory system
+from one flip-flop, and a local copy of the synchronized reset for the PHY (or no reset on the
+pin-side stage) would end that route. On clk_core a list buffer's write register reaches the
+dispatcher's abort-scan pick in 9.57 ns, 7.55 ns routing. Neither fix has been run.
