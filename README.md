@@ -55,8 +55,8 @@ runs are in `runs/`.
 | Orientation, bit-exact against float | 99.22 % of 12,357 keypoints within 3 degrees | 98 % | yes | 94e7c05, `runs/quality` |
 | Nearest-neighbour agreement | 98.24 % of 19,914 matches | 95 % | yes | 94e7c05, `runs/quality` |
 | Window heights, bank mapping | orientation 42 rows, cell 39 rows at code 180; 9 distinct banks for every half size and position | fit the 44-row stripe | yes | 94e7c05, `runs/quality/enumerate_windows.txt` |
-| Latency at full size, real top | full-width tiling 15.28 ms; sparse plus dense 13.90, cluster 12.90, corner 12.54, four lines 12.41, band 10.09, spread 9.92, right edge 9.75 ms; every record matches the bit-exact model | 14 ms | **no** (tiling) | 875b577, `runs/top_full` |
-| Latency, schedule model of the chosen design (not built) | release 1 worst 11.69 ms, release 2 worst 12.80 ms; the model does not carry the built lane's wait on the O frontier (design review DR-16, DR-17) | 14 ms | yes (calculation) | 8ac5284, `python3 -m model.latency --terms` |
+| Latency at full size, real top | full-width tiling 14.88 ms; sparse plus dense 13.07, corner 12.66, cluster 12.64, four lines 12.60, band 10.05, spread 9.92, full 9.87, right edge 9.77 ms; every record matches the bit-exact model | 14 ms | **no** (tiling) | fd4230a, `runs/top_full` |
+| Latency, schedule model of the chosen design (not built) | release 1 worst 11.69 ms, release 2 worst 12.80 ms with the own-flag rule; built lane 15.48 ms on full-width tiling, 12.70 ms with O and first-sweep D hull segments | 14 ms | yes (calculation) | e80c069, `python3 -m model.latency --terms`, `--built --first-sweep own --read-share 1.68` |
 | Camera faults | stopped clock, short line and a frame that never ends each flagged within one frame; other cameras at full rate; rejoin on the next clean frame | one frame | yes | 875b577, `runs/top_full` (faults) |
 | Resets of each domain alone, in traffic, with an access right after | 7,398 checks, every record exact, FRAME_NA for frames stored before an SDRAM reset | | yes | 875b577, `python3 tb/top/run_top.py --scenario resets` |
 | Frame ring protocol | 4 Murphi configurations, no error; 43 model variants as expected | | yes | model files of 419a5c9, `make model`, `make -C model/ring variants` |
@@ -64,9 +64,12 @@ runs are in `runs/`.
 | SDRAM I/O budget at 133.33 MHz | read setup 0.73 ns, hold 0.88 ns; write and command slack 1.05 ns or more | closes by calculation | yes (assumed figures marked) | `doc/io_budget.rst` |
 | D stripe and pipes out of context | 150.7 and 150.7 MHz on seeds 1 and 2; 15,005 logic cells placed, 29 EBR, 14 multipliers | 146 MHz | yes | 875b577, section D stripe and sample pipes |
 | Orientation engine and O stripe out of context | 146.7 and 160.0 MHz on seeds 1 and 2; 8,477 logic cells placed, 31 EBR, 8 multipliers | 146 MHz | yes | b1a00e6, section O stripe and orientation engine |
-| Fit of the two-lane product | 76,599 of 83,640 logic cells (91.6 %), 202 of 208 EBR, 54 of 156 multipliers | fits the device | yes | 875b577, `runs/fit` |
+| Fit of the two-lane product | 76,511 of 83,640 logic cells (91.5 %), 204 of 208 EBR, 50 of 156 multipliers | fits the device | yes | fd4230a, `runs/fit` |
 | Product, placed, routed and packed | seed 2: clk_core 93.47 MHz, clk_sdr 104.36 MHz, clk_ft 99.65 MHz, pixel clocks 53.7 MHz or more; 91.6 % of the logic cells, 202 EBR, 54 multipliers; bitstream packed; seed 1 did not finish routing | every clock | **no** | 875b577, `runs/product_pnr` |
-| One-lane diagnostic build, placed and routed (CI) | seed 1: clk_core 90.20 MHz, clk_sdr 111.83 MHz, clk_ft 120.24 MHz on 70c55ad (103.56, 128.25 and 110.51 MHz on 4573d2a); packed | every clock | **no** | 70c55ad, `runs/diag_pnr` |
+| One-lane diagnostic build, placed and routed (CI) | seed 1: clk_core 104.55 MHz, clk_sdr 117.88 MHz, clk_ft 124.49 MHz (90.20, 111.83 and 120.24 MHz on 70c55ad); packed | every clock | **no** | fd4230a, `runs/diag_pnr` |
+| clk_sdr and clk_sdr_rd transfers, one-lane build | worst 1.40 ns (read) and 6.80 ns (write) | 0.73 (read) or 0.50 (write) to 7.20 ns | yes | fd4230a, `runs/diag_pnr` |
+| Host link out of context | clk_core 148.4 and 146.9 MHz, clk_ft 166.3 and 176.0 MHz, seeds 1 and 2 | 146 MHz | yes | fd4230a, `bash tb/host_link/ooc.sh`, section Host link |
+| Memory system out of context, SDRAM pads on their sites | clk_sdr 145.3 and 159.2 MHz, seeds 1 and 2 | 133.33 MHz, aim 177 MHz | 133.33 yes, aim no | fd4230a, `make -C tb/memory_system ooc`, section Memory |
 | clk_sdr and clk_sdr_rd transfers, routed product | worst 1.66 ns (read) and 6.82 ns (write), shortest 1.51 and 3.39 ns | 0.73 (read) or 0.50 (write) to 7.20 ns | yes | 875b577, `runs/product_pnr` |
 
 ## Known misses and open items
@@ -76,19 +79,18 @@ by `make test` as known misses:
 
 | Check | Reason |
 |---|---|
-| `diag:timing` | The one-lane diagnostic build misses 110 MHz on clk_core and 133.33 MHz on clk_sdr: 90.20 and 111.83 MHz on commit 70c55ad, whose worst clk_core path is the unregistered slot check that the DR-19 fix put between the ring manager, the dispatcher and the lane; 103.56 and 128.25 MHz on 4573d2a (`runs/diag_pnr`). |
-| `diag:crossings` | On the one-lane build of commit 70c55ad the clk_sdr to clk_sdr_rd transfer from the controller's burst register to a DQ output register takes 7.41 ns against the I/O budget's 7.20 ns (`runs/diag_pnr`); the routed product of 875b577 met it at 6.82 ns. A clk_sdr register beside the pins is not built. |
+| `diag:timing` | The one-lane diagnostic build misses 110 MHz on clk_core and 133.33 MHz on clk_sdr: 104.55 and 117.88 MHz on seed 1 of commit fd4230a, with the clk_sdr reset fan-out to the PHY's pin-side registers and a list-buffer write to the dispatcher's abort scan as worst paths (`runs/diag_pnr`). |
 
 Open items, not built or not done:
 
-- Latency: full-width tiling misses 14 ms at 15.28 ms on commit 875b577 (`runs/top_full`), and
-  sparse plus dense meets it with 0.10 ms to spare. The orientation engine takes 327 cycles a
-  keypoint since the area reduction, and the D stage's first sweep waits on the O frontier, so a
-  dense patch's whole O time is exposed once a lane (design review DR-16, DR-17). The fix, not
-  built, lists each keypoint for the D stage at list load and waits on its own orientation
-  flag. The latency fixes chosen in section Budgets are not built either: multi-segment hulls,
-  256 partial slots a lane (192 are built) and lane-aware arbitration, including the
-  O-builder-first rule.
+- Latency: full-width tiling misses 14 ms at 14.88 ms on commit fd4230a (`runs/top_full`);
+  sparse plus dense meets it with 0.93 ms to spare. The D stage's own-flag rule (design review
+  DR-16) is built and took 0.40 ms off the tiling. The schedule model puts the rest on the
+  column hulls: every builder run fetches the union of its job's windows, the full width on
+  every row here; hull segments for the O builder and first-sweep D runs, three live, give
+  12.70 ms in the model (section Budgets) and are not built. The other latency fixes chosen in
+  section Budgets are not built either: 256 partial slots a lane (192 are built) and lane-aware
+  arbitration, including the O-builder-first rule.
 - Timing: the routed product misses every clock at or above 100 MHz (clk_core 93.47 MHz,
   clk_sdr 104.36 MHz, clk_ft 99.65 MHz on seed 2, `runs/product_pnr`); its worst paths are
   long nets between units. The release criteria (every clock, hold included, on the committed
@@ -111,9 +113,9 @@ Open items, not built or not done:
   DELAYG zero-hold delay and short traces for its budget to close.
 - The sensor model has no image input and no clock wander, so the top-level testbench replaces
   its pixels and gives each camera a fixed offset of up to 200 ppm.
-- `tb/host_link/ooc.sh` and `make -C tb/memory_system ooc` no longer elaborate, since the I/O
-  cells are explicit primitives; the out-of-context figures of the host-link and memory
-  sections come from the same synthesis with `flow/device_prims.sv` as empty black boxes.
+- `flow/ooc.py` reads `rtl/*.sv` without `flow/device_prims.sv`, so it serves the datapaths
+  but cannot elaborate the memory system or the host link; `make -C tb/memory_system ooc` and
+  `tb/host_link/ooc.sh` time those units. The Makefile lists an `ooc` target it does not have.
 - Release sign-off items not yet done: 90 % line coverage, a smoke test on the synthesized
   netlist, a four-state Icarus run, faults planted by CI in copies of the whole design and flow
   (planted faults exist per unit testbench only), and full-length rate runs.
