@@ -15,7 +15,7 @@ SEEDS       ?= 1 2 3 4
 DEVICE      := --85k --package CABGA381 --speed 8
 
 .PHONY: test lint pins model-test synth fit pnr pack timing placement diag-pnr diag-pack diag-timing model \
-        full ooc clean
+        full clean
 
 # ------------------------------------------------------------------------------------------------
 # CI entry: every check, with the known misses listed in tests/known_misses.txt

@@ -115,7 +115,7 @@ Open items, not built or not done:
   its pixels and gives each camera a fixed offset of up to 200 ppm.
 - `flow/ooc.py` reads `rtl/*.sv` without `flow/device_prims.sv`, so it serves the datapaths
   but cannot elaborate the memory system or the host link; `make -C tb/memory_system ooc` and
-  `tb/host_link/ooc.sh` time those units. The Makefile lists an `ooc` target it does not have.
+  `tb/host_link/ooc.sh` time those units.
 - Release sign-off items not yet done: 90 % line coverage, a smoke test on the synthesized
   netlist, a four-state Icarus run, faults planted by CI in copies of the whole design and flow
   (planted faults exist per unit testbench only), and full-length rate runs.
