@@ -409,14 +409,28 @@ with ``+reset_at=N`` resets the lane at cycle ``N`` and holds the fetch words of
 requests until after the new job's first requests, so stale words meet open rows. The
 stripe builder has its own testbench (``tb/lane/run_builder.sh``), which compares every write
 with the integral restarted at the run's origin for hulls of one word to the full row, with
-stalls on both sides and stale-epoch words.
+stalls on both sides and stale-epoch words. ``tb/lane/run_layouts.sh`` runs ``run.sh`` on the
+``dense``, ``relink``, ``last``, ``overflow`` and ``edge_rows`` layouts (96 lines, two jobs),
+each with the layout's checks of the D lead and the sweep count, and fails when any run fails.
 
-The runs below use the O and D datapaths of ``rtl/`` unless a stand-in is named. The
-behavioural stand-ins (``run.sh --standin DIR``, not part of the project) compute the same
-values and also check that every row they read is present and reported done. Each check was
-seen to fail on a bad input: a changed record word, the builder without its epoch check or
-without either forwarding path, and a D row limit six rows too far, which fails 250 records
-and the stand-in's row check.
+The runs below use the O and D datapaths of ``rtl/`` unless a stand-in is named. The behavioural
+stand-ins (``run.sh --standin DIR``, not part of the project) compute the same values and also
+check that every row they read is present and reported done. Each check was seen to fail on a bad
+input, as written at commit 4a3a647 and not repeated since: a changed record word, the builder
+without its epoch check or without either forwarding path, and a D row limit six rows too far,
+which fails 250 records and the stand-in's row check. The checks of ``run_layouts.sh`` were run on
+the tree of commit a9a64a0 with ``cell_scheduler``, ``sched_o_stage``, ``sched_d_stage`` and
+``sched_pkg`` of commit e80c069 (the D stage's frontier wait): 4 passed, 1 failed, the ``dense``
+layout's D-lead check. ``tb/lane`` and ``model`` are the same at 0f8c5f2.
+
+The figures below are from commit 0f8c5f2, except the stand-in row, which is from commit
+4a3a647, before a9a64a0 changed the D stage, and was not re-run (the stand-ins are not part of
+the project). The ``+reset_at`` runs reset the lane at N = 2500, 3500, 5000, 6500, 8000, 10000
+and 12000, each before the first record, and at N = 30000 and 45000, after the first job's
+LIST_DONE. The rate runs set ``+fetch_ready``, ``+data_valid`` and ``+packet_ready`` (percent of
+cycles; 80, 85 and 80 by default) to 20, 20, 20; to 30, 30, 30; and to 20, 30, 25. The five
+runs of ``run_layouts.sh`` pass 2417, 1296, 2416, 2417 and 856 checks, ``overflow`` in two
+sweeps and the others in one.
 
 ============================================================  ===================================
 Run                                                           Result
@@ -424,65 +438,81 @@ Run                                                           Result
 ``python3 tb/lane/row_bounds.py``                             11 passed, 0 failed
 ``tb/lane/run_builder.sh +runs=300 +seed=7``                  68071 passed, 0 failed
 ``run.sh`` (64 lines, 2 jobs of 24, 4 NO_GRADIENT entries)    226 passed, 0 failed
-``run.sh -- +reset_at=N``, N = 2500 to 12000                  227 passed, 0 failed each
-``run.sh -- +reset_at=N``, N = 30000, 45000                   318 and 384 passed, 0 failed
-``run.sh`` with ready and valid rates of 20 to 30 %           226 passed, 0 failed
+``run.sh -- +reset_at=N``, seven N from 2500 to 12000         227 passed, 0 failed each
+``run.sh -- +reset_at=N``, N = 30000, 45000                   338 and 419 passed, 0 failed
+``run.sh`` with ready and valid rates of 20 to 30 %, three    226 passed, 0 failed each
 ``run.sh --keypoints 250 --layout cluster --jobs 1``          1259 passed, 0 failed, 2 sweeps
 ``run.sh --keypoints 60 --layout edges --seed 4``             616 passed, 0 failed
 ``run.sh --keypoints 200 --layout spread --seed 9``           2016 passed, 0 failed
-``run.sh`` and the cluster run with stand-ins                 228 and 1261 passed, 0 failed
+``tb/lane/run_layouts.sh``                                    5 passed, 0 failed
 480 lines, 2 jobs of 800, every latency layout, both rates    8016 passed, 0 failed each
+``run.sh`` and the cluster run with stand-ins, not re-run     228 and 1261 passed, 0 failed
 ============================================================  ===================================
 
 The completion times of the two jobs of a lane, with both lists ending together, are given
-below in ms at 110 MHz from the release of the reset. They are from the 480-line runs
-``run.sh --lines 480 --keypoints 800 --layout latency_<name> --jobs 2``, with the fetch model
-delivering a word in 85 % of cycles, and again with ``+data_valid=30``. No other builder or
-writer competes for the fetch ports, so the figures show the scheduler and the real pipes, not
-the chip's latency, which section Budgets derives.
+below in ms at 110 MHz from the start of the run, five cycles before the release of the reset.
+They are from the 480-line runs ``run.sh --lines 480 --keypoints 800 --layout latency_<name>
+--jobs 2`` on commit 0f8c5f2, with the fetch model delivering a word in 85 % of cycles, and
+again with ``+data_valid=30``. Sweeps are those of the D stage in job 1, the same at both
+rates; the testbench counts them for the first job only. No other builder or writer competes
+for the fetch ports, so the figures show the scheduler and the real pipes, not the chip's
+latency, which section Budgets derives.
 
-=============  ===========  ===========  ===========  ===========
-Layout         Job 1, 85 %  Job 2, 85 %  Job 1, 30 %  Job 2, 30 %
-=============  ===========  ===========  ===========  ===========
-spread         5.02         9.80         5.21         10.00
-band           5.02         9.87         5.34         10.42
-point cluster  6.13         11.39        6.41         11.94
-right edge     4.90         9.64         4.91         9.65
-corner         6.12         11.22        6.16         11.30
-sparse, dense  6.16         11.67        7.11         13.45
-full tiling    6.40         12.19        8.07         15.49
-four lines     5.81         11.24        7.34         14.16
-=============  ===========  ===========  ===========  ===========
+=============  ===========  ===========  ===========  ===========  ======
+Layout         Job 1, 85 %  Job 2, 85 %  Job 1, 30 %  Job 2, 30 %  Sweeps
+=============  ===========  ===========  ===========  ===========  ======
+spread         5.09         9.87         5.18         9.96         1
+band           5.06         9.91         5.34         10.41        1
+point cluster  7.51         12.71        7.76         13.20        7
+right edge     5.08         9.82         5.08         9.83         1
+corner         7.58         12.74        7.61         12.82        4
+sparse, dense  6.79         12.19        7.89         14.29        5
+full tiling    7.18         12.95        9.30         16.96        5
+four lines     6.33         11.95        7.87         14.88        2
+=============  ===========  ===========  ===========  ===========  ======
 
-At the 85 % rate every layout ends within 14 ms. At 30 %, full tiling and the four lines miss
-it. Full tiling builds every row at full width for both stages, which only several hull
-segments a row avoid. The four lines defer eight keypoints a line for want of slots and build
-the rows of the four lines again in a second sweep, which 256 slots avoid.
+At the 85 % rate every layout ends within 14 ms, full tiling last at 12.95 ms. At 30 %, full
+tiling (16.96 ms), the four lines (14.88 ms) and sparse, dense (14.29 ms) miss it. In these
+three the O stage of job 1 ends 1.39, 1.23 and 0.68 ms later at 30 % than at 85 %, against at
+most 0.38 ms for the other layouts, so their builders wait on the fetch rate. Full tiling builds
+every row at full width for both stages, which only several hull segments a row avoid, and its
+D stage runs five sweeps, each run over the job's full-width hull (section Stripe builders). The
+four lines leave the keypoints that find no free slot for a second sweep, which builds the rows
+of the lines again; 256 slots, not simulated, would hold a line of 200. Sparse, dense runs five
+sweeps for the 795 keypoints of its patch with 192 slots, and the sparse keypoints at x = 600
+widen the hull of every D run to their windows.
 
 Resources and timing
 --------------------
 
-The figures below are from ``synth_ecp5 -nowidelut`` of each unit alone and out-of-context
-place and route with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
---placer static --freq 146``, seeds 1 and 2, the options that ``python3 flow/ooc.py MODULE
---seeds 1 2`` uses; these runs were made outside that script. LUT4 does not count the carry cells
-(CCU2C, two LUT4 each).
+The figures below are from commit 0f8c5f2. The resources are from ``python3
+flow/unit_resources.py cell_scheduler stripe_builder partial_store normalizer``
+(``synth_ecp5 -nowidelut`` with the hierarchy kept, each unit's submodules summed). The maximum
+frequencies are from ``python3 flow/ooc.py MODULE --seeds 1 2``, which synthesizes the unit
+alone and flattened and places and routes it with ``nextpnr-ecp5 --85k --package CABGA381
+--speed 8 --out-of-context --placer static --freq 146``. Its flattened counts differ by at most
+9 LUT4 and one carry cell: 1,903 LUT4 and 573 CCU2C for the scheduler, 719 LUT4 and 86 CCU2C
+for the normalizer. LUT4 does not count the carry cells (CCU2C, two LUT4 each).
 
 The resources and the maximum frequency of each unit are listed below.
 
 ==================  ======  =====  =====  ======  ====  ======  ===============  ===============
 Unit                LUT4    CCU2C  FF     DPR16   EBR   MULT    Fmax, seed 1     Fmax, seed 2
 ==================  ======  =====  =====  ======  ====  ======  ===============  ===============
-``cell_scheduler``  2,064   691    2,256  104     7     4       150.3 MHz        156.9 MHz
+``cell_scheduler``  1,912   574    2,034  99      8     2       119.8 MHz        136.5 MHz
 ``stripe_builder``  380     115    715    0       2     0       183.4 MHz        181.8 MHz
 ``partial_store``   705     17     507    56      12    0       178.9 MHz        181.5 MHz
-``normalizer``      719     86     484    8       1     1       155.7 MHz        149.9 MHz
+``normalizer``      720     85     484    8       1     1       155.7 MHz        149.9 MHz
 ==================  ======  =====  =====  ======  ====  ======  ===============  ===============
 
-A lane has one scheduler, two builders, one partial store and one normalizer: 4,248 LUT4,
-1,024 carry cells, 4,677 flip-flops, 24 DP16KD and 5 MULT18X18D, besides its datapaths. The
-scheduler's worst path is now its O bucket block RAM into the keypoint store (6.65 ns); the
-others' worst paths of seed 1 are the normalizer's multiplier and its product register
-(6.42 ns), the partial store's block RAM to its output register (5.59 ns) and the builder's row
-buffer to its register (5.45 ns).
-
+A lane has one scheduler, two builders, one partial store and one normalizer: 4,097 LUT4, 906
+carry cells, 4,455 flip-flops, 163 DPR16X4, 25 DP16KD and 3 MULT18X18D, besides its datapaths. The
+scheduler misses the 146 MHz target of ``flow/ooc.py`` on both seeds (the script reports 0 passed,
+1 failed), and on seed 3 it reaches 129.3 MHz. The same script gives 139.0 and 140.9 MHz on the
+tree of commit a9a64a0; the figures of commit 6927149, with the same options, were 150.3 and 156.9
+MHz. At 0f8c5f2 its worst path runs from the keypoint store's block RAM output through five LUT
+levels into a register (8.35 ns on seed 1; four levels, 7.33 ns on seed 2), of which the block
+RAM's clock to output is 4.26 ns; synthesis does not keep the register's name. The others' worst
+paths of seed 1 are the normalizer's multiplier and its product register (6.42 ns), the partial
+store's block RAM to its output register (5.59 ns) and the builder's row buffer to its register
+(5.45 ns).
