@@ -1,6 +1,7 @@
 // ------------------------------------------------------------------------------------------------
 // memory_system.sv : cameras, frame ring storage and SDRAM
 // ------------------------------------------------------------------------------------------------
+// Specification, section Cameras, frame ring storage and SDRAM.
 
 module memory_system
   import surf_pkg::*;
@@ -107,9 +108,18 @@ module memory_system
   localparam int unsigned FETCH_DEPTH_LOG2   = 9;
   localparam int unsigned PURGE_CYCLES       = 4;
 
+  // local copies of the sdr reset: controller, arbiter, replay, one a camera, one a builder
+  localparam int unsigned RESET_CTRL    = 0;
+  localparam int unsigned RESET_ARBITER = 1;
+  localparam int unsigned RESET_REPLAY  = 2;
+  localparam int unsigned RESET_CAMERA  = 3;
+  localparam int unsigned RESET_BUILDER = RESET_CAMERA + CAMERAS;
+  localparam int unsigned RESET_COPIES  = RESET_BUILDER + BUILDERS;
+
   // ----------------------------------------------------------------------------------------------
   // Signals
   // ----------------------------------------------------------------------------------------------
+  logic [RESET_COPIES-1:0]                   rst_sdr_copy_n;
   logic                                      sdram_ready_sdr;
   logic                                      sdram_ready_core;
   logic                                      sdram_seen_q;
@@ -203,6 +213,21 @@ module memory_system
   logic                                      phy_mask;
   logic [31:0]                               phy_data;
   logic [31:0]                               phy_read_data;
+
+  // ----------------------------------------------------------------------------------------------
+  // sdr reset distribution
+  // ----------------------------------------------------------------------------------------------
+
+  // Every clk_sdr unit and the clk_sdr side of every crossing takes the sdr reset through a local
+  // copy of one register stage, so the reset flip-flop drives only the copies, and every clk_sdr
+  // register releases on the same edge, one cycle after the domain reset. The PHY makes its own
+  // copies of the same depth. The crossings' own synchronizers release their sides later still,
+  // as before.
+  mem_reset_copy #(.COPIES(RESET_COPIES)) u_sdr_reset_copy (
+    .clk_i   (clk_sdr_i),
+    .rst_n_i (rst_sdr_n_i),
+    .rst_n_o (rst_sdr_copy_n)
+  );
 
   // ----------------------------------------------------------------------------------------------
   // Trigger and watchdogs, clk_core
@@ -330,7 +355,7 @@ module memory_system
       .wr_data_i  (line_wr[c]),
       .wr_level_o (line_wr_level[c]),
       .clk_rd_i   (clk_sdr_i),
-      .rst_rd_n_i (rst_sdr_n_i),
+      .rst_rd_n_i (rst_sdr_copy_n[RESET_CAMERA + c]),
       .rd_valid_o (line_rd_valid[c]),
       .rd_ready_i (line_rd_ready[c]),
       .rd_data_o  (line_rd[c]),
@@ -359,7 +384,7 @@ module memory_system
       .DEPTH_LOG2  (LINE_DEPTH_LOG2)
     ) u_writer (
       .clk_sdr_i         (clk_sdr_i),
-      .rst_sdr_n_i       (rst_sdr_n_i),
+      .rst_sdr_n_i       (rst_sdr_copy_n[RESET_CAMERA + c]),
       .sdram_ready_i     (sdram_ready_sdr),
       .line_valid_i      (line_rd_valid[c]),
       .line_ready_o      (line_rd_ready[c]),
@@ -380,7 +405,7 @@ module memory_system
     // frame end report, clk_sdr to clk_core
     cdc_handshake #(.WIDTH($bits(writer_report_t))) u_report_cdc (
       .clk_src_i   (clk_sdr_i),
-      .rst_src_n_i (rst_sdr_n_i),
+      .rst_src_n_i (rst_sdr_copy_n[RESET_CAMERA + c]),
       .src_valid_i (report_src_valid[c]),
       .src_ready_o (report_src_ready[c]),
       .src_data_i  (report_src[c]),
@@ -427,7 +452,7 @@ module memory_system
       .wr_data_i  (fetch_request_i[b]),
       .wr_level_o (),
       .clk_rd_i   (clk_sdr_i),
-      .rst_rd_n_i (rst_sdr_n_i),
+      .rst_rd_n_i (rst_sdr_copy_n[RESET_BUILDER + b]),
       .rd_valid_o (request_rd_valid[b]),
       .rd_ready_i (request_rd_ready[b]),
       .rd_data_o  (request_rd[b]),
@@ -436,7 +461,7 @@ module memory_system
 
     cdc_fifo #(.WIDTH($bits(fetch_data_t)), .DEPTH_LOG2(FETCH_DEPTH_LOG2)) u_data_fifo (
       .clk_wr_i   (clk_sdr_i),
-      .rst_wr_n_i (rst_sdr_n_i),
+      .rst_wr_n_i (rst_sdr_copy_n[RESET_BUILDER + b]),
       .wr_valid_i (fetch_push[b]),
       .wr_ready_o (fetch_space[b]),
       .wr_data_i  (fetch_push_data),
@@ -486,7 +511,7 @@ module memory_system
     .src_ready_o (replay_src_ready),
     .src_data_i  ({replay_camera_i, replay_slot_i, replay_frame_i}),
     .clk_dst_i   (clk_sdr_i),
-    .rst_dst_n_i (rst_sdr_n_i),
+    .rst_dst_n_i (rst_sdr_copy_n[RESET_REPLAY]),
     .dst_valid_o (replay_request_valid),
     .dst_data_o  (replay_request)
   );
@@ -496,7 +521,7 @@ module memory_system
     .DEPTH_LOG2  (HOST_DEPTH_LOG2)
   ) u_replay (
     .clk_sdr_i       (clk_sdr_i),
-    .rst_sdr_n_i     (rst_sdr_n_i),
+    .rst_sdr_n_i     (rst_sdr_copy_n[RESET_REPLAY]),
     .request_valid_i (replay_request_valid),
     .request_i       (replay_request),
     .done_o          (replay_done_sdr),
@@ -514,7 +539,7 @@ module memory_system
 
   cdc_pulse u_replay_done_pulse (
     .clk_src_i   (clk_sdr_i),
-    .rst_src_n_i (rst_sdr_n_i),
+    .rst_src_n_i (rst_sdr_copy_n[RESET_REPLAY]),
     .pulse_i     (replay_done_sdr),
     .clk_dst_i   (clk_core_i),
     .rst_dst_n_i (rst_core_n_i),
@@ -525,7 +550,7 @@ module memory_system
 
   cdc_fifo #(.WIDTH($bits(stream_word_t)), .DEPTH_LOG2(HOST_DEPTH_LOG2)) u_replay_fifo (
     .clk_wr_i   (clk_sdr_i),
-    .rst_wr_n_i (rst_sdr_n_i),
+    .rst_wr_n_i (rst_sdr_copy_n[RESET_REPLAY]),
     .wr_valid_i (host_wr_valid[CAMERAS]),
     .wr_ready_o (host_wr_ready[CAMERAS]),
     .wr_data_i  (host_wr[CAMERAS]),
@@ -563,7 +588,7 @@ module memory_system
     .FETCH_DEPTH_LOG2  (FETCH_DEPTH_LOG2)
   ) u_arbiter (
     .clk_sdr_i           (clk_sdr_i),
-    .rst_sdr_n_i         (rst_sdr_n_i),
+    .rst_sdr_n_i         (rst_sdr_copy_n[RESET_ARBITER]),
     .sdram_ready_i       (sdram_ready_sdr),
     .writer_valid_i      (writer_valid),
     .writer_address_i    (writer_address),
@@ -600,7 +625,7 @@ module memory_system
     .INIT_CYCLES  (SDRAM_INIT_WAIT)
   ) u_ctrl (
     .clk_sdr_i       (clk_sdr_i),
-    .rst_sdr_n_i     (rst_sdr_n_i),
+    .rst_sdr_n_i     (rst_sdr_copy_n[RESET_CTRL]),
     .ready_o         (sdram_ready_sdr),
     .burst_valid_i   (burst_valid),
     .burst_ready_o   (burst_ready),

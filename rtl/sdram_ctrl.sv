@@ -1,6 +1,7 @@
 // ------------------------------------------------------------------------------------------------
 // sdram_ctrl.sv : SDR SDRAM command sequencer, refresh and init
 // ------------------------------------------------------------------------------------------------
+// Specification, section Cameras, frame ring storage and SDRAM, subsection SDRAM controller.
 
 module sdram_ctrl
   import surf_pkg::*;
@@ -76,26 +77,66 @@ module sdram_ctrl
   logic [3:0][1:0] rp_q;
   logic [9:0]     refresh_count_q;
   logic [3:0]     refresh_debt_q;
+  logic [3:0]     bank_free_q;
+  logic           banks_idle_q;
+  logic           refresh_due_q;
   read_slot_t [READ_LATENCY-1:0] read_pipe_q;
 
-  logic           banks_idle;
-  logic           bank_ready;
-  logic           refresh_due;
+  logic [3:0][3:0] rc_d;
+  logic [3:0][1:0] rp_d;
+  logic [3:0]     bank_free_d;
+  logic           banks_idle_d;
+  logic [3:0]     refresh_debt_d;
+  logic           refresh_tick;
+  logic           refresh_issue;
+  logic           precharge_issue;
   logic           take_burst;
 
   // ----------------------------------------------------------------------------------------------
-  // Bank timers
+  // Bank timers and refresh debt, with their flags registered one cycle ahead
   // ----------------------------------------------------------------------------------------------
+
+  // The flags are registered from the next values of the timers and the debt: refresh_due_q
+  // equals (refresh_debt_q != 0) in every cycle, bank_free_q[b] equals (rc_q[b] == 0 &&
+  // rp_q[b] == 0) and banks_idle_q the AND of all four in every cycle but the one after an
+  // ACTIVE. The bank flags leave the ACTIVE's own timer load out, so that the burst acceptance
+  // does not feed them; in the cycle after an ACTIVE the state is STATE_ACTIVATE and nothing
+  // reads them, and from the next cycle on the loaded timer clears them. The decisions below are
+  // therefore the same as from the timers themselves, but the address and command registers see
+  // only flip-flops and a 4-to-1 select. The testbench checks the equalities in every clk_sdr
+  // cycle whose command register does not hold an ACTIVE.
+  assign refresh_tick    = ready_q && (refresh_count_q == '0);
+  assign refresh_issue   = (state_q == STATE_IDLE) && refresh_due_q && banks_idle_q;
+  assign take_burst      = (state_q == STATE_IDLE) && !refresh_due_q && burst_valid_i
+                           && bank_free_q[burst_i.address.bank];
+  assign precharge_issue = ((state_q == STATE_DATA) && (left_q == '0) && !burst_q.write
+                            && (ras_q == '0))
+                           || ((state_q == STATE_CLOSE) && (ras_q == '0) && (recovery_q == '0));
+
   always_comb begin
-    banks_idle = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      if (rc_q[b] != '0 || rp_q[b] != '0) banks_idle = 1'b0;
+      rc_d[b] = (rc_q[b] != '0) ? rc_q[b] - 1'b1 : '0;
+      rp_d[b] = (rp_q[b] != '0) ? rp_q[b] - 1'b1 : '0;
+      if (take_burst && burst_i.address.bank == 2'(b)) rc_d[b] = 4'(SDRAM_T_RC - 1);
+      if (precharge_issue && bank_q == 2'(b))         rp_d[b] = 2'(SDRAM_T_RP - 1);
+      bank_free_d[b] = (rc_q[b] <= 4'd1) && (rp_q[b] <= 2'd1)
+                       && !(precharge_issue && bank_q == 2'(b));
+    end
+    banks_idle_d = !precharge_issue;
+    for (int b = 0; b < 4; b++) begin
+      if (rc_q[b] > 4'd1 || rp_q[b] > 2'd1) banks_idle_d = 1'b0;
     end
   end
 
-  assign bank_ready  = (rc_q[burst_i.address.bank] == '0) && (rp_q[burst_i.address.bank] == '0);
-  assign refresh_due = refresh_debt_q != '0;
-  assign take_burst  = (state_q == STATE_IDLE) && !refresh_due && burst_valid_i && bank_ready;
+  // refresh demand, 8192 in 64 ms with margin; a refresh issued pays one off
+  always_comb begin
+    refresh_debt_d = refresh_debt_q;
+    if (refresh_issue) begin
+      refresh_debt_d = refresh_debt_q - 1'b1 + (refresh_tick ? 4'd1 : 4'd0);
+    end else if (refresh_tick && refresh_debt_q != '1) begin
+      refresh_debt_d = refresh_debt_q + 1'b1;
+    end
+  end
 
   assign burst_ready_o = take_burst;
 
@@ -123,26 +164,26 @@ module sdram_ctrl
       rp_q            <= '0;
       refresh_count_q <= 10'(REFRESH_CYCLES - 1);
       refresh_debt_q  <= '0;
+      bank_free_q     <= '1;
+      banks_idle_q    <= 1'b1;
+      refresh_due_q   <= 1'b0;
     end else begin
       command_q <= COMMAND_NOP;
       cke_q     <= 1'b1;
 
-      for (int b = 0; b < 4; b++) begin
-        if (rc_q[b] != '0) rc_q[b] <= rc_q[b] - 1'b1;
-        if (rp_q[b] != '0) rp_q[b] <= rp_q[b] - 1'b1;
-      end
+      rc_q          <= rc_d;
+      rp_q          <= rp_d;
+      bank_free_q   <= bank_free_d;
+      banks_idle_q  <= banks_idle_d;
       if (ras_q != '0) ras_q <= ras_q - 1'b1;
       if (recovery_q != '0) recovery_q <= recovery_q - 1'b1;
       if (wait_q != '0) wait_q <= wait_q - 1'b1;
 
-      // refresh demand, 8192 in 64 ms with margin
+      refresh_debt_q <= refresh_debt_d;
+      refresh_due_q  <= refresh_debt_d != '0;
       if (ready_q) begin
-        if (refresh_count_q == '0) begin
-          refresh_count_q <= 10'(REFRESH_CYCLES - 1);
-          if (refresh_debt_q != '1) refresh_debt_q <= refresh_debt_q + 1'b1;
-        end else begin
-          refresh_count_q <= refresh_count_q - 1'b1;
-        end
+        if (refresh_count_q == '0) refresh_count_q <= 10'(REFRESH_CYCLES - 1);
+        else                       refresh_count_q <= refresh_count_q - 1'b1;
       end
 
       case (state_q)
@@ -185,22 +226,20 @@ module sdram_ctrl
           if (wait_q == '0) state_q <= STATE_IDLE;
         end
 
+        // the debt and the bank timer are updated above from refresh_issue and take_burst
         STATE_IDLE: begin
-          if (refresh_due && banks_idle) begin
-            command_q      <= COMMAND_REFRESH;
-            wait_q         <= 14'(SDRAM_T_RFC - 1);
-            refresh_debt_q <= refresh_debt_q - 1'b1
-                              + ((ready_q && refresh_count_q == '0) ? 4'd1 : 4'd0);
-            state_q        <= STATE_WAIT;
+          if (refresh_issue) begin
+            command_q <= COMMAND_REFRESH;
+            wait_q    <= 14'(SDRAM_T_RFC - 1);
+            state_q   <= STATE_WAIT;
           end else if (take_burst) begin
-            burst_q                      <= burst_i;
-            command_q                    <= COMMAND_ACTIVE;
-            address_q                    <= burst_i.address.row;
-            bank_q                       <= burst_i.address.bank;
-            rc_q[burst_i.address.bank]   <= 4'(SDRAM_T_RC - 1);
-            ras_q                        <= 3'(SDRAM_T_RAS - 1);
-            wait_q                       <= 14'(SDRAM_T_RCD - 1);
-            state_q                      <= STATE_ACTIVATE;
+            burst_q   <= burst_i;
+            command_q <= COMMAND_ACTIVE;
+            address_q <= burst_i.address.row;
+            bank_q    <= burst_i.address.bank;
+            ras_q     <= 3'(SDRAM_T_RAS - 1);
+            wait_q    <= 14'(SDRAM_T_RCD - 1);
+            state_q   <= STATE_ACTIVATE;
           end
         end
 
@@ -229,7 +268,6 @@ module sdram_ctrl
             if (!burst_q.write && ras_q == '0) begin
               command_q      <= COMMAND_PRECHARGE;
               address_q      <= '0;
-              rp_q[bank_q]   <= 2'(SDRAM_T_RP - 1);
               state_q        <= STATE_IDLE;
             end else begin
               command_q  <= COMMAND_TERMINATE;
@@ -244,7 +282,6 @@ module sdram_ctrl
           if (ras_q == '0 && recovery_q == '0) begin
             command_q    <= COMMAND_PRECHARGE;
             address_q    <= '0;
-            rp_q[bank_q] <= 2'(SDRAM_T_RP - 1);
             state_q      <= STATE_IDLE;
           end
         end

@@ -1,6 +1,8 @@
 // ------------------------------------------------------------------------------------------------
 // sdram_phy.sv : SDRAM pins, I/O registers and clock forwarding
 // ------------------------------------------------------------------------------------------------
+// Specification, section Cameras, frame ring storage and SDRAM, subsections Read capture and
+// Resets.
 
 module sdram_phy
   import mem_pkg::*;
@@ -11,7 +13,7 @@ module sdram_phy
 ) (
   input  logic           clk_sdr_i,
   input  logic           clk_sdr_rd_i,
-  input  logic           rst_sdr_n_i,     // pin-side stage only, the I/O cells have no reset
+  input  logic           rst_sdr_n_i,     // command, CKE and DQ enables only
 
   // controller side
   input  sdram_command_e command_i,
@@ -44,38 +46,59 @@ module sdram_phy
   // between them, so the placer can put it beside the pad and the route to the I/O cell stays
   // short. keep stops synthesis from merging the copies of the shared mask and write enable.
   // The stage delays commands, address, mask and write data alike by one cycle.
-  localparam logic [3:0] COMMAND_IDLE = 4'(COMMAND_NOP);
+  //
+  // Only the command, CKE and DQ enable copies are reset, since only they decide what the SDRAM
+  // and the DQ bus see while the controller is in reset. They take the domain reset through
+  // local copies (mem_reset_copy), one beside the command pins and one for each byte lane of
+  // DQ, which release on the same clk_sdr edge as the reset copies of the other clk_sdr units.
+  // Address, bank, mask and write data copies have no reset: they only count with a command
+  // and the controller issues none until 13,400 cycles after the release.
+  localparam logic [3:0]  COMMAND_IDLE  = 4'(COMMAND_NOP);
+  localparam int unsigned RESET_COMMAND = 0;
+  localparam int unsigned RESET_LANE    = 1;      // byte lane n takes copy RESET_LANE + n
 
+  logic [4:0]  rst_pin_n;
   logic [3:0]  command_pin_q;
-  logic [14:0] control_pin_q;
+  logic        cke_pin_q;
+  logic [13:0] address_pin_q;
+  logic [13:0] address_next;
   logic [3:0]  mask_pin_q;
   logic [31:0] data_pin_q;
   logic [31:0] release_pin_q;
-  logic [14:0] control_next;
 
-  assign control_next = {cke_i, bank_i, address_i};
+  mem_reset_copy #(.COPIES(5)) u_reset_copy (
+    .clk_i   (clk_sdr_i),
+    .rst_n_i (rst_sdr_n_i),
+    .rst_n_o (rst_pin_n)
+  );
 
   for (genvar i = 0; i < 4; i++) begin : g_command_pin
     (* keep *)
-    always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
-      if (!rst_sdr_n_i) command_pin_q[i] <= COMMAND_IDLE[i];
-      else              command_pin_q[i] <= command_i[i];
+    always_ff @(posedge clk_sdr_i or negedge rst_pin_n[RESET_COMMAND]) begin
+      if (!rst_pin_n[RESET_COMMAND]) command_pin_q[i] <= COMMAND_IDLE[i];
+      else                           command_pin_q[i] <= command_i[i];
     end
   end
 
-  for (genvar i = 0; i < 15; i++) begin : g_control_pin
+  (* keep *)
+  always_ff @(posedge clk_sdr_i or negedge rst_pin_n[RESET_COMMAND]) begin
+    if (!rst_pin_n[RESET_COMMAND]) cke_pin_q <= 1'b0;
+    else                           cke_pin_q <= cke_i;
+  end
+
+  assign address_next = {bank_i, address_i};
+
+  for (genvar i = 0; i < 14; i++) begin : g_address_pin
     (* keep *)
-    always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
-      if (!rst_sdr_n_i) control_pin_q[i] <= 1'b0;
-      else              control_pin_q[i] <= control_next[i];
+    always_ff @(posedge clk_sdr_i) begin
+      address_pin_q[i] <= address_next[i];
     end
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_mask_pin
     (* keep *)
-    always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
-      if (!rst_sdr_n_i) mask_pin_q[i] <= 1'b0;
-      else              mask_pin_q[i] <= mask_i;
+    always_ff @(posedge clk_sdr_i) begin
+      mask_pin_q[i] <= mask_i;
     end
   end
 
@@ -83,14 +106,14 @@ module sdram_phy
   // without an inverter in between
   for (genvar i = 0; i < 32; i++) begin : g_data_pin
     (* keep *)
-    always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
-      if (!rst_sdr_n_i) begin
-        data_pin_q[i]    <= 1'b0;
-        release_pin_q[i] <= 1'b1;
-      end else begin
-        data_pin_q[i]    <= data_i[i];
-        release_pin_q[i] <= !write_i;
-      end
+    always_ff @(posedge clk_sdr_i) begin
+      data_pin_q[i] <= data_i[i];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_sdr_i or negedge rst_pin_n[RESET_LANE + i / 8]) begin
+      if (!rst_pin_n[RESET_LANE + i / 8]) release_pin_q[i] <= 1'b1;
+      else                                release_pin_q[i] <= !write_i;
     end
   end
 
@@ -111,7 +134,7 @@ module sdram_phy
     .RESET_VALUE (19'h0_0000)
   ) u_address (
     .clk_i   (clk_sdr_i),
-    .data_i  ({control_pin_q[14], mask_pin_q, control_pin_q[13:0]}),
+    .data_i  ({cke_pin_q, mask_pin_q, address_pin_q}),
     .pad_o   ({sdram_cke_o, sdram_dqm_o, sdram_ba_o, sdram_a_o})
   );
 

@@ -96,6 +96,15 @@ register resets one camera, one lane, the SDRAM domain or the host-link bridge s
 request is stretched to 16 clk_core cycles so that a slow or stopped destination clock still
 sees it. The effect of each reset alone is listed below, and the unit sections give the detail.
 
+The sdr reset reaches the memory system's registers through local copies: ``mem_reset_copy``
+registers of one stage on clk_sdr, one each for the controller, the arbiter, the replay
+engine, each camera's writer and crossings, each builder's crossings, the PHY's command pins and
+each DQ byte lane. Each copy is asserted with the domain reset and released on the next clk_sdr
+edge, so every clk_sdr register of the domain still releases on one and the same edge, one
+cycle after the synchronizer's output. Besides the copies, the synchronizer's flip-flop drives
+only two inputs on clk_core: the synchronizer of the read-data FIFOs' output registers and the
+sdr-in-reset level (section Cameras, frame ring storage and SDRAM, Resets).
+
 ===============  ===============================================================================
 Reset            Effect of this reset alone
 ===============  ===============================================================================

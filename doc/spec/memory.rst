@@ -24,6 +24,7 @@ Module                    Clock       Function
 ``camera_monitor``        clk_core    trigger, frame numbers, slot assignments, frame ends,
                                       watchdogs, drop and rejoin
 ``mem_packet_gate`` (5)   clk_ft      releases only whole line packets to the host link
+``mem_reset_copy`` (2)    clk_sdr     local copies of the sdr reset (section Resets)
 ========================  ==========  =============================================================
 
 Ports
@@ -228,6 +229,19 @@ bursts, ahead of any waiting burst, so at most one burst (165 cycles) delays it.
 A 160-word read burst occupies the bus for 164 cycles and a write burst for 165, 97.6 % and
 97.0 %. With refresh the bus can carry about 95.5 % of its 533 MB/s.
 
+The burst and refresh decisions read registered flags only: a bank-free flag for each bank (its
+tRC and tRP timers at zero), a banks-idle flag (all four free) and a refresh-due flag (refresh
+debt above zero). Each flag is registered from the next value of the timers or the debt. The
+refresh-due flag equals its expression in every cycle. The bank flags leave out the tRC load of
+an ACTIVE, so the acceptance does not feed them; they differ from their expression only in the
+cycle after an ACTIVE, in which the controller is waiting for tRCD and reads none of them, and
+the loaded timer clears them from the next cycle on. The controller therefore issues the same
+commands on the same cycles as when it decoded the timers themselves; the timers and every
+timing figure of the table above are unchanged. The testbench checks the equalities in every
+clk_sdr cycle whose command register does not hold an ACTIVE. The acceptance is then the IDLE
+state, the offer's valid, the refresh-due flag and a 4-to-1 select of the bank-free flags by
+the offer's bank.
+
 Read capture
 ------------
 
@@ -236,7 +250,11 @@ registers is fed by exactly one flip-flop on clk_sdr, the pin-side stage in ``sd
 no logic between them and no other load, so the placer can put the flip-flop beside its pad. The
 stage delays commands, address, CKE, DQM, write data and the DQ output enables alike by one
 cycle, so the SDRAM sees the same command and data timing as without it. The enable copies hold
-the release level, which the tristate register takes as it is. CS_N and A11 never leave 0, so
+the release level, which the tristate register takes as it is. Only the command, CKE and enable
+copies are reset (NOP, CKE low, bus released), through the PHY's own copies of the sdr reset:
+one beside the command pins and one for each DQ byte lane. The address, bank, DQM and write-data
+copies have no reset; they count only with a command, and the controller issues none until
+13,400 cycles after the release. CS_N and A11 never leave 0, so
 synthesis removes their stage and their I/O registers take the constant. Before place and route,
 ``make -C tb/memory_system ooc`` checks the synthesized netlist with ``check_pin_stage.py``:
 each of the 87 SDRAM output and enable I/O registers must be fed by a flip-flop with no other
@@ -376,6 +394,29 @@ either side of a crossing resets both sides, and each side stays not-ready until
 of reset, so no port of the memory system accepts a transfer while the logic behind it is in
 reset. The following table says what a reset of one domain alone does.
 
+The sdr reset is distributed through ``mem_reset_copy``: flip-flops on clk_sdr that the domain
+reset clears asynchronously and that release on the next clk_sdr edge. The memory system has one
+copy each for the controller, the arbiter and the replay engine with its crossings, one for each
+camera's writer, line FIFO read side and report crossing, and one for each builder's request and
+read-data FIFOs; the PHY has one for its command and CKE pins and one for each DQ byte lane. All
+copies have the same depth, so every clk_sdr register of the memory system releases on the same
+edge, one cycle after the domain reset, and the order in which the units leave reset is the one
+without the copies. The clk_sdr sides of the crossings still release through their own
+synchronizers, three cycles after that edge. The domain reset's flip-flop drives the copies
+instead of every register of the domain, so no reset net spans the memory system.
+
+======================  ========  ==============================================================
+Copy                    Loads     Placed with
+======================  ========  ==============================================================
+controller              1 unit    ``sdram_ctrl``
+arbiter                 1 unit    ``sdram_arbiter``
+replay                  4 units   ``mem_replay``, its request, done and FIFO crossings
+camera c (4)            3 units   the writer, the line FIFO's read side, the report crossing
+builder b (4)           2 units   the request FIFO's read side, the read-data FIFO's write side
+PHY command             4 flops   command and CKE pin-side flip-flops
+PHY byte lane n (4)     8 flops   DQ enable pin-side flip-flops of the lane
+======================  ========  ==============================================================
+
 ========  ======================================================================================
 Domain    Effect of its reset alone
 ========  ======================================================================================
@@ -430,14 +471,17 @@ The cell counts below are from the synthesis step of ``make -C tb/memory_system 
 ``flow/device_prims.sv`` as black boxes, then ``synth_ecp5 -nowidelut``. The same synthesis of
 the design before the pin-side stage and the registered handshakes gave 5,722 LUT4, 780 CCU2C,
 64 TRELLIS_DPR16X4 and 5,245 TRELLIS_FF, which is 7,666 LUT equivalents (LUT4 plus two for each
-CCU2C and six for each TRELLIS_DPR16X4) against 8,343 now. Most of the difference is the
-multiplexers of the ``mem_skid`` registers and the skid words of the frame writers.
+CCU2C and six for each TRELLIS_DPR16X4) against 8,216 now. Most of the difference is the
+multiplexers of the ``mem_skid`` registers and the skid words of the frame writers. The design
+before the local reset copies and the controller's registered flags gave 6,391 LUT4, 784 CCU2C
+and 6,029 TRELLIS_FF in the same synthesis.
 
 ===================  ======  ==============================================================
 Cell                 Count   Use
 ===================  ======  ==============================================================
-LUT4                 6,391   plus 784 CCU2C carry cells
-TRELLIS_FF           6,029   including 85 pin-side flip-flops and 160 I/O registers
+LUT4                 6,264   plus 784 CCU2C carry cells
+TRELLIS_FF           6,123   including 85 pin-side flip-flops, 160 I/O registers and 16 reset
+                             copies
 TRELLIS_DPR16X4      64      the four request FIFOs, the deadlines of the four watchdogs
 DP16KD               13      four line FIFOs, four pixel FIFOs, four read-data FIFOs, replay
 MULT18X18D           0
@@ -451,42 +495,56 @@ every path to them is routed at its real length. Each clock is asked for at the 
 runs at (``tb/memory_system/ooc_clocks.py``). ``ooc_report.py`` fails the run when a clock
 misses that frequency or when a transfer between clk_sdr and clk_sdr_rd is missing or above the
 7.20 ns limit of section Same-phase transfers. The results below come from
-``make -C tb/memory_system ooc`` on this design, with the same run of the design before in
-brackets.
+``make -C tb/memory_system ooc`` on this design (local reset copies and registered controller
+flags), with the same run of the design before them in brackets.
 
 ==================  ========  ===================================  ======================
 Clock               Runs at   Seed 1 / seed 2, MHz                 Verdict
 ==================  ========  ===================================  ======================
-clk_sdr             133.33    145.3 / 159.2 (125.7 / 127.3)        met, 160 not reached
-clk_core            110       123.2 / 120.0 (125.4 / 115.1)        met
-clk_ft              100       162.3 / 165.2 (183.5 / 181.3)        met
-clk_pix0..3         24        85.8 to 106.5 (84.7 to 111.2)        met
+clk_sdr             133.33    154.4 / 156.8 (145.3 / 159.2)        met, 160 not reached
+clk_core            110       123.3 / 117.6 (123.2 / 120.0)        met
+clk_ft              100       162.3 / 161.2 (162.3 / 165.2)        met
+clk_pix0..3         24        90.0 to 109.6 (85.8 to 106.5)        met
 ==================  ========  ===================================  ======================
 
-The same runs give these same-phase transfers, against the 7.20 ns limit. Before the pin-side
-stage, the controller's registers fed the DQ output registers.
+The same runs give these same-phase transfers, against the 7.20 ns limit, with the run before
+the local reset copies in the middle column. Before the pin-side stage, the controller's
+registers fed the DQ output registers.
 
-======================================  =============  =============
-Transfer                                Seed 1 / 2     Before
-======================================  =============  =============
-pin-side stage to DQ output registers   6.13 / 5.25    6.90 / 6.67
-DQ input registers to ``transfer_q``    1.35 / 1.44    1.38 / 1.38
-======================================  =============  =============
+======================================  =============  =============  ==================
+Transfer                                Seed 1 / 2     Before copies  Before pin stage
+======================================  =============  =============  ==================
+pin-side stage to DQ output registers   5.57 / 5.30    6.13 / 5.25    6.90 / 6.67
+DQ input registers to ``transfer_q``    1.37 / 1.38    1.35 / 1.44    1.38 / 1.38
+======================================  =============  =============  ==================
 
-The worst clk_sdr paths before were the frame writer's line-level decision (7.9 ns) and the
-arbiter's choice through the controller's acceptance into a request FIFO read (8.0 ns). Both
-are gone: the writer registers the sum of its words, the FIFO read ready, the pops and the
+The worst clk_sdr paths before the pin-side stage were the frame writer's line-level decision
+(7.9 ns) and the arbiter's choice through the controller's acceptance into a request FIFO read
+(8.0 ns); the writer now registers the sum of its words, the FIFO read ready, the pops and the
 grants are registers, and the offer to the controller is registered with its source's request.
-The worst clk_sdr paths now are the controller's own burst decision into its address register
-(6.9 ns, seed 1) and a read-data FIFO's write pointer into a request FIFO's read side (6.3 ns,
-seed 2). The worst clk_ft path is a pixel FIFO's block RAM output through the packet gate into
-its new output register (6.2 ns, against 5.5 ns for the worst clk_ft path before), and the worst
-clk_core paths are the watchdog's deadline read and fault decision (8.1 and 8.3 ns), as before.
-The pin-side stage shortens the clk_sdr to clk_sdr_rd transfer, but nextpnr does not time it,
-so the placer does not pull the flip-flop to its pad; its route still takes 5.25 and 6.13 ns.
+The worst clk_sdr path after that was the controller's burst decision (state, refresh debt and
+bank timers) into its address register, 6.9 ns on seed 1; the registered flags take the debt and
+the timers out of it. A first form of the flags that also took the acceptance's tRC load fed
+the acceptance into the flag registers and reached 150.8 / 137.1 MHz, with that path the worst
+(7.3 ns on seed 2); the flags as built leave that load out. The worst clk_sdr paths now are
+both in a read-data FIFO's write-side level (write pointer less the registered read pointer):
+through the room compare into its ready register (6.5 ns, seed 1) and into the arbiter's
+``down_q``, which detects a FIFO in reset (6.4 ns, seed 2). The worst
+clk_ft path is a packet gate's output path (6.2 ns), and the worst clk_core paths are the
+watchdog's fault and drop decisions (8.1 and 8.5 ns). The pin-side stage shortens the clk_sdr
+to clk_sdr_rd transfer, but nextpnr does not time it, so the placer does not pull the flip-flop
+to its pad; its route takes 5.57 and 5.30 ns.
 
 The arbiter and controller alone (``make -C tb/memory_system ooc_core``, clocks as above) reach
-186.6 and 196.0 MHz on clk_sdr.
+202.4 and 200.4 MHz on clk_sdr (186.6 and 196.0 MHz before the registered flags).
+
+In the one-lane diagnostic build of this design (``make diag-pack SEED=1`` and ``make
+diag-timing SEED=1``), clk_sdr reaches 142.2 MHz, against 117.9 MHz in the same build of commit
+fd4230a, whose worst clk_sdr path was the sdr reset's fan-out to the PHY's pin-side stage
+(8.48 ns, 7.62 ns of it routing). The domain reset, inverted by one LUT, now reaches the 16
+copies in at most 4.4 ns of routing, and the copies reach their loads in at most 3.3 ns. The worst clk_sdr path is the
+arbiter's writer pick (7.04 ns, 5.20 ns routing), and the transfer from the pin-side stage into
+the DQ output registers takes 7.11 ns, 0.09 ns inside the 7.20 ns limit (6.80 ns on fd4230a).
 
 Verification
 ------------
@@ -507,14 +565,18 @@ the time of the flag and the rejoin; an SDRAM reset in mid-frame; a camera reset
 another released just before a trigger; a host link reset; a 400 us host stall; a core reset in
 mid-frame; and a fetch held on the port through the SDRAM and core resets and their first cycle
 after. Every reset of the testbench starts high for a moment and falls at time zero, as the
-device's power-up state acts, so the asynchronous reset of the controller and the pin-side stage
-acts before the first clk_sdr edge copies the stage into the I/O-cell registers, which have no
-reset. The last run reported 13,487 passed and 0 failed with no SDRAM model violation, and the
-figures in the sections above come from it. The design before the pin-side stage reported 13,495
-passed in the same run; the number of checks follows the traffic, and the saturated window
-checked 7,629 fetch requests instead of 7,638, since the picks and grants are now registered. Before the testbench's resets fell at time zero, the
-same run reported four SDRAM model violations at start-up (a command with CKE low, MODE before the
-initialization refreshes, CAS latency 0, then refreshes overdue).
+device's power-up state acts. The fall sets the local reset copies (``mem_reset_copy`` holds each
+as an in-reset flag, so it changes from its initial 0), and they reset the controller and the
+pin-side stage before the first clk_sdr edge copies the stage into the I/O-cell registers, which
+have no reset. The last run, with the local reset copies and the registered controller flags,
+reported 13,491 passed and 0 failed with no SDRAM model violation, and the figures in the sections
+above come from it. The run before them reported 13,487 passed: one check is new (the controller
+flags below), and the saturated window checked 7,632 fetch requests instead of 7,629, since every
+clk_sdr register now leaves reset one cycle later and the traffic shifts. The design before the
+pin-side stage reported 13,495 passed and 7,638 fetch requests in the same run. Before the
+testbench's resets fell at time zero, the same run reported four SDRAM model violations at
+start-up (a command with CKE low, MODE before the initialization refreshes, CAS latency 0, then
+refreshes overdue).
 
 The testbench also checks every burst the controller accepts against the one before: the
 arbiter's registered picks, offer and grants are correct only because the controller takes no
@@ -522,20 +584,24 @@ burst in the six cycles after one, and an acceptance within that spacing fails a
 spacing set to 200 cycles in a copy of the testbench, the run to 8 ms failed 1,430 of these
 checks, the first at 2,558 us, where full-line bursts follow each other 167 cycles apart.
 
+It checks the controller's registered flags against the timers and the debt in every clk_sdr
+cycle (section SDRAM controller) and prints one line for each cycle in which one differs. With
+the refresh-due flag registered from the present debt instead of the next one, in a copy of the
+controller, the run to 3 ms failed 772 checks (58 passed), the first at 108.9 us.
+
 ``make -C tb/memory_system mutants`` builds the testbench twice with a fault planted and
 requires failures within the first 6 ms: a read latency one cycle short (``READ_LATENCY`` 6,
 256 checks failed) and an SDRAM model that needs 25 ns tRCD (641 failed).
 
 The following are not covered or not met.
 
-* clk_sdr reaches 145.3 and 159.2 MHz out of context; 160 MHz, a fifth above its frequency, is not
-  reached on either seed. The limit is the controller's burst decision (state, refresh debt, bank
-  timers and the offer) into its command and address registers; registered refresh and bank-ready
-  flags would be the next step.
+* clk_sdr reaches 154.4 and 156.8 MHz out of context; 160 MHz, a fifth above its frequency, is not
+  reached on either seed. The limit is now a read-data FIFO's write-side level (a pointer
+  subtraction) into its ready register and into the arbiter's ``down_q``.
 * nextpnr does not time the transfers between clk_sdr and clk_sdr_rd, so nothing pulls the
-  pin-side flip-flops to their pads, and the full-device figure of the transfer into the DQ
-  output registers (7.41 ns in the one-lane diagnostic build before the pin-side stage) has not
-  been measured again.
+  pin-side flip-flops to their pads. In the one-lane diagnostic build the transfer into the DQ
+  output registers takes 7.11 ns on seed 1, 0.09 ns inside its 7.20 ns limit (7.41 ns before the
+  pin-side stage, 6.80 ns on fd4230a); its margin depends on the placement of each run.
 * The testbench runs clk_sdr_rd 1.875 ns after clk_sdr, not in phase as the I/O budget sets it,
   so the read latency of 7 is simulated at that phase only.
 * Giving the O builders precedence while a D stage waits on orientation, as the plan of record

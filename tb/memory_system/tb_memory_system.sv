@@ -394,6 +394,28 @@ module tb_memory_system #(
     end
   end
 
+  // The controller's bank-free, banks-idle and refresh-due flags are registered one cycle ahead
+  // of the timers and the debt they stand for; each must equal its own expression of the timers
+  // and the debt in every cycle but the one after an ACTIVE, when the controller reads none of
+  // them (the bank flags leave the ACTIVE's timer load out). Sampled on the falling edge.
+  int unsigned flag_mismatches = 0;
+
+  always @(negedge clk_sdr) begin
+    logic [3:0] free;
+    free = '0;
+    for (int b = 0; b < 4; b++) begin
+      free[b] = (u_dut.u_ctrl.rc_q[b] == '0) && (u_dut.u_ctrl.rp_q[b] == '0);
+    end
+    if (u_dut.u_ctrl.refresh_due_q != (u_dut.u_ctrl.refresh_debt_q != '0)
+        || (u_dut.u_ctrl.command_q != COMMAND_ACTIVE
+            && (u_dut.u_ctrl.bank_free_q != free || u_dut.u_ctrl.banks_idle_q != (&free)))) begin
+      flag_mismatches++;
+      check(0, $sformatf("controller flags: bank free %b for %b, idle %b, due %b for debt %0d",
+                         u_dut.u_ctrl.bank_free_q, free, u_dut.u_ctrl.banks_idle_q,
+                         u_dut.u_ctrl.refresh_due_q, u_dut.u_ctrl.refresh_debt_q));
+    end
+  end
+
   // ----------------------------------------------------------------------------------------------
   // Trigger pin count: the sensors number their frames the same way
   // ----------------------------------------------------------------------------------------------
@@ -1166,6 +1188,8 @@ module tb_memory_system #(
                                              requests_checked));
     check(accept_close == 0, $sformatf("%0d bursts accepted within %0d cycles of the one before",
                                        accept_close, ACCEPT_SPACING));
+    check(flag_mismatches == 0, $sformatf("controller flags differ from their timers in %0d cycles",
+                                          flag_mismatches));
 
     $display("     triggers %0d, commits %0d %0d %0d %0d, packets %0d %0d %0d %0d replay %0d",
              tb_triggers, commits[0], commits[1], commits[2], commits[3], packets[0], packets[1],
