@@ -174,15 +174,14 @@ lane's O frontier rule added that is not part of the repository.
        instead of N x 109. The extra N x 218 cycles match every clustered layout measured
        (1.54 ms for 776 patch keypoints against +1.47 ms measured; sparse plus dense +1.55 ms
        to 13.90 ms; point cluster +1.55 ms).
-     - Fixed as far as the rule goes, target still missed. Each keypoint is listed for the D
-       stage at list load by its any-angle top row; at that row the stage waits on the
-       keypoint's own orientation flag only while a partial slot is free, then admits or
-       relinks it; with no slot free the rest of the row's list is left for the next sweep
-       (section Lane scheduling, D stage). Measured at the real top: sparse plus dense 13.04,
-       point cluster 12.61, full-width tiling 14.85 ms (record Top-level runs at full size).
-       The schedule model with the built lane's hulls gives tiling 15.48 ms with the rule and
-       12.70 ms once the O builder and first-sweep D runs fetch up to three hull segments, which
-       are not built (section Budgets).
+     - Fixed. Each keypoint is listed for the D stage at list load by its any-angle top row;
+       at that row the stage waits on the keypoint's own orientation flag only while a partial
+       slot is free, then admits or relinks it; with no slot free the rest of the row's list is
+       left for the next sweep (section Lane scheduling, D stage). That rule alone left
+       full-width tiling at 14.88 ms; the builders now fetch up to three hull components a run
+       (section Lane scheduling, Stripe builders), and the real top measures full-width tiling
+       12.01 ms, sparse plus dense 12.04, point cluster 12.67 ms (record Top-level runs at full
+       size).
      - ``tb/lane/run_layouts.sh`` (dense layout: first record before half of the patch is
        oriented; fails on the frontier-wait RTL), ``run_top.py --scenario sparse_tiling``,
        ``sparse_dense``, ``cluster`` and ``corner``; record Top-level runs at full size.

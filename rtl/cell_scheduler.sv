@@ -82,11 +82,9 @@ module cell_scheduler
   logic [1:0]      context_oriented_q;
   lane_job_t [1:0] context_job_q;
   kp_index_t [1:0] context_valid_q;
-  word_index_t [1:0] context_word_first_q;
-  word_index_t [1:0] context_word_last_q;
   row_t [1:0]      context_row_last_q;
-  word_index_t     o_d_word_first;
-  word_index_t     o_d_word_last;
+  build_component_t [1:0][BUILD_COMPONENTS-1:0] context_components_q;
+  build_component_t [BUILD_COMPONENTS-1:0]      o_d_components;
   row_t            o_d_row_last;
   logic            o_next_q;
   logic            o_context_q;
@@ -113,9 +111,8 @@ module cell_scheduler
       context_oriented_q <= '0;
       context_job_q      <= '0;
       context_valid_q    <= '0;
-      context_word_first_q <= '0;
-      context_word_last_q  <= '0;
       context_row_last_q   <= '0;
+      context_components_q <= '0;
       o_next_q           <= 1'b0;
       o_context_q        <= 1'b0;
       d_next_q           <= 1'b0;
@@ -135,9 +132,8 @@ module cell_scheduler
       if (o_load_done) begin
         context_loaded_q[o_context_q] <= 1'b1;
         context_valid_q[o_context_q]  <= o_valid_count;
-        context_word_first_q[o_context_q] <= o_d_word_first;
-        context_word_last_q[o_context_q]  <= o_d_word_last;
         context_row_last_q[o_context_q]   <= o_d_row_last;
+        context_components_q[o_context_q] <= o_d_components;
       end
       if (o_done) begin
         context_oriented_q[o_context_q] <= 1'b1;
@@ -272,9 +268,8 @@ module cell_scheduler
     .load_done_o       (o_load_done),
     .valid_count_o     (o_valid_count),
     .done_o            (o_done),
-    .d_word_first_o    (o_d_word_first),
-    .d_word_last_o     (o_d_word_last),
     .d_row_last_o      (o_d_row_last),
+    .d_components_o    (o_d_components),
     .list_request_o    (o_list_request),
     .list_buffer_o     (o_list_buffer),
     .list_index_o      (o_list_index),
@@ -321,9 +316,8 @@ module cell_scheduler
     .job_i                (context_job_q[d_next_q]),
     .valid_count_i        (context_valid_q[d_next_q]),
     .orient_open_i        (orient_open),
-    .word_first_i         (context_word_first_q[d_next_q]),
-    .word_last_i          (context_word_last_q[d_next_q]),
     .row_last_i           (context_row_last_q[d_next_q]),
+    .components_i         (context_components_q[d_next_q]),
     .idle_o               (d_idle),
     .done_o               (d_done),
     .list_request_o       (d_list_request),

@@ -17,9 +17,8 @@ module sched_d_stage
   input  lane_job_t            job_i,
   input  kp_index_t            valid_count_i,
   input  logic                 orient_open_i,
-  input  word_index_t          word_first_i,
-  input  word_index_t          word_last_i,
   input  row_t                 row_last_i,
+  input  build_component_t [BUILD_COMPONENTS-1:0] components_i,
   output logic                 idle_o,
   output logic                 done_o,
 
@@ -157,9 +156,8 @@ module sched_d_stage
   logic [LIST_READ_LATENCY-1:0] list_shift_q;
   logic                         list_arriving;
 
-  // Column hull of every sweep: the job's descriptors at any angle
-  word_index_t   job_word_first_q;
-  word_index_t   job_word_last_q;
+  // Components of every sweep, from the job's descriptors at any angle
+  build_component_t [BUILD_COMPONENTS-1:0] job_components_q;
 
   // D lists: head of the top row's list, the first keypoint left in a list for the next sweep,
   // the last row that holds a list, and whether the sweep has read down to that row
@@ -699,8 +697,7 @@ module sched_d_stage
       queue_read_q       <= '0;
       info_valid_o       <= 1'b0;
       done_o             <= 1'b0;
-      job_word_first_q   <= '0;
-      job_word_last_q    <= '0;
+      job_components_q   <= '0;
     end else begin
       info_valid_o <= 1'b0;
       done_o       <= 1'b0;
@@ -737,8 +734,7 @@ module sched_d_stage
             context_q      <= context_i;
             job_q          <= job_i;
             valid_count_q  <= valid_count_i;
-            job_word_first_q <= word_first_i;
-            job_word_last_q  <= word_last_i;
+            job_components_q <= components_i;
             list_last_q    <= row_last_i;
             sweep_first_q  <= 1'b1;
             popped_q       <= '0;
@@ -1190,8 +1186,7 @@ module sched_d_stage
     run_o.slot       = job_q.slot;
     run_o.row_first  = row_t'(top_row_q);
     run_o.row_last   = row_t'(FRAME_LINES - 1);
-    run_o.word_first = job_word_first_q;
-    run_o.word_last  = job_word_last_q;
+    run_o.component  = job_components_q;
   end
 
   assign run_valid_o = run_valid_q;

@@ -19,9 +19,8 @@ module sched_o_stage
   output logic           load_done_o,
   output kp_index_t      valid_count_o,
   output logic           done_o,
-  output word_index_t    d_word_first_o,
-  output word_index_t    d_word_last_o,
   output row_t           d_row_last_o,
+  output build_component_t [BUILD_COMPONENTS-1:0] d_components_o,
 
   output logic           list_request_o,
   output logic [2:0]     list_buffer_o,
@@ -146,11 +145,9 @@ module sched_o_stage
   signed_row_t        d_right_q;
   word_index_t        entry_d_right_q;
   signed_row_t        d_top_q;
+  signed_row_t        d_bottom_q;
   row_t               entry_d_top_q;
-  word_index_t        o_word_min_q;
-  word_index_t        o_word_max_q;
-  word_index_t        d_word_min_q;
-  word_index_t        d_word_max_q;
+  row_t               entry_d_bottom_q;
   row_t               d_row_max_q;
 
   assign entry_half = orient_half(entry_q.keypoint.scale);
@@ -177,6 +174,7 @@ module sched_o_stage
       d_right_q       <= d_centre_q + signed_row_t'({1'b0, d_reach_q})
                          + signed_row_t'({1'b0, d_half_q}) - 12'sd1;
       d_top_q         <= any_angle_top(entry_q.keypoint.y, entry_q.keypoint.scale);
+      d_bottom_q      <= any_angle_bottom(entry_q.keypoint.y, entry_q.keypoint.scale);
     end
     if (state_q == STATE_LOAD_CLAMP) begin
       entry_top_row_q <= clamp_row(signed_row_t'(edge_top_q >>> 6), FRAME_LINES);
@@ -186,6 +184,7 @@ module sched_o_stage
       entry_d_left_q  <= 8'(clamp_column(d_left_q) >> 2);
       entry_d_right_q <= 8'(clamp_column(d_right_q) >> 2);
       entry_d_top_q   <= clamp_row(d_top_q, FRAME_LINES);
+      entry_d_bottom_q <= clamp_row(d_bottom_q, FRAME_LINES);
     end
   end
 
@@ -310,6 +309,71 @@ module sched_o_stage
   end
 
   // ----------------------------------------------------------------------------------------------
+  // Build components: the orientation windows for the O builder, the descriptors at any angle
+  // for every sweep of the D stage, in one unit. A valid entry gives its orientation window
+  // in its head state, which waits until the unit is ready and no descriptor rectangle waits;
+  // its descriptor rectangle is held and given as soon as the unit is ready again.
+  // ----------------------------------------------------------------------------------------------
+  build_component_t                              o_window;
+  build_component_t                              d_window_q;
+  logic                                          d_window_valid_q;
+  build_component_t                              window;
+  logic                                          window_set;
+  logic                                          window_valid;
+  build_component_t [1:0][BUILD_COMPONENTS-1:0]  components;
+  logic                                          unit_ready;
+  logic                                          components_ready;
+  logic                                          components_clear;
+  logic                                          o_window_valid;
+
+  assign components_ready = unit_ready && !d_window_valid_q;
+  assign components_clear = state_q == STATE_IDLE && start_i;
+  assign o_window_valid   = state_q == STATE_LOAD_HEAD && entry_q.check == 3'd0
+                            && components_ready;
+  assign window_valid     = o_window_valid || (d_window_valid_q && unit_ready);
+  assign window_set       = !o_window_valid;
+  assign window           = o_window_valid ? o_window : d_window_q;
+
+  always_comb begin
+    o_window            = '0;
+    o_window.row_first  = entry_top_row_q;
+    o_window.row_last   = bucket_q;
+    o_window.word_first = entry_left_q;
+    o_window.word_last  = entry_right_q;
+  end
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      d_window_q       <= '0;
+      d_window_valid_q <= 1'b0;
+    end else begin
+      if (o_window_valid) begin
+        d_window_valid_q      <= 1'b1;
+        d_window_q.valid      <= 1'b1;
+        d_window_q.row_first  <= entry_d_top_q;
+        d_window_q.row_last   <= entry_d_bottom_q;
+        d_window_q.word_first <= entry_d_left_q;
+        d_window_q.word_last  <= entry_d_right_q;
+      end else if (unit_ready) begin
+        d_window_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  sched_components u_components (
+    .clk_core_i     (clk_core_i),
+    .rst_core_n_i   (rst_core_n_i),
+    .clear_i        (components_clear),
+    .window_i       (window),
+    .window_set_i   (window_set),
+    .window_valid_i (window_valid),
+    .ready_o        (unit_ready),
+    .components_o   (components)
+  );
+
+  assign d_components_o = components[1];
+
+  // ----------------------------------------------------------------------------------------------
   // Control
   // ----------------------------------------------------------------------------------------------
   logic head_ready;
@@ -340,10 +404,6 @@ module sched_o_stage
       valid_count_q  <= '0;
       entry_q        <= '0;
       top_min_q      <= '0;
-      o_word_min_q   <= '0;
-      o_word_max_q   <= '0;
-      d_word_min_q   <= '0;
-      d_word_max_q   <= '0;
       d_row_max_q    <= '0;
       bottom_min_q   <= '0;
       bottom_max_q   <= '0;
@@ -398,10 +458,6 @@ module sched_o_stage
             entry_index_q <= '0;
             valid_count_q <= '0;
             top_min_q     <= row_t'(FRAME_LINES - 1);
-            o_word_min_q  <= 8'(WORDS_PER_LINE - 1);
-            o_word_max_q  <= '0;
-            d_word_min_q  <= 8'(WORDS_PER_LINE - 1);
-            d_word_max_q  <= '0;
             d_row_max_q   <= '0;
             bottom_min_q  <= row_t'(FRAME_LINES - 1);
             bottom_max_q  <= '0;
@@ -422,13 +478,9 @@ module sched_o_stage
         STATE_LOAD_ROWS:  state_q <= STATE_LOAD_CLAMP;
         STATE_LOAD_CLAMP: state_q <= STATE_LOAD_HEAD;
         STATE_LOAD_HEAD: begin
-          state_q <= STATE_LOAD_PUSH;
+          if (entry_q.check != 3'd0 || components_ready) state_q <= STATE_LOAD_PUSH;
           if (entry_q.check == 3'd0) begin
             if (entry_top_row_q < top_min_q) top_min_q <= entry_top_row_q;
-            if (entry_left_q < o_word_min_q) o_word_min_q <= entry_left_q;
-            if (entry_right_q > o_word_max_q) o_word_max_q <= entry_right_q;
-            if (entry_d_left_q < d_word_min_q) d_word_min_q <= entry_d_left_q;
-            if (entry_d_right_q > d_word_max_q) d_word_max_q <= entry_d_right_q;
             if (entry_d_top_q > d_row_max_q) d_row_max_q <= entry_d_top_q;
             if (bucket_q < bottom_min_q) bottom_min_q <= bucket_q;
             if (bucket_q > bottom_max_q) bottom_max_q <= bucket_q;
@@ -442,7 +494,7 @@ module sched_o_stage
 
         // Builder run over the rows of every window
         STATE_RUN_START: begin
-          if (!run_valid_q && run_ready_i && rows_open_q == 3'd0) begin
+          if (!run_valid_q && run_ready_i && rows_open_q == 3'd0 && components_ready) begin
             load_done_o   <= 1'b1;
             bucket_next_q <= 10'(bottom_min_q);
             rows_done_q   <= 10'(top_min_q);
@@ -519,13 +571,10 @@ module sched_o_stage
     run_o.slot       = job_q.slot;
     run_o.row_first  = top_min_q;
     run_o.row_last   = bottom_max_q;
-    run_o.word_first = o_word_min_q;
-    run_o.word_last  = o_word_max_q;
+    run_o.component  = components[0];
   end
 
   assign run_valid_o    = run_valid_q;
-  assign d_word_first_o = d_word_min_q;
-  assign d_word_last_o  = d_word_max_q;
   assign d_row_last_o   = d_row_max_q;
 
   logic unused_bits;

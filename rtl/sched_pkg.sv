@@ -23,17 +23,30 @@ package sched_pkg;
   localparam int CELL_BUCKETS       = 128;   // cell bottom row buckets, modulo
 
   // ----------------------------------------------------------------------------------------------
-  // Scheduler to builder
+  // Scheduler to builder (Specification, section Lane scheduling, Stripe builders)
   // ----------------------------------------------------------------------------------------------
-  // Rows row_first..row_last over words word_first..word_last, integral restarted at the run's
-  // origin (column 4 word_first - 1, row row_first - 1)
+  // Components a run: rectangles of rows and words, each holding every window that overlaps it
+  localparam int unsigned BUILD_COMPONENTS = 3;
+
   typedef struct packed {
-    camera_t     camera;
-    slot_t       slot;
+    logic        valid;
     row_t        row_first;
     row_t        row_last;
     word_index_t word_first;
     word_index_t word_last;
+  } build_component_t;
+
+  // Rows row_first..row_last of one camera and ring slot. Each row fetches one segment for every
+  // valid component live on it, in word order; a component is live from the later of its own
+  // and the run's first row to its last row, and restarts the integral at its origin, column
+  // 4 word_first - 1 and the row above its first live row. Valid components that share a row
+  // share no word.
+  typedef struct packed {
+    camera_t                                    camera;
+    slot_t                                      slot;
+    row_t                                       row_first;
+    row_t                                       row_last;
+    build_component_t [BUILD_COMPONENTS-1:0]    component;
   } build_run_t;
 
   // ----------------------------------------------------------------------------------------------
@@ -117,6 +130,15 @@ package sched_pkg;
     return signed_row_t'({1'b0, 10'((14'(y) + 14'd8) >> 4)})
            - signed_row_t'({1'b0, descriptor_reach(scale)})
            - signed_row_t'({1'b0, descriptor_half(scale)}) - 12'sd1;
+  endfunction
+
+  // Bottom row of a descriptor at any angle, c + r - 1 + hd, before clamping; never above the
+  // last cell bottom row at any angle (the column bound of section Row bounds on rows)
+  function automatic signed_row_t any_angle_bottom(input logic [12:0] y,
+                                                   input logic [7:0] scale);
+    return signed_row_t'({1'b0, 10'((14'(y) + 14'd8) >> 4)})
+           + signed_row_t'({1'b0, descriptor_reach(scale)})
+           + signed_row_t'({1'b0, descriptor_half(scale)}) - 12'sd1;
   endfunction
 
   function automatic column_t clamp_column(input signed_row_t value);

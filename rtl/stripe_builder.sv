@@ -1,6 +1,11 @@
 // ------------------------------------------------------------------------------------------------
 // stripe_builder.sv : fetches frame rows and integrates them for a stripe
+// Specification, section Lane scheduling, builders and normalizer (Stripe builders)
 // ------------------------------------------------------------------------------------------------
+// A run holds up to BUILD_COMPONENTS components. Each row fetches one segment for every
+// component live on it, in word order; each segment restarts the row prefix at its first word,
+// and a component's first live row adds nothing from above, so every component integrates from
+// its own origin. The row's final word carries last.
 
 module stripe_builder
   import surf_pkg::*;
@@ -30,37 +35,134 @@ module stripe_builder
 );
 
   localparam int unsigned ROWS_IN_FLIGHT = 2;
+  localparam int unsigned SEGMENT_DEPTH  = 8;   // segments of two rows of three components
+
+  typedef logic [1:0] component_index_t;
 
   // ----------------------------------------------------------------------------------------------
-  // Run control
+  // Run, registered at take: components in word order, first live rows, segment lengths
   // ----------------------------------------------------------------------------------------------
-  build_run_t  run_q;
-  logic        running_q;
-  logic        stopping_q;
-  logic [9:0]  request_row_q;
-  logic [9:0]  data_row_q;
-  logic [1:0]  rows_open_q;
-  word_index_t data_word_q;
-  logic        first_row_q;
-  logic        request_valid_q;
+  build_run_t                                 run_q;
+  logic             [BUILD_COMPONENTS-1:0]    component_valid_q;
+  row_t             [BUILD_COMPONENTS-1:0]    component_top_q;
+  word_index_t      [BUILD_COMPONENTS-1:0]    component_span_q;     // words minus 1
+  word_index_t      [BUILD_COMPONENTS-1:0]    component_count_q;    // words
+  component_index_t [BUILD_COMPONENTS-1:0]    order_q;              // component at each place
+  build_component_t [BUILD_COMPONENTS-1:0]    taken;
+  component_index_t [BUILD_COMPONENTS-1:0]    order;
 
-  logic        request_fire;
-  logic        data_take;
-  logic        data_row_end;
-  logic        may_request;
-  logic        run_end;
-  logic        advance;
+  assign taken = run_i.component;
 
+  // Place of a valid component among the valid ones by first word, the lower index first on a
+  // tie; invalid ones go last
+  always_comb begin
+    logic [1:0] rank [BUILD_COMPONENTS];
+    logic       precedes [BUILD_COMPONENTS][BUILD_COMPONENTS];   // [j][k]: j goes before k
+    for (int k = 0; k < int'(BUILD_COMPONENTS); k++) begin
+      for (int j = k + 1; j < int'(BUILD_COMPONENTS); j++) begin
+        precedes[k][j] = taken[k].valid
+                       && (!taken[j].valid || taken[k].word_first <= taken[j].word_first);
+        precedes[j][k] = !precedes[k][j];
+      end
+      precedes[k][k] = 1'b0;
+    end
+    for (int k = 0; k < int'(BUILD_COMPONENTS); k++) begin
+      rank[k] = '0;
+      for (int j = 0; j < int'(BUILD_COMPONENTS); j++) begin
+        if (precedes[j][k]) rank[k] = rank[k] + 2'd1;
+      end
+    end
+    for (int p = 0; p < int'(BUILD_COMPONENTS); p++) order[p] = '0;
+    for (int k = 0; k < int'(BUILD_COMPONENTS); k++) order[rank[k]] = component_index_t'(k);
+  end
+
+  // ----------------------------------------------------------------------------------------------
+  // Requests: one segment a request, the row's segments in word order, at most two rows open
+  // ----------------------------------------------------------------------------------------------
+  typedef struct packed {
+    row_t             row;
+    word_index_t      word_first;
+    word_index_t      span;           // words minus 1
+    logic             first_row;      // the component's first live row
+    logic             row_final;      // the row's last segment
+  } segment_t;
+
+  logic              running_q;
+  logic              stopping_q;
+  logic [9:0]        request_row_q;
+  logic [1:0]        request_place_q;      // next place to consider on the request row
+  logic              request_valid_q;
+  segment_t          request_segment_q;
+  word_index_t       request_word_count_q;
+  logic              request_opens_q;      // the request is its row's first segment
+  logic [1:0]        rows_open_q;
+
+  logic [BUILD_COMPONENTS-1:0] live_q;           // by component, on the request row
+  logic              live_valid_q;               // live_q follows the request row
+  logic [BUILD_COMPONENTS-1:0] live;             // by place
+  logic              found;
+  logic [1:0]        found_place;
+  logic              found_more;
+  component_index_t  found_component;
+  logic              row_in_run;
+  logic              may_request;
+  logic              may_skip;
+  logic              request_fire;
+  logic              run_end;
+  logic              advance;
+
+  always_comb begin
+    for (int p = 0; p < int'(BUILD_COMPONENTS); p++) live[p] = live_q[order_q[p]];
+    found       = 1'b0;
+    found_place = '0;
+    found_more  = 1'b0;
+    for (int p = int'(BUILD_COMPONENTS) - 1; p >= 0; p--) begin
+      if (live[p] && 2'(p) >= request_place_q) begin
+        if (found) found_more = 1'b1;
+        found       = 1'b1;
+        found_place = 2'(p);
+      end
+    end
+    found_component = order_q[found_place];
+  end
+
+  // Live components of the request row, registered: a new row waits one cycle for them
+  always_ff @(posedge clk_core_i) begin
+    for (int k = 0; k < int'(BUILD_COMPONENTS); k++) begin
+      live_q[k] <= component_valid_q[k] && request_row_q >= 10'(component_top_q[k])
+                   && request_row_q <= 10'(run_q.component[k].row_last);
+    end
+  end
+
+  // A row starts only while the run is not stopped and fewer than two rows are open; once
+  // started, its other segments follow, so a stop ends the run at a row boundary.
+  assign row_in_run   = running_q && !request_valid_q && live_valid_q
+                        && request_row_q <= 10'(run_q.row_last) && request_row_q <= row_limit_i;
+  assign may_request  = row_in_run && found
+                        && (request_place_q != 2'd0
+                            || (!stopping_q && !stop_i && 32'(rows_open_q) < ROWS_IN_FLIGHT));
+  assign may_skip     = row_in_run && !found && request_place_q == 2'd0 && !stopping_q && !stop_i;
   assign request_fire = request_valid_q && fetch_request_ready_i;
-  assign data_take    = fetch_data_valid_i && fetch_data_ready_o && running_q
-                        && fetch_data_i.epoch == epoch_i && rows_open_q != 2'd0;
-  assign data_row_end = data_take && data_word_q == run_q.word_last;
 
-  assign may_request = running_q && !stopping_q && !stop_i && !request_valid_q
-                       && request_row_q <= 10'(run_q.row_last) && request_row_q <= row_limit_i
-                       && 32'(rows_open_q) < ROWS_IN_FLIGHT;
+  // Segments requested and not yet received, in request order
+  segment_t          segment_q [SEGMENT_DEPTH];
+  logic [2:0]        segment_write_q;
+  logic [2:0]        segment_read_q;
+  logic [3:0]        segment_count_q;
+  segment_t          head;
+  word_index_t       data_offset_q;        // word of the head segment
+  logic              data_take;
+  logic              segment_end;
+  logic              data_row_end;
+
+  assign head         = segment_q[segment_read_q];
+  assign data_take    = fetch_data_valid_i && fetch_data_ready_o && running_q
+                        && fetch_data_i.epoch == epoch_i && segment_count_q != 4'd0;
+  assign segment_end  = data_take && data_offset_q == head.span;
+  assign data_row_end = segment_end && head.row_final;
 
   assign run_end = running_q && !request_valid_q && rows_open_q == 2'd0
+                   && request_place_q == 2'd0
                    && (stopping_q || stop_i || request_row_q > 10'(run_q.row_last));
 
   // Readies are gated by the reset itself, so no run or word is taken during reset
@@ -68,50 +170,89 @@ module stripe_builder
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
-      running_q       <= 1'b0;
-      stopping_q      <= 1'b0;
-      request_valid_q <= 1'b0;
-      request_row_q   <= '0;
-      data_row_q      <= '0;
-      rows_open_q     <= '0;
-      data_word_q     <= '0;
-      first_row_q     <= 1'b0;
-      run_q           <= '0;
+      running_q            <= 1'b0;
+      stopping_q           <= 1'b0;
+      request_valid_q      <= 1'b0;
+      request_row_q        <= '0;
+      request_place_q      <= '0;
+      request_segment_q    <= '0;
+      request_word_count_q <= '0;
+      request_opens_q      <= 1'b0;
+      live_valid_q         <= 1'b0;
+      rows_open_q          <= '0;
+      segment_write_q      <= '0;
+      segment_read_q       <= '0;
+      segment_count_q      <= '0;
+      data_offset_q        <= '0;
+      run_q                <= '0;
+      component_valid_q    <= '0;
+      component_top_q      <= '0;
+      component_span_q     <= '0;
+      component_count_q    <= '0;
+      order_q              <= '0;
     end else begin
       if (!running_q) begin
         if (run_valid_i) begin
-          run_q         <= run_i;
-          running_q     <= 1'b1;
-          stopping_q    <= 1'b0;
-          request_row_q <= 10'(run_i.row_first);
-          data_row_q    <= 10'(run_i.row_first);
-          data_word_q   <= run_i.word_first;
-          first_row_q   <= 1'b1;
+          run_q           <= run_i;
+          running_q       <= 1'b1;
+          stopping_q      <= 1'b0;
+          request_row_q   <= 10'(run_i.row_first);
+          request_place_q <= '0;
+          live_valid_q    <= 1'b0;
+          order_q         <= order;
+          for (int k = 0; k < int'(BUILD_COMPONENTS); k++) begin
+            component_valid_q[k] <= taken[k].valid;
+            component_top_q[k]   <= taken[k].row_first > run_i.row_first ? taken[k].row_first
+                                                                          : run_i.row_first;
+            component_span_q[k]  <= taken[k].word_last - taken[k].word_first;
+            component_count_q[k] <= taken[k].word_last - taken[k].word_first + 8'd1;
+          end
         end
       end else begin
         if (stop_i) stopping_q <= 1'b1;
         if (run_end) running_q <= 1'b0;
 
-        if (may_request) request_valid_q <= 1'b1;
-        else if (request_fire) request_valid_q <= 1'b0;
-        if (request_fire) request_row_q <= request_row_q + 10'd1;
-
-        case ({request_fire, data_row_end})
-          2'b10:   rows_open_q <= rows_open_q + 2'd1;
-          2'b01:   rows_open_q <= rows_open_q - 2'd1;
-          default: rows_open_q <= rows_open_q;
-        endcase
-
-        if (data_take) begin
-          if (data_row_end) begin
-            data_word_q <= run_q.word_first;
-            data_row_q  <= data_row_q + 10'd1;
-            first_row_q <= 1'b0;
-          end else begin
-            data_word_q <= data_word_q + 8'd1;
+        live_valid_q <= 1'b1;
+        if (may_request) begin
+          request_valid_q              <= 1'b1;
+          request_segment_q.row        <= row_t'(request_row_q);
+          request_segment_q.word_first <= run_q.component[found_component].word_first;
+          request_segment_q.span       <= component_span_q[found_component];
+          request_segment_q.first_row  <= request_row_q == 10'(component_top_q[found_component]);
+          request_segment_q.row_final  <= !found_more;
+          request_word_count_q         <= component_count_q[found_component];
+          request_opens_q              <= request_place_q == 2'd0;
+          request_place_q              <= found_more ? found_place + 2'd1 : 2'd0;
+          if (!found_more) begin
+            request_row_q <= request_row_q + 10'd1;
+            live_valid_q  <= 1'b0;
           end
+        end else if (may_skip) begin
+          request_row_q <= request_row_q + 10'd1;
+          live_valid_q  <= 1'b0;
+        end else if (request_fire) begin
+          request_valid_q <= 1'b0;
         end
       end
+
+      case ({request_fire && request_opens_q, data_row_end})
+        2'b10:   rows_open_q <= rows_open_q + 2'd1;
+        2'b01:   rows_open_q <= rows_open_q - 2'd1;
+        default: rows_open_q <= rows_open_q;
+      endcase
+
+      if (request_fire) begin
+        segment_q[segment_write_q] <= request_segment_q;
+        segment_write_q            <= segment_write_q + 3'd1;
+      end
+      if (segment_end) segment_read_q <= segment_read_q + 3'd1;
+      case ({request_fire, segment_end})
+        2'b10:   segment_count_q <= segment_count_q + 4'd1;
+        2'b01:   segment_count_q <= segment_count_q - 4'd1;
+        default: segment_count_q <= segment_count_q;
+      endcase
+
+      if (data_take) data_offset_q <= segment_end ? '0 : data_offset_q + 8'd1;
     end
   end
 
@@ -120,9 +261,9 @@ module stripe_builder
     fetch_request_o.epoch      = epoch_i;
     fetch_request_o.camera     = run_q.camera;
     fetch_request_o.slot       = run_q.slot;
-    fetch_request_o.row        = row_t'(request_row_q);
-    fetch_request_o.word_first = run_q.word_first;
-    fetch_request_o.word_count = run_q.word_last - run_q.word_first + 8'd1;
+    fetch_request_o.row        = request_segment_q.row;
+    fetch_request_o.word_first = request_segment_q.word_first;
+    fetch_request_o.word_count = request_word_count_q;
   end
   assign fetch_request_valid_o = request_valid_q;
 
@@ -161,7 +302,7 @@ module stripe_builder
   logic                           forward_out_q;
   logic                           forward_previous_q;
 
-  // Previous row of the hull, one 72-bit word per SDRAM word
+  // Previous row of each component, one 72-bit word per SDRAM word
   logic [4*INTEGRAL_BITS-1:0] row_buffer_q [WORDS_PER_LINE];
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
@@ -181,11 +322,11 @@ module stripe_builder
   // Pixel prefix sums of the word
   always_ff @(posedge clk_core_i) begin
     if (advance) begin
-      stage1_tag_q.row        <= row_t'(data_row_q);
-      stage1_tag_q.word       <= data_word_q;
-      stage1_tag_q.first_word <= data_word_q == run_q.word_first;
-      stage1_tag_q.last_word  <= data_word_q == run_q.word_last;
-      stage1_tag_q.first_row  <= first_row_q;
+      stage1_tag_q.row        <= head.row;
+      stage1_tag_q.word       <= head.word_first + data_offset_q;
+      stage1_tag_q.first_word <= data_offset_q == '0;
+      stage1_tag_q.last_word  <= data_offset_q == head.span && head.row_final;
+      stage1_tag_q.first_row  <= head.first_row;
       stage1_prefix_q[0] <= 10'(fetch_data_i.data[7:0]);
       stage1_prefix_q[1] <= 10'(fetch_data_i.data[7:0]) + 10'(fetch_data_i.data[15:8]);
       stage1_prefix_q[2] <= 10'(fetch_data_i.data[7:0]) + 10'(fetch_data_i.data[15:8])
@@ -216,7 +357,7 @@ module stripe_builder
   end
 
   // A word of the row above that was written after its read was issued is taken from the
-  // output registers instead, which happens when the hull is one or two words wide.
+  // output registers instead, which happens when a row's segments hold one or two words.
   always_comb begin
     above = above_q;
     if (forward_previous_q) above = previous_q.value;
@@ -238,7 +379,8 @@ module stripe_builder
 
   // The word count marks a row's end, so the returned last flag is not needed
   logic unused_bits;
-  assign unused_bits = ^{fetch_data_i.last, run_q.row_first, stage3_tag_q.first_word,
+  assign unused_bits = ^{fetch_data_i.last, stage3_tag_q.first_word, run_q.row_first,
+                         run_q.component,
                          previous_q.row, previous_q.word, previous_q.last};
 
   assign write_o       = out_q;

@@ -285,11 +285,11 @@ a line). Full tiling has at most three hull segments live on one row, and sparse
 two. The corner's 0.43 ms of second cycles are 1.046 read cycles a sample, and the right
 edge's 1.002.
 
-The built lane (``--built``: 192 slots, one column hull a run as section Lane scheduling,
-Stripe builders gives it, D builders then O builders round robin) is short of the chosen
-design on full-width tiling. The runs below are release 1 at read share 1.68, the testbench's
-SDRAM rate, with ``--built --first-sweep own``; the measured figure at the real top is
-14.85 ms (record Top-level runs at full size).
+The lane as built before the build components (``--built``: 192 slots, one column hull a run,
+D builders then O builders round robin) is short of the chosen design on full-width tiling. The
+runs below are release 1 at read share 1.68, the testbench's SDRAM rate, with ``--built
+--first-sweep own``; the measured figure at the real top was 14.88 ms (record Top-level runs at
+full size).
 
 ==============================================  ===========  ============
 Hulls (``--o-hull``, ``--d-first-hull``,        Full tiling  Worst layout
@@ -306,6 +306,14 @@ segments everywhere, 2 live                     14.09        14.09
 Two segments fail because the left and right columns of full tiling are each one component
 over all 480 rows. O and first-sweep D segments with three live is the least change that
 leaves 1.3 ms; at read share 1.0 it gives 14.31 ms, where segments everywhere give 12.96 ms.
+
+The lane now builds up to three components a run for the O builder and for every D sweep
+(section Lane scheduling, Stripe builders), with the whole job's components in later sweeps. At
+the real top the last LIST_DONE of full tiling then comes 12.01 ms after its list end, and of
+sparse plus dense 12.04 ms, of the four lines 12.64 ms and of spread 9.94 ms (``python3
+tb/top/run_top.py --scenario NAME`` with ``sparse_tiling``, ``sparse_dense``, ``lines`` and
+``spread``, every record matching; record Top-level runs at full size); the same runs before
+the components gave 14.88, 13.07, 12.60 and 9.92 ms.
 
 Plan before the fixes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -397,17 +405,21 @@ Requirements on the units
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bounds hold only if the units do what the model assumes. The items below differ from the
-RTL present on 2026-12-21.
+RTL present on 2026-12-21, except the parts an item names as built.
 
 * The partial store holds 256 slots a lane (``PARTIAL_SLOTS`` of ``surf_pkg``), 16 DP16KD a
   lane. The slot number already has 8 bits.
-* The stripe builder takes requests of one row segment (row, first and last word, and whether
-  the row is its component's first) instead of one rectangle a run, so that a row can fetch up
-  to four segments with their own integral origins. Its row buffer and row carry already work
-  on any word range.
-* The cell scheduler forms the build components of each stage from the window extents over
-  every angle, at most four live a builder, issues their row segments in row order and admits
-  jobs by the rules of section Method.
+* The stripe builder takes runs of up to three components and fetches one segment for every
+  component live on a row, each component with its own integral origin (section Lane
+  scheduling, Stripe builders); this is built. The model's four live components a builder, and
+  any number of components over the frame, are not: a run holds three in all.
+* The cell scheduler forms up to three components a run for the O builder, from the clamped
+  orientation windows, and for every sweep of the D stage, from the descriptors at any angle of
+  the whole job; this is built. A new window merges with its nearest component when a fourth
+  would open, where the model merges the two nearest components live on a row, and later
+  sweeps use the job's components, not those of the keypoints left for them. The D runs stop
+  and restart at row gaps as before. The scheduler is also to admit jobs by the rules of
+  section Method, which the components do not change.
 * The SDRAM arbiter adds priorities 3 and 4 of section Arbitration, from two status bits a lane
   (D stage waits on an orientation, pipes starved) passed through ``cdc_sync_bits``. The
   present arbiter serves D builders and then O builders round robin, and has no rule 3.

@@ -18,6 +18,7 @@ Module                   Function
 ``surf_lane``            wiring of one lane
 ``cell_scheduler``       job contexts, keypoint store, list port, both stages
 ``sched_o_stage``        list load, O buckets, orientation jobs and results
+``sched_components``     build components of a job, one O and one D set, in the O stage
 ``sched_d_stage``        sweeps, admission, cell expansion, top counters, pipe dispatch
 ``sched_trig_table``     cosine table, two read ports
 ``sched_dual_ram``       true dual-port block RAM of the store and the D list heads
@@ -116,6 +117,12 @@ every scale code, every rotation step and every position ``y16`` of a 480-row fr
 rows above it. With the row moved one row down (``--top-offset 1``) the check fails in
 72,239,228 cases.
 
+The rows of a descriptor at any angle end at its any-angle bottom row ``c + r - 1 + hd``
+(``any_angle_bottom`` of ``sched_pkg``), by which the O stage bounds the D stage's
+components. The same run checks, for every scale code, rotation step and 1/16 pixel row offset,
+that no cell's bottom row is below it; with the row moved one row up (``--bottom-offset 1``)
+the check fails.
+
 A row of a stripe is written only when no job still to run or in flight reads the row 44
 rows above it, and a job is issued only after the datapath's ``row_done`` of its bottom row.
 Rows are written in increasing order within a run, so all rows of the window are then in the
@@ -124,39 +131,77 @@ stripe.
 Stripe builders
 ---------------
 
-A builder runs one run at a time: rows ``row_first .. row_last`` over words
-``word_first .. word_last`` of one camera and ring slot (``build_run_t`` of ``sched_pkg``). It
-requests each row as one fetch of the run's words, with at most two rows outstanding, and
-requests a row only while its number is not above ``row_limit``. It integrates one word of
-four pixels a cycle: the row prefix from ``word_first`` plus the same word of the row above,
-taken from a one-row buffer of 160 x 72 bits (two DP16KD). Values are kept modulo 2^18. The
-run restarts the integral at its origin, column ``4 word_first - 1`` and row ``row_first - 1``
-(section Algorithm in fixed point), so the first row of a run adds nothing from above. The
-builder writes one ``stripe_write_t`` group per word, ``last`` on the row's final word.
+A builder runs one run at a time (``build_run_t`` of ``sched_pkg``): rows ``row_first ..
+row_last`` of one camera and ring slot, over up to three components. A component is a rectangle
+of rows and SDRAM words that holds every window of the run overlapping it. It is live from the
+later of its own first row and the run's first row to its last row. Valid components that share
+a row share no word.
 
-Words whose epoch differs from ``epoch_i``, and words that arrive with no row requested, are
-taken and dropped. A stop request ends the run after the rows already requested have been
+Each row requests one fetch, a segment, for every component live on it, in word order; the
+builder sorts the components by first word when it takes the run. The components live on the
+request row are registered, so the builder waits one cycle at each new row, and passes over a
+row without a live component in two cycles without a request. The first segment of a row is
+requested only while fewer than two rows are outstanding, the run is not stopped and the row is
+not above ``row_limit``; the row's other segments follow it, so a stop takes effect at a row
+boundary. Requested segments wait, with their row, first word and length, in a queue of eight
+(two rows of three), which tags the words as they arrive.
+
+The builder integrates one word of four pixels a cycle: the row prefix from the segment's first
+word plus the same word of the row above, taken from a one-row buffer of 160 x 72 bits (two
+DP16KD). Values are kept modulo 2^18. Each component restarts the integral at its origin,
+column ``4 word_first - 1`` and the row above its first live row (section Algorithm in fixed
+point), so its first live row adds nothing from above. Every window lies inside one component,
+so it reads values of one origin. The words of a row leave in increasing order, one
+``stripe_write_t`` group per word with ``last`` on the row's final word, which is what both
+stripes take (sections O stripe and orientation engine, D stripe and sample pipes: any subset of
+a row's words, increasing order for the D stripe); the stripe words that a row does not write
+keep older values that no window of the row reads.
+
+Words whose epoch differs from ``epoch_i``, and words that arrive with no segment requested,
+are taken and dropped. A stop request ends the run after the rows already requested have been
 written, and the builder then accepts a new run. The integration pipeline has four stages and a
 global stall: a write not taken holds every stage and the fetch data port. A word of the row
-above that is written after its read was issued (hulls of one or two words) is taken from the
+above that is written after its read was issued (rows of one or two words) is taken from the
 output registers.
 
-Each run fetches one column hull, the words of the union of the windows it serves. An O run
-covers the orientation windows of the job. A D run of any sweep covers the job's descriptors at
-any angle, by the column bound of section Row bounds. A window clamped at the left edge makes the
-hull start at word 0, so its origin is column -1 as the algorithm requires.
+An O run covers the job's orientation windows, clamped, in up to three components (section O
+stage). A D run of any sweep covers the job's descriptors at any angle, by the bounds of section
+Row bounds, in up to three components. A window clamped at the left edge makes its component
+start at word 0, so its origin is column -1 as the algorithm requires.
+
+Components are formed by ``sched_components`` from one rectangle at a time, into the O or the D
+set that the rectangle names. The rectangle is held pending while the three entries of its set
+are scanned, one issued a cycle through three pipeline stages (the entry's differences to the
+rectangle, then a merge or a distance, then the nearest entry so far). An entry that shares a
+row and a word with the rectangle is merged into it and freed, and a scan that merged and left
+another entry in use is repeated. Otherwise the rectangle fills the first free entry, or, with
+all three in use and none merged, it is merged with the nearest entry, which is freed, and the
+scan is repeated. The distance of two rectangles is the largest of first word of one minus last
+word of the other and first row of one minus last row of the other, taken both ways; it is at
+most 0 exactly when they share a row and a word, and on shared rows it is one more than the
+words between them. The first entry wins a tie. So no two components share a row and a word, and
+each stripe word of a row has one integral origin. A rectangle takes 7 cycles when it fills a
+free entry, 6 more for each repeated scan and one more for each merge with the nearest entry.
 
 O stage
 -------
 
-The O stage loads the job's list, one entry in ``6 + LIST_READ_LATENCY`` cycles. For each valid
-entry it computes the orientation window's top and bottom rows, clamped to the frame, and links
-the keypoint into an O bucket by its bottom row, through the O links. It also links the
-keypoint into the D list of its any-angle top row (section Row bounds), one list per context
-and row, and writes its store word with the orientation flag clear. A run then builds rows
-from the smallest top row to the largest bottom row. The stage walks the buckets in row order.
-A bucket's keypoints are issued as ``orient_job_t`` (position and scale read again from the
-list buffer) once the O datapath has reported its row done, with at most four jobs in flight.
+The O stage loads the job's list, one entry in at least ``6 + LIST_READ_LATENCY`` cycles. For each
+valid entry it computes the orientation window's top and bottom rows, clamped to the frame, and
+links the keypoint into an O bucket by its bottom row, through the O links. It gives the window's
+rectangle (rows and words, clamped) to the O builder's components and the rectangle of the
+descriptor at any angle (rows from the any-angle top to the any-angle bottom row, words by the
+column bound of section Row bounds, clamped) to the D stage's components, in one
+``sched_components``. The entry gives its window in its head state, which waits until the unit is
+ready and no rectangle of the entry before waits; the descriptor's rectangle is held in a register
+and given as soon as the unit is ready again. The two rectangles take at least 14 cycles, and more
+where they merge, which the load then waits for. It also links the keypoint into the D list of its
+any-angle top row (section Row bounds), one list per context and row, and writes its store word with
+the orientation flag clear. Once both component sets are final, the load ends, the D components go
+to the job's context, and a run builds rows from the smallest top row to the largest bottom row over
+the O components. The stage walks the buckets in row order. A bucket's keypoints are issued as
+``orient_job_t`` (position and scale read again from the list buffer) once the O datapath has
+reported its row done, with at most four jobs in flight.
 
 The frontier ``F`` is the bottom row of the oldest keypoint in flight, or the next bucket row
 when none is in flight. Every keypoint not yet oriented has its bottom row at ``F`` or below it
@@ -195,7 +240,8 @@ the keypoint's position and scale from the list buffer and its angle from the st
 a counter of open cells (modulo 64). Cells whose bottom row is already built go to the issue
 queue at once, and the slot is linked into a cell bucket (modulo 128) by the lowest bottom row
 of its remaining cells. The first admission of a run starts the D builder at row ``t`` with a
-fresh origin.
+fresh origin: over the job's components, each restarting its integral at the later of its own
+first row and ``t``.
 
 A bucket pointer follows the rows reported done. When it reaches a slot's bucket, the slot is
 expanded again: its cells are recomputed, those whose bottom row has been built since its last
@@ -264,7 +310,15 @@ slot memory                 512 x 29      1 EBR    slot words and freed slots
 cell bucket heads           128 x 9       LUT RAM  slot lists by bottom row
 top counters                64 x 10       LUT RAM  open cells by top row
 issue queue                 32 x 85       LUT RAM  cell jobs with their top rows
+build components            2 x 3 x 35    FF       O and D sets being formed, the O set for
+                                                   the O builder's run
+D components of a context   2 x 3 x 35    FF       D components, per context, copied at the
+                                                   end of the load
+D components of the job     3 x 35        FF       the D stage's job
 ==========================  ============  =======  ============================================
+
+Each builder holds its run's components (3 x 35 bits, with the first live rows and segment
+lengths) and a queue of 8 requested segments of 27 bits (LUT RAM).
 
 The store and the D list heads are true dual-port block RAM, port A for the O stage and port
 B for the D stage. The O stage writes the store words of its job's keypoints at load and at
@@ -384,15 +438,20 @@ it. Words of requests made before the reset arrive with the old epoch and are dr
 What is built
 -------------
 
-The lane above is built with one column hull for every run, from the extents of the job. Several
-hull segments a row, which section Budgets requires for windows that tile every row, are not
-built, nor are the arbiter's status bits of section Budgets (D stage waiting on an orientation,
-pipes starved), which ``surf_lane`` has no ports for. The partial store and the scheduler take
-their slot count from ``PARTIAL_SLOTS``. They are built and tested with 192 slots. The slot
-counters and lists are sized for 256 as well, which has not been simulated. Second descriptors
-(release 2) are not built: the orientation engine's second angle is not stored, and
-``secondary_enable_i`` is not used. A D list whose head finds no free slot is left for the next
-sweep at once, so the stage never waits for a slot to be freed.
+The builders fetch one segment a live component a row, with up to three components a run: the O
+builder over the job's orientation windows, and the D builder in every sweep over the job's
+descriptors at any angle. Section Budgets, Chosen design keeps up to four components live on a
+row and any number over the frame, merging the two nearest of a row; the built units keep three
+a run in all, and a new rectangle merges with its nearest component, so windows that form more
+than three components a run are built over merged rectangles. Later sweeps use the components of
+the whole job, not those of the keypoints left for them. Nor are the arbiter's status bits of
+section Budgets (D stage waiting on an orientation, pipes starved) built, which ``surf_lane``
+has no ports for. The partial store and the scheduler take their slot count from
+``PARTIAL_SLOTS``. They are built and tested with 192 slots. The slot counters and lists are
+sized for 256 as well, which has not been simulated. Second descriptors (release 2) are not
+built: the orientation engine's second angle is not stored, and ``secondary_enable_i`` is not
+used. A D list whose head finds no free slot is left for the next sweep at once, so the stage
+never waits for a slot to be freed.
 
 Verification
 ------------
@@ -401,50 +460,73 @@ The lane testbench (``tb/lane/tb_surf_lane.sv``, run by ``tb/lane/run.sh``) take
 ``tb/lane/make_vectors.py``, which runs the bit-exact model on frames of ``FRAME_LINES`` rows.
 Its fetch ports deliver each request's words in order at a random rate with random gaps, its
 list buffers answer ``LIST_READ_LATENCY`` cycles after a read, and its packet port is ready at
-random. It compares every record word with the model, and checks that each valid entry gets
-one record, that LIST_DONE follows the job's records with ``job.entries``, the record marks,
-the done pulses and the job order. The ``mixed`` layout puts keypoints on every frame edge, three
-entries that the list parser rejects, and a keypoint on a flat band (status NO_GRADIENT). A run
-with ``+reset_at=N`` resets the lane at cycle ``N`` and holds the fetch words of the earlier
-requests until after the new job's first requests, so stale words meet open rows. The
-stripe builder has its own testbench (``tb/lane/run_builder.sh``), which compares every write
-with the integral restarted at the run's origin for hulls of one word to the full row, with
-stalls on both sides and stale-epoch words. ``tb/lane/run_layouts.sh`` runs ``run.sh`` on the
-``dense``, ``relink``, ``last``, ``overflow`` and ``edge_rows`` layouts (96 lines, two jobs),
-each with the layout's checks of the D lead and the sweep count, and fails when any run fails.
+random. It compares every record word with the model, and checks that each valid entry gets one
+record, that LIST_DONE follows the job's records with ``job.entries``, the record marks, the
+done pulses and the job order. It also checks that the valid components of every builder run
+share no row and word, and prints the runs and the most components a run. The ``mixed`` layout
+puts keypoints on every frame edge, three entries that the list parser rejects, and a keypoint
+on a flat band (status NO_GRADIENT). A run with ``+reset_at=N`` resets the lane at cycle ``N``
+and holds the fetch words of the earlier requests until after the new job's first requests, so
+stale words meet open rows. The stripe builder has its own testbench
+(``tb/lane/run_builder.sh``), which compares every write with the integral restarted at its
+component's origin. Its runs are single hulls of one word to the full row, two and three
+components on shared rows with disjoint words, components on the same words and disjoint rows,
+one-word segments, rows without a live component and runs that start inside a component, with
+stalls on both sides, stale-epoch words, a rising row limit and stops, which must end at a row
+boundary. It compares every request with the expected segment, and fails a run still busy after
+100,000 cycles. ``tb/lane/run_layouts.sh`` runs ``run.sh`` on the ``dense``, ``relink``,
+``last``, ``overflow`` and ``edge_rows`` layouts (96 lines, two jobs), each with the layout's
+checks of the D lead and the sweep count, and fails when any run fails.
 
 The runs below use the O and D datapaths of ``rtl/`` unless a stand-in is named. The behavioural
 stand-ins (``run.sh --standin DIR``, not part of the project) compute the same values and also
-check that every row they read is present and reported done. Each check was seen to fail on a bad
-input, as written at commit 4a3a647 and not repeated since: a changed record word, the builder
-without its epoch check or without either forwarding path, and a D row limit six rows too far,
-which fails 250 records and the stand-in's row check. The checks of ``run_layouts.sh`` were run on
-the tree of commit a9a64a0 with ``cell_scheduler``, ``sched_o_stage``, ``sched_d_stage`` and
+check that every row they read is present and reported done. Each check was seen to fail on a
+bad input at commit 4a3a647, not repeated since: a changed record word, the builder without its
+epoch check or without either forwarding path, and a D row limit six rows too far, which fails
+250 records and the stand-in's row check. The checks of ``run_layouts.sh`` were run on the tree
+of commit a9a64a0 with ``cell_scheduler``, ``sched_o_stage``, ``sched_d_stage`` and
 ``sched_pkg`` of commit e80c069 (the D stage's frontier wait): 4 passed, 1 failed, the ``dense``
-layout's D-lead check. ``tb/lane`` and ``model`` are the same at 0f8c5f2.
+layout's D-lead check. With the components, the builder testbench (``+runs=300 +seed=7``) fails
+a builder that restarts the row prefix only on a component's first row (35,494 failed), one that
+restarts the integral at a first row only for the component with component 0's first word
+(25,701 failed), one that takes the components in index order (6,752 failed) and one whose stop
+also holds a row's later segments (a run still busy after 100,000 cycles); the lane testbench
+(``run.sh``) fails ``sched_components`` that never merges an overlapping entry (4 runs with
+overlapping components and 14 records, 18 failed).
 
-The figures below are from commit 0f8c5f2, except the stand-in row, which is from commit
-4a3a647, before a9a64a0 changed the D stage, and was not re-run (the stand-ins are not part of
-the project). The ``+reset_at`` runs reset the lane at N = 2500, 3500, 5000, 6500, 8000, 10000
-and 12000, each before the first record, and at N = 30000 and 45000, after the first job's
-LIST_DONE. The rate runs set ``+fetch_ready``, ``+data_valid`` and ``+packet_ready`` (percent of
-cycles; 80, 85 and 80 by default) to 20, 20, 20; to 30, 30, 30; and to 20, 30, 25. The five
-runs of ``run_layouts.sh`` pass 2417, 1296, 2416, 2417 and 856 checks, ``overflow`` in two
-sweeps and the others in one.
+The runs below were made with the components:
 
 ============================================================  ===================================
 Run                                                           Result
 ============================================================  ===================================
-``python3 tb/lane/row_bounds.py``                             11 passed, 0 failed
-``tb/lane/run_builder.sh +runs=300 +seed=7``                  68071 passed, 0 failed
-``run.sh`` (64 lines, 2 jobs of 24, 4 NO_GRADIENT entries)    226 passed, 0 failed
+``python3 tb/lane/row_bounds.py``                             12 passed, 0 failed
+``tb/lane/run_builder.sh +runs=300 +seed=7``                  51647 passed, 0 failed, 3 segments
+``run.sh`` (64 lines, 2 jobs of 24, 4 NO_GRADIENT entries)    230 passed, 0 failed
+``run.sh --keypoints 250 --layout cluster --jobs 1``          1262 passed, 0 failed, 2 sweeps
+``run.sh --layout mixed --keypoints 120 --jobs 2 --seed 3``   1190 passed, 0 failed
+``run.sh --keypoints 200 --layout spread --seed 9``           2020 passed, 0 failed
+``tb/lane/run_layouts.sh`` (five layouts, 96 lines)           5 passed, 0 failed
+480 lines, 2 jobs of 800, full tiling                         8028 passed, 0 failed
+480 lines, 2 jobs of 800, sparse and dense                    8030 passed, 0 failed
+480 lines, 2 jobs of 800, four lines                          8034 passed, 0 failed
+480 lines, 2 jobs of 800, spread                              8020 passed, 0 failed
+============================================================  ===================================
+
+The runs below were made on commit 0f8c5f2, with one column hull a run, and have not been
+repeated with the components; the stand-in row is from commit 4a3a647 and was not re-run (the
+stand-ins are not part of the project). The ``+reset_at`` runs reset the lane at N = 2500, 3500,
+5000, 6500, 8000, 10000 and 12000, each before the first record, and at N = 30000 and 45000,
+after the first job's LIST_DONE. The rate runs set ``+fetch_ready``, ``+data_valid`` and
+``+packet_ready`` (percent of cycles; 80, 85 and 80 by default) to 20, 20, 20; to 30, 30, 30;
+and to 20, 30, 25.
+
+============================================================  ===================================
+Run                                                           Result
+============================================================  ===================================
 ``run.sh -- +reset_at=N``, seven N from 2500 to 12000         227 passed, 0 failed each
 ``run.sh -- +reset_at=N``, N = 30000, 45000                   338 and 419 passed, 0 failed
 ``run.sh`` with ready and valid rates of 20 to 30 %, three    226 passed, 0 failed each
-``run.sh --keypoints 250 --layout cluster --jobs 1``          1259 passed, 0 failed, 2 sweeps
 ``run.sh --keypoints 60 --layout edges --seed 4``             616 passed, 0 failed
-``run.sh --keypoints 200 --layout spread --seed 9``           2016 passed, 0 failed
-``tb/lane/run_layouts.sh``                                    5 passed, 0 failed
 480 lines, 2 jobs of 800, every latency layout, both rates    8016 passed, 0 failed each
 ``run.sh`` and the cluster run with stand-ins, not re-run     228 and 1261 passed, 0 failed
 ============================================================  ===================================
@@ -452,7 +534,8 @@ Run                                                           Result
 The completion times of the two jobs of a lane, with both lists ending together, are given
 below in ms at 110 MHz from the start of the run, five cycles before the release of the reset.
 They are from the 480-line runs ``run.sh --lines 480 --keypoints 800 --layout latency_<name>
---jobs 2`` on commit 0f8c5f2, with the fetch model delivering a word in 85 % of cycles, and
+--jobs 2`` on commit 0f8c5f2 (one column hull a run, not repeated with the components), with
+the fetch model delivering a word in 85 % of cycles, and
 again with ``+data_valid=30``. Sweeps are those of the D stage in job 1, the same at both
 rates; the testbench counts them for the first job only. No other builder or writer competes
 for the fetch ports, so the figures show the scheduler and the real pipes, not the chip's
@@ -475,12 +558,32 @@ At the 85 % rate every layout ends within 14 ms, full tiling last at 12.95 ms. A
 tiling (16.96 ms), the four lines (14.88 ms) and sparse, dense (14.29 ms) miss it. In these
 three the O stage of job 1 ends 1.39, 1.23 and 0.68 ms later at 30 % than at 85 %, against at
 most 0.38 ms for the other layouts, so their builders wait on the fetch rate. Full tiling builds
-every row at full width for both stages, which only several hull segments a row avoid, and its
-D stage runs five sweeps, each run over the job's full-width hull (section Stripe builders). The
+every row at full width for both stages, and its D stage runs five sweeps, each run over the
+job's full-width hull; the components avoid both (table below). The
 four lines leave the keypoints that find no free slot for a second sweep, which builds the rows
 of the lines again; 256 slots, not simulated, would hold a line of 200. Sparse, dense runs five
 sweeps for the 795 keypoints of its patch with 192 slots, and the sparse keypoints at x = 600
 widen the hull of every D run to their windows.
+
+The same four runs at 85 % on the revision just before the components (one column hull a run)
+and with them give the times below (ms, 110 MHz).
+
+=============  ============  ============  ============  ============  ================
+Layout         Job 1, hull   Job 2, hull   Job 1, comp.  Job 2, comp.  Components a run
+=============  ============  ============  ============  ============  ================
+spread         5.09          9.87          5.13          9.90          1
+sparse, dense  6.79          12.19         6.72          11.80         up to 2
+full tiling    7.18          12.95         6.58          11.74         up to 3
+four lines     6.33          11.95         6.43          12.04         up to 3
+=============  ============  ============  ============  ============  ================
+
+Full tiling gains 1.21 ms on its second job and sparse and dense 0.39 ms. The spread layout
+loses 0.03 ms and the four lines 0.09 ms: the load of an entry waits while ``sched_components``
+forms its two rectangles, and the spread run's first O stage ends 3,474 cycles later (800
+entries). By the merge rule, the fourth line's rectangle merges with the nearest line, so the
+rows between them are built at full width, and in sparse and dense the dense patch can merge
+with the column of sparse keypoints beside it. The components of section Budgets are limited
+live a row, not a run, and keep such rectangles apart.
 
 Resources and timing
 --------------------
@@ -505,14 +608,34 @@ Unit                LUT4    CCU2C  FF     DPR16   EBR   MULT    Fmax, seed 1    
 ``normalizer``      720     85     484    8       1     1       155.7 MHz        149.9 MHz
 ==================  ======  =====  =====  ======  ====  ======  ===============  ===============
 
-A lane has one scheduler, two builders, one partial store and one normalizer: 4,097 LUT4, 906
-carry cells, 4,455 flip-flops, 163 DPR16X4, 25 DP16KD and 3 MULT18X18D, besides its datapaths. The
-scheduler misses the 146 MHz target of ``flow/ooc.py`` on both seeds (the script reports 0 passed,
-1 failed), and on seed 3 it reaches 129.3 MHz. The same script gives 139.0 and 140.9 MHz on the
-tree of commit a9a64a0; the figures of commit 6927149, with the same options, were 150.3 and 156.9
-MHz. At 0f8c5f2 its worst path runs from the keypoint store's block RAM output through five LUT
-levels into a register (8.35 ns on seed 1; four levels, 7.33 ns on seed 2), of which the block
-RAM's clock to output is 4.26 ns; synthesis does not keep the register's name. The others' worst
-paths of seed 1 are the normalizer's multiplier and its product register (6.42 ns), the partial
-store's block RAM to its output register (5.59 ns) and the builder's row buffer to its register
-(5.45 ns).
+The table above is of commit 0f8c5f2, before the components were built, and has not been
+repeated. The
+hierarchical synthesis of ``python3 flow/unit_resources.py cell_scheduler stripe_builder``
+(logic cells are LUT4 + 2 CCU2C + 6 DPR16) gives the figures below, on the revision just before
+the components (one column hull a run) and with them.
+
+===================================  =======  =====  =====  =====  =====  ====
+Unit                                 Cells    LUT4   CCU2C  DPR16  FF     EBR
+===================================  =======  =====  =====  =====  =====  ====
+``cell_scheduler``, one hull         3,654    1,912  574    99     2,034  8
+``cell_scheduler``, components       4,654    2,810  625    99     2,688  8
+of which ``sched_components``        875      761    57     0      362    0
+``stripe_builder``, one hull         610      380    115    0      715    2
+``stripe_builder``, components       948      530    188    7      875    2
+===================================  =======  =====  =====  =====  =====  ====
+
+The components add 1,000 logic cells to a scheduler and 338 to a builder, 1,676 a lane, and no
+block RAM. ``python3 flow/ooc.py MODULE --seeds 1 2`` on the same two revisions gives the
+builder 183.4 and 181.8 MHz with one hull and 158.1 and 159.2 MHz with the components (worst
+path from the registered live components to the request register), and the scheduler 119.8 and
+136.5 MHz with one hull and 122.0 and 127.9 MHz with the components. Both scheduler revisions
+miss the 146 MHz target on the same path, from the keypoint store's block RAM output through
+five LUT levels of the D stage's next-state logic into a register (8.35 ns on seed 1 with one
+hull, of which the block RAM's clock to output is 4.26 ns), which the components do not touch.
+
+A lane has one scheduler, two builders, one partial store and one normalizer; with the
+components that is 5,295 LUT4, 1,103 carry cells, 5,429 flip-flops, 177 DPR16X4, 25 DP16KD and
+3 MULT18X18D, besides its datapaths. The other units' worst paths of seed 1 at 0f8c5f2 are the
+normalizer's multiplier and its product register (6.42 ns), the partial store's block RAM to its
+output register (5.59 ns) and the builder's row buffer to its register (5.45 ns).
+

@@ -3,16 +3,19 @@
 # ------------------------------------------------------------------------------------------------
 """Row bounds that the cell scheduler relies on, enumerated over every scale code 76..180,
 every rotation step t (0..1023) and every 1/16 pixel row offset, and compared with the
-constants of ``rtl/sched_pkg.sv``. The any-angle top row, by which the O stage lists a
+constants of ``rtl/sched_pkg.sv``. The any-angle bottom row, which bounds the rows of the D
+stage's first-sweep components, is checked against the last cell bottom row. The any-angle top
+row, by which the O stage lists a
 keypoint for the D stage, is checked against the first row at every angle for every position
 ``y16`` of the frame, after clamping as the scheduler clamps both.
 
 Usage::
 
     python3 tb/lane/row_bounds.py [--package rtl/sched_pkg.sv] [--top-offset N]
+                                  [--bottom-offset N]
 
-``--top-offset N`` moves the any-angle top row N rows down, a bad bound that the check must
-reject.
+``--top-offset N`` moves the any-angle top row N rows down, and ``--bottom-offset N`` the
+any-angle bottom row N rows up, bad bounds that the checks must reject.
 
 Rows are corner rows before clamping: an orientation window reads ``T = vmin - 1 - ho`` to
 ``B = vmax - 1 + ho``, a cell ``T_c`` to ``B_c`` from the extreme offsets of its 81 samples,
@@ -35,8 +38,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
 from model import surf_bitexact as bitexact    # noqa: E402
 
 
-def enumerate_bounds() -> dict[str, int]:
-    """Largest spans over every scale code, rotation step and row offset."""
+def enumerate_bounds(bottom_offset: int = 0) -> dict[str, int]:
+    """Largest spans over every scale code, rotation step and row offset; ``bottom_offset``
+    moves the any-angle bottom row up, for the failing case."""
     scale = np.arange(76, 181, dtype=np.int64)[:, None, None]
     fraction = np.arange(16, dtype=np.int64)[None, :, None]
     step = np.arange(1024, dtype=np.int64)[None, None, :]
@@ -77,6 +81,9 @@ def enumerate_bounds() -> dict[str, int]:
     centre = (x16 + 8) >> 4
     bound_left = centre - reach_pixels - 1 - half
     bound_right = centre + reach_pixels - 1 + half
+    # Rows over every angle: the last cell bottom row against the any-angle bottom row
+    row_centre = (y16 + 8) >> 4
+    bound_bottom = row_centre + reach_pixels - 1 + half - bottom_offset
     return {
         "ORIENT_ROW_SPAN": int((orient_bottom - orient_top).max()),
         "CELL_ROW_SPAN": int((bottoms - tops).max()),
@@ -87,6 +94,7 @@ def enumerate_bounds() -> dict[str, int]:
                                       (exact_right - bound_right).max(), 0)),
         "column_bound_slack": int(max((exact_left - bound_left).max(),
                                       (bound_right - exact_right).max())),
+        "bottom_bound_short": int(max((bottoms.max(axis=0) - bound_bottom).max(), 0)),
     }
 
 
@@ -136,9 +144,10 @@ def main(argv: list[str] | None = None) -> int:
     parser.add_argument("--package", type=pathlib.Path, default=root / "rtl" / "sched_pkg.sv")
     parser.add_argument("--lines", type=int, default=480)
     parser.add_argument("--top-offset", type=int, default=0)
+    parser.add_argument("--bottom-offset", type=int, default=0)
     args = parser.parse_args(argv)
 
-    bounds = enumerate_bounds()
+    bounds = enumerate_bounds(args.bottom_offset)
     constants = package_constants(args.package)
     passed = failed = 0
     for name in ("ORIENT_ROW_SPAN", "CELL_ROW_SPAN", "CELL_TOP_SPREAD", "KEYPOINT_ROW_SPAN"):
@@ -157,6 +166,11 @@ def main(argv: list[str] | None = None) -> int:
     else:
         failed += 1
         print("descriptor column bound narrower than a window")
+    if bounds["bottom_bound_short"] == 0:
+        passed += 1
+    else:
+        failed += 1
+        print("any-angle bottom row above the last cell bottom row")
     below, slack, cases = check_any_angle_top(args.lines, args.top_offset)
     bounds["any_angle_top_slack"] = slack
     if below == 0:

@@ -26,7 +26,8 @@ python3 "$root/tb/lane/make_vectors.py" --out "$vectors" --lines "$lines" \
   --keypoints "$keypoints" --jobs "$jobs" --layout "$layout" --seed "$seed"
 
 rtl=("$root/rtl/surf_pkg.sv" "$root/rtl/sched_pkg.sv" "$root/rtl/sched_dual_ram.sv"
-     "$root/rtl/sched_trig_table.sv" "$root/rtl/sched_o_stage.sv" "$root/rtl/sched_d_stage.sv"
+     "$root/rtl/sched_trig_table.sv" "$root/rtl/sched_components.sv" "$root/rtl/sched_o_stage.sv"
+     "$root/rtl/sched_d_stage.sv"
      "$root/rtl/cell_scheduler.sv" "$root/rtl/stripe_builder.sv" "$root/rtl/partial_store.sv"
      "$root/rtl/norm_rsqrt_table.sv" "$root/rtl/normalizer.sv" "$root/rtl/surf_lane.sv")
 defines=()

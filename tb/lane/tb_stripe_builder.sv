@@ -1,10 +1,16 @@
 // ------------------------------------------------------------------------------------------------
 // tb_stripe_builder.sv : stripe builder against a reference integral
+// Specification, section Lane scheduling, builders and normalizer (Stripe builders)
 // ------------------------------------------------------------------------------------------------
 
-// Random runs of one to four hull words and wider, random fetch and write stalls, and words of
-// a stale epoch between rows. Every written group is compared with the integral restarted at
-// the run's origin (Specification, section Algorithm in fixed point, Integral image).
+// Random runs of one to three components: single hulls of one to four words and wider, two and
+// three components on shared rows with disjoint words, components that share words on disjoint
+// rows, one-word segments, rows without a live component, runs that start inside a component,
+// random fetch and write stalls, words of a stale epoch between rows, a rising row limit and
+// stops. Every request is compared with the expected segment, every written group with the
+// integral restarted at its component's origin (Specification, section Algorithm in fixed
+// point, Integral image), a stopped run must end at a row boundary, and a run still busy after
+// 100,000 cycles fails.
 // Plusargs: +runs=N +seed=N.
 module tb_stripe_builder;
   import surf_pkg::*;
@@ -53,15 +59,38 @@ module tb_stripe_builder;
   );
 
   localparam int LINES = 64;
+  localparam int K     = int'(BUILD_COMPONENTS);
 
-  logic [7:0] pixels [LINES][640];
-  int         passed = 0;
-  int         failed = 0;
-  int         runs = 60;
-  int         seed = 1;
-  build_run_t current;
-  int         expected_row;
-  int         expected_word;
+  typedef struct {
+    int row;
+    int word;
+    bit last;
+    int component;
+  } expected_write_t;
+
+  typedef struct {
+    int row;
+    int word_first;
+    int word_count;
+  } expected_request_t;
+
+  logic [7:0]        pixels [LINES][640];
+  logic [17:0]       integral [K][LINES][640];   // each component from its own origin
+  int                passed = 0;
+  int                failed = 0;
+  int                runs = 60;
+  int                seed = 1;
+  int                segments_max = 0;
+  build_run_t        current;
+  int                run_number;
+  expected_write_t   writes [$];
+  expected_request_t requests [$];
+  int                written;
+  bit                last_write_last;
+  int                last_request_row;
+  bit                stopped;
+  bit                timed_out = 1'b0;
+  bit                limit_rising;
 
   task automatic check(bit condition, string message);
     if (condition) passed++;
@@ -71,16 +100,64 @@ module tb_stripe_builder;
     end
   endtask
 
-  // Integral over columns 4 word_first .. c and rows row_first .. r, modulo 2^18
-  function automatic logic [17:0] reference(build_run_t r, int column, int row);
-    int sum = 0;
-    for (int b = int'(r.row_first); b <= row; b++) begin
-      for (int a = 4 * int'(r.word_first); a <= column; a++) sum += pixels[b][a];
-    end
-    return 18'(sum);
+  function automatic int top_of(build_run_t r, int k);
+    return int'(r.component[k].row_first) > int'(r.row_first) ? int'(r.component[k].row_first)
+                                                                : int'(r.row_first);
   endfunction
 
-  // Fetch model: words in request order, random gaps, a stale-epoch word after some rows
+  function automatic bit live(build_run_t r, int k, int row);
+    return r.component[k].valid && row >= top_of(r, k) && row <= int'(r.component[k].row_last);
+  endfunction
+
+  // Expected requests and writes of a run: each row, its live components in word order
+  task automatic expect_run(build_run_t r);
+    writes.delete();
+    requests.delete();
+    for (int k = 0; k < K; k++) begin
+      for (int row = 0; row < LINES; row++) begin
+        for (int column = 0; column < 640; column++) begin
+          logic [17:0] left, above, corner;
+          left   = column > 0 ? integral[k][row][column - 1] : '0;
+          above  = row > 0 ? integral[k][row - 1][column] : '0;
+          corner = row > 0 && column > 0 ? integral[k][row - 1][column - 1] : '0;
+          if (!live(r, k, row) || column < 4 * int'(r.component[k].word_first)) begin
+            integral[k][row][column] = '0;
+          end else begin
+            if (row == top_of(r, k)) begin
+              above  = '0;
+              corner = '0;
+            end
+            if (column == 4 * int'(r.component[k].word_first)) begin
+              left   = '0;
+              corner = '0;
+            end
+            integral[k][row][column] = 18'(pixels[row][column]) + left + above - corner;
+          end
+        end
+      end
+    end
+    for (int row = int'(r.row_first); row <= int'(r.row_last); row++) begin
+      int order [$];
+      int live_count;
+      for (int k = 0; k < K; k++) if (live(r, k, row)) order.push_back(k);
+      order.sort with (int'(r.component[item].word_first));
+      live_count = order.size();
+      if (live_count > segments_max) segments_max = live_count;
+      foreach (order[n]) begin
+        int k;
+        k = order[n];
+        requests.push_back('{row, int'(r.component[k].word_first),
+                             int'(r.component[k].word_last) - int'(r.component[k].word_first) + 1});
+        for (int w = int'(r.component[k].word_first); w <= int'(r.component[k].word_last);
+             w++) begin
+          writes.push_back('{row, w, n == live_count - 1 && w == int'(r.component[k].word_last),
+                             k});
+        end
+      end
+    end
+  endtask
+
+  // Fetch model: words in request order, random gaps, a stale-epoch word after some requests
   fetch_request_t queue [$];
   int             sent = 0;
 
@@ -113,26 +190,118 @@ module tb_stripe_builder;
     end
   end
 
-  // Writes: every group in row and word order, compared with the reference
+  // Requests: in order against the expected segments and never above the row limit
+  always_ff @(posedge clk) begin
+    if (request_valid && request_ready) begin
+      bit same;
+      same = requests.size() > 0;
+      if (same) begin
+        same = int'(request.row) == requests[0].row
+               && int'(request.word_first) == requests[0].word_first
+               && int'(request.word_count) == requests[0].word_count
+               && request.epoch == epoch && request.camera == current.camera
+               && request.slot == current.slot;
+        void'(requests.pop_front());
+      end
+      last_request_row = int'(request.row);
+      check(same, $sformatf("run %0d: request row %0d words %0d+%0d", run_number, request.row,
+                            request.word_first, request.word_count));
+      check(int'(request.row) <= int'(row_limit),
+            $sformatf("run %0d: request row %0d above the limit %0d", run_number, request.row,
+                      row_limit));
+    end
+  end
+
+  // Writes: every group in row and word order, compared with its component's integral
   always_ff @(posedge clk) begin
     if (write_valid && write_ready) begin
       bit same;
-      same = int'(write.row) == expected_row && int'(write.word) == expected_word
-             && write.last == (expected_word == int'(current.word_last));
-      for (int k = 0; k < 4; k++) begin
-        if (write.value[k] != reference(current, 4 * expected_word + k, expected_row)) same = 0;
+      same = writes.size() > 0;
+      if (same) begin
+        expected_write_t e;
+        e = writes[0];
+        same = int'(write.row) == e.row && int'(write.word) == e.word && write.last == e.last;
+        for (int k = 0; k < 4; k++) begin
+          if (write.value[k] != integral[e.component][e.row][4 * e.word + k]) same = 0;
+        end
+        void'(writes.pop_front());
       end
-      check(same, $sformatf("run %0d..%0d words %0d..%0d: row %0d word %0d", current.row_first,
-                            current.row_last, current.word_first, current.word_last, write.row,
-                            write.word));
-      if (expected_word == int'(current.word_last)) begin
-        expected_word = int'(current.word_first);
-        expected_row  = expected_row + 1;
-      end else begin
-        expected_word = expected_word + 1;
-      end
+      check(same, $sformatf("run %0d: row %0d word %0d last %0d", run_number, write.row,
+                            write.word, write.last));
+      written++;
+      last_write_last = write.last;
     end
   end
+
+  // Component rows: one to eight rows, some starting above the run
+  function automatic build_component_t component(int word_first, int width, int row_low,
+                                                 int row_high);
+    build_component_t c;
+    int first;
+    first        = $urandom_range(row_high, row_low);
+    c.valid      = 1'b1;
+    c.row_first  = row_t'(first);
+    c.row_last   = row_t'(first + $urandom_range(7));
+    c.word_first = 8'(word_first);
+    c.word_last  = 8'(word_first + width - 1);
+    return c;
+  endfunction
+
+  // A run of the given kind: 0 one hull, 1 two components, 2 three components, 3 two
+  // components on the same words and disjoint rows
+  function automatic build_run_t make_run(int n);
+    build_run_t r;
+    int kind;
+    int base;
+    int places [$];
+    build_component_t made [$];
+    kind = n % 4;
+    base = $urandom_range(LINES - 24);
+    r = '0;
+    r.camera    = camera_t'($urandom);
+    r.slot      = slot_t'($urandom);
+    r.row_first = row_t'(base + ($urandom_range(3) == 0 ? $urandom_range(4) : 0));
+    r.row_last  = row_t'(base + 12 + $urandom_range(8));
+    case (kind)
+      0: begin
+        int width;
+        width = n % 8 == 0 ? 1 + (n / 8) % 4 : 1 + $urandom_range(159);
+        made.push_back(component($urandom_range(160 - width), width, base, base + 2));
+      end
+      1, 2: begin
+        // Disjoint word ranges in word order, widths of one word to about a third of the row
+        int cursor;
+        cursor = $urandom_range(8);
+        for (int k = 0; k < kind + 1; k++) begin
+          int width;
+          width = $urandom_range(3) == 0 ? 1 : 1 + $urandom_range(40);
+          if (cursor + width > 160) break;
+          made.push_back(component(cursor, width, base, base + 6));
+          cursor = cursor + width + ($urandom_range(1) == 0 ? 0 : $urandom_range(20));
+        end
+      end
+      default: begin
+        int width;
+        int word_first;
+        build_component_t a;
+        build_component_t b;
+        width      = 1 + $urandom_range(30);
+        word_first = $urandom_range(160 - width);
+        a = component(word_first, width, base, base + 2);
+        b = a;
+        b.row_first = row_t'(int'(a.row_last) + 1 + $urandom_range(2));
+        b.row_last  = row_t'(int'(b.row_first) + $urandom_range(5));
+        b.word_first = 8'(word_first > 0 && $urandom_range(1) == 0 ? word_first - 1 : word_first);
+        made.push_back(a);
+        made.push_back(b);
+      end
+    endcase
+    // Components in random places, the others invalid
+    for (int k = 0; k < K; k++) places.push_back(k);
+    places.shuffle();
+    foreach (made[m]) r.component[places[m]] = made[m];
+    return r;
+  endfunction
 
   initial begin
     void'($value$plusargs("runs=%d", runs));
@@ -142,27 +311,54 @@ module tb_stripe_builder;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     for (int n = 0; n < runs; n++) begin
-      int width;
-      width = n % 3 == 0 ? 1 + n % 4 : 1 + $urandom_range(159);
-      current.camera     = '0;
-      current.slot       = '0;
-      current.row_first  = row_t'($urandom_range(LINES - 8));
-      current.row_last   = row_t'(int'(current.row_first) + $urandom_range(6));
-      current.word_first = 8'($urandom_range(160 - width));
-      current.word_last  = 8'(int'(current.word_first) + width - 1);
-      expected_row       = int'(current.row_first);
-      expected_word      = int'(current.word_first);
+      int stop_at;
+      run_number   = n;
+      current      = make_run(n);
+      expect_run(current);
+      written      = 0;
+      last_write_last  = 1'b0;
+      last_request_row = -1;
+      stopped      = 1'b0;
+      limit_rising = n % 5 == 2;
+      stop_at      = n % 7 == 3 ? $urandom_range(400, 20) : -1;
+      row_limit    = limit_rising ? 10'(int'(current.row_first) + 1) : '1;
       @(negedge clk);
       while (!run_ready) @(negedge clk);
       run       = current;
       run_valid = 1'b1;
       @(negedge clk);
       run_valid = 1'b0;
-      while (busy) @(negedge clk);
-      check(expected_row == int'(current.row_last) + 1,
-            $sformatf("run %0d: %0d of %0d rows", n, expected_row - int'(current.row_first),
-                      int'(current.row_last) - int'(current.row_first) + 1));
+      for (int cycle = 0; busy; cycle++) begin
+        if (cycle == 100000) begin
+          check(1'b0, $sformatf("run %0d: builder busy after %0d cycles", n, cycle));
+          timed_out = 1'b1;
+          break;
+        end
+        if (limit_rising && cycle % 23 == 22 && row_limit < 10'd1023) row_limit = row_limit + 10'd1;
+        if (cycle == stop_at) begin
+          stop    = 1'b1;
+          stopped = 1'b1;
+        end
+        @(negedge clk);
+        stop = 1'b0;
+      end
+      if (timed_out) break;
+      if (stopped) begin
+        // Whole rows only: the last write closed its row, and what is left starts a row
+        check(written == 0 || last_write_last, $sformatf("run %0d: stopped inside a row", n));
+        check(requests.size() == 0 || requests[0].row != last_request_row,
+              $sformatf("run %0d: requests stopped inside row %0d", n, last_request_row));
+        check(queue.size() == 0, $sformatf("run %0d: requests left after the stop", n));
+        // A stale word may still sit in the fetch model: drop what is left of this run
+        writes.delete();
+        requests.delete();
+      end else begin
+        check(writes.size() == 0 && requests.size() == 0,
+              $sformatf("run %0d: %0d writes and %0d requests missing", n, writes.size(),
+                        requests.size()));
+      end
     end
+    $display("runs %0d, most segments on a row %0d", runs, segments_max);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -28,6 +28,7 @@
 // A missing or unparsed checks.txt fails.
 module tb_surf_lane;
   import surf_pkg::*;
+  import sched_pkg::*;
 
   parameter int unsigned FRAME_LINES = 64;
   localparam int unsigned MAX_JOBS    = 4;
@@ -440,6 +441,48 @@ module tb_surf_lane;
     end
   end
 
+  // Builder runs: the valid components of every run taken share no row and word, so each
+  // stripe word has one integral origin (section Lane scheduling, Stripe builders)
+  int o_runs = 0;
+  int d_runs = 0;
+  int components_most = 0;
+
+  function automatic bit components_disjoint(build_run_t r);
+    for (int a = 0; a < int'(BUILD_COMPONENTS); a++) begin
+      for (int b = a + 1; b < int'(BUILD_COMPONENTS); b++) begin
+        if (r.component[a].valid && r.component[b].valid
+            && r.component[a].row_first <= r.component[b].row_last
+            && r.component[b].row_first <= r.component[a].row_last
+            && r.component[a].word_first <= r.component[b].word_last
+            && r.component[b].word_first <= r.component[a].word_last) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int components_valid(build_run_t r);
+    int count = 0;
+    for (int k = 0; k < int'(BUILD_COMPONENTS); k++) count += int'(r.component[k].valid);
+    return count;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (u_lane.o_run_valid && u_lane.o_run_ready) begin
+      o_runs++;
+      if (components_valid(u_lane.o_run) > components_most)
+        components_most = components_valid(u_lane.o_run);
+      check(components_disjoint(u_lane.o_run) && components_valid(u_lane.o_run) > 0,
+            $sformatf("O run at cycle %0d: components overlap or none", cycle));
+    end
+    if (u_lane.d_run_valid && u_lane.d_run_ready) begin
+      d_runs++;
+      if (components_valid(u_lane.d_run) > components_most)
+        components_most = components_valid(u_lane.d_run);
+      check(components_disjoint(u_lane.d_run) && components_valid(u_lane.d_run) > 0,
+            $sformatf("D run at cycle %0d: components overlap or none", cycle));
+    end
+  end
+
   // ----------------------------------------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------------------------------------
@@ -548,6 +591,8 @@ module tb_surf_lane;
                oriented_at_first_record[j], valid_entries[j], last_orient_cycle[j]);
     end
     $display("job 0: %0d sweeps", limit_falls + 1);
+    $display("builder runs: %0d O, %0d D, at most %0d components a run", o_runs, d_runs,
+             components_most);
     if (lead_job >= 0) begin
       string line;
       int    j;

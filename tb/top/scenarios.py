@@ -259,7 +259,9 @@ def resets(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan.send_list(0, 0, plan.keypoints(0, 0, 200), "abort")
     plan.send_list(1, 0, plan.keypoints(1, 0, 200), "abort")
     plan.send_list(2, 1, plan.keypoints(2, 1, 40), "accept")
-    plan.cmd("wait_ns 30000")
+    # the list load (about 12 cycles an entry and the build components) comes before the first
+    # fetch; 60 us puts the reset well inside the O stage's fetches of both lanes
+    plan.cmd("wait_ns 60000")
     plan.soft_reset(0x3 << tp.SOFT_RESET_LANE)
     plan.fetch_in_flight = 2
     plan.wait_done(8 * MS)
