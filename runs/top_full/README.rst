@@ -61,5 +61,5 @@ so each lane's first list waited for the whole patch.
 
 The faults run stops camera 1's clock, sends a short line on camera 2 and a frame that never
 ends on camera 3, and checks that each is flagged within one frame, that camera 0 keeps its rate
-and that each camera rejoins on its next clean frame. Each run took 3 to 6 minutes of wall time
+and that each camera rejoins on its next clean frame. Each run took 3 to 9 minutes of wall time
 on one core.
