@@ -55,8 +55,8 @@ runs are in `runs/`.
 | Orientation, bit-exact against float | 99.22 % of 12,357 keypoints within 3 degrees | 98 % | yes | 94e7c05, `runs/quality` |
 | Nearest-neighbour agreement | 98.24 % of 19,914 matches | 95 % | yes | 94e7c05, `runs/quality` |
 | Window heights, bank mapping | orientation 42 rows, cell 39 rows at code 180; 9 distinct banks for every half size and position | fit the 44-row stripe | yes | 94e7c05, `runs/quality/enumerate_windows.txt` |
-| Latency at full size, real top | full-width tiling 14.88 ms; sparse plus dense 13.07, corner 12.66, cluster 12.64, four lines 12.60, band 10.05, spread 9.92, full 9.87, right edge 9.77 ms; every record matches the bit-exact model | 14 ms | **no** (tiling) | fd4230a, `runs/top_full` |
-| Latency, schedule model of the chosen design (not built) | release 1 worst 11.69 ms, release 2 worst 12.80 ms with the own-flag rule; built lane 15.48 ms on full-width tiling, 12.70 ms with O and first-sweep D hull segments | 14 ms | yes (calculation) | e80c069, `python3 -m model.latency --terms`, `--built --first-sweep own --read-share 1.68` |
+| Latency at full size, real top | worst 12.70 ms (corner); cluster 12.67, four lines 12.64, sparse plus dense 12.04, full-width tiling 12.01, band 10.07, spread 9.94, full 9.91, right edge 9.80 ms; every record matches the bit-exact model | 14 ms | yes | 63969b2, `runs/top_full` |
+| Latency, schedule model of the chosen design (256 slots and lane-aware arbitration not built) | release 1 worst 11.69 ms, release 2 worst 12.80 ms with the own-flag rule | 14 ms | yes (calculation) | e80c069, `python3 -m model.latency --terms` |
 | Camera faults | stopped clock, short line and a frame that never ends each flagged within one frame; other cameras at full rate; rejoin on the next clean frame | one frame | yes | 875b577, `runs/top_full` (faults) |
 | Resets of each domain alone, in traffic, with an access right after | 7,398 checks, every record exact, FRAME_NA for frames stored before an SDRAM reset | | yes | 875b577, `python3 tb/top/run_top.py --scenario resets` |
 | Frame ring protocol | 4 Murphi configurations, no error; 43 model variants as expected | | yes | model files of 419a5c9, `make model`, `make -C model/ring variants` |
@@ -64,7 +64,7 @@ runs are in `runs/`.
 | SDRAM I/O budget at 133.33 MHz | read setup 0.73 ns, hold 0.88 ns; write and command slack 1.05 ns or more | closes by calculation | yes (assumed figures marked) | `doc/io_budget.rst` |
 | D stripe and pipes out of context | 150.7 and 150.7 MHz on seeds 1 and 2; 15,005 logic cells placed, 29 EBR, 14 multipliers | 146 MHz | yes | 875b577, section D stripe and sample pipes |
 | Orientation engine and O stripe out of context | 146.7 and 160.0 MHz on seeds 1 and 2; 8,477 logic cells placed, 31 EBR, 8 multipliers | 146 MHz | yes | b1a00e6, section O stripe and orientation engine |
-| Fit of the two-lane product | 76,511 of 83,640 logic cells (91.5 %), 204 of 208 EBR, 50 of 156 multipliers | fits the device | yes | fd4230a, `runs/fit` |
+| Fit of the two-lane product | 80,129 of 83,640 logic cells (95.8 %), 204 of 208 EBR, 50 of 156 multipliers | fits the device | yes | 63969b2, `runs/fit` |
 | Product, placed, routed and packed | seed 2: clk_core 93.47 MHz, clk_sdr 104.36 MHz, clk_ft 99.65 MHz, pixel clocks 53.7 MHz or more; 91.6 % of the logic cells, 202 EBR, 54 multipliers; bitstream packed; seed 1 did not finish routing | every clock | **no** | 875b577, `runs/product_pnr` |
 | One-lane diagnostic build, placed and routed (CI) | seed 1: clk_core 104.55 MHz, clk_sdr 117.88 MHz, clk_ft 124.49 MHz (90.20, 111.83 and 120.24 MHz on 70c55ad); packed | every clock | **no** | fd4230a, `runs/diag_pnr` |
 | clk_sdr and clk_sdr_rd transfers, one-lane build | worst 1.40 ns (read) and 6.80 ns (write) | 0.73 (read) or 0.50 (write) to 7.20 ns | yes | fd4230a, `runs/diag_pnr` |
@@ -83,14 +83,18 @@ by `make test` as known misses:
 
 Open items, not built or not done:
 
-- Latency: full-width tiling misses 14 ms at 14.88 ms on commit fd4230a (`runs/top_full`);
-  sparse plus dense meets it with 0.93 ms to spare. The D stage's own-flag rule (design review
-  DR-16) is built and took 0.40 ms off the tiling. The schedule model puts the rest on the
-  column hulls: every builder run fetches the union of its job's windows, the full width on
-  every row here; hull segments for the O builder and first-sweep D runs, three live, give
-  12.70 ms in the model (section Budgets) and are not built. The other latency fixes chosen in
-  section Budgets are not built either: 256 partial slots a lane (192 are built) and lane-aware
-  arbitration, including the O-builder-first rule.
+- Latency: every review layout meets 14 ms at the real top, worst 12.70 ms (`runs/top_full`,
+  63969b2), in release 1 and at the testbench's SDRAM rate. The lane's own 480-line runs at a 30 %
+  fetch rate still miss 14 ms on three layouts with one column hull a run (section Lane
+  scheduling, Verification; not repeated with the hull components). The other latency fixes
+  chosen in section Budgets are not built: 256 partial slots a lane (192 are built) and
+  lane-aware arbitration, including the O-builder-first rule; the built components keep three a
+  run in all, not four live a row, so four lines gain nothing from them.
+- Area: the hull components take the product to 95.8 % of the logic cells (80,129 of 83,640),
+  which makes placement and routing harder; the product has not been routed at that size.
+- The cell scheduler misses its 146 MHz out-of-context aim (122.0 and 127.9 MHz, section Lane
+  scheduling, Resources and timing): its worst path runs from the keypoint store's block RAM
+  through five LUT levels of the D stage's next-state logic.
 - Timing: the routed product misses every clock at or above 100 MHz (clk_core 93.47 MHz,
   clk_sdr 104.36 MHz, clk_ft 99.65 MHz on seed 2, `runs/product_pnr`); its worst paths are
   long nets between units. The release criteria (every clock, hold included, on the committed
