@@ -153,45 +153,69 @@ module dispatcher
     end
   end
 
-  // slot state of each buffer's frame, looked up for one buffer a cycle in turn and cleared
-  // for the cycle in which a new job arrives; the flags are laid out eight slots a camera so
-  // that {camera, slot} indexes them
-  logic [CAMERAS*8-1:0] slot_ready_flat;
-  logic [CAMERAS*8-1:0] slot_failed_flat;
-  buffer_t              look_q;
-  logic                 look_ready;
-  logic                 look_failed;
-  logic [LANES-1:0]     offer_q;           // lane the job is offered to
-  logic [LANES-1:0]     offer_valid_q;     // lane_job_valid_o
-  buffer_t              offer_buffer_q;
-  lane_job_t            offer_job_q;       // job of offer_buffer_q
-  logic                 offer_committed;   // its frame committed in this cycle and the next
-  logic                 offer_lost;        // offered, frame no longer committed
+  // Slot state of each buffer's frame, looked up for one buffer a cycle in turn and cleared
+  // for the cycle in which a new job arrives. The lookup is two cycles deep: the first registers
+  // the buffer's camera and slot as a one-hot select of the 24 flags, the second takes the AND-OR
+  // of the flags of that cycle with it. A lookup whose buffer takes a new job in its first cycle
+  // is dropped, since its select was made from the old job. The offer's select is loaded with
+  // the offered job in the same way, so that no flag is chosen through a multiplexer tree.
+  typedef logic [CAMERAS*RING_SLOTS-1:0] flags_t;
+
+  flags_t           slot_ready_flat;
+  flags_t           slot_failed_flat;
+  buffer_t          look_q;             // buffer whose select is made in this cycle
+  logic             look_valid_q;       // a select for look_buffer_q is in look_select_q
+  buffer_t          look_buffer_q;
+  flags_t           look_select_q;
+  logic             look_ready;
+  logic             look_failed;
+  logic [LANES-1:0] offer_q;           // lane the job is offered to
+  logic [LANES-1:0] offer_valid_q;     // lane_job_valid_o
+  buffer_t          offer_buffer_q;
+  lane_job_t        offer_job_q;       // job of offer_buffer_q
+  flags_t           offer_select_q;    // flag of offer_job_q's camera and slot, one-hot
+  logic             offer_committed;   // its frame committed in this cycle and the next
+  logic             offer_lost;        // offered, frame no longer committed
+
+  function automatic flags_t flag_select(camera_t camera, slot_t slot);
+    flags_t select;
+    select = '0;
+    for (int c = 0; c < int'(CAMERAS); c++) begin
+      for (int s = 0; s < int'(RING_SLOTS); s++) begin
+        select[c*RING_SLOTS + s] = (camera == camera_t'(c)) && (slot == slot_t'(s));
+      end
+    end
+    return select;
+  endfunction
 
   always_comb begin
-    slot_ready_flat  = '0;
-    slot_failed_flat = '0;
     for (int c = 0; c < int'(CAMERAS); c++) begin
-      slot_ready_flat[8*c +: RING_SLOTS]  = slot_ready_i[c];
-      slot_failed_flat[8*c +: RING_SLOTS] = slot_failed_i[c];
+      slot_ready_flat[c*RING_SLOTS +: RING_SLOTS]  = slot_ready_i[c];
+      slot_failed_flat[c*RING_SLOTS +: RING_SLOTS] = slot_failed_i[c];
     end
-    look_ready  = slot_ready_flat[{job_camera_q[look_q], job_slot_q[look_q]}];
-    look_failed = slot_failed_flat[{job_camera_q[look_q], job_slot_q[look_q]}];
-    offer_committed = slot_ready_flat[{offer_job_q.camera, offer_job_q.slot}];
+    look_ready      = |(slot_ready_flat & look_select_q);
+    look_failed     = |(slot_failed_flat & look_select_q);
+    offer_committed = |(slot_ready_flat & offer_select_q);
   end
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
-      look_q     <= '0;
-      slot_ok_q  <= '0;
-      slot_bad_q <= '0;
+      look_q        <= '0;
+      look_valid_q  <= 1'b0;
+      look_buffer_q <= '0;
+      look_select_q <= '0;
+      slot_ok_q     <= '0;
+      slot_bad_q    <= '0;
     end else begin
-      look_q <= (look_q == buffer_t'(LIST_BUFFERS - 1)) ? '0 : look_q + 1'b1;
+      look_q        <= (look_q == buffer_t'(LIST_BUFFERS - 1)) ? '0 : look_q + 1'b1;
+      look_valid_q  <= !(job_take && job_i.list_buffer == look_q);
+      look_buffer_q <= look_q;
+      look_select_q <= flag_select(job_camera_q[look_q], job_slot_q[look_q]);
       for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
         if (job_take && job_i.list_buffer == buffer_t'(b)) begin
           slot_ok_q[b]  <= 1'b0;
           slot_bad_q[b] <= 1'b0;
-        end else if (look_q == buffer_t'(b)) begin
+        end else if (look_valid_q && look_buffer_q == buffer_t'(b)) begin
           slot_bad_q[b] <= look_failed;
           slot_ok_q[b]  <= look_ready && !look_failed;
         end else if (offer_lost && offer_buffer_q == buffer_t'(b)) begin
@@ -425,8 +449,13 @@ module dispatcher
   assign job_read        = job_memory_q[job_read_buffer];
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
-    if (!rst_core_n_i)   offer_job_q <= '0;
-    else if (offer_load) offer_job_q <= job_read;
+    if (!rst_core_n_i) begin
+      offer_job_q    <= '0;
+      offer_select_q <= flag_select('0, '0);
+    end else if (offer_load) begin
+      offer_job_q    <= job_read;
+      offer_select_q <= flag_select(job_read.camera, job_read.slot);
+    end
   end
 
   // ----------------------------------------------------------------------------------------------

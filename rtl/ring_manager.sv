@@ -2,11 +2,12 @@
 // ring_manager.sv : frame ring slot table and its events
 // ------------------------------------------------------------------------------------------------
 
-// Specification, section Frame ring, subsection Pipeline. One event every two cycles: the
-// arbiter registers it, the decide cycle reads the slot table and registers what to change, and
-// the apply cycle writes it while the arbiter registers the next event. Frame ends and the SDRAM
-// ready level act on the table in every cycle. The slot flags for the dispatcher are registered
-// and look one cycle ahead (subsection Slot flags).
+// Specification, section Frame ring, subsection Pipeline. One event every two cycles, three
+// after a trigger: the arbiter registers it (load), the compare cycle compares its frame number
+// with the table, the decide cycle reads the slot table and registers what to change, and the
+// apply cycle writes it while the next event is compared. Frame ends, registered on entry, and
+// the SDRAM ready level act on the table in every cycle. The slot flags for the dispatcher are
+// registered and look one cycle ahead (subsection Slot flags).
 module ring_manager
   import surf_pkg::*;
 (
@@ -157,15 +158,21 @@ module ring_manager
 
   // ----------------------------------------------------------------------------------------------
   // Arbiter, fixed priority: pulses first, then the handshake ports. An event is taken only
-  // while no event is being decided, and not while a trigger is applied, because the event's
-  // frame is compared with the table as it is taken and a trigger writes frame numbers.
+  // while no event is in its compare cycle, so that it is decided after every earlier event is
+  // applied, and not while a trigger is decided, because the event's frame is compared with the
+  // table in the cycle after it is taken, the trigger's apply cycle, and a trigger writes frame
+  // numbers. The event's fields are registered before the comparison, so that no source reaches
+  // the 24 comparators in the cycle it is taken.
   // ----------------------------------------------------------------------------------------------
-  event_e      event_q;
+  event_e      load_q;                          // event in its compare cycle
+  camera_t     load_camera_q;
+  slot_t       load_slot_q;
+  frame_t      load_frame_q;
+  event_e      event_q;                         // event in its decide cycle
   camera_t     event_camera_q;
   slot_t       event_slot_q;
   frame_t      event_frame_q;
   slots_t      frame_eq_q [CAMERAS];            // frame numbers equal to the event's
-  logic        apply_trigger_q;
   event_e      event_d;
   camera_t     event_camera_d;
   slot_t       event_slot_d;
@@ -178,7 +185,7 @@ module ring_manager
     event_d     = EVENT_NONE;
     take_d_done = 1'b0;
     d_done_lane = d_done_pending_q[0] ? 0 : 1;
-    if (event_q != EVENT_NONE || apply_trigger_q) begin
+    if (load_q != EVENT_NONE || event_q == EVENT_TRIGGER) begin
       event_d = EVENT_NONE;
     end else if (trigger_pending_q) begin
       event_d = EVENT_TRIGGER;
@@ -392,6 +399,27 @@ module ring_manager
   logic        pop_valid;
   int unsigned reader_free;
 
+  // Frame ends are registered on entry, so that the comparison with the table starts from
+  // registers; a frame end acts on the table one cycle after the watchdog gives it
+  logic   [CAMERAS-1:0] end_valid_q;
+  frame_t [CAMERAS-1:0] end_frame_q;
+  slot_t  [CAMERAS-1:0] end_slot_q;
+  logic   [CAMERAS-1:0] end_committed_q;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      end_valid_q     <= '0;
+      end_frame_q     <= '0;
+      end_slot_q      <= '0;
+      end_committed_q <= '0;
+    end else begin
+      end_valid_q     <= end_valid_i;
+      end_frame_q     <= end_frame_i;
+      end_slot_q      <= end_slot_i;
+      end_committed_q <= end_committed_i;
+    end
+  end
+
   // No event is decided in an apply cycle, so a push and a pop never meet
   always_comb begin
     reader_free = 0;
@@ -405,8 +433,8 @@ module ring_manager
   always_comb begin
     for (int c = 0; c < int'(CAMERAS); c++) begin
       for (int s = 0; s < int'(RING_SLOTS); s++) begin
-        end_hit[c][s] = end_valid_i[c] && end_slot_i[c] == slot_t'(s)
-                        && state_q[c][s] == SLOT_WRITING && frame_q[c][s] == end_frame_i[c];
+        end_hit[c][s] = end_valid_q[c] && end_slot_q[c] == slot_t'(s)
+                        && state_q[c][s] == SLOT_WRITING && frame_q[c][s] == end_frame_q[c];
       end
     end
   end
@@ -448,7 +476,7 @@ module ring_manager
         end
 
         // frame end
-        if (end_hit[c][s]) state_d[c][s] = end_committed_i[c] ? SLOT_COMMITTED : SLOT_INVALID;
+        if (end_hit[c][s]) state_d[c][s] = end_committed_q[c] ? SLOT_COMMITTED : SLOT_INVALID;
 
         // While the SDRAM is not ready every stored frame is lost, a slot assigned now included,
         // and no replay can run
@@ -496,11 +524,14 @@ module ring_manager
       reader_valid_q  <= '0;
       reader_camera_q <= '0;
       reader_slot_q   <= '0;
+      load_q          <= EVENT_NONE;
+      load_camera_q   <= '0;
+      load_slot_q     <= '0;
+      load_frame_q    <= '0;
       event_q         <= EVENT_NONE;
       event_camera_q  <= '0;
       event_slot_q    <= '0;
       event_frame_q   <= '0;
-      apply_trigger_q <= 1'b0;
       for (int c = 0; c < int'(CAMERAS); c++) frame_eq_q[c] <= '0;
     end else begin
       state_q         <= state_d;
@@ -512,14 +543,17 @@ module ring_manager
       reader_valid_q  <= reader_valid_d;
       reader_camera_q <= reader_camera_d;
       reader_slot_q   <= reader_slot_d;
-      event_q         <= event_d;
-      event_camera_q  <= event_camera_d;
-      event_slot_q    <= event_slot_d;
-      event_frame_q   <= event_frame_d;
-      apply_trigger_q <= (event_q == EVENT_TRIGGER);
+      load_q          <= event_d;
+      load_camera_q   <= event_camera_d;
+      load_slot_q     <= event_slot_d;
+      load_frame_q    <= event_frame_d;
+      event_q         <= load_q;
+      event_camera_q  <= load_camera_q;
+      event_slot_q    <= load_slot_q;
+      event_frame_q   <= load_frame_q;
       for (int c = 0; c < int'(CAMERAS); c++) begin
         for (int s = 0; s < int'(RING_SLOTS); s++) begin
-          frame_eq_q[c][s] <= (frame_q[c][s] == event_frame_d);
+          frame_eq_q[c][s] <= (frame_q[c][s] == load_frame_q);
         end
       end
     end

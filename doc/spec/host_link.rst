@@ -92,8 +92,8 @@ Connection                                               Host link end
 ``ring_answer_*``, ``replay_answer_*``                   from the ring manager's registers, into the
                                                          parser's and the replay unit's state
 ``slot_ready_i``, ``slot_failed_i``                      from the ring manager's registers, through
-                                                         one selection into the offer and lookup
-                                                         registers
+                                                         an AND-OR with a registered one-hot select
+                                                         into the offer and lookup registers
 ``lane_job_o``, ``lane_job_valid_o``                     registers
 ``lane_job_ready_i``                                     into the take of the offer
 ``list_buffer_i``, ``list_index_i``, ``list_read_i``     request register
@@ -292,16 +292,22 @@ A waiting job becomes eligible when ``slot_ready_i`` shows its frame committed. 
 eligible job by list end is offered to lane 0 when its ``job_ready`` is high, else to lane 1.
 A waiting job whose slot shows ``slot_failed_i`` is aborted with FRAME_NA. The slot flags are
 looked up for one buffer a cycle in turn, so eligibility and failure follow a change of the
-slot two to six cycles later.
+slot two to six cycles later. A lookup takes two cycles: the first registers the buffer's
+camera and slot as a one-hot select of the 24 flags, the second takes the AND-OR of that
+cycle's flags with it, so no flag passes a multiplexer tree on its way from the ring manager.
+A lookup whose buffer takes a new job in its first cycle is dropped, because its select was
+made from the old job; a new job is therefore first looked up three to seven cycles after it
+arrives.
 
 Because the looked-up flags may be that old, the offer is checked in every cycle against
-``slot_ready_i`` of the offered job's camera and slot, one selection of the 24 flags by
-registered camera and slot. The offer is registered: ``lane_job_o`` and ``lane_job_valid_o``
-come straight from flip-flops, and the job is loaded one cycle before its valid can rise.
-``lane_job_valid_o`` is high in a cycle only if, in the cycle before, the job was offered to
-that lane and its flag was high. An offer whose flag is low is withdrawn, and the job stays
-waiting but is not eligible until the lookup reaches its buffer again. The lookup then finds
-the slot failed, and the job is aborted with FRAME_NA like any waiting job whose frame fails.
+``slot_ready_i`` of the offered job's camera and slot, an AND-OR of the 24 flags with a one-hot
+select registered with the offered job. The offer is registered: ``lane_job_o`` and
+``lane_job_valid_o`` come straight from flip-flops, and the job is loaded one cycle before its
+valid can rise. ``lane_job_valid_o`` is high in a cycle only if, in the cycle before, the job
+was offered to that lane and its flag was high. An offer whose flag is low is withdrawn, and the
+job stays waiting but is not eligible until the lookup reaches its buffer again. The lookup then
+finds the slot failed, and the job is aborted with FRAME_NA like any waiting job whose frame
+fails.
 
 The registered valid relies on the meaning of ``slot_ready_i``: the ring manager shows a slot
 ready only while it is COMMITTED in that cycle and in the next (section Frame ring, Slot
@@ -432,34 +438,36 @@ The figures below come from ``tb/host_link/ooc.sh`` with its defaults (yosys ``s
 on this revision. The script reads the I/O cell modules with the port-only device primitives
 and replaces the pin buffers and the DELAYG cells by wires, since out of context they cannot
 reach a pin. The bridge tristates thus become outputs and ``syn_useioff`` is removed, so the
-pin paths are left to the I/O budget. The earlier figures are from the same flow at
-``--freq 146``, before the registers at the unit boundary, when the script itself stopped at
-the missing I/O cell modules.
+pin paths are left to the I/O budget. The earlier figures are from the same script on the
+revision before the two-cycle slot lookup and the registered one-hot selects of the dispatcher.
 
 ===========================  ================  ================  ==============================
 Figure                       This revision     Earlier           Note
 ===========================  ================  ================  ==============================
-LUT4                         3,526             3,329             with the two crossing FIFOs
-TRELLIS_FF                   3,951             2,854
-CCU2C                        286               289
+LUT4                         3,621             3,526             with the two crossing FIFOs
+TRELLIS_FF                   4,003             3,951
+CCU2C                        286               286
 TRELLIS_DPR16X4              29                29                8 write retry buffer, 13 job
                                                                  memory, 8 list end times
 DP16KD                       21                21                15 list buffers, 1 marks,
                                                                  2 crossings, 3 packet FIFOs
 MULT18X18D                   0                 0
-clk_core Fmax                148.4, 146.9 MHz  138.6, 142.4 MHz  110 MHz clock, aim 146 MHz: met
-clk_ft Fmax                  166.3, 176.0 MHz  163.9, 163.3 MHz  100 MHz clock, aim 133 MHz: met
+clk_core Fmax                155.2, 161.5 MHz  148.4, 146.9 MHz  110 MHz clock, aim 146 MHz: met
+clk_ft Fmax                  168.8, 159.3 MHz  166.3, 176.0 MHz  100 MHz clock, aim 133 MHz: met
 ===========================  ================  ================  ==============================
 
-Most of the 1,097 added flip-flops are the port registers of the list buffers (540), the
-registered status and event inputs (about 300) and the register slices (about 220). The
-worst clk_core paths now run through the arbitration of the outbound merge (seed 1, 6.74 ns)
-and from the offered job's camera and slot through the selection of its slot flag into the
-offer registers (seed 2, 6.81 ns), both inside the unit. Before, they ran from the DP16KD
-outputs of the list buffers through the OR of the five buffers to the lane entry register and
-through the packet match of a lane; the port registers and the registered comparison of the
-packet match took them off. In LUT equivalents (LUT4 + 2 x CCU2C + 6 x DPR16X4) the unit takes
-4,272 flattened, against 4,081 before.
+The 52 added flip-flops are the two one-hot selects of 24 flags, the lookup's buffer number and
+its valid bit. Before them, the worst clk_core paths ran through the arbitration of the outbound
+merge (seed 1, 6.74 ns) and from the offered job's camera and slot through the selection of its
+slot flag into the offer registers (seed 2, 6.81 ns). The flag selection is now an AND-OR with a
+registered select, and the worst paths are the merge's arbitration alone: from its registered
+first-word state through the parser's ready to the parser's entry index (seed 1, 6.44 ns, 4.97
+ns of it routing) and from its pick to that state (seed 2, 6.19 ns). In the full design the slot
+flags come from the ring manager, and the lookup through a multiplexer tree was the worst
+clk_core path of the one-lane diagnostic build (record Diagnostic place and route, one lane).
+The port registers of the list buffers, the registered status and event inputs and the register
+slices, added before, took the earlier paths from the DP16KD outputs and through the packet
+match off.
 
 Verification
 ------------
@@ -493,6 +501,8 @@ an SDRAM reset in the cycle after it
 slot failing 0 to 6 cycles before a lane is ready, its  every entry FRAME_NA, none ABORTED
 ready flag one cycle earlier, at each of the five
 lookup phases
+a new list in the buffer of a list that failed on its   every entry OK; sent until the job arrived
+slot, arriving as the lookup starts on that buffer      in a lookup's first cycle three times
 every lane read of a list buffer                        entry four cycles after the read
                                                         (``LIST_READ_LATENCY``), the previous one
                                                         held until then
@@ -501,12 +511,14 @@ every lane read of a list buffer                        entry four cycles after 
 The bridge model refuses a write every 997 words (TXE_N high for three edges), so the write
 retry runs throughout. The slot flags of the ring manager stand-in follow the rule of section
 Frame ring, Slot flags: a ready flag falls one cycle before its slot fails. The run ends with
-``1602 passed, 0 failed``. ``tb/host_link/mutants.py`` first runs the unmutated design, which
-must pass, then plants eleven faults in copies of the RTL and corrupts one expected record of
-the vector file; the testbench fails on each (``13 passed, 0 failed``). Among the faults are
-the removal of the late LIST_DONE marking, an offer valid set without the slot flag (6 of the
-35 slot failure runs end with ABORTED records), and a lane 0 entry register loaded one cycle
-early.
+``2083 passed, 0 failed``. ``tb/host_link/mutants.py`` first runs the unmutated design, which
+must pass, then plants twelve faults in copies of the RTL and corrupts one expected record of
+the vector file; the testbench fails on each (``14 passed, 0 failed``). Among the faults are the
+removal of the late LIST_DONE marking, an offer valid set without the slot flag (6 of the 35
+slot failure runs end with ABORTED records), and a lane 0 entry register loaded one cycle early.
+The twelfth fault keeps a slot lookup whose buffer took a new job in its first cycle; the
+testbench first passed on it, and the case of a new list in the buffer of a list that failed on
+its slot was added, on which it fails.
 
 The testbench does not cover the bus timing itself (the I/O budget does), a bridge that
 breaks the assumed TXE_N rule, BE other than 1111 on reads, or the idle time-out while the

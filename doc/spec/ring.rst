@@ -42,10 +42,10 @@ INVALID     holds nothing usable: the frame failed, the SDRAM was reset, or the 
 Events
 ------
 
-The ring manager takes at most one event every two clk_core cycles from the sources below, in
-the order of the table when several wait. Pulse sources are held in a register until their event
-is taken, and handshake sources keep valid high until ready. Frame ends are not arbitrated and
-act in the cycle they arrive.
+The ring manager takes at most one event every two clk_core cycles, three after a trigger, from
+the sources below, in the order of the table when several wait. Pulse sources are held in a
+register until their event is taken, and handshake sources keep valid high until ready. Frame
+ends are not arbitrated: they pass an entry register and act in the cycle after they arrive.
 
 ==================  =======================  =======================================================
 Event               Source                   Effect
@@ -179,33 +179,39 @@ Port                                               Dir  Meaning
 
 The fault flags are [0] a pulse arrived while its predecessor still waited, [1] a replay end
 without a reader, [2] a trigger number out of sequence and [3] two live slots of a camera with
-one frame number. None of them is set in normal operation. An answer comes two cycles after its
-query is taken.
+one frame number. None of them is set in normal operation. An answer comes three cycles after
+its query is taken.
 
 Pipeline
 --------
 
-An event takes three cycles. In the load cycle the arbiter registers the event and compares its
-frame number with the frame numbers of all 24 slots. In the decide cycle the table is read and
-the changes are registered as one-hot slot masks. In the apply cycle the changes are written,
-and the arbiter loads the next event. Assignments and drop reports leave at the apply cycle,
-answers one cycle after the decide cycle.
+An event takes four cycles. In the load cycle the arbiter registers the event with its frame
+number. In the compare cycle the registered frame number is compared with the frame numbers of
+all 24 slots, so that no source reaches the comparators in the cycle its event is taken. In the
+decide cycle the table is read and the changes are registered as one-hot slot masks. In the
+apply cycle the changes are written, and the next event is in its compare cycle. Assignments
+and drop reports leave at the apply cycle, answers one cycle after the decide cycle, three
+cycles after the request is taken.
 
-Two rules keep the decisions right. No event is loaded while another is in its decide cycle, so
-every decision reads a table that holds all earlier events. No event is loaded in the apply
-cycle of a trigger, because a trigger writes frame numbers and the next event's comparison would
-use the old ones. Frame ends and the SDRAM ready level change the table between a decision and
-its apply cycle, and the decision stays right across them. A frame end changes only the state of
-a WRITING slot, and no decision writes that state (an accepted list writes only the taken and
-held bits). The not-ready level makes INVALID every slot that is not FREE after the apply, the
-slot just given out included. The result is the same as running the event in one step at its
-decide cycle, followed by the frame ends of the following cycles. A list accepted in the cycle
-its frame fails is therefore held on an INVALID slot, and the dispatcher answers it with
-FRAME_NA.
+Two rules keep the decisions right. No event is loaded while another is in its compare cycle, so
+every decision, two cycles after its load, reads a table that holds all earlier events. No event
+is loaded in the decide cycle of a trigger, because its compare cycle would be the trigger's
+apply cycle: a trigger writes frame numbers, and the comparison would use the old ones. An event
+loaded in the apply cycle of a trigger is compared with the new numbers. Frame ends and the
+SDRAM ready level change the table between a decision and its apply cycle, and the decision
+stays right across them. A frame end changes only the state of a WRITING slot, and no decision
+writes that state (an accepted list writes only the taken and held bits). The not-ready level
+makes INVALID every slot that is not FREE after the apply, the slot just given out included. The
+result is the same as running the event in one step at its decide cycle, followed by the frame
+ends of the following cycles. A list accepted in the cycle its frame fails is therefore held on
+an INVALID slot, and the dispatcher answers it with FRAME_NA.
 
-With one event every two cycles the ring manager takes 55 million events a second against a
-few thousand needed. The SDRAM ready level is registered on entry, so the ring manager acts on
-it one cycle after the memory system gives it.
+With one event every two cycles, three after a trigger, the ring manager takes about 55 million
+events a second against a few thousand needed. The SDRAM ready level is registered on entry, so
+the ring manager acts on it one cycle after the memory system gives it. Frame ends are
+registered on entry too, so that their frame comparison starts from registers, and act one
+cycle after the watchdog gives them; the models let a frame end arrive in any cycle, which the
+registered end still does.
 
 Slot flags
 ----------
@@ -261,28 +267,33 @@ events and the units around it: slot assignment at the trigger, a camera watchdo
 frames, the frame writer, the list parser, the dispatcher with its abort scan, two lanes of one
 job each, the replay path of the host link and the memory system, a lane soft reset and an
 SDRAM reset. The pipeline model (``ring_pipeline.m``) covers the ring manager of one camera
-register by register: arbiter, frame comparison, decide and apply cycles, frame ends and the
-ready level in any cycle, with a shadow table that runs each event in one step. It asserts that
+register by register: load, compare, decide and apply cycles, frame ends and the ready level
+in any cycle, with a shadow table that runs each event in one step. It asserts that
 each decision equals the shadow's and that the two tables are equal whenever no decision waits.
 
 At full size (three slots, four frames, two replays, an SDRAM reset) the message model had
 explored more than 32 million states when it was stopped after 280 s, and the pipeline model
-(three slots, four frames) more than 100 million. Both run in the cut-down configurations below,
-each under five minutes. Safety includes the search for stuck states. The figures are from one
-run of ``make -C model/ring model`` on this revision, with two threads on a shared machine.
+(three slots, four frames) more than 100 million. Both run in the cut-down configurations below.
+Safety includes the search for stuck states. The message model figures are from one run of
+``make -C model/ring model`` on this revision, with two threads on a shared machine. With its
+compare cycle the pipeline model has about twice the states it had before (1,132,516 in 133 s)
+and no longer finishes inside the five-minute limit of ``make model``, which therefore fails on
+it: it was stopped at the limit in that run and in one before, and a run of the same binary with
+a 3,000 s limit, on a more loaded machine, ended with no error in 351 s. The limit has not been
+changed.
 
-==================  ==========================================  ==========  =====  ========
+==================  ==========================================  ==========  =====  ==========
 Configuration       Size                                        States      Time   Result
-==================  ==========================================  ==========  =====  ========
-ring_message_ring   3 slots, 4 frames, 3 lists, 1 replay,       4,273,694   83 s   no error
+==================  ==========================================  ==========  =====  ==========
+ring_message_ring   3 slots, 4 frames, 3 lists, 1 replay,       4,273,694   81 s   no error
                     lane reset, no SDRAM reset, safety
-ring_message_sdram  3 slots, 3 frames, 3 lists, 2 replays,      9,104,614   173 s  no error
+ring_message_sdram  3 slots, 3 frames, 3 lists, 2 replays,      9,104,614   175 s  no error
                     lane and SDRAM reset, safety
-ring_message_live   2 slots, 3 frames, 3 lists, 1 replay,       2,993,491   107 s  no error
+ring_message_live   2 slots, 3 frames, 3 lists, 1 replay,       2,993,491   109 s  no error
                     lane and SDRAM reset, safety and liveness
-ring_pipeline       2 slots, 3 frames, 2 queries, 1 release,    1,132,516   133 s  no error
-                    1 replay, SDRAM reset, safety and liveness
-==================  ==========================================  ==========  =====  ========
+ring_pipeline       2 slots, 3 frames, 2 queries, 1 release,    2,177,764   351 s  no error,
+                    1 replay, SDRAM reset, safety and liveness                         over limit
+==================  ==========================================  ==========  =====  ==========
 
 Every property is seen to fail once. ``make -C model/ring variants`` runs mutated copies of the
 configured models and expects each to fail with a named message. A search that stops at its
@@ -290,9 +301,10 @@ first error runs on one thread, so that the error found does not depend on threa
 mutant that another property would catch first switches that property off, so that the named one
 is the one seen to fail. Cover variants claim that a situation never occurs (a list waiting for
 its frame's commit, a lane reset hitting a running job, two replay readers, a request waiting
-behind a trigger, and others), and their failure shows that the model reaches it. The run on
-this revision passed all 43 variants, 11 findings, 19 mutants and 13 cover variants, in ten
-minutes.
+behind a trigger's decide cycle, and others), and their failure shows that the model reaches it.
+The run on this revision, on a loaded machine, passed 42 of the 43 variants (11 findings, 19
+mutants and 13 cover variants); pending_list_never_fails_live ran into its time limit there and
+passed when run again alone.
 
 Findings
 ~~~~~~~~
@@ -342,9 +354,11 @@ writer_ignores_replay_reader        The writer takes the slot of a running    Sl
                                     replay.                                   replay_reader_blocks_reuse
 ==================================  ========================================  ==========================
 
-The pipeline model was written for the RTL as built. Run without the stall after a trigger, it
-fails because a list query for the frame just triggered is compared with the old frame number.
-That case became the test query_behind_trigger.
+The pipeline model was written for the RTL as built and follows its compare cycle. Run without
+the stall in the decide cycle of a trigger, it fails because a list query for the frame just
+triggered is compared with the old frame number; that case is the test query_behind_trigger.
+Run with events loaded while another is in its compare cycle, it fails because a decision reads
+a table without the event before it.
 
 Requirements on other units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,18 +423,22 @@ fault_flags                 each fault flag set by its bad input
 
 The same testbench is run on broken copies of the RTL by ``make -C tb/ring_manager mutants``,
 one copy for each rule. The first run caught six of eight. The two it missed (the not-ready
-level sparing a slot being written, and replay readers kept over an SDRAM reset) showed that
-the tests sdram_reset_invalidates and replay_reset lacked a check each. With those checks added,
-the testbench fails on all eight copies. Two more copies take the look-ahead out of the ready
-flag, wholly or for the ready level only, and the monitor fails on both: '10 passed, 0 failed'
-(a mutant passes when the testbench fails on it).
+level sparing a slot being written, and replay readers kept over an SDRAM reset) showed that the
+tests sdram_reset_invalidates and replay_reset lacked a check each. With those checks added, the
+testbench fails on all eight copies. Two more copies take the look-ahead out of the ready flag,
+wholly or for the ready level only, and the monitor fails on both. The copy without the stall in
+a trigger's decide cycle fails query_behind_trigger, and a copy that loads an event while
+another is in its compare cycle fails assignment_waits and query_behind_trigger: '11 passed, 0
+failed' (a mutant passes when the testbench fails on it).
 
 ``make -C tb/ring_manager lint slang`` runs Verilator with -Wall and yosys read_slang without a
 warning. The unused constants of the shared package are waived in ``lint.vlt``. The unit is
-synthesized alone by yosys (``synth_ecp5 -nowidelut``) into 2,194 LUT4, 1,169 flip-flops and
-20 carry cells, with no EBR and no multiplier. Placed and routed out of context at 146 MHz
-(``make -C tb/ring_manager ooc SEED=n``), it reaches 147.3 and 156.2 MHz on seeds 1 and 2
-(seed 3 was not run on this revision). Before the slot flags were registered it took 2,103
-LUT4 and 1,120 flip-flops and reached 163.3, 158.8 and 160.6 MHz on seeds 1 to 3. A first
-structure that read and wrote the table in one cycle reached 82 to 97 MHz, which
-is why an event is split into decide and apply cycles.
+synthesized alone by yosys (``synth_ecp5 -nowidelut``) into 2,095 LUT4, 1,276 flip-flops and 20
+carry cells, with no EBR and no multiplier. Placed and routed out of context at 146 MHz (``make
+-C tb/ring_manager ooc SEED=n``), it reaches 165.7 and 171.7 MHz on seeds 1 and 2 (seed 3 was
+not run on this revision); the worst paths run from the registered event through the decide
+cycle's slot views into the decision registers. Before the compare cycle and the registered
+frame ends it took 2,194 LUT4 and 1,169 flip-flops and reached 147.3 and 156.2 MHz on seeds 1
+and 2, and before the slot flags were registered 2,103 LUT4 and 1,120 flip-flops at 163.3, 158.8
+and 160.6 MHz on seeds 1 to 3. A first structure that read and wrote the table in one cycle
+reached 82 to 97 MHz, which is why an event is split into decide and apply cycles.

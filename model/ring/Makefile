@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------------------
 
 BUILD   ?= ../../build/ring
-TIMEOUT ?= 300
+TIMEOUT ?= 900
 RUMUR   := rumur --threads 2 --colour off --deadlock-detection stuck
 CC      := gcc -O2 -mcx16
 

@@ -2,12 +2,12 @@
 -- ring_pipeline.m : cycle-level model of the ring manager pipeline
 -- ------------------------------------------------------------------------------------------
 
--- One camera of the ring manager register by register: the arbiter takes an event and compares
--- its frame number with the table (load cycle), the decide cycle reads the table and registers
--- what to change, the apply cycle writes it. Frame ends and the SDRAM ready level act on the
--- table in every cycle. A shadow table runs every event in one step at its decide cycle, with
--- that cycle's frame ends after it; whenever no decision waits to be applied, the two tables
--- must be equal, and the decide cycle must answer as the shadow does.
+-- One camera of the ring manager register by register: the arbiter takes an event (load cycle), the
+-- compare cycle compares its frame number with the table, the decide cycle reads the table and
+-- registers what to change, the apply cycle writes it. Frame ends and the SDRAM ready level act on
+-- the table in every cycle. A shadow table runs every event in one step at its decide cycle, with
+-- that cycle's frame ends after it; whenever no decision waits to be applied, the two tables must
+-- be equal, and the decide cycle must answer as the shadow does.
 
 -- Sizes
 const
@@ -61,11 +61,13 @@ type
 var
   -- Ring manager registers
   rtl:          table_t;
-  event:        event_t;
+  ld_event:     event_t;          -- event in its compare cycle
+  ld_slot:      slot_t;
+  ld_frame:     frame_t;
+  event:        event_t;          -- event in its decide cycle
   event_slot:   slot_t;
   event_frame:  frame_t;
   frame_eq:     array [slot_t] of boolean;
-  apply_trig:   boolean;
   pending:      boolean;          -- a decision waits for its apply cycle
   apply:        decision_t;
   trig_pending: boolean;
@@ -327,10 +329,12 @@ begin
   end;
   for r: 0..NREADER-1 do rtl.rvalid[r] := false; end;
   shadow := rtl;
+  ld_event := E_NONE;
+  undefine ld_slot;
+  undefine ld_frame;
   event := E_NONE;
   undefine event_slot;
   undefine event_frame;
-  apply_trig := false;
   pending := false;
   no_decision(apply);
   trig_pending := false;
@@ -445,7 +449,7 @@ begin
   undefine next_slot;
   undefine next_frame;
   take_trigger := false;
-  if event = E_NONE & !apply_trig then
+  if ld_event = E_NONE & event != E_TRIGGER then
     if trig_pending then
       next_event := E_TRIGGER;
       next_frame := trig_frame;
@@ -541,18 +545,21 @@ begin
     assign_valid := false;
   end;
 
-  -- event register, frame comparison as the event is taken
-  apply_trig := (event = E_TRIGGER);
+  -- event registers: the event taken in the cycle before is compared with the table as it is
+  -- in this cycle and goes to its decide cycle; the event taken now is registered
   for s: slot_t do
-    if next_event != E_NONE & next_event != E_DONE then
-      frame_eq[s] := frame_is(before, s, next_frame);
+    if ld_event != E_NONE & ld_event != E_DONE then
+      frame_eq[s] := frame_is(before, s, ld_frame);
     else
       frame_eq[s] := false;
     end;
   end;
-  event := next_event;
-  if isundefined(next_slot) then undefine event_slot; else event_slot := next_slot; end;
-  if isundefined(next_frame) then undefine event_frame; else event_frame := next_frame; end;
+  event := ld_event;
+  if isundefined(ld_slot) then undefine event_slot; else event_slot := ld_slot; end;
+  if isundefined(ld_frame) then undefine event_frame; else event_frame := ld_frame; end;
+  ld_event := next_event;
+  if isundefined(next_slot) then undefine ld_slot; else ld_slot := next_slot; end;
+  if isundefined(next_frame) then undefine ld_frame; else ld_frame := next_frame; end;
 
   -- decision register
   pending := decision.assign | decision.store | decision.drop | decision.push | decision.pop |
@@ -592,5 +599,5 @@ invariant "ownership: a slot being written has no replay reader"
   forall s: slot_t do rtl.state[s] = WRITING -> rtl.replay[s] = 0 endforall;
 
 liveness "deadlock: every event is taken and applied"
-  !pending & event = E_NONE & !trig_pending & done_pending = 0 & !query_valid &
+  !pending & ld_event = E_NONE & event = E_NONE & !trig_pending & done_pending = 0 & !query_valid &
   !free_valid & !replay_valid;

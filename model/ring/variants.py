@@ -177,10 +177,10 @@ VARIANTS: list[Variant] = [
 
     # Pipeline of the ring manager
     Variant("no_stall_after_trigger", "mutant", "ring_pipeline", "pipeline: stale frame comparison",
-            [("  if event = E_NONE & !apply_trig then", "  if event = E_NONE then")]),
+            [("  if ld_event = E_NONE & event != E_TRIGGER then", "  if ld_event = E_NONE then")]),
     Variant("events_back_to_back", "mutant", "ring_pipeline",
             "pipeline: table differs from the shadow at a decide cycle",
-            [("  if event = E_NONE & !apply_trig then", "  if !apply_trig then")]),
+            [("  if ld_event = E_NONE & event != E_TRIGGER then", "  if event != E_TRIGGER then")]),
     Variant("ready_override_before_apply", "mutant", "ring_pipeline",
             "pipeline: table differs from the shadow",
             [("      if rtl.state[s] != FREE then rtl.state[s] := INVALID; end;\n"
@@ -192,8 +192,9 @@ VARIANTS: list[Variant] = [
             append="  !(pending & exists s: slot_t do\n"
                    "    apply.take[s] & rtl.state[s] = INVALID endexists);"),
     Variant("cover_stall_after_trigger", "cover", "ring_pipeline",
-            "cover: a request waits while a trigger is applied",
-            append="  !(apply_trig & event = E_NONE & (query_valid | free_valid | replay_valid));"),
+            "cover: a request waits while a trigger is decided",
+            append="  !(event = E_TRIGGER & ld_event = E_NONE &\n"
+                   "    (query_valid | free_valid | replay_valid));"),
 
     # Situations the model must reach
     Variant("cover_job_reaches_d_pass", "cover", "ring_message_ring",

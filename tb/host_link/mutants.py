@@ -74,6 +74,10 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
         "dispatcher.sv",
         "|| (state_q[b] == BUFFER_ABORTING && in_lane_q[b]))",
         "|| 1'b0)"),
+    "lookup_kept_over_new_job": (
+        "dispatcher.sv",
+        "look_valid_q  <= !(job_take && job_i.list_buffer == look_q);",
+        "look_valid_q  <= 1'b1;"),
 }
 
 

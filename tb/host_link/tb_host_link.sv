@@ -626,6 +626,16 @@ module tb_host_link;
   longint unsigned done_end_cycle = 0;
   longint unsigned lane0_reset_cycle = 0;
 
+  // clk_core cycles in which a buffer took a new job while the slot lookup started on it
+  int unsigned new_job_at_lookup = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && u_dut.u_dispatcher.job_take
+        && u_dut.u_dispatcher.job_i.list_buffer == u_dut.u_dispatcher.look_q) begin
+      new_job_at_lookup++;
+    end
+  end
+
   always @(posedge clk_core) begin
     if (lane_packet_valid[0] && lane_packet_ready[0] && lane_packet[0].last
         && g_lane[0].u_lane.state_q == 3'd5) begin
@@ -1025,6 +1035,45 @@ module tb_host_link;
         lane_delay[0] = 2;
         wait_cycles(200);
       end
+    end
+
+    // A new job in a list buffer whose last job failed on its slot, taken in the cycle in which
+    // the slot lookup starts on that buffer: that lookup, made from the old job's slot, must be
+    // dropped, and the new job of a committed frame runs with OK records. List 8 fails on its
+    // slot, is released by the abort scan and frees buffer 0, then list 7 takes it and ends in
+    // a lane. The cycle of the job's arrival is not tied to the clk_core phase, so the pair is
+    // sent again, a little later each time, until the arrival met the lookup's start three times.
+    begin
+      int unsigned hits;
+      int unsigned seen;
+      hits = 0;
+      for (int attempt = 0; attempt < 60 && hits < 3; attempt++) begin
+        reopen_list(8);
+        reopen_list(7);
+        slot_ready[1][16 % 6]  = 1'b0;
+        slot_failed[1][16 % 6] = 1'b1;
+        count = releases;
+        send_list(8, list_entries[8], 1'b0);
+        wait_done(8, 100_000);
+        check(list_frame_na[8] == valid_entries(8) && list_ok[8] == 0,
+              $sformatf("list 8 on a failed slot, try %0d: %0d FRAME_NA of %0d", attempt,
+                        list_frame_na[8], valid_entries(8)));
+        wait_cycles(500 + attempt);
+        check(buffers_free(), $sformatf("every list buffer free before list 7, try %0d", attempt));
+        seen = new_job_at_lookup;
+        send_list(7, list_entries[7], 1'b0);
+        wait_done(7, 100_000);
+        if (new_job_at_lookup != seen) hits++;
+        check(list_ok[7] == valid_entries(7) && list_frame_na[7] == 0,
+              $sformatf("list 7 after list 8 in its buffer, try %0d: %0d OK of %0d", attempt,
+                        list_ok[7], valid_entries(7)));
+        check(releases == count + 1, $sformatf("lists 8 and 7, try %0d: %0d job releases",
+                                               attempt, releases - count));
+      end
+      check(hits == 3, $sformatf("a new job met the start of its buffer's lookup %0d times", hits));
+      slot_ready[1][16 % 6]  = 1'b1;
+      slot_failed[1][16 % 6] = 1'b0;
+      wait_cycles(200);
     end
 
     // no buffer free: six lists while both lanes hold, then a 2 ms stall with pixel traffic

@@ -40,7 +40,7 @@ MUTANTS: dict[str, tuple[str, str]] = {
         "        if (apply_aged_q[c][s]) state_d[c][s] = SLOT_INVALID;", ""),
     "end_ignores_frame": (
         "                        && state_q[c][s] == SLOT_WRITING"
-        " && frame_q[c][s] == end_frame_i[c];",
+        " && frame_q[c][s] == end_frame_q[c];",
         "                        && state_q[c][s] == SLOT_WRITING;"),
     "ready_flag_not_ahead": (
         "          slot_ready_q[c][s]  <= (state_d[c][s] == SLOT_COMMITTED) && !leave_next[c][s];",
@@ -49,8 +49,11 @@ MUTANTS: dict[str, tuple[str, str]] = {
         "                           || (store_now[c] && pick[c][s]) || !sdram_ready_i;",
         "                           || (store_now[c] && pick[c][s]);"),
     "no_stall_after_trigger": (
-        "    if (event_q != EVENT_NONE || apply_trigger_q) begin",
-        "    if (event_q != EVENT_NONE) begin"),
+        "    if (load_q != EVENT_NONE || event_q == EVENT_TRIGGER) begin",
+        "    if (load_q != EVENT_NONE) begin"),
+    "load_during_compare": (
+        "    if (load_q != EVENT_NONE || event_q == EVENT_TRIGGER) begin",
+        "    if (event_q == EVENT_TRIGGER) begin"),
 }
 
 

@@ -254,8 +254,8 @@ module tb_ring_manager;
     end
     cycles(1);
     query_valid = 1'b0;
-    if (!answer_valid) cycles(1);
-    check(answer_valid, "list answer within two cycles of the query");
+    for (int i = 0; i < 2 && !answer_valid; i++) cycles(1);
+    check(answer_valid, "list answer within three cycles of the query");
     accepted = answer_accepted;
     slot     = answer_slot;
     status   = answer_status;
@@ -273,8 +273,8 @@ module tb_ring_manager;
     end
     cycles(1);
     replay_query_valid = 1'b0;
-    if (!replay_answer_valid) cycles(1);
-    check(replay_answer_valid, "replay answer within two cycles of the query");
+    for (int i = 0; i < 2 && !replay_answer_valid; i++) cycles(1);
+    check(replay_answer_valid, "replay answer within three cycles of the query");
     accepted = replay_answer_accepted;
     slot     = replay_answer_slot;
   endtask
@@ -670,7 +670,7 @@ module tb_ring_manager;
     end
     cycles(1);
     query_valid = 1'b0;
-    if (!answer_valid) cycles(1);
+    for (int i = 0; i < 2 && !answer_valid; i++) cycles(1);
     check(answer_valid && answer_accepted && answer_status == STATUS_OK,
           "list of the frame just triggered accepted");
     next_frame = next_frame + 16'd1;
