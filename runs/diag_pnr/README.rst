@@ -128,3 +128,34 @@ registers in 8.48 ns, 7.62 ns of it routing: the reset fans out over the whole m
 from one flip-flop, and a local copy of the synchronized reset for the PHY (or no reset on the
 pin-side stage) would end that route. On clk_core a list buffer's write register reaches the
 dispatcher's abort-scan pick in 9.57 ns, 7.55 ns routing. Neither fix has been run.
+
+Run of commit 62aea57
+---------------------
+
+The one-lane build of commit 62aea57 (besides fd4230a: local clk_sdr reset copies, controller
+flags registered a cycle ahead, hull components in the builders, the dispatcher's two-cycle slot
+lookup and the ring manager's compare cycle) was placed, routed and packed on seed 1 with
+``make diag-pack SEED=1`` in a worktree whose files equal that commit, on a machine shared with
+two product runs and several simulations; placement and routing took 17 minutes.
+``summary_62aea57_seed1.txt``, ``crossings_62aea57_seed1.txt`` and
+``placement_62aea57_seed1.png`` are its clock report, crossing check and placement.
+
+==============  ======================  ======================  ==========
+Figure          fd4230a, seed 1         62aea57, seed 1         Target
+==============  ======================  ======================  ==========
+TRELLIS_COMB    45,341 (54.2 %)         47,314 (56.6 %)
+clk_core        104.55 MHz              107.67 MHz              110.00 MHz
+clk_sdr         117.88 MHz              141.52 MHz              133.33 MHz
+clk_ft          124.49 MHz              130.34 MHz              100.00 MHz
+clk_sdr to DQ   6.80 ns                 7.50 ns (over 7.20)     7.20 ns
+==============  ======================  ======================  ==========
+
+clk_sdr, clk_ft and the pixel clocks meet their targets; clk_core misses by 2.1 %. Its worst path
+runs from a camera's assignment crossing (reset side) to the camera watchdog's drop register,
+9.29 ns with 6.73 ns of routing; the watchdog also held the worst clk_core path of a build made
+while this work was in progress. The clk_sdr to clk_sdr_rd transfer from a pin-side register to
+a DQ output register took 7.50 ns against the I/O budget's 7.20 ns: nothing places the
+pin-side flip-flops beside their pads, and nextpnr's placement met the 7.50 ns period exactly,
+so the transfer passes on one placement (6.80 ns on fd4230a) and fails on another. A placement
+constraint for those flip-flops, or a tighter constraint that nextpnr applies to the transfer,
+is not built; ``diag:crossings`` is a known miss again.
