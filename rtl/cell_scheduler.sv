@@ -98,10 +98,18 @@ module cell_scheduler
   logic            d_done;
   logic            o_start;
   logic            d_start;
+  logic            d_start_q;
+
+  // The D stage's start, registered: it stays idle in the cycle of the start, and the start is
+  // not repeated in that cycle, whose loaded flag is cleared only at its end
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) d_start_q <= 1'b0;
+    else d_start_q <= d_idle && context_loaded_q[d_next_q] && !d_start_q;
+  end
 
   assign job_ready_o = o_idle && !context_busy_q[o_next_q];
   assign o_start     = job_valid_i && job_ready_o;
-  assign d_start     = d_idle && context_loaded_q[d_next_q];
+  assign d_start     = d_start_q;
   assign busy_o      = context_busy_q != 2'b00;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin

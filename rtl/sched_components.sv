@@ -66,6 +66,7 @@ module sched_components
   logic             [1:0]        stage1_index_q;
   build_component_t              stage1_entry_q;
   distance_t        [3:0]        stage1_difference_q;
+  logic             [3:0]        stage1_apart_q;      // difference k above 0
 
   // Stage 2: the entry's distance, when it is in use and apart from the pending rectangle
   logic                          stage2_valid_q;
@@ -83,19 +84,17 @@ module sched_components
   assign issued = set_q[set_index_q][scan_q];
 
   always_comb begin
-    // At most 0 each exactly when the two share a row and a word
-    stage1_overlap = stage1_entry_q.valid
-                     && stage1_difference_q[0] <= 0 && stage1_difference_q[1] <= 0
-                     && stage1_difference_q[2] <= 0 && stage1_difference_q[3] <= 0;
+    // Every difference at most 0 exactly when the two share a row and a word
+    stage1_overlap = stage1_entry_q.valid && stage1_apart_q == 4'b0000;
     distance_low  = stage1_difference_q[0] > stage1_difference_q[1] ? stage1_difference_q[0]
                                                                      : stage1_difference_q[1];
     distance_high = stage1_difference_q[2] > stage1_difference_q[3] ? stage1_difference_q[2]
                                                                      : stage1_difference_q[3];
     distance      = distance_low > distance_high ? distance_low : distance_high;
 
-    // Union of the pending rectangle and the entry in stage 1, or the nearest entry
-    merge_entry      = state_q == STATE_MERGE ? set_q[set_index_q][best_index_q]
-                                              : stage1_entry_q;
+    // Union of the pending rectangle and the entry in stage 1, which holds the nearest entry
+    // in the merge state
+    merge_entry      = stage1_entry_q;
     grown.valid      = 1'b1;
     grown.row_first  = merge_entry.row_first < pending_q.row_first ? merge_entry.row_first
                                                                    : pending_q.row_first;
@@ -133,6 +132,7 @@ module sched_components
       stage1_index_q      <= '0;
       stage1_entry_q      <= '0;
       stage1_difference_q <= '0;
+      stage1_apart_q      <= '0;
       stage2_valid_q      <= 1'b0;
       stage2_index_q      <= '0;
       stage2_distance_q   <= '0;
@@ -140,7 +140,9 @@ module sched_components
       // Stage 1: issue an entry while scanning
       stage1_valid_q      <= state_q == STATE_SCAN;
       stage1_index_q      <= scan_q;
-      stage1_entry_q      <= issued;
+      // The nearest entry is final in the place state and taken for the merge state, so no
+      // entry select lies before the merge's comparators. No stage-1 entry is valid there.
+      stage1_entry_q      <= state_q == STATE_PLACE ? set_q[set_index_q][best_index_q] : issued;
       stage1_difference_q[0] <= distance_t'({3'b000, issued.word_first})
                                 - distance_t'({3'b000, pending_q.word_last});
       stage1_difference_q[1] <= distance_t'({3'b000, pending_q.word_first})
@@ -149,6 +151,11 @@ module sched_components
                                 - distance_t'({2'b00, pending_q.row_last});
       stage1_difference_q[3] <= distance_t'({2'b00, pending_q.row_first})
                                 - distance_t'({2'b00, issued.row_last});
+      // The signs of the differences, compared directly so the overlap is one level of logic
+      stage1_apart_q[0] <= issued.word_first > pending_q.word_last;
+      stage1_apart_q[1] <= pending_q.word_first > issued.word_last;
+      stage1_apart_q[2] <= issued.row_first > pending_q.row_last;
+      stage1_apart_q[3] <= pending_q.row_first > issued.row_last;
 
       // Stage 2: merge an overlapping entry, note a free one, or pass the distance on
       stage2_valid_q    <= 1'b0;

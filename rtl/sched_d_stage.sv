@@ -93,6 +93,7 @@ module sched_d_stage
     STATE_FIRST_EVALUATE,
     STATE_FIRST_POLL,
     STATE_FIRST_FLAG,
+    STATE_FIRST_CHECK,
     STATE_LOAD_REQUEST,
     STATE_LOAD_WAIT,
     STATE_LOAD_ENTRY,
@@ -135,7 +136,8 @@ module sched_d_stage
     logic [5:0] top;
   } queue_entry_t;
 
-  state_e        state_q;
+  // One-hot, so that each state is a single register bit in the next-state and port logic
+  (* fsm_encoding = "one-hot" *) state_e state_q;
   operation_e    operation_q;
   run_state_e    run_state_q;
   logic          context_q;
@@ -204,6 +206,11 @@ module sched_d_stage
   logic          flag_advance_q;
   logic          flag_stop_q;
   partial_slot_t expand_slot_q;
+
+  // Orientation flag of the store's port B, registered every cycle: the flag polled in the poll
+  // state is on the block RAM output in the flag state and decided on in the check state, so
+  // no logic follows the block RAM output
+  logic          flag_oriented_q;
 
   // ----------------------------------------------------------------------------------------------
   // Slot memory: per slot its keypoint, rows issued so far (cells with bottom row below this
@@ -373,9 +380,20 @@ module sched_d_stage
     end
   end
 
+  // Open cells count the admission and the retirement of the cycle before, so that no state
+  // decode lies before their adder. The counter is used only by the flags registered in the
+  // choose state, which is never in the cycle after an admission; a retirement counted a cycle
+  // late only delays a sweep end or a stop by one pass.
+  logic       admitted_q;
+
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
-    if (!rst_core_n_i) retired_q <= 1'b0;
-    else retired_q <= retire;
+    if (!rst_core_n_i) begin
+      retired_q  <= 1'b0;
+      admitted_q <= 1'b0;
+    end else begin
+      retired_q  <= retire;
+      admitted_q <= cells_admitted;
+    end
   end
 
   assign pipe_loaded = {dispatch && dispatch_pipe, dispatch && !dispatch_pipe};
@@ -621,7 +639,10 @@ module sched_d_stage
     endcase
   end
 
-  assign list_request_o = state_q == STATE_LOAD_REQUEST;
+  // The request state moves on the registered grant, so the arbitration does not reach the
+  // next-state logic; the request is withdrawn in that cycle. The entry still arrives
+  // LIST_READ_LATENCY cycles after the grant.
+  assign list_request_o = state_q == STATE_LOAD_REQUEST && !list_shift_q[0];
   assign list_arriving  = list_shift_q[LIST_READ_LATENCY-2];
   assign list_buffer_o  = job_q.list_buffer;
   assign list_index_o   = keypoint_index_q;
@@ -720,8 +741,8 @@ module sched_d_stage
       if (record_sent_valid_i) records_sent_q <= records_sent_q + 10'd1;
       if (queue_push) queue_write_q <= queue_write_q + 6'd1;
       if (queue_pop) queue_read_q <= queue_read_q + 6'd1;
-      cells_open_q <= cells_open_q + (cells_admitted ? 12'(CELLS) : 12'd0)
-                      - (retire ? 12'd1 : 12'd0);
+      cells_open_q <= cells_open_q + (admitted_q ? 12'(CELLS) : 12'd0)
+                      - (retired_q ? 12'd1 : 12'd0);
 
       case (state_q)
         STATE_CLEAR: begin
@@ -804,8 +825,9 @@ module sched_d_stage
           end
         end
         STATE_FIRST_POLL: if (!store_busy_i) state_q <= STATE_FIRST_FLAG;
-        STATE_FIRST_FLAG: begin
-          if (store_data_i.oriented) begin
+        STATE_FIRST_FLAG: state_q <= STATE_FIRST_CHECK;
+        STATE_FIRST_CHECK: begin
+          if (flag_oriented_q) begin
             operation_q <= OPERATION_CANDIDATE;
             state_q     <= STATE_LOAD_REQUEST;
           end else begin
@@ -815,7 +837,7 @@ module sched_d_stage
 
         // Keypoint load: list entry, store word, cosine and sine, rows
         STATE_LOAD_REQUEST: begin
-          if (list_grant_i) state_q <= STATE_LOAD_WAIT;
+          if (list_shift_q[0]) state_q <= STATE_LOAD_WAIT;
         end
         STATE_LOAD_WAIT: if (list_arriving) state_q <= STATE_LOAD_ENTRY;
         STATE_LOAD_ENTRY: begin
@@ -1002,11 +1024,20 @@ module sched_d_stage
   // field. A slot freed in the cycle of a push waits one cycle; slots are freed at most once a
   // record, so at most one waits. The admission that could read it is three cycles after the
   // push. The link field always takes the bucket head, which keeps its path free of a select.
+  // The push state, registered from the read state that always precedes it, keeps the state
+  // decode off the block RAM's write address.
+  logic bucket_push_q;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) bucket_push_q <= 1'b0;
+    else bucket_push_q <= state_q == STATE_BUCKET_READ;
+  end
+
   always_comb begin
     slot_write         = 1'b1;
     slot_write_address = {1'b0, slot_q};
     slot_write_data    = '{keypoint: keypoint_index_q, issued: loop_done_q, link: bucket_read};
-    if (state_q != STATE_BUCKET_PUSH) begin
+    if (!bucket_push_q) begin
       if (free_pending_q) begin
         slot_write_address       = {1'b1, free_pending_index_q};
         slot_write_data.keypoint = kp_index_t'(free_pending_slot_q);
@@ -1022,8 +1053,8 @@ module sched_d_stage
     if (!rst_core_n_i) begin
       free_pending_q <= 1'b0;
     end else begin
-      free_pending_q <= state_q == STATE_BUCKET_PUSH ? free_pending_q || slot_free_valid_i
-                                                     : free_pending_q && slot_free_valid_i;
+      free_pending_q <= bucket_push_q ? free_pending_q || slot_free_valid_i
+                                      : free_pending_q && slot_free_valid_i;
     end
   end
 
@@ -1141,6 +1172,8 @@ module sched_d_stage
   assign above_base  = $signed({8'd0, 3'({1'b0, half_q} - 3'd1), 21'd0});
   assign wide_sine   = 32'(scaled_sine_q);
   assign wide_cosine = 32'(scaled_cosine_q);
+
+  always_ff @(posedge clk_core_i) flag_oriented_q <= store_data_i.oriented;
 
   always_ff @(posedge clk_core_i) begin
     case (state_q)

@@ -144,6 +144,7 @@ module sched_o_stage
   signed_row_t        d_left_q;
   signed_row_t        d_right_q;
   word_index_t        entry_d_right_q;
+  signed_row_t        d_row_centre_q;
   signed_row_t        d_top_q;
   signed_row_t        d_bottom_q;
   row_t               entry_d_top_q;
@@ -158,6 +159,7 @@ module sched_o_stage
       d_centre_q      <= signed_row_t'({1'b0, 11'((15'(entry_q.keypoint.x) + 15'd8) >> 4)});
       d_reach_q       <= descriptor_reach(entry_q.keypoint.scale);
       d_half_q        <= descriptor_half(entry_q.keypoint.scale);
+      d_row_centre_q  <= descriptor_centre(entry_q.keypoint.y);
       centre_q <= $signed({2'b00, entry_q.keypoint.y, 2'b00}) + 17'sd32;
       extent_q <= $signed({7'd0, entry_q.keypoint.scale, 2'b00})
                   + $signed({9'd0, entry_q.keypoint.scale});
@@ -173,8 +175,8 @@ module sched_o_stage
                          - signed_row_t'({1'b0, d_half_q}) - 12'sd1;
       d_right_q       <= d_centre_q + signed_row_t'({1'b0, d_reach_q})
                          + signed_row_t'({1'b0, d_half_q}) - 12'sd1;
-      d_top_q         <= any_angle_top(entry_q.keypoint.y, entry_q.keypoint.scale);
-      d_bottom_q      <= any_angle_bottom(entry_q.keypoint.y, entry_q.keypoint.scale);
+      d_top_q         <= any_angle_top_of(d_row_centre_q, d_reach_q, d_half_q);
+      d_bottom_q      <= any_angle_bottom_of(d_row_centre_q, d_reach_q, d_half_q);
     end
     if (state_q == STATE_LOAD_CLAMP) begin
       entry_top_row_q <= clamp_row(signed_row_t'(edge_top_q >>> 6), FRAME_LINES);
@@ -327,9 +329,27 @@ module sched_o_stage
   logic                                          o_window_valid;
 
   assign components_ready = unit_ready && !d_window_valid_q;
-  assign components_clear = state_q == STATE_IDLE && start_i;
-  assign o_window_valid   = state_q == STATE_LOAD_HEAD && entry_q.check == 3'd0
-                            && components_ready;
+
+  // A valid entry in its head state with its window not yet given, registered: set by the
+  // clamp state, which always leads to the head state, and kept while the unit is not ready
+  logic                                          head_open_q;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) head_open_q <= 1'b0;
+    else head_open_q <= entry_q.check == 3'd0 && (state_q == STATE_LOAD_CLAMP
+                                                   || (state_q == STATE_LOAD_HEAD
+                                                       && !components_ready));
+  end
+
+  // The clear, registered, reaches the unit in the cycle after the job's start; the unit is
+  // idle then, since the previous job's load waited for it, and no window comes before the
+  // first entry's head state
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) components_clear <= 1'b0;
+    else components_clear <= state_q == STATE_IDLE && start_i;
+  end
+
+  assign o_window_valid   = head_open_q && components_ready;
   assign window_valid     = o_window_valid || (d_window_valid_q && unit_ready);
   assign window_set       = !o_window_valid;
   assign window           = o_window_valid ? o_window : d_window_q;

@@ -124,21 +124,38 @@ package sched_pkg;
     return 6'(((20'(scale) << 10) + (20'(scale) << 4) + 20'(scale) + 20'd4095) >> 12);
   endfunction
 
+  // Centre row of a descriptor, c = (y16 + 8) >> 4
+  function automatic signed_row_t descriptor_centre(input logic [12:0] y);
+    return signed_row_t'({1'b0, 10'((14'(y) + 14'd8) >> 4)});
+  endfunction
+
+  // Top and bottom rows at any angle from the centre row, the reach and the half size, so that
+  // a unit may register the three first
+  function automatic signed_row_t any_angle_top_of(input signed_row_t centre,
+                                                   input logic [5:0] reach,
+                                                   input logic [1:0] half);
+    return centre - signed_row_t'({1'b0, reach}) - signed_row_t'({1'b0, half}) - 12'sd1;
+  endfunction
+
+  function automatic signed_row_t any_angle_bottom_of(input signed_row_t centre,
+                                                      input logic [5:0] reach,
+                                                      input logic [1:0] half);
+    return centre + signed_row_t'({1'b0, reach}) + signed_row_t'({1'b0, half}) - 12'sd1;
+  endfunction
+
   // Top row of a descriptor at any angle, c - r - 1 - hd with c = (y16 + 8) >> 4 and r of
   // descriptor_reach, before clamping; never below the keypoint's first row at any angle
   function automatic signed_row_t any_angle_top(input logic [12:0] y, input logic [7:0] scale);
-    return signed_row_t'({1'b0, 10'((14'(y) + 14'd8) >> 4)})
-           - signed_row_t'({1'b0, descriptor_reach(scale)})
-           - signed_row_t'({1'b0, descriptor_half(scale)}) - 12'sd1;
+    return any_angle_top_of(descriptor_centre(y), descriptor_reach(scale),
+                            descriptor_half(scale));
   endfunction
 
   // Bottom row of a descriptor at any angle, c + r - 1 + hd, before clamping; never above the
   // last cell bottom row at any angle (the column bound of section Row bounds on rows)
   function automatic signed_row_t any_angle_bottom(input logic [12:0] y,
                                                    input logic [7:0] scale);
-    return signed_row_t'({1'b0, 10'((14'(y) + 14'd8) >> 4)})
-           + signed_row_t'({1'b0, descriptor_reach(scale)})
-           + signed_row_t'({1'b0, descriptor_half(scale)}) - 12'sd1;
+    return any_angle_bottom_of(descriptor_centre(y), descriptor_reach(scale),
+                               descriptor_half(scale));
   endfunction
 
   function automatic column_t clamp_column(input signed_row_t value);

@@ -223,7 +223,8 @@ The D stage runs sweeps. A sweep moves a top row ``t`` down the frame from row 0
 keypoints at ``t`` are those of the D list of row ``t``: those whose any-angle top row is ``t``,
 those relinked to ``t`` and those left at ``t`` by the previous sweep. While a partial slot is
 free, the stage takes them one at a time from the list's head. It reads the head's orientation
-flag from the store, in a cycle in which the O stage does not use the store. While the flag
+flag from the store, in a cycle in which the O stage does not use the store, registers the flag
+behind the block RAM and decides on it a cycle later. While the flag
 is clear it turns to its other operations and reads the flag again when it comes back to the
 list. Once the flag is set it loads the keypoint, computes its first row ``f`` from the angle
 and takes it off the list. If ``f = t`` the keypoint is admitted. If ``f > t`` it is relinked
@@ -248,8 +249,8 @@ expanded again: its cells are recomputed, those whose bottom row has been built 
 expansion are queued, and the slot is relinked by the lowest remaining bottom row. Expansions
 take priority over admissions, and either one starts only while the issue queue (32 cells) has
 room for 16. A keypoint load takes ``9 + LIST_READ_LATENCY`` cycles and the 16 cells 19. A
-relink takes three cycles after the load, a flag read that finds the flag clear six cycles from
-the choice, and leaving a list four.
+relink takes three cycles after the load, a flag read seven cycles from the choice (to the load
+request when the flag is set, back to the choice when it is clear), and leaving a list four.
 
 The queue feeds the two pipes. A cell goes to the pipe with fewer cells accepted or waiting,
 pipe 1 on a tie, with at most four a pipe. When a cell's result is taken by the partial store,
@@ -321,11 +322,13 @@ Each builder holds its run's components (3 x 35 bits, with the first live rows a
 lengths) and a queue of 8 requested segments of 27 bits (LUT RAM).
 
 The store and the D list heads are true dual-port block RAM, port A for the O stage and port
-B for the D stage. The O stage writes the store words of its job's keypoints at load and at
-their results. The D stage writes a store word only once its orientation flag is set, which is
-after the O stage's last access to it, and reads a flag only in a cycle without an O access.
-The O stage writes the D list heads only at load, of the context the D stage has not yet
-started. So no word is addressed from both ports in one cycle.
+B for the D stage. The D stage registers port B's orientation flag in the cycle after the
+read, so no logic follows the block RAM output; the store word of a load goes from the output
+straight into the keypoint's registers. The O stage writes the store words of its job's
+keypoints at load and at their results. The D stage writes a store word only once its
+orientation flag is set, which is after the O stage's last access to it, and reads a flag only
+in a cycle without an O access. The O stage writes the D list heads only at load, of the
+context the D stage has not yet started. So no word is addressed from both ports in one cycle.
 
 The slot memory holds one word for each of slots 0 to 255 and, at addresses 256 to 511, the list
 of slots freed by the normalizer. Its read is registered and serves one request a cycle. The
@@ -632,6 +635,36 @@ path from the registered live components to the request register), and the sched
 miss the 146 MHz target on the same path, from the keypoint store's block RAM output through
 five LUT levels of the D stage's next-state logic into a register (8.35 ns on seed 1 with one
 hull, of which the block RAM's clock to output is 4.26 ns), which the components do not touch.
+The same command at 73a1e5a repeats 122.0 and 127.9 MHz on that path (8.20 and 7.82 ns).
+
+The revision after 73a1e5a cuts it and the paths that came next, as listed below. ``python3
+flow/ooc.py cell_scheduler --seeds 1 2`` on it gives 153.5 and 149.5 MHz (2,700 LUT4, 628 CCU2C,
+2,724 FF, 99 DPR16X4, 8 DP16KD, 2 MULT18X18D). The worst path of both seeds is then inside
+``sched_components``, from the stage-1 differences through the two compare-and-select levels of
+the distance into its stage-2 register (6.51 and 6.69 ns).
+
+==============================================  ==============================================
+Path                                            Change
+==============================================  ==============================================
+keypoint store port B to the D stage's state    flag registered behind the block RAM, decided a
+                                                cycle later (one more cycle a flag read)
+D stage next-state and port logic               the 34 states encoded one-hot
+                                                (``fsm_encoding``)
+list arbitration to the D stage's state         the request state moves on the registered grant
+                                                and withdraws its request; load time unchanged
+scheduler's context flags to the D stage start  start registered, one cycle later a job
+D stage state to the slot memory's write        push state registered from the read state
+address
+D stage admission and retirement to the open    counted from the registered admission and
+cell counter                                    retirement, one cycle late
+components' entry select to the merge           the nearest entry taken into the stage-1
+                                                register in the place state
+components' stage-1 differences to the          the four signs compared in stage 1 and
+overlap and the set                             registered
+O stage's head state and unit ready to the      the valid head registered; the clear registered,
+components                                      one cycle after the job's start
+O stage's entry to the any-angle rows           centre row registered in the edges state
+==============================================  ==============================================
 
 A lane has one scheduler, two builders, one partial store and one normalizer; with the
 components that is 5,295 LUT4, 1,103 carry cells, 5,429 flip-flops, 177 DPR16X4, 25 DP16KD and
