@@ -637,7 +637,7 @@ five LUT levels of the D stage's next-state logic into a register (8.35 ns on se
 hull, of which the block RAM's clock to output is 4.26 ns), which the components do not touch.
 The same command at 73a1e5a repeats 122.0 and 127.9 MHz on that path (8.20 and 7.82 ns).
 
-The revision after 73a1e5a cuts it and the paths that came next, as listed below. ``python3
+Commit 380e4ad cuts it and the paths that came next, as listed below. ``python3
 flow/ooc.py cell_scheduler --seeds 1 2`` on it gives 153.5 and 149.5 MHz (2,700 LUT4, 628 CCU2C,
 2,724 FF, 99 DPR16X4, 8 DP16KD, 2 MULT18X18D). The worst path of both seeds is then inside
 ``sched_components``, from the stage-1 differences through the two compare-and-select levels of

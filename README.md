@@ -55,7 +55,7 @@ runs are in `runs/`.
 | Orientation, bit-exact against float | 99.22 % of 12,357 keypoints within 3 degrees | 98 % | yes | 94e7c05, `runs/quality` |
 | Nearest-neighbour agreement | 98.24 % of 19,914 matches | 95 % | yes | 94e7c05, `runs/quality` |
 | Window heights, bank mapping | orientation 42 rows, cell 39 rows at code 180; 9 distinct banks for every half size and position | fit the 44-row stripe | yes | 94e7c05, `runs/quality/enumerate_windows.txt` |
-| Latency at full size, real top | worst 12.70 ms (corner); cluster 12.67, four lines 12.64, sparse plus dense 12.04, full-width tiling 12.01, band 10.07, spread 9.94, full 9.91, right edge 9.80 ms; every record matches the bit-exact model | 14 ms | yes | 63969b2, `runs/top_full` |
+| Latency at full size, real top | worst 12.72 ms (point cluster); corner 12.70, four lines 12.66, full-width tiling 12.12, sparse plus dense 12.07, band 10.08, spread 9.95, full 9.91, right edge 9.81 ms; every record matches the bit-exact model | 14 ms | yes | 380e4ad, `runs/top_full` |
 | Latency, schedule model of the chosen design (256 slots and lane-aware arbitration not built) | release 1 worst 11.69 ms, release 2 worst 12.80 ms with the own-flag rule | 14 ms | yes (calculation) | e80c069, `python3 -m model.latency --terms` |
 | Camera faults | stopped clock, short line and a frame that never ends each flagged within one frame; other cameras at full rate; rejoin on the next clean frame | one frame | yes | 875b577, `runs/top_full` (faults) |
 | Resets of each domain alone, in traffic, with an access right after | 7,398 checks, every record exact, FRAME_NA for frames stored before an SDRAM reset | | yes | 875b577, `python3 tb/top/run_top.py --scenario resets` |
@@ -66,10 +66,11 @@ runs are in `runs/`.
 | Orientation engine and O stripe out of context | 146.7 and 160.0 MHz on seeds 1 and 2; 8,477 logic cells placed, 31 EBR, 8 multipliers | 146 MHz | yes | b1a00e6, section O stripe and orientation engine |
 | Fit of the two-lane product | 80,129 of 83,640 logic cells (95.8 %), 204 of 208 EBR, 50 of 156 multipliers | fits the device | yes | 63969b2, `runs/fit` |
 | Product, placed, routed and packed | seed 2: clk_core 93.47 MHz, clk_sdr 104.36 MHz, clk_ft 99.65 MHz, pixel clocks 53.7 MHz or more; 91.6 % of the logic cells, 202 EBR, 54 multipliers; bitstream packed; seed 1 did not finish routing | every clock | **no** | 875b577, `runs/product_pnr` |
-| One-lane diagnostic build, placed and routed (CI) | seed 1: clk_core 104.55 MHz, clk_sdr 117.88 MHz, clk_ft 124.49 MHz (90.20, 111.83 and 120.24 MHz on 70c55ad); packed | every clock | **no** | fd4230a, `runs/diag_pnr` |
-| clk_sdr and clk_sdr_rd transfers, one-lane build | worst 1.40 ns (read) and 6.80 ns (write) | 0.73 (read) or 0.50 (write) to 7.20 ns | yes | fd4230a, `runs/diag_pnr` |
-| Host link out of context | clk_core 148.4 and 146.9 MHz, clk_ft 166.3 and 176.0 MHz, seeds 1 and 2 | 146 MHz | yes | fd4230a, `bash tb/host_link/ooc.sh`, section Host link |
-| Memory system out of context, SDRAM pads on their sites | clk_sdr 145.3 and 159.2 MHz, seeds 1 and 2 | 133.33 MHz, aim 177 MHz | 133.33 yes, aim no | fd4230a, `make -C tb/memory_system ooc`, section Memory |
+| One-lane diagnostic build, placed and routed (CI) | seed 1: clk_core 107.67 MHz, clk_sdr 141.52 MHz, clk_ft 130.34 MHz, pixel clocks 93.9 MHz or more (104.55, 117.88 and 124.49 MHz on fd4230a); packed | every clock | **no** (clk_core) | 62aea57, `runs/diag_pnr` |
+| clk_sdr and clk_sdr_rd transfers, one-lane build | worst 1.45 ns (read) and 7.50 ns (write) on 62aea57; 6.80 ns (write) on fd4230a | 0.73 (read) or 0.50 (write) to 7.20 ns | **no** (write, placement-dependent) | 62aea57, `runs/diag_pnr` |
+| Host link out of context | clk_core 155.2 and 161.5 MHz, clk_ft 168.8 and 159.3 MHz, seeds 1 and 2 | 146 MHz | yes | 62aea57, `bash tb/host_link/ooc.sh`, section Host link |
+| Cell scheduler out of context | 153.5 and 149.5 MHz, seeds 1 and 2 | 146 MHz | yes | 380e4ad, `python3 flow/ooc.py cell_scheduler --seeds 1 2`, section Lane scheduling |
+| Memory system out of context, SDRAM pads on their sites | clk_sdr 154.4 and 156.8 MHz, seeds 1 and 2 | 133.33 MHz, aim 177 MHz | 133.33 yes, aim no | c7b72f7, `make -C tb/memory_system ooc`, section Memory |
 | clk_sdr and clk_sdr_rd transfers, routed product | worst 1.66 ns (read) and 6.82 ns (write), shortest 1.51 and 3.39 ns | 0.73 (read) or 0.50 (write) to 7.20 ns | yes | 875b577, `runs/product_pnr` |
 
 ## Known misses and open items
@@ -79,12 +80,13 @@ by `make test` as known misses:
 
 | Check | Reason |
 |---|---|
-| `diag:timing` | The one-lane diagnostic build misses 110 MHz on clk_core and 133.33 MHz on clk_sdr: 104.55 and 117.88 MHz on seed 1 of commit fd4230a, with the clk_sdr reset fan-out to the PHY's pin-side registers and a list-buffer write to the dispatcher's abort scan as worst paths (`runs/diag_pnr`). |
+| `diag:timing` | The one-lane diagnostic build misses 110 MHz on clk_core: 107.67 MHz on seed 1 of commit 62aea57, worst path into a camera watchdog's drop register; clk_sdr (141.52 MHz), clk_ft and the pixel clocks meet their targets (`runs/diag_pnr`). |
+| `diag:crossings` | The clk_sdr to clk_sdr_rd transfer from a pin-side register to its DQ output register depends on where the placer puts the register, which nothing ties to its pad: 6.80 ns on fd4230a, 7.50 ns on 62aea57, against the I/O budget's 7.20 ns (`runs/diag_pnr`). |
 
 Open items, not built or not done:
 
-- Latency: every review layout meets 14 ms at the real top, worst 12.70 ms (`runs/top_full`,
-  63969b2), in release 1 and at the testbench's SDRAM rate. The lane's own 480-line runs at a 30 %
+- Latency: every review layout meets 14 ms at the real top, worst 12.72 ms (`runs/top_full`,
+  380e4ad), in release 1 and at the testbench's SDRAM rate. The lane's own 480-line runs at a 30 %
   fetch rate still miss 14 ms on three layouts with one column hull a run (section Lane
   scheduling, Verification; not repeated with the hull components). The other latency fixes
   chosen in section Budgets are not built: 256 partial slots a lane (192 are built) and
@@ -92,9 +94,6 @@ Open items, not built or not done:
   run in all, not four live a row, so four lines gain nothing from them.
 - Area: the hull components take the product to 95.8 % of the logic cells (80,129 of 83,640),
   which makes placement and routing harder; the product has not been routed at that size.
-- The cell scheduler misses its 146 MHz out-of-context aim (122.0 and 127.9 MHz, section Lane
-  scheduling, Resources and timing): its worst path runs from the keypoint store's block RAM
-  through five LUT levels of the D stage's next-state logic.
 - Timing: the routed product misses every clock at or above 100 MHz (clk_core 93.47 MHz,
   clk_sdr 104.36 MHz, clk_ft 99.65 MHz on seed 2, `runs/product_pnr`); its worst paths are
   long nets between units. The release criteria (every clock, hold included, on the committed
