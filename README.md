@@ -59,7 +59,7 @@ runs are in `runs/`.
 | Latency, schedule model of the chosen design (256 slots and lane-aware arbitration not built) | release 1 worst 11.69 ms, release 2 worst 12.80 ms with the own-flag rule | 14 ms | yes (calculation) | e80c069, `python3 -m model.latency --terms` |
 | Camera faults | stopped clock, short line and a frame that never ends each flagged within one frame; other cameras at full rate; rejoin on the next clean frame | one frame | yes | 875b577, `runs/top_full` (faults) |
 | Resets of each domain alone, in traffic, with an access right after | 7,398 checks, every record exact, FRAME_NA for frames stored before an SDRAM reset | | yes | 875b577, `python3 tb/top/run_top.py --scenario resets` |
-| Frame ring protocol | 4 Murphi configurations, no error; 43 model variants as expected | | yes | model files of 419a5c9, `make model`, `make -C model/ring variants` |
+| Frame ring protocol | 4 Murphi configurations, no error (pipeline model with the ring manager's compare cycle: 2,177,764 states, 291 s); 43 model variants as expected | | yes | model files of 62aea57, `make model`, `make -C model/ring variants` |
 | Pin plan | 156 pins, 2,364 checks; 17 bad cases each caught | 156 of 205 | yes | ec000db, `python3 flow/check_pins.py` |
 | SDRAM I/O budget at 133.33 MHz | read setup 0.73 ns, hold 0.88 ns; write and command slack 1.05 ns or more | closes by calculation | yes (assumed figures marked) | `doc/io_budget.rst` |
 | D stripe and pipes out of context | 150.7 and 150.7 MHz on seeds 1 and 2; 15,005 logic cells placed, 29 EBR, 14 multipliers | 146 MHz | yes | 875b577, section D stripe and sample pipes |
