@@ -159,3 +159,33 @@ pin-side flip-flops beside their pads, and nextpnr's placement met the 7.50 ns p
 so the transfer passes on one placement (6.80 ns on fd4230a) and fails on another. A placement
 constraint for those flip-flops, or a tighter constraint that nextpnr applies to the transfer,
 is not built; ``diag:crossings`` is a known miss again.
+
+Run of commit 380e4ad
+---------------------
+
+The CI run of commit 380e4ad (``.ci/run`` with an empty HOME in a clean worktree of that commit,
+25 passed, 0 failed, 25 minutes) placed, routed and packed the one-lane build on seed 1 in 20
+minutes (check diag:pack). Besides 62aea57 the commit registers the scheduler's keypoint-store
+read and makes its D-stage states one-hot. ``summary_380e4ad_seed1.txt``,
+``crossings_380e4ad_seed1.txt`` and ``placement_380e4ad_seed1.png`` are the check logs of
+diag:timing and diag:crossings and its placement.
+
+==============  ======================  ======================  ==========
+Figure          62aea57, seed 1         380e4ad, seed 1 (CI)    Target
+==============  ======================  ======================  ==========
+TRELLIS_COMB    47,314 (56.6 %)         47,319 (56.6 %)
+clk_core        107.67 MHz              115.13 MHz              110.00 MHz
+clk_sdr         141.52 MHz              135.45 MHz              133.33 MHz
+clk_ft          130.34 MHz              117.14 MHz              100.00 MHz
+clk_pix0..3     93.91 to 108.51 MHz     97.26 to 110.13 MHz     24.00 MHz
+clk_sdr to DQ   7.50 ns (over 7.20)     6.60 ns                 7.20 ns
+==============  ======================  ======================  ==========
+
+Every clock of the one-lane build meets its target on this run, and the clk_sdr to clk_sdr_rd
+transfers meet the I/O budget (worst 6.60 ns write side, 1.49 ns read side; shortest 1.26 and
+1.41 ns). The margins are small: 0.12 ns of slack on clk_sdr (a camera writer's stage register
+to a DQM pin-side register) and 0.40 ns on clk_core (a camera assignment crossing to its
+watchdog's deadline compare). The clocks moved by up to 13 MHz between 62aea57 and this commit
+on one seed each, so one seed does not bound the spread; the DQ write transfer in particular
+depends on where the placer puts the pin-side flip-flops, which nothing ties to their pads
+(7.50 ns on 62aea57). Only seed 1 was run.

@@ -66,8 +66,8 @@ runs are in `runs/`.
 | Orientation engine and O stripe out of context | 146.7 and 160.0 MHz on seeds 1 and 2; 8,477 logic cells placed, 31 EBR, 8 multipliers | 146 MHz | yes | b1a00e6, section O stripe and orientation engine |
 | Fit of the two-lane product | 80,129 of 83,640 logic cells (95.8 %), 204 of 208 EBR, 50 of 156 multipliers | fits the device | yes | 63969b2, `runs/fit` |
 | Product, placed, routed and packed | seed 2: clk_core 93.47 MHz, clk_sdr 104.36 MHz, clk_ft 99.65 MHz, pixel clocks 53.7 MHz or more; 91.6 % of the logic cells, 202 EBR, 54 multipliers; bitstream packed; seed 1 did not finish routing | every clock | **no** | 875b577, `runs/product_pnr` |
-| One-lane diagnostic build, placed and routed (CI) | seed 1: clk_core 107.67 MHz, clk_sdr 141.52 MHz, clk_ft 130.34 MHz, pixel clocks 93.9 MHz or more (104.55, 117.88 and 124.49 MHz on fd4230a); packed | every clock | **no** (clk_core) | 62aea57, `runs/diag_pnr` |
-| clk_sdr and clk_sdr_rd transfers, one-lane build | worst 1.45 ns (read) and 7.50 ns (write) on 62aea57; 6.80 ns (write) on fd4230a | 0.73 (read) or 0.50 (write) to 7.20 ns | **no** (write, placement-dependent) | 62aea57, `runs/diag_pnr` |
+| One-lane diagnostic build, placed and routed (CI) | seed 1: clk_core 115.13 MHz, clk_sdr 135.45 MHz, clk_ft 117.14 MHz, pixel clocks 97.3 MHz or more (107.67, 141.52 and 130.34 MHz on 62aea57; 90.20, 111.83 and 120.24 MHz on 70c55ad); packed | every clock | yes (one seed) | 380e4ad, `runs/diag_pnr` |
+| clk_sdr and clk_sdr_rd transfers, one-lane build | worst 1.49 ns (read) and 6.60 ns (write) on 380e4ad; 7.50 ns (write) on 62aea57 | 0.73 (read) or 0.50 (write) to 7.20 ns | yes on 380e4ad (placement-dependent) | 380e4ad, `runs/diag_pnr` |
 | Host link out of context | clk_core 155.2 and 161.5 MHz, clk_ft 168.8 and 159.3 MHz, seeds 1 and 2 | 146 MHz | yes | 62aea57, `bash tb/host_link/ooc.sh`, section Host link |
 | Cell scheduler out of context | 153.5 and 149.5 MHz, seeds 1 and 2 | 146 MHz | yes | 380e4ad, `python3 flow/ooc.py cell_scheduler --seeds 1 2`, section Lane scheduling |
 | Memory system out of context, SDRAM pads on their sites | clk_sdr 154.4 and 156.8 MHz, seeds 1 and 2 | 133.33 MHz, aim 177 MHz | 133.33 yes, aim no | c7b72f7, `make -C tb/memory_system ooc`, section Memory |
@@ -75,13 +75,9 @@ runs are in `runs/`.
 
 ## Known misses and open items
 
-The checks listed in `tests/known_misses.txt` fail on the design as it stands and are reported
-by `make test` as known misses:
-
-| Check | Reason |
-|---|---|
-| `diag:timing` | The one-lane diagnostic build misses 110 MHz on clk_core: 107.67 MHz on seed 1 of commit 62aea57, worst path into a camera watchdog's drop register; clk_sdr (141.52 MHz), clk_ft and the pixel clocks meet their targets (`runs/diag_pnr`). |
-| `diag:crossings` | The clk_sdr to clk_sdr_rd transfer from a pin-side register to its DQ output register depends on where the placer puts the register, which nothing ties to its pad: 6.80 ns on fd4230a, 7.50 ns on 62aea57, against the I/O budget's 7.20 ns (`runs/diag_pnr`). |
+`tests/known_misses.txt` lists no check: every check of `make test` passes on commit 380e4ad
+(CI run of that commit, 25 passed, 0 failed). The one-lane build's timing checks passed there
+with small margins and on one seed (below).
 
 Open items, not built or not done:
 
@@ -94,13 +90,20 @@ Open items, not built or not done:
   run in all, not four live a row, so four lines gain nothing from them.
 - Area: the hull components take the product to 95.8 % of the logic cells (80,129 of 83,640),
   which makes placement and routing harder; the product has not been routed at that size.
+- Timing of the one-lane build: every clock met on seed 1 of 380e4ad, with 0.12 ns of slack on
+  clk_sdr and 0.40 ns on clk_core; no other seed was run, and 62aea57 missed clk_core
+  (107.67 MHz). The DQ write transfer from each pin-side register to its I/O register depends on
+  where the placer puts the register, which nothing ties to its pad (6.60 ns on 380e4ad,
+  7.50 ns on 62aea57, limit 7.20 ns); no constraint holds it to that limit.
 - Timing: the routed product misses every clock at or above 100 MHz (clk_core 93.47 MHz,
   clk_sdr 104.36 MHz, clk_ft 99.65 MHz on seed 2, `runs/product_pnr`); its worst paths are
   long nets between units. The release criteria (every clock, hold included, on the committed
   seed and one of three others) are open.
-- The product's utilization is 91.6 % of the logic cells; routing it takes over two hours a seed
-  with router1, so CI keeps placing and routing the one-lane diagnostic build, and the product
-  is placed and routed by `make full` outside CI.
+- The product's routing takes over two hours a seed with router1 (91.5 % of the logic cells on
+  fd4230a; 95.8 % since 63969b2), so CI keeps placing and routing the one-lane diagnostic build,
+  and the product is placed and routed by `make full` outside CI. router2 (four threads) on the
+  product of 4b252c8 did not converge: after ten iterations it still had 35,000 to 48,000
+  overused wires, and it was stopped.
 - Release 2 (second descriptors) is not built; the orientation engine computes the second
   window, but the lane does not use it.
 - No I2C master is built; the sensor bus is left released.
