@@ -102,7 +102,7 @@ Open items, not built or not done:
 - The product's routing takes over two hours a seed with router1 (91.5 % of the logic cells on
   fd4230a; 95.8 % since 63969b2), so CI keeps placing and routing the one-lane diagnostic build,
   and the product is placed and routed by `make full` outside CI. router2 (four threads) on the
-  product of 4b252c8 did not converge: after ten iterations it still had 35,000 to 48,000
+  product of 4b252c8 did not converge: after ten iterations it still had 34,500 to 47,500
   overused wires, and it was stopped.
 - Release 2 (second descriptors) is not built; the orientation engine computes the second
   window, but the lane does not use it.
