@@ -57,8 +57,8 @@ runs are in `runs/`.
 | Window heights, bank mapping | orientation 42 rows, cell 39 rows at code 180; 9 distinct banks for every half size and position | fit the 44-row stripe | yes | 94e7c05, `runs/quality/enumerate_windows.txt` |
 | Latency at full size, real top | worst 12.72 ms (point cluster); corner 12.70, four lines 12.66, full-width tiling 12.12, sparse plus dense 12.07, band 10.08, spread 9.95, full 9.91, right edge 9.81 ms; every record matches the bit-exact model | 14 ms | yes | 380e4ad, `runs/top_full` |
 | Latency, schedule model of the chosen design (256 slots and lane-aware arbitration not built) | release 1 worst 11.69 ms, release 2 worst 12.80 ms with the own-flag rule | 14 ms | yes (calculation) | e80c069, `python3 -m model.latency --terms` |
-| Camera faults | stopped clock, short line and a frame that never ends each flagged within one frame; other cameras at full rate; rejoin on the next clean frame | one frame | yes | 875b577, `runs/top_full` (faults) |
-| Resets of each domain alone, in traffic, with an access right after | 7,398 checks, every record exact, FRAME_NA for frames stored before an SDRAM reset | | yes | 875b577, `python3 tb/top/run_top.py --scenario resets` |
+| Camera faults | stopped clock, short line and a frame that never ends each flagged within one frame; other cameras at full rate; rejoin on the next clean frame | one frame | yes | 380e4ad, `runs/top_full` (faults, 3,551 checks) |
+| Resets of each domain alone, in traffic, with an access right after | 7,392 checks, every record exact, FRAME_NA for frames stored before an SDRAM reset; both lanes reset with row fetches under way | | yes | 380e4ad, `python3 tb/top/run_top.py --scenario resets` |
 | Frame ring protocol | 4 Murphi configurations, no error (pipeline model with the ring manager's compare cycle: 2,177,764 states, 291 s); 43 model variants as expected | | yes | model files of 62aea57, `make model`, `make -C model/ring variants` |
 | Pin plan | 156 pins, 2,364 checks; 17 bad cases each caught | 156 of 205 | yes | ec000db, `python3 flow/check_pins.py` |
 | SDRAM I/O budget at 133.33 MHz | read setup 0.73 ns, hold 0.88 ns; write and command slack 1.05 ns or more | closes by calculation | yes (assumed figures marked) | `doc/io_budget.rst` |
