@@ -103,3 +103,41 @@ since nextpnr-ecp5 reports none.
 ``placement_seed2.png`` shows the placement: slices in blue by fill, block RAM in orange,
 multipliers in green and I/O in red, with dots marking the D datapaths (magenta), the O
 datapaths (yellow) and the memory system (cyan).
+
+Run of commit fd4230a
+---------------------
+
+The product of commit fd4230a (the D stage's own-flag rule, the registered DR-19 check, list
+reads through a register at each end, registered unit outputs of the host link and the memory
+system and a pin-side register for every SDRAM output) was synthesized with ``make synth`` and
+placed, routed and packed with ``make pack SEED=n`` on seeds 1 to 4 side by side, in a worktree
+whose files equal that commit, on a machine shared with simulations and helper runs. Placement
+took about 31 minutes. Seed 2 finished routing after 2 hours 37 minutes (router1, 334,462 arcs)
+and was packed into a bitstream. Seeds 3 and 4 were stopped after 1 hour 30 minutes of routing
+with 101,000 and 115,000 arcs left, and seed 1 was stopped with 33,410 arcs left after 2 hours
+44 minutes; they have no result. ``summary_fd4230a_seed2.txt`` is ``make timing
+SEED=2``, ``crossings_fd4230a_seed2.txt`` is ``flow/check_crossings.py`` on its report,
+``nextpnr_excerpt_fd4230a_seed2.txt`` holds the clock lines of the log and
+``placement_fd4230a_seed2.png`` is its placement, drawn as above.
+
+The routed design uses 76,511 logic cells (91.5 %), 57,429 flip-flops, 204 DP16KD and 50
+multipliers. Its clocks, with the 875b577 run:
+
+==============  ==============  ==============  ==============  ==========  ====
+Clock           Placed, MHz     Routed, MHz     875b577, MHz    Target MHz  Met
+==============  ==============  ==============  ==============  ==========  ====
+clk_core        71.09           96.99           93.47           110.00      no
+clk_sdr         73.68           112.79          104.36          133.33      no
+clk_ft          104.40          126.81          99.65           100.00      yes
+clk_pix0..3     77.51 to 112.4  91.32 to 115.1  53.69 to 89.65  24.00       yes
+==============  ==============  ==============  ==============  ==========  ====
+
+clk_ft and the pixel clocks now meet their targets; clk_core and clk_sdr still miss by 12 and
+15 %. On clk_sdr the worst path is the SDRAM-domain reset register fanning out to the PHY's
+pin-side registers (8.87 ns, 8.00 ns of it routing), which the local reset copies of commit
+c7b72f7 remove. On clk_core it runs from the dispatcher's registered offer to lane 0's O-stage
+start logic (10.31 ns, 8.30 ns routing): a long net between units into logic, where the lane
+takes the job. The clk_sdr to clk_sdr_rd transfer from a pin-side register to a DQ output
+register took 7.33 ns against the I/O budget's 7.20 ns (read side 1.56 ns); the pin-side
+registers are not tied to their pads. Later commits (hull components, 63969b2) take the product
+to 95.8 % of the logic cells; the product has not been routed at that size.

@@ -65,13 +65,13 @@ runs are in `runs/`.
 | D stripe and pipes out of context | 150.7 and 150.7 MHz on seeds 1 and 2; 15,005 logic cells placed, 29 EBR, 14 multipliers | 146 MHz | yes | 875b577, section D stripe and sample pipes |
 | Orientation engine and O stripe out of context | 146.7 and 160.0 MHz on seeds 1 and 2; 8,477 logic cells placed, 31 EBR, 8 multipliers | 146 MHz | yes | b1a00e6, section O stripe and orientation engine |
 | Fit of the two-lane product | 80,129 of 83,640 logic cells (95.8 %), 204 of 208 EBR, 50 of 156 multipliers | fits the device | yes | 63969b2, `runs/fit` |
-| Product, placed, routed and packed | seed 2: clk_core 93.47 MHz, clk_sdr 104.36 MHz, clk_ft 99.65 MHz, pixel clocks 53.7 MHz or more; 91.6 % of the logic cells, 202 EBR, 54 multipliers; bitstream packed; seed 1 did not finish routing | every clock | **no** | 875b577, `runs/product_pnr` |
+| Product, placed, routed and packed | seed 2: clk_core 96.99 MHz, clk_sdr 112.79 MHz, clk_ft 126.81 MHz, pixel clocks 91.3 MHz or more; 91.5 % of the logic cells, 204 EBR, 50 multipliers; bitstream packed; seeds 1, 3 and 4 stopped unrouted (93.47, 104.36 and 99.65 MHz on seed 2 of 875b577) | every clock | **no** (clk_core, clk_sdr) | fd4230a, `runs/product_pnr` |
 | One-lane diagnostic build, placed and routed (CI) | seed 1: clk_core 115.13 MHz, clk_sdr 135.45 MHz, clk_ft 117.14 MHz, pixel clocks 97.3 MHz or more (107.67, 141.52 and 130.34 MHz on 62aea57; 90.20, 111.83 and 120.24 MHz on 70c55ad); packed | every clock | yes (one seed) | 380e4ad, `runs/diag_pnr` |
 | clk_sdr and clk_sdr_rd transfers, one-lane build | worst 1.49 ns (read) and 6.60 ns (write) on 380e4ad; 7.50 ns (write) on 62aea57 | 0.73 (read) or 0.50 (write) to 7.20 ns | yes on 380e4ad (placement-dependent) | 380e4ad, `runs/diag_pnr` |
 | Host link out of context | clk_core 155.2 and 161.5 MHz, clk_ft 168.8 and 159.3 MHz, seeds 1 and 2 | 146 MHz | yes | 62aea57, `bash tb/host_link/ooc.sh`, section Host link |
 | Cell scheduler out of context | 153.5 and 149.5 MHz, seeds 1 and 2 | 146 MHz | yes | 380e4ad, `python3 flow/ooc.py cell_scheduler --seeds 1 2`, section Lane scheduling |
 | Memory system out of context, SDRAM pads on their sites | clk_sdr 154.4 and 156.8 MHz, seeds 1 and 2 | 133.33 MHz, aim 177 MHz | 133.33 yes, aim no | c7b72f7, `make -C tb/memory_system ooc`, section Memory |
-| clk_sdr and clk_sdr_rd transfers, routed product | worst 1.66 ns (read) and 6.82 ns (write), shortest 1.51 and 3.39 ns | 0.73 (read) or 0.50 (write) to 7.20 ns | yes | 875b577, `runs/product_pnr` |
+| clk_sdr and clk_sdr_rd transfers, routed product | worst 1.56 ns (read) and 7.33 ns (write) on fd4230a; 6.82 ns (write) on 875b577 | 0.73 (read) or 0.50 (write) to 7.20 ns | **no** (write) | fd4230a, `runs/product_pnr` |
 
 ## Known misses and open items
 
@@ -95,10 +95,12 @@ Open items, not built or not done:
   (107.67 MHz). The DQ write transfer from each pin-side register to its I/O register depends on
   where the placer puts the register, which nothing ties to its pad (6.60 ns on 380e4ad,
   7.50 ns on 62aea57, limit 7.20 ns); no constraint holds it to that limit.
-- Timing: the routed product misses every clock at or above 100 MHz (clk_core 93.47 MHz,
-  clk_sdr 104.36 MHz, clk_ft 99.65 MHz on seed 2, `runs/product_pnr`); its worst paths are
-  long nets between units. The release criteria (every clock, hold included, on the committed
-  seed and one of three others) are open.
+- Timing: the routed product misses clk_core and clk_sdr (96.99 and 112.79 MHz on seed 2 of
+  fd4230a, `runs/product_pnr`), and its DQ write transfer takes 7.33 ns against 7.20 ns; its
+  worst paths are a long net from the dispatcher into lane 0's job logic and the SDRAM-domain
+  reset fan-out, which commit c7b72f7 cuts. The product has not been routed since the hull
+  components (95.8 % of the logic cells). The release criteria (every clock, hold included, on
+  the committed seed and one of three others) are open.
 - The product's routing takes over two hours a seed with router1 (91.5 % of the logic cells on
   fd4230a; 95.8 % since 63969b2), so CI keeps placing and routing the one-lane diagnostic build,
   and the product is placed and routed by `make full` outside CI. router2 (four threads) on the
