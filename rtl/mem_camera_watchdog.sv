@@ -3,8 +3,9 @@
 // ------------------------------------------------------------------------------------------------
 
 // Open assignments stay in the place where they were accepted; an age matrix gives their order,
-// so an entry is never moved. Only the oldest entry's deadline is ever read, so the deadlines
-// sit in a small distributed RAM.
+// so an entry is never moved. Only the oldest entry's deadline and frame number and the closed
+// entry's frame number and slot are read, each at one place, so they sit in small distributed
+// RAMs written at acceptance (frame_q and slot_q keep the copies that are compared or sent).
 module mem_camera_watchdog
   import surf_pkg::*;
   import mem_pkg::*;
@@ -73,6 +74,8 @@ module mem_camera_watchdog
   entry_mask_t                store_q;
   fault_e [ENTRIES-1:0]       fault_q;
   logic   [31:0]              deadline_ram [ENTRIES];
+  frame_t                     oldest_frame_ram [ENTRIES];
+  logic   [$bits(slot_t)+$bits(frame_t)-1:0] emit_ram [ENTRIES];   // {slot, frame}
 
   // older_q[i][j], i < j: entry i was accepted before entry j
   logic [ENTRIES-1:0][ENTRIES-1:0] older_q;
@@ -115,6 +118,7 @@ module mem_camera_watchdog
   entry_mask_t          report_hit;
   logic                 emit;
   logic [INDEX_BITS-1:0] oldest_index;
+  logic [INDEX_BITS-1:0] emit_index;
   logic [INDEX_BITS-1:0] insert_index;
   logic [31:0]          oldest_deadline;
   fault_e               timeout_fault;
@@ -175,9 +179,12 @@ module mem_camera_watchdog
       end
     end
 
+    // the picks are one-hot or zero, since the age matrix orders the entries totally
     oldest_index = '0;
+    emit_index   = '0;
     for (int i = 0; i < int'(ENTRIES); i++) begin
-      if (oldest[i]) oldest_index = INDEX_BITS'(i);
+      if (oldest[i]) oldest_index = oldest_index | INDEX_BITS'(i);
+      if (emit_pick[i]) emit_index = emit_index | INDEX_BITS'(i);
     end
   end
 
@@ -188,7 +195,11 @@ module mem_camera_watchdog
   assign timed_out       = timeout_q && |(oldest & ~closing_q);
 
   always_ff @(posedge clk_core_i) begin
-    if (accept) deadline_ram[insert_index] <= deadline_i;
+    if (accept) begin
+      deadline_ram[insert_index]     <= deadline_i;
+      oldest_frame_ram[insert_index] <= assign_frame_i;
+      emit_ram[insert_index]         <= {assign_slot_i, assign_frame_i};
+    end
   end
 
   // ----------------------------------------------------------------------------------------------
@@ -214,21 +225,19 @@ module mem_camera_watchdog
     else                                     timeout_fault = FAULT_NO_FRAME;
   end
 
-  // Fields of the picked entries
+  // Fields of the picked entries; the RAM reads are used only when their pick is not zero, and
+  // a picked entry is valid, so it was written at its acceptance
   always_comb begin
-    oldest_frame   = '0;
-    emit_frame     = '0;
-    emit_slot      = '0;
+    oldest_frame   = oldest_frame_ram[oldest_index];
+    emit_frame     = emit_ram[emit_index][$bits(frame_t)-1:0];
+    emit_slot      = emit_ram[emit_index][$bits(slot_t)+$bits(frame_t)-1:$bits(frame_t)];
     emit_committed = 1'b0;
     emit_clean     = 1'b0;
     emit_fault     = FAULT_NONE;
     send_valid_o   = 1'b0;
     send_o         = '0;
     for (int i = 0; i < int'(ENTRIES); i++) begin
-      if (oldest[i]) oldest_frame = oldest_frame | frame_q[i];
       if (emit_pick[i]) begin
-        emit_frame     = emit_frame | frame_q[i];
-        emit_slot      = emit_slot | slot_q[i];
         emit_committed = emit_committed | committed_q[i];
         emit_clean     = emit_clean | clean_q[i];
         emit_fault     = fault_e'(emit_fault | fault_q[i]);

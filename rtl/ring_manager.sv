@@ -74,11 +74,12 @@ module ring_manager
 
   localparam int unsigned REPLAY_READERS = 2;
 
+  // The high bit of the state is the failed flag of the slot (FREE or INVALID)
   typedef enum logic [1:0] {
-    SLOT_FREE,
-    SLOT_WRITING,
-    SLOT_COMMITTED,
-    SLOT_INVALID
+    SLOT_WRITING   = 2'b00,
+    SLOT_COMMITTED = 2'b01,
+    SLOT_FREE      = 2'b10,
+    SLOT_INVALID   = 2'b11
   } slot_state_e;
 
   typedef enum logic [2:0] {
@@ -396,25 +397,23 @@ module ring_manager
   // Apply, together with the frame ends and the SDRAM ready level
   // ----------------------------------------------------------------------------------------------
   slots_t      end_hit [CAMERAS];
+  slot_t       pick_slot [CAMERAS];
   logic        pop_valid;
   int unsigned reader_free;
 
-  // Frame ends are registered on entry, so that the comparison with the table starts from
-  // registers; a frame end acts on the table one cycle after the watchdog gives it
+  // Frame ends are registered on entry, together with the comparison of their frame number with
+  // the slot's (below); a frame end acts on the table one cycle after the watchdog gives it
   logic   [CAMERAS-1:0] end_valid_q;
-  frame_t [CAMERAS-1:0] end_frame_q;
   slot_t  [CAMERAS-1:0] end_slot_q;
   logic   [CAMERAS-1:0] end_committed_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
       end_valid_q     <= '0;
-      end_frame_q     <= '0;
       end_slot_q      <= '0;
       end_committed_q <= '0;
     end else begin
       end_valid_q     <= end_valid_i;
-      end_frame_q     <= end_frame_i;
       end_slot_q      <= end_slot_i;
       end_committed_q <= end_committed_i;
     end
@@ -430,11 +429,37 @@ module ring_manager
 
   assign pop_valid = apply_pop_q && reader_valid_q[0];
 
+  // Frame number of a frame end's slot. Each camera keeps a copy of its slots' frame numbers in
+  // distributed RAM, written with frame_q at a store and read at the slot of the arriving frame
+  // end; a store in the same cycle is passed around the RAM. The comparison is registered with
+  // the end, so end_frame_eq_q equals (frame_q[c][end_slot_q[c]] == the end's frame number).
+  // The copy is not cleared by the reset, but it differs from frame_q only in a FREE slot (not
+  // stored since the reset), and a frame end acts only on a WRITING slot. A store picks exactly
+  // one slot, so the encoded pick_slot addresses the slot that frame_q writes.
+  logic [CAMERAS-1:0] end_frame_eq_q;
+
+  for (genvar c = 0; c < int'(CAMERAS); c++) begin : g_frame_copy
+    (* ram_style = "distributed" *) frame_t frame_copy_q [2**$bits(slot_t)];
+    frame_t end_slot_frame;
+
+    always_ff @(posedge clk_core_i) begin
+      if (apply_store_q[c]) frame_copy_q[pick_slot[c]] <= apply_frame_q;
+    end
+
+    assign end_slot_frame = (apply_store_q[c] && pick_slot[c] == end_slot_i[c])
+                            ? apply_frame_q : frame_copy_q[end_slot_i[c]];
+
+    always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+      if (!rst_core_n_i) end_frame_eq_q[c] <= 1'b0;
+      else               end_frame_eq_q[c] <= (end_slot_frame == end_frame_i[c]);
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < int'(CAMERAS); c++) begin
       for (int s = 0; s < int'(RING_SLOTS); s++) begin
         end_hit[c][s] = end_valid_q[c] && end_slot_q[c] == slot_t'(s)
-                        && state_q[c][s] == SLOT_WRITING && frame_q[c][s] == end_frame_q[c];
+                        && state_q[c][s] == SLOT_WRITING && end_frame_eq_q[c];
       end
     end
   end
@@ -612,8 +637,6 @@ module ring_manager
   // ----------------------------------------------------------------------------------------------
   // Assignments and drop events at the apply cycle, answers at the decide cycle
   // ----------------------------------------------------------------------------------------------
-  slot_t pick_slot [CAMERAS];
-
   always_comb begin
     for (int c = 0; c < int'(CAMERAS); c++) begin
       pick_slot[c] = '0;
@@ -670,11 +693,12 @@ module ring_manager
   // Slot flags, registered. A slot is shown ready only if it is COMMITTED in this cycle and in
   // the next, so that the dispatcher can register its offer on it. A slot leaves COMMITTED only
   // at the apply of a trigger (age-out, reuse by the writer) or on the registered ready level,
-  // and both are decided in the cycle before the change.
+  // and both are decided in the cycle before the change. The failed flag (FREE or INVALID) is
+  // the high bit of the registered state.
   // ----------------------------------------------------------------------------------------------
   slots_t                             leave_next [CAMERAS];
   logic [CAMERAS-1:0][RING_SLOTS-1:0] slot_ready_q;
-  logic [CAMERAS-1:0][RING_SLOTS-1:0] slot_failed_q;
+  logic [CAMERAS-1:0][RING_SLOTS-1:0] slot_failed;
 
   always_comb begin
     for (int c = 0; c < int'(CAMERAS); c++) begin
@@ -687,14 +711,20 @@ module ring_manager
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
-      slot_ready_q  <= '0;
-      slot_failed_q <= '1;
+      slot_ready_q <= '0;
     end else begin
       for (int c = 0; c < int'(CAMERAS); c++) begin
         for (int s = 0; s < int'(RING_SLOTS); s++) begin
-          slot_ready_q[c][s]  <= (state_d[c][s] == SLOT_COMMITTED) && !leave_next[c][s];
-          slot_failed_q[c][s] <= (state_d[c][s] == SLOT_INVALID || state_d[c][s] == SLOT_FREE);
+          slot_ready_q[c][s] <= (state_d[c][s] == SLOT_COMMITTED) && !leave_next[c][s];
         end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < int'(CAMERAS); c++) begin
+      for (int s = 0; s < int'(RING_SLOTS); s++) begin
+        slot_failed[c][s] = (state_q[c][s] == SLOT_INVALID || state_q[c][s] == SLOT_FREE);
       end
     end
   end
@@ -703,7 +733,7 @@ module ring_manager
   // Outputs
   // ----------------------------------------------------------------------------------------------
   assign slot_ready_o             = slot_ready_q;
-  assign slot_failed_o            = slot_failed_q;
+  assign slot_failed_o            = slot_failed;
 
   assign assign_valid_o           = assign_valid_q;
   assign assign_frame_o           = assign_frame_q;

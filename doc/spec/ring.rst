@@ -13,7 +13,10 @@ Slot table
 ----------
 
 Each slot holds the fields below. The table lives in registers, so every field of every slot
-can be read and written in one clk_core cycle.
+can be read and written in one clk_core cycle. Each camera also keeps a copy of its six frame
+numbers in distributed RAM, written with the table and read only for frame ends (subsection
+Pipeline). The state is encoded WRITING 00, COMMITTED 01, FREE 10 and INVALID 11, so that its
+high bit is the slot's failed flag.
 
 ==============  =======  ==========================================================================
 Field           Bits     Content
@@ -168,7 +171,7 @@ Port                                               Dir  Meaning
                                                         (accepted, slot, status)
 ``slot_ready_o[4][6]``                             out  slot COMMITTED in this cycle and the next,
                                                         registered
-``slot_failed_o[4][6]``                            out  slot INVALID or FREE, registered
+``slot_failed_o[4][6]``                            out  slot INVALID or FREE, a state bit
 ``d_done_valid_i[2]``, ``d_done_job_i[2]``         in   D pass done of each lane with its job
 ``job_release_*``                                  in   release of an aborted job by the dispatcher
 ``replay_query_*``, ``replay_answer_*``            out  replay query (camera, frame) and its answer
@@ -209,9 +212,13 @@ an INVALID slot, and the dispatcher answers it with FRAME_NA.
 With one event every two cycles, three after a trigger, the ring manager takes about 55 million
 events a second against a few thousand needed. The SDRAM ready level is registered on entry, so
 the ring manager acts on it one cycle after the memory system gives it. Frame ends are
-registered on entry too, so that their frame comparison starts from registers, and act one
-cycle after the watchdog gives them; the models let a frame end arrive in any cycle, which the
-registered end still does.
+registered on entry too, and act one cycle after the watchdog gives them; the models let a
+frame end arrive in any cycle, which the registered end still does. The frame number of a frame
+end is compared as it enters, with the number its slot will hold in the next cycle: the
+camera's RAM copy read at the end's slot, or the number being written there by a store in the
+same cycle. The comparison is registered with the end, so the end acts exactly as a comparison
+with the table in its acting cycle would. The RAM copy is not cleared by the core reset; it
+differs from the table only in a FREE slot, which no frame end changes.
 
 Slot flags
 ----------
@@ -232,7 +239,8 @@ SDRAM not ready             ``sdram_ready_i``, which the table sees one register
 The ready flag of a slot is set when the slot is COMMITTED in the next state of the table and
 none of the three is decided for it. A frame end changes only a WRITING slot, so it cannot end a COMMITTED one,
 and a slot that becomes COMMITTED is shown ready one cycle after the table shows it.
-``slot_failed_o`` shows the state of its own cycle, INVALID or FREE.
+``slot_failed_o`` shows the state of its own cycle, INVALID or FREE: it is the high bit of
+the registered state, so it needs no register of its own.
 
 Model checking
 --------------
@@ -403,8 +411,8 @@ in the table above and the tests below for the other rules. Every test starts fr
 reset and writes out its expected results. A monitor checks the slot flags in every cycle of
 the run: a slot shown ready is COMMITTED in that cycle and the next, and every slot that
 leaves COMMITTED had its ready flag low in the cycle before (31 such changes in the run, from
-age-outs, reuse by the writer and SDRAM resets). ``make -C tb/ring_manager sim`` runs 18 tests
-and the monitor with 182 checks and printed '182 passed, 0 failed' on this revision.
+age-outs, reuse by the writer and SDRAM resets). ``make -C tb/ring_manager sim`` runs 19 tests
+and the monitor with 186 checks and printed '186 passed, 0 failed' on this revision.
 
 ==========================  ==================================================================
 Test                        Checks
@@ -413,6 +421,8 @@ list_statuses               OK, DUPLICATE and FRAME_NA for committed, written, a
                             frames and another camera's frame
 replay_order                two replay readers, a third refused, ends in acceptance order
 stale_frame_end             a second end and an end naming another frame are ignored
+end_at_store                an end in the apply cycle of the store that gives its slot its
+                            frame commits the slot (the store passed around the RAM copy)
 assignment_waits            a trigger while the last assignment waits drops its frame
 cameras                     a disabled camera gets no slot and no drop, cameras are separate
 frame_number_wrap           after 65,536 triggers the old holder of a number is invalid
@@ -429,16 +439,23 @@ testbench fails on all eight copies. Two more copies take the look-ahead out of 
 wholly or for the ready level only, and the monitor fails on both. The copy without the stall in
 a trigger's decide cycle fails query_behind_trigger, and a copy that loads an event while
 another is in its compare cycle fails assignment_waits and query_behind_trigger: '11 passed, 0
-failed' (a mutant passes when the testbench fails on it).
+failed' (a mutant passes when the testbench fails on it). Two copies break the RAM copy of
+the frame numbers, one not writing it and one without the pass-around of a store in the end's
+cycle; the first fails 43 checks and the second fails end_at_store, which was added for it (the
+testbench without end_at_store passed that copy). All 13 copies fail the testbench on this
+revision: '13 passed, 0 failed'.
 
 ``make -C tb/ring_manager lint slang`` runs Verilator with -Wall and yosys read_slang without a
 warning. The unused constants of the shared package are waived in ``lint.vlt``. The unit is
-synthesized alone by yosys (``synth_ecp5 -nowidelut``) into 2,095 LUT4, 1,276 flip-flops and 20
-carry cells, with no EBR and no multiplier. Placed and routed out of context at 146 MHz (``make
--C tb/ring_manager ooc SEED=n``), it reaches 165.7 and 171.7 MHz on seeds 1 and 2 (seed 3 was
-not run on this revision); the worst paths run from the registered event through the decide
-cycle's slot views into the decision registers. Before the compare cycle and the registered
-frame ends it took 2,194 LUT4 and 1,169 flip-flops and reached 147.3 and 156.2 MHz on seeds 1
+synthesized alone by yosys (``synth_ecp5 -nowidelut``) into 1,538 LUT4, 1,192 flip-flops, 20
+carry cells and 16 TRELLIS_DPR16X4 (the frame-number copies), with no EBR and no multiplier.
+Placed and routed out of context at 146 MHz (``make -C tb/ring_manager ooc SEED=n``), it
+reaches 187.8 and 181.5 MHz on seeds 1 and 2 (seed 3 was not run on this revision); the worst
+paths run from the registered event (seed 1) or the table (seed 2) through the slot views into
+the decision registers (seed 1) or the ready flags (seed 2). Before the frame-number copies
+and the state encoding with the failed bit it took 2,095 LUT4, 1,276 flip-flops and 20 carry
+cells and reached 165.7 and 171.7 MHz. Before the compare cycle and the registered frame ends
+it took 2,194 LUT4 and 1,169 flip-flops and reached 147.3 and 156.2 MHz on seeds 1
 and 2, and before the slot flags were registered 2,103 LUT4 and 1,120 flip-flops at 163.3, 158.8
 and 160.6 MHz on seeds 1 to 3. A first structure that read and wrote the table in one cycle
 reached 82 to 97 MHz, which is why an event is split into decide and apply cycles.

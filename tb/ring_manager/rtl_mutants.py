@@ -39,12 +39,16 @@ MUTANTS: dict[str, tuple[str, str]] = {
     "no_age_out": (
         "        if (apply_aged_q[c][s]) state_d[c][s] = SLOT_INVALID;", ""),
     "end_ignores_frame": (
-        "                        && state_q[c][s] == SLOT_WRITING"
-        " && frame_q[c][s] == end_frame_q[c];",
+        "                        && state_q[c][s] == SLOT_WRITING && end_frame_eq_q[c];",
         "                        && state_q[c][s] == SLOT_WRITING;"),
+    "end_frame_copy_not_written": (
+        "      if (apply_store_q[c]) frame_copy_q[pick_slot[c]] <= apply_frame_q;", ""),
+    "end_frame_copy_no_bypass": (
+        "    assign end_slot_frame = (apply_store_q[c] && pick_slot[c] == end_slot_i[c])",
+        "    assign end_slot_frame = 1'b0"),
     "ready_flag_not_ahead": (
-        "          slot_ready_q[c][s]  <= (state_d[c][s] == SLOT_COMMITTED) && !leave_next[c][s];",
-        "          slot_ready_q[c][s]  <= (state_d[c][s] == SLOT_COMMITTED);"),
+        "          slot_ready_q[c][s] <= (state_d[c][s] == SLOT_COMMITTED) && !leave_next[c][s];",
+        "          slot_ready_q[c][s] <= (state_d[c][s] == SLOT_COMMITTED);"),
     "ready_flag_ignores_ready_level": (
         "                           || (store_now[c] && pick[c][s]) || !sdram_ready_i;",
         "                           || (store_now[c] && pick[c][s]);"),

@@ -158,7 +158,7 @@ module tb_ring_manager;
   always @(negedge clk) begin
     for (int c = 0; c < int'(CAMERAS); c++) begin
       for (int s = 0; s < int'(RING_SLOTS); s++) begin
-        committed_now[c][s] = (u_dut.state_q[c][s] == 2'd2);
+        committed_now[c][s] = (u_dut.state_q[c][s] == 2'b01);   // SLOT_COMMITTED
         if (rst_n) begin
           if (slot_ready[c][s] && !committed_now[c][s]) begin
             check(1'b0, $sformatf("camera %0d slot %0d ready but not committed", c, s));
@@ -577,6 +577,33 @@ module tb_ring_manager;
     finish(1'b1);
   endtask
 
+  // A frame end that arrives in the apply cycle of the store that gives its slot its frame acts
+  // on the slot, which is WRITING with that frame when the end acts. The end's frame number is
+  // compared as it enters, with the store passed around the frame-number copy; a frame number
+  // not used before in the run keeps a stale copy from matching.
+  task automatic test_end_at_store();
+    start("end_at_store", 4'b0001);
+    next_frame    = 16'h5A5A;
+    trigger_valid = 1'b1;
+    trigger_frame = next_frame;
+    cycles(1);
+    trigger_valid = 1'b0;
+    cycles(3);
+    check(u_dut.apply_store_q[0], "frame end driven in the apply cycle of the store");
+    end_valid[0]     = 1'b1;
+    end_frame[0]     = next_frame;
+    end_slot[0]      = 3'd0;
+    end_committed[0] = 1'b1;
+    cycles(1);
+    end_valid[0] = 1'b0;
+    cycles(3);
+    check(taken_store[0] && taken_slot[0] == 3'd0 && taken_frame[0] == next_frame,
+          "store in slot 0");
+    check(slot_ready[0][0], "end in the store's apply cycle commits");
+    next_frame = next_frame + 16'd1;
+    finish(1'b1);
+  endtask
+
   // A trigger while the last assignment still waits drops the new frame
   task automatic test_assignment_waits();
     start("assignment_waits", 4'b0001);
@@ -715,6 +742,7 @@ module tb_ring_manager;
     test_list_statuses();
     test_replay_order();
     test_stale_frame_end();
+    test_end_at_store();
     test_assignment_waits();
     test_cameras();
     test_frame_number_wrap();
