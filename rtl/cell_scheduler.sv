@@ -81,9 +81,9 @@ module cell_scheduler
   logic [1:0]      context_loaded_q;
   logic [1:0]      context_oriented_q;
   lane_job_t [1:0] context_job_q;
-  kp_index_t [1:0] context_valid_q;
-  row_t [1:0]      context_row_last_q;
-  build_component_t [1:0][BUILD_COMPONENTS-1:0] context_components_q;
+  kp_index_t       loaded_valid_q;
+  row_t            loaded_row_last_q;
+  build_component_t [BUILD_COMPONENTS-1:0] loaded_components_q;
   build_component_t [BUILD_COMPONENTS-1:0]      o_d_components;
   row_t            o_d_row_last;
   logic            o_next_q;
@@ -99,6 +99,29 @@ module cell_scheduler
   logic            o_start;
   logic            d_start;
   logic            d_start_q;
+
+  // The D lists' row, keypoint count and build components of a loaded job are held in one set
+  // of registers, written at its load: at most one context is loaded and not yet started in
+  // the D stage. A job starts its O stage only when its context is free, after the D stage of
+  // that context's previous job is done; the loaded job, if any, starts its D stage in the
+  // cycle after that done, or two cycles after its own load when it is loaded later, and in
+  // that case the next job starts its O stage no earlier than the cycle after the load and
+  // ends its own load at least two cycles after its start. So the registers are written again
+  // only after the D stage has taken them. Simulation checks it on every load.
+`ifndef SYNTHESIS
+  logic loaded_pending_q;
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      loaded_pending_q <= 1'b0;
+    end else begin
+      if (o_load_done && loaded_pending_q && !d_start) begin
+        $error("cell_scheduler: a load overwrote the loaded registers before the D stage took them");
+      end
+      if (o_load_done) loaded_pending_q <= 1'b1;
+      else if (d_start) loaded_pending_q <= 1'b0;
+    end
+  end
+`endif
 
   // The D stage's start, registered: it stays idle in the cycle of the start, and the start is
   // not repeated in that cycle, whose loaded flag is cleared only at its end
@@ -118,9 +141,9 @@ module cell_scheduler
       context_loaded_q   <= '0;
       context_oriented_q <= '0;
       context_job_q      <= '0;
-      context_valid_q    <= '0;
-      context_row_last_q   <= '0;
-      context_components_q <= '0;
+      loaded_valid_q      <= '0;
+      loaded_row_last_q   <= '0;
+      loaded_components_q <= '0;
       o_next_q           <= 1'b0;
       o_context_q        <= 1'b0;
       d_next_q           <= 1'b0;
@@ -131,17 +154,22 @@ module cell_scheduler
     end else begin
       o_done_valid_o <= 1'b0;
       d_done_valid_o <= 1'b0;
-      if (o_start) begin
-        context_busy_q[o_next_q]     <= 1'b1;
-        context_job_q[o_next_q]      <= job_i;
-        o_context_q                  <= o_next_q;
-        o_next_q                     <= !o_next_q;
+      // Each context's registers have their own enable, so no select lies before them
+      for (int c = 0; c < 2; c++) begin
+        if (o_start && o_next_q == 1'(c)) begin
+          context_busy_q[c] <= 1'b1;
+          context_job_q[c]  <= job_i;
+        end
+        if (o_load_done && o_context_q == 1'(c)) context_loaded_q[c] <= 1'b1;
       end
       if (o_load_done) begin
-        context_loaded_q[o_context_q] <= 1'b1;
-        context_valid_q[o_context_q]  <= o_valid_count;
-        context_row_last_q[o_context_q]   <= o_d_row_last;
-        context_components_q[o_context_q] <= o_d_components;
+        loaded_valid_q      <= o_valid_count;
+        loaded_row_last_q   <= o_d_row_last;
+        loaded_components_q <= o_d_components;
+      end
+      if (o_start) begin
+        o_context_q <= o_next_q;
+        o_next_q    <= !o_next_q;
       end
       if (o_done) begin
         context_oriented_q[o_context_q] <= 1'b1;
@@ -322,10 +350,10 @@ module cell_scheduler
     .start_i              (d_start),
     .context_i            (d_next_q),
     .job_i                (context_job_q[d_next_q]),
-    .valid_count_i        (context_valid_q[d_next_q]),
+    .valid_count_i        (loaded_valid_q),
     .orient_open_i        (orient_open),
-    .row_last_i           (context_row_last_q[d_next_q]),
-    .components_i         (context_components_q[d_next_q]),
+    .row_last_i           (loaded_row_last_q),
+    .components_i         (loaded_components_q),
     .idle_o               (d_idle),
     .done_o               (d_done),
     .list_request_o       (d_list_request),

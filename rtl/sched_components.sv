@@ -68,10 +68,12 @@ module sched_components
   distance_t        [3:0]        stage1_difference_q;
   logic             [3:0]        stage1_apart_q;      // difference k above 0
 
-  // Stage 2: the entry's distance, when it is in use and apart from the pending rectangle
+  // Stage 2: the entry's distance, when it is in use and apart from the pending rectangle, as
+  // the larger word and row differences, whose larger one stage 3 takes
   logic                          stage2_valid_q;
   logic             [1:0]        stage2_index_q;
-  distance_t                     stage2_distance_q;
+  distance_t                     stage2_low_q;
+  distance_t                     stage2_high_q;
 
   build_component_t              issued;
   logic                          stage1_overlap;
@@ -80,7 +82,17 @@ module sched_components
   distance_t                     distance;
   build_component_t              merge_entry;
   build_component_t              grown;
+  logic                          best_take;
 
+  // The distance is below the nearest so far when both of its parts are, so the comparisons
+  // run side by side with the choice of the larger part
+  assign distance  = stage2_low_q > stage2_high_q ? stage2_low_q : stage2_high_q;
+  assign best_take = stage2_valid_q
+                     && (!best_valid_q || (stage2_low_q < best_q && stage2_high_q < best_q));
+
+  // The scan index reads the entry issued while scanning and, loaded in the drain state with
+  // the nearest entry so far, the nearest entry in the place state, so one entry select serves
+  // both
   assign issued = set_q[set_index_q][scan_q];
 
   always_comb begin
@@ -90,7 +102,6 @@ module sched_components
                                                                      : stage1_difference_q[1];
     distance_high = stage1_difference_q[2] > stage1_difference_q[3] ? stage1_difference_q[2]
                                                                      : stage1_difference_q[3];
-    distance      = distance_low > distance_high ? distance_low : distance_high;
 
     // Union of the pending rectangle and the entry in stage 1, which holds the nearest entry
     // in the merge state
@@ -116,7 +127,6 @@ module sched_components
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
       state_q             <= STATE_IDLE;
-      set_q               <= '0;
       set_index_q         <= 1'b0;
       pending_q           <= '0;
       scan_q              <= '0;
@@ -135,14 +145,16 @@ module sched_components
       stage1_apart_q      <= '0;
       stage2_valid_q      <= 1'b0;
       stage2_index_q      <= '0;
-      stage2_distance_q   <= '0;
+      stage2_low_q        <= '0;
+      stage2_high_q       <= '0;
     end else begin
       // Stage 1: issue an entry while scanning
       stage1_valid_q      <= state_q == STATE_SCAN;
       stage1_index_q      <= scan_q;
-      // The nearest entry is final in the place state and taken for the merge state, so no
-      // entry select lies before the merge's comparators. No stage-1 entry is valid there.
-      stage1_entry_q      <= state_q == STATE_PLACE ? set_q[set_index_q][best_index_q] : issued;
+      // In the place state the entry issued is the nearest one, final there and taken for the
+      // merge state, so no entry select lies before the merge's comparators. No stage-1 entry
+      // is valid there.
+      stage1_entry_q      <= issued;
       stage1_difference_q[0] <= distance_t'({3'b000, issued.word_first})
                                 - distance_t'({3'b000, pending_q.word_last});
       stage1_difference_q[1] <= distance_t'({3'b000, pending_q.word_first})
@@ -160,12 +172,12 @@ module sched_components
       // Stage 2: merge an overlapping entry, note a free one, or pass the distance on
       stage2_valid_q    <= 1'b0;
       stage2_index_q    <= stage1_index_q;
-      stage2_distance_q <= distance;
+      stage2_low_q      <= distance_low;
+      stage2_high_q     <= distance_high;
       if (stage1_valid_q) begin
         if (stage1_overlap) begin
-          pending_q                               <= grown;
-          set_q[set_index_q][stage1_index_q].valid <= 1'b0;
-          merged_q                                <= 1'b1;
+          pending_q <= grown;
+          merged_q  <= 1'b1;
         end else if (stage1_entry_q.valid) begin
           stage2_valid_q <= 1'b1;
           kept_q         <= 1'b1;
@@ -179,9 +191,9 @@ module sched_components
       end
 
       // Stage 3: the nearest entry so far
-      if (stage2_valid_q && (!best_valid_q || stage2_distance_q < best_q)) begin
+      if (best_take) begin
         best_valid_q <= 1'b1;
-        best_q       <= stage2_distance_q;
+        best_q       <= distance;
         best_index_q <= stage2_index_q;
       end
 
@@ -192,9 +204,7 @@ module sched_components
           kept_q       <= 1'b0;
           free_q       <= 1'b0;
           best_valid_q <= 1'b0;
-          if (clear_i) begin
-            set_q <= '0;
-          end else if (window_valid_i) begin
+          if (!clear_i && window_valid_i) begin
             pending_q       <= window_i;
             pending_q.valid <= 1'b1;
             set_index_q     <= window_set_i;
@@ -212,8 +222,9 @@ module sched_components
           end
         end
 
-        // The last entry passes stages 2 and 3
+        // The last entry passes stages 2 and 3; the scan index follows the nearest entry
         STATE_DRAIN: begin
+          scan_q  <= best_take ? stage2_index_q : best_index_q;
           drain_q <= drain_q - 2'd1;
           if (drain_q == 2'd1) state_q <= STATE_PLACE;
         end
@@ -221,6 +232,7 @@ module sched_components
         // Scan again after a merge that left an entry in use, else fill a free entry, else
         // merge with the nearest one
         STATE_PLACE: begin
+          scan_q       <= '0;
           merged_q     <= 1'b0;
           kept_q       <= 1'b0;
           free_q       <= 1'b0;
@@ -228,8 +240,7 @@ module sched_components
           if (merged_q && kept_q) begin
             state_q <= STATE_SCAN;
           end else if (free_q) begin
-            set_q[set_index_q][free_index_q] <= pending_q;
-            state_q                          <= STATE_IDLE;
+            state_q <= STATE_IDLE;
           end else begin
             state_q <= STATE_MERGE;
           end
@@ -237,13 +248,40 @@ module sched_components
 
         // The nearest entry into the pending rectangle, freed
         STATE_MERGE: begin
-          pending_q                              <= grown;
-          set_q[set_index_q][best_index_q].valid <= 1'b0;
-          state_q                                <= STATE_SCAN;
+          pending_q <= grown;
+          state_q   <= STATE_SCAN;
         end
 
         default: state_q <= STATE_IDLE;
       endcase
+    end
+  end
+
+  // Entries: the pending rectangle fills the free entry in the place state; an entry merged in
+  // stage 2 or in the merge state is freed, and a clear frees every entry. Only the valid bits
+  // are cleared: the fields of an entry are written whole when it is filled and are not used
+  // while it is free, so each field register has its enable and no select.
+  logic place_write;
+
+  assign place_write = state_q == STATE_PLACE && !(merged_q && kept_q) && free_q;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      set_q <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        for (int k = 0; k < int'(K); k++) begin
+          if (place_write && set_index_q == 1'(s) && free_index_q == 2'(k)) begin
+            set_q[s][k] <= pending_q;
+          end
+          if ((state_q == STATE_IDLE && clear_i)
+              || (set_index_q == 1'(s)
+                  && ((stage1_valid_q && stage1_overlap && stage1_index_q == 2'(k))
+                      || (state_q == STATE_MERGE && best_index_q == 2'(k))))) begin
+            set_q[s][k].valid <= 1'b0;
+          end
+        end
+      end
     end
   end
 

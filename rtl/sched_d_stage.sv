@@ -181,8 +181,6 @@ module sched_d_stage
   logic          candidate_q;       // loaded keypoint not yet admitted or relinked
   trig_t         cosine_q;
   trig_t         sine_q;
-  logic signed [23:0] scaled_cosine_q;
-  logic signed [23:0] scaled_sine_q;
   logic [27:0]   reach_q;
   row_t          first_row_q;
   logic signed [31:0] row_low_base_q;
@@ -1153,25 +1151,29 @@ module sched_d_stage
   end
 
   // Geometry of the loaded keypoint: cell offsets -15 (sc S + sc C), 10 sc S and
-  // 10 sc C - 30 sc S, row bases -+ 8 (|sc S| + |sc C|), first row 23 (|sc S| + |sc C|) above
-  logic signed [31:0] wide_sine;
-  logic signed [31:0] wide_cosine;
-  logic signed [31:0] sum_scaled_q;
+  // 10 sc C - 30 sc S, row bases -+ 8 (|sc S| + |sc C|), first row 23 (|sc S| + |sc C|) above.
+  // Every term is a multiple of the scale, sc |S| = |sc S| as the scale is not negative, so
+  // the multipliers take the scale or a fixed multiple of it and the cosine, the sine, their
+  // sum or the sum of their sizes, and no wide adder builds a multiple. The grid position
+  // y 2^17 + 2^20 and the corner rows -1 - hd and -1 + hd (units of 2^-21 row) have no bits
+  // below 2^17, so they are added there first; every value equals the plain sum modulo 2^32.
+  logic [11:0]        scale_ten_q;        // 10 sc
+  logic [12:0]        scale_thirty_q;     // 30 sc
+  logic signed [12:0] scale_fifteen_q;    // -15 sc
+  logic [12:0]        scale_far_q;        // 23 sc
+  logic [12:0]        position_q;         // y16 + 8, the grid position in units of 2^17
+  logic signed [14:0] base_low_q;         // y16 + 8 - 16 (hd + 1)
+  logic signed [14:0] base_high_q;        // y16 + 8 + 16 ((hd - 1) mod 8)
+  logic [15:0]        cosine_size_q;      // |C|
+  logic [16:0]        trig_size_q;        // |S| + |C|
+  logic signed [16:0] trig_sum_q;         // S + C
   logic signed [31:0] cosine_ten_q;
-  logic signed [31:0] sine_ten_q;
   logic signed [31:0] sine_thirty_q;
-  logic signed [31:0] base_q;
   logic signed [31:0] first_position_q;
   logic [27:0]        reach_far_q;
+  logic [15:0]        sine_size;
 
-  // Corner rows -1 - hd and -1 + hd, folded into the bases in units of 2^-21 row
-  logic signed [31:0] below_base;
-  logic signed [31:0] above_base;
-
-  assign below_base  = $signed({8'd0, 3'({1'b0, half_q} + 3'd1), 21'd0});
-  assign above_base  = $signed({8'd0, 3'({1'b0, half_q} - 3'd1), 21'd0});
-  assign wide_sine   = 32'(scaled_sine_q);
-  assign wide_cosine = 32'(scaled_cosine_q);
+  assign sine_size = sine_q < 0 ? 16'(-sine_q) : 16'(sine_q);
 
   always_ff @(posedge clk_core_i) flag_oriented_q <= store_data_i.oriented;
 
@@ -1181,31 +1183,44 @@ module sched_d_stage
         keypoint_q      <= list_entry_i.keypoint;
         keypoint_word_q <= store_data_i;
       end
-      STATE_LOAD_SINE:  cosine_q <= trig_data_i;
-      STATE_LOAD_TRIG:  sine_q   <= trig_data_i;
-      STATE_LOAD_SCALE: begin
-        scaled_cosine_q <= 24'($signed({1'b0, keypoint_q.scale}) * cosine_q);
-        scaled_sine_q   <= 24'($signed({1'b0, keypoint_q.scale}) * sine_q);
+      STATE_LOAD_COSINE: begin
+        scale_ten_q     <= 12'(keypoint_q.scale) * 12'd10;
+        scale_thirty_q  <= 13'(keypoint_q.scale) * 13'd30;
+        scale_fifteen_q <= $signed(13'(keypoint_q.scale)) * -13'sd15;
+        scale_far_q     <= 13'(keypoint_q.scale) * 13'd23;
         half_q          <= descriptor_half(keypoint_q.scale);
-        base_q          <= grid_base(keypoint_q.y);
+        position_q      <= 13'(keypoint_q.y + 13'd8);
+      end
+      STATE_LOAD_SINE: begin
+        cosine_q    <= trig_data_i;
+        base_low_q  <= $signed({2'b00, position_q}) - $signed({8'd0, 3'({1'b0, half_q} + 3'd1),
+                                                              4'd0});
+        base_high_q <= $signed({2'b00, position_q}) + $signed({8'd0, 3'({1'b0, half_q} - 3'd1),
+                                                              4'd0});
+      end
+      STATE_LOAD_TRIG: begin
+        sine_q        <= trig_data_i;
+        cosine_size_q <= cosine_q < 0 ? 16'(-cosine_q) : 16'(cosine_q);
+      end
+      STATE_LOAD_SCALE: begin
+        trig_size_q   <= 17'(cosine_size_q) + 17'(sine_size);
+        trig_sum_q    <= 17'(cosine_q) + 17'(sine_q);
+        cosine_ten_q  <= $signed(32'(scale_ten_q)) * 32'(cosine_q);
+        step_across_q <= $signed(32'(scale_ten_q)) * 32'(sine_q);
+        sine_thirty_q <= $signed(32'(scale_thirty_q)) * 32'(sine_q);
       end
       STATE_LOAD_REACH: begin
-        reach_q       <= cell_reach(scaled_sine_q, scaled_cosine_q);
-        sum_scaled_q  <= wide_sine + wide_cosine;
-        cosine_ten_q  <= (wide_cosine <<< 3) + (wide_cosine <<< 1);
-        sine_ten_q    <= (wide_sine <<< 3) + (wide_sine <<< 1);
-        sine_thirty_q <= (wide_sine <<< 5) - (wide_sine <<< 1);
+        reach_q        <= 28'(keypoint_q.scale) * 28'(trig_size_q);
+        reach_far_q    <= 28'(scale_far_q) * 28'(trig_size_q);
+        offset_start_q <= 32'(scale_fifteen_q) * 32'(trig_sum_q);
+        step_down_q    <= cosine_ten_q - sine_thirty_q;
       end
       STATE_LOAD_SPAN: begin
-        offset_start_q  <= sum_scaled_q - (sum_scaled_q <<< 4);
-        step_across_q   <= sine_ten_q;
-        step_down_q     <= cosine_ten_q - sine_thirty_q;
-        reach_far_q     <= times_23(reach_q);
-        row_low_base_q  <= base_q - $signed({1'b0, reach_q, 3'd0}) - below_base;
-        row_high_base_q <= base_q + $signed({1'b0, reach_q, 3'd0}) + above_base;
+        row_low_base_q  <= {base_low_q, 17'd0} - $signed({1'b0, reach_q, 3'd0});
+        row_high_base_q <= {base_high_q, 17'd0} + $signed({1'b0, reach_q, 3'd0});
       end
       STATE_LOAD_POSITION: begin
-        first_position_q <= base_q - $signed({4'd0, reach_far_q}) - below_base;
+        first_position_q <= {base_low_q, 17'd0} - $signed({4'd0, reach_far_q});
       end
       STATE_LOAD_ROW: first_row_q <= clamp_row(signed_row_t'(first_position_q >>> 21),
                                                FRAME_LINES);

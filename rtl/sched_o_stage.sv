@@ -122,7 +122,10 @@ module sched_o_stage
   // ----------------------------------------------------------------------------------------------
   // Window rows of a loaded entry: top (4 y16 + 32 - 5 sc) / 64 - 1 - ho and bottom
   // (4 y16 + 32 + 5 sc) / 64 - 1 + ho, with the row offsets folded into the edges as
-  // multiples of 64, over three cycles
+  // multiples of 64, over three cycles. The extent and its row offset are added once for the
+  // rows and the columns; the descriptor's reach and half size are added once, and its
+  // centre is taken less one, ((p16 + 8) >> 4) - 1 = (p16 - 8) >> 4, so that each bound is
+  // one sum (the same values modulo 2^17 and 2^12).
   // ----------------------------------------------------------------------------------------------
   logic signed [16:0] centre_q;
   logic signed [16:0] extent_q;
@@ -151,15 +154,22 @@ module sched_o_stage
   row_t               entry_d_bottom_q;
   row_t               d_row_max_q;
 
-  assign entry_half = orient_half(entry_q.keypoint.scale);
+  logic signed [16:0] extent_above;
+  logic signed [16:0] extent_below;
+  signed_row_t        d_span;
+
+  assign entry_half   = orient_half(entry_q.keypoint.scale);
+  assign extent_above = extent_q + above_q;
+  assign extent_below = extent_q + below_q;
+  assign d_span       = signed_row_t'({1'b0, d_reach_q}) + signed_row_t'({1'b0, d_half_q});
 
   always_ff @(posedge clk_core_i) begin
     if (state_q == STATE_LOAD_EDGES) begin
       column_centre_q <= $signed({1'b0, entry_q.keypoint.x, 2'b00}) + 17'sd32;
-      d_centre_q      <= signed_row_t'({1'b0, 11'((15'(entry_q.keypoint.x) + 15'd8) >> 4)});
+      d_centre_q      <= signed_row_t'(($signed({2'b00, entry_q.keypoint.x}) - 16'sd8) >>> 4);
       d_reach_q       <= descriptor_reach(entry_q.keypoint.scale);
       d_half_q        <= descriptor_half(entry_q.keypoint.scale);
-      d_row_centre_q  <= descriptor_centre(entry_q.keypoint.y);
+      d_row_centre_q  <= signed_row_t'(($signed({3'b000, entry_q.keypoint.y}) - 16'sd8) >>> 4);
       centre_q <= $signed({2'b00, entry_q.keypoint.y, 2'b00}) + 17'sd32;
       extent_q <= $signed({7'd0, entry_q.keypoint.scale, 2'b00})
                   + $signed({9'd0, entry_q.keypoint.scale});
@@ -167,16 +177,14 @@ module sched_o_stage
       below_q  <= $signed({8'd0, 3'(entry_half - 3'd1), 6'd0});
     end
     if (state_q == STATE_LOAD_ROWS) begin
-      edge_top_q    <= centre_q - extent_q - above_q;
-      edge_bottom_q <= centre_q + extent_q + below_q;
-      edge_left_q   <= column_centre_q - extent_q - above_q;
-      edge_right_q  <= column_centre_q + extent_q + below_q;
-      d_left_q        <= d_centre_q - signed_row_t'({1'b0, d_reach_q})
-                         - signed_row_t'({1'b0, d_half_q}) - 12'sd1;
-      d_right_q       <= d_centre_q + signed_row_t'({1'b0, d_reach_q})
-                         + signed_row_t'({1'b0, d_half_q}) - 12'sd1;
-      d_top_q         <= any_angle_top_of(d_row_centre_q, d_reach_q, d_half_q);
-      d_bottom_q      <= any_angle_bottom_of(d_row_centre_q, d_reach_q, d_half_q);
+      edge_top_q    <= centre_q - extent_above;
+      edge_bottom_q <= centre_q + extent_below;
+      edge_left_q   <= column_centre_q - extent_above;
+      edge_right_q  <= column_centre_q + extent_below;
+      d_left_q      <= d_centre_q - d_span;
+      d_right_q     <= d_centre_q + d_span;
+      d_top_q       <= d_row_centre_q - d_span;
+      d_bottom_q    <= d_row_centre_q + d_span;
     end
     if (state_q == STATE_LOAD_CLAMP) begin
       entry_top_row_q <= clamp_row(signed_row_t'(edge_top_q >>> 6), FRAME_LINES);

@@ -91,9 +91,18 @@ package sched_pkg;
   // ----------------------------------------------------------------------------------------------
   // Window rows (Specification, section Algorithm in fixed point)
   // ----------------------------------------------------------------------------------------------
+  // value > limit for a constant limit, bit by bit from the least significant end, so that the
+  // comparison is a few lookup tables and not a carry chain
+  function automatic logic above_limit(input logic [10:0] value, input logic [10:0] limit);
+    logic above;
+    above = 1'b0;
+    for (int i = 0; i < 11; i++) above = limit[i] ? value[i] && above : value[i] || above;
+    return above;
+  endfunction
+
   function automatic row_t clamp_row(input signed_row_t value, input int unsigned lines);
-    if (value < 0) return '0;
-    if (value > signed_row_t'(lines - 1)) return row_t'(lines - 1);
+    if (value[11]) return '0;
+    if (above_limit(value[10:0], 11'(lines - 1))) return row_t'(lines - 1);
     return row_t'(value);
   endfunction
 
@@ -159,8 +168,8 @@ package sched_pkg;
   endfunction
 
   function automatic column_t clamp_column(input signed_row_t value);
-    if (value < 0) return '0;
-    if (value > signed_row_t'(FRAME_WIDTH - 1)) return column_t'(FRAME_WIDTH - 1);
+    if (value[11]) return '0;
+    if (above_limit(value[10:0], 11'(FRAME_WIDTH - 1))) return column_t'(FRAME_WIDTH - 1);
     return column_t'(value);
   endfunction
 
