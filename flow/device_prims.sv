@@ -105,6 +105,45 @@ module DELAYG #(
   output logic Z
 );
 endmodule
+
+// Slice multiplexers: PFUMX joins the two LUT4s of a slice, L6MUX21 two PFUMX outputs
+module PFUMX (
+  input  logic ALUT,
+  input  logic BLUT,
+  input  logic C0,
+  output logic Z
+);
+endmodule
+
+module L6MUX21 (
+  input  logic D0,
+  input  logic D1,
+  input  logic SD,
+  output logic Z
+);
+endmodule
+
+// Carry cell: two LUT4s and their carry logic
+module CCU2C #(
+  parameter logic [15:0] INIT0     = 16'h0000,
+  parameter logic [15:0] INIT1     = 16'h0000,
+  parameter string       INJECT1_0 = "YES",
+  parameter string       INJECT1_1 = "YES"
+) (
+  input  logic CIN,
+  input  logic A0,
+  input  logic B0,
+  input  logic C0,
+  input  logic D0,
+  input  logic A1,
+  input  logic B1,
+  input  logic C1,
+  input  logic D1,
+  output logic S0,
+  output logic S1,
+  output logic COUT
+);
+endmodule
 /* verilator lint_on UNDRIVEN */
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNUSEDSIGNAL */

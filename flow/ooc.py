@@ -57,7 +57,8 @@ def main() -> int:
     folder = Path("build/ooc") / args.module
     folder.mkdir(parents=True, exist_ok=True)
     netlist = folder / f"{args.module}.json"
-    script = (f"read_slang {' '.join(rtl_files())} --top {args.module}; "
+    script = (f"read_slang {' '.join(rtl_files())} flow/device_prims.sv --top {args.module} "
+              f"--empty-blackboxes; "
               f"synth_ecp5 -nowidelut -top {args.module} -json {netlist}; "
               f"tee -o {folder / 'stat.txt'} stat")
     result = subprocess.run(["yosys", "-q", "-l", str(folder / "yosys.log"), "-p", script],

@@ -30,7 +30,8 @@ module d_bank_schedule
   input  stripe_addr_t                      write_address_next_i,   // address of that write
   output stripe_addr_t [BANKS-1:0]          bank_address_o,
   output logic                              fire_o,
-  output bank_mask_t [CORNERS-1:0]          select_o,
+  output logic [CORNERS-1:0][4:0]           bank_o,         // bank of each corner
+  output logic [CORNERS-1:0]                read_o,         // corner read in this phase
   output read_tag_t                         read_tag_o
 );
 
@@ -171,6 +172,8 @@ module d_bank_schedule
   logic                               s8_last_q;
   stripe_addr_t [2:0]                 s8_row_address_q;
   bank_mask_t [CORNERS-1:0]           s8_select_q;
+  logic [CORNERS-1:0][4:0]            s8_bank_q;
+  logic [CORNERS-1:0]                 s8_read_q;
   logic [2:1]                         s8_column_high_q;
   sample_tag_t                        s8_tag_q;
   logic                               head_phase_q;      // second phase of a split head
@@ -227,6 +230,8 @@ module d_bank_schedule
       s8_last_q        <= ~head_split | head_phase_q;
       s8_row_address_q <= queue_head.row_address;
       s8_select_q      <= select;
+      s8_bank_q        <= queue_head.bank;
+      s8_read_q        <= enable;
       s8_column_high_q <= queue_head.column_high;
       s8_tag_q         <= queue_head.tag;
     end
@@ -236,12 +241,14 @@ module d_bank_schedule
   // Read stage: per-bank addresses
   // ----------------------------------------------------------------------------------------------
   stripe_addr_t [BANKS-1:0]           x_address_q;
-  bank_mask_t [CORNERS-1:0]           x_select_q;
+  logic [CORNERS-1:0][4:0]            x_bank_q;
+  logic [CORNERS-1:0]                 x_read_q;
   read_tag_t                          x_tag_q;
   stripe_addr_t [BANKS-1:0]           crossbar;
-  stripe_addr_t [BANKS-1:0]           row_word;
+  stripe_addr_t [BANKS-1:0]           lower_word;
   bank_mask_t                         row_middle;
   bank_mask_t                         row_bottom;
+  bank_mask_t                         lower_row;
   bank_mask_t                         increment;
 
   stripe_addr_t                       top_word;
@@ -261,12 +268,22 @@ module d_bank_schedule
           increment[b] = increment[b] | (s8_select_q[i][b] & s8_column_high_q[CORNER_COLUMN[i]]);
         end
       end
-      if (row_bottom[b] && !block_next_i)      row_word[b] = s8_row_address_q[2];
-      else if (row_middle[b] && !block_next_i) row_word[b] = s8_row_address_q[1];
-      else                                     row_word[b] = top_word;
+      // Rows N and B first choose between themselves in one LUT4 a bit; the choice against
+      // row T's word and the increment share one carry chain
+      lower_row[b]  = (row_bottom[b] | row_middle[b]) & ~block_next_i;
+      lower_word[b] = row_bottom[b] ? s8_row_address_q[2] : s8_row_address_q[1];
       if (block_next_i) increment[b] = 1'b0;
-      crossbar[b] = row_word[b] + stripe_addr_t'(increment[b]);
     end
+  end
+
+  for (genvar b = 0; b < int'(BANKS); b++) begin : g_bank
+    d_bank_address u_address (
+      .lower_word_i (lower_word[b]),
+      .top_word_i   (top_word),
+      .lower_i      (lower_row[b]),
+      .increment_i  (increment[b]),
+      .address_o    (crossbar[b])
+    );
   end
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
@@ -276,7 +293,8 @@ module d_bank_schedule
 
   always_ff @(posedge clk_core_i) begin
     x_address_q        <= crossbar;
-    x_select_q         <= s8_select_q;
+    x_bank_q           <= s8_bank_q;
+    x_read_q           <= s8_read_q;
     x_tag_q.tag        <= s8_tag_q;
     x_tag_q.read_first <= s8_first_q;
     x_tag_q.read_last  <= s8_last_q;
@@ -284,7 +302,8 @@ module d_bank_schedule
 
   assign bank_address_o = x_address_q;
   assign fire_o         = fire;
-  assign select_o       = x_select_q;
+  assign bank_o         = x_bank_q;
+  assign read_o         = x_read_q;
   assign read_tag_o     = x_tag_q;
 
 endmodule

@@ -109,10 +109,16 @@ module d_cell_accumulator
   assign complete = h2_valid_q & h2_tag_q.read_last;
   assign job_pop  = complete & h2_tag_q.tag.first;
 
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      merged[n] = h2_tag_q.read_first ? h2_box_q[n] : h2_box_q[n] + stash_q[n];
-    end
+  // merged = box + (read_first ? 0 : stash), the choice inside the adder's carry cells
+  for (genvar n = 0; n < 4; n++) begin : g_merge
+    d_carry_add #(.WIDTH (CORNER_BITS)) u_merge (
+      .a_i      (stash_q[n]),
+      .b_i      (h2_box_q[n]),
+      .gate_i   (h2_tag_q.read_first),
+      .invert_i (1'b0),
+      .carry_i  (1'b0),
+      .sum_o    (merged[n])
+    );
   end
 
   always_ff @(posedge clk_core_i) begin
@@ -217,7 +223,6 @@ module d_cell_accumulator
   logic           a1_last_q;
   job_name_t      a1_name_q;
   product_t [1:0] a1_term_q;
-  logic [1:0][PRODUCT_BITS-1:0] a1_flipped_q;   // |w| - 1 for w < 0, else w
   logic [1:0]     a1_negative_q;
 
   always_ff @(posedge clk_core_i) begin
@@ -226,8 +231,6 @@ module d_cell_accumulator
     a1_name_q    <= w_name_q[MULTIPLY_CYCLES-1];
     a1_term_q[0] <= w_along;
     a1_term_q[1] <= w_across;
-    a1_flipped_q[0]  <= w_along ^ {PRODUCT_BITS{w_along[PRODUCT_BITS-1]}};
-    a1_flipped_q[1]  <= w_across ^ {PRODUCT_BITS{w_across[PRODUCT_BITS-1]}};
     a1_negative_q[0] <= w_along[PRODUCT_BITS-1];
     a1_negative_q[1] <= w_across[PRODUCT_BITS-1];
   end
@@ -241,13 +244,37 @@ module d_cell_accumulator
   job_name_t      a2_name_q;
   sum_t [3:0]     a2_sum_q;
 
+  // Each sum is (first ? 2^16 : sum) + term, and a magnitude is the term's ones' complement
+  // (bits 29:0) plus a carry in; the choice and the complement sit inside the adder's carry cells
+  sum_t [3:0]     a2_next;
+
+  for (genvar n = 0; n < 2; n++) begin : g_sum
+    d_carry_add #(.WIDTH (SUM_BITS), .FORCE (sum_t'(1 << 16))) u_signed (
+      .a_i      (a2_sum_q[n]),
+      .b_i      (sum_t'(a1_term_q[n])),
+      .gate_i   (a1_first_q),
+      .invert_i (1'b0),
+      .carry_i  (1'b0),
+      .sum_o    (a2_next[n])
+    );
+    d_carry_add #(
+      .WIDTH       (SUM_BITS),
+      .FORCE       (sum_t'(1 << 16)),
+      .INVERT_BITS (PRODUCT_BITS),
+      .CARRY_IN    (1'b1)
+    ) u_magnitude (
+      .a_i      (a2_sum_q[n + 2]),
+      .b_i      ({{(SUM_BITS - PRODUCT_BITS){1'b0}}, a1_term_q[n]}),
+      .gate_i   (a1_first_q),
+      .invert_i (a1_negative_q[n]),
+      .carry_i  (a1_negative_q[n]),
+      .sum_o    (a2_next[n + 2])
+    );
+  end
+
   always_ff @(posedge clk_core_i) begin
     if (a1_valid_q) begin
-      for (int n = 0; n < 2; n++) begin
-        a2_sum_q[n]     <= (a1_first_q ? sum_t'(1 << 16) : a2_sum_q[n]) + sum_t'(a1_term_q[n]);
-        a2_sum_q[n + 2] <= (a1_first_q ? sum_t'(1 << 16) : a2_sum_q[n + 2])
-                         + sum_t'(a1_flipped_q[n]) + sum_t'(a1_negative_q[n]);
-      end
+      a2_sum_q  <= a2_next;
       a2_name_q <= a1_name_q;
     end
   end

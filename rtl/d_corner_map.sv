@@ -208,7 +208,7 @@ module d_corner_map
     for (int a = 0; a < 3; a++) begin
       s5_chunk_q[a]    <= s4_column_high_q[a] + 5'(s4_quotient_q[a]);
       s5_row_bank_q[a] <= TRIPLE29[s4_row29_q[a]];
-      s5_row_base_q[a] <= ROW_BASE[s4_row44_q[a]];
+      s5_row_base_q[a] <= row_base(s4_row44_q[a]);
     end
     s5_offset_q      <= s4_offset_q;
     s5_column_zero_q <= s4_column_zero_q;

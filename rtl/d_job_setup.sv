@@ -46,6 +46,7 @@ module d_job_setup
   logic [2:0]           product_valid_q;
 
   position_t            start_x_q;
+  position_t            start_x_next;
   position_t            start_y_q;
   position_t            step_x_q;
   position_t            step_y_q;
@@ -136,13 +137,22 @@ module d_job_setup
         3'd1:    across_scaled_q <= 14'(product);
         3'd2:    step_x_q        <= position_t'(product) <<< 1;
         3'd3:    step_y_q        <= position_t'(product) <<< 1;
-        3'd4:    start_x_q       <= start_x_q + position_t'(product);
+        3'd4:    start_x_q       <= start_x_next;
         3'd5:    start_y_q       <= start_y_q + position_t'(product);
         3'd6:    start_y_q       <= start_y_q + position_t'(product);
-        default: start_x_q       <= start_x_q - position_t'(product);
+        default: start_x_q       <= start_x_next;
       endcase
     end
   end
+
+  // start_x + A2 sc C in step 4, start_x - B2 sc S in step 7, one carry chain
+  d_step_add #(.WIDTH (POSITION_BITS), .NEGATE (1'b1)) u_start_x (
+    .a_i      (start_x_q),
+    .b_i      (position_t'(product)),
+    .d_i      (position_t'(product)),
+    .select_i (product_step_q[2][0]),
+    .sum_o    (start_x_next)
+  );
 
   d_multiplier #(.A_BITS(14), .B_BITS(16), .P_BITS(PRODUCT_BITS)) u_multiplier (
     .clk_core_i (clk_core_i),

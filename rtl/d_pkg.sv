@@ -224,10 +224,10 @@ package d_pkg;
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [4:0] add29(input logic [4:0] a, input logic [4:0] b);
     logic [5:0] sum;
-    logic [6:0] difference;
-    sum        = 6'(a) + 6'(b);
-    difference = 7'(a) + 7'(b) - 7'd29;
-    return difference[6] ? sum[4:0] : difference[4:0];
+    logic       wrap;
+    sum  = 6'(a) + 6'(b);
+    wrap = sum >= 6'd29;
+    return sum[4:0] + {3'd0, wrap, wrap};      // less 29, as plus 3 modulo 32
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -249,6 +249,13 @@ package d_pkg;
 
   localparam bank_table_t TRIPLE29 = triple29_table();
   localparam base_table_t ROW_BASE = row_base_table();
+
+  // Word offset 23 m of stripe row m <= 43, as 8 (3 m) - m modulo 2^10 in two carry chains
+  function automatic stripe_addr_t row_base(input logic [5:0] m);
+    logic [6:0] triple_m;
+    triple_m = {m, 1'b0} + 7'(m);
+    return {triple_m, 3'b000} - stripe_addr_t'(m);
+  endfunction
 
   // ----------------------------------------------------------------------------------------------
   // Write lanes of the stripe writer

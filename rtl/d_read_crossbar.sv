@@ -2,9 +2,13 @@
 // d_read_crossbar.sv : bank outputs to the eight corner values
 // ------------------------------------------------------------------------------------------------
 
-// Each corner takes the AND-OR of the bank outputs under its one-hot select, in four bank
-// groups and then across them. A corner not read in this phase, or clamped to 0, has an
-// all-zero select and reads 0.
+// Specification: D stripe and sample pipes, sections Sample pipes and Resources and timing.
+// Each corner takes its bank by number. The banks fall in groups 0 to 2 (banks 8g to 8g+7) and
+// group 3 (banks 24 to 28). In groups 0 to 2 an eight-way multiplexer per bit is four LUT4s,
+// each a two-way choice by bank bit 0 gated by the group enable, joined by a PFUMX on bit 1 and
+// an L6MUX21 on bit 2; the slice multiplexers take no logic cell. Group 3 takes banks 24 to 27
+// the same way and ORs bank 28 in. The group results are registered and ORed. A corner not read
+// in this phase, or clamped to 0, has every enable low and reads 0.
 module d_read_crossbar
   import surf_pkg::*;
   import d_pkg::*;
@@ -13,7 +17,8 @@ module d_read_crossbar
   input  logic                              rst_core_n_i,
 
   input  logic                              fire_i,
-  input  bank_mask_t [CORNERS-1:0]          select_i,
+  input  logic [CORNERS-1:0][4:0]           bank_i,          // bank of each corner
+  input  logic [CORNERS-1:0]                read_i,          // corner read in this phase
   input  read_tag_t                         read_tag_i,
   input  corner_value_t [BANKS-1:0]         bank_data_i,     // two cycles after fire_i
 
@@ -22,14 +27,23 @@ module d_read_crossbar
   output read_tag_t                         read_tag_o
 );
 
-  localparam int unsigned GROUPS      = 4;
-  localparam int unsigned GROUP_BANKS = 8;
+  localparam int unsigned GROUPS = 4;
+
+  // Select of one corner: bank bits 2:0 per group (a copy per group keeps the fan-out of each
+  // flip-flop to one group), the enables of groups 0 to 3 (group 3 for banks 24 to 27) and of
+  // bank 28
+  typedef struct packed {
+    logic [GROUPS-1:0][2:0] low;
+    logic [GROUPS-1:0]      enable;
+    logic                   last;
+  } corner_select_t;
 
   logic                                     t1_valid_q;
-  bank_mask_t [CORNERS-1:0]                 t1_select_q;
+  logic [CORNERS-1:0][4:0]                  t1_bank_q;
+  logic [CORNERS-1:0]                       t1_read_q;
   read_tag_t                                t1_tag_q;
   logic                                     t2_valid_q;
-  bank_mask_t [CORNERS-1:0]                 t2_select_q;
+  (* keep *) corner_select_t [CORNERS-1:0]  t2_select_q;
   read_tag_t                                t2_tag_q;
   logic                                     c1_valid_q;
   corner_value_t [CORNERS-1:0][GROUPS-1:0]  c1_partial_q;
@@ -37,11 +51,12 @@ module d_read_crossbar
   logic                                     c2_valid_q;
   corner_value_t [CORNERS-1:0]              c2_corner_q;
   read_tag_t                                c2_tag_q;
+  corner_select_t [CORNERS-1:0]             select;
   corner_value_t [CORNERS-1:0][GROUPS-1:0]  partial;
   corner_value_t [CORNERS-1:0]              corner;
 
   // ----------------------------------------------------------------------------------------------
-  // Selects wait for the EBR and its output register
+  // Selects wait for the EBR and its output register, and are decoded on the way
   // ----------------------------------------------------------------------------------------------
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
@@ -57,28 +72,71 @@ module d_read_crossbar
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < int'(CORNERS); i++) begin
+      for (int g = 0; g < int'(GROUPS); g++) select[i].low[g] = t1_bank_q[i][2:0];
+      for (int g = 0; g < int'(GROUPS) - 1; g++) begin
+        select[i].enable[g] = t1_read_q[i] & (t1_bank_q[i][4:3] == 2'(g));
+      end
+      select[i].enable[GROUPS-1] = t1_read_q[i] & (t1_bank_q[i][4:2] == 3'd6);
+      select[i].last             = t1_read_q[i] & (t1_bank_q[i] == 5'(BANKS - 1));
+    end
+  end
+
   always_ff @(posedge clk_core_i) begin
-    t1_select_q <= select_i;
+    t1_bank_q   <= bank_i;
+    t1_read_q   <= read_i;
     t1_tag_q    <= read_tag_i;
-    t2_select_q <= t1_select_q;
+    t2_select_q <= select;
     t2_tag_q    <= t1_tag_q;
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Group and final AND-OR
+  // Group multiplexers
+  // ----------------------------------------------------------------------------------------------
+  for (genvar i = 0; i < int'(CORNERS); i++) begin : g_corner
+    for (genvar k = 0; k < int'(CORNER_BITS); k++) begin : g_bit
+      for (genvar g = 0; g < int'(GROUPS); g++) begin : g_group
+        localparam int unsigned PAIRS = (g < int'(GROUPS) - 1) ? 4 : 2;
+        logic [PAIRS-1:0] pair;
+        logic [PAIRS/2-1:0] quad;
+
+        // Two banks by bit 0, gated by the group enable: one LUT4 each
+        for (genvar j = 0; j < int'(PAIRS); j++) begin : g_pair
+          assign pair[j] = t2_select_q[i].enable[g]
+                         & (t2_select_q[i].low[g][0] ? bank_data_i[8*g + 2*j + 1][k]
+                                                     : bank_data_i[8*g + 2*j][k]);
+        end
+
+        for (genvar j = 0; j < int'(PAIRS) / 2; j++) begin : g_quad
+          PFUMX u_bit1 (
+            .ALUT (pair[2*j + 1]),
+            .BLUT (pair[2*j]),
+            .C0   (t2_select_q[i].low[g][1]),
+            .Z    (quad[j])
+          );
+        end
+
+        if (PAIRS == 4) begin : g_eight
+          L6MUX21 u_bit2 (
+            .D0 (quad[0]),
+            .D1 (quad[1]),
+            .SD (t2_select_q[i].low[g][2]),
+            .Z  (partial[i][g][k])
+          );
+        end else begin : g_five
+          assign partial[i][g][k] = quad[0]
+                                  | (t2_select_q[i].last & bank_data_i[BANKS-1][k]);
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------------------------
+  // Final OR
   // ----------------------------------------------------------------------------------------------
   always_comb begin
     for (int i = 0; i < int'(CORNERS); i++) begin
-      for (int g = 0; g < int'(GROUPS); g++) begin
-        partial[i][g] = '0;
-        for (int m = 0; m < int'(GROUP_BANKS); m++) begin
-          if (g * int'(GROUP_BANKS) + m < int'(BANKS)) begin
-            partial[i][g] = partial[i][g]
-                          | (bank_data_i[g*GROUP_BANKS+m]
-                             & {CORNER_BITS{t2_select_q[i][g*GROUP_BANKS+m]}});
-          end
-        end
-      end
       corner[i] = c1_partial_q[i][0] | c1_partial_q[i][1] | c1_partial_q[i][2]
                 | c1_partial_q[i][3];
     end

@@ -54,6 +54,32 @@ module d_sample_generator
     else if (emit && cell_end_q) valid_q <= 1'b0;
   end
 
+  // Next grid point: at a row end the next row start (row_x - SS, row_y + SC), else the next
+  // point of the row (x + SC, y + SS); the step choice sits inside each adder's carry cells
+  position_t    base_x;
+  position_t    base_y;
+  position_t    next_x;
+  position_t    next_y;
+
+  assign base_x = row_end_q ? row_x_q : x_q;
+  assign base_y = row_end_q ? row_y_q : y_q;
+
+  d_step_add #(.WIDTH (POSITION_BITS), .NEGATE (1'b1)) u_next_x (
+    .a_i      (base_x),
+    .b_i      (step_y_q),
+    .d_i      (step_x_q),
+    .select_i (row_end_q),
+    .sum_o    (next_x)
+  );
+
+  d_step_add #(.WIDTH (POSITION_BITS), .NEGATE (1'b0)) u_next_y (
+    .a_i      (base_y),
+    .b_i      (step_x_q),
+    .d_i      (step_y_q),
+    .select_i (row_end_q),
+    .sum_o    (next_y)
+  );
+
   always_ff @(posedge clk_core_i) begin
     if (take_o) begin
       x_q        <= start_x_i;
@@ -70,16 +96,14 @@ module d_sample_generator
     end else if (emit) begin
       row_end_q  <= k_q == 4'd7;
       cell_end_q <= (k_q == 4'd7) & (l_q == 4'd8);
+      x_q        <= next_x;
+      y_q        <= next_y;
       if (row_end_q) begin
-        x_q     <= row_x_q - step_y_q;
-        y_q     <= row_y_q + step_x_q;
-        row_x_q <= row_x_q - step_y_q;
-        row_y_q <= row_y_q + step_x_q;
+        row_x_q <= next_x;
+        row_y_q <= next_y;
         k_q     <= '0;
         l_q     <= l_q + 4'd1;
       end else begin
-        x_q <= x_q + step_x_q;
-        y_q <= y_q + step_y_q;
         k_q <= k_q + 4'd1;
       end
     end

@@ -53,7 +53,8 @@ module d_sample_pipe
 
   // read
   logic                           fire;
-  bank_mask_t [CORNERS-1:0]       select;
+  logic [CORNERS-1:0][4:0]        read_bank;
+  logic [CORNERS-1:0]             read_corner;
   read_tag_t                      read_tag;
   logic                           corner_valid;
   corner_value_t [CORNERS-1:0]    corner;
@@ -154,7 +155,8 @@ module d_sample_pipe
     .write_address_next_i (write_address_next_i),
     .bank_address_o       (bank_address_o),
     .fire_o               (fire),
-    .select_o             (select),
+    .bank_o               (read_bank),
+    .read_o               (read_corner),
     .read_tag_o           (read_tag)
   );
 
@@ -162,7 +164,8 @@ module d_sample_pipe
     .clk_core_i   (clk_core_i),
     .rst_core_n_i (rst_core_n_i),
     .fire_i       (fire),
-    .select_i     (select),
+    .bank_i       (read_bank),
+    .read_i       (read_corner),
     .read_tag_i   (read_tag),
     .bank_data_i  (bank_data_i),
     .valid_o      (corner_valid),

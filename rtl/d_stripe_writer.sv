@@ -404,6 +404,32 @@ module d_stripe_writer
     end
   end
 
+  // Each lane takes one of the group's four values: two LUT4s choose by bit 0 of the column
+  // and a PFUMX by bit 1, so the four-way choice costs two logic cells a bit
+  logic [WRITE_LANES-1:0][1:0]              lane_column;
+  logic [WRITE_LANES-1:0][CORNER_BITS-1:0]  store_lane;
+
+  always_comb begin
+    for (int l = 0; l < int'(WRITE_LANES); l++) lane_column[l] = LANE_SOURCE[head_q.first][l];
+  end
+
+  for (genvar l = 0; l < int'(WRITE_LANES); l++) begin : g_lane
+    for (genvar k = 0; k < int'(CORNER_BITS); k++) begin : g_bit
+      logic first_pair;     // values 0 and 1
+      logic second_pair;    // values 2 and 3
+
+      assign first_pair  = lane_column[l][0] ? head_q.value[1][k] : head_q.value[0][k];
+      assign second_pair = lane_column[l][0] ? head_q.value[3][k] : head_q.value[2][k];
+
+      PFUMX u_column (
+        .ALUT (second_pair),
+        .BLUT (first_pair),
+        .C0   (lane_column[l][1]),
+        .Z    (store_lane[l][k])
+      );
+    end
+  end
+
   // The values land one cycle after their group is taken. A buffer is drained two cycles after
   // it is found complete at the earliest, so a drain always sees them.
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
@@ -414,9 +440,7 @@ module d_stripe_writer
   always_ff @(posedge clk_core_i) begin
     store_touch_q <= head_q.touch;
     // Write lanes: each bank's register loads from its one lane
-    for (int l = 0; l < int'(WRITE_LANES); l++) begin
-      store_lane_q[l] <= head_q.value[LANE_SOURCE[head_q.first][l]];
-    end
+    store_lane_q <= store_lane;
     for (int p = 0; p < 2; p++) begin
       for (int b = 0; b < int'(BANKS); b++) begin
         if (store_q && store_touch_q[p][b]) value_q[p][b] <= store_lane_q[BANK_LANE[b]];

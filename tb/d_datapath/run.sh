@@ -25,6 +25,8 @@ build=build/test_d
 mkdir -p "$build"
 status=0
 rtl="rtl/surf_pkg.sv rtl/d_pkg.sv $(ls rtl/d_*.sv | grep -v '^rtl/d_pkg.sv$' | tr '\n' ' ')"
+# Simulation models of the slice cells that the sample pipes instantiate
+prims="tb/prims/PFUMX.sv tb/prims/L6MUX21.sv tb/prims/CCU2C.sv"
 
 # ------------------------------------------------------------------------------------------------
 # Vectors and simulators
@@ -37,7 +39,7 @@ simulator() {
   local lines=$1
   verilator --binary --timing --timescale 1ns/100ps -j 2 -Wall -Wno-UNUSEDPARAM \
     --top-module tb_d_datapath -GFRAME_LINES="$lines" --Mdir "$build/obj$lines" -o sim \
-    $rtl tb/d_datapath/tb_d_datapath.sv > "$build/verilate$lines.log" 2>&1
+    $rtl $prims tb/d_datapath/tb_d_datapath.sv > "$build/verilate$lines.log" 2>&1
   if [ $? -ne 0 ]; then
     grep -E '^%' "$build/verilate$lines.log" | head -20
     echo "build of FRAME_LINES $lines failed"

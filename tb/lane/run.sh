@@ -42,6 +42,8 @@ else
               "$root"/rtl/atan2_cordic.sv; do
     [[ -f $file ]] && rtl+=("$file")
   done
+  # Simulation models of the slice cells that the D sample pipes instantiate
+  rtl+=("$root/tb/prims/PFUMX.sv" "$root/tb/prims/L6MUX21.sv" "$root/tb/prims/CCU2C.sv")
 fi
 mapfile -t rtl < <(printf '%s\n' "${rtl[@]}" | awk '!seen[$0]++')
 obj=$build/obj_${lines}${standin:+_standin}
