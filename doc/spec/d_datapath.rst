@@ -25,6 +25,11 @@ Module                     Function
 ``d_read_crossbar``        bank outputs to eight corner values
 ``d_cell_accumulator``     Haar, rotation, weights, cell sums, result queue
 ``d_multiplier``           one MULT18X18D with registers on both sides
+``d_bank_address``         one bank's read address: row word choice and increment, one carry
+                           chain
+``d_carry_add``            adder with a forced first and an inverted second operand, one
+                           carry chain
+``d_step_add``             grid step adder with the step choice, one carry chain
 ``d_pkg``                  widths, weight table, residue arithmetic
 =========================  ===============================================================
 
@@ -203,47 +208,68 @@ Resources and timing
 --------------------
 
 The figures below come from ``yosys`` with ``synth_ecp5 -nowidelut`` of each module alone and
-of ``d_datapath`` (``read_slang`` of ``surf_pkg``, ``d_pkg`` and the ``d_*`` modules), on the
-RTL of 2026-12-21. The LUT column counts LUT4 plus two per CCU2C and six per TRELLIS_DPR16X4
-(four RAM LUTs and two write LUTs). The Before column is the same flow on the previous RTL, in
-which each bank took an eight-way AND-OR of corner addresses, the stripe kept 14 bits and the
-writer muxed its address onto port A.
+of ``d_datapath`` (``read_slang`` of ``surf_pkg``, ``d_pkg``, the ``d_*`` modules and the
+port-only device primitives), on the RTL of commit 3682cd6. The LUT column counts LUT4 plus two per
+CCU2C and six per TRELLIS_DPR16X4 (four RAM LUTs and two write LUTs). A PFUMX or L6MUX21 sits
+in the slice of the LUT4s it joins and takes no logic cell. The Before column is the same flow
+on the RTL of 2026-12-21.
+
+Three measures keep the pipes small, each bit-exact and with the same cycle behaviour:
+
+* The read crossbar takes each corner's bank as a number. Per corner bit, an eight-bank group
+  is four LUT4s, each choosing between two banks by bank bit 0 under the group enable, joined
+  by a PFUMX on bit 1 and an L6MUX21 on bit 2; banks 24 to 28 take two LUT4s, a PFUMX and one
+  LUT4 for bank 28. With the final OR of the four groups a bit costs 16 LUT4s, where the
+  one-hot AND-OR took 19.
+* Where a choice or an inversion feeds an adder, the LUT4 of the CCU2C half that adds the bit
+  forms it, so it costs no logic cell of its own: the bank addresses of the read stage
+  (``d_bank_address``: row word choice, write address and increment), the merge of a split
+  sample and the four cell sums with their start value and magnitudes (``d_carry_add``), the
+  next grid point and the first grid point's add or subtract (``d_step_add``). A CCU2C half
+  adds ``F ^ cin`` and passes ``F ? cin : G``, where ``F`` is its LUT4 and ``G`` the LUT4 value
+  at inputs C = D = 0. Each module chooses its inputs so that ``G`` is the carry generate term
+  wherever ``F`` is 0.
+* The read stage first chooses between the words of rows N and B for each bank, then between
+  that and row T's word or the write address; the corner map's row word offsets ``23 m`` and
+  its sums modulo 29 are formed by adders instead of tables; each write lane chooses among the
+  group's four values with two LUT4s and a PFUMX.
 
 =========================  =======  =======  ======  ======  =======  ======  =====
 Module                     Before   LUT      LUT4    CCU2C   DPR16X4  FF      Mult
 =========================  =======  =======  ======  ======  =======  ======  =====
-``d_job_setup``            357      357      237     60      0        351     1
-``d_sample_generator``     378      378      250     64      0        205     0
-``d_corner_map``           1,242    875      553     161     0        533     0
-``d_bank_schedule``        2,386    1,957    1,505   154     24       1,059   0
-``d_read_crossbar``        2,129    1,977    1,977   0       0        1,020   0
-``d_cell_accumulator``     1,137    1,023    595     214     0        1,485   6
-``d_sample_pipe``          7,598    6,294    4,844   653     24       4,628   7
-``d_stripe_writer``        2,062    1,545    1,427   59      0        1,869   0
-``d_stripe``               2,366    1,539    1,421   59      0        2,623   0
-``d_datapath``             17,573   14,099   11,081  1,365   48       11,877  14
+``d_job_setup``            357      279      189     45      0        351     1
+``d_sample_generator``     378      239      173     33      0        205     0
+``d_corner_map``           875      694      292     201     0        533     0
+``d_bank_schedule``        1,957    1,445    935     183     24       894     0
+``d_read_crossbar``        1,977    1,713    1,713   0       0        668     0
+``d_cell_accumulator``     1,023    772      344     214     0        1,427   6
+``d_sample_pipe``          6,294    5,131    3,635   676     24       4,057   7
+``d_stripe_writer``        1,545    1,461    1,339   61      0        1,869   0
+``d_stripe``               1,539    1,456    1,334   61      0        2,623   0
+``d_datapath``             14,099   11,688   8,574   1,413   48       10,735  14
 =========================  =======  =======  ======  ======  =======  ======  =====
 
-Alone, ``d_bank_schedule`` and ``d_sample_pipe`` include the write address path of pipe 0,
-which pipe 1, with its write inputs tied to 0, does not have in ``d_datapath``. The read
-crossbar and the bank addresses remain the largest parts of a pipe. ``d_datapath`` uses 29
-DP16KD and 14 MULT18X18D, seven a pipe (one in the job setup, four for the rotation and two for
-the weights). Out-of-context place and route of the ``d_datapath`` netlist above with
-``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 146``
-gave the results below, seeds 1 and 2 run side by side.
+The crossbar holds 728 PFUMX and 312 L6MUX21 and the writer 65 PFUMX. Alone,
+``d_bank_schedule`` and ``d_sample_pipe`` include the write address path of pipe 0, which pipe
+1, with its write inputs tied to 0, does not have in ``d_datapath``. The read crossbar and the
+bank addresses remain the largest parts of a pipe. ``d_datapath`` uses 29 DP16KD and 14
+MULT18X18D, seven a pipe (one in the job setup, four for the rotation and two for the weights).
+``python3 flow/unit_resources.py d_datapath`` (hierarchy kept) gives 11,762 logic cells,
+5,144 a pipe and 1,473 for the writer; the same flow without ``-nowidelut`` gives 11,709, and
+with ``-abc9`` added 11,762.
 
-These runs used the options of ``python3 flow/ooc.py d_datapath --seeds 1 2`` but were made
-outside that script, on the netlist of the table above. They placed 15,005 TRELLIS_COMB, 11,877
-TRELLIS_FF and 48 TRELLIS_RAMW, where the previous RTL, at commit 560b564, placed 18,647,
-12,038 and 138.
+``python3 flow/ooc.py d_datapath --seeds 1 2`` (``nextpnr-ecp5 --85k --package CABGA381 --speed
+8 --out-of-context --placer static --freq 146``) on the RTL of commit 3682cd6 placed 12,686
+TRELLIS_COMB, 10,735 TRELLIS_FF and 48 TRELLIS_RAMW, where the RTL of 2026-12-21 placed 15,005,
+11,877 and 48.
 
 ======  =========  ==========================================================================
 Seed    Fmax       Worst path
 ======  =========  ==========================================================================
-1       150.7 MHz  writer buffer state through the queue head load and the head multiplexer
-                   to the write lane register (6.64 ns, 5.16 ns of it routing)
-2       150.7 MHz  writer's registered write announcement to the pipe 0 bank addresses, through
-                   the row word choice and the incrementer (6.64 ns, 4.89 ns of it routing)
+1       153.0 MHz  operand register of pipe 0's ``dx`` products, shared by two multipliers,
+                   to the MULT18X18D of ``dx S`` (6.53 ns, 3.07 ns of it routing)
+2       163.5 MHz  operand register of pipe 1's ``dx`` products to the MULT18X18D of ``dx C``
+                   (6.12 ns, 2.65 ns of it routing)
 ======  =========  ==========================================================================
 
 Out of context the placer is free to spread the banks, while the full chip places each D
