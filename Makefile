@@ -78,7 +78,7 @@ pack: pnr
 
 timing:
 	$(PYTHON) flow/pnr_summary.py $(BUILD)/pnr/seed$(SEED)/report.json \
-	  --expect-clock clk_core --expect-clock clk_sdr --expect-clock ft_clk_i
+	  --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log --expect-clock clk_core --expect-clock clk_sdr --expect-clock ft_clk_i
 
 placement:
 	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/seed$(SEED)/routed.json \
@@ -114,7 +114,7 @@ diag-pack: diag-pnr
 
 diag-timing:
 	$(PYTHON) flow/pnr_summary.py $(BUILD)/diag/seed$(SEED)/report.json \
-	  --expect-clock clk_core --expect-clock clk_sdr --expect-clock ft_clk_i
+	  --log $(BUILD)/diag/seed$(SEED)/nextpnr.log --expect-clock clk_core --expect-clock clk_sdr --expect-clock ft_clk_i
 
 # ------------------------------------------------------------------------------------------------
 # Outside CI

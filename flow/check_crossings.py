@@ -1,14 +1,27 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------------------------
-# check_crossings.py : routed delays of the clk_sdr and clk_sdr_rd transfers
+# check_crossings.py : routed delays of the same-phase transfers and of every clock crossing
 # ------------------------------------------------------------------------------------------------
-"""Check the same-phase transfers between clk_sdr and clk_sdr_rd on a routed design.
+"""Check the routed delays of the clock crossings of a placed and routed build.
 
-Specification, section Clocks, resets and crossings, Same-phase transfers. The maximum is the
-worst path nextpnr reports between the two clocks (clock-to-Q, logic, routing and setup); the
-minimum is bounded below by the launching register's clock-to-Q plus the smallest routed delay
-of each net that ends on the other clock. Both directions must be present in the report.
-Closes with 'N passed, N failed'.
+Specification, section Clocks, resets and crossings: Same-phase transfers and Crossing limits.
+
+Same-phase transfers (from the nextpnr --report JSON): the maximum between clk_sdr and
+clk_sdr_rd is the worst path nextpnr reports between the two clocks (clock-to-Q, logic, routing
+and setup); the minimum is bounded below by the launching register's clock-to-Q plus the
+smallest routed delay of each net that ends on the other clock. Both directions must be present.
+
+Crossings (with --delays and --netlist): --delays is the JSON that flow/crossing_delays.py
+writes after routing, --netlist the synthesized netlist the run placed. Every instance of
+cdc_sync_bits is found in the netlist by its wires (chain_q, data_i, clk_dst_i), and the
+instances of cdc_fifo, cdc_handshake and cdc_pulse by their synchronizers (u_sync_wr_gray and
+u_sync_rd_gray, u_sync_request, u_sync_toggle). For each first-stage bit the routed design
+must show exactly one launching cell, a flip-flop on another clock; its delay (clock-to-Q,
+routing, logic and setup) must stay within the limit, and the spread of every Gray pointer and
+of every handshake's request and data word within its limit. A first stage missing from the
+routed design, one fed from a constant (unless its instance is named with --tied) or from more
+than one cell, and any register input fed from another clock outside the crossing modules and
+the same-phase transfers, fail. Closes with 'N passed, N failed'.
 """
 
 import argparse
@@ -22,28 +35,30 @@ LIMITS = {
     ("clk_sdr", "clk_sdr_rd"): (7.20, 0.50, 0.395),
 }
 
+# Slice flip-flop figures, speed grade 8 (section Crossing limits)
+CLOCK_TO_Q_MAX = 0.395
+CLOCK_TO_Q_MIN = 0.329
+SETUP_WINDOW = 0.232
+# Clock-to-output of a LUT RAM read port after its write clock, speed grade 8
+LUT_RAM_WRITE_TO_OUT = 0.717
+
+SAME_PHASE = {frozenset(("clk_sdr", "clk_sdr_rd"))}
+
 
 def clock_name(event: str) -> str:
-    """'posedge $glbnet$clk_sdr_rd' -> 'clk_sdr_rd'."""
-    return event.split("$")[-1].strip() if "$" in event else event.split()[-1]
+    """'posedge $glbnet$clk_sdr_rd' -> 'clk_sdr_rd'; '$glbnet$ft_clk_i$TRELLIS_IO_IN' ->
+    'ft_clk_i'."""
+    name = event.split()[-1]
+    parts = [part for part in name.split("$") if part and part not in ("glbnet",
+                                                                          "TRELLIS_IO_IN")]
+    return parts[0] if parts else name
 
 
-def main() -> int:
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
-    args = parser.parse_args()
-
-    path = Path(args.report)
-    if not path.is_file():
-        print(f"FAIL report {path} is missing")
-        print("0 passed, 1 failed")
-        return 1
-    report = json.loads(path.read_text())
+def check_same_phase(report: dict) -> tuple[int, int]:
+    """The clk_sdr and clk_sdr_rd transfers; return (passed, failed)."""
     if "critical_paths" not in report or "detailed_net_timings" not in report:
         print("FAIL the report has no critical_paths or detailed_net_timings section")
-        print("0 passed, 1 failed")
-        return 1
-
+        return 0, 1
     passed = failed = 0
     for (source, target), (maximum, minimum, clock_to_q) in LIMITS.items():
         worst = None
@@ -83,6 +98,294 @@ def main() -> int:
             print(f"ok   {source} -> {target}: shortest of {count} endpoints {smallest:.2f} ns, "
                   f"limit {minimum:.2f} ns")
             passed += 1
+    return passed, failed
+
+
+class Design:
+    """Crossing instances of the synthesized netlist and routed delays of their first stages."""
+
+    def __init__(self, netlist: dict, delays: dict) -> None:
+        modules = netlist.get("modules", {})
+        tops = [module for module in modules.values()
+                if int(str(module.get("attributes", {}).get("top", "0")), 2) == 1]
+        if len(tops) != 1:
+            raise ValueError("the netlist has no single top module")
+        self.nets = tops[0]["netnames"]
+        self.flop_of_bit = {}
+        for name, cell in tops[0]["cells"].items():
+            if cell["type"] == "TRELLIS_FF":
+                self.flop_of_bit[cell["connections"]["Q"][0]] = name
+        self.endpoints: dict[str, list] = {}
+        for entry in delays["endpoints"]:
+            self.endpoints.setdefault(entry["cell"], []).append(entry)
+        self.synchronizers = sorted(
+            prefix[: -len(".chain_q")] for prefix in self.nets
+            if prefix.endswith(".chain_q")
+            and prefix[: -len(".chain_q")] + ".data_i" in self.nets
+            and prefix[: -len(".chain_q")] + ".clk_dst_i" in self.nets)
+
+    def first_stage(self, instance: str) -> list[tuple[int, str | None]]:
+        """(bit, flip-flop cell) of every first-stage bit of a cdc_sync_bits instance."""
+        bits = self.nets[instance + ".chain_q"]["bits"]
+        width = len(bits) // 2
+        return [(index, self.flop_of_bit.get(bit)) for index, bit in enumerate(bits[:width])]
+
+    def flops_of(self, net: str) -> set[str]:
+        """Flip-flop cells driving the bits of a netlist wire."""
+        return {self.flop_of_bit[bit] for bit in self.nets.get(net, {}).get("bits", [])
+                if bit in self.flop_of_bit}
+
+
+def launch_delay(source: dict) -> tuple[float, float]:
+    """Longest and shortest delay from the launching clock edge to the end point's pin, ns."""
+    if source["type"] == "TRELLIS_FF":
+        return (CLOCK_TO_Q_MAX + source["longest_ns"], CLOCK_TO_Q_MIN + source["shortest_ns"])
+    return (LUT_RAM_WRITE_TO_OUT + source["longest_ns"], source["shortest_ns"])
+
+
+def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int, int]:
+    """Check every crossing instance; return (passed, failed)."""
+    passed = failed = 0
+    accounted: set[tuple[str, str]] = set()
+
+    def period(clock: str) -> float | None:
+        return periods.get(clock_name(clock))
+
+    def bit_path(instance: str, index: int, cell: str | None) -> dict | None:
+        """The single launching path of one first-stage bit, or None after printing a FAIL."""
+        nonlocal failed
+        label = f"{instance} bit {index}"
+        if cell is None or cell not in design.endpoints:
+            if any(instance.startswith(prefix) for prefix in tied):
+                return {"tied": True}
+            print(f"FAIL {label}: first stage not found in the routed design")
+            failed += 1
+            return None
+        entries = design.endpoints[cell]
+        for entry in entries:
+            accounted.add((entry["cell"], entry["port"]))
+        data = [entry for entry in entries if entry["port"] in ("DI", "M")]
+        others = [entry for entry in entries if entry["port"] not in ("DI", "M")]
+        if len(data) != 1 or others:
+            print(f"FAIL {label}: {len(data)} data inputs and {len(others)} other inputs")
+            failed += 1
+            return None
+        sources = data[0]["sources"]
+        if any(source["port"] == "constant" for source in sources) and len(sources) == 1:
+            if any(instance.startswith(prefix) for prefix in tied):
+                return {"tied": True}
+            print(f"FAIL {label}: no launching register, the input is a constant")
+            failed += 1
+            return None
+        if len(sources) != 1:
+            names = ", ".join(f"{source['cell']}.{source['port']}" for source in sources)
+            print(f"FAIL {label}: {len(sources)} launching cells ({names}), one is required")
+            failed += 1
+            return None
+        source = sources[0]
+        if source["type"] != "TRELLIS_FF" or not source["clock"]:
+            print(f"FAIL {label}: launched by {source['cell']} ({source['type']}), "
+                  "not a flip-flop")
+            failed += 1
+            return None
+        longest, shortest = launch_delay(source)
+        return {"tied": False, "source": source, "clock": data[0]["clock"],
+                "same": source["clock"] == data[0]["clock"],
+                "longest": longest, "shortest": shortest, "logic": source["logic_cells"]}
+
+    def judge(label: str, value: float, limit: float, what: str) -> None:
+        nonlocal passed, failed
+        if value <= limit:
+            print(f"ok   {label}: {what} {value:.2f} ns, limit {limit:.2f} ns")
+            passed += 1
+        else:
+            print(f"FAIL {label}: {what} {value:.2f} ns above {limit:.2f} ns")
+            failed += 1
+
+    synchronizers = design.synchronizers
+    fifos = {name.rsplit(".", 1)[0] for name in synchronizers
+             if name.endswith(".u_sync_wr_gray")
+             and name.rsplit(".", 1)[0] + ".u_sync_rd_gray" in synchronizers}
+    handshakes = {name.rsplit(".", 1)[0] for name in synchronizers
+                  if name.endswith(".u_sync_request")}
+    handshake_paths: dict[str, list] = {name: [] for name in handshakes}
+    print(f"\n{len(synchronizers)} synchronizers: {len(fifos)} FIFOs, {len(handshakes)} "
+          f"handshakes, {sum(1 for s in synchronizers if s.endswith('.u_sync_toggle'))} "
+          f"pulses, the rest levels\n")
+    if not synchronizers:
+        print("FAIL the netlist has no cdc_sync_bits instance")
+        failed += 1
+
+    for instance in synchronizers:
+        parent, leaf = instance.rsplit(".", 1) if "." in instance else ("", instance)
+        gray = parent in fifos and leaf in ("u_sync_wr_gray", "u_sync_rd_gray")
+        paths = [bit_path(instance, index, cell)
+                 for index, cell in design.first_stage(instance)]
+        if any(path is None for path in paths):
+            continue
+        live = [path for path in paths if not path["tied"]]
+        if not live:
+            print(f"tied {instance}: {len(paths)} bits constant or removed in this build")
+            continue
+        if len(live) != len(paths):
+            print(f"FAIL {instance}: {len(paths) - len(live)} of {len(paths)} bits are constant")
+            failed += 1
+            continue
+        source_clocks = {path["source"]["clock"] for path in live}
+        target = live[0]["clock"]
+        if all(path["same"] for path in live):
+            # The source runs on the destination clock: nextpnr times the path with that clock
+            print(f"ok   {instance}: launched on its own clock {clock_name(target)}, a path "
+                  "nextpnr times, not a crossing")
+            passed += 1
+            continue
+        if len(source_clocks) != 1:
+            print(f"FAIL {instance}: bits launched on {len(source_clocks)} clocks")
+            failed += 1
+            continue
+        source_clock = source_clocks.pop()
+        t_src, t_dst = period(source_clock), period(target)
+        route = f"{clock_name(source_clock)} -> {clock_name(target)}"
+        if t_src is None or t_dst is None:
+            print(f"FAIL {instance}: no clock constraint in the report for {route}")
+            failed += 1
+            continue
+        longest = max(path["longest"] + SETUP_WINDOW for path in live)
+        logic = max(path["logic"] for path in live)
+        if gray:
+            label = f"{instance} ({route}, Gray, {len(live)} bits)"
+            fast = min(t_src, t_dst)
+            judge(label, longest, fast, f"worst delay ({logic} logic cells)")
+            spread = max(p["longest"] for p in live) - min(p["shortest"] for p in live)
+            judge(label, spread, fast - SETUP_WINDOW, "spread")
+        else:
+            kind = {"u_sync_request": "request", "u_sync_acknowledge": "acknowledge",
+                    "u_sync_toggle": "toggle", "u_sync_wr_alive": "alive",
+                    "u_sync_rd_alive": "alive"}.get(leaf, "level")
+            label = f"{instance} ({route}, {kind}, {len(live)} bits)"
+            judge(label, longest, t_dst, f"worst delay ({logic} logic cells)")
+            if kind == "request" and parent in handshakes:
+                handshake_paths[parent].append(("request", live[0]))
+
+    # The data word of each handshake, from its hold register to the destination register
+    for handshake in sorted(handshakes):
+        hold = design.flops_of(handshake + ".hold_q")
+        requests = handshake_paths[handshake]
+        words = []
+        for cell, entries in design.endpoints.items():
+            for entry in entries:
+                for source in entry["sources"]:
+                    if source["cell"] in hold:
+                        words.append((entry, source))
+        if not requests:
+            continue
+        if not hold or not words:
+            print(f"FAIL {handshake}: data word not found in the routed design")
+            failed += 1
+            continue
+        target = requests[0][1]["clock"]
+        t_dst = period(target)
+        bad = []
+        for entry, _ in words:
+            accounted.add((entry["cell"], entry["port"]))
+            held = [s for s in entry["sources"] if s["cell"] in hold]
+            rest = [s for s in entry["sources"] if s["cell"] not in hold
+                    and s["clock"] not in ("", target)]
+            if entry["clock"] != target or len(held) != 1 or rest:
+                bad.append(entry["cell"])
+        if bad:
+            print(f"FAIL {handshake}: data word register {bad[0]} is not on the destination "
+                  "clock or is fed from more than one hold bit or from a third clock")
+            failed += 1
+            continue
+        missing = hold - {source["cell"] for _, source in words}
+        if missing:
+            print(f"FAIL {handshake}: hold bit {sorted(missing)[0]} reaches no word register of "
+                  f"the routed design ({len(missing)} bits)")
+            failed += 1
+            continue
+        delays = [launch_delay(source) for _, source in words] + \
+            [(requests[0][1]["longest"], requests[0][1]["shortest"])]
+        spread = max(d[0] for d in delays) - min(d[1] for d in delays)
+        label = (f"{handshake} ({clock_name(requests[0][1]['source']['clock'])} -> "
+                 f"{clock_name(target)}, request and {len(words)} data bits)")
+        judge(label, spread, t_dst - SETUP_WINDOW, "spread")
+
+    # Every other register input fed from another clock
+    unlisted = 0
+    memories = 0
+    for cell, entries in sorted(design.endpoints.items()):
+        for entry in entries:
+            if (entry["cell"], entry["port"]) in accounted:
+                continue
+            foreign = [source for source in entry["sources"]
+                       if source["clock"] and source["clock"] != entry["clock"]]
+            if not foreign:
+                continue
+            pairs = {frozenset((clock_name(s["clock"]), clock_name(entry["clock"])))
+                     for s in foreign}
+            if pairs <= SAME_PHASE:
+                continue
+            if all(source["type"] == "TRELLIS_COMB" and
+                   any(source["cell"].startswith(fifo + ".") for fifo in fifos)
+                   for source in foreign):
+                memories += 1
+                continue
+            unlisted += 1
+            if unlisted <= 20:
+                source = foreign[0]
+                print(f"FAIL {cell}.{entry['port']} on {clock_name(entry['clock'])} is fed from "
+                      f"{source['cell']} on {clock_name(source['clock'])} outside the crossing "
+                      "modules")
+    if unlisted > 20:
+        print(f"FAIL ... {unlisted - 20} more register inputs fed from another clock")
+    failed += unlisted
+    print(f"{memories} register inputs read a FIFO's LUT RAM written on another clock "
+          "(not bounded here)")
+    if unlisted == 0:
+        print("ok   no register input fed from another clock outside the crossing modules")
+        passed += 1
+    return passed, failed
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report",
+                        help="nextpnr --report JSON written with --detailed-timing-report")
+    parser.add_argument("--delays", help="JSON written by flow/crossing_delays.py after routing")
+    parser.add_argument("--netlist", help="synthesized netlist JSON that was placed and routed")
+    parser.add_argument("--tied", action="append", default=[],
+                        help="instance path prefix whose crossings carry constants in this build")
+    parser.add_argument("--crossings-only", action="store_true",
+                        help="check the crossings only, not the clk_sdr and clk_sdr_rd transfers")
+    args = parser.parse_args()
+
+    if bool(args.delays) != bool(args.netlist) or (args.crossings_only and not args.delays):
+        print("FAIL --delays and --netlist go together and --crossings-only needs them")
+        print("0 passed, 1 failed")
+        return 1
+    for name in (args.report, args.delays, args.netlist):
+        if name and not Path(name).is_file():
+            print(f"FAIL {name} is missing")
+            print("0 passed, 1 failed")
+            return 1
+    report = json.loads(Path(args.report).read_text())
+
+    passed = failed = 0
+    if not args.crossings_only:
+        passed, failed = check_same_phase(report)
+    if args.delays:
+        delays = json.loads(Path(args.delays).read_text())
+        if "endpoints" not in delays or "fmax" not in report:
+            print("FAIL the delays have no endpoints or the report no fmax section")
+            failed += 1
+        else:
+            periods = {clock_name(clock): 1000.0 / float(entry["constraint"])
+                       for clock, entry in report["fmax"].items()}
+            design = Design(json.loads(Path(args.netlist).read_text()), delays)
+            more_passed, more_failed = check_crossings(design, periods, args.tied)
+            passed += more_passed
+            failed += more_failed
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 

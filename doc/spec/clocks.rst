@@ -58,7 +58,8 @@ Crossings
 
 Every transfer between unrelated clocks goes through one of the modules ``cdc_fifo``,
 ``cdc_handshake``, ``cdc_pulse`` or ``cdc_sync_bits``, listed with their instances in the unit
-sections. The following table summarizes them.
+sections; the link-up levels cross as the asynchronous reset of a ``cdc_reset_sync`` (each
+followed by a ``cdc_sync_bits`` on the same clock). The following table summarizes them.
 
 ==================  ===========================================  ==============================
 From, to            Content                                      Unit and modules
@@ -78,7 +79,7 @@ sdr, core           fetch data, writer frame reports, replay     memory, ``cdc_f
 sdr, ft             replayed line packets                        memory, ``cdc_fifo``
 ft, core            inbound packets                              host link, ``cdc_fifo``
 core, ft            records, LIST_DONE, REG_DATA, EVENT          host link, ``cdc_fifo``
-ft, core and back   link up levels                               host link, ``cdc_sync_bits``
+ft, core and back   link up levels                               host link, ``cdc_reset_sync``
 sdr reset, core     SDRAM domain in reset                        clock and reset,
                                                                  ``cdc_sync_bits``
 ==================  ===========================================  ==============================
@@ -86,6 +87,119 @@ sdr reset, core     SDRAM domain in reset                        clock and reset
 A reset on either side of a crossing module resets both of its sides, and each side stays
 not-ready until both are out of reset, so no word crosses a reset and no port accepts a transfer
 while the logic behind it is in reset.
+
+Crossing limits
+---------------
+
+nextpnr does not time paths between unrelated clocks, so the routed delay of every crossing is
+bounded here and checked on the routed design. A crossing path runs from the launching
+flip-flop's clock edge to the first synchronizer stage (``chain_q[0]`` of ``cdc_sync_bits``), or
+for a handshake's data word from the hold register to the destination word register. Its delay
+is the launching clock-to-Q, the routed net delays, 0.50 ns for each combinational slice cell
+passed and the destination's setup window. The spread of a bus is the largest such delay of its
+bits less the smallest, the smallest taken with the minimum clock-to-Q and no logic delay. The
+figures are those of the device's speed grade 8 timing data:
+
+===================================  =========  ==============================================
+Figure                               ns         Source
+===================================  =========  ==============================================
+Slice flip-flop clock-to-Q           0.33-0.40  CLK to Q, minimum and maximum
+Setup window at the first stage      0.23       0 ns setup and 0.23 ns hold for DI and M; the
+                                                sum is used as the window
+Combinational slice cell             0.50       largest input-to-output delay (carry to F1)
+===================================  =========  ==============================================
+
+T_src and T_dst are the periods of the launching and the destination clock and T_fast the
+shorter of the two (core 9.09, sdr 7.50, ft 10.00, pix c 41.67 ns).
+
+==================================  ===============================  ============  ==============
+Kind                                Path                             Maximum       Spread
+==================================  ===============================  ============  ==============
+Level (``cdc_sync_bits`` alone,     source register to first stage   T_dst         --
+FIFO alive flags)
+Toggle, request, acknowledge        toggle or request register to    T_dst         --
+(``cdc_pulse``, ``cdc_handshake``)  first stage
+Gray pointer (``cdc_fifo``)         pointer register to first        T_fast        T_fast - 0.23
+                                    stage, every bit
+Handshake word (``cdc_handshake``)  request to first stage, hold     --            T_dst - 0.23
+                                    register to word register
+==================================  ===============================  ============  ==============
+
+The limits follow from the modules:
+
+- Gray pointer. The pointer moves by one code at most once a source cycle and once a
+  destination cycle on the other side, and the codes of neighbouring values differ in one bit.
+  When all bits of one change arrive within T_fast less the window, a destination edge sees at
+  most two neighbouring codes, so the synchronized value is the old or the new pointer. The
+  same bound on the delay keeps the pointer's latency within one cycle of either clock.
+- Handshake word. The word register takes the hold register on the second destination edge
+  after the first stage took the new request level (the second stage, then the compare). The
+  word thus has 2 T_dst less the window after the request. The bound allows the word at most
+  T_dst less the window after the request, half of that, so the word has settled before the
+  synchronized request is seen. The spread is taken over the request and all word bits.
+- Levels, toggles, requests and acknowledges. One destination period keeps the latency that
+  the modules assume (two to three destination cycles, a round trip for a handshake) within
+  one cycle.
+- Every first stage is fed by one flip-flop on another clock. Logic between two launching
+  registers and a first stage could glitch, and a first stage fed by a constant or removed by
+  synthesis is no crossing of the routed design: both fail, except where a build ties the
+  crossing off (below).
+
+The limits per crossing are listed below, in ns; the instances are under ``u_memory_system``,
+``u_host_link`` and ``u_clock_reset``, c is a camera and b a builder (lane b / 2). Every
+``cdc_fifo`` also has an alive flag each way, a level with the destination's limit.
+
+=================================  ================  =============  =======  ======
+Instance                           From, to          Kind           Maximum  Spread
+=================================  ================  =============  =======  ======
+``g_camera[c].u_line_fifo``        pix c, sdr, back  Gray           7.50     7.27
+``g_camera[c].u_pixel_fifo``       pix c, ft, back   Gray           10.00    9.77
+``g_camera[c].u_status_sync``      pix c, core       level          9.09     --
+``g_camera[c].u_pix_reset_sync``   pix c, core       level          9.09     --
+``g_camera[c].u_lost_line_pulse``  pix c, core       toggle         9.09     --
+``g_camera[c].u_control_sync``     core, pix c       level          41.67    --
+``g_camera[c].u_assign_cdc``       core, pix c       request, word  41.67    41.43
+``g_camera[c].u_assign_cdc``       pix c, core       acknowledge    9.09     --
+``g_camera[c].u_report_cdc``       sdr, core         request, word  9.09     8.86
+``g_camera[c].u_report_cdc``       core, sdr         acknowledge    7.50     --
+``g_builder[b].u_request_fifo``    core, sdr, back   Gray           7.50     7.27
+``g_builder[b].u_data_fifo``       sdr, core, back   Gray           7.50     7.27
+``u_replay_cdc``                   core, sdr         request, word  7.50     7.27
+``u_replay_cdc``                   sdr, core         acknowledge    9.09     --
+``u_replay_done_pulse``            sdr, core         toggle         9.09     --
+``u_ready_sync``                   sdr, core         level          9.09     --
+``u_replay_fifo``                  sdr, ft, back     Gray           7.50     7.27
+``u_inbound``, ``u_outbound``      ft, core, back    Gray           9.09     8.86
+``u_link_up_sync``                 core, core        same clock     --       --
+``u_core_up_sync``                 ft, ft            same clock     --       --
+``u_sync_sdr_reset``               sdr, core         level          9.09     --
+=================================  ================  =============  =======  ======
+
+``u_link_up_sync`` and ``u_core_up_sync`` take the output of a ``cdc_reset_sync`` on their own
+clock, so their first stage is a same-clock path that nextpnr times; the check reports them as
+such.
+
+``flow/crossing_delays.py`` runs in nextpnr after routing and writes, for every flip-flop input
+fed from another clock and for every synchronizer stage, each launching cell with the longest
+and shortest routed path. ``flow/check_crossings.py`` finds every instance in the synthesized
+netlist by its wires and judges it by the table above, and fails on a first stage it cannot
+find in the routed design and on any flip-flop input fed from another clock outside the
+crossing modules and the same-phase transfers. The one-lane build does not build lane 1, so
+nothing writes the request FIFOs of builders 2 and 3: their write pointers are constant and
+synthesis removes the first stages of ``g_builder[2].u_request_fifo.u_sync_wr_gray`` and
+``g_builder[3].u_request_fifo.u_sync_wr_gray``, which the one-lane check names as tied off.
+Every other crossing of builders 2 and 3 is routed and checked in that build.
+
+Not bounded by the check:
+
+- the asynchronous reset inputs (LSR) of the crossing modules and the reset synchronizers:
+  assertion is asynchronous by design and release is synchronized;
+- the read of a FIFO's memory (LUT RAM or block RAM): the word is written on the write clock
+  in the cycle the pointer moves, and the read side addresses it no sooner than three read
+  cycles later (two synchronizer stages and the registered pointer compare);
+- skew of the global clock networks, which nextpnr does not report for global clocks;
+- pins sampled without a register of their own, and inputs of block RAM, LUT RAM write ports
+  and I/O registers fed from another clock: the search covers slice flip-flops only.
 
 Resets
 ------
