@@ -7,10 +7,12 @@
 A name 'group:check' puts checks that share a build folder in one group; a group's checks run
 in order and the groups run side by side (--jobs).
 
-A check passes when its command exits 0. A failing check that is listed in the known-misses
+Groups start in the order of their first check in the file, so the longest come first. A check
+passes when its command exits 0. A failing check that is listed in the known-misses
 file (with its reason) is reported as a known miss; any other failure, a missing tool or a
 time-out fails the run. A listed miss whose check now passes is reported so the list can be
-cut. Each check's output is kept in build/checks/NAME.log.
+cut. Each check's output is kept in build/checks/NAME.log, and the time of every check and the
+run's wall time in build/checks/times.txt.
 """
 
 import argparse
@@ -94,8 +96,10 @@ def main() -> int:
 
     passed = failed = 0
     unexpected: list[str] = []
+    started = time.monotonic()
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = [item for chunk in pool.map(run_group, groups.values()) for item in chunk]
+    wall = time.monotonic() - started
     for name, status, seconds in results:
         log = logs / f"{name.replace(':', '_')}.log"
         if status == 0:
@@ -114,6 +118,12 @@ def main() -> int:
             tail = log.read_text(errors="replace").splitlines()[-15:]
             for line in tail:
                 print(f"      | {line}")
+    busy = sum(seconds for _, _, seconds in results)
+    times = [f"{name:<28} {seconds:8.1f}" for name, _, seconds in results]
+    times += [f"{'(wall time)':<28} {wall:8.1f}", f"{'(sum of checks)':<28} {busy:8.1f}"]
+    (logs / "times.txt").write_text("\n".join(times) + "\n")
+    print(f"wall time {wall:.0f} s ({wall / 60:.1f} min), checks {busy:.0f} s in all, "
+          f"{len(groups)} groups on {args.jobs} jobs")
     if unexpected:
         print(f"unexpected failures: {' '.join(unexpected)}")
     print(f"{passed} passed, {failed} failed")
