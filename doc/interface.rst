@@ -1,0 +1,725 @@
+Interface specification
+=======================
+
+The engine meets its board at the 156 pins of surf_top and its host at the word stream of the
+USB FIFO bridge. This document gives what is seen there: every pin with its clock, reset and
+idle value, the packets in both directions, the registers, the status and event codes, and the
+outcome wherever two requests can meet on one address or resource, each with the test that
+shows it. It follows the RTL and the specification of commit b2c4404. The packet layouts of the
+specification's section Data formats are not repeated here. Where the RTL does something other
+than the specification says, this document gives the RTL's behaviour, marks it *RTL differs*
+and lists it again in section 6.
+
+1. Ports
+--------
+
+1.1 Clock domains and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every reset is asserted asynchronously and released by a three-stage synchronizer on its own
+clock. A SOFT_RESET bit is first stretched to 16 clk_core cycles, so that a slow or stopped
+destination clock still sees it. The sources of each domain's reset are listed below.
+
+=====================  ============================  ==============================================
+Domain                 Clock                         In reset while
+=====================  ============================  ==============================================
+clk_core               PLL A, 110 MHz                ``rst_ext_n_i`` low or PLL A not locked
+clk_sdr, clk_sdr_rd    PLL B, 133.33 MHz, in phase   ``rst_ext_n_i`` low, PLL B not locked or
+                                                     SOFT_RESET bit 6
+clk_ft                 ``ft_clk_i``, 100 MHz         ``rst_ext_n_i`` low or SOFT_RESET bit 7
+clk_pix c              ``camc_pclk_i``, 24 MHz       ``rst_ext_n_i`` low or SOFT_RESET bit c
+lane l (clk_core)      clk_core                      clk_core in reset, SOFT_RESET bit 4 + l, the
+                                                     SDRAM domain in reset, or the pulse that ends
+                                                     an SDRAM initialization
+=====================  ============================  ==============================================
+
+*RTL differs:* the specification's section Clocks, resets and crossings says that the PLL lock
+signals reset every domain. In the RTL the lock of PLL A resets clk_core and the lanes, the
+lock of PLL B resets the SDRAM domain and, through it, the lanes, and neither resets clk_ft or
+the pixel clock domains.
+
+1.2 Pins
+~~~~~~~~
+
+The ports of surf_top are listed below with the settings of the pin plan. ``c`` stands for
+cameras 0 to 3. A pin marked I/O reg passes a register in its I/O cell, so a value reaches the
+pin one edge of its clock after the logic decides it. Those registers have no reset of their
+own: configuration sets their first value, and after a reset they follow the logic one edge
+later. The last column gives the value while the port's domain is in reset and while no
+transfer is under way.
+
+=====================  =====  =================  ===========  =====  ===============================
+Port                   Dir    Standard           Clock        Reset  In reset, idle
+=====================  =====  =================  ===========  =====  ===============================
+``clk_osc_i``          in     LVCMOS33, no pull  PLL A, B     --     25 MHz oscillator
+``rst_ext_n_i``        in     LVCMOS33, pull up  none         --     low resets every domain
+``led_o[0]``           out    LVCMOS33 4mA slow  none         --     high while both PLLs are
+                                                                     locked
+``led_o[1]``           out    LVCMOS33 4mA slow  clk_core     core   0; STATUS bit 8, SDRAM ready
+``led_o[2]``           out    LVCMOS33 4mA slow  clk_core,    core,  0; high while a camera is
+                                                 clk_ft       ft     dropped or a fault flag is set
+                                                                     (section 1.3)
+``led_o[3]``           out    LVCMOS33 4mA slow  clk_core     core   0; bit 26 of a cycle counter,
+                                                                     0.61 s high, 0.61 s low
+``camc_pclk_i``        in     LVCMOS18, pull dn  clk_pix c    --     --
+``camc_d_i[7:0]``      in     LVCMOS18, pull dn  clk_pix c,   pix c  --
+                                                 I/O reg
+``camc_fv_i``          in     LVCMOS18, pull dn  clk_pix c,   pix c  --
+                                                 I/O reg
+``camc_lv_i``          in     LVCMOS18, pull dn  clk_pix c,   pix c  --
+                                                 I/O reg
+``cam_trigger_o``      out    LVCMOS18 slow      clk_core,    core   0; high for 110 clk_core
+                                                 I/O reg             cycles (1 us) at each trigger
+``cam_reset_n_o``      out    LVCMOS18 slow      none         core   low while clk_core is in
+                                                                     reset; a camera soft reset
+                                                                     does not reach it
+``cam_standby_o``      out    LVCMOS18 slow      none         --     0 always
+``cam_scl_io``         inout  LVCMOS18 slow,     none         --     never driven; no I2C master
+                              pull up, open                          is built
+                              drain
+``cam_sda_io``         inout  LVCMOS18 slow,     none         --     never driven
+                              pull up, open
+                              drain
+``sdram_clk_o``        out    LVCMOS33 8mA fast  clk_sdr,     none   clk_sdr inverted, running
+                                                 ODDRX1F             whenever PLL B runs
+``sdram_cke_o``        out    LVCMOS33 8mA fast  clk_sdr,     sdr    0 in reset and from
+                                                 I/O reg             configuration, 1 from the first
+                                                                     cycle after the release
+``sdram_cs_n_o``       out    LVCMOS33 8mA fast  clk_sdr,     sdr    0 always
+                                                 I/O reg
+``sdram_ras_n_o``      out    LVCMOS33 8mA fast  clk_sdr,     sdr    1 in reset and between
+                                                 I/O reg             commands (NOP)
+``sdram_cas_n_o``      out    LVCMOS33 8mA fast  clk_sdr,     sdr    1 in reset and between
+                                                 I/O reg             commands (NOP)
+``sdram_we_n_o``       out    LVCMOS33 8mA fast  clk_sdr,     sdr    1 in reset and between
+                                                 I/O reg             commands (NOP)
+``sdram_a_o[11:0]``    out    LVCMOS33 8mA fast  clk_sdr,     none   0 from configuration, then
+                                                 I/O reg             valid only with a command;
+                                                                     bit 11 always 0
+``sdram_ba_o[1:0]``    out    LVCMOS33 8mA fast  clk_sdr,     none   as ``sdram_a_o``
+                                                 I/O reg
+``sdram_dqm_o[3:0]``   out    LVCMOS33 8mA fast  clk_sdr,     none   0 except on a masked word of
+                                                 I/O reg             a write burst, all four bits
+``sdram_dq_io[31:0]``  inout  LVCMOS33 8mA fast  clk_sdr_rd,  sdr    released in reset, from
+                                                 I/O regs            configuration and outside
+                                                                     write bursts
+``ft_clk_i``           in     LVCMOS33, no pull  clk_ft       --     --
+``ft_data_io[31:0]``   inout  LVCMOS33 8mA fast  clk_ft,      ft     released in reset and from
+                                                 I/O regs            configuration; driven by the
+                                                                     engine while the bus is in the
+                                                                     write direction, idle too
+``ft_be_io[3:0]``      inout  LVCMOS33 8mA fast  clk_ft,      ft     as ``ft_data_io``, driven as
+                                                 I/O regs            1111
+``ft_txe_n_i``         in     LVCMOS33, pull up  clk_ft,      ft     --
+                                                 I/O reg
+``ft_rxf_n_i``         in     LVCMOS33, pull up  clk_ft,      ft     --
+                                                 I/O reg
+``ft_wr_n_o``          out    LVCMOS33 8mA fast  clk_ft,      ft     1 in reset, from configuration
+                                                 I/O reg             and while idle
+``ft_rd_n_o``          out    LVCMOS33 8mA fast  clk_ft,      ft     1 in reset, from configuration
+                                                 I/O reg             and while idle
+``ft_oe_n_o``          out    LVCMOS33 8mA fast  clk_ft,      ft     1 in reset, from configuration
+                                                 I/O reg             and while idle
+``ft_siwu_n_o``        out    LVCMOS33 4mA slow  none         --     1 always
+``ft_reset_n_o``       out    LVCMOS33 4mA slow  none         --     1 always
+``ft_wakeup_n_io``     inout  LVCMOS33 4mA       none         --     never driven
+                              slow, pull up
+=====================  =====  =================  ===========  =====  ===============================
+
+The bridge inputs (``ft_data_io``, ``ft_be_io``, ``ft_txe_n_i`` and ``ft_rxf_n_i``) pass the
+DELAYG zero-hold delay in front of their I/O registers. The bus protocol of the bridge is that
+of the specification's section Host link, Bridge bus, and the timing at the SDRAM, bridge and
+camera pins is that of the I/O timing budget. The SDRAM command sequence after a reset is that
+of the specification's section Cameras, frame ring storage and SDRAM, SDRAM controller.
+
+1.3 Fault flags
+~~~~~~~~~~~~~~~
+
+Eight sticky fault flags are seen only at ``led_o[2]``, which ORs them with the cameras'
+dropped levels. No register reads them. Each is cleared only by the reset of its domain, as
+listed below.
+
+=====================================  ========  ==================================================
+Flag                                   Reset by  Set when
+=====================================  ========  ==================================================
+host link word order                   clk_ft    the bridge took a word after refusing the one
+                                                 before it
+host link inbound overflow             clk_ft    the inbound FIFO refused a word
+host link record mark lost             clk_core  a lane's record mark found its queue full
+host link event lost                   clk_core  an event source fired again before its last
+                                                 EVENT left
+ring manager, four flags               clk_core  the faults of the specification's section Frame
+                                                 ring, Interface
+=====================================  ========  ==================================================
+
+2. Host packets
+---------------
+
+2.1 Words
+~~~~~~~~~
+
+A packet is a sequence of 32-bit words on the bridge bus, bit n of a word on ``ft_data_io[n]``.
+The first word is the header, with the packet type in bits 31:24. The engine writes every word
+with all four byte enables set and drops an inbound word read with any byte enable clear.
+Fields not named below are sent as zero and ignored on receipt.
+
+2.2 Inbound packets
+~~~~~~~~~~~~~~~~~~~
+
+The engine takes the length of an inbound packet from its header alone, as listed below, so
+the host must send every packet whole.
+
+======  ===========  ========  ===================================================================
+Type    Name         Words     Fields read
+======  ===========  ========  ===================================================================
+0x10    LIST         2 + 2 N   header: camera 17:16, count ``N`` 15:0; word 1: frame 15:0; each
+                               entry: ``x16`` 15:0, ``y16`` 31:16, then ``sc`` 7:0, ID 31:16
+0x20    REG_WRITE    2         header: byte address 15:0; word 1: data
+0x21    REG_READ     1         header: byte address 15:0
+0x30    REPLAY       2         header: camera 17:16; word 1: frame 15:0
+other   --           1         the word is dropped, and the next word is taken as a header
+======  ===========  ========  ===================================================================
+
+A header word cannot be told from an entry word, so a packet that stops short is closed only by
+time or by a reset. When the bridge has been empty (RXF_N high) for 100,000 clk_ft cycles
+(1 ms) inside a packet, or when the bridge side is reset, the packet is closed: a LIST gives its
+entries not delivered status TRUNCATED, and a REG_WRITE or REPLAY without its second word is
+dropped. The time counts only while the bridge is empty, never while the engine holds the
+stream. A header sent less than 1 ms after a short packet is taken as the rest of that
+packet.
+
+The scale code should be rounded to the nearest 1/64, since codes 76 to 180 are accepted so
+that scales 1.2 and 2.8 pass under any rounding.
+
+2.3 Outbound packets
+~~~~~~~~~~~~~~~~~~~~
+
+The outbound packets are listed below. Their layouts are those of the specification's section
+Data formats, and the table adds the values the RTL puts in the fields that section leaves
+open.
+
+======  ===========  =====  =================================================================
+Type    Name         Words  Content
+======  ===========  =====  =================================================================
+0x01    PIXEL_LINE   162    header bits 23:20 and 15:9 zero. A replayed line has the replay
+                            bit set, the lost bit clear and a dropped count of zero.
+0x02    RECORD       21     header 0x02000014, then the 80-byte record. The flags byte is
+                            always zero (release 2 is not built). A record with a status other
+                            than OK or NO_GRADIENT has a zero angle and zero descriptor bytes.
+0x03    LIST_DONE    2      header 0x03, camera 17:16 and ``N`` 15:0, the entries the list
+                            announced; word 1 the frame in 15:0
+0x04    REG_DATA     2      header 0x04 and the byte address 15:0 of the REG_READ; word 1 the
+                            register's value
+0x05    EVENT        2      header 0x05, camera 17:16 and the event code 7:0; word 1 the frame
+                            in 15:0
+======  ===========  =====  =================================================================
+
+The record fields echo the entry as follows. Records made by the list parser (statuses
+TRUNCATED, FRAME_NA or DUPLICATE of a refused list, OVER_LIMIT, POSITION and SCALE) echo the
+16-bit position fields as received. Records of TRUNCATED entries carry zero ID, scale code and
+position, with the camera, frame and list index. Records of accepted entries carry the stored
+14-bit ``x16`` and 13-bit ``y16``, which equal the received values because the entry passed the
+position check.
+
+3. Registers
+------------
+
+3.1 Register map
+~~~~~~~~~~~~~~~~
+
+The registers are 32 bits wide at byte addresses and live on clk_core. An address is decoded
+over all 16 bits, so an address not in the map, an unaligned one included, reads as zero and
+ignores a write. The access modes are RO (a write is ignored), RW, WO (a read returns zero) and
+RC (read-only, cleared by any write whatever its data). The map is listed below.
+
+=======  =================  ====  ==========  ==================================================
+Address  Name               Mode  Reset       Content
+=======  =================  ====  ==========  ==================================================
+0x000    ID                 RO    0x53555246  "SURF"
+0x004    VERSION            RO    0x00010000  release 31:24, revision 23:16 (section 6.2)
+0x008    CONTROL            RW    0x000000F7  bits 7:0 (section 3.3); bits 31:8 read zero
+0x00C    SOFT_RESET         WO    0           bits 7:0, a one-cycle pulse for each bit written
+                                              as one (section 3.4)
+0x010    STATUS             RO    --          section 3.5; 0x0000090F with four cameras,
+                                              the SDRAM ready and both lanes idle
+0x014    TRIGGER_PERIOD     RW    0x001BF975  1,833,333 clk_core cycles from one trigger to
+                                              the next (60 Hz); 0 acts as 1
+0x018    FRAME_NUMBER       RO    0           bits 15:0, the number of the last trigger; 0
+                                              before the first one
+0x01C    FRAME_TIMEOUT      RW    0x001BF975  clk_core cycles from a trigger's assignment to
+                                              its frame end; must be below 2^31
+0x020    CAMERA_STATUS0     RO    0           section 3.6; 0x024, 0x028 and 0x02C for cameras
+                                              1 to 3
+0x030    LOST_LINES         RC    0           live pixel lines dropped, all cameras
+0x034    KEYPOINTS_IN       RC    0           list entries received whole, over-limit entries
+                                              and entries of refused lists included
+0x038    RECORDS_OUT        RC    0           RECORD packets passed to the bridge side,
+                                              those a bridge-side reset loses included
+0x03C    LATENCY_MAX        RC    0           largest list latency, clk_core cycles
+0x040    LATENCY_LAST       RO    0           latency of the last list served, clk_core cycles
+0x044    SCRATCH            RW    0           free for the host
+0x048    FRAMES_DROPPED     RC    0           frames that a trigger gave no slot (section
+                                              4.2, FRAME_DROPPED)
+=======  =================  ====  ==========  ==================================================
+
+3.2 Access
+~~~~~~~~~~
+
+A write takes effect two clk_core cycles after the engine takes its data word, and a read
+returns the value two cycles after its address. Register packets are served in stream order,
+so a REG_READ that follows a REG_WRITE returns the written value. The counters (LOST_LINES,
+KEYPOINTS_IN, RECORDS_OUT and FRAMES_DROPPED) saturate at 0xFFFFFFFF. A write to a counter
+clears it, and an increment in the same cycle becomes its new value. A write to LATENCY_MAX
+clears it, and a latency reported in the same cycle becomes its new value.
+
+A list's latency runs from its list end to its LIST_DONE time. The list end is the cycle in
+which the list parser takes the last entry word (the frame word of a list of no entries), or
+the word that closes a list cut short. The LIST_DONE time is the lane's end of the job, the
+end of the abort scan for an aborted job, or the parser's own LIST_DONE for a list that never
+reaches a lane. When several lists complete within four cycles, LATENCY_LAST holds the last
+one served. The bridge crossing adds a few hundred nanoseconds to the latency the host sees,
+and more while the host stalls the bus.
+
+3.3 CONTROL
+~~~~~~~~~~~
+
+The bits of CONTROL are listed below with the moment each is read, from which a change
+acts.
+
+====  ===================  =====  ========================================  ===================
+Bit   Name                 Reset  Effect                                    Read
+====  ===================  =====  ========================================  ===================
+0     ENGINE_ENABLE        1      when clear, every delivered entry of a    once a list, when
+                                  list gets FRAME_NA and the ring manager   its frame word is
+                                  is not asked                              taken
+1     PIXEL_ENABLE         1      live pixel lines are sent                 by each capture at
+                                                                            each frame start
+2     TRIGGER_ENABLE       1      the trigger runs at TRIGGER_PERIOD; the   every clk_core
+                                  period count restarts while it is clear   cycle
+3     SECONDARY_ENABLE     0      no effect (release 2 is not built)        --
+7:4   CAMERA_ENABLE        0xF    a disabled camera's frames are neither    by the ring manager
+                                  stored nor sent, and it is not dropped    at each trigger, by
+                                                                            each capture at each
+                                                                            frame start, by each
+                                                                            watchdog every cycle
+====  ===================  =====  ========================================  ===================
+
+TRIGGER_PERIOD is compared with the period count in every cycle, so a new value acts on the
+trigger under way. FRAME_TIMEOUT is added to the time of each assignment when the camera
+watchdog accepts it, so a new value acts on later assignments.
+
+3.4 SOFT_RESET
+~~~~~~~~~~~~~~
+
+The bits of SOFT_RESET are listed below. Bits written together act together. The effect of
+each reset alone is that of the specification's section Clocks, resets and crossings, Resets.
+The outcomes at the host are those of section 5.3.
+
+====  =================================================================================
+Bit   Resets
+====  =================================================================================
+3:0   the capture of camera 3..0 (clk_pix c); the sensor itself is not reset
+5:4   lane 1..0
+6     the SDRAM domain, followed by a new initialization of about 100 us, and both lanes
+7     the bridge side of the host link (clk_ft)
+====  =================================================================================
+
+3.5 STATUS
+~~~~~~~~~~
+
+The bits of STATUS are listed below. Bits 31:12 read zero.
+
+=====  ==================  ==================================================================
+Bits   Name                Value
+=====  ==================  ==================================================================
+3:0    camera delivering   CAMERA_ENABLE and not dropped, for each camera
+7:4    camera dropped      the camera's watchdog has flagged a fault and no clean frame has
+                           followed
+8      SDRAM ready         initialized since the last SDRAM-domain reset, and not in reset
+10:9   lane busy           the lane holds a job
+11     PLLs locked         both PLLs locked
+=====  ==================  ==================================================================
+
+3.6 CAMERA_STATUS
+~~~~~~~~~~~~~~~~~
+
+CAMERA_STATUSc holds the fault code in bits 7:0, the number of drops in bits 15:8 and the
+number of frames stored in bits 31:16. The two counts wrap at 256 and 65,536, and only a
+clk_core reset clears them. A drop is counted once, when the camera becomes dropped. The fault
+code is that of the camera's last fault, taken only while the camera is enabled and kept after
+it rejoins. OVERFLOW is recorded without a drop. The fault codes are listed below.
+
+=====  ==============  ==============================================================
+Code   Name            Fault
+=====  ==============  ==============================================================
+0x00   NONE            no fault since the clk_core reset
+0x01   CLOCK_STOPPED   no pixel clock edge for 2,048 clk_core cycles
+0x02   SHORT_LINE      LV or FV fell before the 640th pixel of a line
+0x03   LONG_LINE       a 641st pixel arrived
+0x04   SHORT_FRAME     FV fell after fewer than 480 lines
+0x05   LONG_FRAME      a line started after 480 lines
+0x06   FRAME_TIMEOUT   FV rose and the frame did not end within FRAME_TIMEOUT
+0x07   NO_FRAME        FV did not rise within FRAME_TIMEOUT
+0x08   OVERFLOW        a line to be stored found its line FIFO without room
+=====  ==============  ==============================================================
+
+4. Status and event codes
+-------------------------
+
+4.1 Record status
+~~~~~~~~~~~~~~~~~
+
+Every entry announced by a LIST header gets exactly one record, except when a clk_core reset
+loses an open list or a bridge-side reset loses packets queued for the bus. The statuses are
+those of the specification's section Data formats, Status codes. The table below adds which
+unit answers each.
+
+======  ============  ===============================================================  =========
+Code    Name          Given to                                                         Sent by
+======  ============  ===============================================================  =========
+0x08    TRUNCATED     an entry the list packet announced and did not deliver           parser
+0x05    DUPLICATE     every delivered entry of a list whose frame already has an       parser
+                      accepted list
+0x04    FRAME_NA      every delivered entry of a list whose frame is not in the ring,  parser
+                      or of any list while ENGINE_ENABLE is clear
+0x03    OVER_LIMIT    an entry of index 800 or more of an accepted list                parser
+0x01    POSITION      ``x16 >= 10240`` or ``y16 >= 7680``                              parser
+0x02    SCALE         scale code outside 76..180                                       parser
+0x04    FRAME_NA      an accepted entry of a list whose frame failed while its job     abort
+                      waited for a lane                                                scan
+0x06    ABORTED       an accepted entry without a record when a lane reset or an       abort
+                      SDRAM reset ended its running job                                scan
+0x07    NO_GRADIENT   an accepted entry whose descriptor vector is zero                lane
+0x00    OK            any other accepted entry                                         lane
+======  ============  ===============================================================  =========
+
+An entry gets the first status of the table that applies. A list is refused with FRAME_NA
+rather than DUPLICATE when its frame is no longer in the ring. The last four statuses go only to
+entries that passed every check on arrival, and a job ends in exactly one way, so they exclude
+each other. Only OK and NO_GRADIENT records carry an angle.
+
+4.2 Events
+~~~~~~~~~~
+
+The event codes are listed below with the camera and the frame number each EVENT carries.
+
+=====  ===============  ===================================================  ======  ============
+Code   Name             Sent when                                            Camera  Frame word
+=====  ===============  ===================================================  ======  ============
+0x01   CAMERA_DROPPED   an enabled camera becomes dropped on a fault other   its     FRAME_NUMBER
+                        than OVERFLOW
+0x02   CAMERA_REJOINED  a dropped camera ends a clean frame                  its     FRAME_NUMBER
+0x03   FRAME_ABORTED    a frame end without commit, whatever the cause       its     the frame's
+                        (*RTL differs*, section 6.2)
+0x04   FRAME_DROPPED    a trigger finds, for an enabled camera, its last     its     the frame's
+                        assignment not yet taken, or (SDRAM ready) every
+                        slot with a reader or being written
+0x05   SDRAM_RESET      an SDRAM initialization ends, except the first one   0       FRAME_NUMBER
+                        after a clk_core reset
+0x06   FRAME_NA         a REPLAY is refused                                  asked   asked
+=====  ===============  ===================================================  ======  ============
+
+FRAME_ABORTED is sent for every frame end that does not commit its frame: a camera fault, a
+camera or SDRAM-domain reset during the frame, and an assignment that was not to be stored (a
+disabled camera, a frame dropped for want of a slot, a trigger while the SDRAM is not ready).
+A frame dropped for want of a slot thus gives FRAME_DROPPED and FRAME_ABORTED.
+
+Each of the 18 event sources (four for each of the first four codes, SDRAM_RESET and the
+refused replay) holds one pending event. A pointer visits the sources one a cycle, so events
+of different sources within 18 cycles may leave in source order rather than in time order.
+
+5. Requests that meet
+---------------------
+
+5.1 Testbenches
+~~~~~~~~~~~~~~~
+
+Each rule below names the test that shows it, in one of the testbenches listed here. A rule
+without a test says so and is listed again in section 6.1.
+
+===========  ===========================================  ========================================
+Name         File                                         Command, tests
+===========  ===========================================  ========================================
+ring         ``tb/ring_manager/tb_ring_manager.sv``       ``make -C tb/ring_manager sim``, named
+                                                          tests
+host link    ``tb/host_link/tb_host_link.sv``             ``bash tb/host_link/run.sh``, cases of
+                                                          the specification's section Host link,
+                                                          Verification
+memory       ``tb/memory_system/tb_memory_system.sv``     ``make -C tb/memory_system sim``, steps
+top          ``tb/top/run_top.py``, ``scenarios.py``      ``python3 tb/top/run_top.py --scenario
+                                                          S``, scenarios
+===========  ===========================================  ========================================
+
+5.2 Lists, frames and replays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcomes when lists and replays meet on one frame, slot or buffer are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - Case
+     - Outcome
+     - Test
+   * - Two lists for one camera and frame
+     - The first list that finds the frame's slot being written or committed is accepted and
+       sets the slot's taken bit. Every later list for that frame gets DUPLICATE on every
+       delivered entry while the slot holds the frame, and FRAME_NA once the slot is invalid
+       or holds another frame, whether or not the first list's job has ended. The first list
+       is not affected. A refused list (FRAME_NA, ENGINE_ENABLE clear) sets nothing, so a
+       later list of the frame can still be accepted.
+     - ring: list_statuses; host link: duplicate list case (ring stand-in); top: short
+       (duplicate of camera 0, frame 0). A list accepted after a refused one: no test.
+   * - A list for a frame being written
+     - The list is accepted and holds the slot, and the parser goes on with the next packet.
+       The job waits until the frame commits, then goes to a lane. If the frame fails (camera
+       fault, camera reset, SDRAM-domain reset) the accepted entries get FRAME_NA from the
+       abort scan and LIST_DONE follows, while the entries rejected on arrival keep their
+       statuses. A list accepted in the cycle its frame fails is held on the invalid slot and
+       answered in the same way.
+     - ring: list_statuses, ready_only_when_committed, waiting_list_fails; host link: frame
+       committed after its list arrived, frame failed while its list waits. The list accepted
+       in the cycle its frame fails: no test.
+   * - A list for a frame not in the ring (never stored, aborted, overwritten, dropped, from
+       a dropped camera, not yet triggered, stored before the last SDRAM reset)
+     - Every delivered entry gets FRAME_NA from the parser, then LIST_DONE.
+     - ring: list_statuses, sdram_reset_invalidates; top: short (frame 0xFFF0), faults
+       (frame 2 of cameras 1 to 3), resets (frames 6 to 8 after the SDRAM reset).
+   * - Two lanes and one ring slot
+     - Two jobs never read one slot: one list is taken per frame, the frame writer never takes
+       a slot that a list holds, and a list never finds an invalid slot. The readers that do
+       meet on one slot are the O and D builders of the slot's job and a replay. Each reads
+       whole bursts and none writes, so their order is free. The SDRAM arbiter serves the D
+       builders first, then the O builders, then the replay.
+     - ring: list_hold_blocks_reuse, replay_reader_blocks_reuse; top: short and full (the O and
+       D builders of every accepted list read its slot, every record exact). A replay and a
+       job on one slot at once: no test.
+   * - A list and a replay of one frame
+     - The order is free. An accepted list holds the slot until its job ends. A replay is
+       accepted for a committed frame while the SDRAM is ready and fewer than two replay
+       readers exist, whatever lists hold the slot, and adds a replay reader. The slot is not
+       reused until both are done. A replay of a frame still being written is refused with
+       EVENT FRAME_NA, while a list of it is accepted and waits.
+     - ring: list_hold_blocks_reuse, replay_reader_blocks_reuse (each alone). Both at once, and
+       a replay of a frame being written: no test.
+   * - Replays in a row
+     - The host link handles one REPLAY at a time. While a replay runs in the memory system,
+       the next REPLAY is checked and, if accepted, waits for it in the host link. A further
+       REPLAY waits unchecked and holds the inbound stream, register packets and lists behind
+       it included, until the running replay ends. The ring manager's limit of two replay
+       readers is therefore never reached through the host link.
+     - ring: replay_order (two readers, ends in order). The held inbound stream: no test.
+   * - A replay of a frame not in the ring, or while the SDRAM is not ready
+     - EVENT FRAME_NA with the camera and frame asked for, and no line.
+     - host link: replay accepted and refused; top: short (frame 0xFFF2), resets (replay during
+       the SDRAM reset); ring: replay_reset.
+   * - Several jobs waiting for a lane
+     - The eligible job that reached the dispatcher first, which is the first in the inbound
+       stream, is offered first, to lane 0 if it is ready and else to lane 1.
+     - No test.
+   * - Every list buffer in use
+     - A LIST that needs a buffer holds the inbound stream until one is free. Every packet
+       behind it waits, register packets included, so a SOFT_RESET cannot overtake it. No list
+       is dropped.
+     - host link: six lists with both lanes held (a REG_READ behind them answered after).
+   * - Every slot of a camera has a reader or is being written at a trigger
+     - The frame is not stored: EVENT FRAME_DROPPED and FRAME_ABORTED, FRAMES_DROPPED counts
+       it, and a list of it gets FRAME_NA.
+     - No test.
+
+5.3 Resets
+~~~~~~~~~~
+
+The outcomes of a reset that meets lists, jobs, replays and packets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - Case
+     - Outcome
+     - Test
+   * - Lane soft reset while a job of that lane runs
+     - The lane is reset and its queued fetches are purged. Its running jobs (up to two) are
+       aborted. A record whose last word the lane hands over in the reset cycle is kept, and
+       a record cut by the reset is dropped whole. After 16 cycles, and once the lane's
+       records already taken have left, the abort scan sends ABORTED for every accepted entry
+       without a record, then LIST_DONE, and releases the slot. A job whose
+       LIST_DONE had already been taken is only released. The lane gets no job until its
+       aborted jobs are through. Waiting jobs are not affected and may go to the other lane.
+     - host link: lane 0 and lane 1 reset inside a record; lane reset in the cycle of
+       LIST_DONE's last word; lane reset after the LIST_DONE of its job and before its end;
+       top: resets (both lanes while fetching, lane 0 alone with a list right behind); ring:
+       stale_release_ignored.
+   * - SDRAM-domain reset (SOFT_RESET bit 6 or PLL B) with lists waiting and running
+     - Both lanes are held in reset while the domain is in reset. Every slot becomes invalid,
+       so a waiting job's accepted entries get FRAME_NA. A running job's unanswered entries
+       get ABORTED when the initialization ends, and EVENT SDRAM_RESET is sent then. Lists of
+       frames triggered before the initialization ended get FRAME_NA. Frame numbers continue,
+       no camera is dropped, and STATUS bit 8 is clear until the initialization ends.
+     - host link: lane 0 and lane 1 reset inside a record, SDRAM reset; slot failing 0 to 6
+       cycles before a lane is ready; top: resets; ring: sdram_reset_invalidates,
+       held_slot_survives_reset; memory: SDRAM domain reset in mid-frame.
+   * - SDRAM-domain reset with a replay accepted and not yet started
+     - Intended outcome, not built in this revision: EVENT FRAME_NA with the camera and frame
+       of the replay, and no line. The RTL of this revision starts the replay once the SDRAM
+       is ready again and sends the lines of the invalidated slot (section 6.2).
+     - top: replay_reset (intended scenario, not yet in the repository); ring: replay_reset
+       (the reader is removed, a replay of the old frame refused).
+   * - SDRAM-domain reset during a replay
+     - The replay stops. The line on the bus is completed with zero words, the lines not yet
+       started are lost, and no EVENT is sent. The ring manager removes the replay reader.
+     - ring: replay_reset (the reader). At the pins: no test.
+   * - Bridge-side reset (SOFT_RESET bit 7) during a list
+     - The entries of the list not yet delivered get TRUNCATED. Packets queued for the bus are
+       lost (records, LIST_DONE, REG_DATA, EVENT and pixel lines), and a record half written
+       into the bridge side is dropped whole. Registers, list buffers and jobs are kept. The
+       host must start again with a header.
+     - host link: list cut by the idle time-out, by a host link reset; top: resets (bridge
+       side while records and lines stream, a REG_READ in the first cycle after).
+   * - Camera soft reset during a frame
+     - The frame fails, so a list waiting on it gets FRAME_NA and later lists of it too. The
+       camera's stored frames stay readable, and the camera is stored again from its next
+       triggered frame. The other cameras are not affected.
+     - top: resets (camera 3 in frame 4); memory: camera 3 reset in mid-frame.
+   * - clk_core reset (``rst_ext_n_i`` or PLL A)
+     - Every register takes its reset value, every slot is free, open lists are lost without
+       records and frame numbers restart at 0. The bridge side drops the rest of an inbound
+       packet under way, pixel lines keep flowing, and a word waiting in the bridge is read
+       once the core is up.
+     - host link: core reset alone with pixel traffic; ring: core_reset; memory: core reset in
+       mid-frame.
+
+5.4 Registers
+~~~~~~~~~~~~~
+
+The outcomes of a register access that meets lists, frames or counter events are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - Case
+     - Outcome
+     - Test
+   * - A CONTROL write and a list under way
+     - ENGINE_ENABLE acts on the lists whose headers follow the REG_WRITE in the inbound stream,
+       and never on a list already past its frame word. Clearing it neither stops nor changes
+       lists already accepted, waiting or running.
+     - host link: engine disabled (a write before a list). A write after a list's header: no
+       test.
+   * - A CONTROL write and a frame under way
+     - CAMERA_ENABLE and PIXEL_ENABLE act from each camera's next frame start, and
+       CAMERA_ENABLE from the next trigger in the ring manager. A disabled camera's stored
+       frames stay readable by lists and replays.
+     - No test.
+   * - A TRIGGER_PERIOD or FRAME_TIMEOUT write
+     - TRIGGER_PERIOD acts on the trigger under way, FRAME_TIMEOUT on the assignments accepted
+       after the write.
+     - No test.
+   * - A SOFT_RESET write
+     - The outcomes of section 5.3.
+     - As in section 5.3.
+   * - A counter or LATENCY_MAX write in the cycle of an increment or a report
+     - The increment or the latency reported becomes the new value.
+     - No test. A write that clears: host link events and counters; top: short (LOST_LINES).
+   * - A REG_READ after a REG_WRITE
+     - The read returns the written value, since register packets are served in stream
+       order.
+     - host link: register reads, writes; top: short (SCRATCH, TRIGGER_PERIOD, FRAME_TIMEOUT).
+
+5.5 The bridge bus
+~~~~~~~~~~~~~~~~~~
+
+The outcomes when packets meet on the bridge bus are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - Case
+     - Outcome
+     - Test
+   * - Packets of several sources
+     - Packets leave whole, never interleaved. Core packets (RECORD, LIST_DONE, REG_DATA,
+       EVENT) go first, and while a pixel line waits at most eight core packets leave in a
+       row. Pixel lines take turns over cameras 0 to 3 and the replay. Inside the core, lane
+       records, the abort scan, the parser's records, REG_DATA and EVENT take turns by packet.
+     - host link: bus rules at all times, 2 ms bridge stall with pixel traffic. The limit of
+       eight core packets: no test.
+   * - Records of one list
+     - The parser's records of rejected entries leave in entry order, before the job reaches a
+       lane. The lane's records leave in completion order, not in entry order. LIST_DONE
+       follows the last record of its list, with the count of entries announced.
+     - top: every scenario (one record per entry, LIST_DONE after the last record with its
+       count); host link: list of 40 with the six status cases.
+   * - A pixel line during a host stall
+     - A live line that finds no room is dropped and counted in LOST_LINES, and every later
+       line of that frame carries the lost bit and the count. A replayed line is never
+       dropped, since the replay waits for room.
+     - host link: 2 ms bridge stall with pixel traffic; memory: host stall on camera 0; top:
+       short (1 ms stall, LOST_LINES).
+   * - Two events of one source
+     - A second event of a source before the first has left is lost, and the event-lost flag
+       is set (``led_o[2]``). Events of different sources are all sent.
+     - host link: events and counters (different sources, in any order). The lost event: no
+       test.
+   * - A REG_READ while the outbound side is busy
+     - The engine takes no further inbound word until its REG_DATA reply has been taken for
+       the outbound stream.
+     - No test.
+
+6. Open items
+-------------
+
+6.1 Rules without a test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of section 5 that no test shows are listed below.
+
+* A list accepted after an earlier list of the frame was refused.
+* A list accepted in the cycle its frame fails (the ring's pipeline model covers it, no RTL
+  test).
+* A replay and a lane job on one slot at once, and a list and a replay of one frame at once
+  (the ring's message model covers the interleavings, no RTL test).
+* A replay of a frame still being written (EVENT FRAME_NA).
+* A further REPLAY holding the inbound stream while one replay runs and one waits.
+* The order in which waiting jobs are offered to the lanes.
+* Every slot of a camera with a reader or being written at a trigger.
+* An SDRAM-domain reset with a replay accepted and not yet started: the intended top-level
+  scenario replay_reset is not yet in the repository.
+* An SDRAM-domain reset during a replay, as seen at the pins.
+* A CONTROL write after a list's header, CAMERA_ENABLE and PIXEL_ENABLE changes, and
+  TRIGGER_PERIOD and FRAME_TIMEOUT changes under way.
+* A counter or LATENCY_MAX write in the cycle of an increment.
+* The limit of eight core packets while a pixel line waits.
+* A lost event.
+* A REG_READ held by a busy outbound side.
+* The pin values in reset and while idle of section 1.2: the bridge and SDRAM models check the
+  bus rules and the SDRAM command rules at all times, and no test reads the pins in reset.
+
+6.2 Differences between the RTL and the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The differences below were found in writing this document. This document gives the RTL's
+behaviour for each.
+
+* EVENT FRAME_ABORTED. The specification's section Data formats gives it for a frame not stored
+  because of a fault. The RTL sends it for every frame end without commit, including frames of
+  a disabled camera, frames dropped for want of a slot (which also give FRAME_DROPPED) and
+  frames assigned while the SDRAM is not ready. No test checks it: the top-level resets
+  scenario accepts FRAME_ABORTED from any camera.
+* Status precedence. The specification's section Host link, List parser, lists a refused list
+  ahead of TRUNCATED. The RTL gives TRUNCATED to the entries not delivered of a refused list,
+  as section Data formats orders it (top: short, the cut list of camera 3, frame 0xFFF1).
+* Resets by the PLL lock. The specification's section Clocks, resets and crossings, Resets,
+  says that the lock signals reset every domain. In the RTL neither lock resets clk_ft or the
+  pixel clock domains (section 1.1).
+* A replay accepted before an SDRAM-domain reset. The specification's section Frame ring,
+  Requirements on other units, requires the host link to drop it and report the frame as not
+  available. The RTL of this revision has no such path: the replay starts after the
+  initialization, reads an invalidated slot that a new frame may be writing, and is not
+  counted as a reader. The intended outcome is in section 5.3.
+* VERSION. The value 0x00010000 reads as release 0, revision 1 by the field definition of the
+  specification's section Registers, while the product is release 1.
