@@ -1,5 +1,6 @@
 // ------------------------------------------------------------------------------------------------
 // normalizer.sv : descriptor normalization and record packets
+// Specification, section Lane scheduling, builders and normalizer (Normalizer)
 // ------------------------------------------------------------------------------------------------
 
 module normalizer
@@ -65,8 +66,8 @@ module normalizer
   logic [4:0]          half_exponent_q;
   logic [9:0]          table_index_q;
   logic [16:0]         rsqrt;
-  logic [26:0]         round_bias_q;
-  logic [4:0]          round_shift_q;
+  logic [20:0]         round_bias_q;      // 2^e: the rounding bit 2^(7 + e) over 2^7
+  logic [4:0]          round_shift_q;     // shift beyond the fixed 8 bits: the half exponent
   logic [4:0]          word_count_q;
   logic                packet_valid_q;
   stream_word_t        packet_q;
@@ -93,7 +94,7 @@ module normalizer
   logic signed [35:0] stage3_product_q;
   logic        stage4_valid_q;
   logic [5:0]  stage4_item_q;
-  logic signed [35:0] stage4_rounded_q;
+  logic signed [28:0] stage4_rounded_q;   // product plus 2^(7 + e), over 2^7
   logic        stage5_valid_q;
   logic [5:0]  stage5_item_q;
   logic signed [35:0] stage5_shifted_q;
@@ -150,17 +151,23 @@ module normalizer
     stage3_item_q    <= stage2_item_q;
     stage3_product_q <= stage2_value_q * multiplier_b;
     stage4_item_q    <= stage3_item_q;
-    stage4_rounded_q <= stage3_product_q + 36'(round_bias_q);
+    // The product's low 7 bits carry nothing into bit 8 and up of (product + 2^(7 + e)), as
+    // 2^(7 + e) has none: the sum is formed over 2^7 and its last bit dropped with the shift
+    stage4_rounded_q <= 29'(stage3_product_q >>> 7) + 29'(round_bias_q);
     stage5_item_q    <= stage4_item_q;
-    stage5_shifted_q <= stage4_rounded_q >>> round_shift_q;
+    stage5_shifted_q <= (36'(stage4_rounded_q) >>> 1) >>> round_shift_q;
   end
 
-  // Byte: saturate the value shifted by 8 + e
+  // Byte: saturate the value shifted by 8 + e to -127..127. It fits a signed byte when bits 35..7
+  // all equal the sign, which takes two reductions and no comparator; -128 saturates too.
+  logic shifted_fits;
+
   always_comb begin
-    shifted = stage5_shifted_q;
-    if (shifted > 36'sd127)       clamped = 8'sd127;
-    else if (shifted < -36'sd127) clamped = -8'sd127;
-    else                          clamped = shifted[7:0];
+    shifted      = stage5_shifted_q;
+    shifted_fits = shifted[35] ? &shifted[34:7] : ~|shifted[34:7];
+    if (shifted_fits && shifted[7:0] != 8'h80) clamped = shifted[7:0];
+    else if (shifted[35])                       clamped = -8'sd127;
+    else                                        clamped = 8'sd127;
   end
 
   always_ff @(posedge clk_core_i) begin
@@ -178,7 +185,10 @@ module normalizer
   // ----------------------------------------------------------------------------------------------
   logic [5:0]  bit_length;
   logic [5:0]  bit_length_q;
-  logic [48:0] index_shifted;
+  logic [2:0]  coarse_step;
+  logic [63:0] index_coarse;
+  logic [15:0] index_coarse_q;
+  logic [15:0] index_shifted;
 
   // Bit length of Q over two cycles: each byte's length, then the highest nonzero byte
   logic [47:0]     sum_padded;
@@ -200,10 +210,14 @@ module normalizer
     end
   end
 
-  assign index_shifted = {sum_squares_q, 8'd0} >> {half_exponent_q, 1'b0};
+  // Table index: bits 2e + 9 .. 2e of {Q, 8'd0}, with e = 4 e1 + e0 shifted in two steps, by
+  // 8 e1 bits from the bit length in the exponent step and by 2 e0 bits in the index step
+  assign coarse_step   = 3'((bit_length_q - 6'd1) >> 3);
+  assign index_coarse  = 64'({sum_squares_q, 8'd0}) >> {coarse_step, 3'd0};
+  assign index_shifted = index_coarse_q >> {half_exponent_q[1:0], 1'b0};
 
   logic unused_bits;
-  assign unused_bits = ^{index_shifted[48:10], byte_word_q[3]};
+  assign unused_bits = ^{index_coarse[63:16], index_shifted[15:10], byte_word_q[3]};
 
   norm_rsqrt_table u_rsqrt_table (
     .clk_core_i (clk_core_i),
@@ -351,13 +365,16 @@ module normalizer
           record_zero_q  <= sum_squares_q == '0;
         end
         3'd1:    bit_length_q    <= bit_length;
-        3'd2:    half_exponent_q <= 5'((bit_length_q - 6'd1) >> 1);
+        3'd2: begin
+          half_exponent_q <= 5'((bit_length_q - 6'd1) >> 1);
+          index_coarse_q  <= index_coarse[15:0];
+        end
         3'd3:    table_index_q   <= index_shifted[9:0];
         3'd5:    rsqrt_q         <= rsqrt;
         default: ;
       endcase
-      round_bias_q  <= 27'd1 << (5'd7 + half_exponent_q);
-      round_shift_q <= 5'd8 + half_exponent_q;
+      round_bias_q  <= 21'd1 << half_exponent_q;
+      round_shift_q <= half_exponent_q;
     end
 
     if (info_valid_i) info_q <= info_i;

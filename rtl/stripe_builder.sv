@@ -44,7 +44,7 @@ module stripe_builder
   // ----------------------------------------------------------------------------------------------
   build_run_t                                 run_q;
   logic             [BUILD_COMPONENTS-1:0]    component_valid_q;
-  row_t             [BUILD_COMPONENTS-1:0]    component_top_q;
+  logic             [BUILD_COMPONENTS-1:0]    component_early_q;    // first row <= run's
   word_index_t      [BUILD_COMPONENTS-1:0]    component_span_q;     // words minus 1
   word_index_t      [BUILD_COMPONENTS-1:0]    component_count_q;    // words
   component_index_t [BUILD_COMPONENTS-1:0]    order_q;              // component at each place
@@ -99,6 +99,10 @@ module stripe_builder
 
   logic [BUILD_COMPONENTS-1:0] live_q;           // by component, on the request row
   logic              live_valid_q;               // live_q follows the request row
+  logic [BUILD_COMPONENTS-1:0] started_q;        // request row has reached the first row
+  logic [BUILD_COMPONENTS-1:0] at_first;         // request row is the component's first row
+  logic [BUILD_COMPONENTS-1:0] at_top;           // request row is its first live row
+  logic              run_first_row_q;            // request row is the run's first row
   logic [BUILD_COMPONENTS-1:0] live;             // by place
   logic              found;
   logic [1:0]        found_place;
@@ -126,10 +130,21 @@ module stripe_builder
     found_component = order_q[found_place];
   end
 
+  // The request row starts at the run's first row and only steps up by one, so it is at or past
+  // a component's first row once it has been equal to it, or from the start when that row is
+  // not after the run's: an equality and a flag stand for the comparator. The first live row
+  // is the component's own first row, or the run's when that comes later.
+  always_comb begin
+    for (int k = 0; k < int'(BUILD_COMPONENTS); k++) begin
+      at_first[k] = request_row_q == 10'(run_q.component[k].row_first);
+      at_top[k]   = component_early_q[k] ? run_first_row_q : at_first[k];
+    end
+  end
+
   // Live components of the request row, registered: a new row waits one cycle for them
   always_ff @(posedge clk_core_i) begin
     for (int k = 0; k < int'(BUILD_COMPONENTS); k++) begin
-      live_q[k] <= component_valid_q[k] && request_row_q >= 10'(component_top_q[k])
+      live_q[k] <= component_valid_q[k] && (started_q[k] || at_first[k])
                    && request_row_q <= 10'(run_q.component[k].row_last);
     end
   end
@@ -186,7 +201,9 @@ module stripe_builder
       data_offset_q        <= '0;
       run_q                <= '0;
       component_valid_q    <= '0;
-      component_top_q      <= '0;
+      component_early_q    <= '0;
+      started_q            <= '0;
+      run_first_row_q      <= 1'b0;
       component_span_q     <= '0;
       component_count_q    <= '0;
       order_q              <= '0;
@@ -200,10 +217,11 @@ module stripe_builder
           request_place_q <= '0;
           live_valid_q    <= 1'b0;
           order_q         <= order;
+          run_first_row_q <= 1'b1;
           for (int k = 0; k < int'(BUILD_COMPONENTS); k++) begin
             component_valid_q[k] <= taken[k].valid;
-            component_top_q[k]   <= taken[k].row_first > run_i.row_first ? taken[k].row_first
-                                                                          : run_i.row_first;
+            component_early_q[k] <= !(taken[k].row_first > run_i.row_first);
+            started_q[k]         <= !(taken[k].row_first > run_i.row_first);
             component_span_q[k]  <= taken[k].word_last - taken[k].word_first;
             component_count_q[k] <= taken[k].word_last - taken[k].word_first + 8'd1;
           end
@@ -211,6 +229,7 @@ module stripe_builder
       end else begin
         if (stop_i) stopping_q <= 1'b1;
         if (run_end) running_q <= 1'b0;
+        started_q <= started_q | at_first;
 
         live_valid_q <= 1'b1;
         if (may_request) begin
@@ -218,18 +237,20 @@ module stripe_builder
           request_segment_q.row        <= row_t'(request_row_q);
           request_segment_q.word_first <= run_q.component[found_component].word_first;
           request_segment_q.span       <= component_span_q[found_component];
-          request_segment_q.first_row  <= request_row_q == 10'(component_top_q[found_component]);
+          request_segment_q.first_row  <= at_top[found_component];
           request_segment_q.row_final  <= !found_more;
           request_word_count_q         <= component_count_q[found_component];
           request_opens_q              <= request_place_q == 2'd0;
           request_place_q              <= found_more ? found_place + 2'd1 : 2'd0;
           if (!found_more) begin
-            request_row_q <= request_row_q + 10'd1;
-            live_valid_q  <= 1'b0;
+            request_row_q   <= request_row_q + 10'd1;
+            live_valid_q    <= 1'b0;
+            run_first_row_q <= 1'b0;
           end
         end else if (may_skip) begin
-          request_row_q <= request_row_q + 10'd1;
-          live_valid_q  <= 1'b0;
+          request_row_q   <= request_row_q + 10'd1;
+          live_valid_q    <= 1'b0;
+          run_first_row_q <= 1'b0;
         end else if (request_fire) begin
           request_valid_q <= 1'b0;
         end

@@ -140,7 +140,10 @@ a row share no word.
 Each row requests one fetch, a segment, for every component live on it, in word order; the
 builder sorts the components by first word when it takes the run. The components live on the
 request row are registered, so the builder waits one cycle at each new row, and passes over a
-row without a live component in two cycles without a request. The first segment of a row is
+row without a live component in two cycles without a request. The request row starts at the
+run's first row and steps up by one, so a component's first row is reached when the row has
+been equal to it, or from the start when it is not after the run's first row: one comparator at
+the take and an equality stand for a comparator on every row. The first segment of a row is
 requested only while fewer than two rows are outstanding, the run is not stopped and the row is
 not above ``row_limit``; the row's other segments follow it, so a stop takes effect at a row
 boundary. Requested segments wait, with their row, first word and length, in a queue of eight
@@ -318,8 +321,8 @@ D components of a context   2 x 3 x 35    FF       D components, per context, co
 D components of the job     3 x 35        FF       the D stage's job
 ==========================  ============  =======  ============================================
 
-Each builder holds its run's components (3 x 35 bits, with the first live rows and segment
-lengths) and a queue of 8 requested segments of 27 bits (LUT RAM).
+Each builder holds its run's components (3 x 35 bits, with a flag for a first row not after the
+run's and segment lengths) and a queue of 8 requested segments of 27 bits (LUT RAM).
 
 The store and the D list heads are true dual-port block RAM, port A for the O stage and port
 B for the D stage. The D stage registers port B's orientation flag in the cycle after the
@@ -348,9 +351,12 @@ Partial store
 The partial store keeps the four values of each cell of each slot, 192 x 16 x 4 values of 18
 bits in 12 DP16KD, addressed ``{slot, cell}``. It takes one cell result a cycle from the two
 pipes, alternating when both offer, and writes it a cycle later. A slot is complete when its
-16th result has been counted. Complete slots wait in a queue of 256 for the normalizer. The
-read port returns the four values of one cell two cycles after ``read_enable_i``, through a
-fabric register behind the block RAM, and holds them until two cycles after the next read.
+16th result has been counted (a four-bit count a slot). Complete slots wait in a queue of 192
+for the normalizer: a slot enters it once and is counted again only after the normalizer has
+taken and freed it. The read port returns the four values of one cell two cycles after
+``read_enable_i``, through a fabric register behind each block RAM that is cleared when its block
+is not the one read, so the block select is an OR, and holds them until two cycles after the
+next read.
 
 Normalizer
 ----------
@@ -477,7 +483,12 @@ components on shared rows with disjoint words, components on the same words and 
 one-word segments, rows without a live component and runs that start inside a component, with
 stalls on both sides, stale-epoch words, a rising row limit and stops, which must end at a row
 boundary. It compares every request with the expected segment, and fails a run still busy after
-100,000 cycles. ``tb/lane/run_layouts.sh`` runs ``run.sh`` on the ``dense``, ``relink``,
+100,000 cycles. The partial store has its own testbench (``tb/lane/run_partial_store.sh``),
+which completes all 192 slots in a shuffled order while none is taken, so the queue of complete
+slots is full, then checks the queue's order and emptiness and the values of random cells, over
+rounds that wrap the queue; the lane testbench never fills that queue. It fails a queue without
+its lap bit, a queue one place short and block output registers that are not cleared.
+``tb/lane/run_layouts.sh`` runs ``run.sh`` on the ``dense``, ``relink``,
 ``last``, ``overflow`` and ``edge_rows`` layouts (96 lines, two jobs), each with the layout's
 checks of the D lead and the sweep count, and fails when any run fails.
 
