@@ -5,7 +5,9 @@
 // Specification, section Host link. Each list buffer is free, filling (list parser), waiting,
 // running in a lane, or aborting. The oldest waiting job whose frame is committed goes to the first
 // ready lane. The offer is registered, and its valid is set for a cycle only if the slot flags of
-// the cycle before show the frame committed through it. A lane reset turns the lane's running jobs
+// the cycle before show the frame committed through it. Each lane gets its own copy of the job,
+// and its ready is registered, so a take is counted in the cycle after it and the valid is never
+// set in two cycles in a row. A lane reset turns the lane's running jobs
 // into aborting ones: once the lane's committed packets have left, the abort scan sends an ABORTED
 // record for every valid entry without a record mark, then the LIST_DONE, releases the job to the
 // ring manager and frees the buffer. A waiting job whose frame fails gets the same treatment with
@@ -241,8 +243,12 @@ module dispatcher
   // Lane offers
   // ----------------------------------------------------------------------------------------------
   logic [LANES-1:0]      blocked_q;
+  logic [LANES-1:0]      blocked_d;
   logic [GUARD_BITS-1:0] guard_q [LANES];
-  logic [LANES-1:0]      accept;
+  logic [LANES-1:0]      accept;            // the lane took the offer in the cycle before
+  logic [LANES-1:0]      lane_ready_q;      // lane_job_ready_i of the cycle before
+  logic [LANES-1:0]      sent_q;            // valid of the cycle before, not in a lane reset
+  lane_job_t [LANES-1:0] lane_job_q;        // each lane's copy of offer_job_q
   logic [LANES-1:0]      stage_empty;
   logic [LANES-1:0]      lane_aborting;
   lane_job_t             scan_job_q;        // job of scan_buffer_q
@@ -254,11 +260,35 @@ module dispatcher
   // offer whose frame is no longer committed is withdrawn, and the job is not eligible until the
   // lookup reaches it again. The ring manager changes no committed slot without lowering its
   // flag a cycle before, so a lane never takes a job on a failed slot.
-  assign accept     = offer_valid_q & lane_job_ready_i & ~lane_reset_i & ~blocked_q;
+  //
+  // The lane's ready is registered, so a take is known one cycle late: a valid is followed by a
+  // cycle without one, in which the take of the cycle before is counted, and the job is never
+  // given twice. A valid in a cycle of the lane's reset is not a take.
+  assign accept     = sent_q & lane_ready_q;
   assign offer_lost = (offer_q != '0) && !offer_committed;
 
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) begin
+      lane_ready_q <= '0;
+      sent_q       <= '0;
+    end else begin
+      lane_ready_q <= lane_job_ready_i;
+      sent_q       <= offer_valid_q & ~lane_reset_i & ~blocked_q;
+    end
+  end
+
+  // The job leaves a register of its own for each lane, a copy of offer_job_q one cycle behind
+  // it, kept apart so that each can be placed beside its lane. offer_job_q is loaded only while
+  // nothing is offered, and the valid follows the offer a cycle later, so the copy always holds
+  // the job offered when its valid is high.
   for (genvar l = 0; l < int'(LANES); l++) begin : g_lane_out
-    assign lane_job_o[l]       = offer_job_q;
+    (* keep *)
+    always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+      if (!rst_core_n_i) lane_job_q[l] <= '0;
+      else               lane_job_q[l] <= offer_job_q;
+    end
+
+    assign lane_job_o[l]       = lane_job_q[l];
     assign lane_job_valid_o[l] = offer_valid_q[l];
   end
 
@@ -270,6 +300,14 @@ module dispatcher
           lane_aborting[l] = 1'b1;
         end
       end
+    end
+  end
+
+  // a lane reset blocks the lane until the guard time is over and none of its jobs is aborting
+  always_comb begin
+    for (int l = 0; l < int'(LANES); l++) begin
+      blocked_d[l] = lane_reset_i[l]
+                     || (blocked_q[l] && !(guard_q[l] == '0 && !lane_aborting[l]));
     end
   end
 
@@ -637,9 +675,9 @@ module dispatcher
         end
       end
 
-      // waiting jobs whose frame failed
+      // waiting jobs whose frame failed; an offer whose take is not yet known is waited for
       for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
-        if (failing[b] && !(|accept && offer_buffer_q == buffer_t'(b))) begin
+        if (failing[b] && !((|accept || |offer_valid_q) && offer_buffer_q == buffer_t'(b))) begin
           state_q[b]    <= BUFFER_ABORTING;
           in_lane_q[b]  <= 1'b0;
           frame_na_q[b] <= 1'b1;
@@ -648,8 +686,8 @@ module dispatcher
       end
 
       // offer the oldest eligible job to the first ready lane; the valid follows the offer a cycle
-      // later and stays only while the slot flag shows the frame committed
-      offer_valid_q <= offer_q & ~lane_reset_i & ~blocked_q
+      // later, every other cycle, and only while the slot flag shows the frame committed
+      offer_valid_q <= offer_q & ~lane_reset_i & ~blocked_q & ~offer_valid_q
                        & {LANES{offer_committed && !(|accept) && !failing[offer_buffer_q]}};
       if (|accept) begin
         state_q[offer_buffer_q] <= BUFFER_RUNNING;
@@ -659,9 +697,9 @@ module dispatcher
         offer_q <= '0;
       end else if (offer_load) begin
         offer_buffer_q <= oldest_buffer_q;
-        if (lane_job_ready_i[0] && !blocked_q[0] && !lane_reset_i[0]) begin
+        if (lane_ready_q[0] && !blocked_q[0] && !lane_reset_i[0]) begin
           offer_q <= 2'b01;
-        end else if (lane_job_ready_i[1] && !blocked_q[1] && !lane_reset_i[1]) begin
+        end else if (lane_ready_q[1] && !blocked_q[1] && !lane_reset_i[1]) begin
           offer_q <= 2'b10;
         end
       end
@@ -678,7 +716,6 @@ module dispatcher
       // lane reset: abort its running jobs, hold it until the abort scan is through
       for (int l = 0; l < int'(LANES); l++) begin
         if (lane_reset_i[l]) begin
-          blocked_q[l] <= 1'b1;
           guard_q[l]   <= GUARD_BITS'(ABORT_GUARD);
           offer_q[l]   <= 1'b0;
           for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
@@ -689,11 +726,19 @@ module dispatcher
               finished_q[b] <= list_done_seen_q[b] || list_done_now[b];
             end
           end
+          // a job taken in the cycle before the reset is lost in the lane before it can answer
+          if (accept[l]) begin
+            state_q[offer_buffer_q]    <= BUFFER_ABORTING;
+            in_lane_q[offer_buffer_q]  <= 1'b1;
+            frame_na_q[offer_buffer_q] <= 1'b0;
+            finished_q[offer_buffer_q] <= 1'b0;
+          end
         end else begin
           if (guard_q[l] != '0) guard_q[l] <= guard_q[l] - 1'b1;
-          if (blocked_q[l] && guard_q[l] == '0 && !lane_aborting[l]) blocked_q[l] <= 1'b0;
         end
       end
+
+      blocked_q <= blocked_d;
 
       // a LIST_DONE taken in the cycle of the lane reset is matched in the next
       for (int b = 0; b < int'(LIST_BUFFERS); b++) begin
@@ -716,19 +761,21 @@ module dispatcher
 
   for (genvar l = 0; l < int'(LANES); l++) begin : g_stage
     host_packet_fifo #(
-      .DEPTH_LOG2 (STAGE_LOG2)
+      .DEPTH_LOG2       (STAGE_LOG2),
+      .READY_REGISTERED (1'b1)
     ) u_stage (
-      .clk_i        (clk_core_i),
-      .rst_n_i      (rst_core_n_i),
-      .flush_i      (lane_reset_i[l]),
-      .discard_i    (blocked_q[l]),
-      .word_i       (lane_packet_i[l]),
-      .word_valid_i (lane_packet_valid_i[l]),
-      .word_ready_o (lane_packet_ready_o[l]),
-      .word_o       (merge_word[l]),
-      .word_valid_o (merge_valid[l]),
-      .word_ready_i (merge_ready[l]),
-      .empty_o      (stage_empty[l])
+      .clk_i          (clk_core_i),
+      .rst_n_i        (rst_core_n_i),
+      .flush_i        (lane_reset_i[l]),
+      .discard_i      (blocked_q[l]),
+      .discard_next_i (blocked_d[l]),
+      .word_i         (lane_packet_i[l]),
+      .word_valid_i   (lane_packet_valid_i[l]),
+      .word_ready_o   (lane_packet_ready_o[l]),
+      .word_o         (merge_word[l]),
+      .word_valid_o   (merge_valid[l]),
+      .word_ready_i   (merge_ready[l]),
+      .empty_o        (stage_empty[l])
     );
   end
 

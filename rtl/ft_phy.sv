@@ -6,7 +6,8 @@
 // the previous edge. A word is taken by the bridge on an edge where WR_N and TXE_N are both low;
 // the result of a write is known one cycle after it, so up to two words are in flight and a
 // refused word is sent again from a four-word buffer. A word is read on an edge where RD_N and
-// RXF_N are both low. Specification, section Host link.
+// RXF_N are both low, and it is passed on from a fabric register a cycle after its I/O register,
+// with the bridge's empty flag. Specification, section Host link.
 module ft_phy
   import surf_pkg::*;
 #(
@@ -73,6 +74,9 @@ module ft_phy
   logic [2:0]            pin_index_q;
   logic                  rd_judge_q;
   logic                  order_error_q;
+  logic                  rx_valid_q;
+  logic [31:0]           rx_data_q;
+  logic                  rx_idle_q;
 
   logic [31:0]           word_q [4];
   logic [2:0]            fill_q;
@@ -207,10 +211,22 @@ module ft_phy
   assign ft_reset_n_o   = 1'b1;
   assign ft_wakeup_n_io = 1'bz;
 
-  // received words: only whole words are passed on
-  assign rx_valid_o    = rd_judge_q && !rxf_n_q && (be_in_q == 4'hF);
-  assign rx_data_o     = data_in_q;
-  assign rx_idle_o     = rxf_n_q;
+  // received words, only whole ones, registered once more beside the framer
+  always_ff @(posedge clk_ft_i or negedge rst_ft_n_i) begin
+    if (!rst_ft_n_i) begin
+      rx_valid_q <= 1'b0;
+      rx_idle_q  <= 1'b1;
+    end else begin
+      rx_valid_q <= rd_judge_q && !rxf_n_q && (be_in_q == 4'hF);
+      rx_idle_q  <= rxf_n_q;
+    end
+  end
+
+  always_ff @(posedge clk_ft_i) rx_data_q <= data_in_q;
+
+  assign rx_valid_o    = rx_valid_q;
+  assign rx_data_o     = rx_data_q;
+  assign rx_idle_o     = rx_idle_q;
   assign order_error_o = order_error_q;
 
 endmodule

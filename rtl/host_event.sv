@@ -23,6 +23,7 @@ module host_event
   input  logic         replay_refused_i,
   input  camera_t      replay_refused_camera_i,
   input  frame_t       replay_refused_frame_i,
+  output logic         replay_refused_ready_o,
 
   output stream_word_t packet_o,
   output logic         packet_valid_o,
@@ -153,5 +154,8 @@ module host_event
   assign packet_o       = second_q ? {1'b1, 16'd0, send_frame_q}
                                    : {1'b0, event_header(camera, code)};
   assign lost_o         = lost_q;
+
+  // the replay unit gives a refusal only while none is pending, so none is lost
+  assign replay_refused_ready_o = !pending_q[17];
 
 endmodule

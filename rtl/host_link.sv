@@ -55,6 +55,7 @@ module host_link
   input  logic [CAMERAS-1:0]                  frame_dropped_i,
   input  frame_t [CAMERAS-1:0]                frame_dropped_frame_i,
   input  logic                                sdram_reset_i,
+  input  logic                                sdram_ready_i,
 
   // ring manager
   output logic                                ring_query_valid_o,
@@ -84,6 +85,7 @@ module host_link
   output camera_t                             replay_camera_o,
   output slot_t                               replay_slot_o,
   output frame_t                              replay_frame_o,
+  input  logic                                replay_done_i,
 
   // lanes
   output lane_job_t [LANES-1:0]               lane_job_o,
@@ -288,18 +290,19 @@ module host_link
   host_packet_fifo #(
     .DEPTH_LOG2 (6)
   ) u_outbound_stage (
-    .clk_i        (clk_ft_i),
-    .rst_n_i      (rst_ft_n_i),
-    .flush_i      (!core_up),
-    .discard_i    (!core_up),
-    .word_i       (outbound_fifo),
-    .word_valid_i (outbound_fifo_valid),
-    .word_ready_o (outbound_fifo_ready),
-    .word_o       (outbound_ft),
-    .word_valid_o (outbound_ft_valid),
-    .word_ready_i (outbound_ft_ready),
+    .clk_i          (clk_ft_i),
+    .rst_n_i        (rst_ft_n_i),
+    .flush_i        (!core_up),
+    .discard_i      (!core_up),
+    .discard_next_i (1'b0),
+    .word_i         (outbound_fifo),
+    .word_valid_i   (outbound_fifo_valid),
+    .word_ready_o   (outbound_fifo_ready),
+    .word_o         (outbound_ft),
+    .word_valid_o   (outbound_ft_valid),
+    .word_ready_i   (outbound_ft_ready),
     /* verilator lint_off PINCONNECTEMPTY */
-    .empty_o      ()
+    .empty_o        ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -358,6 +361,8 @@ module host_link
   frame_t [CAMERAS-1:0] frame_aborted_frame_q;
   logic [CAMERAS-1:0]   frame_dropped_q;
   frame_t [CAMERAS-1:0] frame_dropped_frame_q;
+  logic                 sdram_ready_q;
+  logic                 replay_done_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
@@ -366,12 +371,16 @@ module host_link
       camera_rejoined_q <= '0;
       frame_aborted_q   <= '0;
       frame_dropped_q   <= '0;
+      sdram_ready_q     <= 1'b0;
+      replay_done_q     <= 1'b0;
     end else begin
       lost_line_q       <= lost_line_i;
       camera_dropped_q  <= camera_dropped_i;
       camera_rejoined_q <= camera_rejoined_i;
       frame_aborted_q   <= frame_aborted_i;
       frame_dropped_q   <= frame_dropped_i;
+      sdram_ready_q     <= sdram_ready_i;
+      replay_done_q     <= replay_done_i;
     end
   end
 
@@ -521,13 +530,16 @@ module host_link
   logic          replay_start_valid;
   logic          replay_start_ready;
   replay_start_t replay_start_q;
+  logic          replay_cancel;
 
+  // the slice is emptied while the SDRAM is not ready, so a request that waits in it is never
+  // handed on after the initialization (section Replay and events)
   host_skid #(
     .WIDTH ($bits(replay_start_t))
   ) u_replay_slice (
     .clk_i   (clk_core_i),
     .rst_n_i (rst_core_n_i),
-    .flush_i (1'b0),
+    .flush_i (replay_cancel),
     .data_i  (replay_start),
     .valid_i (replay_start_valid),
     .ready_o (replay_start_ready),
@@ -541,6 +553,7 @@ module host_link
   assign replay_frame_o  = replay_start_q.frame;
 
   logic    replay_refused;
+  logic    replay_refused_ready;
   camera_t replay_refused_camera;
   frame_t  replay_refused_frame;
 
@@ -563,6 +576,10 @@ module host_link
     .replay_camera_o   (replay_start.camera),
     .replay_slot_o     (replay_start.slot),
     .replay_frame_o    (replay_start.frame),
+    .cancel_o          (replay_cancel),
+    .sdram_ready_i     (sdram_ready_q),
+    .replay_done_i     (replay_done_q),
+    .refused_ready_i   (replay_refused_ready),
     .refused_o         (replay_refused),
     .refused_camera_o  (replay_refused_camera),
     .refused_frame_o   (replay_refused_frame)
@@ -588,6 +605,7 @@ module host_link
     .replay_refused_i        (replay_refused),
     .replay_refused_camera_i (replay_refused_camera),
     .replay_refused_frame_i  (replay_refused_frame),
+    .replay_refused_ready_o  (replay_refused_ready),
     .packet_o                (event_packet),
     .packet_valid_o          (event_valid),
     .packet_ready_i          (event_ready),

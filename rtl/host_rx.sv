@@ -118,7 +118,7 @@ module host_rx
 
   assign word_o       = word_q;
   assign word_valid_o = word_valid_q;
-  assign rx_space_o   = space_q && core_up_i;
+  assign rx_space_o   = space_q;
   assign overflow_o   = overflow_q;
 
 endmodule

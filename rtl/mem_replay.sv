@@ -11,6 +11,7 @@ module mem_replay
 ) (
   input  logic                  clk_sdr_i,
   input  logic                  rst_sdr_n_i,
+  input  logic                  sdram_ready_i,
 
   // request from clk_core, done back to it
   input  logic                  request_valid_i,
@@ -70,8 +71,11 @@ module mem_replay
       if (refused_q) broken_q <= 1'b1;
 
       case (state_q)
+        // A request that arrives while the SDRAM is initialized was taken just before its reset
+        // and names a slot that the reset invalidated: it is dropped, and the host link answers
+        // it with FRAME_NA
         STATE_IDLE: begin
-          if (request_valid_i) begin
+          if (request_valid_i && sdram_ready_i) begin
             request_q <= request_i;
             line_q    <= '0;
             state_q   <= STATE_ROOM;

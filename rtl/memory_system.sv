@@ -522,6 +522,7 @@ module memory_system
   ) u_replay (
     .clk_sdr_i       (clk_sdr_i),
     .rst_sdr_n_i     (rst_sdr_copy_n[RESET_REPLAY]),
+    .sdram_ready_i   (sdram_ready_sdr),
     .request_valid_i (replay_request_valid),
     .request_i       (replay_request),
     .done_o          (replay_done_sdr),

@@ -230,7 +230,8 @@ sdr              The SDRAM is initialized again. The lanes are held in reset whi
                  in reset, because their fetches die with it. When the initialization finishes,
                  the ring manager has invalidated every slot, including the one being written,
                  the host link answers the lanes' unfinished entries with ABORTED records and an
-                 EVENT SDRAM_RESET is sent. Lists and replays are accepted again only for frames
+                 EVENT SDRAM_RESET is sent. Replays accepted before the reset and not finished are
+                 answered with EVENT FRAME_NA. Lists and replays are accepted again only for frames
                  that start after the initialization. The frame number is not cleared.
 ft               The bridge side of the host link restarts. A list cut by it gets TRUNCATED
                  records, and packets queued on the bridge side are lost. The core side keeps

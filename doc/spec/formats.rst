@@ -140,8 +140,10 @@ Replay and events
 REPLAY is two words: the header with 0x30 and the camera in bits 17:16, then the frame number
 in bits 15:0. The frame's 480 lines follow as PIXEL_LINE packets with the replay bit set, at
 the lowest SDRAM priority. A frame that is not in the ring is answered by an EVENT with code
-FRAME_NA instead. EVENT is two words: 0x05 with the camera in bits 17:16 and the event code in
-bits 7:0, then the frame number in bits 15:0. The event codes are listed below.
+FRAME_NA instead. A replay that an SDRAM reset stops before its last line, started or not, is
+answered by FRAME_NA too; lines of it that arrived before are valid. EVENT is two words: 0x05
+with the camera in bits 17:16 and the event code in bits 7:0, then the frame number in bits
+15:0. The event codes are listed below.
 
 ======  ==================  ======================================================================
 Code    Name                Meaning
@@ -152,5 +154,6 @@ Code    Name                Meaning
 0x03    FRAME_ABORTED       a frame was not stored because of a fault
 0x04    FRAME_DROPPED       no ring slot was free for the frame
 0x05    SDRAM_RESET         the SDRAM was initialized again and every stored frame is invalid
-0x06    FRAME_NA            a replay request named a frame that is not in the ring
+0x06    FRAME_NA            a replay request named a frame that is not in the ring, or an SDRAM
+                            reset stopped the replay
 ======  ==================  ======================================================================

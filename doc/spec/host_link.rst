@@ -56,6 +56,7 @@ Port                                         Dir  Clock     Function
 ``frame_aborted_i[C]``, its frame            in   clk_core  frame not stored for a fault
 ``frame_dropped_i[C]``, its frame            in   clk_core  no ring slot free, counted
 ``sdram_reset_i``                            in   clk_core  SDRAM initialized again
+``sdram_ready_i``                            in   clk_core  SDRAM initialized, level
 ``ring_query_*``                             out  clk_core  camera and frame of a list
 ``ring_answer_*``                            in   clk_core  accepted, slot, status
 ``slot_ready_i[C][6]``                       in   clk_core  slot committed this cycle and the next
@@ -64,7 +65,8 @@ Port                                         Dir  Clock     Function
 ``replay_query_*``                           out  clk_core  replay request to check
 ``replay_answer_*``                          in   clk_core  accepted, slot
 ``replay_valid_o``, its fields               out  clk_core  camera, slot, frame to the memory
-``lane_job_o[L]``, valid, ready              out  clk_core  ``lane_job_t``, job and valid registered
+``replay_done_i``                            in   clk_core  the memory system finished a replay
+``lane_job_o[L]``, valid, ready              out  clk_core  ``lane_job_t``, all three registered
 ``list_buffer_i[L]``, ``list_index_i[L]``    in   clk_core  list buffer read address
 ``list_read_i[L]``                           in   clk_core  list buffer read
 ``list_entry_o[L]``                          out  clk_core  ``list_entry_t``, four cycles later
@@ -75,35 +77,38 @@ Port                                         Dir  Clock     Function
 ``fault_o[3:2]``                             out  clk_core  sticky: record mark lost, event lost
 ===========================================  ===  ========  ======================================
 
-The clk_core connections with the ring manager, the memory system and the lanes are listed
-below with the host link's end of each. Valid and ready pairs pass a two-entry register slice
+The clk_core connections with the ring manager, the memory system and the lanes are listed below
+with the host link's end of each. Valid and ready pairs pass a two-entry register slice
 (``host_skid``), which registers valid, data and ready, and pulses and status pass a plain
-register. Three inputs still enter logic before their first register, because a register on
-them would change the protocol: ``lane_job_ready_i`` decides the take of an offer in the cycle
-of the lane's take, a register slice on the offer would let a lane start a job on a slot that
-failed after the slice took it (see Dispatcher), and a lane's packet words and ``d_done`` must
-be counted in the cycle of a lane reset exactly as the lane hands them over.
+register. Every output of the unit to another unit or to a pin leaves a flip-flop, apart from
+the two bridge pins tied high. The lane offer is not a register slice, because a slice would let
+a lane start a job on a slot that failed after the slice took it; its job, valid and ready are
+registers of the dispatcher instead (see Dispatcher). Two inputs still enter logic before their
+first register, because a register on them would change the protocol: a lane's packet words and
+``d_done`` must be counted in the cycle of a lane reset exactly as the lane hands them over.
 
 =======================================================  ===========================================
 Connection                                               Host link end
 =======================================================  ===========================================
 ``ring_query_*``, ``replay_query_*``, ``job_release_*``  register slice
-``replay_valid_o`` and its fields, ``replay_ready_i``    register slice
+``replay_valid_o`` and its fields, ``replay_ready_i``    register slice, emptied while the SDRAM is
+                                                         not ready
 ``ring_answer_*``, ``replay_answer_*``                   from the ring manager's registers, into the
                                                          parser's and the replay unit's state
 ``slot_ready_i``, ``slot_failed_i``                      from the ring manager's registers, through
                                                          an AND-OR with a registered one-hot select
                                                          into the offer and lookup registers
-``lane_job_o``, ``lane_job_valid_o``                     registers
-``lane_job_ready_i``                                     into the take of the offer
+``lane_job_o``, ``lane_job_valid_o``                     registers, one copy of the job a lane
+``lane_job_ready_i``                                     register, the take counted a cycle later
 ``list_buffer_i``, ``list_index_i``, ``list_read_i``     request register
 ``list_entry_o``                                         entry register
 ``lane_packet_*``, ``lane_packet_ready_o``               into the staging FIFO and the packet match,
-                                                         ready from the FIFO's registers
+                                                         ready a flip-flop of the FIFO
 ``d_done_*``                                             into the buffer table and the latency
                                                          report
 ``status_i``, ``lost_line_i``, the event inputs          register
 ``sdram_reset_i``                                        register (``lane_reset_o``, the event)
+``sdram_ready_i``, ``replay_done_i``                     register (the replay unit)
 ``lane_reset_o``, ``soft_reset_o``, ``control_o``        registers
 =======================================================  ===========================================
 
@@ -136,11 +141,15 @@ four-word buffer. A refused word followed by an accepted one would break the wor
 assumed TXE_N rule excludes this, and ``fault_o[0]`` records it if it ever happens.
 
 To read, the FPGA releases D and BE for one cycle, pulls OE_N low for one cycle, and then holds
-RD_N low while the bridge has data and the inbound FIFO has room for 16 more words. Back in
-the write direction it raises OE_N and RD_N together and waits two cycles before it drives the
-bus again. A direction is kept while the other is not wanted, and for at most 256 cycles while
-it is. Words read with BE other than 1111 are dropped. SIWU_N and RESET_N are held high, since
-the engine takes its bridge clock from the bridge and never resets it; WAKEUP_N is not driven.
+RD_N low while the bridge has data and the inbound FIFO has room for 16 more words. A word read
+passes from its I/O register to a fabric register with the bridge's RXF_N of the same edge, and
+the framer works from that register one cycle later; its room flag to the PHY is one flip-flop
+as well. The PHY may therefore read one word more in the cycle after the core side goes down,
+and that word is dropped like the words already in flight. Back in the write direction it raises
+OE_N and RD_N together and waits two cycles before it drives the bus again. A direction is kept
+while the other is not wanted, and for at most 256 cycles while it is. Words read with BE other
+than 1111 are dropped. SIWU_N and RESET_N are held high, since the engine takes its bridge clock
+from the bridge and never resets it; WAKEUP_N is not driven.
 
 Inbound framing
 ---------------
@@ -173,11 +182,13 @@ Outbound arbitration
 ``host_tx`` sends whole packets. Core packets (RECORD, LIST_DONE, REG_DATA, EVENT) go first,
 then pixel lines in round robin over the four cameras and the replay port. While a line waits,
 at most eight core packets are sent in a row, so the records of a rejected 800-entry list
-(16,800 words) cannot hold the bus long enough to overflow the pixel FIFOs. Core packets reach
-the bridge side through a 64-word store-and-forward FIFO, so only complete packets are sent
-and a packet cut by a core reset is dropped there. A pixel line source must offer a packet
-only when all of its 162 words can follow without gaps; a gap holds the bus idle but does not
-break the packet.
+(16,800 words) cannot hold the bus long enough to overflow the pixel FIFOs. The ready of each
+source is a flip-flop, decided a cycle ahead from the next grant and the room of a two-word
+buffer in front of the PHY, so that no pixel line source and no FIFO sees the arbiter's logic in
+its ready. Core packets reach the bridge side through a 64-word store-and-forward FIFO, so only
+complete packets are sent and a packet cut by a core reset is dropped there. A pixel line source
+must offer a packet only when all of its 162 words can follow without gaps; a gap holds the bus
+idle but does not break the packet.
 
 Registers
 ---------
@@ -289,8 +300,9 @@ aborting    job ended early, the abort scan answers its entries
 ==========  ===================================================================================
 
 A waiting job becomes eligible when ``slot_ready_i`` shows its frame committed. The oldest
-eligible job by list end is offered to lane 0 when its ``job_ready`` is high, else to lane 1.
-A waiting job whose slot shows ``slot_failed_i`` is aborted with FRAME_NA. The slot flags are
+eligible job by list end is offered to lane 0 when its registered ``job_ready`` is high, else
+to lane 1. A waiting job whose slot shows ``slot_failed_i`` is aborted with FRAME_NA, one cycle
+later if the job is offered in that cycle and its take is not yet known. The slot flags are
 looked up for one buffer a cycle in turn, so eligibility and failure follow a change of the
 slot two to six cycles later. A lookup takes two cycles: the first registers the buffer's
 camera and slot as a one-hot select of the 24 flags, the second takes the AND-OR of that
@@ -303,11 +315,13 @@ Because the looked-up flags may be that old, the offer is checked in every cycle
 ``slot_ready_i`` of the offered job's camera and slot, an AND-OR of the 24 flags with a one-hot
 select registered with the offered job. The offer is registered: ``lane_job_o`` and
 ``lane_job_valid_o`` come straight from flip-flops, and the job is loaded one cycle before its
-valid can rise. ``lane_job_valid_o`` is high in a cycle only if, in the cycle before, the job
-was offered to that lane and its flag was high. An offer whose flag is low is withdrawn, and the
-job stays waiting but is not eligible until the lookup reaches its buffer again. The lookup then
-finds the slot failed, and the job is aborted with FRAME_NA like any waiting job whose frame
-fails.
+valid can rise. Each lane has its own copy of the job register, loaded from the offered job
+every cycle, so that each copy can be placed beside its lane; since the offered job changes
+only while nothing is offered, the copy holds the offered job whenever the valid is high.
+``lane_job_valid_o`` is high in a cycle only if, in the cycle before, the job was offered to
+that lane and its flag was high. An offer whose flag is low is withdrawn, and the job stays
+waiting but is not eligible until the lookup reaches its buffer again. The lookup then finds
+the slot failed, and the job is aborted with FRAME_NA like any waiting job whose frame fails.
 
 The registered valid relies on the meaning of ``slot_ready_i``: the ring manager shows a slot
 ready only while it is COMMITTED in that cycle and in the next (section Frame ring, Slot
@@ -330,6 +344,17 @@ ring rules require. A slot that fails after its job was taken fails a running jo
 lane reset following the SDRAM reset aborts with ABORTED for its unanswered entries. A valid
 in the cycle of ``lane_reset_o[l]`` is not counted as a take, even if lane ``l`` registers the
 job, because the lane is reset in that cycle or the next and forgets it.
+
+The lane's ``job_ready`` is registered too, so the dispatcher learns of a take in the cycle
+after it, from the valid and the ready of the take cycle, both registered. The valid is
+therefore never high in two cycles in a row: after a cycle with the valid comes one without,
+in which the take of the cycle before is counted and the job turns to running. A lane that
+keeps its ready high after a take is not given the job twice, and a lane that does not take
+sees the offer again every other cycle while its flag stays high. A job offered in a cycle is
+not aborted with FRAME_NA in that cycle, since the lane may have taken it. A take in the cycle
+before ``lane_reset_o[l]`` is counted in the reset cycle itself, and the job turns to aborting
+at once, since the lane is reset before it can hand over a word of it. A job starts one or two
+cycles later than with an unregistered ready, once per job.
 
 A running job ends with the lane's ``d_done``, which frees its buffer. The ring manager takes
 the end of a running job from the lane's ``d_done`` directly.
@@ -369,10 +394,30 @@ A REPLAY packet is checked by the ring manager (``replay_query``). An accepted o
 the memory system's replay port with its slot, and a refused one is answered by EVENT FRAME_NA
 with the camera and frame asked for. One replay request is handled at a time.
 
+``host_replay`` keeps every replay it has passed on, oldest first, until ``replay_done_i``
+reports its end. The ring manager accepts at most two replays at a time, one running in the
+memory system and one waiting, so two places suffice; a replay end belongs to the oldest replay
+kept that is not cancelled. While ``sdram_ready_i`` is low:
+
+* every replay kept is cancelled and answered by EVENT FRAME_NA with its camera and frame,
+* the request waiting in the register slice to the memory system is dropped,
+* an accepted replay not yet passed on, or accepted in these cycles, is answered as refused.
+
+The ready level reaches the host link and the ring manager through one register each, so
+both see it in the same cycle, and the memory system takes no request while it is low. A
+replay accepted before an SDRAM reset, started or waiting, therefore never reads its slot
+after the initialization, and the host is told that the frame is not available. Lines of a
+started replay that left before the reset are valid, and the rest of it never comes. A replay
+whose end and the reset reach clk_core within a few cycles of each other can be answered with
+FRAME_NA after all its lines. Only one FRAME_NA waits in the event unit at a time, so the
+replay unit gives the next one only when the last has left, cancelled replays first, and none
+is lost. While one waits to leave, a new replay request waits too and holds the inbound stream
+behind it, at most for as long as the outbound path is stalled.
+
 The event sources, each with one pending event, are listed below. A pointer visits them one a
 cycle, so events of different sources that fire within 18 cycles may leave in source order
 rather than in time order. A second event of the same source before the first has left is
-lost and sets ``fault_o[3]``.
+lost and sets ``fault_o[3]``; the replay unit never gives one, as above.
 
 =======================  ================  =======================================
 Input                    Event code        Frame word
@@ -382,7 +427,8 @@ Input                    Event code        Frame word
 ``frame_aborted_i``      FRAME_ABORTED     ``frame_aborted_frame_i``
 ``frame_dropped_i``      FRAME_DROPPED     ``frame_dropped_frame_i``
 ``sdram_reset_i``        SDRAM_RESET       FRAME_NUMBER, camera 0
-replay refused           FRAME_NA          frame of the request
+replay refused or        FRAME_NA          frame of the request
+cancelled
 =======================  ================  =======================================
 
 Resets
@@ -429,6 +475,12 @@ The unit relies on the following behaviour of the units around it.
   which the registered offer relies on.
 * A pixel line source offers gap-free packets and keeps its packet boundaries across
   ``rst_ft_n_i``.
+* A lane takes a job only in a cycle with its valid and its ``job_ready`` both high.
+* The memory system takes no replay request while ``sdram_ready_i`` is low, which it holds
+  from a few cycles after an SDRAM reset starts to the end of the initialization. A replay it
+  took earlier, running or not yet started, ends with the reset and reads nothing after it.
+  ``replay_done_i`` comes once for each replay completed, in the order taken. The ring manager
+  and the host link register ``sdram_ready_i`` alike.
 
 Resources and timing
 --------------------
@@ -438,36 +490,47 @@ The figures below come from ``tb/host_link/ooc.sh`` with its defaults (yosys ``s
 on this revision. The script reads the I/O cell modules with the port-only device primitives
 and replaces the pin buffers and the DELAYG cells by wires, since out of context they cannot
 reach a pin. The bridge tristates thus become outputs and ``syn_useioff`` is removed, so the
-pin paths are left to the I/O budget. The earlier figures are from the same script on the
-revision before the two-cycle slot lookup and the registered one-hot selects of the dispatcher.
+pin paths are left to the I/O budget. The earlier figures are from the same script on commit
+62aea57, before the lane offer's registered ready and job copies, the receive register of the
+PHY, the registered readies of the arbiter and the staging FIFOs, and the replay table.
 
 ===========================  ================  ================  ==============================
 Figure                       This revision     Earlier           Note
 ===========================  ================  ================  ==============================
-LUT4                         3,621             3,526             with the two crossing FIFOs
-TRELLIS_FF                   4,003             3,951
+LUT4                         3,779             3,621             with the two crossing FIFOs
+TRELLIS_FF                   4,242             4,003
 CCU2C                        286               286
 TRELLIS_DPR16X4              29                29                8 write retry buffer, 13 job
                                                                  memory, 8 list end times
 DP16KD                       21                21                15 list buffers, 1 marks,
                                                                  2 crossings, 3 packet FIFOs
 MULT18X18D                   0                 0
-clk_core Fmax                155.2, 161.5 MHz  148.4, 146.9 MHz  110 MHz clock, aim 146 MHz: met
-clk_ft Fmax                  168.8, 159.3 MHz  166.3, 176.0 MHz  100 MHz clock, aim 133 MHz: met
+clk_core Fmax                149.6, 155.4 MHz  155.2, 161.5 MHz  110 MHz clock, aim 146 MHz: met
+clk_ft Fmax                  178.3, 166.5 MHz  168.8, 159.3 MHz  100 MHz clock, aim 133 MHz: met
 ===========================  ================  ================  ==============================
 
-The 52 added flip-flops are the two one-hot selects of 24 flags, the lookup's buffer number and
-its valid bit. Before them, the worst clk_core paths ran through the arbitration of the outbound
-merge (seed 1, 6.74 ns) and from the offered job's camera and slot through the selection of its
-slot flag into the offer registers (seed 2, 6.81 ns). The flag selection is now an AND-OR with a
-registered select, and the worst paths are the merge's arbitration alone: from its registered
-first-word state through the parser's ready to the parser's entry index (seed 1, 6.44 ns, 4.97
-ns of it routing) and from its pick to that state (seed 2, 6.19 ns). In the full design the slot
-flags come from the ring manager, and the lookup through a multiplexer tree was the worst
-clk_core path of the one-lane diagnostic build (record Diagnostic place and route, one lane).
-The port registers of the list buffers, the registered status and event inputs and the register
-slices, added before, took the earlier paths from the DP16KD outputs and through the packet
-match off.
+Most of the 239 added flip-flops are each lane's copy of the offered job (100, kept apart by a
+``keep`` attribute, since synthesis would otherwise merge the two), the replay table with its
+FRAME_NA word (58), the PHY's receive register (34) and the arbiter's second output word with
+the readies of its five sources (38). The worst clk_core paths are still the outbound merge's:
+from its pick into its first-word state (seed 1, 6.68 ns, 5.03 ns of it routing) and through
+its word selection into its output register (seed 2, 6.44 ns, 4.96 ns routing). The worst
+clk_ft path on both seeds runs from the outbound crossing FIFO's block RAM output into the
+read of the bridge-side packet FIFO. Out of context the lanes and the memory system are absent,
+so the nets between the dispatcher's offer and a lane, which the routed product named among its
+worst clk_core paths, are not timed here. They now run from a flip-flop of the host link to
+the lane's logic and from the lane's ready into a flip-flop of the host link; the product has
+not been placed and routed with them.
+
+On the earlier revision the worst clk_core paths were the merge's arbitration as well (6.44 and
+6.19 ns). On the revision before it, without the two-cycle slot lookup and the registered
+one-hot selects (148.4 and 146.9 MHz), they ran through the arbitration of the outbound merge
+(seed 1, 6.74 ns) and from the offered job's camera and slot through the selection of its slot
+flag into the offer registers (seed 2, 6.81 ns). In the full design the slot flags come from the
+ring manager, and the lookup through a multiplexer tree was the worst clk_core path of the
+one-lane diagnostic build (record Diagnostic place and route, one lane). The port registers of
+the list buffers, the registered status and event inputs and the register slices, added before,
+took the earlier paths from the DP16KD outputs and through the packet match off.
 
 Verification
 ------------
@@ -492,12 +555,16 @@ the three resets above                                  no list buffer left in u
 six lists with both lanes held                          inbound stream held, no list dropped
 2 ms bridge stall with pixel traffic                    every pixel line sent arrives whole
 replay accepted and refused                             memory request, EVENT FRAME_NA
+replay taken by the memory and one waiting behind it,   EVENT FRAME_NA for both, neither handed on
+then an SDRAM reset                                     after the initialization; three replays
+                                                        after it handed on in turn
 events and counters                                     EVENT packets, register values
 core reset alone with pixel traffic                     lines keep flowing, waiting read answered
 bus rules at all times                                  bridge model faults, bus contention
 resets at all times                                     no transfer offered in reset, ``fault_o``
 lane reset in the cycle of LIST_DONE's last word, and   one LIST_DONE, no ABORTED record
 an SDRAM reset in the cycle after it
+lane 0 reset in the cycle after it takes a job          every entry ABORTED, one release
 slot failing 0 to 6 cycles before a lane is ready, its  every entry FRAME_NA, none ABORTED
 ready flag one cycle earlier, at each of the five
 lookup phases
@@ -509,16 +576,34 @@ every lane read of a list buffer                        entry four cycles after 
 ======================================================  ==========================================
 
 The bridge model refuses a write every 997 words (TXE_N high for three edges), so the write
-retry runs throughout. The slot flags of the ring manager stand-in follow the rule of section
-Frame ring, Slot flags: a ready flag falls one cycle before its slot fails. The run ends with
-``2083 passed, 0 failed``. ``tb/host_link/mutants.py`` first runs the unmutated design, which
-must pass, then plants twelve faults in copies of the RTL and corrupts one expected record of
-the vector file; the testbench fails on each (``14 passed, 0 failed``). Among the faults are the
-removal of the late LIST_DONE marking, an offer valid set without the slot flag (6 of the 35
-slot failure runs end with ABORTED records), and a lane 0 entry register loaded one cycle early.
-The twelfth fault keeps a slot lookup whose buffer took a new job in its first cycle; the
-testbench first passed on it, and the case of a new list in the buffer of a list that failed on
-its slot was added, on which it fails.
+retry runs throughout. The memory stand-in takes one replay at a time while its SDRAM ready
+level is high and drops it when the level falls, as the memory system does. The slot flags of
+the ring manager stand-in follow the rule of section Frame ring, Slot flags: a ready flag falls
+one cycle before its slot fails. The run ends with ``1987 passed, 0 failed`` (2083 on the
+earlier revision; the number of checks depends on how many records the lane resets leave to the
+abort scan and on how many tries the new-job case needs, both of which follow the cycle
+timing). ``tb/host_link/mutants.py`` first runs the unmutated design, which must pass, then plants
+sixteen faults in copies of the RTL and corrupts one expected record of the vector file; the
+testbench fails on each (``18 passed, 0 failed``). Among the faults are the removal of the late
+LIST_DONE marking, an offer valid set without the slot flag (3 of the 35 slot failure runs end
+with ABORTED records), and a lane 0 entry register loaded one cycle early. The twelfth fault
+keeps a slot lookup whose buffer took a new job in its first cycle; the testbench first passed
+on it, and the case of a new list in the buffer of a list that failed on its slot was added, on
+which it fails. The last four are an offer valid in two cycles in a row (the lane stub takes
+the job twice, and records arrive for no open list), a take in the cycle before a lane reset
+left running (list 19 never completes), the replay slice not emptied while the SDRAM is not
+ready (the waiting replay reaches the memory after the initialization), and cancelled replays
+left without FRAME_NA.
+
+The top-level test ``run_top.py --scenario replay_reset`` runs the replay case on the real top.
+With the bridge full, so that the engine reads the three packets in one burst, a replay of frame
+1 of camera 0 starts in the memory system, one of frame 1 of camera 1 waits behind it, and the
+SDRAM reset follows before the first replayed line is whole in its FIFO. The run ends with
+``3012 passed, 0 failed``: both replays get FRAME_NA and no line of either arrives, a replay of
+a frame stored after the reset arrives whole, and lists of frames before and after the reset
+get FRAME_NA and exact records. On commit 9fda806, before the replay table, the same run failed
+3 checks: the waiting replay started after the initialization and sent its 64 lines, and
+neither replay got FRAME_NA.
 
 The testbench does not cover the bus timing itself (the I/O budget does), a bridge that
 breaks the assumed TXE_N rule, BE other than 1111 on reads, or the idle time-out while the

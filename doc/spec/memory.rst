@@ -341,7 +341,13 @@ replay engine reads the frame's lines in order at the lowest priority and writes
 PIXEL_LINE packet with the replay bit set into its own 512-word FIFO to clk_ft; a line is
 started only when the whole packet fits. ``replay_ready_o`` is low while a replay runs or the
 SDRAM is not ready, and ``replay_done_o`` pulses after the last line. A replay cut by an sdr
-reset ends without ``replay_done_o``; the ring manager learns of it from ``sdram_ready_o``.
+reset ends without ``replay_done_o``; the ring manager and the host link learn of it from
+``sdram_ready_o``. ``replay_ready_o`` falls a few clk_core cycles after the sdr reset starts,
+since the ready level crosses through ``u_ready_sync``. The request crossing is reset with the
+domain at once, but a reset shorter than the ready level's crossing could release it while
+``replay_ready_o`` still shows the SDRAM ready. ``mem_replay`` therefore starts a request only
+while the controller is ready, in its own domain, and drops one that arrives during the
+initialization.
 
 Packets to the host link
 ------------------------
@@ -422,7 +428,9 @@ Domain    Effect of its reset alone
 ========  ======================================================================================
 sdr       The controller starts initialization again (100 us) and ``sdram_ready_o`` falls until
           it completes; ``sdram_reset_o`` pulses then. Queued fetch requests, open bursts, words
-          in the read-data FIFOs, writer state and the replay are dropped. Every open
+          in the read-data FIFOs, writer state and the replay are dropped, and a replay request
+          that reaches ``mem_replay`` before the controller is ready again is dropped too; the
+          host link answers both with EVENT FRAME_NA. Every open
           assignment ends at once with committed clear and fault NONE; no camera is dropped.
           Frame numbers and the camera captures continue.
 pix c     Camera c's capture, its line and pixel FIFOs and its assignment crossing are cleared.
@@ -606,7 +614,10 @@ The following are not covered or not met.
   so the read latency of 7 is simulated at that phase only.
 * Giving the O builders precedence while a D stage waits on orientation, as the plan of record
   allows, is not implemented: no port carries that state.
-* Full 480-line frames were not simulated, nor were a replay cut by an SDRAM reset, disabled
+* Full 480-line frames were not simulated, nor were a replay cut by an SDRAM reset (the
+  top-level test ``run_top.py --scenario replay_reset`` covers one started before its first line
+  left and one waiting, section Host link), a replay request reaching ``mem_replay`` during the
+  initialization, disabled
   cameras, ``pixel_enable_i`` low, assignments with store clear, a full assignment table, or
   Icarus runs. The SDRAM model does not model the DQM read latency and ends a full-page burst
   after 512 words rather than wrapping.

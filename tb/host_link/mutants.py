@@ -44,8 +44,8 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
         "assign send_base     = send_q;"),
     "stage_not_flushed": (
         "dispatcher.sv",
-        ".flush_i      (lane_reset_i[l]),",
-        ".flush_i      (1'b0),"),
+        ".flush_i        (lane_reset_i[l]),",
+        ".flush_i        (1'b0),"),
     "scale_limit_shifted": (
         "list_parser.sv",
         "scale_bad_q <= (word_i.data[7:0] < SCALE_CODE_MIN)",
@@ -78,6 +78,22 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
         "dispatcher.sv",
         "look_valid_q  <= !(job_take && job_i.list_buffer == look_q);",
         "look_valid_q  <= 1'b1;"),
+    "offer_valid_twice": (
+        "dispatcher.sv",
+        "offer_valid_q <= offer_q & ~lane_reset_i & ~blocked_q & ~offer_valid_q",
+        "offer_valid_q <= offer_q & ~lane_reset_i & ~blocked_q"),
+    "take_before_lane_reset_kept": (
+        "dispatcher.sv",
+        "          if (accept[l]) begin",
+        "          if (1'b0) begin"),
+    "replay_kept_over_sdram_reset": (
+        "host_replay.sv",
+        "assign cancel_o       = !sdram_ready_i;",
+        "assign cancel_o       = 1'b0;"),
+    "cancelled_replay_unanswered": (
+        "host_replay.sv",
+        "if (!sdram_ready_i) cancelled_d = kept_d;",
+        "if (1'b0) cancelled_d = kept_d;"),
 }
 
 

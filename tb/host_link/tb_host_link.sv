@@ -124,6 +124,7 @@ module tb_host_link;
   logic [CAMERAS-1:0]                 frame_dropped = '0;
   frame_t [CAMERAS-1:0]               frame_dropped_frame = '0;
   logic                               sdram_reset = 1'b0;
+  logic                               sdram_ready = 1'b1;
   logic                               ring_query_valid;
   camera_t                            ring_query_camera;
   frame_t                             ring_query_frame;
@@ -145,6 +146,8 @@ module tb_host_link;
   camera_t                            replay_camera;
   slot_t                              replay_slot;
   frame_t                             replay_frame;
+  logic                               replay_memory_ready;
+  logic                               replay_done = 1'b0;
   lane_job_t [LANES-1:0]              lane_job;
   logic [LANES-1:0]                   lane_job_valid;
   logic [LANES-1:0]                   lane_job_ready;
@@ -195,6 +198,7 @@ module tb_host_link;
     .frame_dropped_i          (frame_dropped),
     .frame_dropped_frame_i    (frame_dropped_frame),
     .sdram_reset_i            (sdram_reset),
+    .sdram_ready_i            (sdram_ready),
     .ring_query_valid_o       (ring_query_valid),
     .ring_query_ready_i       (1'b1),
     .ring_query_camera_o      (ring_query_camera),
@@ -216,10 +220,11 @@ module tb_host_link;
     .replay_answer_accepted_i (replay_answer_accepted),
     .replay_answer_slot_i     (replay_answer_slot),
     .replay_valid_o           (replay_valid),
-    .replay_ready_i           (1'b1),
+    .replay_ready_i           (replay_memory_ready),
     .replay_camera_o          (replay_camera),
     .replay_slot_o            (replay_slot),
     .replay_frame_o           (replay_frame),
+    .replay_done_i            (replay_done),
     .lane_job_o               (lane_job),
     .lane_job_valid_o         (lane_job_valid),
     .lane_job_ready_i         (lane_job_ready),
@@ -275,7 +280,8 @@ module tb_host_link;
                            && !lane_reset_hold[l];
   end
 
-  // ring manager stand-in: answers the next cycle with ring_mode, slot = frame mod 6
+  // ring manager stand-in: answers the next cycle with ring_mode, slot = frame mod 6, and
+  // accepts replays only while the SDRAM is ready
   status_e     ring_mode = STATUS_OK;
   int unsigned releases = 0;
   lane_job_t   released [$];
@@ -284,6 +290,10 @@ module tb_host_link;
   camera_t     replay_seen_camera;
   slot_t       replay_seen_slot;
   frame_t      replay_seen_frame;
+  logic        replay_busy = 1'b0;
+
+  // memory stand-in: one replay at a time while the SDRAM is ready, dropped when it is reset
+  assign replay_memory_ready = sdram_ready && !replay_busy;
 
   always @(posedge clk_core) begin
     ring_answer_valid    <= ring_query_valid;
@@ -291,17 +301,20 @@ module tb_host_link;
     ring_answer_slot     <= slot_t'(ring_query_frame % 16'd6);
     ring_answer_status   <= ring_mode;
     replay_answer_valid    <= replay_query_valid;
-    replay_answer_accepted <= replay_accept;
+    replay_answer_accepted <= replay_accept && sdram_ready;
     replay_answer_slot     <= slot_t'(replay_query_frame % 16'd6);
     if (job_release_valid) begin
       releases++;
       released.push_back(job_release);
     end
-    if (replay_valid) begin
+    if (replay_valid && replay_memory_ready) begin
       replays++;
       replay_seen_camera = replay_camera;
       replay_seen_slot   = replay_slot;
       replay_seen_frame  = replay_frame;
+      replay_busy <= 1'b1;
+    end else if (replay_done || !sdram_ready) begin
+      replay_busy <= 1'b0;
     end
   end
 
@@ -710,6 +723,19 @@ module tb_host_link;
     repeat (cycles) @(posedge clk_ft);
   endtask
 
+  // end of the replay in the memory stand-in
+  task automatic replay_end();
+    @(posedge clk_core);
+    replay_done <= 1'b1;
+    @(posedge clk_core);
+    replay_done <= 1'b0;
+  endtask
+
+  task automatic replay_request(input int unsigned camera, input int unsigned frame);
+    u_host.send({PACKET_REPLAY, 6'd0, 2'(camera), 16'd0});
+    u_host.send(32'(frame));
+  endtask
+
   task automatic link_reset();
     @(posedge clk_ft);
     rst_ft_base_n <= 1'b0;
@@ -793,6 +819,7 @@ module tb_host_link;
     int unsigned events_before;
     bit          found;
     int unsigned case_list;
+    longint unsigned take_cycle;
 
     // reset, with an edge at the start so that the asynchronous resets act at once
     rst_ft_base_n = 1'b1;
@@ -985,6 +1012,31 @@ module tb_host_link;
     check_answered_once(21, count);
     lane_done_delay[0] = 0;
 
+    // lane 0 reset in the cycle after it takes a job: the take, counted one cycle late, is seen
+    // in the cycle of the lane reset, and the job, lost in the lane, is aborted
+    reopen_list(19);
+    list_abort_ok[19] = 1'b1;
+    lane_hold = 2'b10;
+    count = releases;
+    send_list(19, list_entries[19], 1'b0);
+    do @(negedge clk_core); while (!(lane_job_valid[0] && lane_job_ready[0]));
+    take_cycle = core_cycle;
+    sdram_reset = 1'b1;
+    @(negedge clk_core);
+    sdram_reset = 1'b0;
+    repeat (2) @(negedge clk_core);
+    check(lane0_reset_cycle == take_cycle + 1, $sformatf(
+          "list 19: job taken in cycle %0d, lane 0 reset in cycle %0d", take_cycle,
+          lane0_reset_cycle));
+    wait_done(19, 20_000);
+    wait_cycles(2000);
+    check(list_aborted[19] == valid_entries(19) && list_ok[19] == 0, $sformatf(
+          "list 19, lane reset after the take: %0d ABORTED of %0d, %0d OK", list_aborted[19],
+          valid_entries(19), list_ok[19]));
+    check(releases == count + 1, $sformatf("list 19: %0d job releases", releases - count));
+    check(buffers_free(), "every list buffer free after list 19");
+    lane_hold = 2'b00;
+
     // SDRAM reset while a list of a committed frame waits for a lane, lane 0 ready 0 to 6
     // cycles after the slot fails: every entry FRAME_NA. The ready flag falls a cycle before
     // the slot fails, as the ring manager gives it. Each delay is run with the slot failing in
@@ -1131,6 +1183,52 @@ module tb_host_link;
               && (event_frame[events_before] == 32'd77);
       check(found && replays == 1, "refused replay answered by EVENT FRAME_NA");
       replay_accept = 1'b1;
+      replay_end();
+    end
+
+    // Replays caught by an SDRAM reset: the first has been taken by the memory, the second was
+    // accepted and waits behind it in the host link. Both are answered by EVENT FRAME_NA, and
+    // neither reaches the memory after the initialization. Replays after it are handed on.
+    replay_reset: begin
+      count = replays;
+      events_before = event_header.size();
+      replay_request(0, 21);
+      replay_request(3, 22);
+      wait_cycles(500);
+      check(replays == count + 1 && replay_seen_frame == 16'd21,
+            "first replay taken by the memory, the second waits");
+      @(posedge clk_core);
+      sdram_ready <= 1'b0;
+      repeat (2000) @(posedge clk_core);
+      sdram_ready <= 1'b1;
+      sdram_reset <= 1'b1;
+      @(posedge clk_core);
+      sdram_reset <= 1'b0;
+      wait_cycles(1000);
+      check(replays == count + 1, $sformatf(
+            "%0d replays accepted before the SDRAM reset handed on after it", replays - count - 1));
+      check(has_event({PACKET_EVENT, 6'd0, 2'd0, 8'd0, EVENT_FRAME_NA}, 32'd21, events_before),
+            "replay taken before the SDRAM reset answered by EVENT FRAME_NA");
+      check(has_event({PACKET_EVENT, 6'd0, 2'd3, 8'd0, EVENT_FRAME_NA}, 32'd22, events_before),
+            "replay waiting across the SDRAM reset answered by EVENT FRAME_NA");
+      check(has_event({PACKET_EVENT, 16'd0, EVENT_SDRAM_RESET}, 32'd7, events_before),
+            "EVENT SDRAM_RESET after the replays");
+      replay_request(2, 23);
+      wait_cycles(500);
+      check(replays == count + 2 && replay_seen_camera == 2'd2 && replay_seen_frame == 16'd23,
+            "replay after the SDRAM reset reaches the memory port");
+      replay_end();
+      replay_request(1, 24);
+      replay_request(1, 25);
+      wait_cycles(500);
+      replay_end();
+      wait_cycles(500);
+      check(replays == count + 4 && replay_seen_frame == 16'd25,
+            "two more replays reach the memory port one after the other");
+      replay_end();
+      check(event_header.size() == events_before + 3, $sformatf(
+            "%0d EVENT packets for the replays and the SDRAM reset",
+            event_header.size() - events_before));
     end
 
     // events and counters

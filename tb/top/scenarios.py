@@ -332,6 +332,66 @@ def resets(directory: pathlib.Path, seed: int) -> tp.Plan:
     return plan
 
 
+def replay_reset(directory: pathlib.Path, seed: int) -> tp.Plan:
+    """Replays caught by an SDRAM reset: a replay of frame 1 of camera 0 has started in the
+    memory system and one of frame 1 of camera 1, accepted by the ring manager, waits behind it
+    in the host link when the SDRAM domain is reset. Both frames were stored before the reset,
+    so each is answered by EVENT FRAME_NA and no line of either arrives, before or after the
+    initialization. A replay of a frame stored after the reset then arrives whole, and lists of
+    a frame from before the reset and of one after it get FRAME_NA and exact records
+    (Specification, sections Host link, Replay and events, and Frame ring, Rules)."""
+    plan = tp.Plan("replay_reset", directory, frame_lines=64, images=8, trigger_period=264_000,
+                   seed=seed)
+    plan.limit_ns = 22 * MS
+    frame_time = plan.trigger_period / tp.CORE_MHZ * US
+    plan.tolerated_events.add((tp.EVENT_FRAME_ABORTED, None))
+
+    plan.cmd("wait_ns 40000")
+    plan.write(tp.REG_TRIGGER_PERIOD, plan.trigger_period)
+    plan.write(tp.REG_FRAME_TIMEOUT, plan.trigger_period)
+    for camera in range(4):
+        plan.wait_frame(camera, 1, 4 * frame_time)
+        plan.complete.update({(camera, 0), (camera, 1)})
+
+    # The bridge is filled first, so that the engine stays in the read direction and takes the
+    # three packets in one burst: the first replay starts, the second queues behind it, and the
+    # reset follows within a microsecond, before the first replayed line is whole in its FIFO.
+    words = [0x30000000, 0x00000001, 0x30010000, 0x00000001,
+             0x20000000 | tp.REG_SOFT_RESET, 1 << tp.SOFT_RESET_SDRAM]
+    (directory / "replay_reset.hex").write_text("".join(f"{w:08x}\n" for w in words))
+    plan.cmd("stall_on")
+    plan.cmd("wait_full 1000000")
+    plan.cmd("reinit 1")
+    plan.cmd("send replay_reset.hex")
+    for camera in (0, 1):
+        plan.replays.append((camera, 1, False))
+        plan.expect_event(tp.EVENT_FRAME_NA, camera, 1,
+                          f"replay of frame 1 of camera {camera} caught by the SDRAM reset")
+    plan.cmd(f"wait_probe {tp.PROBE_SDR} 1 100000")
+    plan.cmd(f"wait_probe {tp.PROBE_SDR} 0 100000")
+    plan.cmd("wait_ns 20000")
+    plan.cmd("stall_off")
+    plan.cmd("wait_ns 100000")
+    plan.cmd("reinit 0")
+    plan.expect_event(tp.EVENT_SDRAM_RESET, 0, None, "SDRAM initialized again")
+
+    # a frame stored after the reset replays whole; its last line reaches the host before the
+    # frame is committed, so the replay waits a little
+    for camera in range(4):
+        plan.wait_frame(camera, 4, 4 * frame_time)
+        plan.complete.add((camera, 4))
+    plan.cmd("wait_ns 500000")
+    plan.replay(2, 4, True, 2 * frame_time)
+
+    # lists of a frame from before the reset and of one after it
+    plan.send_list(1, 1, plan.keypoints(1, 1, 12), "frame_na")
+    plan.send_list(0, 4, plan.keypoints(0, 4, 30), "accept")
+    plan.wait_done(8 * MS)
+    plan.read_exact(tp.REG_STATUS, "STATUS at the end", 0x90F, mask=0x9FF)
+    plan.wait_replies(200 * US)
+    return plan
+
+
 def faults(directory: pathlib.Path, seed: int) -> tp.Plan:
     """Camera faults on frame 2: camera 1's clock stops for 1.5 frames, camera 2 sends a short
     line, camera 3's frame never ends (FV high, LV low, PCLK running). Each is flagged within
@@ -439,6 +499,7 @@ SCENARIOS: dict[str, Callable[[pathlib.Path, int], tp.Plan]] = {
     "short": short,
     "resets": resets,
     "faults": faults,
+    "replay_reset": replay_reset,
     "full": full,
     "full1": lambda directory, seed: full(directory, seed, cameras=1),
 }
