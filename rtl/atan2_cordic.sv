@@ -1,15 +1,17 @@
 // ------------------------------------------------------------------------------------------------
-// atan2_cordic.sv : vectoring CORDIC arctangent on an eight-stage ring
+// atan2_cordic.sv : vectoring CORDIC arctangent on a five-stage ring
 // ------------------------------------------------------------------------------------------------
 
 // Specification, section Algorithm in fixed point, Fixed-point arctangent. Three front stages
 // take the half-plane and normalize with two multipliers, X = |x| 2^(17-n) 2^7 and
-// Y = +-y 2^(17-n) 2^7, which is x << (24 - n) when |x| and |y| are below 2^17. The 16
-// rotations then run on a ring of CORDIC_RING stages that each vector passes twice, stage k
-// rotating by step k on the first pass and k + 8 on the second. Inputs must arrive a multiple
-// of three cycles apart: a vector returns to stage 0 eight cycles after it entered, which is
-// then never the cycle of a new input. Output CORDIC_LATENCY cycles after the input, the tag
-// alongside.
+// Y = +-y 2^(17-n) 2^7, which is x << (24 - n) when |x| and |y| are below 2^17. The rotations
+// then run on a ring of CORDIC_RING = 5 stages that each vector passes three times, stage k
+// rotating by step k + 5 p on pass p, steps 0 to 14. Step 15 adds angle 0 to z and only moves
+// x and y, which the result does not use, so it is left out. Inputs must arrive a multiple of
+// three cycles apart: a vector returns to stage 0 five and ten cycles after it entered, which
+// is never the cycle of a new input, nor of another vector's return (5 and 10 differ mod 3).
+// An output register after the ring keeps CORDIC_LATENCY at 3 + 16 cycles. Since every vector
+// takes exactly that time, the tag bypasses the ring in a delay line of flip-flops.
 module atan2_cordic
   import surf_pkg::*;
   import orient_pkg::*;
@@ -34,12 +36,11 @@ module atan2_cordic
   typedef logic signed [17:0]            operand_t;
 
   typedef struct packed {
-    logic                pass;
+    logic [1:0]          pass;     // 0, 1, 2
     logic                zero;
     word_t               x;
     word_t               y;
     angle_t              z;
-    logic [TAG_BITS-1:0] tag;
   } vector_t;
 
   // ----------------------------------------------------------------------------------------------
@@ -125,16 +126,22 @@ module atan2_cordic
     end
   end
 
+  // the products are held at 0 (synchronous reset) when no vector enters, see the ring
   always_ff @(posedge clk_core_i) begin
-    product_x3_q <= 20'(x2_q * $signed({1'b0, scale2_q}));
-    product_y3_q <= 20'(y2_q * $signed({1'b0, scale2_q}));
+    if (!valid2_q) begin
+      product_x3_q <= '0;
+      product_y3_q <= '0;
+    end else begin
+      product_x3_q <= 20'(x2_q * $signed({1'b0, scale2_q}));
+      product_y3_q <= 20'(y2_q * $signed({1'b0, scale2_q}));
+    end
     half3_q      <= half2_q;
     zero3_q      <= zero2_q;
     tag3_q       <= tag2_q;
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Ring: stage k rotates by step k + 8 pass
+  // Ring: stage k rotates by step k + 5 pass
   // ----------------------------------------------------------------------------------------------
   vector_t entry;
   vector_t ring_in  [CORDIC_RING];
@@ -143,15 +150,15 @@ module atan2_cordic
   logic    valid_q  [CORDIC_RING];
   logic    returning;
 
-  assign entry = '{pass: 1'b0, zero: zero3_q,
+  assign entry = '{pass: 2'd0, zero: zero3_q,
                    x: word_t'(product_x3_q) <<< 7, y: word_t'(product_y3_q) <<< 7,
-                   z: half3_q ? 16'h8000 : 16'h0000, tag: tag3_q};
+                   z: half3_q ? 16'h8000 : 16'h0000};
 
-  assign returning = valid_q[CORDIC_RING-1] && !ring_q[CORDIC_RING-1].pass;
+  assign returning = valid_q[CORDIC_RING-1] && (ring_q[CORDIC_RING-1].pass != 2'd2);
 
   always_comb begin
     ring_in[0]      = returning ? ring_q[CORDIC_RING-1] : entry;
-    ring_in[0].pass = returning;
+    ring_in[0].pass = returning ? ring_q[CORDIC_RING-1].pass + 2'd1 : 2'd0;
     valid_in[0]     = returning || valid3_q;
     for (int k = 1; k < int'(CORDIC_RING); k++) begin
       ring_in[k]  = ring_q[k-1];
@@ -159,22 +166,57 @@ module atan2_cordic
     end
   end
 
+  // Each stage also registers the shifted x and y that the next stage needs, once for each pass
+  // with the shift of that pass: the copy of the vector's next pass takes the value and the
+  // others are held at 0 (synchronous reset), so the next stage selects its shifted operand by
+  // an OR. Stage 0 takes the entry, which is 0 when no vector enters, or the copies of pass 1
+  // and 2 of the last stage.
+  word_t gated_x_q [CORDIC_RING][3];
+  word_t gated_y_q [CORDIC_RING][3];
+
   for (genvar k = 0; k < CORDIC_RING; k++) begin : g_stage
     localparam logic [3:0] FIRST_STEP  = 4'(k);
     localparam logic [3:0] SECOND_STEP = 4'(k + CORDIC_RING);
+    localparam logic [3:0] THIRD_STEP  = 4'(k + 2 * CORDIC_RING);
+    localparam int unsigned NEXT       = (k + 1) % CORDIC_RING;   // the next stage
 
-    word_t  shifted_x;
-    word_t  shifted_y;
-    angle_t angle;
-    logic   negative;
+    word_t      shifted_x;
+    word_t      shifted_y;
+    angle_t     angle;
+    logic       negative;
+    word_t      x_next;
+    word_t      y_next;
+    logic [1:0] next_pass;
+    logic       next_valid;
+
+    if (k == 0) begin : g_entry
+      assign shifted_x = entry.x | gated_x_q[CORDIC_RING-1][1] | gated_x_q[CORDIC_RING-1][2];
+      assign shifted_y = entry.y | gated_y_q[CORDIC_RING-1][1] | gated_y_q[CORDIC_RING-1][2];
+    end else begin : g_inner
+      assign shifted_x = gated_x_q[k-1][0] | gated_x_q[k-1][1] | gated_x_q[k-1][2];
+      assign shifted_y = gated_y_q[k-1][0] | gated_y_q[k-1][1] | gated_y_q[k-1][2];
+    end
+
+    if (k == CORDIC_RING - 1) begin : g_return
+      assign next_pass  = ring_in[k].pass + 2'd1;
+      assign next_valid = valid_in[k] && (ring_in[k].pass != 2'd2);
+    end else begin : g_forward
+      assign next_pass  = ring_in[k].pass;
+      assign next_valid = valid_in[k];
+    end
+
+    always_comb begin
+      case (ring_in[k].pass)
+        2'd0:    angle = cordic_angle(FIRST_STEP);
+        2'd1:    angle = cordic_angle(SECOND_STEP);
+        default: angle = cordic_angle(THIRD_STEP);
+      endcase
+    end
 
     // y < 0 rotates the other way: add the complement and one
-    assign negative  = ring_in[k].y[MSB];
-    assign shifted_x = ring_in[k].pass ? (ring_in[k].x >>> SECOND_STEP)
-                                       : (ring_in[k].x >>> FIRST_STEP);
-    assign shifted_y = ring_in[k].pass ? (ring_in[k].y >>> SECOND_STEP)
-                                       : (ring_in[k].y >>> FIRST_STEP);
-    assign angle     = ring_in[k].pass ? cordic_angle(SECOND_STEP) : cordic_angle(FIRST_STEP);
+    assign negative = ring_in[k].y[MSB];
+    assign x_next   = ring_in[k].x + (shifted_y ^ {CORDIC_BITS{negative}}) + word_t'(negative);
+    assign y_next   = ring_in[k].y + (shifted_x ^ {CORDIC_BITS{!negative}}) + word_t'(!negative);
 
     always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
       if (!rst_core_n_i) valid_q[k] <= 1'b0;
@@ -184,20 +226,44 @@ module atan2_cordic
     always_ff @(posedge clk_core_i) begin
       ring_q[k].pass <= ring_in[k].pass;
       ring_q[k].zero <= ring_in[k].zero;
-      ring_q[k].tag  <= ring_in[k].tag;
-      ring_q[k].x    <= ring_in[k].x + (shifted_y ^ {CORDIC_BITS{negative}})
-                        + word_t'(negative);
-      ring_q[k].y    <= ring_in[k].y + (shifted_x ^ {CORDIC_BITS{!negative}})
-                        + word_t'(!negative);
+      ring_q[k].x    <= x_next;
+      ring_q[k].y    <= y_next;
       ring_q[k].z    <= ring_in[k].z + (angle ^ {16{negative}}) + angle_t'(negative);
+      for (int p = 0; p < 3; p++) begin
+        if (!(next_valid && (next_pass == 2'(p)))) begin
+          gated_x_q[k][p] <= '0;
+          gated_y_q[k][p] <= '0;
+        end else begin
+          gated_x_q[k][p] <= x_next >>> (NEXT + CORDIC_RING * p);
+          gated_y_q[k][p] <= y_next >>> (NEXT + CORDIC_RING * p);
+        end
+      end
     end
   end
 
   // ----------------------------------------------------------------------------------------------
-  // Output after the second pass
+  // Output register after the third pass
   // ----------------------------------------------------------------------------------------------
-  assign valid_o = valid_q[CORDIC_RING-1] && ring_q[CORDIC_RING-1].pass;
-  assign angle_o = ring_q[CORDIC_RING-1].zero ? 16'h0000 : ring_q[CORDIC_RING-1].z;
-  assign tag_o   = ring_q[CORDIC_RING-1].tag;
+  logic                valid_out_q;
+  angle_t              angle_out_q;
+  localparam int unsigned TAG_DELAY = 3 * CORDIC_RING + 1;   // ring passes and output register
+
+  logic [TAG_BITS-1:0] tag_delay_q [TAG_DELAY];
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) valid_out_q <= 1'b0;
+    else               valid_out_q <= valid_q[CORDIC_RING-1]
+                                      && (ring_q[CORDIC_RING-1].pass == 2'd2);
+  end
+
+  always_ff @(posedge clk_core_i) begin
+    angle_out_q <= ring_q[CORDIC_RING-1].zero ? 16'h0000 : ring_q[CORDIC_RING-1].z;
+    tag_delay_q[0] <= tag3_q;
+    for (int s = 1; s < int'(TAG_DELAY); s++) tag_delay_q[s] <= tag_delay_q[s-1];
+  end
+
+  assign valid_o = valid_out_q;
+  assign angle_o = angle_out_q;
+  assign tag_o   = tag_delay_q[TAG_DELAY-1];
 
 endmodule

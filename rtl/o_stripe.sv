@@ -49,10 +49,8 @@ module o_stripe
   // Write address arithmetic: divmod 29 of the first column, row mod 44
   // ----------------------------------------------------------------------------------------------
   logic [9:0]   column_q [4];             // stages 1 to 4
-  logic [19:0]  column_high2_q;
-  logic [19:0]  column_low2_q;
-  logic [17:0]  row_high44_2_q;
-  logic [17:0]  row_low44_2_q;
+  logic [19:0]  column_product2_q;
+  logic [17:0]  row_product44_2_q;
   logic [4:0]   quotient_q [3:6];
   logic [3:0]   row_quotient44_3_q;
   logic [9:0]   multiple4_q;
@@ -70,15 +68,13 @@ module o_stripe
     column_q[0] <= {write_i.word, 2'b00};
     for (int s = 1; s < 4; s++) column_q[s] <= column_q[s-1];
 
-    // stage 2: partial products
-    column_high2_q <= times565_high(column_q[0]);
-    column_low2_q  <= times565_low(column_q[0]);
-    row_high44_2_q <= times373_high(row_q[0]);
-    row_low44_2_q  <= times373_low(row_q[0]);
+    // stage 2: products
+    column_product2_q <= times565(column_q[0]);
+    row_product44_2_q <= times373(row_q[0]);
 
     // stage 3: quotients
-    quotient_q[3]      <= quotient29(column_high2_q, column_low2_q);
-    row_quotient44_3_q <= quotient44(row_high44_2_q, row_low44_2_q);
+    quotient_q[3]      <= quotient29(column_product2_q);
+    row_quotient44_3_q <= quotient44(row_product44_2_q);
 
     // stage 4: multiples
     quotient_q[4]      <= quotient_q[3];
@@ -111,14 +107,25 @@ module o_stripe
   stripe_addr_t                    address8_q;
   stripe_addr_t                    address_next8_q;
   logic         [STRIPE_BANKS-1:0] write8_q;
-  logic         [STRIPE_BANKS-1:0] next8_q;
-  logic         [STRIPE_BANKS-1:0] wrap8_q;
+  logic         [2:0]              next8_q;          // banks 0 to 2 only
+  logic         [2:0]              wrap8_q;
   logic         [STRIPE_BANKS-1:0] bank_write_q;
   stripe_addr_t [STRIPE_BANKS-1:0] bank_address_q;
   integral_t    [STRIPE_BANKS-1:0] bank_data_q;
 
+  group_t half_rotated;
+
+  // rotation by first mod 4 in two steps, by bit 0 and then by bit 1 (two LUT4 a bit)
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      half_rotated[j] = first_bank7_q[0] ? value_q[6][2'(j - 1)] : value_q[6][j];
+    end
+  end
+
   always_ff @(posedge clk_core_i) begin
-    for (int j = 0; j < 4; j++) rotated8_q[j] <= value_q[6][2'(j - int'(first_bank7_q))];
+    for (int j = 0; j < 4; j++) begin
+      rotated8_q[j] <= first_bank7_q[1] ? half_rotated[2'(j - 2)] : half_rotated[j];
+    end
     address8_q      <= address7_q;
     address_next8_q <= address_next7_q;
   end
@@ -144,11 +151,20 @@ module o_stripe
       end
     end
 
-    always_ff @(posedge clk_core_i) begin
-      next8_q[b] <= |(match & carry7_q);
-      wrap8_q[b] <= |(match & WRAPS);
-      bank_data_q[b]    <= wrap8_q[b] ? rotated8_q[(b + 1) % 4] : rotated8_q[b % 4];
-      bank_address_q[b] <= next8_q[b] ? address_next8_q : address8_q;
+    // Only banks 0 to 2 can be reached past bank 28: for b >= 3 a match of value k means
+    // first = b - k, so first + k = b < 29 and neither the carry nor the wrap is ever set there.
+    if (b < 3) begin : g_wrap
+      always_ff @(posedge clk_core_i) begin
+        next8_q[b] <= |(match & carry7_q);
+        wrap8_q[b] <= |(match & WRAPS);
+        bank_data_q[b]    <= wrap8_q[b] ? rotated8_q[(b + 1) % 4] : rotated8_q[b % 4];
+        bank_address_q[b] <= next8_q[b] ? address_next8_q : address8_q;
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk_core_i) begin
+        bank_data_q[b]    <= rotated8_q[b % 4];
+        bank_address_q[b] <= address8_q;
+      end
     end
 
     o_stripe_bank u_bank (

@@ -78,10 +78,10 @@ module orient_bins
   pair_t [1:0] write_data;
   bin_t  [1:0] read_bin_q;
   pair_t [1:0] read_data;
-  logic        window_read_q;
   logic        window_bank_q;
   bin_t        window_bin_q;
-  logic        window_clear_q;
+  logic  [1:0] window_clear_q;   // bank m cleared by the window stage this cycle
+  logic  [1:0] accumulate_q;     // bank m written with a sum this cycle
 
   for (genvar m = 0; m < 2; m++) begin : g_bank
     (* ram_style = "distributed" *) pair_t memory_q [ORIENT_BINS];
@@ -101,13 +101,16 @@ module orient_bins
   // ----------------------------------------------------------------------------------------------
   // Stage 2: read the bin
   // ----------------------------------------------------------------------------------------------
-  logic   valid2_q;
-  bin_t   bin2_q;
-  pair_t  sample2_q;
-  pair_t  stored2_q;
-  logic   bank2_q;
-  logic   last2_q;
-  pair_t  sum;
+  // Each bank has its own operand registers, held at 0 (synchronous reset) unless the sample
+  // goes to that bank, so the sum of a bank not being accumulated is 0, which is the value its
+  // clearing writes need.
+  logic         valid2_q;
+  bin_t         bin2_q;
+  pair_t  [1:0] sample2_q;
+  pair_t  [1:0] stored2_q;
+  logic         bank2_q;
+  logic         last2_q;
+  pair_t  [1:0] sum;
   total_t [1:0] total_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
@@ -117,8 +120,15 @@ module orient_bins
 
   always_ff @(posedge clk_core_i) begin
     bin2_q     <= bin1_q;
-    sample2_q  <= sample1_q;
-    stored2_q  <= read_data[bank1_q];
+    for (int m = 0; m < 2; m++) begin
+      if (!(valid1_q && (bank1_q == 1'(m)))) begin
+        sample2_q[m] <= '0;
+        stored2_q[m] <= '0;
+      end else begin
+        sample2_q[m] <= sample1_q;
+        stored2_q[m] <= read_data[m];
+      end
+    end
     bank2_q    <= bank1_q;
     last2_q    <= last1_q;
     if (valid1_q) begin
@@ -129,8 +139,10 @@ module orient_bins
   // ----------------------------------------------------------------------------------------------
   // Stage 3: accumulate and write back
   // ----------------------------------------------------------------------------------------------
-  assign sum = {stored2_q[2*BIN_BITS-1:BIN_BITS] + sample2_q[2*BIN_BITS-1:BIN_BITS],
-                stored2_q[BIN_BITS-1:0] + sample2_q[BIN_BITS-1:0]};
+  for (genvar m = 0; m < 2; m++) begin : g_sum
+    assign sum[m] = {stored2_q[m][2*BIN_BITS-1:BIN_BITS] + sample2_q[m][2*BIN_BITS-1:BIN_BITS],
+                     stored2_q[m][BIN_BITS-1:0] + sample2_q[m][BIN_BITS-1:0]};
+  end
 
   // ----------------------------------------------------------------------------------------------
   // Clearing after reset
@@ -151,33 +163,42 @@ module orient_bins
   // ----------------------------------------------------------------------------------------------
   // Memory ports
   // ----------------------------------------------------------------------------------------------
+  // The write enables of each bank are decoded a cycle early into registers, so that only the
+  // choice between clearing and accumulating is left in front of the memories.
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
-    if (!rst_core_n_i) window_read_q <= 1'b0;
-    else               window_read_q <= window_read_i;
+    if (!rst_core_n_i) begin
+      window_clear_q <= 2'b00;
+      accumulate_q   <= 2'b00;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        window_clear_q[m] <= window_read_i && window_clear_i && (window_bank_i == 1'(m));
+        accumulate_q[m]   <= valid1_q && (bank1_q == 1'(m));
+      end
+    end
   end
 
   always_ff @(posedge clk_core_i) begin
-    window_bank_q  <= window_bank_i;
-    window_bin_q   <= window_bin_i;
-    window_clear_q <= window_clear_i;
+    window_bank_q <= window_bank_i;
+    window_bin_q  <= window_bin_i;
   end
 
   // The window stage owns a bank from its done pulse until its release, and the sequencer starts
-  // filling a bank only after the release, so the two never meet in one bank.
+  // filling a bank only after the release, so the two never meet in one bank: a bank being
+  // cleared has no sample in stage 2 and its sum is 0. During the clearing after reset no sample
+  // is in stage 2 either, and the operand registers were set to 0 by the clock edges during
+  // reset (the reset synchronizer holds rst_core_n_i low for three of them).
   always_comb begin
     for (int m = 0; m < 2; m++) begin
+      write_data[m] = sum[m];
       if (clear_q) begin
         write_enable[m] = 1'b1;
         write_bin[m]    = clear_bin_q;
-        write_data[m]   = '0;
-      end else if (window_read_q && window_clear_q && (window_bank_q == 1'(m))) begin
+      end else if (window_clear_q[m]) begin
         write_enable[m] = 1'b1;
         write_bin[m]    = window_bin_q;
-        write_data[m]   = '0;
       end else begin
-        write_enable[m] = valid2_q && (bank2_q == 1'(m));
+        write_enable[m] = accumulate_q[m];
         write_bin[m]    = bin2_q;
-        write_data[m]   = sum;
       end
     end
   end

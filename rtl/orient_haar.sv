@@ -73,7 +73,7 @@ module orient_haar
   beat_t                   beat_a_q;
   stripe_addr_t            word_a_q;
   stripe_addr_t            next_a_q;
-  logic [STRIPE_BANKS-1:0] wrap_a_q;
+  logic [WRAP_BANKS-1:0]   wrap_a_q;
   select_t                 select_a_q;
   stripe_addr_t            beat_base;
 
@@ -98,14 +98,19 @@ module orient_haar
   // ----------------------------------------------------------------------------------------------
   // Stage B: bank addresses; a bank left of the reference residue holds the next word
   // ----------------------------------------------------------------------------------------------
+  // A bank from WRAP_BANKS up never holds a read column of the next 29 (section O stripe and
+  // orientation engine, Stripe), so it takes the reference word; when it is not read its
+  // address does not matter.
   stripe_addr_t [STRIPE_BANKS-1:0] read_address_q;
   logic                            valid_q3 [3];    // stages B, C, D
   beat_t                           beat_q3 [3];
   select_t                         select_q3 [3];
 
-  always_ff @(posedge clk_core_i) begin
-    for (int b = 0; b < int'(STRIPE_BANKS); b++) begin
-      read_address_q[b] <= wrap_a_q[b] ? next_a_q : word_a_q;
+  for (genvar b = 0; b < STRIPE_BANKS; b++) begin : g_address
+    if (b < WRAP_BANKS) begin : g_wrap
+      always_ff @(posedge clk_core_i) read_address_q[b] <= wrap_a_q[b] ? next_a_q : word_a_q;
+    end else begin : g_plain
+      always_ff @(posedge clk_core_i) read_address_q[b] <= word_a_q;
     end
   end
 
@@ -132,26 +137,31 @@ module orient_haar
   // ----------------------------------------------------------------------------------------------
   // Stages E and F: read crossbar on the bank data, two cycles after the address
   // ----------------------------------------------------------------------------------------------
-  // Each group of neighbouring banks is reduced to one partial word a lane in stage E, so that
-  // the selects and data of a group stay close to its block RAMs; stage F joins the groups.
-  localparam int unsigned GROUPS     = 4;
-  localparam int unsigned GROUP_SIZE = 8;
+  // In stage E every lane keeps its own copy of each bank word, cleared unless the lane selects
+  // that bank; the clear is the flip-flops' synchronous reset, so the selection costs no logic.
+  // Stage F ORs the 29 copies of a lane, at most one of which is not 0.
+  haar_word_t [READ_LANES-1:0][STRIPE_BANKS-1:0] gated_e_q;
+  logic                                          valid_e_q;
+  beat_t                                         beat_e_q;
+  haar_word_t [READ_LANES-1:0]                   corner_f_q;
+  logic                                          valid_f_q;
+  logic [1:0]                                    beat_f_q;
+  meta_t                                         meta_f_q;
+  haar_word_t [READ_LANES-1:0]                   corner_or;
 
-  haar_word_t [READ_LANES-1:0][GROUPS-1:0] partial_cross;
-  haar_word_t [READ_LANES-1:0][GROUPS-1:0] partial_e_q;
-  logic                                    valid_e_q;
-  beat_t                                   beat_e_q;
-  haar_word_t [READ_LANES-1:0]             corner_f_q;
-  logic                                    valid_f_q;
-  logic [1:0]                              beat_f_q;
-  meta_t                                   meta_f_q;
-
-  always_comb begin
-    partial_cross = '0;
+  always_ff @(posedge clk_core_i) begin
     for (int k = 0; k < int'(READ_LANES); k++) begin
       for (int b = 0; b < int'(STRIPE_BANKS); b++) begin
-        if (select_q3[2][k][b]) partial_cross[k][b / GROUP_SIZE] |= read_data_i[b][HAAR_BITS-1:0];
+        if (!select_q3[2][k][b]) gated_e_q[k][b] <= '0;
+        else                     gated_e_q[k][b] <= read_data_i[b][HAAR_BITS-1:0];
       end
+    end
+  end
+
+  always_comb begin
+    corner_or = '0;
+    for (int k = 0; k < int'(READ_LANES); k++) begin
+      for (int b = 0; b < int'(STRIPE_BANKS); b++) corner_or[k] |= gated_e_q[k][b];
     end
   end
 
@@ -166,14 +176,12 @@ module orient_haar
   end
 
   always_ff @(posedge clk_core_i) begin
-    partial_e_q   <= partial_cross;
     beat_e_q      <= beat_q3[2];
     beat_f_q      <= beat_e_q.beat;
     meta_f_q      <= beat_e_q.meta;
     for (int k = 0; k < int'(READ_LANES); k++) begin
       if (beat_e_q.zero) corner_f_q[k] <= '0;
-      else corner_f_q[k] <= partial_e_q[k][0] | partial_e_q[k][1] | partial_e_q[k][2]
-                            | partial_e_q[k][3];
+      else               corner_f_q[k] <= corner_or[k];
     end
   end
 

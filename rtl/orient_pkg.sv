@@ -14,7 +14,7 @@ package orient_pkg;
   localparam int unsigned SPAN           = 11;     // offsets -5..5 on each axis
   localparam int unsigned CORDIC_STEPS   = 16;
   localparam int unsigned CORDIC_BITS    = 27;
-  localparam int unsigned CORDIC_RING    = 8;      // rotation stages, each passed twice
+  localparam int unsigned CORDIC_RING    = 5;      // rotation stages, each passed three times
   localparam int unsigned RESPONSE_BITS  = 18;
   localparam int unsigned HAAR_BITS      = 16;     // Haar responses, integral modulo 2^16
   localparam int unsigned BIN_BITS       = 24;
@@ -24,6 +24,9 @@ package orient_pkg;
   localparam int unsigned PEAK_READS     = ORIENT_BINS + 2;                   // 74
   localparam int unsigned RESULT_DEPTH   = 8;      // result FIFO, also the job credit
   localparam int unsigned LAST_COLUMN    = FRAME_WIDTH - 1;
+  // Banks that can hold a read column past bank 28: the columns of a beat lie within 12 of the
+  // reference column, so a column of the next 29 has c mod 29 <= 11
+  localparam int unsigned WRAP_BANKS     = 12;
 
   typedef logic [6:0]                        bin_t;
   typedef logic signed [RESPONSE_BITS-1:0]   response_t;
@@ -37,10 +40,11 @@ package orient_pkg;
 
   // One sample's corners, sequencer to Haar stage. Bank b of the O stripe holds the columns
   // c with c mod 29 = b. The read columns lie within 12 of the reference column (L clamped
-  // into the frame), so bank b reads word base + quotient, plus one where b < residue.
+  // into the frame), so bank b reads word base + quotient, plus one where b < residue, which
+  // is only ever needed for the banks below WRAP_BANKS.
   typedef struct packed {
     logic [READ_LANES-1:0][STRIPE_BANKS-1:0] select;     // one-hot bank of L, M, R, 0 if off
-    logic [STRIPE_BANKS-1:0]                 wrap;       // bank b < reference residue
+    logic [WRAP_BANKS-1:0]                   wrap;       // bank b < reference residue
     logic [4:0]                              quotient;   // reference column div 29
     logic [BEATS-1:0]                        row_zero;   // T, N, B above the frame
     stripe_addr_t [BEATS-1:0]                row_base;   // (r mod 44) * 23 of T, N, B
@@ -125,60 +129,38 @@ package orient_pkg;
   endfunction
 
   // ----------------------------------------------------------------------------------------------
-  // Stripe arithmetic (Specification, section Banked stripe), shift-and-add to keep MULTs free
+  // Stripe arithmetic (Specification, section Banked stripe): each product is one registered
+  // MULT18X18D, which costs no logic cells
   // ----------------------------------------------------------------------------------------------
 
-  // Division by 29 and 44 as (v * 565) >> 14 and (v * 373) >> 14, exact for 10-bit and 9-bit v;
-  // each product is formed from two registered partial sums
-  function automatic logic [19:0] times565_high(input logic [9:0] value);
-    logic [19:0] wide;
-    wide = {10'd0, value};
-    return (wide << 9) + (wide << 5);
+  // Division by 29 and 44 as (v * 565) >> 14 and (v * 373) >> 14, exact for 10-bit and 9-bit v
+  function automatic logic [19:0] times565(input logic [9:0] value);
+    return 20'(value) * 20'd565;
   endfunction
 
-  function automatic logic [19:0] times565_low(input logic [9:0] value);
-    logic [19:0] wide;
-    wide = {10'd0, value};
-    return (wide << 4) + (wide << 2) + wide;
+  function automatic logic [17:0] times373(input logic [8:0] value);
+    return 18'(value) * 18'd373;
   endfunction
 
-  function automatic logic [17:0] times373_high(input logic [8:0] value);
-    logic [17:0] wide;
-    wide = {9'd0, value};
-    return (wide << 8) + (wide << 6) + (wide << 5);
+  function automatic logic [4:0] quotient29(input logic [19:0] product);
+    return 5'(product >> 14);
   endfunction
 
-  function automatic logic [17:0] times373_low(input logic [8:0] value);
-    logic [17:0] wide;
-    wide = {9'd0, value};
-    return (wide << 4) + (wide << 2) + wide;
-  endfunction
-
-  function automatic logic [4:0] quotient29(input logic [19:0] high, input logic [19:0] low);
-    return 5'((high + low) >> 14);
-  endfunction
-
-  function automatic logic [3:0] quotient44(input logic [17:0] high, input logic [17:0] low);
-    return 4'((high + low) >> 14);
+  function automatic logic [3:0] quotient44(input logic [17:0] product);
+    return 4'(product >> 14);
   endfunction
 
   function automatic logic [9:0] times29(input logic [4:0] quotient);
-    logic [9:0] wide;
-    wide = {5'd0, quotient};
-    return (wide << 5) - (wide << 1) - wide;
+    return 10'(quotient) * 10'd29;
   endfunction
 
   function automatic logic [8:0] times44(input logic [3:0] quotient);
-    logic [8:0] wide;
-    wide = {5'd0, quotient};
-    return (wide << 5) + (wide << 3) + (wide << 2);
+    return 9'(quotient) * 9'd44;
   endfunction
 
   // (r mod 44) * 23
   function automatic stripe_addr_t row_base(input logic [5:0] residue);
-    stripe_addr_t wide;
-    wide = {4'd0, residue};
-    return (wide << 4) + (wide << 2) + (wide << 1) + wide;
+    return stripe_addr_t'(residue) * stripe_addr_t'(23);
   endfunction
 
   // bitlen of a non-negative value of up to 25 bits

@@ -221,10 +221,8 @@ module orient_sequencer
   coordinate_t  row1_q;
   logic [9:0]   column_q [2:6];
   logic [8:0]   row_q [2:6];
-  logic [19:0]  column_high3_q;
-  logic [19:0]  column_low3_q;
-  logic [17:0]  row_high3_q;
-  logic [17:0]  row_low3_q;
+  logic [19:0]  column_product3_q;
+  logic [17:0]  row_product3_q;
   logic [4:0]   quotient_q [4:7];
   logic [3:0]   row_quotient4_q;
   logic [9:0]   multiple5_q;
@@ -264,15 +262,13 @@ module orient_sequencer
       row_q[s]    <= row_q[s-1];
     end
 
-    // stage 3: partial products of c * 565 and r * 373
-    column_high3_q <= times565_high(column_q[2]);
-    column_low3_q  <= times565_low(column_q[2]);
-    row_high3_q    <= times373_high(row_q[2]);
-    row_low3_q     <= times373_low(row_q[2]);
+    // stage 3: products c * 565 and r * 373
+    column_product3_q <= times565(column_q[2]);
+    row_product3_q    <= times373(row_q[2]);
 
     // stage 4: c div 29, r div 44
-    quotient_q[4]   <= quotient29(column_high3_q, column_low3_q);
-    row_quotient4_q <= quotient44(row_high3_q, row_low3_q);
+    quotient_q[4]   <= quotient29(column_product3_q);
+    row_quotient4_q <= quotient44(row_product3_q);
 
     // stage 5: multiples
     quotient_q[5]   <= quotient_q[4];
@@ -294,15 +290,15 @@ module orient_sequencer
   // Sample assembly: L and T, then M and N, then R and B
   // ----------------------------------------------------------------------------------------------
   logic [STRIPE_BANKS-1:0] one_hot;
-  logic [STRIPE_BANKS-1:0] below;
+  logic [WRAP_BANKS-1:0]   below;
   sample_t                 sample_q;
   logic                    sample_valid_q;
 
   always_comb begin
     for (int b = 0; b < int'(STRIPE_BANKS); b++) begin
       one_hot[b] = (residue_q[7] == 5'(b)) && !column_zero_q[5];
-      below[b]   = (5'(b) < residue_q[7]);
     end
+    for (int b = 0; b < int'(WRAP_BANKS); b++) below[b] = (5'(b) < residue_q[7]);
   end
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin

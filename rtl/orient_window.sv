@@ -115,7 +115,7 @@ module orient_window
   logic [6:0] count1_q;
   pair_t      pair1_q;
   pair_t      delay_q [16];
-  pair_t      delayed;
+  pair_t      delayed_q;
   logic       valid2_q;
   logic [6:0] count2_q;
   bin_sum_t   change_x2_q;
@@ -124,7 +124,6 @@ module orient_window
   bin_t       window3_q;
   bin_sum_t   sum_x3_q;
   bin_sum_t   sum_y3_q;
-  logic       drop;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
@@ -146,26 +145,36 @@ module orient_window
     pair1_q  <= {bin_x_i, bin_y_i};
   end
 
-  // 12-deep delay line in distributed RAM, indexed by the read index
+  // 12-deep delay line in distributed RAM, indexed by the read index. The pair of read
+  // index - 12 is read a cycle ahead, at index count0 + 4 = count0 - 12 (mod 16), which was
+  // written 11 cycles before and is not the entry written in that cycle; its register is held
+  // at 0 (synchronous reset) while fewer than 12 pairs have been read.
   always_ff @(posedge clk_core_i) begin
     if (valid1_q) delay_q[count1_q[3:0]] <= pair1_q;
   end
 
-  assign delayed = delay_q[4'(count1_q[3:0] + 4'd4)];
-  assign drop    = (count1_q >= 7'(ORIENT_WINDOW));
-
   always_ff @(posedge clk_core_i) begin
-    count2_q    <= count1_q;
-    change_x2_q <= pair1_q[2*BIN_BITS-1:BIN_BITS] - (drop ? delayed[2*BIN_BITS-1:BIN_BITS] : '0);
-    change_y2_q <= pair1_q[BIN_BITS-1:0] - (drop ? delayed[BIN_BITS-1:0] : '0);
+    if (count0_q < 7'(ORIENT_WINDOW)) delayed_q <= '0;
+    else                              delayed_q <= delay_q[4'(count0_q[3:0] + 4'd4)];
   end
 
   always_ff @(posedge clk_core_i) begin
-    if (valid2_q) begin
-      sum_x3_q  <= ((count2_q == 7'd0) ? '0 : sum_x3_q) + change_x2_q;
-      sum_y3_q  <= ((count2_q == 7'd0) ? '0 : sum_y3_q) + change_y2_q;
-      window3_q <= 7'(count2_q - 7'(ORIENT_WINDOW - 1));
+    count2_q    <= count1_q;
+    change_x2_q <= pair1_q[2*BIN_BITS-1:BIN_BITS] - delayed_q[2*BIN_BITS-1:BIN_BITS];
+    change_y2_q <= pair1_q[BIN_BITS-1:0] - delayed_q[BIN_BITS-1:0];
+  end
+
+  // The running sums are cleared (synchronous reset) in the cycle before the first pair of a
+  // keypoint reaches stage 2, when no pair of the previous keypoint is left in stage 2 or 3.
+  always_ff @(posedge clk_core_i) begin
+    if (valid1_q && (count1_q == 7'd0)) begin
+      sum_x3_q <= '0;
+      sum_y3_q <= '0;
+    end else if (valid2_q) begin
+      sum_x3_q <= sum_x3_q + change_x2_q;
+      sum_y3_q <= sum_y3_q + change_y2_q;
     end
+    if (valid2_q) window3_q <= 7'(count2_q - 7'(ORIENT_WINDOW - 1));
   end
 
   // Window pairs to the buffer half of this keypoint

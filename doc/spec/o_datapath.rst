@@ -62,8 +62,16 @@ bank. After clamping, the columns of a beat lie within 12 of the leftmost one, t
 column ``L`` clamped into the frame, so they are one word or lie in distinct banks, and a beat
 never meets a bank conflict. Every bank takes the same word address, that of the reference
 column in the beat's row, plus one for the banks below the reference column's bank, which hold
-the columns of the next 29. Three read lanes take the words through a 3 x (29:1) read
-crossbar. Corners clamped onto one word are read once and given to both lanes.
+the columns of the next 29. Such a column is at most 12 past the reference column, so only
+banks 0 to 11 ever read the next word; the others always take the reference word. Three read
+lanes take the words through a 3 x (29:1) read crossbar: each lane registers its own copy of
+every bank word, held at 0 by the flip-flops' synchronous reset unless the lane selects that
+bank, and ORs the 29 copies in the next cycle. Corners clamped onto one word are read once and
+given to both lanes.
+
+On the write side a group's four values reach banks ``first`` to ``first + 3`` (mod 29), so
+only banks 0 to 2 can take a value of the next 29 columns and need the next word address;
+every other bank takes the group's word address.
 
 Engine
 ------
@@ -92,8 +100,10 @@ The sampler steps one sample every three cycles on a phase that runs freely from
 samples reach every later stage a multiple of three cycles apart, and a keypoint starts only
 on that phase. In the three cycles of a sample the clamped corner column and corner row of
 each offset ``-ho``, 0 and ``+ho`` pass one divide pipeline (division by 29 and by 44 as
-shift-and-add products), which yields the bank selects of the three lanes and the word base of
-each row.
+products ``(c 565) >> 14`` and ``(r 373) >> 14``, exact for 10-bit and 9-bit operands, with the
+multiples ``29 q``, ``44 q`` and the row base ``23 (r mod 44)``, each product one registered
+MULT18X18D), which yields the bank selects of the three lanes and the word base of each row.
+The stripe's write pipeline divides the group's first column and its row the same way.
 
 Every orientation box sum is below 2^15 (section Algorithm in fixed point, Orientation, step 4
 gives ``|dx|, |dy| <= 18,360``), so the responses ``dx`` and ``dy`` lie in 16-bit two's
@@ -102,19 +112,28 @@ complement, and the engine forms them modulo 2^16 from the low 16 bits of the co
 ``dy = g(T) - 2 g(N) + g(B)``. This is the exact result of section Algorithm in fixed point,
 Integral image, which forms the responses modulo 2^18, because both fit 16 bits.
 
-``atan2q`` of the weighted responses runs in three front stages and a ring of eight rotation
-stages. The front stages take the half-plane by negating ``x`` and ``y`` when ``x < 0``, and
-normalize with two multipliers, ``X = x 2^(17 - n)`` shifted left by 7, which is
-``x << (24 - n)`` because ``|px|, |py| < 2^17`` for any 16-bit response. Each vector then
-passes the ring twice, stage ``k`` applying rotation ``k`` on the first pass and ``k + 8`` on
-the second, with the arithmetic, widths and table of section Algorithm in fixed point,
-Fixed-point arctangent. A vector returns to the ring's first stage eight cycles after it
-entered, which is never the cycle of a new sample, since samples are a multiple of three
-cycles apart.
+``atan2q`` of the weighted responses runs in three front stages, a ring of five rotation
+stages and an output register. The front stages take the half-plane by negating ``x`` and
+``y`` when ``x < 0``, and normalize with two multipliers, ``X = x 2^(17 - n)`` shifted left by
+7, which is ``x << (24 - n)`` because ``|px|, |py| < 2^17`` for any 16-bit response. Each
+vector then passes the ring three times, stage ``k`` applying rotation ``k + 5 p`` on pass
+``p``, rotations 0 to 14, with the arithmetic, widths and table of section Algorithm in fixed
+point, Fixed-point arctangent. Rotation 15 adds the table's 0 to ``z`` and changes only ``X``
+and ``Y``, which the result does not use, so it is left out and the output register takes its
+cycle. A vector returns to the ring's first stage five and ten cycles after it entered; since
+samples are a multiple of three cycles apart and 5 and 10 differ modulo 3, a return never meets
+a new sample or another vector's return. Each stage registers, besides ``X`` and ``Y``, their
+shifted values for the next stage once for each pass with that pass's shift; only the copy of
+the vector's next pass takes the value and the others are held at 0 by a synchronous reset, so
+the next stage takes its shifted operand as an OR of the copies. Since every vector takes the
+same number of cycles, the responses and flags that go with a sample bypass the ring in a delay
+line.
 
 The 72 bin pairs of a keypoint live in one of two banks of distributed RAM, so the window sums
 of one keypoint overlap the sampling of the next. A bin is read and its new sum written back in
-the next cycle, three cycles at least before the next sample reads. The window stage clears
+the next cycle, three cycles at least before the next sample reads. Each bank has its own
+operand registers for the sum, held at 0 unless the sample goes to that bank, so a bank's sum is
+0 whenever it is being cleared, which is the value the clearing writes. The window stage clears
 each bin on its last read and releases the bank before its last read, early enough that the
 first sample of the keypoint after next, at least 43 cycles behind the sampler's start, finds
 it clear. The second window stage reads the stored window sums in the order 71, 0..71, 0, so
@@ -182,7 +201,9 @@ Reset
 bank states, the job credit, the result FIFO and the write pipeline. Jobs in flight are dropped
 without a result, and groups accepted in the last nine cycles before the reset may not reach the
 banks. The banks and the window buffer keep their contents, but the scheduler must treat every
-row as unwritten after a reset. After the release both bin banks are cleared in 72 cycles. Jobs
+row as unwritten after a reset. After the release both bin banks are cleared in 72 cycles; the
+value written is 0 provided ``rst_core_n_i`` is low over at least one clock edge, as the
+reset synchronizer of clk_core ensures (three edges). Jobs
 are taken during that time, and sampling starts after it.
 
 ``write_ready_o`` and ``job_ready_o`` are low during reset and in the first cycle after its
@@ -208,35 +229,39 @@ context at 146 MHz with ``--placer static``, with the options of
 =========================  ==========================================
 Resource or figure         Value
 =========================  ==========================================
-LUT4                       5,051
-CCU2C                      1,032
+LUT4                       3,355
+CCU2C                      813
 TRELLIS_DPR16X4            143
-LUT equivalents            7,973 (LUT4 + 2 CCU2C + 6 DPR16X4)
-TRELLIS_COMB (nextpnr)     8,477 (10 % of the device)
-TRELLIS_FF                 7,050
+LUT equivalents            5,839 (LUT4 + 2 CCU2C + 6 DPR16X4)
+TRELLIS_COMB (nextpnr)     6,223 (7 % of the device)
+TRELLIS_FF                 8,475
 DP16KD                     31
-MULT18X18D                 8
-Fmax, seeds 1 and 2        146.7 and 160.0 MHz
+MULT18X18D                 22
+Fmax, seeds 1 and 2        153.1 and 168.2 MHz
 =========================  ==========================================
 
 The block RAMs are the 29 stripe banks and two for the window buffer. The distributed RAM holds
 the bin banks and the window delay line. The multipliers form the weighted responses ``px`` and
-``py``, the normalized ``X`` and ``Y`` of the sample arctangent, and the lengths of the window
-and second window stages. The worst path of both seeds runs in the angle stage's arctangent,
-from its magnitude register through the normalization shift to ``X`` or ``Y`` (6.82 ns on
-seed 1, 6.25 ns on seed 2).
+``py``, the normalized ``X`` and ``Y`` of the sample arctangent, the lengths of the window and
+second window stages, the divide products of the sampler and of the stripe's write pipeline
+(five each), and the rotation shifts of the angle stage's arctangent (four). Several selections
+are made by flip-flops held at 0 through their synchronous reset and joined by an OR (the read
+crossbar, the ring's shifted operands, the bin sums), which trades logic cells for flip-flops.
+The worst path of seed 1 runs in the sampler, from its last-row flag through the start decision
+to the enable of ``u`` (6.53 ns); that of seed 2 is 5.95 ns.
 
-The parts of the engine, each synthesized alone, are listed below in LUT equivalents.
+The parts of the engine, from ``python3 flow/unit_resources.py o_datapath`` (hierarchical
+synthesis), are listed below in LUT equivalents.
 
 ======================  ==========
 Module                  LUT equiv.
 ======================  ==========
-``o_stripe``            959
-``orient_sequencer``    722
-``orient_haar``         1,358
-``atan2_cordic``        1,171
-``orient_bins``         1,490
-``orient_window``       680
-``orient_peak``         642
-``orient_finish``       925
+``o_stripe``            305
+``orient_sequencer``    497
+``orient_haar``         852
+``atan2_cordic``        880
+``orient_bins``         1,392
+``orient_window``       586
+``orient_peak``         645
+``orient_finish``       674
 ======================  ==========
