@@ -29,10 +29,14 @@ lane's O frontier rule added that is not part of the repository.
        keypoint 50 rows above its centre holds its slot so long that 143 to 150 of 128 slots are
        wanted, and the deferred keypoints cost a second sweep at one pixel a cycle (14.7 to
        15.5 ms).
-     - Admission at the keypoint's own first cell top, 256 slots, builders of four pixels a cycle
-       over column hulls. Band layout 10.39 ms, 102 slots at most.
-     - ``python3 -m model.test_latency`` (band); top-level test ``run_top.py --scenario band``,
-       record Top-level runs at full size.
+     - Admission at the keypoint's own first cell top, builders of four pixels a cycle over up to
+       three hull components a run, 192 slots a lane as built (the 256 chosen first are not
+       built: their 8 DP16KD do not fit). Band layout 10.08 ms measured at the real top
+       (commit 380e4ad); 10.10 ms in the model of the built design on the runs' angles, 10.45 ms
+       at the budget's read rate, 102 slots at most.
+     - ``python3 -m model.test_latency`` (band: the built design at the budget's read rate and
+       against the top-level runs); top-level test ``run_top.py --scenario band``, record
+       Top-level runs at full size.
    * - DR-2
      - medium
      - The spread-layout estimate left out the bucket barrier, the rows where the builder is
@@ -47,10 +51,15 @@ lane's O frontier rule added that is not part of the repository.
      - 800 keypoints at one point at scale 2.8 and 45 degrees. A fixed 30-row orientation lead
        holds every admission until all 800 angles are known, and seven sweeps with 39-row
        refills follow (15.3 to 16.6 ms).
-     - Admission waits on each keypoint's own orientation flag, refills cover the column hull
-       only, 256 slots give four sweeps. Point cluster 9.90 ms.
-     - ``python3 -m model.test_latency`` (cluster); top-level test ``run_top.py --scenario
-       cluster``, record Top-level runs at full size.
+     - Admission waits on each keypoint's own orientation flag and refills cover the job's
+       components only, with 192 slots as built (256 slots, four sweeps, are not built). The lane
+       lists the cluster one row above its first row, so it admits only once all 800 are
+       oriented, and it runs seven sweeps (section Lane scheduling, What is built). Point cluster
+       12.72 ms measured at the real top (commit 380e4ad), 12.78 ms in the model of the built
+       design; release 2, not built, 14.48 ms in that model at the budget's read rate.
+     - ``python3 -m model.test_latency`` (cluster: the built design at the budget's read rate and
+       against the top-level runs); top-level test ``run_top.py --scenario cluster``, record
+       Top-level runs at full size.
    * - DR-4
      - high
      - A lane reset with part of a row fetch in flight lets the stale words open the next job's
@@ -92,12 +101,15 @@ lane's O frontier rule added that is not part of the repository.
      - Five sparse keypoints at x = 600 on rows 50 to 430 and 795 in a 60 x 20 patch, scale 2.8.
        The builder walks 430 rows with idle pipes and six sweeps follow (17.6 ms a lane). With
        sparse windows tiling every row at full width, the residual was 14.1 ms.
-     - Multi-segment hulls fetch only the components of each row, with 256 slots and lane-aware
-       arbitration. DR-8 case 10.45 ms, full tiling 10.90 ms (17.65 ms with the plan's single
-       hull).
-     - ``python3 -m model.test_latency`` (sparse_dense, sparse_tiling); ``run_top.py --scenario
-       sparse_dense`` and ``sparse_tiling``. The multi-segment hulls, 256 slots and lane-aware
-       arbitration are not built yet; the measured figures are of the single-hull lane.
+     - Multi-segment hulls fetch only the components of each row, built as up to three
+       components a run; the 256 slots and lane-aware arbitration chosen with them are not
+       built. Sparse plus dense 12.07 ms and full tiling 12.12 ms measured at the real top
+       (commit 380e4ad); in the model of the built design at 45 degrees 13.52 and 13.48 ms at
+       the budget's read rate (the chosen design's model gave 10.45 and 10.90 ms, the plan's
+       single hull 17.65 ms).
+     - ``python3 -m model.test_latency`` (sparse_dense, sparse_tiling: the built design at the
+       budget's read rate and against the top-level runs); ``run_top.py --scenario
+       sparse_dense`` and ``sparse_tiling``, record Top-level runs at full size.
    * - DR-9
      - high
      - 800 keypoints at x = 639. Half the samples clamp two corners to one word, and a second
@@ -114,10 +126,16 @@ lane's O frontier rule added that is not part of the repository.
      - Four full-width lines of 200 keypoints, 120 rows apart, at scale 2.8 and 45 degrees. Each
        line has 200 jobs for 192 slots, so 8 a line (28 in release 2) need another sweep over
        four full-width bands.
-     - 256 slots a lane (8 DP16KD) and lane-aware arbitration. The schedule model gives the
-       plan 12.76 ms (16.18 ms in release 2) and the fix 11.23 ms (12.18 ms).
-     - ``python3 -m model.test_latency`` (lines); ``run_top.py --scenario lines`` on the built
-       lane (192 slots, single hull). Release 2 is not built.
+     - Open. 256 slots a lane and lane-aware arbitration were chosen (model: plan 12.76 ms,
+       16.18 ms in release 2; fix 11.23 and 12.18 ms) and are not built: the 8 DP16KD do not
+       fit. Release 1 is built with 192 slots and round robin. The four lines measure 12.66 ms
+       at the real top on the frames' angles (commit 380e4ad); at 45 degrees the model of the
+       built design gives 14.13 ms at the testbench's read rate and 16.80 ms at the budget's,
+       which the real top has not run. Release 2 needs more than the two fixes (section Budgets,
+       Release 2 on the built lane).
+     - ``python3 -m model.test_latency --part built`` (lines and one line miss 14 ms in release
+       1, a listed miss); ``run_top.py --scenario lines`` on the built lane, frames' angles
+       only. Release 2 is not built.
    * - DR-11
      - high
      - Read data captured on the phase-shifted clk_sdr_rd pass to clk_sdr logic with only part
@@ -190,11 +208,16 @@ lane's O frontier rule added that is not part of the repository.
      - With the frontier wait kept, release 2 misses 14 ms even with the chosen design of
        section Budgets (256 slots, multi-segment hulls, lane-aware arbitration): one line
        14.51 ms, corner 13.37 ms, point cluster 13.05 ms in the model copy with the rule.
-     - Fixed in the model and in the lane: with the own-flag rule the chosen design's worst
-       release-2 bound is 12.80 ms (one line). Release 2 is not built.
+     - The own-flag rule is built. The chosen design's 12.80 ms (one line, release 2) is of the
+       model without the lane's own rules; with them that design misses on the one line
+       (15.07 ms) and the point cluster (14.07 ms). On the built lane the own rule gains nothing
+       on the cluster and corner, listed one row above their first rows, and is 0.60 ms slower
+       than the frontier rule on the one line (model, budget's read rate). Release 2 is not
+       built (section Budgets, Release 2 on the built lane).
      - ``python3 -m model.latency --first-sweep frontier --terms --release 2`` (one line
        14.51 ms) against the default ``own``; the checks of ``python3 -m model.test_latency``
-       that ``own`` is never slower and that the frontier rule misses on one line in release 2.
+       that ``own`` is never slower and that the frontier rule misses on one line in release 2;
+       on the built lane the never-slower check fails (``--part built``, a listed miss).
    * - DR-18
      - medium
      - The latency tables of section Budgets came from the model of the one-beat engine. With

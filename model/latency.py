@@ -14,20 +14,26 @@ the clamped edges are computed exactly from the bit-exact model's sample grids.
 
 Run from the repository root as ``python3 -m model.latency``. The options of ``--help`` change
 the design (slots, builder rate, hulls, arbitration, read rate, first-sweep rule), so that a bad
-design can be seen to miss the target. ``--built`` runs the lane as built (section Lane
-scheduling): 192 slots, the column hulls of ``--hull job``, D builders then O builders round
-robin, O keypoints issued by bottom row, deferral as soon as no slot is free, and the first
-sweep held at row ``t`` until ``t + 70 <= F`` (``--first-sweep frontier``). ``--first-sweep
-own`` lists each keypoint at its top row over every angle and waits there on its own
-orientation, the rule of section Budgets, Latency; a job for which no slot is free is deferred
-without its angle unless ``--defer-unoriented no``, which waits on every keypoint's orientation
-first.
+design can be seen to miss the target. ``--built`` runs release 1 as built (section Lane
+scheduling): 192 slots, up to three build components a run formed in list order (``--hull
+run``) with later sweeps over the whole job's components, D builders then O builders round
+robin, O keypoints issued by bottom row, deferral as soon as no slot is free, the own-flag rule,
+and the lane's own terms: D lists at the any-angle bound of section Row bounds, linked lists
+taken from their head, the O stage's list load, the D stage's time an admission and a relink,
+and the normalizer, which frees a slot only after its record. ``--first-sweep own`` lists each
+keypoint at its top row over every angle and waits there on its own orientation, the rule of
+section Budgets, Latency; ``--first-sweep frontier`` holds the first sweep at row ``t`` until
+``t + 70 <= F``. A job for which no slot is free is deferred without its angle unless
+``--defer-unoriented no``, which waits on every keypoint's orientation first. ``--angles top``
+takes each camera's angles from the frames of the top-level runs instead of those of section
+Budgets, Latency, so that the model can be compared with their records.
 
 ``--hull`` sets the hull of every builder (``build_pass``), ``--o-hull``, ``--d-first-hull`` and
 ``--d-later-hull`` that of the O builder, of a first-sweep D run and of a later-sweep D run
-alone, and ``--segments-limit`` the most segments live a builder. ``--hull job`` is the text of
-section Lane scheduling, Stripe builders: one O run over the rows and words of every window of
-the list, and D runs over the column hull of every job of the sweep.
+alone, and ``--segments-limit`` the most segments live a builder. ``--hull run`` is the lane of
+section Lane scheduling, Stripe builders; ``--hull job`` is the lane before the build
+components: one O run over the rows and words of every window of the list, and D runs over the
+column hull of every job of the sweep.
 """
 
 from __future__ import annotations
@@ -37,11 +43,13 @@ import heapq
 import math
 import sys
 from dataclasses import dataclass, field, replace
+from typing import TypeVar
 
 import numpy as np
 
 from model import detector
 from model import enumerate_windows as windows
+from model import frames as test_frames
 from model import surf_bitexact as bitexact
 from model.keypoints import Keypoints
 
@@ -84,9 +92,15 @@ STRIPE_BANKS = bitexact.STRIPE_BANKS
 ANGLE_45 = 8192
 SECONDARY_EVERY = 10                    # release 2: every tenth keypoint, 80 of 800
 SECONDARY_OFFSET = 16384                # second window a quarter turn from the first
+REACH_NUMERATOR = 1041                  # any-angle reach r = (1,041 sc + 4,095) >> 12 of the lane
+LOAD_CYCLES = 14                        # O stage list load a valid entry, two rectangles
+RECORD_CYCLES = 177                     # normalizer, slot taken to the next one, lane testbench
+FREE_CYCLES = 150                       # normalizer, slot taken to the slot freed
+ADMIT_CYCLES = 44                       # D stage, one admission, lane testbench
+RELINK_CYCLES = 25                      # D stage, flag read, load and relink of one keypoint
 
 
-HULLS = ("single", "job", "union", "segments")
+HULLS = ("single", "job", "union", "segments", "run")
 
 
 @dataclass(frozen=True)
@@ -95,7 +109,7 @@ class Design:
 
     slots: int = 256                    # partial-descriptor slots a lane
     pixels_per_cycle: int = 4           # builder integration rate
-    hull: str = "segments"              # "single", "job", "union" or "segments" (build_pass)
+    hull: str = "segments"              # "single", "job", "union", "segments", "run"
     arbitration: str = "need"           # "built", "plan", "age" or "need"
     stripe_rows: int = 44
     bucket_rows: int = 6                # cell tops t .. t+5 taken when the stripe top is t
@@ -110,6 +124,13 @@ class Design:
     d_first_hull: str = ""              # hull of a first-sweep D run, "" for ``hull``
     d_later_hull: str = ""              # hull of a later-sweep D run, "" for ``hull``
     segments_limit: int = 0             # most live segments a builder, 0 for no limit
+    any_angle: str = "exact"            # D list row and D extents: "exact" or the lane's "bound"
+    load_cycles: int = 0                # O stage list load a keypoint before the O builder starts
+    record_cycles: int = 0              # normalizer a record; 0 frees a slot at its last cell
+    list_order: str = "index"           # ties in a row: "index" order or "lifo" (linked lists)
+    later_extent: str = "pass"          # later sweeps build the "pass"'s windows or the "job"'s
+    admit_cycles: int = 0               # D stage busy an admission, 0 for none
+    relink_cycles: int = 0              # D stage busy a relink, 0 for none
 
     def __post_init__(self) -> None:
         if self.hull not in HULLS:
@@ -127,6 +148,14 @@ class Design:
             raise ValueError(f"unknown O order {self.o_order}")
         if self.arbitration not in ("built", "plan", "age", "need"):
             raise ValueError(f"unknown arbitration {self.arbitration}")
+        if self.any_angle not in ("exact", "bound"):
+            raise ValueError(f"unknown any-angle extent {self.any_angle}")
+        if self.list_order not in ("index", "lifo"):
+            raise ValueError(f"unknown list order {self.list_order}")
+        if self.later_extent not in ("pass", "job"):
+            raise ValueError(f"unknown later-sweep extent {self.later_extent}")
+        if min(self.load_cycles, self.record_cycles, self.admit_cycles, self.relink_cycles) < 0:
+            raise ValueError("the load and record times are cycle counts")
         # The frontier guarantees a keypoint's orientation at its first row only when F never
         # falls, which holds when the O stage issues keypoints in bottom-row order.
         if self.first_sweep == "frontier" and self.o_order != "bottom":
@@ -148,16 +177,36 @@ class Design:
 
     def label(self) -> str:
         """Short name for tables."""
-        return (f"{self.slots} slots, {self.pixels_per_cycle} px/cycle, {self.hull_label()} hulls, "
+        text = (f"{self.slots} slots, {self.pixels_per_cycle} px/cycle, {self.hull_label()} hulls, "
                 f"{self.arbitration} arbitration, first sweep {self.first_sweep}, deferral "
                 f"{self.deferral}{'' if self.defer_unoriented else ' (oriented only)'}, "
                 f"O by {self.o_order} row")
+        if self.any_angle != "exact":
+            text += f", D lists and extents by the {self.any_angle}"
+        if self.load_cycles:
+            text += f", O load {self.load_cycles} cycles a keypoint"
+        if self.record_cycles:
+            text += f", normalizer {self.record_cycles} cycles a record"
+        if self.list_order != "index":
+            text += f", {self.list_order} lists"
+        if self.later_extent != "pass":
+            text += f", later sweeps over the {self.later_extent}'s components"
+        if self.admit_cycles or self.relink_cycles:
+            text += (f", D stage {self.admit_cycles} cycles an admission and "
+                     f"{self.relink_cycles} a relink")
+        return text
 
 
 PLAN = Design(slots=192, hull="single", arbitration="plan")
 CHOSEN = Design(slots=256, hull="segments", arbitration="need")
-BUILT = Design(slots=192, hull="job", arbitration="built", first_sweep="frontier",
-               deferral="now", o_order="bottom")
+# Release 1 as built (section Lane scheduling): 192 slots, up to three components a builder
+# run formed in list order, D builders then O builders round robin, the own-flag rule with
+# deferral as soon as no slot is free, O keypoints by bottom row, linked lists taken from their
+# head, D lists at the lane's any-angle bound, the O stage's list load and the normalizer.
+BUILT = Design(slots=192, hull="run", arbitration="built", first_sweep="own", deferral="now",
+               o_order="bottom", segments_limit=3, any_angle="bound", load_cycles=LOAD_CYCLES,
+               record_cycles=RECORD_CYCLES, list_order="lifo", later_extent="job",
+               admit_cycles=ADMIT_CYCLES, relink_cycles=RELINK_CYCLES)
 
 
 # ================================================================================================
@@ -257,6 +306,10 @@ class Geometry:
     build_bottom: np.ndarray
     build_left: np.ndarray
     build_right: np.ndarray
+    bound_top: np.ndarray           # (J,) the lane's any-angle rows and columns, clamped
+    bound_bottom: np.ndarray
+    bound_left: np.ndarray
+    bound_right: np.ndarray
 
     def first_top(self) -> np.ndarray:
         """First cell top row of each job, the admission row."""
@@ -323,9 +376,26 @@ def geometry(keypoints: Keypoints, angle: np.ndarray,
     build_right = _clamp_columns(((x_base + reach) >> 21) - 1 + half_j)
     if np.any(cell_top.min(axis=1) < build_top) or np.any(cell_bottom.max(axis=1) > build_bottom):
         raise ArithmeticError("a cell reaches beyond the build extent over every angle")
+
+    # The lane's any-angle bounds (section Lane scheduling, Row bounds): centre (y16 + 8) >> 4,
+    # reach r = (1,041 sc + 4,095) >> 12, rows and columns c - r - 1 - hd .. c + r - 1 + hd.
+    # The O stage lists a keypoint for the D stage at the top row and forms the D components
+    # from the rectangle; the top row is up to 14 rows above the keypoint's first row.
+    bound_reach = (REACH_NUMERATOR * sc[job_keypoint] + 4095) >> 12
+    span = bound_reach + half_j
+    row_centre = (y16[job_keypoint] + 8) >> 4
+    column_centre = (x16[job_keypoint] + 8) >> 4
+    bound_top = _clamp_rows(row_centre - 1 - span)
+    bound_bottom = _clamp_rows(row_centre - 1 + span)
+    bound_left = _clamp_columns(column_centre - 1 - span)
+    bound_right = _clamp_columns(column_centre - 1 + span)
+    if (np.any(bound_top > build_top) or np.any(bound_bottom < build_bottom)
+            or np.any(bound_left > build_left) or np.any(bound_right < build_right)):
+        raise ArithmeticError("the lane's any-angle bound is narrower than the build extent")
     return Geometry(orient_top, orient_bottom, orient_left, orient_right, orient_cycles,
                     job_keypoint, cell_top, cell_bottom, cell_cycles,
-                    build_top, build_bottom, build_left, build_right)
+                    build_top, build_bottom, build_left, build_right,
+                    bound_top, bound_bottom, bound_left, bound_right)
 
 
 # ================================================================================================
@@ -405,6 +475,42 @@ def _components(top: np.ndarray, bottom: np.ndarray, first: np.ndarray, last: np
         boxes = _merge_overlaps(rest + [joined])
 
 
+def _box_distance(a: Box, b: Box) -> int:
+    """Distance of two rectangles as the lane's component unit takes it: the largest of first
+    word of one minus last word of the other and first row of one minus last row of the other,
+    both ways; at most 0 exactly when they share a row and a word."""
+    return max(a[2] - b[3], b[2] - a[3], a[0] - b[1], b[0] - a[1])
+
+
+def _run_components(top: np.ndarray, bottom: np.ndarray, first: np.ndarray, last: np.ndarray,
+                    limit: int) -> list[Box]:
+    """Components as ``sched_components`` forms them, one rectangle at a time in list order.
+
+    Specification, section Lane scheduling, Stripe builders: a rectangle that shares a row and
+    a word with an entry takes the entry in and frees it, and the scan repeats; otherwise it
+    fills a free entry, or, with all ``limit`` entries in use, takes in the nearest entry (the
+    first on a tie) and the scan repeats.
+    """
+    entries: list[Box | None] = [None] * limit
+    for box in zip(top.tolist(), bottom.tolist(), first.tolist(), last.tolist()):
+        pending: Box = box
+        while True:
+            used = [k for k in range(limit) if entries[k] is not None]
+            merged = [k for k in used if _box_distance(pending, entries[k]) <= 0]
+            if merged:
+                k = merged[0]
+            elif len(used) < limit:
+                entries[[k for k in range(limit) if entries[k] is None][0]] = pending
+                break
+            else:
+                k = min(used, key=lambda j: (_box_distance(pending, entries[j]), j))
+            other = entries[k]
+            entries[k] = None
+            pending = (min(pending[0], other[0]), max(pending[1], other[1]),
+                       min(pending[2], other[2]), max(pending[3], other[3]))
+    return sorted(b for b in entries if b is not None)
+
+
 def _runs(top: np.ndarray, bottom: np.ndarray, first: np.ndarray,
           last: np.ndarray) -> list[list[int]]:
     """Runs: windows chained by shared rows, each with the column hull of its windows and the
@@ -436,7 +542,8 @@ def _union_bursts(first: np.ndarray, last: np.ndarray) -> list[tuple[int, int]]:
 
 
 def build_pass(top: np.ndarray, bottom: np.ndarray, left: np.ndarray, right: np.ndarray,
-               hull: str, row_write_values: int = STRIPE_BANKS, limit: int = 0) -> Pass:
+               hull: str, row_write_values: int = STRIPE_BANKS, limit: int = 0,
+               row_first: int = 0) -> Pass:
     """Rows and bursts of a pass over the given windows.
 
     Specification, section Banked stripe; section Lane scheduling, Stripe builders; section
@@ -448,6 +555,9 @@ def build_pass(top: np.ndarray, bottom: np.ndarray, left: np.ndarray, right: np.
     of the union of the windows live on the row and integrating and writing the run's whole
     hull. ``segments``: windows that share rows and words form a component, and each row
     fetches one burst for every component live on it, at most ``limit`` live when not 0.
+    ``run``: the components of the lane, at most ``limit`` (3 when 0) over the whole pass,
+    formed in list order (section Lane scheduling, Stripe builders). Rows above ``row_first``
+    are not fetched: a lane's run starts at its first admission row.
     """
     first = left // 4
     last = right // 4
@@ -464,6 +574,8 @@ def build_pass(top: np.ndarray, bottom: np.ndarray, left: np.ndarray, right: np.
         boxes = [tuple(r[:4]) for r in runs]
     elif hull == "segments":
         boxes = _components(top, bottom, first, last, limit)
+    elif hull == "run":
+        boxes = _run_components(top, bottom, first, last, limit or 3)
     elif hull == "union":
         boxes = []
         for row_top, row_bottom, word_first, word_last, members in _runs(top, bottom, first,
@@ -482,6 +594,9 @@ def build_pass(top: np.ndarray, bottom: np.ndarray, left: np.ndarray, right: np.
         raise ValueError(f"unknown hull mode {hull}")
 
     for row_top, row_bottom, word_first, word_last in boxes:
+        row_top = max(row_top, row_first)
+        if row_top > row_bottom:
+            continue
         width = word_last - word_first + 1
         rows = slice(row_top, row_bottom + 1)
         words[rows] += width
@@ -588,12 +703,20 @@ class OStage:
         self.builder = Builder(design)
         self.frame: Frame | None = None
         self.engine_free = 0.0
+        self.loaded = 0.0           # end of the list load, when the O builder may start
+        self.clock = 0.0            # start of the step being run
 
     def start(self, frame: Frame, now: float) -> None:
         self.frame = frame
         g = frame.geometry
+        # The O stage loads the whole list, both rectangles of each keypoint, before its
+        # builder's run (section Lane scheduling, O stage)
+        self.loaded = now + self.design.load_cycles * len(g.orient_top)
         if self.design.o_order == "bottom":
-            self.order = np.lexsort((g.orient_top, g.orient_bottom))
+            # The lane's O buckets are pushed at their head: last loaded, first issued
+            lifo = self.design.list_order == "lifo"
+            tie = -np.arange(len(g.orient_top)) if lifo else g.orient_top
+            self.order = np.lexsort((tie, g.orient_bottom))
         else:
             self.order = np.lexsort((g.orient_bottom, g.orient_top))
         frame.o_order = self.order
@@ -615,6 +738,8 @@ class OStage:
 
     def limit_row(self) -> int:
         g = self.frame.geometry
+        if self.clock < self.loaded:
+            return -1
         if self.position < len(self.order):
             return int(g.orient_top[self.order[self.position]]) + self.design.stripe_rows - 1
         return HEIGHT - 1
@@ -622,6 +747,7 @@ class OStage:
     def run(self, begin: float, end: float) -> None:
         """Start every keypoint whose window rows are in the stripe."""
         g = self.frame.geometry
+        self.clock = begin
         built = self.builder.built_row()
         while self.position < len(self.order):
             k = self.order[self.position]
@@ -666,6 +792,9 @@ class DStage:
         self.pipe_free = [0.0, 0.0]
         self.in_flight: list[tuple[float, int, int]] = []
         self.slots_free = design.slots
+        self.normalizer_free = 0.0      # the normalizer takes its next slot from here
+        self.operation_end = 0.0        # the D stage's admission or relink under way ends here
+        self.releases: list[float] = []  # times at which the normalizer frees a slot
         self.terms: list[FrameTerms] = []
         self.waiting_orientation = False
         self.starved = False
@@ -692,16 +821,31 @@ class DStage:
         # once oriented and the D stage admits the list of row t (section Lane scheduling).
         self.frontier_rule = (self.design.first_sweep == "frontier"
                               and self.terms[-1].sweeps == 0)
-        self.key = self.first if self.frontier_rule else g.build_top
-        order = jobs[np.lexsort((jobs, self.key[jobs]))]
+        # The lane lists a keypoint at its any-angle top row by the bound of section Row
+        # bounds, up to 14 rows above the exact one, and builds the bound's rectangle. A
+        # keypoint relinked to its first row stays in that row's list for later sweeps.
+        bound = self.design.any_angle == "bound"
+        if not self.terms[-1].sweeps:
+            self.list_row = (g.bound_top if bound else g.build_top).copy()
+        extent = ((g.bound_top, g.bound_bottom, g.bound_left, g.bound_right) if bound
+                  else (g.build_top, g.build_bottom, g.build_left, g.build_right))
+        self.key = self.first if self.frontier_rule else self.list_row
+        # The lane's D lists are pushed at their head: last listed, first taken
+        self.lifo = self.design.list_order == "lifo"
+        order = jobs[np.lexsort((-jobs if self.lifo else jobs, self.key[jobs]))]
         self.candidates = list(order[::-1])         # by the earliest listing row, next at the end
-        self.pending: list[tuple[int, int]] = []    # oriented, by first cell top
+        self.pending: list[tuple[int, int, int]] = []   # oriented, by first cell top
+        self.relinks = 0
         self.top = int(self.key[order[0]])
         self.cell_started = False
         hull = self.design.hull_of("d1" if self.terms[-1].sweeps == 0 else "d2")
-        rows = build_pass(g.build_top[jobs], g.build_bottom[jobs], g.build_left[jobs],
-                          g.build_right[jobs], hull, self.design.row_write_values,
-                          self.design.segments_limit)
+        # A lane's later sweep builds the components of the whole job, from its first row
+        built = (np.arange(len(g.job_keypoint))
+                 if self.terms[-1].sweeps and self.design.later_extent == "job" else jobs)
+        rows = build_pass(extent[0][built], extent[1][built], extent[2][built],
+                          extent[3][built], hull, self.design.row_write_values,
+                          self.design.segments_limit,
+                          row_first=self.top if hull == "run" else 0)
         self.builder.start(rows)
         terms = self.terms[-1]
         terms.sweeps += 1
@@ -722,9 +866,20 @@ class DStage:
             self.outstanding[g.cell_top[job, cell]] -= 1
             self.remaining[job] -= 1
             if self.remaining[job] == 0:
+                if self.design.record_cycles:
+                    # One record at a time: the slot is freed FREE_CYCLES after the normalizer
+                    # takes it (section Lane scheduling, Normalizer)
+                    take = max(finish, self.normalizer_free)
+                    self.normalizer_free = take + self.design.record_cycles
+                    heapq.heappush(self.releases, take + FREE_CYCLES)
+                    finish = take
+                else:
+                    self.slots_free += 1
                 self.complete[job] = finish
-                self.slots_free += 1
                 terms.end = max(terms.end, finish)
+        while self.releases and self.releases[0] <= now:
+            heapq.heappop(self.releases)
+            self.slots_free += 1
 
         self.waiting_orientation = False
         # Frontier rule: row t is held until t + 70 <= F while the frame's O stage runs
@@ -742,13 +897,17 @@ class DStage:
             moving = self.outstanding[self.top] == 0 if self.top < HEIGHT else True
             if self.top < HEIGHT and not clear(self.top):
                 self.waiting_orientation = True
+            # One admission or relink at a time, as many as end within this step
+            if self.operation_end >= now + self.design.step:
+                break
 
             # Oriented keypoints whose first cell top the stripe has reached
             if self.pending and self.pending[0][0] <= self.top:
-                job = self.pending[0][1]
+                job = self.pending[0][2]
                 if self.slots_free > 0:
                     heapq.heappop(self.pending)
                     self.admit(job)
+                    self.operation_end = max(self.operation_end, now) + self.design.admit_cycles
                     continue
                 if moving or self.design.deferral == "now":
                     heapq.heappop(self.pending)
@@ -763,16 +922,20 @@ class DStage:
                     if self.frame.oriented[g.job_keypoint[job]] > now:
                         raise ArithmeticError(f"job {job} listed at row {self.top} before its "
                                               f"orientation: the frontier rule does not hold")
-                    heapq.heappush(self.pending, (int(self.first[job]), int(job)))
+                    heapq.heappush(self.pending, self.pending_entry(job))
                     continue
                 break
 
             # Keypoints whose first cell top may be here: the angle is needed
-            if self.candidates and g.build_top[self.candidates[-1]] <= self.top:
+            if self.candidates and self.list_row[self.candidates[-1]] <= self.top:
                 job = self.candidates[-1]
                 if self.frame.oriented[g.job_keypoint[job]] <= now:
                     self.candidates.pop()
-                    heapq.heappush(self.pending, (int(self.first[job]), int(job)))
+                    if self.first[job] > self.top:
+                        self.operation_end = (max(self.operation_end, now)
+                                              + self.design.relink_cycles)
+                        self.list_row[job] = self.first[job]
+                    heapq.heappush(self.pending, self.pending_entry(job))
                     continue
                 if self.slots_free == 0 and moving and self.design.defer_unoriented:
                     self.candidates.pop()
@@ -782,6 +945,11 @@ class DStage:
                     self.waiting_orientation = True
             break
         terms.slots_peak = max(terms.slots_peak, self.design.slots - self.slots_free)
+
+    def pending_entry(self, job: int) -> tuple[int, int, int]:
+        """Oriented job at its first cell top; a relink goes to the head of that row's list."""
+        self.relinks += 1
+        return (int(self.first[job]), -self.relinks if self.lifo else int(job), int(job))
 
     def defer(self, job: int) -> None:
         """No free slot: the job waits for another sweep."""
@@ -802,6 +970,10 @@ class DStage:
     def pass_done(self) -> bool:
         return (not self.pending and not self.candidates and not self.in_flight
                 and self.top >= HEIGHT)
+
+    def records_sent(self, now: float) -> bool:
+        """Every record of the frame sent: LIST_DONE may follow and the next job start."""
+        return now >= self.normalizer_free
 
     # Sample pipes
     def next_cell(self, built: int) -> tuple[int, int] | None:
@@ -905,13 +1077,17 @@ def allocate(groups: list[list[tuple[Builder, float]]], capacity: float,
 
 
 def simulate(layout: str, release: int, design: Design = CHOSEN,
-             frames: list[Geometry] | None = None) -> Result:
+             frames: list[Geometry] | None = None, angles: str = "layout") -> Result:
     """Four lists of one layout ending together, two lanes, two frames each.
 
-    Specification, section Budgets, Latency.
+    Specification, section Budgets, Latency. ``angles`` is ``layout`` for the angles of that
+    section, or ``top`` for those of the top-level runs' frames, camera by camera.
     """
     if frames is None:
-        frames = [layout_geometry(layout, release)] * CAMERAS
+        if angles == "top":
+            frames = [layout_geometry(layout, release, camera) for camera in range(CAMERAS)]
+        else:
+            frames = [layout_geometry(layout, release)] * CAMERAS
     rates = sdram_figures()
     per_cycle = rates["read_per_core_cycle"] * design.read_share
     step = design.step
@@ -949,7 +1125,7 @@ def simulate(layout: str, release: int, design: Design = CHOSEN,
                         stage.deferred = []
                         stage.start_pass(jobs)
                         stage.settle(now)
-                    else:
+                    elif stage.records_sent(now):
                         finish[stage.frame.camera] = float(stage.complete.max())
                         stage.frame = None
             if not stage.busy() and d_queues[lane]:
@@ -1031,15 +1207,35 @@ def layout_one_line(count: int = 800) -> Keypoints:
     return Keypoints.from_positions(x, np.full(count, 240.0), detector.SCALE_WORST / 64.0)
 
 
-_GEOMETRY_CACHE: dict[tuple[str, int], Geometry] = {}
+_GEOMETRY_CACHE: dict[tuple[str, int, int], Geometry] = {}
+TOP_SEED = 1                            # seed of the top-level testbench's frames
 
 
-def layout_geometry(name: str, release: int) -> Geometry:
-    """Geometry of a review layout: 800 keypoints, and in release 2 80 second descriptors."""
-    key = (name, release)
+def top_frame_angles(name: str, keypoints: Keypoints, camera: int) -> np.ndarray:
+    """Angles the bit-exact model gives the layout on the frame that the top-level testbench's
+    layout runs send on ``camera``: the 45-degree edge frame for the point cluster, else
+    ``frames.frame(1, 7 camera + 3)`` (record Top-level runs at full size)."""
+    if name == "cluster":
+        picture = detector.cluster_frame()
+    else:
+        picture = test_frames.frame(TOP_SEED, 7.0 * camera + 3.0)
+    integral = bitexact.stripe_integral(picture)
+    return bitexact.orient(integral, keypoints.x16, keypoints.y16, keypoints.scale).angle
+
+
+def layout_geometry(name: str, release: int, camera: int = -1) -> Geometry:
+    """Geometry of a review layout: 800 keypoints, and in release 2 80 second descriptors.
+
+    With ``camera`` -1 the angles are those of section Budgets, Latency; with a camera number
+    they are the angles of that camera's frame in the top-level runs (``top_frame_angles``).
+    """
+    key = (name, release, camera)
     if key not in _GEOMETRY_CACHE:
         keypoints = layout_one_line() if name == "one_line" else detector.layout(name)
-        angle = layout_angles(name, len(keypoints))
+        if camera < 0:
+            angle = layout_angles(name, len(keypoints))
+        else:
+            angle = top_frame_angles(name, keypoints, camera)
         secondary = None
         if release == 2:
             index = np.arange(0, len(keypoints), SECONDARY_EVERY)
@@ -1081,10 +1277,12 @@ TERM_NAMES = ("lead", "sampling", "second", "stall", "bucket", "build", "waits",
 
 
 def run_table(design: Design, releases: tuple[int, ...], layouts: tuple[str, ...],
-              verbose: bool) -> list[Result]:
+              verbose: bool, angles: str = "layout") -> list[Result]:
     """Print one line per layout and release; returns the results."""
     results = []
     print(f"design: {design.label()}")
+    if angles == "top":
+        print("angles: the top-level runs' frames, camera by camera")
     header = (f"{'layout':<14} {'rel':>3} {'bound':>6} {'result':>6} {'sweeps':>6} "
               f"{'deferred':>8} {'slots':>5} {'segs':>4} {'MB read':>7} {'SDRAM':>5}")
     if verbose:
@@ -1092,7 +1290,7 @@ def run_table(design: Design, releases: tuple[int, ...], layouts: tuple[str, ...
     print(header)
     for name in layouts:
         for release in releases:
-            result = simulate(name, release, design)
+            result = simulate(name, release, design, angles=angles)
             results.append(result)
             frames = [t for terms in result.lanes for t in terms]
             verdict = "pass" if result.passed() else "FAIL"
@@ -1123,30 +1321,66 @@ def print_rates() -> None:
     print(f"drain {drain_cycles():.0f} clk_core cycles")
 
 
+_T = TypeVar("_T")
+
+
+def _pick(value: _T | None, default: _T) -> _T:
+    """An option's value, or the design's own when the option was not given."""
+    return default if value is None else value
+
+
 def main(argv: list[str] | None = None) -> int:
     """Print the latency table; exit 1 when a layout misses the target."""
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--slots", type=int, default=CHOSEN.slots)
-    parser.add_argument("--pixels-per-cycle", type=int, default=CHOSEN.pixels_per_cycle)
+    parser.add_argument("--slots", type=int,
+                        help="partial slots a lane (default 256, 192 with --plan or --built)")
+    parser.add_argument("--pixels-per-cycle", type=int,
+                        help="builder integration rate (default 4)")
     parser.add_argument("--hull", choices=HULLS,
                         help="hull of every builder (default: segments, single with --plan, "
-                             "job with --built)")
+                             "run with --built)")
     parser.add_argument("--o-hull", choices=HULLS, help="hull of the O builder only")
     parser.add_argument("--d-first-hull", choices=HULLS,
                         help="hull of the D builder in a first sweep only")
     parser.add_argument("--d-later-hull", choices=HULLS,
                         help="hull of the D builder in later sweeps only")
-    parser.add_argument("--segments-limit", type=int, default=CHOSEN.segments_limit,
-                        help="most live segments a builder, 0 for no limit")
+    parser.add_argument("--segments-limit", type=int,
+                        help="most live segments a builder, 0 for no limit (default 0, 3 with "
+                             "--built)")
     parser.add_argument("--arbitration", choices=("built", "plan", "age", "need"),
-                        default=CHOSEN.arbitration)
+                        help="SDRAM arbitration (default need, plan with --plan, built with "
+                             "--built)")
     parser.add_argument("--first-sweep", choices=("own", "frontier"),
-                        help="first-sweep rule (default: own, frontier with --built)")
-    parser.add_argument("--deferral", choices=("wait", "now"), default=CHOSEN.deferral)
-    parser.add_argument("--o-order", choices=("top", "bottom"), default=CHOSEN.o_order)
+                        help="first-sweep rule (default own)")
+    parser.add_argument("--deferral", choices=("wait", "now"),
+                        help="deferral rule (default wait, now with --built)")
+    parser.add_argument("--o-order", choices=("top", "bottom"),
+                        help="O issue order (default top, bottom with --built)")
     parser.add_argument("--defer-unoriented", choices=("yes", "no"),
                         help="own rule: defer a job with no free slot before its angle is known "
                              "(default yes)")
+    parser.add_argument("--any-angle", choices=("exact", "bound"),
+                        help="D list rows and D extents at any angle: exact, or the lane's "
+                             "bound (default exact, bound with --built)")
+    parser.add_argument("--list-order", choices=("index", "lifo"),
+                        help="ties within a row of the O buckets and D lists (default index, "
+                             "lifo with --built)")
+    parser.add_argument("--later-extent", choices=("pass", "job"),
+                        help="later sweeps build the deferred keypoints' windows or the whole "
+                             "job's (default pass, job with --built)")
+    parser.add_argument("--load-cycles", type=int,
+                        help=f"O stage list load a keypoint (default 0, {LOAD_CYCLES} with "
+                             "--built)")
+    parser.add_argument("--record-cycles", type=int,
+                        help=f"normalizer a record, 0 frees a slot at its last cell (default 0, "
+                             f"{RECORD_CYCLES} with --built)")
+    parser.add_argument("--admit-cycles", type=int,
+                        help=f"D stage busy an admission (default 0, {ADMIT_CYCLES} with --built)")
+    parser.add_argument("--relink-cycles", type=int,
+                        help=f"D stage busy a relink (default 0, {RELINK_CYCLES} with --built)")
+    parser.add_argument("--angles", choices=("layout", "top"), default="layout",
+                        help="angles of section Budgets, Latency, or of the frames of the "
+                             "top-level runs")
     parser.add_argument("--read-share", type=float, default=1.0)
     parser.add_argument("--row-write-values", type=int, default=CHOSEN.row_write_values)
     parser.add_argument("--step", type=int, default=CHOSEN.step)
@@ -1160,16 +1394,23 @@ def main(argv: list[str] | None = None) -> int:
 
     if args.plan and args.built:
         parser.error("--plan and --built name two designs")
-    if args.plan or args.built:
-        design = PLAN if args.plan else BUILT
-    else:
-        design = replace(CHOSEN, slots=args.slots, pixels_per_cycle=args.pixels_per_cycle,
-                         arbitration=args.arbitration, deferral=args.deferral,
-                         o_order=args.o_order)
+    design = PLAN if args.plan else BUILT if args.built else CHOSEN
+    design = replace(design, slots=_pick(args.slots, design.slots),
+                     pixels_per_cycle=_pick(args.pixels_per_cycle, design.pixels_per_cycle),
+                     arbitration=_pick(args.arbitration, design.arbitration),
+                     deferral=_pick(args.deferral, design.deferral),
+                     o_order=_pick(args.o_order, design.o_order))
     design = replace(design, hull=args.hull or design.hull, o_hull=args.o_hull or design.o_hull,
                      d_first_hull=args.d_first_hull or design.d_first_hull,
                      d_later_hull=args.d_later_hull or design.d_later_hull,
-                     segments_limit=args.segments_limit)
+                     segments_limit=_pick(args.segments_limit, design.segments_limit),
+                     any_angle=_pick(args.any_angle, design.any_angle),
+                     list_order=_pick(args.list_order, design.list_order),
+                     later_extent=_pick(args.later_extent, design.later_extent),
+                     load_cycles=_pick(args.load_cycles, design.load_cycles),
+                     record_cycles=_pick(args.record_cycles, design.record_cycles),
+                     admit_cycles=_pick(args.admit_cycles, design.admit_cycles),
+                     relink_cycles=_pick(args.relink_cycles, design.relink_cycles))
     first_sweep = args.first_sweep or design.first_sweep
     o_order = "bottom" if first_sweep == "frontier" else design.o_order
     defer_unoriented = (design.defer_unoriented if args.defer_unoriented is None
@@ -1179,7 +1420,7 @@ def main(argv: list[str] | None = None) -> int:
                      o_order=o_order, defer_unoriented=defer_unoriented)
     print_rates()
     results = run_table(design, tuple(args.release or (1, 2)), tuple(args.layout or LAYOUTS),
-                        args.terms)
+                        args.terms, args.angles)
     failed = sum(1 for r in results if not r.passed())
     print(f"{len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0

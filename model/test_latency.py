@@ -20,8 +20,16 @@ frontier rule must miss 14 ms on the one-line layout in release 2. ``--swap-firs
 these checks with the two rules exchanged, and they must then fail. The hull modes of the
 builders' passes are checked on full tiling and sparse plus dense (every window's words fetched
 on each of its rows, no mode above the job hull, a segment limit kept); ``--unlimited-segments``
-builds the limited pass without its limit, which must then fail. Prints one line per failed
-check and closes with 'N passed, N failed'; the exit code is 1 on any failure.
+builds the limited pass without its limit, which must then fail.
+
+The design as built in release 1 (``latency.BUILT``) is checked twice. Its model, run on the
+angles of the top-level runs' frames at the testbench's read rate (``--read-share 1.68``), must
+lie within 0.5 ms of the worst latency each layout measured at the real top (record Top-level
+runs at full size, commit 380e4ad); ``--omit-lane-terms`` runs this check on the model without
+the lane's own terms, which must then fail. And every layout must meet 14 ms in release 1 at
+the budget's read rate, the method of section Budgets, Latency. ``--part main`` runs every check
+but the built design's 14 ms and first-sweep checks, ``--part built`` only those. Prints one
+line per failed check and closes with 'N passed, N failed'; the exit code is 1 on any failure.
 """
 
 from __future__ import annotations
@@ -37,14 +45,22 @@ import numpy as np
 from model import latency
 
 
-_RESULTS: dict[tuple[latency.Design, str, int], latency.Result] = {}
+_RESULTS: dict[tuple[latency.Design, str, int, str], latency.Result] = {}
+
+# Worst latency of each layout at the real top, ms: record Top-level runs at full size, the
+# runs of commit 380e4ad (python3 tb/top/run_top.py --scenario NAME)
+MEASURED_TOP = {"spread": 9.95, "band": 10.08, "cluster": 12.72, "right_edge": 9.81,
+                "corner": 12.70, "sparse_dense": 12.07, "sparse_tiling": 12.12, "lines": 12.66}
+TESTBENCH_READ_SHARE = 1.68             # SDRAM read rate of the top-level testbench
+MEASURED_TOLERANCE_MS = 0.5
 
 
-def simulate(design: latency.Design, name: str, release: int) -> latency.Result:
-    """The model's result, kept so that each design, layout and release runs once."""
-    key = (design, name, release)
+def simulate(design: latency.Design, name: str, release: int,
+             angles: str = "layout") -> latency.Result:
+    """The model's result, kept so that each design, layout, release and angle set runs once."""
+    key = (design, name, release, angles)
     if key not in _RESULTS:
-        _RESULTS[key] = latency.simulate(name, release, design)
+        _RESULTS[key] = latency.simulate(name, release, design, angles=angles)
     return _RESULTS[key]
 
 
@@ -75,7 +91,8 @@ def check_rates(suite: Suite) -> None:
     suite.check(latency.drain_cycles() < 0.02e-3 * latency.CORE_HZ, "drain above 20 us")
 
 
-def check_layout(suite: Suite, design: latency.Design, name: str, release: int) -> bool:
+def check_layout(suite: Suite, design: latency.Design, name: str, release: int,
+                 label: str = "") -> bool:
     """One layout: every job completes, the samples add up and the bound meets 14 ms."""
     result = simulate(design, name, release)
     geometry = latency.layout_geometry(name, release)
@@ -91,11 +108,34 @@ def check_layout(suite: Suite, design: latency.Design, name: str, release: int) 
     suite.check(abs(terms["rest"]) < 0.1,
                 f"{name} release {release}: terms leave {terms['rest']:.2f} ms unexplained")
     ok = result.passed()
-    suite.check(ok, f"{name} release {release}: {result.milliseconds():.2f} ms, above the "
+    suite.check(ok, f"{label}{name} release {release}: {result.milliseconds():.2f} ms, above the "
                     f"{latency.TARGET_MS:.0f} ms target")
-    print(f"  {name:<14} release {release}: {result.milliseconds():6.2f} ms "
+    print(f"  {label}{name:<14} release {release}: {result.milliseconds():6.2f} ms "
           f"{'pass' if ok else 'FAIL'}")
     return ok
+
+
+def without_lane_terms(design: latency.Design) -> latency.Design:
+    """The design without the lane's own terms: exact any-angle rows, lists in index order, no
+    list load, normalizer, admission or relink time, later sweeps over the deferred windows and
+    the segments of section Budgets, Chosen design (the built model before these terms)."""
+    return replace(design, any_angle="exact", list_order="index", load_cycles=0, record_cycles=0,
+                   admit_cycles=0, relink_cycles=0, later_extent="pass", hull="job",
+                   o_hull="segments", d_first_hull="segments")
+
+
+def check_built_runs(suite: Suite, design: latency.Design) -> None:
+    """The built design's model against the top-level runs: within MEASURED_TOLERANCE_MS of the
+    worst latency of every layout, on the runs' angles at the testbench's read rate."""
+    design = replace(design, read_share=TESTBENCH_READ_SHARE)
+    for name, measured in MEASURED_TOP.items():
+        result = simulate(design, name, 1, angles="top")
+        error = result.milliseconds() - measured
+        suite.check(abs(error) <= MEASURED_TOLERANCE_MS,
+                    f"built design, {name}: model {result.milliseconds():.2f} ms, measured "
+                    f"{measured:.2f} ms at the real top, {error:+.2f} ms apart")
+        print(f"  built design on the top-level runs' angles, {name:<14} model "
+              f"{result.milliseconds():6.2f} ms, measured {measured:6.2f} ms, {error:+.2f} ms")
 
 
 def check_bad_design(suite: Suite, label: str, design: latency.Design,
@@ -231,19 +271,29 @@ def main(argv: list[str] | None = None) -> int:
                         help="exchange the two first-sweep rules in their checks (must fail)")
     parser.add_argument("--unlimited-segments", action="store_true",
                         help="build the limited hull pass without its limit (must fail)")
+    parser.add_argument("--omit-lane-terms", action="store_true",
+                        help="compare the built model without the lane's own terms with the "
+                             "top-level runs (must fail)")
+    parser.add_argument("--part", choices=("all", "main", "built"), default="all",
+                        help="main: every check but the built design's 14 ms and first-sweep "
+                             "checks; built: only those")
     args = parser.parse_args(argv)
     design = replace(latency.CHOSEN, slots=args.slots, pixels_per_cycle=args.pixels_per_cycle,
                      hull=args.hull, arbitration=args.arbitration, read_share=args.read_share)
 
     suite = Suite()
     print(f"design: {design.label()}, read share {design.read_share}")
+    print(f"built design: {latency.BUILT.label()}")
+    main_part = args.part in ("all", "main")
+    built_part = args.part in ("all", "built")
     try:
-        check_rates(suite)
-        check_hull_modes(suite, args.unlimited_segments)
-        for name in latency.LAYOUTS:
-            for release in (1, 2):
-                check_layout(suite, design, name, release)
-        if design == latency.CHOSEN:
+        if main_part:
+            check_rates(suite)
+            check_hull_modes(suite, args.unlimited_segments)
+            for name in latency.LAYOUTS:
+                for release in (1, 2):
+                    check_layout(suite, design, name, release)
+        if main_part and design == latency.CHOSEN:
             check_bad_design(suite, "plan before the fixes", latency.PLAN,
                              (("sparse_tiling", 1),))
             check_bad_design(suite, "chosen design at 0.6 of the read rate",
@@ -253,6 +303,11 @@ def main(argv: list[str] | None = None) -> int:
                              with_rule(latency.CHOSEN, rule), (("one_line", 2),))
             check_first_sweep(suite, "chosen design", latency.CHOSEN, (1, 2),
                               args.swap_first_sweep)
+            check_built_runs(suite, without_lane_terms(latency.BUILT) if args.omit_lane_terms
+                             else latency.BUILT)
+        if built_part and design == latency.CHOSEN:
+            for name in latency.LAYOUTS:
+                check_layout(suite, latency.BUILT, name, 1, "built design, ")
             check_first_sweep(suite, "built lane", latency.BUILT, (1,), args.swap_first_sweep)
     except Exception:   # a crash is a failure, never a skip
         suite.failed += 1

@@ -3,9 +3,10 @@ Budgets
 
 This section derives the rates, the SDRAM and host-link traffic, the resources and the latency
 of the engine from the figures of the other sections. Figures that rest on an assumption rather
-than a data sheet or the requirements are marked *assumed*. Every latency figure comes from the
-schedule model, run as ``python3 -m model.latency --terms``, and its checks run as
-``python3 -m model.test_latency``.
+than a data sheet or the requirements are marked *assumed*. The latency figures are measured at
+the real top (record Top-level runs at full size) or come from the schedule model, run as
+``python3 -m model.latency``, whose checks run as ``python3 -m model.test_latency``; each names
+its source.
 
 Rates
 -----
@@ -25,9 +26,9 @@ Pipe-pair cycles a frame            518,400 (4.71 ms)    570,240 (5.18 ms)    on
 Orientation cycles a frame          261,600 (2.38 ms)    261,600 (2.38 ms)    one lane
 ==================================  ===================  ===================  =================
 
-The sample capacity is four pipes at one sample a clk_core cycle. An orientation engine reads
-one corner row of a sample a cycle, so it takes a sample every three cycles. A lane serves two
-of the four frames of a trigger period, so its two D stages need 9.43 ms (10.37 ms in release 2) of the
+The sample capacity is four pipes at one sample a clk_core cycle. An orientation engine reads one
+corner row of a sample a cycle, so it takes a sample every three cycles. A lane serves two of the
+four frames of a trigger period, so its two D stages need 9.43 ms (10.37 ms in release 2) of the
 16.67 ms period when no sample is lost.
 
 SDRAM
@@ -92,26 +93,24 @@ the 255 MB/s this budget assumes. Its result is not part of this section.
 Arbitration
 ~~~~~~~~~~~
 
-The arbiter grants whole bursts in the order of priority below. The orientation and
-starved-lane rules make it lane-aware. Each lane reports two status bits, synchronized into
-clk_sdr with ``cdc_sync_bits``. They only order requests, so a late or stale bit costs time and
-never data.
+The arbiter grants whole bursts in the order of priority below (``sdram_arbiter``, section
+Memory). It knows nothing of the lanes' state.
 
 ========  ==========================================================================
 Priority  Requester
 ========  ==========================================================================
-1         refresh
+1         refresh, inside the controller
 2         frame writers, the fullest line FIFO first
-3         O builder of a lane whose D stage waits on an orientation
-4         D builder of a lane whose pipes are starved, the older job first, served alone
-5         other D builders, round robin
-6         other O builders, round robin
-7         host replay reads
+3         D builders, round robin
+4         O builders, round robin
+5         host replay reads
 ========  ==========================================================================
 
-A lane is starved when both sample pipes have no ready cell. Rule 4 gives one D builder the
-whole read rate while its pipes wait, and so lets the two lanes drift out of step instead of
-building their sparse rows at the same time.
+Release 1 is built with this arbiter. The lane-aware rules chosen before it was built are not
+built: an O builder whose D stage waits on an orientation ahead of the D builders, and a D
+builder whose two pipes have no ready cell served alone, each from a lane status bit passed
+through ``cdc_sync_bits``. Section Latency, Release 2 on the built lane, gives their effect in
+the schedule model (``--arbitration need``).
 
 Host link
 ---------
@@ -161,25 +160,25 @@ Stripe builders            4      4,800, 116          524, 2, 0 each      2,096,
 Banked stripes             4                   116                        2,704 e, 116
 Orientation engines        2      10,000, 6    4                          10,000 e, 4
 Cell schedulers            2      3,000, 8     4                          3,000 e, 4
-Partial stores, 256 slots  2                   24     697, 12, 0 each     1,394, 32
+Partial stores, 192 slots  2                   24     697, 12, 0 each     1,394, 24
 Hulls and arbitration                                                     2,900 e, 0
 Sample pipes               4      18,000, 4    0                          18,000 e, 0
 Normalizers                2      3,000, 4     2      913, 1, 1 each      1,826, 2
-Total                             48,600, 152  181                        57,331, 200
+Total                             48,600, 152  181                        57,331, 192
 =========================  =====  ===========  =====  ==================  ===============
 
-The memory system holds the camera captures, frame writers, SDRAM controller and arbiter and
-the fetch, pixel and replay FIFOs, which the customer's table counts as two rows. The host link
-holds the registers, list parser, list buffers and dispatcher. The partial stores were
-synthesized at 192 slots, and the budget carries their LUTs at that size with the EBR count of
-256 slots. The banked stripes carry the part of the customer's 4,800 LUTs for builders and
-stripes that the synthesized builders leave.
+The memory system holds the camera captures, frame writers, SDRAM controller and arbiter and the
+fetch, pixel and replay FIFOs, which the customer's table counts as two rows. The host link holds
+the registers, list parser, list buffers and dispatcher. The partial stores are built and
+synthesized at 192 slots (12 DP16KD a lane). The banked stripes carry the part of the customer's
+4,800 LUTs for builders and stripes that the synthesized builders leave.
 
-The budget uses 57,331 of 83,640 LUTs (69 %) and 200 of 208 DP16KD (96 %). Multipliers are 16
+The budget uses 57,331 of 83,640 LUTs (69 %) and 192 of 208 DP16KD (92 %). Multipliers are 16
 in the orientation engines, 4 in the schedulers and 56 in the pipes by the customer's estimate,
 and 2 in the normalizers by synthesis, 78 of 156 (50 %). The EBR count rises from the plan's 181
-by the 8 row buffers of the stripe builders (160 x 72 bits, two DP16KD a builder), 3 in the
-memory system and 8 for the larger partial stores. The builders' row buffers could move to
+by the 8 row buffers of the stripe builders (160 x 72 bits, two DP16KD a builder) and 3 in the
+memory system. The fitted product uses 204 of the 208 (record Fit of the two-lane product), so
+256 slots a lane, 8 DP16KD more, do not fit. The builders' row buffers could move to
 distributed RAM, at about 600 LUTs a builder (estimate), if the EBR rows do not close. The
 customer's 152 is an estimate and is neither matched nor used as a limit.
 
@@ -217,14 +216,38 @@ stated below.
 * A written row of ``w`` pixels stalls pipe 0 for ``ceil(w / 29)`` cycles if pipe 0 is busy.
 * A sweep restarts at the first deferred job's top row with a fresh integral over the windows of
   the deferred jobs.
-* Builders integrate one word a cycle and share the builders' read rate of section SDRAM by the
-  priorities of section Arbitration.
+* Builders integrate one word a cycle and share the builders' read rate of section SDRAM, by
+  the priorities of section Arbitration (``--arbitration built``) or with the lane-aware rules
+  (``--arbitration need``, the default).
 
 The release 2 layouts give every tenth keypoint a second descriptor a quarter turn from the
 first. The spread and band layouts take angles uniform over the turn. Every other layout is at
 45 degrees and scale code 179, which give the tallest windows. The one-line layout (800
 keypoints on row 240, evenly over the columns) is added as the largest group of jobs that share
-one first row at full width.
+one first row at full width. ``--angles top`` takes instead, camera by camera, the angles the
+bit-exact model gives the layout on the frames of the top-level runs, so that the model can be
+set against their records.
+
+The model of release 1 as built (``--built``) follows the lane of section Lane scheduling in the
+rules below, which the model of the designs before it leaves out.
+
+* 192 slots, D builders then O builders round robin, deferral of the rest of a list as soon as
+  its head finds no free slot, the own-flag rule.
+* The O stage loads the whole list, 14 cycles a keypoint for its two rectangles, before its
+  builder's run starts, and issues keypoints by bottom row, the last loaded of a bucket first.
+* A keypoint is listed for the D stage at the any-angle top row of section Row bounds, which
+  rounds the centre row and may lie one row above the exact one (up to 14 above the first row).
+  A keypoint listed above its first row is relinked there once its flag is set, and a row's list
+  is taken from its head, the last listed first; the row is passed only when its list is empty
+  or left.
+* An admission keeps the D stage 44 cycles and a relink 25 (lane testbench, 480-line cluster
+  run, and the state sequence of section Lane scheduling, D stage).
+* A slot is freed 150 cycles after the normalizer takes it, and the normalizer takes one
+  complete slot every 177 cycles (lane testbench at its packet rate; 171 with the port always
+  ready). The next job starts when every record of the last has been sent.
+* Builder runs carry up to three components formed in list order, a new rectangle merging with
+  the nearest when a fourth would open (``--hull run``); a later sweep builds the whole job's
+  components from its first row.
 
 Terms
 ~~~~~
@@ -245,12 +268,125 @@ waits         refills of sweeps and of the second frame, orientation waits after
 drain         last cell to the end of LIST_DONE
 ============  ===============================================================================
 
-Chosen design
-~~~~~~~~~~~~~
+Release 1 as built
+~~~~~~~~~~~~~~~~~~
 
-The design carries 256 partial slots a lane, multi-segment hulls for every builder and
-lane-aware arbitration. The bounds below are from the run ``python3 -m model.latency --terms``
-(all figures in ms).
+Release 1 is built with 192 partial slots a lane (``PARTIAL_SLOTS``, 12 DP16KD a lane) and the
+round-robin arbiter of section Arbitration. The 256 slots chosen before it would take 8 more DP16KD,
+and the fitted product uses 204 of the device's 208 (record Fit of the two-lane product). Neither
+change is needed for release 1's measured latency: at the real top every review layout ends within
+14 ms, the worst 12.72 ms (point cluster), 1.28 ms to spare. The 45-degree cases below that the
+top-level runs do not cover are the exception the model shows. The measured column is the worst list
+of each run on commit 380e4ad (record Top-level runs at full size). The model columns are ``python3
+-m model.latency --built --angles top --read-share 1.68 --release 1``, on the angles of those runs'
+frames at the testbench's read rate (1.68 times the budget's, about what the controller leaves with
+the frame writes at their average rate), with the lane's rules of section Method, and ``python3 -m
+model.test_latency --omit-lane-terms`` for the model without them.
+
+==============  ========  ======  ==========  ==============  ==========
+Layout          Measured  Model   Difference  Model without   Difference
+                ms        ms                  the lane rules
+==============  ========  ======  ==========  ==============  ==========
+spread          9.95      9.96    +0.01       9.92            -0.03
+band            10.08     10.10   +0.02       10.07           -0.01
+point cluster   12.72     12.78   +0.06       10.34           -2.38
+right edge      9.81      9.85    +0.04       9.53            -0.28
+corner          12.70     12.79   +0.09       12.31           -0.39
+sparse, dense   12.07     12.07   0.00        11.56           -0.51
+full tiling     12.12     11.99   -0.13       12.69           +0.57
+four lines      12.66     13.06   +0.40       12.87           +0.21
+==============  ========  ======  ==========  ==============  ==========
+
+The model without the lane's rules was 2.38 ms short on the point cluster. The lane lists the
+cluster's keypoints at row 190, one above their first row 191, so it relinks all 800 and passes
+row 190 only when the last of them is oriented: the first cell runs after the whole O stage, not
+after the first keypoint (in the 480-line lane run of the cluster, ``tb/lane/run.sh --lines 480
+--keypoints 800 --jobs 2 --layout latency_cluster`` on commit 56a1474, job 0's first cell
+result is at cycle 276,922 and its last orientation result at 275,162). Listing at the bound
+row adds 1.90 ms to the model's cluster, the normalizer's slot release 0.45 ms (the 192 keypoints
+of a sweep finish together, the normalizer frees their slots one every 177 cycles, and the next
+sweep, which leaves its list at the first head without a slot, admits fewer: seven sweeps, the
+lane testbench's count, not five), and the list load 0.08 ms. With the layout's 45-degree angles
+the corner gains as much as the cluster, because its first-listed row holds the keypoints its O
+bucket issues last. ``python3 -m model.test_latency`` checks that the model lies within 0.5 ms
+of every measured figure, and fails without the lane's rules (point cluster -2.38, sparse and
+dense -0.51, full tiling +0.57 ms).
+
+The model is least close on the four lines, whose full-width rows make them the layout most
+bound by the read rate: at read share 2.0 it gives 12.10 ms for them against 12.66 measured,
+and 11.78 ms for full tiling against 12.12.
+
+The review layouts of section Method put the non-random layouts at 45 degrees, which the
+top-level runs do not, except the cluster. The built design's model gives the bounds below on
+those angles, at the budget's read rate (1.0) and at the testbench's (1.68), from ``python3 -m
+model.latency --built --terms`` and the same with ``--read-share 1.68`` (ms). Release 2 is not
+built; its figures are the model of the built lane with the release 2 jobs.
+
+=============  ==========  ==========  ==========  ==========
+Layout         Release 1   Release 2   Release 1   Release 2
+               share 1.0   share 1.0   share 1.68  share 1.68
+=============  ==========  ==========  ==========  ==========
+spread         10.19       11.01       9.96        10.88
+band           10.45       11.37       10.10       11.04
+point cluster  13.13       **14.48**   12.78       **14.13**
+right edge     9.89        10.82       9.88        10.81
+corner         12.91       13.97       12.82       13.86
+sparse, dense  13.52       **14.66**   12.57       13.67
+full tiling    13.48       **14.59**   12.48       13.55
+four lines     **16.80**   **17.49**   **14.13**   **15.00**
+one line       **16.98**   **18.30**   **15.02**   **16.36**
+=============  ==========  ==========  ==========  ==========
+
+In release 1 the four lines and the one line miss 14 ms in the model at both rates. At 45
+degrees every keypoint of a line is relinked, a line of 200 is admitted only when all 200 are
+oriented, and it finds its slots still held by the records of the line before, so about 230 of
+the 800 keypoints go to a second sweep that rebuilds every line at full width; the one line's 800
+take seven sweeps. These cases are not measured at the real top: its four-lines run has the
+frames' angles (12.66 ms), and there is no one-line scenario. On the runs it was set against the
+model was 0.40 ms above the measurement for the four lines. ``python3 -m model.test_latency``
+checks that the built design meets 14 ms in release 1 at the budget's read rate, and fails on
+these two layouts. At the testbench's rate the lane-aware arbitration alone would bring them to
+12.75 and 14.05 ms in the model (``--built --arbitration need --read-share 1.68``).
+
+Release 2 on the built lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2 adds 80 jobs a list. On the built lane the model misses 14 ms on five layouts at the
+budget's read rate and three at the testbench's (table above). The fixes chosen before release 1
+do not close it once the lane's rules are modelled: the design of section Design chosen before
+release 1 (256 slots, segments, lane-aware arbitration) with the lane's rules
+(``--any-angle bound --list-order lifo --load-cycles 14 --record-cycles 177 --admit-cycles 44
+--relink-cycles 25``) gives 14.07 ms on the point cluster and 15.07 ms on the one line in release
+2, and 14.00 ms on the four lines. Runs of the built lane's model with further changes, release
+2, are below (ms).
+
+================================================  =====  =========  ======  =========  =========
+Change to the built lane (``--built`` and)        Share  Cluster    Corner  Lines      One line
+================================================  =====  =========  ======  =========  =========
+none                                              1.0    **14.48**  13.97   **17.49**  **18.30**
+D lists at the exact any-angle row, wait for a    1.0    13.67      13.82   13.63      **15.19**
+slot, lane-aware arbitration, 256 slots
+the same at the testbench's rate                  1.68   13.55      13.77   13.54      **14.41**
+the same with a normalizer of 90 cycles a record  1.68   13.16      13.49   12.41      13.92
+================================================  =====  =========  ======  =========  =========
+
+The first change row is ``--any-angle exact --deferral wait --arbitration need --slots 256``
+(full tiling 13.46 ms at share 1.0). Release 2 therefore needs more than the 256 slots and the
+lane-aware arbitration: listing each keypoint at its exact any-angle top row (a multiply by a
+constant in the O stage) so that the D stage admits each keypoint as it is oriented, a D stage
+that waits for a slot instead of leaving its list, and more record throughput than one
+normalizer at 177 cycles a record. Even then the one line is not shown to meet 14 ms at the
+budget's read rate. 256 slots also need 8 DP16KD that the device does not have free, unless the
+builders' row buffers move to distributed RAM (section Resources).
+
+Design chosen before release 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This design was chosen from the model before the lane was built, and is not built: 256 partial
+slots a lane, multi-segment hulls for every builder and lane-aware arbitration, on the rules of
+section Method without the lane's own rules of release 1, which it leaves out (section Release
+2 on the built lane gives it with them). The bounds below are from the run ``python3 -m
+model.latency --terms`` (all figures in ms).
 
 =============  ===  =====  ========  ======  =====  ======  =====  =====  =====  ======  ======
 Layout         Rel  Lead   Sampling  Second  Stall  Bucket  Build  Waits  Drain  Bound   Result
@@ -275,21 +411,21 @@ one line       1    0.41   9.43      0.00    0.01   0.02    0.43   0.93   0.01  
 one line       2    0.41   10.37     0.00    0.03   0.02    0.72   1.25   0.01   12.80   pass
 =============  ===  =====  ========  ======  =====  ======  =====  =====  =====  ======  ======
 
-Every layout meets 14 ms in both releases, the worst with 1.20 ms to spare (one line, release
-2). The bounds assume the lane's first-sweep rule of section Lane scheduling, D stage: each
-keypoint waits on its own orientation flag only while a partial slot is free
-(``--first-sweep own``, the default). With the earlier wait on the O frontier
-(``--first-sweep frontier``) the one line misses 14 ms in release 2 (14.51 ms). The point
-cluster and corner take four sweeps of 256 jobs, and the four lines take none (200 and 220 jobs
-a line). Full tiling has at most three hull segments live on one row, and sparse plus dense
-two. The corner's 0.43 ms of second cycles are 1.046 read cycles a sample, and the right
-edge's 1.002.
+In this model every layout meets 14 ms in both releases, the worst with 1.20 ms to spare (one line,
+release 2). The bounds assume the lane's first-sweep rule of section Lane scheduling, D stage: each
+keypoint waits on its own orientation flag only while a partial slot is free (``--first-sweep own``,
+the default). With the earlier wait on the O frontier (``--first-sweep frontier``) the one line
+misses 14 ms in release 2 (14.51 ms). The point cluster and corner take four sweeps of 256 jobs, and
+the four lines take none (200 and 220 jobs a line). Full tiling has at most three hull segments live
+on one row, and sparse plus dense two. The corner's 0.43 ms of second cycles are 1.046 read cycles a
+sample, and the right edge's 1.002.
 
-The lane as built before the build components (``--built``: 192 slots, one column hull a run,
-D builders then O builders round robin) is short of the chosen design on full-width tiling. The
-runs below are release 1 at read share 1.68, the testbench's SDRAM rate, with ``--built
---first-sweep own``; the measured figure at the real top was 14.88 ms (record Top-level runs at
-full size).
+The lane before the build components (192 slots, one column hull a run, D builders then O
+builders round robin) was short of the chosen design on full-width tiling. The runs below chose
+the components. They are release 1 at read share 1.68, the testbench's SDRAM rate, from the
+model of commit fd4230a (``--built --first-sweep own`` there, without the lane's own rules of
+section Method, so the figures are not those of the present ``--built``); the measured figure at
+the real top was 14.88 ms (record Top-level runs at full size).
 
 ==============================================  ===========  ============
 Hulls (``--o-hull``, ``--d-first-hull``,        Full tiling  Worst layout
@@ -346,8 +482,12 @@ Fixes and their cost
 ~~~~~~~~~~~~~~~~~~~~
 
 Three changes were chosen from runs of the model with each change alone and in pairs, made
-while the orientation engine took one sample a cycle. Their costs are estimates except where a
-synthesis figure is named.
+while the orientation engine took one sample a cycle and without the lane's own rules of section
+Method. Their costs are estimates except where a synthesis figure is named. Only the first is
+built, as three components a run (section Lane scheduling, Stripe builders). The 256 slots and
+the lane-aware arbitration are not built: the slots' 8 DP16KD do not fit beside the 204 the
+product uses, and release 1 meets 14 ms at the real top without either (section Release 1 as
+built). Their effect on release 2 is in section Release 2 on the built lane.
 
 =======================  ================================================  =====================
 Change                   Effect in the model                               Cost
@@ -367,13 +507,17 @@ A component is a rectangle of rows and SDRAM words that holds every window overl
 windows that share a row and a word fall into one component, and components whose rectangles
 overlap are merged, so each stripe word has one integral origin. Each row fetches one burst
 for every component live on it. The layouts need at most three, and the scheduler keeps four
-live components a builder, merging the two nearest when a fifth would open.
+live components a builder, merging the two nearest when a fifth would open. The lane as built
+keeps three components a run, and merges a new rectangle with the nearest when a fourth would
+open.
 
 Margins
 ~~~~~~~
 
 The bounds depend most on the builders' SDRAM read rate. The table gives the largest bound of
-each design at a fraction of the builders' budget rate (``--read-share``).
+the design chosen before release 1 at a fraction of the builders' budget rate
+(``--read-share``). The built design's bounds at 1.0 and 1.68 are in section Release 1 as
+built.
 
 =====================  ===========  =========================
 Builders' read rate    Largest      Layout
@@ -385,43 +529,41 @@ Builders' read rate    Largest      Layout
 0.7                    14.24        spread, release 2
 =====================  ===========  =========================
 
-The design therefore meets 14 ms while the builders get at least 72 % of the budget's read
-rate, 47.7 M cycles a second. The run at 0.6 misses the target by 2.5 ms on the spread layout,
-which is the miss ``python3 -m model.test_latency`` checks for. A D datapath that wrote four
-values a port-A cycle instead of 29 would stall pipe 0 for a whole row fetch and raise the
-spread layout to 10.49 and 11.44 ms.
+That design therefore meets 14 ms in the model while the builders get at least 72 % of the budget's
+read rate, 47.7 M cycles a second. The run at 0.6 misses the target by 2.5 ms on the spread layout,
+which is the miss ``python3 -m model.test_latency`` checks for. A D datapath that wrote four values
+a port-A cycle instead of 29 would stall pipe 0 for a whole row fetch and raise the spread layout to
+10.49 and 11.44 ms.
 
 With the chosen hulls and arbitration but 128 slots and a builder of one pixel a cycle, the
 four lines miss the target in release 1 (14.16 ms), and the four lines (16.85 ms) and the one
 line (16.07 ms) miss it in release 2. Every other layout still meets 14 ms. This is the run
 ``python3 -m model.test_latency --slots 128 --pixels-per-cycle 1``, which fails as it must.
 
-The model leaves out the request-to-data latency of each fetch, the pipeline depth of the
-pipes and the orientation engine's window search, which it takes as hidden behind the next
-keypoint's samples. It is conservative in the build extents, which cover every angle, and in
-the writers, which run at the pixel clock for the whole window.
+The model leaves out the request-to-data latency of each fetch, the pipeline depth of the pipes and
+the orientation engine's window search, which it takes as hidden behind the next keypoint's samples,
+and, except with ``--built`` or the options named in section Method, the lane's own rules listed
+there. It is conservative in the build extents, which cover every angle, and in the writers, which
+run at the pixel clock for the whole window.
 
 Requirements on the units
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bounds hold only if the units do what the model assumes. The items below differ from the
-RTL present on 2026-12-21, except the parts an item names as built.
+The built design's bounds rest on the units doing what the model of ``--built`` assumes, the rules
+of section Method, read from the scheduler's RTL of commit 56a1474 and the lane testbench's runs,
+and on the D datapath writing a stripe row 29 values a port-A cycle. Release 2 would also need the
+items below, none of which is built.
 
-* The partial store holds 256 slots a lane (``PARTIAL_SLOTS`` of ``surf_pkg``), 16 DP16KD a
-  lane. The slot number already has 8 bits.
-* The stripe builder takes runs of up to three components and fetches one segment for every
-  component live on a row, each component with its own integral origin (section Lane
-  scheduling, Stripe builders); this is built. The model's four live components a builder, and
-  any number of components over the frame, are not: a run holds three in all.
-* The cell scheduler forms up to three components a run for the O builder, from the clamped
-  orientation windows, and for every sweep of the D stage, from the descriptors at any angle of
-  the whole job; this is built. A new window merges with its nearest component when a fourth
-  would open, where the model merges the two nearest components live on a row, and later
-  sweeps use the job's components, not those of the keypoints left for them. The D runs stop
-  and restart at row gaps as before. The scheduler is also to admit jobs by the rules of
-  section Method, which the components do not change.
-* The SDRAM arbiter adds priorities 3 and 4 of section Arbitration, from two status bits a lane
-  (D stage waits on an orientation, pipes starved) passed through ``cdc_sync_bits``. The
-  present arbiter serves D builders and then O builders round robin, and has no rule 3.
-* The D datapath writes a stripe row 29 values a port-A cycle, one to each bank, through a
-  29-value staging register.
+* D lists at each keypoint's exact any-angle top row,
+  ``((y16 2^17 + 2^20 - 23 sc M) >> 21) - 1 - hd`` with ``M = 23,170``, instead of the rounded
+  bound of section Row bounds, so that a 45-degree keypoint is admitted where it is listed,
+  without a relink.
+* A D stage that waits for a slot at a list's head while cells of its top row are open, instead
+  of leaving the list at once (``--deferral wait``).
+* The partial store at 256 slots a lane (``PARTIAL_SLOTS`` of ``surf_pkg``), 16 DP16KD a lane,
+  which needs 8 DP16KD freed elsewhere. The slot number already has 8 bits; 256 has not been
+  simulated.
+* The SDRAM arbiter's lane-aware rules of section Arbitration, from two status bits a lane
+  passed through ``cdc_sync_bits``.
+* More record throughput than one normalizer at 177 cycles a record, which frees the slots of a
+  sweep too slowly for the next.

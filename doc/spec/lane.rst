@@ -453,14 +453,28 @@ descriptors at any angle. Section Budgets, Chosen design keeps up to four compon
 row and any number over the frame, merging the two nearest of a row; the built units keep three
 a run in all, and a new rectangle merges with its nearest component, so windows that form more
 than three components a run are built over merged rectangles. Later sweeps use the components of
-the whole job, not those of the keypoints left for them. Nor are the arbiter's status bits of
-section Budgets (D stage waiting on an orientation, pipes starved) built, which ``surf_lane``
-has no ports for. The partial store and the scheduler take their slot count from
-``PARTIAL_SLOTS``. They are built and tested with 192 slots. The slot counters and lists are
-sized for 256 as well, which has not been simulated. Second descriptors (release 2) are not
-built: the orientation engine's second angle is not stored, and ``secondary_enable_i`` is not
-used. A D list whose head finds no free slot is left for the next sweep at once, so the stage
-never waits for a slot to be freed.
+the whole job, not those of the keypoints left for them. Release 1 is built with 192 partial
+slots a lane and with the SDRAM arbiter's round robin, D builders before O builders, which knows
+nothing of the lanes' state (section Budgets, Release 1 as built: 256 slots would need 8 DP16KD
+that the device does not have free). ``surf_lane`` has no status outputs for a lane-aware
+arbiter. The partial store and the scheduler take their slot count from ``PARTIAL_SLOTS``; the
+slot counters and lists are sized for 256 as well, which has not been simulated. Second
+descriptors (release 2) are not built: the orientation engine's second angle is not stored, and
+``secondary_enable_i`` is not used. A D list whose head finds no free slot is left for the next
+sweep at once, so the stage never waits for a slot to be freed.
+
+Three of the rules above set the latency of clustered layouts. A keypoint is listed at the
+any-angle top row of section Row bounds, which may lie above its first row (always one row above
+it at 45 degrees), so the D stage relinks it and passes that row only when every keypoint listed
+there is oriented; the O stage orients a bucket's keypoints last loaded first. A slot is freed
+only when the normalizer has taken its record, one every 171 cycles or more, while the keypoints
+of a sweep finish close together, so a sweep that follows a full one starts with few free slots
+and leaves its list at the first head without one. In the 480-line run of the point cluster at
+45 degrees (``run.sh --lines 480 --keypoints 800 --jobs 2 --layout latency_cluster``, commit
+56a1474) job 0's first cell result comes at cycle 276,922, after its last orientation result at
+275,162, its D stage runs seven sweeps where 800 keypoints in 192 slots need five, and the jobs
+end at 7.54 and 12.76 ms. Section Budgets, Release 1 as built, takes these rules into the
+schedule model.
 
 Verification
 ------------
@@ -575,7 +589,7 @@ most 0.38 ms for the other layouts, so their builders wait on the fetch rate. Fu
 every row at full width for both stages, and its D stage runs five sweeps, each run over the
 job's full-width hull; the components avoid both (table below). The
 four lines leave the keypoints that find no free slot for a second sweep, which builds the rows
-of the lines again; 256 slots, not simulated, would hold a line of 200. Sparse, dense runs five
+of the lines again; 256 slots (not built) would hold a line of 200. Sparse, dense runs five
 sweeps for the 795 keypoints of its patch with 192 slots, and the sparse keypoints at x = 600
 widen the hull of every D run to their windows.
 
