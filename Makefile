@@ -57,7 +57,7 @@ fit: synth
 	mkdir -p $(BUILD)/fit
 	-nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/surf_top.json --lpf $(LPF) --pack-only \
 	  --log $(BUILD)/fit/pack.log > /dev/null 2>&1
-	$(PYTHON) flow/fit_check.py $(BUILD)/fit/pack.log
+	$(PYTHON) flow/fit_check.py $(BUILD)/fit/pack.log --resource-limit TRELLIS_COMB=85
 
 # The routed figures are wanted even when a clock misses, so the clocks are judged by timing
 pnr: synth

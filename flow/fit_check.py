@@ -5,7 +5,8 @@
 """Read the 'Device utilisation' table of a nextpnr-ecp5 log and check every resource fits.
 
 Prints each resource with its share; closes with 'N passed, N failed'. A missing table or an
-unparsed line fails, and so does any resource above --limit percent (default 100).
+unparsed line fails, and so does any resource above --limit percent (default 100) or above its
+own --resource-limit NAME=PERCENT; a resource named there but missing from the table fails.
 """
 
 import argparse
@@ -20,6 +21,8 @@ def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log")
     parser.add_argument("--limit", type=float, default=100.0)
+    parser.add_argument("--resource-limit", action="append", default=[], metavar="NAME=PERCENT",
+                        help="a lower limit for one resource, e.g. TRELLIS_COMB=85")
     args = parser.parse_args()
 
     path = Path(args.log)
@@ -27,6 +30,16 @@ def main() -> int:
         print(f"FAIL log {path} is missing")
         print("0 passed, 1 failed")
         return 1
+    limits = {}
+    for item in args.resource_limit:
+        name, _, percent = item.partition("=")
+        try:
+            limits[name] = float(percent)
+        except ValueError:
+            print(f"FAIL cannot parse --resource-limit {item}")
+            print("0 passed, 1 failed")
+            return 1
+    seen = set()
     lines = path.read_text(errors="replace").splitlines()
     try:
         start = next(i for i, line in enumerate(lines) if "Device utilisation:" in line)
@@ -45,13 +58,18 @@ def main() -> int:
             continue
         name, used, available = match[1], int(match[2]), int(match[3])
         share = 100.0 * used / max(1, available)
-        verdict = "ok" if share <= args.limit else "OVER"
-        if used:
+        limit = limits.get(name, args.limit)
+        seen.add(name)
+        verdict = "ok" if share <= limit else f"OVER {limit:g} %"
+        if used or name in limits:
             print(f"{name:<16} {used:>7} / {available:<7} {share:6.1f} %  {verdict}")
-        if share <= args.limit:
+        if share <= limit:
             passed += 1
         else:
             failed += 1
+    for name in sorted(set(limits) - seen):
+        print(f"FAIL resource {name} of --resource-limit is not in the table")
+        failed += 1
     if passed + failed == 0:
         print("FAIL the utilization table is empty")
         failed = 1
