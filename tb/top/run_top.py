@@ -10,17 +10,18 @@ Usage::
                               [--build-only | --check-only | --self-test]
 
 NAME is short, resets or faults (640 x 64 frames), full or full1 (640 x 480, detector
-keypoints on four cameras or one), or a latency layout of the design review on four cameras
-(spread, band, cluster, right_edge, corner, sparse_dense, sparse_tiling, lines).
+keypoints on four cameras or one), a latency layout of the design review on four cameras
+(spread, band, cluster, right_edge, corner, sparse_dense, sparse_tiling, lines), or rate (nine
+frames of 800 keypoints a camera at 60 frames a second, with the rates of top_rates.py).
 
 The scenario's stimulus and expectations are generated into build/toptb/<scenario>/, the
 Verilator model is built in build/toptb/obj_<scenario> (again only when a source or an option
 changed), the simulation runs, and every packet in the trace is checked: pixel lines against
 the frames (live and replayed, lost-line flags), records against the bit-exact model, one
 record per list entry, LIST_DONE after the last record of its list, register replies and
-events. The latency from each list end to its LIST_DONE is printed. One line per failed
-check, then 'N passed, N failed'; the exit status is non-zero on any failure, a build error,
-a time-out or a missing output.
+events, and the range each wandering clock took. The latency from each list end to its
+LIST_DONE is printed. One line per failed check, then 'N passed, N failed'; the exit status is
+non-zero on any failure, a build error, a time-out or a missing output.
 """
 
 from __future__ import annotations
@@ -43,6 +44,7 @@ sys.path.insert(0, str(ROOT / "tb" / "top"))
 
 import scenarios                       # noqa: E402
 import top_plan as tp                  # noqa: E402
+import top_rates                       # noqa: E402
 
 BUILD = ROOT / "build" / "toptb"
 VERILATOR = "verilator"
@@ -87,7 +89,8 @@ def source_files() -> list[pathlib.Path]:
               ROOT / "tb" / "models" / "sdram_model.sv",
               ROOT / "tb" / "models" / "sensor_model.sv",
               ROOT / "tb" / "models" / "bridge_model.sv"]
-    bench = [ROOT / "tb" / "top" / "host_driver.sv", ROOT / "tb" / "top" / "tb_surf_top.sv"]
+    bench = [ROOT / "tb" / "top" / name for name in ("drift_clock.sv", "clock_meter.sv",
+                                                     "host_driver.sv", "tb_surf_top.sv")]
     return design + models + bench
 
 
@@ -141,9 +144,12 @@ def build_locked(plan: tp.Plan, obj: pathlib.Path, checks: Checks) -> Optional[p
 
 def run(plan: tp.Plan, binary: pathlib.Path, timeout: float, checks: Checks) -> bool:
     """Run the simulation; False on a crash or a time-out."""
-    for name in ("trace.txt", "summary.txt", "sim.log"):
+    for name in ("trace.txt", "summary.txt", "sim.log", "meters.txt"):
         (plan.directory / name).unlink(missing_ok=True)
-    command = [str(binary), f"+dir={plan.directory}", f"+limit_ns={plan.limit_ns:.0f}"]
+    command = [str(binary), f"+dir={plan.directory}", f"+limit_ns={plan.limit_ns:.0f}",
+               f"+meter_ns={plan.meter_ns:.0f}"]
+    for name, (_, low, high, sweep, phase) in plan.clocks.items():
+        command.append(f"+clock_{name}={low:.1f},{high:.1f},{sweep:.0f},{phase:.3f}")
     print(f"run: {' '.join(command)}")
     started = time.time()
     try:
@@ -260,6 +266,50 @@ def check_run(plan: tp.Plan, trace: Trace, checks: Checks) -> None:
         checks.fail(f"host: time-out at {moment / 1e6:.3f} ms: {text}")
     for moment, text in trace.faults:
         checks.fail(f"bus: {text} at {moment / 1e6:.3f} ms")
+
+
+def check_clocks(plan: tp.Plan, checks: Checks) -> list[str]:
+    """Each wandering clock's measured window averages against its planned ppm band: inside it,
+    and over at least 90 % of it once the run lasted a whole sweep. Returns one line a clock
+    with the period range it took."""
+    path = plan.directory / "summary.txt"
+    lines = path.read_text().splitlines() if path.exists() else []
+    found: dict[str, dict[str, str]] = {}
+    end = 0.0
+    for line in lines:
+        words = line.split()
+        if len(words) >= 3 and words[0] == "end":
+            end = float(words[2])
+        if len(words) >= 2 and words[0] == "clock":
+            found[words[1]] = dict(zip(words[2::2], words[3::2]))
+    report = []
+    for name, (nominal, low, high, sweep, _) in plan.clocks.items():
+        fields = found.get(name)
+        if not checks.check(fields is not None, f"clock {name}: no measurement in summary.txt"):
+            continue
+        try:
+            windows = int(fields["windows"])
+            single = (float(fields["min"]), float(fields["max"]))
+            window = (float(fields["window_min"]), float(fields["window_max"]))
+            stops = int(fields["stops"])
+        except (KeyError, ValueError):
+            checks.fail(f"clock {name}: unreadable measurement {fields}")
+            continue
+        if not checks.check(windows > 0, f"clock {name}: no whole window of periods measured"):
+            continue
+        slowest = (nominal / window[1] - 1.0) * 1.0e6
+        fastest = (nominal / window[0] - 1.0) * 1.0e6
+        checks.check(low - 2.0 <= slowest and fastest <= high + 2.0,
+                     f"clock {name}: window averages {slowest:+.1f} to {fastest:+.1f} ppm, "
+                     f"outside the band {low:+.0f} to {high:+.0f} ppm")
+        if end >= sweep:
+            checks.check(fastest - slowest >= 0.9 * (high - low),
+                         f"clock {name}: window averages {slowest:+.1f} to {fastest:+.1f} ppm "
+                         f"cover less than 90 % of the band {low:+.0f} to {high:+.0f} ppm")
+        report.append(f"clock {name}: {single[0]:.4f} to {single[1]:.4f} ns a period, "
+                      f"{window[0]:.5f} to {window[1]:.5f} ns over windows of 1024 "
+                      f"({slowest:+.1f} to {fastest:+.1f} ppm), {stops} stops")
+    return report
 
 
 def check_pixels(plan: tp.Plan, trace: Trace, checks: Checks) -> None:
@@ -580,6 +630,8 @@ def check(plan: tp.Plan, checks: Checks) -> None:
     check_registers(plan, trace, checks)
     check_events(plan, trace, checks)
     check_fetch_in_flight(plan, trace, checks)
+    clocks = check_clocks(plan, checks)
+    rates = top_rates.report(plan, trace, checks) if plan.rate_layouts else []
     outbound = len(trace.outbound)
     if checks.quiet:
         return
@@ -590,6 +642,10 @@ def check(plan: tp.Plan, checks: Checks) -> None:
     print(f"trace: {outbound} packets out, {len(trace.inbound)} in, "
           f"{len(trace.triggers)} triggers, last packet at "
           f"{(trace.outbound[-1][0] if outbound else 0.0) / 1e6:.3f} ms")
+    for line in rates:
+        print(line)
+    for line in clocks:
+        print(line)
 
 
 # ================================================================================================
@@ -630,8 +686,18 @@ def mutations(plan: tp.Plan) -> list[tuple[str, Callable[[tp.Plan], None]]]:
         p.frame_lines += 1
         p.loss_allowed.clear()
 
-    return [("pixel", pixel), ("record", record), ("entry", entry), ("count", count),
-            ("register", register), ("event", event), ("loss", loss)]
+    def clock(p: tp.Plan) -> None:
+        nominal, low, high, sweep, phase = p.clocks["ft"]
+        p.clocks["ft"] = (nominal, low / 2.0, high / 2.0, sweep, phase)
+
+    def wander(p: tp.Plan) -> None:
+        nominal, _, _, sweep, phase = p.clocks["pix1"]
+        p.clocks["pix1"] = (nominal, -400.0, 400.0, sweep, phase)
+
+    found = [("pixel", pixel), ("record", record), ("entry", entry), ("count", count),
+             ("register", register), ("event", event), ("loss", loss), ("clock", clock),
+             ("wander", wander)]
+    return found + (top_rates.mutations() if plan.rate_layouts else [])
 
 
 def self_test(scenario: str, directory: pathlib.Path, seed: int) -> int:

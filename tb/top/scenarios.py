@@ -495,6 +495,59 @@ def full(directory: pathlib.Path, seed: int, cameras: int = 4,
     return plan
 
 
+# layout of each frame of the rate run: the detector's keypoints, then every latency layout
+RATE_LAYOUTS = ["detector", "spread", "band", "cluster", "right_edge", "corner", "sparse_dense",
+                "sparse_tiling", "lines"]
+
+
+def rate(directory: pathlib.Path, seed: int) -> tp.Plan:
+    """Rate run at 640 x 480: four cameras at 60 frames a second, 800 keypoints on every camera
+    and frame for nine frames, one and a half turns of the six-frame ring. Each list goes out
+    as soon as its frame has reached the host, while the next frames are captured. Frame f
+    carries layout f of RATE_LAYOUTS on every camera (the detector's keypoints of each frame
+    for the first; the cluster on the 45-degree edge frame). Every record is compared with the
+    bit-exact model and the rates are taken over whole frame periods (tb/top/top_rates.py)."""
+    frames = len(RATE_LAYOUTS)
+    pictures = {RATE_LAYOUTS.index("cluster"): detector.cluster_frame()}
+    plan = tp.Plan("rate", directory, frame_lines=480, images=frames, trigger_period=1_833_333,
+                   seed=seed, pictures=pictures)
+    plan.rate_layouts = list(RATE_LAYOUTS)
+    frame_time = plan.trigger_period / tp.CORE_MHZ * US
+    plan.limit_ns = (frames + 2.5) * frame_time
+
+    plan.cmd("wait_ns 40000")
+    plan.write(tp.REG_FRAME_TIMEOUT, plan.trigger_period)
+    plan.write(tp.REG_TRIGGER_PERIOD, 1000)
+    plan.write(tp.REG_TRIGGER_PERIOD, plan.trigger_period)
+    plan.read_exact(tp.REG_LATENCY_MAX, "LATENCY_MAX at start", 0)
+    for frame, layout in enumerate(RATE_LAYOUTS):
+        for camera in range(4):
+            plan.wait_frame(camera, frame, 2 * frame_time)
+            plan.complete.add((camera, frame))
+            if layout == "detector":
+                keypoints = plan.keypoints(camera, frame, 800)
+            else:
+                keypoints = detector.layout(layout)
+            plan.send_list(camera, frame, keypoints, "accept")
+
+    # one more frame is captured while the last lists run
+    for camera in range(4):
+        plan.wait_frame(camera, frames, 2 * frame_time)
+        plan.complete.add((camera, frames))
+    plan.wait_done(20 * MS)
+    plan.read(tp.REG_LATENCY_MAX, "LATENCY_MAX", latency_check(plan, "max"))
+    plan.read(tp.REG_RECORDS_OUT, "RECORDS_OUT", records_out_check)
+    plan.read_exact(tp.REG_FRAMES_DROPPED, "FRAMES_DROPPED", 0)
+    plan.read_exact(tp.REG_LOST_LINES, "LOST_LINES", 0)
+    # the sensors end the last frame (FV low) after its last line has reached the host, so it
+    # may not be counted as stored yet
+    for camera in range(4):
+        plan.read(tp.REG_CAMERA_STATUS0 + 4 * camera, f"CAMERA_STATUS{camera}",
+                  camera_status_check(frames))
+    plan.wait_replies(200 * US)
+    return plan
+
+
 SCENARIOS: dict[str, Callable[[pathlib.Path, int], tp.Plan]] = {
     "short": short,
     "resets": resets,
@@ -502,6 +555,7 @@ SCENARIOS: dict[str, Callable[[pathlib.Path, int], tp.Plan]] = {
     "replay_reset": replay_reset,
     "full": full,
     "full1": lambda directory, seed: full(directory, seed, cameras=1),
+    "rate": rate,
 }
 for _name in detector.LAYOUTS:
     SCENARIOS[_name] = (lambda name: lambda directory, seed: full(directory, seed,

@@ -5,8 +5,11 @@
 // surf_top with four sensor models on their own pixel clocks, the SDRAM model behind board
 // delays, the bridge and the scenario-driven host. The sensors give the timing and the faults;
 // the pixels come from the frames in <dir>/image_c<c>.hex (frame seed % IMAGES), as
-// tb/top/run_top.py made them. Results go to <dir>/trace.txt and <dir>/summary.txt; run_top.py
-// checks them.
+// tb/top/run_top.py made them. The four pixel clocks and the bridge clock wander within their
+// ppm bands (drift_clock, plusargs +clock_pix0..3 and +clock_ft); each is measured at the
+// device pins. Results go to <dir>/trace.txt, <dir>/summary.txt and <dir>/meters.txt (SDRAM
+// words at the arbiter, pixels and bridge words at the pins, sampled at every trigger and every
+// +meter_ns); run_top.py checks them.
 `timescale 1ns/1ps
 
 // reset nets inside the top, low while the domain is in reset
@@ -26,15 +29,15 @@
   `define PROBE_MEMORY u_dut.u_memory_system
 `endif
 
+// the SDRAM arbiter's ports: write data popped by the controller, read words returned
+`ifndef PROBE_ARBITER
+  `define PROBE_ARBITER u_dut.u_memory_system.u_arbiter
+`endif
+
 module tb_surf_top #(
   parameter int unsigned FRAME_LINES     = 64,
   parameter int unsigned IMAGES          = 4,
-  parameter int unsigned SDRAM_INIT_WAIT = 13_400,
-  // pixel clock error of each camera in ppm
-  parameter int          PPM0            = -180,
-  parameter int          PPM1            = 120,
-  parameter int          PPM2            = 200,
-  parameter int          PPM3            = -60
+  parameter int unsigned SDRAM_INIT_WAIT = 13_400
 );
 
   localparam int unsigned CAMERAS      = 4;
@@ -42,9 +45,9 @@ module tb_surf_top #(
   localparam int unsigned IMAGE_WORDS  = IMAGES * FRAME_LINES * LINE_WORDS;
   localparam real         T_OSC        = 40.0;
   localparam real         T_PCLK       = 1000.0 / 24.0;
+  localparam real         T_FT         = 10.0;
   localparam real         T_BOARD_OUT  = 4.0;     // FPGA pins to SDRAM balls
   localparam real         T_BOARD_IN   = 1.5;     // SDRAM balls to FPGA pins
-  localparam real         PPM [CAMERAS] = '{real'(PPM0), real'(PPM1), real'(PPM2), real'(PPM3)};
 
   string directory;
   real   limit_ns;
@@ -80,12 +83,15 @@ module tb_surf_top #(
   int unsigned             fault [CAMERAS];
   int unsigned             stop_cycles [CAMERAS];
   int unsigned             stuck_cycles [CAMERAS];
+  longint unsigned         pixels [CAMERAS];
 
   for (genvar c = 0; c < int'(CAMERAS); c++) begin : g_sensor
+    logic pclk;
+
     sensor_model #(
       .CAMERA      (c),
       .FRAME_LINES (FRAME_LINES),
-      .PCLK_PERIOD (T_PCLK / (1.0 + PPM[c] * 1.0e-6))
+      .PCLK_PERIOD (T_PCLK)
     ) u_sensor (
       .trigger_i      (cam_trigger),
       .fault_i        (fault[c]),
@@ -100,6 +106,29 @@ module tb_surf_top #(
       .triggers_o     (sensor_triggers[c]),
       .frames_o       (sensor_frames[c])
     );
+
+    // The model's own clock runs at the nominal period; its clock net is forced to the
+    // wandering one, which stops with the model's clock-stop fault
+    drift_clock #(
+      .NAME    ($sformatf("pix%0d", c)),
+      .NOMINAL (T_PCLK)
+    ) u_clock (
+      .hold_i (u_sensor.stopped),
+      .clk_o  (pclk)
+    );
+
+    initial force u_sensor.pclk = pclk;
+
+    clock_meter #(
+      .NAME    ($sformatf("pix%0d", c)),
+      .NOMINAL (T_PCLK)
+    ) u_meter (
+      .clk_i (cam_pclk[c])
+    );
+
+    // pixels taken at the pins
+    initial pixels[c] = 0;
+    always @(posedge cam_pclk[c]) if (cam_fv[c] && cam_lv[c]) pixels[c]++;
 
     // Pixels from the frame files, in step with the sensor's own LV and FV
     logic [31:0] image [IMAGE_WORDS];
@@ -196,6 +225,10 @@ module tb_surf_top #(
   longint unsigned write_beats;
   longint unsigned refreshes;
   longint unsigned sdram_cycles;
+  longint unsigned written_words [CAMERAS];
+  longint unsigned write_slots [CAMERAS];
+  longint unsigned fetched_words [4];
+  longint unsigned replayed_words;
 
   sdram_model #(
     .T_INIT (real'(SDRAM_INIT_WAIT) * 7.5 * 0.95)
@@ -220,10 +253,39 @@ module tb_surf_top #(
     .cycles_o      (sdram_cycles)
   );
 
+  // Words moved at the arbiter: each word popped by the controller for a writer's burst (slot)
+  // and those carrying the writer's data (written), each read word returned to a builder
+  // (0 and 2 orientation, 1 and 3 descriptor) or to the replay
+  initial begin
+    written_words  = '{default: 0};
+    write_slots    = '{default: 0};
+    fetched_words  = '{default: 0};
+    replayed_words = 0;
+  end
+
+  always @(posedge `PROBE_ARBITER.clk_sdr_i) begin
+    int unsigned port;
+    for (int c = 0; c < int'(CAMERAS); c++) begin
+      if (`PROBE_ARBITER.write_pop_i[c]) begin
+        write_slots[c]++;
+        if (`PROBE_ARBITER.writer_data_valid_i[c]) written_words[c]++;
+      end
+    end
+    if (`PROBE_ARBITER.read_valid_i) begin
+      port = 32'(`PROBE_ARBITER.read_i.tag.port);
+      if (port >= mem_pkg::PORT_FETCH && port < mem_pkg::PORT_REPLAY) begin
+        fetched_words[port - mem_pkg::PORT_FETCH]++;
+      end else if (port == mem_pkg::PORT_REPLAY) begin
+        replayed_words++;
+      end
+    end
+  end
+
   // ----------------------------------------------------------------------------------------------
   // Bridge and host
   // ----------------------------------------------------------------------------------------------
   logic        ft_clk;
+  logic        ft_clk_drift;
   wire  [31:0] ft_data;
   wire  [3:0]  ft_be;
   logic        ft_txe_n;
@@ -263,7 +325,41 @@ module tb_surf_top #(
   initial host_words = 0;
   always @(posedge ft_clk) if (host_out_valid && !$isunknown(host_out_data)) host_words++;
 
-  bridge_model u_bridge (
+  // the bridge model's clock net is forced to the wandering clock
+  drift_clock #(
+    .NAME    ("ft"),
+    .NOMINAL (T_FT)
+  ) u_ft_clock (
+    .hold_i (1'b0),
+    .clk_o  (ft_clk_drift)
+  );
+
+  initial force u_bridge.clk_o = ft_clk_drift;
+
+  clock_meter #(
+    .NAME    ("ft"),
+    .NOMINAL (T_FT)
+  ) u_ft_meter (
+    .clk_i (ft_clk)
+  );
+
+  // words across the bridge bus at the pins, out of and into the device
+  longint unsigned out_pin_words;
+  longint unsigned in_pin_words;
+
+  initial begin
+    out_pin_words = 0;
+    in_pin_words  = 0;
+  end
+
+  always @(posedge ft_clk) begin
+    if (!ft_wr_n && !ft_txe_n) out_pin_words++;
+    if (!ft_oe_n && !ft_rd_n && !ft_rxf_n) in_pin_words++;
+  end
+
+  bridge_model #(
+    .T_CLK (T_FT)
+  ) u_bridge (
     .clk_o        (ft_clk),
     .data_io      (ft_data),
     .be_io        (ft_be),
@@ -407,6 +503,47 @@ module tb_surf_top #(
   end
 
   // ----------------------------------------------------------------------------------------------
+  // Meters: running counts at every trigger and every meter_ns
+  // ----------------------------------------------------------------------------------------------
+  int  meters;
+  real meter_ns;
+
+  task automatic sample_meters(input string kind);
+    if (meters == 0) return;
+    $fwrite(meters, "%0.3f %s %0d", $realtime, kind, triggers);
+    for (int c = 0; c < int'(CAMERAS); c++) $fwrite(meters, " %0d", written_words[c]);
+    for (int c = 0; c < int'(CAMERAS); c++) $fwrite(meters, " %0d", write_slots[c]);
+    for (int b = 0; b < 4; b++) $fwrite(meters, " %0d", fetched_words[b]);
+    $fwrite(meters, " %0d", replayed_words);
+    for (int c = 0; c < int'(CAMERAS); c++) $fwrite(meters, " %0d", pixels[c]);
+    $fwrite(meters, " %0d %0d %0d %0d %0d\n", out_pin_words, in_pin_words, write_beats,
+            read_beats, refreshes);
+  endtask
+
+  initial begin
+    string folder;
+    if (!$value$plusargs("dir=%s", folder)) folder = ".";
+    if (!$value$plusargs("meter_ns=%f", meter_ns)) meter_ns = 0.0;
+    meters = $fopen({folder, "/meters.txt"}, "w");
+    if (meters == 0) begin
+      $display("FAIL cannot open %s/meters.txt", folder);
+    end else begin
+      $fwrite(meters, "# time kind triggers written0 written1 written2 written3 slots0 slots1 ");
+      $fwrite(meters, "slots2 slots3 fetched0 fetched1 fetched2 fetched3 replayed pixels0 ");
+      $fwrite(meters, "pixels1 pixels2 pixels3 out_words in_words write_beats read_beats ");
+      $fwrite(meters, "refreshes\n");
+    end
+    if (meter_ns > 0.0) begin
+      forever begin
+        #(meter_ns * 1.0ns);
+        sample_meters("tick");
+      end
+    end
+  end
+
+  always @(posedge cam_trigger) sample_meters("trigger");
+
+  // ----------------------------------------------------------------------------------------------
   // End of run
   // ----------------------------------------------------------------------------------------------
   task automatic write_summary(input string reason);
@@ -425,6 +562,11 @@ module tb_surf_top #(
     $fwrite(fd, "sdram_refreshes %0d\n", refreshes);
     $fwrite(fd, "sdram_cycles %0d\n", sdram_cycles);
     $fwrite(fd, "host_words %0d\n", host_words);
+    $fwrite(fd, "%s\n", g_sensor[0].u_meter.report());
+    $fwrite(fd, "%s\n", g_sensor[1].u_meter.report());
+    $fwrite(fd, "%s\n", g_sensor[2].u_meter.report());
+    $fwrite(fd, "%s\n", g_sensor[3].u_meter.report());
+    $fwrite(fd, "%s\n", u_ft_meter.report());
     $fwrite(fd, "pins led %b cam_reset_n %b cam_standby %b ft_siwu_n %b ft_reset_n %b\n", led,
             cam_reset_n, cam_standby, ft_siwu_n, ft_reset_n);
     $fclose(fd);
@@ -437,6 +579,8 @@ module tb_surf_top #(
       wait (done);
       #(limit_ns * 1.0ns);
     join_any
+    sample_meters("end");
+    if (meters != 0) $fclose(meters);
     if (done) begin
       write_summary("finished");
     end else begin

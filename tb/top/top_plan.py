@@ -85,6 +85,19 @@ SENSOR_FV_STUCK = 6
 
 LATENCY_LIMIT_MS = 14.0
 
+# Clock wander: the specification gives no frequency tolerance for the sensors' pixel clocks
+# (an assumed 24 MHz) or the bridge clock (100 MHz), so every one sweeps over +-200 ppm, each
+# at its own rate and phase, and the shortest run (about 9 ms) sees every sweep whole. Name:
+# (nominal period ns, low ppm, high ppm, sweep low-high-low in ns, phase at time 0).
+CLOCK_PPM = 200.0
+CLOCKS = {
+    "pix0": (1000.0 / 24.0, -CLOCK_PPM, CLOCK_PPM, 4.3e6, 0.00),
+    "pix1": (1000.0 / 24.0, -CLOCK_PPM, CLOCK_PPM, 5.9e6, 0.35),
+    "pix2": (1000.0 / 24.0, -CLOCK_PPM, CLOCK_PPM, 7.1e6, 0.60),
+    "pix3": (1000.0 / 24.0, -CLOCK_PPM, CLOCK_PPM, 3.7e6, 0.85),
+    "ft": (10.0, -CLOCK_PPM, CLOCK_PPM, 2.9e6, 0.20),
+}
+
 
 def frame_after(a: int, b: int) -> bool:
     """Frame number ``a`` lies after ``b``, modulo 2^16."""
@@ -155,7 +168,8 @@ class Plan:
 
     def __init__(self, name: str, directory: pathlib.Path, frame_lines: int, images: int,
                  trigger_period: int, seed: int, sdram_init_wait: int = 4000,
-                 picture: Optional[np.ndarray] = None) -> None:
+                 picture: Optional[np.ndarray] = None,
+                 pictures: Optional[dict[int, np.ndarray]] = None) -> None:
         self.name = name
         self.build_name = name        # runs with the same build options share one model
         self.directory = directory
@@ -180,20 +194,26 @@ class Plan:
         self.next_id = 1
         self.latency: dict[int, float] = {}
         self.done_position: dict[int, int] = {}
-        self._images = self._make_images(picture)
+        self.clocks = dict(CLOCKS)
+        self.meter_ns = 50.0e3        # meter samples besides those at every trigger
+        self.rate_layouts: list[str] = []   # layout of each frame of a rate run
+        self.rate_bars = {"descriptors": 192_000.0, "sdram_mb": 372.0}
+        self._images = self._make_images(picture, pictures or {})
 
     # --------------------------------------------------------------------------------------------
     # Frames
     # --------------------------------------------------------------------------------------------
-    def _make_images(self, picture: Optional[np.ndarray]) -> np.ndarray:
+    def _make_images(self, picture: Optional[np.ndarray],
+                     pictures: dict[int, np.ndarray]) -> np.ndarray:
         """Images of shape (cameras, images, frame_lines, 640); ``picture`` for all of them
-        when given."""
+        when given, ``pictures[i]`` for image ``i`` of every camera."""
         first_row = (FRAME_HEIGHT - self.frame_lines) // 2
         result = np.zeros((4, self.images, self.frame_lines, FRAME_WIDTH), dtype=np.uint8)
         for camera in range(4):
             for image in range(self.images):
-                if picture is not None:
-                    result[camera, image] = picture[first_row:first_row + self.frame_lines]
+                if picture is not None or image in pictures:
+                    chosen = pictures.get(image, picture)
+                    result[camera, image] = chosen[first_row:first_row + self.frame_lines]
                     continue
                 degrees = 7.0 * (4 * image + camera) + 3.0
                 full = frames.frame(self.seed, degrees)
