@@ -12,7 +12,13 @@ DR-16 to DR-20 come from a third round on the area changes that made the two-lan
 the device (orientation engine in three row beats, 13-bit D stripe, scheduler slot tables in
 block RAM, registered row limits, the fetch output register, the host link's dispatcher). Its
 reviewers worked from the sections and from the schedule model, including a copy of it with the
-lane's O frontier rule added that is not part of the repository.
+lane's O frontier rule added that is not part of the repository. DR-21 to DR-25 come from a fourth
+round on the changes of commits 9fda806 to cb5baa7 (host-link offer stages and replay cancel,
+partial store, cell scheduler, orientation and D datapaths) and on the floorplan as it stood in
+the working tree before it was committed; its reviewer had no part in those changes, worked
+from the requirements, the specification and the change, and ran the unit testbenches, a
+top-level probe scenario and an enumeration of its own. The fix column of each row gives the
+fix proposed and, once made, what was done.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +256,82 @@ lane's O frontier rule added that is not part of the repository.
      - Fixed (test only). No design change.
      - Host-link testbench: a lane reset in that cycle and an SDRAM reset in the next, exactly
        one LIST_DONE and no ABORTED record; the mutant without the late marking is caught.
+   * - DR-21
+     - high
+     - The floorplan sizes the camera, memory and host regions to 80 % logic fill and gives the
+       lanes what is left. On the two-lane product (89 % of the LUT4s before packing) its own
+       table shows lane 0 at 32,211 of 33,216 slice LUTs (97.0 %) and 85 of 85 block RAM sites,
+       and lane 1 at 32,299 of 32,784 (98.5 %), both flagged above aim but not refused. The
+       unconstrained product placed at 91.5 % of the device (fd4230a). Placing the product with
+       these regions on seed 2 stops at legalization: "Unable to find legal placement for all
+       cells". The regions do not depend on the seed, so no other seed is expected to differ.
+     - Size every region at the device's own logic fill plus a common margin, so that the edge
+       regions do not take the lanes' slack, or hold only the hard blocks and the pin tiles and
+       leave the lanes' LUTs free. Stop the run (FloorplanError) when any region exceeds a fixed
+       logic fill (for example 92 %), not only 100 %.
+     - No test. ``make pnr SEED=n`` on the product with the floorplan; a self-test case in
+       ``flow/floorplan.py --self-test`` with a design at the product's fill.
+   * - DR-22
+     - medium
+     - The lanes are split by a column cut, so a lane's region holds at most 23 (lane 0) or 26
+       (lane 1) block RAM sites of one EBR row (region sites of the product's floorplan: lane 0
+       16, 23, 23, 23 and lane 1 10, 25, 26, 26 over the four rows). None of a lane's 29-bank
+       stripes can lie on one row: each D stripe and O stripe spans two rows 12 or 24 tiles
+       apart, and the D read crossbar's eight-way PFUMX and L6MUX21 trees and the O engine's
+       29-way OR gather bank words from both. Section D stripe and sample pipes, Resources and
+       timing, states that the full chip places each D stripe on its own EBR row; nothing in
+       the constraints does so at HEAD, and the floorplan rules it out. The timing effect is not
+       measured, since no routed run with the floorplan exists (DR-21).
+     - Give each stripe the 29 sites of one EBR row (a region per stripe on one row, the lanes'
+       logic split around them), or measure the crossbars with stripes split over two rows
+       before choosing the column split. Correct section D stripe and sample pipes to say how
+       the stripes are placed.
+     - No test. A routed product with the floorplan and the crossbar paths in its timing report.
+   * - DR-23
+     - medium
+     - Three REPLAY packets of stored frames in one burst, no reset. The host link passes the
+       first to the memory system and the second into the register slice behind it, and the
+       ring manager then holds two replay readers, its limit. The third is refused by the ring
+       manager and answered by EVENT FRAME_NA although its frame is stored, and the host cannot
+       tell this from a frame that is gone. Top-level probe (three REPLAYs of frame 1 of cameras
+       0, 1, 2 sent 0.5 ms after the frames were stored, 64-line frames): cameras 0 and 1 replay
+       whole, camera 2 gets FRAME_NA at 7.443 ms; with the order 2, 0, 1 camera 1 gets it. The
+       interface specification (Requests that meet, Replays in a row) says that a further
+       REPLAY waits unchecked and that the ring's limit is never reached. A host stall that
+       loses lines of all four cameras (DR-6) needs four replays, and two of them are refused.
+     - Hold a REPLAY unchecked while the replay table of ``host_replay`` is full, as the
+       interface specification states (it then holds lists behind it for up to one replay,
+       about 1 ms at full size, which section Budgets must carry), or keep up to four replays,
+       one a camera, in both the ring manager and ``host_replay``. Correct the interface
+       specification either way.
+     - No test in the repository: the host-link testbench's ring stand-in has no two-reader
+       limit. A top-level scenario with three or four REPLAYs in one burst, every frame
+       replayed whole (fails on HEAD).
+   * - DR-24
+     - low
+     - The interface specification was not updated with the replay table of ``host_replay``.
+       It still says that a replay accepted before an SDRAM reset is not built and starts after
+       the initialization (Resets that meet, Differences between the RTL and the
+       specification), that a reset during a replay sends no EVENT, that FRAME_NA is sent only
+       for a refused REPLAY (Events), and lists the replay_reset scenario as not in the
+       repository (Rules without a test). The RTL now answers every kept replay cancelled by
+       the reset with FRAME_NA. The README's open items repeat the old replay behaviour. The
+       line on the bus when the reset cuts a replay is completed with zero words and carries no
+       mark, while section Host link, Replay and events, calls the lines that left before the
+       reset valid.
+     - Update the interface specification (events, the two reset rows, the open items and the
+       differences) and the README. State that the line completed with zeros after a cut
+       replay is not valid, since the FRAME_NA follows it.
+     - No test (documents).
+   * - DR-25
+     - low
+     - The O datapath testbench's beat enumeration (``enumerate_beats``) takes grid points
+       ``u`` from -8 to 647 and states that every keypoint's sample is among them. Valid
+       keypoints (x16 0 to 10239, codes 76 to 180, i -5 to 5) reach ``u`` from -14 to 654.
+       The property the read and write muxes rely on still holds there, since every corner is
+       then left of the frame or clamped onto column 639: an enumeration over every x16, code
+       and ``i`` gives the largest offset from the reference column 12 and next-block banks 0
+       to 11 only.
+     - Derive the enumerated range from the position and scale limits (``u`` from -14 to 654,
+       ``v`` likewise from y16) or enumerate x16 and the codes directly.
+     - ``tb/o_datapath/run.sh`` (beat enumeration line of the summary), after the fix.
