@@ -5,10 +5,9 @@ The engine meets its board at the 156 pins of surf_top and its host at the word 
 USB FIFO bridge. This document gives what is seen there: every pin with its clock, reset and
 idle value, the packets in both directions, the registers, the status and event codes, and the
 outcome wherever two requests can meet on one address or resource, each with the test that
-shows it. It follows the RTL and the specification of commit b2c4404. The packet layouts of the
-specification's section Data formats are not repeated here. Where the RTL does something other
-than the specification says, this document gives the RTL's behaviour, marks it *RTL differs*
-and lists it again in section 6.
+shows it. It follows the RTL and the specification of the same revision. The packet layouts of
+the specification's section Data formats are not repeated here. Where the RTL and the
+specification differed, the difference has been settled in one of them; section 6.2 lists how.
 
 1. Ports
 --------
@@ -33,10 +32,10 @@ lane l (clk_core)      clk_core                      clk_core in reset, SOFT_RES
                                                      an SDRAM initialization
 =====================  ============================  ==============================================
 
-*RTL differs:* the specification's section Clocks, resets and crossings says that the PLL lock
-signals reset every domain. In the RTL the lock of PLL A resets clk_core and the lanes, the
-lock of PLL B resets the SDRAM domain and, through it, the lanes, and neither resets clk_ft or
-the pixel clock domains.
+The lock of PLL A thus resets clk_core and the lanes, the lock of PLL B the SDRAM domain and,
+through it, the lanes. Neither resets clk_ft or the pixel clock domains, whose clocks come from
+pins (specification, section Clocks, resets and crossings, Resets); a core reset reaches their
+sides of the crossings through the crossing modules.
 
 1.2 Pins
 ~~~~~~~~
@@ -236,16 +235,17 @@ RC (read-only, cleared by any write whatever its data). The map is listed below.
 Address  Name               Mode  Reset       Content
 =======  =================  ====  ==========  ==================================================
 0x000    ID                 RO    0x53555246  "SURF"
-0x004    VERSION            RO    0x00010000  release 31:24, revision 23:16 (section 6.2)
+0x004    VERSION            RO    0x00010000  release 31:16, revision 15:0: release 1,
+                                              revision 0
 0x008    CONTROL            RW    0x000000F7  bits 7:0 (section 3.3); bits 31:8 read zero
 0x00C    SOFT_RESET         WO    0           bits 7:0, a one-cycle pulse for each bit written
                                               as one (section 3.4)
 0x010    STATUS             RO    --          section 3.5; 0x0000090F with four cameras,
                                               the SDRAM ready and both lanes idle
 0x014    TRIGGER_PERIOD     RW    0x001BF975  1,833,333 clk_core cycles from one trigger to
-                                              the next (60 Hz); 0 acts as 1
+                                              the next (60 Hz); 0 acts as 1 (section 3.3)
 0x018    FRAME_NUMBER       RO    0           bits 15:0, the number of the last trigger; 0
-                                              before the first one
+                                              before the first one; wraps at 65,536
 0x01C    FRAME_TIMEOUT      RW    0x001BF975  clk_core cycles from a trigger's assignment to
                                               its frame end; must be below 2^31
 0x020    CAMERA_STATUS0     RO    0           section 3.6; 0x024, 0x028 and 0x02C for cameras
@@ -305,8 +305,12 @@ Bit   Name                 Reset  Effect                                    Read
 ====  ===================  =====  ========================================  ===================
 
 TRIGGER_PERIOD is compared with the period count in every cycle, so a new value acts on the
-trigger under way. FRAME_TIMEOUT is added to the time of each assignment when the camera
-watchdog accepts it, so a new value acts on later assignments.
+trigger under way. Values 0 and 1 both give a trigger in every cycle. The operating range starts
+at the sensor's frame time plus its trigger-to-FV delay; the outcome of a shorter period is that
+of the specification's section Registers (a timeout fault for the triggers the sensor does not
+answer, and at a period of 1 the ring manager's event-overrun flag). FRAME_TIMEOUT is added to the
+time of each assignment when the camera watchdog accepts it, so a new value acts on later
+assignments.
 
 3.4 SOFT_RESET
 ~~~~~~~~~~~~~~
@@ -347,7 +351,8 @@ CAMERA_STATUSc holds the fault code in bits 7:0, the number of drops in bits 15:
 number of frames stored in bits 31:16. The two counts wrap at 256 and 65,536, and only a
 clk_core reset clears them. A drop is counted once, when the camera becomes dropped. The fault
 code is that of the camera's last fault, taken only while the camera is enabled and kept after
-it rejoins. OVERFLOW is recorded without a drop. The fault codes are listed below.
+it rejoins. OVERFLOW is recorded without a drop. The fault codes, those of the specification's
+section Registers, are listed below.
 
 =====  ==============  ==============================================================
 Code   Name            Fault
@@ -409,8 +414,7 @@ Code   Name             Sent when                                            Cam
 0x01   CAMERA_DROPPED   an enabled camera becomes dropped on a fault other   its     FRAME_NUMBER
                         than OVERFLOW
 0x02   CAMERA_REJOINED  a dropped camera ends a clean frame                  its     FRAME_NUMBER
-0x03   FRAME_ABORTED    a frame end without commit, whatever the cause       its     the frame's
-                        (*RTL differs*, section 6.2)
+0x03   FRAME_ABORTED    a frame that was to be stored ends without commit    its     the frame's
 0x04   FRAME_DROPPED    a trigger finds, for an enabled camera, its last     its     the frame's
                         assignment not yet taken, or (SDRAM ready) every
                         slot with a reader or being written
@@ -419,10 +423,16 @@ Code   Name             Sent when                                            Cam
 0x06   FRAME_NA         a REPLAY is refused                                  asked   asked
 =====  ===============  ===================================================  ======  ============
 
-FRAME_ABORTED is sent for every frame end that does not commit its frame: a camera fault, a
-camera or SDRAM-domain reset during the frame, and an assignment that was not to be stored (a
-disabled camera, a frame dropped for want of a slot, a trigger while the SDRAM is not ready).
-A frame dropped for want of a slot thus gives FRAME_DROPPED and FRAME_ABORTED.
+FRAME_ABORTED is sent for a frame whose assignment was to be stored and that ended without
+commit: a camera fault (CAMERA_DROPPED comes too, unless the camera is already dropped or the
+fault is OVERFLOW), a camera soft reset during the frame, or an SDRAM-domain reset during the
+frame (SDRAM_RESET follows at the end of the initialization). A frame is to be stored when its
+assignment asks for it, the camera is enabled and the SDRAM ready when the watchdog accepts the
+assignment, and the camera is still enabled at the frame start. No FRAME_ABORTED is sent for a
+disabled camera's frames, for a frame that a trigger gave no slot (FRAME_DROPPED alone), or for
+a frame triggered while the SDRAM is not ready (covered by SDRAM_RESET). Each lost frame of an
+enabled camera triggered while the SDRAM is ready thus gives one event, FRAME_DROPPED or
+FRAME_ABORTED (specification, section Data formats, Replay and events).
 
 Each of the 18 event sources (four for each of the first four codes, SDRAM_RESET and the
 refused replay) holds one pending event. A pointer visits the sources one a cycle, so events
@@ -504,12 +514,17 @@ The outcomes when lists and replays meet on one frame, slot or buffer are listed
      - ring: list_hold_blocks_reuse, replay_reader_blocks_reuse (each alone). Both at once, and
        a replay of a frame being written: no test.
    * - Replays in a row
-     - The host link handles one REPLAY at a time. While a replay runs in the memory system,
-       the next REPLAY is checked and, if accepted, waits for it in the host link. A further
-       REPLAY waits unchecked and holds the inbound stream, register packets and lists behind
-       it included, until the running replay ends. The ring manager's limit of two replay
-       readers is therefore never reached through the host link.
-     - ring: replay_order (two readers, ends in order). The held inbound stream: no test.
+     - The host link handles one REPLAY at a time: the next one, and every packet behind it,
+       waits in the inbound stream while the one before is queried and handed on, or, when
+       refused, until its FRAME_NA is given to the event unit. Up to two replays are
+       outstanding, one running in the memory system and one passed on and waiting for it.
+       A REPLAY while both are is refused by the ring manager's limit of two replay readers and
+       answered by EVENT FRAME_NA; the host sends it again after the last line of the running
+       replay. No REPLAY holds the inbound stream for the length of a replay (specification,
+       section Host link, Replay and events).
+     - ring: replay_order (two readers, ends in order); host link: replay taken by the memory
+       and one waiting behind it (two outstanding, handed on in turn). A third REPLAY refused
+       while two are outstanding: no test.
    * - A replay of a frame not in the ring, or while the SDRAM is not ready
      - EVENT FRAME_NA with the camera and frame asked for, and no line.
      - host link: replay accepted and refused; top: short (frame 0xFFF2), resets (replay during
@@ -520,12 +535,17 @@ The outcomes when lists and replays meet on one frame, slot or buffer are listed
      - No test.
    * - Every list buffer in use
      - A LIST that needs a buffer holds the inbound stream until one is free. Every packet
-       behind it waits, register packets included, so a SOFT_RESET cannot overtake it. No list
-       is dropped.
-     - host link: six lists with both lanes held (a REG_READ behind them answered after).
+       behind it waits, register packets included, so a SOFT_RESET cannot overtake it: it acts
+       once a buffer is free. Buffers free as jobs end (lane, abort scan, or a failed frame
+       within FRAME_TIMEOUT of its assignment), so the hold ends once the jobs ahead end.
+       ``rst_ext_n_i`` is the only reset that does not pass the inbound stream. No list is
+       dropped, and the 1 ms idle time-out does not run while the stream is held
+       (specification, section Host link, List parser).
+     - host link: six lists with both lanes held (a REG_READ behind them answered after). A
+       SOFT_RESET behind the held list: no test.
    * - Every slot of a camera has a reader or is being written at a trigger
-     - The frame is not stored: EVENT FRAME_DROPPED and FRAME_ABORTED, FRAMES_DROPPED counts
-       it, and a list of it gets FRAME_NA.
+     - The frame is not stored: EVENT FRAME_DROPPED alone, FRAMES_DROPPED counts it, and a list
+       of it gets FRAME_NA.
      - No test.
 
 5.3 Resets
@@ -555,18 +575,22 @@ The outcomes of a reset that meets lists, jobs, replays and packets are listed b
    * - SDRAM-domain reset (SOFT_RESET bit 6 or PLL B) with lists waiting and running
      - Both lanes are held in reset while the domain is in reset. Every slot becomes invalid,
        so a waiting job's accepted entries get FRAME_NA. A running job's unanswered entries
-       get ABORTED when the initialization ends, and EVENT SDRAM_RESET is sent then. Lists of
-       frames triggered before the initialization ended get FRAME_NA. Frame numbers continue,
-       no camera is dropped, and STATUS bit 8 is clear until the initialization ends.
+       get ABORTED when the initialization ends, and EVENT SDRAM_RESET is sent then. The frame
+       each camera was writing gives EVENT FRAME_ABORTED. Lists of frames triggered before the
+       initialization ended get FRAME_NA. Frame numbers continue, no camera is dropped, and
+       STATUS bit 8 is clear until the initialization ends.
      - host link: lane 0 and lane 1 reset inside a record, SDRAM reset; slot failing 0 to 6
        cycles before a lane is ready; top: resets; ring: sdram_reset_invalidates,
-       held_slot_survives_reset; memory: SDRAM domain reset in mid-frame.
+       held_slot_survives_reset; memory: SDRAM domain reset in mid-frame; top: resets
+       (FRAME_ABORTED of frame 8 of every camera, no other).
    * - SDRAM-domain reset with a replay accepted and not yet started
-     - Intended outcome, not built in this revision: EVENT FRAME_NA with the camera and frame
-       of the replay, and no line. The RTL of this revision starts the replay once the SDRAM
-       is ready again and sends the lines of the invalidated slot (section 6.2).
-     - top: replay_reset (intended scenario, not yet in the repository); ring: replay_reset
-       (the reader is removed, a replay of the old frame refused).
+     - EVENT FRAME_NA with the camera and frame of the replay, and no line, before or after
+       the initialization. The host link cancels every replay it keeps while the SDRAM is not
+       ready and drops the request on its way to the memory system (specification, section
+       Host link, Replay and events).
+     - top: replay_reset (one replay started, one waiting behind it); host link: replay taken
+       by the memory and one waiting behind it, then an SDRAM reset; ring: replay_reset (the
+       reader is removed, a replay of the old frame refused).
    * - SDRAM-domain reset during a replay
      - The replay stops. The line on the bus is completed with zero words, the lines not yet
        started are lost, and no EVENT is sent. The ring manager removes the replay reader.
@@ -579,10 +603,11 @@ The outcomes of a reset that meets lists, jobs, replays and packets are listed b
      - host link: list cut by the idle time-out, by a host link reset; top: resets (bridge
        side while records and lines stream, a REG_READ in the first cycle after).
    * - Camera soft reset during a frame
-     - The frame fails, so a list waiting on it gets FRAME_NA and later lists of it too. The
-       camera's stored frames stay readable, and the camera is stored again from its next
-       triggered frame. The other cameras are not affected.
-     - top: resets (camera 3 in frame 4); memory: camera 3 reset in mid-frame.
+     - The frame fails with EVENT FRAME_ABORTED, so a list waiting on it gets FRAME_NA and
+       later lists of it too. The camera is not dropped. Its stored frames stay readable, and
+       it is stored again from its next triggered frame. The other cameras are not affected.
+     - top: resets (camera 3 in frame 4, FRAME_ABORTED of that frame); memory: camera 3 reset
+       in mid-frame.
    * - clk_core reset (``rst_ext_n_i`` or PLL A)
      - Every register takes its reset value, every slot is free, open lists are lost without
        records and frame numbers restart at 0. The bridge side drops the rest of an inbound
@@ -612,8 +637,11 @@ The outcomes of a register access that meets lists, frames or counter events are
    * - A CONTROL write and a frame under way
      - CAMERA_ENABLE and PIXEL_ENABLE act from each camera's next frame start, and
        CAMERA_ENABLE from the next trigger in the ring manager. A disabled camera's stored
-       frames stay readable by lists and replays.
-     - No test.
+       frames stay readable by lists and replays. A frame not stored because its camera was
+       disabled at its trigger or at its start gives no EVENT.
+     - memory: camera 1 disabled before a trigger, camera 3 after its assignment and before
+       its frame start (both end with the store flag clear); top: faults (camera 2 disabled
+       over its frame 8, no FRAME_ABORTED). PIXEL_ENABLE changes: no test.
    * - A TRIGGER_PERIOD or FRAME_TIMEOUT write
      - TRIGGER_PERIOD acts on the trigger under way, FRAME_TIMEOUT on the assignments accepted
        after the write.
@@ -684,14 +712,14 @@ The rules of section 5 that no test shows are listed below.
 * A replay and a lane job on one slot at once, and a list and a replay of one frame at once
   (the ring's message model covers the interleavings, no RTL test).
 * A replay of a frame still being written (EVENT FRAME_NA).
-* A further REPLAY holding the inbound stream while one replay runs and one waits.
+* A third REPLAY refused while two are outstanding.
 * The order in which waiting jobs are offered to the lanes.
-* Every slot of a camera with a reader or being written at a trigger.
-* An SDRAM-domain reset with a replay accepted and not yet started: the intended top-level
-  scenario replay_reset is not yet in the repository.
+* Every slot of a camera with a reader or being written at a trigger (FRAME_DROPPED alone).
+* A frame triggered while the SDRAM is not ready (no FRAME_ABORTED).
+* A SOFT_RESET held behind a LIST that waits for a list buffer.
 * An SDRAM-domain reset during a replay, as seen at the pins.
-* A CONTROL write after a list's header, CAMERA_ENABLE and PIXEL_ENABLE changes, and
-  TRIGGER_PERIOD and FRAME_TIMEOUT changes under way.
+* A CONTROL write after a list's header, PIXEL_ENABLE changes, and TRIGGER_PERIOD and
+  FRAME_TIMEOUT changes under way, a TRIGGER_PERIOD of 0 or 1 included.
 * A counter or LATENCY_MAX write in the cycle of an increment.
 * The limit of eight core packets while a pixel line waits.
 * A lost event.
@@ -700,26 +728,50 @@ The rules of section 5 that no test shows are listed below.
   bus rules and the SDRAM command rules at all times, and no test reads the pins in reset.
 
 6.2 Differences between the RTL and the specification
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The differences below were found in writing this document. This document gives the RTL's
-behaviour for each.
+The differences below were found in writing this document. Each is settled, in the RTL where
+the RTL was wrong and in the specification where the RTL does what a user expects and the
+specification was wrong or silent. None is left open.
 
-* EVENT FRAME_ABORTED. The specification's section Data formats gives it for a frame not stored
-  because of a fault. The RTL sends it for every frame end without commit, including frames of
-  a disabled camera, frames dropped for want of a slot (which also give FRAME_DROPPED) and
-  frames assigned while the SDRAM is not ready. No test checks it: the top-level resets
-  scenario accepts FRAME_ABORTED from any camera.
-* Status precedence. The specification's section Host link, List parser, lists a refused list
-  ahead of TRUNCATED. The RTL gives TRUNCATED to the entries not delivered of a refused list,
-  as section Data formats orders it (top: short, the cut list of camera 3, frame 0xFFF1).
-* Resets by the PLL lock. The specification's section Clocks, resets and crossings, Resets,
-  says that the lock signals reset every domain. In the RTL neither lock resets clk_ft or the
-  pixel clock domains (section 1.1).
-* A replay accepted before an SDRAM-domain reset. The specification's section Frame ring,
-  Requirements on other units, requires the host link to drop it and report the frame as not
-  available. The RTL of this revision has no such path: the replay starts after the
-  initialization, reads an invalidated slot that a new frame may be writing, and is not
-  counted as a reader. The intended outcome is in section 5.3.
-* VERSION. The value 0x00010000 reads as release 0, revision 1 by the field definition of the
-  specification's section Registers, while the product is release 1.
+* EVENT FRAME_ABORTED. The RTL sent it for every frame end without commit, including the frames
+  of a disabled camera, frames dropped for want of a slot (which also give FRAME_DROPPED) and
+  frames triggered while the SDRAM was not ready. Settled in the RTL: the camera watchdog
+  reports with each frame end whether the frame was to be stored (``end_store_o``), and the top
+  sends FRAME_ABORTED only for such a frame that did not commit (section 4.2; specification,
+  sections Data formats, Replay and events, and Cameras, frame ring storage and SDRAM, Slot
+  assignment and frame end). The top-level scenarios resets and faults now expect
+  FRAME_ABORTED for each lost frame by camera and frame, and faults disables camera 2 over its
+  frame 8; the memory testbench checks the store flag of every end event. On the RTL before the
+  change, faults fails the one check of the disabled camera's frame (FRAME_ABORTED of camera 2,
+  frame 8, not expected).
+* Status precedence. The specification's table in section Host link, List parser, ranked a
+  refused list above TRUNCATED. Settled in the specification: the RTL gives TRUNCATED to the
+  entries not delivered of a refused list, as section Data formats orders it, and the table now
+  follows that order (top: short, the cut list of camera 3, frame 0xFFF1). The same order now
+  places the abort scan's FRAME_NA beside ABORTED, after SCALE.
+* Resets by the PLL lock. The specification said that the lock signals reset every domain.
+  Settled in the specification: each lock resets the domains of its own PLL's clocks and the
+  lanes, and clk_ft and the pixel clocks, which come from pins, are reset only by
+  ``rst_ext_n_i`` and their SOFT_RESET bits (section 1.1).
+* A replay accepted before an SDRAM-domain reset. Settled in the RTL on commit 43e7941: the host
+  link cancels it and answers EVENT FRAME_NA, as the specification's section Frame ring,
+  Requirements on other units, requires (section 5.3; top: replay_reset).
+* VERSION. The value 0x00010000 read as release 0, revision 1 by the specification's field
+  definition, while the product is release 1. Settled in the specification: release in bits
+  31:16 and revision in bits 15:0, so the value reads release 1, revision 0.
+
+The specification was silent on the points below; its answers, which are those of the RTL, are
+now in the sections named.
+
+* Counter wrap: LOST_LINES, KEYPOINTS_IN, RECORDS_OUT and FRAMES_DROPPED saturate, the counts of
+  CAMERA_STATUS wrap, FRAME_NUMBER wraps at 65,536 (section Registers).
+* Fault code values of CAMERA_STATUS (section Registers).
+* The abort scan's FRAME_NA in the status order (section Data formats, Status codes).
+* A REPLAY holds the inbound stream only while the replay unit handles the one before it; a
+  REPLAY while two are outstanding gets FRAME_NA (sections Data formats, Replay and events, and
+  Host link, Replay and events).
+* Every list buffer in use holds a SOFT_RESET behind the waiting LIST until a buffer is free
+  (section Host link, List parser).
+* TRIGGER_PERIOD of 0 acts as 1, and periods below the sensor's frame time are outside the
+  operating range (section Registers).

@@ -166,6 +166,7 @@ module frame_writer
         if (head_start) begin
           report_data_q.frame     <= frame_q;
           report_data_q.slot      <= slot_q;
+          report_data_q.store     <= store_q;
           report_data_q.committed <= 1'b0;
           report_data_q.clean     <= 1'b0;
           report_data_q.fault     <= FAULT_NONE;
@@ -188,6 +189,7 @@ module frame_writer
             report_q                <= 1'b1;
             report_data_q.frame     <= frame_q;
             report_data_q.slot      <= slot_q;
+            report_data_q.store     <= store_q;
             report_data_q.committed <= store_q && ok_q && end_marker.clean && lines_done_q;
             report_data_q.clean     <= end_marker.clean;
             report_data_q.fault     <= end_marker.fault;

@@ -44,6 +44,7 @@ module mem_camera_watchdog
   output logic            end_valid_o,
   output frame_t          end_frame_o,
   output slot_t           end_slot_o,
+  output logic            end_store_o,      // the frame was to be stored
   output logic            end_committed_o,
   output fault_e          end_fault_o,
 
@@ -99,6 +100,7 @@ module mem_camera_watchdog
   logic                 end_valid_q;
   frame_t               end_frame_q;
   slot_t                end_slot_q;
+  logic                 end_store_q;
   logic                 end_committed_q;
   fault_e               end_fault_q;
 
@@ -125,6 +127,7 @@ module mem_camera_watchdog
   frame_t               oldest_frame;
   frame_t               emit_frame;
   slot_t                emit_slot;
+  logic                 emit_store;
   logic                 emit_committed;
   logic                 emit_clean;
   fault_e               emit_fault;
@@ -231,6 +234,7 @@ module mem_camera_watchdog
     oldest_frame   = oldest_frame_ram[oldest_index];
     emit_frame     = emit_ram[emit_index][$bits(frame_t)-1:0];
     emit_slot      = emit_ram[emit_index][$bits(slot_t)+$bits(frame_t)-1:$bits(frame_t)];
+    emit_store     = 1'b0;
     emit_committed = 1'b0;
     emit_clean     = 1'b0;
     emit_fault     = FAULT_NONE;
@@ -238,6 +242,7 @@ module mem_camera_watchdog
     send_o         = '0;
     for (int i = 0; i < int'(ENTRIES); i++) begin
       if (emit_pick[i]) begin
+        emit_store     = emit_store | store_q[i];
         emit_committed = emit_committed | committed_q[i];
         emit_clean     = emit_clean | clean_q[i];
         emit_fault     = fault_e'(emit_fault | fault_q[i]);
@@ -309,6 +314,8 @@ module mem_camera_watchdog
             end else if (stopped) begin
               fault_q[i] <= FAULT_CLOCK_STOPPED;
             end else if (report_hit[i]) begin
+              // a camera disabled between the assignment and its frame start stores nothing
+              store_q[i]     <= store_q[i] && report_i.store;
               committed_q[i] <= report_i.committed;
               clean_q[i]     <= report_i.clean;
               fault_q[i]     <= report_i.fault;
@@ -398,11 +405,13 @@ module mem_camera_watchdog
     if (!rst_core_n_i) begin
       end_frame_q     <= '0;
       end_slot_q      <= '0;
+      end_store_q     <= 1'b0;
       end_committed_q <= 1'b0;
       end_fault_q     <= FAULT_NONE;
     end else if (emit) begin
       end_frame_q     <= emit_frame;
       end_slot_q      <= emit_slot;
+      end_store_q     <= emit_store;
       end_committed_q <= emit_committed;
       end_fault_q     <= emit_fault;
     end
@@ -416,6 +425,7 @@ module mem_camera_watchdog
   assign end_valid_o     = end_valid_q;
   assign end_frame_o     = end_frame_q;
   assign end_slot_o      = end_slot_q;
+  assign end_store_o     = end_store_q;
   assign end_committed_o = end_committed_q;
   assign end_fault_o     = end_fault_q;
   assign dropped_o       = dropped_q;

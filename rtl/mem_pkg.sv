@@ -115,6 +115,7 @@ package mem_pkg;
   typedef struct packed {
     frame_t frame;
     slot_t  slot;
+    logic   store;                // the capture's START asked for the frame to be stored
     logic   committed;            // every line is in SDRAM
     logic   clean;                // the capture saw a clean frame
     fault_e fault;

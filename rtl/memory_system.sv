@@ -62,6 +62,7 @@ module memory_system
   output logic   [CAMERAS-1:0]              end_valid_o,
   output frame_t [CAMERAS-1:0]              end_frame_o,
   output slot_t  [CAMERAS-1:0]              end_slot_o,
+  output logic   [CAMERAS-1:0]              end_store_o,
   output logic   [CAMERAS-1:0]              end_committed_o,
   output fault_e [CAMERAS-1:0]              end_fault_o,
 
@@ -259,6 +260,7 @@ module memory_system
     .end_valid_o      (end_valid_o),
     .end_frame_o      (end_frame_o),
     .end_slot_o       (end_slot_o),
+    .end_store_o      (end_store_o),
     .end_committed_o  (end_committed_o),
     .end_fault_o      (end_fault_o),
     .camera_dropped_o (camera_dropped_o),

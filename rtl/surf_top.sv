@@ -125,6 +125,7 @@ module surf_top
   logic   [CAMERAS-1:0]          end_valid;
   frame_t [CAMERAS-1:0]          end_frame;
   slot_t  [CAMERAS-1:0]          end_slot;
+  logic   [CAMERAS-1:0]          end_store;
   logic   [CAMERAS-1:0]          end_committed;
   /* verilator lint_off UNUSEDSIGNAL */
   fault_e [CAMERAS-1:0]          end_fault;       // also held in CAMERA_STATUS
@@ -254,6 +255,7 @@ module surf_top
     .end_valid_o           (end_valid),
     .end_frame_o           (end_frame),
     .end_slot_o            (end_slot),
+    .end_store_o           (end_store),
     .end_committed_o       (end_committed),
     .end_fault_o           (end_fault),
     .camera_dropped_o      (camera_dropped),
@@ -332,9 +334,13 @@ module surf_top
   // ----------------------------------------------------------------------------------------------
   // Host link
   // ----------------------------------------------------------------------------------------------
+  // FRAME_ABORTED: a frame that was to be stored and did not commit (camera fault, camera or
+  // SDRAM-domain reset). Frames not stored by decision (camera disabled, no free slot, SDRAM
+  // not ready) have their own events or none (Specification, section Data formats, Replay
+  // and events).
   logic   [CAMERAS-1:0] frame_aborted;
 
-  assign frame_aborted = end_valid & ~end_committed;
+  assign frame_aborted = end_valid & end_store & ~end_committed;
 
   host_link #(
     .FRAME_LINES (FRAME_LINES)

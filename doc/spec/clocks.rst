@@ -204,8 +204,12 @@ Not bounded by the check:
 Resets
 ------
 
-``rst_ext_n_i`` and the PLL lock signals reset every domain. Each domain's reset is asserted
-asynchronously and released by a three-stage synchronizer on its own clock. The SOFT_RESET
+``rst_ext_n_i`` resets every domain. A PLL's lock resets the domains of its clocks: PLL A's
+the clk_core domain, and with it the lanes, PLL B's the SDRAM domain (clk_sdr and clk_sdr_rd),
+and with it the lanes. clk_ft and the pixel clocks come from pins, not from the PLLs, so
+neither lock resets their domains; a core reset reaches their sides of the crossings through the
+crossing modules. Each domain's reset is asserted asynchronously and released by a three-stage
+synchronizer on its own clock. The SOFT_RESET
 register resets one camera, one lane, the SDRAM domain or the host-link bridge side, and the
 request is stretched to 16 clk_core cycles so that a slow or stopped destination clock still
 sees it. The effect of each reset alone is listed below, and the unit sections give the detail.

@@ -95,8 +95,12 @@ Code    Name          Meaning
 ======  ============  =============================================================================
 
 A record carries the first status of the following order that applies: TRUNCATED, then the
-list's own rejection (DUPLICATE or FRAME_NA, given to every entry of the list), OVER_LIMIT,
-POSITION, SCALE, ABORTED, NO_GRADIENT and OK. Records of entries rejected on arrival are made by
+list's own rejection (DUPLICATE or FRAME_NA, given to every delivered entry of the list),
+OVER_LIMIT, POSITION, SCALE, then the end of the entry's job (FRAME_NA when the frame failed
+before the job reached a lane, ABORTED when a lane or SDRAM reset ended the running job),
+NO_GRADIENT and OK. The two ends of a job exclude each other, and they reach only entries that
+passed every check on arrival. An entry of a refused list that the packet did not deliver thus
+gets TRUNCATED, like any entry not delivered. Records of entries rejected on arrival are made by
 the list parser from the packet, so they echo the received 16-bit position fields in full, while
 accepted entries are stored with 14-bit and 13-bit positions.
 
@@ -140,8 +144,10 @@ Replay and events
 REPLAY is two words: the header with 0x30 and the camera in bits 17:16, then the frame number
 in bits 15:0. The frame's 480 lines follow as PIXEL_LINE packets with the replay bit set, at
 the lowest SDRAM priority. A frame that is not in the ring is answered by an EVENT with code
-FRAME_NA instead. A replay that an SDRAM reset stops before its last line, started or not, is
-answered by FRAME_NA too; lines of it that arrived before are valid. EVENT is two words: 0x05
+FRAME_NA instead, and so is a REPLAY while two replays are outstanding (section Host link,
+Replay and events); the host sends it again after the last line of the running replay. A
+replay that an SDRAM reset stops before its last line, started or not, is answered by FRAME_NA
+too; lines of it that arrived before are valid. EVENT is two words: 0x05
 with the camera in bits 17:16 and the event code in bits 7:0, then the frame number in bits
 15:0. The event codes are listed below.
 
@@ -151,9 +157,19 @@ Code    Name                Meaning
 0x01    CAMERA_DROPPED      a clock or framing fault; the camera's fault code is in its status
                             register
 0x02    CAMERA_REJOINED     the camera delivered a clean frame again
-0x03    FRAME_ABORTED       a frame was not stored because of a fault
-0x04    FRAME_DROPPED       no ring slot was free for the frame
+0x03    FRAME_ABORTED       a frame that was to be stored was lost: a camera fault, or a camera
+                            or SDRAM-domain reset during the frame
+0x04    FRAME_DROPPED       no ring slot was free for the frame, or the camera's assignment of
+                            the trigger before was not yet taken
 0x05    SDRAM_RESET         the SDRAM was initialized again and every stored frame is invalid
-0x06    FRAME_NA            a replay request named a frame that is not in the ring, or an SDRAM
+0x06    FRAME_NA            a replay request named a frame that is not in the ring or still
+                            being written, came while two replays were outstanding, or an SDRAM
                             reset stopped the replay
 ======  ==================  ======================================================================
+
+A frame of an enabled camera that is triggered while the SDRAM is ready and is not stored gives
+one event with its frame number: FRAME_DROPPED when the trigger gave it no slot, FRAME_ABORTED
+when it had a slot and did not commit. A camera fault adds CAMERA_DROPPED, and an SDRAM-domain
+reset adds SDRAM_RESET when its initialization ends. A disabled camera's frames give no event,
+and neither do frames triggered while the SDRAM is not ready: the SDRAM_RESET event, which
+carries the frame number of its time, covers them.

@@ -53,7 +53,7 @@ Port                                         Dir  Clock     Function
 ``lost_line_i[C]``                           in   clk_core  a pixel line was dropped
 ``camera_dropped_i[C]``                      in   clk_core  camera dropped
 ``camera_rejoined_i[C]``                     in   clk_core  camera rejoined
-``frame_aborted_i[C]``, its frame            in   clk_core  frame not stored for a fault
+``frame_aborted_i[C]``, its frame            in   clk_core  frame to be stored, not committed
 ``frame_dropped_i[C]``, its frame            in   clk_core  no ring slot free, counted
 ``sdram_reset_i``                            in   clk_core  SDRAM initialized again
 ``sdram_ready_i``                            in   clk_core  SDRAM initialized, level
@@ -231,17 +231,23 @@ For each LIST packet the parser reads the camera, the count N and the frame, the
 ring manager about the frame (``ring_query``, answered by ``ring_answer``). With
 ENGINE_ENABLE clear it asks nothing and treats the list as refused with FRAME_NA. For an
 accepted list it waits for a free list buffer, holding the inbound stream, so a list is never
-dropped. Each entry then gets the first status of the table below that applies.
+dropped. Every packet behind it waits too, register packets included, so a SOFT_RESET written
+after the list acts only once a buffer is free. A buffer is freed when a job ends: by its lane,
+by its abort scan, or by the failure of a frame it waits for, which the camera watchdog brings
+about within FRAME_TIMEOUT of the frame's assignment. The hold thus ends once the jobs ahead of it end, and
+``rst_ext_n_i`` is the only reset that does not pass the inbound stream. Each entry then gets
+the first status of the table below that applies, in the order of section Data formats, Status
+codes.
 
 =============================  ==============  ==================================================
 Condition                      Status          Answered by
 =============================  ==============  ==================================================
-list refused                   FRAME_NA or     parser, every entry
+entry not delivered            TRUNCATED       parser, echo fields zero, also in a refused list
+list refused                   FRAME_NA or     parser, every delivered entry
                                DUPLICATE
 entry index 800 or more        OVER_LIMIT      parser, entry not stored
 x16 >= 10240 or y16 >= 7680    POSITION        parser, stored with ``check`` set
 scale code outside 76..180     SCALE           parser, stored with ``check`` set
-entry not delivered            TRUNCATED       parser, echo fields zero
 otherwise                      OK              lane (ABORTED or FRAME_NA if its job ends early)
 =============================  ==============  ==================================================
 
@@ -392,7 +398,14 @@ Replay and events
 
 A REPLAY packet is checked by the ring manager (``replay_query``). An accepted one is passed to
 the memory system's replay port with its slot, and a refused one is answered by EVENT FRAME_NA
-with the camera and frame asked for. One replay request is handled at a time.
+with the camera and frame asked for. One replay request is handled at a time: the next REPLAY,
+and every packet behind it, waits in the inbound stream while the one before is queried and
+handed on or, when refused, until its FRAME_NA is given to the event unit, which holds one
+FRAME_NA at a time (below). Up to two replays are outstanding, one running in the memory system
+and one passed on and waiting for it. While both are, a further REPLAY is refused by the ring
+manager's limit of two replay readers and answered by FRAME_NA, like a frame not in the ring;
+the host sends it again after the last line of the running replay. A REPLAY therefore never
+holds the inbound stream for the length of a replay.
 
 ``host_replay`` keeps every replay it has passed on, oldest first, until ``replay_done_i``
 reports its end. The ring manager accepts at most two replays at a time, one running in the

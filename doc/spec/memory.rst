@@ -58,8 +58,8 @@ Port                              Dir    Clock       Meaning
 ``assign_ready_o[c]``             out                ``assign_frame_i``, ``assign_slot_i`` and
                                                      ``assign_store_i`` (0: do not store)
 ``end_valid_o[c]``                out    clk_core    frame end pulse with ``end_frame_o``,
-                                                     ``end_slot_o``, ``end_committed_o`` and
-                                                     ``end_fault_o``
+                                                     ``end_slot_o``, ``end_store_o``,
+                                                     ``end_committed_o`` and ``end_fault_o``
 ``camera_dropped_o[c]``           out    clk_core    level, the camera is dropped
 ``camera_fault_o[c]``             out    clk_core    fault code of the camera's last fault
 ``camera_drop_o[c]``,             out    clk_core    one-cycle pulses on drop and on rejoin
@@ -107,15 +107,21 @@ neither stored nor sent.
 
 The capture writes a START word (frame, slot, store) into its line FIFO when the frame
 begins and an END word (clean flag, fault code) when it ends, so the assignment travels
-in-band with the lines. The writer reports every START it has seen once, with the END's
-result, through ``cdc_handshake``; the monitor matches the report to the open assignment by
-frame and slot and pulses ``end_valid_o``. ``end_committed_o`` is set only when the frame was
-to be stored, the capture found it clean and every one of its ``FRAME_LINES`` lines went to
-SDRAM without a missing word.
+in-band with the lines. The capture clears the START's store when the camera is disabled at
+the frame start. The writer reports every START it has seen once, with the START's store and
+the END's result, through ``cdc_handshake``; the monitor matches the report to the open
+assignment by frame and slot and pulses ``end_valid_o``. ``end_store_o`` is set when the
+frame was to be stored: the assignment asked for it, the camera was enabled and the SDRAM
+ready when the monitor accepted it, and, for a frame that ends by its writer report, the
+START's store was set. ``end_committed_o`` is set only when the frame was to be stored, the
+capture found it clean and every one of its ``FRAME_LINES`` lines went to SDRAM without a
+missing word. The top sends EVENT FRAME_ABORTED for an end event with ``end_store_o`` set and
+``end_committed_o`` clear.
 
 The monitor keeps the open assignments of a camera where they were accepted and orders them
-by age. The end fields ``end_frame_o``, ``end_slot_o``, ``end_committed_o`` and ``end_fault_o``
-are loaded with each end event and hold their values until the next one.
+by age. The end fields ``end_frame_o``, ``end_slot_o``, ``end_store_o``, ``end_committed_o``
+and ``end_fault_o`` are loaded with each end event and hold their values until the next
+one.
 
 Every accepted assignment gets exactly one end event. Besides the writer's report, the
 monitor closes an open assignment itself in the cases below, and a writer report that
@@ -570,9 +576,11 @@ The run covers 23 triggers: full-rate capture with fetches of whole and partial 
 backpressure; all four builders saturating the SDRAM for 4.7 ms; a purge in mid-burst; a replay;
 each camera fault of the fault table on one or two cameras while the others keep their rate, with
 the time of the flag and the rejoin; an SDRAM reset in mid-frame; a camera reset in mid-frame and
-another released just before a trigger; a host link reset; a 400 us host stall; a core reset in
-mid-frame; and a fetch held on the port through the SDRAM and core resets and their first cycle
-after. Every reset of the testbench starts high for a moment and falls at time zero, as the
+another released just before a trigger; a host link reset; camera 1 disabled before a trigger
+and camera 3 after its assignment and before its frame start, both of whose frames must end with
+``end_store_o`` clear (every other end event must have it set); a 400 us host stall; a core reset
+in mid-frame; and a fetch held on the port through the SDRAM and core resets and their first
+cycle after. Every reset of the testbench starts high for a moment and falls at time zero, as the
 device's power-up state acts. The fall sets the local reset copies (``mem_reset_copy`` holds each
 as an in-reset flag, so it changes from its initial 0), and they reset the controller and the
 pin-side stage before the first clk_sdr edge copies the stage into the I/O-cell registers, which
@@ -584,7 +592,11 @@ clk_sdr register now leaves reset one cycle later and the traffic shifts. The de
 pin-side stage reported 13,495 passed and 7,638 fetch requests in the same run. Before the
 testbench's resets fell at time zero, the same run reported four SDRAM model violations at
 start-up (a command with CKE low, MODE before the initialization refreshes, CAS latency 0, then
-refreshes overdue).
+refreshes overdue). With the store flag of the frame end and the disabled cameras, the run
+reports 13,324 passed and 0 failed, with 7,505 fetch requests checked and commits 18, 17, 19 and
+18 (cameras 0 to 3), in the run of the change that adds ``end_store_o``, on top of commit
+6215092. With the watchdog ignoring the writer report's store flag, in a copy of the RTL, the same
+run fails one check, the store flag of camera 3's frame 19 (13,323 passed, 1 failed).
 
 The testbench also checks every burst the controller accepts against the one before: the
 arbiter's registered picks, offer and grants are correct only because the controller takes no
@@ -617,7 +629,7 @@ The following are not covered or not met.
 * Full 480-line frames were not simulated, nor were a replay cut by an SDRAM reset (the
   top-level test ``run_top.py --scenario replay_reset`` covers one started before its first line
   left and one waiting, section Host link), a replay request reaching ``mem_replay`` during the
-  initialization, disabled
-  cameras, ``pixel_enable_i`` low, assignments with store clear, a full assignment table, or
-  Icarus runs. The SDRAM model does not model the DQM read latency and ends a full-page burst
-  after 512 words rather than wrapping.
+  initialization, disabled cameras other than the two frames above, ``pixel_enable_i`` low,
+  assignments with store clear, a full assignment table, or Icarus runs. The SDRAM model does
+  not model the DQM read latency and ends a full-page burst after 512 words rather than
+  wrapping.

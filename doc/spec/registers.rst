@@ -9,21 +9,23 @@ read of an unused address returns zero. The register map is given below.
 Address  Name               Mode  Reset         Content
 =======  =================  ====  ============  ======================================================
 0x000    ID                 RO    0x53555246    "SURF"
-0x004    VERSION            RO    0x00010000    release in bits 31:24, revision in bits 23:16
+0x004    VERSION            RO    0x00010000    release in bits 31:16, revision in bits 15:0:
+                                                release 1, revision 0
 0x008    CONTROL            RW    0x000000F7    see below
 0x00C    SOFT_RESET         WO    0             write one to reset: bits 3:0 camera, bits 5:4 lane,
                                                 bit 6 SDRAM domain, bit 7 host link framing
 0x010    STATUS             RO    --            bits 3:0 camera delivering, bits 7:4 camera dropped,
                                                 bit 8 SDRAM ready, bits 10:9 lane busy, bit 11 PLLs
                                                 locked
-0x014    TRIGGER_PERIOD     RW    1,833,333     trigger period in clk_core cycles (60 Hz)
-0x018    FRAME_NUMBER       RO    0             number of the last trigger; never cleared by a camera
-                                                or SDRAM reset
+0x014    TRIGGER_PERIOD     RW    1,833,333     trigger period in clk_core cycles (60 Hz); 0 acts
+                                                as 1
+0x018    FRAME_NUMBER       RO    0             number of the last trigger, bits 15:0, wraps at
+                                                65,536; never cleared by a camera or SDRAM reset
 0x01C    FRAME_TIMEOUT      RW    1,833,333     clk_core cycles from a trigger to the end of its
                                                 frame before the camera is flagged
-0x020    CAMERA_STATUS0     RO    0             bits 7:0 last fault code, bits 15:8 drops, bits
-                                                31:16 frames stored; 0x024, 0x028 and 0x02C for
-                                                cameras 1 to 3
+0x020    CAMERA_STATUS0     RO    0             bits 7:0 last fault code (below), bits 15:8 drops,
+                                                bits 31:16 frames stored; 0x024, 0x028 and 0x02C
+                                                for cameras 1 to 3
 0x030    LOST_LINES         RC    0             pixel lines dropped on host stalls, all cameras
 0x034    KEYPOINTS_IN       RC    0             list entries received
 0x038    RECORDS_OUT        RC    0             records sent
@@ -33,7 +35,39 @@ Address  Name               Mode  Reset         Content
 0x048    FRAMES_DROPPED     RC    0             frames not stored for want of a free ring slot
 =======  =================  ====  ============  ======================================================
 
-RC registers are read-only and cleared by any write. CONTROL holds the enables listed below.
+RC registers are read-only and cleared by any write. The counters LOST_LINES, KEYPOINTS_IN,
+RECORDS_OUT and FRAMES_DROPPED saturate at 0xFFFFFFFF and stay there until a write clears them.
+The two counts of CAMERA_STATUS wrap, the drops at 256 and the frames stored at 65,536, and only
+a clk_core reset clears them; the host takes differences of successive reads. A list latency is
+taken modulo 2^32 cycles (39 s).
+
+TRIGGER_PERIOD counts clk_core cycles from one trigger to the next for any value from 1 up, and
+0 acts as 1, a trigger every cycle. The operating range starts at the sensor's frame time plus
+its trigger-to-FV delay. A shorter period is a host error: an assignment whose trigger the
+sensor does not answer with a frame ends after FRAME_TIMEOUT with NO_FRAME or FRAME_TIMEOUT and
+drops the camera.
+A period of 1 (or 0) also outruns the ring manager, which takes an event at most every three
+cycles after a trigger, and sets its event-overrun fault flag (``led_o[2]``).
+
+The fault code of CAMERA_STATUS is that of the camera's last fault, recorded only while the
+camera is enabled and kept after it rejoins. OVERFLOW is recorded without a drop. The codes are
+listed below.
+
+=====  ==============  ========================================================================
+Code   Name            Fault
+=====  ==============  ========================================================================
+0x00   NONE            no fault since the clk_core reset
+0x01   CLOCK_STOPPED   no pixel clock edge for 2,048 clk_core cycles
+0x02   SHORT_LINE      LV or FV fell before the 640th pixel of a line
+0x03   LONG_LINE       a 641st pixel arrived in a line
+0x04   SHORT_FRAME     FV fell after fewer than 480 lines
+0x05   LONG_FRAME      a line started after 480 lines
+0x06   FRAME_TIMEOUT   FV rose and the frame did not end within FRAME_TIMEOUT of its assignment
+0x07   NO_FRAME        FV did not rise within FRAME_TIMEOUT of the assignment
+0x08   OVERFLOW        a line to be stored found its line FIFO without room
+=====  ==============  ========================================================================
+
+CONTROL holds the enables listed below.
 
 ====  ===================  =====  ================================================================
 Bit   Name                 Reset  Effect

@@ -38,6 +38,7 @@ module tb_memory_system #(
   localparam int EXPECT_COMMIT = -1;
   localparam int EXPECT_ABORT  = -2;
   localparam int EXPECT_ANY    = -3;
+  localparam int EXPECT_UNSTORED = -4;   // ended without store: the camera was disabled
 
   localparam int unsigned MODE_IDLE   = 0;
   localparam int unsigned MODE_VERIFY = 1;
@@ -278,6 +279,7 @@ module tb_memory_system #(
   logic   [CAMERAS-1:0]      end_valid;
   frame_t [CAMERAS-1:0]      end_frame;
   slot_t  [CAMERAS-1:0]      end_slot;
+  logic   [CAMERAS-1:0]      end_store;
   logic   [CAMERAS-1:0]      end_committed;
   fault_e [CAMERAS-1:0]      end_fault;
   logic   [CAMERAS-1:0]      camera_dropped;
@@ -347,6 +349,7 @@ module tb_memory_system #(
     .end_valid_o           (end_valid),
     .end_frame_o           (end_frame),
     .end_slot_o            (end_slot),
+    .end_store_o           (end_store),
     .end_committed_o       (end_committed),
     .end_fault_o           (end_fault),
     .camera_dropped_o      (camera_dropped),
@@ -513,11 +516,17 @@ module tb_memory_system #(
             end_result[c * KEY + seed] = end_committed[c];
             check(end_slot[c] == slot_t'(32'(end_frame[c]) % RING_SLOTS),
                   $sformatf("camera %0d frame %0d: end slot %0d", c, seed, end_slot[c]));
+            // every assignment of this testbench asks for the frame to be stored
+            if (expected != EXPECT_ANY) begin
+              check(end_store[c] == (expected != EXPECT_UNSTORED),
+                    $sformatf("camera %0d frame %0d: end store flag %0d", c, seed,
+                              end_store[c]));
+            end
             if (expected == EXPECT_COMMIT) begin
               check(end_committed[c] && end_fault[c] == FAULT_NONE,
                     $sformatf("camera %0d frame %0d: expected committed, got %0d fault %s", c,
                               seed, end_committed[c], fault_name(int'(end_fault[c]))));
-            end else if (expected == EXPECT_ABORT) begin
+            end else if (expected == EXPECT_ABORT || expected == EXPECT_UNSTORED) begin
               check(!end_committed[c] && end_fault[c] == FAULT_NONE,
                     $sformatf("camera %0d frame %0d: expected aborted, got %0d fault %s", c,
                               seed, end_committed[c], fault_name(int'(end_fault[c]))));
@@ -1127,12 +1136,21 @@ module tb_memory_system #(
     reset_ft_request = 1'b1;
     wait_ns(1_000.0);
     reset_ft_request = 1'b0;
+
+    // camera 1 disabled before trigger 19, camera 3 after its assignment and before its frame
+    // starts: both frames end unstored, with no fault and no drop
+    expect_code[1 * KEY + 19] = EXPECT_UNSTORED;
+    expect_code[3 * KEY + 19] = EXPECT_UNSTORED;
+    camera_enable[1] = 1'b0;
     wait_trigger(19);
-    wait_ns(300_000.0);
+    wait_ns(2_000.0);
+    camera_enable[3] = 1'b0;
+    wait_ns(298_000.0);
     lost_start = lost_pulses[0];
     host_stall[0] = 1'b1;
     wait_ns(400_000.0);
     host_stall[0] = 1'b0;
+    camera_enable = '1;
     wait_trigger(20);
     check(lines_seen.exists(19) && lines_seen[19] < LINES
           && lost_pulses[0] - lost_start == LINES - lines_seen[19],

@@ -245,7 +245,8 @@ def resets(directory: pathlib.Path, seed: int) -> tp.Plan:
                    seed=seed)
     plan.limit_ns = 45 * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
-    plan.tolerated_events.add((tp.EVENT_FRAME_ABORTED, None))
+    # FRAME_ABORTED only for the frames the resets cut, each with its frame number (Specification,
+    # section Data formats, Replay and events)
 
     plan.cmd("wait_ns 40000")
     plan.write(tp.REG_TRIGGER_PERIOD, plan.trigger_period)
@@ -277,6 +278,7 @@ def resets(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan.cmd(f"wait_line 3 4 30 {int(8 * frame_time)}")
     plan.soft_reset(1 << (tp.SOFT_RESET_CAMERA + 3))
     plan.disturbed.add((3, 4))
+    plan.expect_event(tp.EVENT_FRAME_ABORTED, 3, 4, "frame cut by the camera reset")
     plan.tolerated_events.update({(tp.EVENT_CAMERA_DROPPED, 3), (tp.EVENT_CAMERA_REJOINED, 3)})
     for camera in range(4):
         plan.wait_frame(camera, 5, 3 * frame_time)
@@ -316,6 +318,8 @@ def resets(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan.cmd("wait_ns 100000")
     plan.cmd("reinit 0")
     plan.expect_event(tp.EVENT_SDRAM_RESET, 0, None, "SDRAM initialized again")
+    for camera in range(4):
+        plan.expect_event(tp.EVENT_FRAME_ABORTED, camera, 8, "frame cut by the SDRAM reset")
     plan.read_exact(tp.REG_STATUS, "STATUS after the SDRAM reset", 0x100, mask=0x100)
     plan.send_list(0, 6, plan.keypoints(0, 6, 12), "frame_na")
     plan.send_list(1, 7, plan.keypoints(1, 7, 12), "frame_na")
@@ -402,8 +406,8 @@ def faults(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan.limit_ns = 40 * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
     pclk_per_frame = int(frame_time / (1000.0 / 24.0))
-    plan.tolerated_events.update({(tp.EVENT_FRAME_ABORTED, 1), (tp.EVENT_FRAME_ABORTED, 2),
-                                  (tp.EVENT_FRAME_ABORTED, 3)})
+    # FRAME_ABORTED for each frame lost, with its number, none for camera 0 and none for a
+    # disabled camera (Specification, section Data formats, Replay and events)
 
     plan.cmd("wait_ns 40000")
     plan.write(tp.REG_TRIGGER_PERIOD, plan.trigger_period)
@@ -427,6 +431,12 @@ def faults(directory: pathlib.Path, seed: int) -> tp.Plan:
                           after_trigger=2, within_ns=shows[camera] + frame_time)
         plan.expect_event(tp.EVENT_CAMERA_REJOINED, camera, None, "next clean frame",
                           after_trigger=3)
+        plan.expect_event(tp.EVENT_FRAME_ABORTED, camera, 2, "faulty frame not stored")
+    # cameras 1 and 3 lose frames 3 and 4 too, while their sensors end the stopped or stuck
+    # frame
+    for camera in (1, 3):
+        for frame in (3, 4):
+            plan.expect_event(tp.EVENT_FRAME_ABORTED, camera, frame, "frame lost")
 
     # camera 0 at full rate meanwhile
     plan.send_list(0, 1, plan.keypoints(0, 1, 40), "accept")
@@ -458,6 +468,16 @@ def faults(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan.send_list(3, 6, plan.keypoints(3, 6, 40), "accept")
     plan.wait_done(8 * MS)
     plan.read_exact(tp.REG_STATUS, "STATUS after the rejoins", 0x0F, mask=0xFF)
+
+    # camera 2 disabled from its frame 7 to the end of camera 0's frame 8: its frame 8 is
+    # neither stored nor sent and gives no event, and it is stored again from frame 9
+    plan.write(tp.REG_CONTROL, tp.CONTROL_DEFAULT & ~(1 << 6))
+    plan.read_exact(tp.REG_STATUS, "STATUS with camera 2 disabled", 0x0B, mask=0xFF)
+    plan.wait_frame(0, 8, 3 * frame_time)
+    plan.write(tp.REG_CONTROL, tp.CONTROL_DEFAULT)
+    plan.wait_frame(2, 10, 3 * frame_time)
+    plan.complete.add((2, 10))
+    plan.read_exact(tp.REG_STATUS, "STATUS with camera 2 enabled again", 0x0F, mask=0xFF)
     plan.wait_replies(200 * US)
     return plan
 
