@@ -18,7 +18,8 @@ design can be seen to miss the target. ``--built`` runs release 1 as built (sect
 scheduling): 192 slots, up to three build components a run formed in list order (``--hull
 run``) with later sweeps over the whole job's components, D builders then O builders round
 robin, O keypoints issued by bottom row, deferral as soon as no slot is free, the own-flag rule,
-and the lane's own terms: D lists at the any-angle bound of section Row bounds, linked lists
+and the lane's own terms: D lists and D rows at the exact any-angle rows of section Row bounds
+and D columns at its column bound (``--any-angle rows``), linked lists
 taken from their head, the O stage's list load, the D stage's time an admission and a relink,
 and the normalizer, which frees a slot only after its record. ``--first-sweep own`` lists each
 keypoint at its top row over every angle and waits there on its own orientation, the rule of
@@ -124,7 +125,8 @@ class Design:
     d_first_hull: str = ""              # hull of a first-sweep D run, "" for ``hull``
     d_later_hull: str = ""              # hull of a later-sweep D run, "" for ``hull``
     segments_limit: int = 0             # most live segments a builder, 0 for no limit
-    any_angle: str = "exact"            # D list row and D extents: "exact" or the lane's "bound"
+    any_angle: str = "exact"            # D list row and D extents: "exact", exact "rows" and
+    #                                     the column bound, or the lane's former "bound"
     load_cycles: int = 0                # O stage list load a keypoint before the O builder starts
     record_cycles: int = 0              # normalizer a record; 0 frees a slot at its last cell
     list_order: str = "index"           # ties in a row: "index" order or "lifo" (linked lists)
@@ -148,7 +150,7 @@ class Design:
             raise ValueError(f"unknown O order {self.o_order}")
         if self.arbitration not in ("built", "plan", "age", "need"):
             raise ValueError(f"unknown arbitration {self.arbitration}")
-        if self.any_angle not in ("exact", "bound"):
+        if self.any_angle not in ("exact", "rows", "bound"):
             raise ValueError(f"unknown any-angle extent {self.any_angle}")
         if self.list_order not in ("index", "lifo"):
             raise ValueError(f"unknown list order {self.list_order}")
@@ -181,7 +183,9 @@ class Design:
                 f"{self.arbitration} arbitration, first sweep {self.first_sweep}, deferral "
                 f"{self.deferral}{'' if self.defer_unoriented else ' (oriented only)'}, "
                 f"O by {self.o_order} row")
-        if self.any_angle != "exact":
+        if self.any_angle == "rows":
+            text += ", D lists and rows exact, columns by the bound"
+        elif self.any_angle != "exact":
             text += f", D lists and extents by the {self.any_angle}"
         if self.load_cycles:
             text += f", O load {self.load_cycles} cycles a keypoint"
@@ -204,7 +208,7 @@ CHOSEN = Design(slots=256, hull="segments", arbitration="need")
 # deferral as soon as no slot is free, O keypoints by bottom row, linked lists taken from their
 # head, D lists at the lane's any-angle bound, the O stage's list load and the normalizer.
 BUILT = Design(slots=192, hull="run", arbitration="built", first_sweep="own", deferral="now",
-               o_order="bottom", segments_limit=3, any_angle="bound", load_cycles=LOAD_CYCLES,
+               o_order="bottom", segments_limit=3, any_angle="rows", load_cycles=LOAD_CYCLES,
                record_cycles=RECORD_CYCLES, list_order="lifo", later_extent="job",
                admit_cycles=ADMIT_CYCLES, relink_cycles=RELINK_CYCLES)
 
@@ -377,10 +381,10 @@ def geometry(keypoints: Keypoints, angle: np.ndarray,
     if np.any(cell_top.min(axis=1) < build_top) or np.any(cell_bottom.max(axis=1) > build_bottom):
         raise ArithmeticError("a cell reaches beyond the build extent over every angle")
 
-    # The lane's any-angle bounds (section Lane scheduling, Row bounds): centre (y16 + 8) >> 4,
-    # reach r = (1,041 sc + 4,095) >> 12, rows and columns c - r - 1 - hd .. c + r - 1 + hd.
-    # The O stage lists a keypoint for the D stage at the top row and forms the D components
-    # from the rectangle; the top row is up to 14 rows above the keypoint's first row.
+    # The lane's column bound (section Lane scheduling, Row bounds): centre (x16 + 8) >> 4,
+    # reach r = (1,041 sc + 4,095) >> 12, columns c - r - 1 - hd .. c + r - 1 + hd, by which
+    # the O stage forms the D components' words; its rows are the exact ones above. The same
+    # bound on rows is the lane's former listing row, up to one row above the exact one.
     bound_reach = (REACH_NUMERATOR * sc[job_keypoint] + 4095) >> 12
     span = bound_reach + half_j
     row_centre = (y16[job_keypoint] + 8) >> 4
@@ -821,13 +825,16 @@ class DStage:
         # once oriented and the D stage admits the list of row t (section Lane scheduling).
         self.frontier_rule = (self.design.first_sweep == "frontier"
                               and self.terms[-1].sweeps == 0)
-        # The lane lists a keypoint at its any-angle top row by the bound of section Row
-        # bounds, up to 14 rows above the exact one, and builds the bound's rectangle. A
-        # keypoint relinked to its first row stays in that row's list for later sweeps.
+        # The lane lists a keypoint at its exact any-angle top row (section Row bounds) and
+        # builds the exact rows and the column bound (``rows``); ``bound`` is the former row
+        # bound, up to one row above the exact one. A keypoint relinked to its first row stays
+        # in that row's list for later sweeps.
         bound = self.design.any_angle == "bound"
         if not self.terms[-1].sweeps:
             self.list_row = (g.bound_top if bound else g.build_top).copy()
         extent = ((g.bound_top, g.bound_bottom, g.bound_left, g.bound_right) if bound
+                  else (g.build_top, g.build_bottom, g.bound_left, g.bound_right)
+                  if self.design.any_angle == "rows"
                   else (g.build_top, g.build_bottom, g.build_left, g.build_right))
         self.key = self.first if self.frontier_rule else self.list_row
         # The lane's D lists are pushed at their head: last listed, first taken
@@ -1359,9 +1366,10 @@ def main(argv: list[str] | None = None) -> int:
     parser.add_argument("--defer-unoriented", choices=("yes", "no"),
                         help="own rule: defer a job with no free slot before its angle is known "
                              "(default yes)")
-    parser.add_argument("--any-angle", choices=("exact", "bound"),
-                        help="D list rows and D extents at any angle: exact, or the lane's "
-                             "bound (default exact, bound with --built)")
+    parser.add_argument("--any-angle", choices=("exact", "rows", "bound"),
+                        help="D list rows and D extents at any angle: exact, exact rows and "
+                             "the lane's column bound, or the former row bound of the lane "
+                             "(default exact, rows with --built)")
     parser.add_argument("--list-order", choices=("index", "lifo"),
                         help="ties within a row of the O buckets and D lists (default index, "
                              "lifo with --built)")

@@ -22,14 +22,15 @@ builders' passes are checked on full tiling and sparse plus dense (every window'
 on each of its rows, no mode above the job hull, a segment limit kept); ``--unlimited-segments``
 builds the limited pass without its limit, which must then fail.
 
-The design as built in release 1 (``latency.BUILT``) is checked twice. Its model, run on the
-angles of the top-level runs' frames at the testbench's read rate (``--read-share 1.68``), must
-lie within 0.5 ms of the worst latency each layout measured at the real top (record Top-level
-runs at full size, commit 380e4ad); ``--omit-lane-terms`` runs this check on the model without
-the lane's own terms, which must then fail. And every layout must meet 14 ms in release 1 at
-the budget's read rate, the method of section Budgets, Latency. ``--part main`` runs every check
-but the built design's 14 ms and first-sweep checks, ``--part built`` only those. Prints one
-line per failed check and closes with 'N passed, N failed'; the exit code is 1 on any failure.
+The design as built in release 1 (``latency.BUILT``) is checked twice. Its model, run on the angles
+of the top-level runs' frames at the testbench's read rate (``--read-share 1.68``), must lie within
+0.5 ms of the worst latency each layout measured at the real top (record Top-level runs at full
+size, commit 380e4ad, and the runs with the exact any-angle rows for the point cluster, corner, full
+tiling and four lines); ``--omit-lane-terms`` runs this check on the model without the lane's own
+terms, which must then fail. And every layout must meet 14 ms in release 1 at the budget's read
+rate, the method of section Budgets, Latency. ``--part main`` runs every check but the built
+design's 14 ms and first-sweep checks, ``--part built`` only those. Prints one line per failed check
+and closes with 'N passed, N failed'; the exit code is 1 on any failure.
 """
 
 from __future__ import annotations
@@ -51,6 +52,9 @@ _RESULTS: dict[tuple[latency.Design, str, int, str], latency.Result] = {}
 # runs of commit 380e4ad (python3 tb/top/run_top.py --scenario NAME)
 MEASURED_TOP = {"spread": 9.95, "band": 10.08, "cluster": 12.72, "right_edge": 9.81,
                 "corner": 12.70, "sparse_dense": 12.07, "sparse_tiling": 12.12, "lines": 12.66}
+# The layouts whose schedule the exact any-angle rows of section Row bounds change, run again at
+# the real top with them (section Budgets, Release 1 as built); the others keep 380e4ad's
+MEASURED_TOP.update({"cluster": 10.66, "corner": 12.70, "sparse_tiling": 12.01, "lines": 12.39})
 TESTBENCH_READ_SHARE = 1.68             # SDRAM read rate of the top-level testbench
 MEASURED_TOLERANCE_MS = 0.5
 

@@ -124,8 +124,10 @@ module sched_o_stage
   // (4 y16 + 32 + 5 sc) / 64 - 1 + ho, with the row offsets folded into the edges as
   // multiples of 64, over three cycles. The extent and its row offset are added once for the
   // rows and the columns; the descriptor's reach and half size are added once, and its
-  // centre is taken less one, ((p16 + 8) >> 4) - 1 = (p16 - 8) >> 4, so that each bound is
-  // one sum (the same values modulo 2^17 and 2^12).
+  // centre is taken less one, ((p16 + 8) >> 4) - 1 = (p16 - 8) >> 4, so that each column
+  // bound is one sum (the same values modulo 2^17 and 2^12). The descriptor's rows at any
+  // angle are the exact ones of section Row bounds: the product 66,613 sc and the two bases
+  // are registered, then each row is one sum.
   // ----------------------------------------------------------------------------------------------
   logic signed [16:0] centre_q;
   logic signed [16:0] extent_q;
@@ -147,7 +149,9 @@ module sched_o_stage
   signed_row_t        d_left_q;
   signed_row_t        d_right_q;
   word_index_t        entry_d_right_q;
-  signed_row_t        d_row_centre_q;
+  logic [24:0]        d_product_q;
+  any_angle_base_t    d_top_base_q;
+  any_angle_base_t    d_bottom_base_q;
   signed_row_t        d_top_q;
   signed_row_t        d_bottom_q;
   row_t               entry_d_top_q;
@@ -169,7 +173,11 @@ module sched_o_stage
       d_centre_q      <= signed_row_t'(($signed({2'b00, entry_q.keypoint.x}) - 16'sd8) >>> 4);
       d_reach_q       <= descriptor_reach(entry_q.keypoint.scale);
       d_half_q        <= descriptor_half(entry_q.keypoint.scale);
-      d_row_centre_q  <= signed_row_t'(($signed({3'b000, entry_q.keypoint.y}) - 16'sd8) >>> 4);
+      d_product_q     <= any_angle_product(entry_q.keypoint.scale);
+      d_top_base_q    <= any_angle_top_base(entry_q.keypoint.y,
+                                            descriptor_half(entry_q.keypoint.scale));
+      d_bottom_base_q <= any_angle_bottom_base(entry_q.keypoint.y,
+                                               descriptor_half(entry_q.keypoint.scale));
       centre_q <= $signed({2'b00, entry_q.keypoint.y, 2'b00}) + 17'sd32;
       extent_q <= $signed({7'd0, entry_q.keypoint.scale, 2'b00})
                   + $signed({9'd0, entry_q.keypoint.scale});
@@ -183,8 +191,8 @@ module sched_o_stage
       edge_right_q  <= column_centre_q + extent_below;
       d_left_q      <= d_centre_q - d_span;
       d_right_q     <= d_centre_q + d_span;
-      d_top_q       <= d_row_centre_q - d_span;
-      d_bottom_q    <= d_row_centre_q + d_span;
+      d_top_q       <= any_angle_top_of(d_top_base_q, d_product_q);
+      d_bottom_q    <= any_angle_bottom_of(d_bottom_base_q, d_product_q);
     end
     if (state_q == STATE_LOAD_CLAMP) begin
       entry_top_row_q <= clamp_row(signed_row_t'(edge_top_q >>> 6), FRAME_LINES);

@@ -133,38 +133,56 @@ package sched_pkg;
     return 6'(((20'(scale) << 10) + (20'(scale) << 4) + 20'(scale) + 20'd4095) >> 12);
   endfunction
 
-  // Centre row of a descriptor, c = (y16 + 8) >> 4
-  function automatic signed_row_t descriptor_centre(input logic [12:0] y);
-    return signed_row_t'({1'b0, 10'((14'(y) + 14'd8) >> 4)});
+  // Rows of a descriptor at any angle (Specification, section Row bounds): the first row
+  // ((y16 2^17 + 2^20 - 23 sc M) >> 21) - 1 - hd and the last row
+  // ((y16 2^17 + 2^20 + 23 sc M) >> 21) - 1 + hd, M = 23,170 the largest |C| + |S| of the
+  // cosine table. With P = 66,613 sc (23 M / 8 = 66,613.75 rounded down, which gives the same
+  // floor and ceiling of 23 sc M / 2^17 for every scale code 0..255) they are
+  // (((y16 - 8) 2^14 -+ 2^18 hd -+ P) >> 18), so that a unit may register the product and the
+  // two bases first and then form each row in one sum.
+  localparam int ANY_ANGLE_FACTOR = 66613;
+
+  typedef logic signed [29:0] any_angle_base_t;
+
+  function automatic logic [24:0] any_angle_product(input logic [7:0] scale);
+    return 25'(scale) * 25'(ANY_ANGLE_FACTOR);
   endfunction
 
-  // Top and bottom rows at any angle from the centre row, the reach and the half size, so that
-  // a unit may register the three first
-  function automatic signed_row_t any_angle_top_of(input signed_row_t centre,
-                                                   input logic [5:0] reach,
-                                                   input logic [1:0] half);
-    return centre - signed_row_t'({1'b0, reach}) - signed_row_t'({1'b0, half}) - 12'sd1;
+  // (y16 - 8) 2^14 - 2^18 hd, and + 2^18 hd for the last row
+  function automatic any_angle_base_t any_angle_top_base(input logic [12:0] y,
+                                                         input logic [1:0] half);
+    return $signed({3'b000, y, 14'd0}) - 30'sd131072 - $signed({10'd0, half, 18'd0});
   endfunction
 
-  function automatic signed_row_t any_angle_bottom_of(input signed_row_t centre,
-                                                      input logic [5:0] reach,
-                                                      input logic [1:0] half);
-    return centre + signed_row_t'({1'b0, reach}) + signed_row_t'({1'b0, half}) - 12'sd1;
+  function automatic any_angle_base_t any_angle_bottom_base(input logic [12:0] y,
+                                                            input logic [1:0] half);
+    return $signed({3'b000, y, 14'd0}) - 30'sd131072 + $signed({10'd0, half, 18'd0});
   endfunction
 
-  // Top row of a descriptor at any angle, c - r - 1 - hd with c = (y16 + 8) >> 4 and r of
-  // descriptor_reach, before clamping; never below the keypoint's first row at any angle
+  // First and last row at any angle, before clamping
+  function automatic signed_row_t any_angle_top_of(input any_angle_base_t base,
+                                                   input logic [24:0] product);
+    any_angle_base_t sum;
+    sum = base - $signed({5'd0, product});
+    return signed_row_t'(sum >>> 18);
+  endfunction
+
+  function automatic signed_row_t any_angle_bottom_of(input any_angle_base_t base,
+                                                      input logic [24:0] product);
+    any_angle_base_t sum;
+    sum = base + $signed({5'd0, product});
+    return signed_row_t'(sum >>> 18);
+  endfunction
+
   function automatic signed_row_t any_angle_top(input logic [12:0] y, input logic [7:0] scale);
-    return any_angle_top_of(descriptor_centre(y), descriptor_reach(scale),
-                            descriptor_half(scale));
+    return any_angle_top_of(any_angle_top_base(y, descriptor_half(scale)),
+                            any_angle_product(scale));
   endfunction
 
-  // Bottom row of a descriptor at any angle, c + r - 1 + hd, before clamping; never above the
-  // last cell bottom row at any angle (the column bound of section Row bounds on rows)
   function automatic signed_row_t any_angle_bottom(input logic [12:0] y,
                                                    input logic [7:0] scale);
-    return any_angle_bottom_of(descriptor_centre(y), descriptor_reach(scale),
-                               descriptor_half(scale));
+    return any_angle_bottom_of(any_angle_bottom_base(y, descriptor_half(scale)),
+                               any_angle_product(scale));
   endfunction
 
   function automatic column_t clamp_column(input signed_row_t value);

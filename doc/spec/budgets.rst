@@ -235,11 +235,12 @@ rules below, which the model of the designs before it leaves out.
   its head finds no free slot, the own-flag rule.
 * The O stage loads the whole list, 14 cycles a keypoint for its two rectangles, before its
   builder's run starts, and issues keypoints by bottom row, the last loaded of a bucket first.
-* A keypoint is listed for the D stage at the any-angle top row of section Row bounds, which
-  rounds the centre row and may lie one row above the exact one (up to 14 above the first row).
-  A keypoint listed above its first row is relinked there once its flag is set, and a row's list
-  is taken from its head, the last listed first; the row is passed only when its list is empty
-  or left.
+* A keypoint is listed for the D stage at the any-angle top row of section Row bounds (the
+  first row at 45 degrees, up to 14 above the first row at other angles), and the D components
+  span the exact any-angle rows and the column bound (``--any-angle rows``; ``bound`` is the
+  former listing row, up to one row above the exact one). A keypoint listed above its first row
+  is relinked there once its flag is set, and a row's list is taken from its head, the last
+  listed first; the row is passed only when its list is empty or left.
 * An admission keeps the D stage 44 cycles and a relink 25 (lane testbench, 480-line cluster
   run, and the state sequence of section Lane scheduling, D stage).
 * A slot is freed 150 cycles after the normalizer takes it, and the normalizer takes one
@@ -275,13 +276,14 @@ Release 1 is built with 192 partial slots a lane (``PARTIAL_SLOTS``, 12 DP16KD a
 round-robin arbiter of section Arbitration. The 256 slots chosen before it would take 8 more DP16KD,
 and the fitted product uses 204 of the device's 208 (record Fit of the two-lane product). Neither
 change is needed for release 1's measured latency: at the real top every review layout ends within
-14 ms, the worst 12.72 ms (point cluster), 1.28 ms to spare. The 45-degree cases below that the
-top-level runs do not cover are the exception the model shows. The measured column is the worst list
-of each run on commit 380e4ad (record Top-level runs at full size). The model columns are ``python3
--m model.latency --built --angles top --read-share 1.68 --release 1``, on the angles of those runs'
-frames at the testbench's read rate (1.68 times the budget's, about what the controller leaves with
-the frame writes at their average rate), with the lane's rules of section Method, and ``python3 -m
-model.test_latency --omit-lane-terms`` for the model without them.
+14 ms, the worst 12.72 ms (point cluster) on commit 380e4ad and 12.70 ms (corner) with the exact
+any-angle rows (below). The table is of the lane that listed each keypoint by the former row bound
+of section Row bounds, up to one row above the exact any-angle row. The measured column is the worst
+list of each run on commit 380e4ad (record Top-level runs at full size). The model columns are
+``python3 -m model.latency --built --angles top --read-share 1.68 --release 1``, on the angles of
+those runs' frames at the testbench's read rate (1.68 times the budget's, about what the controller
+leaves with the frame writes at their average rate), with the lane's rules of section Method, and
+``python3 -m model.test_latency --omit-lane-terms`` for the model without them.
 
 ==============  ========  ======  ==========  ==============  ==========
 Layout          Measured  Model   Difference  Model without   Difference
@@ -310,11 +312,39 @@ lane testbench's count, not five), and the list load 0.08 ms. With the layout's 
 the corner gains as much as the cluster, because its first-listed row holds the keypoints its O
 bucket issues last. ``python3 -m model.test_latency`` checks that the model lies within 0.5 ms
 of every measured figure, and fails without the lane's rules (point cluster -2.38, sparse and
-dense -0.51, full tiling +0.57 ms).
+dense -0.51, full tiling +0.57 ms; with the exact rows and their runs below, sparse and dense
+-0.51 and full tiling +0.68 ms, the point cluster -0.32 ms).
 
 The model is least close on the four lines, whose full-width rows make them the layout most
 bound by the read rate: at read share 2.0 it gives 12.10 ms for them against 12.66 measured,
 and 11.78 ms for full tiling against 12.12.
+
+With the exact any-angle rows of section Row bounds a keypoint at 45 degrees is listed at its
+first row and admitted as soon as it is oriented, without a relink. The layouts whose schedule
+this changes were run again at the real top (``python3 tb/top/run_top.py --scenario NAME``,
+worst list, every record exact), with the two 45-degree scenarios ``lines45`` and
+``one_line45``: the four lines and the one line on a frame whose value depends on row plus
+column only, which orients 756 and 754 of their 800 keypoints at 45 degrees (the others lie
+within 18 columns of the left or right edge). The model column is ``--built --angles top
+--read-share 1.68``, now with the exact rows; the model has no option for the angles of the
+45-degree scenarios' frame. The other layouts were not run again.
+
+==================  ===========  ===========  ======  ==========
+Layout              Former rows  Exact rows   Model   Difference
+                    ms           ms           ms
+==================  ===========  ===========  ======  ==========
+point cluster       12.72        10.66        11.09   +0.43
+corner              12.70        12.70        12.78   +0.08
+full tiling         12.12        12.01        11.98   -0.03
+four lines          12.66        12.39        12.87   +0.48
+four lines, 45 deg  13.20        12.44
+one line, 45 deg    13.73        11.69
+==================  ===========  ===========  ======  ==========
+
+The former rows' column is commit 380e4ad for the review layouts and c47dc31 for the two
+45-degree scenarios; the exact rows' runs used the testbench of c47dc31. With the wandering pixel
+and bridge clocks of the testbench of commit 97db6a7 the two 45-degree scenarios end at 13.45 and
+13.71 ms with the former rows and at 12.55 and 11.67 ms with the exact rows.
 
 The review layouts of section Method put the non-random layouts at 45 degrees, which the
 top-level runs do not, except the cluster. The built design's model gives the bounds below on
@@ -327,35 +357,43 @@ Layout         Release 1   Release 2   Release 1   Release 2
                share 1.0   share 1.0   share 1.68  share 1.68
 =============  ==========  ==========  ==========  ==========
 spread         10.19       11.01       9.96        10.88
-band           10.45       11.37       10.10       11.04
-point cluster  13.13       **14.48**   12.78       **14.13**
-right edge     9.89        10.82       9.88        10.81
-corner         12.91       13.97       12.82       13.86
-sparse, dense  13.52       **14.66**   12.57       13.67
-full tiling    13.48       **14.59**   12.48       13.55
-four lines     **16.80**   **17.49**   **14.13**   **15.00**
-one line       **16.98**   **18.30**   **15.02**   **16.36**
+band           10.45       11.37       10.09       11.03
+point cluster  11.41       **14.09**   11.09       13.73
+right edge     9.88        10.82       9.88        10.81
+corner         12.75       13.81       12.65       13.69
+sparse, dense  13.49       **14.63**   12.53       13.65
+full tiling    13.44       **14.54**   12.44       13.50
+four lines     **16.77**   **17.52**   **14.09**   **15.02**
+one line       **14.97**   **18.07**   13.16       **16.05**
 =============  ==========  ==========  ==========  ==========
 
-In release 1 the four lines and the one line miss 14 ms in the model at both rates. At 45
-degrees every keypoint of a line is relinked, a line of 200 is admitted only when all 200 are
-oriented, and it finds its slots still held by the records of the line before, so about 230 of
-the 800 keypoints go to a second sweep that rebuilds every line at full width; the one line's 800
-take seven sweeps. These cases are not measured at the real top: its four-lines run has the
-frames' angles (12.66 ms), and there is no one-line scenario. On the runs it was set against the
-model was 0.40 ms above the measurement for the four lines. ``python3 -m model.test_latency``
-checks that the built design meets 14 ms in release 1 at the budget's read rate, and fails on
-these two layouts. At the testbench's rate the lane-aware arbitration alone would bring them to
-12.75 and 14.05 ms in the model (``--built --arbitration need --read-share 1.68``).
+With the former row bound (``--any-angle bound``) release 1 gave 13.13 and 12.78 ms on the
+point cluster, 16.80 and 14.13 ms on the four lines and 16.98 and 15.02 ms on the one line, at
+share 1.0 and 1.68.
+
+In release 1 the four lines miss 14 ms in the model at both rates and the one line at the
+budget's. The exact rows admit a line's keypoints as they are oriented, but a line of 200 finds
+192 slots, some still held by the records of the line before, and the deferral rule leaves the
+rest of the list at the first head without a slot: 301 of the 800 keypoints go to a second sweep
+that rebuilds every line at full width (build term 5.42 ms at share 1.0); the one line's 800 take
+seven sweeps. At the real top, at the testbench's read rate, the 45-degree scenarios end at 12.44
+and 11.69 ms (table above). ``python3 -m model.test_latency`` checks that the built design meets
+14 ms in release 1 at the budget's read rate, and fails on these two layouts. At the testbench's
+rate the lane-aware arbitration alone would bring them to 12.98 and 12.28 ms in the model
+(``--built --arbitration need --read-share 1.68``). A D stage that waits for a slot while cells
+of its top row run (``--deferral wait``) together with later sweeps that build only the deferred
+keypoints' windows (``--later-extent pass``) brings every release 1 layout within 14 ms in the
+model at both rates: the four lines 13.70 and 12.51 ms, the one line 12.74 and 11.97 ms, the
+worst other layout 13.38 ms (sparse, dense) at share 1.0. Neither is built.
 
 Release 2 on the built lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2 adds 80 jobs a list. On the built lane the model misses 14 ms on five layouts at the
-budget's read rate and three at the testbench's (table above). The fixes chosen before release 1
+budget's read rate and two at the testbench's (table above). The fixes chosen before release 1
 do not close it once the lane's rules are modelled: the design of section Design chosen before
-release 1 (256 slots, segments, lane-aware arbitration) with the lane's rules
-(``--any-angle bound --list-order lifo --load-cycles 14 --record-cycles 177 --admit-cycles 44
+release 1 (256 slots, segments, lane-aware arbitration) with the lane's rules of the former row
+bound (``--any-angle bound --list-order lifo --load-cycles 14 --record-cycles 177 --admit-cycles 44
 --relink-cycles 25``) gives 14.07 ms on the point cluster and 15.07 ms on the one line in release
 2, and 14.00 ms on the four lines. Runs of the built lane's model with further changes, release
 2, are below (ms).
@@ -363,7 +401,7 @@ release 1 (256 slots, segments, lane-aware arbitration) with the lane's rules
 ================================================  =====  =========  ======  =========  =========
 Change to the built lane (``--built`` and)        Share  Cluster    Corner  Lines      One line
 ================================================  =====  =========  ======  =========  =========
-none                                              1.0    **14.48**  13.97   **17.49**  **18.30**
+none                                              1.0    **14.09**  13.81   **17.52**  **18.07**
 D lists at the exact any-angle row, wait for a    1.0    13.67      13.82   13.63      **15.19**
 slot, lane-aware arbitration, 256 slots
 the same at the testbench's rate                  1.68   13.55      13.77   13.54      **14.41**

@@ -109,19 +109,23 @@ The columns of a descriptor at any angle lie within ``c -+ (r + 1) - 1 -+ hd``, 
 run of ``tb/lane/row_bounds.py`` checks that this bound is never narrower than a window. It is
 up to 15 columns wider at the angles where ``|C| + |S|`` is smallest.
 
-The rows of a descriptor at any angle start at its any-angle top row ``c - r - 1 - hd``, with
-``c = (y16 + 8) >> 4`` and ``r`` as above (``any_angle_top`` of ``sched_pkg``). The O stage
-lists a keypoint for the D stage by this row, clamped to the frame. The same run checks, for
-every scale code, every rotation step and every position ``y16`` of a 480-row frame
-(825,753,600 cases), that the clamped row is never below the clamped first row; it is up to 14
-rows above it. With the row moved one row down (``--top-offset 1``) the check fails in
-72,239,228 cases.
+The rows of a descriptor at any angle start at its any-angle top row
+``((y16 2^17 + 2^20 - 23 sc M) >> 21) - 1 - hd``, the first row at the largest ``|C| + |S|``
+(the first row at 45 degrees), and end at its any-angle bottom row
+``((y16 2^17 + 2^20 + 23 sc M) >> 21) - 1 + hd``. ``sched_pkg`` forms them as
+``((y16 - 8) 2^14 -+ 2^18 hd -+ P) >> 18`` with ``P = 66,613 sc`` (``ANY_ANGLE_FACTOR``,
+``23 M / 8`` rounded down), which gives the same rows for every scale code 0..255 and every
+``y16``; ``tb/lane/row_bounds.py`` checks that identity and the package's factor, and fails with
+a factor of 66,614 (2,880 cases on 480 rows). The O stage lists a keypoint for the D stage by
+the top row, clamped to the frame. The same run checks, for every scale code, every rotation
+step and every position ``y16`` of a 480-row frame (825,753,600 cases), that the clamped row is
+never below the clamped first row; it is up to 14 rows above it. With the row moved one row
+down (``--top-offset 1``) the check fails in 165,749,112 cases.
 
-The rows of a descriptor at any angle end at its any-angle bottom row ``c + r - 1 + hd``
-(``any_angle_bottom`` of ``sched_pkg``), by which the O stage bounds the D stage's
-components. The same run checks, for every scale code, rotation step and 1/16 pixel row offset,
-that no cell's bottom row is below it; with the row moved one row up (``--bottom-offset 1``)
-the check fails.
+The O stage bounds the D stage's components by the any-angle bottom row (``any_angle_bottom`` of
+``sched_pkg``). The same run checks, for every scale code, rotation step and 1/16 pixel row offset,
+that no cell's bottom row is below it; with the row moved one row up (``--bottom-offset 1``) the
+check fails.
 
 A row of a stripe is written only when no job still to run or in flight reads the row 44
 rows above it, and a job is issued only after the datapath's ``row_done`` of its bottom row.
@@ -463,18 +467,21 @@ descriptors (release 2) are not built: the orientation engine's second angle is 
 ``secondary_enable_i`` is not used. A D list whose head finds no free slot is left for the next
 sweep at once, so the stage never waits for a slot to be freed.
 
-Three of the rules above set the latency of clustered layouts. A keypoint is listed at the
-any-angle top row of section Row bounds, which may lie above its first row (always one row above
-it at 45 degrees), so the D stage relinks it and passes that row only when every keypoint listed
-there is oriented; the O stage orients a bucket's keypoints last loaded first. A slot is freed
-only when the normalizer has taken its record, one every 171 cycles or more, while the keypoints
-of a sweep finish close together, so a sweep that follows a full one starts with few free slots
-and leaves its list at the first head without one. In the 480-line run of the point cluster at
-45 degrees (``run.sh --lines 480 --keypoints 800 --jobs 2 --layout latency_cluster``, commit
-56a1474) job 0's first cell result comes at cycle 276,922, after its last orientation result at
-275,162, its D stage runs seven sweeps where 800 keypoints in 192 slots need five, and the jobs
-end at 7.54 and 12.76 ms. Section Budgets, Release 1 as built, takes these rules into the
-schedule model.
+Three of the rules above set the latency of clustered layouts. A keypoint is listed at the any-angle
+top row of section Row bounds, which is its first row at 45 degrees and the other diagonals and lies
+above it at angles away from them, so the D stage relinks such a keypoint and passes that row only
+when every keypoint listed there is oriented; the O stage orients a bucket's keypoints last loaded
+first. Before the exact rows the lane listed by ``c - r - 1 - hd`` with ``c = (y16 + 8) >> 4`` and
+the column reach ``r``, up to one row higher (at half of the 1/16 pixel positions at scale code 179,
+among them the rows of the review's lines and cluster), so that there every keypoint at 45 degrees
+was relinked. A slot is freed only when the normalizer has taken its record, one every 171 cycles or
+more, while the keypoints of a sweep finish close together, so a sweep that follows a full one
+starts with few free slots and leaves its list at the first head without one. In the 480-line run of
+the point cluster at 45 degrees (``run.sh --lines 480 --keypoints 800 --jobs 2 --layout
+latency_cluster``, commit 56a1474, with the former rows) job 0's first cell result comes at cycle
+276,922, after its last orientation result at 275,162, its D stage runs seven sweeps where 800
+keypoints in 192 slots need five, and the jobs end at 7.54 and 12.76 ms. Section Budgets, Release 1
+as built, takes these rules into the schedule model.
 
 Verification
 ------------
@@ -688,7 +695,8 @@ components' stage-1 differences to the          the four signs compared in stage
 overlap and the set                             registered
 O stage's head state and unit ready to the      the valid head registered; the clear registered,
 components                                      one cycle after the job's start
-O stage's entry to the any-angle rows           centre row registered in the edges state
+O stage's entry to the any-angle rows           product ``66,613 sc`` and the two bases
+                                                registered in the edges state
 ==============================================  ==============================================
 
 A lane has one scheduler, two builders, one partial store and one normalizer; with the

@@ -3,11 +3,12 @@
 # ------------------------------------------------------------------------------------------------
 """Row bounds that the cell scheduler relies on, enumerated over every scale code 76..180,
 every rotation step t (0..1023) and every 1/16 pixel row offset, and compared with the
-constants of ``rtl/sched_pkg.sv``. The any-angle bottom row, which bounds the rows of the D
-stage's first-sweep components, is checked against the last cell bottom row. The any-angle top
-row, by which the O stage lists a
-keypoint for the D stage, is checked against the first row at every angle for every position
-``y16`` of the frame, after clamping as the scheduler clamps both.
+constants of ``rtl/sched_pkg.sv``. The any-angle top and bottom rows of ``sched_pkg``
+(``ANY_ANGLE_FACTOR``) are checked against their closed forms for every scale code 0..255 and
+every position ``y16``. The any-angle bottom row, which bounds the rows of the D stage's
+components, is checked against the last cell bottom row. The any-angle top row, by which the O
+stage lists a keypoint for the D stage, is checked against the first row at every angle for
+every position ``y16`` of the frame, after clamping as the scheduler clamps both.
 
 Usage::
 
@@ -82,8 +83,7 @@ def enumerate_bounds(bottom_offset: int = 0) -> dict[str, int]:
     bound_left = centre - reach_pixels - 1 - half
     bound_right = centre + reach_pixels - 1 + half
     # Rows over every angle: the last cell bottom row against the any-angle bottom row
-    row_centre = (y16 + 8) >> 4
-    bound_bottom = row_centre + reach_pixels - 1 + half - bottom_offset
+    bound_bottom = any_angle_bottom(y16, scale) - bottom_offset
     return {
         "ORIENT_ROW_SPAN": int((orient_bottom - orient_top).max()),
         "CELL_ROW_SPAN": int((bottoms - tops).max()),
@@ -98,13 +98,38 @@ def enumerate_bounds(bottom_offset: int = 0) -> dict[str, int]:
     }
 
 
+ANY_ANGLE_FACTOR = 66613       # sched_pkg: 23 M / 8 rounded down
+REACH_LARGEST = int((np.abs(bitexact.COSINE_TABLE) + np.abs(bitexact.SINE_TABLE)).max())
+
+
 def any_angle_top(y16: np.ndarray, scale: np.ndarray, offset: int = 0) -> np.ndarray:
-    """Top row of a descriptor at any angle before clamping, ``c - r - 1 - hd`` with
-    ``c = (y16 + 8) >> 4`` and ``r = (1,041 sc + 4,095) >> 12``, as ``any_angle_top`` of
-    ``sched_pkg`` (section Row bounds). ``offset`` moves it down, for the failing case."""
-    reach_pixels = (scale * 1041 + 4095) >> 12
+    """Top row of a descriptor at any angle before clamping, as ``any_angle_top`` of
+    ``sched_pkg`` (section Row bounds): ``((y16 - 8) 2^14 - 2^18 hd - 66,613 sc) >> 18``.
+    ``offset`` moves it down, for the failing case."""
     half = (scale + 32) >> 6
-    return ((y16 + 8) >> 4) - reach_pixels - 1 - half + offset
+    return ((((y16 - 8) << 14) - (half << 18) - ANY_ANGLE_FACTOR * scale) >> 18) + offset
+
+
+def any_angle_bottom(y16: np.ndarray, scale: np.ndarray) -> np.ndarray:
+    """Bottom row of a descriptor at any angle before clamping, as ``any_angle_bottom`` of
+    ``sched_pkg``: ``((y16 - 8) 2^14 + 2^18 hd + 66,613 sc) >> 18``."""
+    half = (scale + 32) >> 6
+    return (((y16 - 8) << 14) + (half << 18) + ANY_ANGLE_FACTOR * scale) >> 18
+
+
+def check_any_angle_exact(lines: int) -> int:
+    """Every scale code 0..255 and every position ``y16`` of a frame of ``lines`` rows: the
+    any-angle rows of ``sched_pkg`` against the closed forms of section Row bounds,
+    ``((y16 2^17 + 2^20 -+ 23 sc M) >> 21) - 1 -+ hd``. Returns the cases that differ."""
+    y16 = np.arange(lines * 16, dtype=np.int64)[:, None]
+    scale = np.arange(256, dtype=np.int64)[None, :]
+    half = (scale + 32) >> 6
+    base = y16 * (1 << 17) + (1 << 20)
+    reach = 23 * scale * REACH_LARGEST
+    top = ((base - reach) >> 21) - 1 - half
+    bottom = ((base + reach) >> 21) - 1 + half
+    return int((any_angle_top(y16, scale) != top).sum()
+               + (any_angle_bottom(y16, scale) != bottom).sum())
 
 
 def check_any_angle_top(lines: int, offset: int = 0) -> tuple[int, int, int]:
@@ -171,6 +196,18 @@ def main(argv: list[str] | None = None) -> int:
     else:
         failed += 1
         print("any-angle bottom row above the last cell bottom row")
+    if constants.get("ANY_ANGLE_FACTOR") == ANY_ANGLE_FACTOR:
+        passed += 1
+    else:
+        failed += 1
+        print(f"ANY_ANGLE_FACTOR: package {constants.get('ANY_ANGLE_FACTOR')}, "
+              f"checked {ANY_ANGLE_FACTOR}")
+    differ = check_any_angle_exact(args.lines)
+    if differ == 0:
+        passed += 1
+    else:
+        failed += 1
+        print(f"any-angle rows differ from the closed forms in {differ} cases")
     below, slack, cases = check_any_angle_top(args.lines, args.top_offset)
     bounds["any_angle_top_slack"] = slack
     if below == 0:

@@ -568,6 +568,50 @@ def rate(directory: pathlib.Path, seed: int) -> tp.Plan:
     return plan
 
 
+def ramp45_frame() -> np.ndarray:
+    """Frame whose value depends on row plus column only, so that every Haar response away
+    from the frame edges has dx equal to dy and every keypoint whose window stays inside the
+    frame is oriented at 45 degrees (code 8190); the clamp at the left and right edges turns
+    the keypoints within about 18 columns of them to other angles."""
+    rows, columns = np.mgrid[0:tp.FRAME_HEIGHT, 0:tp.FRAME_WIDTH]
+    return np.floor(0.2 * (rows + columns)).astype(np.uint8)
+
+
+def layout45(directory: pathlib.Path, seed: int, name: str) -> tp.Plan:
+    """A latency layout at 45 degrees: 640 x 480 frames of ``ramp45_frame`` on every camera and
+    800 keypoints on frame 0 of each of the four cameras, the lists sent back to back as in
+    ``full``. ``lines`` is the four lines of the design review (756 of the 800 at 45 degrees),
+    ``one_line`` 800 keypoints on row 240 evenly over the columns, scale 2.8 (754 at 45
+    degrees), the layout of section Budgets, Latency that the schedule model adds. Every record
+    is compared and each list's latency is checked against 14 ms."""
+    if name == "one_line":
+        x = (np.arange(800) + 0.5) * tp.FRAME_WIDTH / 800
+        keypoints = Keypoints.from_positions(x, np.full(800, 240.0), detector.SCALE_WORST / 64.0)
+    else:
+        keypoints = detector.layout(name)
+    plan = tp.Plan(f"{name}45", directory, frame_lines=480, images=2, trigger_period=1_833_333,
+                   seed=seed, picture=ramp45_frame())
+    plan.build_name = "full"
+    plan.limit_ns = 60 * MS
+    frame_time = plan.trigger_period / tp.CORE_MHZ * US
+
+    plan.cmd("wait_ns 40000")
+    plan.write(tp.REG_FRAME_TIMEOUT, plan.trigger_period)
+    plan.write(tp.REG_TRIGGER_PERIOD, 1000)
+    plan.write(tp.REG_TRIGGER_PERIOD, plan.trigger_period)
+    plan.read_exact(tp.REG_LATENCY_MAX, "LATENCY_MAX at start", 0)
+    for camera in range(4):
+        plan.wait_frame(camera, 0, 2 * frame_time)
+        plan.complete.add((camera, 0))
+    for camera in range(4):
+        plan.send_list(camera, 0, keypoints, "accept")
+    plan.wait_done(20 * MS)
+    plan.read(tp.REG_LATENCY_MAX, "LATENCY_MAX", latency_check(plan, "max"))
+    plan.read(tp.REG_RECORDS_OUT, "RECORDS_OUT", records_out_check)
+    plan.wait_replies(200 * US)
+    return plan
+
+
 SCENARIOS: dict[str, Callable[[pathlib.Path, int], tp.Plan]] = {
     "short": short,
     "resets": resets,
@@ -580,3 +624,5 @@ SCENARIOS: dict[str, Callable[[pathlib.Path, int], tp.Plan]] = {
 for _name in detector.LAYOUTS:
     SCENARIOS[_name] = (lambda name: lambda directory, seed: full(directory, seed,
                                                                   layout=name))(_name)
+SCENARIOS["lines45"] = lambda directory, seed: layout45(directory, seed, "lines")
+SCENARIOS["one_line45"] = lambda directory, seed: layout45(directory, seed, "one_line")
