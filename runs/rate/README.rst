@@ -137,3 +137,15 @@ descriptor bar and the SDRAM budget), and each added failed checks (11 passed, 0
 The run covers one seed and one order of layouts. Release 2, replays and bridge stalls were not
 part of it. The clocks' tolerance of +-200 ppm is the testbench's assumption, because neither
 the specification nor the requirements state one.
+
+Run on the RTL of cb5baa7
+-------------------------
+
+The same scenario ran again on commit 6215092, whose RTL is that of cb5baa7 (the area
+reductions, the host-link register stages and the replay cancel), with the same testbench:
+96,391 passed, 0 failed in 4,840 s of wall time on a loaded machine (``rate_6215092.txt``
+beside this file). Every figure of the table above came out the same to the digits shown:
+192,015 descriptors a second, 18.434 Mpixel/s a camera, SDRAM writes 73.74 MB/s, reads 71.59
+MB/s on average and 147.5 MB/s on the frames that read every row, largest period 222.9 MB/s,
+host link out 90.77 MB/s, worst latency 12.706 ms (point cluster).
+
