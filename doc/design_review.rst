@@ -303,10 +303,16 @@ fix proposed and, once made, what was done.
        interface specification states (it then holds lists behind it for up to one replay,
        about 1 ms at full size, which section Budgets must carry), or keep up to four replays,
        one a camera, in both the ring manager and ``host_replay``. Correct the interface
-       specification either way.
-     - No test in the repository: the host-link testbench's ring stand-in has no two-reader
-       limit. A top-level scenario with three or four REPLAYs in one burst, every frame
-       replayed whole (fails on HEAD).
+       specification either way. Fixed: ``host_replay`` takes a REPLAY only while it keeps
+       fewer than two, and a two-entry slice in front of it (``u_replay_wait``) holds two more,
+       so four REPLAYs in a row hold nothing behind them and a fifth holds the inbound stream
+       until the oldest replay ends (section Host link, Replay and events; Budgets carries the
+       wait). The ring manager keeps its two readers.
+     - Top-level scenario ``replay_burst`` (REPLAYs of four cameras in one burst, then a
+       list; every frame replayed whole, no FRAME_NA): 8 failed before the fix, 1,856 passed
+       after. Host-link testbench: ring stand-in with the two-reader limit, five REPLAYs in a
+       burst with register reads behind the fourth and the fifth; mutant
+       ``replay_taken_with_table_full`` caught.
    * - DR-24
      - low
      - The interface specification was not updated with the replay table of ``host_replay``.

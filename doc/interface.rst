@@ -514,17 +514,19 @@ The outcomes when lists and replays meet on one frame, slot or buffer are listed
      - ring: list_hold_blocks_reuse, replay_reader_blocks_reuse (each alone). Both at once, and
        a replay of a frame being written: no test.
    * - Replays in a row
-     - The host link handles one REPLAY at a time: the next one, and every packet behind it,
-       waits in the inbound stream while the one before is queried and handed on, or, when
-       refused, until its FRAME_NA is given to the event unit. Up to two replays are
-       outstanding, one running in the memory system and one passed on and waiting for it.
-       A REPLAY while both are is refused by the ring manager's limit of two replay readers and
-       answered by EVENT FRAME_NA; the host sends it again after the last line of the running
-       replay. No REPLAY holds the inbound stream for the length of a replay (specification,
-       section Host link, Replay and events).
+     - The host link handles one REPLAY at a time. Up to two replays are outstanding, one
+       running in the memory system and one checked, passed on and waiting for it. Two further
+       REPLAYs wait unchecked in the host link while the inbound stream goes on. A fifth
+       REPLAY waits unchecked and holds the inbound stream, register packets and lists behind
+       it included, until the running replay ends. Each waiting REPLAY is checked when the
+       replay two ahead of it ends. The ring manager's limit of two replay readers is
+       therefore never reached through the host link, and a REPLAY of a stored frame is never
+       refused for it (specification, section Host link, Replay and events).
      - ring: replay_order (two readers, ends in order); host link: replay taken by the memory
-       and one waiting behind it (two outstanding, handed on in turn). A third REPLAY refused
-       while two are outstanding: no test.
+       and one waiting behind it, five replays in one burst (ring stand-in with two readers, a
+       REG_READ behind the fourth answered at once and one behind the fifth held until the
+       first replay ends); top: replay_burst (four cameras in one burst, every frame replayed
+       whole, a list behind them with exact records).
    * - A replay of a frame not in the ring, or while the SDRAM is not ready
      - EVENT FRAME_NA with the camera and frame asked for, and no line.
      - host link: replay accepted and refused; top: short (frame 0xFFF2), resets (replay during
@@ -712,7 +714,6 @@ The rules of section 5 that no test shows are listed below.
 * A replay and a lane job on one slot at once, and a list and a replay of one frame at once
   (the ring's message model covers the interleavings, no RTL test).
 * A replay of a frame still being written (EVENT FRAME_NA).
-* A third REPLAY refused while two are outstanding.
 * The order in which waiting jobs are offered to the lanes.
 * Every slot of a camera with a reader or being written at a trigger (FRAME_DROPPED alone).
 * A frame triggered while the SDRAM is not ready (no FRAME_ABORTED).
@@ -768,9 +769,9 @@ now in the sections named.
   CAMERA_STATUS wrap, FRAME_NUMBER wraps at 65,536 (section Registers).
 * Fault code values of CAMERA_STATUS (section Registers).
 * The abort scan's FRAME_NA in the status order (section Data formats, Status codes).
-* A REPLAY holds the inbound stream only while the replay unit handles the one before it; a
-  REPLAY while two are outstanding gets FRAME_NA (sections Data formats, Replay and events, and
-  Host link, Replay and events).
+* Up to four REPLAYs wait in the host link without holding the inbound stream, and a REPLAY of
+  a stored frame is never refused for the ring manager's limit of two replay readers (sections
+  Data formats, Replay and events, and Host link, Replay and events).
 * Every list buffer in use holds a SOFT_RESET behind the waiting LIST until a buffer is free
   (section Host link, List parser).
 * TRIGGER_PERIOD of 0 acts as 1, and periods below the sensor's frame time are outside the

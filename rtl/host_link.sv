@@ -415,6 +415,9 @@ module host_link
   logic         replay_request_ready;
   camera_t      replay_request_camera;
   frame_t       replay_request_frame;
+  ring_query_t  replay_wait;
+  logic         replay_wait_valid;
+  logic         replay_wait_ready;
 
   host_router u_router (
     .clk_core_i          (clk_core_i),
@@ -496,6 +499,22 @@ module host_link
 
   assign lane_reset_o = lane_reset_q;
 
+  // Replay requests wait here unchecked while host_replay keeps two replays, the ring
+  // manager's limit, so four REPLAYs in a row pass without holding the inbound stream
+  host_skid #(
+    .WIDTH ($bits(ring_query_t))
+  ) u_replay_wait (
+    .clk_i   (clk_core_i),
+    .rst_n_i (rst_core_n_i),
+    .flush_i (1'b0),
+    .data_i  ({replay_request_camera, replay_request_frame}),
+    .valid_i (replay_request_valid),
+    .ready_o (replay_request_ready),
+    .data_o  (replay_wait),
+    .valid_o (replay_wait_valid),
+    .ready_i (replay_wait_ready)
+  );
+
   // replay; the query to the ring manager passes a register slice both ways
   ring_query_t replay_ask;
   logic        replay_ask_valid;
@@ -560,10 +579,10 @@ module host_link
   host_replay u_replay (
     .clk_core_i        (clk_core_i),
     .rst_core_n_i      (rst_core_n_i),
-    .request_valid_i   (replay_request_valid),
-    .request_ready_o   (replay_request_ready),
-    .request_camera_i  (replay_request_camera),
-    .request_frame_i   (replay_request_frame),
+    .request_valid_i   (replay_wait_valid),
+    .request_ready_o   (replay_wait_ready),
+    .request_camera_i  (replay_wait.camera),
+    .request_frame_i   (replay_wait.frame),
     .query_valid_o     (replay_ask_valid),
     .query_ready_i     (replay_ask_ready),
     .query_camera_o    (replay_ask.camera),

@@ -3,9 +3,10 @@
 // ------------------------------------------------------------------------------------------------
 // Specification, section Host link, subsection Replay and events. Every replay that the ring
 // manager accepts is kept in a two-entry table, oldest first, until the memory system reports
-// its end. While the SDRAM is not ready every kept replay is cancelled and answered by EVENT
-// FRAME_NA, and cancel_o drops the request waiting on its way to the memory, so that no replay
-// accepted before an SDRAM reset reads its slot after the initialization.
+// its end, and a request is checked only while fewer than two are kept. While the SDRAM is not
+// ready every kept replay is cancelled and answered by EVENT FRAME_NA, and cancel_o drops the
+// request waiting on its way to the memory, so that no replay accepted before an SDRAM reset
+// reads its slot after the initialization.
 
 module host_replay
   import surf_pkg::*;
@@ -82,16 +83,23 @@ module host_replay
   camera_t [KEPT-1:0] kept_camera_d;
   frame_t  [KEPT-1:0] kept_frame_d;
 
-  assign request_ready_o = (state_q == REPLAY_IDLE);
+  // A request is taken only while the table has room, so it is checked only when fewer than
+  // two replays are kept: the ring manager keeps at most two replay readers and refuses a
+  // third. A further request waits unchecked in front of this unit. The ring manager sees a
+  // replay end one cycle before this unit (replay_done_i is registered on the way in) and
+  // decides waiting replay ends ahead of replay queries, so the ended replay's reader is gone
+  // before the query that the end lets through is decided.
+  assign room            = !kept_q[KEPT-1];
+  assign request_ready_o = (state_q == REPLAY_IDLE) && room;
   assign query_valid_o   = (state_q == REPLAY_QUERY);
 
   // the answer may come in the cycle the query is taken
   assign answered = answer_valid_i && ((state_q == REPLAY_ANSWER)
                                        || (state_q == REPLAY_QUERY && query_ready_i));
 
-  // A request is handed on only while the SDRAM is ready and the table has room
-  assign room           = !kept_q[KEPT-1];
-  assign replay_valid_o = (state_q == REPLAY_START) && sdram_ready_i && room;
+  // A request is handed on only while the SDRAM is ready; the table has room for it, since
+  // nothing else enters the table while it is checked
+  assign replay_valid_o = (state_q == REPLAY_START) && sdram_ready_i;
   assign hand_on        = replay_valid_o && replay_ready_i;
   assign cancel_o       = !sdram_ready_i;
 
@@ -171,7 +179,7 @@ module host_replay
 
       unique case (state_q)
         REPLAY_IDLE: begin
-          if (request_valid_i) begin
+          if (request_valid_i && request_ready_o) begin
             camera_q <= request_camera_i;
             frame_q  <= request_frame_i;
             state_q  <= REPLAY_QUERY;

@@ -132,11 +132,19 @@ Total, average                           92.3 MB/s    93.9 MB/s    27 % of 340 M
 Total, latency window                    104.7 MB/s   104.7 MB/s   31 % of 340 MB/s
 =======================================  ===========  ===========  ===========================
 
-A replay adds one stored frame, 311 KB, at the lowest SDRAM priority. The turnaround of the
-shared bus between lists in and packets out is not budgeted. The drain from the last cell to
-the end of LIST_DONE is 968 clk_core cycles (8.8 us). It is made of 100 cycles in the
-normalizer and, at the assumed bridge rate, one pixel line of each camera ahead of the record,
-the record itself and LIST_DONE.
+A replay adds one stored frame, 311 KB, at the lowest SDRAM priority. Replays run one at a time.
+In the top-level scenario replay_burst of this revision (64-line frames, live lines of four
+cameras throughout) a replay took 2.04 us a line, and 4.46 us a line while a lane job read the
+SDRAM, so a 480-line replay takes about 1.0 to 2.1 ms (calculation). The host link keeps two
+replays and lets two more REPLAYs wait without holding the inbound stream, so the four replays
+of a host stall that lost lines of every camera delay no list. A fifth REPLAY holds the inbound
+stream, lists included, until the oldest replay ends, up to one replay time. That wait is not
+part of the 14 ms budget: a list sent behind a fifth outstanding REPLAY can miss it.
+
+The turnaround of the shared bus between lists in and packets out is not budgeted. The drain
+from the last cell to the end of LIST_DONE is 968 clk_core cycles (8.8 us). It is made of 100
+cycles in the normalizer and, at the assumed bridge rate, one pixel line of each camera ahead
+of the record, the record itself and LIST_DONE.
 
 Resources
 ---------

@@ -144,8 +144,8 @@ Replay and events
 REPLAY is two words: the header with 0x30 and the camera in bits 17:16, then the frame number
 in bits 15:0. The frame's 480 lines follow as PIXEL_LINE packets with the replay bit set, at
 the lowest SDRAM priority. A frame that is not in the ring is answered by an EVENT with code
-FRAME_NA instead, and so is a REPLAY while two replays are outstanding (section Host link,
-Replay and events); the host sends it again after the last line of the running replay. A
+FRAME_NA instead. REPLAYs of stored frames are never refused for their number: they wait in
+the host link and run one after the other (section Host link, Replay and events). A
 replay that an SDRAM reset stops before its last line, started or not, is answered by FRAME_NA
 too; lines of it that arrived before are valid. EVENT is two words: 0x05
 with the camera in bits 17:16 and the event code in bits 7:0, then the frame number in bits
@@ -163,8 +163,7 @@ Code    Name                Meaning
                             the trigger before was not yet taken
 0x05    SDRAM_RESET         the SDRAM was initialized again and every stored frame is invalid
 0x06    FRAME_NA            a replay request named a frame that is not in the ring or still
-                            being written, came while two replays were outstanding, or an SDRAM
-                            reset stopped the replay
+                            being written, or an SDRAM reset stopped the replay
 ======  ==================  ======================================================================
 
 A frame of an enabled camera that is triggered while the SDRAM is ready and is not stored gives

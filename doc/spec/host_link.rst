@@ -398,19 +398,22 @@ Replay and events
 
 A REPLAY packet is checked by the ring manager (``replay_query``). An accepted one is passed to
 the memory system's replay port with its slot, and a refused one is answered by EVENT FRAME_NA
-with the camera and frame asked for. One replay request is handled at a time: the next REPLAY,
-and every packet behind it, waits in the inbound stream while the one before is queried and
-handed on or, when refused, until its FRAME_NA is given to the event unit, which holds one
-FRAME_NA at a time (below). Up to two replays are outstanding, one running in the memory system
-and one passed on and waiting for it. While both are, a further REPLAY is refused by the ring
-manager's limit of two replay readers and answered by FRAME_NA, like a frame not in the ring;
-the host sends it again after the last line of the running replay. A REPLAY therefore never
-holds the inbound stream for the length of a replay.
+with the camera and frame asked for. One replay request is handled at a time: the next REPLAY
+waits while the one before is queried and handed on or, when refused, until its FRAME_NA is
+given to the event unit, which holds one FRAME_NA at a time (below).
 
 ``host_replay`` keeps every replay it has passed on, oldest first, until ``replay_done_i``
 reports its end. The ring manager accepts at most two replays at a time, one running in the
-memory system and one waiting, so two places suffice; a replay end belongs to the oldest replay
-kept that is not cancelled. While ``sdram_ready_i`` is low:
+memory system and one waiting, and refuses a third. ``host_replay`` therefore takes a replay
+request only while it keeps fewer than two replays, and a replay of a stored frame is never
+refused for the ring manager's limit. Up to two further requests wait unchecked in a two-entry
+register slice between the router and ``host_replay``, so that four REPLAYs in a row, one for
+each camera after a host stall, pass without holding the inbound stream. A fifth waits in the
+router and holds the inbound stream behind it until the oldest replay ends. The replay end
+reaches the ring manager one cycle before ``host_replay``, which registers ``replay_done_i``,
+and the ring manager decides a waiting replay end ahead of a replay query, so the reader of the
+ended replay is removed before the next query is decided. A replay end belongs to the oldest
+replay kept that is not cancelled. While ``sdram_ready_i`` is low:
 
 * every replay kept is cancelled and answered by EVENT FRAME_NA with its camera and frame,
 * the request waiting in the register slice to the memory system is dropped,
@@ -571,6 +574,11 @@ replay accepted and refused                             memory request, EVENT FR
 replay taken by the memory and one waiting behind it,   EVENT FRAME_NA for both, neither handed on
 then an SDRAM reset                                     after the initialization; three replays
                                                         after it handed on in turn
+five replays of stored frames in one burst, a REG_READ  each handed on when the replay two ahead
+behind the fourth and one behind the fifth, ring        ends, no EVENT, no query beyond two
+stand-in with two replay readers                        readers; the first REG_READ answered at
+                                                        once, the second when the first replay
+                                                        ends
 events and counters                                     EVENT packets, register values
 core reset alone with pixel traffic                     lines keep flowing, waiting read answered
 bus rules at all times                                  bridge model faults, bus contention
@@ -592,21 +600,27 @@ The bridge model refuses a write every 997 words (TXE_N high for three edges), s
 retry runs throughout. The memory stand-in takes one replay at a time while its SDRAM ready
 level is high and drops it when the level falls, as the memory system does. The slot flags of
 the ring manager stand-in follow the rule of section Frame ring, Slot flags: a ready flag falls
-one cycle before its slot fails. The run ends with ``1987 passed, 0 failed`` (2083 on the
-earlier revision; the number of checks depends on how many records the lane resets leave to the
-abort scan and on how many tries the new-job case needs, both of which follow the cycle
-timing). ``tb/host_link/mutants.py`` first runs the unmutated design, which must pass, then plants
-sixteen faults in copies of the RTL and corrupts one expected record of the vector file; the
-testbench fails on each (``18 passed, 0 failed``). Among the faults are the removal of the late
+one cycle before its slot fails. The ring manager stand-in accepts a replay only while fewer
+than two replay readers exist, and removes a reader two cycles after its replay end, since it
+answers a query in the cycle after it while the ring manager removes the reader at the earliest
+four cycles after the end and decides a query two cycles after taking it. With the removal three
+cycles after the end the run still passes, with four it refuses a replay of the burst. The run
+ends with ``1998 passed, 0 failed`` (1987 before the burst case, 2083 on an earlier revision;
+the number of checks depends on how many records the lane resets leave to the abort scan and
+on how many tries the new-job case needs, both of which follow the cycle timing).
+``tb/host_link/mutants.py`` first runs the unmutated design, which must pass, then plants
+seventeen faults in copies of the RTL and corrupts one expected record of the vector file; the
+testbench fails on each (``19 passed, 0 failed``). Among the faults are the removal of the late
 LIST_DONE marking, an offer valid set without the slot flag (3 of the 35 slot failure runs end
 with ABORTED records), and a lane 0 entry register loaded one cycle early. The twelfth fault
 keeps a slot lookup whose buffer took a new job in its first cycle; the testbench first passed
 on it, and the case of a new list in the buffer of a list that failed on its slot was added, on
-which it fails. The last four are an offer valid in two cycles in a row (the lane stub takes
+which it fails. The last five are an offer valid in two cycles in a row (the lane stub takes
 the job twice, and records arrive for no open list), a take in the cycle before a lane reset
 left running (list 19 never completes), the replay slice not emptied while the SDRAM is not
-ready (the waiting replay reaches the memory after the initialization), and cancelled replays
-left without FRAME_NA.
+ready (the waiting replay reaches the memory after the initialization), cancelled replays
+left without FRAME_NA, and a replay request taken while two replays are kept (the third to
+fifth replay of the burst are refused and answered by FRAME_NA).
 
 The top-level test ``run_top.py --scenario replay_reset`` runs the replay case on the real top.
 With the bridge full, so that the engine reads the three packets in one burst, a replay of frame
@@ -617,6 +631,15 @@ a frame stored after the reset arrives whole, and lists of frames before and aft
 get FRAME_NA and exact records. On commit 9fda806, before the replay table, the same run failed
 3 checks: the waiting replay started after the initialization and sent its 64 lines, and
 neither replay got FRAME_NA.
+
+The top-level test ``run_top.py --scenario replay_burst`` sends four REPLAYs of frame 1 of
+cameras 2, 0, 3 and 1 in one burst, 0.5 ms after the frames were stored, and a list of 20
+entries of camera 3, frame 1 behind them. The run ends with ``1856 passed, 0 failed``: every
+frame replays whole, in the order asked for, no EVENT FRAME_NA is sent, and the list gets exact
+records 0.282 ms after its end at the bridge pins. On commit 6215092, before the replay
+requests waited for room in the table, the same run failed 8 checks: the third and fourth
+REPLAY (cameras 3 and 1) were answered by FRAME_NA at 7.443 ms, none of their lines arrived,
+and the scenario did not finish.
 
 The testbench does not cover the bus timing itself (the I/O budget does), a bridge that
 breaks the assumed TXE_N rule, BE other than 1111 on reads, or the idle time-out while the

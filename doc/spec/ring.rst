@@ -109,9 +109,12 @@ failed without them (subsection Model checking).
    its D pass done is released twice and the second release is ignored.
 #. **Replay readers.** A replay query is accepted only for a COMMITTED slot while the SDRAM is
    ready and fewer than two replay readers exist: one replay running in the memory system and
-   one accepted and waiting in the host link. The replay end of the memory system names no
-   slot, so the readers are kept in acceptance order and an end removes the oldest. A replay
-   of a frame still being written is refused, and the host asks again.
+   one accepted and waiting in the host link. The host link queries a further replay only
+   after one of its two has ended, and a waiting replay end is decided ahead of a replay
+   query, so a query from the host link is never refused for this limit. The replay end of
+   the memory system names no slot, so the readers are kept in acceptance order and an end
+   removes the oldest. A replay of a frame still being written is refused, and the host asks
+   again.
 #. **Frame numbers.** Frame numbers come from the trigger counter of ``camera_monitor``, which
    no camera or SDRAM reset clears, and increase by one at every trigger. A trigger whose
    number is not one more than the last sets fault flag 2. A COMMITTED slot whose number

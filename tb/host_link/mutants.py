@@ -94,6 +94,10 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
         "host_replay.sv",
         "if (!sdram_ready_i) cancelled_d = kept_d;",
         "if (1'b0) cancelled_d = kept_d;"),
+    "replay_taken_with_table_full": (
+        "host_replay.sv",
+        "assign request_ready_o = (state_q == REPLAY_IDLE) && room;",
+        "assign request_ready_o = (state_q == REPLAY_IDLE);"),
 }
 
 

@@ -280,12 +280,22 @@ module tb_host_link;
                            && !lane_reset_hold[l];
   end
 
-  // ring manager stand-in: answers the next cycle with ring_mode, slot = frame mod 6, and
-  // accepts replays only while the SDRAM is ready
+  // Ring manager stand-in: answers the next cycle with ring_mode, slot = frame mod 6, and
+  // accepts replays only while the SDRAM is ready and fewer than two replay readers exist, as
+  // the ring manager does. The ring manager removes a reader at the earliest four cycles after
+  // its replay end arrives and decides a query two cycles after it takes it; this stand-in
+  // answers in the cycle after the query, so a replay end removes its reader two cycles after
+  // it arrives. The readers are dropped while the SDRAM is not ready.
+  localparam int unsigned REPLAY_READERS   = 2;
+  localparam int unsigned READER_POP_DELAY = 2;
+
   status_e     ring_mode = STATUS_OK;
   int unsigned releases = 0;
   lane_job_t   released [$];
   logic        replay_accept = 1'b1;
+  int unsigned replay_readers = 0;
+  int unsigned reader_limit_refusals = 0;
+  logic [READER_POP_DELAY-1:0] reader_pop = '0;
   int unsigned replays = 0;
   camera_t     replay_seen_camera;
   slot_t       replay_seen_slot;
@@ -301,8 +311,19 @@ module tb_host_link;
     ring_answer_slot     <= slot_t'(ring_query_frame % 16'd6);
     ring_answer_status   <= ring_mode;
     replay_answer_valid    <= replay_query_valid;
-    replay_answer_accepted <= replay_accept && sdram_ready;
+    replay_answer_accepted <= replay_accept && sdram_ready
+                              && replay_readers < REPLAY_READERS;
     replay_answer_slot     <= slot_t'(replay_query_frame % 16'd6);
+    reader_pop <= {reader_pop[READER_POP_DELAY-2:0], replay_done};
+    if (!sdram_ready) begin
+      replay_readers = 0;
+    end else begin
+      if (reader_pop[READER_POP_DELAY-1] && replay_readers != 0) replay_readers--;
+      if (replay_query_valid && replay_accept) begin
+        if (replay_readers < REPLAY_READERS) replay_readers++;
+        else                                 reader_limit_refusals++;
+      end
+    end
     if (job_release_valid) begin
       releases++;
       released.push_back(job_release);
@@ -1229,6 +1250,52 @@ module tb_host_link;
       check(event_header.size() == events_before + 3, $sformatf(
             "%0d EVENT packets for the replays and the SDRAM reset",
             event_header.size() - events_before));
+    end
+
+    // Five replays of stored frames in one burst, each followed by a REG_READ: the first replay
+    // is taken by the memory and the second waits behind it, the ring manager's limit of two
+    // readers. The third and fourth wait unchecked in the host link without holding the inbound
+    // stream; the fifth holds it until the first replay ends. Each replay is checked when the
+    // replay two ahead of it ends, so none is refused.
+    replay_burst: begin
+      count = replays;
+      events_before = event_header.size();
+      for (int r = 0; r < 4; r++) replay_request(r, 30 + r);
+      u_host.send({PACKET_REG_READ, 8'h00, REG_SCRATCH});
+      wait_cycles(500);
+      check(replays == count + 1 && replay_seen_frame == 16'd30,
+            "first replay of the burst taken by the memory, the others wait");
+      check(reply_data.size() == 1 && reply_data[0] == 32'h1234_5678,
+            "REG_READ behind four REPLAYs answered while two of them wait unchecked");
+      reply_data.delete();
+      reply_address.delete();
+      replay_request(0, 34);
+      u_host.send({PACKET_REG_READ, 8'h00, REG_SCRATCH});
+      wait_cycles(500);
+      check(reply_data.size() == 0, "REG_READ behind a fifth REPLAY held");
+      for (int r = 1; r < 5; r++) begin
+        replay_end();
+        wait_cycles(500);
+        check(replays == count + 1 + r && replay_seen_camera == camera_t'(r % 4)
+              && replay_seen_slot == slot_t'((30 + r) % 6) && replay_seen_frame == 16'(30 + r),
+              $sformatf("replay %0d of the burst reaches the memory port after replay %0d ends",
+                        r, r - 1));
+        if (r == 1) begin
+          check(reply_data.size() == 1 && reply_data[0] == 32'h1234_5678,
+                "REG_READ behind the fifth REPLAY answered once the first replay ends");
+          reply_data.delete();
+          reply_address.delete();
+        end
+      end
+      replay_end();
+      wait_cycles(500);
+      check(reader_limit_refusals == 0, $sformatf(
+            "%0d replay queries beyond the ring manager's two readers", reader_limit_refusals));
+      check(event_header.size() == events_before, $sformatf(
+            "%0d EVENT packets for five replays of stored frames",
+            event_header.size() - events_before));
+      check(replay_readers == 0, $sformatf("%0d replay readers left after the burst",
+                                           replay_readers));
     end
 
     // events and counters

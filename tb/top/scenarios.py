@@ -396,6 +396,46 @@ def replay_reset(directory: pathlib.Path, seed: int) -> tp.Plan:
     return plan
 
 
+def replay_burst(directory: pathlib.Path, seed: int) -> tp.Plan:
+    """Four REPLAY packets of stored frames, frame 1 of cameras 2, 0, 3 and 1, in one burst
+    and a list behind them, as a host sends them after a stall that lost lines of every camera.
+    The memory system runs one replay at a time and the ring manager keeps two replay readers,
+    so the third and fourth REPLAY wait unchecked in the host link until a replay ends. Every
+    frame replays whole, in the order asked for, no EVENT FRAME_NA is sent, and the list gets
+    exact records (Specification, sections Host link, Replay and events, and Frame ring,
+    Rules)."""
+    plan = tp.Plan("replay_burst", directory, frame_lines=64, images=8, trigger_period=264_000,
+                   seed=seed)
+    plan.limit_ns = 14 * MS
+    frame_time = plan.trigger_period / tp.CORE_MHZ * US
+    plan.tolerated_events.add((tp.EVENT_FRAME_ABORTED, None))
+
+    plan.cmd("wait_ns 40000")
+    plan.write(tp.REG_TRIGGER_PERIOD, plan.trigger_period)
+    plan.write(tp.REG_FRAME_TIMEOUT, plan.trigger_period)
+    for camera in range(4):
+        plan.wait_frame(camera, 1, 4 * frame_time)
+        plan.complete.update({(camera, 0), (camera, 1)})
+
+    order = (2, 0, 3, 1)
+    words: list[int] = []
+    for camera in order:
+        words += [0x30000000 | (camera << 16), 0x00000001]
+    (directory / "replay_burst.hex").write_text("".join(f"{w:08x}\n" for w in words))
+    plan.cmd("wait_ns 500000")
+    plan.cmd("send replay_burst.hex")
+    plan.send_list(3, 1, plan.keypoints(3, 1, 20), "accept")
+    for camera in order:
+        plan.replays.append((camera, 1, True))
+    for camera in order:
+        plan.cmd(f"wait_replay {camera} 1 {int(4 * frame_time)}")
+    plan.wait_done(4 * MS)
+    plan.read_exact(tp.REG_FRAMES_DROPPED, "FRAMES_DROPPED", 0)
+    plan.read_exact(tp.REG_STATUS, "STATUS at the end", 0x90F, mask=0x9FF)
+    plan.wait_replies(200 * US)
+    return plan
+
+
 def faults(directory: pathlib.Path, seed: int) -> tp.Plan:
     """Camera faults on frame 2: camera 1's clock stops for 1.5 frames, camera 2 sends a short
     line, camera 3's frame never ends (FV high, LV low, PCLK running). Each is flagged within
@@ -617,6 +657,7 @@ SCENARIOS: dict[str, Callable[[pathlib.Path, int], tp.Plan]] = {
     "resets": resets,
     "faults": faults,
     "replay_reset": replay_reset,
+    "replay_burst": replay_burst,
     "full": full,
     "full1": lambda directory, seed: full(directory, seed, cameras=1),
     "rate": rate,
