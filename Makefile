@@ -13,6 +13,8 @@ LPF         := constraints/surf_top.lpf
 SEED        ?= 1
 SEEDS       ?= 1 2 3 4
 DEVICE      := --85k --package CABGA381 --speed 8
+# Router of the product: empty for router1, or for example --router router2 --threads 4
+PRODUCT_ROUTER ?=
 
 .PHONY: test lint pins model-test synth fit pnr pack timing placement diag-pnr diag-pack diag-timing model \
         full clean
@@ -62,14 +64,19 @@ fit: synth
 # The routed figures are wanted even when a clock misses, so the clocks are judged by timing
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
+	FLOORPLAN_JSON=$(BUILD)/pnr/seed$(SEED)/floorplan.json \
+	CROSSING_DELAYS=$(BUILD)/pnr/seed$(SEED)/crossing_delays.json \
 	$(PYTHON) flow/stage.py pnr_seed$(SEED) \
-	  --inputs $(BUILD)/synth/surf_top.json $(LPF) \
-	  --outputs $(BUILD)/pnr/seed$(SEED)/surf_top.config -- \
+	  --inputs $(BUILD)/synth/surf_top.json $(LPF) flow/floorplan.py \
+	    flow/crossing_delays.py \
+	  --outputs $(BUILD)/pnr/seed$(SEED)/surf_top.config $(BUILD)/pnr/seed$(SEED)/crossing_delays.json -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/surf_top.json --lpf $(LPF) \
-	    --placer static --seed $(SEED) --timing-allow-fail \
+	    --placer static --seed $(SEED) --timing-allow-fail $(PRODUCT_ROUTER) \
+	    --pre-place flow/floorplan.py --pre-route flow/floorplan.py \
 	    --textcfg $(BUILD)/pnr/seed$(SEED)/surf_top.config \
 	    --write $(BUILD)/pnr/seed$(SEED)/routed.json \
 	    --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
+	    --post-route flow/crossing_delays.py \
 	    --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 
 pack: pnr
@@ -98,14 +105,19 @@ $(BUILD)/diag/surf_top.json: $(RTL) flow/device_prims.sv
 # The diagnostic build's timing may fail: it is reported by diag-timing, not by the pack
 diag-pnr: $(BUILD)/diag/surf_top.json
 	mkdir -p $(BUILD)/diag/seed$(SEED)
+	FLOORPLAN_JSON=$(BUILD)/diag/seed$(SEED)/floorplan.json \
+	CROSSING_DELAYS=$(BUILD)/diag/seed$(SEED)/crossing_delays.json \
 	$(PYTHON) flow/stage.py diag_pnr_seed$(SEED) \
-	  --inputs $(BUILD)/diag/surf_top.json $(LPF) \
-	  --outputs $(BUILD)/diag/seed$(SEED)/surf_top.config -- \
+	  --inputs $(BUILD)/diag/surf_top.json $(LPF) flow/floorplan.py \
+	    flow/crossing_delays.py \
+	  --outputs $(BUILD)/diag/seed$(SEED)/surf_top.config $(BUILD)/diag/seed$(SEED)/crossing_delays.json -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/diag/surf_top.json --lpf $(LPF) \
 	    --placer static --seed $(SEED) --timing-allow-fail \
+	    --pre-place flow/floorplan.py --pre-route flow/floorplan.py \
 	    --textcfg $(BUILD)/diag/seed$(SEED)/surf_top.config \
 	    --write $(BUILD)/diag/seed$(SEED)/routed.json \
 	    --report $(BUILD)/diag/seed$(SEED)/report.json --detailed-timing-report \
+	    --post-route flow/crossing_delays.py \
 	    --log $(BUILD)/diag/seed$(SEED)/nextpnr.log
 
 diag-pack: diag-pnr
@@ -116,26 +128,42 @@ diag-timing:
 	$(PYTHON) flow/pnr_summary.py $(BUILD)/diag/seed$(SEED)/report.json \
 	  --log $(BUILD)/diag/seed$(SEED)/nextpnr.log --expect-clock clk_core --expect-clock clk_sdr --expect-clock ft_clk_i
 
+# Routed delays of every crossing against the limits of section Clocks, Crossing limits
+crossings:
+	$(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed$(SEED)/report.json \
+	  --delays $(BUILD)/pnr/seed$(SEED)/crossing_delays.json --netlist $(BUILD)/synth/surf_top.json
+
+# The one-lane build drops the write-pointer synchronizers of builders 2 and 3's request FIFOs
+diag-crossings:
+	$(PYTHON) flow/check_crossings.py $(BUILD)/diag/seed$(SEED)/report.json \
+	  --delays $(BUILD)/diag/seed$(SEED)/crossing_delays.json --netlist $(BUILD)/diag/surf_top.json \
+	  --tied 'u_memory_system.g_builder[2].u_request_fifo.u_sync_wr_gray' \
+	  --tied 'u_memory_system.g_builder[3].u_request_fifo.u_sync_wr_gray'
+
 # ------------------------------------------------------------------------------------------------
 # Outside CI
 # ------------------------------------------------------------------------------------------------
 model:
 	$(MAKE) -C model/ring model
 
-# Full-size runs: every top-level scenario at 640 x 480, the quality run, the units out of
-# context and the product placed, routed and packed on four seeds side by side, each with its
-# clock report and placement picture (several hours on one machine)
-SCENARIOS := full spread band cluster right_edge corner sparse_dense sparse_tiling lines faults
+# Full-size runs: every top-level scenario at 640 x 480 and the rate run, the quality run, the
+# units out of context, the one-lane build placed and routed, and the product placed, routed and
+# packed on four seeds side by side, each with its clock, hold and crossing checks and placement
+# picture (several hours on one machine)
+SCENARIOS := full spread band cluster right_edge corner sparse_dense sparse_tiling lines lines45 \
+             one_line45 faults resets short replay_reset replay_burst rate
 
 full:
 	$(PYTHON) -m model.quality --report $(BUILD)/quality.txt
 	for scenario in $(SCENARIOS); do $(PYTHON) tb/top/run_top.py --scenario $$scenario || exit 1; done
 	$(PYTHON) flow/ooc.py d_datapath --seeds 1 2 3
 	$(PYTHON) flow/ooc.py o_datapath --seeds 1 2 3
-	$(MAKE) synth
-	for seed in $(SEEDS); do $(MAKE) pack SEED=$$seed > $(BUILD)/pack_seed$$seed.log 2>&1 & done; wait
-	status=0; for seed in $(SEEDS); do \
+	$(MAKE) synth diag-pack SEED=1
+	status=0; $(MAKE) diag-timing SEED=1 || status=1; $(MAKE) diag-crossings SEED=1 || status=1; \
+	for seed in $(SEEDS); do $(MAKE) pack SEED=$$seed > $(BUILD)/pack_seed$$seed.log 2>&1 & done; wait; \
+	for seed in $(SEEDS); do \
 	  $(MAKE) placement SEED=$$seed || status=1; $(MAKE) timing SEED=$$seed || status=1; \
+	  $(MAKE) crossings SEED=$$seed || status=1; \
 	done; exit $$status
 
 clean:

@@ -30,3 +30,4 @@ at most 80 per camera and frame, within the same latency and pins.
 .. include:: spec/memory.rst
 .. include:: spec/host_link.rst
 .. include:: spec/budgets.rst
+.. include:: spec/floorplan.rst

@@ -1,0 +1,161 @@
+Floorplan
+=========
+
+``flow/floorplan.py`` floorplans the product and the one-lane build for nextpnr-ecp5. The place
+and route targets (``make pnr``, ``make diag-pnr``) run it twice: with ``--pre-place`` after
+packing, where it sizes and applies the unit regions, and with ``--pre-route`` after placement,
+where it moves the SDRAM pin-side registers beside their pads. Every figure comes from the
+device and the packed design: the slice tiles, block RAM (DP16KD) and multiplier (MULT18X18D)
+sites from the device, the pads from the packed pin cells. No coordinate is written in the
+script. It prints its tables, writes the regions to ``floorplan.json`` beside the routed
+design, and stops the run with an error when a region cannot hold its cells or a pin-side
+register finds no place.
+
+Cells and units
+---------------
+
+A cell belongs to the unit named by its hierarchical name. Cells without such a name (the carry
+feed cells that packing adds) take the unit of the carry chain, LUT RAM or LUT-to-register pair
+they belong to, by a vote of its named cells.
+
+================  ===================================================  ===========
+Unit              Cells                                                Region
+================  ===================================================  ===========
+lane *l*          ``g_lane[l].g_built.u_lane`` (built lanes only)      lane *l*
+cameras           ``u_memory_system.g_camera[c].u_capture``            cameras
+host link         ``u_host_link``                                      host
+memory system     the rest of ``u_memory_system``                      memory
+others            ring manager, clock and reset, top-level counters    none
+================  ===================================================  ===========
+
+Regions
+-------
+
+================  ========================================================================
+Region            Derivation
+================  ========================================================================
+cameras           Columns of slice tiles from the edge nearest the camera pads, over the
+                  rows the pads span; the strip grows a column at a time until its LUT,
+                  flip-flop and LUT RAM fill is at most 80 %.
+memory            The same, from the edge nearest the SDRAM pads. It takes the block RAM
+                  sites inside the strip nearest that edge.
+host              A block below the bridge pads, centred on their median column, over every
+                  slice row above the first block RAM row; it widens a column each side until
+                  its fill is at most 80 %. It takes the block RAM sites of that row nearest
+                  its centre.
+lane *l*          The remaining columns, split between the built lanes at the column that
+                  gives the lowest worst fill of the two; each lane takes the block RAM and
+                  multiplier sites in its columns not given to another region. With one lane
+                  built, the lane takes them all.
+================  ========================================================================
+
+A hard-block user gets ``need / fill`` sites, where *fill* is 80 %, or the device's own fill of
+that block type when it is higher (204 of 208 block RAM, 98.1 %). Regions share no tile and no
+site. A region over 100 % in any resource stops the run (FloorplanError). The 80 % aim is for
+the regions sized here; the lanes take what is left and are printed with their fill.
+
+What the placer holds
+---------------------
+
+The placer holds each unit's block RAM and multipliers on the sites of its region; the unit's
+logic follows them and its pads by wire length and timing, and is not held. With
+nextpnr-ecp5 0.11.1 and ``--placer static`` the tighter forms did not finish:
+
+==============================================  ==================================================
+Held in the regions                             Result on the one-lane build of 9fda806, seed 1
+==============================================  ==================================================
+everything (LUTs, flip-flops, LUT RAM, blocks)  strict legalization still running after 25 min
+                                                (about 1 min without a floorplan)
+flip-flops of the pin-side registers only, in   same, after 10 min
+the tiles beside their pads
+LUTs, LUT RAM and blocks                        legalized; refinement made no progress report for
+                                                33 min after its tenth iteration
+blocks only                                     placed in 11 min
+==============================================  ==================================================
+
+A slice tile takes flip-flops of one clock and one set/reset net only. When a region's tiles
+already hold other sets, the legalizer, which frees one bel at a time, finds no legal bel for a
+flip-flop and searches without end. Binding flip-flops to bels before placement instead stops
+the static placer at the start of its refinement (assertion ``slot == nullptr``). The product
+of 9fda806 with LUTs held (lanes at 97.0 and 98.5 % of their LUTs) failed legalization
+("Unable to find legal placement for all cells").
+
+SDRAM pin-side registers
+------------------------
+
+Every SDRAM output and output-enable I/O register is fed by a clk_sdr flip-flop of the PHY
+(section Cameras, frame ring storage and SDRAM). The DQ I/O registers run on clk_sdr_rd, so this
+route is the same-phase transfer that the routed design must bound (section Clocks, resets and
+crossings, Same-phase transfers). The script finds these flip-flops by connection: each input
+of an SDRAM I/O cell's output or enable register must come straight from a flip-flop under
+``u_memory_system.u_phy``, otherwise the run stops.
+
+After placement, before routing, each such flip-flop that lies more than 5 tiles (x plus y)
+from its I/O cell is moved to a free bel of the nearest slice tile within 5 tiles where its
+clock and set/reset are legal. A flip-flop whose DI input is used takes it straight from the
+LUT of its own slice half, so that LUT moves with it; a movable LUT (no carry chain, no LUT
+RAM) on that LUT bel is moved to the nearest free LUT bel first. When no tile has room, the
+other flip-flops of the nearest tile that holds no pin-side register yet are moved, with their
+LUTs, to the nearest legal bels within 8 tiles first. A register that still finds no place
+stops the run, naming the flip-flops in its way. The moved registers carry their tile as
+region ``sdram_pins_x<X>y<Y>`` in ``floorplan.json``. The routes to the DQ I/O registers
+therefore span at most 5 tiles by construction, whatever the placer did.
+
+Figures
+-------
+
+The one-lane build of commit 97db6a7 with this floorplan, ``make diag-pack SEED=1`` and
+``make diag-timing SEED=1`` (26 minutes), and the product of the same commit, placed only
+(``make pnr`` command on seed 2 with ``--no-route``, 42 minutes), give the regions below.
+
+=========  ==================  ================  ==========  ===========  ==============
+Region     Bounds (product)    LUTs (product)    Block RAM   Multipliers  Logic on its
+                                                                          tiles (product)
+=========  ==================  ================  ==========  ===========  ==============
+cameras    x 2-3, y 11-93      843 of 1,232      --          --           0.0 %
+memory     x 108-124, y 11-93  8,213 of 10,472   13 of 14    --           51.1 %
+host       x 47-83, y 2-21     4,261 of 5,624    21 of 22    --           53.2 %
+lane 0     x 2-53, y 2-93      26,111 of 33,064  85 of 85    47 of 69     92.8 %
+lane 1     x 54-124, y 2-93    26,187 of 33,248  85 of 87    47 of 87     79.1 %
+=========  ==================  ================  ==========  ===========  ==============
+
+Every held block (298 on the product, 163 on the one-lane build) lies on a site of its region
+(``flow/placement_png.py``). The last column is information only: the share of the unit's
+logic cells that the placer put on the region's tiles. The capture logic sits beside its
+FIFOs, not in the camera strip.
+
+==========================================  ===============  ===================  ==========
+Figure                                      One-lane build   Product (placed      Target
+                                            (routed)         estimate)
+==========================================  ===============  ===================  ==========
+clk_core                                    113.37 MHz       70.13 MHz            110 MHz
+clk_sdr                                     140.67 MHz       78.72 MHz            133.33 MHz
+clk_ft                                      126.17 MHz       106.75 MHz           100 MHz
+pin-side registers from their I/O cell      at most 5 tiles  --                   5 tiles
+                                            (54 as placed)
+pin-side stage to DQ registers, worst       1.63 ns          --                   7.20 ns
+pin-side stage to DQ registers, shortest    1.24 ns          --                   0.50 ns
+DQ input registers to read capture, worst   1.45 ns          --                   7.20 ns
+==========================================  ===============  ===================  ==========
+
+The product was not routed. Its placed estimates are in the range of the product of fd4230a
+without a floorplan (71.09 and 73.68 MHz placed, 96.99 and 112.79 MHz routed).
+
+Checks
+------
+
+================================================  ==========================================
+Command                                           Checks
+================================================  ==========================================
+``python3 flow/floorplan.py --self-test``         sizing on a model of the device, with four
+                                                  over-full or pin-less designs that must
+                                                  raise; the pin-side register check with a
+                                                  LUT-fed enable that must raise; the move
+                                                  with free and crowded tiles, and with every
+                                                  tile full, which must raise
+``python3 flow/placement_png.py JSON PNG``        every cell with a FLOORPLAN_REGION
+                                                  attribute lies in its region
+                                                  (``floorplan.json`` beside JSON); draws the
+                                                  region outlines
+``python3 flow/check_crossings.py REPORT``        routed clk_sdr and clk_sdr_rd transfers
+================================================  ==========================================
