@@ -268,9 +268,14 @@ fix proposed and, once made, what was done.
      - Size every region at the device's own logic fill plus a common margin, so that the edge
        regions do not take the lanes' slack, or hold only the hard blocks and the pin tiles and
        leave the lanes' LUTs free. Stop the run (FloorplanError) when any region exceeds a fixed
-       logic fill (for example 92 %), not only 100 %.
-     - No test. ``make pnr SEED=n`` on the product with the floorplan; a self-test case in
-       ``flow/floorplan.py --self-test`` with a design at the product's fill.
+       logic fill (for example 92 %), not only 100 %. Done in part: the committed floorplan
+       holds only the block RAM and multipliers of each unit in its region and leaves every LUT
+       and flip-flop free (holding logic made nextpnr 0.11.1's static placer hang or fail,
+       section Floorplan); the lanes' logic fill in their regions is 79.0 and 78.8 % on the
+       product of 9fda806 and 80.8 % of the device since cb5baa7.
+     - The product of 9fda806 placed with the committed floorplan on seed 2 (no routing): all
+       298 held blocks inside their regions (``flow/placement_png.py`` check). No routed
+       product with the floorplan yet; no self-test case at the product's fill.
    * - DR-22
      - medium
      - The lanes are split by a column cut, so a lane's region holds at most 23 (lane 0) or 26
@@ -287,6 +292,7 @@ fix proposed and, once made, what was done.
        before choosing the column split. Correct section D stripe and sample pipes to say how
        the stripes are placed.
      - No test. A routed product with the floorplan and the crossbar paths in its timing report.
+       Open: the floorplan still splits the lanes by columns.
    * - DR-23
      - medium
      - Three REPLAY packets of stored frames in one burst, no reset. The host link passes the
