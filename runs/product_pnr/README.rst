@@ -141,3 +141,36 @@ takes the job. The clk_sdr to clk_sdr_rd transfer from a pin-side register to a 
 register took 7.33 ns against the I/O budget's 7.20 ns (read side 1.56 ns); the pin-side
 registers are not tied to their pads. Later commits (hull components, 63969b2) take the product
 to 95.8 % of the logic cells; the product has not been routed at that size.
+
+Run of commit cb5baa7
+---------------------
+
+After the area changes of commits 0b59157 to cb5baa7 the product packs into 67,575 logic cells
+(80.8 %; record Fit of the two-lane product). Its synthesis (``make synth`` in a worktree equal
+to cb5baa7) was placed and routed on seeds 1 to 4 side by side with the command of ``make pnr``
+of that commit (no floorplan, router1) plus ``--post-route flow/crossing_delays.py``, on a
+machine shared with simulations and other place-and-route runs (load average 14 to 22 on 15
+cores).
+
+==========  ========================================================================
+Seed        Outcome
+==========  ========================================================================
+1, 2        stopped after 90 minutes in the static placer's final strict legalisation
+            of 78,478 cells, which printed nothing in that time
+4           stopped likewise after 90 minutes
+3           legalised in about 24 minutes, refined (SA, 953 s); routing with router1
+            stopped after 98 minutes with 220,688 of 328,868 arcs left (the rate had
+            fallen to about 500 arcs a minute)
+==========  ========================================================================
+
+None of the four has a routed result. The placer's estimates on seed 3 were clk_core 69.09 MHz,
+clk_sdr 86.21 MHz and clk_ft 76.69 MHz (fd4230a: 71.09, 73.68 and 104.40 MHz, which routed at
+96.99, 112.79 and 126.81 MHz), and 10.29 ns for the clk_sdr to clk_sdr_rd transfer
+(``nextpnr_excerpt_cb5baa7_seed3.txt``). So the area cut alone did not move the placed clock
+estimates, and the routing is slower than on fd4230a at 91.5 %, not faster: router1 routed
+about 108,000 arcs in 98 minutes, where on fd4230a it routed 334,462 in 157. The cause was not
+found in the time; candidates are the 44 extra multipliers of the orientation engines and the
+scheduler, whose sites sit in a few rows, and the slice-mux read crossbars of the D pipes
+(each eight-way PFUMX and L6MUX21 tree uses every input of its slices), both new in cb5baa7.
+The floorplan (commit 166e5ff, section Floorplan) moves the SDRAM pin-side registers beside
+their pads before routing, which the placed 10.29 ns transfer shows to be needed.
