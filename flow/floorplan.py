@@ -614,17 +614,23 @@ def move_pin_registers(fabric, registers: dict[tuple[int, int], list[str]]) -> d
 
     def place(cell: str, tiles: list[tuple[int, int]], keep: set | None = None) -> bool:
         """Move a flip-flop, with its DI LUT, to a free legal bel of the first tile that has
-        one; with keep, a movable LUT on the paired LUT bel is moved away first."""
+        one; with keep, a movable LUT on the paired LUT bel is moved away first. Where the
+        paired LUT bel holds a cell that cannot move (a carry chain), a pin-side register
+        (keep given) moves alone and takes its data through the slice's M input: its transfer
+        to the I/O register is what must be short, and the LUT-to-register net stays a timed
+        clk_sdr path."""
         partner = fabric.partner(cell)
         for tile in tiles:
             for bel in fabric.ff_bels.get(tile, []):
                 if fabric.at(bel) is not None:
                     continue
+                alone = False
                 if partner and keep is not None and fabric.at(paired_bel(bel)) not in (
                         None, partner):
                     if not free_lut_bel(paired_bel(bel), keep | {tile}):
-                        continue
-                moves = [(cell, bel)] + ([(partner, paired_bel(bel))] if partner else [])
+                        alone = True
+                moves = [(cell, bel)] + ([(partner, paired_bel(bel))]
+                                         if partner and not alone else [])
                 if fabric.relocate(moves):
                     return True
         return False
