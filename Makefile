@@ -17,6 +17,7 @@ DEVICE      := --85k --package CABGA381 --speed 8
 PRODUCT_ROUTER ?=
 
 .PHONY: test lint pins model-test synth fit pnr pack timing placement diag-pnr diag-pack diag-timing model \
+        coverage xprop crossings diag-crossings \
         full clean
 
 # ------------------------------------------------------------------------------------------------
@@ -145,6 +146,15 @@ diag-crossings:
 # ------------------------------------------------------------------------------------------------
 model:
 	$(MAKE) -C model/ring model
+
+# Line coverage of rtl/ by the unit and top-level testbenches (record runs/coverage)
+coverage:
+	$(PYTHON) flow/coverage.py --jobs 3
+
+# Four-state run of the real top in Icarus after each domain's reset (record runs/xprop)
+xprop:
+	$(PYTHON) tb/xprop/run_xprop.py
+	$(PYTHON) tb/xprop/run_xprop.py --plant
 
 # Full-size runs: every top-level scenario at 640 x 480 and the rate run, the quality run, the
 # units out of context, the one-lane build placed and routed, and the product placed, routed and

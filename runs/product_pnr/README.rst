@@ -174,3 +174,22 @@ scheduler, whose sites sit in a few rows, and the slice-mux read crossbars of th
 (each eight-way PFUMX and L6MUX21 tree uses every input of its slices), both new in cb5baa7.
 The floorplan (commit 166e5ff, section Floorplan) moves the SDRAM pin-side registers beside
 their pads before routing, which the placed 10.29 ns transfer shows to be needed.
+
+Runs with the floorplan
+-----------------------
+
+The product of 166e5ff (same RTL as cb5baa7 plus the later host-link, ring and lane changes) was
+synthesized with ``make synth`` and run with ``make pack SEED=1`` (router1) and ``make pack
+SEED=2 PRODUCT_ROUTER="--router router2 --threads 4"``. The floorplan held 300 block RAM and
+multiplier cells in five regions (lanes 80.0 % and 78.0 % logic fill, 85 of 85 and 85 of 87 EBR
+sites). Placement legalised in a few minutes, with less wire than without the floorplan
+(SA wirelength 760,905 against 907,722 on cb5baa7 seed 3), and the placer estimated clk_core
+69.83, clk_sdr 90.16 and clk_ft 106.75 MHz on seed 1. Both runs then stopped in the
+floorplan's pre-route step: the SDRAM pin-side register beside the pad at X126/Y11 found no
+legal bel, the slice tiles there holding carry chains. Commit 4e67e1f lets such a register move
+without its LUT; rerun on the same synthesis, seeds 1 and 2 stopped again at that step, at the
+pads X126/Y50 and X126/Y92, whose nearby tiles hold flip-flops of lane 1 and the memory system
+on other clock or reset nets. The product flow as committed therefore does not yet route the
+product. The fix left open is to keep a column of slice tiles beside the SDRAM pads for the
+pin-side registers before placement (a region of their own), rather than clearing tiles after
+placement.

@@ -81,7 +81,10 @@ run record that produced it. Records of the runs are in `runs/`.
 | One-lane diagnostic build, placed and routed | seed 1: clk_core 115.13, clk_sdr 135.45, clk_ft 117.14 MHz, no hold violation; crossings 163 passed, 0 failed | every clock | yes (one seed) | 9fda806 (figures as on 380e4ad), `make diag-pack diag-timing` |
 | Crossings in routed delay, one-lane build | 115 synchronizers: worst Gray delay 1.79 of 7.50 ns, Gray spread 0.83 of 7.27 ns, handshake word spread 1.08 ns; clk_sdr to clk_sdr_rd 1.49 ns (read) and 6.60 ns (write) | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 9fda806, `flow/check_crossings.py` |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | b2c4404, `python3 flow/plant_faults.py run` |
-| CI time | 23.0 minutes (24 checks, at a machine load of about 22) | about 20 minutes | **no** (23.0) | b2c4404 plus cc16ba1, `.ci/run` |
+| CI time | 26.2 minutes (33 checks, 6 jobs; 32 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean copy | about 20 minutes | **no** (26.2) | f3fcf03, `.ci/run` |
+| Line coverage of `rtl/` by the testbenches | 92.46 % (2,022 of 2,187 lines; 90.0 % from the top-level scenarios alone); 165 uncovered lines reviewed by kind | 90 % | yes | 97db6a7, `make coverage`, `runs/coverage` |
+| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X is reported | no X | yes | e2f00ba, `make xprop`, `runs/xprop` |
+| Smoke test of the synthesized netlist | not run: the script was not finished | short scenario passes | **not run** | |
 
 ## Known misses and open items
 
@@ -105,8 +108,19 @@ Open items, not built or not done:
   by columns, so each 29-bank stripe spans two EBR rows (DR-22, not measured).
 - The one-lane build with the floorplan meets every clock on seed 1 only (clk_core 113.37 MHz,
   0.27 ns slack; 97db6a7).
-- CI took 23.0 minutes at a machine load of about 22, above the twenty aimed at; synthesis of the
-  product alone takes 12 to 23 minutes with the load.
+- CI took 26.2 minutes on f3fcf03 (33 checks), above the twenty aimed at; the top-level
+  scenarios (9 to 15 minutes each with the load) and the product's synthesis (11.6 minutes) set
+  it. The four-state run (24 to 71 minutes) and the coverage run (1 hour 40 minutes) are make
+  targets outside CI.
+- The product with the committed floorplan (4e67e1f, seeds 1 and 2, synthesis of 166e5ff with the
+  same RTL) placed, then stopped in the floorplan's pre-route step: a pin-side SDRAM register
+  found no legal flip-flop bel within 5 tiles of its pad (X126/Y50 and X126/Y92; the tiles hold
+  lane 1 and memory-system flip-flops of other clocks or resets). So the product flow as committed
+  does not route the product; the one-lane build passes the same step. Its placer estimates on
+  166e5ff were clk_core 69.83, clk_sdr 90.16, clk_ft 106.75 MHz.
+- No smoke test of the synthesized netlist: `tb/netlist` was not finished and is not committed.
+- Coverage was measured on 97db6a7; ten RTL files changed after it (replays, exact-row listing,
+  frame-end store flag), and replay_reset and replay_burst are not in the figure.
 - Latency: the schedule model of the built lane misses 14 ms at the budget's read rate with every
   keypoint at 45 degrees (above); a fix that passes it (later sweeps rebuilding only the deferred
   keypoints' windows) is not built. Release 2 (second descriptors) is not built; the model gives
