@@ -62,7 +62,9 @@ fit: synth
 	  --log $(BUILD)/fit/pack.log > /dev/null 2>&1
 	$(PYTHON) flow/fit_check.py $(BUILD)/fit/pack.log --resource-limit TRELLIS_COMB=85
 
-# The routed figures are wanted even when a clock misses, so the clocks are judged by timing
+# Release target: nextpnr fails on a missed clock (no --timing-allow-fail), after writing the
+# routed design and the report, which timing, crossings and placement then read; the pack
+# (bitstream) follows only a run that meets every clock
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
 	FLOORPLAN_JSON=$(BUILD)/pnr/seed$(SEED)/floorplan.json \
@@ -72,7 +74,7 @@ pnr: synth
 	    flow/crossing_delays.py \
 	  --outputs $(BUILD)/pnr/seed$(SEED)/surf_top.config $(BUILD)/pnr/seed$(SEED)/crossing_delays.json -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/surf_top.json --lpf $(LPF) \
-	    --placer static --seed $(SEED) --timing-allow-fail $(PRODUCT_ROUTER) \
+	    --placer static --seed $(SEED) $(PRODUCT_ROUTER) \
 	    --pre-place flow/floorplan.py --pre-route flow/floorplan.py \
 	    --textcfg $(BUILD)/pnr/seed$(SEED)/surf_top.config \
 	    --write $(BUILD)/pnr/seed$(SEED)/routed.json \
@@ -156,24 +158,36 @@ xprop:
 	$(PYTHON) tb/xprop/run_xprop.py
 	$(PYTHON) tb/xprop/run_xprop.py --plant
 
-# Full-size runs: every top-level scenario at 640 x 480 and the rate run, the quality run, the
-# units out of context, the one-lane build placed and routed, and the product placed, routed and
-# packed on four seeds side by side, each with its clock, hold and crossing checks and placement
-# picture (several hours on one machine)
+# Full-size runs: the product placed, routed and packed on four seeds and the one-lane build,
+# started first and side by side; meanwhile the quality run, every top-level scenario at
+# 640 x 480 and the rate run (FULL_JOBS at a time, a log each in build/full), and the units out
+# of context; then each routed run's clock, hold and crossing checks and placement picture.
+# Fails when any part fails (several hours on one machine).
 SCENARIOS := full spread band cluster right_edge corner sparse_dense sparse_tiling lines lines45 \
              one_line45 faults resets short replay_reset replay_burst rate
+FULL_JOBS ?= 4
 
 full:
-	$(PYTHON) -m model.quality --report $(BUILD)/quality.txt
-	for scenario in $(SCENARIOS); do $(PYTHON) tb/top/run_top.py --scenario $$scenario || exit 1; done
-	$(PYTHON) flow/ooc.py d_datapath --seeds 1 2 3
-	$(PYTHON) flow/ooc.py o_datapath --seeds 1 2 3
-	$(MAKE) synth diag-pack SEED=1
-	status=0; $(MAKE) diag-timing SEED=1 || status=1; $(MAKE) diag-crossings SEED=1 || status=1; \
-	for seed in $(SEEDS); do $(MAKE) pack SEED=$$seed > $(BUILD)/pack_seed$$seed.log 2>&1 & done; wait; \
+	mkdir -p $(BUILD)/full
+	$(MAKE) synth $(BUILD)/diag/surf_top.json
+	status=0; \
+	$(MAKE) diag-pack SEED=1 > $(BUILD)/full/diag_pack_seed1.log 2>&1 & \
+	for seed in $(SEEDS); do $(MAKE) pack SEED=$$seed > $(BUILD)/full/pack_seed$$seed.log 2>&1 & done; \
+	$(PYTHON) -m model.quality --report $(BUILD)/quality.txt > $(BUILD)/full/quality.log 2>&1 || \
+	  { echo "quality run failed"; status=1; }; \
+	printf '%s\n' $(SCENARIOS) | xargs -P $(FULL_JOBS) -I{} sh -c \
+	  '$(PYTHON) tb/top/run_top.py --scenario {} > $(BUILD)/full/top_{}.log 2>&1 \
+	   && echo "scenario {} passed" || { echo "scenario {} FAILED"; exit 1; }' || status=1; \
+	$(PYTHON) flow/ooc.py d_datapath --seeds 1 2 3 > $(BUILD)/full/ooc_d.log 2>&1 || \
+	  { echo "ooc d_datapath failed"; status=1; }; \
+	$(PYTHON) flow/ooc.py o_datapath --seeds 1 2 3 > $(BUILD)/full/ooc_o.log 2>&1 || \
+	  { echo "ooc o_datapath failed"; status=1; }; \
+	wait; \
+	$(MAKE) diag-timing SEED=1 || status=1; $(MAKE) diag-crossings SEED=1 || status=1; \
 	for seed in $(SEEDS); do \
 	  $(MAKE) placement SEED=$$seed || status=1; $(MAKE) timing SEED=$$seed || status=1; \
 	  $(MAKE) crossings SEED=$$seed || status=1; \
+	  test -f $(BUILD)/pnr/seed$$seed/surf_top.bit || { echo "seed $$seed: no bitstream"; status=1; }; \
 	done; exit $$status
 
 clean:

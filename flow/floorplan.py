@@ -21,8 +21,11 @@ Before placement the script
   and holds its block RAM and multipliers there (CONSTRAINED),
 - prints a table of the regions and raises FloorplanError when one cannot hold its cells.
 
-Before routing it moves every flip-flop that feeds an SDRAM output or enable I/O register
-(with the LUT that feeds its DI input) onto a slice tile within PIN_DISTANCE of the I/O cell.
+It then binds every flip-flop that feeds an SDRAM output or enable I/O register (with the
+LUT that feeds its DI input) to a free flip-flop bel within PIN_DISTANCE of its I/O cell, at
+user strength, so that the placer builds around it (``bind_pin_registers``). Before routing
+it checks that every such register is still within PIN_DISTANCE and moves any that is not
+(``move_pin_registers``; with the binding, none moves).
 
 With FLOORPLAN_JSON set it writes the regions to that file for flow/placement_png.py; every
 held or moved cell carries its region in the attribute FLOORPLAN_REGION.
@@ -679,6 +682,44 @@ def move_pin_registers(fabric, registers: dict[tuple[int, int], list[str]]) -> d
     return distance
 
 
+def bind_pin_registers(fabric, registers: dict[tuple[int, int], list[str]],
+                       bind) -> dict[str, int]:
+    """Before placement, bind each pin-side register to a free flip-flop bel within PIN_DISTANCE
+    of its I/O cell, nearest first, with the LUT that feeds its DI input on the paired LUT bel.
+
+    Nothing but the I/O cells is placed yet, so a tile is refused only by its own pin-side
+    registers (one clock and one set/reset net a slice). ``bind(moves)`` binds the cells of
+    moves and returns False (undone) when a tile is then not legal. Returns {cell: tiles from
+    its I/O cell}; raises FloorplanError when a register finds no bel."""
+    distance: dict[str, int] = {}
+    for (x, y), cells in sorted(registers.items()):
+        near = near_tiles(fabric.ff_bels, x, y, PIN_DISTANCE)
+        for cell in sorted(cells):
+            if fabric.tile_of(cell) is not None:
+                tile = fabric.tile_of(cell)
+                distance[cell] = abs(tile[0] - x) + abs(tile[1] - y)
+                continue
+            partner = fabric.partner(cell)
+            if partner is not None and (fabric.tile_of(partner) is not None
+                                        or not fabric.movable(partner)):
+                partner = None
+            bound = False
+            for tile in near:
+                for bel in fabric.ff_bels[tile]:
+                    moves = [(cell, bel)] + ([(partner, paired_bel(bel))] if partner else [])
+                    if all(fabric.at(b) is None for _, b in moves) and bind(moves):
+                        bound = True
+                        break
+                if bound:
+                    break
+            if not bound:
+                raise FloorplanError(f"pin-side register {cell} finds no free legal bel within "
+                                     f"{PIN_DISTANCE} tiles of its I/O cell at X{x}/Y{y}")
+            tile = fabric.tile_of(cell)
+            distance[cell] = abs(tile[0] - x) + abs(tile[1] - y)
+    return distance
+
+
 def unit_cells(ctx, types, groups) -> tuple[dict[str, str], int]:
     """Unit of every logic cell: a group takes the unit most of its named cells belong to."""
     votes: dict[str, Counter] = defaultdict(Counter)
@@ -699,8 +740,9 @@ def unit_cells(ctx, types, groups) -> tuple[dict[str, str], int]:
 
 
 def before_placement(ctx) -> None:
-    """Derive, print and apply the unit regions (run with --pre-place)."""
-    device, tile_bels, _ = read_device(ctx)
+    """Derive, print and apply the unit regions and bind the SDRAM pin-side registers beside
+    their I/O cells (run with --pre-place)."""
+    device, tile_bels, ff_bels = read_device(ctx)
     types, bel_attr, groups, pad_port, io_inputs = read_design(ctx)
     unit_of_cell, mixed = unit_cells(ctx, types, groups)
     needs: dict[str, Counter] = defaultdict(Counter)
@@ -719,12 +761,32 @@ def before_placement(ctx) -> None:
 
     regions = plan(device, needs, pads, lanes)
 
-    # The pin-side registers are moved before routing; their I/O cells are checked here
     def locate(bel: str) -> tuple[int, int]:
         loc = ctx.getBelLocation(bel)
         return loc.x, loc.y
 
+    # The pin-side registers are bound beside their I/O cells, at user strength
     registers = pin_registers(locate, types, bel_attr, io_inputs)
+    lut_bels = {tile: [bel for bel, resource in bels if resource == "COMB"]
+                for tile, bels in tile_bels.items()}
+    fabric = PinFabric(ctx, ff_bels, lut_bels)
+
+    def bind(moves: list[tuple[str, str]]) -> bool:
+        for name, bel in moves:
+            ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)  # noqa: F821 (from nextpnr)
+        if all(ctx.isBelLocationValid(bel, False) for _, bel in moves):
+            return True
+        for _, bel in moves:
+            ctx.unbindBel(bel)
+        return False
+
+    pin_distance = bind_pin_registers(fabric, registers, bind)
+    pin_tiles: dict[str, set] = defaultdict(set)
+    for name in pin_distance:
+        tile = fabric.tile_of(name)
+        region = f"sdram_pins_x{tile[0]}y{tile[1]}"
+        pin_tiles[region].add(tile)
+        ctx.cells[name].setAttr("FLOORPLAN_REGION", region)
 
     # Apply: each region starts as one of its slice tiles and takes its other bels of the held
     # kinds and its sites one by one
@@ -751,8 +813,10 @@ def before_placement(ctx) -> None:
     lines += ["  " + line for line in table(device, regions)]
     lines.append(f"Floorplan: {sum(constrained.values())} cells held, {free} logic cells of no "
                  f"unit left free, {mixed} groups with "
-                 f"cells of several units; {sum(len(c) for c in registers.values())} SDRAM "
-                 f"pin-side registers of {len(registers)} I/O tiles to move before routing")
+                 f"cells of several units")
+    lines.append(f"Floorplan: {len(pin_distance)} SDRAM pin-side registers of {len(registers)} "
+                 f"I/O tiles bound on {len(pin_tiles)} slice tiles, at most "
+                 f"{max(pin_distance.values(), default=0)} tiles from their I/O cell")
     print("\n".join(lines))
     sys.stdout.flush()
 
@@ -766,6 +830,14 @@ def before_placement(ctx) -> None:
                 "sites": [[s.x, s.y, s.bel] for r in HARD for s in region.sites[r]],
                 "cells": constrained[region.name],
                 "pattern": unit_pattern(region.name),
+            })
+        for region, tiles in sorted(pin_tiles.items()):
+            document["regions"].append({
+                "name": region,
+                "rectangles": [[x, y, x, y] for x, y in sorted(tiles)],
+                "sites": [],
+                "cells": sum(1 for n in pin_distance
+                             if ctx.cells[n].attrs["FLOORPLAN_REGION"] == region),
             })
         with open(path, "w") as stream:
             json.dump(document, stream, indent=1)
@@ -869,7 +941,9 @@ class ModelFabric:
         self.control: dict[str, tuple] = {}
         self.partners: dict[str, str] = {}
 
-    def tile_of(self, cell: str) -> tuple[int, int]:
+    def tile_of(self, cell: str) -> tuple[int, int] | None:
+        if cell not in self.bel_of:
+            return None
         x, y, _ = self.bel_of[cell].split("/")
         return int(x[1:]), int(y[1:])
 
@@ -911,7 +985,8 @@ class ModelFabric:
                for c, b in moves for p in [self.partners.get(c)] if ".FF" in b):
             return False
         for cell, bel in moves:
-            del self.cell_at[self.bel_of[cell]]
+            if cell in self.bel_of:
+                del self.cell_at[self.bel_of[cell]]
         for cell, bel in moves:
             self.bel_of[cell], self.cell_at[bel] = bel, cell
         return True
@@ -1018,6 +1093,36 @@ def self_test() -> int:
         except FloorplanError as error:
             if expect:
                 print(f"FAIL pin-side registers, {label}: {error}")
+                failed += 1
+            else:
+                passed += 1
+    # Pin-side registers bound before placement: beside their I/O cell on tiles of one set,
+    # with their DI LUTs paired; refused when every tile around holds another set
+    for label, crowded, expect in (("empty fabric", False, True),
+                                   ("every tile around full of another set", True, False)):
+        fabric = ModelFabric([(x, y) for x in range(100, 125) for y in range(20, 50)])
+        for index, name in enumerate(cells):
+            fabric.control[name] = control[name]
+            if index < 4:
+                fabric.partners[name] = f"lut{index}"
+        if crowded:
+            for tile in fabric.ff_bels:
+                fabric.put(f"other{tile}", tile, ("clk_core", None))
+        try:
+            distance = bind_pin_registers(fabric, {(126, 35): cells}, fabric.relocate)
+            legal = all(len({fabric.control[c] for c in fabric.occupants(t)}) <= 1
+                        for t in fabric.ff_bels) and \
+                all(fabric.bel_of[lut] == paired_bel(fabric.bel_of[ff])
+                    for ff, lut in fabric.partners.items())
+            if expect and legal and len(distance) == len(cells) and \
+                    max(distance.values()) <= PIN_DISTANCE:
+                passed += 1
+            else:
+                print(f"FAIL pin-side registers bound, {label}: {distance}, legal {legal}")
+                failed += 1
+        except FloorplanError as error:
+            if expect:
+                print(f"FAIL pin-side registers bound, {label}: {error}")
                 failed += 1
             else:
                 passed += 1
