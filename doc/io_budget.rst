@@ -159,10 +159,10 @@ smaller slacks: 0.73 of setup at the slow corner and 0.88 of hold at the fast co
 from -3 to +3 closes, so the phase can be moved by the PLL parameters alone. The first word of a
 read burst is in the input registers after the clk_sdr_rd edge four cycles after the clk_sdr edge
 on which the command's I/O register launches the READ (CAS latency 3, plus one cycle of round
-trip). The controller's command register takes the READ two cycles before that launch, one cycle
-for the pin-side stage and one for the I/O register, and a transfer register on clk_sdr follows
-the input register, so the controller tags each read word seven clk_sdr cycles after its command
-register takes the READ.
+trip). The controller's command register takes the READ three cycles before that launch, one
+cycle each for the PHY's input stage, the pin-side stage and the I/O register, and a transfer
+register on clk_sdr follows the input register, so the controller tags each read word eight
+clk_sdr cycles after its command register takes the READ.
 
 The slack at step 0 changes with the figures as follows.
 

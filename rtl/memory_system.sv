@@ -8,7 +8,7 @@ module memory_system
   import mem_pkg::*;
 #(
   parameter int unsigned FRAME_LINES        = FRAME_HEIGHT,
-  parameter int unsigned SDRAM_READ_LATENCY = 7,
+  parameter int unsigned SDRAM_READ_LATENCY = 8,
   parameter int unsigned SDRAM_INIT_WAIT    = SDRAM_INIT_CYCLES
 ) (
   // clocks and resets

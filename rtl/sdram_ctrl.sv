@@ -7,7 +7,7 @@ module sdram_ctrl
   import surf_pkg::*;
   import mem_pkg::*;
 #(
-  parameter int unsigned READ_LATENCY   = 7,
+  parameter int unsigned READ_LATENCY   = 8,
   parameter int unsigned INIT_CYCLES    = SDRAM_INIT_CYCLES,
   parameter int unsigned REFRESH_CYCLES = SDRAM_REFRESH_CYCLES
 ) (

@@ -39,6 +39,45 @@ module sdram_phy
 );
 
   // ----------------------------------------------------------------------------------------------
+  // Input stage
+  // ----------------------------------------------------------------------------------------------
+
+  // The pin-side stage below is bound beside the pads (section Floorplan), so the logic in front
+  // of it (the controller's write-data and mask select) would reach it across the memory
+  // region. This stage takes every controller output first, so the route to the pin-side stage
+  // is a register-to-register net that the placer can stretch. It delays commands, address,
+  // CKE, mask, write data and enables alike by one more cycle (SDRAM_READ_LATENCY counts it).
+  // Command, CKE and write are reset as their pin-side copies are; the rest has no reset.
+  localparam logic [3:0]  COMMAND_IDLE  = 4'(COMMAND_NOP);
+  localparam int unsigned RESET_INPUT   = 5;
+
+  logic [5:0]  rst_pin_n;
+  logic [3:0]  command_in_q;
+  logic        cke_in_q;
+  logic        write_in_q;
+  logic [13:0] address_in_q;
+  logic        mask_in_q;
+  logic [31:0] data_in_q;
+
+  always_ff @(posedge clk_sdr_i or negedge rst_pin_n[RESET_INPUT]) begin
+    if (!rst_pin_n[RESET_INPUT]) begin
+      command_in_q <= COMMAND_IDLE;
+      cke_in_q     <= 1'b0;
+      write_in_q   <= 1'b0;
+    end else begin
+      command_in_q <= command_i;
+      cke_in_q     <= cke_i;
+      write_in_q   <= write_i;
+    end
+  end
+
+  always_ff @(posedge clk_sdr_i) begin
+    address_in_q <= {bank_i, address_i};
+    mask_in_q    <= mask_i;
+    data_in_q    <= data_i;
+  end
+
+  // ----------------------------------------------------------------------------------------------
   // Pin-side stage
   // ----------------------------------------------------------------------------------------------
 
@@ -53,20 +92,17 @@ module sdram_phy
   // DQ, which release on the same clk_sdr edge as the reset copies of the other clk_sdr units.
   // Address, bank, mask and write data copies have no reset: they only count with a command
   // and the controller issues none until 13,400 cycles after the release.
-  localparam logic [3:0]  COMMAND_IDLE  = 4'(COMMAND_NOP);
   localparam int unsigned RESET_COMMAND = 0;
   localparam int unsigned RESET_LANE    = 1;      // byte lane n takes copy RESET_LANE + n
 
-  logic [4:0]  rst_pin_n;
   logic [3:0]  command_pin_q;
   logic        cke_pin_q;
   logic [13:0] address_pin_q;
-  logic [13:0] address_next;
   logic [3:0]  mask_pin_q;
   logic [31:0] data_pin_q;
   logic [31:0] release_pin_q;
 
-  mem_reset_copy #(.COPIES(5)) u_reset_copy (
+  mem_reset_copy #(.COPIES(6)) u_reset_copy (
     .clk_i   (clk_sdr_i),
     .rst_n_i (rst_sdr_n_i),
     .rst_n_o (rst_pin_n)
@@ -76,29 +112,27 @@ module sdram_phy
     (* keep *)
     always_ff @(posedge clk_sdr_i or negedge rst_pin_n[RESET_COMMAND]) begin
       if (!rst_pin_n[RESET_COMMAND]) command_pin_q[i] <= COMMAND_IDLE[i];
-      else                           command_pin_q[i] <= command_i[i];
+      else                           command_pin_q[i] <= command_in_q[i];
     end
   end
 
   (* keep *)
   always_ff @(posedge clk_sdr_i or negedge rst_pin_n[RESET_COMMAND]) begin
     if (!rst_pin_n[RESET_COMMAND]) cke_pin_q <= 1'b0;
-    else                           cke_pin_q <= cke_i;
+    else                           cke_pin_q <= cke_in_q;
   end
-
-  assign address_next = {bank_i, address_i};
 
   for (genvar i = 0; i < 14; i++) begin : g_address_pin
     (* keep *)
     always_ff @(posedge clk_sdr_i) begin
-      address_pin_q[i] <= address_next[i];
+      address_pin_q[i] <= address_in_q[i];
     end
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_mask_pin
     (* keep *)
     always_ff @(posedge clk_sdr_i) begin
-      mask_pin_q[i] <= mask_i;
+      mask_pin_q[i] <= mask_in_q;
     end
   end
 
@@ -107,13 +141,13 @@ module sdram_phy
   for (genvar i = 0; i < 32; i++) begin : g_data_pin
     (* keep *)
     always_ff @(posedge clk_sdr_i) begin
-      data_pin_q[i] <= data_i[i];
+      data_pin_q[i] <= data_in_q[i];
     end
 
     (* keep *)
     always_ff @(posedge clk_sdr_i or negedge rst_pin_n[RESET_LANE + i / 8]) begin
       if (!rst_pin_n[RESET_LANE + i / 8]) release_pin_q[i] <= 1'b1;
-      else                                release_pin_q[i] <= !write_i;
+      else                                release_pin_q[i] <= !write_in_q;
     end
   end
 

@@ -3,8 +3,9 @@ Floorplan
 
 ``flow/floorplan.py`` floorplans the product and the one-lane build for nextpnr-ecp5. The place
 and route targets (``make pnr``, ``make diag-pnr``) run it twice: with ``--pre-place`` after
-packing, where it sizes and applies the unit regions, and with ``--pre-route`` after placement,
-where it moves the SDRAM pin-side registers beside their pads. Every figure comes from the
+packing, where it sizes and applies the unit regions and binds the SDRAM pin-side registers
+beside their pads, and with ``--pre-route`` after placement, where it checks that they are still
+there. Every figure comes from the
 device and the packed design: the slice tiles, block RAM (DP16KD) and multiplier (MULT18X18D)
 sites from the device, the pads from the packed pin cells. No coordinate is written in the
 script. It prints its tables, writes the regions to ``floorplan.json`` beside the routed
@@ -75,10 +76,13 @@ blocks only                                     placed in 11 min
 
 A slice tile takes flip-flops of one clock and one set/reset net only. When a region's tiles
 already hold other sets, the legalizer, which frees one bel at a time, finds no legal bel for a
-flip-flop and searches without end. Binding flip-flops to bels before placement instead stops
-the static placer at the start of its refinement (assertion ``slot == nullptr``). The product
-of 9fda806 with LUTs held (lanes at 97.0 and 98.5 % of their LUTs) failed legalization
-("Unable to find legal placement for all cells").
+flip-flop and searches without end. The product of 9fda806 with LUTs held (lanes at 97.0 and
+98.5 % of their LUTs) failed legalization ("Unable to find legal placement for all cells").
+Flip-flops bound to bels before placement are another matter: the static placer takes every
+cell that is already on a bel as fixed, as it takes the I/O cells, and legalizes the rest around
+it. An earlier form of the binding, on 9fda806, stopped the placer at the start of its
+refinement (assertion ``slot == nullptr``); the binding below, which checks each tile's
+legality as it binds, placed the product and the one-lane build of 65c2202 (section Figures).
 
 SDRAM pin-side registers
 ------------------------
@@ -90,16 +94,19 @@ crossings, Same-phase transfers). The script finds these flip-flops by connectio
 of an SDRAM I/O cell's output or enable register must come straight from a flip-flop under
 ``u_memory_system.u_phy``, otherwise the run stops.
 
-After placement, before routing, each such flip-flop that lies more than 5 tiles (x plus y)
-from its I/O cell is moved to a free bel of the nearest slice tile within 5 tiles where its
-clock and set/reset are legal. A flip-flop whose DI input is used takes it straight from the
-LUT of its own slice half, so that LUT moves with it; a movable LUT (no carry chain, no LUT
-RAM) on that LUT bel is moved to the nearest free LUT bel first. When no tile has room, the
-other flip-flops of the nearest tile that holds no pin-side register yet are moved, with their
-LUTs, to the nearest legal bels within 8 tiles first. A register that still finds no place
-stops the run, naming the flip-flops in its way. The moved registers carry their tile as
-region ``sdram_pins_x<X>y<Y>`` in ``floorplan.json``. The routes to the DQ I/O registers
-therefore span at most 5 tiles by construction, whatever the placer did.
+Before placement, after the regions, each such flip-flop is bound at user strength to a free
+flip-flop bel of the nearest slice tile within 5 tiles (x plus y) of its I/O cell where the tile
+stays legal (one clock and one set/reset net a slice), with the LUT that feeds its DI input on
+the paired LUT bel when that LUT is movable (no carry chain, no LUT RAM) and not bound yet.
+Nothing but the I/O cells is placed at that point, so only the other pin-side registers can
+refuse a tile. A register that finds no bel stops the run. The placer does not move bound cells,
+so the routes to the DQ I/O registers span at most 5 tiles by construction. The bound registers
+carry their tile as region ``sdram_pins_x<X>y<Y>`` in ``floorplan.json``.
+
+Before routing the script checks each pin-side register again and moves any that lies more than
+5 tiles from its I/O cell to the nearest legal bel within 5 tiles, clearing flip-flops of other
+sets off a tile (within 8 tiles) when none is free; a register that still finds no place stops
+the run. With the binding no register needs to move; the step stays as the check.
 
 Figures
 -------
@@ -152,7 +159,11 @@ Command                                           Checks
                                                   raise; the pin-side register check with a
                                                   LUT-fed enable that must raise; the move
                                                   with free and crowded tiles, and with every
-                                                  tile full, which must raise
+                                                  tile full, which must raise; the binding
+                                                  before placement on an empty fabric (one
+                                                  set a tile, DI LUTs paired) and on a fabric
+                                                  whose every tile holds another set, which
+                                                  must raise
 ``python3 flow/placement_png.py JSON PNG``        every cell with a FLOORPLAN_REGION
                                                   attribute lies in its region
                                                   (``floorplan.json`` beside JSON); draws the

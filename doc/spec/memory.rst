@@ -82,8 +82,8 @@ Port                              Dir    Clock       Meaning
 ``line_o[p]``                     out
 ================================  =====  ==========  =============================================
 
-Parameter ``FRAME_LINES`` (480) sets the frame height, ``SDRAM_READ_LATENCY`` (7) the read
-latency in clk_sdr cycles that the pin-side stage and the read-capture phase give (section Read
+Parameter ``FRAME_LINES`` (480) sets the frame height, ``SDRAM_READ_LATENCY`` (8) the read
+latency in clk_sdr cycles that the PHY's input and pin-side stages and the read-capture phase give (section Read
 capture), and
 ``SDRAM_INIT_WAIT`` the power-up wait in clk_sdr cycles (13,400, 100 us).
 
@@ -253,9 +253,14 @@ Read capture
 
 Commands, addresses, DQM and write data leave from I/O-cell output registers. Each of these
 registers is fed by exactly one flip-flop on clk_sdr, the pin-side stage in ``sdram_phy``, with
-no logic between them and no other load, so the placer can put the flip-flop beside its pad. The
-stage delays commands, address, CKE, DQM, write data and the DQ output enables alike by one
-cycle, so the SDRAM sees the same command and data timing as without it. The enable copies hold
+no logic between them and no other load; the floorplan binds these flip-flops beside their pads
+before placement (section Floorplan). In front of the pin-side stage an input stage in
+``sdram_phy`` takes every controller output (command, address, bank, CKE, write, mask, write
+data), so the route from the controller's write-data and mask select to the bound pin-side
+flip-flops is a register-to-register net. The two stages delay commands, address, CKE, DQM, write
+data and the DQ output enables alike by two cycles, so the SDRAM sees the same command and data
+timing as without them. The input stage's command, CKE and write registers are reset (NOP, CKE
+low, bus released) through a sixth copy of the sdr reset; the rest has no reset. The enable copies hold
 the release level, which the tristate register takes as it is. Only the command, CKE and enable
 copies are reset (NOP, CKE low, bus released), through the PHY's own copies of the sdr reset:
 one beside the command pins and one for each DQ byte lane. The address, bank, DQM and write-data
@@ -275,10 +280,10 @@ and enable registers and the DQ input register ``u_phy/u_data`` to the transfer 
 clock-domain crossings; their routed delays are bounded by the limits of section Same-phase
 transfers.
 
-The controller tags each read word ``SDRAM_READ_LATENCY`` (7) cycles after its command register
-takes the READ: one cycle to the pin-side stage, one to the I/O register that launches the
-command, CAS latency 3 and one cycle of round trip to the DQ input register, and one to the
-transfer register. The I/O budget owns the capture timing; a different capture phase can change
+The controller tags each read word ``SDRAM_READ_LATENCY`` (8) cycles after its command register
+takes the READ: one cycle to the input stage, one to the pin-side stage, one to the I/O register
+that launches the command, CAS latency 3 and one cycle of round trip to the DQ input register,
+and one to the transfer register. The I/O budget owns the capture timing; a different capture phase can change
 the latency parameter, not the logic.
 
 Port arbiter
@@ -610,8 +615,8 @@ the refresh-due flag registered from the present debt instead of the next one, i
 controller, the run to 3 ms failed 772 checks (58 passed), the first at 108.9 us.
 
 ``make -C tb/memory_system mutants`` builds the testbench twice with a fault planted and
-requires failures within the first 6 ms: a read latency one cycle short (``READ_LATENCY`` 6,
-256 checks failed) and an SDRAM model that needs 25 ns tRCD (641 failed).
+requires failures within the first 6 ms: a read latency one cycle short (``READ_LATENCY`` 7 since
+the input stage; 6 before it, 256 checks failed) and an SDRAM model that needs 25 ns tRCD (641 failed).
 
 The following are not covered or not met.
 
@@ -623,7 +628,7 @@ The following are not covered or not met.
   output registers takes 7.11 ns on seed 1, 0.09 ns inside its 7.20 ns limit (7.41 ns before the
   pin-side stage, 6.80 ns on fd4230a); its margin depends on the placement of each run.
 * The testbench runs clk_sdr_rd 1.875 ns after clk_sdr, not in phase as the I/O budget sets it,
-  so the read latency of 7 is simulated at that phase only.
+  so the read latency of 8 is simulated at that phase only.
 * Giving the O builders precedence while a D stage waits on orientation, as the plan of record
   allows, is not implemented: no port carries that state.
 * Full 480-line frames were not simulated, nor were a replay cut by an SDRAM reset (the

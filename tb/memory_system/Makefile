@@ -48,7 +48,7 @@ sim: $(BUILD)/obj/tb_memory_system
 # Two wrong builds that the testbench must reject within the first frames: a read latency one
 # cycle short (fetched words shifted) and an SDRAM model with a longer tRCD than the controller
 # allows for (timing check)
-MUTANTS := READ_LATENCY=6 MODEL_T_RCD=25.0
+MUTANTS := READ_LATENCY=7 MODEL_T_RCD=25.0
 
 mutants: $(RTL) $(MODELS) tb_memory_system.sv
 	mkdir -p $(BUILD)

@@ -8,7 +8,7 @@
 `timescale 1ns/1ps
 module tb_memory_system #(
   // overridden only to show that the checks catch a wrong design or a wrong figure
-  parameter int unsigned READ_LATENCY = 7,
+  parameter int unsigned READ_LATENCY = 8,
   parameter real         MODEL_T_RCD  = 20.0
 );
 
