@@ -159,36 +159,46 @@ xprop:
 	$(PYTHON) tb/xprop/run_xprop.py --plant
 
 # Full-size runs: the product placed, routed and packed on four seeds and the one-lane build,
-# started first and side by side; meanwhile the quality run, every top-level scenario at
-# 640 x 480 and the rate run (FULL_JOBS at a time, a log each in build/full), and the units out
-# of context; then each routed run's clock, hold and crossing checks and placement picture.
+# started first; beside them three chains: the quality run and every top-level scenario at
+# 640 x 480 with the rate run (FULL_JOBS at a time), the units out of context and the
+# four-state run, and line coverage. Each part logs to build/full and leaves a .fail file when
+# it fails; then each routed run's clock, hold and crossing checks and placement picture.
 # Fails when any part fails (several hours on one machine).
 SCENARIOS := full spread band cluster right_edge corner sparse_dense sparse_tiling lines lines45 \
              one_line45 faults resets short replay_reset replay_burst rate
-FULL_JOBS ?= 4
+FULL_JOBS ?= 3
 
 full:
-	mkdir -p $(BUILD)/full
-	$(MAKE) synth $(BUILD)/diag/surf_top.json
+	rm -rf $(BUILD)/full; mkdir -p $(BUILD)/full
+	$(MAKE) -j2 synth $(BUILD)/diag/surf_top.json
+	$(MAKE) diag-pack SEED=1 > $(BUILD)/full/diag_pack_seed1.log 2>&1 || touch $(BUILD)/full/diag_pack.fail & \
+	for seed in $(SEEDS); do \
+	  $(MAKE) pack SEED=$$seed > $(BUILD)/full/pack_seed$$seed.log 2>&1 || touch $(BUILD)/full/pack_seed$$seed.fail & \
+	done; \
+	{ $(PYTHON) -m model.quality --report $(BUILD)/quality.txt > $(BUILD)/full/quality.log 2>&1 || \
+	    touch $(BUILD)/full/quality.fail; \
+	  printf '%s\n' $(SCENARIOS) | xargs -P $(FULL_JOBS) -I{} sh -c \
+	    '$(PYTHON) tb/top/run_top.py --scenario {} > $(BUILD)/full/top_{}.log 2>&1 \
+	     || touch $(BUILD)/full/top_{}.fail'; } & \
+	{ $(PYTHON) flow/ooc.py d_datapath --seeds 1 2 3 > $(BUILD)/full/ooc_d.log 2>&1 || \
+	    touch $(BUILD)/full/ooc_d.fail; \
+	  $(PYTHON) flow/ooc.py o_datapath --seeds 1 2 3 > $(BUILD)/full/ooc_o.log 2>&1 || \
+	    touch $(BUILD)/full/ooc_o.fail; \
+	  $(MAKE) xprop > $(BUILD)/full/xprop.log 2>&1 || touch $(BUILD)/full/xprop.fail; } & \
+	$(MAKE) coverage > $(BUILD)/full/coverage.log 2>&1 || touch $(BUILD)/full/coverage.fail & \
+	wait
 	status=0; \
-	$(MAKE) diag-pack SEED=1 > $(BUILD)/full/diag_pack_seed1.log 2>&1 & \
-	for seed in $(SEEDS); do $(MAKE) pack SEED=$$seed > $(BUILD)/full/pack_seed$$seed.log 2>&1 & done; \
-	$(PYTHON) -m model.quality --report $(BUILD)/quality.txt > $(BUILD)/full/quality.log 2>&1 || \
-	  { echo "quality run failed"; status=1; }; \
-	printf '%s\n' $(SCENARIOS) | xargs -P $(FULL_JOBS) -I{} sh -c \
-	  '$(PYTHON) tb/top/run_top.py --scenario {} > $(BUILD)/full/top_{}.log 2>&1 \
-	   && echo "scenario {} passed" || { echo "scenario {} FAILED"; exit 1; }' || status=1; \
-	$(PYTHON) flow/ooc.py d_datapath --seeds 1 2 3 > $(BUILD)/full/ooc_d.log 2>&1 || \
-	  { echo "ooc d_datapath failed"; status=1; }; \
-	$(PYTHON) flow/ooc.py o_datapath --seeds 1 2 3 > $(BUILD)/full/ooc_o.log 2>&1 || \
-	  { echo "ooc o_datapath failed"; status=1; }; \
-	wait; \
 	$(MAKE) diag-timing SEED=1 || status=1; $(MAKE) diag-crossings SEED=1 || status=1; \
 	for seed in $(SEEDS); do \
 	  $(MAKE) placement SEED=$$seed || status=1; $(MAKE) timing SEED=$$seed || status=1; \
 	  $(MAKE) crossings SEED=$$seed || status=1; \
 	  test -f $(BUILD)/pnr/seed$$seed/surf_top.bit || { echo "seed $$seed: no bitstream"; status=1; }; \
-	done; exit $$status
+	done; \
+	for part in $(SCENARIOS); do test -f $(BUILD)/full/top_$$part.fail || test -s $(BUILD)/full/top_$$part.log \
+	  || { echo "scenario $$part: no log"; status=1; }; done; \
+	for fail in $(BUILD)/full/*.fail; do test -e "$$fail" || continue; \
+	  echo "FAILED: $$(basename $$fail .fail) (log in $(BUILD)/full)"; status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
