@@ -47,33 +47,46 @@ module sdram_phy
   // region. This stage takes every controller output first, so the route to the pin-side stage
   // is a register-to-register net that the placer can stretch. It delays commands, address,
   // CKE, mask, write data and enables alike by one more cycle (SDRAM_READ_LATENCY counts it).
-  // Command, CKE and write are reset as their pin-side copies are; the rest has no reset.
+  // Command, CKE and the DQ release levels are reset as their pin-side copies are (NOP, CKE
+  // low, bus released); address, bank, mask and write data have no reset.
   localparam logic [3:0]  COMMAND_IDLE  = 4'(COMMAND_NOP);
   localparam int unsigned RESET_INPUT   = 5;
 
   logic [5:0]  rst_pin_n;
   logic [3:0]  command_in_q;
   logic        cke_in_q;
-  logic        write_in_q;
+  logic [3:0]  release_in_q;
   logic [13:0] address_in_q;
-  logic        mask_in_q;
+  logic [3:0]  mask_in_q;
   logic [31:0] data_in_q;
 
   always_ff @(posedge clk_sdr_i or negedge rst_pin_n[RESET_INPUT]) begin
     if (!rst_pin_n[RESET_INPUT]) begin
       command_in_q <= COMMAND_IDLE;
       cke_in_q     <= 1'b0;
-      write_in_q   <= 1'b0;
     end else begin
       command_in_q <= command_i;
       cke_in_q     <= cke_i;
-      write_in_q   <= write_i;
+    end
+  end
+
+  // One release and one mask register a byte lane, holding the level their pin-side copies
+  // take, so each copy takes a flip-flop with no LUT between (eight or one loads a register)
+  for (genvar n = 0; n < 4; n++) begin : g_lane_in
+    (* keep *)
+    always_ff @(posedge clk_sdr_i or negedge rst_pin_n[RESET_INPUT]) begin
+      if (!rst_pin_n[RESET_INPUT]) release_in_q[n] <= 1'b1;
+      else                         release_in_q[n] <= !write_i;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_sdr_i) begin
+      mask_in_q[n] <= mask_i;
     end
   end
 
   always_ff @(posedge clk_sdr_i) begin
     address_in_q <= {bank_i, address_i};
-    mask_in_q    <= mask_i;
     data_in_q    <= data_i;
   end
 
@@ -132,7 +145,7 @@ module sdram_phy
   for (genvar i = 0; i < 4; i++) begin : g_mask_pin
     (* keep *)
     always_ff @(posedge clk_sdr_i) begin
-      mask_pin_q[i] <= mask_in_q;
+      mask_pin_q[i] <= mask_in_q[i];
     end
   end
 
@@ -147,7 +160,7 @@ module sdram_phy
     (* keep *)
     always_ff @(posedge clk_sdr_i or negedge rst_pin_n[RESET_LANE + i / 8]) begin
       if (!rst_pin_n[RESET_LANE + i / 8]) release_pin_q[i] <= 1'b1;
-      else                                release_pin_q[i] <= !write_in_q;
+      else                                release_pin_q[i] <= release_in_q[i / 8];
     end
   end
 
