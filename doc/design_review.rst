@@ -17,8 +17,15 @@ round on the changes of commits 9fda806 to cb5baa7 (host-link offer stages and r
 partial store, cell scheduler, orientation and D datapaths) and on the floorplan as it stood in
 the working tree before it was committed; its reviewer had no part in those changes, worked
 from the requirements, the specification and the change, and ran the unit testbenches, a
-top-level probe scenario and an enumeration of its own. The fix column of each row gives the
-fix proposed and, once made, what was done.
+top-level probe scenario and an enumeration of its own. DR-26 to DR-28 come from a fifth round
+on the changes of commits bdddc96 to 60bdd63 (the SDRAM pin-side registers bound beside their
+pads before placement, and an input stage in front of the PHY's pin-side stage with the read
+latency raised from 7 to 8); its reviewer had no part in those changes, worked from the
+requirements, the specification and the change, and ran the memory-system testbench, its
+mutants and its pin-stage netlist check, the top-level resets scenario, the floorplan self-test
+with two probe cases on its model, and the one-lane build of 60bdd63 placed and routed on seed 1
+with a probe of the binding before placement. The fix column of each row gives the fix proposed
+and, once made, what was done.
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +354,68 @@ fix proposed and, once made, what was done.
      - Derive the enumerated range from the position and scale limits (``u`` from -14 to 654,
        ``v`` likewise from y16) or enumerate x16 and the codes directly.
      - ``tb/o_datapath/run.sh`` (beat enumeration line of the summary), after the fix.
+   * - DR-26
+     - low
+     - The input stage does not give the DQ output enables the register-to-register net that
+       section Read capture states. Synthesis maps the input stage's write register and
+       ``release_pin_q <= !write_in_q`` to one flip-flop and one LUT4 inverter that drives all
+       32 enable registers; nextpnr packs the LUT on the DI input of one of them and feeds the
+       other 31 through M. The binding puts
+       that LUT with its register at X123/Y35 at user strength, so the placer cannot move it,
+       while the enable registers lie from Y11 to Y92, up to 57 tiles away. In the one-lane
+       build of 60bdd63 on seed 1 the net routes in up to 4.15 ns (to the register at
+       X123/Y92). clk_sdr still meets at 145.60 MHz with its worst path (6.87 ns) elsewhere,
+       so the cost is margin, not a failure on this run. The DQM copies take one input-stage
+       flip-flop to four registers from Y17 to Y89 (3.95 ns).
+     - Hold the release level in the input stage, one register per byte lane reset to released
+       (``release_in_q[n] <= !write_i``), so every enable register takes a flip-flop through M
+       with eight loads in its own lane, and give the DQM copies one input register per byte
+       lane. Otherwise bind a DI LUT with its register only where that register is its only
+       load, as ``read_design`` pairs a LUT with a register. Correct section Read capture
+       either way. Done after 84ec143: one release and one mask register a byte lane in the
+       input stage (``g_lane_in`` of ``sdram_phy``), section Read capture reworded.
+     - ``make -C tb/memory_system sim`` (13,318 passed, 0 failed) and the top-level short
+       scenario (3,524 passed, 0 failed) on the fix. No check fails on a LUT between the two
+       stages; the routed figure after the fix is not measured (the release run is of
+       84ec143, before it).
+   * - DR-27
+     - low
+     - The self-test's model cannot bind a pin-side register without its DI LUT, which nextpnr
+       does for 31 of the 85 registers of the one-lane build (DR-26). ``ModelFabric.relocate``
+       refuses a flip-flop whose DI LUT does not move with it, so ``bind_pin_registers`` raises
+       FloorplanError in the model for a DI LUT shared by two registers and for one in a carry
+       chain (probe on the self-test's model: "release1 finds no free legal bel" and "release0
+       finds no free legal bel"), while the nextpnr run binds all 85 within 3 tiles. The two
+       binding cases of the self-test give each register a LUT of its own, so the branch that
+       drops the LUT is never run by a check.
+     - Let the model take a flip-flop's data through M when its LUT stays behind, as nextpnr
+       does, and add self-test cases for a DI LUT shared by several registers and for one in a
+       carry chain, each with the outcome of the nextpnr flow.
+     - ``python3 flow/floorplan.py --self-test`` (14 passed, 0 failed): the model now takes a
+       flip-flop's data through M when its LUT cannot follow (shared or in a carry chain), and
+       the binding cases include a DI LUT shared by two registers and one in a carry chain.
+   * - DR-28
+     - low
+     - The documents do not match the change or name no run for it. Section Floorplan says the
+       binding placed the product and the one-lane build of 65c2202 and points to section
+       Figures, which still gives the 97db6a7 runs with the move after placement ("at most
+       5 tiles (54 as placed)"); no record under ``runs/`` names 65c2202. Section Clocks,
+       Resets lists the PHY's reset copies as the command pins and the DQ byte lanes, not the
+       input stage's. Section Read capture says that the input stage's command, CKE and write
+       registers are reset and two sentences later that only the command, CKE and enable
+       copies are. The open items of section Cameras, frame ring storage and SDRAM still say
+       that nothing pulls the pin-side flip-flops to their pads (7.11 ns into the DQ output
+       registers), and its resource table (85 pin-side flip-flops, 16 reset copies) predates
+       the input stage.
+     - Give section Floorplan figures from a named run of the binding, or drop the 65c2202
+       sentence. The one-lane build of 60bdd63 on seed 1 (``make diag-pnr``, ``diag-timing``,
+       ``diag-crossings``, 30 minutes on a shared machine) bound 85 registers on 31 slice
+       tiles, at most 3 tiles from their I/O cell, and gave clk_core 112.83, clk_sdr 145.60
+       and clk_ft 116.90 MHz, pin-side stage to DQ registers 1.24 to 1.44 ns, DQ input
+       registers to the transfer register 1.40 ns worst (163 crossing checks passed). List
+       the sixth copy in section Clocks, Resets, reword the reset sentences of section Read
+       capture, and update the open items and the resource table (6,200 TRELLIS_FF in the
+       synthesis step of ``make -C tb/memory_system ooc`` on 60bdd63).
+       Done: sections Clocks, Read capture and the memory open items and resource table
+       corrected; section Floorplan names the runs of the binding.
+     - No test (documents).

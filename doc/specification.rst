@@ -31,3 +31,4 @@ at most 80 per camera and frame, within the same latency and pins.
 .. include:: spec/host_link.rst
 .. include:: spec/budgets.rst
 .. include:: spec/floorplan.rst
+.. include:: spec/handoff.rst

@@ -959,6 +959,10 @@ class ModelFabric:
     def movable(self, cell: str) -> bool:
         return cell not in self.fixed
 
+    def follows(self, lut: str) -> bool:
+        """A DI LUT moves with its flip-flop: movable and feeding that flip-flop alone."""
+        return self.movable(lut) and list(self.partners.values()).count(lut) == 1
+
     def put_lut(self, cell: str, bel: str, fixed: bool = False) -> None:
         self.bel_of[cell], self.cell_at[bel] = bel, cell
         if fixed:
@@ -981,7 +985,10 @@ class ModelFabric:
             others = [o for o in self.occupants((int(x[1:]), int(y[1:]))) if o != cell]
             if any(self.control[o] != self.control[cell] for o in others):
                 return False
-        if any(self.partners.get(c) and (p, paired_bel(b)) not in moves
+        # A flip-flop moves with its DI LUT, except where the LUT cannot follow (part of a
+        # carry chain, or feeding another flip-flop too): nextpnr then takes its data through
+        # the slice's M input
+        if any(self.partners.get(c) and (p, paired_bel(b)) not in moves and self.follows(p)
                for c, b in moves for p in [self.partners.get(c)] if ".FF" in b):
             return False
         for cell, bel in moves:
@@ -1097,14 +1104,21 @@ def self_test() -> int:
             else:
                 passed += 1
     # Pin-side registers bound before placement: beside their I/O cell on tiles of one set,
-    # with their DI LUTs paired; refused when every tile around holds another set
-    for label, crowded, expect in (("empty fabric", False, True),
-                                   ("every tile around full of another set", True, False)):
+    # with their DI LUTs paired where the LUT can follow; refused when every tile around holds
+    # another set. A DI LUT shared by two registers, or part of a carry chain, stays behind.
+    for label, crowded, lut_case, expect in (
+            ("empty fabric", False, "own", True),
+            ("a DI LUT shared by two registers", False, "shared", True),
+            ("a DI LUT in a carry chain", False, "chain", True),
+            ("every tile around full of another set", True, "own", False)):
         fabric = ModelFabric([(x, y) for x in range(100, 125) for y in range(20, 50)])
         for index, name in enumerate(cells):
             fabric.control[name] = control[name]
             if index < 4:
-                fabric.partners[name] = f"lut{index}"
+                fabric.partners[name] = "lut0" if lut_case == "shared" and index < 2 \
+                    else f"lut{index}"
+        if lut_case == "chain":
+            fabric.put_lut("lut1", "X60/Y60/SLICEA.K0", fixed=True)
         if crowded:
             for tile in fabric.ff_bels:
                 fabric.put(f"other{tile}", tile, ("clk_core", None))
@@ -1113,7 +1127,7 @@ def self_test() -> int:
             legal = all(len({fabric.control[c] for c in fabric.occupants(t)}) <= 1
                         for t in fabric.ff_bels) and \
                 all(fabric.bel_of[lut] == paired_bel(fabric.bel_of[ff])
-                    for ff, lut in fabric.partners.items())
+                    for ff, lut in fabric.partners.items() if fabric.follows(lut))
             if expect and legal and len(distance) == len(cells) and \
                     max(distance.values()) <= PIN_DISTANCE:
                 passed += 1

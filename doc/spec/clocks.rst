@@ -216,8 +216,8 @@ sees it. The effect of each reset alone is listed below, and the unit sections g
 
 The sdr reset reaches the memory system's registers through local copies: ``mem_reset_copy``
 registers of one stage on clk_sdr, one each for the controller, the arbiter, the replay
-engine, each camera's writer and crossings, each builder's crossings, the PHY's command pins and
-each DQ byte lane. Each copy is asserted with the domain reset and released on the next clk_sdr
+engine, each camera's writer and crossings, each builder's crossings, the PHY's command pins,
+each DQ byte lane and the PHY's input stage. Each copy is asserted with the domain reset and released on the next clk_sdr
 edge, so every clk_sdr register of the domain still releases on one and the same edge, one
 cycle after the synchronizer's output. Besides the copies, the synchronizer's flip-flop drives
 only two inputs on clk_core: the synchronizer of the read-data FIFOs' output registers and the

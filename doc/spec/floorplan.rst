@@ -82,7 +82,8 @@ Flip-flops bound to bels before placement are another matter: the static placer 
 cell that is already on a bel as fixed, as it takes the I/O cells, and legalizes the rest around
 it. An earlier form of the binding, on 9fda806, stopped the placer at the start of its
 refinement (assertion ``slot == nullptr``); the binding below, which checks each tile's
-legality as it binds, placed the product and the one-lane build of 65c2202 (section Figures).
+legality as it binds, placed the product of 65c2202 on four seeds and the one-lane build of
+65c2202 and 60bdd63 (section Figures).
 
 SDRAM pin-side registers
 ------------------------
@@ -131,22 +132,41 @@ Every held block (298 on the product, 163 on the one-lane build) lies on a site 
 logic cells that the placer put on the region's tiles. The capture logic sits beside its
 FIFOs, not in the camera strip.
 
-==========================================  ===============  ===================  ==========
-Figure                                      One-lane build   Product (placed      Target
-                                            (routed)         estimate)
-==========================================  ===============  ===================  ==========
-clk_core                                    113.37 MHz       70.13 MHz            110 MHz
-clk_sdr                                     140.67 MHz       78.72 MHz            133.33 MHz
-clk_ft                                      126.17 MHz       106.75 MHz           100 MHz
-pin-side registers from their I/O cell      at most 5 tiles  --                   5 tiles
-                                            (54 as placed)
-pin-side stage to DQ registers, worst       1.63 ns          --                   7.20 ns
-pin-side stage to DQ registers, shortest    1.24 ns          --                   0.50 ns
-DQ input registers to read capture, worst   1.45 ns          --                   7.20 ns
-==========================================  ===============  ===================  ==========
+The one-lane build with the pin-side registers bound before placement, ``make diag-pack SEED=1``,
+``make diag-timing SEED=1`` and ``make diag-crossings SEED=1``, on 65c2202 (before the PHY's input
+stage) and on 60bdd63 (with it), against the build of 97db6a7 whose registers were moved after
+placement:
 
-The product was not routed. Its placed estimates are in the range of the product of fd4230a
-without a floorplan (71.09 and 73.68 MHz placed, 96.99 and 112.79 MHz routed).
+==========================================  ===========  ===========  ===========  ==========
+Figure                                      97db6a7      65c2202      60bdd63      Target
+==========================================  ===========  ===========  ===========  ==========
+clk_core                                    113.37 MHz   113.03 MHz   112.83 MHz   110 MHz
+clk_sdr                                     140.67 MHz   118.16 MHz   145.60 MHz   133.33 MHz
+clk_ft                                      126.17 MHz   121.73 MHz   116.90 MHz   100 MHz
+pin-side registers from their I/O cell      at most 5    at most 3    at most 3    5 tiles
+                                            (54 as       (bound)      (bound)
+                                            placed)
+pin-side stage to DQ registers, worst       1.63 ns      1.44 ns      1.44 ns      7.20 ns
+pin-side stage to DQ registers, shortest    1.24 ns      1.24 ns      1.24 ns      0.50 ns
+DQ input registers to read capture, worst   1.45 ns      1.43 ns      1.40 ns      7.20 ns
+crossings (``make diag-crossings``)         --           163 passed   163 passed   0 failed
+==========================================  ===========  ===========  ===========  ==========
+
+On 65c2202 the binding moved the clk_sdr limit to the other side of the pin-side stage: its worst
+path ran from a camera writer's take register through the controller's write-mask select into a
+bound pin-side register (8.46 ns, 7.35 ns routing); the PHY's input stage of 60bdd63 removes it.
+The 60bdd63 run was made by the fifth design review round (DR-26 to DR-28), on a shared machine.
+
+The product with the binding (65c2202, four seeds side by side, seeds 3 and 4 with router2) placed
+on every seed (binding: 85 registers on 31 slice tiles, at most 3 tiles from their I/O cell; SA
+refinement 808 to 1,234 s) and was not routed: router1 stopped with 177,473 and 142,043 of about
+329,500 arcs left after 61 and 90 minutes (seed 2's rate had fallen to a few hundred arcs in ten
+minutes), and router2's overused wires fell to about 53,000 by its fifth iteration and then rose
+again to about 70,000 by the eleventh, where both were stopped. The placer's estimates were
+clk_core 63.78 to 73.65, clk_sdr 63.03 to 79.81 and clk_ft 78.72 to 102.22 MHz. The HeAP placer
+(``--placer heap``, seed 1, 84ec143) failed: "Unable to find legal placement" for a D stripe
+flip-flop after 10,001 attempts. The product runs of the release commit are in the record Place
+and route of the product.
 
 Checks
 ------

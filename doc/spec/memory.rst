@@ -255,17 +255,18 @@ Commands, addresses, DQM and write data leave from I/O-cell output registers. Ea
 registers is fed by exactly one flip-flop on clk_sdr, the pin-side stage in ``sdram_phy``, with
 no logic between them and no other load; the floorplan binds these flip-flops beside their pads
 before placement (section Floorplan). In front of the pin-side stage an input stage in
-``sdram_phy`` takes every controller output (command, address, bank, CKE, write, mask, write
-data), so the route from the controller's write-data and mask select to the bound pin-side
-flip-flops is a register-to-register net. The two stages delay commands, address, CKE, DQM, write
-data and the DQ output enables alike by two cycles, so the SDRAM sees the same command and data
-timing as without them. The input stage's command, CKE and write registers are reset (NOP, CKE
-low, bus released) through a sixth copy of the sdr reset; the rest has no reset. The enable copies hold
-the release level, which the tristate register takes as it is. Only the command, CKE and enable
-copies are reset (NOP, CKE low, bus released), through the PHY's own copies of the sdr reset:
-one beside the command pins and one for each DQ byte lane. The address, bank, DQM and write-data
-copies have no reset; they count only with a command, and the controller issues none until
-13,400 cycles after the release. CS_N and A11 never leave 0, so
+``sdram_phy`` takes every controller output: command, address, bank, CKE, write data, and for
+each DQ byte lane its own release level (the inverse of write) and its own mask, so that every
+pin-side flip-flop takes an input-stage flip-flop with no logic between (at most eight loads a
+register) and the route from the controller's write-data and mask select to the bound pin-side
+flip-flops is a register-to-register net. The two stages delay commands, address, CKE, DQM,
+write data and the DQ output enables alike by two cycles, so the SDRAM sees the same command and
+data timing as without them. The enable copies hold the release level, which the tristate
+register takes as it is. In both stages only the command, CKE and release registers are reset
+(NOP, CKE low, bus released), through the PHY's own copies of the sdr reset: one beside the
+command pins, one for each DQ byte lane and one for the input stage. The address, bank, DQM and
+write-data registers have no reset; they count only with a command, and the controller issues
+none until 13,400 cycles after the release. CS_N and A11 never leave 0, so
 synthesis removes their stage and their I/O registers take the constant. Before place and route,
 ``make -C tb/memory_system ooc`` checks the synthesized netlist with ``check_pin_stage.py``:
 each of the 87 SDRAM output and enable I/O registers must be fed by a flip-flop with no other
@@ -500,7 +501,8 @@ Cell                 Count   Use
 ===================  ======  ==============================================================
 LUT4                 6,264   plus 784 CCU2C carry cells
 TRELLIS_FF           6,123   including 85 pin-side flip-flops, 160 I/O registers and 16 reset
-                             copies
+                             copies (before the PHY's input stage of 60bdd63, which adds
+                             about 60 flip-flops: 6,200 on 60bdd63)
 TRELLIS_DPR16X4      64      the four request FIFOs, the deadlines of the four watchdogs
 DP16KD               13      four line FIFOs, four pixel FIFOs, four read-data FIFOs, replay
 MULT18X18D           0
@@ -623,10 +625,11 @@ The following are not covered or not met.
 * clk_sdr reaches 154.4 and 156.8 MHz out of context; 160 MHz, a fifth above its frequency, is not
   reached on either seed. The limit is now a read-data FIFO's write-side level (a pointer
   subtraction) into its ready register and into the arbiter's ``down_q``.
-* nextpnr does not time the transfers between clk_sdr and clk_sdr_rd, so nothing pulls the
-  pin-side flip-flops to their pads. In the one-lane diagnostic build the transfer into the DQ
-  output registers takes 7.11 ns on seed 1, 0.09 ns inside its 7.20 ns limit (7.41 ns before the
-  pin-side stage, 6.80 ns on fd4230a); its margin depends on the placement of each run.
+* nextpnr does not time the transfers between clk_sdr and clk_sdr_rd. Since 65c2202 the
+  floorplan binds the pin-side flip-flops within 5 tiles of their pads before placement (section
+  Floorplan), so the transfer into the DQ output registers is short by construction: 1.24 to
+  1.44 ns in the one-lane build of 60bdd63 on seed 1, 1.44 ns worst on 65c2202 (7.11 ns on
+  seed 1 of the build before the binding, 6.80 ns on fd4230a; limit 7.20 ns).
 * The testbench runs clk_sdr_rd 1.875 ns after clk_sdr, not in phase as the I/O budget sets it,
   so the read latency of 8 is simulated at that phase only.
 * Giving the O builders precedence while a D stage waits on orientation, as the plan of record
