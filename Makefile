@@ -167,6 +167,9 @@ xprop:
 SCENARIOS := full spread band cluster right_edge corner sparse_dense sparse_tiling lines lines45 \
              one_line45 faults resets short replay_reset replay_burst rate
 FULL_JOBS ?= 3
+# Wall-time guard of each full-size scenario: the rate run takes 45 to 80 minutes alone and the
+# runs share the machine with place and route (the 1,500 s default of run_top.py is for CI)
+FULL_TIMEOUT ?= 14400
 
 full:
 	rm -rf $(BUILD)/full; mkdir -p $(BUILD)/full
@@ -178,7 +181,7 @@ full:
 	{ $(PYTHON) -m model.quality --report $(BUILD)/quality.txt > $(BUILD)/full/quality.log 2>&1 || \
 	    touch $(BUILD)/full/quality.fail; \
 	  printf '%s\n' $(SCENARIOS) | xargs -P $(FULL_JOBS) -I{} sh -c \
-	    '$(PYTHON) tb/top/run_top.py --scenario {} > $(BUILD)/full/top_{}.log 2>&1 \
+	    '$(PYTHON) tb/top/run_top.py --scenario {} --timeout $(FULL_TIMEOUT) > $(BUILD)/full/top_{}.log 2>&1 \
 	     || touch $(BUILD)/full/top_{}.fail'; } & \
 	{ $(PYTHON) flow/ooc.py d_datapath --seeds 1 2 3 > $(BUILD)/full/ooc_d.log 2>&1 || \
 	    touch $(BUILD)/full/ooc_d.fail; \

@@ -337,6 +337,10 @@ def check_pixels(plan: tp.Plan, trace: Trace, checks: Checks) -> None:
             continue
         pixels = np.array(words[2:], dtype="<u4").view(np.uint8)
         expected = plan.image(camera, frame)[line]
+        # a packet cut short (a run stopped by its time-out) is a failed check, not a crash
+        if pixels.shape != expected.shape:
+            checks.fail(f"pixel line {where}: {pixels.size} pixels, expected {expected.size}")
+            continue
         differ = np.flatnonzero(pixels != expected)
         if len(differ):
             first = int(differ[0])
