@@ -21,10 +21,12 @@ PRODUCT_ROUTER ?=
         full clean
 
 # ------------------------------------------------------------------------------------------------
-# CI entry: every check, with the known misses listed in tests/known_misses.txt
+# CI entry: every check, with the known misses listed in tests/known_misses.txt; eight jobs on
+# the developers' fifteen cores (the measured check times replayed through the runner give 18.4
+# minutes at eight jobs against 20.0 at seven and 23.2 at six)
 # ------------------------------------------------------------------------------------------------
 test:
-	$(PYTHON) flow/run_checks.py --known tests/known_misses.txt --jobs 6
+	$(PYTHON) flow/run_checks.py --known tests/known_misses.txt --jobs 8
 
 # ------------------------------------------------------------------------------------------------
 # Checks

@@ -73,7 +73,7 @@ def main() -> int:
         print(f"long_nets: no net launched by a clock matching {args.clock}")
         return 1
     ranked = sorted(groups.items(), key=lambda kv: -max(d for d, *_ in kv[1]))
-    print(f"{seen} nets of {args.clock}; {sum(len(v) for v in groups.values())} sinks at "
+    print(f"{seen} nets of {args.clock}; {sum(len(v) for v in groups.values())} endpoints at "
           f"{args.min_ns:.2f} ns or more in {len(groups)} unit pairs")
     for (source, sink), ends in ranked[:args.top]:
         worst = max(ends)

@@ -23,7 +23,9 @@ RTL="$R/surf_pkg.sv $R/host_pkg.sv $R/cdc_reset_sync.sv $R/cdc_sync_bits.sv $R/c
 TB="tb/prims/IFS1P3DX.sv tb/prims/OFS1P3DX.sv tb/prims/OFS1P3BX.sv tb/prims/TRELLIS_IO.sv
     tb/prims/DELAYG.sv tb/models/bridge_model.sv tb/models/host_model.sv tb/host_link/lane_stub.sv
     tb/host_link/line_source.sv tb/host_link/tb_host_link.sv"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host_link \
+# The run is short (7 ms) and the build is most of its time, so the C++ is compiled at -O1
+verilator --binary --timing -j 2 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_host_link \
   --Mdir $OUT/obj_tb -o tb_host_link "$@" $RTL $TB > $OUT/verilator_tb.log 2>&1 \
   || { tail -30 $OUT/verilator_tb.log; exit 1; }
 $OUT/obj_tb/tb_host_link +vectors=$VECTORS | tee $OUT/tb_host_link.log

@@ -34,9 +34,12 @@ slang:
 # ------------------------------------------------------------------------------------------------
 # Testbench
 # ------------------------------------------------------------------------------------------------
+# The simulation is long (59 ms of simulated time), so the model is built for speed
+SIM_OPT := -O3 -CFLAGS -O2
+
 $(BUILD)/obj/tb_memory_system: $(RTL) $(MODELS) tb_memory_system.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps $(SIM_OPT) -j 2 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_memory_system --Mdir $(BUILD)/obj -o tb_memory_system \
 	  $(RTL) $(MODELS) tb_memory_system.sv
 
@@ -54,8 +57,8 @@ mutants: $(RTL) $(MODELS) tb_memory_system.sv
 	mkdir -p $(BUILD)
 	for mutant in $(MUTANTS); do \
 	  name=$$(echo $$mutant | tr '=.' '__'); \
-	  verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module tb_memory_system --Mdir $(BUILD)/$$name -o tb -G$$mutant \
+	  verilator --binary --timing --timescale 1ns/1ps $(SIM_OPT) -j 2 -Wno-fatal -Wno-lint \
+	    -Wno-style --top-module tb_memory_system --Mdir $(BUILD)/$$name -o tb -G$$mutant \
 	    $(RTL) $(MODELS) tb_memory_system.sv > $(BUILD)/$$name.build.log 2>&1 || exit 1; \
 	  $(BUILD)/$$name/tb +stop_us=6000 > $(BUILD)/$$name.log 2>&1; \
 	  grep '^[0-9]* passed, [0-9]* failed$$' $(BUILD)/$$name.log | tail -n 1 \

@@ -243,6 +243,7 @@ def resets(directory: pathlib.Path, seed: int) -> tp.Plan:
     running, after which the frames stored before it are FRAME_NA."""
     plan = tp.Plan("resets", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
+    plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
     plan.limit_ns = 45 * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
     # FRAME_ABORTED only for the frames the resets cut, each with its frame number (Specification,
@@ -346,6 +347,7 @@ def replay_reset(directory: pathlib.Path, seed: int) -> tp.Plan:
     (Specification, sections Host link, Replay and events, and Frame ring, Rules)."""
     plan = tp.Plan("replay_reset", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
+    plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
     plan.limit_ns = 22 * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
     plan.tolerated_events.add((tp.EVENT_FRAME_ABORTED, None))
@@ -406,6 +408,7 @@ def replay_burst(directory: pathlib.Path, seed: int) -> tp.Plan:
     Rules)."""
     plan = tp.Plan("replay_burst", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
+    plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
     plan.limit_ns = 14 * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
     plan.tolerated_events.add((tp.EVENT_FRAME_ABORTED, None))
@@ -443,6 +446,7 @@ def faults(directory: pathlib.Path, seed: int) -> tp.Plan:
     frame."""
     plan = tp.Plan("faults", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
+    plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
     plan.limit_ns = 40 * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
     pclk_per_frame = int(frame_time / (1000.0 / 24.0))
