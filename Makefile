@@ -17,7 +17,7 @@ DEVICE      := --85k --package CABGA381 --speed 8
 PRODUCT_ROUTER ?=
 
 .PHONY: test lint pins model-test synth fit pnr pack timing placement diag-pnr diag-pack diag-timing model \
-        coverage xprop crossings diag-crossings \
+        coverage xprop crossings diag-crossings netlist netlist-plant \
         full clean
 
 # ------------------------------------------------------------------------------------------------
@@ -159,6 +159,24 @@ coverage:
 xprop:
 	$(PYTHON) tb/xprop/run_xprop.py
 	$(PYTHON) tb/xprop/run_xprop.py --plant
+
+# Product netlist with the short scenario's parameters, simulated with the ECP5 cell models of
+# yosys through the short scenario; netlist-plant must fail (record runs/netlist)
+NETLIST_PARAMS := -G FRAME_LINES=64 -G SDRAM_INIT_WAIT=4000
+NETLIST_JOBS   ?= 3
+
+$(BUILD)/netlist/surf_top.json: $(RTL) flow/device_prims.sv
+	mkdir -p $(BUILD)/netlist
+	$(PYTHON) flow/stage.py netlist_synth --inputs $(RTL) flow/device_prims.sv --outputs $@ \
+	  $(BUILD)/netlist/yosys.log -- \
+	  yosys -q -l $(BUILD)/netlist/yosys.log -p "$(SYNTH_CMD) $(NETLIST_PARAMS); \
+	    synth_ecp5 -nowidelut -top surf_top -json $@; tee -q -o $(BUILD)/netlist/stat.txt stat"
+
+netlist: $(BUILD)/netlist/surf_top.json
+	$(PYTHON) tb/netlist/run_netlist.py --scenario short --json $< --jobs $(NETLIST_JOBS)
+
+netlist-plant: $(BUILD)/netlist/surf_top.json
+	$(PYTHON) tb/netlist/run_netlist.py --scenario short --json $< --jobs $(NETLIST_JOBS) --plant lut
 
 # Full-size runs: the product placed, routed and packed on four seeds and the one-lane build,
 # started first; beside them three chains: the quality run and every top-level scenario at

@@ -9,7 +9,8 @@
 // ppm bands (drift_clock, plusargs +clock_pix0..3 and +clock_ft); each is measured at the
 // device pins. Results go to <dir>/trace.txt, <dir>/summary.txt and <dir>/meters.txt (SDRAM
 // words at the arbiter, pixels and bridge words at the pins, sampled at every trigger and every
-// +meter_ns); run_top.py checks them.
+// +meter_ns); run_top.py checks them. With NETLIST defined the instance is the synthesized
+// netlist (tb/netlist/run_netlist.py): no parameters, no fetch or arbiter word count.
 `timescale 1ns/1ps
 
 // reset nets inside the top, low while the domain is in reset
@@ -220,6 +221,19 @@ module tb_surf_top #(
   assign #(T_BOARD_IN) return_oe = model_dq_oe;
   assign sdram_dq = return_oe ? return_dq : 'z;
 
+`ifdef NETLIST
+  // The netlist's pins hold their power-up levels (each flip-flop's set or reset value) until
+  // they first change; no change event carries these levels, so the board nets take them here
+  initial begin
+    #(T_BOARD_OUT);
+    board_command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+    board_a       = sdram_a;
+    board_ba      = sdram_ba;
+    board_dqm     = sdram_dqm;
+    board_cke     = sdram_cke;
+  end
+`endif
+
   int unsigned     sdram_errors;
   longint unsigned read_beats;
   longint unsigned write_beats;
@@ -263,6 +277,9 @@ module tb_surf_top #(
     replayed_words = 0;
   end
 
+`ifdef NETLIST
+  // The synthesized netlist keeps no name for the arbiter's ports: no word is counted there
+`else
   always @(posedge `PROBE_ARBITER.clk_sdr_i) begin
     int unsigned port;
     for (int c = 0; c < int'(CAMERAS); c++) begin
@@ -280,6 +297,7 @@ module tb_surf_top #(
       end
     end
   end
+`endif
 
   // ----------------------------------------------------------------------------------------------
   // Bridge and host
@@ -413,10 +431,16 @@ module tb_surf_top #(
   pullup (cam_sda);
 
   // The trigger runs at the reset value of TRIGGER_PERIOD until the host writes it
+`ifdef NETLIST
+  // The synthesized netlist has its parameters built in; tb/netlist/run_netlist.py checks
+  // them against the scenario's
+  surf_top u_dut (
+`else
   surf_top #(
     .FRAME_LINES     (FRAME_LINES),
     .SDRAM_INIT_WAIT (SDRAM_INIT_WAIT)
   ) u_dut (
+`endif
     .clk_osc_i      (clk_osc),
     .rst_ext_n_i    (rst_ext_n),
     .led_o          (led),
@@ -471,6 +495,11 @@ module tb_surf_top #(
   // Fetch requests of each lane taken and not yet answered with their last word, as a lane
   // reset finds them
   int unsigned outstanding [2];
+`ifdef NETLIST
+  // The synthesized netlist keeps no name for the builders' fetch handshakes (LUT outputs):
+  // no fetch is counted there
+  initial outstanding = '{0, 0};
+`else
   logic [3:0]  request_taken;
   logic [3:0]  request_done;
 
@@ -491,6 +520,7 @@ module tb_surf_top #(
       end
     end
   end
+`endif
 
   for (genvar l = 0; l < 2; l++) begin : g_lane_probe
     always @(posedge probe[6 + l]) begin
