@@ -189,3 +189,38 @@ watchdog's deadline compare). The clocks moved by up to 13 MHz between 62aea57 a
 on one seed each, so one seed does not bound the spread; the DQ write transfer in particular
 depends on where the placer puts the pin-side flip-flops, which nothing ties to their pads
 (7.50 ns on 62aea57). Only seed 1 was run.
+
+Runs of commits 65c2202 and 84ec143 (pin-side registers bound before placement)
+-------------------------------------------------------------------------------
+
+Commit 65c2202 binds the SDRAM pin-side registers beside their pads before placement (section
+Floorplan); 60bdd63 adds the PHY's input stage in front of them. The one-lane build of 65c2202
+was run with ``make diag-pack SEED=1`` in a copy of that commit; that of 84ec143 (the RTL of
+60bdd63) is part of the release run, ``make full`` in a clean clone of 84ec143 with an empty
+build folder (routing took 29 minutes, router1, beside the product's four seeds, the simulations
+and the coverage run, load 25 to 37 on 15 cores). ``summary_84ec143_seed1.txt`` and
+``crossings_84ec143_seed1.txt`` are ``make diag-timing SEED=1`` and ``make diag-crossings
+SEED=1`` of that run, ``placement_84ec143_seed1.png`` its placement (regions outlined).
+
+==============  ======================  ======================  ==========
+Figure          65c2202, seed 1         84ec143, seed 1         Target
+==============  ======================  ======================  ==========
+TRELLIS_COMB    --                      40,733 (48.7 %)
+clk_core        113.03 MHz              112.83 MHz              110.00 MHz
+clk_sdr         118.16 MHz              145.60 MHz              133.33 MHz
+clk_ft          121.73 MHz              116.90 MHz              100.00 MHz
+clk_pix0..3     76.28 to 87.32 MHz      77.60 to 86.72 MHz      24.00 MHz
+clk_sdr to DQ   1.44 ns                 1.44 ns                 0.50 to 7.20 ns
+hold            no violation            no violation            none
+crossings       163 passed, 0 failed    163 passed, 0 failed
+==============  ======================  ======================  ==========
+
+With the registers bound (85 on 31 slice tiles, at most 3 tiles from their I/O cell) the DQ write
+transfer is 1.24 to 1.44 ns on both runs, against 6.60 and 7.50 ns when the placer chose the
+registers' place. On 65c2202 the binding moved the clk_sdr limit in front of the pin-side stage:
+a camera writer's take register through the controller's mask select to a bound DQM register
+(8.46 ns, 7.35 ns routing, 0.96 ns short). The input stage of 60bdd63 makes that route register
+to register, and clk_sdr then meets with 0.63 ns of slack (worst path a line FIFO's Gray
+synchronizer into the writer's level compare). clk_core keeps 0.23 ns of slack; its worst path
+is again a camera watchdog's deadline compare into its drop register. The fifth review ran the
+same build of 60bdd63 on seed 1 and read the same clocks.
