@@ -115,16 +115,18 @@ module o_stripe
 
   group_t half_rotated;
 
-  // rotation by first mod 4 in two steps, by bit 0 and then by bit 1 (two LUT4 a bit)
+  // rotation by first mod 4 in two steps, by bit 0 and then by bit 1 (two LUT4 a bit); the
+  // indices are taken mod 4 as non-negative ints (a size cast of j - 1 stays signed and would
+  // index -1, which synthesis reads as unknown while Verilator wraps it)
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      half_rotated[j] = first_bank7_q[0] ? value_q[6][2'(j - 1)] : value_q[6][j];
+      half_rotated[j] = first_bank7_q[0] ? value_q[6][(j + 3) % 4] : value_q[6][j];
     end
   end
 
   always_ff @(posedge clk_core_i) begin
     for (int j = 0; j < 4; j++) begin
-      rotated8_q[j] <= first_bank7_q[1] ? half_rotated[2'(j - 2)] : half_rotated[j];
+      rotated8_q[j] <= first_bank7_q[1] ? half_rotated[(j + 2) % 4] : half_rotated[j];
     end
     address8_q      <= address7_q;
     address_next8_q <= address_next7_q;

@@ -155,6 +155,7 @@ module orient_window
 
   always_ff @(posedge clk_core_i) begin
     if (count0_q < 7'(ORIENT_WINDOW)) delayed_q <= '0;
+    // idiom-waiver: unsigned operands, so the cast wraps the sum mod 16 in simulation and synthesis
     else                              delayed_q <= delay_q[4'(count0_q[3:0] + 4'd4)];
   end
 
