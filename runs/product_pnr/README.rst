@@ -193,3 +193,68 @@ on other clock or reset nets. The product flow as committed therefore does not y
 product. The fix left open is to keep a column of slice tiles beside the SDRAM pads for the
 pin-side registers before placement (a region of their own), rather than clearing tiles after
 placement.
+
+Runs of commits 65c2202 and 84ec143 (release run)
+-------------------------------------------------
+
+Commit 65c2202 binds the SDRAM pin-side registers beside their pads before placement, and
+84ec143 (the release commit) adds the PHY's input stage (section Floorplan; section Cameras,
+frame ring storage and SDRAM, Read capture). Both were synthesized with ``make synth`` and run
+with the command of ``make pack`` on seeds 1 to 4 side by side: 65c2202 in a copy of that commit
+(seeds 3 and 4 with ``PRODUCT_ROUTER="--router router2 --threads 3"``), 84ec143 as part of the
+release run, ``make full`` in a clean clone with an empty build folder (router1 on every seed,
+no ``--timing-allow-fail``). The machine was shared with the simulations, the coverage run,
+other place-and-route runs and helper runs (load 15 to 37 on 15 cores), which slowed every
+nextpnr step. Every seed bound the 85 pin-side registers on 31 slice tiles, at most 3 tiles from
+their I/O cell, and placed; none routed.
+
+==========  ==============  ==========================  ======================================
+Commit,     SA refinement   Placer's estimate, MHz      Routing outcome
+seed                        (clk_core / clk_sdr /
+                            clk_ft)
+==========  ==============  ==========================  ======================================
+65c2202, 1  1,234 s         63.78 / 72.96 / 100.31      router1 stopped (load) with 177,473 of
+                                                        329,522 arcs left after 61 min
+65c2202, 2  809 s           67.26 / 77.14 / 102.22      router1 stopped with 142,043 of 329,429
+                                                        left after 90 min; the last 1,000
+                                                        arcs took 28 s a batch
+65c2202, 3  --              72.33 / 79.81 / 99.93       router2: overused wires 119,078, down
+                                                        to 53,294 (6th iteration), up to
+                                                        69,848 (11th); stopped
+65c2202, 4  --              73.65 / 63.03 / 78.72       router2: likewise, 54,469 at the 5th,
+                                                        69,477 at the 10th; stopped
+84ec143, 1  2,889 s         74.36 / 84.67 / 96.35       router1 stopped with 174,919 of
+                                                        329,789 arcs left after 131 min
+84ec143, 2  2,856 s         72.75 / 72.96 / 100.74      router1 stopped with 113,547 of
+                                                        329,774 left after 135 min
+84ec143, 3  3,439 s         81.55 / 111.25 / 101.18     router1 stopped with 131,010 of
+                                                        329,755 left after 126 min
+84ec143, 4  2,536 s         79.26 / 82.60 / 93.07       router1 stopped with 148,434 of
+                                                        329,754 left after 140 min
+==========  ==============  ==========================  ======================================
+
+The placer's estimates of 84ec143 are higher than those of 65c2202 (clk_core 72.75 to 81.55
+against 63.78 to 73.65 MHz, clk_sdr up to 111.25 against 79.81): the PHY's input stage frees the
+pin-side registers' fan-in. The placer estimated fd4230a, which routed, at 71.09 and 73.68 MHz
+and routed it at 96.99 and 112.79 MHz. The HeAP placer (``--placer heap``, seed 1, synthesis of
+84ec143) failed: "Unable to find legal placement for cell
+'g_lane[0].g_built.u_lane.u_d_datapath.u_stripe.u_writer.value_q[0]_TRELLIS_FF_Q_128' of type
+'TRELLIS_FF' after 10001 attempts". A router2 run with congestion heat maps
+(``--router2-heatmap``, seed 2) was stopped in placement for lack of time and gave no map.
+
+``placement_84ec143_seed2.png`` is the placement of seed 2 (a second run of the same seed and
+synthesis with ``--no-route --write``, which refined to the same wirelength at every reported
+iteration, since nextpnr is deterministic for a seed), drawn by ``flow/placement_png.py`` with
+the floorplan regions outlined. ``nextpnr_excerpt_84ec143.txt`` holds the placement and routing
+lines of the four logs.
+
+What limits the product is routing congestion, not the placer's estimate: router1 routes about
+190,000 of 330,000 arcs in the first hour and then about 1,000 arcs a minute or less, and
+router2's overuse turns upward after its fifth iteration, on every seed of both commits and on
+cb5baa7 without the floorplan, while fd4230a (91.5 % of the logic cells, before the slice-mux
+crossbars of 3682cd6 and the orientation datapath of cb5baa7) routed in 2.5 hours. Where the
+congestion sits was not measured. The candidates are the D crossbars, whose 29-bank stripes
+span two block RAM rows in each lane's half of the device (DR-22), and the dense lane regions
+(80.5 and 77.1 % of their LUTs). Three attempts have now missed closure on the product (routed
+at 91.5 %: clk_core 96.99 and clk_sdr 112.79 MHz on fd4230a seed 2; area cut to 80.8 % and the
+floorplan: not routed), so the release states timing closure as not met with that best figure.

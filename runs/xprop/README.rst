@@ -140,6 +140,15 @@ the planted run failed 92 checks (909 passed; 905 and 92 on cb5baa7), among them
 ring manager's, dispatcher's and lane schedulers' states and ``SDRAM not ready (x) at the end
 of the run``.
 
+Release run of 84ec143
+----------------------
+
+``make xprop`` ran in the release run of the 1.0 candidate 84ec143 (``make full`` in a clean
+clone): 1,037 passed, 0 failed, with the same probe list (``--update-probes`` on 60bdd63 wrote
+the committed list again unchanged, 505 probes) and the same waived payload bit; the Icarus
+simulation took 4,632 s on the loaded machine. The planted run failed 92 checks (912 passed) and
+reported ``u_memory_system.u_ctrl.state_q``: 1 passed, 0 failed.
+
 Not covered
 -----------
 

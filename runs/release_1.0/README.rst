@@ -1,0 +1,84 @@
+Release run of release 1.0
+==========================
+
+``make full`` in a clean clone of commit 84ec143 with an empty build folder (a link to a new,
+empty folder under ``/var/cache``), started 2026-12-22 at 15:40 on the developers' machine
+(15 cores), which other runs shared (load 15 to 37). The target's parts and their results are
+below; the detailed records are those named in the last column. A part that stopped at a
+wall-time guard was run again in the same checkout and build folder, as said in its row.
+
+.. code-block:: sh
+
+   git clone REPO release && cd release && git checkout 84ec143
+   ln -s /var/cache/.../release_build build          # empty
+   make full
+   # after the guard stops (below), in the same checkout:
+   python3 tb/top/run_top.py --scenario S --timeout 14400
+
+Synthesis and fit
+-----------------
+
+``make synth`` (11 minutes): 43,094 LUT4, 7,412 CCU2C, 60,720 TRELLIS_FF, 833 TRELLIS_DPR16X4,
+3,042 PFUMX, 1,248 L6MUX21, 204 DP16KD, 96 MULT18X18D. ``make fit``'s command on that synthesis
+(outside the target): 67,764 of 83,640 logic cells (81.0 %), 60,447 flip-flops,
+204 of 208 DP16KD, 96 of 156 MULT18X18D; 28 passed, 0 failed.
+
+Top-level scenarios
+-------------------
+
+Every scenario checks every record against the bit-exact model, every pixel line, LIST_DONE,
+the registers and events, with the four pixel clocks and the bridge clock drifting over +-200
+ppm. Five scenarios of the first waves stopped at the 1,500 s default wall-time guard of
+``tb/top/run_top.py`` (the target did not pass ``--timeout`` at 84ec143; b036f85 does) and were
+run again with ``--timeout 14400``; the rest of the queue (resets, short, replay_reset,
+replay_burst, rate) was run the same way after the target's queue was stopped.
+
+=================  ==================  ====================  ===========  ============
+Scenario           Checks              Worst latency         Wall time    Run
+=================  ==================  ====================  ===========  ============
+full               12,539 passed, 0    9.91 ms               2,133 s      again
+spread             12,551 passed, 0    9.95 ms               2,406 s      again
+band               12,587 passed, 0    10.09 ms              2,697 s      again
+cluster            12,723 passed, 0    10.65 ms              997 s        target
+right_edge         12,515 passed, 0    9.80 ms               1,012 s      target
+corner             13,211 passed, 0    12.70 ms              1,037 s      target
+sparse_dense       13,051 passed, 0    12.04 ms              1,378 s      target
+sparse_tiling      13,067 passed, 0    12.13 ms              1,855 s      again
+lines              13,139 passed, 0    12.39 ms              1,959 s      again
+lines45            13,163 passed, 0    12.48 ms              1,116 s      target
+one_line45         12,963 passed, 0    11.66 ms              1,097 s      target
+faults             5,448 passed, 0     --                    1,186 s      target
+resets             7,419 passed, 0     --                    929 s        again
+short              3,524 passed, 0     --                    239 s        again
+replay_reset       3,032 passed, 0     --                    663 s        again
+replay_burst       1,856 passed, 0     --                    373 s        again
+rate               not finished        --                    --           again
+=================  ==================  ====================  ===========  ============
+
+The rate run was started again at 18:14 (model build 826 s) and was still running when this record
+was written; it has no result here. The runs stopped by the guard (full, spread, band, lines,
+sparse_tiling) failed only for that
+reason; band had checked 9,272 items without a failure before the guard cut its trace (its 17
+failures are the cut: missing summary, end line and the last packets).
+
+Other parts
+-----------
+
+============================================  ================================================  =====================
+Part                                          Result                                            Record
+============================================  ================================================  =====================
+Quality run (``python3 -m model.quality``)    orientation and nearest-neighbour targets met;    ``runs/quality``
+                                              98.24 % nearest-neighbour agreement
+D datapath out of context                     153.0, 163.5, 153.7 MHz (aim 146)                 --
+O datapath out of context                     153.1, 168.2, 153.3 MHz (aim 146)                 --
+Line coverage (``make coverage``)             92.60 % of 2,190 lines                            ``runs/coverage``
+Four-state run (``make xprop``)               1,037 passed, 0 failed; planted X reported        ``runs/xprop``
+One-lane build (``make diag-pack``)           every clock met, no hold violation, 163           ``runs/diag_pnr``
+                                              crossing checks passed, packed
+Product, four seeds (``make pack``)           placed on every seed, none routed: router1        ``runs/product_pnr``
+                                              stopped with 113,547 to 174,919 of about
+                                              329,800 arcs left after 126 to 140 minutes
+============================================  ================================================  =====================
+
+The target as a whole fails: the product's seeds did not route, so its timing, crossing and
+placement steps and its bitstream are missing, and the guarded scenarios left ``.fail`` files.

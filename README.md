@@ -39,7 +39,10 @@ Each check's log is in `build/checks/`. Single checks:
 | `make synth`, `make fit` | synthesis of the product and its fit after packing |
 | `make pack SEED=n`, `make timing SEED=n`, `make crossings SEED=n`, `make placement SEED=n` | place, route and pack the product with the floorplan (`flow/floorplan.py`), check its clocks and hold, the routed delay of every crossing, draw its placement and regions (outside CI; `PRODUCT_ROUTER` picks the router) |
 | `make diag-pack SEED=n`, `make diag-timing SEED=n`, `make diag-crossings SEED=n` | place, route and pack the one-lane diagnostic build with the floorplan, check its clocks and hold, and the routed delay of every crossing (outside CI, about 30 minutes) |
-| `make full` | every full-size run: quality, every top-level scenario and the rate run, the datapaths out of context, the one-lane build, the product on four seeds |
+| `make full` | every full-size run (the release run): the product placed, routed and packed on four seeds and the one-lane build, started first; beside them the quality run, every top-level scenario at 640 x 480 and the rate run, the datapaths out of context, the four-state run and the coverage run; then each routed run's clock, hold and crossing checks and placement picture; logs in `build/full` |
+| `make netlist`, `make netlist-plant` | the short scenario on the synthesized product netlist with the ECP5 cell models of yosys (outside CI, about two hours); the planted LUT fault must fail |
+| `make coverage`, `make xprop` | line coverage of `rtl/` by the testbenches; four-state run of the real top in Icarus (both outside CI, in `make full`) |
+| `python3 flow/long_nets.py REPORT` | the late register inputs of a routed run, grouped by the units their last net joins |
 | `python3 flow/plant_faults.py run` | faults of `tests/faults/table.json` planted in copies of the tree; fails unless the project's checks catch each |
 | `python3 flow/unit_resources.py TOP...` | LUT4, carry, LUT RAM, flip-flops, EBR and multipliers of every unit, hierarchical synthesis |
 | `make model` | Murphi models of the frame ring (outside CI, rumur) |
@@ -47,18 +50,55 @@ Each check's log is in `build/checks/`. Single checks:
 `build/` may be a link to a folder under `/var/cache`; each flow stage reruns only when the
 content of its inputs changes (`flow/stage.py`).
 
+## Release 1.0 candidate
+
+The release candidate for 1.0 is commit 84ec143 (VERSION register 0x00010000: release 1,
+revision 0). Release 1.0 is **not declared**: the two-lane product did not route on any seed, so
+timing closure, the product's routed crossing check and its bitstream are not met, and the smoke
+test of the synthesized netlist found that the synthesis reads an index of the O stripe's
+rotation differently from Verilator, so the candidate's netlist computes wrong orientations.
+That construct is fixed after the candidate (389469b, with a CI check against it); the
+release run must be made again on the commit that closes both.
+
+The candidate's release run is `make full` in a clean clone of 84ec143 with an empty build
+folder, started 2026-12-22 at 15:40 on the developers' machine (15 cores, shared with other
+runs: load 15 to 37). Its record is `runs/release_1.0`, with the run records named below. Five
+full-size scenarios (full, spread, band, lines, sparse_tiling) stopped at run_top.py's 1,500 s
+wall-time guard under that load, and the rate run would have (it takes 45 to 80 minutes); those
+six and the four 640 x 64 scenarios not yet started were run again in the same checkout with
+`--timeout 14400`, which `make full` passes since b036f85. Commits after the candidate change the
+flow, CI, the PHY's byte-lane registers (DR-26), the O stripe's rotation index, tests and
+documents.
+
+| Sign-off check | Result | Met | Commit, run |
+|---|---|---|---|
+| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 34 passed, 1 known miss (`latency_built`) in 18.1 minutes, `.ci/run` with an empty HOME in a clean clone, eight jobs, load 8 to 16 from other runs (9e5a9a3: 32 passed, 1 known miss, 21.6 minutes) | yes | 389469b |
+| Faults planted by CI (at least three, one in constraints or flow) | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | yes | 389469b (CI), table of b2c4404 |
+| Full-length rates in Verilator | on the candidate, not finished: the rate run (ten frames, four cameras at 60 fps, 800 keypoints) was still running when this was written; the last complete run (RTL of cb5baa7 and 9fda806) gave 192,015 descriptors/s, 18.434 Mpixel/s a camera, SDRAM at most 222.9 MB/s, host link 90.77 MB/s, worst 12.706 ms, every record exact | **not run to the end** on 84ec143 | 84ec143 (running), cb5baa7, `runs/rate` |
+| Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.65, right edge 9.80, sparse plus dense 12.04, full-width tiling 12.13, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.66 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | 84ec143, release run |
+| Faults, resets and replays at the real top (640 x 64) | faults 5,448, resets 7,419, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed | yes | 84ec143, release run |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | the product placed on all four seeds and routed on none (router1 left 113,547 to 174,919 of about 329,800 arcs after 126 to 140 minutes and was stopped; congestion); best routed product figure clk_core 96.99, clk_sdr 112.79 MHz (fd4230a seed 2, 91.5 % of the cells); one-lane build meets every clock, hold included | **no** | 84ec143, release run, `runs/product_pnr` |
+| Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught | yes | 389469b (CI), `flow/check_pins.py` |
+| Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks; one-lane build: 163 passed, 0 failed (115 synchronizers, DQ transfers 1.24 to 1.44 ns); product not routed, so not checked on it | **no** on the product (not routed), yes on the one-lane build | 84ec143, `make diag-crossings`, `runs/diag_pnr` |
+| Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
+| Line coverage of the RTL by the testbenches | 92.60 % (2,028 of 2,190 lines); uncovered lines reviewed by kind (all among those of 97db6a7) | yes (90 %) | 84ec143, release run, `runs/coverage` |
+| Smoke test on the synthesized netlist | bdddc96: 3,388 passed, 150 failed: the synthesis read the O stripe's rotation index as out of range (fixed in 389469b); with that fix, on a scratch copy, 3,531 passed, 8 failed (two replayed pixel words, two SCALE records, one record no list asked for, two records with a few descriptor bytes off; cause open); the planted LUT fault adds failures | **no** | bdddc96 and a scratch copy with the fix, `make netlist`, `runs/netlist` |
+| Short four-state run (Icarus): no unknown control output after reset | 1,037 passed, 0 failed; a planted X in the SDRAM controller's state is reported (92 checks fail) | yes | 84ec143, release run, `runs/xprop` |
+| The bitstream packs | one-lane build packed (`make diag-pack`); the product's pack follows only a run that meets its clocks and has none | **no** on the product | 84ec143, release run |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | section Hand-off of the specification, document Pin plan, section Clocks, section Floorplan | yes | 06f1c05 |
+| Interface specification, fully enough to verify from | `doc/interface.rst`, each rule with its test; rules without a test listed in its section Open items | yes, with listed gaps | a86faf7, e644ab7 |
+
 ## Status
 
-Release 1 is not closed: the two-lane product has not yet been routed at its present size, so
-the release criteria on timing are open (below). Each figure names the commit and the command or
-run record that produced it. Records of the runs are in `runs/`.
+Each figure names the commit and the command or run record that produced it. Records of the
+runs are in `runs/`. Figures of earlier commits stand where no later run replaced them.
 
 | Item | Figure | Target | Met | Commit, run |
 |---|---|---|---|---|
 | Orientation, bit-exact against float | 99.22 % of 12,357 keypoints within 3 degrees | 98 % | yes | 94e7c05, `runs/quality` |
 | Nearest-neighbour agreement | 98.24 % of 19,914 matches | 95 % | yes | 94e7c05, `runs/quality` |
 | Window heights, bank mapping | orientation 42 rows, cell 39 rows at code 180; 9 distinct banks for every half size and position | fit the 44-row stripe | yes | 94e7c05, `runs/quality/enumerate_windows.txt` |
-| Latency at full size, real top, drifting clocks | worst 12.70 ms (corner); sparse plus dense 12.04, full-width tiling 12.02, four lines 12.39, four lines at 45 degrees 12.55, one line at 45 degrees 11.67, point cluster 10.65, band 10.09, spread 9.94, full 9.92, right edge 9.80 ms; every record matches the bit-exact model | 14 ms | yes | 549cab2, `python3 tb/top/run_top.py --scenario S` (`runs/top_full` holds the 380e4ad set) |
+| Latency at full size, real top, drifting clocks | worst 12.70 ms (corner); sparse plus dense 12.04, full-width tiling 12.13, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.66, point cluster 10.65, band 10.09, spread 9.95, full 9.91, right edge 9.80 ms; every record matches the bit-exact model | 14 ms | yes | 84ec143, release run (`runs/top_full` holds the 380e4ad set) |
 | Latency before the exact-row listing | one line at 45 degrees 13.73 ms, four lines at 45 degrees 13.20 ms, point cluster 12.72 ms | 14 ms | yes, 0.27 ms margin | c47dc31 and 380e4ad |
 | Rate run: four cameras at 60 fps, 800 keypoints a camera and frame, ten frames | 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM writes 73.74, reads 147.5 (frames reading every row), largest period 222.9 MB/s; host link out 90.77 MB/s; worst 12.706 ms; 96,391 checks, every record exact | 192,000/s, 14 ms, SDRAM budget 372 MB/s | yes | RTL of cb5baa7 (6215092) and 9fda806, `runs/rate` |
 | Schedule model of the lane as built, against the real top | within -0.13 to +0.48 ms on every measured layout | 0.5 ms | yes | 549cab2, `python3 -m model.test_latency --part main` |
@@ -69,22 +109,22 @@ run record that produced it. Records of the runs are in `runs/`.
 | Frame ring protocol | 4 Murphi configurations, no error (2,177,764 states in the pipeline model, 291 s); 43 model variants as expected | | yes | model files of 62aea57 (unchanged since), `make model` |
 | Pin plan | 156 pins, 2,364 checks; 17 bad cases each caught | 156 of 205 | yes | ec000db, `python3 flow/check_pins.py` |
 | SDRAM I/O budget at 133.33 MHz | read setup 0.73 ns, hold 0.88 ns; write and command slack 1.05 ns or more | closes by calculation | yes (assumed figures marked) | `doc/io_budget.rst` |
-| Fit of the two-lane product | 67,575 of 83,640 logic cells (80.8 %), 60,256 flip-flops, 204 of 208 EBR, 94 of 156 multipliers (80,129 and 95.8 % on 63969b2) | at most 85 % of the logic cells | yes | cb5baa7, `make fit`, `runs/fit` |
-| D datapath out of context | 153.0 and 163.5 MHz, seeds 1 and 2 | 146 MHz | yes | 3682cd6, `python3 flow/ooc.py d_datapath` |
-| O datapath out of context | 153.1 and 168.2 MHz, seeds 1 and 2 | 146 MHz | yes | cb5baa7, `python3 flow/ooc.py o_datapath` |
+| Fit of the two-lane product | 67,764 of 83,640 logic cells (81.0 %), 60,447 flip-flops, 204 of 208 EBR, 96 of 156 multipliers (67,575 on cb5baa7; 80,129 and 95.8 % on 63969b2) | at most 85 % of the logic cells | yes | 84ec143, `make fit`; per unit `runs/fit/units_84ec143.txt` and section Hand-off |
+| D datapath out of context | 153.0, 163.5 and 153.7 MHz, seeds 1 to 3 | 146 MHz | yes | 84ec143, release run, `python3 flow/ooc.py d_datapath` |
+| O datapath out of context | 153.1, 168.2 and 153.3 MHz, seeds 1 to 3 | 146 MHz | yes | 84ec143, release run, `python3 flow/ooc.py o_datapath` |
 | Cell scheduler out of context | 147.4 and 157.8 MHz, seeds 1 and 2 | 146 MHz | yes (1.4 MHz to spare) | 549cab2, `python3 flow/ooc.py cell_scheduler` |
 | Stripe builder, normalizer, partial store out of context | 181.0, 158.4, 181.2 MHz, seed 1 | 146 MHz | yes | 09b9f61, `python3 flow/ooc.py UNIT` |
 | Ring manager out of context | 187.8 and 181.5 MHz | 146 MHz | yes | 0b59157, `make -C tb/ring_manager ooc` |
 | Host link out of context | clk_core 149.6 and 155.4 MHz, clk_ft 178.3 and 166.5 MHz | 146 and 133 MHz | yes | 43e7941 (on 9fda806), `bash tb/host_link/ooc.sh` |
 | Memory system out of context | clk_sdr 154.4 and 156.8 MHz | 133.33 MHz, aim 177 | 133.33 yes, aim no | c7b72f7, `make -C tb/memory_system ooc` |
-| Product placed, routed and packed | cb5baa7: placed on four seeds, none routed (three stopped in the placer's legalisation; router1 on seed 3 left 220,688 of 328,868 arcs after 98 minutes); placer estimates clk_core 69.09, clk_sdr 86.21, clk_ft 76.69 MHz. fd4230a seed 2 (91.5 %): clk_core 96.99, clk_sdr 112.79, clk_ft 126.81 MHz, routed and packed | every clock, hold included | **no** | cb5baa7 and fd4230a, `runs/product_pnr` |
-| One-lane diagnostic build, placed and routed | seed 1: clk_core 115.13, clk_sdr 135.45, clk_ft 117.14 MHz, no hold violation; crossings 163 passed, 0 failed | every clock | yes (one seed) | 9fda806 (figures as on 380e4ad), `make diag-pack diag-timing` |
-| Crossings in routed delay, one-lane build | 115 synchronizers: worst Gray delay 1.79 of 7.50 ns, Gray spread 0.83 of 7.27 ns, handshake word spread 1.08 ns; clk_sdr to clk_sdr_rd 1.49 ns (read) and 6.60 ns (write) | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 9fda806, `flow/check_crossings.py` |
-| Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | b2c4404, `python3 flow/plant_faults.py run` |
-| CI time | 26.2 minutes (33 checks, 6 jobs; 32 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean copy | about 20 minutes | **no** (26.2) | f3fcf03, `.ci/run` |
-| Line coverage of `rtl/` by the testbenches | 92.46 % (2,022 of 2,187 lines; 90.0 % from the top-level scenarios alone); 165 uncovered lines reviewed by kind | 90 % | yes | 97db6a7, `make coverage`, `runs/coverage` |
-| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X is reported | no X | yes | e2f00ba, `make xprop`, `runs/xprop` |
-| Smoke test of the synthesized netlist | not run: the script was not finished | short scenario passes | **not run** | |
+| Product placed, routed and packed | 84ec143 (release run) and 65c2202: placed on four seeds each with the pin-side registers bound, none routed (router1 stopped with 113,547 to 174,919 of about 329,800 arcs left after 2 hours or more; router2 overuse rises after its fifth iteration); placer estimates clk_core 72.75 to 81.55, clk_sdr 72.96 to 111.25 MHz on 84ec143. Best routed: fd4230a seed 2 (91.5 %), clk_core 96.99, clk_sdr 112.79, clk_ft 126.81 MHz | every clock, hold included | **no** | 84ec143, 65c2202 and fd4230a, `runs/product_pnr` |
+| One-lane diagnostic build, placed and routed | seed 1: clk_core 112.83, clk_sdr 145.60, clk_ft 116.90 MHz, no hold violation; DQ write transfer 1.24 to 1.44 ns with the pin-side registers bound | every clock | yes (one seed) | 84ec143, release run, `runs/diag_pnr` |
+| Crossings in routed delay, one-lane build | 115 synchronizers, 163 passed, 0 failed; clk_sdr to clk_sdr_rd 1.40 ns (read) and 1.44 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 84ec143, release run, `make diag-crossings` |
+| Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | 9e5a9a3 (CI run), table of b2c4404, `python3 flow/plant_faults.py run` |
+| CI time | 18.1 minutes (35 checks, 8 jobs; 34 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, load 8 to 16 from other runs; 21.6 on 9e5a9a3, 26.2 on f3fcf03 | about 20 minutes | yes | 389469b, `.ci/run` |
+| Line coverage of `rtl/` by the testbenches | 92.60 % (2,028 of 2,190 lines, replay scenarios included); uncovered lines reviewed by kind on 97db6a7, every one of 84ec143 among them | 90 % | yes | 84ec143, release run, `runs/coverage` |
+| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | 84ec143, release run (e2f00ba before), `make xprop`, `runs/xprop` |
+| Smoke test of the synthesized netlist | bdddc96: 3,388 passed, 150 failed: the synthesis read the O stripe's rotation index as out of range (fixed in 389469b); with that fix, on a scratch copy, 3,531 passed, 8 failed (two replayed pixel words, two SCALE records, one record no list asked for, two records with a few descriptor bytes off; cause open); the planted LUT fault adds failures | short scenario passes | **no** | bdddc96 and a scratch copy with the fix, `make netlist`, `runs/netlist` |
 
 ## Known misses and open items
 
@@ -95,32 +135,44 @@ rate). Every other check of `make test` passes.
 
 Open items, not built or not done:
 
-- Timing closure of the product (release criteria): not reached. The product fits at 80.8 % of
-  the logic cells since cb5baa7, but no run of it has been routed: on cb5baa7 three seeds stopped
-  in the placer's final legalisation and router1 on the fourth had 220,688 of 328,868 arcs left
-  after 98 minutes (`runs/product_pnr`, Run of commit cb5baa7); router2 with four threads on the
-  same placement started with 126,931 overused wires. The placer's estimates (clk_core 69.09,
-  clk_sdr 86.21, clk_ft 76.69 MHz) did not improve on fd4230a's, so the area cut alone does not
-  close timing. The cause of the slower routing is not found (candidates: the 44 extra
-  multipliers, the slice-mux crossbars). No seed, committed or other, has met every clock.
+- Timing closure of the product (release criterion): **not met**, and with it the routed
+  crossing check and the bitstream of the product. Three attempts missed it: register stages
+  and the pin-side stage (fd4230a, routed at 91.5 % of the logic cells: clk_core 96.99, clk_sdr
+  112.79 MHz on seed 2, the best routed figure; worst paths long nets between units, 77 to 82 %
+  routing), the area cut to 80.8 % (cb5baa7, not routed), and the floorplan with the pin-side
+  registers bound and the PHY's input stage (65c2202 and the release commit 84ec143, placed on
+  eight seeds, routed on none). Since cb5baa7 the product's routing stalls: router1 routes about
+  190,000 of 330,000 arcs in the first hour and then about 1,000 a minute or less, and router2's
+  overuse rises again after its fifth iteration. The congestion was not located (a router2 heat
+  map run was stopped for time); the candidates are the D crossbars, whose 29-bank stripes span
+  two block RAM rows in each lane's column half (DR-22), and lane regions at 77 to 81 % of their
+  LUTs. The HeAP placer fails legalisation on the product. Next: locate the congestion with
+  router2's heat maps, then place each 29-bank stripe in one block RAM row (rows, not columns,
+  for the stripes) or widen the crossbars' routing, and route again on four seeds.
+- Smoke test of the synthesized netlist: **not met**. On bdddc96 the netlist failed 150 checks of
+  the short scenario because the synthesis read a size-cast index of the O stripe's rotation as
+  out of range (the netlist of the release candidate 84ec143 has the same fault); 389469b fixes
+  it and CI now fails on such an index. With the fix, on a scratch copy, 8 checks still fail
+  (two replayed pixel words that repeat the word 512 earlier in the replay stream, two SCALE
+  records and one unrequested record, two records with descriptor bytes off by 1 or 2); their
+  cause is open (a zero-delay race between clock domains in the netlist simulation, or a real
+  difference in the synthesized memory system, host link or D datapath). `make netlist` was not
+  run on 389469b.
 - Floorplan: nextpnr 0.11.1's static placer keeps only block RAM and multipliers in the unit
-  regions; holding LUTs or flip-flops hung or failed it (section Floorplan). The lanes are split
-  by columns, so each 29-bank stripe spans two EBR rows (DR-22, not measured).
-- The one-lane build with the floorplan meets every clock on seed 1 only (clk_core 113.37 MHz,
-  0.27 ns slack; 97db6a7).
-- CI took 26.2 minutes on f3fcf03 (33 checks), above the twenty aimed at; the top-level
-  scenarios (9 to 15 minutes each with the load) and the product's synthesis (11.6 minutes) set
-  it. The four-state run (24 to 71 minutes) and the coverage run (1 hour 40 minutes) are make
-  targets outside CI.
-- The product with the committed floorplan (4e67e1f, seeds 1 and 2, synthesis of 166e5ff with the
-  same RTL) placed, then stopped in the floorplan's pre-route step: a pin-side SDRAM register
-  found no legal flip-flop bel within 5 tiles of its pad (X126/Y50 and X126/Y92; the tiles hold
-  lane 1 and memory-system flip-flops of other clocks or resets). So the product flow as committed
-  does not route the product; the one-lane build passes the same step. Its placer estimates on
-  166e5ff were clk_core 69.83, clk_sdr 90.16, clk_ft 106.75 MHz.
-- No smoke test of the synthesized netlist: `tb/netlist` was not finished and is not committed.
-- Coverage was measured on 97db6a7; ten RTL files changed after it (replays, exact-row listing,
-  frame-end store flag), and replay_reset and replay_burst are not in the figure.
+  regions and the bound pin-side registers; holding LUTs or flip-flops in regions hung or failed
+  it (section Floorplan).
+- The one-lane build meets every clock on seed 1 with small margins (clk_core 0.23 ns, the
+  camera watchdog's deadline compare; clk_sdr 0.63 ns; 84ec143); other seeds were not run.
+- The PHY's per-byte-lane input registers (DR-26, 479fb53) came after the release commit; their
+  routed figure is not measured.
+- CI's critical path is the top-level faults scenario waiting on the shared 640 x 64 model
+  (18.1 minutes on 389469b, on a machine loaded by other runs); it has no margin for a longer
+  scenario.
+- The rate run of the candidate had not finished when the records were written (the last
+  complete rate run is of the RTL of cb5baa7 and 9fda806); the rates are not shown on 84ec143.
+- The release run's first five full-size scenarios and the rate run stopped at run_top.py's
+  1,500 s guard under the machine's load and were run again in the same checkout with a 4-hour
+  guard, which `make full` now passes (b036f85).
 - Latency: the schedule model of the built lane misses 14 ms at the budget's read rate with every
   keypoint at 45 degrees (above); a fix that passes it (later sweeps rebuilding only the deferred
   keypoints' windows) is not built. Release 2 (second descriptors) is not built; the model gives
