@@ -149,3 +149,16 @@ beside this file). Every figure of the table above came out the same to the digi
 MB/s on average and 147.5 MB/s on the frames that read every row, largest period 222.9 MB/s,
 host link out 90.77 MB/s, worst latency 12.706 ms (point cluster).
 
+
+Release run of the 1.0 candidate 84ec143
+----------------------------------------
+
+The same scenario in the release run (``make full`` in a clean clone of 84ec143; run again in that
+checkout with ``--timeout 14400`` since the target's 1,500 s default guard would have stopped it):
+96,391 passed, 0 failed in 3,879 s of wall time on the loaded machine. Descriptors 192,015 a
+second (bar 192,000); pixels 18.434 Mpixel/s on each camera; SDRAM at the arbiter writes 73.74,
+reads 71.98 (O 30.67, D 41.31), total 145.71 MB/s (budget 372); host link out 90.77 MB/s; worst
+latency 12.677 ms (corner frame), every frame within 14 ms. The mean read rate is below the
+specification's 147.46 MB/s because the review layouts of frames 2 to 8 read only part of a
+frame; frames 0 and 1 read every row (1.229 MB for O and 1.229 MB for D, 147.5 MB/s at 60 frames
+a second), as the specification's figure assumes.

@@ -52,11 +52,12 @@ resets             7,419 passed, 0     --                    929 s        again
 short              3,524 passed, 0     --                    239 s        again
 replay_reset       3,032 passed, 0     --                    663 s        again
 replay_burst       1,856 passed, 0     --                    373 s        again
-rate               not finished        --                    --           again
+rate               96,391 passed, 0    12.68 ms              3,879 s      again
 =================  ==================  ====================  ===========  ============
 
-The rate run was started again at 18:14 (model build 826 s) and was still running when this record
-was written; it has no result here. The runs stopped by the guard (full, spread, band, lines,
+The rate run (started again at 18:14, model build 826 s) gave 192,015 descriptors a second,
+18.434 Mpixel/s a camera, 145.71 MB/s at the SDRAM arbiter and 90.77 MB/s out of the host link
+(``runs/rate``). The runs stopped by the guard (full, spread, band, lines,
 sparse_tiling) failed only for that
 reason; band had checked 9,272 items without a failure before the guard cut its trace (its 17
 failures are the cut: missing summary, end line and the last packets).

@@ -74,7 +74,7 @@ documents.
 |---|---|---|---|
 | CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 34 passed, 1 known miss (`latency_built`) in 18.1 minutes, `.ci/run` with an empty HOME in a clean clone, eight jobs, load 8 to 16 from other runs (9e5a9a3: 32 passed, 1 known miss, 21.6 minutes) | yes | 389469b |
 | Faults planted by CI (at least three, one in constraints or flow) | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | yes | 389469b (CI), table of b2c4404 |
-| Full-length rates in Verilator | on the candidate, not finished: the rate run (ten frames, four cameras at 60 fps, 800 keypoints) was still running when this was written; the last complete run (RTL of cb5baa7 and 9fda806) gave 192,015 descriptors/s, 18.434 Mpixel/s a camera, SDRAM at most 222.9 MB/s, host link 90.77 MB/s, worst 12.706 ms, every record exact | **not run to the end** on 84ec143 | 84ec143 (running), cb5baa7, `runs/rate` |
+| Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 71.98, total 145.71 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | 84ec143, release run (rerun with a 4-hour guard), `runs/rate` |
 | Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.65, right edge 9.80, sparse plus dense 12.04, full-width tiling 12.13, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.66 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | 84ec143, release run |
 | Faults, resets and replays at the real top (640 x 64) | faults 5,448, resets 7,419, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed | yes | 84ec143, release run |
 | nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | the product placed on all four seeds and routed on none (router1 left 113,547 to 174,919 of about 329,800 arcs after 126 to 140 minutes and was stopped; congestion); best routed product figure clk_core 96.99, clk_sdr 112.79 MHz (fd4230a seed 2, 91.5 % of the cells); one-lane build meets every clock, hold included | **no** | 84ec143, release run, `runs/product_pnr` |
@@ -168,8 +168,6 @@ Open items, not built or not done:
 - CI's critical path is the top-level faults scenario waiting on the shared 640 x 64 model
   (18.1 minutes on 389469b, on a machine loaded by other runs); it has no margin for a longer
   scenario.
-- The rate run of the candidate had not finished when the records were written (the last
-  complete rate run is of the RTL of cb5baa7 and 9fda806); the rates are not shown on 84ec143.
 - The release run's first five full-size scenarios and the rate run stopped at run_top.py's
   1,500 s guard under the machine's load and were run again in the same checkout with a 4-hour
   guard, which `make full` now passes (b036f85).
