@@ -183,6 +183,8 @@ netlist-plant: $(BUILD)/netlist/surf_top.json
 # 640 x 480 with the rate run (FULL_JOBS at a time), the units out of context and the
 # four-state run, and line coverage. Each part logs to build/full and leaves a .fail file when
 # it fails; then each routed run's clock, hold and crossing checks and placement picture.
+# The chains run at low priority (SIM_NICE): nextpnr is single-threaded, and beside them at
+# normal priority (load 15 to 37 on 15 cores) router1 took 2.2 times as long per arc.
 # Fails when any part fails (several hours on one machine).
 SCENARIOS := full spread band cluster right_edge corner sparse_dense sparse_tiling lines lines45 \
              one_line45 faults resets short replay_reset replay_burst rate
@@ -190,6 +192,7 @@ FULL_JOBS ?= 3
 # Wall-time guard of each full-size scenario: the rate run takes 45 to 80 minutes alone and the
 # runs share the machine with place and route (the 1,500 s default of run_top.py is for CI)
 FULL_TIMEOUT ?= 14400
+SIM_NICE    ?= nice -n 15
 
 full:
 	rm -rf $(BUILD)/full; mkdir -p $(BUILD)/full
@@ -198,17 +201,17 @@ full:
 	for seed in $(SEEDS); do \
 	  $(MAKE) pack SEED=$$seed > $(BUILD)/full/pack_seed$$seed.log 2>&1 || touch $(BUILD)/full/pack_seed$$seed.fail & \
 	done; \
-	{ $(PYTHON) -m model.quality --report $(BUILD)/quality.txt > $(BUILD)/full/quality.log 2>&1 || \
+	{ $(SIM_NICE) $(PYTHON) -m model.quality --report $(BUILD)/quality.txt > $(BUILD)/full/quality.log 2>&1 || \
 	    touch $(BUILD)/full/quality.fail; \
 	  printf '%s\n' $(SCENARIOS) | xargs -P $(FULL_JOBS) -I{} sh -c \
-	    '$(PYTHON) tb/top/run_top.py --scenario {} --timeout $(FULL_TIMEOUT) > $(BUILD)/full/top_{}.log 2>&1 \
+	    '$(SIM_NICE) $(PYTHON) tb/top/run_top.py --scenario {} --timeout $(FULL_TIMEOUT) > $(BUILD)/full/top_{}.log 2>&1 \
 	     || touch $(BUILD)/full/top_{}.fail'; } & \
-	{ $(PYTHON) flow/ooc.py d_datapath --seeds 1 2 3 > $(BUILD)/full/ooc_d.log 2>&1 || \
+	{ $(SIM_NICE) $(PYTHON) flow/ooc.py d_datapath --seeds 1 2 3 > $(BUILD)/full/ooc_d.log 2>&1 || \
 	    touch $(BUILD)/full/ooc_d.fail; \
-	  $(PYTHON) flow/ooc.py o_datapath --seeds 1 2 3 > $(BUILD)/full/ooc_o.log 2>&1 || \
+	  $(SIM_NICE) $(PYTHON) flow/ooc.py o_datapath --seeds 1 2 3 > $(BUILD)/full/ooc_o.log 2>&1 || \
 	    touch $(BUILD)/full/ooc_o.fail; \
-	  $(MAKE) xprop > $(BUILD)/full/xprop.log 2>&1 || touch $(BUILD)/full/xprop.fail; } & \
-	$(MAKE) coverage > $(BUILD)/full/coverage.log 2>&1 || touch $(BUILD)/full/coverage.fail & \
+	  $(SIM_NICE) $(MAKE) xprop > $(BUILD)/full/xprop.log 2>&1 || touch $(BUILD)/full/xprop.fail; } & \
+	$(SIM_NICE) $(MAKE) coverage > $(BUILD)/full/coverage.log 2>&1 || touch $(BUILD)/full/coverage.fail & \
 	wait
 	status=0; \
 	$(MAKE) diag-timing SEED=1 || status=1; $(MAKE) diag-crossings SEED=1 || status=1; \

@@ -258,3 +258,48 @@ span two block RAM rows in each lane's half of the device (DR-22), and the dense
 (80.5 and 77.1 % of their LUTs). Three attempts have now missed closure on the product (routed
 at 91.5 %: clk_core 96.99 and clk_sdr 112.79 MHz on fd4230a seed 2; area cut to 80.8 % and the
 floorplan: not routed), so the release states timing closure as not met with that best figure.
+
+Where the congestion sits (84ec143, seed 2)
+-------------------------------------------
+
+The placed design of 84ec143 seed 2 (written with ``--no-route --write``; see above) was routed
+with router2 and its heat maps, without placing again (``--no-pack --no-place``, the router
+setting of the design file changed from router1 to router2)::
+
+   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json placed.json \
+     --lpf constraints/surf_top.lpf --no-pack --no-place --router router2 --threads 4 \
+     --router2-heatmap heat/h --timing-allow-fail
+
+on a machine at load 3 to 9. Overused wires fell from 122,078 (iteration 1) to 50,707
+(iteration 6, one to two minutes an iteration) and rose again to 63,301 by iteration 10, when
+the run was stopped, as on 65c2202. ``flow/congestion_report.py`` (added with this record)
+attributes iteration 6's heat maps to the units and net groups of the placed design;
+``congestion_84ec143_seed2.txt`` beside this file is its output (three tables):
+
+- The overuse lies over the middle of each lane's region (lane 0 rows 35 to 81, lane 1 rows
+  59 to 88), not on the block RAM or multiplier rows; 5,585 of the 10,290 logic tiles hold
+  eight LUTs.
+- The D read crossbars are the hot spot: their cells sit in tiles with twice the overuse of
+  any other unit's (1.88 a cell, against 0.65 to 1.44 for the sample pipes' other stages and
+  the O engine), and their nets carry 21.5 % of the overused wires (bank outputs 11.7 %,
+  registered bank selects 8.5 %, group results 1.3 %). Each registered select drives 63
+  inputs (256 nets, 16,224 arcs), each bank output bit 8 (1,508 nets).
+- Next come the D bank schedule (9.1 % of the heat), the D accumulators (5.7 %) and the O
+  engine's bins (3.2 %, 1.44 a cell); the O stripe's read data carries 3.3 % of the overused
+  wires.
+
+The one-lane build, which routes, has the same crossbars at 54 % of the device's cells. The fix
+follows from this: less wire demand in the crossbar tiles (select copies near their
+multiplexers, each stripe's banks in one block RAM row, DR-22) and room around them.
+
+``flow/congestion_report.py`` fails when a heat-map file is missing, when its lines differ in
+length or do not parse, and when a cell of the design has no placement; each was seen once
+(a missing iteration, a file cut after 300 characters, a file holding ``a,b``).
+
+Placement reused for routing
+----------------------------
+
+The same placed design was routed with router1 (the flow's router) on a machine at load 3 to
+18: 81,000 router iterations took 164 s, against 357 s in the release run's seed 2 (load 15 to
+37), with the same arcs left at each point (275,298 and 275,152). So the release run's routing
+ran at less than half speed, which the figures of the table above include.
