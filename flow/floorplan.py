@@ -27,6 +27,9 @@ user strength, so that the placer builds around it (``bind_pin_registers``). Bef
 it checks that every such register is still within PIN_DISTANCE and moves any that is not
 (``move_pin_registers``; with the binding, none moves).
 
+With FLOORPLAN_STRIPES=rows it binds each lane's D and O stripe block RAMs in bank order on
+two block RAM rows before placement (``stripe_rows``; an option that measured worse and is off).
+
 With FLOORPLAN_JSON set it writes the regions to that file for flow/placement_png.py; every
 held or moved cell carries its region in the attribute FLOORPLAN_REGION.
 
@@ -34,6 +37,7 @@ Run alone, ``python3 flow/floorplan.py --self-test`` checks the sizing and the p
 register move on models of the device.
 """
 
+import itertools
 import json
 import math
 import os
@@ -89,6 +93,16 @@ CLEAR_DISTANCE = 8          # reach of the flip-flops and LUTs moved off a tile 
 
 CONSTANT_NETS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
 # LUT ports that tie a LUT to a carry chain or a LUT RAM
+# Stripes whose block RAMs are bound in bank order (FLOORPLAN_STRIPES=rows): the D stripe's 29
+# banks and the O stripe's 29 ports, the first STRIPE_SPLIT banks on one block RAM row and the
+# rest on another, each run on consecutive sites centred on one column, so that each eight-bank
+# group of the read crossbar lies together (section Floorplan, Stripe rows)
+STRIPES = (
+    ("d_stripe", re.compile(r"\.u_d_datapath\.u_stripe\.g_bank\[(\d+)\]\.")),
+    ("o_stripe", re.compile(r"\.u_o_datapath\.u_stripe\.g_port\[(\d+)\]\.")),
+)
+STRIPE_SPLIT = 16
+
 CLUSTER_PORTS = ("FCI", "FCO", "WCK", "WRE", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
 
 
@@ -407,6 +421,56 @@ def read_device(ctx):
     tiles = {t: c for t, c in tiles.items() if c["COMB"]}
     ff_order = {t: [bel for _, bel in sorted(b)] for t, b in ff_bels.items()}
     return Device(tiles, sites), tile_bels, ff_order
+
+
+def stripe_rows(sites: list[Site], stripes: list[tuple[str, list[str]]]) -> dict[str, Site]:
+    """Sites of the stripes' block RAMs in bank order (section Floorplan, Stripe rows).
+
+    ``sites`` are a lane region's block RAM sites, ``stripes`` each stripe's cells in bank order.
+    Each stripe puts its first STRIPE_SPLIT cells on one row and the rest on another row. Of the
+    ways to give the runs rows that hold them, the one taken has the stripes' rows nearest
+    together, then the fewest runs sharing a row. The runs of a row lie side by side on
+    consecutive sites, as a block centred as near as it can be to the middle column of the
+    region's sites. Raises FloorplanError when no way holds them."""
+    rows: dict[int, list[Site]] = defaultdict(list)
+    for site in sites:
+        rows[site.y].append(site)
+    for row in rows.values():
+        row.sort(key=lambda site: site.x)
+    xs = sorted(site.x for site in sites)
+    middle = xs[len(xs) // 2] if xs else 0
+    runs = [(label, part) for label, cells in stripes
+            for part in (cells[:STRIPE_SPLIT], cells[STRIPE_SPLIT:]) if part]
+    best = None
+    names = sorted(rows)
+    for choice in itertools.product(names, repeat=len(runs)):
+        load: Counter = Counter()
+        for (label, part), y in zip(runs, choice):
+            load[y] += len(part)
+        if any(load[y] > len(rows[y]) for y in load):
+            continue
+        rows_of: dict[str, list[int]] = defaultdict(list)
+        for (label, _), y in zip(runs, choice):
+            rows_of[label].append(y)
+        if any(len(set(ys)) != len(ys) for ys in rows_of.values()):
+            continue
+        spread = sum(max(ys) - min(ys) for ys in rows_of.values())
+        shared = sum(count - 1 for count in Counter(choice).values())
+        key = (spread, shared, choice)
+        if best is None or key < best:
+            best = key
+    if best is None:
+        raise FloorplanError("stripes: no two block RAM rows a stripe hold its runs of "
+                             + ", ".join(str(len(part)) for _, part in runs))
+    placed: dict[str, Site] = {}
+    for y in sorted(set(best[2])):
+        block = [name for (label, part), row in zip(runs, best[2]) if row == y for name in part]
+        row = rows[y]
+        start = min(range(len(row) - len(block) + 1),
+                    key=lambda i: abs((row[i].x + row[i + len(block) - 1].x) / 2 - middle))
+        for offset, name in enumerate(block):
+            placed[name] = row[start + offset]
+    return placed
 
 
 def unit_of(name: str) -> str | None:
@@ -788,6 +852,38 @@ def before_placement(ctx) -> None:
         pin_tiles[region].add(tile)
         ctx.cells[name].setAttr("FLOORPLAN_REGION", region)
 
+    # Stripes in bank order on two block RAM rows of their lane's region, at user strength
+    stripe_lines: list[str] = []
+    if os.environ.get("FLOORPLAN_STRIPES", "") == "rows":
+        for region in regions:
+            if not region.name.startswith("lane"):
+                continue
+            prefix = f"g_lane[{region.name[4:]}].g_built.u_lane"
+            stripes = []
+            for label, pattern in STRIPES:
+                banks: dict[int, str] = {}
+                found = 0
+                for name, cell_type in types.items():
+                    match = pattern.search(name)
+                    if cell_type == "DP16KD" and name.startswith(prefix) and match:
+                        banks[int(match.group(1))] = name
+                        found += 1
+                if sorted(banks) != list(range(len(banks))) or not banks or found != len(banks):
+                    raise FloorplanError(f"{region.name} {label}: banks {sorted(banks)}")
+                stripes.append((label, [banks[b] for b in sorted(banks)]))
+            chosen = stripe_rows(region.sites["EBR"], stripes)
+            moves = [(name, site.bel) for name, site in chosen.items()]
+            if not bind(moves):
+                raise FloorplanError(f"{region.name}: stripe sites not legal")
+            for label, cells in stripes:
+                rows = sorted({(chosen[c].y, chosen[c].x) for c in cells})
+                by_row: dict[int, list[int]] = defaultdict(list)
+                for y, x in rows:
+                    by_row[y].append(x)
+                stripe_lines.append(f"Floorplan: {region.name} {label} bound in bank order: " +
+                                    ", ".join(f"row {y} x {min(v)}..{max(v)} ({len(v)})"
+                                              for y, v in sorted(by_row.items())))
+
     # Apply: each region starts as one of its slice tiles and takes its other bels of the held
     # kinds and its sites one by one
     for region in regions:
@@ -817,6 +913,7 @@ def before_placement(ctx) -> None:
     lines.append(f"Floorplan: {len(pin_distance)} SDRAM pin-side registers of {len(registers)} "
                  f"I/O tiles bound on {len(pin_tiles)} slice tiles, at most "
                  f"{max(pin_distance.values(), default=0)} tiles from their I/O cell")
+    lines += stripe_lines
     print("\n".join(lines))
     sys.stdout.flush()
 
@@ -1137,6 +1234,38 @@ def self_test() -> int:
         except FloorplanError as error:
             if expect:
                 print(f"FAIL pin-side registers bound, {label}: {error}")
+                failed += 1
+            else:
+                passed += 1
+    # Stripe rows: two 29-bank stripes on a lane's four block RAM rows, each in bank order on
+    # consecutive sites of two rows centred on one column; refused when no two rows hold them
+    for label, per_row, expect in (("rows of 23, 23, 23, 16", (23, 23, 23, 16), True),
+                                   ("rows of 26, 26, 25, 10", (26, 26, 25, 10), True),
+                                   ("rows of 15, 15, 15, 15", (15, 15, 15, 15), False)):
+        sites = [Site(f"X{3 * i + 5}/Y{y}/EBR", 3 * i + 5, y)
+                 for y, count in zip((22, 46, 70, 82), per_row) for i in range(count)]
+        stripes = [(name, [f"{name}{b}" for b in range(29)]) for name in ("d", "o")]
+        try:
+            chosen = stripe_rows(sites, stripes)
+            good = len({site.bel for site in chosen.values()}) == 58
+            for name, cells in stripes:
+                runs = (cells[:STRIPE_SPLIT], cells[STRIPE_SPLIT:])
+                for run in runs:
+                    row = {chosen[c].y for c in run}
+                    xs = [chosen[c].x for c in run]
+                    row_xs = sorted(s.x for s in sites if s.y in row)
+                    span = row_xs.index(xs[-1]) - row_xs.index(xs[0]) + 1 if len(row) == 1 \
+                        else 0
+                    good = good and len(row) == 1 and xs == sorted(xs) and span == len(run)
+                good = good and chosen[runs[0][0]].y != chosen[runs[1][0]].y
+            if expect and good:
+                passed += 1
+            else:
+                print(f"FAIL stripe rows, {label}: consecutive runs {good}")
+                failed += 1
+        except FloorplanError as error:
+            if expect:
+                print(f"FAIL stripe rows, {label}: {error}")
                 failed += 1
             else:
                 passed += 1

@@ -109,6 +109,23 @@ Before routing the script checks each pin-side register again and moves any that
 sets off a tile (within 8 tiles) when none is free; a register that still finds no place stops
 the run. With the binding no register needs to move; the step stays as the check.
 
+Stripe rows (option, off)
+-------------------------
+
+With ``FLOORPLAN_STRIPES=rows`` in the environment of nextpnr the script also binds, before
+placement, the 29 block RAMs of each lane's D stripe and of its O stripe in bank order: banks 0
+to 15 on consecutive sites of one block RAM row and banks 16 to 28 on another, the runs of a row
+side by side and centred on the middle column of the lane's sites, the two rows of a stripe as
+near as the sites allow. Each eight-bank group of the D read crossbar then lies on eight
+neighbouring sites. Without the option the placer chooses the sites inside the lane's region,
+and a group's banks lie up to 45 columns apart on two rows (84ec143, seed 2).
+
+Measured on the product of 66d84c9, seed 1, placed with and without the option and routed for
+a few iterations with router2 and its heat maps (record Place and route of the product, section
+Stripe rows and select copies): the binding raised the placed wire length from 756,061 to
+798,228 and the least overuse from 49,237 to 57,937 wires. The crossbars gathered beside their
+banks are denser than the placer's spread, so the option stays off; the self-test checks it.
+
 Figures
 -------
 
@@ -183,6 +200,8 @@ Command                                           Checks
                                                   before placement on an empty fabric (one
                                                   set a tile, DI LUTs paired) and on a fabric
                                                   whose every tile holds another set, which
+                                                  must raise; the stripe rows on two lanes'
+                                                  row sizes, and on rows too short, which
                                                   must raise
 ``python3 flow/placement_png.py JSON PNG``        every cell with a FLOORPLAN_REGION
                                                   attribute lies in its region
