@@ -29,9 +29,11 @@ module d_read_crossbar
 
   localparam int unsigned GROUPS = 4;
 
-  // Select of one corner: bank bits 2:0 per group (a copy per group keeps the fan-out of each
-  // flip-flop to one group), the enables of groups 0 to 3 (group 3 for banks 24 to 27) and of
-  // bank 28
+  // Select of one corner: bank bits 2:0 per group, the enables of groups 0 to 3 (group 3 for
+  // banks 24 to 27) and of bank 28. The synthesis merges the four groups' equal copies of the
+  // bank bits into one flip-flop each (the keep attribute on the variable does not stop it);
+  // copies kept apart per group and half raised the placed product's routing overuse (record
+  // Place and route of the product, section Stripe rows and select copies), so they stay merged
   typedef struct packed {
     logic [GROUPS-1:0][2:0] low;
     logic [GROUPS-1:0]      enable;

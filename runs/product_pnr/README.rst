@@ -303,3 +303,38 @@ The same placed design was routed with router1 (the flow's router) on a machine 
 18: 81,000 router iterations took 164 s, against 357 s in the release run's seed 2 (load 15 to
 37), with the same arcs left at each point (275,298 and 275,152). So the release run's routing
 ran at less than half speed, which the figures of the table above include.
+
+Stripe rows and select copies
+-----------------------------
+
+Two changes aimed at the crossbar hot spot were measured against the product of 66d84c9 (the
+same RTL as 389469b) on seed 1: each design was placed with the command of ``make pnr`` plus
+``--no-route --write placed.json`` (the floorplan of section Floorplan, static placer, seed 1),
+and the placement routed with router2 and its heat maps as above (``--threads 2``) for six to
+eight iterations, on a machine at load 11 to 16. A placement that routes shows an overuse that
+keeps falling; the figure compared is the least overuse.
+
+====================================  ===========  ==================  ======================
+Design, seed 1                        Placed wire  Least overuse       Then
+                                      length       (iteration)
+====================================  ===========  ==================  ======================
+66d84c9 as committed                  756,061      49,237 wires (6)    52,510 at iteration 8
+66d84c9, ``FLOORPLAN_STRIPES=rows``   798,228      57,937 wires (5)    58,356 at iteration 6
+66d84c9, crossbar selects copied per  802,658      60,796 wires (5)    64,713 at iteration 7
+group and half
+====================================  ===========  ==================  ======================
+
+- Stripe rows (section Floorplan, Stripe rows): each stripe's banks in bank order on two block
+  RAM rows, so that each eight-bank group of the D crossbar has its banks side by side.
+- Select copies: the D crossbar's comment said that its bank-number selects were copied per
+  group; the synthesis merges the copies (``(* keep *)`` on the variable does not reach the
+  flip-flops: 256 select flip-flops in the product for 544 declared bits). A variant with a kept
+  copy for each group and half of the corner bits (``(* keep *)`` on each ``always_ff`` block,
+  which yosys honours; 61,494 flip-flops instead of 60,726, no select flip-flop driving more than
+  28 inputs) passed the D datapath testbench (main64 8,643, edges480 53,561 checks, 0 failed)
+  and was measured as above.
+
+Both made the congestion worse, by 18 and 23 %: the crossbars gathered beside their banks, or
+fed by more flip-flops, are denser than the placer's spread of the committed design. Neither is
+kept; the crossbar's comment now states that the copies merge. The floorplan option stays in
+the script, off, with its self-test.
