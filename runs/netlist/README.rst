@@ -5,12 +5,16 @@ The netlist of ``synth_ecp5 -nowidelut`` on ``surf_top`` runs the top-level test
 ``short`` scenario (640 x 64 frames) with the checks of the RTL run: every record against the
 bit-exact model, pixel lines, LIST_DONE, registers and events.
 
-**On bdddc96 the run fails: 3,388 passed, 150 failed.** The orientation of almost every record
-is wrong in the netlist, because of an index expression in the O stripe that the synthesis reads
-differently from Verilator (section `The O stripe rotation`_). With that expression changed, a
-scratch copy still fails 8 checks: two replayed pixel words, two SCALE records, one record no
-list asked for and two records with a few descriptor bytes off; their cause is open (section
-`Failures left with the rotation fixed`_).
+**On 66d84c9 (RTL of 389469b, the O stripe rotation fixed) the committed flow fails: 3,530
+passed, 28 failed.** The failures came from the simulation model of the block RAM, not from the
+netlist: the project's DP16KD model assigned its array and its read
+latches with non-blocking assignments from both ports' processes, and Verilator 5.046 drops the
+pending update of such a variable when the other port's clock rises at the same time in a later
+iteration of its 'act' region (section `Lost block RAM updates`_). With the model changed so
+that no variable takes non-blocking assignments from two processes, and a check of the
+generated C++ against the pattern, ``make netlist`` on the same netlist passes: **3,542 passed,
+0 failed**, and its trace of every packet at the bridge pins is identical to the RTL run's
+(section `Results`_).
 
 How it is run
 -------------
@@ -39,9 +43,10 @@ only when its inputs' content changes:
 they are the scenario's, writes the netlist as Verilog with yosys (``read_json``,
 ``write_verilog -noattr``; wire and cell names hidden except the ports and the reset nets the
 testbench probes) and builds ``tb/top/tb_surf_top.sv`` around it with Verilator 5.046
-(``--timing -O3``, C++ at ``-O1``, ``-DNETLIST``). The simulation's time-out is 7,200 s of wall
-time (``--timeout``; the 3,000 s of the first version would have cut the bdddc96 run, 3,504 s on
-the loaded machine). The cells are simulated with:
+(``--timing -O3``, C++ at ``-O1``, ``-DNETLIST``). After the build it reads the C++ that
+Verilator wrote (the 'act' check, section `Lost block RAM updates`_); ``--act-check OBJ`` runs
+only that check on a Verilator folder. The simulation's time-out is 7,200 s of wall time
+(``--timeout``). The cells are simulated with:
 
 ==================================================================  ==========================
 Cells                                                               Model
@@ -73,7 +78,7 @@ from the pins' power-up levels (without it the SDRAM model saw the all-zero star
 43e7941). The script fails when the guard is missing. Without ``NETLIST`` the testbench
 preprocesses (``verilator -E -P``) to the same text as on bdddc96.
 
-Checks of the flow itself, each seen to fail once on this copy:
+Checks of the flow itself, each seen to fail once:
 
 =============================================  ===============================================
 Input                                          Result
@@ -86,50 +91,166 @@ JSON present, no ``yosys.log`` beside it       ``FAIL netlist: synthesis log ...
                                                scratch folder holding it: ``FAIL testbench:
                                                tb/top/tb_surf_top.sv has no NETLIST guard
                                                ...``, no testbench returned
+'act' check on the C++ of run 1 below          DP16KD model of 66d84c9: ``FAIL act check:
+                                               408 variables take non-blocking assignments
+                                               from processes on different triggers``, the
+                                               latch and array of each of the 204 block
+                                               RAMs; 3 passed, 1 failed, exit 1
+'act' check, a folder without C++              ``FAIL act check: no 'act' triggers (0) or no
+                                               eval_act function (0) ...``, 0 passed,
+                                               1 failed, exit 1
 =============================================  ===============================================
 
 Results
 -------
 
-Private copy of bdddc96 (``rtl/`` and ``flow/`` as committed; testbench with the ``NETLIST``
-guard), machine shared and loaded (load average about 6 to 44 on 15 cores during the runs):
+Private copy of 66d84c9 (``rtl/``, ``flow/``, ``tb/top`` and ``tb/prims`` as committed),
+machine shared and loaded (load average about 3 to 15 on 15 cores during the runs). One
+synthesis serves all runs: 656 s, 1.8 GB; 43,142 LUT4, 7,407 CCU2C, 3,042 PFUMX, 1,248 L6MUX21,
+60,726 TRELLIS_FF, 833 TRELLIS_DPR16X4, 204 DP16KD, 96 MULT18X18D, 68 TRELLIS_IO.
 
 ================================  ==========================================================
-Step                              Figure
+Run                               Figure
 ================================  ==========================================================
-Synthesis                         876 s, 1.8 GB; 43,031 LUT4, 7,407 CCU2C, 3,042 PFUMX,
-                                  1,248 L6MUX21, 60,659 TRELLIS_FF, 833 TRELLIS_DPR16X4,
-                                  204 DP16KD, 96 MULT18X18D, 68 TRELLIS_IO
-Netlist to Verilog                11 s, 32 MB
-Verilator build                   1,296 s (normal), 1,510 s (planted), 5.0 GB peak
-Simulation to 9.343 ms            3,504 s (normal), 4,231 s (planted), one thread each
-                                  (RTL run of the same copy: 188 s, build 357 s)
-``make netlist``                  4,810 s of wall time after the synthesis; **3,388 passed,
-                                  150 failed**, script exit status 1
-Failures                          144 records with status OK of lists 0, 1, 4, 5, 6 and 8
-                                  (27, 29, 29, 29, 20, 10; angle and most descriptor bytes
-                                  off), 2 SCALE records of list 6 (4 descriptor bytes off;
-                                  position off), list 6 short of one record (800 of 801),
-                                  1 record of camera 2 that no list asked for, 2 replayed
-                                  pixel lines with one 32-bit word wrong each
-Trace against the RTL run         1,838 lines each, ``summary.txt`` identical (SDRAM beats,
-                                  refreshes, bridge words, clocks, pins); the record
-                                  packets differ
-``make netlist-plant``            INIT of the LUT4 before
-                                  ``g_lane[0].g_built.u_lane.u_normalizer.stage5_shifted_q[4]``
-                                  f3c0 inverted to 0c3f: 3,388 passed, 154 failed, script
-                                  exit status 1; 4 more records fail (lists 0 and 4) and 87
-                                  records of lists 0, 4, 6 and 8 fail with other bytes
-RTL run of the same copy          ``python3 tb/top/run_top.py --scenario short``: 3,524
-                                  passed, 0 failed
+1: committed model                ``make netlist``, ``NETLIST_JOBS=4``, DP16KD model of
+                                  66d84c9. Verilog 13 s; build 1,331 s; simulation to
+                                  9.343 ms 4,370 s (one thread); 5,722 s in the script,
+                                  6,383 s with the synthesis; 5.0 GB peak; **3,530 passed,
+                                  28 failed**, exit status 2
+1: failures                       21 outbound bus words at 7.186 ms that are not a packet
+                                  header (1,729 packets against 1,730), the 2 replayed
+                                  pixel lines (camera 0 frame 1, lines 17 and 35, one
+                                  32-bit word each), SCALE record id 6183 (4 descriptor
+                                  bytes off), OK records ids 5125 and 5144 (1 and 8 bytes
+                                  off by 1 or 2), list 6 with 800 of 801 records, register
+                                  read 13 ``RECORDS_OUT`` 951 with 950 records arrived
+1: trace against the RTL run      1,858 lines against 1,838; ``summary.txt`` identical
+                                  (SDRAM beats, refreshes, bridge words, clocks, pins); 5
+                                  packets differ in content (the 2 pixel lines, records
+                                  6183, 5125 and 5144), the packet of record id 6290 at
+                                  7.186 ms is missing (its header word read as
+                                  ``00000000``) and 21 bus failure lines are added
+1: 'act' check on its C++         ``--act-check`` afterwards: 408 variables (table of
+                                  checks above)
+2: changed model, scratch copy    A scratch copy of this tree with ``tb/netlist`` as now,
+                                  ``run_netlist.py`` run as ``make netlist`` does, on the
+                                  netlist of run 1, ``--jobs 3``: build 1,561 s; 'act'
+                                  check 963 triggers, 61,844 variables, 0 from processes
+                                  on different triggers; simulation 4,478 s; 6,078 s in
+                                  all; **3,543 passed, 0 failed** (the 3,539 checks of the
+                                  scenario and 4 of the 'act' check)
+2: trace against the RTL run      ``trace.txt`` (1,838 lines: every packet at the bridge
+                                  pins with its time, register reads, events) and
+                                  ``summary.txt`` identical byte for byte
+3: changed model, this copy       ``make netlist``, ``NETLIST_JOBS=2``, netlist of run 1
+                                  (its Verilog up to date, so one check fewer than run 2):
+                                  build 1,837 s; 'act' check 0 of 61,844 variables;
+                                  simulation 4,291 s; 6,160 s in all; **3,542 passed,
+                                  0 failed**, exit status 0
+3: trace against the RTL run      ``trace.txt`` and ``summary.txt`` identical byte for byte
+4: planted fault, this copy       ``make netlist-plant``, ``NETLIST_JOBS=2``: INIT of the
+                                  LUT4 before ``g_lane[0].g_built.u_lane.u_normalizer.``
+                                  ``stage5_shifted_q[4]`` fe54 inverted to 01ab; build
+                                  2,134 s, 'act' check 0 of 61,844 variables, simulation
+                                  3,609 s, 5,801 s in all; **3,456 passed, 90 failed**,
+                                  exit status 2: 90 records of lists 0, 4, 6 and 8 (30,
+                                  30, 20, 10) with descriptor bytes off
+RTL run of this copy              ``python3 tb/top/run_top.py --scenario short``: build
+                                  510 s, simulation 216 s; **3,524 passed, 0 failed**; no
+                                  file it compiles was changed
 ================================  ==========================================================
 
-The planted run fails, but against a failing baseline it shows less than on 43e7941: that the
-fault adds failures and changes the failing bytes, not that it turns a passing run into a
-failing one.
+Against the passing run the planted fault turns the result from 0 to 90 failures, the test the
+planted run is for. History: on bdddc96 (O stripe rotation not yet fixed) 3,388 passed, 150
+failed, planted 3,388 passed, 154 failed (section `The O stripe rotation`_); on 43e7941 3,521
+passed, 0 failed, planted 3,433 passed, 90 failed.
 
-History: on 43e7941 the same flow (with a patched copy of the testbench) gave 3,521 passed,
-0 failed, and the planted LUT fault 3,433 passed, 90 failed.
+Lost block RAM updates
+----------------------
+
+The failures of run 1 (section `Results`_), on the committed tree:
+
+========================================  ====================================================
+Failure                                   Detail
+========================================  ====================================================
+2 replayed pixel lines                    camera 0 frame 1, lines 17 and 35, one word each:
+                                          the word 512 positions earlier in the stream of
+                                          162-word pixel line packets, the depth of the
+                                          replay's ``cdc_fifo`` (``HOST_DEPTH_LOG2`` 9)
+1 record packet lost                      record id 6290 of list 6 at 7.186 ms: its header
+                                          word reads ``00000000``, so the bus check fails on
+                                          the 21 words that follow; list 6 holds 800 of its
+                                          801 records and ``RECORDS_OUT`` reads 951 with 950
+                                          records arrived
+3 records with bytes off                  SCALE id 6183 of list 6 (4 descriptor bytes, one
+                                          word), OK ids 5125 and 5144 of list 5 (1 and 8
+                                          bytes off by 1 or 2)
+========================================  ====================================================
+
+The scratch copy of bdddc96 with the rotation fixed (3,531 passed, 8 failed; another synthesis,
+43,103 LUT4) had the same pixel lines and records 6183, 5125 and 5144, and instead of the lost
+packet a SCALE record id 6903 with its x16/y16 word off and a record of camera 2 frame 0 that no
+list asked for. It was not rerun with the changed model.
+
+Cause. Verilator 5.046 schedules in two regions: 'act' holds the logic that can feed a trigger
+(clocks, asynchronous resets and, through them in this netlist, most of the flip-flops and all 204
+block RAMs: 2,257 'act' functions against 531 'nba' ones in the C++ of run 1), 'nba' the rest. One
+time step loops in 'act' until no new trigger fires and only then commits the non-blocking
+assignments. When a trigger fires for the first time in a time step, the generated code first
+clears the pending non-blocking assignments of every variable that a process on that trigger
+assigns, whichever process set them. The DP16KD model of 66d84c9 wrote ``memory`` and ``latch_q``
+with non-blocking assignments from both ports' processes, so the clear before one port's process
+also drops a write or read update that the other port made in an earlier iteration of the same time
+step. In the C++ of run 1 the clear of a block RAM's flags is guarded by all four of its triggers
+(``clock[0]``, ``reset[0]``, ``clock[1]``, ``reset[1]``) while each port's process is guarded by
+its own two.
+
+The two ports' triggers fire in different 'act' iterations when their clocks rise at one time
+but come from different sources: the PLL clocks (``clk_sdr``, ``clk_core``) are set by the
+``tb/prims`` PLL model's delayed processes and reach the model's ``clock`` array in the same
+iteration, the bridge and pixel clocks are nets the testbench forces, whose forced value is
+computed one iteration later. The drifting bridge and pixel clocks, each edge at its ideal time
+rounded to 1 ps, can meet a PLL edge at the same picosecond, at the same times in every run. Block
+RAMs with their ports on such a
+pair of clocks, from the C++ of run 1: the replay FIFO (``clk_sdr`` to ``clk_ft``), the
+four line FIFOs (pixel clocks to ``clk_sdr``), the host link's two FIFOs (``clk_ft`` and
+``clk_core``); the four pixel FIFOs (pixel clocks to ``clk_ft``) have two forced clocks. A
+lost write leaves the entry's previous contents: the replay read the word one FIFO lap earlier,
+and a record packet lost its header word to a stale ``00000000``, which fits a lost write into
+the host link's outbound FIFO (``clk_core`` to ``clk_ft``). A lost line FIFO write leaves a
+wrong pixel word in the SDRAM frame, which fits the records of cameras 1 and 2 with a few
+descriptor bytes off. Which RAM each record failure came from was not traced;
+that all of them go with the model change, and that the netlist's trace then equals the RTL
+run's, is measured (section `Results`_).
+
+The flip-flops are not affected: a TRELLIS_FF is one process and the clear before it is guarded by
+its own clock and set/reset triggers only, so a later trigger of the same flip-flop repeats its own
+evaluation (an asynchronous reset then wins, as on the device). Whatever the iteration in which a
+domain's clock arrives, every flip-flop evaluates before any non-blocking assignment of the time
+step is committed, and so samples the values before the edge; this holds for the same-phase
+``clk_sdr`` and ``clk_sdr_rd`` and for every pair of clocks whose edges meet. The clock models were
+therefore left as they are. The RTL runs never use the DP16KD model (the RTL FIFOs write their
+arrays from one process), and in the C++ of the ``cdc_fifo`` netlist alone (read again with
+``--act-check``: one 'act' block, no delayed assignment in it) the block RAM was in the 'nba'
+region; neither could show the loss.
+
+Fix (``tb/netlist/DP16KD.sv``). No variable of the model takes non-blocking assignments from two
+processes: the array takes its writes as blocking assignments in the writing port's process, and
+each port has its own read latch (``g_port[p].latch_q``), assigned only by that port's process.
+A port still samples its address, data and enables before the edge (its process runs before any
+commit of the time step) and reads the word settled before the edge, so every write and read the
+netlist asks for happens at its clock edge, as on the device. What changes is only a read of a
+row that the other port writes at the same time: it returned the old contents and now returns
+the old or the new ones by the simulator's order; the model states that it does not decide
+this collision.
+
+The 'act' check (``act_hazards`` in ``tb/netlist/run_netlist.py``) reads every guarded block of
+the 'act' evaluation in the generated C++ and the variables it gives a delayed value
+(``__VdlySet__<var>__v<n> = 1U``, ``__Vdly__<var> = ...``, called 'act' functions included), and
+fails when one variable is assigned under two different trigger sets; it also fails when it
+finds no 'act' triggers, no 'act' evaluation, no guarded block with a delayed assignment, or a
+guard it cannot read. It depends on the C++ that Verilator 5.046 writes; another version that
+writes other names fails it rather than passing.
 
 The O stripe rotation
 ---------------------
@@ -137,12 +258,12 @@ The O stripe rotation
 The first lasting difference between the RTL and the netlist of ``o_datapath`` (synthesized
 alone with the same commands and ``FRAME_LINES`` 64, flip-flop outputs compared in VCD dumps of
 ``tb/o_datapath``'s main plan) is ``u_stripe.rotated8_q``: the netlist writes the fourth value of
-a group to all four banks. The rotation in ``rtl/o_stripe.sv`` indexes with ``2'(j - 1)`` and
+a group to all four banks. The rotation in ``rtl/o_stripe.sv`` indexed with ``2'(j - 1)`` and
 ``2'(j - 2)``, ``j`` an ``int``. A size cast keeps the signedness of its operand (IEEE 1800-2017,
 6.24.1), so for ``j`` = 0 and 3 the index is -1 or -2, out of the range ``[3:0]``: read_slang
 reads x there (``yosys eval`` on a four-line module shows it), which the synthesis resolves as it
 likes, while Verilator takes the two bits as unsigned and reads element 3 or 2. The RTL runs
-therefore pass and the netlist does not. ``rtl/orient_window.sv``'s ``4'(...)`` index has
+therefore passed and the netlist did not. ``rtl/orient_window.sv``'s ``4'(...)`` index has
 unsigned operands and is not affected; no other index of ``rtl/`` is a size cast.
 
 ``o_datapath`` under ``tb/o_datapath``, main plan, FRAME_LINES 64, seed 1; the fix is
@@ -156,72 +277,19 @@ Netlist of bdddc96                3,630 passed, 1,786 failed
 Netlist with the fix              5,416 passed, 0 failed
 ================================  ==========================================================
 
-The whole flow (``make netlist``) on a scratch copy of bdddc96 with the same two indexes
-changed: synthesis 43,103 LUT4 and 7,405 CCU2C (72 more and 2 fewer than bdddc96, the rotation
-multiplexers now built), the rest equal; build 1,631 s, simulation 4,477 s; **3,531 passed,
-8 failed**. Every orientation is right; the 8 failures are those of the next section.
-
-Commit 389469b makes this change in ``rtl/o_stripe.sv`` and adds a CI check that fails on a
-size cast inside an index (``flow/check_rtl_idioms.py``). ``make netlist`` was not run on that
-commit; the figures above are of the scratch copy.
-
-Failures left with the rotation fixed
--------------------------------------
-
-========================================  ====================================================
-Failure                                   Detail
-========================================  ====================================================
-2 replayed pixel lines                    camera 0 frame 1, line 17 word 145 and line 35 word
-                                          122, one 32-bit word wrong each
-2 SCALE records of list 6                 id 6183 with 4 descriptor bytes (one word) off,
-                                          id 6903 with its x16/y16 word off; list 6 then
-                                          holds 800 of its 801 records
-1 record of camera 2 frame 0              index 145, id 0, that no list asked for
-2 OK records of list 5                    ids 5125 and 5144: 1 and 8 descriptor bytes off by
-                                          1 or 2 (fixed-RTL run only; on bdddc96 their
-                                          angle is off as well)
-========================================  ====================================================
-
-The first three rows are the same, at the same places, in all three top-level netlist runs
-(bdddc96, planted fault, rotation fixed), although the fixed orientations change which rows the
-builders fetch and when. The two wrong replayed words are each the word of the same frame three
-lines and 26 words earlier (line 14 word 119, line 32 word 96). Counted in the replay's stream of
-162-word line packets, each is the word 512 positions earlier, the depth of the replay's
-``cdc_fifo`` (``HOST_DEPTH_LOG2`` 9): the read returned what that FIFO entry held one lap
-before, as if the entry's write had been lost or the read had come before it. The SDRAM model
-reports no protocol error and the SDRAM beat counts equal the RTL run's. What was run to narrow
-it down, none of which shows these failures:
-
-================================  ==========================================================
-Run                               Result
-================================  ==========================================================
-RTL top, ``o_stripe`` netlist     bdddc96 with only ``o_stripe`` replaced by its own
-                                  synthesized netlist (``synth_ecp5`` alone), ``short``:
-                                  3,380 passed, 144 failed; 141 failure lines equal to the
-                                  netlist run's, 3 records with one descriptor byte more or
-                                  less off; no pixel line, no SCALE record and no list
-                                  count fails
-``cdc_fifo`` netlist alone        33 x 512, 133.3 and 100 MHz clocks with a common edge
-                                  every 30 ns, 2 ms: 199,980 words in order, 0 wrong, with
-                                  both clocks direct and with either one through
-                                  ``tb/prims/TRELLIS_IO``
-================================  ==========================================================
-
-So the replay FIFO's netlist alone does not lose words, and the RTL memory system under nearly
-the same traffic does not either. Failures at fixed times whatever the traffic point to the
-clocks, whose edges are the same in every run: a race of the zero-delay simulation where two
-clock domains' edges meet (the SDRAM, core and bridge clocks reach the netlist's cells through
-the ``tb/prims`` PLL model, pads and the cell models' own clock assignments, so the order of
-their processes inside one time step differs from the RTL's), or a real difference of the
-synthesized memory system, host link or D datapath. Not settled; the netlist item stays unmet
-until it is.
+On bdddc96 the whole flow gave 3,388 passed, 150 failed (144 records of lists 0, 1, 4, 5, 6 and
+8 with angle and most descriptor bytes off, and the 6 failures of the previous section); a
+scratch copy with the two indexes changed gave 3,531 passed, 8 failed (synthesis 43,103 LUT4
+and 7,405 CCU2C; build 1,631 s, simulation 4,477 s). Commit 389469b makes this change in
+``rtl/o_stripe.sv`` and adds a CI check that fails on a size cast inside an index
+(``flow/check_rtl_idioms.py``).
 
 What the run does not cover
 ---------------------------
 
 - The simulated netlist is synthesized with FRAME_LINES 64 and SDRAM_INIT_WAIT 4,000, as every
   top-level scenario builds the RTL; the product's netlist (480 lines, 13,400 cycles) was not
-  simulated. On bdddc96 the product (``make synth``, 891 s) has 5 LUT4 fewer and 3 CCU2C more,
+  simulated. On bdddc96 the product (``make synth``, 891 s) had 5 LUT4 fewer and 3 CCU2C more,
   the same flip-flops, block RAMs and multipliers. A 480-line scenario on the netlist would take
   several hours a run.
 - Zero-delay simulation: no timing, no hold check, no reset or clock-domain race that needs
@@ -230,7 +298,12 @@ What the run does not cover
   checked only through these runs; the bit layout of 1, 2 and 4-bit ports inside a row and the
   36-bit word order are assumptions of the model. They do not affect these runs: the netlist's
   four initialized block RAMs are 18 bits wide, and every block RAM has one width on both
-  ports (32 of 36 bits, 165 of 18, 6 of 9, 1 of 1 on bdddc96).
+  ports (32 of 36 bits, 165 of 18, 6 of 9, 1 of 1 on bdddc96). A read of a row that the other
+  port writes at the same time is not decided by the model (see above).
+- The 'act' check covers delayed assignments in Verilator's 'act' region only; the 'nba' region
+  commits once per time step after all its processes and has no such clear. It reads the C++ of
+  Verilator 5.046 and was seen to fail only on the DP16KD pattern above. Which block RAM each of
+  the eight earlier failures came from was inferred from the RAMs' clocks, not traced.
 - Verilator is two-state: the ``x`` constants of the netlist (unused RAM data and address bits,
   LUT RAM initial values) simulate as zeros. An index that reads x in the RTL is not reported by
   any RTL run; the netlist run is what found the O stripe's.

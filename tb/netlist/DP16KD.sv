@@ -12,8 +12,17 @@
 // and AD[1:0] enable the writes of bits 8:0 and 17:9; in 36-bit mode AD[13:5] selects the word
 // and AD[3:0] enable its four 9-bit groups. Narrower ports address the 9-bit halves of a row
 // (AD[3]) and, below 9 bits, their low 8 bits (AD[2:0]); bits 8 and 17 hold no 1, 2 or 4-bit
-// word. A parameter set outside this list stops the elaboration; a read and a write of one row
-// by the two ports at one edge reads the old contents.
+// word. A parameter set outside this list stops the elaboration. A port's own read at the edge
+// of its write follows the write mode; a read of a row that the other port writes at the same
+// time returns the old or the new contents by the simulator's order of the two ports (the model
+// does not decide this collision).
+// No variable of the model takes non-blocking assignments from more than one process: the array
+// takes its writes as blocking assignments and each port has its own read latch. Verilator 5.046
+// evaluates these processes in its 'act' region when the netlist's logic makes them feed a trigger,
+// and clears the pending non-blocking updates of a variable whenever a trigger of any process
+// assigning it fires anew; when the two ports' clocks rise at one time and reach the model in
+// successive 'act' iterations (a PLL clock, then a forced board clock), a shared non-blocking array
+// or latch loses the first port's update. The device has no such loss.
 `timescale 1ps / 1ps
 module DP16KD #(
   parameter int    DATA_WIDTH_A        = 18,
@@ -211,7 +220,6 @@ module DP16KD #(
   logic        enable [2];
   logic        write [2];
   logic        reset [2];
-  logic [35:0] latch_q [2];
 
   assign di_a       = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7,
                        DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
@@ -233,13 +241,12 @@ module DP16KD #(
   assign reset[0]   = RSTA;
   assign reset[1]   = RSTB;
 
-  initial latch_q = '{default: '0};
-
   // Each port's edge: the write (with byte enables at 18 and 36 bits) and the read latch by the
   // write mode; the reset clears the latch whatever the clock enable
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic [35:0] old_word;
     logic [35:0] new_word;
+    logic [35:0] latch_q;
 
     always_comb begin
       old_word = fetch(WIDTH[p], address[p]);
@@ -257,14 +264,16 @@ module DP16KD #(
       end
     end
 
+    initial latch_q = '0;
+
     if (RESETMODE == "ASYNC") begin : g_async
       always @(posedge clock[p] or posedge reset[p]) begin
-        if (reset[p])       latch_q[p] <= '0;
+        if (reset[p])       latch_q <= '0;
         else if (enable[p]) update();
       end
     end else begin : g_sync
       always @(posedge clock[p]) begin
-        if (reset[p])       latch_q[p] <= '0;
+        if (reset[p])       latch_q <= '0;
         else if (enable[p]) update();
       end
     end
@@ -272,18 +281,18 @@ module DP16KD #(
     task automatic update();
       if (write[p]) begin
         if (WIDTH[p] == 36) begin
-          memory[{address[p][13:5], 1'b0}] <= new_word[17:0];
-          memory[{address[p][13:5], 1'b1}] <= new_word[35:18];
+          memory[{address[p][13:5], 1'b0}] = new_word[17:0];
+          memory[{address[p][13:5], 1'b1}] = new_word[35:18];
         end else if (WIDTH[p] == 18) begin
-          memory[address[p][13:4]] <= new_word[17:0];
+          memory[address[p][13:4]] = new_word[17:0];
         end else begin
           for (int i = 0; i < WIDTH[p]; i++) begin
-            memory[address[p][13:4]][offset(WIDTH[p], address[p]) + i] <= data[p][i];
+            memory[address[p][13:4]][offset(WIDTH[p], address[p]) + i] = data[p][i];
           end
         end
       end
-      if (!write[p] || MODE[p] == "READBEFOREWRITE") latch_q[p] <= old_word;
-      else if (MODE[p] == "WRITETHROUGH")            latch_q[p] <= new_word;
+      if (!write[p] || MODE[p] == "READBEFOREWRITE") latch_q <= old_word;
+      else if (MODE[p] == "WRITETHROUGH")            latch_q <= new_word;
     endtask
   end
 
@@ -291,14 +300,14 @@ module DP16KD #(
   always_comb begin
     if (DATA_WIDTH_B == 36) begin
       {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4,
-       DOB3, DOB2, DOB1, DOB0} = latch_q[1][35:18];
+       DOB3, DOB2, DOB1, DOB0} = g_port[1].latch_q[35:18];
       {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4,
-       DOA3, DOA2, DOA1, DOA0} = latch_q[1][17:0];
+       DOA3, DOA2, DOA1, DOA0} = g_port[1].latch_q[17:0];
     end else begin
       {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4,
-       DOB3, DOB2, DOB1, DOB0} = latch_q[1][17:0];
+       DOB3, DOB2, DOB1, DOB0} = g_port[1].latch_q[17:0];
       {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4,
-       DOA3, DOA2, DOA1, DOA0} = (DATA_WIDTH_A == 36) ? 18'd0 : latch_q[0][17:0];
+       DOA3, DOA2, DOA1, DOA0} = (DATA_WIDTH_A == 36) ? 18'd0 : g_port[0].latch_q[17:0];
     end
   end
 

@@ -9,6 +9,7 @@ Usage::
     python3 tb/netlist/run_netlist.py --json build/netlist/surf_top.json [--scenario short]
         [--seed N] [--timeout SECONDS] [--plant lut [--plant-net NET[BIT]]] [--jobs N]
         [--build-only | --check-only]
+    python3 tb/netlist/run_netlist.py --act-check OBJ
 
 The JSON is the netlist of ``synth_ecp5 -nowidelut`` on surf_top, made by the product's
 synthesis command with the scenario's simulation parameters (FRAME_LINES and SDRAM_INIT_WAIT
@@ -20,7 +21,10 @@ device primitives that the synthesis keeps as black boxes (flow/device_prims.sv 
 cells) and the models of tb/netlist for DP16KD and MULT18X18D, which yosys declares as black
 boxes only. Where a module is declared twice the project's model is read first and wins; the
 build fails on any other duplicate. tb/top/tb_surf_top.sv is compiled as it is, with NETLIST
-defined; the build fails when it has no NETLIST guard.
+defined; the build fails when it has no NETLIST guard. After the build the script reads the C++
+that Verilator wrote and fails when a variable takes non-blocking assignments from processes on
+different triggers in Verilator's 'act' region, where such an assignment can be lost (see
+act_hazards); --act-check runs only this on a Verilator folder.
 
 Stimulus, run and checks are tb/top/run_top.py's: every record against the bit-exact model,
 pixel lines, LIST_DONE, registers and events. --plant lut inverts the INIT of the LUT4 that
@@ -287,7 +291,115 @@ def build(plan: tp.Plan, netlist: pathlib.Path, tag: str, jobs: int,
     for name, origin in sorted(found.items()):
         checks.check(origin.startswith(str(ROOT / "tb")),
                      f"build: {name} taken from {origin}, not from the project's model")
+    act_hazards(obj, checks)
     return binary
+
+
+# ------------------------------------------------------------------------------------------------
+# Verilator 'act' region: non-blocking assignments of one variable from processes on different
+# triggers
+# ------------------------------------------------------------------------------------------------
+# Verilator 5.046 evaluates the processes that feed a trigger in its 'act' region, loops there
+# until no new trigger fires and only then commits their non-blocking assignments. Before the
+# processes of a newly fired trigger run, it clears the pending assignments of every variable they
+# assign. A variable assigned by two processes on different triggers therefore loses the first
+# process's update when the second trigger fires in a later 'act' iteration of the same time step.
+# The check reads the generated C++: each guarded block of the 'act' evaluation that assigns a
+# delayed value (__VdlySet__<var>__v<n> = 1U, __Vdly__<var> = ...) names its triggers; a variable
+# assigned under two different trigger sets fails.
+def _balanced(text: str, start: int, opening: str, closing: str) -> int:
+    """Index just past the bracket that closes the one at ``start`` (string literals skipped)."""
+    depth = 0
+    index = start
+    while index < len(text):
+        char = text[index]
+        if char == '"':
+            index += 1
+            while index < len(text) and text[index] != '"':
+                index += 2 if text[index] == "\\" else 1
+        elif char == opening:
+            depth += 1
+        elif char == closing:
+            depth -= 1
+            if depth == 0:
+                return index + 1
+        index += 1
+    raise ValueError("unbalanced C++ text")
+
+
+def act_hazards(obj: pathlib.Path, checks: run_top.Checks) -> None:
+    """Fail on a variable that 'act' region processes on different triggers assign with
+    non-blocking assignments (see the comment above)."""
+    sources = sorted(obj.glob("*.cpp"))
+    text = "\n".join(path.read_text(errors="replace") for path in sources)
+    dump = re.search(r"^VL_ATTR_COLD void \w+___dump_triggers__act\([^;{]*\) \{\n.*?^\}", text,
+                     flags=re.M | re.S)
+    triggers = dict((int(number), name) for number, name in
+                    re.findall(r"region trigger index (\d+) is active: (.*?)\\n",
+                               dump.group(0) if dump else ""))
+    bodies = {match.group(1): match.group(0) for match in
+              re.finditer(r"^void \w+___(\w+)\(\w+\* vlSelf\) \{\n.*?^\}", text,
+                          flags=re.M | re.S)}
+    roots = sorted(name for name in bodies if re.fullmatch(r"eval_act(__\d+)?", name))
+    if not checks.check(bool(triggers) and bool(roots),
+                        f"act check: no 'act' triggers ({len(triggers)}) or no eval_act function "
+                        f"({len(roots)}) in {obj}; the C++ is not what the "
+                        f"check reads"):
+        return
+    # (mask & vlSelfRef.__VactTriggered[w]) or (mask & (vlSelfRef.__VactTriggered[w] | ...))
+    term = re.compile(r"\((0x[0-9a-fA-F]+|\d+)ULL\s*&\s*\(?((?:\s*\|?\s*"
+                      r"vlSelfRef\.__VactTriggered\[\d+U\])+)\s*\)?\)")
+    word_of = re.compile(r"__VactTriggered\[(\d+)U\]")
+    assigned = re.compile(r"vlSelfRef\.__VdlySet__(\w+?)__v\d+ = 1U;"
+                          r"|vlSelfRef\.__Vdly__(\w+?)(?:\[[^\]]*\])*\s*=\s*(?!vlSelfRef\.\2;)")
+    called = re.compile(r"\w+___(act_\w+)\(vlSelf\);")
+    writers: dict[str, set[frozenset[int]]] = {}
+    unread: list[str] = []
+    blocks = 0
+
+    def expand(body: str, seen: set[str]) -> str:
+        parts = [body]
+        for name in called.findall(body):
+            if name in bodies and name not in seen:
+                seen.add(name)
+                parts.append(expand(bodies[name], seen))
+        return "\n".join(parts)
+
+    for root in roots:
+        body = bodies[root]
+        for match in re.finditer(r"\n    if \(", body):
+            close = _balanced(body, match.end() - 1, "(", ")")
+            condition = body[match.end() - 1:close]
+            brace = body.index("{", close)
+            block = body[brace:_balanced(body, brace, "{", "}")]
+            terms = term.findall(condition)
+            words = [int(word) for _, words in terms for word in word_of.findall(words)]
+            if len(word_of.findall(condition)) != len(words):
+                unread.append(f"{root}: {' '.join(condition.split())[:160]}")
+                continue
+            guard = frozenset(int(word) * 64 + bit for mask, words in terms
+                              for word in word_of.findall(words) if int(word) < 16
+                              for bit in range(64) if int(mask, 0) >> bit & 1)
+            if not guard:
+                continue
+            blocks += 1
+            for first, second in assigned.findall(expand(block, set())):
+                writers.setdefault(first or second, set()).add(guard)
+    checks.check(not unread, f"act check: {len(unread)} guards not read, first "
+                             f"{unread[0] if unread else ''}")
+    checks.check(blocks > 0 and bool(writers),
+                 f"act check: no guarded block with a delayed assignment among {blocks} in "
+                 f"{', '.join(roots)}")
+    shared = {name: guards for name, guards in writers.items() if len(guards) > 1}
+    checks.check(not shared, f"act check: {len(shared)} variables take non-blocking assignments "
+                             f"from processes on different triggers, first ten:")
+    for name, guards in sorted(shared.items())[:10]:
+        edges = sorted({triggers.get(index, f"trigger {index}") for guard in guards
+                        for index in guard})
+        print(f"  {name}: {len(guards)} trigger sets: {'; '.join(edges)[:300]}")
+    print(f"act check: {len(triggers)} triggers, {blocks} guarded blocks, {len(writers)} variables "
+          f"with delayed assignments in the 'act' region, {len(shared)} from processes on "
+          f"different triggers")
 
 
 def cell_types(netlist_json: pathlib.Path, checks: run_top.Checks) -> None:
@@ -320,7 +432,15 @@ def main(argv: Optional[list[str]] = None) -> int:
     parser.add_argument("--build-only", action="store_true")
     parser.add_argument("--check-only", action="store_true",
                         help="check the outputs of the last run again")
+    parser.add_argument("--act-check", type=pathlib.Path, metavar="OBJ",
+                        help="only read the C++ of a Verilator folder for the 'act' region check")
     args = parser.parse_args(argv)
+
+    if args.act_check:
+        checks = run_top.Checks()
+        act_hazards(args.act_check.resolve(), checks)
+        print(f"{checks.passed} passed, {checks.failed} failed")
+        return 1 if checks.failed else 0
 
     started = time.time()
     checks = run_top.Checks()
