@@ -299,10 +299,47 @@ length or do not parse, and when a cell of the design has no placement; each was
 Placement reused for routing
 ----------------------------
 
-The same placed design was routed with router1 (the flow's router) on a machine at load 3 to
-18: 81,000 router iterations took 164 s, against 357 s in the release run's seed 2 (load 15 to
-37), with the same arcs left at each point (275,298 and 275,152). So the release run's routing
-ran at less than half speed, which the figures of the table above include.
+The same placed design was routed with router1 (the flow's router), alone with ``--no-pack
+--no-place`` from the placed design, on a machine at load 3 to 16 (the release run's seed 2 ran
+at load 15 to 37): 81,000 router iterations took 164 s against 357 s, with the same arcs left
+at each point (275,298 and 275,152). Machine load more than halved the release run's routing
+speed, but it does not explain the stall: alone, router1 reached 134,162 arcs left after 70
+minutes and 73,655 after 3 hours 8 minutes, and then routed 300 arcs in the next 16 minutes
+(73,350 left after 3 hours 25 minutes, of 329,774, when the run was stopped at the end of the
+session), each batch of 1,000 iterations taking 17 to 35 s.
+
+Runs of 66d84c9 (fourth attempt)
+--------------------------------
+
+The product of 66d84c9 (RTL of 389469b: the release commit's RTL plus the PHY's byte-lane
+registers of DR-26 and the O stripe's rotation fix) was synthesized with ``make synth`` (684 s;
+43,173 LUT4, 7,410 CCU2C, 60,726 flip-flops) and run with ``make pack SEED=n`` on seeds 1 to 4
+side by side in a copy of that commit, router1, no ``--timing-allow-fail``, on a machine at load
+8 to 18 (the simulation chains of ``make full`` did not run beside them). The make process of
+seed 1 was stopped by mistake after 68 minutes; its nextpnr ran on with the same output.
+
+==========  ===========  ==================  =======================  ==========================
+Seed        SA           Placed wire length  Placer's estimate, MHz   router1, arcs left of
+            refinement                       (clk_core / clk_sdr /    about 329,900 after
+                                             clk_ft)                  2 h 52 to 2 h 56 min
+==========  ===========  ==================  =======================  ==========================
+1           1,155 s      756,061             87.23 / 70.77 / 96.13    74,848
+2           1,119 s      752,621             76.45 / 85.84 / 87.70    121,381
+3           1,105 s      763,767             75.02 / 85.76 / 96.13    96,230
+4           946 s        747,615             79.85 / 104.80 / 90.66   140,355
+==========  ===========  ==================  =======================  ==========================
+
+The placement took about 30 minutes a seed, against 40 to 57 in the release run. Routing
+stalled as before: seed 1 left 116,370 arcs after 88 minutes and 74,848 after 172 minutes,
+routing about 1,600 arcs in its last 8 minutes, with batches of 1,000 iterations taking 13 to
+98 s on every seed. No seed had routed when the session ended, so there is no routed figure,
+no hold or crossing check and no bitstream of 66d84c9. ``placement_66d84c9_seed1.png`` is the
+placement of seed 1 (the same placement written with ``--no-route --write``, identical wire
+length at every reported iteration).
+
+This is the fourth attempt, and it misses timing closure for the same cause as the third:
+routing congestion. It differs from the third in being run at lower load and with the cause
+located (above); it does not change the design.
 
 Stripe rows and select copies
 -----------------------------
@@ -322,6 +359,7 @@ Design, seed 1                        Placed wire  Least overuse       Then
 66d84c9, ``FLOORPLAN_STRIPES=rows``   798,228      57,937 wires (5)    58,356 at iteration 6
 66d84c9, crossbar selects copied per  802,658      60,796 wires (5)    64,713 at iteration 7
 group and half
+66d84c9, AND-OR crossbar              788,762      57,647 wires (5)    59,743 at iteration 7
 ====================================  ===========  ==================  ======================
 
 - Stripe rows (section Floorplan, Stripe rows): each stripe's banks in bank order on two block
@@ -333,8 +371,17 @@ group and half
   which yosys honours; 61,494 flip-flops instead of 60,726, no select flip-flop driving more than
   28 inputs) passed the D datapath testbench (main64 8,643, edges480 53,561 checks, 0 failed)
   and was measured as above.
+- AND-OR crossbar: the bank number decoded into a registered one-hot select (29 flip-flops a
+  corner, each driving 13 inputs) and each corner bit the AND-OR of the bank outputs in plain
+  LUT4s, without the slice-multiplexer clusters that bind each bit's four LUT4s into two slices
+  (the form before 3682cd6, on the current interface): 2,281 LUT4 and 836 flip-flops a crossbar
+  alone against 1,713 and 668, 45,568 LUT4 in the product against 43,173. It passed the D
+  datapath testbench (same checks, 0 failed).
 
-Both made the congestion worse, by 18 and 23 %: the crossbars gathered beside their banks, or
-fed by more flip-flops, are denser than the placer's spread of the committed design. Neither is
-kept; the crossbar's comment now states that the copies merge. The floorplan option stays in
-the script, off, with its self-test.
+All three made the congestion worse, by 17 to 23 %: the crossbars gathered beside their banks,
+fed by more flip-flops, or built of more LUTs are denser than the committed design as the
+placer spreads it. None is kept; the crossbar's comment now states that the copies merge. The
+floorplan option stays in the script, off, with its self-test. What these runs show is that
+the product is at the limit of the device's routing, where any added cell or constraint costs
+more than a local gain returns: the lever left is less logic and fewer flip-flops (60,726, 72.6
+% of the device), not a different shape of the crossbar.

@@ -39,10 +39,11 @@ Each check's log is in `build/checks/`. Single checks:
 | `make synth`, `make fit` | synthesis of the product and its fit after packing |
 | `make pack SEED=n`, `make timing SEED=n`, `make crossings SEED=n`, `make placement SEED=n` | place, route and pack the product with the floorplan (`flow/floorplan.py`), check its clocks and hold, the routed delay of every crossing, draw its placement and regions (outside CI; `PRODUCT_ROUTER` picks the router) |
 | `make diag-pack SEED=n`, `make diag-timing SEED=n`, `make diag-crossings SEED=n` | place, route and pack the one-lane diagnostic build with the floorplan, check its clocks and hold, and the routed delay of every crossing (outside CI, about 30 minutes) |
-| `make full` | every full-size run (the release run): the product placed, routed and packed on four seeds and the one-lane build, started first; beside them the quality run, every top-level scenario at 640 x 480 and the rate run, the datapaths out of context, the four-state run and the coverage run; then each routed run's clock, hold and crossing checks and placement picture; logs in `build/full` |
+| `make full` | every full-size run (the release run): the product placed, routed and packed on four seeds and the one-lane build, started first; beside them the quality run, every top-level scenario at 640 x 480 and the rate run, the datapaths out of context, the four-state run and the coverage run; then each routed run's clock, hold and crossing checks and placement picture; the simulation chains run at low priority (`SIM_NICE`); logs in `build/full` |
 | `make netlist`, `make netlist-plant` | the short scenario on the synthesized product netlist with the ECP5 cell models of yosys (outside CI, about two hours); the planted LUT fault must fail |
 | `make coverage`, `make xprop` | line coverage of `rtl/` by the testbenches; four-state run of the real top in Icarus (both outside CI, in `make full`) |
 | `python3 flow/long_nets.py REPORT` | the late register inputs of a routed run, grouped by the units their last net joins |
+| `python3 flow/congestion_report.py PLACED PREFIX N` | router2's heat maps of iteration N (`--router2-heatmap PREFIX`) and the placed design's wire length attributed to units and net groups |
 | `python3 flow/plant_faults.py run` | faults of `tests/faults/table.json` planted in copies of the tree; fails unless the project's checks catch each |
 | `python3 flow/unit_resources.py TOP...` | LUT4, carry, LUT RAM, flip-flops, EBR and multipliers of every unit, hierarchical synthesis |
 | `make model` | Murphi models of the frame ring (outside CI, rumur) |
@@ -54,11 +55,12 @@ content of its inputs changes (`flow/stage.py`).
 
 The release candidate for 1.0 is commit 84ec143 (VERSION register 0x00010000: release 1,
 revision 0). Release 1.0 is **not declared**: the two-lane product did not route on any seed, so
-timing closure, the product's routed crossing check and its bitstream are not met, and the smoke
-test of the synthesized netlist found that the synthesis reads an index of the O stripe's
-rotation differently from Verilator, so the candidate's netlist computes wrong orientations.
-That construct is fixed after the candidate (389469b, with a CI check against it); the
-release run must be made again on the commit that closes both.
+timing closure, the product's routed crossing check and its bitstream are not met. The smoke test
+of the synthesized netlist found that the synthesis reads an index of the O stripe's rotation
+differently from Verilator, so the candidate's netlist computes wrong orientations; that
+construct is fixed after the candidate (389469b, with a CI check against it), and with it and
+the block RAM model of 96c70ad the netlist of 66d84c9 passes the smoke test. The release run
+must be made again on the commit that closes the product.
 
 The candidate's release run is `make full` in a clean clone of 84ec143 with an empty build
 folder, started 2026-12-22 at 15:40 on the developers' machine (15 cores, shared with other
@@ -77,12 +79,12 @@ documents.
 | Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 71.98, total 145.71 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | 84ec143, release run (rerun with a 4-hour guard), `runs/rate` |
 | Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.65, right edge 9.80, sparse plus dense 12.04, full-width tiling 12.13, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.66 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | 84ec143, release run |
 | Faults, resets and replays at the real top (640 x 64) | faults 5,448, resets 7,419, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed | yes | 84ec143, release run |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | the product placed on all four seeds and routed on none (router1 left 113,547 to 174,919 of about 329,800 arcs after 126 to 140 minutes and was stopped; congestion); best routed product figure clk_core 96.99, clk_sdr 112.79 MHz (fd4230a seed 2, 91.5 % of the cells); one-lane build meets every clock, hold included | **no** | 84ec143, release run, `runs/product_pnr` |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | the product placed on all four seeds and routed on none (router1 left 113,547 to 174,919 of about 329,800 arcs after 126 to 140 minutes and was stopped; congestion); on 66d84c9 at lower load likewise (74,848 to 140,355 left after nearly three hours, stalled); best routed product figure clk_core 96.99, clk_sdr 112.79 MHz (fd4230a seed 2, 91.5 % of the cells); one-lane build meets every clock, hold included | **no** | 84ec143, release run, and 66d84c9, `runs/product_pnr` |
 | Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught | yes | 389469b (CI), `flow/check_pins.py` |
 | Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks; one-lane build: 163 passed, 0 failed (115 synchronizers, DQ transfers 1.24 to 1.44 ns); product not routed, so not checked on it | **no** on the product (not routed), yes on the one-lane build | 84ec143, `make diag-crossings`, `runs/diag_pnr` |
 | Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
 | Line coverage of the RTL by the testbenches | 92.60 % (2,028 of 2,190 lines); uncovered lines reviewed by kind (all among those of 97db6a7) | yes (90 %) | 84ec143, release run, `runs/coverage` |
-| Smoke test on the synthesized netlist | bdddc96: 3,388 passed, 150 failed: the synthesis read the O stripe's rotation index as out of range (fixed in 389469b); with that fix, on a scratch copy, 3,531 passed, 8 failed (two replayed pixel words, two SCALE records, one record no list asked for, two records with a few descriptor bytes off; cause open); the planted LUT fault adds failures | **no** | bdddc96 and a scratch copy with the fix, `make netlist`, `runs/netlist` |
+| Smoke test on the synthesized netlist | 66d84c9 (RTL of 389469b) with the DP16KD model of 96c70ad: 3,542 passed, 0 failed, every packet at the bridge pins identical to the RTL run; planted LUT fault 90 failed. The candidate 84ec143 fails (wrong orientations: the O stripe index, fixed in 389469b), and 66d84c9 with the earlier block RAM model failed 28 checks (the model lost updates under Verilator's scheduling, not the netlist) | yes on 66d84c9, **no** on the candidate | 66d84c9 and 96c70ad, `make netlist`, `runs/netlist` |
 | Short four-state run (Icarus): no unknown control output after reset | 1,037 passed, 0 failed; a planted X in the SDRAM controller's state is reported (92 checks fail) | yes | 84ec143, release run, `runs/xprop` |
 | The bitstream packs | one-lane build packed (`make diag-pack`); the product's pack follows only a run that meets its clocks and has none | **no** on the product | 84ec143, release run |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | section Hand-off of the specification, document Pin plan, section Clocks, section Floorplan | yes | 06f1c05 |
@@ -117,14 +119,15 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Ring manager out of context | 187.8 and 181.5 MHz | 146 MHz | yes | 0b59157, `make -C tb/ring_manager ooc` |
 | Host link out of context | clk_core 149.6 and 155.4 MHz, clk_ft 178.3 and 166.5 MHz | 146 and 133 MHz | yes | 43e7941 (on 9fda806), `bash tb/host_link/ooc.sh` |
 | Memory system out of context | clk_sdr 154.4 and 156.8 MHz | 133.33 MHz, aim 177 | 133.33 yes, aim no | c7b72f7, `make -C tb/memory_system ooc` |
-| Product placed, routed and packed | 84ec143 (release run) and 65c2202: placed on four seeds each with the pin-side registers bound, none routed (router1 stopped with 113,547 to 174,919 of about 329,800 arcs left after 2 hours or more; router2 overuse rises after its fifth iteration); placer estimates clk_core 72.75 to 81.55, clk_sdr 72.96 to 111.25 MHz on 84ec143. Best routed: fd4230a seed 2 (91.5 %), clk_core 96.99, clk_sdr 112.79, clk_ft 126.81 MHz | every clock, hold included | **no** | 84ec143, 65c2202 and fd4230a, `runs/product_pnr` |
+| Product placed, routed and packed | 66d84c9: placed on four seeds (placer estimates clk_core 75.02 to 87.23, clk_sdr 70.77 to 104.80 MHz), none routed (router1 stalled with 74,848 to 140,355 of about 329,900 arcs left after nearly three hours); 84ec143 (release run) and 65c2202 likewise (113,547 to 174,919 left after 2 hours or more; router2 overuse rises after its sixth iteration). Best routed: fd4230a seed 2 (91.5 %), clk_core 96.99, clk_sdr 112.79, clk_ft 126.81 MHz | every clock, hold included | **no** | 66d84c9, 84ec143, 65c2202 and fd4230a, `runs/product_pnr` |
+| Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
 | One-lane diagnostic build, placed and routed | seed 1: clk_core 112.83, clk_sdr 145.60, clk_ft 116.90 MHz, no hold violation; DQ write transfer 1.24 to 1.44 ns with the pin-side registers bound | every clock | yes (one seed) | 84ec143, release run, `runs/diag_pnr` |
 | Crossings in routed delay, one-lane build | 115 synchronizers, 163 passed, 0 failed; clk_sdr to clk_sdr_rd 1.40 ns (read) and 1.44 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 84ec143, release run, `make diag-crossings` |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | 9e5a9a3 (CI run), table of b2c4404, `python3 flow/plant_faults.py run` |
 | CI time | 18.1 minutes (35 checks, 8 jobs; 34 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, load 8 to 16 from other runs; 21.6 on 9e5a9a3, 26.2 on f3fcf03 | about 20 minutes | yes | 389469b, `.ci/run` |
 | Line coverage of `rtl/` by the testbenches | 92.60 % (2,028 of 2,190 lines, replay scenarios included); uncovered lines reviewed by kind on 97db6a7, every one of 84ec143 among them | 90 % | yes | 84ec143, release run, `runs/coverage` |
 | Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | 84ec143, release run (e2f00ba before), `make xprop`, `runs/xprop` |
-| Smoke test of the synthesized netlist | bdddc96: 3,388 passed, 150 failed: the synthesis read the O stripe's rotation index as out of range (fixed in 389469b); with that fix, on a scratch copy, 3,531 passed, 8 failed (two replayed pixel words, two SCALE records, one record no list asked for, two records with a few descriptor bytes off; cause open); the planted LUT fault adds failures | short scenario passes | **no** | bdddc96 and a scratch copy with the fix, `make netlist`, `runs/netlist` |
+| Smoke test of the synthesized netlist | 3,542 passed, 0 failed (short scenario, trace identical to the RTL run); planted LUT fault 3,456 passed, 90 failed; the run fails when Verilator's generated C++ lets a variable take delayed assignments from processes on different triggers (the pattern that lost block RAM updates: 28 failed with the earlier model) | short scenario passes | yes | 66d84c9 with the model of 96c70ad, `make netlist`, `runs/netlist` |
 
 ## Known misses and open items
 
@@ -136,28 +139,29 @@ rate). Every other check of `make test` passes.
 Open items, not built or not done:
 
 - Timing closure of the product (release criterion): **not met**, and with it the routed
-  crossing check and the bitstream of the product. Three attempts missed it: register stages
+  crossing check and the bitstream of the product. Four attempts missed it: register stages
   and the pin-side stage (fd4230a, routed at 91.5 % of the logic cells: clk_core 96.99, clk_sdr
   112.79 MHz on seed 2, the best routed figure; worst paths long nets between units, 77 to 82 %
-  routing), the area cut to 80.8 % (cb5baa7, not routed), and the floorplan with the pin-side
+  routing), the area cut to 80.8 % (cb5baa7, not routed), the floorplan with the pin-side
   registers bound and the PHY's input stage (65c2202 and the release commit 84ec143, placed on
-  eight seeds, routed on none). Since cb5baa7 the product's routing stalls: router1 routes about
-  190,000 of 330,000 arcs in the first hour and then about 1,000 a minute or less, and router2's
-  overuse rises again after its fifth iteration. The congestion was not located (a router2 heat
-  map run was stopped for time); the candidates are the D crossbars, whose 29-bank stripes span
-  two block RAM rows in each lane's column half (DR-22), and lane regions at 77 to 81 % of their
-  LUTs. The HeAP placer fails legalisation on the product. Next: locate the congestion with
-  router2's heat maps, then place each 29-bank stripe in one block RAM row (rows, not columns,
-  for the stripes) or widen the crossbars' routing, and route again on four seeds.
-- Smoke test of the synthesized netlist: **not met**. On bdddc96 the netlist failed 150 checks of
-  the short scenario because the synthesis read a size-cast index of the O stripe's rotation as
-  out of range (the netlist of the release candidate 84ec143 has the same fault); 389469b fixes
-  it and CI now fails on such an index. With the fix, on a scratch copy, 8 checks still fail
-  (two replayed pixel words that repeat the word 512 earlier in the replay stream, two SCALE
-  records and one unrequested record, two records with descriptor bytes off by 1 or 2); their
-  cause is open (a zero-delay race between clock domains in the netlist simulation, or a real
-  difference in the synthesized memory system, host link or D datapath). `make netlist` was not
-  run on 389469b.
+  eight seeds, routed on none), and the same design at lower machine load (66d84c9, four seeds,
+  none routed). Router1 stalls with 74,848 to 140,355 of about 329,900 arcs left after nearly
+  three hours, at 1,000 iterations in 13 to 98 s, also alone on a saved placement (73,350 left
+  after 3 hours 25 minutes), and router2's overuse turns up after its sixth iteration. The
+  congestion is located (`runs/product_pnr`, section Where the congestion sits): the middle of
+  each lane's region, hottest in the D read crossbars' tiles (twice the overuse a cell of any
+  other unit; their nets 21.5 % of the overused wires). Three changes of the crossbar's shape
+  made it worse (stripe banks in bank order, kept per-group select copies, an AND-OR crossbar:
+  least overuse 57,647 to 60,796 against 49,237 wires), so the product sits at the device's
+  routing limit and the lever left is fewer cells and flip-flops (60,726 flip-flops, 72.6 %;
+  fd4230a, which routed, had 57,429 and 50 multipliers against 96). Next: cut flip-flops and
+  cells where they do not set the rate (the O engine's 7,044 a lane, pipeline copies), route
+  first on an unloaded machine, and measure each change with the router2 heat-map run (place
+  about 30 minutes, six iterations about 15) before the four-seed runs.
+- Smoke test of the synthesized netlist: met on 66d84c9 with the block RAM model of 96c70ad; it
+  covers the 640 x 64 netlist in zero-delay simulation, not the 480-line product netlist, and
+  its check of the generated C++ is written for Verilator 5.046's names (another version makes
+  it fail, not pass). The release candidate 84ec143's netlist fails (O stripe index).
 - Floorplan: nextpnr 0.11.1's static placer keeps only block RAM and multipliers in the unit
   regions and the bound pin-side registers; holding LUTs or flip-flops in regions hung or failed
   it (section Floorplan).
