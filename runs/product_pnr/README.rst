@@ -304,9 +304,9 @@ The same placed design was routed with router1 (the flow's router), alone with `
 at load 15 to 37): 81,000 router iterations took 164 s against 357 s, with the same arcs left
 at each point (275,298 and 275,152). Machine load more than halved the release run's routing
 speed, but it does not explain the stall: alone, router1 reached 134,162 arcs left after 70
-minutes and 73,655 after 3 hours 8 minutes, and then routed 300 arcs in the next 16 minutes
-(73,350 left after 3 hours 25 minutes, of 329,774, when the run was stopped at the end of the
-session), each batch of 1,000 iterations taking 17 to 35 s.
+minutes and 73,655 after 3 hours 8 minutes, and then routed 680 arcs in the next 20 minutes
+(72,975 left of 329,774 after 3 hours 28 minutes, when it was stopped), each batch of 1,000
+iterations taking 17 to 45 s.
 
 Runs of 66d84c9 (fourth attempt)
 --------------------------------
@@ -320,19 +320,20 @@ seed 1 was stopped by mistake after 68 minutes; its nextpnr ran on with the same
 
 ==========  ===========  ==================  =======================  ==========================
 Seed        SA           Placed wire length  Placer's estimate, MHz   router1, arcs left of
-            refinement                       (clk_core / clk_sdr /    about 329,900 after
-                                             clk_ft)                  2 h 52 to 2 h 56 min
+            refinement                       (clk_core / clk_sdr /    about 329,900 when
+                                             clk_ft)                  stopped (2 h 55 to 59)
 ==========  ===========  ==================  =======================  ==========================
-1           1,155 s      756,061             87.23 / 70.77 / 96.13    74,848
-2           1,119 s      752,621             76.45 / 85.84 / 87.70    121,381
-3           1,105 s      763,767             75.02 / 85.76 / 96.13    96,230
-4           946 s        747,615             79.85 / 104.80 / 90.66   140,355
+1           1,155 s      756,061             87.23 / 70.77 / 96.13    73,758
+2           1,119 s      752,621             76.45 / 85.84 / 87.70    120,828
+3           1,105 s      763,767             75.02 / 85.76 / 96.13    95,988
+4           946 s        747,615             79.85 / 104.80 / 90.66   140,051
 ==========  ===========  ==================  =======================  ==========================
 
 The placement took about 30 minutes a seed, against 40 to 57 in the release run. Routing
 stalled as before: seed 1 left 116,370 arcs after 88 minutes and 74,848 after 172 minutes,
-routing about 1,600 arcs in its last 8 minutes, with batches of 1,000 iterations taking 13 to
-98 s on every seed. No seed had routed when the session ended, so there is no routed figure,
+routing about 1,100 arcs in its last 3 minutes, with batches of 1,000 iterations taking 13 to
+98 s on every seed. The four runs were stopped after 2 hours 55 to 2 hours 59 minutes of
+routing, none routed, so there is no routed figure,
 no hold or crossing check and no bitstream of 66d84c9. ``placement_66d84c9_seed1.png`` is the
 placement of seed 1 (the same placement written with ``--no-route --write``, identical wire
 length at every reported iteration).

@@ -79,7 +79,7 @@ documents.
 | Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 71.98, total 145.71 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | 84ec143, release run (rerun with a 4-hour guard), `runs/rate` |
 | Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.65, right edge 9.80, sparse plus dense 12.04, full-width tiling 12.13, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.66 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | 84ec143, release run |
 | Faults, resets and replays at the real top (640 x 64) | faults 5,448, resets 7,419, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed | yes | 84ec143, release run |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | the product placed on all four seeds and routed on none (router1 left 113,547 to 174,919 of about 329,800 arcs after 126 to 140 minutes and was stopped; congestion); on 66d84c9 at lower load likewise (74,848 to 140,355 left after nearly three hours, stalled); best routed product figure clk_core 96.99, clk_sdr 112.79 MHz (fd4230a seed 2, 91.5 % of the cells); one-lane build meets every clock, hold included | **no** | 84ec143, release run, and 66d84c9, `runs/product_pnr` |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | the product placed on all four seeds and routed on none (router1 left 113,547 to 174,919 of about 329,800 arcs after 126 to 140 minutes and was stopped; congestion); on 66d84c9 at lower load likewise (73,758 to 140,051 left after nearly three hours, stalled); best routed product figure clk_core 96.99, clk_sdr 112.79 MHz (fd4230a seed 2, 91.5 % of the cells); one-lane build meets every clock, hold included | **no** | 84ec143, release run, and 66d84c9, `runs/product_pnr` |
 | Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught | yes | 389469b (CI), `flow/check_pins.py` |
 | Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks; one-lane build: 163 passed, 0 failed (115 synchronizers, DQ transfers 1.24 to 1.44 ns); product not routed, so not checked on it | **no** on the product (not routed), yes on the one-lane build | 84ec143, `make diag-crossings`, `runs/diag_pnr` |
 | Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
@@ -119,7 +119,7 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Ring manager out of context | 187.8 and 181.5 MHz | 146 MHz | yes | 0b59157, `make -C tb/ring_manager ooc` |
 | Host link out of context | clk_core 149.6 and 155.4 MHz, clk_ft 178.3 and 166.5 MHz | 146 and 133 MHz | yes | 43e7941 (on 9fda806), `bash tb/host_link/ooc.sh` |
 | Memory system out of context | clk_sdr 154.4 and 156.8 MHz | 133.33 MHz, aim 177 | 133.33 yes, aim no | c7b72f7, `make -C tb/memory_system ooc` |
-| Product placed, routed and packed | 66d84c9: placed on four seeds (placer estimates clk_core 75.02 to 87.23, clk_sdr 70.77 to 104.80 MHz), none routed (router1 stalled with 74,848 to 140,355 of about 329,900 arcs left after nearly three hours); 84ec143 (release run) and 65c2202 likewise (113,547 to 174,919 left after 2 hours or more; router2 overuse rises after its sixth iteration). Best routed: fd4230a seed 2 (91.5 %), clk_core 96.99, clk_sdr 112.79, clk_ft 126.81 MHz | every clock, hold included | **no** | 66d84c9, 84ec143, 65c2202 and fd4230a, `runs/product_pnr` |
+| Product placed, routed and packed | 66d84c9: placed on four seeds (placer estimates clk_core 75.02 to 87.23, clk_sdr 70.77 to 104.80 MHz), none routed (router1 stalled with 73,758 to 140,051 of about 329,900 arcs left after nearly three hours); 84ec143 (release run) and 65c2202 likewise (113,547 to 174,919 left after 2 hours or more; router2 overuse rises after its sixth iteration). Best routed: fd4230a seed 2 (91.5 %), clk_core 96.99, clk_sdr 112.79, clk_ft 126.81 MHz | every clock, hold included | **no** | 66d84c9, 84ec143, 65c2202 and fd4230a, `runs/product_pnr` |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
 | One-lane diagnostic build, placed and routed | seed 1: clk_core 112.83, clk_sdr 145.60, clk_ft 116.90 MHz, no hold violation; DQ write transfer 1.24 to 1.44 ns with the pin-side registers bound | every clock | yes (one seed) | 84ec143, release run, `runs/diag_pnr` |
 | Crossings in routed delay, one-lane build | 115 synchronizers, 163 passed, 0 failed; clk_sdr to clk_sdr_rd 1.40 ns (read) and 1.44 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 84ec143, release run, `make diag-crossings` |
@@ -145,9 +145,9 @@ Open items, not built or not done:
   routing), the area cut to 80.8 % (cb5baa7, not routed), the floorplan with the pin-side
   registers bound and the PHY's input stage (65c2202 and the release commit 84ec143, placed on
   eight seeds, routed on none), and the same design at lower machine load (66d84c9, four seeds,
-  none routed). Router1 stalls with 74,848 to 140,355 of about 329,900 arcs left after nearly
-  three hours, at 1,000 iterations in 13 to 98 s, also alone on a saved placement (73,350 left
-  after 3 hours 25 minutes), and router2's overuse turns up after its sixth iteration. The
+  none routed). Router1 stalls with 73,758 to 140,051 of about 329,900 arcs left after nearly
+  three hours, at 1,000 iterations in 13 to 98 s, also alone on a saved placement (72,975 left
+  after 3 hours 28 minutes), and router2's overuse turns up after its sixth iteration. The
   congestion is located (`runs/product_pnr`, section Where the congestion sits): the middle of
   each lane's region, hottest in the D read crossbars' tiles (twice the overuse a cell of any
   other unit; their nets 21.5 % of the overused wires). Three changes of the crossbar's shape
