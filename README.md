@@ -74,7 +74,7 @@ documents.
 
 | Sign-off check | Result | Met | Commit, run |
 |---|---|---|---|
-| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 34 passed, 1 known miss (`latency_built`) in 18.1 minutes, `.ci/run` with an empty HOME in a clean clone, eight jobs, load 8 to 16 from other runs (9e5a9a3: 32 passed, 1 known miss, 21.6 minutes) | yes | 389469b |
+| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 34 passed, 1 known miss (`latency_built`) in 20.4 minutes, `.ci/run` with an empty HOME in a clean clone, eight jobs, five place-and-route runs beside it for its first 13 minutes (389469b: 18.1 minutes at load 8 to 16) | yes | 96c70ad |
 | Faults planted by CI (at least three, one in constraints or flow) | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | yes | 389469b (CI), table of b2c4404 |
 | Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 71.98, total 145.71 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | 84ec143, release run (rerun with a 4-hour guard), `runs/rate` |
 | Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.65, right edge 9.80, sparse plus dense 12.04, full-width tiling 12.13, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.66 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | 84ec143, release run |
@@ -124,7 +124,7 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | One-lane diagnostic build, placed and routed | seed 1: clk_core 112.83, clk_sdr 145.60, clk_ft 116.90 MHz, no hold violation; DQ write transfer 1.24 to 1.44 ns with the pin-side registers bound | every clock | yes (one seed) | 84ec143, release run, `runs/diag_pnr` |
 | Crossings in routed delay, one-lane build | 115 synchronizers, 163 passed, 0 failed; clk_sdr to clk_sdr_rd 1.40 ns (read) and 1.44 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 84ec143, release run, `make diag-crossings` |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | 9e5a9a3 (CI run), table of b2c4404, `python3 flow/plant_faults.py run` |
-| CI time | 18.1 minutes (35 checks, 8 jobs; 34 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, load 8 to 16 from other runs; 21.6 on 9e5a9a3, 26.2 on f3fcf03 | about 20 minutes | yes | 389469b, `.ci/run` |
+| CI time | 20.4 minutes (35 checks, 8 jobs; 34 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, five place-and-route runs beside it for its first 13 minutes; 18.1 on 389469b (load 8 to 16), 21.6 on 9e5a9a3 | about 20 minutes | yes | 96c70ad, `.ci/run` |
 | Line coverage of `rtl/` by the testbenches | 92.60 % (2,028 of 2,190 lines, replay scenarios included); uncovered lines reviewed by kind on 97db6a7, every one of 84ec143 among them | 90 % | yes | 84ec143, release run, `runs/coverage` |
 | Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | 84ec143, release run (e2f00ba before), `make xprop`, `runs/xprop` |
 | Smoke test of the synthesized netlist | 3,542 passed, 0 failed (short scenario, trace identical to the RTL run); planted LUT fault 3,456 passed, 90 failed; the run fails when Verilator's generated C++ lets a variable take delayed assignments from processes on different triggers (the pattern that lost block RAM updates: 28 failed with the earlier model) | short scenario passes | yes | 66d84c9 with the model of 96c70ad, `make netlist`, `runs/netlist` |
@@ -170,8 +170,8 @@ Open items, not built or not done:
 - The PHY's per-byte-lane input registers (DR-26, 479fb53) came after the release commit; their
   routed figure is not measured.
 - CI's critical path is the top-level faults scenario waiting on the shared 640 x 64 model
-  (18.1 minutes on 389469b, on a machine loaded by other runs); it has no margin for a longer
-  scenario.
+  (20.4 minutes on 96c70ad, 18.1 on 389469b, on a machine loaded by other runs); it has no
+  margin for a longer scenario.
 - The release run's first five full-size scenarios and the rate run stopped at run_top.py's
   1,500 s guard under the machine's load and were run again in the same checkout with a 4-hour
   guard, which `make full` now passes (b036f85).
