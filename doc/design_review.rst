@@ -299,7 +299,11 @@ and, once made, what was done.
        before choosing the column split. Correct section D stripe and sample pipes to say how
        the stripes are placed.
      - No test. A routed product with the floorplan and the crossbar paths in its timing report.
-       Open: the floorplan still splits the lanes by columns.
+       Open: the floorplan still splits the lanes by columns. Measured on 66d84c9, seed 1: each
+       stripe's banks bound in bank order on two block RAM rows of its lane's region
+       (``FLOORPLAN_STRIPES=rows``, section Floorplan, Stripe rows) raised the least router2
+       overuse from 49,237 to 57,937 wires, so the option is off; a split of the lanes by rows,
+       which would put each stripe on one row, is not measured.
    * - DR-23
      - medium
      - Three REPLAY packets of stored frames in one burst, no reset. The host link passes the
