@@ -11,7 +11,8 @@
 // three cycles apart: a vector returns to stage 0 five and ten cycles after it entered, which
 // is never the cycle of a new input, nor of another vector's return (5 and 10 differ mod 3).
 // An output register after the ring keeps CORDIC_LATENCY at 3 + 16 cycles. Since every vector
-// takes exactly that time, the tag bypasses the ring in a delay line of flip-flops.
+// takes exactly that time, the tag bypasses the ring in a 16-entry distributed RAM that is
+// written and read at one free-running pointer every cycle.
 module atan2_cordic
   import surf_pkg::*;
   import orient_pkg::*;
@@ -112,7 +113,6 @@ module atan2_cordic
   logic               valid3_q;
   logic               half3_q;
   logic               zero3_q;
-  logic [TAG_BITS-1:0] tag3_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
@@ -137,7 +137,6 @@ module atan2_cordic
     end
     half3_q      <= half2_q;
     zero3_q      <= zero2_q;
-    tag3_q       <= tag2_q;
   end
 
   // ----------------------------------------------------------------------------------------------
@@ -246,9 +245,19 @@ module atan2_cordic
   // ----------------------------------------------------------------------------------------------
   logic                valid_out_q;
   angle_t              angle_out_q;
-  localparam int unsigned TAG_DELAY = 3 * CORDIC_RING + 1;   // ring passes and output register
 
-  logic [TAG_BITS-1:0] tag_delay_q [TAG_DELAY];
+  // Tag delay: the entry at the pointer was written 16 cycles before, so the tag register takes
+  // tag2 16 + 1 cycles late, 2 + 17 = CORDIC_LATENCY after tag_i, in every cycle whether or not
+  // a vector is in the ring. Any pointer value gives that delay, so the pointer has no reset and
+  // counts through reset, as a delay line of flip-flops shifts through it; its initial value
+  // only keeps four-state simulation free of X (the configuration clears it as well).
+  localparam int unsigned TAG_DEPTH = 3 * CORDIC_RING + 1;   // ring passes and output register
+
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0]          tag_pointer_q = 4'd0;   // initial value, no reset: see above
+  /* verilator lint_on PROCASSINIT */
+  logic [TAG_BITS-1:0] tag_memory_q [TAG_DEPTH];
+  logic [TAG_BITS-1:0] tag_out_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) valid_out_q <= 1'b0;
@@ -258,12 +267,16 @@ module atan2_cordic
 
   always_ff @(posedge clk_core_i) begin
     angle_out_q <= ring_q[CORDIC_RING-1].zero ? 16'h0000 : ring_q[CORDIC_RING-1].z;
-    tag_delay_q[0] <= tag3_q;
-    for (int s = 1; s < int'(TAG_DELAY); s++) tag_delay_q[s] <= tag_delay_q[s-1];
+  end
+
+  always_ff @(posedge clk_core_i) begin
+    tag_pointer_q               <= tag_pointer_q + 4'd1;
+    tag_memory_q[tag_pointer_q] <= tag2_q;
+    tag_out_q                   <= tag_memory_q[tag_pointer_q];
   end
 
   assign valid_o = valid_out_q;
   assign angle_o = angle_out_q;
-  assign tag_o   = tag_delay_q[TAG_DELAY-1];
+  assign tag_o   = tag_out_q;
 
 endmodule

@@ -42,8 +42,9 @@ module d_cell_accumulator
   // ----------------------------------------------------------------------------------------------
   // Job information, one entry per job between the generator and the rotation
   // ----------------------------------------------------------------------------------------------
-  // Both queues are registers: two entries cost less in flip-flops than in LUT RAM
-  job_info_t [1:0] job_fifo_q;
+  // Both queues sit in LUT RAM, written at the clock edge and read without a clock at a one-bit
+  // pointer, so an entry leaves in the same cycle as from a register pair and its multiplexer
+  (* ram_style = "distributed" *) job_info_t job_fifo_q [2];
   logic        job_write_q;
   logic        job_read_q;
   logic        job_pop;
@@ -134,9 +135,8 @@ module d_cell_accumulator
   // ----------------------------------------------------------------------------------------------
   localparam int unsigned MULTIPLY_CYCLES = 3;
 
-  bounds_t [MULTIPLY_CYCLES-1:0]         r1_tag_q;
-  job_name_t [MULTIPLY_CYCLES-1:0]       r1_name_q;
-  logic [MULTIPLY_CYCLES-1:0][WEIGHT_BITS-1:0] r1_weight_q;
+  // The weight table is read at the end of the three cycles, so they carry its 6-bit index
+  logic [MULTIPLY_CYCLES-1:0][5:0]       r1_weight_index_q;
   product_t                              r1_dx_cos;
   product_t                              r1_dy_sin;
   product_t                              r1_dy_cos;
@@ -156,21 +156,49 @@ module d_cell_accumulator
   );
 
   always_ff @(posedge clk_core_i) begin
-    r1_tag_q[0]    <= '{first: h3_tag_q.first, last: h3_tag_q.last};
-    r1_name_q[0]   <= '{slot: h3_job_q.slot, cell_index: h3_job_q.cell_index};
-    r1_weight_q[0] <= WEIGHT_TABLE[{h3_job_q.cell_class, h3_tag_q.rank}];
+    r1_weight_index_q[0] <= {h3_job_q.cell_class, h3_tag_q.rank};
     for (int n = 1; n < int'(MULTIPLY_CYCLES); n++) begin
-      r1_tag_q[n]    <= r1_tag_q[n-1];
-      r1_name_q[n]   <= r1_name_q[n-1];
-      r1_weight_q[n] <= r1_weight_q[n-1];
+      r1_weight_index_q[n] <= r1_weight_index_q[n-1];
     end
   end
 
   // ----------------------------------------------------------------------------------------------
+  // Job name and sample bounds from the merge stage to the magnitude stage
+  // ----------------------------------------------------------------------------------------------
+  // They pass the rotation products, the ra, rb stage and the weight products, 2 x 3 + 1 cycles,
+  // in a delay line of eight places in LUT RAM. The place written advances every cycle; the
+  // place read, one ahead of it, holds the entry of seven cycles before, and the magnitude stage
+  // registers it. The reset restarts the place written and leaves the places as they are; the
+  // magnitude stage is not valid in the first ten cycles after the release, and from the seventh
+  // on every place read was written after it.
+  typedef struct packed {
+    bounds_t   bounds;
+    job_name_t name;
+  } carried_t;
+
+  localparam int unsigned DELAY_PLACES = 2 * MULTIPLY_CYCLES + 2;
+
+  (* ram_style = "distributed" *) carried_t delay_q [DELAY_PLACES];
+  logic [2:0]                            delay_write_q;
+  logic [2:0]                            delay_read;
+  carried_t                              delayed;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) delay_write_q <= '0;
+    else               delay_write_q <= delay_write_q + 3'd1;
+  end
+
+  always_ff @(posedge clk_core_i) begin
+    delay_q[delay_write_q] <= '{bounds: '{first: h3_tag_q.first, last: h3_tag_q.last},
+                                name: '{slot: h3_job_q.slot, cell_index: h3_job_q.cell_index}};
+  end
+
+  assign delay_read = delay_write_q + 3'd1;
+  assign delayed    = delay_q[delay_read];
+
+  // ----------------------------------------------------------------------------------------------
   // Rotated responses ra, rb
   // ----------------------------------------------------------------------------------------------
-  bounds_t        r2_tag_q;
-  job_name_t      r2_name_q;
   rotated_t       r2_along_q;
   rotated_t       r2_across_q;
   logic signed [WEIGHT_BITS:0] r2_weight_q;
@@ -184,18 +212,14 @@ module d_cell_accumulator
   assign across_sum = r1_dy_cos - r1_dx_sin + product_t'(1 << 13);
 
   always_ff @(posedge clk_core_i) begin
-    r2_tag_q    <= r1_tag_q[MULTIPLY_CYCLES-1];
-    r2_name_q   <= r1_name_q[MULTIPLY_CYCLES-1];
     r2_along_q  <= along_sum[28:14];
     r2_across_q <= across_sum[28:14];
-    r2_weight_q <= {1'b0, r1_weight_q[MULTIPLY_CYCLES-1]};
+    r2_weight_q <= {1'b0, WEIGHT_TABLE[r1_weight_index_q[MULTIPLY_CYCLES-1]]};
   end
 
   // ----------------------------------------------------------------------------------------------
   // Weighted responses, G folded in, three cycles
   // ----------------------------------------------------------------------------------------------
-  bounds_t [MULTIPLY_CYCLES-1:0]         w_tag_q;
-  job_name_t [MULTIPLY_CYCLES-1:0]       w_name_q;
   product_t                              w_along;
   product_t                              w_across;
 
@@ -205,15 +229,6 @@ module d_cell_accumulator
   d_multiplier #(.A_BITS(15), .B_BITS(WEIGHT_BITS + 1), .P_BITS(PRODUCT_BITS)) u_across (
     .clk_core_i (clk_core_i), .a_i (r2_across_q), .b_i (r2_weight_q), .product_o (w_across)
   );
-
-  always_ff @(posedge clk_core_i) begin
-    w_tag_q[0]  <= r2_tag_q;
-    w_name_q[0] <= r2_name_q;
-    for (int n = 1; n < int'(MULTIPLY_CYCLES); n++) begin
-      w_tag_q[n]  <= w_tag_q[n-1];
-      w_name_q[n] <= w_name_q[n-1];
-    end
-  end
 
   // ----------------------------------------------------------------------------------------------
   // Magnitudes
@@ -226,9 +241,9 @@ module d_cell_accumulator
   logic [1:0]     a1_negative_q;
 
   always_ff @(posedge clk_core_i) begin
-    a1_first_q   <= w_tag_q[MULTIPLY_CYCLES-1].first;
-    a1_last_q    <= w_tag_q[MULTIPLY_CYCLES-1].last;
-    a1_name_q    <= w_name_q[MULTIPLY_CYCLES-1];
+    a1_first_q   <= delayed.bounds.first;
+    a1_last_q    <= delayed.bounds.last;
+    a1_name_q    <= delayed.name;
     a1_term_q[0] <= w_along;
     a1_term_q[1] <= w_across;
     a1_negative_q[0] <= w_along[PRODUCT_BITS-1];
@@ -308,7 +323,7 @@ module d_cell_accumulator
   // ----------------------------------------------------------------------------------------------
   // Cell values V = (G sum + 2^16) >> 17 and result queue
   // ----------------------------------------------------------------------------------------------
-  cell_result_t [RESULT_DEPTH-1:0] result_fifo_q;
+  (* ram_style = "distributed" *) cell_result_t result_fifo_q [RESULT_DEPTH];
   logic           result_write_q;
   logic           result_read_q;
   logic [1:0]     result_count_q;

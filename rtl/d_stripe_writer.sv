@@ -44,6 +44,22 @@ module d_stripe_writer
     logic [3:0][CORNER_BITS-1:0]     value;
   } staged_t;
 
+  // Fields of a queued group that steer the chunk buffers, and those that are only carried
+  typedef struct packed {
+    logic                            last;
+    logic [1:0]                      used;
+    logic [1:0]                      open;
+    logic [1:0]                      complete;
+    logic [4:0]                      first;
+  } control_t;
+
+  typedef struct packed {
+    row_t                            row;
+    stripe_addr_t [1:0]              address;
+    bank_mask_t [1:0]                touch;
+    logic [3:0][CORNER_BITS-1:0]     value;
+  } carried_t;
+
   // ----------------------------------------------------------------------------------------------
   // Input buffer
   // ----------------------------------------------------------------------------------------------
@@ -227,8 +243,13 @@ module d_stripe_writer
   staged_t       staged;
   bank_mask_t    first_bank;
   bank_mask_t    high;
-  staged_t       head_q;
-  staged_t       tail_q;
+  staged_t       head;
+  control_t      head_q;
+  control_t      tail_q;
+  control_t      staged_control;
+  carried_t      head_carried;
+  logic          carried_write_q;
+  logic          carried_read_q;
   logic [1:0]    queue_count_q;
   logic          push;
   logic          head_load;
@@ -277,8 +298,19 @@ module d_stripe_writer
     staged.value = s4_q.value;
   end
 
-  // The head loads from the tail when the queue is full and from stage 4 otherwise, so the
-  // buffer decision only enables the load
+  // The head's control fields load from the tail when the queue is full and from stage 4
+  // otherwise, so the buffer decision only enables the load. The carried fields sit in LUT RAM
+  // at one-bit write and read places, written at the clock edge and read without a clock, so the
+  // head's fields leave in the same cycle as from the head register. With the queue empty they
+  // are those of an older group than the register would hold, and nothing takes them then.
+  always_comb begin
+    staged_control = '{last: staged.last, used: staged.used, open: staged.open,
+                       complete: staged.complete, first: staged.first};
+    head = '{row: head_carried.row, last: head_q.last, address: head_carried.address,
+             used: head_q.used, open: head_q.open, complete: head_q.complete,
+             touch: head_carried.touch, first: head_q.first, value: head_carried.value};
+  end
+
   assign go        = queue_count_q != 2'd2;
   assign push      = go & s4_valid_q;
   assign head_load = consume | (push & (queue_count_q == 2'd0));
@@ -288,11 +320,26 @@ module d_stripe_writer
     if (!rst_core_n_i) begin
       queue_count_q    <= '0;
       previous_valid_q <= 1'b0;
+      carried_write_q  <= 1'b0;
+      carried_read_q   <= 1'b0;
     end else begin
       queue_count_q <= queue_count_q + 2'(push) - 2'(consume);
       if (push) previous_valid_q <= 1'b1;
+      if (push)    carried_write_q <= ~carried_write_q;
+      if (consume) carried_read_q  <= ~carried_read_q;
     end
   end
+
+  (* ram_style = "distributed" *) carried_t carried_q [2];
+
+  always_ff @(posedge clk_core_i) begin
+    if (push) begin
+      carried_q[carried_write_q] <= '{row: staged.row, address: staged.address,
+                                      touch: staged.touch, value: staged.value};
+    end
+  end
+
+  assign head_carried = carried_q[carried_read_q];
 
   always_ff @(posedge clk_core_i) begin
     if (push) begin
@@ -300,14 +347,14 @@ module d_stripe_writer
       previous_row_q   <= s4_q.row;
       previous_chunk_q <= s4_chunk_high_q;
     end
-    if (head_load) head_q <= (queue_count_q == 2'd2) ? tail_q : staged;
-    if (tail_load) tail_q <= staged;
+    if (head_load) head_q <= (queue_count_q == 2'd2) ? tail_q : staged_control;
+    if (tail_load) tail_q <= staged_control;
   end
 
   // ----------------------------------------------------------------------------------------------
   // Chunk buffers
   // ----------------------------------------------------------------------------------------------
-  corner_value_t [BANKS-1:0] value_q [2];
+  corner_value_t [BANKS-1:0] buffer_data;
   bank_mask_t                filled_q [2];
   logic [1:0]                busy_q;
   logic [1:0]                finished_q;
@@ -344,7 +391,7 @@ module d_stripe_writer
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       draining[p] = drain_q & (drain_set_q == 1'(p));
-      usable[p]   = ~head_q.open[p] | ~busy_q[p] | draining[p];
+      usable[p]   = ~head.open[p] | ~busy_q[p] | draining[p];
     end
   end
 
@@ -355,13 +402,13 @@ module d_stripe_writer
   // completes both. A buffer that a new chunk needs is closed if nothing has closed it yet.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      load[p]      = consume & head_q.used[p];
+      load[p]      = consume & head.used[p];
       busy_next[p] = load[p] | (busy_q[p] & ~draining[p]);
       if (load[p]) begin
-        finished_next[p] = head_q.complete[p];
+        finished_next[p] = head.complete[p];
       end else if (busy_q[p] && !draining[p]) begin
         finished_next[p] = finished_q[p] | consume
-                         | (head_valid & ~flush_q & head_q.open[p]);
+                         | (head_valid & ~flush_q & head.open[p]);
       end else begin
         finished_next[p] = 1'b0;
       end
@@ -379,7 +426,7 @@ module d_stripe_writer
     draining_next[1] = candidate[1] & ~candidate[0];
     for (int p = 0; p < 2; p++) begin
       candidate_next[p] = busy_next[p] & finished_next[p] & ~draining_next[p];
-      address_next[p]   = load[p] ? head_q.address[p] : address_q[p];
+      address_next[p]   = load[p] ? head.address[p] : address_q[p];
     end
   end
 
@@ -399,7 +446,7 @@ module d_stripe_writer
       write_next_q <= |candidate_next;
       drain_q      <= |candidate;
       row_done_q   <= flush_q & ~busy_next[0] & ~busy_next[1];
-      if (consume && head_q.last)                         flush_q <= 1'b1;
+      if (consume && head.last)                           flush_q <= 1'b1;
       else if (flush_q && !busy_next[0] && !busy_next[1]) flush_q <= 1'b0;
     end
   end
@@ -410,7 +457,7 @@ module d_stripe_writer
   logic [WRITE_LANES-1:0][CORNER_BITS-1:0]  store_lane;
 
   always_comb begin
-    for (int l = 0; l < int'(WRITE_LANES); l++) lane_column[l] = LANE_SOURCE[head_q.first][l];
+    for (int l = 0; l < int'(WRITE_LANES); l++) lane_column[l] = LANE_SOURCE[head.first][l];
   end
 
   for (genvar l = 0; l < int'(WRITE_LANES); l++) begin : g_lane
@@ -418,8 +465,8 @@ module d_stripe_writer
       logic first_pair;     // values 0 and 1
       logic second_pair;    // values 2 and 3
 
-      assign first_pair  = lane_column[l][0] ? head_q.value[1][k] : head_q.value[0][k];
-      assign second_pair = lane_column[l][0] ? head_q.value[3][k] : head_q.value[2][k];
+      assign first_pair  = lane_column[l][0] ? head.value[1][k] : head.value[0][k];
+      assign second_pair = lane_column[l][0] ? head.value[3][k] : head.value[2][k];
 
       PFUMX u_column (
         .ALUT (second_pair),
@@ -438,22 +485,35 @@ module d_stripe_writer
   end
 
   always_ff @(posedge clk_core_i) begin
-    store_touch_q <= head_q.touch;
-    // Write lanes: each bank's register loads from its one lane
+    store_touch_q <= head.touch;
+    // Write lanes: each bank's chunk values load from its one lane
     store_lane_q <= store_lane;
     for (int p = 0; p < 2; p++) begin
-      for (int b = 0; b < int'(BANKS); b++) begin
-        if (store_q && store_touch_q[p][b]) value_q[p][b] <= store_lane_q[BANK_LANE[b]];
-      end
       filled_q[p] <= ((busy_q[p] && !draining[p]) ? filled_q[p] : '0)
-                   | (head_q.touch[p] & {BANKS{consume}});
-      if (load[p]) address_q[p] <= head_q.address[p];
+                   | (head.touch[p] & {BANKS{consume}});
+      if (load[p]) address_q[p] <= head.address[p];
     end
     drain_set_q     <= drain_set_next;
     write_address_q <= address_next[~candidate_next[0]];
     drain_enable_q  <= |candidate ? filled_q[drain_set_next] : '0;
-    if (consume && head_q.last) flush_row_q <= head_q.row;
+    if (consume && head.last) flush_row_q <= head.row;
     row_done_row_q <= flush_row_q;
+  end
+
+  // Each bank's two chunk values sit in LUT RAM at the buffer number, written at the clock edge
+  // and read without a clock at drain_set_q, as a register pair and its multiplexer would be. A
+  // group's banks in the two buffers are disjoint (touch is split by the chunk parity), so a bank
+  // takes at most one write a cycle.
+  for (genvar b = 0; b < int'(BANKS); b++) begin : g_buffer
+    (* ram_style = "distributed" *) corner_value_t value_q [2];
+
+    always_ff @(posedge clk_core_i) begin
+      if (store_q && (store_touch_q[0][b] || store_touch_q[1][b])) begin
+        value_q[store_touch_q[1][b]] <= store_lane_q[BANK_LANE[b]];
+      end
+    end
+
+    assign buffer_data[b] = value_q[drain_set_q];
   end
 
   // ----------------------------------------------------------------------------------------------
@@ -462,7 +522,7 @@ module d_stripe_writer
   assign bank_write_next_o   = write_next_q;
   assign bank_address_next_o = write_address_q;
   assign bank_enable_o       = drain_enable_q & {BANKS{drain_q}};
-  assign bank_data_o         = value_q[drain_set_q];
+  assign bank_data_o         = buffer_data;
   assign row_done_valid_o    = row_done_q;
   assign row_done_row_o      = row_done_row_q;
 

@@ -27,10 +27,12 @@ module o_stripe
   // ----------------------------------------------------------------------------------------------
   localparam int unsigned STAGES = 9;
 
+  typedef logic [3:0][HAAR_BITS-1:0] kept_t;   // the low 16 bits of the four values
+
   logic [STAGES-1:0] valid_q;
   logic [STAGES-1:0] last_q;
   row_t              row_q [STAGES];
-  group_t            value_q [STAGES-2];   // stages 1 to 7
+  kept_t             value1_q;
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) valid_q <= '0;
@@ -40,9 +42,33 @@ module o_stripe
   always_ff @(posedge clk_core_i) begin
     last_q     <= {last_q[STAGES-2:0], write_i.last};
     row_q[0]   <= write_i.row;
-    for (int k = 0; k < 4; k++) value_q[0][k] <= {2'b00, write_i.value[k][HAAR_BITS-1:0]};
+    for (int k = 0; k < 4; k++) value1_q[k] <= write_i.value[k][HAAR_BITS-1:0];
     for (int s = 1; s < int'(STAGES); s++) row_q[s] <= row_q[s-1];
-    for (int s = 1; s < int'(STAGES) - 2; s++) value_q[s] <= value_q[s-1];
+  end
+
+  // Values from stage 1 to stage 7 in a 16-entry distributed RAM: written every cycle at the
+  // pointer + 6 and read at the pointer, so stage 7 sees the stage-1 value of six cycles before
+  // in every cycle, as a delay line of flip-flops would. Any pointer value gives that delay, so
+  // the pointer has no reset and counts through reset; its initial value only keeps four-state
+  // simulation free of X (the configuration clears it as well).
+  localparam int unsigned VALUE_DELAY = 6;
+
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] value_pointer_q = 4'd0;   // initial value, no reset: see above
+  /* verilator lint_on PROCASSINIT */
+  logic [3:0] value_write;
+  kept_t      value_memory_q [16];
+  group_t     value7;
+
+  assign value_write = value_pointer_q + 4'(VALUE_DELAY);
+
+  always_ff @(posedge clk_core_i) begin
+    value_pointer_q             <= value_pointer_q + 4'd1;
+    value_memory_q[value_write] <= value1_q;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) value7[k] = {2'b00, value_memory_q[value_pointer_q][k]};
   end
 
   // ----------------------------------------------------------------------------------------------
@@ -120,7 +146,7 @@ module o_stripe
   // index -1, which synthesis reads as unknown while Verilator wraps it)
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      half_rotated[j] = first_bank7_q[0] ? value_q[6][(j + 3) % 4] : value_q[6][j];
+      half_rotated[j] = first_bank7_q[0] ? value7[(j + 3) % 4] : value7[j];
     end
   end
 

@@ -26,6 +26,7 @@ module orient_haar
   output logic                              response_last_o
 );
 
+  typedef lane_bank_t [READ_LANES-1:0]              lanes_t;
   typedef logic [READ_LANES-1:0][STRIPE_BANKS-1:0] select_t;
 
   typedef struct packed {
@@ -74,7 +75,7 @@ module orient_haar
   stripe_addr_t            word_a_q;
   stripe_addr_t            next_a_q;
   logic [WRAP_BANKS-1:0]   wrap_a_q;
-  select_t                 select_a_q;
+  lanes_t                  lanes_a_q;
   stripe_addr_t            beat_base;
 
   assign beat_base = sample_q.row_base[beat_q];
@@ -92,7 +93,7 @@ module orient_haar
     word_a_q      <= beat_base + stripe_addr_t'(sample_q.quotient);
     next_a_q      <= beat_base + stripe_addr_t'(sample_q.quotient) + 10'd1;
     wrap_a_q      <= sample_q.wrap;
-    select_a_q    <= sample_q.select;
+    lanes_a_q     <= sample_q.lane;
   end
 
   // ----------------------------------------------------------------------------------------------
@@ -104,7 +105,7 @@ module orient_haar
   stripe_addr_t [STRIPE_BANKS-1:0] read_address_q;
   logic                            valid_q3 [3];    // stages B, C, D
   beat_t                           beat_q3 [3];
-  select_t                         select_q3 [3];
+  lanes_t                          lanes_q3 [3];
 
   for (genvar b = 0; b < STRIPE_BANKS; b++) begin : g_address
     if (b < WRAP_BANKS) begin : g_wrap
@@ -126,21 +127,22 @@ module orient_haar
   end
 
   always_ff @(posedge clk_core_i) begin
-    beat_q3[0]   <= beat_a_q;
-    select_q3[0] <= select_a_q;
+    beat_q3[0]  <= beat_a_q;
+    lanes_q3[0] <= lanes_a_q;
     for (int s = 1; s < 3; s++) begin
-      beat_q3[s]   <= beat_q3[s-1];
-      select_q3[s] <= select_q3[s-1];
+      beat_q3[s]  <= beat_q3[s-1];
+      lanes_q3[s] <= lanes_q3[s-1];
     end
   end
 
   // ----------------------------------------------------------------------------------------------
   // Stages E and F: read crossbar on the bank data, two cycles after the address
   // ----------------------------------------------------------------------------------------------
-  // In stage E every lane keeps its own copy of each bank word, cleared unless the lane selects
-  // that bank; the clear is the flip-flops' synchronous reset, so the selection costs no logic.
-  // Stage F ORs the 29 copies of a lane, at most one of which is not 0.
-  haar_word_t [READ_LANES-1:0][STRIPE_BANKS-1:0] gated_e_q;
+  // Stage E registers each bank word once and decodes every lane's bank into a one-hot select,
+  // no bit set when the lane reads no bank. Stage F takes each lane's word as an AND-OR of the
+  // 29 words with its select.
+  haar_word_t [STRIPE_BANKS-1:0]                 word_e_q;
+  select_t                                       select_e_q;
   logic                                          valid_e_q;
   beat_t                                         beat_e_q;
   haar_word_t [READ_LANES-1:0]                   corner_f_q;
@@ -150,10 +152,10 @@ module orient_haar
   haar_word_t [READ_LANES-1:0]                   corner_or;
 
   always_ff @(posedge clk_core_i) begin
+    for (int b = 0; b < int'(STRIPE_BANKS); b++) word_e_q[b] <= read_data_i[b][HAAR_BITS-1:0];
     for (int k = 0; k < int'(READ_LANES); k++) begin
       for (int b = 0; b < int'(STRIPE_BANKS); b++) begin
-        if (!select_q3[2][k][b]) gated_e_q[k][b] <= '0;
-        else                     gated_e_q[k][b] <= read_data_i[b][HAAR_BITS-1:0];
+        select_e_q[k][b] <= lanes_q3[2][k].read && (lanes_q3[2][k].bank == 5'(b));
       end
     end
   end
@@ -161,7 +163,9 @@ module orient_haar
   always_comb begin
     corner_or = '0;
     for (int k = 0; k < int'(READ_LANES); k++) begin
-      for (int b = 0; b < int'(STRIPE_BANKS); b++) corner_or[k] |= gated_e_q[k][b];
+      for (int b = 0; b < int'(STRIPE_BANKS); b++) begin
+        corner_or[k] |= word_e_q[b] & {HAAR_BITS{select_e_q[k][b]}};
+      end
     end
   end
 

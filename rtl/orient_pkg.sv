@@ -38,12 +38,19 @@ package orient_pkg;
   typedef logic [HAAR_BITS-1:0]              haar_word_t;
   typedef logic signed [HAAR_BITS-1:0]       haar_t;
 
+  // Bank of one read lane: the corner column's c mod 29, and whether the lane reads it at all
+  // (not when the column is left of the frame); a cleared record selects no bank
+  typedef struct packed {
+    logic       read;
+    logic [4:0] bank;
+  } lane_bank_t;
+
   // One sample's corners, sequencer to Haar stage. Bank b of the O stripe holds the columns
   // c with c mod 29 = b. The read columns lie within 12 of the reference column (L clamped
   // into the frame), so bank b reads word base + quotient, plus one where b < residue, which
   // is only ever needed for the banks below WRAP_BANKS.
   typedef struct packed {
-    logic [READ_LANES-1:0][STRIPE_BANKS-1:0] select;     // one-hot bank of L, M, R, 0 if off
+    lane_bank_t [READ_LANES-1:0]             lane;       // banks of L, M, R
     logic [WRAP_BANKS-1:0]                   wrap;       // bank b < reference residue
     logic [4:0]                              quotient;   // reference column div 29
     logic [BEATS-1:0]                        row_zero;   // T, N, B above the frame

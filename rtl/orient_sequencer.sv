@@ -6,7 +6,7 @@
 // stripe and orientation engine. The sampler moves one sample every three cycles on a free-running
 // phase, so every later stage sees samples exactly a multiple of three cycles apart. In phase p
 // of a sample the corner column p (L, M, R) and corner row p (T, N, B) enter one clamp and
-// divide pipeline, and the finished sample leaves as bank selects and row words.
+// divide pipeline, and the finished sample leaves as lane banks and row words.
 module orient_sequencer
   import surf_pkg::*;
   import orient_pkg::*;
@@ -289,15 +289,11 @@ module orient_sequencer
   // ----------------------------------------------------------------------------------------------
   // Sample assembly: L and T, then M and N, then R and B
   // ----------------------------------------------------------------------------------------------
-  logic [STRIPE_BANKS-1:0] one_hot;
   logic [WRAP_BANKS-1:0]   below;
   sample_t                 sample_q;
   logic                    sample_valid_q;
 
   always_comb begin
-    for (int b = 0; b < int'(STRIPE_BANKS); b++) begin
-      one_hot[b] = (residue_q[7] == 5'(b)) && !column_zero_q[5];
-    end
     for (int b = 0; b < int'(WRAP_BANKS); b++) below[b] = (5'(b) < residue_q[7]);
   end
 
@@ -323,7 +319,7 @@ module orient_sequencer
       endcase
       for (int p = 0; p < int'(READ_LANES); p++) begin
         if (which_q[STAGES-1] == 2'(p)) begin
-          sample_q.select[p]   <= one_hot;
+          sample_q.lane[p]     <= '{read: !column_zero_q[5], bank: residue_q[7]};
           sample_q.row_zero[p] <= row_zero_q[5];
           sample_q.row_base[p] <= row_base7_q;
         end

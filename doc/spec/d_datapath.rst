@@ -91,14 +91,14 @@ The writer stages values per bank in two chunk buffers. A chunk is the 29 column
 ``29 k .. 29 k + 28`` of one row, so it holds one value for every bank at one common address.
 The four values of a group go to four consecutive banks modulo 29 over five write lanes. Bank
 ``b`` listens to lane ``b mod 5``, and banks 25 to 28 to lanes 0 to 3, so any four consecutive
-banks listen to four different lanes and each staging register loads from one fixed lane. A
-chunk is written to all banks through port A in one cycle as soon as a later group shows it
-complete (a group reaches a higher chunk, or ``last`` arrives). A full row therefore takes port
-A for 23 cycles, and a column hull for one cycle per chunk it touches. In each such cycle pipe
-0 holds its read and loses one cycle, and pipe 1 is not affected. The writer announces each
-chunk write and its address one cycle ahead, both from registers, and in the write cycle the
-read stage of pipe 0 drives that address on port A of every bank. The writer itself drives only
-the write enables and data of port A.
+banks listen to four different lanes and each bank's two chunk-buffer entries, 13 bits in LUT
+RAM, load from one fixed lane. A chunk is written to all banks through port A in one cycle as
+soon as a later group shows it complete (a group reaches a higher chunk, or ``last`` arrives).
+A full row therefore takes port A for 23 cycles, and a column hull for one cycle per chunk it
+touches. In each such cycle pipe 0 holds its read and loses one cycle, and pipe 1 is not
+affected. The writer announces each chunk write and its address one cycle ahead, both from
+registers, and in the write cycle the read stage of pipe 0 drives that address on port A of
+every bank. The writer itself drives only the write enables and data of port A.
 
 The write port takes one group a cycle. After a group with ``last`` the writer stores no
 further group until the row's chunks are written. Its input pipeline absorbs most of that
@@ -275,3 +275,39 @@ Seed    Fmax       Worst path
 Out of context the placer is free to spread the banks, while the full chip places each D
 stripe on its own EBR row. The out-of-context figures therefore say nothing about the
 routing from that row to the pipes.
+
+Queues and delay lines in LUT RAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five stores keep their data in LUT RAM (TRELLIS_DPR16X4, written at the clock edge, read
+without a clock), each read in the same cycle as the registers and multiplexer it replaces, so
+every output keeps its value and cycle:
+
+* each accumulator's job queue and result queue, two entries at a one-bit place;
+* each accumulator's job name and sample bounds from the merge stage to the magnitude stage,
+  a delay line of eight places whose place read is one ahead of the place written; the
+  three rotation-product cycles carry the weight table's 6-bit index, and the table is read at
+  their end;
+* the writer's two-entry group queue except the fields that steer the chunk buffers (``used``,
+  ``open``, ``complete``, ``last``, first bank), which stay in the head and tail registers;
+* each bank's two chunk-buffer entries.
+
+The figures of this change on top of 57ece34, with the flows above (LUT: LUT4 plus two per CCU2C
+and six per TRELLIS_DPR16X4; the Before columns are 57ece34):
+
+=========================  =======  =======  ======  =======  =======  ======
+Module                     Before   LUT      LUT4    DPR16X4  Before   FF
+                           LUT                                FF
+=========================  =======  =======  ======  =======  =======  ======
+``d_cell_accumulator``     772      864      214     37       1,427    1,045
+``d_sample_pipe``          5,131    5,214    3,496   61       4,057    3,675
+``d_stripe_writer``        1,461    1,823    795     151      1,869    839
+``d_stripe``               1,456    1,824    796     151      2,623    1,593
+``d_datapath``             11,688   12,226   7,762   273      10,735   8,941
+=========================  =======  =======  ======  =======  =======  ======
+
+``python3 flow/ooc.py d_datapath --seeds 1 2 3`` placed 13,224 TRELLIS_COMB, 8,941 TRELLIS_FF
+and 273 TRELLIS_RAMW (57ece34: 12,686, 10,735 and 48) and reached 161.9, 158.2 and 148.6 MHz
+on seeds 1 to 3 (57ece34: 153.0, 163.5 and 153.7 MHz). The worst path of seeds 2 and 3 runs
+from the writer's drain buffer register through the head load to the registered write-lane
+choice (6.32 and 6.73 ns, 4.85 and 5.25 ns of it routing), logic the change leaves as it was.

@@ -64,10 +64,11 @@ never meets a bank conflict. Every bank takes the same word address, that of the
 column in the beat's row, plus one for the banks below the reference column's bank, which hold
 the columns of the next 29. Such a column is at most 12 past the reference column, so only
 banks 0 to 11 ever read the next word; the others always take the reference word. Three read
-lanes take the words through a 3 x (29:1) read crossbar: each lane registers its own copy of
-every bank word, held at 0 by the flip-flops' synchronous reset unless the lane selects that
-bank, and ORs the 29 copies in the next cycle. Corners clamped onto one word are read once and
-given to both lanes.
+lanes take the words through a 3 x (29:1) read crossbar. The sampler gives each lane its bank
+number and a flag that it reads at all; these follow the beat through the address stages and
+are decoded into a one-hot select of each lane in the cycle that registers the 29 bank words
+once, and in the next cycle each lane takes the AND-OR of the 29 words with its select.
+Corners clamped onto one word are read once and given to both lanes.
 
 On the write side a group's four values reach banks ``first`` to ``first + 3`` (mod 29), so
 only banks 0 to 2 can take a value of the next 29 columns and need the next word address;
@@ -102,7 +103,7 @@ on that phase. In the three cycles of a sample the clamped corner column and cor
 each offset ``-ho``, 0 and ``+ho`` pass one divide pipeline (division by 29 and by 44 as
 products ``(c 565) >> 14`` and ``(r 373) >> 14``, exact for 10-bit and 9-bit operands, with the
 multiples ``29 q``, ``44 q`` and the row base ``23 (r mod 44)``, each product one registered
-MULT18X18D), which yields the bank selects of the three lanes and the word base of each row.
+MULT18X18D), which yields the banks of the three lanes and the word base of each row.
 The stripe's write pipeline divides the group's first column and its row the same way.
 
 Every orientation box sum is below 2^15 (section Algorithm in fixed point, Orientation, step 4
@@ -126,8 +127,10 @@ a new sample or another vector's return. Each stage registers, besides ``X`` and
 shifted values for the next stage once for each pass with that pass's shift; only the copy of
 the vector's next pass takes the value and the others are held at 0 by a synchronous reset, so
 the next stage takes its shifted operand as an OR of the copies. Since every vector takes the
-same number of cycles, the responses and flags that go with a sample bypass the ring in a delay
-line.
+same number of cycles, the responses and flags that go with a sample bypass the ring in a
+16-entry distributed RAM and an output register. The RAM is written and read at one pointer
+that counts every cycle and has no reset, so it delays the flags in every cycle, through a reset
+as well, as a delay line of flip-flops would.
 
 The 72 bin pairs of a keypoint live in one of two banks of distributed RAM, so the window sums
 of one keypoint overlap the sampling of the next. A bin is read and its new sum written back in
@@ -224,44 +227,58 @@ Resources and timing
 
 The figures below are from yosys ``synth_ecp5 -nowidelut`` and from nextpnr-ecp5 0.11.1 out of
 context at 146 MHz with ``--placer static``, with the options of
-``python3 flow/ooc.py o_datapath --seeds 1 2``, run on the working tree before its commit.
+``python3 flow/ooc.py o_datapath --seeds 1 2 3`` (and seeds 4 to 9 the same way), run on
+57ece34 with the read crossbar, the arctangent's tag delay and the stripe's write values
+changed as described above.
 
 =========================  ==========================================
 Resource or figure         Value
 =========================  ==========================================
-LUT4                       3,355
+LUT4                       3,936
 CCU2C                      813
-TRELLIS_DPR16X4            143
-LUT equivalents            5,839 (LUT4 + 2 CCU2C + 6 DPR16X4)
-TRELLIS_COMB (nextpnr)     6,223 (7 % of the device)
-TRELLIS_FF                 8,475
+TRELLIS_DPR16X4            169
+LUT equivalents            6,576 (LUT4 + 2 CCU2C + 6 DPR16X4)
+TRELLIS_COMB (nextpnr)     6,960 (8 % of the device)
+TRELLIS_FF                 6,250
 DP16KD                     31
 MULT18X18D                 22
-Fmax, seeds 1 and 2        153.1 and 168.2 MHz
+Fmax, seeds 1 to 3         158.9, 142.9 and 156.1 MHz
+Fmax, seeds 4 to 9         161.9, 150.0, 151.8, 155.4, 161.8, 159.6 MHz
 =========================  ==========================================
 
 The block RAMs are the 29 stripe banks and two for the window buffer. The distributed RAM holds
-the bin banks and the window delay line. The multipliers form the weighted responses ``px`` and
-``py``, the normalized ``X`` and ``Y`` of the sample arctangent, the lengths of the window and
-second window stages, the divide products of the sampler and of the stripe's write pipeline
-(five each), and the rotation shifts of the angle stage's arctangent (four). Several selections
-are made by flip-flops held at 0 through their synchronous reset and joined by an OR (the read
-crossbar, the ring's shifted operands, the bin sums), which trades logic cells for flip-flops.
-The worst path of seed 1 runs in the sampler, from its last-row flag through the start decision
-to the enable of ``u`` (6.53 ns); that of seed 2 is 5.95 ns.
+the bin banks, the window delay line, the tag delay of the sample arctangent and the stripe's
+write values from stage 1 to stage 7, the last two written and read at free-running pointers
+without a reset. The multipliers form the weighted responses ``px`` and ``py``, the normalized
+``X`` and ``Y`` of the sample arctangent, the lengths of the window and second window stages,
+the divide products of the sampler and of the stripe's write pipeline (five each), and the
+rotation shifts of the angle stage's arctangent (four). Some selections are made by flip-flops
+held at 0 through their synchronous reset and joined by an OR (the ring's shifted operands, the
+bin sums), which trades logic cells for flip-flops; the read crossbar is an AND-OR in logic
+cells after one register of each bank word.
+
+Seed 2 misses 146 MHz: its worst path runs from ``scale_q`` of the angles' arctangent
+(``orient_atan2_serial``) through its MULT18X18D to ``x_high_q`` (7.00 ns, 3.07 ns in the
+multiplier and 3.54 ns of routing to and from it). The worst paths of the other seeds end in the
+sample arctangent's first ring stage (seeds 4 to 7 and 9, 6.18 to 6.67 ns) or its normalizing
+multiplier (seed 8, 6.18 ns), in the weighted-response multiplier of ``orient_haar`` (seed 3,
+6.41 ns) and in the bin RAM's write from the window stage's read (seed 1, 6.29 ns); none runs
+through the changed registers. 57ece34 before the change gave 158.8, 154.1, 162.2, 161.0, 155.5,
+166.0, 158.2, 162.2 and 156.0 MHz on seeds 1 to 9 (8,475 flip-flops, 3,419 LUT4), all of them
+above 146 MHz.
 
 The parts of the engine, from ``python3 flow/unit_resources.py o_datapath`` (hierarchical
-synthesis), are listed below in LUT equivalents.
+synthesis) on the same tree, are listed below in LUT equivalents and flip-flops.
 
-======================  ==========
-Module                  LUT equiv.
-======================  ==========
-``o_stripe``            305
-``orient_sequencer``    497
-``orient_haar``         852
-``atan2_cordic``        880
-``orient_bins``         1,392
-``orient_window``       586
-``orient_peak``         645
-``orient_finish``       674
-======================  ==========
+======================  ==========  ===========
+Module                  LUT equiv.  Flip-flops
+======================  ==========  ===========
+``o_stripe``            464         589
+``orient_sequencer``    461         573
+``orient_haar``         1,349       1,165
+``atan2_cordic``        944         1,208
+``orient_bins``         1,392       332
+``orient_window``       586         533
+``orient_peak``         645         1,016
+``orient_finish``       674         339
+======================  ==========  ===========
