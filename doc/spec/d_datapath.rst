@@ -292,8 +292,8 @@ every output keeps its value and cycle:
   ``open``, ``complete``, ``last``, first bank), which stay in the head and tail registers;
 * each bank's two chunk-buffer entries.
 
-The figures of this change on top of 57ece34, with the flows above (LUT: LUT4 plus two per CCU2C
-and six per TRELLIS_DPR16X4; the Before columns are 57ece34):
+The figures of commit 442c7b0 (before it: 57ece34), with the flows above (LUT: LUT4 plus two
+per CCU2C and six per TRELLIS_DPR16X4; the Before columns are 57ece34):
 
 =========================  =======  =======  ======  =======  =======  ======
 Module                     Before   LUT      LUT4    DPR16X4  Before   FF

@@ -228,8 +228,8 @@ Resources and timing
 The figures below are from yosys ``synth_ecp5 -nowidelut`` and from nextpnr-ecp5 0.11.1 out of
 context at 146 MHz with ``--placer static``, with the options of
 ``python3 flow/ooc.py o_datapath --seeds 1 2 3`` (and seeds 4 to 9 the same way), run on
-57ece34 with the read crossbar, the arctangent's tag delay and the stripe's write values
-changed as described above.
+442c7b0, which changed the read crossbar, the arctangent's tag delay and the stripe's write
+values as described above.
 
 =========================  ==========================================
 Resource or figure         Value
