@@ -16,7 +16,7 @@ DEVICE      := --85k --package CABGA381 --speed 8
 # Router of the product: empty for router1, or for example --router router2 --threads 4
 PRODUCT_ROUTER ?=
 
-.PHONY: test lint pins model-test synth fit pnr pack timing placement diag-pnr diag-pack diag-timing model \
+.PHONY: control-sets test lint pins model-test synth fit pnr pack timing placement diag-pnr diag-pack diag-timing model \
         coverage xprop crossings diag-crossings netlist netlist-plant \
         full clean
 
@@ -63,6 +63,10 @@ fit: synth
 	-nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/surf_top.json --lpf $(LPF) --pack-only \
 	  --log $(BUILD)/fit/pack.log > /dev/null 2>&1
 	$(PYTHON) flow/fit_check.py $(BUILD)/fit/pack.log --resource-limit TRELLIS_COMB=85
+
+# Flip-flops by clock, set/reset net and mode: each such group fills slice tiles of its own
+control-sets: synth
+	$(PYTHON) flow/control_sets.py $(BUILD)/synth/surf_top.json --list 12
 
 # Release target: nextpnr fails on a missed clock (no --timing-allow-fail), after writing the
 # routed design and the report, which timing, crossings and placement then read; the pack

@@ -386,3 +386,71 @@ floorplan option stays in the script, off, with its self-test. What these runs s
 the product is at the limit of the device's routing, where any added cell or constraint costs
 more than a local gain returns: the lever left is less logic and fewer flip-flops (60,726, 72.6
 % of the device), not a different shape of the crossbar.
+
+Legalisation and control sets (fifth attempt)
+----------------------------------------------
+
+Placement settings measured first on the placed or packed design of 66d84c9 (same RTL as
+57ece34), on a machine at load 5 to 20:
+
+==========================================================  ==================================
+Setting                                                     Result
+==========================================================  ==================================
+HeAP placer, ``--placer-heap-no-ctrl-set``, floorplan       legalisation fails (stripe writer
+                                                            flip-flop, 10,001 attempts)
+HeAP, same, ``--placer-heap-beta 0.7``                      fails on the same flip-flop
+HeAP, beta 0.7, no unit regions (pin-side binding kept)     fails (D stage flip-flop)
+Static placer, no unit regions                              still legalising after 40 minutes;
+                                                            stopped
+router2 ``--router2-alt-weights`` on the seed-1 placement   least overuse 39,854 wires at
+(three threads)                                             iteration 20, then rising
+==========================================================  ==================================
+
+The static placer's own log shows what the HeAP failures pointed to. Its analytical placement of
+66d84c9 has a lower half-perimeter wire length than that of fd4230a (which routed), but strict
+legalisation then displaces it by two thirds, against a quarter for fd4230a:
+
+=======================  ============  =================  ==============  ====================
+Design, seed             Analytical    First refinement   Final           router2, least
+                         HPWL          wire length        wire length     overuse (iteration)
+=======================  ============  =================  ==============  ====================
+fd4230a, seed 2          600,854       743,708 (+24 %)    603,982         31,526 (8)
+66d84c9, seed 1          578,849       964,478 (+67 %)    756,061         49,237 (6)
+66d84c9, seeds 2 to 4    572,515 to    942,021 to         747,615 to      not run
+                         576,570       965,251            763,767
+=======================  ============  =================  ==============  ====================
+
+fd4230a's router2 run here (seed 2, the seed that routed in 2.5 hours with router1) gives the
+scale of a routable product for this check: 115,204 overused wires at iteration 1, 31,526 at
+iteration 8, then rising slowly (34,303 at iteration 11).
+
+nextpnr-ecp5 puts every flip-flop of a slice tile on one clock, one set/reset net and one
+set/reset mode. The netlist of 66d84c9 has 503 set/reset nets against 234 on fd4230a, and 6,264
+synchronous set/reset flip-flops against 1,330 (``flow/control_sets.py`` on the synthesized
+netlists, added with this record). Most of the increase is the orientation engine's
+read crossbar, which made each lane's selection of a bank word with flip-flops cleared through
+their synchronous reset: 2,726 flip-flops on 174 set/reset nets of 16 each in the product, and
+the CORDIC ring's operand copies (1,092 flip-flops on 56 nets). Each such net needs whole tiles
+of its own, so the legaliser pulls the surrounding logic apart.
+
+The fifth attempt (442c7b0) removes flip-flops where they do not set the rate, every output of
+each changed module identical in every cycle to the committed one (lockstep simulation of old
+against new, 400,000 to 4,200,000 compared outputs a seed on three seeds each, each failing on a
+planted error; the unit testbenches and ``make test``: 34 passed and the known miss):
+
+==================================================  ==================  ===================
+Change (each lane)                                  Flip-flops          Logic cells
+==================================================  ==================  ===================
+O read crossbar: one register a bank word, a        2,322 -> 1,165      +497 LUT4
+one-hot select a read lane, AND-OR in LUTs          (``orient_haar``)
+CORDIC tag delay in a 16-entry LUT RAM              1,828 -> 1,208      +10 DPR16X4
+O stripe write values, stages 2 to 7, in LUT RAM    969 -> 589          +16 DPR16X4
+D accumulators' queues and name delay line in LUT   1,427 -> 1,045      +37 DPR16X4 a pipe
+RAM, weight index carried instead of the weight     a pipe
+D stripe writer's chunk buffers and group queue in  1,869 -> 839        +151 DPR16X4
+LUT RAM
+==================================================  ==================  ===================
+
+The product (``make synth`` of 442c7b0): 52,688 flip-flops (was 60,726), 42,588 LUT4, 7,410
+CCU2C, 1,335 TRELLIS_DPR16X4 (was 833), 329 set/reset nets, 3,538 synchronous set/reset
+flip-flops; ``make fit``: 70,258 of 83,640 logic cells (84.0 %, was 81.0 %).
