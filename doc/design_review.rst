@@ -356,8 +356,14 @@ and, once made, what was done.
        and ``i`` gives the largest offset from the reference column 12 and next-block banks 0
        to 11 only.
      - Derive the enumerated range from the position and scale limits (``u`` from -14 to 654,
-       ``v`` likewise from y16) or enumerate x16 and the codes directly.
-     - ``tb/o_datapath/run.sh`` (beat enumeration line of the summary), after the fix.
+       ``v`` likewise from y16) or enumerate x16 and the codes directly. Fixed:
+       ``enumerate_beats`` takes its range from ``grid_range`` of the position limits, the
+       scale codes and the sample offsets (``u`` -14 to 654; ``v`` -14 to 78 at 64 lines, -14
+       to 494 at 480).
+     - ``tb/o_datapath/run.sh`` (beat enumeration line of the summary), after the fix: at 64
+       lines 311,085 samples, 72,600 with a beat across two blocks, 0 with a corner outside
+       0..12 columns; main64 5,416 passed and sweep480 4,993 passed, 0 failed. With the span
+       set to 11 columns the enumeration counts 52,752 outside, which stops the vectors.
    * - DR-26
      - low
      - The input stage does not give the DQ output enables the register-to-register net that

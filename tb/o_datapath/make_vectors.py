@@ -229,19 +229,35 @@ def analyse_batched(x16: np.ndarray, y16: np.ndarray, scale: np.ndarray, lines: 
                    for n in ("column", "row", "flags", "half")))
 
 
+def grid_range(limit: int) -> tuple[int, int]:
+    """Least and greatest grid coordinate ``(4 p16 + s i + 32) >> 6`` of any valid keypoint:
+    position ``p16`` from 0 to ``limit - 1``, scale code from SCALE_CODE_MIN to SCALE_CODE_MAX,
+    ``i`` over the sample offsets (the same range for ``j``).
+
+    Specification, section Algorithm in fixed point, Orientation.
+    """
+    offsets = bitexact.ORIENT_I
+    codes = np.array([bitexact.SCALE_CODE_MIN, bitexact.SCALE_CODE_MAX], dtype=np.int64)
+    low = (codes * int(offsets.min()) + 32) >> 6
+    high = (4 * (limit - 1) + codes * int(offsets.max()) + 32) >> 6
+    return int(low.min()), int(high.max())
+
+
 def enumerate_beats(lines: int) -> tuple[int, int, int]:
-    """Every grid point ``(u, v)`` from -8 to 8 beyond the frame on each side and every half
-    size 2..6: samples, samples with a beat across two blocks of 29 columns, and samples with
-    an accessed corner outside 0..12 columns right of its beat's reference column. Any
-    keypoint's sample is one of these, so a zero third count shows that no beat of any
-    keypoint meets a bank conflict.
+    """Every grid point ``(u, v)`` that a valid keypoint's sample can take (``grid_range`` of
+    the position limits: u from -14 to 654 at 640 columns) and every half size 2..6: samples,
+    samples with a beat across two blocks of 29 columns, and samples with an accessed corner
+    outside 0..12 columns right of its beat's reference column. Any keypoint's sample is one
+    of these, so a zero third count shows that no beat of any keypoint meets a bank conflict.
 
     Specification, section O stripe and orientation engine, Stripe.
     """
     total = span = outside = 0
-    columns = np.arange(-8, WIDTH + 8)
+    u_low, u_high = grid_range(bitexact.POSITION_X_LIMIT)
+    v_low, v_high = grid_range(lines * 16)
+    columns = np.arange(u_low, u_high + 1)
     for half in range(2, 7):
-        for v in range(-8, lines + 8):
+        for v in range(v_low, v_high + 1):
             u = columns[:, None]
             left, middle, right = u - 1 - half, u - 1, u - 1 + half
             top, centre, bottom = v - 1 - half, v - 1, v - 1 + half
@@ -660,7 +676,10 @@ class Plan:
         for half in range(2, 7):
             lines.append(f"planned {sum(1 for j in jobs if j.half == half):5d}  half size {half}")
         total, span, outside = enumerate_beats(self.lines)
-        lines.append(f"beat enumeration, every grid point and half size 2..6: {total} samples, "
+        u_low, u_high = grid_range(bitexact.POSITION_X_LIMIT)
+        v_low, v_high = grid_range(self.lines * 16)
+        lines.append(f"beat enumeration, grid points u {u_low}..{u_high}, v {v_low}..{v_high}, "
+                     f"half size 2..6: {total} samples, "
                      f"{span} with a beat across two blocks of 29 columns, {outside} with a "
                      f"corner outside 0..{BEAT_SPAN} columns of the reference column")
         if outside:

@@ -192,8 +192,7 @@ Open items, not built or not done:
 - Rules of the interface specification without a test are listed in its section Open items.
 - The enumeration skips two checks, written as WAIVED in its report: distinct clamped words in
   one bank occur along the whole bottom edge, not only at the bottom-right corner, and cost the
-  pipes a second cycle there (counted in the latency runs). The orientation testbench's
-  enumeration covers u -8 to 647 where keypoints reach -14 to 654 (DR-25).
+  pipes a second cycle there (counted in the latency runs).
 - The FT601 and sensor timing figures of the I/O budget are assumed, and the bridge needs the
   DELAYG zero-hold delay and short traces for its budget to close. The clock tolerance of the
   drifting clocks (+-200 ppm) is assumed; neither the requirements nor the specification give one.
