@@ -2,8 +2,14 @@
 // cdc_fifo.sv : dual-clock FIFO with Gray-coded pointers
 // ------------------------------------------------------------------------------------------------
 
-// A reset on either side clears both pointers, and each side stays not-ready until the other
-// side has left reset too, so no stale word crosses a reset.
+// Specification, section Clocks, Crossings. A reset on either side clears both pointers, and each
+// side stays not-ready until the other side has left reset too, so no stale word crosses a reset.
+// Each side decodes the synchronized Gray pointer of the other in two registered steps (blocks of
+// four bits, then the parities of the blocks above), so the decode's XOR chain is never in one
+// cycle with its routes: the synthesis maps an XOR suffix chain for area up to the depth of the
+// whole design's worst cone (nine LUTs in the routed one-lane build). The decoded pointer lags the
+// synchronizer by two cycles, which only understates the words on the read side and the free
+// space on the write side.
 module cdc_fifo #(
   parameter int unsigned WIDTH      = 32,
   parameter int unsigned DEPTH_LOG2 = 9
@@ -51,10 +57,27 @@ module cdc_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] gray);
+  // Decode step 1: bit i is the XOR of the Gray bits from i to the top of its block of four,
+  // the blocks counted from the top bit
+  function automatic logic [DEPTH_LOG2:0] gray_blocks(input logic [DEPTH_LOG2:0] gray);
+    logic [DEPTH_LOG2:0] part;
+    for (int i = int'(DEPTH_LOG2); i >= 0; i--) begin
+      part[i] = gray[i];
+      if ((int'(DEPTH_LOG2) - i) % 4 != 0) part[i] = part[i] ^ part[i+1];
+    end
+    return part;
+  endfunction
+
+  // Decode step 2: bit i of the binary value adds the parities of the blocks above its own; the
+  // parity of a block is step 1's value at its lowest bit
+  function automatic logic [DEPTH_LOG2:0] blocks_to_binary(input logic [DEPTH_LOG2:0] part);
     logic [DEPTH_LOG2:0] value;
-    value[DEPTH_LOG2] = gray[DEPTH_LOG2];
-    for (int i = int'(DEPTH_LOG2) - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    logic                above;
+    above = 1'b0;
+    for (int i = int'(DEPTH_LOG2); i >= 0; i--) begin
+      value[i] = part[i] ^ above;
+      if ((int'(DEPTH_LOG2) - i) % 4 == 3) above = value[i];
+    end
     return value;
   endfunction
 
@@ -105,9 +128,10 @@ module cdc_fifo #(
   );
 
   // The decoded read pointer and the full flag are registered to keep the Gray decode and the
-  // compare out of the write path. Both lag by a cycle, which only understates the free space.
-  // The full flag is decided from registered state for both outcomes of the write, which then
-  // only selects one, so the write enable does not pass through the subtraction.
+  // compare out of the write path. The full flag is decided from registered state for both
+  // outcomes of the write, which then only selects one, so the write enable does not pass
+  // through the subtraction.
+  logic [DEPTH_LOG2:0] rd_part_at_wr_q;
   logic [DEPTH_LOG2:0] rd_pointer_at_wr_q;
   logic [DEPTH_LOG2:0] wr_pointer_plus;
   logic [DEPTH_LOG2:0] wr_used;
@@ -115,7 +139,7 @@ module cdc_fifo #(
   logic                wr_room_if_push;
   logic                wr_room_if_idle;
 
-  assign rd_pointer_at_wr = from_gray(rd_gray_at_wr);
+  assign rd_pointer_at_wr = blocks_to_binary(rd_part_at_wr_q);
   assign wr_used          = wr_pointer_q - rd_pointer_at_wr_q;
   assign wr_level_o       = wr_used;
   assign wr_ready_o       = wr_ready_q;
@@ -128,6 +152,7 @@ module cdc_fifo #(
     if (!rst_wr_both_n) begin
       wr_pointer_q       <= '0;
       wr_gray_q          <= '0;
+      rd_part_at_wr_q    <= '0;
       rd_pointer_at_wr_q <= '0;
       wr_ready_q         <= 1'b0;
     end else begin
@@ -135,6 +160,7 @@ module cdc_fifo #(
         wr_pointer_q <= wr_pointer_plus;
         wr_gray_q    <= to_gray(wr_pointer_plus);
       end
+      rd_part_at_wr_q    <= gray_blocks(rd_gray_at_wr);
       rd_pointer_at_wr_q <= rd_pointer_at_wr;
       wr_ready_q         <= wr_alive_q && rd_alive_at_wr
                             && (wr_push ? wr_room_if_push : wr_room_if_idle);
@@ -153,18 +179,21 @@ module cdc_fifo #(
     .data_o      (wr_gray_at_rd)
   );
 
+  logic [DEPTH_LOG2:0] wr_part_at_rd_q;
   logic [DEPTH_LOG2:0] wr_pointer_at_rd_q;
   logic                rd_alive_both_q;
 
-  assign wr_pointer_at_rd = from_gray(wr_gray_at_rd);
+  assign wr_pointer_at_rd = blocks_to_binary(wr_part_at_rd_q);
   assign rd_level_o       = wr_pointer_at_rd_q - rd_pointer_q
                             + {{DEPTH_LOG2{1'b0}}, rd_data_valid_q};
 
   always_ff @(posedge clk_rd_i or negedge rst_rd_both_n) begin
     if (!rst_rd_both_n) begin
+      wr_part_at_rd_q    <= '0;
       wr_pointer_at_rd_q <= '0;
       rd_alive_both_q    <= 1'b0;
     end else begin
+      wr_part_at_rd_q    <= gray_blocks(wr_gray_at_rd);
       wr_pointer_at_rd_q <= wr_pointer_at_rd;
       rd_alive_both_q    <= rd_alive_q && wr_alive_at_rd;
     end

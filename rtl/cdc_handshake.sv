@@ -2,8 +2,9 @@
 // cdc_handshake.sv : multi-bit event transfer by four-phase handshake
 // ------------------------------------------------------------------------------------------------
 
-// The source holds the word while the request toggles across, so the destination samples
-// a stable word. Throughput is one transfer per round trip of both synchronizers.
+// Specification, section Clocks, Crossings. The source holds the word while the request toggles
+// across, so the destination samples a stable word. Throughput is one transfer per round trip of
+// both synchronizers.
 module cdc_handshake #(
   parameter int unsigned WIDTH = 8
 ) (
@@ -43,18 +44,23 @@ module cdc_handshake #(
     .rst_sync_n_o  (rst_dst_both_n)
   );
 
-  // source side
+  // source side: the hold register follows the source word while no transfer is under way, so its
+  // enable is the busy register alone and not the source's valid logic; the word of the cycle
+  // that toggles the request is held until the acknowledge, and the destination reads the hold
+  // register only after it has seen the toggle
   always_ff @(posedge clk_src_i or negedge rst_src_both_n) begin
     if (!rst_src_both_n) begin
       request_q <= 1'b0;
       busy_q    <= 1'b0;
       hold_q    <= '0;
-    end else if (!busy_q && src_valid_i) begin
-      request_q <= ~request_q;
-      busy_q    <= 1'b1;
-      hold_q    <= src_data_i;
-    end else if (busy_q && (acknowledge_src == request_q)) begin
-      busy_q    <= 1'b0;
+    end else begin
+      if (!busy_q) hold_q <= src_data_i;
+      if (!busy_q && src_valid_i) begin
+        request_q <= ~request_q;
+        busy_q    <= 1'b1;
+      end else if (busy_q && (acknowledge_src == request_q)) begin
+        busy_q <= 1'b0;
+      end
     end
   end
 

@@ -92,6 +92,8 @@ module mem_camera_watchdog
   logic                 stopped_q;
   logic                 cancel_q;
   frame_t               cancel_frame_q;
+  logic                 stop_q;
+  logic                 enable_q;
   logic                 dropped_q;
   fault_e               camera_fault_q;
   logic                 drop_q;
@@ -102,6 +104,7 @@ module mem_camera_watchdog
   slot_t                end_slot_q;
   logic                 end_store_q;
   logic                 end_committed_q;
+  logic                 end_clean_q;
   fault_e               end_fault_q;
 
   logic                 sdram_fall;
@@ -120,6 +123,8 @@ module mem_camera_watchdog
   entry_mask_t          report_hit;
   logic                 emit;
   logic [INDEX_BITS-1:0] oldest_index;
+  logic [INDEX_BITS-1:0] oldest_index_q;
+  entry_mask_t          oldest_q;
   logic [INDEX_BITS-1:0] emit_index;
   logic [INDEX_BITS-1:0] insert_index;
   logic [31:0]          oldest_deadline;
@@ -193,11 +198,18 @@ module mem_camera_watchdog
 
   // Frame timeout of the oldest entry, counted from its acceptance, which follows the trigger by
   // the ring manager's response time. The comparison is registered; the oldest entry of the
-  // cycle before is still the oldest, since an entry leaves only a cycle after it closes.
-  assign oldest_deadline = deadline_ram[oldest_index];
+  // cycle before is still the oldest, since an entry leaves only a cycle after it closes. The
+  // deadline is read at the oldest place of the cycle before (oldest_index_q), so the age order
+  // and the RAM read are not in one cycle with the 32-bit compare; it counts only while that place
+  // is still the oldest. A place holds one entry from its acceptance until a cycle after it
+  // closes and is written again only when free, so the same place two cycles running is the same
+  // entry, and the timeout comes at most one cycle after the deadline.
+  assign oldest_deadline = deadline_ram[oldest_index_q];
   assign timed_out       = timeout_q && |(oldest & ~closing_q);
 
+  // oldest_index_q needs no reset: its read counts only while oldest_q, which is reset, matches
   always_ff @(posedge clk_core_i) begin
+    oldest_index_q <= oldest_index;
     if (accept) begin
       deadline_ram[insert_index]     <= deadline_i;
       oldest_frame_ram[insert_index] <= assign_frame_i;
@@ -335,6 +347,7 @@ module mem_camera_watchdog
     if (!rst_core_n_i) begin
       alive_q        <= 1'b0;
       timeout_q      <= 1'b0;
+      oldest_q       <= '0;
       ready_q        <= 1'b0;
       ready_prev_q   <= 1'b0;
       fv_q           <= 1'b0;
@@ -344,6 +357,8 @@ module mem_camera_watchdog
       stopped_q      <= 1'b0;
       cancel_q       <= 1'b0;
       cancel_frame_q <= '0;
+      stop_q         <= 1'b0;
+      enable_q       <= 1'b0;
       dropped_q      <= 1'b0;
       camera_fault_q <= FAULT_NONE;
       drop_q         <= 1'b0;
@@ -352,7 +367,8 @@ module mem_camera_watchdog
       end_valid_q    <= 1'b0;
     end else begin
       alive_q      <= 1'b1;
-      timeout_q    <= |(oldest & ~closing_q) && deadline_passed(now_i, oldest_deadline);
+      oldest_q     <= oldest;
+      timeout_q    <= |(oldest & oldest_q & ~closing_q) && deadline_passed(now_i, oldest_deadline);
       ready_q      <= sdram_ready_i;
       ready_prev_q <= ready_q;
       fv_q         <= fv_i;
@@ -380,19 +396,23 @@ module mem_camera_watchdog
         idle_q <= idle_q + 1'b1;
       end
 
-      // drop and rejoin
-      if (camera_enable_i) begin
-        if (stop_now) begin
+      // Drop and rejoin, decided a cycle after their causes from registered copies (the stop,
+      // the enable and the end fields of the entry emitted), in the same order as the causes,
+      // so the age order and the emitted entry's fields are not in one cycle with the decision
+      stop_q   <= stop_now;
+      enable_q <= camera_enable_i;
+      if (enable_q) begin
+        if (stop_q) begin
           camera_fault_q <= FAULT_CLOCK_STOPPED;
           dropped_q      <= 1'b1;
           drop_q         <= !dropped_q;
-        end else if (emit && emit_fault != FAULT_NONE) begin
-          camera_fault_q <= emit_fault;
-          if (camera_fault(emit_fault) != FAULT_NONE) begin
+        end else if (end_valid_q && end_fault_q != FAULT_NONE) begin
+          camera_fault_q <= end_fault_q;
+          if (camera_fault(end_fault_q) != FAULT_NONE) begin
             dropped_q <= 1'b1;
             drop_q    <= !dropped_q;
           end
-        end else if (emit && emit_clean && dropped_q) begin
+        end else if (end_valid_q && end_clean_q && dropped_q) begin
           dropped_q <= 1'b0;
           rejoin_q  <= 1'b1;
         end
@@ -407,12 +427,14 @@ module mem_camera_watchdog
       end_slot_q      <= '0;
       end_store_q     <= 1'b0;
       end_committed_q <= 1'b0;
+      end_clean_q     <= 1'b0;
       end_fault_q     <= FAULT_NONE;
     end else if (emit) begin
       end_frame_q     <= emit_frame;
       end_slot_q      <= emit_slot;
       end_store_q     <= emit_store;
       end_committed_q <= emit_committed;
+      end_clean_q     <= emit_clean;
       end_fault_q     <= emit_fault;
     end
   end

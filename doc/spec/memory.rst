@@ -401,8 +401,13 @@ trigger. OVERFLOW fails the frame and is recorded in ``camera_fault_o`` but drop
 
 A dropped camera needs no reset to come back. Its capture keeps checking every frame, and
 the first frame that the capture finds clean and that ends by its own writer report makes it
-rejoin: ``camera_dropped_o`` falls and ``camera_rejoin_o`` pulses at that frame's end event,
-within one frame of its trigger. That frame is stored as usual if its assignment asks for it.
+rejoin: ``camera_dropped_o`` falls and ``camera_rejoin_o`` pulses one cycle after that frame's
+end event, within one frame of its trigger. That frame is stored as usual if its assignment asks
+for it. The watchdog decides drop and rejoin one clk_core cycle after their cause (the end event
+or the stop of the pixel clock) from registered copies of it, in the order of the causes; its
+frame timeout compares the deadline read at the oldest entry of the cycle before, and counts
+only while that entry is still the oldest, so a timeout is flagged at most one cycle after its
+deadline.
 
 Resets
 ------
