@@ -224,3 +224,52 @@ to register, and clk_sdr then meets with 0.63 ns of slack (worst path a line FIF
 synchronizer into the writer's level compare). clk_core keeps 0.23 ns of slack; its worst path
 is again a camera watchdog's deadline compare into its drop register. The fifth review ran the
 same build of 60bdd63 on seed 1 and read the same clocks.
+
+Runs of 442c7b0 and 3bfc1a5 (flip-flop cut, then the memory system's deep cones)
+--------------------------------------------------------------------------------
+
+``make diag-pack SEED=1``, ``make diag-timing SEED=1`` and ``make diag-crossings SEED=1``, each
+in a checkout of its commit with an empty build folder, on a machine shared with four, then six
+product place-and-route runs and simulations (load 5 to 13 on 15 cores). The middle column is a
+copy of 3bfc1a5 before its last change (the watchdog's drop decision a cycle after its cause),
+with the other three of its changes. ``summary_442c7b0_seed1.txt``,
+``summary_gray_fix_seed1.txt`` and ``summary_3bfc1a5_seed1.txt`` are the timing checks, the
+``crossings_*`` files the crossing checks; ``placement_442c7b0_seed1.png`` and
+``placement_3bfc1a5_seed1.png`` the placements.
+
+==============  ======================  ======================  ======================  ==========
+Figure          442c7b0, seed 1         3bfc1a5 without the     3bfc1a5, seed 1         Target
+                                        drop change, seed 1
+==============  ======================  ======================  ======================  ==========
+TRELLIS_COMB    42,137 (50.4 %)         42,197 (50.5 %)         42,168 (50.4 %)
+clk_core        **88.78 MHz**           121.34 MHz              121.73 MHz              110.00 MHz
+clk_sdr         **108.58 MHz**          151.95 MHz              141.40 MHz              133.33 MHz
+clk_ft          125.09 MHz              123.24 MHz              133.96 MHz              100.00 MHz
+clk_pix0..3     75.30 to 92.34 MHz      75.08 to 91.74 MHz      71.73 to 83.68 MHz      24.00 MHz
+clk_sdr to DQ   1.24 to 1.42 ns         1.24 to 1.41 ns         1.24 to 1.44 ns         0.50 to 7.20
+hold            no violation            no violation            no violation            none
+crossings       163 passed, 0 failed    163 passed, 0 failed    163 passed, 0 failed
+place, route    494 s, 771 s            383 s, 686 s            426 s, 852 s
+==============  ======================  ======================  ======================  ==========
+
+442c7b0 missed clk_core and clk_sdr, where 84ec143 had met them with 0.23 and 0.63 ns of slack,
+on the same two paths that had limited 84ec143, now with longer routes:
+
+- clk_core, 11.26 ns (9.25 routing): a read-data FIFO's synchronized Gray write pointer through
+  its decode into the decoded-pointer register. The decode ``value[i] = value[i+1] ^ gray[i]``
+  was mapped as a chain of nine LUT4 in the product netlist (five when ``cdc_fifo`` is
+  synthesized alone): the mapper's area recovery lets a cone grow to the depth of the design's
+  worst one. The same decode was the worst clk_sdr path (9.21 ns, a line FIFO into the
+  writer's level).
+- clk_core, 8.3 to 9.2 ns, 143 endpoints of ``u_monitor``: the watchdogs' age order, their
+  deadline LUT RAM read and the 32-bit compare in one cycle, and the drop, rejoin and fault
+  decisions from the emitted entry's fields (11 LUT levels into ``dropped_q``); the slot
+  assignment crossings' hold registers, whose enable came through the watchdog's send pick
+  (9 levels).
+
+3bfc1a5 decodes the pointer in two registered steps, reads the deadline at the registered
+oldest place, decides drop and rejoin a cycle after their causes, and enables each handshake's
+hold register by its busy flag alone (specification, sections Clocks and Cameras, frame ring
+storage and SDRAM). Its worst paths are the ring manager's event camera into its take register
+(clk_core, 8.22 ns, 0.87 ns of slack) and a read-data FIFO's write pointer into its ready
+register (clk_sdr, 7.07 ns, 0.43 ns of slack). Only seed 1 was run of each.

@@ -109,3 +109,26 @@ Ring manager (1)                    1,674   1,192   0    0     (memory system)
 The units over their budget are the sample pipes (+652 each), the cell schedulers (+2,068 each,
 against an estimate) and the stripe builders (+400 each, mostly the hull components added after
 the budget was set). The orientation engines are under theirs.
+
+Fit of 442c7b0 and 3bfc1a5
+--------------------------
+
+``make fit`` (``nextpnr-ecp5 --pack-only``) of the product after the flip-flop cut (442c7b0,
+queues and delay lines in LUT RAM) and after the memory system's registered Gray decode and
+watchdog stages (3bfc1a5), each in a checkout of its commit:
+
+==================  =================  =================  =================
+Resource            84ec143            442c7b0            3bfc1a5
+==================  =================  =================  =================
+TRELLIS_COMB        67,764 (81.0 %)    70,258 (84.0 %)    70,513 (84.3 %)
+TRELLIS_FF          60,447             52,415             52,807 (63.1 %)
+TRELLIS_RAMW        (not recorded)     1,335              1,335 (12.8 %)
+DP16KD              204 of 208         204                204
+MULT18X18D          96 of 156          96                 96
+==================  =================  =================  =================
+
+Synthesis of 3bfc1a5 (``make synth``): 42,855 LUT4, 7,406 CCU2C, 1,335 TRELLIS_DPR16X4, 53,080
+flip-flops; ``make control-sets``: 329 set/reset nets, 3,538 synchronous set/reset flip-flops
+(as 442c7b0). LUT RAM cells count as logic cells, so moving flip-flops into LUT RAM raised the
+share of logic cells while it cut the flip-flops and set/reset nets (record Product place and
+route, section Legalisation and control sets).

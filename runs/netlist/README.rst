@@ -284,6 +284,30 @@ and 7,405 CCU2C; build 1,631 s, simulation 4,477 s). Commit 389469b makes this c
 ``rtl/o_stripe.sv`` and adds a CI check that fails on a size cast inside an index
 (``flow/check_rtl_idioms.py``).
 
+Run of 442c7b0
+--------------
+
+Commit 442c7b0 moved queues, delay lines and stripe write values of both datapaths into LUT RAM
+(TRELLIS_DPR16X4 1,335, was 833), so its netlist was run again: ``make netlist NETLIST_JOBS=2``
+in the checkout of 8f3173a (``rtl/`` and ``flow/`` as in 442c7b0), at low priority beside four
+place-and-route runs (load 5 to 13 on 15 cores).
+
+================================  ==========================================================
+Item                              Figure
+================================  ==========================================================
+Netlist                           21.9 MB of Verilog; 'act' check: 963 triggers, 54,308
+                                  variables with delayed assignments, 0 from processes on
+                                  different triggers
+Build, run                        1,849 s, 4,014 s (5,906 s in all)
+Result                            3,543 passed, 0 failed; 1,730 packets out, 40 in, last
+                                  packet at 9.343 ms
+================================  ==========================================================
+
+The planted LUT fault (``make netlist-plant``) and the comparison of the bridge packets with an
+RTL run were not repeated on this commit. The RTL changes after 442c7b0 (3bfc1a5: the Gray
+pointer decode of ``cdc_fifo``, the watchdog's deadline read and drop decision, the hold enable
+of ``cdc_handshake``) have not run on a netlist.
+
 What the run does not cover
 ---------------------------
 

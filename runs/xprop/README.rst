@@ -149,6 +149,15 @@ the committed list again unchanged, 505 probes) and the same waived payload bit;
 simulation took 4,632 s on the loaded machine. The planted run failed 92 checks (912 passed) and
 reported ``u_memory_system.u_ctrl.state_q``: 1 passed, 0 failed.
 
+Runs of 442c7b0 and 3bfc1a5
+---------------------------
+
+``make xprop`` in the checkouts of 8f3173a (``rtl/`` as in 442c7b0, the flip-flop cut) and
+3bfc1a5 (the memory system's cones), at low priority beside place-and-route runs: 1,037 passed,
+0 failed on each, the same probe list and the same waived payload bit; the planted run failed 92
+checks (912 passed) and reported ``u_memory_system.u_ctrl.state_q`` on each (1 passed, 0
+failed). Wall time 1,080 and 1,171 s (Icarus compile 820 and 815 s).
+
 Not covered
 -----------
 

@@ -111,7 +111,7 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Frame ring protocol | 4 Murphi configurations, no error (2,177,764 states in the pipeline model, 291 s); 43 model variants as expected | | yes | model files of 62aea57 (unchanged since), `make model` |
 | Pin plan | 156 pins, 2,364 checks; 17 bad cases each caught | 156 of 205 | yes | ec000db, `python3 flow/check_pins.py` |
 | SDRAM I/O budget at 133.33 MHz | read setup 0.73 ns, hold 0.88 ns; write and command slack 1.05 ns or more | closes by calculation | yes (assumed figures marked) | `doc/io_budget.rst` |
-| Fit of the two-lane product | 67,764 of 83,640 logic cells (81.0 %), 60,447 flip-flops, 204 of 208 EBR, 96 of 156 multipliers (67,575 on cb5baa7; 80,129 and 95.8 % on 63969b2) | at most 85 % of the logic cells | yes | 84ec143, `make fit`; per unit `runs/fit/units_84ec143.txt` and section Hand-off |
+| Fit of the two-lane product | 70,513 of 83,640 logic cells (84.3 %), 52,807 flip-flops, 1,335 LUT RAM cells, 204 of 208 EBR, 96 of 156 multipliers (70,258 on 442c7b0; 67,764 and 81.0 % on 84ec143, 60,447 flip-flops) | at most 85 % of the logic cells | yes | 3bfc1a5, `make fit`, `runs/fit`; per unit `runs/fit/units_84ec143.txt` and section Hand-off |
 | D datapath out of context | 153.0, 163.5 and 153.7 MHz, seeds 1 to 3 | 146 MHz | yes | 84ec143, release run, `python3 flow/ooc.py d_datapath` |
 | O datapath out of context | 153.1, 168.2 and 153.3 MHz, seeds 1 to 3 | 146 MHz | yes | 84ec143, release run, `python3 flow/ooc.py o_datapath` |
 | Cell scheduler out of context | 147.4 and 157.8 MHz, seeds 1 and 2 | 146 MHz | yes (1.4 MHz to spare) | 549cab2, `python3 flow/ooc.py cell_scheduler` |
@@ -121,13 +121,13 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Memory system out of context | clk_sdr 154.4 and 156.8 MHz | 133.33 MHz, aim 177 | 133.33 yes, aim no | c7b72f7, `make -C tb/memory_system ooc` |
 | Product placed, routed and packed | 66d84c9: placed on four seeds (placer estimates clk_core 75.02 to 87.23, clk_sdr 70.77 to 104.80 MHz), none routed (router1 stalled with 73,758 to 140,051 of about 329,900 arcs left after nearly three hours); 84ec143 (release run) and 65c2202 likewise (113,547 to 174,919 left after 2 hours or more; router2 overuse rises after its sixth iteration). Best routed: fd4230a seed 2 (91.5 %), clk_core 96.99, clk_sdr 112.79, clk_ft 126.81 MHz | every clock, hold included | **no** | 66d84c9, 84ec143, 65c2202 and fd4230a, `runs/product_pnr` |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
-| One-lane diagnostic build, placed and routed | seed 1: clk_core 112.83, clk_sdr 145.60, clk_ft 116.90 MHz, no hold violation; DQ write transfer 1.24 to 1.44 ns with the pin-side registers bound | every clock | yes (one seed) | 84ec143, release run, `runs/diag_pnr` |
-| Crossings in routed delay, one-lane build | 115 synchronizers, 163 passed, 0 failed; clk_sdr to clk_sdr_rd 1.40 ns (read) and 1.44 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 84ec143, release run, `make diag-crossings` |
+| One-lane diagnostic build, placed and routed | seed 1: clk_core 121.73, clk_sdr 141.40, clk_ft 133.96 MHz, no hold violation; DQ write transfer 1.24 to 1.44 ns with the pin-side registers bound; 442c7b0 missed (clk_core 88.78, clk_sdr 108.58 MHz: Gray pointer decode and watchdog cones, fixed in 3bfc1a5) | every clock | yes (one seed) | 3bfc1a5, `make diag-pack`, `runs/diag_pnr` |
+| Crossings in routed delay, one-lane build | 115 synchronizers, 163 passed, 0 failed; clk_sdr to clk_sdr_rd 1.41 ns (read) and 1.44 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 3bfc1a5, `make diag-crossings`, `runs/diag_pnr` |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | 9e5a9a3 (CI run), table of b2c4404, `python3 flow/plant_faults.py run` |
 | CI time | 20.4 minutes (35 checks, 8 jobs; 34 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, five place-and-route runs beside it for its first 13 minutes; 18.1 on 389469b (load 8 to 16), 21.6 on 9e5a9a3 | about 20 minutes | yes | 96c70ad, `.ci/run` |
 | Line coverage of `rtl/` by the testbenches | 92.60 % (2,028 of 2,190 lines, replay scenarios included); uncovered lines reviewed by kind on 97db6a7, every one of 84ec143 among them | 90 % | yes | 84ec143, release run, `runs/coverage` |
-| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | 84ec143, release run (e2f00ba before), `make xprop`, `runs/xprop` |
-| Smoke test of the synthesized netlist | 3,542 passed, 0 failed (short scenario, trace identical to the RTL run); planted LUT fault 3,456 passed, 90 failed; the run fails when Verilator's generated C++ lets a variable take delayed assignments from processes on different triggers (the pattern that lost block RAM updates: 28 failed with the earlier model) | short scenario passes | yes | 66d84c9 with the model of 96c70ad, `make netlist`, `runs/netlist` |
+| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | 3bfc1a5 and 442c7b0 (84ec143 in the release run), `make xprop`, `runs/xprop` |
+| Smoke test of the synthesized netlist | 442c7b0 (LUT RAM queues and delay lines): 3,543 passed, 0 failed (short scenario); 66d84c9: 3,542 passed, trace identical to the RTL run, planted LUT fault 3,456 passed, 90 failed; the run fails when Verilator's generated C++ lets a variable take delayed assignments from processes on different triggers (the pattern that lost block RAM updates: 28 failed with the earlier model); the changes of 3bfc1a5 have not run on a netlist | short scenario passes | yes | 442c7b0 and 66d84c9 with the model of 96c70ad, `make netlist`, `runs/netlist` |
 
 ## Known misses and open items
 
