@@ -24,7 +24,13 @@ latency raised from 7 to 8); its reviewer had no part in those changes, worked f
 requirements, the specification and the change, and ran the memory-system testbench, its
 mutants and its pin-stage netlist check, the top-level resets scenario, the floorplan self-test
 with two probe cases on its model, and the one-lane build of 60bdd63 placed and routed on seed 1
-with a probe of the binding before placement. The fix column of each row gives the fix proposed
+with a probe of the binding before placement. DR-29 to DR-34 come from a sixth round on commit
+3bfc1a5 (the memory system's registered Gray pointer decode, the watchdog's deadline read and
+delayed drop decision, and the handshake's hold enable); its reviewer had no part in that change,
+worked from the requirements, the specification and the change, and ran the memory-system
+testbench, the top-level faults and resets scenarios, the four-state run and probes of its own
+(a FIFO against a reference queue at depths 4, 8 and 512, the handshake, and the watchdog beside
+the one before the change), each seen to fail on bugs planted in it. The fix column of each row gives the fix proposed
 and, once made, what was done.
 
 .. list-table::
@@ -429,3 +435,82 @@ and, once made, what was done.
        Done: sections Clocks, Read capture and the memory open items and resource table
        corrected; section Floorplan names the runs of the binding.
      - No test (documents).
+   * - DR-29
+     - low
+     - The memory section said that a frame timeout is flagged at most one cycle after its
+       deadline. The compare now needs the same place to be the oldest in two cycles running:
+       two entries of one camera accepted one cycle apart (deadlines D and D + 1, a sensor that
+       does not answer), the first closes at D + 1 and leaves at D + 3, and the second is first
+       compared at D + 4 and closes at D + 5, four cycles after its deadline (three before the
+       change). An older weakness: the watchdog compares only the oldest entry's deadline, so
+       after FRAME_TIMEOUT is lowered a younger entry's earlier deadline waits behind the
+       older entry's, where the interface specification said the new value acts on later
+       assignments.
+     - State the rule as built: one cycle after the deadline for an entry already the oldest,
+       otherwise two cycles after it becomes the oldest, timeouts in acceptance order; state
+       that a lower FRAME_TIMEOUT acts once the older assignments have closed. Done: section
+       Cameras, frame ring storage and SDRAM, Camera faults, and the interface specification's
+       FRAME_TIMEOUT paragraph.
+     - Probe of the review (the watchdog of 3bfc1a5 beside the one before it, timeouts on, five
+       seeds of 1,000,000 cycles): no timeout before its entry's deadline; timeout closes 1 to
+       7 or more cycles after the deadline 8,764 / 153 / 148 / 144 / 9 / 10 / 80 times against
+       8,934 / 151 / 139 / 8 / 5 / 0 / 78 before. The probe is not in the repository.
+   * - DR-30
+     - low
+     - Section Clocks, Not bounded by the check, said that a FIFO's read side addresses a word
+       no sooner than three read cycles after the pointer moves; with the two-step decode it is
+       four, and the added cycle of pointer latency was stated nowhere in that section.
+     - Correct the sentence and state the decode in the crossings text. Done.
+     - No test (documents); the review's FIFO probe (below, DR-32).
+   * - DR-31
+     - low
+     - No latency layout was run after 3bfc1a5. Each fetch round trip gains a clk_sdr cycle (the
+       request FIFO) and a clk_core cycle (the data FIFO), about 16.6 ns; with at most two rows
+       outstanding a builder can wait on that for short rows: at most 480 rows, 7 sweeps and
+       16.6 ns, about 56 us a frame (calculated), against 1.28 ms of margin at the worst
+       layout (point cluster, 12.72 ms on 380e4ad).
+     - Run the point cluster, corner, full-width tiling and four-line layouts at full size on
+       the commit and record them.
+     - Open: not run on 3bfc1a5 or later.
+   * - DR-32
+     - medium
+     - ``cdc_handshake`` gave ``src_ready_o`` from its own reset release and busy flag only, so
+       its source took words while the destination side was still in reset, against the rule
+       of section Clocks, Crossings (no port accepts a transfer while the logic behind it is in
+       reset). After a core reset the slot assignment crossing releases its core side after 3
+       clk_core edges and its pixel side after 3 pixel clock edges, and the watchdog's first
+       assignment can be taken in that gap; with the pixel clock stopped it waits in the hold
+       register and reaches the capture when the clock returns, for an older frame (the
+       capture's handling of that word is reasoning, not a run). Older than 3bfc1a5.
+     - Give the handshake its destination's alive flag, synchronized into the source, and gate
+       ``src_ready_o`` and the request with it, as ``cdc_fifo`` does. Done:
+       ``u_sync_dst_alive``; the crossing check takes it as an alive flag (limit T_dst).
+     - Probe of the review on 3bfc1a5 (random clocks, 4,000 resets over 20 seeds): 1,803
+       transfers accepted while the destination side was in reset, all delivered; the fix is
+       checked by the memory system testbench and the top-level scenarios (commit message of
+       the fix), not by that probe.
+   * - DR-33
+     - low
+     - No record named the run that motivated 3bfc1a5 (the one-lane build of 442c7b0 at 88.78
+       and 108.58 MHz) or the nine-LUT decode cited in ``cdc_fifo``'s header, and no routed
+       build after the change was recorded.
+     - Add the run record and route the one-lane build after the change. Done: record
+       Diagnostic place and route, one lane, section Runs of 442c7b0 and 3bfc1a5 (3bfc1a5, seed
+       1: clk_core 121.73, clk_sdr 141.40 MHz, hold and 163 crossing checks met).
+     - ``make diag-pack``, ``diag-timing``, ``diag-crossings`` on 3bfc1a5, seed 1.
+   * - DR-34
+     - low
+     - The new timing of the watchdog has no test: the memory system testbench checks that a
+       rejoin falls within one trigger period, and nothing checks that drop and rejoin come one
+       cycle after the end event that causes them, or the timeout rule of DR-29.
+     - Add a directed check that ``camera_drop_o`` and ``camera_rejoin_o`` come exactly one
+       cycle after the causing ``end_valid_o``, or an old-against-new comparison of the
+       watchdog as the review's probe did. Done: the memory system testbench checks every
+       rejoin, and every drop for a fault other than a stopped clock, against the end event of
+       the cycle before and its fault.
+     - ``make -C tb/memory_system sim``: 13,347 passed, 0 failed (13 of them the new check);
+       with the watchdog of 442c7b0 (drop and rejoin in the cycle of the end event) 13 failed.
+       The timeout rule of DR-29 has no directed check. The review's probe (five seeds of
+       1,000,000 cycles, timeouts off: send, end and stored outputs identical; dropped, drop,
+       rejoin and fault the old ones one cycle later; a planted ``camera_enable_i`` in place of
+       ``enable_q`` gave 759 failures) is not in the repository.

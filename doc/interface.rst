@@ -310,7 +310,8 @@ at the sensor's frame time plus its trigger-to-FV delay; the outcome of a shorte
 of the specification's section Registers (a timeout fault for the triggers the sensor does not
 answer, and at a period of 1 the ring manager's event-overrun flag). FRAME_TIMEOUT is added to the
 time of each assignment when the camera watchdog accepts it, so a new value acts on later
-assignments.
+assignments; the watchdog compares only the oldest open assignment's deadline, so after a lower
+value an assignment can time out only once the older ones have closed.
 
 3.4 SOFT_RESET
 ~~~~~~~~~~~~~~

@@ -261,7 +261,7 @@ def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int
         else:
             kind = {"u_sync_request": "request", "u_sync_acknowledge": "acknowledge",
                     "u_sync_toggle": "toggle", "u_sync_wr_alive": "alive",
-                    "u_sync_rd_alive": "alive"}.get(leaf, "level")
+                    "u_sync_rd_alive": "alive", "u_sync_dst_alive": "alive"}.get(leaf, "level")
             label = f"{instance} ({route}, {kind}, {len(live)} bits)"
             judge(label, longest, t_dst, f"worst delay ({logic} logic cells)")
             if kind == "request" and parent in handshakes:

@@ -4,7 +4,9 @@
 
 // Specification, section Clocks, Crossings. The source holds the word while the request toggles
 // across, so the destination samples a stable word. Throughput is one transfer per round trip of
-// both synchronizers.
+// both synchronizers. The source takes a word only once the destination side has left reset
+// (its alive flag, synchronized back), so no word waits in the hold register for a destination
+// still in reset.
 module cdc_handshake #(
   parameter int unsigned WIDTH = 8
 ) (
@@ -22,6 +24,8 @@ module cdc_handshake #(
 
   logic             rst_src_both_n;
   logic             rst_dst_both_n;
+  logic             dst_alive_q;
+  logic             dst_alive_src;
   logic             request_q;
   logic             busy_q;
   logic [WIDTH-1:0] hold_q;
@@ -44,6 +48,19 @@ module cdc_handshake #(
     .rst_sync_n_o  (rst_dst_both_n)
   );
 
+  // destination alive flag, seen by the source
+  always_ff @(posedge clk_dst_i or negedge rst_dst_both_n) begin
+    if (!rst_dst_both_n) dst_alive_q <= 1'b0;
+    else                 dst_alive_q <= 1'b1;
+  end
+
+  cdc_sync_bits #(.WIDTH(1)) u_sync_dst_alive (
+    .clk_dst_i   (clk_src_i),
+    .rst_dst_n_i (rst_src_both_n),
+    .data_i      (dst_alive_q),
+    .data_o      (dst_alive_src)
+  );
+
   // source side: the hold register follows the source word while no transfer is under way, so its
   // enable is the busy register alone and not the source's valid logic; the word of the cycle
   // that toggles the request is held until the acknowledge, and the destination reads the hold
@@ -55,7 +72,7 @@ module cdc_handshake #(
       hold_q    <= '0;
     end else begin
       if (!busy_q) hold_q <= src_data_i;
-      if (!busy_q && src_valid_i) begin
+      if (!busy_q && src_valid_i && dst_alive_src) begin
         request_q <= ~request_q;
         busy_q    <= 1'b1;
       end else if (busy_q && (acknowledge_src == request_q)) begin
@@ -64,7 +81,7 @@ module cdc_handshake #(
     end
   end
 
-  assign src_ready_o = !busy_q && rst_src_both_n;
+  assign src_ready_o = !busy_q && dst_alive_src && rst_src_both_n;
 
   cdc_sync_bits #(.WIDTH(1)) u_sync_request (
     .clk_dst_i   (clk_dst_i),

@@ -147,7 +147,12 @@ The limits follow from the modules:
 
 The limits per crossing are listed below, in ns; the instances are under ``u_memory_system``,
 ``u_host_link`` and ``u_clock_reset``, c is a camera and b a builder (lane b / 2). Every
-``cdc_fifo`` also has an alive flag each way, a level with the destination's limit.
+``cdc_fifo`` also has an alive flag each way, and every ``cdc_handshake`` its destination's alive
+flag back to the source (``u_sync_dst_alive``), each a level with the destination's limit.
+``cdc_fifo`` decodes each synchronized Gray pointer in two registered steps, so a pointer reaches
+the other side's compare four of its cycles after it moves (two synchronizer stages and two
+decode registers); ``cdc_handshake`` takes a word only once its destination side has left
+reset.
 
 =================================  ================  =============  =======  ======
 Instance                           From, to          Kind           Maximum  Spread
@@ -195,8 +200,8 @@ Not bounded by the check:
 - the asynchronous reset inputs (LSR) of the crossing modules and the reset synchronizers:
   assertion is asynchronous by design and release is synchronized;
 - the read of a FIFO's memory (LUT RAM or block RAM): the word is written on the write clock
-  in the cycle the pointer moves, and the read side addresses it no sooner than three read
-  cycles later (two synchronizer stages and the registered pointer compare);
+  in the cycle the pointer moves, and the read side addresses it no sooner than four read
+  cycles later (two synchronizer stages and the two registered steps of the pointer decode);
 - skew of the global clock networks, which nextpnr does not report for global clocks;
 - pins sampled without a register of their own, and inputs of block RAM, LUT RAM write ports
   and I/O registers fed from another clock: the search covers slice flip-flops only.

@@ -404,10 +404,13 @@ the first frame that the capture finds clean and that ends by its own writer rep
 rejoin: ``camera_dropped_o`` falls and ``camera_rejoin_o`` pulses one cycle after that frame's
 end event, within one frame of its trigger. That frame is stored as usual if its assignment asks
 for it. The watchdog decides drop and rejoin one clk_core cycle after their cause (the end event
-or the stop of the pixel clock) from registered copies of it, in the order of the causes; its
-frame timeout compares the deadline read at the oldest entry of the cycle before, and counts
-only while that entry is still the oldest, so a timeout is flagged at most one cycle after its
-deadline.
+or the stop of the pixel clock) from registered copies of it, in the order of the causes. Its
+frame timeout compares only the oldest open entry's deadline, read at the oldest place of the
+cycle before, and counts only while that place is still the oldest: a timeout is flagged one
+cycle after the deadline for an entry that was already the oldest, and otherwise two cycles after
+the entry becomes the oldest. Timeouts are thus taken in acceptance order: an entry whose
+deadline comes before that of an older open entry (after FRAME_TIMEOUT was lowered) times out
+once the older one has closed.
 
 Resets
 ------

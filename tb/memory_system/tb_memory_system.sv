@@ -569,6 +569,28 @@ module tb_memory_system #(
   realtime     rejoin_time [CAMERAS][16];
   int unsigned rejoins [CAMERAS];
 
+  // A rejoin, and a drop for any fault but a stopped clock, comes one clk_core cycle after the
+  // end event that causes it, with that event's fault (specification, section Cameras, frame
+  // ring storage and SDRAM, Camera faults)
+  logic   [CAMERAS-1:0] end_valid_prev = '0;
+  fault_e [CAMERAS-1:0] end_fault_prev;
+
+  always @(posedge clk_core) begin
+    for (int c = 0; c < int'(CAMERAS); c++) begin
+      if (camera_rejoin[c]) begin
+        check(end_valid_prev[c] && end_fault_prev[c] == FAULT_NONE,
+              $sformatf("camera %0d: rejoin not one cycle after a clean end event", c));
+      end
+      if (camera_drop[c] && camera_fault[c] != FAULT_CLOCK_STOPPED) begin
+        check(end_valid_prev[c] && end_fault_prev[c] == camera_fault[c],
+              $sformatf("camera %0d: drop (%s) not one cycle after its end event", c,
+                        fault_name(int'(camera_fault[c]))));
+      end
+    end
+    end_valid_prev <= end_valid;
+    end_fault_prev <= end_fault;
+  end
+
   always @(posedge clk_core) begin
     for (int c = 0; c < int'(CAMERAS); c++) begin
       if (camera_drop[c]) begin
