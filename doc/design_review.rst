@@ -470,8 +470,10 @@ and, once made, what was done.
        16.6 ns, about 56 us a frame (calculated), against 1.28 ms of margin at the worst
        layout (point cluster, 12.72 ms on 380e4ad).
      - Run the point cluster, corner, full-width tiling and four-line layouts at full size on
-       the commit and record them.
-     - Open: not run on 3bfc1a5 or later.
+       the commit and record them. Done for the point cluster and the corner on 1ddb85f (record
+       Top-level runs at full size); full-width tiling and the four lines not run.
+     - ``run_top.py --scenario cluster``: 12,723 passed, 0 failed, worst 10.66 ms (10.65 on
+       84ec143); ``--scenario corner``: 13,211 passed, 0 failed, worst 12.70 ms (12.70).
    * - DR-32
      - medium
      - ``cdc_handshake`` gave ``src_ready_o`` from its own reset release and busy flag only, so

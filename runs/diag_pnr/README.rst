@@ -273,3 +273,12 @@ hold register by its busy flag alone (specification, sections Clocks and Cameras
 storage and SDRAM). Its worst paths are the ring manager's event camera into its take register
 (clk_core, 8.22 ns, 0.87 ns of slack) and a read-data FIFO's write pointer into its ready
 register (clk_sdr, 7.07 ns, 0.43 ns of slack). Only seed 1 was run of each.
+
+Commit 1ddb85f (the handshake's destination alive flag, DR-32) on seed 1, same commands in a
+checkout of the commit: clk_core 123.21, clk_ft 125.19, pixel clocks 75.68 to 84.82 MHz, no hold
+violation, and 172 crossing checks passed (124 synchronizers, the nine new alive flags among
+them, 1.00 to 1.45 ns against limits of 7.50 and 9.09 ns), but clk_sdr **129.84 MHz**, 0.20 ns
+short: the port arbiter's writer pick (the six compares of the writers' registered levels and
+the pick in one cycle, 7.70 ns, 5.69 ns routing) into ``writer_pick_valid_q``. Placement 326 s,
+routing 711 s. ``summary_1ddb85f_seed1.txt`` and ``crossings_1ddb85f_seed1.txt`` are its checks.
+The next commit registers the writers' order.

@@ -454,3 +454,55 @@ LUT RAM
 The product (``make synth`` of 442c7b0): 52,688 flip-flops (was 60,726), 42,588 LUT4, 7,410
 CCU2C, 1,335 TRELLIS_DPR16X4 (was 833), 329 set/reset nets, 3,538 synchronous set/reset
 flip-flops; ``make fit``: 70,258 of 83,640 logic cells (84.0 %, was 81.0 %).
+
+Sixth attempt: 442c7b0 and 3bfc1a5 routed with router1
+------------------------------------------------------
+
+``make pack SEED=n`` (static placer, floorplan, router1, no allow-fail) of the product of 442c7b0
+(in the checkout of 8f3173a, whose ``rtl/`` and ``flow/`` are those of 442c7b0) on seeds 1 to 4,
+started side by side at 03:52 on 2026-12-23, and of 3bfc1a5 (the memory system's registered Gray
+decode and watchdog stages) on seeds 1 to 4 in a checkout of that commit, started at 05:27, on
+a machine shared with simulations and the one-lane builds (load 5 to 13 on 15 cores).
+
+Placement (identical for 442c7b0 to the placements of the fifth attempt, section Legalisation
+and control sets; seeds are deterministic):
+
+==========  =================  ==============  ===========  ======================================
+Commit,     HPWL after the     Final wire      SA time      Placer estimate, MHz
+seed        second legalise    length                       (clk_core / clk_sdr / clk_ft)
+==========  =================  ==============  ===========  ======================================
+442c7b0, 1  678,906            589,662         968 s        90.62 / 97.70 / 96.35
+442c7b0, 2  700,656            603,181         1,014 s      73.25 / 116.81 / 103.85
+442c7b0, 3  699,844            596,419         1,136 s      85.84 / 88.14 / 90.92
+442c7b0, 4  707,111            608,426         1,058 s      94.28 / 61.44 / 106.80
+3bfc1a5, 1  708,974            607,675         1,124 s      84.41 / 100.82 / 101.82
+3bfc1a5, 2  693,378            593,799         914 s        83.54 / 109.73 / 96.35
+3bfc1a5, 3  722,142            619,885         1,174 s      86.21 / 85.35 / 89.90
+3bfc1a5, 4  692,189            595,768         1,004 s      83.15 / 100.19 / 95.90
+==========  =================  ==============  ===========  ======================================
+
+Routing of 442c7b0 (about 336,900 arcs a seed). Router1 went much further than on 66d84c9,
+which stalled with 73,758 to 140,051 arcs left after nearly three hours, but it stalled too:
+
+==========  ===================================  ======================================
+Seed        Arcs left, routing time              Then
+==========  ===================================  ======================================
+1           33,989 after 10,300 s (2 h 52 min)   33,968 to 34,094 over its last 13,000
+                                                 iterations (about 25 minutes); stopped
+2           102,801 after 3,481 s                stopped to free its core for 3bfc1a5
+3           43,318 after 10,146 s (2 h 49 min)   1,000 iterations in 75 to 93 s; stopped
+4           108,061 after 3,443 s                stopped to free its core for 3bfc1a5
+==========  ===================================  ======================================
+
+No seed of 442c7b0 routed, so there is no routed timing, hold or crossing figure of the product
+and no bitstream; the best routed product figure stays that of fd4230a, seed 2. Neither
+commit's runs wrote a placement (``make pnr`` writes the design after routing), so no placement
+picture of these runs exists.
+
+With 329 set/reset nets instead of 503 (442c7b0), the HeAP placer now legalises the product:
+``nextpnr-ecp5 --placer heap --seed 1`` with the floorplan (``--pre-place flow/floorplan.py``),
+on the synthesized product of 3bfc1a5, otherwise the options of ``make pnr``, legalised in 728 s,
+but at a wire length of 1,288,668 (analytical 700,970) and 1,110,250 after 25 refinement
+iterations, against 593,799 to 619,885 for the static placer's placements of the same netlist.
+The run was stopped before routing: at nearly twice the wire length it is no lever against the
+congestion.

@@ -64,3 +64,22 @@ The faults run stops camera 1's clock, sends a short line on camera 2 and a fram
 ends on camera 3, and checks that each is flagged within one frame, that camera 0 keeps its rate
 and that each camera rejoins on its next clean frame. Each run took 2 to 6 minutes of wall time
 on one core.
+
+Runs of 1ddb85f (registered Gray decode, delayed watchdog decisions, handshake alive flag)
+------------------------------------------------------------------------------------------
+
+Commit 3bfc1a5 adds a cycle of pointer latency to every ``cdc_fifo`` crossing, so a fetch
+round trip gains a clk_sdr and a clk_core cycle. Two of the worst layouts were run again with
+``python3 tb/top/run_top.py --scenario S --timeout 14400`` in a copy whose ``rtl/`` and ``tb/``
+equal 1ddb85f, side by side at low priority beside place-and-route runs:
+
+===============  ==============  ===========  =====================================
+Scenario         Checks passed,  Worst, ms    Worst before (84ec143, release run;
+                 failed                       380e4ad)
+===============  ==============  ===========  =====================================
+cluster          12,723, 0       10.66        10.65; 12.72
+corner           13,211, 0       12.70        12.70; 12.70
+===============  ==============  ===========  =====================================
+
+Each run took about 19 minutes of simulation (1,100 and 1,138 s). The other layouts were not
+run on this commit.

@@ -74,7 +74,7 @@ documents.
 
 | Sign-off check | Result | Met | Commit, run |
 |---|---|---|---|
-| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 34 passed, 1 known miss (`latency_built`) in 20.4 minutes, `.ci/run` with an empty HOME in a clean clone, eight jobs, five place-and-route runs beside it for its first 13 minutes (389469b: 18.1 minutes at load 8 to 16) | yes | 96c70ad |
+| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 34 passed, 1 known miss (`latency_built`) in 17.9 minutes, `.ci/run` with an empty HOME in a clean clone, eight jobs, beside four product place-and-route runs, a one-lane run, a placement experiment and two full-size simulations (load 14 to 18 on 15 cores); 20.4 minutes on 96c70ad | yes | 1ddb85f |
 | Faults planted by CI (at least three, one in constraints or flow) | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | yes | 389469b (CI), table of b2c4404 |
 | Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 71.98, total 145.71 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | 84ec143, release run (rerun with a 4-hour guard), `runs/rate` |
 | Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.65, right edge 9.80, sparse plus dense 12.04, full-width tiling 12.13, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.66 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | 84ec143, release run |
@@ -124,7 +124,7 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | One-lane diagnostic build, placed and routed | seed 1: clk_core 121.73, clk_sdr 141.40, clk_ft 133.96 MHz, no hold violation; DQ write transfer 1.24 to 1.44 ns with the pin-side registers bound; 442c7b0 missed (clk_core 88.78, clk_sdr 108.58 MHz: Gray pointer decode and watchdog cones, fixed in 3bfc1a5) | every clock | yes (one seed) | 3bfc1a5, `make diag-pack`, `runs/diag_pnr` |
 | Crossings in routed delay, one-lane build | 115 synchronizers, 163 passed, 0 failed; clk_sdr to clk_sdr_rd 1.41 ns (read) and 1.44 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 3bfc1a5, `make diag-crossings`, `runs/diag_pnr` |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | 9e5a9a3 (CI run), table of b2c4404, `python3 flow/plant_faults.py run` |
-| CI time | 20.4 minutes (35 checks, 8 jobs; 34 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, five place-and-route runs beside it for its first 13 minutes; 18.1 on 389469b (load 8 to 16), 21.6 on 9e5a9a3 | about 20 minutes | yes | 96c70ad, `.ci/run` |
+| CI time | 17.9 minutes (35 checks, 8 jobs; 34 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, beside four product place-and-route runs and other runs (load 14 to 18); 20.4 on 96c70ad, 18.1 on 389469b | about 20 minutes | yes | 1ddb85f, `.ci/run` |
 | Line coverage of `rtl/` by the testbenches | 92.60 % (2,028 of 2,190 lines, replay scenarios included); uncovered lines reviewed by kind on 97db6a7, every one of 84ec143 among them | 90 % | yes | 84ec143, release run, `runs/coverage` |
 | Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | 3bfc1a5 and 442c7b0 (84ec143 in the release run), `make xprop`, `runs/xprop` |
 | Smoke test of the synthesized netlist | 442c7b0 (LUT RAM queues and delay lines): 3,543 passed, 0 failed (short scenario); 66d84c9: 3,542 passed, trace identical to the RTL run, planted LUT fault 3,456 passed, 90 failed; the run fails when Verilator's generated C++ lets a variable take delayed assignments from processes on different triggers (the pattern that lost block RAM updates: 28 failed with the earlier model); the changes of 3bfc1a5 have not run on a netlist | short scenario passes | yes | 442c7b0 and 66d84c9 with the model of 96c70ad, `make netlist`, `runs/netlist` |
