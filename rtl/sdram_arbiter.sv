@@ -67,6 +67,7 @@ module sdram_arbiter
   logic [BUILDERS-1:0]                  granted_q;
   word_index_t                          granted_count_q;
   logic [CAMERAS-1:0][5:0]              urgency_q;
+  logic [CAMERAS-1:0][CAMERAS-1:0]      beats_q;    // [d][c]: writer d ranks before writer c
   logic                                 writer_pick_valid_q;
   logic [1:0]                           writer_pick_q;
   logic                                 writer_pick_valid;
@@ -102,6 +103,7 @@ module sdram_arbiter
       room_q              <= '0;
       space_q             <= '0;
       urgency_q           <= '0;
+      beats_q             <= '0;
       writer_pick_valid_q <= 1'b0;
       writer_pick_q       <= '0;
       fetch_pick_q        <= '0;
@@ -114,6 +116,10 @@ module sdram_arbiter
       end
       for (int c = 0; c < int'(CAMERAS); c++) begin
         urgency_q[c] <= writer_level_i[c][WRITER_DEPTH_LOG2 -: 6];
+        for (int d = 0; d < int'(CAMERAS); d++) begin
+          beats_q[d][c] <= (d != c) && (urgency_q[d] > urgency_q[c]
+                                        || (urgency_q[d] == urgency_q[c] && d < c));
+        end
       end
       writer_pick_valid_q <= writer_pick_valid;
       writer_pick_q       <= writer_pick;
@@ -135,7 +141,10 @@ module sdram_arbiter
   // ----------------------------------------------------------------------------------------------
 
   // The fullest line FIFO among the requesting writers, from registered levels; a writer beats
-  // another when it is fuller, or as full and of a lower index
+  // another when it is fuller, or as full and of a lower index. The order is registered from
+  // the registered levels (beats_q, a cycle older than urgency_q), so the six level compares are
+  // not in one cycle with the pick; taken from one set of levels, it is a strict order, so one
+  // requesting writer wins.
   always_comb begin
     logic [CAMERAS-1:0] wins;
     writer_pick_valid = 1'b0;
@@ -143,11 +152,7 @@ module sdram_arbiter
     for (int c = 0; c < int'(CAMERAS); c++) begin
       wins[c] = writer_valid_i[c];
       for (int d = 0; d < int'(CAMERAS); d++) begin
-        if (d != c && writer_valid_i[d]) begin
-          if (urgency_q[d] > urgency_q[c] || (urgency_q[d] == urgency_q[c] && d < c)) begin
-            wins[c] = 1'b0;
-          end
-        end
+        if (writer_valid_i[d] && beats_q[d][c]) wins[c] = 1'b0;
       end
     end
     for (int c = int'(CAMERAS) - 1; c >= 0; c--) begin

@@ -294,7 +294,9 @@ The arbiter offers one burst at a time to the controller in this order: refresh 
 controller), the writer whose line FIFO is fullest, the two D builders in turn, the two O
 builders in turn, and the replay. The writer pick and the fetch pick are registered from
 registered FIFO levels, and the choice built from them is registered together with its source's
-request, so the offer to the controller is a register. The cycle after an acceptance offers
+request, so the offer to the controller is a register. The writers' order (which line FIFO is
+fuller, ties to the lower index) is itself registered from the registered levels, so the pick
+uses levels two cycles old. The cycle after an acceptance offers
 nothing, and the controller takes no burst in the six cycles after one, so every choice that can
 be accepted sees the previous grant. A writer or the replay withdraws a request only when
 granted. A fetch request purged, or a read-data FIFO reset, in the cycle of its offer can still
