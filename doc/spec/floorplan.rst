@@ -185,6 +185,15 @@ clk_core 63.78 to 73.65, clk_sdr 63.03 to 79.81 and clk_ft 78.72 to 102.22 MHz. 
 flip-flop after 10,001 attempts. The product runs of the release commit are in the record Place
 and route of the product.
 
+The first product routed with the floorplan is that of 3bfc1a5, seed 2 (``make pack SEED=2``,
+router1 2 h 39 min; record Place and route of the product, section Sixth attempt): 84.3 % of the
+logic cells, logic cells on their region's tiles lane 0 94.7 %, lane 1 83.8 %, memory system
+56.8 %, host link 58.5 % (``make placement``, 36 checks passed); the pin-side registers bound, DQ
+write transfer 1.24 to 1.41 ns; clk_core 112.75 and clk_ft 125.08 MHz met, clk_sdr 124.56 MHz
+missed (the SDRAM controller's burst decision into its address register). With 329 set/reset
+nets (442c7b0 on) the HeAP placer legalises the product, at a wire length of 1,110,250 against
+593,799 to 619,885 for the static placer on the same netlist; the flow keeps the static placer.
+
 Checks
 ------
 

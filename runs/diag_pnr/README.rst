@@ -282,3 +282,12 @@ short: the port arbiter's writer pick (the six compares of the writers' register
 the pick in one cycle, 7.70 ns, 5.69 ns routing) into ``writer_pick_valid_q``. Placement 326 s,
 routing 711 s. ``summary_1ddb85f_seed1.txt`` and ``crossings_1ddb85f_seed1.txt`` are its checks.
 The next commit registers the writers' order.
+
+Commit 12172c6 (the arbiter's registered writer order) on seed 1, same commands: clk_core
+126.12, clk_sdr 151.54, clk_ft 119.29, pixel clocks 68.47 to 84.61 MHz, every clock met, no hold
+violation, 172 crossing checks passed, DQ transfers 1.24 to 1.51 ns; placement 693 s, routing
+966 s (``summary_12172c6_seed1.txt``, ``crossings_12172c6_seed1.txt``). The worst clk_sdr path
+is now the SDRAM controller's read phase into its address register (6.60 ns, 0.90 ns of slack),
+the path that limits clk_sdr in the routed product of 3bfc1a5 (record Place and route of the
+product); the worst clk_core path a slot assignment crossing's hold register (7.93 ns, 1.16 ns
+of slack).

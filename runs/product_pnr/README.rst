@@ -494,10 +494,48 @@ Seed        Arcs left, routing time              Then
 4           108,061 after 3,443 s                stopped to free its core for 3bfc1a5
 ==========  ===================================  ======================================
 
-No seed of 442c7b0 routed, so there is no routed timing, hold or crossing figure of the product
-and no bitstream; the best routed product figure stays that of fd4230a, seed 2. Neither
-commit's runs wrote a placement (``make pnr`` writes the design after routing), so no placement
-picture of these runs exists.
+No seed of 442c7b0 routed, so there is no routed timing, hold or crossing figure of that
+commit and no placement picture (``make pnr`` writes the design after routing).
+
+Seed 2 of 3bfc1a5 routed: router1 took 9,543 s (2 h 39 min, 338,289 arcs), the first routed
+product since fd4230a. nextpnr exited with status 1 on clk_sdr after writing the routed design
+and the report, so ``make pack`` wrote no bitstream. ``summary_3bfc1a5_seed2.txt`` is ``make
+timing SEED=2``, ``crossings_3bfc1a5_seed2.txt`` an excerpt of ``make crossings SEED=2``,
+``nextpnr_excerpt_3bfc1a5_seed2.txt`` the log's clock lines and ``placement_3bfc1a5_seed2.png``
+``make placement SEED=2`` (36 placement checks passed; logic cells on their region's tiles:
+lane 0 94.7 %, lane 1 83.8 %, memory system 56.8 %, host link 58.5 %).
+
+================  ================  ================  ===========
+Figure            fd4230a, seed 2   3bfc1a5, seed 2   Target
+================  ================  ================  ===========
+TRELLIS_COMB      76,511 (91.5 %)   70,513 (84.3 %)
+TRELLIS_FF        57,429            52,807
+MULT18X18D        50                96
+clk_core          96.99 MHz         **112.75 MHz**    110.00 MHz
+clk_sdr           112.79 MHz        **124.56 MHz**    133.33 MHz
+clk_ft            126.81 MHz        125.08 MHz        100.00 MHz
+clk_pix0..3       91.32 to 115.06   71.62 to 86.75    24.00 MHz
+clk_sdr to DQ     1.48 to 7.33 ns   1.24 to 1.41 ns   0.50 to 7.20 ns
+hold              not checked       no violation      none
+crossings         DQ only: 3        167 passed, 0     every one
+                  passed, 1 failed  failed
+router1           2 h 37 min        2 h 39 min
+================  ================  ================  ===========
+
+clk_core, clk_ft, the pixel clocks, hold, every crossing and the DQ transfers meet; clk_sdr
+misses by 0.53 ns. Worst paths (``flow/long_nets.py``: 11 clk_sdr endpoints at 6.8 ns or more,
+all in the SDRAM controller but 3 in the arbiter; 36 clk_core endpoints at 8.3 ns or more):
+
+- clk_sdr, 8.03 ns (6.37 routing): the SDRAM controller's bank-idle flag through its read
+  phase and the bank register's enable logic into ``address_q``; the last two hops, 1.47 and
+  1.34 ns, go out to a LUT 15 rows away and back. The arbiter's writer pick, the limit of the
+  one-lane build of 1ddb85f, is registered in 12172c6, which was not placed as a product.
+- clk_core, 8.87 ns (0.22 ns of slack, 6.67 routing): lane 0's D stripe builder, its request row
+  through the row compares and the request decision back into the request row, inside the
+  lane's region (hops of 0.4 to 0.9 ns).
+
+Seeds 1, 3 and 4 of 3bfc1a5 were still routing when the session closed: 57,038, 65,177 and
+30,854 arcs left after about 2 h 45 min.
 
 With 329 set/reset nets instead of 503 (442c7b0), the HeAP placer now legalises the product:
 ``nextpnr-ecp5 --placer heap --seed 1`` with the floorplan (``--pre-place flow/floorplan.py``),
