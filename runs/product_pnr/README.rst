@@ -534,8 +534,14 @@ all in the SDRAM controller but 3 in the arbiter; 36 clk_core endpoints at 8.3 n
   through the row compares and the request decision back into the request row, inside the
   lane's region (hops of 0.4 to 0.9 ns).
 
-Seeds 1, 3 and 4 of 3bfc1a5 were still routing when the session closed: 57,038, 65,177 and
-30,854 arcs left after about 2 h 45 min.
+Seed 4 of 3bfc1a5 routed too (router1 12,422 s, 3 h 27 min): clk_core 114.19 MHz and clk_ft
+119.76 MHz met, hold met, 167 crossing checks passed (DQ transfers 1.40 and 1.41 ns worst),
+clk_sdr **125.13 MHz** (0.49 ns short) on the same controller path into ``address_q`` (7.99 ns,
+6.16 routing); clk_core's worst is again lane 0's D stripe builder (0.33 ns of slack). Its files
+are ``summary_3bfc1a5_seed4.txt``, ``crossings_3bfc1a5_seed4.txt`` and
+``placement_3bfc1a5_seed4.png`` (36 placement checks passed). Seeds 1 and 3 were still routing
+when the session closed, with 43,944 and 45,374 arcs left after 3 h 10 min; they have no
+result.
 
 With 329 set/reset nets instead of 503 (442c7b0), the HeAP placer now legalises the product:
 ``nextpnr-ecp5 --placer heap --seed 1`` with the floorplan (``--pre-place flow/floorplan.py``),

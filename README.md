@@ -82,7 +82,7 @@ documents.
 | Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 71.98, total 145.71 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | 84ec143, release run (rerun with a 4-hour guard), `runs/rate` |
 | Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.65, right edge 9.80, sparse plus dense 12.04, full-width tiling 12.13, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.66 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | 84ec143, release run |
 | Faults, resets and replays at the real top (640 x 64) | faults 5,448, resets 7,419, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed | yes | 84ec143, release run |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | 3bfc1a5: seed 2 routed (2 h 39 min): clk_core 112.75 MHz met, clk_ft 125.08 met, clk_sdr 124.56 MHz against 133.33 (0.53 ns short, SDRAM controller into its address register), no hold violation; seeds 1, 3 and 4 still routing at the close (30,854 to 65,177 arcs left); 442c7b0 routed on none (router1 stalled at 33,989 arcs on seed 1); candidate 84ec143 routed on none; one-lane build of 12172c6 meets every clock, hold included | **no** | 3bfc1a5, 442c7b0 and 84ec143, `runs/product_pnr` |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | 3bfc1a5: seeds 2 and 4 routed (2 h 39 min, 3 h 27 min): clk_core 112.75 and 114.19 MHz met, clk_ft 125.08 and 119.76 met, clk_sdr 124.56 and 125.13 MHz against 133.33 (0.53 and 0.49 ns short, SDRAM controller into its address register on both), no hold violation; seeds 1 and 3 still routing at the close; 442c7b0 routed on none (router1 stalled at 33,989 arcs on seed 1); candidate 84ec143 routed on none; one-lane build of 12172c6 meets every clock, hold included | **no** | 3bfc1a5, 442c7b0 and 84ec143, `runs/product_pnr` |
 | Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught | yes | 389469b (CI), `flow/check_pins.py` |
 | Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks; product of 3bfc1a5, seed 2: 167 passed, 0 failed (115 synchronizers, DQ transfers 1.24 to 1.41 ns); one-lane build of 12172c6: 172 passed, 0 failed (124 synchronizers with the handshake alive flags of 1ddb85f) | yes on the routed product of 3bfc1a5 and the one-lane build of 12172c6; the product of 1ddb85f or later not routed | 3bfc1a5 (`make crossings`), 12172c6 (`make diag-crossings`), `runs/product_pnr`, `runs/diag_pnr` |
 | Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
@@ -122,7 +122,7 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Ring manager out of context | 187.8 and 181.5 MHz | 146 MHz | yes | 0b59157, `make -C tb/ring_manager ooc` |
 | Host link out of context | clk_core 149.6 and 155.4 MHz, clk_ft 178.3 and 166.5 MHz | 146 and 133 MHz | yes | 43e7941 (on 9fda806), `bash tb/host_link/ooc.sh` |
 | Memory system out of context | clk_sdr 154.4 and 156.8 MHz | 133.33 MHz, aim 177 | 133.33 yes, aim no | c7b72f7, `make -C tb/memory_system ooc` |
-| Product placed, routed and packed | 3bfc1a5 seed 2 routed at 84.3 % of the logic cells: clk_core 112.75, clk_sdr 124.56 (**miss**, 0.53 ns), clk_ft 125.08 MHz, no hold violation, 167 crossing checks passed, DQ transfer 1.24 to 1.41 ns, no bitstream (clock miss); seeds 1, 3, 4 not routed at the close; 442c7b0 (four seeds) and 84ec143, 65c2202, 66d84c9 routed on no seed (router1 stalls: 33,989 arcs left on 442c7b0 seed 1). Before: fd4230a seed 2 (91.5 %), clk_core 96.99, clk_sdr 112.79 MHz | every clock, hold included | **no** | 3bfc1a5 and 442c7b0, `runs/product_pnr` (section Sixth attempt) |
+| Product placed, routed and packed | 3bfc1a5 seeds 2 and 4 routed at 84.3 % of the logic cells: clk_core 112.75 / 114.19, clk_sdr 124.56 / 125.13 (**miss**, 0.53 / 0.49 ns), clk_ft 125.08 / 119.76 MHz, no hold violation, 167 crossing checks passed on each, DQ transfer 1.24 to 1.41 ns, no bitstream (clock miss); seeds 1 and 3 not routed at the close; 442c7b0 (four seeds) and 84ec143, 65c2202, 66d84c9 routed on no seed (router1 stalls: 33,989 arcs left on 442c7b0 seed 1). Before: fd4230a seed 2 (91.5 %), clk_core 96.99, clk_sdr 112.79 MHz | every clock, hold included | **no** | 3bfc1a5 and 442c7b0, `runs/product_pnr` (section Sixth attempt) |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
 | One-lane diagnostic build, placed and routed | seed 1: clk_core 126.12, clk_sdr 151.54, clk_ft 119.29 MHz, no hold violation; DQ write transfer 1.24 to 1.41 ns with the pin-side registers bound; 442c7b0 missed (clk_core 88.78, clk_sdr 108.58 MHz: Gray pointer decode and watchdog cones, fixed in 3bfc1a5), 1ddb85f missed clk_sdr by 0.20 ns (arbiter writer pick, fixed in 12172c6) | every clock | yes (one seed) | 12172c6, `make diag-pack`, `runs/diag_pnr` |
 | Crossings in routed delay, one-lane build | 124 synchronizers (the nine handshake alive flags of 1ddb85f among them), 172 passed, 0 failed; clk_sdr to clk_sdr_rd 1.51 ns (read) and 1.41 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 12172c6, `make diag-crossings`, `runs/diag_pnr` |
@@ -150,8 +150,8 @@ Open items, not built or not done:
   hold met, 167 crossing checks passed, clk_sdr **124.56 MHz** against 133.33 (worst path the
   SDRAM controller's bank-idle flag through its read phase and bank enable into its address
   register, 8.03 ns, 6.37 routing; clk_core's worst the D stripe builder's request row, 0.22 ns
-  of slack). Seeds 1, 3, 4 had 30,854 to 65,177 arcs left at the close of the session and have
-  no result. The fixes after 3bfc1a5 (handshake alive flag 1ddb85f, arbiter writer order
+  of slack). Seed 4 routed in 3 h 27 min with the same limit (clk_core 114.19, clk_sdr 125.13
+  MHz); seeds 1 and 3 had 43,944 and 45,374 arcs left at the close and have no result. The fixes after 3bfc1a5 (handshake alive flag 1ddb85f, arbiter writer order
   12172c6) were routed only in the one-lane build (every clock met, 12172c6). Next: a register
   stage in the controller's burst decision into ``address_q`` (also the one-lane build's worst
   clk_sdr path, 0.90 ns of slack), the stripe builder's row compares, then the four seeds of
