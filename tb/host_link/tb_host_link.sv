@@ -784,6 +784,61 @@ module tb_host_link;
     end
   end
 
+  // KEYPOINTS_IN and RECORDS_OUT writes and increments, in the same way; a hit is a write that
+  // met an increment in its cycle
+  int unsigned keypoints_expected = 0;
+  int unsigned keypoints_writes = 0;
+  int unsigned keypoints_write_step = 0;
+  int unsigned records_expected = 0;
+  int unsigned records_writes = 0;
+  int unsigned records_write_step = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      if (u_dut.u_registers.strobe_q[u_dut.u_registers.STROBE_KEYPOINTS_IN]) begin
+        keypoints_expected   = 32'(u_dut.u_registers.keypoint_in_q);
+        keypoints_write_step = 32'(u_dut.u_registers.keypoint_in_q);
+        keypoints_writes++;
+      end else begin
+        keypoints_expected += 32'(u_dut.u_registers.keypoint_in_q);
+      end
+      if (u_dut.u_registers.strobe_q[u_dut.u_registers.STROBE_RECORDS_OUT]) begin
+        records_expected   = 32'(u_dut.u_registers.record_out_q);
+        records_write_step = 32'(u_dut.u_registers.record_out_q);
+        records_writes++;
+      end else begin
+        records_expected += 32'(u_dut.u_registers.record_out_q);
+      end
+    end
+  end
+
+  // Jobs taken at the lane ports, in order, and the cycles in which the router takes the data
+  // word of a CONTROL write and the parser takes the frame word of a list
+  int unsigned     take_lane [$];
+  int unsigned     take_frame [$];
+  longint unsigned control_take_cycle [$];
+  longint unsigned frame_take_cycle [int];
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      for (int l = 0; l < int'(LANES); l++) begin
+        if (lane_job_valid[l] && lane_job_ready[l]) begin
+          take_lane.push_back(l);
+          take_frame.push_back(int'(lane_job[l].frame));
+        end
+      end
+      if (u_dut.u_router.reg_write_valid_o && u_dut.u_router.reg_write_address_o == REG_CONTROL)
+      begin
+        control_take_cycle.push_back(core_cycle);
+      end
+      if (u_dut.u_parser.state_q == u_dut.u_parser.PARSE_FRAME && u_dut.u_parser.take
+          && !u_dut.u_parser.word_i.cut) begin
+        frame_take_cycle[int'(u_dut.u_parser.camera_q) * 65536
+                         + int'(u_dut.u_parser.word_i.data[15:0])] = core_cycle;
+      end
+    end
+  end
+
   // soft reset pulses of camera 0, and the first lane d_done after d_done_armed is set
   int unsigned     camera0_resets = 0;
   longint unsigned camera0_reset_cycle = 0;
@@ -945,6 +1000,50 @@ module tb_host_link;
     for (int k = 0; k < int'(lists); k++) if (list_sent[k] && !list_done[k]) count++;
     return count;
   endfunction
+
+  // a list sent again that must end with every accepted entry OK
+  function automatic void reopen_strict(input int unsigned k);
+    reopen_list(k);
+    list_abort_ok[k]    = 1'b0;
+    list_frame_na_ok[k] = 1'b0;
+  endfunction
+
+  function automatic logic [31:0] control_value(input logic [15:0] address);
+    unique case (address)
+      REG_TRIGGER_PERIOD: return control.trigger_period;
+      REG_FRAME_TIMEOUT:  return control.frame_timeout;
+      default:            return {24'd0, control.camera_enable, control.secondary_enable,
+                                  control.trigger_enable, control.pixel_enable,
+                                  control.engine_enable};
+    endcase
+  endfunction
+
+  // A write to CONTROL, TRIGGER_PERIOD or FRAME_TIMEOUT reaches control_o two cycles after the
+  // router takes its data word, not earlier, and is read back
+  task automatic timed_write(input logic [15:0] address, input logic [31:0] data,
+                             input string name);
+    logic [31:0] previous;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] want;
+    int unsigned waited = 0;
+    want   = (address == REG_CONTROL) ? {24'd0, data[7:0]} : data;
+    previous = control_value(address);
+    reg_write(address, data);
+    do begin
+      @(negedge clk_core);
+      waited++;
+    end while (!(u_dut.u_router.reg_write_valid_o && u_dut.u_router.reg_write_address_o == address)
+               && waited < 20_000);
+    @(negedge clk_core);
+    first = control_value(address);
+    @(negedge clk_core);
+    second = control_value(address);
+    check(waited < 20_000 && first == previous && second == want, $sformatf(
+          "%s: control output %h, then %h after the data word, %h before, %h written", name,
+          first, second, previous, want));
+    expect_register(address, want, name);
+  endtask
 
   // ----------------------------------------------------------------------------------------------
   // Test sequence
@@ -1603,6 +1702,214 @@ module tb_host_link;
       check(hits == 3, $sformatf("a latency report met a LATENCY_MAX write %0d times", hits));
       lane_hold = 2'b00;
       lane_done_delay[0] = 0;
+    end
+
+    // CONTROL, TRIGGER_PERIOD and FRAME_TIMEOUT reach control_o two cycles after the data word
+    // of their write. TRIGGER_PERIOD 0 and 1 are held and read back as written; the camera
+    // monitor, outside this bench, makes both a trigger every cycle. PIXEL_ENABLE is cleared
+    // and set alone.
+    control_timing: begin
+      timed_write(REG_TRIGGER_PERIOD, 32'd0, "TRIGGER_PERIOD 0");
+      timed_write(REG_TRIGGER_PERIOD, 32'd1, "TRIGGER_PERIOD 1");
+      timed_write(REG_TRIGGER_PERIOD, 32'hFFFF_FFFF, "TRIGGER_PERIOD all ones");
+      timed_write(REG_TRIGGER_PERIOD, TRIGGER_PERIOD_DEFAULT, "TRIGGER_PERIOD default");
+      timed_write(REG_FRAME_TIMEOUT, 32'h7FFF_FFFF, "FRAME_TIMEOUT 2^31 - 1");
+      timed_write(REG_FRAME_TIMEOUT, 32'd1, "FRAME_TIMEOUT 1");
+      timed_write(REG_FRAME_TIMEOUT, FRAME_TIMEOUT_DEFAULT, "FRAME_TIMEOUT default");
+      timed_write(REG_CONTROL, CONTROL_DEFAULT & ~32'h2, "CONTROL, PIXEL_ENABLE clear");
+      timed_write(REG_CONTROL, CONTROL_DEFAULT, "CONTROL, PIXEL_ENABLE set");
+    end
+
+    // ENGINE_ENABLE written behind lists held in the inbound stream. Lane 0 runs list 22
+    // slowly, list 23 waits for its frame and lists 24 to 26 for a lane, so every buffer is in
+    // use. List 19 is accepted and waits for a buffer, holding the stream, and a write that
+    // clears ENGINE_ENABLE, list 6, a write that sets it and list 20 queue behind it. Once lane
+    // 1 frees a buffer they follow at the core's pace: list 19, past its frame word before the
+    // first write, runs, list 6 is refused with FRAME_NA and list 20 is accepted. Lists 22 to
+    // 26, running and waiting while ENGINE_ENABLE is clear, end with every record OK.
+    engine_enable_order: begin
+      int unsigned takes;
+      int unsigned waited;
+      int unsigned writes_before;
+      longint unsigned clear_cycle;
+      for (int k = 22; k < 27; k++) reopen_strict(k);
+      reopen_strict(19);
+      reopen_strict(20);
+      reopen_list(6);
+      lane_delay[0] = 400;
+      takes = take_frame.size();
+      send_list(22, list_entries[22], 1'b0);
+      wait (take_frame.size() > takes);
+      lane_hold = 2'b11;
+      slot_ready[2][61 % 6] = 1'b0;
+      for (int k = 23; k < 27; k++) send_list(k, list_entries[k], 1'b0);
+      wait_cycles(3000);
+      writes_before = control_take_cycle.size();
+      send_list(19, list_entries[19], 1'b0);
+      reg_write(REG_CONTROL, CONTROL_DEFAULT & ~32'h1);
+      send_list(6, list_entries[6], 1'b0);
+      reg_write(REG_CONTROL, CONTROL_DEFAULT);
+      send_list(20, list_entries[20], 1'b0);
+      wait_cycles(3000);
+      check(control.engine_enable && control_take_cycle.size() == writes_before
+            && list_records[6] == 0 && !list_done[19],
+            "CONTROL writes held behind list 19 while it waits for a buffer");
+      lane_hold = 2'b01;
+      waited = 0;
+      while (control.engine_enable && waited < 20_000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      check(!control.engine_enable && !list_done[22] && list_records[22] < list_entries[22]
+            && list_ok[23] == 0, $sformatf(
+            "ENGINE_ENABLE cleared while list 22 runs (%0d records) and list 23 waits",
+            list_records[22]));
+      wait_done(6, 100_000);
+      slot_ready[2][61 % 6] = 1'b1;
+      lane_delay[0] = 2;
+      lane_hold = 2'b00;
+      for (int k = 22; k < 27; k++) wait_done(k, 200_000);
+      wait_done(19, 100_000);
+      wait_done(20, 100_000);
+      wait_cycles(2000);
+      for (int k = 19; k < 27; k++) begin
+        if (k != 21) begin
+          check(list_ok[k] == valid_entries(k), $sformatf(
+                "list %0d across the ENGINE_ENABLE writes: %0d OK of %0d", k, list_ok[k],
+                valid_entries(k)));
+        end
+      end
+      check(list_records[6] == list_entries[6], $sformatf(
+            "list 6 behind the clearing write: %0d records of %0d", list_records[6],
+            list_entries[6]));
+      clear_cycle = (control_take_cycle.size() > writes_before)
+                    ? control_take_cycle[writes_before] : 0;
+      check(control_take_cycle.size() == writes_before + 2
+            && frame_take_cycle[2 * 65536 + 14] <= clear_cycle + 8, $sformatf(
+            "list 6 frame word %0d cycles after the data word of the clearing write",
+            longint'(frame_take_cycle[2 * 65536 + 14]) - longint'(clear_cycle)));
+    end
+
+    // Jobs waiting for a lane are offered oldest first, to lane 0 when it is ready, else to
+    // lane 1. Lane 0 alone runs list 22 while lists 23 and 24 wait for their frames, and frees
+    // buffer 0 for list 25, so that the lowest buffer does not hold the oldest job. Lists 24 to
+    // 26 are then eligible and both lanes ready at once: 24 and 25 go to lane 0, 26 to lane 1,
+    // and list 23, eligible last, to lane 1, since lane 0 holds two jobs.
+    dispatch_order: begin
+      int unsigned takes;
+      int unsigned waited;
+      int unsigned frames [5];
+      int unsigned lanes [5];
+      bit          good;
+      string       seen;
+      frames = '{60, 62, 63, 64, 61};
+      lanes  = '{0, 0, 0, 1, 1};
+      for (int k = 22; k < 27; k++) reopen_strict(k);
+      lane_hold = 2'b11;
+      slot_ready[2][61 % 6] = 1'b0;
+      slot_ready[2][62 % 6] = 1'b0;
+      wait_cycles(200);
+      takes = take_frame.size();
+      for (int k = 22; k < 25; k++) send_list(k, list_entries[k], 1'b0);
+      wait_cycles(3000);
+      lane_hold = 2'b10;
+      wait_done(22, 100_000);
+      lane_hold = 2'b11;
+      wait_cycles(200);
+      send_list(25, list_entries[25], 1'b0);
+      send_list(26, list_entries[26], 1'b0);
+      wait_cycles(3000);
+      check(u_dut.u_dispatcher.job_frame_q[0] == 16'd63
+            && u_dut.u_dispatcher.state_q[0] == u_dut.u_dispatcher.BUFFER_WAITING,
+            "list 25 waits in buffer 0, below the older lists 23 and 24");
+      slot_ready[2][62 % 6] = 1'b1;
+      wait_cycles(200);
+      @(negedge clk_core);
+      lane_hold = 2'b00;
+      waited = 0;
+      while (take_frame.size() < takes + 4 && waited < 20_000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      wait_cycles(100);
+      slot_ready[2][61 % 6] = 1'b1;
+      for (int k = 22; k < 27; k++) wait_done(k, 200_000);
+      wait_cycles(2000);
+      good = (take_frame.size() == takes + 5);
+      seen = "";
+      for (int i = 0; i < 5; i++) begin
+        if (takes + i < take_frame.size()) begin
+          seen = $sformatf("%s %0d:%0d", seen, take_frame[takes + i], take_lane[takes + i]);
+          if (take_frame[takes + i] != frames[i] || take_lane[takes + i] != lanes[i]) good = 0;
+        end
+      end
+      check(good, $sformatf("jobs taken (frame:lane)%s, expected 60:0 62:0 63:0 64:1 61:1",
+                            seen));
+      for (int k = 22; k < 27; k++) begin
+        check(list_ok[k] == valid_entries(k), $sformatf("list %0d: %0d OK of %0d", k,
+                                                        list_ok[k], valid_entries(k)));
+      end
+    end
+
+    // KEYPOINTS_IN written right behind a list in the inbound stream, so that the write can
+    // meet the count of the list's last entries; the increment of the write's cycle is the new
+    // value. The list is sent again until that happened three times.
+    keypoints_write: begin
+      int unsigned hits;
+      int unsigned k;
+      int unsigned writes_seen;
+      hits = 0;
+      for (int attempt = 0; attempt < 12 && hits < 3; attempt++) begin
+        k = 19 + attempt % 3;
+        reopen_strict(k);
+        writes_seen = keypoints_writes;
+        send_list(k, list_entries[k], 1'b0);
+        reg_write(REG_KEYPOINTS_IN, 32'd0);
+        wait_done(k, 100_000);
+        wait_cycles(200);
+        check(keypoints_writes == writes_seen + 1, "one KEYPOINTS_IN write");
+        if (keypoints_write_step != 0) hits++;
+        expect_register(REG_KEYPOINTS_IN, keypoints_expected, $sformatf(
+                        "KEYPOINTS_IN written right behind list %0d", k));
+      end
+      check(hits == 3, $sformatf("a KEYPOINTS_IN write met an increment %0d times", hits));
+    end
+
+    // RECORDS_OUT written while lane records stream, one write at a time until one met a
+    // record in its cycle; then the register is read once the list has ended. Three lists.
+    records_write: begin
+      int unsigned hits;
+      int unsigned tries;
+      int unsigned k;
+      int unsigned writes_seen;
+      bit          hit;
+      hits  = 0;
+      tries = 0;
+      lane_delay[0] = 10;
+      for (int attempt = 0; attempt < 9 && hits < 3; attempt++) begin
+        k = 9 + attempt % 3;
+        reopen_strict(k);
+        send_list(k, list_entries[k], 1'b0);
+        wait (list_ok[k] >= 5);
+        hit = 1'b0;
+        while (!hit && list_records[k] + 20 < list_entries[k]) begin
+          writes_seen = records_writes;
+          reg_write(REG_RECORDS_OUT, 32'hFFFF_FFFF);
+          wait (records_writes != writes_seen);
+          hit = (records_write_step != 0);
+          tries++;
+          wait_cycles(1 + tries % 7);
+        end
+        wait_done(k, 200_000);
+        wait_cycles(500);
+        if (hit) hits++;
+        expect_register(REG_RECORDS_OUT, records_expected, $sformatf(
+                        "RECORDS_OUT written while list %0d streams%s", k,
+                        hit ? ", in the cycle of a record" : ""));
+      end
+      lane_delay[0] = 2;
+      check(hits == 3, $sformatf("a RECORDS_OUT write met a record %0d times in %0d writes",
+                                 hits, tries));
     end
 
     // core reset alone in mid pixel traffic, a register read waiting in the bridge
