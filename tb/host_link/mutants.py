@@ -98,6 +98,22 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
         "host_replay.sv",
         "assign request_ready_o = (state_q == REPLAY_IDLE) && room;",
         "assign request_ready_o = (state_q == REPLAY_IDLE);"),
+    "control_outputs_late": (
+        "reg_file.sv",
+        "  always_comb begin\n    control_o                  = '0;",
+        "  always_ff @(posedge clk_core_i) begin\n    control_o                  = '0;"),
+    "keypoints_write_drops_increment": (
+        "reg_file.sv",
+        "count_up(keypoints_in_q, keypoints_in_sum, 3'(keypoint_in_q),",
+        "count_up(keypoints_in_q, keypoints_in_sum, 3'd0,"),
+    "records_write_drops_increment": (
+        "reg_file.sv",
+        "count_up(records_out_q, records_out_sum, 3'(record_out_q),",
+        "count_up(records_out_q, records_out_sum, 3'd0,"),
+    "offer_without_age": (
+        "dispatcher.sv",
+        "older_q[job_i.list_buffer]      <= waiting;",
+        "older_q[job_i.list_buffer]      <= '0;"),
 }
 
 
