@@ -269,7 +269,9 @@ A write takes effect two clk_core cycles after the engine takes its data word, a
 returns the value two cycles after its address. Register packets are served in stream order,
 so a REG_READ that follows a REG_WRITE returns the written value. The counters (LOST_LINES,
 KEYPOINTS_IN, RECORDS_OUT and FRAMES_DROPPED) saturate at 0xFFFFFFFF. A write to a counter
-clears it, and an increment in the same cycle becomes its new value. A write to LATENCY_MAX
+clears it, and an increment in the same cycle becomes its new value. KEYPOINTS_IN counts an
+entry a few cycles after the entry's last word, so a write right behind a list in the stream
+can meet and keep the count of that list's last entry. A write to LATENCY_MAX
 clears it, and a latency reported in the same cycle becomes its new value.
 
 A list's latency runs from its list end to its LIST_DONE time. The list end is the cycle in
@@ -538,8 +540,10 @@ The outcomes when lists and replays meet on one frame, slot or buffer are listed
        the SDRAM reset); ring: replay_reset.
    * - Several jobs waiting for a lane
      - The eligible job that reached the dispatcher first, which is the first in the inbound
-       stream, is offered first, to lane 0 if it is ready and else to lane 1.
-     - No test.
+       stream, is offered first, to lane 0 if it is ready and else to lane 1. An offer stays
+       with its lane until that lane takes it.
+     - host link: dispatch_order (a younger list in a lower buffer waits behind older ones;
+       jobs taken as 60:0 62:0 63:0 64:1 61:1).
    * - Every list buffer in use
      - A LIST that needs a buffer holds the inbound stream until one is free. Every packet
        behind it waits, register packets included, so a SOFT_RESET cannot overtake it: it acts
@@ -640,8 +644,9 @@ The outcomes of a register access that meets lists, frames or counter events are
      - ENGINE_ENABLE acts on the lists whose headers follow the REG_WRITE in the inbound stream,
        and never on a list already past its frame word. Clearing it neither stops nor changes
        lists already accepted, waiting or running.
-     - host link: engine disabled (a write before a list). A write after a list's header: no
-       test.
+     - host link: engine disabled (a write before a list), engine_enable_order (a write
+       queued behind a list held for a buffer: lists behind the write get FRAME_NA, lists
+       waiting or running are unchanged).
    * - A CONTROL write and a frame under way
      - CAMERA_ENABLE and PIXEL_ENABLE act from each camera's next frame start, and
        CAMERA_ENABLE from the next trigger in the ring manager. A disabled camera's stored
@@ -649,11 +654,15 @@ The outcomes of a register access that meets lists, frames or counter events are
        disabled at its trigger or at its start gives no EVENT.
      - memory: camera 1 disabled before a trigger, camera 3 after its assignment and before
        its frame start (both end with the store flag clear); top: faults (camera 2 disabled
-       over its frame 8, no FRAME_ABORTED). PIXEL_ENABLE changes: no test.
+       over its frame 8, no FRAME_ABORTED); host link: control_timing (PIXEL_ENABLE at the
+       host link's control output two cycles after the data word). PIXEL_ENABLE at the
+       captures: no test.
    * - A TRIGGER_PERIOD or FRAME_TIMEOUT write
      - TRIGGER_PERIOD acts on the trigger under way, FRAME_TIMEOUT on the assignments accepted
        after the write.
-     - No test.
+     - host link: control_timing (each value, TRIGGER_PERIOD 0 and 1 included, at the host
+       link's control output two cycles after its data word, read back as written). Their
+       effect in the camera monitor: no test.
    * - A SOFT_RESET write
      - The outcomes of section 5.3.
      - As in section 5.3.
@@ -663,8 +672,9 @@ The outcomes of a register access that meets lists, frames or counter events are
        and 3 arrive in every cycle), LATENCY_MAX write (the lane's job end moved about the
        write until a report met it three times; a report in the write's cycle or later is the
        new value, an earlier one is cleared), events and counters (a write that clears); top:
-       short (LOST_LINES). KEYPOINTS_IN and RECORDS_OUT in the cycle of an increment: no
-       test.
+       short (LOST_LINES), keypoints_write (a write right behind a list meets the count of its
+       last entry, which becomes the value), records_write (a write meeting a RECORD header
+       keeps its count).
    * - A REG_READ after a REG_WRITE
      - The read returns the written value, since register packets are served in stream
        order.
@@ -733,13 +743,14 @@ The rules of section 5 that no test shows are listed below.
   after the commit).
 * A replay of a frame still being written as seen at the host (the ring refuses it and the host
   link answers a refusal with EVENT FRAME_NA, but no test runs the two together).
-* The order in which waiting jobs are offered to the lanes.
 * Every slot of a camera with a reader or being written at a trigger (FRAME_DROPPED alone).
 * A frame triggered while the SDRAM is not ready (no FRAME_ABORTED).
 * An SDRAM-domain reset during a replay, as seen at the pins.
-* A CONTROL write after a list's header, PIXEL_ENABLE changes, and TRIGGER_PERIOD and
-  FRAME_TIMEOUT changes under way, a TRIGGER_PERIOD of 0 or 1 included.
-* A KEYPOINTS_IN or RECORDS_OUT write in the cycle of an increment.
+* PIXEL_ENABLE, TRIGGER_PERIOD and FRAME_TIMEOUT changes as they act in the camera monitor
+  and the captures (the host link testbench shows each value at its control output, a
+  TRIGGER_PERIOD of 0 or 1 included; no test drives the camera side with changes under way).
+* An offer held for a lane whose ready falls while the other lane is ready: the other lane
+  waits (read in the dispatcher, no test).
 * The pin values in reset and while idle of section 1.2: the bridge and SDRAM models check the
   bus rules and the SDRAM command rules at all times, and no test reads the pins in reset.
 

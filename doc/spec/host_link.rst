@@ -606,6 +606,15 @@ slot, arriving as the lookup starts on that buffer      in a lookup's first cycl
 every lane read of a list buffer                        entry four cycles after the read
                                                         (``LIST_READ_LATENCY``), the previous one
                                                         held until then
+TRIGGER_PERIOD 0, 1 and 0xFFFFFFFF, FRAME_TIMEOUT,      old value one cycle and new value two
+PIXEL_ENABLE written (control_timing)                   cycles after the data word, read back
+ENGINE_ENABLE cleared and set behind a list held for a  lists behind the clearing write
+buffer (engine_enable_order)                            FRAME_NA, lists ahead of it OK
+younger list in a lower buffer than two older ones      jobs taken as 60:0 62:0 63:0 64:1 61:1
+(dispatch_order)
+KEYPOINTS_IN written right behind a list, RECORDS_OUT   the count of the increment met becomes
+written as records leave (keypoints_write,              the value (three hits each)
+records_write)
 ======================================================  ==========================================
 
 The bridge model refuses a write every 997 words (TXE_N high for three edges), so the write
@@ -617,15 +626,16 @@ than two replay readers exist, and removes a reader two cycles after its replay 
 answers a query in the cycle after it while the ring manager removes the reader at the earliest
 four cycles after the end and decides a query two cycles after taking it. With the removal three
 cycles after the end the run still passes, with four it refuses a replay of the burst. The run
-ends with ``2465 passed, 0 failed`` (2318 before the cases of the held REG_READ, the counter
+ends with ``2653 passed, 0 failed`` (2465 before the cases control_timing, engine_enable_order,
+dispatch_order, keypoints_write and records_write; 2318 before the cases of the held REG_READ, the counter
 and LATENCY_MAX writes, the core packets in a row and the SOFT_RESET behind the held lists;
 with the RTL before the lost event kept its first frame word, 2464 passed, 1 failed; 1998
 before the SDRAM reset and replay cases, 2083 on an earlier revision;
 the number of checks depends on how many records the lane resets leave to the abort scan and
 on how many tries the new-job case needs, both of which follow the cycle timing).
 ``tb/host_link/mutants.py`` first runs the unmutated design, which must pass, then plants
-seventeen faults in copies of the RTL and corrupts one expected record of the vector file; the
-testbench fails on each (``19 passed, 0 failed``). Among the faults are the removal of the late
+twenty-one faults in copies of the RTL and corrupts one expected record of the vector file; the
+testbench fails on each (``23 passed, 0 failed``). Among the faults are the removal of the late
 LIST_DONE marking, an offer valid set without the slot flag (3 of the 35 slot failure runs end
 with ABORTED records), and a lane 0 entry register loaded one cycle early. The twelfth fault
 keeps a slot lookup whose buffer took a new job in its first cycle; the testbench first passed
@@ -635,7 +645,10 @@ the job twice, and records arrive for no open list), a take in the cycle before 
 left running (list 19 never completes), the replay slice not emptied while the SDRAM is not
 ready (the waiting replay reaches the memory after the initialization), cancelled replays
 left without FRAME_NA, and a replay request taken while two replays are kept (the third to
-fifth replay of the burst are refused and answered by FRAME_NA).
+fifth replay of the burst are refused and answered by FRAME_NA). Four more are caught only by
+the five newest cases: the control outputs registered once more (9 checks of control_timing
+fail), KEYPOINTS_IN and RECORDS_OUT writes that drop the increment of their cycle (3 checks
+each) and the dispatcher's job age left out of its offer (dispatch_order takes 62 after 63).
 
 The top-level test ``run_top.py --scenario replay_reset`` runs the replay case on the real top.
 With the bridge full, so that the engine reads the three packets in one burst, a replay of frame
