@@ -4,8 +4,9 @@
 """Runs the ring manager testbench on mutated copies of the RTL and expects each to fail.
 
 Specification, section Frame ring, subsection Verification.  Each mutant undoes one rule that
-the ring models led to.  A mutant passes when the testbench reports at least one failed check;
-a build failure, a missing summary line or a clean run counts as a failure.
+the ring models led to, or one outcome of the interface specification's section Requests that
+meet.  A mutant passes when the testbench reports at least one failed check; a build failure,
+a missing summary line or a clean run counts as a failure.
 """
 
 from __future__ import annotations
@@ -61,6 +62,24 @@ MUTANTS: dict[str, tuple[str, str]] = {
     "replay_of_writing_frame": (
         "    replay_accept = (event_q == EVENT_REPLAY_QUERY) && committed_found && sdram_ready_q",
         "    replay_accept = (event_q == EVENT_REPLAY_QUERY) && live_found && sdram_ready_q"),
+    "refused_list_holds": (
+        "        apply_take_q[c] <= query_accept ? live_hit[c] : '0;",
+        "        apply_take_q[c] <= (event_q == EVENT_QUERY) ? live_hit[c] : '0;"),
+    "take_skips_failed_slot": (
+        "        if (apply_take_q[c][s]) begin",
+        "        if (apply_take_q[c][s] && state_q[c][s] != SLOT_INVALID) begin"),
+    "replay_sets_taken": (
+        "        if (apply_read_q[c][s]) replay_d[c][s] = replay_q[c][s] + 2'd1;",
+        "        if (apply_read_q[c][s]) begin\n"
+        "          replay_d[c][s] = replay_q[c][s] + 2'd1;\n"
+        "          taken_d[c][s]  = 1'b1;\n"
+        "        end"),
+    "replay_end_frees_hold": (
+        "          replay_d[c][s] = replay_q[c][s] - 2'd1;\n",
+        "          replay_d[c][s] = replay_q[c][s] - 2'd1;\n          held_d[c][s]   = 1'b0;\n"),
+    "writer_takes_writing_slot": (
+        "        reusable[c][s] = unread[c][s] && state_q[c][s] == SLOT_COMMITTED;",
+        "        reusable[c][s] = unread[c][s] && !state_q[c][s][1];"),
 }
 
 

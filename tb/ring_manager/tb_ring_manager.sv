@@ -3,8 +3,9 @@
 // ------------------------------------------------------------------------------------------------
 
 // Specification, section Frame ring. One test for each counterexample of the ring models and
-// for each rule they led to. Every test starts from a core reset; expectations are written out
-// in the test, since the ring has no bit-exact model.
+// for each rule they led to, and tests of the outcomes of the interface specification's section
+// Requests that meet. Every test starts from a core reset; expectations are written out in the
+// test, since the ring has no bit-exact model.
 module tb_ring_manager;
   import surf_pkg::*;
 
@@ -596,6 +597,210 @@ module tb_ring_manager;
     finish(1'b1);
   endtask
 
+  // A refused list sets nothing. A list of a frame not yet triggered gets FRAME_NA, and a list
+  // of it after the trigger is accepted. A DUPLICATE list, also one after the first list's job
+  // has ended, neither takes nor holds the slot, so the slot ages out as if it were never asked.
+  task automatic test_list_after_refused();
+    start("list_after_refused", 4'b0001);
+    query(0, next_frame, accepted, slot, status);
+    check(!accepted && status == STATUS_FRAME_NA, "list of a frame not yet triggered refused");
+    trigger(frame, slot, store);
+    check(store, "refused frame stored at its trigger");
+    query(0, frame, accepted, slot_b, status);
+    check(accepted && slot_b == slot && status == STATUS_OK,
+          $sformatf("list after the refused one accepted: %0d %0d %s", accepted, slot_b,
+                    status.name()));
+    query(0, frame, accepted, slot_b, status);
+    check(!accepted && status == STATUS_DUPLICATE, "second list while written is a duplicate");
+    frame_end(0, frame, slot, 1'b1);
+    lane_done(0, 0, slot, frame);
+    query(0, frame, accepted, slot_b, status);
+    check(!accepted && status == STATUS_DUPLICATE,
+          $sformatf("list after the first list's job ended is a duplicate, got %s",
+                    status.name()));
+    for (int i = 1; i < int'(RING_SLOTS); i++) store_frame(frame_b, slot_b);
+    trigger(frame_b, slot_b, store);
+    check(store && slot_b == slot,
+          $sformatf("slot of the refused lists reused as the oldest, took %0d", slot_b));
+    query(0, frame, accepted, slot_b, status);
+    check(!accepted && status == STATUS_FRAME_NA, "list of the overwritten frame refused");
+    finish(1'b1);
+  endtask
+
+  // A list accepted in the cycle its frame fails is held on the invalid slot, which the
+  // dispatcher answers with FRAME_NA, until its job is released. The failure (a failed frame
+  // end, or the SDRAM ready level low for four cycles) is swept from two cycles before to four
+  // after the cycle in which the query is taken. Every offset gives either an accepted list on
+  // a held slot or FRAME_NA with the slot free; the sweep must meet the decide and the apply
+  // cycle of the accepted list.
+  int unsigned fail_at_decide = 0;
+  int unsigned fail_at_apply  = 0;
+  bit          sweep_on       = 1'b0;
+  string       sweep_accepted = "";
+
+  always @(negedge clk) begin
+    if (sweep_on && rst_n) begin
+      if (u_dut.query_accept && (u_dut.end_hit[0] != '0 || !u_dut.sdram_ready_q)) begin
+        fail_at_decide++;
+      end
+      if (u_dut.apply_take_q[0] != '0 && (u_dut.end_hit[0] != '0 || !u_dut.sdram_ready_q)) begin
+        fail_at_apply++;
+      end
+    end
+  end
+
+  task automatic list_at_failure(input int offset, input bit by_sdram);
+    logic    got_answer;
+    logic    answer_ok;
+    slot_t   answer_at;
+    status_e answer_code;
+    string   cause;
+    cause = by_sdram ? "SDRAM reset" : "frame end";
+    start($sformatf("list_at_frame_failure (%s, offset %0d)", cause, offset), 4'b0001);
+    trigger(frame, slot, store);
+    got_answer  = 1'b0;
+    answer_ok   = 1'b0;
+    answer_at   = '0;
+    answer_code = STATUS_OK;
+    for (int i = 0; i < 14; i++) begin
+      query_valid  = (i == 4);
+      query_camera = '0;
+      query_frame  = frame;
+      if (by_sdram) begin
+        sdram_ready = !(i >= 4 + offset && i < 8 + offset);
+      end else begin
+        end_valid[0]     = (i == 4 + offset);
+        end_frame[0]     = frame;
+        end_slot[0]      = slot;
+        end_committed[0] = 1'b0;
+      end
+      #1;
+      if (i == 4) check(query_ready, "query taken at once");
+      if (answer_valid) begin
+        got_answer  = 1'b1;
+        answer_ok   = answer_accepted;
+        answer_at   = answer_slot;
+        answer_code = answer_status;
+      end
+      cycles(1);
+    end
+    check(got_answer, "list answered");
+    check(slot_failed[0][slot] && !slot_ready[0][slot], "failed frame's slot invalid");
+    if (answer_ok) sweep_accepted = {sweep_accepted, $sformatf(" %0d", offset)};
+    if (answer_ok) begin
+      check(answer_at == slot && answer_code == STATUS_OK, "accepted on the frame's slot");
+      query(0, frame, accepted, slot_b, status);
+      check(!accepted && status == STATUS_FRAME_NA, "later list of the failed frame refused");
+      trigger(frame_b, slot_b, store);
+      check(store && slot_b != slot,
+            $sformatf("invalid slot of the accepted list held, writer took %0d", slot_b));
+      job_release(0, slot, frame);
+      check(slot_failed[0][slot], "released slot still invalid");
+      trigger(frame_b, slot_b, store);
+      check(store && slot_b == slot,
+            $sformatf("released invalid slot reused, writer took %0d", slot_b));
+    end else begin
+      check(answer_code == STATUS_FRAME_NA, $sformatf("refused with FRAME_NA, got %s",
+                                                      answer_code.name()));
+      trigger(frame_b, slot_b, store);
+      check(store && slot_b == slot,
+            $sformatf("invalid slot of a refused list reused, writer took %0d", slot_b));
+    end
+    finish(1'b1);
+  endtask
+
+  task automatic test_list_at_frame_failure();
+    sweep_on = 1'b1;
+    for (int by_sdram = 0; by_sdram < 2; by_sdram++) begin
+      fail_at_decide = 0;
+      fail_at_apply  = 0;
+      sweep_accepted = "";
+      for (int offset = -2; offset <= 4; offset++) list_at_failure(offset, by_sdram[0]);
+      test_name = by_sdram ? "list_at_frame_failure (SDRAM reset)"
+                           : "list_at_frame_failure (frame end)";
+      check(fail_at_decide > 0, "no list accepted in the cycle its frame fails");
+      check(fail_at_apply > 0, "no failure in the apply cycle of an accepted list");
+      $display("%s: list accepted at offsets%s of -2 to 4", test_name, sweep_accepted);
+    end
+    sweep_on = 1'b0;
+  endtask
+
+  // A replay before a list of one frame: the list is accepted beside the replay reader and its
+  // job may start while the replay reads. Two replays and the job read the slot at once; the
+  // replays end first, and the slot is reused only after the job has ended too.
+  task automatic test_replay_before_list();
+    start("replay_before_list", 4'b0001);
+    store_frame(frame, slot);
+    replay_query(0, frame, accepted, slot_b);
+    check(accepted && slot_b == slot, "replay of the committed frame accepted");
+    query(0, frame, accepted, slot_b, status);
+    check(accepted && slot_b == slot && status == STATUS_OK,
+          $sformatf("list of the frame being replayed accepted, got %0d %s", accepted,
+                    status.name()));
+    check(slot_ready[0][slot], "slot ready for the job while the replay reads");
+    replay_query(0, frame, accepted, slot_b);
+    check(accepted && slot_b == slot, "second replay beside the list accepted");
+    replay_end();
+    replay_end();
+    check(slot_ready[0][slot], "slot still ready for the job after the replays");
+    for (int i = 1; i < int'(RING_SLOTS); i++) store_frame(frame_b, slot_b);
+    trigger(frame_b, slot_b, store);
+    check(store && slot_b != slot,
+          $sformatf("slot of the job kept after its replays ended, writer took %0d", slot_b));
+    frame_end(0, frame_b, slot_b, 1'b1);
+    lane_done(1, 0, slot, frame);
+    trigger(frame_b, slot_b, store);
+    check(store && slot_b == slot,
+          $sformatf("slot reused once the replays and the job have ended, took %0d", slot_b));
+    finish(1'b1);
+  endtask
+
+  // Every slot of the camera has a reader or is being written at a trigger: three lists, two
+  // replays and one frame being written. The trigger's assignment goes out with store clear,
+  // one drop is reported with its frame number, no slot changes, and a list of the frame gets
+  // FRAME_NA. The frame being written still commits, and once a job ends the next trigger
+  // stores again.
+  task automatic test_no_slot_at_trigger();
+    frame_t held_frame;
+    slot_t  held_slot;
+    start("no_slot_at_trigger", 4'b0001);
+    fill_ring();
+    for (int i = 0; i < 3; i++) begin
+      query(0, ring_frame[i], accepted, slot, status);
+      check(accepted, $sformatf("list of frame %0d", ring_frame[i]));
+    end
+    for (int i = 3; i < 5; i++) begin
+      replay_query(0, ring_frame[i], accepted, slot);
+      check(accepted, $sformatf("replay of frame %0d", ring_frame[i]));
+    end
+    trigger(held_frame, held_slot, store);
+    check(store && held_slot == ring_slot[5], "the one slot without a reader given out");
+    trigger(frame, slot, store);
+    check(taken_frame[0] == frame && !store,
+          $sformatf("assignment of frame %0d with store clear, store %0d slot %0d", frame,
+                    store, slot));
+    cycles(2);
+    check(drop_count[0] == 1 && drop_frame[0] == frame,
+          $sformatf("one drop of frame %0d, %0d drops, last %0d", frame, drop_count[0],
+                    drop_frame[0]));
+    for (int i = 0; i < 5; i++) begin
+      check(slot_ready[0][ring_slot[i]], $sformatf("read slot %0d unchanged", ring_slot[i]));
+    end
+    check(!slot_ready[0][held_slot] && !slot_failed[0][held_slot], "written slot unchanged");
+    query(0, frame, accepted, slot_b, status);
+    check(!accepted && status == STATUS_FRAME_NA, "list of the dropped frame refused");
+    frame_end(0, frame, slot, 1'b0);
+    check(slot_ready[0][ring_slot[0]], "end of the unstored frame ignored");
+    frame_end(0, held_frame, held_slot, 1'b1);
+    check(slot_ready[0][held_slot], "frame written at the drop commits");
+    lane_done(0, 0, ring_slot[0], ring_frame[0]);
+    trigger(frame, slot, store);
+    check(store && slot == ring_slot[0],
+          $sformatf("released slot given to the next trigger, took %0d", slot));
+    check(drop_count[0] == 1, "no further drop");
+    finish(1'b1);
+  endtask
+
   // A frame end that does not name a slot being written with that frame is ignored
   task automatic test_stale_frame_end();
     start("stale_frame_end", 4'b0001);
@@ -775,6 +980,10 @@ module tb_ring_manager;
     test_list_statuses();
     test_replay_order();
     test_replay_while_written();
+    test_list_after_refused();
+    test_list_at_frame_failure();
+    test_replay_before_list();
+    test_no_slot_at_trigger();
     test_stale_frame_end();
     test_end_at_store();
     test_assignment_waits();
