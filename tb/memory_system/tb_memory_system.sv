@@ -1194,6 +1194,32 @@ module tb_memory_system #(
     check(sdram_reset_pulses == 1, $sformatf("%0d SDRAM reset pulses", sdram_reset_pulses));
     check(camera_dropped == '0, "a camera was dropped by the SDRAM reset");
 
+    // ---- begin: frame triggered while the SDRAM is not ready ------------------------------------
+    // Trigger 16 falls in an SDRAM initialization. The ring stub still asks for a store, so the
+    // watchdog's own test of the ready level at the assignment decides: every camera's frame 16
+    // ends unstored and not committed (no FRAME_ABORTED), with no fault and no drop.
+    for (int c = 0; c < int'(CAMERAS); c++) expect_code[c * KEY + 16] = EXPECT_UNSTORED;
+    wait_ns(trigger_time[15] + PERIOD_NS - 20_000.0 - $realtime);
+    @(posedge clk_sdr);
+    reinit            = 1'b1;
+    reset_sdr_request = 1'b1;
+    wait_ns(1_000.0);
+    reset_sdr_request = 1'b0;
+    wait_trigger(16);
+    check(!sdram_ready, "trigger 16 not inside the SDRAM initialization");
+    wait (sdram_ready);
+    reinit = 1'b0;
+    $display("     SDRAM ready %0.1f us after trigger 16", ($realtime - trigger_time[16]) / 1000.0);
+    wait_ns(PERIOD_NS - 200_000.0);
+    for (int c = 0; c < int'(CAMERAS); c++) begin
+      check(ended.exists(c * KEY + 16) && !end_result[c * KEY + 16],
+            $sformatf("camera %0d: frame 16, triggered while the SDRAM was not ready, %s", c,
+                      ended.exists(c * KEY + 16) ? "committed" : "not ended"));
+    end
+    check(sdram_reset_pulses == 2, $sformatf("%0d SDRAM reset pulses", sdram_reset_pulses));
+    check(camera_dropped == '0, "a camera was dropped by the SDRAM reset at a trigger");
+    // ---- end: frame triggered while the SDRAM is not ready --------------------------------------
+
     // camera 3 reset in mid-frame; camera 2 reset released just before a trigger
     expect_code[3 * KEY + 17] = EXPECT_ABORT;
     wait_trigger(17);
