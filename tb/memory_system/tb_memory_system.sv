@@ -494,6 +494,7 @@ module tb_memory_system #(
   bit          assigned [int unsigned];
   bit          ended [int unsigned];
   bit          end_result [int unsigned];
+  bit          store_cleared [int unsigned];    // camera * KEY + frame, assigned with store clear
   // fixed ring buffers: Verilator 5.046 merges the elements of an array of queues
   frame_t      assign_queue [CAMERAS][8];
   int unsigned assign_head [CAMERAS];
@@ -551,7 +552,8 @@ module tb_memory_system #(
         if (assign_count[c] != 0) begin
           assign_frame[c] <= assign_queue[c][assign_head[c]];
           assign_slot[c]  <= slot_t'(32'(assign_queue[c][assign_head[c]]) % RING_SLOTS);
-          assign_store[c] <= 1'b1;
+          assign_store[c] <= !store_cleared.exists(c * KEY
+                                                   + 32'(assign_queue[c][assign_head[c]]));
         end
       end
 
@@ -572,7 +574,7 @@ module tb_memory_system #(
             end_result[c * KEY + seed] = end_committed[c];
             check(end_slot[c] == slot_t'(32'(end_frame[c]) % RING_SLOTS),
                   $sformatf("camera %0d frame %0d: end slot %0d", c, seed, end_slot[c]));
-            // every assignment of this testbench asks for the frame to be stored
+            // every assignment asks for the frame to be stored, except those of store_cleared
             if (expected != EXPECT_ANY) begin
               check(end_store[c] == (expected != EXPECT_UNSTORED),
                     $sformatf("camera %0d frame %0d: end store flag %0d", c, seed,
@@ -1194,7 +1196,7 @@ module tb_memory_system #(
     check(sdram_reset_pulses == 1, $sformatf("%0d SDRAM reset pulses", sdram_reset_pulses));
     check(camera_dropped == '0, "a camera was dropped by the SDRAM reset");
 
-    // ---- begin: frame triggered while the SDRAM is not ready ------------------------------------
+    // ---- begin: frames assigned without a store -------------------------------------------------
     // Trigger 16 falls in an SDRAM initialization. The ring stub still asks for a store, so the
     // watchdog's own test of the ready level at the assignment decides: every camera's frame 16
     // ends unstored and not committed (no FRAME_ABORTED), with no fault and no drop.
@@ -1218,7 +1220,13 @@ module tb_memory_system #(
     end
     check(sdram_reset_pulses == 2, $sformatf("%0d SDRAM reset pulses", sdram_reset_pulses));
     check(camera_dropped == '0, "a camera was dropped by the SDRAM reset at a trigger");
-    // ---- end: frame triggered while the SDRAM is not ready --------------------------------------
+
+    // Camera 1's frame 17 is assigned with store clear, as the ring manager assigns a frame for
+    // which every slot has a reader or is being written: it ends unstored, so it gives
+    // FRAME_DROPPED alone and no FRAME_ABORTED.
+    store_cleared[1 * KEY + 17] = 1'b1;
+    expect_code[1 * KEY + 17]   = EXPECT_UNSTORED;
+    // ---- end: frames assigned without a store ---------------------------------------------------
 
     // camera 3 reset in mid-frame; camera 2 reset released just before a trigger
     expect_code[3 * KEY + 17] = EXPECT_ABORT;
