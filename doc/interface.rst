@@ -483,17 +483,23 @@ The outcomes when lists and replays meet on one frame, slot or buffer are listed
        is not affected. A refused list (FRAME_NA, ENGINE_ENABLE clear) sets nothing, so a
        later list of the frame can still be accepted.
      - ring: list_statuses; host link: duplicate list case (ring stand-in); top: short
-       (duplicate of camera 0, frame 0). A list accepted after a refused one: no test.
+       (duplicate of camera 0, frame 0); ring: list_after_refused (a list after one refused
+       with FRAME_NA is accepted; refused DUPLICATE lists, one after the first job's end
+       included, neither take nor hold the slot). A list after one refused for ENGINE_ENABLE:
+       no test (decided in the list parser).
    * - A list for a frame being written
      - The list is accepted and holds the slot, and the parser goes on with the next packet.
        The job waits until the frame commits, then goes to a lane. If the frame fails (camera
        fault, camera reset, SDRAM-domain reset) the accepted entries get FRAME_NA from the
        abort scan and LIST_DONE follows, while the entries rejected on arrival keep their
-       statuses. A list accepted in the cycle its frame fails is held on the invalid slot and
-       answered in the same way.
+       statuses. A query taken before the cycle in which a failed frame end or a low ready
+       level reaches the ring manager is accepted, holds the invalid slot and is answered in the
+       same way; one taken in that cycle or later gets FRAME_NA.
      - ring: list_statuses, ready_only_when_committed, waiting_list_fails; host link: frame
-       committed after its list arrived, frame failed while its list waits. The list accepted
-       in the cycle its frame fails: no test.
+       committed after its list arrived, frame failed while its list waits; ring:
+       list_at_frame_failure (the failure swept from two cycles before to four after the
+       query: accepted at 1 to 4, FRAME_NA at -2 to 0; the slot not reused until the job's
+       release). The dispatcher's answer at that alignment: no test.
    * - A list for a frame not in the ring (never stored, aborted, overwritten, dropped, from
        a dropped camera, not yet triggered, stored before the last SDRAM reset)
      - Every delivered entry gets FRAME_NA from the parser, then LIST_DONE.
@@ -506,8 +512,9 @@ The outcomes when lists and replays meet on one frame, slot or buffer are listed
        whole bursts and none writes, so their order is free. The SDRAM arbiter serves the D
        builders first, then the O builders, then the replay.
      - ring: list_hold_blocks_reuse, replay_reader_blocks_reuse; top: short and full (the O and
-       D builders of every accepted list read its slot, every record exact). A replay and a
-       job on one slot at once: no test.
+       D builders of every accepted list read its slot, every record exact); ring:
+       replay_before_list (a job and two replays on one slot). Their bursts meeting at the
+       arbiter: no test.
    * - A list and a replay of one frame
      - The order is free. An accepted list holds the slot until its job ends. A replay is
        accepted for a committed frame while the SDRAM is ready and fewer than two replay
@@ -518,8 +525,8 @@ The outcomes when lists and replays meet on one frame, slot or buffer are listed
        replay_while_written (a replay of a frame being written refused and a list of it
        accepted; after the commit a replay beside the list, the slot reused only once the job
        and the replay have ended). The EVENT FRAME_NA of a refusal: host link, replay accepted
-       and refused. A replay of a frame being written as seen at the host, and a replay before
-       a list of one frame: no test.
+       and refused; ring: replay_before_list (a list after a replay of its frame gets OK, not
+       DUPLICATE). A replay of a frame being written as seen at the host: no test.
    * - Replays in a row
      - The host link handles one REPLAY at a time. Up to two replays are outstanding, one
        running in the memory system and one checked, passed on and waiting for it. Two further
@@ -558,7 +565,11 @@ The outcomes when lists and replays meet on one frame, slot or buffer are listed
    * - Every slot of a camera has a reader or is being written at a trigger
      - The frame is not stored: EVENT FRAME_DROPPED alone, FRAMES_DROPPED counts it, and a list
        of it gets FRAME_NA.
-     - No test.
+     - ring: no_slot_at_trigger (three lists, two replays and a frame being written: the
+       trigger assigned with store clear, one drop with its frame, no slot changed, FRAME_NA
+       for a list of it, the next trigger stored after one release); memory: camera 1, frame
+       17 (an assignment with store clear ends unstored and uncommitted, no FRAME_ABORTED).
+       FRAMES_DROPPED and the EVENT at the host: no test.
 
 5.3 Resets
 ~~~~~~~~~~
@@ -735,16 +746,17 @@ The outcomes when packets meet on the bridge bus are listed below.
 
 The rules of section 5 that no test shows are listed below.
 
-* A list accepted after an earlier list of the frame was refused.
-* A list accepted in the cycle its frame fails (the ring's pipeline model covers it, no RTL
-  test).
-* A replay and a lane job on one slot at once, and a replay before a list of one frame (the
-  ring's message model covers the interleavings; the ring testbench shows a list, then a replay
-  after the commit).
+* A list accepted after one refused because ENGINE_ENABLE was clear (the ring testbench
+  shows lists after FRAME_NA and DUPLICATE refusals).
+* The dispatcher's FRAME_NA for a list whose query meets its frame's failure (the ring
+  testbench sweeps the alignment at the ring's ports).
+* A lane job's and a replay's bursts on one slot meeting at the arbiter (the ring testbench
+  shows both held on the slot).
 * A replay of a frame still being written as seen at the host (the ring refuses it and the host
   link answers a refusal with EVENT FRAME_NA, but no test runs the two together).
-* Every slot of a camera with a reader or being written at a trigger (FRAME_DROPPED alone).
-* A frame triggered while the SDRAM is not ready (no FRAME_ABORTED).
+* FRAMES_DROPPED and EVENT FRAME_DROPPED at the host for a trigger with no free slot, and
+  the absence of FRAME_ABORTED at the host for it and for a frame triggered while the SDRAM is
+  not ready (the ring and memory testbenches show the store flag and the missing commit).
 * An SDRAM-domain reset during a replay, as seen at the pins.
 * PIXEL_ENABLE, TRIGGER_PERIOD and FRAME_TIMEOUT changes as they act in the camera monitor
   and the captures (the host link testbench shows each value at its control output, a

@@ -414,9 +414,9 @@ in the table above and the tests below for the other rules. Every test starts fr
 reset and writes out its expected results. A monitor checks the slot flags in every cycle of
 the run: a slot shown ready is COMMITTED in that cycle and the next, and every slot that
 leaves COMMITTED had its ready flag low in the cycle before (34 such changes in the run, from
-age-outs, reuse by the writer and SDRAM resets). ``make -C tb/ring_manager sim`` runs 20 tests
-and the monitor with 204 checks and printed '204 passed, 0 failed' on this revision (186 checks
-before replay_while_written).
+age-outs, reuse by the writer and SDRAM resets). ``make -C tb/ring_manager sim`` runs 24 tests
+and the monitor with 391 checks and printed '391 passed, 0 failed' on this revision (204 checks
+before the last four tests of the table, 186 before replay_while_written).
 
 ==========================  ==================================================================
 Test                        Checks
@@ -436,6 +436,19 @@ fault_flags                 each fault flag set by its bad input
 replay_while_written        a replay of the frame being written refused, a list of it accepted
                             and waiting; after the commit a replay beside the list; the slot
                             reused only after both the job and the replay have ended
+list_after_refused          a list after one refused with FRAME_NA is accepted; refused
+                            DUPLICATE lists, one after the first job's end included, neither
+                            take nor hold the slot, which is reused as the oldest
+list_at_frame_failure       a failed frame end, and the ready level low, swept from two cycles
+                            before to four after the query: accepted at 1 to 4 (the slot held
+                            and shown failed, a later list FRAME_NA, no reuse before the job's
+                            release), FRAME_NA at -2 to 0 (the slot left free)
+replay_before_list          a list after a replay of its frame gets OK, a second replay beside
+                            the job is accepted, the slot reused only after the job ends
+no_slot_at_trigger          three lists, two replays and a frame being written: the trigger is
+                            assigned with store clear and one drop with its frame, no slot
+                            changes, a list of it gets FRAME_NA, the next trigger after one
+                            release is stored
 ==========================  ==================================================================
 
 The same testbench is run on broken copies of the RTL by ``make -C tb/ring_manager mutants``,
@@ -450,8 +463,10 @@ failed' (a mutant passes when the testbench fails on it). Two copies break the R
 the frame numbers, one not writing it and one without the pass-around of a store in the end's
 cycle; the first fails 43 checks and the second fails end_at_store, which was added for it (the
 testbench without end_at_store passed that copy). A fourteenth copy accepts a replay of a slot
-being written and fails replay_while_written. All 14 copies fail the testbench on this
-revision: '14 passed, 0 failed'.
+being written and fails replay_while_written. Five more are caught only by the last four
+tests: a refused list that holds its slot, a take that skips a failed slot, a replay that sets
+the taken bit, a replay end that frees a list's hold, and a writer that takes the slot being
+written. All 19 copies fail the testbench on this revision: '19 passed, 0 failed'.
 
 ``make -C tb/ring_manager lint slang`` runs Verilator with -Wall and yosys read_slang without a
 warning. The unused constants of the shared package are waived in ``lint.vlt``. The unit is
