@@ -634,6 +634,17 @@ reports 13,324 passed and 0 failed, with 7,505 fetch requests checked and commit
 6215092. With the watchdog ignoring the writer report's store flag, in a copy of the RTL, the same
 run fails one check, the store flag of camera 3's frame 19 (13,323 passed, 1 failed).
 
+Two cases were added on commit 4b8cacc's RTL. Trigger 16 falls inside a second SDRAM
+initialization: every camera's frame 16 must end unstored and not committed, so no camera gives
+FRAME_ABORTED for it; with the watchdog ignoring the SDRAM ready level in a copy of the RTL, the
+run to 43.6 ms failed 4 checks. Camera 1's frame 17 is assigned with store clear, as the ring
+manager assigns a frame for which no slot is free: it must end unstored, so FRAME_DROPPED comes
+alone; with the watchdog ignoring the assignment's store flag in a copy, the run to 45.8 ms failed
+2 checks. The run of the testbench with both (commit be72735): **13,033 passed, 0 failed**, 23
+triggers, commits 17, 15, 18 and 17 (cameras 0 to 3), 7,193 fetch requests checked, 4,956 writer
+acceptances; fewer checks than the 13,348 before, as fewer frames are committed and give line
+packets.
+
 The testbench also checks every burst the controller accepts against the one before: the
 arbiter's registered picks, offer and grants are correct only because the controller takes no
 burst in the six cycles after one, and an acceptance within that spacing fails a check. With the
@@ -683,6 +694,6 @@ The following are not covered or not met.
   top-level test ``run_top.py --scenario replay_reset`` covers one started before its first line
   left and one waiting, section Host link), a replay request reaching ``mem_replay`` during the
   initialization, disabled cameras other than the two frames above, ``pixel_enable_i`` low,
-  assignments with store clear, a full assignment table, or Icarus runs. The SDRAM model does
+  a full assignment table, or Icarus runs. The SDRAM model does
   not model the DQM read latency and ends a full-page burst after 512 words rather than
   wrapping.
