@@ -114,6 +114,26 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
         "dispatcher.sv",
         "older_q[job_i.list_buffer]      <= waiting;",
         "older_q[job_i.list_buffer]      <= '0;"),
+    # Cameras' counter and event inputs. A swap of two cameras' lost_line_i is not listed:
+    # LOST_LINES counts the pulses of all cameras (specification, section Host link, Registers)
+    # and no packet names the camera of a lost line, so the swap changes nothing the host link
+    # sends and no testbench can fail on it.
+    "lost_line_camera1_from_camera3": (
+        "reg_file.sv",
+        "3'(lost_line_i[1])",
+        "3'(lost_line_i[3])"),
+    "frames_dropped_camera1_from_camera2": (
+        "reg_file.sv",
+        "3'(frame_dropped_i[1])",
+        "3'(frame_dropped_i[2])"),
+    "frame_dropped_cameras_swapped": (
+        "host_link.sv",
+        ".frame_dropped_i         (frame_dropped_q),\n"
+        "    .frame_dropped_frame_i   (frame_dropped_frame_q),",
+        ".frame_dropped_i         ({frame_dropped_q[3:2], frame_dropped_q[0],\n"
+        "                               frame_dropped_q[1]}),\n"
+        "    .frame_dropped_frame_i   ({frame_dropped_frame_q[3:2], frame_dropped_frame_q[0],\n"
+        "                               frame_dropped_frame_q[1]}),"),
 }
 
 

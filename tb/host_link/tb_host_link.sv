@@ -1556,6 +1556,68 @@ module tb_host_link;
     reg_write(REG_LATENCY_MAX, 32'd0);
     expect_register(REG_LATENCY_MAX, 32'd0, "LATENCY_MAX cleared by a write");
 
+    // Lost lines and dropped frames by camera: camera c loses c + 1 lines, then drops c + 1
+    // frames, each EVENT FRAME_DROPPED let leave before the next pulse. LOST_LINES and
+    // FRAMES_DROPPED count the pulses of all cameras (section Host link, Registers), so each is
+    // read after each camera's pulses: a camera not counted, or counted in another's place,
+    // changes a running total. FRAME_DROPPED names its camera and carries its frame word
+    // (section Host link, Replay and events), so a swap of two cameras' frame_dropped_i changes
+    // the cameras of the EVENTs. A swap of two cameras' lost_line_i changes nothing the host
+    // link sends.
+    per_camera_counts: begin
+      int unsigned total;
+      int unsigned seen;
+      int unsigned waited;
+      reg_write(REG_LOST_LINES, 32'd0);
+      reg_write(REG_FRAMES_DROPPED, 32'd0);
+      expect_register(REG_LOST_LINES, 32'd0, "LOST_LINES cleared before the camera counts");
+      expect_register(REG_FRAMES_DROPPED, 32'd0,
+                      "FRAMES_DROPPED cleared before the camera counts");
+      total = 0;
+      for (int c = 0; c < int'(CAMERAS); c++) begin
+        for (int k = 0; k <= c; k++) core_pulse(4, c);
+        total += c + 1;
+        wait_cycles(20);
+        expect_register(REG_LOST_LINES, total,
+                        $sformatf("LOST_LINES after camera %0d lost %0d lines", c, c + 1));
+      end
+      events_before = event_header.size();
+      total = 0;
+      for (int c = 0; c < int'(CAMERAS); c++) begin
+        for (int k = 0; k <= c; k++) begin
+          count = event_header.size();
+          frame_dropped_frame[c] = 16'(32'h0400 + 16 * c + k);
+          core_pulse(3, c);
+          waited = 0;
+          while (event_header.size() == count && waited < 2000) begin
+            @(posedge clk_ft);
+            waited++;
+          end
+          check(event_header.size() == count + 1, $sformatf(
+                "one EVENT for frame drop %0d of camera %0d, %0d packets", k, c,
+                event_header.size() - count));
+        end
+        total += c + 1;
+        expect_register(REG_FRAMES_DROPPED, total,
+                        $sformatf("FRAMES_DROPPED after camera %0d dropped %0d frames", c, c + 1));
+      end
+      check(event_header.size() == events_before + 10, $sformatf(
+            "%0d EVENT packets for ten frame drops", event_header.size() - events_before));
+      for (int c = 0; c < int'(CAMERAS); c++) begin
+        seen = 0;
+        for (int i = int'(events_before); i < event_header.size(); i++) begin
+          if (event_header[i] == {PACKET_EVENT, 6'd0, 2'(c), 8'd0, EVENT_FRAME_DROPPED}) begin
+            check(event_frame[i] == 32'h0400 + 32'(16 * c + seen), $sformatf(
+                  "EVENT FRAME_DROPPED %0d of camera %0d carries frame %h", seen, c,
+                  event_frame[i]));
+            seen++;
+          end
+        end
+        check(seen == c + 1, $sformatf("camera %0d: %0d EVENT FRAME_DROPPED, expected %0d", c,
+                                       seen, c + 1));
+      end
+    end
+
     // A REG_READ held by a busy outbound side, and a lost event. The bridge is stalled until
     // pixel lines have filled its buffer and the records of list 12 the outbound path behind it.
     // Then a REG_READ of CONTROL, a REG_WRITE that sets SECONDARY_ENABLE (no effect) and a
