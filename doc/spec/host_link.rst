@@ -615,6 +615,10 @@ younger list in a lower buffer than two older ones      jobs taken as 60:0 62:0 
 KEYPOINTS_IN written right behind a list, RECORDS_OUT   the count of the increment met becomes
 written as records leave (keypoints_write,              the value (three hits each)
 records_write)
+camera c loses c + 1 lines, then drops c + 1 frames     LOST_LINES and FRAMES_DROPPED 1, 3, 6, 10
+with frame words 0x400 + 16c + k (per_camera_counts)    after each camera; c + 1 EVENT
+                                                        FRAME_DROPPED a camera, its own frames
+                                                        in order, 10 in all
 ======================================================  ==========================================
 
 The bridge model refuses a write every 997 words (TXE_N high for three edges), so the write
@@ -626,7 +630,8 @@ than two replay readers exist, and removes a reader two cycles after its replay 
 answers a query in the cycle after it while the ring manager removes the reader at the earliest
 four cycles after the end and decides a query two cycles after taking it. With the removal three
 cycles after the end the run still passes, with four it refuses a replay of the burst. The run
-ends with ``2653 passed, 0 failed`` (2465 before the cases control_timing, engine_enable_order,
+ends with ``2738 passed, 0 failed`` (2653 before the case per_camera_counts; 2465 before the
+cases control_timing, engine_enable_order,
 dispatch_order, keypoints_write and records_write; 2318 before the cases of the held REG_READ, the counter
 and LATENCY_MAX writes, the core packets in a row and the SOFT_RESET behind the held lists;
 with the RTL before the lost event kept its first frame word, 2464 passed, 1 failed; 1998
@@ -634,8 +639,8 @@ before the SDRAM reset and replay cases, 2083 on an earlier revision;
 the number of checks depends on how many records the lane resets leave to the abort scan and
 on how many tries the new-job case needs, both of which follow the cycle timing).
 ``tb/host_link/mutants.py`` first runs the unmutated design, which must pass, then plants
-twenty-one faults in copies of the RTL and corrupts one expected record of the vector file; the
-testbench fails on each (``23 passed, 0 failed``). Among the faults are the removal of the late
+twenty-four faults in copies of the RTL and corrupts one expected record of the vector file; the
+testbench fails on each (``26 passed, 0 failed``). Among the faults are the removal of the late
 LIST_DONE marking, an offer valid set without the slot flag (3 of the 35 slot failure runs end
 with ABORTED records), and a lane 0 entry register loaded one cycle early. The twelfth fault
 keeps a slot lookup whose buffer took a new job in its first cycle; the testbench first passed
@@ -649,6 +654,13 @@ fifth replay of the burst are refused and answered by FRAME_NA). Four more are c
 the five newest cases: the control outputs registered once more (9 checks of control_timing
 fail), KEYPOINTS_IN and RECORDS_OUT writes that drop the increment of their cycle (3 checks
 each) and the dispatcher's job age left out of its offer (dispatch_order takes 62 after 63).
+Three are caught only by per_camera_counts: camera 3's lost-line pulse counted in camera 1's
+place (LOST_LINES reads 1, 4, 0xC; 3 checks), camera 2's dropped frame counted in camera 1's
+place (3 checks) and cameras 0 and 1 swapped at the event unit's dropped-frame inputs (5 checks);
+the testbench before the case passed all three. A swap of two cameras' lost-line inputs cannot
+fail here: LOST_LINES counts the pulses of all cameras and no packet of the host link names the
+camera of a lost line (with the swap planted the run gives 2738 passed, 0 failed), so it is no
+mutant row; the lost flag of each camera's line header comes from its capture.
 
 The top-level test ``run_top.py --scenario replay_reset`` runs the replay case on the real top.
 With the bridge full, so that the engine reads the three packets in one burst, a replay of frame
@@ -671,4 +683,7 @@ and the scenario did not finish.
 
 The testbench does not cover the bus timing itself (the I/O budget does), a bridge that
 breaks the assumed TXE_N rule, BE other than 1111 on reads, or the idle time-out while the
-host stalls in the middle of a packet for longer than 1 ms.
+host stalls in the middle of a packet for longer than 1 ms. Which camera lost a line is not
+observable at the host link (above). CAMERA_DROPPED and CAMERA_REJOINED are shown on camera 1
+and FRAME_ABORTED on camera 2 only, so a swap of two other cameras' inputs of those events
+would pass this testbench (by reasoning, not run).

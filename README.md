@@ -201,8 +201,9 @@ Open items, not built or not done:
   order: in its traffic contested writers show equal line levels; no project testbench shows the
   fullest-first order. The O datapath out of context reached 142.9 MHz on seed 2 of 2c9c8c5,
   below the 146 MHz aim (best seed 158.9).
-- Weaknesses found: the host-link testbench pulses lost lines on cameras 0, 1, 2, 3, 0, so a swap
-  of two cameras' inputs keeps its counts; the cell scheduler's single loaded-context register set
+- Weaknesses found: which camera lost a line is not observable at the host link (LOST_LINES
+  counts all cameras), so a swap of two cameras' lost-line inputs passes the host-link testbench;
+  its CAMERA_DROPPED, CAMERA_REJOINED and FRAME_ABORTED cases use one camera each; the cell scheduler's single loaded-context register set
   rests on an argument checked by a simulation check, not a proof; the D datapath's hand-placed
   carry and slice-mux cells are simulated with the project's own models (`tb/prims`), which match
   the yosys models line by line but have not run on hardware.
