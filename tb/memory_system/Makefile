@@ -3,15 +3,26 @@
 # ------------------------------------------------------------------------------------------------
 
 ROOT  := $(abspath ../..)
-BUILD := $(ROOT)/build/mem
 SEEDS ?= 1 2
 
-RTL := $(addprefix $(ROOT)/rtl/, surf_pkg.sv mem_pkg.sv cdc_reset_sync.sv cdc_sync_bits.sv \
+RTL_FILES := $(addprefix $(ROOT)/rtl/, surf_pkg.sv mem_pkg.sv cdc_reset_sync.sv cdc_sync_bits.sv \
          cdc_fifo.sv cdc_handshake.sv cdc_pulse.sv camera_capture.sv frame_writer.sv \
          sdram_ctrl.sv sdram_arbiter.sv sdram_phy.sv mem_read_capture.sv mem_replay.sv \
          mem_reset_copy.sv \
          mem_packet_gate.sv mem_camera_watchdog.sv camera_monitor.sv memory_system.sv \
          mem_skid.sv io_input_reg.sv io_output_reg.sv io_bidir_reg.sv)
+
+# A copy of an RTL file kept outside the repository can stand in for the original, to show that
+# a check fails on a wrong design: RTL_OVERRIDE lists the copies (absolute paths), each replacing
+# the file of the same name in rtl/, and the build goes to a folder named after them, e.g.
+#   make -C tb/memory_system sim RTL_OVERRIDE=/tmp/mutant/sdram_arbiter.sv
+RTL_OVERRIDE ?=
+OVERRIDE     := $(abspath $(strip $(RTL_OVERRIDE)))
+$(foreach o,$(OVERRIDE),$(if $(filter %/$(notdir $(o)),$(RTL_FILES)),,\
+  $(error RTL_OVERRIDE: $(o) replaces no file of the RTL list)))
+$(foreach o,$(OVERRIDE),$(if $(wildcard $(o)),,$(error RTL_OVERRIDE: $(o) not found)))
+RTL   := $(foreach f,$(RTL_FILES),$(or $(filter %/$(notdir $(f)),$(OVERRIDE)),$(f)))
+BUILD := $(ROOT)/build/mem$(if $(OVERRIDE),_override$(subst /,_,$(OVERRIDE)))
 
 MODELS := $(sort $(wildcard $(ROOT)/tb/prims/*.sv)) $(ROOT)/tb/models/sdram_model.sv \
           $(ROOT)/tb/models/sensor_model.sv
@@ -34,7 +45,7 @@ slang:
 # ------------------------------------------------------------------------------------------------
 # Testbench
 # ------------------------------------------------------------------------------------------------
-# The simulation is long (59 ms of simulated time), so the model is built for speed
+# The simulation is long (78 ms of simulated time), so the model is built for speed
 SIM_OPT := -O3 -CFLAGS -O2
 
 $(BUILD)/obj/tb_memory_system: $(RTL) $(MODELS) tb_memory_system.sv

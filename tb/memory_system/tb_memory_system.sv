@@ -3,8 +3,9 @@
 // ------------------------------------------------------------------------------------------------
 
 // Four sensor models, the SDRAM model, a ring manager stub, four builder stubs and a host stub
-// around memory_system with 640 x 64 frames. Checks pixels, frame ends, faults, rates and
-// resets; prints one line per failed check and 'N passed, N failed' at the end.
+// around memory_system with 640 x 64 frames. Checks pixels, frame ends, faults, rates, resets
+// and the writers' order, last with lines back to back and staggered frame starts; prints one
+// line per failed check and 'N passed, N failed' at the end.
 `timescale 1ns/1ps
 module tb_memory_system #(
   // overridden only to show that the checks catch a wrong design or a wrong figure
@@ -141,6 +142,8 @@ module tb_memory_system #(
   int unsigned             sensor_triggers [CAMERAS];
   int unsigned             sensor_frames [CAMERAS];
   int unsigned             stuck_cycles = 0;
+  int unsigned             h_blank [CAMERAS] = '{160, 160, 160, 160};   // PCLK cycles
+  int unsigned             v_front [CAMERAS] = '{200, 200, 200, 200};   // PCLK cycles
 
   localparam real PCLK_PERIOD [CAMERAS] = '{41.667, 41.640, 41.700, 41.680};
 
@@ -152,8 +155,8 @@ module tb_memory_system #(
     ) u_sensor (
       .trigger_i      (cam_trigger),
       .fault_i        (sensor_fault[c]),
-      .h_blank_i      (160),
-      .v_front_i      (200),
+      .h_blank_i      (h_blank[c]),
+      .v_front_i      (v_front[c]),
       .stop_cycles_i  (24_000),
       .stuck_cycles_i (stuck_cycles),
       .pclk_o         (clk_pix[c]),
@@ -446,6 +449,16 @@ module tb_memory_system #(
   int          order_shortfall   = 0;
   int unsigned order_misses      = 0;
 
+  // The same figures for the contention phase alone, and its contested pairs whose levels are
+  // 16 words or more apart: their urgencies differ, so the order, not the index, decides them
+  bit          order_phase        = 1'b0;
+  int unsigned phase_acceptances  = 0;
+  int unsigned phase_contested    = 0;
+  int unsigned phase_decided      = 0;
+  int          phase_shortfall    = 0;
+  int          phase_lead         = 0;
+  int unsigned phase_misses       = 0;
+
   always @(posedge clk_sdr) begin
     int unsigned granted;
     int          shortfall;
@@ -454,24 +467,63 @@ module tb_memory_system #(
       granted   = int'(u_dut.u_arbiter.choice_port_q) - int'(PORT_WRITER);
       shortfall = 0;
       order_acceptances++;
+      if (order_phase) phase_acceptances++;
       for (int d = 0; d < int'(CAMERAS); d++) begin
         if (d != int'(granted) && u_dut.u_arbiter.writer_valid_i[d]) begin
+          int difference;
+          difference = int'(u_dut.u_arbiter.writer_level_i[d])
+                       - int'(u_dut.u_arbiter.writer_level_i[granted]);
           order_contested++;
-          if (int'(u_dut.u_arbiter.writer_level_i[d])
-              - int'(u_dut.u_arbiter.writer_level_i[granted]) > shortfall) begin
-            shortfall = int'(u_dut.u_arbiter.writer_level_i[d])
-                        - int'(u_dut.u_arbiter.writer_level_i[granted]);
+          if (difference > shortfall) shortfall = difference;
+          if (order_phase) begin
+            phase_contested++;
+            if (difference >= 16 || difference <= -16) phase_decided++;
+            if (-difference > phase_lead) phase_lead = -difference;
           end
         end
       end
       if (shortfall > order_shortfall) order_shortfall = shortfall;
+      if (order_phase && shortfall > phase_shortfall) phase_shortfall = shortfall;
       if (shortfall > int'(ORDER_TOLERANCE)) begin
         order_misses++;
+        if (order_phase) phase_misses++;
         if (order_misses < 5) begin
           check(0, $sformatf("writer %0d granted %0d words below a requesting writer",
                              granted, shortfall));
         end
       end
+    end
+  end
+
+  // ----------------------------------------------------------------------------------------------
+  // Contention phase: pixel clocks and frame starts
+  // ----------------------------------------------------------------------------------------------
+  // Pixel clock periods of the phase, -176, +112, +160 and -80 ppm of 24 MHz, each half period a
+  // whole number of picoseconds, and the frame starts of each of its frames, PCLK cycles from the
+  // trigger to FV (about 24 to the microsecond): the writers become ready at different times and
+  // wait behind each other and behind a read, so contested writers hold different levels.
+  localparam real         ORDER_PCLK [CAMERAS] = '{41.674, 41.662, 41.660, 41.670};
+  localparam int unsigned ORDER_FRAMES = 8;
+  localparam int unsigned ORDER_START [ORDER_FRAMES][CAMERAS] = '{
+    '{238, 276, 200, 200}, '{200, 238, 276, 200}, '{278, 252, 226, 200}, '{276, 238, 200, 200},
+    '{268, 234, 200, 200}, '{200, 276, 238, 200}, '{276, 200, 200, 238}, '{200, 200, 276, 238}};
+
+  // Contested pairs of the phase whose levels must be 16 words or more apart, so that the phase
+  // is seen to test the order (126 in the run of the change that added the phase). An arbiter
+  // copy with the order inverted, emptiest first, built in with RTL_OVERRIDE (Makefile), fails
+  // the order at 117 of the phase's acceptances there, 21 words short at most; the design's
+  // largest shortfall is 10 words.
+  localparam int unsigned ORDER_DECIDED = 60;
+
+  // every rising PCLK edge is counted with its time, so the phase's periods can be measured
+  int unsigned pclk_rises [CAMERAS];
+  realtime     pclk_rise_time [CAMERAS];
+
+  for (genvar c = 0; c < int'(CAMERAS); c++) begin : g_pclk_count
+    initial pclk_rises[c] = 0;
+    always @(posedge clk_pix[c]) begin
+      pclk_rises[c]++;
+      pclk_rise_time[c] = $realtime;
     end
   end
 
@@ -1284,6 +1336,51 @@ module tb_memory_system #(
     wait_trigger(last_seed + 1);
     wait_ns(PERIOD_NS - 100_000.0);
 
+    // ---- begin: writers' order under contention -------------------------------------------------
+    // Lines back to back (one PCLK cycle of blanking), the pixel clocks of ORDER_PCLK, the
+    // builders saturating the reads, and the frame starts of ORDER_START, one row a frame: the
+    // writers' order must hold with contested writers at different levels (section Port arbiter)
+    begin
+      int unsigned     first_rises [CAMERAS];
+      realtime         first_time [CAMERAS];
+      g_sensor[0].u_sensor.pclk_period = ORDER_PCLK[0];
+      g_sensor[1].u_sensor.pclk_period = ORDER_PCLK[1];
+      g_sensor[2].u_sensor.pclk_period = ORDER_PCLK[2];
+      g_sensor[3].u_sensor.pclk_period = ORDER_PCLK[3];
+      for (int c = 0; c < int'(CAMERAS); c++) h_blank[c] = 1;
+      builder_mode = MODE_STRESS;
+      wait_ns(10_000.0);
+      for (int c = 0; c < int'(CAMERAS); c++) begin
+        first_rises[c] = pclk_rises[c];
+        first_time[c]  = pclk_rise_time[c];
+      end
+      order_phase = 1'b1;
+      // each row is taken by the sensors at the trigger that follows it
+      for (int f = 0; f < int'(ORDER_FRAMES); f++) begin
+        for (int c = 0; c < int'(CAMERAS); c++) v_front[c] = ORDER_START[f][c];
+        wait_trigger(tb_triggers);
+        wait_ns(PERIOD_NS - 100_000.0);
+      end
+      order_phase = 1'b0;
+      for (int c = 0; c < int'(CAMERAS); c++) begin
+        real period;
+        period = (pclk_rise_time[c] - first_time[c]) / real'(pclk_rises[c] - first_rises[c]);
+        check(period > ORDER_PCLK[c] * 0.999999 && period < ORDER_PCLK[c] * 1.000001,
+              $sformatf("camera %0d: pixel clock period %0.6f ns in the contention phase, %0.3f",
+                        c, period, ORDER_PCLK[c]));
+      end
+      check(phase_decided >= ORDER_DECIDED,
+            $sformatf("contention phase: %0d contested pairs 16 words apart, %0d wanted",
+                      phase_decided, ORDER_DECIDED));
+      $display("     contention phase: %0d frames, %0d writer acceptances (%0d %s), %0d %s",
+               ORDER_FRAMES, phase_acceptances, phase_misses, "more than 17 words short",
+               phase_contested, "contested pairs");
+      $display("     contention phase: %0d pairs 16 words apart or more, %s %0d words, %s %0d",
+               phase_decided, "largest shortfall", phase_shortfall,
+               "largest lead of the granted writer", phase_lead);
+    end
+    // ---- end: writers' order under contention ---------------------------------------------------
+
     // closing checks
     check_drop(0, 6, FAULT_SHORT_LINE, 7);
     check_drop(2, 6, FAULT_LONG_LINE, 7);
@@ -1350,7 +1447,7 @@ module tb_memory_system #(
 
   // watchdog on the whole run
   initial begin
-    #(80_000_000.0);
+    #(100_000_000.0);
     $display("FAIL time-out of the testbench");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

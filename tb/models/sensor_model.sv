@@ -5,7 +5,8 @@
 // A 640 x FRAME_LINES sensor. Each trigger rising edge starts a frame unless one is still being
 // read out; either way it counts, and the frame's pixels are a function of the camera, that
 // trigger's number, the line and the column (pixel()). FV, LV and D change on the falling
-// PCLK edge. The fault in fault_i when a trigger arrives applies to that frame.
+// PCLK edge. The fault in fault_i when a trigger arrives applies to that frame. The clock
+// period starts at PCLK_PERIOD; a testbench may write pclk_period to move the clock off it.
 `timescale 1ns/1ps
 module sensor_model #(
   parameter int unsigned CAMERA      = 0,
@@ -43,6 +44,7 @@ module sensor_model #(
 
   logic        pclk;
   logic        stopped;
+  real         pclk_period = PCLK_PERIOD;
   logic        busy;
   int unsigned triggers;
   int unsigned frames;
@@ -68,7 +70,7 @@ module sensor_model #(
     pclk    = 1'b0;
     stopped = 1'b0;
     forever begin
-      #(PCLK_PERIOD / 2.0);
+      #(pclk_period / 2.0);
       if (!stopped) pclk = !pclk;
     end
   end
@@ -130,7 +132,7 @@ module sensor_model #(
           d_o  = '0;
           if (fault == FAULT_CLOCK_STOP && line == STOP_LINE) begin
             stopped = 1'b1;
-            #(PCLK_PERIOD * real'(stop_cycles_i));
+            #(pclk_period * real'(stop_cycles_i));
             stopped = 1'b0;
           end
           repeat (h_blank_i - 1) @(negedge pclk);
