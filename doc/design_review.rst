@@ -539,14 +539,22 @@ and, once made, what was done.
        urgency is the level in steps of 16 words, so the order can differ from the exact levels
        only between FIFOs less than 17 words apart.
      - Check every writer acceptance: the granted writer's level at least that of every other
-       requesting writer less 17 words. Done in the memory-system testbench, but the check
-       does not fail on the inverted order there: writers request with a whole line present,
-       so contested writers show equal levels. Open: no project testbench shows the order.
+       requesting writer less 17 words. Done in the memory-system testbench. Its earlier
+       traffic had writers request with a whole line present and 160 clocks of blanking, so
+       contested writers showed equal levels; a closing phase now runs eight frames with lines
+       back to back, pixel clocks at -176/+112/+160/-80 ppm and staggered frame starts while
+       the builders saturate the reads, and requires at least 60 contested pairs 16 or more
+       words apart. Closed. The margin is small: an inverted order shows 18 to 22 words
+       against the 17-word limit, and the correct design reached 15 words in trial patterns.
      - Review probe (closed loop, 2 x 480-line frames, lines back to back, cameras at
        -180/+120/+200/-60 ppm, 3,840 writer acceptances): largest shortfall 13 words on
        12172c6 and on 1ddb85f; inverted order 21 words, failing the 17-word limit. Memory-system
-       testbench with the check (2c9c8c5): 13,348 passed, 0 failed, 5,276 writer acceptances,
-       2,386 contested pairs, largest shortfall 0; inverted copy the same.
+       testbench with the check (2c9c8c5): 13,348 passed, 0 failed, largest shortfall 0;
+       inverted copy the same. With the closing phase (``make -C tb/memory_system sim``,
+       RTL of be72735): 28,476 passed, 0 failed; phase 2,048 writer acceptances, 983 contested
+       pairs, 126 of them 16 words apart or more, largest shortfall 10 words; with the order
+       inverted in a copy of the arbiter (``RTL_OVERRIDE``): 28,475 passed, 5 failed, 117
+       acceptances more than 17 words short, largest 21 words.
    * - DR-36
      - low
      - The specification did not derive the camera line FIFO depth against the writer's worst

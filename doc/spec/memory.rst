@@ -608,15 +608,16 @@ contention), a ring manager stub, four builder stubs and a host stub. It checks 
 event against the frame's expected outcome, every fetched word and every live and replayed
 line packet against the sensor's pixels, and prints one line for each failed check.
 
-The run covers 23 triggers: full-rate capture with fetches of whole and partial lines under random
+The run covers 31 triggers: full-rate capture with fetches of whole and partial lines under random
 backpressure; all four builders saturating the SDRAM for 4.7 ms; a purge in mid-burst; a replay;
 each camera fault of the fault table on one or two cameras while the others keep their rate, with
 the time of the flag and the rejoin; an SDRAM reset in mid-frame; a camera reset in mid-frame and
 another released just before a trigger; a host link reset; camera 1 disabled before a trigger
 and camera 3 after its assignment and before its frame start, both of whose frames must end with
 ``end_store_o`` clear (every other end event must have it set); a 400 us host stall; a core reset
-in mid-frame; and a fetch held on the port through the SDRAM and core resets and their first
-cycle after. Every reset of the testbench starts high for a moment and falls at time zero, as the
+in mid-frame; a fetch held on the port through the SDRAM and core resets and their first
+cycle after; and the eight frames of the writers' order phase below. Every reset of the
+testbench starts high for a moment and falls at time zero, as the
 device's power-up state acts. The fall sets the local reset copies (``mem_reset_copy`` holds each
 as an in-reset flag, so it changes from its initial 0), and they reset the controller and the
 pin-side stage before the first clk_sdr edge copies the stage into the I/O-cell registers, which
@@ -640,7 +641,7 @@ FRAME_ABORTED for it; with the watchdog ignoring the SDRAM ready level in a copy
 run to 43.6 ms failed 4 checks. Camera 1's frame 17 is assigned with store clear, as the ring
 manager assigns a frame for which no slot is free: it must end unstored, so FRAME_DROPPED comes
 alone; with the watchdog ignoring the assignment's store flag in a copy, the run to 45.8 ms failed
-2 checks. The run of the testbench with both (commit be72735): **13,033 passed, 0 failed**, 23
+2 checks. The run of the testbench with both (commit be72735, before the writers' order phase): **13,033 passed, 0 failed**, 23
 triggers, commits 17, 15, 18 and 17 (cameras 0 to 3), 7,193 fetch requests checked, 4,956 writer
 acceptances; fewer checks than the 13,348 before, as fewer frames are committed and give line
 packets.
@@ -665,12 +666,22 @@ LOAD MODE commands of its two initializations (13,348 passed, 2 failed).
 
 At every acceptance of a writer's burst the testbench checks that the writer's line FIFO level
 is at least that of every other requesting writer, less 17 words (section Budgets,
-Arbitration). The run of 2c9c8c5 with this check: 13,348 passed, 0 failed; 5,276 writer
-acceptances, 2,386 contested pairs, largest shortfall 0 words. The check is weak in this
-testbench: writers request a burst with a whole line present, so contested writers show equal
-levels (158 words in the sampled acceptances), and with the order inverted in a copy of the
-arbiter (emptiest first) the run passes unchanged (13,348 passed, largest shortfall 0). No
-testbench of the project shows the fullest-first order.
+Arbitration). Writers request a burst with a whole line present, so with the blanking of the
+earlier traffic (160 clocks) contested writers show equal levels. A closing phase therefore runs
+eight frames with lines back to back (one PCLK of blanking), the pixel clocks at -176, +112,
++160 and -80 ppm of 24 MHz (each period measured and checked), frame starts staggered by 200 to
+278 PCLK cycles in a pattern that changes every frame, and the builders saturating the reads;
+it requires at least 60 contested pairs 16 or more words apart. The run with it (RTL of
+be72735, 78 ms simulated, simulation 336 s): **28,476 passed, 0 failed**; the phase 2,048 writer
+acceptances, 983 contested pairs, 126 of them 16 words apart or more, largest shortfall 10 words
+(whole run 7,004 acceptances, 3,200 contested pairs). With the order inverted in a copy of the
+arbiter (emptiest first; ``make -C tb/memory_system sim RTL_OVERRIDE=COPY/sdram_arbiter.sv``):
+28,475 passed, 5 failed, 117 acceptances more than 17 words short, largest 21 words. The margin
+is small: with four writers an inverted order keeps the fullest one waiting for at most one read
+and three writer bursts (about 22 words), so an order only slightly wrong can pass; the start
+patterns suit the present burst and controller timing; and the correct design reached 15 words
+in trial patterns. Only this phase runs the pixel clocks within +-200 ppm; the rest of the
+testbench keeps clocks up to 792 ppm off 24 MHz.
 
 ``make -C tb/memory_system mutants`` builds the testbench twice with a fault planted and
 requires failures within the first 6 ms: a read latency one cycle short (``READ_LATENCY`` 7 since

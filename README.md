@@ -197,13 +197,14 @@ Open items, not built or not done:
 - The FT601 and sensor timing figures of the I/O budget are assumed, and the bridge needs the
   DELAYG zero-hold delay and short traces for its budget to close. The clock tolerance of the
   drifting clocks (+-200 ppm) is assumed; neither the requirements nor the specification give one.
-- The writers' order check of the memory-system testbench (DR-35) does not fail on an inverted
-  order: in its traffic contested writers show equal line levels; no project testbench shows the
-  fullest-first order. The O datapath out of context reached 142.9 MHz on seed 2 of 2c9c8c5,
-  below the 146 MHz aim (best seed 158.9).
+- The writers' order check of the memory-system testbench (DR-35) now fails on an inverted
+  order (117 acceptances over the 17-word limit, largest 21 words, against 10 words for the
+  design), with little margin: an order only slightly wrong can pass. The O datapath out of
+  context reached 142.9 MHz on seed 2 of 2c9c8c5, below the 146 MHz aim (best seed 158.9).
 - Weaknesses found: which camera lost a line is not observable at the host link (LOST_LINES
   counts all cameras), so a swap of two cameras' lost-line inputs passes the host-link testbench;
-  its CAMERA_DROPPED, CAMERA_REJOINED and FRAME_ABORTED cases use one camera each; the cell scheduler's single loaded-context register set
+  its CAMERA_DROPPED, CAMERA_REJOINED and FRAME_ABORTED cases use one camera each; the cell
+  scheduler's single loaded-context register set
   rests on an argument checked by a simulation check, not a proof; the D datapath's hand-placed
   carry and slice-mux cells are simulated with the project's own models (`tb/prims`), which match
   the yosys models line by line but have not run on hardware.
