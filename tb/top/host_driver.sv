@@ -8,7 +8,8 @@
 // word times, word count, two header words), 'C t command' command started, 'T t text' a wait
 // that timed out, 'X t text' a protocol fault seen at the pins, 'K t text' a packet cut by a
 // reset of the bridge side, 'G t n' the n-th trigger pulse, 'P t text' an observation of the
-// testbench. Specification, section Data
+// testbench. Besides the host, it drives the board reset (ext_reset) and marks the window in which
+// the testbench takes the pins' idle values (pins_idle). Specification, section Data
 // formats.
 `timescale 1ns/1ps
 module host_driver #(
@@ -37,6 +38,8 @@ module host_driver #(
   output int unsigned        stop_cycles_o [4],
   output int unsigned        stuck_cycles_o [4],
   output logic               reinit_o,
+  output logic               ext_reset_o,
+  output logic               pins_idle_o,
   output logic               done_o
 );
 
@@ -236,6 +239,8 @@ module host_driver #(
     host_data_o     = '0;
     stall_o      = 1'b0;
     reinit_o     = 1'b0;
+    ext_reset_o  = 1'b0;
+    pins_idle_o  = 1'b0;
     done_o       = 1'b0;
     for (int c = 0; c < 4; c++) begin
       fault_o[c]        = 0;
@@ -461,6 +466,18 @@ module host_driver #(
         end else if (command == "reinit") begin
           items = $sscanf(text, "%s %d", command, a);
           reinit_o = (a != 0);
+
+        end else if (command == "ext_reset") begin
+          // the board reset pin held low for the given time
+          items = $sscanf(text, "%s %d", command, a);
+          ext_reset_o = 1'b1;
+          #(real'(a) * 1.0ns);
+          ext_reset_o = 1'b0;
+
+        end else if (command == "pins_idle") begin
+          // the window in which the pin monitor takes the idle values
+          items = $sscanf(text, "%s %d", command, a);
+          pins_idle_o = (a != 0);
 
         end else if (command == "mark") begin
           // the command line in the trace is the mark

@@ -9,17 +9,19 @@ Usage::
     python3 tb/top/run_top.py --scenario NAME [--seed N] [--timeout SECONDS]
                               [--build-only | --check-only | --self-test]
 
-NAME is short, resets or faults (640 x 64 frames), full or full1 (640 x 480, detector
-keypoints on four cameras or one), a latency layout of the design review on four cameras
-(spread, band, cluster, right_edge, corner, sparse_dense, sparse_tiling, lines), or rate (nine
-frames of 800 keypoints a camera at 60 frames a second, with the rates of top_rates.py).
+NAME is short, resets, faults, replay_reset, replay_burst or host_rules (640 x 64 frames),
+full or full1 (640 x 480, detector keypoints on four cameras or one), a latency layout of the
+design review on four cameras (spread, band, cluster, right_edge, corner, sparse_dense,
+sparse_tiling, lines), or rate (nine frames of 800 keypoints a camera at 60 frames a second,
+with the rates of top_rates.py).
 
 The scenario's stimulus and expectations are generated into build/toptb/<scenario>/, the
 Verilator model is built in build/toptb/obj_<scenario> (again only when a source or an option
 changed), the simulation runs, and every packet in the trace is checked: pixel lines against
 the frames (live and replayed, lost-line flags), records against the bit-exact model, one
 record per list entry, LIST_DONE after the last record of its list, register replies and
-events, and the range each wandering clock took. The latency from each list end to its
+events, the scenario's trigger-time rules, the pin values in reset and while idle (host_rules),
+and the range each wandering clock took. The latency from each list end to its
 LIST_DONE is printed. One line per failed check, then 'N passed, N failed'; the exit status is
 non-zero on any failure, a build error, a time-out or a missing output.
 """
@@ -381,6 +383,9 @@ def check_pixels(plan: tp.Plan, trace: Trace, checks: Checks) -> None:
             checks.passed += 1
     for key in sorted(plan.complete):
         checks.check(key in live, f"pixel lines camera {key[0]} frame {key[1]}: none arrived")
+    for key in sorted(plan.absent):
+        checks.check(key not in live, f"pixel lines camera {key[0]} frame {key[1]}: "
+                     f"{len(live.get(key, []))} live lines arrived, none expected")
 
     # replays
     for camera, frame, answered in plan.replays:
@@ -579,7 +584,7 @@ def check_events(plan: tp.Plan, trace: Trace, checks: Checks) -> None:
                 checks.fail(f"event {tp.EVENT_NAMES[expected.code]} camera {expected.camera}: "
                             f"trigger {expected.after_trigger} never came")
                 continue
-            start = reference
+            start = reference + expected.not_before_ns
             if expected.within_ns is not None:
                 stop = reference + expected.within_ns
                 window = (f" between {start / 1e6:.3f} and {stop / 1e6:.3f} ms")
@@ -620,6 +625,106 @@ def check_fetch_in_flight(plan: tp.Plan, trace: Trace, checks: Checks) -> None:
                                   f"under way ({text})")
 
 
+def check_trace_rules(plan: tp.Plan, trace: Trace, checks: Checks) -> None:
+    """The scenario's checks of the whole trace (trigger times and the like)."""
+    for label, rule in plan.trace_checks:
+        problem = rule(trace)
+        checks.check(problem is None, f"{label}: {problem}")
+
+
+def check_pins(plan: tp.Plan, checks: Checks) -> list[str]:
+    """Pin values in each reset, while idle and always, as the testbench sampled them in
+    pins.txt, against the Interface specification, section Pins: every rule sampled at least
+    once in each phase the plan asks for, with no failure; each domain's resets seen as often as
+    planned; every trigger pulse 110 clk_core cycles long. Returns a summary line a phase."""
+    if not plan.pin_resets:
+        return []
+    path = plan.directory / "pins.txt"
+    if not checks.check(path.exists(), "pins: pins.txt missing"):
+        return []
+    samples: dict[tuple[str, str], tuple[int, int]] = {}
+    first: dict[tuple[str, str], list[str]] = {}
+    resets: dict[str, list[tuple[float, float, int]]] = {}
+    pulses: Optional[tuple[int, int, int]] = None
+    for line in path.read_text().splitlines():
+        words = line.split()
+        try:
+            if words[0] == "S":
+                samples[(words[1], words[2])] = (int(words[3]), int(words[4]))
+            elif words[0] == "B":
+                first.setdefault((words[1], words[2]), []).append(
+                    f"{float(words[3]) / 1e6:.4f} ms value 0x{words[4]}")
+            elif words[0] == "R":
+                resets.setdefault(words[1], []).append((float(words[3]), float(words[4]),
+                                                        int(words[5])))
+            elif words[0] == "W":
+                pulses = (int(words[1]), int(words[2]), int(words[3]))
+            else:
+                checks.fail(f"pins: unparsed line '{line}'")
+        except (IndexError, ValueError):
+            checks.fail(f"pins: unparsed line '{line}'")
+    # a board reset ends with the captures a few pixel clocks behind clk_core, which the pin
+    # monitor takes as a capture reset too: 'pix' counts at least the planned camera resets
+    for domain, count in plan.pin_resets.items():
+        seen = resets.get(domain, [])
+        enough = len(seen) >= count if domain == "pix" else len(seen) == count
+        checks.check(enough and all(taken > 0 for _, _, taken in seen),
+                     f"pins: {len(seen)} resets of {domain} sampled, {count} planned")
+    phases = {"always"} | set(plan.pin_resets) | ({"idle"} if plan.pin_idle else set())
+    for phase in sorted(phases):
+        rules = [rule for rule, where in PIN_RULES if where == phase]
+        for rule in rules:
+            taken, failed = samples.get((rule, phase), (0, 0))
+            if not checks.check(taken > 0, f"pins: {rule} never sampled in phase {phase}"):
+                continue
+            checks.check(failed == 0, f"pins: {rule} in phase {phase} failed {failed} of "
+                                      f"{taken} samples, first at "
+                                      f"{', '.join(first.get((rule, phase), []))}")
+    for rule, phase in samples:
+        checks.check((rule, phase) in PIN_RULES, f"pins: rule {rule} phase {phase} not known")
+    if checks.check(pulses is not None and pulses[0] > 0, "pins: no trigger pulse measured"):
+        checks.check(pulses[1] == TRIGGER_PULSE_CYCLES and pulses[2] == TRIGGER_PULSE_CYCLES,
+                     f"pins: {pulses[0]} trigger pulses of {pulses[1]} to {pulses[2]} clk_core "
+                     f"cycles, expected {TRIGGER_PULSE_CYCLES}")
+    report = []
+    for phase in sorted(phases):
+        taken = sum(n for (rule, where), (n, _) in samples.items() if where == phase)
+        failed = sum(f for (rule, where), (_, f) in samples.items() if where == phase)
+        report.append(f"pins: phase {phase}, {taken} samples, {failed} failed")
+    for domain, seen in sorted(resets.items()):
+        spans = ", ".join(f"{a / 1e6:.4f}-{b / 1e6:.4f} ms" for a, b, _ in seen)
+        report.append(f"pins: resets of {domain} sampled at {spans}")
+    if pulses is not None:
+        report.append(f"pins: {pulses[0]} trigger pulses of {pulses[1]} to {pulses[2]} clk_core "
+                      f"cycles")
+    return report
+
+
+# The rules of the pin monitor in tb_surf_top.sv, by phase: 'core', 'sdr', 'ft' while that
+# domain is in reset, 'pix' while a capture is in reset and clk_core is not, 'idle' in the
+# scenario's idle window, 'always' (Interface specification, section Pins)
+PIN_RULES = {
+    ("led_o[1]=0", "core"), ("led_o[2]=0", "core"), ("led_o[3]=0", "core"),
+    ("cam_trigger_o=0", "core"), ("cam_reset_n_o=0", "core"),
+    ("cam_reset_n_o=1", "pix"),
+    ("sdram_cke_o=0", "sdr"), ("sdram_command=NOP", "sdr"), ("sdram_dqm_o=0", "sdr"),
+    ("sdram_dq_io=released", "sdr"), ("sdram_clk_o=!clk_sdr", "sdr"),
+    ("ft_wr_n_o=1", "ft"), ("ft_rd_n_o=1", "ft"), ("ft_oe_n_o=1", "ft"),
+    ("ft_data_io,ft_be_io=released", "ft"),
+    ("led_o[0]=1", "idle"), ("led_o[1]=1", "idle"), ("led_o[2]=0", "idle"),
+    ("led_o[3]=0", "idle"), ("cam_trigger_o=0", "idle"), ("cam_reset_n_o=1", "idle"),
+    ("sdram_cke_o=1", "idle"), ("sdram_command=NOP|REFRESH|PRECHARGE", "idle"),
+    ("sdram_dqm_o=0", "idle"), ("sdram_dq_io=released", "idle"),
+    ("sdram_clk_o=!clk_sdr", "idle"),
+    ("ft_wr_n_o=1", "idle"), ("ft_rd_n_o=1", "idle"), ("ft_oe_n_o=1", "idle"),
+    ("ft_data_io,ft_be_io=driven", "idle"), ("ft_be_io=1111", "idle"),
+    ("cam_standby_o=0", "always"), ("cam_scl_io=1", "always"), ("cam_sda_io=1", "always"),
+    ("ft_siwu_n_o=1", "always"), ("ft_reset_n_o=1", "always"), ("ft_wakeup_n_io=1", "always"),
+    ("sdram_cs_n_o=0", "always"), ("sdram_a_o[11]=0", "always"), ("sdram_dqm_o=0|F", "always"),
+}
+TRIGGER_PULSE_CYCLES = 110     # 1 us at 110 MHz (Interface specification, section Pins)
+
+
 def check(plan: tp.Plan, checks: Checks) -> None:
     """Every check of one run."""
     trace_path = plan.directory / "trace.txt"
@@ -634,6 +739,8 @@ def check(plan: tp.Plan, checks: Checks) -> None:
     check_registers(plan, trace, checks)
     check_events(plan, trace, checks)
     check_fetch_in_flight(plan, trace, checks)
+    check_trace_rules(plan, trace, checks)
+    pin_report = check_pins(plan, checks)
     clocks = check_clocks(plan, checks)
     rates = top_rates.report(plan, trace, checks) if plan.rate_layouts else []
     outbound = len(trace.outbound)
@@ -647,6 +754,8 @@ def check(plan: tp.Plan, checks: Checks) -> None:
           f"{len(trace.triggers)} triggers, last packet at "
           f"{(trace.outbound[-1][0] if outbound else 0.0) / 1e6:.3f} ms")
     for line in rates:
+        print(line)
+    for line in pin_report:
         print(line)
     for line in clocks:
         print(line)
@@ -698,9 +807,32 @@ def mutations(plan: tp.Plan) -> list[tuple[str, Callable[[tp.Plan], None]]]:
         nominal, _, _, sweep, phase = p.clocks["pix1"]
         p.clocks["pix1"] = (nominal, -400.0, 400.0, sweep, phase)
 
+    def absent(p: tp.Plan) -> None:
+        p.absent.add(sorted(p.complete)[0])
+
+    def trace_rule(p: tp.Plan) -> None:
+        label, _ = p.trace_checks[0]
+        p.trace_checks[0] = (label, lambda trace: "planted")
+
+    def early_event(p: tp.Plan) -> None:
+        timed = next(e for e in p.events if e.not_before_ns > 0.0)
+        timed.within_ns = timed.not_before_ns
+        timed.not_before_ns = 0.0
+
+    def pin_reset(p: tp.Plan) -> None:
+        p.pin_resets["sdr"] += 1
+
     found = [("pixel", pixel), ("record", record), ("entry", entry), ("count", count),
              ("register", register), ("event", event), ("loss", loss), ("clock", clock),
              ("wander", wander)]
+    if plan.absent:
+        found.append(("absent", absent))
+    if plan.trace_checks:
+        found.append(("trace", trace_rule))
+    if any(e.not_before_ns > 0.0 for e in plan.events):
+        found.append(("early event", early_event))
+    if plan.pin_resets:
+        found.append(("pin reset", pin_reset))
     return found + (top_rates.mutations() if plan.rate_layouts else [])
 
 

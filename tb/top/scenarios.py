@@ -656,12 +656,281 @@ def layout45(directory: pathlib.Path, seed: int, name: str) -> tp.Plan:
     return plan
 
 
+def trigger_interval_check(first: int, cycles: int, reference: tuple[int, int],
+                           reference_cycles: int) -> Callable[[object], Optional[str]]:
+    """Trigger ``first + 1`` follows trigger ``first`` by ``cycles`` clk_core cycles, within two,
+    with the clk_core period measured over the triggers ``reference`` (``reference_cycles``
+    apart); the triggers are numbered from 0 by their frames (Interface specification, section
+    CONTROL: TRIGGER_PERIOD is compared with the period count in every cycle)."""
+    def check(trace: object) -> Optional[str]:
+        times = [trace.trigger_time(n) for n in (first, first + 1) + reference]
+        if any(t is None for t in times):
+            return "a trigger never came"
+        period = (times[3] - times[2]) / reference_cycles
+        measured = (times[1] - times[0]) / period
+        if abs(measured - cycles) > 2.0:
+            return f"{measured:.1f} clk_core cycles, expected {cycles}"
+        return None
+    return check
+
+
+def trigger_at_once_check(number: int, mark: str,
+                          within_ns: float) -> Callable[[object], Optional[str]]:
+    """Trigger ``number`` comes within ``within_ns`` of the scenario's mark ``mark``, the
+    REG_WRITE of a period below the count under way, and not before it."""
+    def check(trace: object) -> Optional[str]:
+        moment = trace.trigger_time(number)
+        marks = [t for t, text in trace.commands if text == f"mark {mark}"]
+        if moment is None or not marks:
+            return "trigger or mark missing"
+        if not marks[0] <= moment <= marks[0] + within_ns:
+            return (f"trigger at {moment / 1e6:.4f} ms, the write at {marks[0] / 1e6:.4f} ms "
+                    f"({(moment - marks[0]) / 1e3:.1f} us after it)")
+        return None
+    return check
+
+
+def trigger_inside_check(number: int, mark: str) -> Callable[[object], Optional[str]]:
+    """Trigger ``number`` comes after the scenario's mark ``mark`` (an SDRAM-domain SOFT_RESET
+    write) and before the EVENT SDRAM_RESET that follows the initialization, so the SDRAM was
+    not ready at that trigger."""
+    def check(trace: object) -> Optional[str]:
+        moment = trace.trigger_time(number)
+        marks = [t for t, text in trace.commands if text == f"mark {mark}"]
+        ends = [t for _, t, w in trace.packets(tp.PACKET_EVENT)
+                if w[0] & 0xFF == tp.EVENT_SDRAM_RESET]
+        if moment is None or not marks or not ends:
+            return "trigger, mark or EVENT SDRAM_RESET missing"
+        if not marks[0] < moment < ends[0]:
+            return (f"trigger at {moment / 1e6:.4f} ms, reset written at {marks[0] / 1e6:.4f} "
+                    f"ms, EVENT SDRAM_RESET at {ends[0] / 1e6:.4f} ms")
+        return None
+    return check
+
+
+def no_event_check(code: int, cameras: tuple[int, ...],
+                   frame: int) -> Callable[[object], Optional[str]]:
+    """No EVENT ``code`` for ``frame`` of any of ``cameras``."""
+    def check(trace: object) -> Optional[str]:
+        found = [(w[0] >> 16) & 3 for _, _, w in trace.packets(tp.PACKET_EVENT)
+                 if w[0] & 0xFF == code and (w[0] >> 16) & 3 in cameras
+                 and w[1] & 0xFFFF == frame]
+        if found:
+            return f"EVENT {tp.EVENT_NAMES[code]} of frame {frame} from cameras {found}"
+        return None
+    return check
+
+
+def host_rules(directory: pathlib.Path, seed: int) -> tp.Plan:
+    """The interface rules seen at the host, on 640 x 64 frames (Interface specification,
+    sections Requests that meet, Events, CONTROL and Pins):
+
+    * a REPLAY of a frame still being written gets EVENT FRAME_NA, a list of it is accepted;
+    * every slot of camera 0 held at trigger 7 (a replay of frame 1 and lists of frames 2 to 6
+      behind a bridge stall): EVENT FRAME_DROPPED alone for frame 7, FRAMES_DROPPED 1, a list of
+      it FRAME_NA, frame 8 stored again;
+    * trigger 10 inside an SDRAM-domain reset: no FRAME_ABORTED and no FRAME_DROPPED for it,
+      lists of frames 9 and 10 FRAME_NA, frame 11 stored;
+    * PIXEL_ENABLE cleared inside frame 12 and set inside frame 15: frames 12 and 16 sent whole,
+      13 to 15 not sent, frame 13 stored (a list and a replay of it);
+    * TRIGGER_PERIOD raised after trigger 13, which moves trigger 14, and lowered below the
+      count after trigger 14, which gives trigger 15 at once;
+    * FRAME_TIMEOUT lowered inside frame 17: frame 17 ends clean, frame 18 times out at the new
+      value (FRAME_TIMEOUT fault, CAMERA_DROPPED and FRAME_ABORTED on every camera), frame 19
+      rejoins at the restored value;
+    * the pins in the board reset at the start and at the end, in the SDRAM-domain reset and a
+      camera reset, while idle after the last board reset, and always."""
+    plan = tp.Plan("host_rules", directory, frame_lines=64, images=8, trigger_period=264_000,
+                   seed=seed)
+    plan.build_name = "short8"     # 640 x 64, eight images: the model of resets and faults
+    plan.limit_ns = 64 * MS
+    period = plan.trigger_period
+    frame_time = period / tp.CORE_MHZ * US
+    plan.pin_resets = {"core": 2, "sdr": 3, "ft": 2, "pix": 1}
+    plan.pin_idle = True
+
+    plan.cmd("wait_ns 40000")
+    plan.write(tp.REG_TRIGGER_PERIOD, period)
+    plan.write(tp.REG_FRAME_TIMEOUT, period)
+    plan.read_exact(tp.REG_FRAMES_DROPPED, "FRAMES_DROPPED at start", 0)
+    plan.wait_replies(100 * US)
+    for camera in range(4):
+        plan.wait_frame(camera, 0, 4 * frame_time)
+        plan.complete.add((camera, 0))
+
+    # (b) a REPLAY of frame 1 of camera 1 at its line 10: refused with EVENT FRAME_NA before the
+    # frame ends; a list of it right behind is accepted and waits for the commit
+    plan.cmd(f"wait_line 1 1 10 {int(2 * frame_time)}")
+    plan.cmd("replay 1 1")
+    plan.replays.append((1, 1, False))
+    plan.expect_event(tp.EVENT_FRAME_NA, 1, 1, "replay of a frame being written",
+                      after_trigger=1, within_ns=0.9 * frame_time)
+    plan.send_list(1, 1, plan.keypoints(1, 1, 20), "accept")
+    for camera in range(4):
+        plan.wait_frame(camera, 1, 2 * frame_time)
+        plan.complete.add((camera, 1))
+    plan.wait_done(4 * MS)
+
+    # (a) every slot of camera 0 held at trigger 7: its slots hold frames 1 to 6 (frame 0's slot
+    # went to frame 6); with the bridge stalled, a replay of frame 1 keeps its reader and lists of
+    # frames 2 to 5 and of frame 6, being written, hold theirs (the five list buffers), since no
+    # record can leave. The trigger gives FRAME_DROPPED alone.
+    for frame in range(2, 6):
+        for camera in range(4):
+            plan.wait_frame(camera, frame, 2 * frame_time)
+            plan.complete.add((camera, frame))
+    plan.cmd(f"wait_line 0 6 20 {int(2 * frame_time)}")
+    plan.cmd("stall_on")
+    plan.cmd("wait_full 1000000")
+    plan.cmd("replay 0 1")
+    plan.replays.append((0, 1, True))
+    for frame in range(2, 7):
+        plan.send_list(0, frame, plan.keypoints(0, frame, 100), "accept")
+    plan.cmd(f"wait_trigger 8 {int(2 * frame_time)}")
+    plan.cmd("wait_ns 100000")
+    plan.cmd("stall_off")
+    for camera in range(4):
+        plan.loss_allowed.update({(camera, 5), (camera, 6), (camera, 7)})
+    plan.cmd(f"wait_replay 0 1 {int(2 * frame_time)}")
+    plan.wait_done(8 * MS)
+    plan.expect_event(tp.EVENT_FRAME_DROPPED, 0, 7, "trigger 7 with every slot held",
+                      after_trigger=7, within_ns=frame_time)
+    plan.trace_checks.append(("no FRAME_ABORTED for camera 0 frame 7, dropped for want of a "
+                              "slot", no_event_check(tp.EVENT_FRAME_ABORTED, (0,), 7)))
+    plan.read_exact(tp.REG_FRAMES_DROPPED, "FRAMES_DROPPED after trigger 7", 1)
+    plan.wait_frame(0, 8, 2 * frame_time)
+    plan.complete.add((0, 8))
+    plan.send_list(0, 7, plan.keypoints(0, 7, 12), "frame_na")
+    plan.send_list(0, 8, plan.keypoints(0, 8, 20), "accept")
+    plan.wait_done(4 * MS)
+
+    # (a) trigger 10 inside an SDRAM-domain reset written 15 us before it: the frame is not
+    # stored, with no FRAME_ABORTED and no FRAME_DROPPED; frame 9 ended before the reset
+    plan.cmd(f"wait_trigger 10 {int(3 * frame_time)}")
+    plan.cmd(f"wait_ns {int(frame_time - 15 * US)}")
+    plan.cmd("reinit 1")
+    plan.cmd("mark sdram_reset")
+    plan.soft_reset(1 << tp.SOFT_RESET_SDRAM)
+    plan.cmd(f"wait_probe {tp.PROBE_SDR} 1 100000")
+    plan.cmd(f"wait_probe {tp.PROBE_SDR} 0 100000")
+    plan.cmd("wait_ns 100000")
+    plan.cmd("reinit 0")
+    plan.expect_event(tp.EVENT_SDRAM_RESET, 0, None, "SDRAM initialized again")
+    plan.trace_checks.append(("trigger 10 inside the SDRAM-domain reset",
+                              trigger_inside_check(10, "sdram_reset")))
+    for frame in (9, 10):
+        plan.trace_checks.append((f"no FRAME_ABORTED for frame {frame}, the SDRAM reset "
+                                  f"written after its end or before its trigger",
+                                  no_event_check(tp.EVENT_FRAME_ABORTED, (0, 1, 2, 3), frame)))
+    plan.trace_checks.append(("no FRAME_DROPPED for frame 10, triggered while the SDRAM was not "
+                              "ready", no_event_check(tp.EVENT_FRAME_DROPPED, (0, 1, 2, 3), 10)))
+    for camera in range(4):
+        plan.wait_frame(camera, 11, 3 * frame_time)
+        plan.complete.update({(camera, 9), (camera, 11)})
+    plan.read_exact(tp.REG_FRAMES_DROPPED, "FRAMES_DROPPED after the SDRAM reset", 1)
+    plan.send_list(2, 9, plan.keypoints(2, 9, 12), "frame_na")
+    plan.send_list(2, 10, plan.keypoints(2, 10, 12), "frame_na")
+    plan.send_list(2, 11, plan.keypoints(2, 11, 20), "accept")
+    plan.wait_done(4 * MS)
+
+    # (c) PIXEL_ENABLE cleared inside frame 12 and set again inside frame 15: each capture reads
+    # it at its frame start. Meanwhile TRIGGER_PERIOD is raised 0.3 ms after trigger 13, which
+    # moves trigger 14 to 330,000 cycles after trigger 13, and lowered to 264,000 2.6 ms after
+    # trigger 14, when the count is past it, which gives trigger 15 at once.
+    plan.cmd(f"wait_line 0 12 30 {int(2 * frame_time)}")
+    plan.write(tp.REG_CONTROL, tp.CONTROL_DEFAULT & ~0x2)
+    plan.read_exact(tp.REG_CONTROL, "CONTROL with PIXEL_ENABLE clear", tp.CONTROL_DEFAULT & ~0x2)
+    plan.cmd(f"wait_trigger 14 {int(2 * frame_time)}")
+    plan.cmd("wait_ns 300000")
+    plan.write(tp.REG_TRIGGER_PERIOD, 330_000)
+    plan.cmd(f"wait_trigger 15 {int(2 * frame_time)}")
+    plan.cmd("wait_ns 2600000")
+    plan.cmd("mark period_short")
+    plan.write(tp.REG_TRIGGER_PERIOD, period)
+    plan.cmd(f"wait_trigger 16 {int(2 * frame_time)}")
+    plan.cmd("wait_ns 1000000")
+    plan.write(tp.REG_CONTROL, tp.CONTROL_DEFAULT)
+    plan.trace_checks.append(("trigger 14, 330,000 cycles after trigger 13 (period raised "
+                              "during the count)",
+                              trigger_interval_check(13, 330_000, (1, 11), 10 * period)))
+    plan.trace_checks.append(("trigger 15 at once after the period was lowered below the count",
+                              trigger_at_once_check(15, "period_short", 3.0 * US)))
+    plan.trace_checks.append(("trigger 16, 264,000 cycles after trigger 15",
+                              trigger_interval_check(15, period, (1, 11), 10 * period)))
+    for camera in range(4):
+        plan.complete.add((camera, 12))
+        plan.absent.update({(camera, 13), (camera, 14), (camera, 15)})
+        plan.wait_frame(camera, 16, 2 * frame_time)
+        plan.complete.add((camera, 16))
+    plan.send_list(3, 13, plan.keypoints(3, 13, 20), "accept")
+    plan.replay(3, 13, True, 2 * frame_time)
+    plan.wait_done(4 * MS)
+
+    # (c) FRAME_TIMEOUT lowered to 1 ms (110,000 cycles) 0.5 ms after trigger 17 and restored
+    # 1.5 ms after trigger 18: frame 17, assigned before the write, ends clean; frame 18 times
+    # out 1 ms after its trigger with FV seen, on every camera; frame 19 ends clean and rejoins
+    plan.cmd(f"wait_trigger 18 {int(2 * frame_time)}")
+    plan.cmd("wait_ns 500000")
+    plan.write(tp.REG_FRAME_TIMEOUT, 110_000)
+    plan.cmd(f"wait_trigger 19 {int(2 * frame_time)}")
+    plan.cmd("wait_ns 1500000")
+    plan.write(tp.REG_FRAME_TIMEOUT, period)
+    for camera in range(4):
+        plan.complete.add((camera, 17))
+        plan.disturbed.add((camera, 18))
+        plan.expect_event(tp.EVENT_CAMERA_DROPPED, camera, None, "frame 18 timed out at 1 ms",
+                          after_trigger=18, not_before_ns=1.0 * MS, within_ns=1.1 * MS)
+        plan.expect_event(tp.EVENT_FRAME_ABORTED, camera, 18, "frame 18 timed out at 1 ms",
+                          after_trigger=18, not_before_ns=1.0 * MS, within_ns=1.1 * MS)
+        plan.expect_event(tp.EVENT_CAMERA_REJOINED, camera, None, "frame 19 clean",
+                          after_trigger=19, within_ns=frame_time)
+    for camera in range(4):
+        plan.wait_frame(camera, 19, 2 * frame_time)
+        plan.complete.add((camera, 19))
+    # (d) a camera reset between frames 19 and 20: cam_reset_n_o stays high
+    plan.cmd("wait_ns 30000")
+    plan.soft_reset(1 << (tp.SOFT_RESET_CAMERA + 2))
+    plan.send_list(1, 17, plan.keypoints(1, 17, 20), "accept")
+    plan.send_list(1, 18, plan.keypoints(1, 18, 12), "frame_na")
+    plan.send_list(1, 19, plan.keypoints(1, 19, 20), "accept")
+    plan.wait_done(4 * MS)
+    for camera in range(4):
+        plan.read(tp.REG_CAMERA_STATUS0 + 4 * camera, f"CAMERA_STATUS{camera} after the timeout",
+                  camera_status_check(10, fault=0x06, drops=1))
+    plan.read_exact(tp.REG_STATUS, "STATUS after the rejoins", 0x90F, mask=0x9FF)
+    plan.read_exact(tp.REG_FRAMES_DROPPED, "FRAMES_DROPPED at the end", 1)
+    plan.wait_replies(200 * US)
+
+    # (d) the board reset once frame 20 has ended, then an idle window for the pins
+    for camera in range(4):
+        plan.wait_frame(camera, 20, 2 * frame_time)
+        plan.complete.add((camera, 20))
+    plan.cmd("wait_ns 20000")
+    plan.cmd("reinit 1")
+    plan.cmd("ext_reset 2000")
+    plan.cmd("wait_ns 150000")
+    plan.cmd("reinit 0")
+    plan.cmd("pins_idle 1")
+    plan.cmd("wait_ns 50000")
+    plan.cmd("pins_idle 0")
+    # the registers after the board reset (Interface specification, section Register map)
+    plan.read_exact(tp.REG_CONTROL, "CONTROL after the board reset", tp.CONTROL_DEFAULT)
+    plan.read_exact(tp.REG_TRIGGER_PERIOD, "TRIGGER_PERIOD after the board reset", 0x001BF975)
+    plan.read_exact(tp.REG_FRAME_TIMEOUT, "FRAME_TIMEOUT after the board reset", 0x001BF975)
+    plan.read_exact(tp.REG_FRAME_NUMBER, "FRAME_NUMBER after the board reset", 0)
+    plan.read_exact(tp.REG_FRAMES_DROPPED, "FRAMES_DROPPED after the board reset", 0)
+    plan.read_exact(tp.REG_STATUS, "STATUS after the board reset", 0x90F, mask=0x9FF)
+    plan.wait_replies(200 * US)
+    return plan
+
+
 SCENARIOS: dict[str, Callable[[pathlib.Path, int], tp.Plan]] = {
     "short": short,
     "resets": resets,
     "faults": faults,
     "replay_reset": replay_reset,
     "replay_burst": replay_burst,
+    "host_rules": host_rules,
     "full": full,
     "full1": lambda directory, seed: full(directory, seed, cameras=1),
     "rate": rate,

@@ -57,16 +57,20 @@ module tb_surf_top #(
   // Board clock and reset
   // ----------------------------------------------------------------------------------------------
   logic clk_osc;
+  logic rst_board_n;
   logic rst_ext_n;
+  logic host_ext_reset;       // the scenario's board reset (host driver command ext_reset)
 
   always #(T_OSC / 2.0) clk_osc = !clk_osc;
 
   initial begin
-    clk_osc   = 1'b0;
-    rst_ext_n = 1'b0;
+    clk_osc     = 1'b0;
+    rst_board_n = 1'b0;
     #(20 * T_OSC);
-    rst_ext_n = 1'b1;
+    rst_board_n = 1'b1;
   end
+
+  assign rst_ext_n = rst_board_n && !host_ext_reset;
 
   // ----------------------------------------------------------------------------------------------
   // Sensors
@@ -323,6 +327,7 @@ module tb_surf_top #(
   logic        host_ready;
   logic        stall;
   logic [7:0]  probe;
+  logic        pins_idle;
   logic        done;
 
   pullup (ft_wakeup_n);
@@ -415,6 +420,8 @@ module tb_surf_top #(
     .stop_cycles_o  (stop_cycles),
     .stuck_cycles_o (stuck_cycles),
     .reinit_o       (reinit),
+    .ext_reset_o    (host_ext_reset),
+    .pins_idle_o    (pins_idle),
     .done_o         (done)
   );
 
@@ -531,6 +538,264 @@ module tb_surf_top #(
       outstanding[l] = 0;
     end
   end
+
+  // ----------------------------------------------------------------------------------------------
+  // Pin values in reset and while idle (Interface specification, section Pins)
+  // ----------------------------------------------------------------------------------------------
+  // Each rule is sampled on its domain's clock, 1 ns after the edge: 'core', 'sdr' and 'ft' while
+  // that domain has been in reset for three of its edges or more (a pin register follows its
+  // logic one edge later), 'pix' while a capture is in reset and clk_core is not, 'idle' inside
+  // the window the scenario marks (host driver command pins_idle) and 'always' from 1 us on.
+  // The release of an inout pin is read at its I/O cell's enable register. Results go to
+  // <dir>/pins.txt: 'S rule phase samples failures' for every rule sampled, 'B rule phase time
+  // value' for the first failures of each, 'R domain occurrence start end samples' for each
+  // reset, 'W count min max' for the trigger pulses in clk_core cycles. run_top.py checks them.
+`ifdef NETLIST
+  // The synthesized netlist keeps no name for the reset nets' clocks or the I/O cell enables:
+  // no pin is sampled there
+`else
+  int          pins;
+  int unsigned pin_samples [string];
+  int unsigned pin_failures [string];
+  logic [31:0] sdram_dq_release;
+  logic [35:0] ft_bus_release;
+
+  for (genvar i = 0; i < 32; i++) begin : g_sdram_dq_probe
+    assign sdram_dq_release[i] = u_dut.u_memory_system.u_phy.u_data.g_bit[i].release_q;
+  end
+  for (genvar i = 0; i < 36; i++) begin : g_ft_bus_probe
+    assign ft_bus_release[i] = u_dut.u_host_link.u_phy.u_data_pins.g_bit[i].release_q;
+  end
+
+  initial begin
+    string folder;
+    if (!$value$plusargs("dir=%s", folder)) folder = ".";
+    pins = $fopen({folder, "/pins.txt"}, "w");
+    if (pins == 0) $display("FAIL cannot open %s/pins.txt", folder);
+  end
+
+  task automatic pin_rule(input string rule, input string phase, input bit ok,
+                          input logic [35:0] value);
+    string key;
+    key = {rule, " ", phase};
+    if (!pin_samples.exists(key)) begin
+      pin_samples[key]  = 0;
+      pin_failures[key] = 0;
+    end
+    pin_samples[key]++;
+    if (!ok) begin
+      if (pin_failures[key] < 4 && pins != 0) begin
+        $fwrite(pins, "B %s %0.3f %0h\n", key, $realtime, value);
+      end
+      pin_failures[key]++;
+    end
+  endtask
+
+  // edges of each domain's clock spent in reset, and the reset occurrences seen
+  int unsigned core_age;
+  int unsigned sdr_age;
+  int unsigned ft_age;
+  int unsigned pix_age;
+  int unsigned core_resets;
+  int unsigned sdr_resets;
+  int unsigned ft_resets;
+  int unsigned pix_resets;
+  realtime     core_start;
+  realtime     sdr_start;
+  realtime     ft_start;
+  realtime     pix_start;
+  int unsigned core_taken;
+  int unsigned sdr_taken;
+  int unsigned ft_taken;
+  int unsigned pix_taken;
+
+  initial begin
+    core_age = 0; sdr_age = 0; ft_age = 0; pix_age = 0;
+    core_resets = 0; sdr_resets = 0; ft_resets = 0; pix_resets = 0;
+    core_taken = 0; sdr_taken = 0; ft_taken = 0; pix_taken = 0;
+    core_start = 0.0; sdr_start = 0.0; ft_start = 0.0; pix_start = 0.0;
+  end
+
+  task automatic reset_end(input string domain, input int unsigned occurrence,
+                           input realtime start, input int unsigned taken);
+    if (pins != 0) begin
+      $fwrite(pins, "R %s %0d %0.3f %0.3f %0d\n", domain, occurrence, start, $realtime, taken);
+    end
+  endtask
+
+  // clk_core: LEDs, trigger and sensor control pins
+  always @(posedge u_dut.clk_core) begin
+    logic core_reset;
+    logic pix_reset;
+    #1ns;
+    core_reset = !u_dut.rst_core_n;
+    pix_reset  = !(&u_dut.rst_pix_n) && !core_reset;
+    if (core_reset) begin
+      core_age++;
+      if (core_age == 3) begin
+        core_resets++;
+        core_start = $realtime;
+        core_taken = 0;
+      end
+      if (core_age >= 3) begin
+        core_taken++;
+        pin_rule("led_o[1]=0", "core", led[1] == 1'b0, 36'(led));
+        pin_rule("led_o[2]=0", "core", led[2] == 1'b0, 36'(led));
+        pin_rule("led_o[3]=0", "core", led[3] == 1'b0, 36'(led));
+        pin_rule("cam_trigger_o=0", "core", cam_trigger == 1'b0, 36'(cam_trigger));
+        pin_rule("cam_reset_n_o=0", "core", cam_reset_n == 1'b0, 36'(cam_reset_n));
+      end
+    end else begin
+      if (core_age >= 3) reset_end("core", core_resets, core_start, core_taken);
+      core_age = 0;
+    end
+    if (pix_reset) begin
+      pix_age++;
+      if (pix_age == 3) begin
+        pix_resets++;
+        pix_start = $realtime;
+        pix_taken = 0;
+      end
+      if (pix_age >= 3) begin
+        pix_taken++;
+        pin_rule("cam_reset_n_o=1", "pix", cam_reset_n == 1'b1, 36'(cam_reset_n));
+      end
+    end else begin
+      if (pix_age >= 3) reset_end("pix", pix_resets, pix_start, pix_taken);
+      pix_age = 0;
+    end
+    if (pins_idle) begin
+      pin_rule("led_o[0]=1", "idle", led[0] == 1'b1, 36'(led));
+      pin_rule("led_o[1]=1", "idle", led[1] == 1'b1, 36'(led));
+      pin_rule("led_o[2]=0", "idle", led[2] == 1'b0, 36'(led));
+      pin_rule("led_o[3]=0", "idle", led[3] == 1'b0, 36'(led));
+      pin_rule("cam_trigger_o=0", "idle", cam_trigger == 1'b0, 36'(cam_trigger));
+      pin_rule("cam_reset_n_o=1", "idle", cam_reset_n == 1'b1, 36'(cam_reset_n));
+    end
+    if ($realtime > 1000.0) begin
+      pin_rule("cam_standby_o=0", "always", cam_standby == 1'b0, 36'(cam_standby));
+      pin_rule("cam_scl_io=1", "always", cam_scl == 1'b1, 36'(cam_scl));
+      pin_rule("cam_sda_io=1", "always", cam_sda == 1'b1, 36'(cam_sda));
+      pin_rule("ft_siwu_n_o=1", "always", ft_siwu_n == 1'b1, 36'(ft_siwu_n));
+      pin_rule("ft_reset_n_o=1", "always", ft_reset_n == 1'b1, 36'(ft_reset_n));
+      pin_rule("ft_wakeup_n_io=1", "always", ft_wakeup_n == 1'b1, 36'(ft_wakeup_n));
+    end
+  end
+
+  // trigger pulse widths in clk_core cycles
+  int unsigned pulse_cycles;
+  int unsigned pulse_count;
+  int unsigned pulse_min;
+  int unsigned pulse_max;
+  initial begin
+    pulse_cycles = 0; pulse_count = 0; pulse_min = '1; pulse_max = 0;
+  end
+  always @(posedge u_dut.clk_core) begin
+    if (cam_trigger) begin
+      pulse_cycles++;
+    end else if (pulse_cycles != 0) begin
+      pulse_count++;
+      if (pulse_cycles < pulse_min) pulse_min = pulse_cycles;
+      if (pulse_cycles > pulse_max) pulse_max = pulse_cycles;
+      pulse_cycles = 0;
+    end
+  end
+
+  // clk_sdr: SDRAM command, clock and data pins
+  logic sdr_released;
+  initial sdr_released = 1'b0;
+
+  always @(posedge u_dut.clk_sdr) begin
+    logic [3:0] command;
+    logic       sdr_reset;
+    #1ns;
+    sdr_reset = !u_dut.rst_sdr_n;
+    command   = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+    if (sdr_reset) begin
+      sdr_age++;
+      if (sdr_age == 3) begin
+        sdr_resets++;
+        sdr_start = $realtime;
+        sdr_taken = 0;
+      end
+      if (sdr_age >= 3) begin
+        sdr_taken++;
+        pin_rule("sdram_cke_o=0", "sdr", sdram_cke == 1'b0, 36'(sdram_cke));
+        pin_rule("sdram_command=NOP", "sdr", command == 4'b0111, 36'(command));
+        pin_rule("sdram_dqm_o=0", "sdr", sdram_dqm == 4'h0, 36'(sdram_dqm));
+        pin_rule("sdram_dq_io=released", "sdr", &sdram_dq_release, 36'(sdram_dq_release));
+        pin_rule("sdram_clk_o=!clk_sdr", "sdr", sdram_clk == 1'b0, 36'(sdram_clk));
+      end
+    end else begin
+      if (sdr_age >= 3) reset_end("sdr", sdr_resets, sdr_start, sdr_taken);
+      sdr_age = 0;
+      sdr_released = 1'b1;
+    end
+    if (pins_idle) begin
+      pin_rule("sdram_cke_o=1", "idle", sdram_cke == 1'b1, 36'(sdram_cke));
+      pin_rule("sdram_command=NOP|REFRESH|PRECHARGE", "idle",
+               command == 4'b0111 || command == 4'b0001 || command == 4'b0010, 36'(command));
+      pin_rule("sdram_dqm_o=0", "idle", sdram_dqm == 4'h0, 36'(sdram_dqm));
+      pin_rule("sdram_dq_io=released", "idle", &sdram_dq_release, 36'(sdram_dq_release));
+      pin_rule("sdram_clk_o=!clk_sdr", "idle", sdram_clk == 1'b0, 36'(sdram_clk));
+    end
+    if (sdr_released) begin
+      pin_rule("sdram_cs_n_o=0", "always", sdram_cs_n == 1'b0, 36'(sdram_cs_n));
+      pin_rule("sdram_a_o[11]=0", "always", sdram_a[11] == 1'b0, 36'(sdram_a));
+      pin_rule("sdram_dqm_o=0|F", "always", sdram_dqm == 4'h0 || sdram_dqm == 4'hF,
+               36'(sdram_dqm));
+    end
+  end
+
+  // the forwarded SDRAM clock is high in the low half of clk_sdr
+  always @(negedge u_dut.clk_sdr) begin
+    #1ns;
+    if (!u_dut.rst_sdr_n && sdr_age >= 3) begin
+      pin_rule("sdram_clk_o=!clk_sdr", "sdr", sdram_clk == 1'b1, 36'(sdram_clk));
+    end
+    if (pins_idle) pin_rule("sdram_clk_o=!clk_sdr", "idle", sdram_clk == 1'b1, 36'(sdram_clk));
+  end
+
+  // clk_ft: bridge strobes and bus
+  always @(posedge ft_clk) begin
+    #1ns;
+    if (!u_dut.rst_ft_n) begin
+      ft_age++;
+      if (ft_age == 3) begin
+        ft_resets++;
+        ft_start = $realtime;
+        ft_taken = 0;
+      end
+      if (ft_age >= 3) begin
+        ft_taken++;
+        pin_rule("ft_wr_n_o=1", "ft", dut_wr_n == 1'b1, 36'(dut_wr_n));
+        pin_rule("ft_rd_n_o=1", "ft", dut_rd_n == 1'b1, 36'(dut_rd_n));
+        pin_rule("ft_oe_n_o=1", "ft", dut_oe_n == 1'b1, 36'(dut_oe_n));
+        pin_rule("ft_data_io,ft_be_io=released", "ft", &ft_bus_release, ft_bus_release);
+      end
+    end else begin
+      if (ft_age >= 3) reset_end("ft", ft_resets, ft_start, ft_taken);
+      ft_age = 0;
+    end
+    if (pins_idle) begin
+      pin_rule("ft_wr_n_o=1", "idle", dut_wr_n == 1'b1, 36'(dut_wr_n));
+      pin_rule("ft_rd_n_o=1", "idle", dut_rd_n == 1'b1, 36'(dut_rd_n));
+      pin_rule("ft_oe_n_o=1", "idle", dut_oe_n == 1'b1, 36'(dut_oe_n));
+      pin_rule("ft_data_io,ft_be_io=driven", "idle", ft_bus_release == '0, ft_bus_release);
+      pin_rule("ft_be_io=1111", "idle", ft_be == 4'hF, 36'(ft_be));
+    end
+  end
+
+  final begin
+    if (pins != 0) begin
+      foreach (pin_samples[key]) begin
+        $fwrite(pins, "S %s %0d %0d\n", key, pin_samples[key], pin_failures[key]);
+      end
+      $fwrite(pins, "W %0d %0d %0d\n", pulse_count, pulse_min, pulse_max);
+      $fclose(pins);
+    end
+  end
+`endif
 
   // ----------------------------------------------------------------------------------------------
   // Meters: running counts at every trigger and every meter_ns

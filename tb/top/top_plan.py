@@ -158,6 +158,7 @@ class EventPlan:
     label: str
     after_trigger: Optional[int] = None   # not before this trigger pulse (numbered from 0)
     within_ns: Optional[float] = None     # and at most this long after it
+    not_before_ns: float = 0.0            # and at least this long after it
 
 
 # ================================================================================================
@@ -189,6 +190,13 @@ class Plan:
         self.disturbed: set[tuple[int, int]] = set()      # frames a fault or reset cuts
         self.flags_unchecked: set[tuple[int, int]] = set()  # lines cut at the bridge pins
         self.replays: list[tuple[int, int, bool]] = []    # camera, frame, answered by lines
+        self.absent: set[tuple[int, int]] = set()         # live frames of which no line may come
+        # checks of the whole trace: label and a function of the trace giving a problem or None
+        self.trace_checks: list[tuple[str, Callable[["object"], Optional[str]]]] = []
+        # reset occurrences the pin monitor must have sampled, by domain (core, sdr, ft, pix);
+        # empty: the pins are not checked (Interface specification, section Pins)
+        self.pin_resets: dict[str, int] = {}
+        self.pin_idle = False         # the scenario marks an idle window (pins_idle)
         self.notes: list[str] = []
         self.fetch_in_flight = 0      # lane resets, first ones, that must find fetches
         self.next_id = 1
@@ -359,10 +367,11 @@ class Plan:
     # --------------------------------------------------------------------------------------------
     def expect_event(self, code: int, camera: int, frame: Optional[int], label: str,
                      after_trigger: Optional[int] = None,
-                     within_ns: Optional[float] = None) -> None:
-        """An EVENT that must arrive, within ``within_ns`` of trigger ``after_trigger`` when
-        given."""
-        self.events.append(EventPlan(code, camera, frame, label, after_trigger, within_ns))
+                     within_ns: Optional[float] = None, not_before_ns: float = 0.0) -> None:
+        """An EVENT that must arrive, between ``not_before_ns`` and ``within_ns`` after trigger
+        ``after_trigger`` when given."""
+        self.events.append(EventPlan(code, camera, frame, label, after_trigger, within_ns,
+                                     not_before_ns))
 
     def replay(self, camera: int, frame: int, answered: bool, timeout_ns: float) -> None:
         """REPLAY; the frame's lines come back when ``answered``, else EVENT FRAME_NA."""
