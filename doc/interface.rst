@@ -526,7 +526,8 @@ The outcomes when lists and replays meet on one frame, slot or buffer are listed
        accepted; after the commit a replay beside the list, the slot reused only once the job
        and the replay have ended). The EVENT FRAME_NA of a refusal: host link, replay accepted
        and refused; ring: replay_before_list (a list after a replay of its frame gets OK, not
-       DUPLICATE). A replay of a frame being written as seen at the host: no test.
+       DUPLICATE); top: host_rules (a REPLAY of camera 1, frame 1 sent at its line 10 gets
+       EVENT FRAME_NA and no line; a list of it right behind gets exact records).
    * - Replays in a row
      - The host link handles one REPLAY at a time. Up to two replays are outstanding, one
        running in the memory system and one checked, passed on and waiting for it. Two further
@@ -568,8 +569,11 @@ The outcomes when lists and replays meet on one frame, slot or buffer are listed
      - ring: no_slot_at_trigger (three lists, two replays and a frame being written: the
        trigger assigned with store clear, one drop with its frame, no slot changed, FRAME_NA
        for a list of it, the next trigger stored after one release); memory: camera 1, frame
-       17 (an assignment with store clear ends unstored and uncommitted, no FRAME_ABORTED).
-       FRAMES_DROPPED and the EVENT at the host: no test.
+       17 (an assignment with store clear ends unstored and uncommitted, no FRAME_ABORTED);
+       top: host_rules (camera 0's six slots held by a replay and five lists behind a bridge
+       stall at trigger 7: EVENT FRAME_DROPPED of frame 7, FRAMES_DROPPED 1, no FRAME_ABORTED,
+       FRAME_NA for a list of it, frame 8 stored again with exact records; trigger 10 inside
+       an SDRAM reset: no FRAME_ABORTED or FRAME_DROPPED for it, FRAME_NA for its list).
 
 5.3 Resets
 ~~~~~~~~~~
@@ -666,14 +670,21 @@ The outcomes of a register access that meets lists, frames or counter events are
      - memory: camera 1 disabled before a trigger, camera 3 after its assignment and before
        its frame start (both end with the store flag clear); top: faults (camera 2 disabled
        over its frame 8, no FRAME_ABORTED); host link: control_timing (PIXEL_ENABLE at the
-       host link's control output two cycles after the data word). PIXEL_ENABLE at the
-       captures: no test.
+       host link's control output two cycles after the data word); top: host_rules
+       (PIXEL_ENABLE cleared inside frame 12 and set inside frame 15: frames 12 and 16 arrive
+       whole on every camera, no live line of frames 13 to 15, frame 13 still stored and
+       read by a list and a replay).
    * - A TRIGGER_PERIOD or FRAME_TIMEOUT write
      - TRIGGER_PERIOD acts on the trigger under way, FRAME_TIMEOUT on the assignments accepted
        after the write.
      - host link: control_timing (each value, TRIGGER_PERIOD 0 and 1 included, at the host
-       link's control output two cycles after its data word, read back as written). Their
-       effect in the camera monitor: no test.
+       link's control output two cycles after its data word, read back as written); top:
+       host_rules (TRIGGER_PERIOD raised after trigger 13: trigger 14 at the new period, within
+       2 cycles; lowered below the running count: the next trigger at once; FRAME_TIMEOUT
+       lowered inside frame 17: frame 17 ends clean, frame 18 times out on every camera with
+       CAMERA_DROPPED and FRAME_ABORTED, frame 19 rejoins once the value is restored).
+       TRIGGER_PERIOD 0 and 1 at the cameras and a lowered FRAME_TIMEOUT with two assignments
+       open: no test.
    * - A SOFT_RESET write
      - The outcomes of section 5.3.
      - As in section 5.3.
@@ -752,19 +763,20 @@ The rules of section 5 that no test shows are listed below.
   testbench sweeps the alignment at the ring's ports).
 * A lane job's and a replay's bursts on one slot meeting at the arbiter (the ring testbench
   shows both held on the slot).
-* A replay of a frame still being written as seen at the host (the ring refuses it and the host
-  link answers a refusal with EVENT FRAME_NA, but no test runs the two together).
-* FRAMES_DROPPED and EVENT FRAME_DROPPED at the host for a trigger with no free slot, and
-  the absence of FRAME_ABORTED at the host for it and for a frame triggered while the SDRAM is
-  not ready (the ring and memory testbenches show the store flag and the missing commit).
 * An SDRAM-domain reset during a replay, as seen at the pins.
-* PIXEL_ENABLE, TRIGGER_PERIOD and FRAME_TIMEOUT changes as they act in the camera monitor
-  and the captures (the host link testbench shows each value at its control output, a
-  TRIGGER_PERIOD of 0 or 1 included; no test drives the camera side with changes under way).
+* PIXEL_ENABLE, TRIGGER_PERIOD and FRAME_TIMEOUT at the cameras: TRIGGER_PERIOD 0 and 1
+  (outside the operating range) and a lowered FRAME_TIMEOUT that meets two open assignments
+  (the sensor model cannot open two within the operating range); top: host_rules shows the
+  other changes under way.
 * An offer held for a lane whose ready falls while the other lane is ready: the other lane
   waits (read in the dispatcher, no test).
-* The pin values in reset and while idle of section 1.2: the bridge and SDRAM models check the
-  bus rules and the SDRAM command rules at all times, and no test reads the pins in reset.
+* Part of the pin values in reset and while idle of section 1.2. top: host_rules samples the
+  pins in each core, SDRAM-domain and bridge-side reset and in an idle window after the last
+  board reset, and some pins at all times; it does not check the SDRAM address and bank pins
+  being 0 from configuration, DQM on masked write words, DQ released between bursts in
+  traffic, the bridge bus driven while idle in traffic, ``led_o[0]`` before lock and
+  ``led_o[1]`` during an SDRAM reset, a bridge-side SOFT_RESET (bit 7) alone, or any pin of
+  the netlist build.
 
 6.2 Differences between the RTL and the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -681,6 +681,19 @@ requests waited for room in the table, the same run failed 8 checks: the third a
 REPLAY (cameras 3 and 1) were answered by FRAME_NA at 7.443 ms, none of their lines arrived,
 and the scenario did not finish.
 
+The top-level test ``run_top.py --scenario host_rules`` (640 x 64, about 11 minutes) shows
+rules of the interface specification at the bridge pins of the real top: a trigger of camera 0
+with its six slots held by a replay and five lists behind a bridge stall (EVENT FRAME_DROPPED,
+FRAMES_DROPPED 1, no FRAME_ABORTED, FRAME_NA for a list of the frame); a trigger inside an
+SDRAM reset (no FRAME_ABORTED or FRAME_DROPPED); a REPLAY of a frame still being written (EVENT
+FRAME_NA, no line); PIXEL_ENABLE, TRIGGER_PERIOD and FRAME_TIMEOUT changed while frames are under
+way; and the pin values in each reset and in an idle window (interface specification, sections
+1.2, 5.2 and 5.4). It ends with ``10672 passed, 0 failed``. One copy of the RTL with four
+faults (FRAME_ABORTED for every end without commit, no drop for a trigger without a free slot,
+the camera reset pin following the pixel resets, CKE 1 in reset) failed 13 checks (7, 4, 1 and
+1); the SDRAM model did not flag the CKE fault, the pin check did. Seven expectations flipped in
+copies of the scenario each failed 1 to 20 checks.
+
 The testbench does not cover the bus timing itself (the I/O budget does), a bridge that
 breaks the assumed TXE_N rule, BE other than 1111 on reads, or the idle time-out while the
 host stalls in the middle of a packet for longer than 1 ms. Which camera lost a line is not

@@ -35,7 +35,7 @@ Each check's log is in `build/checks/`. Single checks:
 | `bash tb/d_datapath/run.sh`, `bash tb/o_datapath/run.sh`, `bash tb/normalizer/run.sh` | unit testbenches against bit-exact vectors |
 | `bash tb/lane/run.sh` | lane testbench: scheduler, builders, partial store and normalizer with both datapaths |
 | `make -C tb/memory_system sim`, `bash tb/host_link/run.sh`, `make -C tb/ring_manager sim` | unit testbenches of the memory system, host link and ring manager |
-| `python3 tb/top/run_top.py --scenario S` | top-level testbench of the real top with drifting pixel and bridge clocks; S is `short`, `resets`, `faults`, `replay_reset`, `replay_burst` (640 x 64), `full`, a review layout (`spread`, `band`, `cluster`, `right_edge`, `corner`, `sparse_dense`, `sparse_tiling`, `lines`), `lines45`, `one_line45`, or `rate` (ten frames at 60 fps, about 45 minutes) |
+| `python3 tb/top/run_top.py --scenario S` | top-level testbench of the real top with drifting pixel and bridge clocks; S is `short`, `resets`, `faults`, `replay_reset`, `replay_burst`, `host_rules` (640 x 64), `full`, a review layout (`spread`, `band`, `cluster`, `right_edge`, `corner`, `sparse_dense`, `sparse_tiling`, `lines`), `lines45`, `one_line45`, or `rate` (ten frames at 60 fps, about 45 minutes) |
 | `make synth`, `make fit`, `make control-sets` | synthesis of the product, its fit after packing, and its flip-flops by clock, set/reset net and mode (`flow/control_sets.py`) |
 | `make pack SEED=n`, `make timing SEED=n`, `make crossings SEED=n`, `make placement SEED=n` | place, route and pack the product with the floorplan (`flow/floorplan.py`), check its clocks and hold, the routed delay of every crossing, draw its placement and regions (outside CI; `PRODUCT_ROUTER` picks the router) |
 | `make diag-pack SEED=n`, `make diag-timing SEED=n`, `make diag-crossings SEED=n` | place, route and pack the one-lane diagnostic build with the floorplan, check its clocks and hold, and the routed delay of every crossing (outside CI, about 30 minutes) |
