@@ -302,3 +302,12 @@ machine shared with the product's four seeds and the release run's simulations
 the worst: the worst clk_sdr path is a read-data FIFO's write pointer increment (6.74 ns, 0.76 ns
 of slack), the worst clk_core path the ring manager's event camera into its take register
 (8.14 ns, 0.95 ns of slack).
+
+Commit be72735 (2c9c8c5's RTL with the host event unit's fix of 4b8cacc), seed 1, as part of
+its release run: clk_core 124.15, clk_sdr 147.49, clk_ft 121.94, pixel clocks 77.68 to 85.53 MHz,
+every clock met, no hold violation (``make diag-timing SEED=1`` 8 passed, 0 failed), 172 crossing
+checks passed, DQ transfers 1.24 to 1.51 ns; 42,357 logic cells (50.6 %), router1 424 s
+(``summary_be72735_seed1.txt``, ``crossings_be72735_seed1.txt``). Worst clk_sdr path: builder
+2's read-data FIFO write pointer increment (6.78 ns, 0.72 ns of slack); worst clk_core path: the
+ring manager's held flags into its state (8.06 ns, 1.03 ns of slack); worst clk_ft path: the
+bridge PHY's acknowledge into a data pin (8.20 ns, 1.80 ns of slack).

@@ -600,3 +600,62 @@ about 15:30 (at 15:24, after 16,800 to 17,000 s: 19,395, 48,652 and 43,653 arcs 
 closing the session stops them; they have no result. Router1 took longer per arc than on 3bfc1a5 (seed 2: 58,919
 arcs left at 6,000 s against 43,616), on a machine shared with the release run's simulations,
 two CI runs and a netlist simulation.
+
+Eighth attempt: be72735
+-----------------------
+
+The RTL of be72735 is that of 2c9c8c5 with the host event unit's fix of 4b8cacc (a pending
+event keeps its frame word) and a comment in the SDRAM controller. The four seeds ran inside
+the release run (``make full`` in a clean clone of be72735, record Release 1.0, section Release
+run of be72735), started 2026-12-23 at 17:57 on a machine with no other place-and-route run:
+synthesis ended at 18:04, placement at about 18:15 (simulated-annealing refinement 407 s on
+seed 2), and router1 started on 338,403 arcs. Utilization is the same on every seed:
+TRELLIS_COMB 70,549 of 83,640 (84.3 %), TRELLIS_FF 52,895, 1,335 LUT RAM, 204 of 208 DP16KD,
+96 of 156 MULT18X18D, 156 pins.
+
+**Seed 2 meets every clock**, hold included, and packed (1,960,306 bytes, not committed):
+router1 4,823 s (1 h 20 min); ``make timing SEED=2`` 8 passed, 0 failed; ``make crossings
+SEED=2`` 176 passed, 0 failed (DQ write transfer 1.24 to 1.41 ns, read 1.41 to 1.51 ns);
+``make placement SEED=2`` 36 passed, 0 failed (logic cells on their region's tiles: lane 0
+91.3 %, lane 1 82.3 %, memory system 54.4 %, host link 57.5 %). Files
+``summary_be72735_seed2.txt``, ``crossings_be72735_seed2.txt``,
+``nextpnr_excerpt_be72735_seed2.txt``, ``placement_be72735_seed2.png``.
+
+**Seed 4 misses clk_sdr by 0.01 ns** (133.23 against 133.33 MHz) and meets the rest: router1
+4,227 s; clk_core 114.71, clk_ft 121.18 MHz, no hold violation, 176 crossing checks passed (DQ
+write 1.24 to 1.44 ns); nextpnr stopped at the missed clock, so it has no bitstream
+(``make timing SEED=4`` 7 passed, 1 failed). Files as for seed 2 with ``seed4``.
+
+================  ================  ================  ================  ===========
+Figure            2c9c8c5, seed 2   be72735, seed 2   be72735, seed 4   Target
+================  ================  ================  ================  ===========
+TRELLIS_COMB      70,602 (84.4 %)   70,549 (84.3 %)   70,549 (84.3 %)
+clk_core          112.10 MHz        **117.43 MHz**    114.71 MHz        110.00 MHz
+clk_sdr           136.67 MHz        **140.98 MHz**    133.23 MHz        133.33 MHz
+clk_ft            108.41 MHz        114.25 MHz        121.18 MHz        100.00 MHz
+clk_pix0..3       66.16 to 81.09    73.74 to 88.48    67.39 to 82.93    24.00 MHz
+clk_sdr to DQ     1.24 to 1.44 ns   1.24 to 1.41 ns   1.24 to 1.44 ns   0.50 to 7.20 ns
+hold              no violation      no violation      no violation      none
+crossings         176 passed        176 passed        176 passed        every one
+router1           4 h 18 min        1 h 20 min        1 h 10 min
+bitstream         yes               yes               no
+================  ================  ================  ================  ===========
+
+Worst paths of seed 2 (slack 0.41 to 1.25 ns): clk_sdr 7.09 ns (4.36 routing), the arbiter's
+``down_q`` from a read-data FIFO's level; clk_core 8.52 ns (4.24 routing), lane 0's D-stage
+slot memory into its bucket head LUT RAM; clk_ft 8.75 ns (7.18 routing), the bridge PHY's
+state into a data pin's output enable.
+
+Seed 4's limit is a placement split, not logic depth: camera 2's frame writer has its staging
+register and head-free logic at about row 65 and its take decision and ``marker_take_q`` at
+about row 33, and the path crosses between them three times (stage_q to the decision 2.04 ns,
+the decision to ``head_free`` 2.06 ns, back to the register 2.10 ns; logic 1.12 ns of 7.51 ns).
+The memory system keeps 53 % of its logic cells on its region's tiles on this seed, since the
+static placer holds only block RAM, multipliers and the pin-side registers in regions (section
+Floorplan). Fixes not made in this commit: register ``head_free`` with the stage or decide the
+marker take from registered kind flags, so no path runs back and forth between the halves.
+
+Clock figures rose against 2c9c8c5 on seed 2 with nearly the same netlist; router1 took 1 h 20
+min against 4 h 18 min, on a machine that only the release run's simulations and unit
+testbench runs at low priority shared while it routed (2c9c8c5's also ran beside two CI runs
+and a netlist simulation).

@@ -148,3 +148,69 @@ netlist`` in another clean clone of 2c9c8c5, ``NETLIST_JOBS=2``): build 1,575 s,
 failed**, and its ``trace.txt`` (1,838 lines) and ``summary.txt`` identical byte for byte to those
 of the release run's RTL ``short`` scenario. ``make test`` in the developers' checkout of the same
 RTL: 34 passed and the known miss ``latency_built`` in 15.9 minutes.
+
+Release run of be72735
+======================
+
+``make full`` in a clean clone of commit be72735 (the RTL of 2c9c8c5 with the host event unit's
+fix of 4b8cacc; testbenches and documents of the days after) with an empty build folder, started
+2026-12-23 at 17:57 on the developers' machine (15 cores). No other place-and-route run shared
+the machine; unit testbench and top-level runs of later test commits ran beside it at low
+priority, and one CI run after 20:05. No part was run again outside the target.
+
+Synthesis (7 minutes): 42,811 LUT4, 7,432 CCU2C, 53,168 TRELLIS_FF, 1,335 TRELLIS_DPR16X4,
+3,042 PFUMX, 1,248 L6MUX21, 204 DP16KD, 96 MULT18X18D; packed and routed: 70,549 of 83,640 logic
+cells (84.3 %).
+
+=================  ==================  ====================  ===========
+Scenario           Checks              Worst latency         Wall time
+=================  ==================  ====================  ===========
+full               12,539 passed, 0    9.91 ms               439 s
+spread             12,547 passed, 0    9.95 ms               448 s
+band               12,587 passed, 0    10.09 ms              461 s
+cluster            12,723 passed, 0    10.66 ms              442 s
+right_edge         12,515 passed, 0    9.80 ms               421 s
+corner             13,211 passed, 0    12.70 ms              422 s
+sparse_dense       13,059 passed, 0    12.06 ms              388 s
+sparse_tiling      13,067 passed, 0    12.12 ms              391 s
+lines              13,139 passed, 0    12.39 ms              380 s
+lines45            13,163 passed, 0    12.48 ms              510 s
+one_line45         12,971 passed, 0    11.69 ms              457 s
+faults             5,448 passed, 0     --                    556 s
+resets             7,417 passed, 0     --                    472 s
+short              3,524 passed, 0     --                    119 s
+replay_reset       3,032 passed, 0     --                    264 s
+replay_burst       1,856 passed, 0     --                    120 s
+rate               96,391 passed, 0    12.68 ms              1,902 s
+=================  ==================  ====================  ===========
+
+Every count equals that of 2c9c8c5's release run. Wall times are of the simulation alone. The
+rate run (ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, every record
+exact): 192,015 descriptors a second (bar 192,000; busiest frame 12.760 ms), 18.434 Mpixel/s a
+camera, SDRAM at the arbiter writes 73.74, reads 72.00 (O 30.68, D 41.33), total 145.74 MB/s
+(specification 73.73, 147.46, 221.2; budget 372; the reads are below the specification's
+figure because the review layouts read part of each frame, section Budgets), host link out
+90.77 MB/s (specification 90.78), worst latency 12.679 ms (frame 5, corner, camera 3).
+
+=======================  ==========================================================================
+Part                     Result
+=======================  ==========================================================================
+quality                  orientation 99.22 % within 3 degrees (98 %), nearest-neighbour agreement
+                         98.24 % (95 %); targets met
+line coverage            92.82 % (2,057 of 2,216 lines), points 94.7 %; minimum 90 % (record Line
+                         coverage)
+four-state run           1,037 passed, 0 failed; planted X in the SDRAM controller's state reported
+                         (915 passed, 92 failed)
+D datapath, OOC          160.4, 158.2 and 148.6 MHz, seeds 1 to 3, at 146 MHz asked; met
+O datapath, OOC          158.9, 142.9 and 156.1 MHz, seeds 1 to 3; seed 2 below the 146 MHz aim, as
+                         on 2c9c8c5; ``flow/ooc.py`` passes on the best seed
+one-lane build, seed 1   clk_core 124.15, clk_sdr 147.49, clk_ft 121.94 MHz, no hold violation, 172
+                         crossing checks passed, packed (record Diagnostic place and route)
+product, seed 2          every clock met (clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz), no
+                         hold violation, 176 crossing checks passed, packed
+product, seed 4          clk_sdr 133.23 MHz, 0.01 ns short of 133.33; the rest met; no bitstream
+product, seeds 1 and 3   still in router1 when this record was written (20:40: 47,665 and
+                         56,498 arcs left after 8,400 s)
+=======================  ==========================================================================
+
+The product's records are in record Place and route of the product, section Eighth attempt.
