@@ -194,7 +194,13 @@ missed (the SDRAM controller's burst decision into its address register). The pr
 2c9c8c5, seed 2 (section Seventh attempt of that record, router1 4 h 18 min) meets every clock
 with the same floorplan: clk_core 112.10, clk_sdr 136.67, clk_ft 108.41 MHz, hold met, lane 0
 92.9 %, lane 1 80.7 %, memory system 45.0 %, host link 60.6 % of their logic cells on their
-region's tiles; its other three seeds had no result at the close. With 329 set/reset
+region's tiles; its other three seeds had no result at the close. The product of be72735 (the
+host event unit's fix on top; section Eighth attempt of that record) meets every clock on seed
+2 (clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz, router1 1 h 20 min; lane 0 91.3 %, lane 1
+82.3 %, memory system 54.4 %, host link 57.5 % on their region's tiles) and misses clk_sdr by
+0.01 ns on seed 4, where camera 2's frame writer lies in two places 32 rows apart: the static
+placer holds no logic cell of the memory system in its region, only its block RAM and the
+pin-side registers. With 329 set/reset
 nets (442c7b0 on) the HeAP placer legalises the product, at a wire length of 1,110,250 against
 593,799 to 619,885 for the static placer on the same netlist; the flow keeps the static placer.
 

@@ -110,20 +110,21 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Orientation, bit-exact against float | 99.22 % of 12,357 keypoints within 3 degrees | 98 % | yes | 94e7c05, `runs/quality` |
 | Nearest-neighbour agreement | 98.24 % of 19,914 matches | 95 % | yes | 94e7c05, `runs/quality` |
 | Window heights, bank mapping | orientation 42 rows, cell 39 rows at code 180; 9 distinct banks for every half size and position | fit the 44-row stripe | yes | 94e7c05, `runs/quality/enumerate_windows.txt` |
-| Latency at full size, real top, drifting clocks | worst 12.70 ms (corner); sparse plus dense 12.04, full-width tiling 12.13, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.66, point cluster 10.65, band 10.09, spread 9.95, full 9.91, right edge 9.80 ms; every record matches the bit-exact model | 14 ms | yes | 84ec143, release run (`runs/top_full` holds the 380e4ad set) |
+| Latency at full size, real top, drifting clocks | worst 12.70 ms (corner); sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69, point cluster 10.66, band 10.09, spread 9.95, full 9.91, right edge 9.80 ms; every record matches the bit-exact model | 14 ms | yes | be72735, release run, `runs/release_1.0` (`runs/top_full` holds the 380e4ad set) |
 | Latency before the exact-row listing | one line at 45 degrees 13.73 ms, four lines at 45 degrees 13.20 ms, point cluster 12.72 ms | 14 ms | yes, 0.27 ms margin | c47dc31 and 380e4ad |
-| Rate run: four cameras at 60 fps, 800 keypoints a camera and frame, ten frames | 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM writes 73.74, reads 147.5 (frames reading every row), largest period 222.9 MB/s; host link out 90.77 MB/s; worst 12.706 ms; 96,391 checks, every record exact | 192,000/s, 14 ms, SDRAM budget 372 MB/s | yes | RTL of cb5baa7 (6215092) and 9fda806, `runs/rate` |
+| Rate run: four cameras at 60 fps, 800 keypoints a camera and frame, ten frames | 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 72.00, total 145.74 MB/s (review layouts read part of each frame; 147.5 MB/s of reads with frames reading every row, cb5baa7); host link out 90.77 MB/s; worst 12.68 ms; 96,391 checks, every record exact | 192,000/s, 14 ms, SDRAM budget 372 MB/s | yes | be72735, release run, `runs/release_1.0`; `runs/rate` (cb5baa7, 9fda806) |
 | Schedule model of the lane as built, against the real top | within -0.13 to +0.48 ms on every measured layout | 0.5 ms | yes | 549cab2, `python3 -m model.test_latency --part main` |
 | Schedule model of the lane as built, every keypoint at 45 degrees, budget read rate | four lines 16.77 ms, one line 14.97 ms in release 1 (four lines 14.09 at the testbench's SDRAM rate) | 14 ms | **no** (model) | 549cab2, `python3 -m model.latency --built --terms`, known miss `latency_built` |
 | Camera faults | stopped clock, short line and a frame that never ends each flagged within one frame; one FRAME_ABORTED per lost frame; other cameras at full rate | one frame | yes | e644ab7, `python3 tb/top/run_top.py --scenario faults` (5,448 checks) |
 | Resets of each domain alone, in traffic | 7,419 checks, every record exact; FRAME_NA for frames stored before an SDRAM reset | | yes | e644ab7, `--scenario resets` |
 | Replays across an SDRAM reset, in a burst | replay_reset 3,032 checks (FRAME_NA for a replay held across the reset); replay_burst 1,856 checks (four cameras' REPLAYs in one burst, each replayed whole) | | yes | bfa8a57 and 6215092 |
+| Interface rules at the real top | host_rules, 10,672 checks, 0 failed, 692 s: a trigger with no free slot (FRAME_DROPPED alone), a trigger in an SDRAM reset, a replay of a frame being written (FRAME_NA), PIXEL_ENABLE, TRIGGER_PERIOD and FRAME_TIMEOUT under way, pins in each reset and idle; a copy with four planted faults fails 13 checks | | yes, with the gaps of the interface specification's section 6.1 | 117c031, `python3 tb/top/run_top.py --scenario host_rules` |
 | Frame ring protocol | 4 Murphi configurations, no error (2,177,764 states in the pipeline model, 291 s); 43 model variants as expected | | yes | model files of 62aea57 (unchanged since), `make model` |
 | Pin plan | 156 pins, 2,364 checks; 17 bad cases each caught | 156 of 205 | yes | ec000db, `python3 flow/check_pins.py` |
 | SDRAM I/O budget at 133.33 MHz | read setup 0.73 ns, hold 0.88 ns; write and command slack 1.05 ns or more | closes by calculation | yes (assumed figures marked) | `doc/io_budget.rst` |
-| Fit of the two-lane product | 70,513 of 83,640 logic cells (84.3 %), 52,807 flip-flops, 1,335 LUT RAM cells, 204 of 208 EBR, 96 of 156 multipliers (70,258 on 442c7b0; 67,764 and 81.0 % on 84ec143, 60,447 flip-flops) | at most 85 % of the logic cells | yes | 3bfc1a5, `make fit`, `runs/fit`; per unit `runs/fit/units_84ec143.txt` and section Hand-off |
-| D datapath out of context | 153.0, 163.5 and 153.7 MHz, seeds 1 to 3 | 146 MHz | yes | 84ec143, release run, `python3 flow/ooc.py d_datapath` |
-| O datapath out of context | 153.1, 168.2 and 153.3 MHz, seeds 1 to 3 | 146 MHz | yes | 84ec143, release run, `python3 flow/ooc.py o_datapath` |
+| Fit of the two-lane product | 70,549 of 83,640 logic cells (84.3 %), 52,895 flip-flops, 1,335 LUT RAM cells, 204 of 208 EBR, 96 of 156 multipliers, the same on every routed seed (3bfc1a5: 70,513; 84ec143: 67,764 and 81.0 %, 60,447 flip-flops) | at most 85 % of the logic cells | yes | be72735, release run (nextpnr utilization), `runs/product_pnr`; `make fit`, `runs/fit`; per unit `runs/fit/units_84ec143.txt` and section Hand-off |
+| D datapath out of context | 160.4, 158.2 and 148.6 MHz, seeds 1 to 3 | 146 MHz | yes | be72735, release run, `python3 flow/ooc.py d_datapath` |
+| O datapath out of context | 158.9, 142.9 and 156.1 MHz, seeds 1 to 3 | 146 MHz | best seed yes; seed 2 **no** | be72735, release run, `python3 flow/ooc.py o_datapath` |
 | Cell scheduler out of context | 147.4 and 157.8 MHz, seeds 1 and 2 | 146 MHz | yes (1.4 MHz to spare) | 549cab2, `python3 flow/ooc.py cell_scheduler` |
 | Stripe builder, normalizer, partial store out of context | 181.0, 158.4, 181.2 MHz, seed 1 | 146 MHz | yes | 09b9f61, `python3 flow/ooc.py UNIT` |
 | Ring manager out of context | 187.8 and 181.5 MHz | 146 MHz | yes | 0b59157, `make -C tb/ring_manager ooc` |
@@ -131,12 +132,12 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Memory system out of context | clk_sdr 154.4 and 156.8 MHz | 133.33 MHz, aim 177 | 133.33 yes, aim no | c7b72f7, `make -C tb/memory_system ooc` |
 | Product placed, routed and packed | 2c9c8c5 seed 2 at 84.4 % of the logic cells: clk_core 112.10, clk_sdr 136.67, clk_ft 108.41 MHz, no hold violation, 176 crossing checks, DQ 1.24 to 1.51 ns, bitstream packed; seeds 1, 3 and 4 unfinished at the close. Before: 3bfc1a5 seeds 2 and 4 missed clk_sdr (124.56 / 125.13 MHz, SDRAM controller into its address register, fixed in 2c9c8c5) | every clock, hold included, on the committed seed and one other | **no** (seed 2 only) | 2c9c8c5, `runs/product_pnr` (section Seventh attempt) |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
-| One-lane diagnostic build, placed and routed | 2c9c8c5 seed 1: clk_core 122.91, clk_sdr 148.43, clk_ft 127.34 MHz, no hold violation, 172 crossing checks; 12172c6: 126.12 / 151.54 / 119.29 MHz | every clock | yes (one seed) | 2c9c8c5, release run, `runs/diag_pnr` |
+| One-lane diagnostic build, placed and routed | be72735 seed 1: clk_core 124.15, clk_sdr 147.49, clk_ft 121.94 MHz, no hold violation, 172 crossing checks, packed; 2c9c8c5: 122.91 / 148.43 / 127.34 MHz | every clock | yes (one seed) | be72735, release run, `runs/diag_pnr` |
 | Crossings in routed delay, one-lane build | 124 synchronizers (the nine handshake alive flags of 1ddb85f among them), 172 passed, 0 failed; clk_sdr to clk_sdr_rd 1.51 ns (read) and 1.41 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 12172c6, `make diag-crossings`, `runs/diag_pnr` |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | 9e5a9a3 (CI run), table of b2c4404, `python3 flow/plant_faults.py run` |
 | CI time | 18.9 minutes (35 checks, 8 jobs; 34 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, beside four product place-and-route runs and a netlist simulation; 12172c6: 19.2 | about 20 minutes | yes | 4b8cacc, `.ci/run` |
-| Line coverage of `rtl/` by the testbenches | 92.60 % (2,028 of 2,190 lines, replay scenarios included); uncovered lines reviewed by kind on 97db6a7, every one of 84ec143 among them | 90 % | yes | 84ec143, release run, `runs/coverage` |
-| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | 3bfc1a5 and 442c7b0 (84ec143 in the release run), `make xprop`, `runs/xprop` |
+| Line coverage of `rtl/` by the testbenches | 92.82 % (2,057 of 2,216 lines, replay scenarios included); uncovered points the same as 95eaa9d's, read by kind there and on 97db6a7 | 90 % | yes | be72735, release run, `runs/coverage` |
+| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | be72735, release run, `make xprop`, `runs/xprop` |
 | Smoke test of the synthesized netlist | 442c7b0 (LUT RAM queues and delay lines): 3,543 passed, 0 failed (short scenario); 66d84c9: 3,542 passed, trace identical to the RTL run, planted LUT fault 3,456 passed, 90 failed; the run fails when Verilator's generated C++ lets a variable take delayed assignments from processes on different triggers (the pattern that lost block RAM updates: 28 failed with the earlier model); the changes of 3bfc1a5 have not run on a netlist | short scenario passes | yes | 442c7b0 and 66d84c9 with the model of 96c70ad, `make netlist`, `runs/netlist` |
 
 ## Known misses and open items
