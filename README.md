@@ -136,7 +136,7 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Crossings in routed delay, one-lane build | 124 synchronizers (the nine handshake alive flags of 1ddb85f among them), 172 passed, 0 failed; clk_sdr to clk_sdr_rd 1.51 ns (read) and 1.41 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 12172c6, `make diag-crossings`, `runs/diag_pnr` |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | 9e5a9a3 (CI run), table of b2c4404, `python3 flow/plant_faults.py run` |
 | CI time | 18.9 minutes (35 checks, 8 jobs; 34 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, beside four product place-and-route runs and a netlist simulation; 12172c6: 19.2 | about 20 minutes | yes | 4b8cacc, `.ci/run` |
-| Line coverage of `rtl/` by the testbenches | 92.82 % (2,057 of 2,216 lines, replay scenarios included); uncovered points the same as 95eaa9d's, read by kind there and on 97db6a7 | 90 % | yes | be72735, release run, `runs/coverage` |
+| Line coverage of `rtl/` by the testbenches | 92.87 % (2,058 of 2,216 lines, host_rules included; be72735's release run 92.82 %); uncovered points those of 95eaa9d less two, read by kind there and on 97db6a7 | 90 % | yes | d8383f6 (RTL of be72735), `make coverage`, `runs/coverage` |
 | Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | be72735, release run, `make xprop`, `runs/xprop` |
 | Smoke test of the synthesized netlist | 442c7b0 (LUT RAM queues and delay lines): 3,543 passed, 0 failed (short scenario); 66d84c9: 3,542 passed, trace identical to the RTL run, planted LUT fault 3,456 passed, 90 failed; the run fails when Verilator's generated C++ lets a variable take delayed assignments from processes on different triggers (the pattern that lost block RAM updates: 28 failed with the earlier model); the changes of 3bfc1a5 have not run on a netlist | short scenario passes | yes | 442c7b0 and 66d84c9 with the model of 96c70ad, `make netlist`, `runs/netlist` |
 
