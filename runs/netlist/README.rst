@@ -350,3 +350,16 @@ What the run does not cover
   becomes an output driving ``x`` in the netlist, and a trial of nextpnr on a one-pin design
   configured such a pin as an output buffer with an unrouted data input. Whether the pin is
   released on the device was not checked; no check of this run reads these pins.
+
+Run of be72735
+~~~~~~~~~~~~~~
+
+``make netlist NETLIST_JOBS=3`` in a clean clone of be72735 (the commit of the release run of
+2026-12-23 from 17:57), beside two product routing runs: synthesis 42,739 LUT4, 7,429 CCU2C,
+53,168 TRELLIS_FF, 1,335 TRELLIS_DPR16X4, 204 DP16KD, 96 MULT18X18D; build 661 s; 'act' check 0
+of 54,788 variables from processes on different triggers; simulation 1,102 s; 1,782 s in all;
+**3,543 passed, 0 failed**; ``trace.txt`` (1,838 lines) and ``summary.txt`` (19 lines) identical
+byte for byte to those of the RTL ``short`` scenario of the release run of be72735. ``make
+netlist-plant`` on the same netlist (the LUT4 before ``g_lane[0].g_built.u_lane.u_normalizer.``
+``stage5_shifted_q[4]``, INIT f3c0 inverted to 0c3f): **3,456 passed, 90 failed**, exit status
+2, as it must.

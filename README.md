@@ -53,52 +53,39 @@ content of its inputs changes (`flow/stage.py`).
 
 ## Release 1.0 candidate
 
-The release run of commit 2c9c8c5 (`make full` in a clean clone, 2026-12-23 from 10:01; record
-`runs/release_1.0`, section Release run of 2c9c8c5) passed every full-size scenario, the rate run,
-coverage, the four-state run and the one-lane build, and its product met every clock, hold
-included, on seed 2 with a bitstream; the committed seed 1 and seeds 3 and 4 were still routing
-when the session closed, so the release criterion (the committed seed and one other) is not
-shown and release 1.0 is **not declared**. Commit 4b8cacc after it changes the host event unit
-(a lost event's frame word, found by a new directed test), tests and documents; it has not been
-placed and routed. Earlier: the release candidate for 1.0 was commit 84ec143 (VERSION register
-0x00010000: release 1, revision 0), **not declared**: the candidate's two-lane product did not route on
-any seed, so timing closure, the product's routed crossing check and its bitstream are not met
-on it. Since then the product of 3bfc1a5 routed on seed 2 and meets clk_core, clk_ft, hold and
-every crossing there, but misses clk_sdr (124.56 against 133.33 MHz), so no commit closes the
-product yet (section Known misses and open items). The smoke test
-of the synthesized netlist found that the synthesis reads an index of the O stripe's rotation
-differently from Verilator, so the candidate's netlist computes wrong orientations; that
-construct is fixed after the candidate (389469b, with a CI check against it), and with it and
-the block RAM model of 96c70ad the netlist of 66d84c9 passes the smoke test. The release run
-must be made again on the commit that closes the product.
+Release 1.0 is **not declared**. The candidate is commit be72735; its release run (below) passed
+every full-size scenario, the rate run, coverage, the four-state run and the one-lane build, and
+its product meets every clock, hold included, on seed 2 with a bitstream. The release criterion
+asks for every clock on the committed seed (1) and on one other: seed 1 was still in router1 at
+the close (33,746 arcs left after about 14,200 s, at 22:16), as was seed 3 (43,616), and seed 4
+missed clk_sdr by 0.01 ns. The product of 2c9c8c5 before it met every clock on seed 2 alone in
+the same way.
 
-The candidate's release run is `make full` in a clean clone of 84ec143 with an empty build
-folder, started 2026-12-22 at 15:40 on the developers' machine (15 cores, shared with other
-runs: load 15 to 37). Its record is `runs/release_1.0`, with the run records named below. Five
-full-size scenarios (full, spread, band, lines, sparse_tiling) stopped at run_top.py's 1,500 s
-wall-time guard under that load, and the rate run would have (it takes 45 to 80 minutes); those
-six and the four 640 x 64 scenarios not yet started were run again in the same checkout with
-`--timeout 14400`, which `make full` passes since b036f85. Commits after the candidate change the
-flow, CI, the PHY's byte-lane registers (DR-26), the O stripe's rotation index, tests and
-documents.
+The release run is `make full` in a clean clone of be72735 with an empty build folder, started
+2026-12-23 at 17:57 on the developers' machine (15 cores); no other place-and-route run shared
+it. Its record is `runs/release_1.0` (section Release run of be72735), with the records named
+below. The RTL of be72735 is that of 2c9c8c5 with the host event unit's fix of 4b8cacc; the
+commits after be72735 change testbenches, the CI list, documents and records only (`git diff
+be72735 -- rtl constraints` is empty). Figures of earlier candidates (84ec143, 2c9c8c5) are in
+their sections of `runs/release_1.0`.
 
 | Sign-off check | Result | Met | Commit, run |
 |---|---|---|---|
-| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 34 passed, 1 known miss (`latency_built`) in 18.9 minutes, `.ci/run` with an empty HOME in a clean clone, eight jobs, beside four product place-and-route runs and a netlist simulation (12172c6: 19.2 minutes) | yes | 4b8cacc |
-| Faults planted by CI (at least three, one in constraints or flow) | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | yes | 389469b (CI), table of b2c4404 |
-| Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 72.00, total 145.74 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | 2c9c8c5, release run, `runs/release_1.0` |
-| Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | 2c9c8c5, release run, `runs/release_1.0` |
-| Faults, resets and replays at the real top (640 x 64) | faults 5,448, resets 7,417, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed | yes | 2c9c8c5, release run; 4b8cacc, CI |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | 2c9c8c5 seed 2 routed (router1 4 h 18 min) and meets every clock: clk_core 112.10, clk_sdr 136.67, clk_ft 108.41 MHz, pixel clocks 66.16 to 81.09, no hold violation, 176 crossing checks passed; the committed seed 1 and seeds 3 and 4 were still routing at the close (19,395, 48,652 and 43,653 arcs left at 15:24) and have no result; 3bfc1a5 seeds 2 and 4 missed clk_sdr (124.56, 125.13 MHz) | **no** (one seed of four, not the committed one) | 2c9c8c5, release run, `runs/product_pnr` (section Seventh attempt) |
-| Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught | yes | 389469b (CI), `flow/check_pins.py` |
-| Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks; product of 2c9c8c5, seed 2: 176 passed, 0 failed (DQ transfers 1.24 to 1.51 ns); one-lane build of 2c9c8c5: 172 passed, 0 failed | yes on the routed product of 2c9c8c5 seed 2 | 2c9c8c5 (`make crossings SEED=2`, `make diag-crossings`), `runs/product_pnr`, `runs/diag_pnr` |
+| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 35 passed and the known miss `latency_built` (36 checks, 8 jobs) in 20.1 minutes, `.ci/run` with an empty HOME in a clean clone, beside two product routing runs; host_rules, then listed last, set the critical path | yes (about 20 minutes) | 117c031 |
+| Faults planted by CI (at least three, one in constraints or flow) | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | yes | CI of 117c031 (`faults`), table of b2c4404 |
+| Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 72.00, total 145.74 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | be72735, release run, `runs/release_1.0` |
+| Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | be72735, release run, `runs/release_1.0` |
+| Faults, resets, replays and interface rules at the real top (640 x 64) | faults 5,448, resets 7,417, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed (release run); host_rules 10,672 checks, 0 failed (after the release commit) | yes | be72735, release run; 117c031, CI |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | be72735, seed 2: router1 1 h 20 min, every clock met: clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz, pixel clocks 73.74 to 88.48, no hold violation, 176 crossing checks passed, packed; seed 4: clk_sdr 133.23 MHz, 0.01 ns short (a frame writer split in placement), the rest met; the committed seed 1 and seed 3: still in router1 at 22:16 (33,746 and 43,616 arcs left after about 14,200 s of router1, at 22:16). 2c9c8c5: seed 2 met, seeds 1, 3 and 4 unfinished | **no** (one seed of four, not the committed one) | be72735, release run, `runs/product_pnr` (section Eighth attempt) |
+| Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught | yes | CI of 117c031, `flow/check_pins.py` |
+| Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks; product of be72735, seeds 2 and 4: 176 passed, 0 failed each (DQ write 1.24 to 1.44 ns); one-lane build of be72735: 172 passed, 0 failed | yes on the routed product | be72735 (`make crossings`, `make diag-crossings`), `runs/product_pnr`, `runs/diag_pnr` |
 | Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
-| Line coverage of the RTL by the testbenches | 92.73 % (2,054 of 2,215 lines); uncovered lines reviewed by kind on 97db6a7, not reviewed again for 2c9c8c5 | yes (90 %) | 2c9c8c5, release run |
-| Smoke test on the synthesized netlist | 2c9c8c5: 3,543 passed, 0 failed, trace and summary at the bridge pins identical to the RTL run; planted LUT fault on 2c9c8c5: 3,456 passed, 90 failed | yes | 2c9c8c5, `make netlist`, `runs/netlist` |
-| Short four-state run (Icarus): no unknown control output after reset | 1,037 passed, 0 failed; a planted X in the SDRAM controller's state is reported (92 checks fail) | yes | 2c9c8c5, release run |
-| The bitstream packs | product of 2c9c8c5, seed 2: packed after meeting every clock (1,959,795 bytes, not committed); one-lane build of 2c9c8c5 packed | yes on seed 2; the committed seed has no result | 2c9c8c5, release run |
+| Line coverage of the RTL by the testbenches | 92.82 % (2,057 of 2,216 lines), uncovered points the same as 95eaa9d's and read by kind; the cases added after be72735 not run under coverage | yes (90 %) | be72735, release run, `runs/coverage` |
+| Smoke test on the synthesized netlist | be72735: 3,543 passed, 0 failed (short scenario; build 661 s, 'act' check 0 of 54,788 variables, simulation 1,102 s), `trace.txt` (1,838 lines) and `summary.txt` identical byte for byte to the release run's RTL `short`; planted LUT fault: 3,456 passed, 90 failed, as it must | yes | be72735, `make netlist`, `runs/netlist` |
+| Short four-state run (Icarus): no unknown control output after reset | 1,037 passed, 0 failed; a planted X in the SDRAM controller's state is reported (92 checks fail) | yes | be72735, release run |
+| The bitstream packs | product of be72735, seed 2: packed after meeting every clock (1,960,306 bytes, not committed); seed 4 stopped at its missed clock; one-lane build packed | yes on seed 2 | be72735, release run |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | section Hand-off of the specification, document Pin plan, section Clocks, section Floorplan | yes | 06f1c05 |
-| Interface specification, fully enough to verify from | `doc/interface.rst`, each rule with its test; rules without a test listed in its section Open items | yes, with listed gaps | a86faf7, e644ab7 |
+| Interface specification, fully enough to verify from | `doc/interface.rst`, each rule with its test; rules without a test listed in its section 6.1 | yes, with listed gaps | 117c031 |
 
 ## Status
 
@@ -130,15 +117,15 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Ring manager out of context | 187.8 and 181.5 MHz | 146 MHz | yes | 0b59157, `make -C tb/ring_manager ooc` |
 | Host link out of context | clk_core 149.6 and 155.4 MHz, clk_ft 178.3 and 166.5 MHz | 146 and 133 MHz | yes | 43e7941 (on 9fda806), `bash tb/host_link/ooc.sh` |
 | Memory system out of context | clk_sdr 154.4 and 156.8 MHz | 133.33 MHz, aim 177 | 133.33 yes, aim no | c7b72f7, `make -C tb/memory_system ooc` |
-| Product placed, routed and packed | 2c9c8c5 seed 2 at 84.4 % of the logic cells: clk_core 112.10, clk_sdr 136.67, clk_ft 108.41 MHz, no hold violation, 176 crossing checks, DQ 1.24 to 1.51 ns, bitstream packed; seeds 1, 3 and 4 unfinished at the close. Before: 3bfc1a5 seeds 2 and 4 missed clk_sdr (124.56 / 125.13 MHz, SDRAM controller into its address register, fixed in 2c9c8c5) | every clock, hold included, on the committed seed and one other | **no** (seed 2 only) | 2c9c8c5, `runs/product_pnr` (section Seventh attempt) |
+| Product placed, routed and packed | be72735 at 84.3 % of the logic cells: seed 2 meets every clock (clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz), no hold violation, 176 crossing checks, DQ write 1.24 to 1.41 ns, bitstream packed; seed 4 misses clk_sdr by 0.01 ns (133.23 MHz); seeds 1 and 3 still in router1 at 22:16 (33,746 and 43,616 arcs left after about 14,200 s). Before: 2c9c8c5 seed 2 met (112.10 / 136.67 / 108.41 MHz), its other seeds unfinished | every clock, hold included, on the committed seed and one other | **no** (seed 2 only) | be72735, release run, `runs/product_pnr` (section Eighth attempt) |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
 | One-lane diagnostic build, placed and routed | be72735 seed 1: clk_core 124.15, clk_sdr 147.49, clk_ft 121.94 MHz, no hold violation, 172 crossing checks, packed; 2c9c8c5: 122.91 / 148.43 / 127.34 MHz | every clock | yes (one seed) | be72735, release run, `runs/diag_pnr` |
 | Crossings in routed delay, one-lane build | 124 synchronizers (the nine handshake alive flags of 1ddb85f among them), 172 passed, 0 failed; clk_sdr to clk_sdr_rd 1.51 ns (read) and 1.41 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 12172c6, `make diag-crossings`, `runs/diag_pnr` |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | 9e5a9a3 (CI run), table of b2c4404, `python3 flow/plant_faults.py run` |
-| CI time | 18.9 minutes (35 checks, 8 jobs; 34 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, beside four product place-and-route runs and a netlist simulation; 12172c6: 19.2 | about 20 minutes | yes | 4b8cacc, `.ci/run` |
+| CI time | 20.1 minutes (36 checks, 8 jobs; 35 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, beside two product routing runs; host_rules (830 s) then listed last set the critical path and now starts second; 4b8cacc: 18.9 | about 20 minutes | yes | 117c031, `.ci/run` |
 | Line coverage of `rtl/` by the testbenches | 92.87 % (2,058 of 2,216 lines, host_rules included; be72735's release run 92.82 %); uncovered points those of 95eaa9d less two, read by kind there and on 97db6a7 | 90 % | yes | d8383f6 (RTL of be72735), `make coverage`, `runs/coverage` |
 | Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | be72735, release run, `make xprop`, `runs/xprop` |
-| Smoke test of the synthesized netlist | 442c7b0 (LUT RAM queues and delay lines): 3,543 passed, 0 failed (short scenario); 66d84c9: 3,542 passed, trace identical to the RTL run, planted LUT fault 3,456 passed, 90 failed; the run fails when Verilator's generated C++ lets a variable take delayed assignments from processes on different triggers (the pattern that lost block RAM updates: 28 failed with the earlier model); the changes of 3bfc1a5 have not run on a netlist | short scenario passes | yes | 442c7b0 and 66d84c9 with the model of 96c70ad, `make netlist`, `runs/netlist` |
+| Smoke test of the synthesized netlist | be72735: 3,543 passed, 0 failed (short scenario), trace and summary at the bridge pins identical to the release run's RTL run; planted LUT fault on the same netlist 3,456 passed, 90 failed, as it must; the 'act' check finds 0 of 54,788 variables with delayed assignments from processes on different triggers (the pattern that lost block RAM updates) | short scenario passes | yes | be72735, `make netlist`, `runs/netlist` |
 
 ## Known misses and open items
 
@@ -149,34 +136,30 @@ rate). Every other check of `make test` passes.
 
 Open items, not built or not done:
 
-- Timing closure of the product (release criterion): **not shown**. The seventh attempt
-  (2c9c8c5: the SDRAM controller's address and bank registers follow the state, registered zero
-  flags, the stripe builder's registered compare) routed on seed 2 in 4 h 18 min and meets every
-  clock, hold included (clk_core 112.10, clk_sdr 136.67, clk_ft 108.41 MHz, 176 crossing
-  checks), with a bitstream. The committed seed 1 and seeds 3 and 4 had 19,395, 48,652 and
-  43,653 arcs left at 15:24 (17,000 s of router1) and have no result; the criterion needs the committed
-  seed. Margins on seed 2 are thin: clk_core 0.17 ns (dispatcher into lane 0's scheduler),
-  clk_sdr 0.18 ns (a read-data FIFO's write-side level). 4b8cacc (host event unit) is not placed.
-  Before: 3bfc1a5 missed clk_sdr on seeds 2 and 4 (124.56, 125.13 MHz).
-- Smoke test of the synthesized netlist: met on 66d84c9 with the block RAM model of 96c70ad; it
-  covers the 640 x 64 netlist in zero-delay simulation, not the 480-line product netlist, and
-  its check of the generated C++ is written for Verilator 5.046's names (another version makes
-  it fail, not pass). The release candidate 84ec143's netlist fails (O stripe index).
+- Timing closure of the product (release criterion): **not shown**. The eighth attempt
+  (be72735, the release run) meets every clock, hold included, on seed 2 (clk_core 117.43,
+  clk_sdr 140.98, clk_ft 114.25 MHz, 176 crossing checks, router1 1 h 20 min, bitstream); seed 4
+  misses clk_sdr by 0.01 ns (133.23 MHz: camera 2's frame writer placed in two halves 32 rows
+  apart, its head path crossing between them three times, 6.39 of 7.51 ns routing); the
+  committed seed 1 and seed 3 were still in router1 at 22:16 (33,746 and 43,616 arcs left
+  after about 14,200 s). Router1 converges in 1 h 10 min to 1 h 20 min on seeds
+  2 and 4 and stalls above 30,000 arcs for hours on seeds 1 and 3 at the same wire length (within
+  3 %), as seeds 1, 3 and 4 of 2c9c8c5 did. Next: take the writer's head path out of the
+  placement split (register the head's kind flags with the stage, so the take decision reads
+  registers only) and lower the lanes' routing demand where router1 stalls (the D read
+  crossbars, section Floorplan).
+- Smoke test of the synthesized netlist: met on be72735; it covers the 640 x 64 netlist in
+  zero-delay simulation, not the 480-line product netlist, and its check of the generated C++ is
+  written for Verilator 5.046's names (another version makes it fail, not pass).
 - Floorplan: nextpnr 0.11.1's static placer keeps only block RAM and multipliers in the unit
   regions and the bound pin-side registers; holding LUTs or flip-flops in regions hung or failed
   it (section Floorplan).
-- The one-lane build meets every clock on seed 1 (12172c6: clk_core 1.16 ns of slack, a slot
-  assignment crossing's hold register; clk_sdr 0.90 ns, the SDRAM controller's read phase into
-  its address register); other seeds were not run.
-- The PHY's per-byte-lane input registers (DR-26, 479fb53) came after the release commit; routed
-  since in the one-lane builds of 442c7b0 to 12172c6 and the product of 3bfc1a5 (seed 2), with
-  the DQ write transfer at 1.24 to 1.44 ns.
-- CI's critical path is the product's synthesis and fit (12172c6, 19.2 minutes) or the
-  top-level faults scenario waiting on the shared 640 x 64 model (1ddb85f, 17.9 minutes; 96c70ad,
-  20.4), each on a machine loaded by other runs; it has no margin for a longer scenario.
-- The release run's first five full-size scenarios and the rate run stopped at run_top.py's
-  1,500 s guard under the machine's load and were run again in the same checkout with a 4-hour
-  guard, which `make full` now passes (b036f85).
+- The one-lane build meets every clock on seed 1 (be72735: clk_core 1.03 ns of slack, the ring
+  manager's held flags into its state; clk_sdr 0.72 ns, a read-data FIFO's write pointer); other
+  seeds were not run.
+- CI's critical path is the top-level scenario host_rules behind the shared 640 x 64 model
+  (117c031: 20.1 minutes beside two product routing runs, with host_rules listed last; it now
+  starts second); it has little margin for a longer scenario.
 - Latency: the schedule model of the built lane misses 14 ms at the budget's read rate with every
   keypoint at 45 degrees (above); a fix that passes it (later sweeps rebuilding only the deferred
   keypoints' windows) is not built. Release 2 (second descriptors) is not built; the model gives
