@@ -63,7 +63,7 @@ the same way.
 
 The release run is `make full` in a clean clone of be72735 with an empty build folder, started
 2026-12-23 at 17:57 on the developers' machine (15 cores); no other place-and-route run shared
-it. Its record is `runs/release_1.0` (section Release run of be72735), with the records named
+it (testbench, CI, coverage and netlist runs did). Its record is `runs/release_1.0` (section Release run of be72735), with the records named
 below. The RTL of be72735 is that of 2c9c8c5 with the host event unit's fix of 4b8cacc; the
 commits after be72735 change testbenches, the CI list, documents and records only (`git diff
 be72735 -- rtl constraints` is empty). Figures of earlier candidates (84ec143, 2c9c8c5) are in
@@ -76,11 +76,11 @@ their sections of `runs/release_1.0`.
 | Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 72.00, total 145.74 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | be72735, release run, `runs/release_1.0` |
 | Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | be72735, release run, `runs/release_1.0` |
 | Faults, resets, replays and interface rules at the real top (640 x 64) | faults 5,448, resets 7,417, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed (release run); host_rules 10,672 checks, 0 failed (after the release commit) | yes | be72735, release run; 117c031, CI |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | be72735, seed 2: router1 1 h 20 min, every clock met: clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz, pixel clocks 73.74 to 88.48, no hold violation, 176 crossing checks passed, packed; seed 4: clk_sdr 133.23 MHz, 0.01 ns short (a frame writer split in placement), the rest met; the committed seed 1 and seed 3: still in router1 at 22:16 (33,746 and 43,616 arcs left after about 14,200 s of router1, at 22:16). 2c9c8c5: seed 2 met, seeds 1, 3 and 4 unfinished | **no** (one seed of four, not the committed one) | be72735, release run, `runs/product_pnr` (section Eighth attempt) |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | be72735, seed 2: router1 1 h 20 min, every clock met: clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz, pixel clocks 73.74 to 88.48, no hold violation, 176 crossing checks passed, packed; seed 4: clk_sdr 133.23 MHz, 0.01 ns short (a frame writer split in placement), the rest met; the committed seed 1 and seed 3: still in router1 at 22:16 (33,746 and 43,616 arcs left after about 14,200 s). 2c9c8c5: seed 2 met, seeds 1, 3 and 4 unfinished | **no** (one seed of four, not the committed one) | be72735, release run, `runs/product_pnr` (section Eighth attempt) |
 | Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught | yes | CI of 117c031, `flow/check_pins.py` |
 | Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks; product of be72735, seeds 2 and 4: 176 passed, 0 failed each (DQ write 1.24 to 1.44 ns); one-lane build of be72735: 172 passed, 0 failed | yes on the routed product | be72735 (`make crossings`, `make diag-crossings`), `runs/product_pnr`, `runs/diag_pnr` |
 | Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
-| Line coverage of the RTL by the testbenches | 92.82 % (2,057 of 2,216 lines), uncovered points the same as 95eaa9d's and read by kind; the cases added after be72735 not run under coverage | yes (90 %) | be72735, release run, `runs/coverage` |
+| Line coverage of the RTL by the testbenches | 92.82 % (2,057 of 2,216 lines), uncovered points the same as 95eaa9d's and read by kind; with the cases added after be72735 (host_rules among them), same RTL: 92.87 % | yes (90 %) | be72735, release run; d8383f6, `make coverage`; `runs/coverage` |
 | Smoke test on the synthesized netlist | be72735: 3,543 passed, 0 failed (short scenario; build 661 s, 'act' check 0 of 54,788 variables, simulation 1,102 s), `trace.txt` (1,838 lines) and `summary.txt` identical byte for byte to the release run's RTL `short`; planted LUT fault: 3,456 passed, 90 failed, as it must | yes | be72735, `make netlist`, `runs/netlist` |
 | Short four-state run (Icarus): no unknown control output after reset | 1,037 passed, 0 failed; a planted X in the SDRAM controller's state is reported (92 checks fail) | yes | be72735, release run |
 | The bitstream packs | product of be72735, seed 2: packed after meeting every clock (1,960,306 bytes, not committed); seed 4 stopped at its missed clock; one-lane build packed | yes on seed 2 | be72735, release run |
@@ -120,8 +120,8 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Product placed, routed and packed | be72735 at 84.3 % of the logic cells: seed 2 meets every clock (clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz), no hold violation, 176 crossing checks, DQ write 1.24 to 1.41 ns, bitstream packed; seed 4 misses clk_sdr by 0.01 ns (133.23 MHz); seeds 1 and 3 still in router1 at 22:16 (33,746 and 43,616 arcs left after about 14,200 s). Before: 2c9c8c5 seed 2 met (112.10 / 136.67 / 108.41 MHz), its other seeds unfinished | every clock, hold included, on the committed seed and one other | **no** (seed 2 only) | be72735, release run, `runs/product_pnr` (section Eighth attempt) |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
 | One-lane diagnostic build, placed and routed | be72735 seed 1: clk_core 124.15, clk_sdr 147.49, clk_ft 121.94 MHz, no hold violation, 172 crossing checks, packed; 2c9c8c5: 122.91 / 148.43 / 127.34 MHz | every clock | yes (one seed) | be72735, release run, `runs/diag_pnr` |
-| Crossings in routed delay, one-lane build | 124 synchronizers (the nine handshake alive flags of 1ddb85f among them), 172 passed, 0 failed; clk_sdr to clk_sdr_rd 1.51 ns (read) and 1.41 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | 12172c6, `make diag-crossings`, `runs/diag_pnr` |
-| Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | 9e5a9a3 (CI run), table of b2c4404, `python3 flow/plant_faults.py run` |
+| Crossings in routed delay, one-lane build | 124 synchronizers, 172 passed, 0 failed; clk_sdr to clk_sdr_rd 1.51 ns (read) and 1.41 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | be72735, release run, `make diag-crossings`, `runs/diag_pnr` |
+| Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | CI of 117c031, table of b2c4404, `python3 flow/plant_faults.py run` |
 | CI time | 20.1 minutes (36 checks, 8 jobs; 35 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, beside two product routing runs; host_rules (830 s) then listed last set the critical path and now starts second; 4b8cacc: 18.9 | about 20 minutes | yes | 117c031, `.ci/run` |
 | Line coverage of `rtl/` by the testbenches | 92.87 % (2,058 of 2,216 lines, host_rules included; be72735's release run 92.82 %); uncovered points those of 95eaa9d less two, read by kind there and on 97db6a7 | 90 % | yes | d8383f6 (RTL of be72735), `make coverage`, `runs/coverage` |
 | Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | be72735, release run, `make xprop`, `runs/xprop` |
