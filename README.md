@@ -71,7 +71,7 @@ their sections of `runs/release_1.0`.
 
 | Sign-off check | Result | Met | Commit, run |
 |---|---|---|---|
-| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 35 passed and the known miss `latency_built` (36 checks, 8 jobs) in 20.1 minutes, `.ci/run` with an empty HOME in a clean clone, beside two product routing runs; host_rules, then listed last, set the critical path | yes (about 20 minutes) | 117c031 |
+| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 35 passed and the known miss `latency_built` (36 checks, 8 jobs) in 15.8 minutes, `.ci/run` with an empty HOME in a clean clone, beside two product routing runs; critical path host_rules (0 to 951 s). 117c031, host_rules listed last: 20.1 minutes | yes (about 20 minutes) | 0d50f72 |
 | Faults planted by CI (at least three, one in constraints or flow) | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | yes | CI of 117c031 (`faults`), table of b2c4404 |
 | Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 72.00, total 145.74 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | be72735, release run, `runs/release_1.0` |
 | Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | be72735, release run, `runs/release_1.0` |
@@ -122,7 +122,7 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | One-lane diagnostic build, placed and routed | be72735 seed 1: clk_core 124.15, clk_sdr 147.49, clk_ft 121.94 MHz, no hold violation, 172 crossing checks, packed; 2c9c8c5: 122.91 / 148.43 / 127.34 MHz | every clock | yes (one seed) | be72735, release run, `runs/diag_pnr` |
 | Crossings in routed delay, one-lane build | 124 synchronizers, 172 passed, 0 failed; clk_sdr to clk_sdr_rd 1.51 ns (read) and 1.41 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | be72735, release run, `make diag-crossings`, `runs/diag_pnr` |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | CI of 117c031, table of b2c4404, `python3 flow/plant_faults.py run` |
-| CI time | 20.1 minutes (36 checks, 8 jobs; 35 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, beside two product routing runs; host_rules (830 s) then listed last set the critical path and now starts second; 4b8cacc: 18.9 | about 20 minutes | yes | 117c031, `.ci/run` |
+| CI time | 15.8 minutes (36 checks, 8 jobs; 35 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, beside two product routing runs; critical path host_rules (830 s scenario behind the shared model); 117c031 with host_rules listed last: 20.1; 4b8cacc: 18.9 | about 20 minutes | yes | 0d50f72, `.ci/run` |
 | Line coverage of `rtl/` by the testbenches | 92.87 % (2,058 of 2,216 lines, host_rules included; be72735's release run 92.82 %); uncovered points those of 95eaa9d less two, read by kind there and on 97db6a7 | 90 % | yes | d8383f6 (RTL of be72735), `make coverage`, `runs/coverage` |
 | Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | be72735, release run, `make xprop`, `runs/xprop` |
 | Smoke test of the synthesized netlist | be72735: 3,543 passed, 0 failed (short scenario), trace and summary at the bridge pins identical to the release run's RTL run; planted LUT fault on the same netlist 3,456 passed, 90 failed, as it must; the 'act' check finds 0 of 54,788 variables with delayed assignments from processes on different triggers (the pattern that lost block RAM updates) | short scenario passes | yes | be72735, `make netlist`, `runs/netlist` |
@@ -158,8 +158,8 @@ Open items, not built or not done:
   manager's held flags into its state; clk_sdr 0.72 ns, a read-data FIFO's write pointer); other
   seeds were not run.
 - CI's critical path is the top-level scenario host_rules behind the shared 640 x 64 model
-  (117c031: 20.1 minutes beside two product routing runs, with host_rules listed last; it now
-  starts second); it has little margin for a longer scenario.
+  (0d50f72: 15.8 minutes beside two product routing runs; 117c031, with host_rules listed last,
+  20.1).
 - Latency: the schedule model of the built lane misses 14 ms at the budget's read rate with every
   keypoint at 45 degrees (above); a fix that passes it (later sweeps rebuilding only the deferred
   keypoints' windows) is not built. Release 2 (second descriptors) is not built; the model gives
