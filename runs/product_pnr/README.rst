@@ -655,6 +655,21 @@ static placer holds only block RAM, multipliers and the pin-side registers in re
 Floorplan). Fixes not made in this commit: register ``head_free`` with the stage or decide the
 marker take from registered kind flags, so no path runs back and forth between the halves.
 
+Arcs left in router1 (from each log's progress lines):
+
+======  ========  ========  ========  ========  ========  ========  ========  ========
+Seed    1,000 s   3,000 s   5,000 s   7,000 s   9,000 s   11,000 s  13,000 s  15,000 s
+======  ========  ========  ========  ========  ========  ========  ========  ========
+1       153,934   87,712    63,726    51,921    47,600    43,992    35,363    33,663
+2       129,963   49,671    routed at 4,823 s
+3       156,872   103,113   82,521    66,845    55,370    45,779    44,294    38,627
+4       117,849   34,782    routed at 4,227 s (clk_sdr missed)
+======  ========  ========  ========  ========  ========  ========  ========  ========
+
+Seeds 1 and 3 were still in router1 when this record was written; the session's close stops
+them. Their placements have the wire length of the others (611,983 and 612,803 against 610,729
+and 594,924 at the end of placement), so the wire length does not predict which seed routes.
+
 Clock figures rose against 2c9c8c5 on seed 2 with nearly the same netlist; router1 took 1 h 20
 min against 4 h 18 min, on a machine that only the release run's simulations and unit
 testbench runs at low priority shared while it routed (2c9c8c5's also ran beside two CI runs
