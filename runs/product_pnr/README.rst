@@ -666,8 +666,8 @@ Seed    1,000 s   3,000 s   5,000 s   7,000 s   9,000 s   11,000 s  13,000 s  15
 4       117,849   34,782    routed at 4,227 s (clk_sdr missed)
 ======  ========  ========  ========  ========  ========  ========  ========  ========
 
-Seeds 1 and 3 were still in router1 when this record was written; the session's close stops
-them. Their placements have the wire length of the others (611,983 and 612,803 against 610,729
+Seeds 1 and 3 were still in router1 when this record was written (23:10, after about 17,400 s:
+28,700 and 29,948 arcs left); the session's close stops them, so they have no result. Their placements have the wire length of the others (611,983 and 612,803 against 610,729
 and 594,924 at the end of placement), so the wire length does not predict which seed routes.
 
 Clock figures rose against 2c9c8c5 on seed 2 with nearly the same netlist; router1 took 1 h 20

@@ -209,8 +209,8 @@ one-lane build, seed 1   clk_core 124.15, clk_sdr 147.49, clk_ft 121.94 MHz, no 
 product, seed 2          every clock met (clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz), no
                          hold violation, 176 crossing checks passed, packed
 product, seed 4          clk_sdr 133.23 MHz, 0.01 ns short of 133.33; the rest met; no bitstream
-product, seeds 1 and 3   still in router1 when this record was written (20:40: 47,665 and
-                         56,498 arcs left after 8,400 s)
+product, seeds 1 and 3   still in router1 when this record was written (23:10: 28,700 and
+                         29,948 arcs left after about 17,400 s); no result
 =======================  ==========================================================================
 
 The product's records are in record Place and route of the product, section Eighth attempt.

@@ -57,7 +57,7 @@ Release 1.0 is **not declared**. The candidate is commit be72735; its release ru
 every full-size scenario, the rate run, coverage, the four-state run and the one-lane build, and
 its product meets every clock, hold included, on seed 2 with a bitstream. The release criterion
 asks for every clock on the committed seed (1) and on one other: seed 1 was still in router1 at
-the close (33,746 arcs left after about 14,200 s, at 22:16), as was seed 3 (43,616), and seed 4
+the close (28,700 arcs left after about 17,400 s, at 23:10), as was seed 3 (29,948), and seed 4
 missed clk_sdr by 0.01 ns. The product of 2c9c8c5 before it met every clock on seed 2 alone in
 the same way.
 
@@ -76,7 +76,7 @@ their sections of `runs/release_1.0`.
 | Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 72.00, total 145.74 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | be72735, release run, `runs/release_1.0` |
 | Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | be72735, release run, `runs/release_1.0` |
 | Faults, resets, replays and interface rules at the real top (640 x 64) | faults 5,448, resets 7,417, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed (release run); host_rules 10,672 checks, 0 failed (after the release commit) | yes | be72735, release run; 117c031, CI |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | be72735, seed 2: router1 1 h 20 min, every clock met: clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz, pixel clocks 73.74 to 88.48, no hold violation, 176 crossing checks passed, packed; seed 4: clk_sdr 133.23 MHz, 0.01 ns short (a frame writer split in placement), the rest met; the committed seed 1 and seed 3: still in router1 at 22:16 (33,746 and 43,616 arcs left after about 14,200 s). 2c9c8c5: seed 2 met, seeds 1, 3 and 4 unfinished | **no** (one seed of four, not the committed one) | be72735, release run, `runs/product_pnr` (section Eighth attempt) |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | be72735, seed 2: router1 1 h 20 min, every clock met: clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz, pixel clocks 73.74 to 88.48, no hold violation, 176 crossing checks passed, packed; seed 4: clk_sdr 133.23 MHz, 0.01 ns short (a frame writer split in placement), the rest met; the committed seed 1 and seed 3: still in router1 at 23:10 (28,700 and 29,948 arcs left after about 17,400 s). 2c9c8c5: seed 2 met, seeds 1, 3 and 4 unfinished | **no** (one seed of four, not the committed one) | be72735, release run, `runs/product_pnr` (section Eighth attempt) |
 | Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught | yes | CI of 117c031, `flow/check_pins.py` |
 | Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks; product of be72735, seeds 2 and 4: 176 passed, 0 failed each (DQ write 1.24 to 1.44 ns); one-lane build of be72735: 172 passed, 0 failed | yes on the routed product | be72735 (`make crossings`, `make diag-crossings`), `runs/product_pnr`, `runs/diag_pnr` |
 | Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
@@ -117,7 +117,7 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Ring manager out of context | 187.8 and 181.5 MHz | 146 MHz | yes | 0b59157, `make -C tb/ring_manager ooc` |
 | Host link out of context | clk_core 149.6 and 155.4 MHz, clk_ft 178.3 and 166.5 MHz | 146 and 133 MHz | yes | 43e7941 (on 9fda806), `bash tb/host_link/ooc.sh` |
 | Memory system out of context | clk_sdr 154.4 and 156.8 MHz | 133.33 MHz, aim 177 | 133.33 yes, aim no | c7b72f7, `make -C tb/memory_system ooc` |
-| Product placed, routed and packed | be72735 at 84.3 % of the logic cells: seed 2 meets every clock (clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz), no hold violation, 176 crossing checks, DQ write 1.24 to 1.41 ns, bitstream packed; seed 4 misses clk_sdr by 0.01 ns (133.23 MHz); seeds 1 and 3 still in router1 at 22:16 (33,746 and 43,616 arcs left after about 14,200 s). Before: 2c9c8c5 seed 2 met (112.10 / 136.67 / 108.41 MHz), its other seeds unfinished | every clock, hold included, on the committed seed and one other | **no** (seed 2 only) | be72735, release run, `runs/product_pnr` (section Eighth attempt) |
+| Product placed, routed and packed | be72735 at 84.3 % of the logic cells: seed 2 meets every clock (clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz), no hold violation, 176 crossing checks, DQ write 1.24 to 1.41 ns, bitstream packed; seed 4 misses clk_sdr by 0.01 ns (133.23 MHz); seeds 1 and 3 still in router1 at 23:10 (28,700 and 29,948 arcs left after about 17,400 s). Before: 2c9c8c5 seed 2 met (112.10 / 136.67 / 108.41 MHz), its other seeds unfinished | every clock, hold included, on the committed seed and one other | **no** (seed 2 only) | be72735, release run, `runs/product_pnr` (section Eighth attempt) |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
 | One-lane diagnostic build, placed and routed | be72735 seed 1: clk_core 124.15, clk_sdr 147.49, clk_ft 121.94 MHz, no hold violation, 172 crossing checks, packed; 2c9c8c5: 122.91 / 148.43 / 127.34 MHz | every clock | yes (one seed) | be72735, release run, `runs/diag_pnr` |
 | Crossings in routed delay, one-lane build | 124 synchronizers, 172 passed, 0 failed; clk_sdr to clk_sdr_rd 1.51 ns (read) and 1.41 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | be72735, release run, `make diag-crossings`, `runs/diag_pnr` |
@@ -141,8 +141,8 @@ Open items, not built or not done:
   clk_sdr 140.98, clk_ft 114.25 MHz, 176 crossing checks, router1 1 h 20 min, bitstream); seed 4
   misses clk_sdr by 0.01 ns (133.23 MHz: camera 2's frame writer placed in two halves 32 rows
   apart, its head path crossing between them three times, 6.39 of 7.51 ns routing); the
-  committed seed 1 and seed 3 were still in router1 at 22:16 (33,746 and 43,616 arcs left
-  after about 14,200 s). Router1 converges in 1 h 10 min to 1 h 20 min on seeds
+  committed seed 1 and seed 3 were still in router1 at 23:10 (28,700 and 29,948 arcs left
+  after about 17,400 s). Router1 converges in 1 h 10 min to 1 h 20 min on seeds
   2 and 4 and stalls above 30,000 arcs for hours on seeds 1 and 3 at the same wire length (within
   3 %), as seeds 1, 3 and 4 of 2c9c8c5 did. Next: take the writer's head path out of the
   placement split (register the head's kind flags with the stage, so the take decision reads
