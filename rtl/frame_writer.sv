@@ -50,16 +50,25 @@ module frame_writer
   logic           report_q;
   writer_report_t report_data_q;
   logic           stage_valid_q;
-  line_word_t     stage_q;
+  logic [31:0]    stage_word_q;    // data of the head word; its kind is in the head flags
   logic           skid_valid_q;
-  line_word_t     skid_q;
+  logic [31:0]    skid_word_q;     // data of the skid word; its kind is in the skid flags
   logic [DEPTH_LOG2:0] available_q;
   logic           took_q;
   logic           marker_take_q;
+  logic           head_data_q;
+  logic           head_start_q;
+  logic           head_end_q;
+  logic           skid_data_q;
+  logic           skid_start_q;
+  logic           skid_end_q;
 
   logic           head_data;
   logic           head_start;
   logic           head_end;
+  logic           next_data;
+  logic           next_start;
+  logic           next_end;
   logic           idle;
   logic           decide;
   logic           marker_take;
@@ -82,23 +91,48 @@ module frame_writer
   assign accept       = line_valid_i && !skid_valid_q;
   assign head_free    = !stage_valid_q || take;
 
+  // The kind of the head and of the skid word is decoded when the word is loaded and held in
+  // flags beside its data, valid included, so the burst's pop, the decision and the head-free
+  // enable read registers only (a decode of the head's kind field put three long hops on one
+  // clk_sdr path when the writer's logic was placed in two parts). Each flag equals, in every
+  // cycle, the valid bit and kind decode of the word it was loaded with, so the writer's cycles
+  // are those of a decode after the register; tests/cases/equiv proves it against that form.
+  assign next_data  = line_i.kind == LINE_DATA;
+  assign next_start = line_i.kind == LINE_START;
+  assign next_end   = line_i.kind == LINE_END;
+
   always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
     if (!rst_sdr_n_i) begin
       stage_valid_q <= 1'b0;
       skid_valid_q  <= 1'b0;
+      head_data_q   <= 1'b0;
+      head_start_q  <= 1'b0;
+      head_end_q    <= 1'b0;
+      skid_data_q   <= 1'b0;
+      skid_start_q  <= 1'b0;
+      skid_end_q    <= 1'b0;
     end else if (head_free) begin
       stage_valid_q <= skid_valid_q || accept;
       skid_valid_q  <= 1'b0;
+      head_data_q   <= skid_valid_q ? skid_data_q  : accept && next_data;
+      head_start_q  <= skid_valid_q ? skid_start_q : accept && next_start;
+      head_end_q    <= skid_valid_q ? skid_end_q   : accept && next_end;
+      skid_data_q   <= 1'b0;
+      skid_start_q  <= 1'b0;
+      skid_end_q    <= 1'b0;
     end else if (accept) begin
       skid_valid_q  <= 1'b1;
+      skid_data_q   <= next_data;
+      skid_start_q  <= next_start;
+      skid_end_q    <= next_end;
     end
   end
 
   always_ff @(posedge clk_sdr_i) begin
     if (head_free) begin
-      stage_q <= skid_valid_q ? skid_q : line_i;
+      stage_word_q <= skid_valid_q ? skid_word_q : line_i.data;
     end else if (accept) begin
-      skid_q <= line_i;
+      skid_word_q <= line_i.data;
     end
   end
 
@@ -118,12 +152,12 @@ module frame_writer
 
   assign line_whole = 32'(available_q) >= WORDS_PER_LINE + 32'(took_q);
 
-  assign head_data  = stage_valid_q && (stage_q.kind == LINE_DATA);
-  assign head_start = stage_valid_q && (stage_q.kind == LINE_START);
-  assign head_end   = stage_valid_q && (stage_q.kind == LINE_END);
+  assign head_data  = head_data_q;
+  assign head_start = head_start_q;
+  assign head_end   = head_end_q;
 
-  assign start_marker = start_marker_t'(stage_q.data);
-  assign end_marker   = end_marker_t'(stage_q.data);
+  assign start_marker = start_marker_t'(stage_word_q);
+  assign end_marker   = end_marker_t'(stage_word_q);
 
   // lines_done_q is the compare of the line count with the frame height, kept with the count
   assign idle     = !request_q && !burst_q && !report_q;
@@ -224,7 +258,7 @@ module frame_writer
   assign request_valid_o   = request_q;
   assign request_address_o = sdram_address(camera_t'(CAMERA), slot_q, line_q, '0);
   assign request_level_o   = line_level_i;
-  assign data_o            = stage_q.data;
+  assign data_o            = stage_word_q;
   assign data_valid_o      = head_data;
   assign report_valid_o    = report_q;
   assign report_o          = report_data_q;

@@ -197,6 +197,13 @@ word to be discarded, is decided on in one cycle and leaves the head in the next
 writer decides nothing, so only the burst's pop and a register move the two words. Discarded
 lines drain at one word every two clk_sdr cycles, more than ten times the camera's word rate.
 
+Each of the two words carries its kind (data, START, END) and its valid bit as three flags,
+decoded from the FIFO's word when it is loaded, so the burst's pop, the decision and the enable
+of the two places read registers only. The flags equal the decode of the word in every cycle;
+the sequential equivalence of the writer against the form that decodes the head word after its
+register is proved with yosys (``tests/cases/equiv/run.sh``, 330 equivalence points, in CI),
+and the proof fails on a writer whose skid data flag is loaded from the START decode.
+
 SDRAM controller
 ----------------
 
