@@ -740,7 +740,10 @@ The outcomes when packets meet on the bridge bus are listed below.
        different sources are all sent.
      - host link: events and counters (different sources, in any order); REG_READ held by the
        outbound side (two aborts of one camera while its EVENT waits: one EVENT, with the first
-       frame, and the event-lost flag set).
+       frame, and the event-lost flag set); multi_camera_events (drops, rejoins and aborts of
+       two to four cameras in one cycle, interleaved, and twelve while the event path is
+       stalled: each EVENT once with its camera and frame word, the flag clear). The order of
+       events of one cycle or of a stall: no test, not specified.
    * - A REG_READ while the outbound side is busy
      - The engine takes no further inbound word until its REG_DATA reply has been taken for
        the outbound stream.

@@ -619,6 +619,12 @@ camera c loses c + 1 lines, then drops c + 1 frames     LOST_LINES and FRAMES_DR
 with frame words 0x400 + 16c + k (per_camera_counts)    after each camera; c + 1 EVENT
                                                         FRAME_DROPPED a camera, its own frames
                                                         in order, 10 in all
+CAMERA_DROPPED, CAMERA_REJOINED and FRAME_ABORTED of    each EVENT once with its camera and
+all four cameras in one cycle, of two cameras in one    frame word (FRAME_NUMBER of the pulse
+cycle, of three kinds and cameras in one cycle; drops   cycle, the frame's own for an abort),
+and rejoins of different cameras interleaved 64 and 3   none other; in time order when 64
+cycles apart; twelve of four cameras while the host     cycles apart; twelve sent after the
+stalls the event path (multi_camera_events)             stall, the event-lost flag clear
 ======================================================  ==========================================
 
 The bridge model refuses a write every 997 words (TXE_N high for three edges), so the write
@@ -630,17 +636,18 @@ than two replay readers exist, and removes a reader two cycles after its replay 
 answers a query in the cycle after it while the ring manager removes the reader at the earliest
 four cycles after the end and decides a query two cycles after taking it. With the removal three
 cycles after the end the run still passes, with four it refuses a replay of the burst. The run
-ends with ``2738 passed, 0 failed`` (2653 before the case per_camera_counts; 2465 before the
-cases control_timing, engine_enable_order,
-dispatch_order, keypoints_write and records_write; 2318 before the cases of the held REG_READ, the counter
-and LATENCY_MAX writes, the core packets in a row and the SOFT_RESET behind the held lists;
-with the RTL before the lost event kept its first frame word, 2464 passed, 1 failed; 1998
-before the SDRAM reset and replay cases, 2083 on an earlier revision;
-the number of checks depends on how many records the lane resets leave to the abort scan and
-on how many tries the new-job case needs, both of which follow the cycle timing).
+ends with ``2776 passed, 0 failed`` (2738 before the case multi_camera_events, which adds 78 checks
+while latency_write, shifted in time, needs 20 fewer tries; 2653 before the case per_camera_counts;
+2465 before the cases control_timing, engine_enable_order, dispatch_order, keypoints_write and
+records_write; 2318 before the cases of the held REG_READ, the counter and LATENCY_MAX writes, the
+core packets in a row and the SOFT_RESET behind the held lists; with the RTL before the lost event
+kept its first frame word, 2464 passed, 1 failed; 1998 before the SDRAM reset and replay cases,
+2083 on an earlier revision; the number of checks depends on how many records the lane resets leave
+to the abort scan and on how many tries the new-job case needs, both of which follow the cycle
+timing).
 ``tb/host_link/mutants.py`` first runs the unmutated design, which must pass, then plants
-twenty-four faults in copies of the RTL and corrupts one expected record of the vector file; the
-testbench fails on each (``26 passed, 0 failed``). Among the faults are the removal of the late
+thirty-three faults in copies of the RTL and corrupts one expected record of the vector file; the
+testbench fails on each (``35 passed, 0 failed``). Among the faults are the removal of the late
 LIST_DONE marking, an offer valid set without the slot flag (3 of the 35 slot failure runs end
 with ABORTED records), and a lane 0 entry register loaded one cycle early. The twelfth fault
 keeps a slot lookup whose buffer took a new job in its first cycle; the testbench first passed
@@ -657,10 +664,20 @@ each) and the dispatcher's job age left out of its offer (dispatch_order takes 6
 Three are caught only by per_camera_counts: camera 3's lost-line pulse counted in camera 1's
 place (LOST_LINES reads 1, 4, 0xC; 3 checks), camera 2's dropped frame counted in camera 1's
 place (3 checks) and cameras 0 and 1 swapped at the event unit's dropped-frame inputs (5 checks);
-the testbench before the case passed all three. A swap of two cameras' lost-line inputs cannot
-fail here: LOST_LINES counts the pulses of all cameras and no packet of the host link names the
-camera of a lost line (with the swap planted the run gives 2738 passed, 0 failed), so it is no
-mutant row; the lost flag of each camera's line header comes from its capture.
+the testbench before the case passed all three. Nine are of the event unit and its inputs and
+are caught by multi_camera_events: CAMERA_DROPPED always naming camera 1 (25 checks fail),
+CAMERA_REJOINED without camera bit 1 (16), FRAME_ABORTED with cameras 0 and 3 swapped (14),
+every abort with camera 2's frame word (22), camera 3's rejoin ignored (11), FRAME_NUMBER taken
+a cycle after the pulse (68), only the lowest source of a cycle kept (34), the event-lost flag
+set when any other source is pending (2: the flag before and after the case) and the event path's
+ready ignored (110). The testbench before the case passed the first eight (2738 passed, 0 failed;
+2698 for the seventh, whose timing needs fewer tries) and failed only the ninth. Each of the case's
+check statements fails on one of the nine at least, apart from the check of list 13's records
+behind the stall, which fails on scale_limit_shifted. A swap of two cameras' lost-line inputs
+cannot fail here: LOST_LINES counts the pulses of all cameras and no packet of the host link names
+the camera of a lost line (with cameras 0 and 1 swapped at the registered lost-line inputs the run
+gives 2776 passed, 0 failed), so it is no mutant row; the lost flag of each camera's line header
+comes from its capture.
 
 The top-level test ``run_top.py --scenario replay_reset`` runs the replay case on the real top.
 With the bridge full, so that the engine reads the three packets in one burst, a replay of frame
@@ -697,6 +714,10 @@ copies of the scenario each failed 1 to 20 checks.
 The testbench does not cover the bus timing itself (the I/O budget does), a bridge that
 breaks the assumed TXE_N rule, BE other than 1111 on reads, or the idle time-out while the
 host stalls in the middle of a packet for longer than 1 ms. Which camera lost a line is not
-observable at the host link (above). CAMERA_DROPPED and CAMERA_REJOINED are shown on camera 1
-and FRAME_ABORTED on camera 2 only, so a swap of two other cameras' inputs of those events
-would pass this testbench (by reasoning, not run).
+observable at the host link (above). The order of EVENTs fired in one cycle, or waiting while
+the event path is stalled, is not specified and not checked: the specification lets events of
+different sources within 18 cycles leave in source order, and says nothing of a stall. Through a
+stall the event unit sends the waiting events in source order from its pointer whatever their
+distance in time. A probe run of the stall case in which camera 3 dropped (frame word 0x602)
+about 110 cycles before it rejoined (0x603) received CAMERA_REJOINED before CAMERA_DROPPED, so a
+host that follows the events in arrival order takes that camera for dropped.

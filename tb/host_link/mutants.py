@@ -134,6 +134,45 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
         "                               frame_dropped_q[1]}),\n"
         "    .frame_dropped_frame_i   ({frame_dropped_frame_q[3:2], frame_dropped_frame_q[0],\n"
         "                               frame_dropped_frame_q[1]}),"),
+    # EVENTs of several cameras (case multi_camera_events): camera fields, frame words, events
+    # of one cycle, the event-lost flag and the event path's ready
+    "event_dropped_camera_field_stuck": (
+        "host_event.sv",
+        "    camera = source_q[1:0];",
+        "    camera = (source_q[4:2] == 3'd0) ? 2'd1 : source_q[1:0];"),
+    "event_rejoined_camera_bit1_dropped": (
+        "host_event.sv",
+        "    camera = source_q[1:0];",
+        "    camera = (source_q[4:2] == 3'd1) ? {1'b0, source_q[0]} : source_q[1:0];"),
+    "event_aborted_cameras_0_3_swapped": (
+        "host_event.sv",
+        "    camera = source_q[1:0];",
+        "    camera = (source_q[4:2] == 3'd2 && source_q[0] == source_q[1]) ? ~source_q[1:0]\n"
+        "                                                                     : source_q[1:0];"),
+    "event_aborted_frame_from_camera2": (
+        "host_event.sv",
+        "fire_frame[8 + c]  = frame_aborted_frame_i[c];",
+        "fire_frame[8 + c]  = frame_aborted_frame_i[2];"),
+    "event_rejoined_camera3_ignored": (
+        "host_event.sv",
+        "fire[4 + c]        = camera_rejoined_i[c];",
+        "fire[4 + c]        = camera_rejoined_i[c] && (c != 3);"),
+    "event_frame_number_after_pulse": (
+        "host_link.sv",
+        ".frame_number_i          (status_q.frame_number),",
+        ".frame_number_i          (status_i.frame_number),"),
+    "event_same_cycle_lowest_only": (
+        "host_event.sv",
+        "        if (fire[s]) begin",
+        "        if (fire[s] && (fire & ((SOURCES'(1) << s) - SOURCES'(1))) == '0) begin"),
+    "event_lost_on_other_pending": (
+        "host_event.sv",
+        "if (|(fire & pending_q & ~taken)) lost_q <= 1'b1;",
+        "if (|(fire & ~taken) && |(pending_q & ~taken)) lost_q <= 1'b1;"),
+    "event_ready_ignored": (
+        "host_event.sv",
+        "if (sending_q && packet_ready_i) begin",
+        "if (sending_q) begin"),
 }
 
 

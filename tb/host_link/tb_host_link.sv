@@ -968,6 +968,99 @@ module tb_host_link;
     return 1'b0;
   endfunction
 
+  // EVENT packets of several cameras (case multi_camera_events). The words expected are those of
+  // the interface specification, sections Outbound packets and Events: header 0x05 with the
+  // camera in bits 17:16 and the code in bits 7:0, every other bit zero, then the frame number
+  // in bits 15:0 with bits 31:16 zero.
+  logic [31:0] want_header [$];
+  logic [31:0] want_frame [$];
+
+  function automatic logic [31:0] event_word(input int unsigned camera, input event_e code);
+    return {PACKET_EVENT, 6'd0, 2'(camera), 8'd0, 8'(code)};
+  endfunction
+
+  function automatic void want_event(input int unsigned camera, input event_e code,
+                                     input int unsigned frame);
+    want_header.push_back(event_word(camera, code));
+    want_frame.push_back(32'(frame[15:0]));
+  endfunction
+
+  function automatic string event_name(input logic [31:0] header, input logic [31:0] frame);
+    return $sformatf("camera %0d code %0d frame %h (header %h)", header[17:16], header[7:0],
+                     frame, header);
+  endfunction
+
+  // One clk_core cycle with the event inputs of several cameras high: camera c drops, rejoins
+  // or aborts when bit c of the mask is set, each abort with its frame word. FRAME_NUMBER is
+  // the given value in the pulse cycle and changes in the cycle after it, so an EVENT that
+  // takes FRAME_NUMBER a cycle late carries the wrong frame.
+  task automatic camera_pulses(input logic [3:0] dropped, input logic [3:0] rejoined,
+                               input logic [3:0] aborted, input frame_t aborted_frame [4],
+                               input frame_t number);
+    @(negedge clk_core);
+    for (int c = 0; c < 4; c++) frame_aborted_frame[c] = aborted_frame[c];
+    frame_number    = number;
+    camera_dropped  = dropped;
+    camera_rejoined = rejoined;
+    frame_aborted   = aborted;
+    @(negedge clk_core);
+    camera_dropped  = '0;
+    camera_rejoined = '0;
+    frame_aborted   = '0;
+    frame_number    = number + 16'h0800;
+  endtask
+
+  // Waits until the EVENT packets expected since 'first' have arrived, then 2,000 clk_ft cycles
+  // more, and checks that exactly the expected packets arrived: each once, none else. With
+  // 'ordered' set they must also arrive in the order expected. The expected list is emptied.
+  task automatic check_events(input int unsigned first, input bit ordered, input string name);
+    int unsigned waited = 0;
+    int unsigned got_count;
+    bit          used [$];
+    bit          found;
+    while (event_header.size() < first + want_header.size() && waited < 20_000) begin
+      @(posedge clk_ft);
+      waited++;
+    end
+    wait_cycles(2000);
+    got_count = event_header.size() - first;
+    check(got_count == want_header.size(), $sformatf("%s: %0d EVENT packets, expected %0d", name,
+                                                     got_count, want_header.size()));
+    for (int i = 0; i < int'(got_count); i++) used.push_back(1'b0);
+    for (int w = 0; w < want_header.size(); w++) begin
+      if (ordered) begin
+        found = (w < int'(got_count)) && event_header[first + w] == want_header[w]
+                && event_frame[first + w] == want_frame[w];
+        check(found, $sformatf("%s: EVENT %0d is %s, expected %s", name, w,
+                               (w < int'(got_count)) ? event_name(event_header[first + w],
+                                                                  event_frame[first + w])
+                                                     : "missing",
+                               event_name(want_header[w], want_frame[w])));
+      end else begin
+        found = 1'b0;
+        for (int i = 0; i < int'(got_count) && !found; i++) begin
+          if (!used[i] && event_header[first + i] == want_header[w]
+              && event_frame[first + i] == want_frame[w]) begin
+            used[i] = 1'b1;
+            found   = 1'b1;
+          end
+        end
+        check(found, $sformatf("%s: no EVENT %s", name, event_name(want_header[w],
+                                                                   want_frame[w])));
+      end
+    end
+    if (!ordered) begin
+      for (int i = 0; i < int'(got_count); i++) begin
+        if (!used[i]) begin
+          check(0, $sformatf("%s: EVENT %s not expected", name,
+                             event_name(event_header[first + i], event_frame[first + i])));
+        end
+      end
+    end
+    want_header.delete();
+    want_frame.delete();
+  endtask
+
   // forget a completed list so that it can be sent again
   function automatic void reopen_list(input int unsigned k);
     for (int unsigned e = 0; e < list_entries[k]; e++) got.delete(int'(k) * 65536 + int'(e));
@@ -1616,6 +1709,134 @@ module tb_host_link;
         check(seen == c + 1, $sformatf("camera %0d: %0d EVENT FRAME_DROPPED, expected %0d", c,
                                        seen, c + 1));
       end
+    end
+
+    // CAMERA_DROPPED, CAMERA_REJOINED and FRAME_ABORTED of several cameras. Each EVENT names
+    // its camera; CAMERA_DROPPED and CAMERA_REJOINED carry FRAME_NUMBER at the pulse and
+    // FRAME_ABORTED the frame's own number (interface specification, section Events). Each
+    // camera and code is a source of its own that holds one pending event, and events of
+    // different sources are all sent (section The bridge bus, Two events of one source), so
+    // none is lost here and the event-lost flag stays clear. Events of different sources within
+    // 18 cycles may leave in source order rather than in time order, so those are matched as a
+    // set; only pulses 64 cycles apart on an idle path are held to time order. The order of
+    // events fired in one cycle, or waiting through a stall, is not specified and not checked.
+    multi_camera_events: begin
+      frame_t none [4];
+      frame_t aborted [4];
+      frame_t spaced [8];
+      int unsigned order_camera [8];
+      int unsigned order_kind [8];
+      none = '{16'd0, 16'd0, 16'd0, 16'd0};
+      check(!fault[3], "event-lost flag clear before the multi-camera events");
+
+      // all four cameras in one cycle: a fault on every camera drops it and aborts its frame
+      events_before = event_header.size();
+      aborted = '{16'h0320, 16'h0331, 16'h0342, 16'h0353};
+      camera_pulses(4'b1111, 4'b0000, 4'b1111, aborted, 16'h0311);
+      for (int c = 0; c < 4; c++) begin
+        want_event(c, EVENT_CAMERA_DROPPED, 16'h0311);
+        want_event(c, EVENT_FRAME_ABORTED, aborted[c]);
+      end
+      check_events(events_before, 1'b0, "four cameras drop and abort in one cycle");
+      events_before = event_header.size();
+      camera_pulses(4'b0000, 4'b1111, 4'b0000, none, 16'h0312);
+      for (int c = 0; c < 4; c++) want_event(c, EVENT_CAMERA_REJOINED, 16'h0312);
+      check_events(events_before, 1'b0, "four cameras rejoin in one cycle");
+      events_before = event_header.size();
+      aborted = '{16'h0360, 16'h0371, 16'h0382, 16'h0393};
+      camera_pulses(4'b0000, 4'b0000, 4'b1111, aborted, 16'h0313);
+      for (int c = 0; c < 4; c++) want_event(c, EVENT_FRAME_ABORTED, aborted[c]);
+      check_events(events_before, 1'b0, "four cameras abort in one cycle");
+
+      // two cameras in one cycle, and different kinds of different cameras in one cycle
+      events_before = event_header.size();
+      camera_pulses(4'b1001, 4'b0000, 4'b0000, none, 16'h0321);
+      want_event(0, EVENT_CAMERA_DROPPED, 16'h0321);
+      want_event(3, EVENT_CAMERA_DROPPED, 16'h0321);
+      check_events(events_before, 1'b0, "cameras 0 and 3 drop in one cycle");
+      events_before = event_header.size();
+      aborted = '{16'h0000, 16'h0401, 16'h0402, 16'h0000};
+      camera_pulses(4'b0000, 4'b0000, 4'b0110, aborted, 16'h0322);
+      want_event(1, EVENT_FRAME_ABORTED, 16'h0401);
+      want_event(2, EVENT_FRAME_ABORTED, 16'h0402);
+      check_events(events_before, 1'b0, "cameras 1 and 2 abort in one cycle");
+      events_before = event_header.size();
+      aborted = '{16'h0410, 16'h0000, 16'h0000, 16'h0000};
+      camera_pulses(4'b0010, 4'b1000, 4'b0001, aborted, 16'h0323);
+      want_event(1, EVENT_CAMERA_DROPPED, 16'h0323);
+      want_event(3, EVENT_CAMERA_REJOINED, 16'h0323);
+      want_event(0, EVENT_FRAME_ABORTED, 16'h0410);
+      check_events(events_before, 1'b0,
+                   "camera 1 drops, camera 3 rejoins, camera 0 aborts in one cycle");
+      events_before = event_header.size();
+      camera_pulses(4'b0000, 4'b0011, 4'b0000, none, 16'h0324);
+      want_event(0, EVENT_CAMERA_REJOINED, 16'h0324);
+      want_event(1, EVENT_CAMERA_REJOINED, 16'h0324);
+      check_events(events_before, 1'b0, "cameras 0 and 1 rejoin in one cycle");
+
+      // interleaved drops and rejoins of different cameras, each pulse with its own
+      // FRAME_NUMBER: 64 cycles apart in time order, then 3 cycles apart as a set
+      order_camera = '{2, 0, 2, 3, 0, 1, 3, 1};
+      order_kind   = '{0, 0, 1, 0, 1, 0, 1, 1};
+      for (int i = 0; i < 8; i++) spaced[i] = 16'h0430 + 16'(i);
+      for (int pass = 0; pass < 2; pass++) begin
+        events_before = event_header.size();
+        for (int i = 0; i < 8; i++) begin
+          camera_pulses((order_kind[i] == 0) ? 4'(1 << order_camera[i]) : 4'b0000,
+                        (order_kind[i] == 1) ? 4'(1 << order_camera[i]) : 4'b0000, 4'b0000,
+                        none, spaced[i] + 16'(pass * 16));
+          want_event(order_camera[i], (order_kind[i] == 0) ? EVENT_CAMERA_DROPPED
+                                                           : EVENT_CAMERA_REJOINED,
+                     spaced[i] + 16'(pass * 16));
+          repeat ((pass == 0) ? 62 : 1) @(negedge clk_core);
+        end
+        check_events(events_before, pass == 0, (pass == 0)
+                     ? "interleaved drops and rejoins 64 cycles apart, in time order"
+                     : "interleaved drops and rejoins 3 cycles apart");
+      end
+
+      // the same events while the event path is stalled by the host: the bridge is stalled
+      // until pixel lines fill its buffer and the records of list 13 the outbound path, then
+      // all four cameras drop in one cycle, abort in one cycle, cameras 1 and 3 rejoin in one
+      // cycle and cameras 0 and 2 in another. Twelve sources each hold one event until the
+      // stall ends.
+      reopen_list(13);
+      events_before = event_header.size();
+      pixel_period = 200;
+      pixel_enable = 1'b1;
+      fork
+        u_host.stall_for(14_000);
+        begin
+          wait_cycles(5000);
+          send_list(13, list_entries[13], 1'b0);
+          wait_cycles(4000);
+          camera_pulses(4'b1111, 4'b0000, 4'b0000, none, 16'h0501);
+          wait_cycles(100);
+          aborted = '{16'h0510, 16'h0521, 16'h0532, 16'h0543};
+          camera_pulses(4'b0000, 4'b0000, 4'b1111, aborted, 16'h0502);
+          wait_cycles(100);
+          camera_pulses(4'b0000, 4'b1010, 4'b0000, none, 16'h0503);
+          wait_cycles(100);
+          camera_pulses(4'b0000, 4'b0101, 4'b0000, none, 16'h0504);
+          wait_cycles(1000);
+          check(u_dut.event_valid && !u_dut.event_ready
+                && event_header.size() == events_before,
+                "EVENT offered and not taken, none sent, while the outbound side is full");
+        end
+      join
+      for (int c = 0; c < 4; c++) begin
+        want_event(c, EVENT_CAMERA_DROPPED, 16'h0501);
+        want_event(c, EVENT_FRAME_ABORTED, aborted[c]);
+        want_event(c, EVENT_CAMERA_REJOINED, (c % 2 == 1) ? 16'h0503 : 16'h0504);
+      end
+      wait_done(13, 200_000);
+      pixel_enable = 1'b0;
+      wait_cycles(3000);
+      check_events(events_before, 1'b0, "twelve events of four cameras through a stall");
+      check(list_ok[13] == valid_entries(13), $sformatf(
+            "list 13 behind the stall: %0d OK of %0d", list_ok[13], valid_entries(13)));
+      check(!fault[3], "event-lost flag clear after the multi-camera events");
+      frame_number = 16'd7;
     end
 
     // A REG_READ held by a busy outbound side, and a lost event. The bridge is stalled until

@@ -187,7 +187,9 @@ Open items, not built or not done:
   context reached 142.9 MHz on seed 2 of 2c9c8c5, below the 146 MHz aim (best seed 158.9).
 - Weaknesses found: which camera lost a line is not observable at the host link (LOST_LINES
   counts all cameras), so a swap of two cameras' lost-line inputs passes the host-link testbench;
-  its CAMERA_DROPPED, CAMERA_REJOINED and FRAME_ABORTED cases use one camera each; the cell
+  EVENTs that wait through a stall of the host link's event path leave in source order whatever
+  their distance in time, which the specification does not bound (a probe received a camera's
+  CAMERA_REJOINED before its CAMERA_DROPPED); the cell
   scheduler's single loaded-context register set
   rests on an argument checked by a simulation check, not a proof; the D datapath's hand-placed
   carry and slice-mux cells are simulated with the project's own models (`tb/prims`), which match
