@@ -174,6 +174,7 @@ module ring_manager
   slot_t       event_slot_q;
   frame_t      event_frame_q;
   slots_t      frame_eq_q [CAMERAS];            // frame numbers equal to the event's
+  slots_t      camera_eq_q [CAMERAS];           // and of the event's camera
   event_e      event_d;
   camera_t     event_camera_d;
   slot_t       event_slot_d;
@@ -248,7 +249,6 @@ module ring_manager
   slots_t             free_hit  [CAMERAS];
   slots_t             aged      [CAMERAS];
   logic [CAMERAS-1:0] pick_valid;
-  logic [CAMERAS-1:0] event_camera;
 
   // Writer slot choice: the lowest free or invalid slot without a reader, else the committed
   // slot without a reader that was assigned first
@@ -279,15 +279,16 @@ module ring_manager
 
   // Slots of the event's camera and frame. Frame numbers of one camera are unique among live
   // slots, so each hit vector has at most one bit set. A committed slot whose frame number
-  // equals a new trigger's is 65,536 triggers old and ages out.
+  // equals a new trigger's is 65,536 triggers old and ages out. The camera match is registered
+  // with the frame compare (camera_eq_q), so the hits read one register a slot and the slot
+  // state; the camera number is not decoded on the way to the query's accept.
   always_comb begin
     for (int c = 0; c < int'(CAMERAS); c++) begin
-      event_camera[c] = (event_camera_q == camera_t'(c));
       for (int s = 0; s < int'(RING_SLOTS); s++) begin
-        live_hit[c][s] = event_camera[c] && frame_eq_q[c][s]
+        live_hit[c][s] = camera_eq_q[c][s]
                          && (state_q[c][s] == SLOT_WRITING || state_q[c][s] == SLOT_COMMITTED);
-        done_hit[c][s] = event_camera[c] && frame_eq_q[c][s] && state_q[c][s] == SLOT_COMMITTED;
-        free_hit[c][s] = event_camera[c] && frame_eq_q[c][s] && event_slot_q == slot_t'(s)
+        done_hit[c][s] = camera_eq_q[c][s] && state_q[c][s] == SLOT_COMMITTED;
+        free_hit[c][s] = camera_eq_q[c][s] && event_slot_q == slot_t'(s)
                          && held_q[c][s] && state_q[c][s] != SLOT_FREE;
         aged[c][s]     = frame_eq_q[c][s] && state_q[c][s] == SLOT_COMMITTED;
       end
@@ -557,7 +558,10 @@ module ring_manager
       event_camera_q  <= '0;
       event_slot_q    <= '0;
       event_frame_q   <= '0;
-      for (int c = 0; c < int'(CAMERAS); c++) frame_eq_q[c] <= '0;
+      for (int c = 0; c < int'(CAMERAS); c++) begin
+        frame_eq_q[c]  <= '0;
+        camera_eq_q[c] <= '0;
+      end
     end else begin
       state_q         <= state_d;
       frame_q         <= frame_d;
@@ -578,7 +582,8 @@ module ring_manager
       event_frame_q   <= load_frame_q;
       for (int c = 0; c < int'(CAMERAS); c++) begin
         for (int s = 0; s < int'(RING_SLOTS); s++) begin
-          frame_eq_q[c][s] <= (frame_q[c][s] == load_frame_q);
+          frame_eq_q[c][s]  <= (frame_q[c][s] == load_frame_q);
+          camera_eq_q[c][s] <= (frame_q[c][s] == load_frame_q) && (load_camera_q == camera_t'(c));
         end
       end
     end

@@ -193,11 +193,17 @@ Pipeline
 
 An event takes four cycles. In the load cycle the arbiter registers the event with its frame
 number. In the compare cycle the registered frame number is compared with the frame numbers of
-all 24 slots, so that no source reaches the comparators in the cycle its event is taken. In the
+all 24 slots, so that no source reaches the comparators in the cycle its event is taken; the
+result is registered twice, for every camera (for a trigger's ageing) and with the event's
+camera (for queries, replays and releases), so the decide cycle decodes no camera number. In the
 decide cycle the table is read and the changes are registered as one-hot slot masks. In the
 apply cycle the changes are written, and the next event is in its compare cycle. Assignments
 and drop reports leave at the apply cycle, answers one cycle after the decide cycle, three
 cycles after the request is taken.
+The camera match of the compare cycle is the decode of the event's registered camera number
+before it was moved there, cycle for cycle; yosys proves the ring manager sequentially
+equivalent to that form (``tests/cases/equiv/run.sh``, 3,156 equivalence points, in CI), and the
+proof fails on a copy that takes the camera from the decide cycle's register.
 
 Two rules keep the decisions right. No event is loaded while another is in its compare cycle, so
 every decision, two cycles after its load, reads a table that holds all earlier events. No event
