@@ -17,7 +17,7 @@ module frame_writer
   // line FIFO, read side
   input  logic                  line_valid_i,
   output logic                  line_ready_o,
-  input  line_word_t            line_i,
+  input  line_entry_t           line_i,
   input  logic [DEPTH_LOG2:0]   line_level_i,
 
   // arbiter
@@ -91,15 +91,16 @@ module frame_writer
   assign accept       = line_valid_i && !skid_valid_q;
   assign head_free    = !stage_valid_q || take;
 
-  // The kind of the head and of the skid word is decoded when the word is loaded and held in
-  // flags beside its data, valid included, so the burst's pop, the decision and the head-free
-  // enable read registers only (a decode of the head's kind field put three long hops on one
-  // clk_sdr path when the writer's logic was placed in two parts). Each flag equals, in every
-  // cycle, the valid bit and kind decode of the word it was loaded with, so the writer's cycles
-  // are those of a decode after the register; tests/cases/equiv proves it against that form.
-  assign next_data  = line_i.kind == LINE_DATA;
-  assign next_start = line_i.kind == LINE_START;
-  assign next_end   = line_i.kind == LINE_END;
+  // The kind of the head and of the skid word is held in flags beside its data, valid included,
+  // so the burst's pop, the decision and the head-free enable read registers only (a decode of
+  // the head's kind field put three long hops on one clk_sdr path when the writer's logic was
+  // placed in two parts). The FIFO entry carries the kind as flags decoded on its write side, so
+  // no decode follows the block RAM output either. Each flag equals, in every cycle, the valid
+  // bit and kind decode of the word it was loaded with, so the writer's cycles are those of a
+  // decode after the register; tests/cases/equiv proves it against that form.
+  assign next_data  = line_i.kind_data;
+  assign next_start = line_i.kind_start;
+  assign next_end   = line_i.kind_end;
 
   always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
     if (!rst_sdr_n_i) begin

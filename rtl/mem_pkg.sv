@@ -86,6 +86,25 @@ package mem_pkg;
     logic [31:0] data;
   } line_word_t;
 
+  // Line FIFO entry: the kind decoded on the write side into one flag a kind (none set for a
+  // code that is no kind), so the frame writer reads its flags from the block RAM output without
+  // a decode (35 bits, one 512 x 36 block RAM as before)
+  typedef struct packed {
+    logic        kind_end;
+    logic        kind_start;
+    logic        kind_data;
+    logic [31:0] data;
+  } line_entry_t;
+
+  function automatic line_entry_t line_entry(line_word_t word);
+    line_entry_t entry;
+    entry.kind_end   = word.kind == LINE_END;
+    entry.kind_start = word.kind == LINE_START;
+    entry.kind_data  = word.kind == LINE_DATA;
+    entry.data       = word.data;
+    return entry;
+  endfunction
+
   typedef struct packed {
     logic [11:0] unused;
     logic        store;

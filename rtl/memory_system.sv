@@ -146,7 +146,7 @@ module memory_system
   logic        [CAMERAS-1:0][LINE_DEPTH_LOG2:0] line_wr_level;
   logic        [CAMERAS-1:0]                 line_rd_valid;
   logic        [CAMERAS-1:0]                 line_rd_ready;
-  line_word_t  [CAMERAS-1:0]                 line_rd;
+  line_entry_t [CAMERAS-1:0]                 line_rd;
   logic        [CAMERAS-1:0][LINE_DEPTH_LOG2:0] line_rd_level;
 
   logic         [CAMERAS:0]                  host_wr_valid;
@@ -349,12 +349,12 @@ module memory_system
     );
 
     // line FIFO, clk_pix to clk_sdr
-    cdc_fifo #(.WIDTH($bits(line_word_t)), .DEPTH_LOG2(LINE_DEPTH_LOG2)) u_line_fifo (
+    cdc_fifo #(.WIDTH($bits(line_entry_t)), .DEPTH_LOG2(LINE_DEPTH_LOG2)) u_line_fifo (
       .clk_wr_i   (clk_pix_i[c]),
       .rst_wr_n_i (rst_pix_n_i[c]),
       .wr_valid_i (line_wr_valid[c]),
       .wr_ready_o (line_wr_ready[c]),
-      .wr_data_i  (line_wr[c]),
+      .wr_data_i  (line_entry(line_wr[c])),
       .wr_level_o (line_wr_level[c]),
       .clk_rd_i   (clk_sdr_i),
       .rst_rd_n_i (rst_sdr_copy_n[RESET_CAMERA + c]),

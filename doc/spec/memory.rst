@@ -197,12 +197,15 @@ word to be discarded, is decided on in one cycle and leaves the head in the next
 writer decides nothing, so only the burst's pop and a register move the two words. Discarded
 lines drain at one word every two clk_sdr cycles, more than ten times the camera's word rate.
 
-Each of the two words carries its kind (data, START, END) and its valid bit as three flags,
-decoded from the FIFO's word when it is loaded, so the burst's pop, the decision and the enable
-of the two places read registers only. The flags equal the decode of the word in every cycle;
-the sequential equivalence of the writer against the form that decodes the head word after its
-register is proved with yosys (``tests/cases/equiv/run.sh``, 330 equivalence points, in CI),
-and the proof fails on a writer whose skid data flag is loaded from the START decode.
+Each of the two words carries its kind (data, START, END) and its valid bit as three flags, so
+the burst's pop, the decision and the enable of the two places read registers only. The line
+FIFO holds the kind as those three flags (35 bits, decoded from the capture's 2-bit kind on the
+FIFO's write side, one 512 x 36 block RAM as before), so no decode follows the block RAM output,
+whose clock-to-output time (about 4.3 ns without its output register) leaves 3.2 ns of a clk_sdr
+cycle. The flags equal the decode of the word in every cycle; the sequential equivalence of the
+write-side encoding and the writer against the form that decodes the head word after its
+register is proved with yosys (``tests/cases/equiv/run.sh``, 446 equivalence points, in CI), and
+the proof fails on a writer whose skid data flag is loaded from the START flag.
 
 SDRAM controller
 ----------------

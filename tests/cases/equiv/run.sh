@@ -4,10 +4,11 @@
 # ------------------------------------------------------------------------------------------------
 # Specification, sections Frame writer and address mapping (memory system) and Frame ring,
 # Pipeline: registers that stand for a decode after another register (the frame writer's kind
-# flags, the ring manager's camera match) equal that decode in every cycle. For each unit yosys
-# matches every named signal of rtl/UNIT.sv against UNIT_gold.sv (equiv_make) and proves each
-# match (equiv_simple -seq 5, equiv_induct -seq 5, equiv_status -assert). A mutant of each unit
-# must fail the same proof. Prints one line per failed check and 'N passed, N failed'.
+# flags, loaded from the line FIFO entry's flags, and the ring manager's camera match) equal that
+# decode in every cycle. For each unit yosys flattens the proof top of rtl/UNIT.sv and of
+# UNIT_gold.sv, matches every named signal (equiv_make) and proves each match (equiv_simple -seq
+# 5, equiv_induct -seq 5, equiv_status -assert); the frame writer's tops put the write side's
+# encoding (line_entry) before the design. A mutant of each unit must fail the same proof. Prints one line per failed check and 'N passed, N failed'.
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=$ROOT/build/equiv
@@ -15,13 +16,17 @@ mkdir -p "$OUT"
 passed=0; failed=0
 command -v yosys > /dev/null || { echo "FAIL: yosys not found"; echo "0 passed, 1 failed"; exit 1; }
 
-prove() {  # $1 unit, $2 design file, $3 packages, $4 log name; exit status of the proof
+prove() {  # $1 gold files, $2 design files, $3 top, $4 log name; exit status of the proof
   cat > "$OUT/$4.ys" <<YS
-read_slang $3 $ROOT/tests/cases/equiv/$1_gold.sv --top $1
-rename $1 gold
+read_slang $1 --top $3
+hierarchy -top $3
+flatten
+rename $3 gold
 design -stash gold
-read_slang $3 $2 --top $1
-rename $1 gate
+read_slang $2 --top $3
+hierarchy -top $3
+flatten
+rename $3 gate
 design -stash gate
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
@@ -39,9 +44,9 @@ YS
   timeout 900 yosys -q -l "$OUT/$4.log" "$OUT/$4.ys" > "$OUT/$4.out" 2>&1
 }
 
-check() {  # $1 unit, $2 packages, $3 sed expression of the mutant
-  local unit=$1 pkgs=$2 mutation=$3
-  if prove "$unit" "$ROOT/rtl/$unit.sv" "$pkgs" "$unit"; then
+check() {  # $1 unit, $2 gold files, $3 design files less the unit, $4 top, $5 sed of the mutant
+  local unit=$1 gold=$2 rest=$3 top=$4 mutation=$5
+  if prove "$gold" "$rest $ROOT/rtl/$unit.sv" "$top" "$unit"; then
     if grep -q "Found [1-9][0-9]* \$equiv cells" "$OUT/$unit.log" \
        && ! grep -q "Unproven" "$OUT/$unit.log"; then
       passed=$((passed + 1))
@@ -57,7 +62,7 @@ check() {  # $1 unit, $2 packages, $3 sed expression of the mutant
   sed "$mutation" "$ROOT/rtl/$unit.sv" > "$OUT/${unit}_mutant.sv"
   if cmp -s "$ROOT/rtl/$unit.sv" "$OUT/${unit}_mutant.sv"; then
     echo "FAIL: $unit mutant: the planted change did not apply"; failed=$((failed + 1))
-  elif prove "$unit" "$OUT/${unit}_mutant.sv" "$pkgs" "${unit}_mutant"; then
+  elif prove "$gold" "$rest $OUT/${unit}_mutant.sv" "$top" "${unit}_mutant"; then
     echo "FAIL: $unit mutant: proved equivalent"; failed=$((failed + 1))
   elif grep -q "Unproven" "$OUT/${unit}_mutant.log"; then
     passed=$((passed + 1))
@@ -67,12 +72,15 @@ check() {  # $1 unit, $2 packages, $3 sed expression of the mutant
   fi
 }
 
-# frame writer: a skid data flag loaded from the START decode
-check frame_writer "$ROOT/rtl/surf_pkg.sv $ROOT/rtl/mem_pkg.sv" \
+E=$ROOT/tests/cases/equiv
+PKG="$ROOT/rtl/surf_pkg.sv $ROOT/rtl/mem_pkg.sv"
+# frame writer, behind the line FIFO entry's encoding: a skid data flag loaded from the START flag
+check frame_writer "$PKG $E/frame_writer_gold.sv $E/frame_writer_top_gold.sv" \
+  "$PKG $E/frame_writer_top_gate.sv" frame_writer_top \
   's/      skid_data_q   <= next_data;/      skid_data_q   <= next_start;/'
 # ring manager: the camera match taken from the event's camera one cycle late
-check ring_manager "$ROOT/rtl/surf_pkg.sv" \
-  's/\&\& (load_camera_q == camera_t'"'"'(c));/\&\& (event_camera_q == camera_t'"'"'(c));/'
+check ring_manager "$ROOT/rtl/surf_pkg.sv $E/ring_manager_gold.sv" "$ROOT/rtl/surf_pkg.sv" \
+  ring_manager 's/\&\& (load_camera_q == camera_t'"'"'(c));/\&\& (event_camera_q == camera_t'"'"'(c));/'
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
