@@ -363,3 +363,16 @@ byte for byte to those of the RTL ``short`` scenario of the release run of be727
 netlist-plant`` on the same netlist (the LUT4 before ``g_lane[0].g_built.u_lane.u_normalizer.``
 ``stage5_shifted_q[4]``, INIT f3c0 inverted to 0c3f): **3,456 passed, 90 failed**, exit status
 2, as it must.
+
+Run of f6d693a
+~~~~~~~~~~~~~~
+
+``make netlist NETLIST_JOBS=3`` in the checkout of f6d693a (its RTL is that of the release run
+of f6d693a started 2026-12-24 at 03:03), beside the release run at low priority: synthesis
+42,903 LUT4, 7,429 CCU2C, 53,176 TRELLIS_FF, 1,335 TRELLIS_DPR16X4, 204 DP16KD, 96 MULT18X18D;
+build 758 s; 'act' check 0 of 54,796 variables from processes on different triggers; simulation
+1,329 s; 2,110 s in all; **3,543 passed, 0 failed**; ``trace.txt`` (1,838 lines) and
+``summary.txt`` identical byte for byte to those of the RTL ``short`` scenario of the release
+run of f6d693a. ``make netlist-plant`` on the same netlist (the LUT4 before
+``g_lane[0].g_built.u_lane.u_normalizer.stage5_shifted_q[4]``, INIT f3c0 inverted to 0c3f):
+**3,456 passed, 90 failed**, exit status 2, as it must.

@@ -214,3 +214,75 @@ product, seeds 1 and 3   still in router1 when this record was written (23:10: 2
 =======================  ==========================================================================
 
 The product's records are in record Place and route of the product, section Eighth attempt.
+
+Release run of f6d693a
+======================
+
+``make full`` in a clean clone of commit f6d693a (the RTL of be72735 with the frame writer's
+registered kind flags; record Place and route of the product, section Ninth attempt) with an
+empty build folder, started 2026-12-24 at 03:03 on the developers' machine (15 cores). No other
+product place-and-route run shared the machine until 05:16, when the run of 213dac0 started
+beside it; out-of-context runs of the memory system and ring manager, the netlist simulation
+and unit testbenches ran beside it at low priority. The target's last step (the routed-run
+checks of every seed) waits for all four seeds; the checks of each seed were run with the same
+targets (``make placement``, ``make timing``, ``make crossings SEED=n``, and ``make
+diag-timing``, ``make diag-crossings SEED=1``) in the run's clone as soon as that seed ended.
+
+Synthesis (7 minutes): 42,878 LUT4, 7,428 CCU2C, 53,176 TRELLIS_FF, 1,335 TRELLIS_DPR16X4,
+3,042 PFUMX, 1,248 L6MUX21, 204 DP16KD, 96 MULT18X18D; packed and routed: 70,600 of 83,640 logic
+cells (84.4 %).
+
+=================  ==================  ====================  ===========
+Scenario           Checks              Worst latency         Wall time
+=================  ==================  ====================  ===========
+full               12,539 passed, 0    9.91 ms               435 s
+spread             12,547 passed, 0    9.95 ms               435 s
+band               12,587 passed, 0    10.09 ms              448 s
+cluster            12,723 passed, 0    10.66 ms              452 s
+right_edge         12,515 passed, 0    9.80 ms               422 s
+corner             13,211 passed, 0    12.70 ms              467 s
+sparse_dense       13,059 passed, 0    12.06 ms              449 s
+sparse_tiling      13,067 passed, 0    12.12 ms              464 s
+lines              13,139 passed, 0    12.39 ms              484 s
+lines45            13,163 passed, 0    12.48 ms              518 s
+one_line45         12,971 passed, 0    11.69 ms              488 s
+faults             5,448 passed, 0     --                    467 s
+resets             7,417 passed, 0     --                    411 s
+short              3,524 passed, 0     --                    141 s
+replay_reset       3,032 passed, 0     --                    233 s
+replay_burst       1,856 passed, 0     --                    121 s
+rate               96,391 passed, 0    12.68 ms              2,823 s
+=================  ==================  ====================  ===========
+
+Every count and every worst latency equals that of the release runs of be72735 and 2c9c8c5, as
+the writer's change keeps every cycle. The rate run: 192,015 descriptors a second (bar
+192,000; busiest frame 12.760 ms), 18.434 Mpixel/s a camera, SDRAM at the arbiter writes
+73.74, reads 72.00 (O 30.68, D 41.33), total 145.74 MB/s (budget 372), host link out 90.77
+MB/s, worst latency 12.679 ms.
+
+=======================  ==========================================================================
+Part                     Result
+=======================  ==========================================================================
+quality                  orientation 99.22 % within 3 degrees (98 %), nearest-neighbour agreement
+                         98.24 % (95 %); targets met
+line coverage            92.88 % (2,061 of 2,219 lines), points 94.8 % (3,045 of 3,212); minimum
+                         90 %
+four-state run           1,037 passed, 0 failed; planted X in the SDRAM controller's state reported
+                         (915 passed, 92 failed)
+D datapath, OOC          161.9, 158.2 and 148.6 MHz, seeds 1 to 3, at 146 MHz asked; met
+O datapath, OOC          158.9, 142.9 and 156.1 MHz, seeds 1 to 3; seed 2 below the 146 MHz aim, as
+                         on be72735; ``flow/ooc.py`` passes on the best seed
+one-lane build, seed 1   clk_core 120.29, clk_sdr 144.53, clk_ft 132.21 MHz, no hold violation, 172
+                         crossing checks passed, packed
+product, seed 4          every clock met (clk_core 114.36, clk_sdr 142.92, clk_ft 114.04 MHz), no
+                         hold violation, 176 crossing checks passed, 36 placement checks, packed
+product, seed 2          clk_core 100.26 MHz (ring manager, 11 LUT levels); the rest met, no hold
+                         violation, 176 crossing checks passed; no bitstream
+product, seed 1          clk_core 102.40 MHz (ring manager), clk_sdr 129.00 MHz (line FIFO block RAM
+                         into the writer's kind flags); clk_ft met, no hold violation, 176
+                         crossing checks passed; router1 2 h 20 min; no bitstream
+product, seed 3          stopped after 8,550 s of router1, 55,733 arcs left; no result
+=======================  ==========================================================================
+
+The committed seed misses two clocks, so the release criterion is not met by f6d693a. The
+product's records are in record Place and route of the product, section Ninth attempt.

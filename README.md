@@ -47,6 +47,7 @@ Each check's log is in `build/checks/`. Single checks:
 | `python3 flow/plant_faults.py run` | faults of `tests/faults/table.json` planted in copies of the tree; fails unless the project's checks catch each |
 | `python3 flow/unit_resources.py TOP...` | LUT4, carry, LUT RAM, flip-flops, EBR and multipliers of every unit, hierarchical synthesis |
 | `make model` | Murphi models of the frame ring (outside CI, rumur) |
+| `bash tests/cases/equiv/run.sh` | sequential equivalence (yosys) of the frame writer with its line FIFO entry encoding and of the ring manager against the decode forms they replace; a mutant of each must fail |
 
 `build/` may be a link to a folder under `/var/cache`; each flow stage reruns only when the
 content of its inputs changes (`flow/stage.py`).
