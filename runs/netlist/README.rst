@@ -376,3 +376,15 @@ build 758 s; 'act' check 0 of 54,796 variables from processes on different trigg
 run of f6d693a. ``make netlist-plant`` on the same netlist (the LUT4 before
 ``g_lane[0].g_built.u_lane.u_normalizer.stage5_shifted_q[4]``, INIT f3c0 inverted to 0c3f):
 **3,456 passed, 90 failed**, exit status 2, as it must.
+
+Run of d37da35
+~~~~~~~~~~~~~~
+
+``make netlist NETLIST_JOBS=3`` in the checkout of d37da35 (the RTL of the release run of
+d37da35 started 2026-12-24 at 05:57), at low priority beside two release runs: synthesis 42,868
+LUT4, 7,429 CCU2C, 53,200 TRELLIS_FF; build 2,915 s; 'act' check 0 of 54,820 variables from
+processes on different triggers; simulation 1,757 s; 4,755 s in all; **3,543 passed, 0
+failed**; ``trace.txt`` and ``summary.txt`` identical byte for byte to those of the RTL
+``short`` scenario of the release run of d37da35. ``make netlist-plant`` on the same netlist
+(the LUT4 before ``g_lane[0].g_built.u_lane.u_normalizer.stage5_shifted_q[4]``, INIT fe54
+inverted to 01ab): **3,456 passed, 90 failed**, exit status 2, as it must.

@@ -286,3 +286,64 @@ product, seed 3          stopped after 8,550 s of router1, 55,733 arcs left; no 
 
 The committed seed misses two clocks, so the release criterion is not met by f6d693a. The
 product's records are in record Place and route of the product, section Ninth attempt.
+
+Release run of d37da35
+======================
+
+``make full`` in a clean clone of commit d37da35 (the RTL of f6d693a with the ring manager's
+registered camera match of 213dac0 and the line FIFO's kind flags; record Place and route of the
+product, sections Tenth and Eleventh attempt) with an empty build folder, started 2026-12-24 at
+05:57 on the developers' machine (15 cores), beside the run of 213dac0 until 07:58 (load 19 to
+26), a netlist simulation and a CI run at low priority. The routed-run checks of each seed and of
+the one-lane build were run with the target's own steps (``make placement``, ``make timing``,
+``make crossings SEED=n``; ``make diag-timing``, ``make diag-crossings SEED=1``) in the run's
+clone as soon as that seed ended. Wall times of the simulations are longer than in the runs
+before because two release runs shared the machine.
+
+Synthesis: 42,876 LUT4, 7,430 CCU2C, 53,200 TRELLIS_FF, 1,335 TRELLIS_DPR16X4, 3,042 PFUMX, 1,248
+L6MUX21, 204 DP16KD, 96 MULT18X18D; packed and routed: 70,600 of 83,640 logic cells (84.4 %).
+
+=================  ==================  ====================  ===========
+Scenario           Checks              Worst latency         Wall time
+=================  ==================  ====================  ===========
+full               12,539 passed, 0    9.91 ms               1,057 s
+spread             12,547 passed, 0    9.95 ms               1,060 s
+band               12,587 passed, 0    10.09 ms              1,034 s
+cluster            12,723 passed, 0    10.66 ms              826 s
+right_edge         12,515 passed, 0    9.80 ms               813 s
+corner             13,211 passed, 0    12.70 ms              878 s
+sparse_dense       13,059 passed, 0    12.06 ms              600 s
+sparse_tiling      13,067 passed, 0    12.12 ms              614 s
+lines              13,139 passed, 0    12.39 ms              595 s
+lines45            13,163 passed, 0    12.48 ms              608 s
+one_line45         12,971 passed, 0    11.69 ms              606 s
+faults             5,448 passed, 0     --                    600 s
+resets             7,417 passed, 0     --                    483 s
+short              3,524 passed, 0     --                    169 s
+replay_reset       3,032 passed, 0     --                    263 s
+replay_burst       1,856 passed, 0     --                    131 s
+rate               96,391 passed, 0    12.68 ms              2,663 s
+=================  ==================  ====================  ===========
+
+Every count and worst latency equals those of the release runs of f6d693a and be72735; both
+changes keep every cycle. The rate run: 192,015 descriptors a second (bar 192,000; busiest frame
+12.760 ms), 18.434 Mpixel/s a camera, SDRAM at the arbiter writes 73.74, reads 72.00 (O 30.68,
+D 41.33), total 145.74 MB/s (budget 372), host link out 90.77 MB/s, worst latency 12.679 ms.
+
+=======================  ==========================================================================
+Part                     Result
+=======================  ==========================================================================
+quality                  orientation 99.22 % within 3 degrees (98 %), nearest-neighbour agreement
+                         98.24 % (95 %); targets met
+line coverage            92.88 % (2,061 of 2,219 lines), points 94.8 % (3,045 of 3,212); minimum
+                         90 %
+four-state run           1,037 passed, 0 failed; planted X in the SDRAM controller's state reported
+                         (915 passed, 92 failed)
+D datapath, OOC          161.9, 158.2 and 148.6 MHz, seeds 1 to 3, at 146 MHz asked; met
+O datapath, OOC          158.9, 142.9 and 156.1 MHz, seeds 1 to 3; seed 2 below the 146 MHz aim;
+                         ``flow/ooc.py`` passes on the best seed
+one-lane build, seed 1   clk_core 125.45, clk_sdr 146.18, clk_ft 132.03 MHz, no hold violation, 172
+                         crossing checks passed, packed
+product, seed 1          every clock met (clk_core 119.15, clk_sdr 138.08, clk_ft 111.40 MHz), no
+(committed)              hold violation, 176 crossing checks passed, 36 placement checks, packed
+=======================  ==========================================================================
