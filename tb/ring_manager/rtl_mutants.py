@@ -26,9 +26,8 @@ MUTANTS: dict[str, tuple[str, str]] = {
     "list_does_not_hold": (
         "          held_d[c][s]  = 1'b1;\n", ""),
     "release_by_slot_only": (
-        "        free_hit[c][s] = event_camera[c] && frame_eq_q[c][s]"
-        " && event_slot_q == slot_t'(s)",
-        "        free_hit[c][s] = event_camera[c] && event_slot_q == slot_t'(s)"),
+        "        free_hit[c][s] = camera_eq_q[c][s] && event_slot_q == slot_t'(s)",
+        "        free_hit[c][s] = (event_camera_q == camera_t'(c)) && event_slot_q == slot_t'(s)"),
     "ready_spares_writing_slot": (
         "          if (state_d[c][s] != SLOT_FREE) state_d[c][s] = SLOT_INVALID;",
         "          if (state_d[c][s] == SLOT_COMMITTED) state_d[c][s] = SLOT_INVALID;"),
