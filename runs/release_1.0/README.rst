@@ -346,4 +346,12 @@ one-lane build, seed 1   clk_core 125.45, clk_sdr 146.18, clk_ft 132.03 MHz, no 
                          crossing checks passed, packed
 product, seed 1          every clock met (clk_core 119.15, clk_sdr 138.08, clk_ft 111.40 MHz), no
 (committed)              hold violation, 176 crossing checks passed, 36 placement checks, packed
+product, seed 2          every clock met (clk_core 118.06, clk_sdr 141.08, clk_ft 107.17 MHz), no
+                         hold violation, 176 crossing checks passed, 36 placement checks, packed
+product, seeds 3 and 4   still in router1 at 08:33 (18,698 and 5,037 arcs left after about 7,900
+                         s); no result
 =======================  ==========================================================================
+
+The committed seed and seed 2 meet every clock, hold included, with bitstreams: the release
+criterion is met by d37da35. The product's records are in record Place and route of the
+product, section Eleventh attempt.

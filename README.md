@@ -54,37 +54,41 @@ content of its inputs changes (`flow/stage.py`).
 
 ## Release 1.0 candidate
 
-Release 1.0 is **not declared**. The candidate is commit be72735; its release run (below) passed
-every full-size scenario, the rate run, coverage, the four-state run and the one-lane build, and
-its product meets every clock, hold included, on seed 2 with a bitstream. The release criterion
-asks for every clock on the committed seed (1) and on one other: seed 1 was still in router1 at
-the close (28,700 arcs left after about 17,400 s, at 23:10), as was seed 3 (29,948), and seed 4
-missed clk_sdr by 0.01 ns. The product of 2c9c8c5 before it met every clock on seed 2 alone in
-the same way.
+Release 1.0 is **declared on commit d37da35**. Its release run (below) passed every full-size
+scenario, the rate run, coverage, the four-state run and the one-lane build, and its product
+meets every clock, hold included, on the committed seed (1) and on seed 2, each with a
+bitstream, with no allow-fail option: the release criterion. Seeds 3 and 4 were still in
+router1 at 08:33 (18,698 and 5,037 arcs left after about 7,900 s) and have no result. The
+candidates before it missed: f6d693a met every clock on seed 4 and missed on the committed seed
+(clk_core on the ring manager's query accept, clk_sdr on the line FIFO into the frame writer's
+new kind decode); 213dac0 took out the first (its seed 1 met clk_core) and d37da35 the second.
 
-The release run is `make full` in a clean clone of be72735 with an empty build folder, started
-2026-12-23 at 17:57 on the developers' machine (15 cores); no other place-and-route run shared
-it (testbench, CI, coverage and netlist runs did). Its record is `runs/release_1.0` (section Release run of be72735), with the records named
-below. The RTL of be72735 is that of 2c9c8c5 with the host event unit's fix of 4b8cacc; the
-commits after be72735 change testbenches, the CI list, documents and records only (`git diff
-be72735 -- rtl constraints` is empty). Figures of earlier candidates (84ec143, 2c9c8c5) are in
-their sections of `runs/release_1.0`.
+The release run is `make full` in a clean clone of d37da35 with an empty build folder, started
+2026-12-24 at 05:57 on the developers' machine (15 cores), beside the run of 213dac0 until 07:58.
+Its record is `runs/release_1.0` (section Release run of d37da35), with the records named below.
+The RTL of d37da35 is that of be72735 with three changes, each proved sequentially equivalent to
+the form it replaces (`tests/cases/equiv/run.sh`, in CI) and each giving a top-level `short`
+trace identical to the one before: the frame writer's registered kind flags (f6d693a), the ring
+manager's registered camera match (213dac0) and the line FIFO's kind flags (d37da35). The commits
+after d37da35 change records, this file and one mutant of the ring manager's testbench only
+(`git diff d37da35 -- rtl constraints flow Makefile` is empty). Figures of earlier candidates
+(84ec143, 2c9c8c5, be72735, f6d693a) are in their sections of `runs/release_1.0`.
 
 | Sign-off check | Result | Met | Commit, run |
 |---|---|---|---|
-| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 35 passed and the known miss `latency_built` (36 checks, 8 jobs) in 15.8 minutes, `.ci/run` with an empty HOME in a clean clone, beside two product routing runs; critical path host_rules (0 to 951 s). 117c031, host_rules listed last: 20.1 minutes | yes (about 20 minutes) | 0d50f72 |
+| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 9357728: running at this writing. 72031b6 (RTL of d37da35): 35 passed, the known miss `latency_built` and ring:mutants failed (its release_by_slot_only edit no longer applied after 213dac0; rewritten in 9357728: 19 passed, 0 failed), 19.3 minutes beside the release run, 8 jobs, `.ci/run` with an empty HOME in a clean clone | **pending** | 9357728, `.ci/run` |
 | Faults planted by CI (at least three, one in constraints or flow) | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | yes | CI of 117c031 (`faults`), table of b2c4404 |
-| Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 72.00, total 145.74 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | be72735, release run, `runs/release_1.0` |
-| Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | be72735, release run, `runs/release_1.0` |
-| Faults, resets, replays and interface rules at the real top (640 x 64) | faults 5,448, resets 7,417, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed (release run); host_rules 10,672 checks, 0 failed (after the release commit) | yes | be72735, release run; 117c031, CI |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | be72735, seed 2: router1 1 h 20 min, every clock met: clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz, pixel clocks 73.74 to 88.48, no hold violation, 176 crossing checks passed, packed; seed 4: clk_sdr 133.23 MHz, 0.01 ns short (a frame writer split in placement), the rest met; the committed seed 1 and seed 3: still in router1 at 23:10 (28,700 and 29,948 arcs left after about 17,400 s). 2c9c8c5: seed 2 met, seeds 1, 3 and 4 unfinished | **no** (one seed of four, not the committed one) | be72735, release run, `runs/product_pnr` (section Eighth attempt) |
+| Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 72.00, total 145.74 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | d37da35, release run, `runs/release_1.0` |
+| Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | d37da35, release run, `runs/release_1.0` |
+| Faults, resets, replays and interface rules at the real top (640 x 64) | faults 5,448, resets 7,417, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed (release run); host_rules 10,672 checks, 0 failed (CI) | yes | d37da35, release run; CI of 72031b6 |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | d37da35: seed 1 (committed) router1 1 h 26 min, clk_core 119.15, clk_sdr 138.08, clk_ft 111.40 MHz; seed 2 router1 2 h 4 min, clk_core 118.06, clk_sdr 141.08, clk_ft 107.17 MHz; both: pixel clocks met, no hold violation, 176 crossing checks passed, 36 placement checks, packed; seeds 3 and 4 still in router1 at 08:33 (18,698 and 5,037 arcs left), no result. Before: f6d693a seed 4 met, seed 1 missed clk_core 102.40 and clk_sdr 129.00; 213dac0 seed 1 missed clk_sdr 127.75 | **yes** | d37da35, release run, `runs/product_pnr` (section Eleventh attempt) |
 | Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught | yes | CI of 117c031, `flow/check_pins.py` |
-| Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks; product of be72735, seeds 2 and 4: 176 passed, 0 failed each (DQ write 1.24 to 1.44 ns); one-lane build of be72735: 172 passed, 0 failed | yes on the routed product | be72735 (`make crossings`, `make diag-crossings`), `runs/product_pnr`, `runs/diag_pnr` |
+| Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks; product of d37da35, seed 1: 176 passed, 0 failed (DQ write 1.24 to 1.42 ns, read 1.41 to 1.57 ns); one-lane build of d37da35: 172 passed, 0 failed | yes on the routed product | d37da35 (`make crossings`, `make diag-crossings`), `runs/product_pnr`, `runs/diag_pnr` |
 | Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
-| Line coverage of the RTL by the testbenches | 92.82 % (2,057 of 2,216 lines), uncovered points the same as 95eaa9d's and read by kind; with the cases added after be72735 (host_rules among them), same RTL: 92.87 % | yes (90 %) | be72735, release run; d8383f6, `make coverage`; `runs/coverage` |
-| Smoke test on the synthesized netlist | be72735: 3,543 passed, 0 failed (short scenario; build 661 s, 'act' check 0 of 54,788 variables, simulation 1,102 s), `trace.txt` (1,838 lines) and `summary.txt` identical byte for byte to the release run's RTL `short`; planted LUT fault: 3,456 passed, 90 failed, as it must | yes | be72735, `make netlist`, `runs/netlist` |
-| Short four-state run (Icarus): no unknown control output after reset | 1,037 passed, 0 failed; a planted X in the SDRAM controller's state is reported (92 checks fail) | yes | be72735, release run |
-| The bitstream packs | product of be72735, seed 2: packed after meeting every clock (1,960,306 bytes, not committed); seed 4 stopped at its missed clock; one-lane build packed | yes on seed 2 | be72735, release run |
+| Line coverage of the RTL by the testbenches | 92.88 % (2,061 of 2,219 lines), points 94.8 % | yes (90 %) | d37da35, release run; `runs/coverage` (uncovered points read on earlier commits) |
+| Smoke test on the synthesized netlist | d37da35: 3,543 passed, 0 failed (short scenario; build 2,915 s beside two release runs, 'act' check 0 of 54,820 variables), `trace.txt` and `summary.txt` identical byte for byte to the release run's RTL `short`; planted LUT fault: 3,456 passed, 90 failed, as it must | yes | d37da35, `make netlist`, `runs/netlist` |
+| Short four-state run (Icarus): no unknown control output after reset | 1,037 passed, 0 failed; a planted X in the SDRAM controller's state is reported (92 checks fail) | yes | d37da35, release run |
+| The bitstream packs | product of d37da35, seed 1 (committed): packed after meeting every clock (1,953,639 bytes, not committed); one-lane build packed | yes | d37da35, release run |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | section Hand-off of the specification, document Pin plan, section Clocks, section Floorplan | yes | 06f1c05 |
 | Interface specification, fully enough to verify from | `doc/interface.rst`, each rule with its test; rules without a test listed in its section 6.1 | yes, with listed gaps | 117c031 |
 
@@ -98,9 +102,9 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Orientation, bit-exact against float | 99.22 % of 12,357 keypoints within 3 degrees | 98 % | yes | 94e7c05, `runs/quality` |
 | Nearest-neighbour agreement | 98.24 % of 19,914 matches | 95 % | yes | 94e7c05, `runs/quality` |
 | Window heights, bank mapping | orientation 42 rows, cell 39 rows at code 180; 9 distinct banks for every half size and position | fit the 44-row stripe | yes | 94e7c05, `runs/quality/enumerate_windows.txt` |
-| Latency at full size, real top, drifting clocks | worst 12.70 ms (corner); sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69, point cluster 10.66, band 10.09, spread 9.95, full 9.91, right edge 9.80 ms; every record matches the bit-exact model | 14 ms | yes | be72735, release run, `runs/release_1.0` (`runs/top_full` holds the 380e4ad set) |
+| Latency at full size, real top, drifting clocks | worst 12.70 ms (corner); sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69, point cluster 10.66, band 10.09, spread 9.95, full 9.91, right edge 9.80 ms; every record matches the bit-exact model | 14 ms | yes | d37da35, release run, `runs/release_1.0` (`runs/top_full` holds the 380e4ad set) |
 | Latency before the exact-row listing | one line at 45 degrees 13.73 ms, four lines at 45 degrees 13.20 ms, point cluster 12.72 ms | 14 ms | yes, 0.27 ms margin | c47dc31 and 380e4ad |
-| Rate run: four cameras at 60 fps, 800 keypoints a camera and frame, ten frames | 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 72.00, total 145.74 MB/s (review layouts read part of each frame; 147.5 MB/s of reads with frames reading every row, cb5baa7); host link out 90.77 MB/s; worst 12.68 ms; 96,391 checks, every record exact | 192,000/s, 14 ms, SDRAM budget 372 MB/s | yes | be72735, release run, `runs/release_1.0`; `runs/rate` (cb5baa7, 9fda806) |
+| Rate run: four cameras at 60 fps, 800 keypoints a camera and frame, ten frames | 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 72.00, total 145.74 MB/s (review layouts read part of each frame; 147.5 MB/s of reads with frames reading every row, cb5baa7); host link out 90.77 MB/s; worst 12.68 ms; 96,391 checks, every record exact | 192,000/s, 14 ms, SDRAM budget 372 MB/s | yes | d37da35, release run, `runs/release_1.0`; `runs/rate` (cb5baa7, 9fda806) |
 | Schedule model of the lane as built, against the real top | within -0.13 to +0.48 ms on every measured layout | 0.5 ms | yes | 549cab2, `python3 -m model.test_latency --part main` |
 | Schedule model of the lane as built, every keypoint at 45 degrees, budget read rate | four lines 16.77 ms, one line 14.97 ms in release 1 (four lines 14.09 at the testbench's SDRAM rate) | 14 ms | **no** (model) | 549cab2, `python3 -m model.latency --built --terms`, known miss `latency_built` |
 | Camera faults | stopped clock, short line and a frame that never ends each flagged within one frame; one FRAME_ABORTED per lost frame; other cameras at full rate | one frame | yes | e644ab7, `python3 tb/top/run_top.py --scenario faults` (5,448 checks) |
@@ -110,23 +114,23 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Frame ring protocol | 4 Murphi configurations, no error (2,177,764 states in the pipeline model, 291 s); 43 model variants as expected | | yes | model files of 62aea57 (unchanged since), `make model` |
 | Pin plan | 156 pins, 2,364 checks; 17 bad cases each caught | 156 of 205 | yes | ec000db, `python3 flow/check_pins.py` |
 | SDRAM I/O budget at 133.33 MHz | read setup 0.73 ns, hold 0.88 ns; write and command slack 1.05 ns or more | closes by calculation | yes (assumed figures marked) | `doc/io_budget.rst` |
-| Fit of the two-lane product | 70,549 of 83,640 logic cells (84.3 %), 52,895 flip-flops, 1,335 LUT RAM cells, 204 of 208 EBR, 96 of 156 multipliers, the same on every routed seed (3bfc1a5: 70,513; 84ec143: 67,764 and 81.0 %, 60,447 flip-flops) | at most 85 % of the logic cells | yes | be72735, release run (nextpnr utilization), `runs/product_pnr`; `make fit`, `runs/fit`; per unit `runs/fit/units_84ec143.txt` and section Hand-off |
-| D datapath out of context | 160.4, 158.2 and 148.6 MHz, seeds 1 to 3 | 146 MHz | yes | be72735, release run, `python3 flow/ooc.py d_datapath` |
-| O datapath out of context | 158.9, 142.9 and 156.1 MHz, seeds 1 to 3 | 146 MHz | best seed yes; seed 2 **no** | be72735, release run, `python3 flow/ooc.py o_datapath` |
+| Fit of the two-lane product | 70,600 of 83,640 logic cells (84.4 %), 53,200 flip-flops before packing, 1,335 LUT RAM cells, 204 of 208 EBR, 96 of 156 multipliers (be72735: 70,549) | at most 85 % of the logic cells | yes | d37da35, release run (nextpnr utilization), `runs/product_pnr`; `make fit`, `runs/fit`; per unit `runs/fit/units_84ec143.txt` and section Hand-off |
+| D datapath out of context | 161.9, 158.2 and 148.6 MHz, seeds 1 to 3 | 146 MHz | yes | d37da35, release run, `python3 flow/ooc.py d_datapath` |
+| O datapath out of context | 158.9, 142.9 and 156.1 MHz, seeds 1 to 3 | 146 MHz | best seed yes; seed 2 **no** | d37da35, release run, `python3 flow/ooc.py o_datapath` |
 | Cell scheduler out of context | 147.4 and 157.8 MHz, seeds 1 and 2 | 146 MHz | yes (1.4 MHz to spare) | 549cab2, `python3 flow/ooc.py cell_scheduler` |
 | Stripe builder, normalizer, partial store out of context | 181.0, 158.4, 181.2 MHz, seed 1 | 146 MHz | yes | 09b9f61, `python3 flow/ooc.py UNIT` |
-| Ring manager out of context | 187.8 and 181.5 MHz | 146 MHz | yes | 0b59157, `make -C tb/ring_manager ooc` |
+| Ring manager out of context | 182.98 MHz, seed 1, with the registered camera match (0b59157: 187.8 and 181.5) | 146 MHz | yes | 213dac0, `make -C tb/ring_manager ooc` |
 | Host link out of context | clk_core 149.6 and 155.4 MHz, clk_ft 178.3 and 166.5 MHz | 146 and 133 MHz | yes | 43e7941 (on 9fda806), `bash tb/host_link/ooc.sh` |
-| Memory system out of context | clk_sdr 154.4 and 156.8 MHz | 133.33 MHz, aim 177 | 133.33 yes, aim no | c7b72f7, `make -C tb/memory_system ooc` |
-| Product placed, routed and packed | be72735 at 84.3 % of the logic cells: seed 2 meets every clock (clk_core 117.43, clk_sdr 140.98, clk_ft 114.25 MHz), no hold violation, 176 crossing checks, DQ write 1.24 to 1.41 ns, bitstream packed; seed 4 misses clk_sdr by 0.01 ns (133.23 MHz); seeds 1 and 3 still in router1 at 23:10 (28,700 and 29,948 arcs left after about 17,400 s). Before: 2c9c8c5 seed 2 met (112.10 / 136.67 / 108.41 MHz), its other seeds unfinished | every clock, hold included, on the committed seed and one other | **no** (seed 2 only) | be72735, release run, `runs/product_pnr` (section Eighth attempt) |
+| Memory system out of context | clk_sdr 152.79 and 150.49 MHz (f6d693a, frame writer kind flags); c7b72f7: 154.4 and 156.8; d37da35 not run alone | 133.33 MHz, aim 177 | 133.33 yes, aim no | f6d693a, `make -C tb/memory_system ooc` |
+| Product placed, routed and packed | d37da35: seed 1 (committed) router1 1 h 26 min, clk_core 119.15, clk_sdr 138.08, clk_ft 111.40 MHz; seed 2 router1 2 h 4 min, clk_core 118.06, clk_sdr 141.08, clk_ft 107.17 MHz; both: pixel clocks met, no hold violation, 176 crossing checks passed, 36 placement checks, packed; seeds 3 and 4 still in router1 at 08:33 (18,698 and 5,037 arcs left), no result. Before: f6d693a seed 4 met, seed 1 missed clk_core 102.40 and clk_sdr 129.00; 213dac0 seed 1 missed clk_sdr 127.75 | every clock, hold included, on the committed seed and one other | **yes** | d37da35, release run, `runs/product_pnr` (sections Ninth to Eleventh attempt) |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
-| One-lane diagnostic build, placed and routed | be72735 seed 1: clk_core 124.15, clk_sdr 147.49, clk_ft 121.94 MHz, no hold violation, 172 crossing checks, packed; 2c9c8c5: 122.91 / 148.43 / 127.34 MHz | every clock | yes (one seed) | be72735, release run, `runs/diag_pnr` |
-| Crossings in routed delay, one-lane build | 124 synchronizers, 172 passed, 0 failed; clk_sdr to clk_sdr_rd 1.51 ns (read) and 1.41 ns (write), shortest 1.41 and 1.24 ns | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | be72735, release run, `make diag-crossings`, `runs/diag_pnr` |
+| One-lane diagnostic build, placed and routed | d37da35 seed 1: clk_core 125.45, clk_sdr 146.18, clk_ft 132.03 MHz, no hold violation, 172 crossing checks, packed; f6d693a: 120.29 / 144.53 / 132.21 MHz | every clock | yes (one seed) | d37da35, release run, `runs/diag_pnr` |
+| Crossings in routed delay, one-lane build | 172 passed, 0 failed | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | d37da35, release run, `make diag-crossings` |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | CI of 117c031, table of b2c4404, `python3 flow/plant_faults.py run` |
-| CI time | 15.8 minutes (36 checks, 8 jobs; 35 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, beside two product routing runs; critical path host_rules (830 s scenario behind the shared model); 117c031 with host_rules listed last: 20.1; 4b8cacc: 18.9 | about 20 minutes | yes | 0d50f72, `.ci/run` |
-| Line coverage of `rtl/` by the testbenches | 92.87 % (2,058 of 2,216 lines, host_rules included; be72735's release run 92.82 %); uncovered points those of 95eaa9d less two, read by kind there and on 97db6a7 | 90 % | yes | d8383f6 (RTL of be72735), `make coverage`, `runs/coverage` |
-| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | be72735, release run, `make xprop`, `runs/xprop` |
-| Smoke test of the synthesized netlist | be72735: 3,543 passed, 0 failed (short scenario), trace and summary at the bridge pins identical to the release run's RTL run; planted LUT fault on the same netlist 3,456 passed, 90 failed, as it must; the 'act' check finds 0 of 54,788 variables with delayed assignments from processes on different triggers (the pattern that lost block RAM updates) | short scenario passes | yes | be72735, `make netlist`, `runs/netlist` |
+| CI time | 9357728: running at this writing. 72031b6 (RTL of d37da35): 35 passed, the known miss `latency_built` and ring:mutants failed (its release_by_slot_only edit no longer applied after 213dac0; rewritten in 9357728: 19 passed, 0 failed), 19.3 minutes beside the release run, 8 jobs, `.ci/run` with an empty HOME in a clean clone | about 20 minutes | **pending** | 9357728, `.ci/run` |
+| Line coverage of `rtl/` by the testbenches | 92.88 % (2,061 of 2,219 lines, points 94.8 %); uncovered points read by kind on earlier commits (95eaa9d, 97db6a7) | 90 % | yes | d37da35, release run, `make coverage`, `runs/coverage` |
+| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | d37da35, release run, `make xprop`, `runs/xprop` |
+| Smoke test of the synthesized netlist | d37da35: 3,543 passed, 0 failed (short scenario), trace and summary at the bridge pins identical to the release run's RTL run; planted LUT fault on the same netlist 3,456 passed, 90 failed, as it must; the 'act' check finds 0 of 54,820 variables with delayed assignments from processes on different triggers | short scenario passes | yes | d37da35, `make netlist`, `runs/netlist` |
 
 ## Known misses and open items
 
@@ -137,30 +141,26 @@ rate). Every other check of `make test` passes.
 
 Open items, not built or not done:
 
-- Timing closure of the product (release criterion): **not shown**. The eighth attempt
-  (be72735, the release run) meets every clock, hold included, on seed 2 (clk_core 117.43,
-  clk_sdr 140.98, clk_ft 114.25 MHz, 176 crossing checks, router1 1 h 20 min, bitstream); seed 4
-  misses clk_sdr by 0.01 ns (133.23 MHz: camera 2's frame writer placed in two halves 32 rows
-  apart, its head path crossing between them three times, 6.39 of 7.51 ns routing); the
-  committed seed 1 and seed 3 were still in router1 at 23:10 (28,700 and 29,948 arcs left
-  after about 17,400 s). Router1 converges in 1 h 10 min to 1 h 20 min on seeds
-  2 and 4 and stalls above 30,000 arcs for hours on seeds 1 and 3 at the same wire length (within
-  3 %), as seeds 1, 3 and 4 of 2c9c8c5 did. Next: take the writer's head path out of the
-  placement split (register the head's kind flags with the stage, so the take decision reads
-  registers only) and lower the lanes' routing demand where router1 stalls (the D read
-  crossbars, section Floorplan).
-- Smoke test of the synthesized netlist: met on be72735; it covers the 640 x 64 netlist in
+- Timing closure of the product: met on d37da35, seeds 1 (committed) and 2; seeds 3 and 4 have
+  no result (still in router1 at the close). Margins are small: seed 1 clk_sdr 0.26 ns of slack
+  (a line FIFO read pointer into its block RAM address, 5.69 ns of routing), clk_core 0.70 ns;
+  seed 2 clk_sdr 0.41 ns (the arbiter's down count), clk_core 0.62 ns. Paths seen near the clock
+  on other seeds and not changed: lane 0's D stripe builder into its scheduler's D stage (9.71
+  ns on f6d693a seed 2), lane 1's D stripe writer (9.10 ns on f6d693a seed 1), the bridge PHY
+  into the data pins' output enables (0.67 to 1.4 ns of slack, 7 ns of routing). Router1 takes
+  1 h 26 min to 2 h 20 min on the seeds that route and stalls above 30,000 arcs on others
+  (record Place and route of the product, section Eighth attempt).
+- Smoke test of the synthesized netlist: met on d37da35; it covers the 640 x 64 netlist in
   zero-delay simulation, not the 480-line product netlist, and its check of the generated C++ is
   written for Verilator 5.046's names (another version makes it fail, not pass).
 - Floorplan: nextpnr 0.11.1's static placer keeps only block RAM and multipliers in the unit
   regions and the bound pin-side registers; holding LUTs or flip-flops in regions hung or failed
   it (section Floorplan).
-- The one-lane build meets every clock on seed 1 (be72735: clk_core 1.03 ns of slack, the ring
-  manager's held flags into its state; clk_sdr 0.72 ns, a read-data FIFO's write pointer); other
-  seeds were not run.
-- CI's critical path is the top-level scenario host_rules behind the shared 640 x 64 model
-  (0d50f72: 15.8 minutes beside two product routing runs; 117c031, with host_rules listed last,
-  20.1).
+- The one-lane build meets every clock on seed 1 (d37da35: clk_core 125.45, clk_sdr 146.18,
+  clk_ft 132.03 MHz); other seeds were not run.
+- CI's critical path is the top-level scenario host_rules behind the shared 640 x 64 model, with
+  the host link mutants (35 since the multi-camera event cases, 1,229 s beside a release run) close
+  behind; CI runs here were measured beside release runs (3cdbe8e: 22.3 minutes beside two).
 - Latency: the schedule model of the built lane misses 14 ms at the budget's read rate with every
   keypoint at 45 degrees (above); a fix that passes it (later sweeps rebuilding only the deferred
   keypoints' windows) is not built. Release 2 (second descriptors) is not built; the model gives
