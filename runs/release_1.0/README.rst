@@ -348,10 +348,12 @@ product, seed 1          every clock met (clk_core 119.15, clk_sdr 138.08, clk_f
 (committed)              hold violation, 176 crossing checks passed, 36 placement checks, packed
 product, seed 2          every clock met (clk_core 118.06, clk_sdr 141.08, clk_ft 107.17 MHz), no
                          hold violation, 176 crossing checks passed, 36 placement checks, packed
-product, seeds 3 and 4   still in router1 at 08:33 (18,698 and 5,037 arcs left after about 7,900
-                         s); no result
+product, seed 4          every clock met (clk_core 113.78, clk_sdr 147.60, clk_ft 114.59 MHz), no
+                         hold violation, 176 crossing checks passed, packed
+product, seed 3          clk_sdr 131.58 MHz, 0.10 ns short (arbiter down count); the rest met, no
+                         hold violation, 176 crossing checks passed; no bitstream
 =======================  ==========================================================================
 
-The committed seed and seed 2 meet every clock, hold included, with bitstreams: the release
+The committed seed, seed 2 and seed 4 meet every clock, hold included, with bitstreams: the release
 criterion is met by d37da35. The product's records are in record Place and route of the
 product, section Eleventh attempt.

@@ -57,8 +57,9 @@ content of its inputs changes (`flow/stage.py`).
 Release 1.0 is **declared on commit d37da35**. Its release run (below) passed every full-size
 scenario, the rate run, coverage, the four-state run and the one-lane build, and its product
 meets every clock, hold included, on the committed seed (1) and on seed 2, each with a
-bitstream, with no allow-fail option: the release criterion. Seeds 3 and 4 were still in
-router1 at 08:33 (18,698 and 5,037 arcs left after about 7,900 s) and have no result. The
+bitstream, with no allow-fail option: the release criterion. All four seeds were reported:
+seed 4 meets every clock too (packed), and seed 3 misses clk_sdr by 0.10 ns (131.58 MHz, the
+arbiter's down count into a builder data FIFO's ready), the rest met. The
 candidates before it missed: f6d693a met every clock on seed 4 and missed on the committed seed
 (clk_core on the ring manager's query accept, clk_sdr on the line FIFO into the frame writer's
 new kind decode); 213dac0 took out the first (its seed 1 met clk_core) and d37da35 the second.
@@ -76,12 +77,12 @@ after d37da35 change records, this file and one mutant of the ring manager's tes
 
 | Sign-off check | Result | Met | Commit, run |
 |---|---|---|---|
-| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 9357728: running at this writing. 72031b6 (RTL of d37da35): 35 passed, the known miss `latency_built` and ring:mutants failed (its release_by_slot_only edit no longer applied after 213dac0; rewritten in 9357728: 19 passed, 0 failed), 19.3 minutes beside the release run, 8 jobs, `.ci/run` with an empty HOME in a clean clone | **pending** | 9357728, `.ci/run` |
+| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets and drifting clocks, unit testbenches, synthesis and pack of the whole design | 36 passed and the known miss `latency_built` (37 checks, 8 jobs) in 14.4 minutes, `.ci/run` with an empty HOME in a clean clone, beside the last two seeds of the release run; critical path host_rules. 72031b6 failed ring:mutants (a mutant edit left stale by 213dac0, rewritten in 9357728) | yes (about 20 minutes) | 9357728 |
 | Faults planted by CI (at least three, one in constraints or flow) | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | yes | CI of 117c031 (`faults`), table of b2c4404 |
 | Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, 96,391 checks, 0 failed, every record exact: 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 72.00, total 145.74 MB/s (budget 372); host link out 90.77 MB/s; worst latency 12.68 ms | yes | d37da35, release run, `runs/release_1.0` |
 | Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; every record exact (12,515 to 13,211 checks a scenario, 0 failed) | yes (14 ms) | d37da35, release run, `runs/release_1.0` |
 | Faults, resets, replays and interface rules at the real top (640 x 64) | faults 5,448, resets 7,417, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed (release run); host_rules 10,672 checks, 0 failed (CI) | yes | d37da35, release run; CI of 72031b6 |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | d37da35: seed 1 (committed) router1 1 h 26 min, clk_core 119.15, clk_sdr 138.08, clk_ft 111.40 MHz; seed 2 router1 2 h 4 min, clk_core 118.06, clk_sdr 141.08, clk_ft 107.17 MHz; both: pixel clocks met, no hold violation, 176 crossing checks passed, 36 placement checks, packed; seeds 3 and 4 still in router1 at 08:33 (18,698 and 5,037 arcs left), no result. Before: f6d693a seed 4 met, seed 1 missed clk_core 102.40 and clk_sdr 129.00; 213dac0 seed 1 missed clk_sdr 127.75 | **yes** | d37da35, release run, `runs/product_pnr` (section Eleventh attempt) |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | d37da35: seed 1 (committed) router1 1 h 26 min, clk_core 119.15, clk_sdr 138.08, clk_ft 111.40 MHz; seed 2 router1 2 h 4 min, clk_core 118.06, clk_sdr 141.08, clk_ft 107.17 MHz; both: pixel clocks met, no hold violation, 176 crossing checks passed, 36 placement checks, packed; seed 4 (router1 2 h 23 min) clk_core 113.78, clk_sdr 147.60, clk_ft 114.59 MHz, met, packed; seed 3 (2 h 25 min) clk_sdr 131.58 MHz, 0.10 ns short (arbiter down count into a builder data FIFO's ready), the rest met, hold met, 176 crossings. Before: f6d693a seed 4 met, seed 1 missed clk_core 102.40 and clk_sdr 129.00; 213dac0 seed 1 missed clk_sdr 127.75 | **yes** | d37da35, release run, `runs/product_pnr` (section Eleventh attempt) |
 | Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught | yes | CI of 117c031, `flow/check_pins.py` |
 | Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks; product of d37da35, seed 1: 176 passed, 0 failed (DQ write 1.24 to 1.42 ns, read 1.41 to 1.57 ns); one-lane build of d37da35: 172 passed, 0 failed | yes on the routed product | d37da35 (`make crossings`, `make diag-crossings`), `runs/product_pnr`, `runs/diag_pnr` |
 | Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
@@ -122,12 +123,12 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Ring manager out of context | 182.98 MHz, seed 1, with the registered camera match (0b59157: 187.8 and 181.5) | 146 MHz | yes | 213dac0, `make -C tb/ring_manager ooc` |
 | Host link out of context | clk_core 149.6 and 155.4 MHz, clk_ft 178.3 and 166.5 MHz | 146 and 133 MHz | yes | 43e7941 (on 9fda806), `bash tb/host_link/ooc.sh` |
 | Memory system out of context | clk_sdr 152.79 and 150.49 MHz (f6d693a, frame writer kind flags); c7b72f7: 154.4 and 156.8; d37da35 not run alone | 133.33 MHz, aim 177 | 133.33 yes, aim no | f6d693a, `make -C tb/memory_system ooc` |
-| Product placed, routed and packed | d37da35: seed 1 (committed) router1 1 h 26 min, clk_core 119.15, clk_sdr 138.08, clk_ft 111.40 MHz; seed 2 router1 2 h 4 min, clk_core 118.06, clk_sdr 141.08, clk_ft 107.17 MHz; both: pixel clocks met, no hold violation, 176 crossing checks passed, 36 placement checks, packed; seeds 3 and 4 still in router1 at 08:33 (18,698 and 5,037 arcs left), no result. Before: f6d693a seed 4 met, seed 1 missed clk_core 102.40 and clk_sdr 129.00; 213dac0 seed 1 missed clk_sdr 127.75 | every clock, hold included, on the committed seed and one other | **yes** | d37da35, release run, `runs/product_pnr` (sections Ninth to Eleventh attempt) |
+| Product placed, routed and packed | d37da35: seed 1 (committed) router1 1 h 26 min, clk_core 119.15, clk_sdr 138.08, clk_ft 111.40 MHz; seed 2 router1 2 h 4 min, clk_core 118.06, clk_sdr 141.08, clk_ft 107.17 MHz; both: pixel clocks met, no hold violation, 176 crossing checks passed, 36 placement checks, packed; seed 4 (router1 2 h 23 min) clk_core 113.78, clk_sdr 147.60, clk_ft 114.59 MHz, met, packed; seed 3 (2 h 25 min) clk_sdr 131.58 MHz, 0.10 ns short (arbiter down count into a builder data FIFO's ready), the rest met, hold met, 176 crossings. Before: f6d693a seed 4 met, seed 1 missed clk_core 102.40 and clk_sdr 129.00; 213dac0 seed 1 missed clk_sdr 127.75 | every clock, hold included, on the committed seed and one other | **yes** | d37da35, release run, `runs/product_pnr` (sections Ninth to Eleventh attempt) |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
 | One-lane diagnostic build, placed and routed | d37da35 seed 1: clk_core 125.45, clk_sdr 146.18, clk_ft 132.03 MHz, no hold violation, 172 crossing checks, packed; f6d693a: 120.29 / 144.53 / 132.21 MHz | every clock | yes (one seed) | d37da35, release run, `runs/diag_pnr` |
 | Crossings in routed delay, one-lane build | 172 passed, 0 failed | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | d37da35, release run, `make diag-crossings` |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | CI of 117c031, table of b2c4404, `python3 flow/plant_faults.py run` |
-| CI time | 9357728: running at this writing. 72031b6 (RTL of d37da35): 35 passed, the known miss `latency_built` and ring:mutants failed (its release_by_slot_only edit no longer applied after 213dac0; rewritten in 9357728: 19 passed, 0 failed), 19.3 minutes beside the release run, 8 jobs, `.ci/run` with an empty HOME in a clean clone | about 20 minutes | **pending** | 9357728, `.ci/run` |
+| CI time | 14.4 minutes (37 checks, 8 jobs; 36 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, beside two routing runs; critical path host_rules; 3cdbe8e beside two release runs: 22.3 | about 20 minutes | yes | 9357728, `.ci/run` |
 | Line coverage of `rtl/` by the testbenches | 92.88 % (2,061 of 2,219 lines, points 94.8 %); uncovered points read by kind on earlier commits (95eaa9d, 97db6a7) | 90 % | yes | d37da35, release run, `make coverage`, `runs/coverage` |
 | Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | d37da35, release run, `make xprop`, `runs/xprop` |
 | Smoke test of the synthesized netlist | d37da35: 3,543 passed, 0 failed (short scenario), trace and summary at the bridge pins identical to the release run's RTL run; planted LUT fault on the same netlist 3,456 passed, 90 failed, as it must; the 'act' check finds 0 of 54,820 variables with delayed assignments from processes on different triggers | short scenario passes | yes | d37da35, `make netlist`, `runs/netlist` |
@@ -141,8 +142,9 @@ rate). Every other check of `make test` passes.
 
 Open items, not built or not done:
 
-- Timing closure of the product: met on d37da35, seeds 1 (committed) and 2; seeds 3 and 4 have
-  no result (still in router1 at the close). Margins are small: seed 1 clk_sdr 0.26 ns of slack
+- Timing closure of the product: met on d37da35, seeds 1 (committed), 2 and 4; seed 3 misses
+  clk_sdr by 0.10 ns (the arbiter's down count into a builder data FIFO's ready, 4.86 ns of
+  routing). Margins are small: seed 1 clk_sdr 0.26 ns of slack
   (a line FIFO read pointer into its block RAM address, 5.69 ns of routing), clk_core 0.70 ns;
   seed 2 clk_sdr 0.41 ns (the arbiter's down count), clk_core 0.62 ns. Paths seen near the clock
   on other seeds and not changed: lane 0's D stripe builder into its scheduler's D stage (9.71
@@ -160,7 +162,10 @@ Open items, not built or not done:
   clk_ft 132.03 MHz); other seeds were not run.
 - CI's critical path is the top-level scenario host_rules behind the shared 640 x 64 model, with
   the host link mutants (35 since the multi-camera event cases, 1,229 s beside a release run) close
-  behind; CI runs here were measured beside release runs (3cdbe8e: 22.3 minutes beside two).
+  behind; CI runs here were measured beside routing runs (9357728: 14.4 minutes; 3cdbe8e: 22.3
+  beside two release runs).
+- The ring manager's mutant release_by_slot_only stopped applying with 213dac0 and CI of 72031b6
+  failed on it; the unit's mutants were not rerun before that RTL change was placed.
 - Latency: the schedule model of the built lane misses 14 ms at the budget's read rate with every
   keypoint at 45 degrees (above); a fix that passes it (later sweeps rebuilding only the deferred
   keypoints' windows) is not built. Release 2 (second descriptors) is not built; the model gives
