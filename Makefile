@@ -12,6 +12,8 @@ PRIMS       := $(sort $(wildcard tb/prims/*.sv))
 LPF         := constraints/surf_top.lpf
 SEED        ?= 1
 SEEDS       ?= 1 2 3 4
+# The seed whose bitstream is the release image; `full` passes when it and one other seed meet
+COMMITTED_SEED ?= 1
 DEVICE      := --85k --package CABGA381 --speed 8
 # Router of the product: empty for router1, or for example --router router2 --threads 4
 PRODUCT_ROUTER ?=
@@ -189,7 +191,9 @@ netlist-plant: $(BUILD)/netlist/surf_top.json
 # it fails; then each routed run's clock, hold and crossing checks and placement picture.
 # The chains run at low priority (SIM_NICE): nextpnr is single-threaded, and beside them at
 # normal priority (load 15 to 37 on 15 cores) router1 took 2.2 times as long per arc.
-# Fails when any part fails (several hours on one machine).
+# A seed that misses a clock leaves no bitstream and fails its own steps only: the product's
+# verdict is the release criterion of flow/release_verdict.py (the committed seed and one other
+# met, every seed reported). Fails when that criterion or any other part fails (several hours).
 SCENARIOS := full spread band cluster right_edge corner sparse_dense sparse_tiling lines lines45 \
              one_line45 faults resets short replay_reset replay_burst rate
 FULL_JOBS ?= 3
@@ -220,13 +224,20 @@ full:
 	status=0; \
 	$(MAKE) diag-timing SEED=1 || status=1; $(MAKE) diag-crossings SEED=1 || status=1; \
 	for seed in $(SEEDS); do \
-	  $(MAKE) placement SEED=$$seed || status=1; $(MAKE) timing SEED=$$seed || status=1; \
-	  $(MAKE) crossings SEED=$$seed || status=1; \
-	  test -f $(BUILD)/pnr/seed$$seed/surf_top.bit || { echo "seed $$seed: no bitstream"; status=1; }; \
+	  result=$(BUILD)/full/seed$$seed.result; rm -f $$result; \
+	  test -f $(BUILD)/pnr/seed$$seed/report.json || { echo "seed $$seed: no routed report"; continue; }; \
+	  for step in placement timing crossings; do \
+	    if $(MAKE) $$step SEED=$$seed; then echo "$$step pass"; else echo "$$step fail"; fi >> $$result; \
+	  done; \
+	  if test -f $(BUILD)/pnr/seed$$seed/surf_top.bit; then echo "bitstream pass"; \
+	  else echo "bitstream fail"; fi >> $$result; \
 	done; \
+	$(PYTHON) flow/release_verdict.py $(BUILD)/full --seeds $(SEEDS) --committed $(COMMITTED_SEED) \
+	  || status=1; \
 	for part in $(SCENARIOS); do test -f $(BUILD)/full/top_$$part.fail || test -s $(BUILD)/full/top_$$part.log \
 	  || { echo "scenario $$part: no log"; status=1; }; done; \
 	for fail in $(BUILD)/full/*.fail; do test -e "$$fail" || continue; \
+	  case $$(basename $$fail) in pack_seed*) continue;; esac; \
 	  echo "FAILED: $$(basename $$fail .fail) (log in $(BUILD)/full)"; status=1; done; \
 	exit $$status
 

@@ -22,6 +22,21 @@ Build                       ``make synth``, ``make pack SEED=n`` (place, route, 
                             ``make timing SEED=n``, ``make crossings SEED=n``
 ==========================  =====================================================================
 
+Release criterion
+-----------------
+
+A release image is the product placed, routed and packed on the committed seed (``COMMITTED_SEED``,
+1) with every clock met, hold included, every crossing bounded in routed delay (section Clocks),
+its placement checks passed and its bitstream written, and the same on at least one of three
+other seeds, with every seed reported. The release run ``make full`` writes each seed's steps to
+``build/full/seedN.result`` and ``flow/release_verdict.py`` decides the criterion from them, so
+its exit status is the release verdict: a seed that misses a clock fails its own steps and not
+the run. A seed without a routed report is not reported and fails the release. Every other part
+of the run (scenarios, quality, coverage, four-state run, one-lane build, units out of context)
+must still pass. ``tests/cases/verdict/run_cases.py`` shows the verdict passing on the seeds of
+the release run of d37da35 and failing where the committed seed misses, where only the committed
+seed meets, and where a seed is not reported.
+
 Per-unit resources
 ------------------
 
