@@ -611,3 +611,98 @@ and, once made, what was done.
        against the builder of 12172c6, 3 x 400 runs with stops and rising row limits: 0
        mismatches in about 330,000 cycles; with ``<`` planted for ``<=`` in the compare,
        99,973 mismatches.
+
+Release 2 change
+----------------
+
+The release 2 change (second descriptors, the specification's section Second descriptors, and
+the lane changes of section Budgets, Latency) was reviewed before its design work by a reviewer
+who had no part in it and who worked from the requirements, the plan of the change and the
+specification of the release 1 image. The figures of the failing cases are the review's own,
+worked from the specification's formulas and the RTL's register widths; none is a measurement.
+The fix column says what the change does and, where it is done, the commit; the last column
+names the test or run that is to show it, and says where it does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 34 33 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - high
+     - A keypoint at ``y16 = 3840``, scale code 179, first angle 0 degrees (first cell row 204)
+       and second angle 60 degrees (first cell row 192). Admitting the pair at the first job's
+       row 204 lets the stripe move past rows 192 to 203 before the second job's top cells are
+       sampled: those cells read rows already overwritten, and the record carries wrong bytes
+       with status OK. Seconds a quarter turn away have equal first rows, so layouts built that
+       way never show it.
+     - The pair is listed and admitted together at the smaller of the two first rows (section
+       Second descriptors, Function). Modelled in the schedule model; RTL not built.
+     - Lane vectors with a second job 60 degrees from a first at 0 degrees (``model.vectors``
+       option, to be run on the release 2 lane); a top-level layout with such pairs (not yet
+       written).
+   * - R2-2
+     - high
+     - 256 slots, 800 keypoints on row 240 at 45 degrees, a D stage that waits for a slot:
+       1,024 open cells with top row 220 overflow the D stage's 10-bit top-row count, which
+       reads 0, so the stripe passes row 220 with cells still queued and overwrites rows 220 to
+       229.
+     - Every counter and pointer sized for 192 slots is derived from the slot count (11 bits at
+       256); the list of widths and their derivation is in section Budgets, Latency. RTL not
+       built.
+     - 480-line lane runs of the one line and the point cluster at the release 2 slot count
+       (not yet written).
+   * - R2-3
+     - high
+     - First job at 45 degrees and second at 105 degrees on row 240: the second record leaves
+       first and marks the list entry answered; a lane soft reset or SDRAM reset before the first
+       record then skips the entry in the abort scan, so the entry never gets a record, and
+       LIST_DONE loses the new counts.
+     - Only a first record marks its entry; the dispatcher counts second records itself and takes
+       the capped count from the lane at the end of the O stage (section Second descriptors).
+       RTL not built.
+     - Top-level resets scenario with second jobs in flight and a reset between a second record
+       and its first (not yet written).
+   * - R2-4
+     - high
+     - The lane changes chosen at the controller's measured read rate (share 1.61 to 1.68): the
+       best set modelled, with a 90-cycle normalizer, gives the one line at 45 degrees 13.92 ms
+       there, 0.08 ms to spare rather than 0.5, and 15.19 ms at the budget's read rate.
+     - The bar is the real top with the real controller, the sensors' line timing and the SDRAM
+       model's data-sheet timing, with 0.5 ms to spare; the schedule model at the budget's rate
+       (share 1.0, writers at the pixel clock) is reported for every layout beside it, and each
+       layout where it misses is listed with its figure and cause.
+     - Top-level runs of every review layout with release 2 jobs (not yet built);
+       ``python3 -m model.test_latency`` with the release 2 layouts, misses at share 1.0 in the
+       known misses.
+   * - R2-5
+     - high
+     - 70,600 cells leave 494 below 85 %. The builders' row buffers in distributed RAM cost 720
+       to 1,080 cells each (not the 600 once estimated), later sweeps over deferred jobs need a
+       second component former (about 875 cells a lane) and lane-aware arbitration about 100. A
+       trial at 91.5 % missed clk_core by 12 % and three seeds did not route.
+     - The row buffers stay in block RAM. 256 slots come from a 54-bit cell word (four 12-bit
+       mantissas and a shared shift) in the same 12 DP16KD a lane, checked by the quality run;
+       each lane change is costed out of context and in a trial fit of the product before its
+       RTL is written.
+     - Trial fit record and the fit of the release 2 image against 85 % (not yet run).
+   * - R2-6
+     - low
+     - All 800 entries qualify: 80 sent (7 bits) and 720 capped (10 bits) do not fit LIST_DONE's
+       free bits.
+     - LIST_DONE gains a third word with both counts in 16-bit fields (section Second
+       descriptors, Records and counts).
+     - Host-link testbench and a top-level check of LIST_DONE with more than 80 qualifying (not
+       yet written).
+   * - R2-7
+     - low
+     - The plan gave the host link's outbound rate as about 91 MB/s (it is 92.4 MB/s) and the
+       SDRAM as far under budget, while the spread layout's latency window already runs near
+       372 MB/s.
+     - Figures corrected in section Budgets; the rate run reports the traffic of the worst
+       latency window beside the averages.
+     - Rate run (whole-frame layout; release 2 rate run not yet run).

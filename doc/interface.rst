@@ -752,6 +752,50 @@ The outcomes when packets meet on the bridge bus are listed below.
        REG_DATA arrive whole and in order after the stall, the first with the value before the
        write, and every record of the list ahead of them).
 
+5.6 Second descriptors
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of the release 2 image for second descriptors, where they meet lists, limits and
+resets, are those of the specification's section Second descriptors. The table gives each rule
+the test that is to show it. None of these tests exists at this revision, because the lane,
+dispatcher and host link of the release 2 image are not built; the bit-exact model gives the
+expected records of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Outcome
+     - Test (release 2 image)
+   * - Second window valid, SECONDARY_ENABLE set at the list header
+     - a second record (flags bit 0, own angle) for each of the first 80 qualifying keypoints
+       in the O stage's result order; LIST_DONE word 2 gives the sent and capped counts
+     - top: every review layout with more than 80 qualifying keypoints a camera; host link:
+       LIST_DONE with 80 sent and 720 capped
+   * - SECONDARY_ENABLE clear, or written while lists run
+     - no second record for a list whose header arrived while it was clear; a write affects
+       later lists only; LIST_DONE word 2 zero
+     - top: short with second descriptors (a list before and after the write)
+   * - Entry rejected on arrival or list refused
+     - no second job and no capped count
+     - top: short with second descriptors (refused and out-of-range entries)
+   * - Exactly 80 and more than 80 qualifying
+     - 80 second records; capped 0 and the rest
+     - lane and top: cap cases
+   * - Second record before its first
+     - allowed; only the first record marks the entry answered
+     - top: resets, a reset between a second record and its first (ABORTED first record,
+       design review R2-3)
+   * - Lane soft reset or SDRAM reset during a job with second jobs
+     - ABORTED first records for unanswered entries; unsent second records never sent; word 2
+       counts what was sent and capped before the reset
+     - top: resets with second jobs in flight
+   * - Camera dropped or frame failed
+     - a running job runs to its end with its second jobs; a job not yet in a lane gets
+       FRAME_NA for every accepted entry and no second job
+     - top: faults with second jobs in flight
+
 6. Open items
 -------------
 
@@ -760,6 +804,7 @@ The outcomes when packets meet on the bridge bus are listed below.
 
 The rules of section 5 that no test shows are listed below.
 
+* Every rule of section 5.6 (second descriptors): the release 2 image is not built.
 * A list accepted after one refused because ENGINE_ENABLE was clear (the ring testbench
   shows lists after FRAME_NA and DUPLICATE refusals).
 * The dispatcher's FRAME_NA for a list whose query meets its frame's failure (the ring

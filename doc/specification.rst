@@ -22,6 +22,7 @@ at most 80 per camera and frame, within the same latency and pins.
 .. include:: spec/formats.rst
 .. include:: spec/registers.rst
 .. include:: spec/algorithm.rst
+.. include:: spec/second_descriptors.rst
 .. include:: spec/clocks.rst
 .. include:: spec/lane.rst
 .. include:: spec/o_datapath.rst

@@ -10,7 +10,8 @@ Address  Name               Mode  Reset         Content
 =======  =================  ====  ============  ======================================================
 0x000    ID                 RO    0x53555246    "SURF"
 0x004    VERSION            RO    0x00010000    release in bits 31:16, revision in bits 15:0:
-                                                release 1, revision 0
+                                                release 1, revision 0 (0x00020000 in the
+                                                release 2 image)
 0x008    CONTROL            RW    0x000000F7    see below
 0x00C    SOFT_RESET         WO    0             write one to reset: bits 3:0 camera, bits 5:4 lane,
                                                 bit 6 SDRAM domain, bit 7 host link framing
@@ -33,10 +34,13 @@ Address  Name               Mode  Reset         Content
 0x040    LATENCY_LAST       RO    0             the same for the last list
 0x044    SCRATCH            RW    0             free for the host
 0x048    FRAMES_DROPPED     RC    0             frames not stored for want of a free ring slot
+0x04C    SECONDS_OUT        RC    0             second records sent (release 2 image)
+0x050    SECONDS_CAPPED     RC    0             qualifying keypoints past the cap of 80 a list
+                                                (release 2 image)
 =======  =================  ====  ============  ======================================================
 
 RC registers are read-only and cleared by any write. The counters LOST_LINES, KEYPOINTS_IN,
-RECORDS_OUT and FRAMES_DROPPED saturate at 0xFFFFFFFF and stay there until a write clears them.
+RECORDS_OUT, FRAMES_DROPPED, SECONDS_OUT and SECONDS_CAPPED saturate at 0xFFFFFFFF and stay there until a write clears them.
 The two counts of CAMERA_STATUS wrap, the drops at 256 and the frames stored at 65,536, and only
 a clk_core reset clears them; the host takes differences of successive reads. A list latency is
 taken modulo 2^32 cycles (39 s).
@@ -75,6 +79,7 @@ Bit   Name                 Reset  Effect
 0     ENGINE_ENABLE        1      lists are accepted; when clear every list entry gets FRAME_NA
 1     PIXEL_ENABLE         1      live pixel lines are sent to the host
 2     TRIGGER_ENABLE       1      the trigger runs at TRIGGER_PERIOD
-3     SECONDARY_ENABLE     0      second descriptors (release 2)
+3     SECONDARY_ENABLE     0      second descriptors, taken at each list header (section
+                                  Second descriptors; no effect before the release 2 image)
 7:4   CAMERA_ENABLE        0xF    a disabled camera's frames are not stored or sent
 ====  ===================  =====  ================================================================
