@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------------------------------------
 # run_tests.py : self-tests of the float and bit-exact models
 # ------------------------------------------------------------------------------------------------
-"""Self-tests of the models, the window enumeration and a short quality run.
+"""Self-tests of the models, second descriptors, the window enumeration and a short quality
+run.
 
 Run from the repository root as ``python3 -m model.run_tests``. Prints one line per failed check
 and a few figures, and closes with 'N passed, N failed'; the exit code is 1 on any failure.
@@ -318,6 +319,170 @@ def test_second_window(suite: Suite) -> None:
          f"a valid second window")
 
 
+def bar_list(qualifying: int, plain: int, rejected: int = 0) -> tuple[np.ndarray, Keypoints]:
+    """A bright vertical bar (columns 319 and 320) and a list of ``qualifying`` keypoints on it
+    whose two windows 180 degrees apart both qualify (picked by the model from candidates on
+    the bar), ``plain`` keypoints on the flat left part (zero vector, no second window) and
+    ``rejected`` keypoints on the bar with scale code 181, in a fixed shuffled order."""
+    columns = np.arange(640)[None, :] + 0 * np.arange(480)[:, None]
+    frame = np.where((columns >= 319) & (columns <= 320), 200, 60)
+    rng = np.random.default_rng(RNG_SEED + 7)
+    candidates = Keypoints(np.full(400, 5120), rng.integers(400, 7280, 400),
+                           rng.integers(76, 181, 400), np.arange(400))
+    valid = bitexact.orient(bitexact.stripe_integral(frame), candidates.x16, candidates.y16,
+                            candidates.scale).second_valid
+    on_bar = candidates.subset(np.flatnonzero(valid)[:qualifying])
+    if len(on_bar) < qualifying:
+        raise ValueError(f"only {len(on_bar)} bar keypoints qualify")
+    flat = Keypoints(np.full(plain, 1600), rng.integers(400, 7280, plain), np.full(plain, 128),
+                     1000 + np.arange(plain))
+    bad = Keypoints(np.full(rejected, 5120), rng.integers(400, 7280, rejected),
+                    np.full(rejected, 181), 2000 + np.arange(rejected))
+    keypoints = Keypoints.concat([on_bar, flat, bad])
+    return frame, keypoints.subset(rng.permutation(len(keypoints)))
+
+
+def test_second_descriptors(suite: Suite) -> None:
+    """Second jobs: the O result order, the cap of 80 at, below and past the limit, counts,
+    second records and LIST_DONE's third word; the switch off leaves release 1 results."""
+    # O result order: bucket by clamped bottom row ascending, last listed first in a bucket
+    keypoints = Keypoints([100, 200, 300, 400, 500, 600, 700],
+                          [3000, 3000, 2000, 7679, 7670, 0, 3000],
+                          [128, 128, 128, 180, 180, 76, 76], range(7))
+    bottom = bitexact.orient_bottom_row(keypoints.y16, keypoints.scale)
+    order = bitexact.o_stage_order(keypoints, np.arange(7))
+    suite.check(bottom.tolist() == [201, 201, 138, 479, 479, 7, 194]
+                and order.tolist() == [5, 2, 6, 1, 0, 4, 3],
+                f"O buckets {bottom.tolist()}, order {order.tolist()}")
+    order = bitexact.o_stage_order(keypoints, np.array([0, 2, 3, 6]))
+    suite.check(order.tolist() == [2, 6, 0, 3], f"O order of a subset {order.tolist()}")
+    taken, capped = bitexact.take_seconds(np.array([9, 4, 7, 1, 3]),
+                                          np.array([True, False, True, True, True]), 2)
+    suite.check(taken.tolist() == [9, 7] and capped == 2, f"cap of 2: {taken.tolist()} {capped}")
+
+    # Cap: below, exactly at and past 80 qualifying keypoints, with rejected entries on the bar
+    for qualifying in (79, 80, 81, 130):
+        frame, keypoints = bar_list(qualifying, 40, 6)
+        result = bitexact.process_list(frame, keypoints, camera=1, frame_number=0x1234,
+                                       secondary=True)
+        status = result.status
+        on_bar = np.flatnonzero((keypoints.identifier < 1000))
+        qualified = result.o_order[result.qualified]
+        sent = min(qualifying, bitexact.SECONDS_MAX)
+        suite.check(sorted(qualified.tolist()) == sorted(on_bar.tolist()),
+                    f"{qualifying} on the bar: {len(qualified)} qualify")
+        suite.check(result.seconds() == sent and result.second_capped == qualifying - sent,
+                    f"{qualifying} qualifying: {result.seconds()} sent, {result.second_capped} "
+                    f"capped")
+        suite.check(result.second_taken.tolist() == qualified[:sent].tolist(),
+                    f"{qualifying} qualifying: second jobs are not the first {sent} in O order")
+        rejected = np.flatnonzero(status == bitexact.STATUS_SCALE)
+        suite.check(len(rejected) == 6 and not np.isin(rejected, result.second_entry).any(),
+                    "a rejected entry got a second job")
+        words = result.list_done(1, 0x1234)
+        suite.check(words == [0x03010000 | (len(keypoints) + sent), 0x1234,
+                              sent | ((qualifying - sent) << 16)],
+                    f"{qualifying} qualifying: LIST_DONE {[hex(w) for w in words]}")
+        keys, records = result.records()
+        suite.check(len(records) == len(keypoints) + sent
+                    and np.array_equal(keys, keys[np.lexsort((keys[:, 1], keys[:, 0]))]),
+                    "records not one per entry plus one per second job in key order")
+    second = result.second_words
+    entry = result.second_entry
+    row = np.searchsorted(result.valid, entry)
+    suite.check(bool(((second[:, 1] >> 8) & 0xFF == bitexact.FLAG_SECONDARY).all())
+                and np.array_equal(second[:, 3] & 0xFFFF, result.orientation.angle_second[row])
+                and np.array_equal(second[:, 3] >> 16, entry)
+                and np.array_equal(second[:, 0], result.words[entry, 0])
+                and np.array_equal(second[:, 2], result.words[entry, 2])
+                and np.array_equal(second[:, 1] & 0xFF000000, result.words[entry, 1] & 0xFF000000),
+                "second records: flag, own angle or echoed keypoint")
+    alone = bitexact.describe(bitexact.stripe_integral(frame), keypoints.x16[entry],
+                              keypoints.y16[entry], keypoints.scale[entry],
+                              result.second_angle)
+    suite.check(np.array_equal(result.second_descriptor.normalized.data, alone.normalized.data)
+                and bool((result.second_status == bitexact.STATUS_OK).all()),
+                "second descriptors differ from descriptors at the second angle")
+    stream = result.packets(1, 0x1234)
+    suite.check(len(stream) == (len(keypoints) + 80) * 21 + 3, "release 2 packet stream")
+
+    # Switch off: release 1 records and LIST_DONE; release 2 LIST_DONE with a zero third word
+    plain = bitexact.process_list(frame, keypoints, camera=1, frame_number=0x1234)
+    suite.check(np.array_equal(plain.words, result.words) and plain.seconds() == 0
+                and plain.list_done(1, 0x1234) == [0x03010000 | len(keypoints), 0x1234]
+                and plain.list_done(1, 0x1234, release=2)
+                == [0x03010000 | len(keypoints), 0x1234, 0], "secondary switch off")
+    suite.check(plain.packets(1, 0x1234) == [w for row in plain.words
+                                             for w in [0x02000014, *map(int, row)]]
+                + [0x03010000 | len(keypoints), 0x1234], "release 1 packet stream")
+
+    # Float model: the same rule on real numbers, the same cap order
+    real = surf_float.process(frame, keypoints.subset(np.flatnonzero(plain.status == 0)),
+                              secondary=True)
+    suite.check(len(real.second_entry) == 80 and real.second_capped == 50,
+                f"float model: {len(real.second_entry)} sent, {real.second_capped} capped")
+    window = surf_float.second_window(np.array([[3.0, 0.0, 0.0, 0.0] + [0.0] * 8 + [0.0, 2.4]
+                                                + [0.0] * 58]),
+                                      np.zeros((1, 72)), np.array([0]))
+    suite.check(int(window[0][0]) == 13 and bool(window[2][0]),
+                f"float second window {window[0].tolist()} valid {window[2].tolist()}")
+    window = surf_float.second_window(np.array([[3.0] + [0.0] * 12 + [2.39] + [0.0] * 58]),
+                                      np.zeros((1, 72)), np.array([0]))
+    suite.check(int(window[0][0]) == 13 and not window[2][0],
+                "float second window below 0.64 of the peak is valid")
+    window = surf_float.second_window(np.array([[3.0] + [0.0] * 10 + [2.9] + [0.0] * 60]),
+                                      np.zeros((1, 72)), np.array([0]))
+    suite.check(int(window[0][0]) == -1 and not window[2][0],
+                "float second window 11 bins from the peak")
+
+
+def test_cell_word(suite: Suite) -> None:
+    """The 54-bit cell word: hand-computed mantissas and shifts, 12-bit range and the error
+    bound on random values, and a wrong shift that the range check catches."""
+    values = np.array([[2047, -2048, 0, 5], [4095, 1, -1, 3], [-(1 << 17), 100, -3, 7],
+                       [0, 0, 0, 0]])
+    floor = bitexact.cell_word(values, "floor")
+    rounded = bitexact.cell_word(values, "round")
+    suite.check(floor.tolist() == [[2046, -2048, 0, 4], [4094, 0, -2, 2],
+                                   [-(1 << 17), 0, -128, 0], [0, 0, 0, 0]],
+                f"floor cell word {floor.tolist()}")
+    suite.check(rounded.tolist() == [[2048, -2048, 0, 6], [4094, 2, 0, 4],
+                                     [-(1 << 17), 128, 0, 0], [0, 0, 0, 0]],
+                f"rounded cell word {rounded.tolist()}")
+    suite.check(bitexact.cell_word(np.array([[2047, -2047, 0, 5]]), "floor").tolist()
+                == [[2047, -2047, 0, 5]], "cell word of 11-bit magnitudes is not exact")
+    suite.check(np.array_equal(bitexact.cell_word(values, None), values), "18-bit cell word")
+
+    def check_range(mode: str, mantissa_of) -> bool:
+        rng = np.random.default_rng(RNG_SEED + 8)
+        size = 2.0 ** rng.uniform(0, 17, 20000)[:, None]
+        cells = np.clip(np.floor(rng.standard_normal((20000, 4)) * size),
+                        -(1 << 17), (1 << 17) - 1).astype(np.int64)
+        shift = np.maximum(0, bitexact.bitlen(np.abs(cells).max(axis=1)) - 11)[:, None]
+        mantissa = mantissa_of(cells, shift)
+        stored = bitexact.cell_word(cells, mode)
+        fits = bool((mantissa >= -2048).all() and (mantissa <= 2047).all()
+                    and (shift <= bitexact.CELL_WORD_SHIFT_MAX).all())
+        if mode == "floor":
+            close = bool((np.abs(stored - cells) < (1 << shift)).all())
+        else:
+            # saturated mantissas lose up to 2^sh - 1, the others up to 2^(sh - 1)
+            saturated = (mantissa == 2047) & (cells > stored)
+            bound = np.where(saturated, (1 << shift) - 1, (1 << shift) >> 1)
+            close = bool((np.abs(stored - cells) <= bound).all())
+        return fits and close and np.array_equal(stored, mantissa << shift)
+
+    suite.check(check_range("floor", lambda v, sh: v >> sh), "floor cell word range or error")
+    suite.check(check_range("round", lambda v, sh: np.minimum(
+        (v + np.where(sh > 0, 1 << np.maximum(sh - 1, 0), 0)) >> sh, 2047)),
+        "rounded cell word range or error")
+    suite.check(not check_range("floor", lambda v, sh: v >> np.maximum(sh - 1, 0)),
+                "a shift one short went unnoticed by the range check")
+    with contextlib.suppress(ValueError):
+        bitexact.cell_word(values, "truncate")
+        suite.check(False, "an unknown cell word mode was accepted")
+
+
 def test_ranges(suite: Suite) -> None:
     """Every intermediate stays inside the width the specification gives it, on frames made to
     push the responses to their limits."""
@@ -570,6 +735,38 @@ def test_vectors(suite: Suite) -> None:
         statuses = [int(row[5], 16) for row in read_hex(out / "keypoints.hex")]
         suite.check(statuses[:6] == [1, 1, 2, 0, 0, 2], f"status cases {statuses[:6]}")
 
+    # Second jobs and the first-row case
+    with tempfile.TemporaryDirectory() as folder:
+        out = pathlib.Path(folder)
+        with contextlib.redirect_stdout(io.StringIO()):
+            code = vectors.main(["--out", folder, "--seed", "3", "--keypoints", "800",
+                                 "--status-cases", "--secondary"])
+        suite.check(code == 0, "vector writer exit code with second jobs")
+        image, keypoints = vectors.make_inputs(3, 800, "detector")
+        keypoints = Keypoints.concat([vectors.status_cases(), vectors.SECOND_CASE, keypoints])
+        result = bitexact.process_list(vectors.second_case(image), keypoints, 0, 1,
+                                       secondary=True)
+        records = np.array([[int(v, 16) for v in row] for row in read_hex(out / "records.hex")])
+        keys = np.stack([records[:, 3] >> 16, (records[:, 1] >> 8) & 0xFF], axis=1)
+        suite.check(np.array_equal(records, result.records()[1])
+                    and np.array_equal(keys, keys[np.lexsort((keys[:, 1], keys[:, 0]))])
+                    and int((keys[:, 1] == 1).sum()) == 80,
+                    "records.hex with second jobs: words, key order or count")
+        stream = [int(row[0], 16) for row in read_hex(out / "packets.hex")]
+        suite.check(stream[-3:] == [0x03000000 | (len(keypoints) + 80), 1,
+                                    80 | (result.second_capped << 16)]
+                    and result.second_capped > 0, f"LIST_DONE with second jobs {stream[-3:]}")
+        order = np.array([[int(v, 16) for v in row] for row in read_hex(out / "o_order.hex")])
+        case = order[order[:, 0] == 6]
+        suite.check(np.array_equal(order[:, 0], result.o_order) and len(case) == 1
+                    and case[0, 3:].tolist() == [1, 204, 192, 192],
+                    f"o_order.hex: first-row case {case.tolist()}")
+        jobs = np.array([[int(v, 16) for v in row] for row in read_hex(out / "cell_jobs.hex")])
+        suite.check(len(jobs) == 16 * (len(result.valid) + 80)
+                    and np.array_equal(bitexact.to_unsigned(
+                        result.second_descriptor.cells.values, 18), jobs[-16 * 80:, 7:11]),
+                    "cell_jobs.hex: second jobs")
+
 
 # ================================================================================================
 # Enumeration and quality
@@ -596,13 +793,15 @@ def test_enumeration(suite: Suite) -> None:
 
 
 def test_quality_short(suite: Suite) -> None:
-    """Short quality run: one seed, rotations 0 and 30, 300 keypoints."""
+    """Short quality run: one seed, rotations 0 and 30, 300 keypoints, first and second
+    descriptors."""
     text = io.StringIO()
     with contextlib.redirect_stdout(text):
         code = quality.main(["--seeds", "1", "--rotations", "0", "30", "--keypoints", "300"])
     lines = text.getvalue().splitlines()
     for line in lines:
-        if line.startswith(("orientation within", "nearest-neighbour")):
+        if line.startswith(("orientation within", "nearest-neighbour", "second orientation",
+                            "second nearest", "second windows before")):
             info(line)
     suite.check(code == 0, "short quality run missed a target")
 
@@ -612,7 +811,8 @@ def main() -> int:
     start = time.perf_counter()
     suite = Suite()
     for test in (test_tables, test_package, test_haar_direct, test_integral_modular,
-                 test_cordic, test_flat, test_edges, test_second_window, test_ranges,
+                 test_cordic, test_flat, test_edges, test_second_window,
+                 test_second_descriptors, test_cell_word, test_ranges,
                  test_normalize, test_status_and_records, test_models_agree,
                  test_frames_detector_layouts, test_vectors, test_enumeration,
                  test_quality_short):

@@ -39,6 +39,10 @@ SCALE_CODE_MAX = 180
 POSITION_X_LIMIT = FRAME_WIDTH * 16
 POSITION_Y_LIMIT = FRAME_HEIGHT * 16
 PARTIAL_SLOTS = 192
+SECONDS_MAX = 80                 # second descriptors a list (release 2)
+CELL_WORD_MANTISSA_BITS = 12     # partial store cell word option (release 2)
+CELL_WORD_SHIFT_MAX = 7
+CELL_WORDS = (None, "floor", "round")
 
 STRIPE_BANKS = 29
 STRIPE_ROWS = 44
@@ -522,13 +526,39 @@ class DescriptorResult:
     sine: np.ndarray         # S
     jobs: CellJobs           # N * 16 cell jobs, keypoint-major, cell index minor
     cells: CellResult        # results of the jobs, in the same order
-    values: np.ndarray       # (N, 64) V in element order 4c + n
+    values: np.ndarray       # (N, 64) V in element order 4c + n, as the normalizer reads them
     normalized: Normalized
 
 
+def cell_word(values: np.ndarray, mode: str | None) -> np.ndarray:
+    """Cell values as the normalizer reads them back from a shorter partial store word.
+
+    With ``mode`` None the 18-bit values are stored as they are. Otherwise the four values of a
+    cell share one shift ``sh = max(0, bitlen(max |V|) - 11)`` and each keeps a 12-bit signed
+    mantissa, ``V >> sh`` (``"floor"``) or ``(V + 2^(sh-1)) >> sh`` limited to 2,047
+    (``"round"``); the value read is the mantissa shifted back, ``mantissa << sh``.
+    Specification, section Algorithm in fixed point, Descriptor, step 10.
+    """
+    values = np.asarray(values, dtype=np.int64)
+    if mode is None:
+        return values
+    if mode not in CELL_WORDS:
+        raise ValueError(f"cell word {mode!r} is none of {CELL_WORDS}")
+    cells = values.reshape(-1, 4)
+    largest = np.abs(cells).max(axis=1)
+    shift = np.maximum(0, bitlen(largest) - (CELL_WORD_MANTISSA_BITS - 1))[:, None]
+    if mode == "floor":
+        mantissa = cells >> shift
+    else:
+        half = np.where(shift > 0, np.left_shift(np.int64(1), np.maximum(shift - 1, 0)), 0)
+        mantissa = np.minimum((cells + half) >> shift, (1 << (CELL_WORD_MANTISSA_BITS - 1)) - 1)
+    return (mantissa << shift).reshape(values.shape)
+
+
 def describe(integral: np.ndarray, x16: np.ndarray, y16: np.ndarray, scale: np.ndarray,
-             angle: np.ndarray) -> DescriptorResult:
-    """Descriptors of valid keypoints with their angle codes.
+             angle: np.ndarray, cell_mode: str | None = None) -> DescriptorResult:
+    """Descriptors of valid keypoints with their angle codes; ``cell_mode`` is the partial
+    store word (``cell_word``).
 
     Specification, section Algorithm in fixed point, Descriptor.
     """
@@ -537,7 +567,7 @@ def describe(integral: np.ndarray, x16: np.ndarray, y16: np.ndarray, scale: np.n
     jobs = cell_jobs(x16, y16, scale, angle)
     cells = cell_values(integral, jobs.x16, jobs.y16, jobs.scale, jobs.cosine, jobs.sine,
                         jobs.cell)
-    values = cells.values.reshape(count, CELLS * 4)
+    values = cell_word(cells.values, cell_mode).reshape(count, CELLS * 4)
     return DescriptorResult(step, COSINE_TABLE[step], SINE_TABLE[step], jobs, cells, values,
                             normalize(values))
 
@@ -589,15 +619,79 @@ def record_packet_header() -> int:
     return (PACKET_RECORD << 24) | RECORD_WORDS
 
 
-def list_done_packet(camera: int, count: int, frame_number: int) -> list[int]:
-    """The two words of a LIST_DONE packet (Specification, section Data formats, List done)."""
-    return [(PACKET_LIST_DONE << 24) | ((camera & 3) << 16) | (count & 0xFFFF),
-            frame_number & 0xFFFF]
+def list_done_packet(camera: int, count: int, frame_number: int, seconds: int | None = None,
+                     capped: int = 0) -> list[int]:
+    """The words of a LIST_DONE packet: two in release 1 (``seconds`` None), three in release 2
+    with the second records sent and the second windows capped in word 2.
+
+    Specification, section Data formats, List done.
+    """
+    words = [(PACKET_LIST_DONE << 24) | ((camera & 3) << 16) | (count & 0xFFFF),
+             frame_number & 0xFFFF]
+    if seconds is not None:
+        words.append((seconds & 0xFFFF) | ((capped & 0xFFFF) << 16))
+    return words
+
+
+# ================================================================================================
+# Second descriptors (release 2)
+# ================================================================================================
+def orient_bottom_row(y16: np.ndarray, scale: np.ndarray) -> np.ndarray:
+    """Bottom row of the orientation window, clamped to the frame: the keypoint's O bucket.
+
+    Specification, section Lane scheduling, builders and normalizer, O stage.
+    """
+    y16 = np.asarray(y16, dtype=np.int64)
+    scale = np.asarray(scale, dtype=np.int64)
+    bottom = ((4 * y16 + 5 * scale + 32) >> 6) - 1 + ((2 * scale + 32) >> 6)
+    return np.clip(bottom, 0, FRAME_HEIGHT - 1)
+
+
+def first_row(y16: np.ndarray, scale: np.ndarray, angle: np.ndarray) -> np.ndarray:
+    """First row of a descriptor job, the smallest top row of its 16 cells, before clamping:
+    ``((y16 2^17 + 2^20 - 23 (|sc S| + |sc C|)) >> 21) - 1 - hd``.
+
+    Specification, section Lane scheduling, builders and normalizer, Row bounds.
+    """
+    scale = np.asarray(scale, dtype=np.int64)
+    step = rotation_step(angle)
+    reach = np.abs(scale * SINE_TABLE[step]) + np.abs(scale * COSINE_TABLE[step])
+    return ((np.asarray(y16, dtype=np.int64) * (1 << 17) + (1 << 20) - 23 * reach) >> 21) \
+        - 1 - ((scale + 32) >> 6)
+
+
+def o_stage_order(keypoints: Keypoints, entries: np.ndarray) -> np.ndarray:
+    """The entries given in the order in which the lane's O stage takes their orientation
+    results: O buckets by bottom row ascending, and within a bucket the last entry listed
+    first, since the load pushes each entry at the head of its bucket.
+
+    Specification, section Lane scheduling, builders and normalizer, O stage.
+    """
+    entries = np.asarray(entries, dtype=np.int64)
+    bucket = orient_bottom_row(keypoints.y16[entries], keypoints.scale[entries])
+    return entries[np.lexsort((-entries, bucket))]
+
+
+def take_seconds(order: np.ndarray, qualified: np.ndarray,
+                 cap: int = SECONDS_MAX) -> tuple[np.ndarray, int]:
+    """Second jobs under the cap: the first ``cap`` qualified entries of ``order``, in that
+    order, and the number of qualified entries capped.
+
+    ``qualified`` is a mask over ``order``. Specification, section Algorithm in fixed point,
+    Orientation, step 12.
+    """
+    chosen = np.asarray(order, dtype=np.int64)[np.asarray(qualified, dtype=bool)]
+    return chosen[:cap], max(0, len(chosen) - cap)
 
 
 @dataclass
 class ListResult:
-    """Everything the engine returns for one keypoint list, in list order."""
+    """Everything the engine returns for one keypoint list.
+
+    First records are one per entry in list order (``words``). With second descriptors, the
+    second records follow the order of their entries (``second_entry``), and ``records`` merges
+    both in the order the testbenches key them, (entry, flags).
+    """
 
     keypoints: Keypoints
     status: np.ndarray
@@ -608,22 +702,67 @@ class ListResult:
     data: np.ndarray                # (entries, 64) signed bytes
     values: np.ndarray              # (entries, 64) V, 0 when rejected
     words: np.ndarray               # (entries, 20) record words
+    secondary: bool = False
+    o_order: np.ndarray | None = None         # valid entries in O result order
+    qualified: np.ndarray | None = None       # mask over ``o_order``: second window valid
+    second_taken: np.ndarray | None = None    # entries with a second job, in O result order
+    second_capped: int = 0
+    second_entry: np.ndarray | None = None    # entries with a second job, ascending
+    second_angle: np.ndarray | None = None
+    second_status: np.ndarray | None = None
+    second_descriptor: DescriptorResult | None = None   # rows follow ``second_entry``
+    second_words: np.ndarray | None = None    # (seconds, 20) record words
 
-    def packets(self, camera: int, frame_number: int) -> list[int]:
-        """RECORD packets in list order, then LIST_DONE."""
+    def seconds(self) -> int:
+        """Second records of the list."""
+        return 0 if self.second_entry is None else len(self.second_entry)
+
+    def records(self) -> tuple[np.ndarray, np.ndarray]:
+        """Keys (entry, flags) and record words of every record, sorted by key."""
+        entries = len(self.words)
+        keys = np.stack([np.arange(entries), np.zeros(entries, dtype=np.int64)], axis=1)
+        if not self.seconds():
+            return keys, self.words
+        second_keys = np.stack([self.second_entry,
+                                np.full(self.seconds(), FLAG_SECONDARY)], axis=1)
+        keys = np.concatenate([keys, second_keys])
+        words = np.concatenate([self.words, self.second_words])
+        order = np.lexsort((keys[:, 1], keys[:, 0]))
+        return keys[order], words[order]
+
+    def list_done(self, camera: int, frame_number: int,
+                  release: int | None = None) -> list[int]:
+        """LIST_DONE of the list: the release 2 form (three words) with second descriptors or
+        when ``release`` is 2, else two words."""
+        if release is None:
+            release = 2 if self.secondary else 1
+        if release == 1:
+            if self.secondary:
+                raise ValueError("second descriptors need the release 2 LIST_DONE")
+            return list_done_packet(camera, len(self.words), frame_number)
+        return list_done_packet(camera, len(self.words) + self.seconds(), frame_number,
+                                self.seconds(), self.second_capped)
+
+    def packets(self, camera: int, frame_number: int, release: int | None = None) -> list[int]:
+        """RECORD packets in key order (list order in release 1), then LIST_DONE."""
         stream: list[int] = []
-        for row in self.words:
+        for row in self.records()[1]:
             stream.append(record_packet_header())
             stream.extend(int(w) for w in row)
-        stream.extend(list_done_packet(camera, len(self.words), frame_number))
+        stream.extend(self.list_done(camera, frame_number, release))
         return stream
 
 
 def process_list(frame: np.ndarray, keypoints: Keypoints, camera: int = 0,
-                 frame_number: int = 0, integral: np.ndarray | None = None) -> ListResult:
+                 frame_number: int = 0, integral: np.ndarray | None = None,
+                 secondary: bool = False, cap: int = SECONDS_MAX,
+                 cell_mode: str | None = None) -> ListResult:
     """Records of one keypoint list on one frame, as the engine sends them.
 
-    Rejected entries echo their fields as received with zero angle and zero bytes.
+    Rejected entries echo their fields as received with zero angle and zero bytes. With
+    ``secondary`` (SECONDARY_ENABLE), every valid entry whose second window is valid makes a
+    second job, the first ``cap`` of them in O result order, each with a second record at its
+    own angle. ``cell_mode`` selects the partial store word (``cell_word``).
     Specification, sections Algorithm in fixed point and Data formats.
     """
     if integral is None:
@@ -632,7 +771,7 @@ def process_list(frame: np.ndarray, keypoints: Keypoints, camera: int = 0,
     valid = np.flatnonzero(status == STATUS_OK)
     kp = keypoints.subset(valid)
     orientation = orient(integral, kp.x16, kp.y16, kp.scale)
-    descriptor = describe(integral, kp.x16, kp.y16, kp.scale, orientation.angle)
+    descriptor = describe(integral, kp.x16, kp.y16, kp.scale, orientation.angle, cell_mode)
 
     entries = len(keypoints)
     angle = np.zeros(entries, dtype=np.int64)
@@ -646,8 +785,38 @@ def process_list(frame: np.ndarray, keypoints: Keypoints, camera: int = 0,
     words = record_words(keypoints.identifier, frame_number, camera, 0, status,
                          keypoints.scale, keypoints.x16, keypoints.y16, angle,
                          np.arange(entries), data)
-    return ListResult(keypoints, status, valid, orientation, descriptor, angle, data, values,
-                      words)
+    result = ListResult(keypoints, status, valid, orientation, descriptor, angle, data, values,
+                        words)
+    if not secondary:
+        return result
+
+    # Second jobs in O result order, under the cap
+    row = np.full(entries, -1, dtype=np.int64)
+    row[valid] = np.arange(len(valid))
+    order = o_stage_order(keypoints, valid)
+    qualified = orientation.second_valid[row[order]]
+    taken, capped = take_seconds(order, qualified, cap)
+    second_entry = np.sort(taken)
+    pick = row[second_entry]
+    second_angle = orientation.angle_second[pick]
+    second = describe(integral, keypoints.x16[second_entry], keypoints.y16[second_entry],
+                      keypoints.scale[second_entry], second_angle, cell_mode)
+    second_status = np.where(second.normalized.zero, STATUS_NO_GRADIENT, STATUS_OK)
+    second_words = record_words(keypoints.identifier[second_entry], frame_number, camera,
+                                FLAG_SECONDARY, second_status, keypoints.scale[second_entry],
+                                keypoints.x16[second_entry], keypoints.y16[second_entry],
+                                second_angle, second_entry, second.normalized.data)
+    result.secondary = True
+    result.o_order = order
+    result.qualified = qualified
+    result.second_taken = taken
+    result.second_capped = capped
+    result.second_entry = second_entry
+    result.second_angle = second_angle
+    result.second_status = second_status
+    result.second_descriptor = second
+    result.second_words = second_words
+    return result
 
 
 def rejected_record(keypoints: Keypoints, status: int, camera: int = 0,

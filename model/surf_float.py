@@ -6,7 +6,8 @@
 It reads the same integer sample grid for the orientation, with real weights, a real arctangent,
 72 real bins and real window sums, and builds the descriptor with the exact angle, an
 unquantized rotation of the sample positions (rounded to the grid), real weights and a real unit
-vector (Specification, section Algorithm in fixed point, Descriptor, last paragraph).
+vector (Specification, section Algorithm in fixed point, Descriptor, last paragraph). Second
+windows follow the real-number rule of Orientation, step 12.
 """
 
 from __future__ import annotations
@@ -21,6 +22,7 @@ from model.keypoints import Keypoints
 ORIENT_WEIGHTS = np.exp(-(bitexact.ORIENT_I ** 2 + bitexact.ORIENT_J ** 2) / 12.5)
 CELL_SAMPLE_WEIGHTS = np.exp(-(bitexact.CELL_K ** 2 + bitexact.CELL_L ** 2) / 12.5)
 CELL_WEIGHTS = np.exp(-((bitexact.CELL_IC - 1.5) ** 2 + (bitexact.CELL_JC - 1.5) ** 2) / 4.5)
+SECOND_RATIO = 0.64            # squared length of the second window against the peak's
 
 
 def round_half_up(values: np.ndarray) -> np.ndarray:
@@ -42,6 +44,9 @@ class FloatOrientation:
     first: np.ndarray         # dominant window
     angle: np.ndarray         # radians, 0 .. 2 pi
     zero_vector: np.ndarray
+    second: np.ndarray        # k2, -1 when no separate local maximum exists
+    angle_second: np.ndarray  # radians, 0 when no separate local maximum exists
+    second_valid: np.ndarray
 
 
 def orient(integral: np.ndarray, x16: np.ndarray, y16: np.ndarray,
@@ -79,8 +84,36 @@ def orient(integral: np.ndarray, x16: np.ndarray, y16: np.ndarray,
     angle = np.mod(np.arctan2(window_y[rows, first], window_x[rows, first]), 2.0 * np.pi)
     angle = np.where(zero_vector, 0.0, angle)
     total = (np.abs(px) + np.abs(py)).sum(axis=1)
+    second, angle_second, second_valid = second_window(window_x, window_y, first)
     return FloatOrientation(px, py, sample_bin, total, window_x, window_y, length, first, angle,
-                            zero_vector)
+                            zero_vector, second, angle_second, second_valid)
+
+
+def second_window(window_x: np.ndarray, window_y: np.ndarray,
+                  first: np.ndarray) -> tuple[np.ndarray, np.ndarray, np.ndarray]:
+    """Second window on real window sums: the largest local maximum of the squared length at
+    12 bins or more from the peak, valid when it reaches 0.64 of the peak's squared length.
+
+    Specification, section Algorithm in fixed point, Orientation, step 12.
+    """
+    count = window_x.shape[0]
+    rows = np.arange(count)
+    squared = window_x ** 2 + window_y ** 2
+    peak = squared[rows, first]
+    before = np.roll(squared, 1, axis=1)
+    after = np.roll(squared, -1, axis=1)
+    local = (squared > before) & (squared >= after)
+    distance = np.abs(np.arange(bitexact.ORIENT_BINS)[None, :] - first[:, None])
+    distance = np.minimum(distance, bitexact.ORIENT_BINS - distance)
+    candidate = local & (distance >= bitexact.ORIENT_WINDOW)
+    second = np.argmax(np.where(candidate, squared, -1.0), axis=1)
+    has_second = candidate[rows, second]
+    pick = np.where(has_second, second, 0)
+    second_valid = has_second & (squared[rows, pick] >= SECOND_RATIO * peak) & (peak > 0.0)
+    angle_second = np.where(has_second, np.mod(np.arctan2(window_y[rows, pick],
+                                                          window_x[rows, pick]), 2.0 * np.pi),
+                            0.0)
+    return np.where(has_second, second, -1), angle_second, second_valid
 
 
 def _window_sums(bins: np.ndarray) -> np.ndarray:
@@ -144,23 +177,62 @@ def describe(integral: np.ndarray, x16: np.ndarray, y16: np.ndarray, scale: np.n
 
 @dataclass
 class FloatListResult:
-    """Float results for the valid entries of one list."""
+    """Float results for the valid entries of one list.
+
+    With second descriptors, ``second_entry`` holds the entries given a second job (ascending)
+    and ``second_descriptor`` their descriptors at the second angle, in the same order.
+    """
 
     keypoints: Keypoints
     orientation: FloatOrientation
     descriptor: FloatDescriptor
+    secondary: bool = False
+    o_order: np.ndarray | None = None          # entries in O result order
+    qualified: np.ndarray | None = None        # mask over ``o_order``
+    second_taken: np.ndarray | None = None     # entries with a second job, in O result order
+    second_capped: int = 0
+    second_entry: np.ndarray | None = None
+    second_angle: np.ndarray | None = None     # radians
+    second_descriptor: FloatDescriptor | None = None
 
     def angle_degrees(self) -> np.ndarray:
         """Dominant orientation in degrees, 0 to 360."""
         return np.degrees(self.orientation.angle)
 
+    def second_degrees(self) -> np.ndarray:
+        """Second angles of ``second_entry`` in degrees, 0 to 360."""
+        return np.degrees(self.second_angle)
 
-def process(frame: np.ndarray, keypoints: Keypoints,
-            integral: np.ndarray | None = None) -> FloatListResult:
-    """Float orientation and descriptor of every keypoint given (all must be valid)."""
+
+def process(frame: np.ndarray, keypoints: Keypoints, integral: np.ndarray | None = None,
+            secondary: bool = False, cap: int = bitexact.SECONDS_MAX) -> FloatListResult:
+    """Float orientation and descriptor of every keypoint given (all must be valid).
+
+    With ``secondary``, keypoints whose second window is valid get a second descriptor at the
+    second angle, the first ``cap`` of them in the lane's O result order, as the bit-exact model
+    takes them (section Algorithm in fixed point, Orientation, step 12).
+    """
     if integral is None:
         integral = bitexact.integral_image(frame)
     orientation = orient(integral, keypoints.x16, keypoints.y16, keypoints.scale)
     descriptor = describe(integral, keypoints.x16, keypoints.y16, keypoints.scale,
                           orientation.angle)
-    return FloatListResult(keypoints, orientation, descriptor)
+    result = FloatListResult(keypoints, orientation, descriptor)
+    if not secondary:
+        return result
+
+    order = bitexact.o_stage_order(keypoints, np.arange(len(keypoints)))
+    qualified = orientation.second_valid[order]
+    taken, capped = bitexact.take_seconds(order, qualified, cap)
+    entry = np.sort(taken)
+    angle = orientation.angle_second[entry]
+    result.secondary = True
+    result.o_order = order
+    result.qualified = qualified
+    result.second_taken = taken
+    result.second_capped = capped
+    result.second_entry = entry
+    result.second_angle = angle
+    result.second_descriptor = describe(integral, keypoints.x16[entry], keypoints.y16[entry],
+                                        keypoints.scale[entry], angle)
+    return result

@@ -6,7 +6,7 @@
 Usage::
 
     python3 -m model.vectors --out DIR --seed N --keypoints K [--layout L] [--status-cases]
-                             [--camera C] [--frame-number F] [--samples S]
+                             [--camera C] [--frame-number F] [--samples S] [--secondary]
 
 The frame is the synthetic texture of seed N (the 45-degree edge frame for layout ``cluster``).
 The keypoints come from the detector stand-in (layout ``detector``, the default) or from one of
@@ -14,6 +14,14 @@ the latency layouts (spread, band, cluster, right_edge, corner, sparse_dense, sp
 lines), K of them. ``--status-cases`` puts six entries that exercise the arrival checks
 (x16 = 10240, y16 = 7680, scale codes 75, 76, 180, 181) ahead of them; entries beyond the 800th
 get OVER_LIMIT.
+
+``--secondary`` (release 2, SECONDARY_ENABLE set) gives second jobs: every valid entry whose
+second window is valid, the first 80 in the lane's O result order. It also puts the keypoint
+of the design review's first-row case behind the status cases: y16 = 3840, scale code 179,
+x16 = 8531, on a 100 x 100 pixel patch of the texture of seed 147 about it, where the first
+angle is 359.87 degrees (first row 204) and the second 299.07 degrees, 60.8 degrees from it
+(first row 192), so the pair is listed at the second job's row. The writer fails if that
+keypoint's rows or second job differ. The default vectors are unchanged without the option.
 
 Every file is text. Lines starting with ``//`` are comments, which ``$readmemh`` skips, and the
 first comment line names the columns. Values are hexadecimal without prefix, separated by one
@@ -49,6 +57,23 @@ cell_weights.hex        cell sample: k [8] l [8] wd [8]
 cell_gains.hex          cell: G [8]
 atan.hex                CORDIC step: A [16]
 manifest.txt            the command, the settings and the counts
+======================  ========================================================================
+
+With ``--secondary`` the files change as below, and ``o_order.hex`` is added.
+
+======================  ========================================================================
+File                    Change
+======================  ========================================================================
+o_order.hex             valid entry in O result order: index [10] bucket [9] second_valid [1]
+                        taken [1] first_row [9] second_row [9] pair_row [9] (rows clamped to
+                        the frame; second and pair rows 0 without a second job)
+cell_jobs.hex           the cells of the second jobs follow those of the first jobs, in entry
+                        order, their slots counting on from the first jobs'
+normalizer_in.hex,      second jobs follow the first jobs, with flags 1 and the second angle
+normalizer_detail.hex
+records.hex             every record in the order of its key (entry, flags): an entry's first
+                        record, then its second record if it has one
+packets.hex             RECORD packets in that order, then the three words of LIST_DONE
 ======================  ========================================================================
 
 The slot of a cell job is the valid entry's position among the valid entries modulo 192, and
@@ -106,6 +131,21 @@ def status_cases() -> Keypoints:
                      np.array([0xF000, 0xF001, 0xF002, 0xF003, 0xF004, 0xF005]))
 
 
+SECOND_CASE_SEED = 147
+SECOND_CASE = Keypoints([8531], [3840], [179], [0xF100])
+SECOND_CASE_ROWS = (204, 192)
+
+
+def second_case(image: np.ndarray) -> np.ndarray:
+    """The frame with the texture of seed 147 pasted over 100 x 100 pixels about the keypoint
+    of the first-row case (rows 190 to 289, columns 483 to 582)."""
+    patched = np.array(image, copy=True)
+    rows = slice(190, 290)
+    columns = slice(483, 583)
+    patched[rows, columns] = frames.frame(SECOND_CASE_SEED)[rows, columns]
+    return patched
+
+
 def make_inputs(seed: int, count: int, layout: str) -> tuple[np.ndarray, Keypoints]:
     """Frame and keypoint list for a seed and layout."""
     if layout == "detector":
@@ -116,11 +156,13 @@ def make_inputs(seed: int, count: int, layout: str) -> tuple[np.ndarray, Keypoin
 
 
 def write_vectors(out: pathlib.Path, image: np.ndarray, keypoints: Keypoints, camera: int,
-                  frame_number: int, samples: int, command: str) -> dict[str, int]:
+                  frame_number: int, samples: int, command: str,
+                  secondary: bool = False) -> dict[str, int]:
     """Run the bit-exact model and write every file; returns the line counts."""
     out.mkdir(parents=True, exist_ok=True)
     integral = bitexact.stripe_integral(image)
-    result = bitexact.process_list(image, keypoints, camera, frame_number, integral=integral)
+    result = bitexact.process_list(image, keypoints, camera, frame_number, integral=integral,
+                                   secondary=secondary)
     valid = result.valid
     orientation = result.orientation
     descriptor = result.descriptor
@@ -174,12 +216,19 @@ def write_vectors(out: pathlib.Path, image: np.ndarray, keypoints: Keypoints, ca
     jobs = descriptor.jobs
     slot = jobs.slot
     cell = jobs.cell
+    job_columns = [jobs.slot, jobs.cell, jobs.x16, jobs.y16, jobs.scale, jobs.cosine, jobs.sine,
+                   descriptor.cells.values]
+    if secondary:
+        second = result.second_descriptor.jobs
+        second_slot = (len(valid) + np.arange(result.seconds()).repeat(cells)) \
+            % bitexact.PARTIAL_SLOTS
+        job_columns = [np.concatenate([a, b]) for a, b in zip(
+            job_columns, [second_slot, second.cell, second.x16, second.y16, second.scale,
+                          second.cosine, second.sine, result.second_descriptor.cells.values])]
     counts["cell_jobs"] = write_table(
         out / "cell_jobs.hex",
         "slot [8] cell [4] x16 [14] y16 [13] scale [8] cosine [16] sine [16] | value0..3 [18]",
-        [(slot, 8), (cell, 4), (jobs.x16, 14), (jobs.y16, 13), (jobs.scale, 8),
-         (jobs.cosine, 16), (jobs.sine, 16), (descriptor.cells.values, 18)],
-        separator_after=6)
+        list(zip(job_columns, [8, 4, 14, 13, 8, 16, 16, 18])), separator_after=6)
     rows = detail * cells
     per = bitexact.CELL_SAMPLES
     write_table(out / "cell_samples.hex",
@@ -197,22 +246,44 @@ def write_vectors(out: pathlib.Path, image: np.ndarray, keypoints: Keypoints, ca
 
     # Normalizer and records
     normalized = descriptor.normalized
+    entry = valid
+    flags = np.zeros(len(valid))
+    angle = orientation.angle
+    values = descriptor.values
+    square_sum, exponent, index, reciprocal = (normalized.square_sum, normalized.exponent,
+                                               normalized.index, normalized.reciprocal)
+    status = result.status[valid]
+    if secondary:
+        extra = result.second_descriptor.normalized
+        entry = np.concatenate([valid, result.second_entry])
+        flags = np.concatenate([flags, np.full(result.seconds(), bitexact.FLAG_SECONDARY)])
+        angle = np.concatenate([angle, result.second_angle])
+        values = np.concatenate([values, result.second_descriptor.values])
+        square_sum, exponent, index, reciprocal = (
+            np.concatenate([square_sum, extra.square_sum]),
+            np.concatenate([exponent, extra.exponent]), np.concatenate([index, extra.index]),
+            np.concatenate([reciprocal, extra.reciprocal]))
+        status = np.concatenate([status, result.second_status])
+    rows = len(entry)
     write_table(out / "normalizer_in.hex",
                 "id [16] frame [16] camera [8] flags [8] scale [8] x16 [16] y16 [16] angle [16] "
                 "index [16] | value0..63 [18]",
-                [(kp.identifier, 16), (np.full(len(valid), frame_number), 16),
-                 (np.full(len(valid), camera), 8), (np.zeros(len(valid)), 8), (kp.scale, 8),
-                 (kp.x16, 16), (kp.y16, 16), (orientation.angle, 16), (valid, 16),
-                 (descriptor.values, 18)], separator_after=8)
+                [(keypoints.identifier[entry], 16), (np.full(rows, frame_number), 16),
+                 (np.full(rows, camera), 8), (flags, 8), (keypoints.scale[entry], 8),
+                 (keypoints.x16[entry], 16), (keypoints.y16[entry], 16), (angle, 16),
+                 (entry, 16), (values, 18)], separator_after=8)
     write_table(out / "normalizer_detail.hex",
                 "index [16] Q [40] e [5] idx [10] R [17] status [8]",
-                [(valid, 16), (normalized.square_sum, 40), (normalized.exponent, 5),
-                 (normalized.index, 10), (normalized.reciprocal, 17), (result.status[valid], 8)])
+                [(entry, 16), (square_sum, 40), (exponent, 5), (index, 10), (reciprocal, 17),
+                 (status, 8)])
     write_table(out / "records.hex", "20 record words [32], word 0 first",
-                [(result.words, 32)])
+                [(result.records()[1], 32)])
+    if secondary:
+        write_order(out, result)
     stream = np.array(result.packets(camera, frame_number), dtype=np.int64)
+    order_name = "in key order (entry, flags)" if secondary else "in list order"
     counts["packet_words"] = write_table(
-        out / "packets.hex", "outbound word [32]: RECORD packets in list order, then LIST_DONE",
+        out / "packets.hex", f"outbound word [32]: RECORD packets {order_name}, then LIST_DONE",
         [(stream, 32)])
 
     # Tables
@@ -230,12 +301,61 @@ def write_vectors(out: pathlib.Path, image: np.ndarray, keypoints: Keypoints, ca
     statuses = ", ".join(f"{bitexact.STATUS_NAMES[int(code)]} {int((result.status == code).sum())}"
                          for code in np.unique(result.status))
     counts["valid"] = len(valid)
-    (out / "manifest.txt").write_text(
-        f"generated by: {command}\n"
-        f"camera {camera}, frame number {frame_number}\n"
-        f"entries {len(keypoints)}, valid {len(valid)}, cell jobs {len(valid) * cells}\n"
-        f"status: {statuses}\n")
+    counts["seconds"] = result.seconds()
+    counts["capped"] = result.second_capped
+    text = (f"generated by: {command}\n"
+            f"camera {camera}, frame number {frame_number}\n"
+            f"entries {len(keypoints)}, valid {len(valid)}, "
+            f"cell jobs {(len(valid) + result.seconds()) * cells}\n"
+            f"status: {statuses}\n")
+    if secondary:
+        text += (f"second windows valid {int(result.qualified.sum())}, second jobs "
+                 f"{result.seconds()}, capped {result.second_capped}\n")
+    (out / "manifest.txt").write_text(text)
     return counts
+
+
+def pair_rows(result: bitexact.ListResult) -> dict[str, np.ndarray]:
+    """Rows of the valid entries in O result order: O bucket, first rows of the first and
+    second jobs and the row the pair is listed at, clamped to the frame (0 without a second
+    job). Specification, section Lane scheduling, builders and normalizer, Row bounds."""
+    keypoints = result.keypoints
+    order = result.o_order
+    row = np.searchsorted(result.valid, order)
+    last = bitexact.FRAME_HEIGHT - 1
+    taken = np.isin(order, result.second_taken)
+    first = np.clip(bitexact.first_row(keypoints.y16[order], keypoints.scale[order],
+                                       result.orientation.angle[row]), 0, last)
+    second = np.clip(bitexact.first_row(keypoints.y16[order], keypoints.scale[order],
+                                        result.orientation.angle_second[row]), 0, last)
+    second = np.where(taken, second, 0)
+    return {"order": order, "bucket": bitexact.orient_bottom_row(keypoints.y16[order],
+                                                                  keypoints.scale[order]),
+            "qualified": result.qualified, "taken": taken, "first": first, "second": second,
+            "pair": np.where(taken, np.minimum(first, second), 0)}
+
+
+def write_order(out: pathlib.Path, result: bitexact.ListResult) -> None:
+    """``o_order.hex``: the valid entries in O result order with their second jobs' rows."""
+    rows = pair_rows(result)
+    write_table(out / "o_order.hex",
+                "index [10] bucket [9] second_valid [1] taken [1] first_row [9] second_row [9] "
+                "pair_row [9]",
+                [(rows["order"], 10), (rows["bucket"], 9), (rows["qualified"], 1),
+                 (rows["taken"], 1), (rows["first"], 9), (rows["second"], 9),
+                 (rows["pair"], 9)])
+
+
+def check_second_case(result: bitexact.ListResult, entry: int) -> str | None:
+    """Why the first-row case's entry does not give the rows it is there for, or None."""
+    rows = pair_rows(result)
+    where = np.flatnonzero(rows["order"] == entry)
+    if not len(where) or not rows["taken"][where[0]]:
+        return "the first-row case has no second job (capped or not valid)"
+    found = (int(rows["first"][where[0]]), int(rows["second"][where[0]]))
+    if found != SECOND_CASE_ROWS:
+        return f"the first-row case has first rows {found}, not {SECOND_CASE_ROWS}"
+    return None
 
 
 def main(argv: list[str] | None = None) -> int:
@@ -251,17 +371,31 @@ def main(argv: list[str] | None = None) -> int:
     parser.add_argument("--frame-number", type=int, default=1)
     parser.add_argument("--samples", type=int, default=4,
                         help="valid entries whose samples are written in full")
+    parser.add_argument("--secondary", action="store_true",
+                        help="second jobs (release 2) and the first-row case")
     args = parser.parse_args(argv)
     command = "python3 -m model.vectors " + " ".join(sys.argv[1:] if argv is None else argv)
 
     start = time.perf_counter()
     image, keypoints = make_inputs(args.seed, args.keypoints, args.layout)
-    if args.status_cases:
-        keypoints = Keypoints.concat([status_cases(), keypoints])
+    parts = [status_cases()] if args.status_cases else []
+    if args.secondary:
+        image = second_case(image)
+        parts.append(SECOND_CASE)
+    case_entry = sum(len(part) for part in parts) - 1
+    keypoints = Keypoints.concat([*parts, keypoints])
+    if args.secondary:
+        result = bitexact.process_list(image, keypoints, secondary=True)
+        problem = check_second_case(result, case_entry)
+        if problem:
+            print(f"vectors not written: {problem}")
+            return 1
     counts = write_vectors(args.out, image, keypoints, args.camera, args.frame_number,
-                           args.samples, command)
+                           args.samples, command, args.secondary)
+    seconds = (f", {counts['seconds']} second jobs, {counts['capped']} capped"
+               if args.secondary else "")
     print(f"wrote {args.out}: {counts['entries']} entries, {counts['valid']} valid, "
-          f"{counts['cell_jobs']} cell jobs, {counts['packet_words']} packet words in "
+          f"{counts['cell_jobs']} cell jobs{seconds}, {counts['packet_words']} packet words in "
           f"{time.perf_counter() - start:.1f} s")
     return 0
 
