@@ -318,7 +318,7 @@ def qualification_steps(result: Evaluation, entries: np.ndarray) -> dict[str, np
 
 
 def qualification(result: Evaluation, lines: list[str]
-                  ) -> tuple[dict[str, int], dict[str, int], list[tuple[float, float]]]:
+                  ) -> tuple[dict[str, int], dict[str, int], list[tuple[float, float, bool]]]:
     """Counts of keypoints qualifying in both models, one of them or neither (before the cap),
     the disagreements by the steps that change the decision, and the distances of their ratios
     from 0.64; each disagreement is listed."""
@@ -330,7 +330,7 @@ def qualification(result: Evaluation, lines: list[str]
               "bit-exact only": int((q_exact & ~q_real).sum()),
               "neither": int((~q_real & ~q_exact).sum())}
     causes: dict[str, int] = {}
-    distances: list[tuple[float, float]] = []
+    distances: list[tuple[float, float, bool]] = []
     differ = np.flatnonzero(q_real != q_exact)
     if not len(differ):
         return counts, causes, distances
@@ -350,7 +350,8 @@ def qualification(result: Evaluation, lines: list[str]
         magnitude = exact.magnitude[entry]
         ratio_exact = (magnitude[k2_exact] / magnitude[k1_exact]
                        if k2_exact >= 0 and magnitude[k1_exact] > 0 else 0.0)
-        distances.append((ratio_real - 0.64, ratio_exact - 0.64))
+        distances.append((ratio_real - 0.64, ratio_exact - 0.64,
+                          (k1_real, k2_real) == (k1_exact, k2_exact)))
         which = "float only" if q_real[entry] else "bit-exact only"
         lines.append(
             f"qualify miss seed {result.seed} rotation {result.rotation:g} id "
@@ -398,7 +399,7 @@ def run(seeds: list[int], rotations: list[float], limit: int, out: list[str],
     second_match = Tally()
     qualify_counts = {"both": 0, "float only": 0, "bit-exact only": 0, "neither": 0}
     qualify_causes: dict[str, int] = {}
-    qualify_distances: list[tuple[float, float]] = []
+    qualify_distances: list[tuple[float, float, bool]] = []
     sent = {"bit-exact": [0, 0], "float": [0, 0]}
     misses: list[str] = []
     saturated_entries = 0
@@ -552,10 +553,11 @@ def run(seeds: list[int], rotations: list[float], limit: int, out: list[str],
                    f"bit-exact only {qualify_counts['bit-exact only']}, neither "
                    f"{qualify_counts['neither']}")
         near = sum(1 for pair in qualify_distances if max(abs(pair[0]), abs(pair[1])) <= 0.02)
+        same = sum(1 for pair in qualify_distances if pair[2])
         out.append("second window disagreements changed by: " + (", ".join(
             f"{key} {value}" for key, value in sorted(qualify_causes.items())) or "none")
             + f"; m2/m1 within 0.02 of 0.64 in both models for {near} of "
-            f"{len(qualify_distances)}")
+            f"{len(qualify_distances)}; the same windows k1 and k2 in both models for {same}")
         out.append(f"second descriptors: bit-exact {sent['bit-exact'][0]} sent, "
                    f"{sent['bit-exact'][1]} capped; float {sent['float'][0]} sent, "
                    f"{sent['float'][1]} capped")

@@ -79,6 +79,19 @@ Orientation
     from ``k1`` is at least 12 bins. It is valid when ``25 m[k2] >= 16 m[k1] > 0``, that is when
     its length reaches 80 % of the peak's. Its angle is ``atan2q(WY[k2], WX[k2])``. When no
     such local maximum exists, the second angle is 0 and the second window is not valid.
+    The float model applies the same rule to real numbers: ``k1`` is the window of largest
+    length, ``k2`` the largest local maximum of the squared length ``WX^2 + WY^2`` (same
+    neighbour test, lowest ``k`` on ties) at a circular distance of 12 bins or more from
+    ``k1``, valid when its squared length is at least 0.64 times the peak's and the peak is
+    above 0, and its angle is the real ``atan2`` of its window sums.
+
+A keypoint whose second window is valid makes a second descriptor job when SECONDARY_ENABLE is
+set, at most 80 a list, taken in the order in which the lane's O stage takes the orientation
+results (section Lane scheduling, builders and normalizer, O stage: by O bucket, the clamped
+bottom row ``((4 y16 + 5 sc + 32) >> 6) - 1 + ho``, ascending, and within a bucket the entry
+listed last first). The second job has the first's position and scale and the second angle,
+and its descriptor follows steps 1 to 11 of section Descriptor with that angle. The second
+window does not change the dominant angle or the first descriptor.
 
 Angles are 16-bit codes, 65,536 to a turn, counter-clockwise from the +x (column) axis towards
 the +y (row) axis.
@@ -122,6 +135,12 @@ Descriptor
    the four inner cells, 146 for the eight edge cells and 94 for the four corners. Each sum
    becomes ``V = (sum G + 2^16) >> 17``, 18 bits signed. Descriptor element ``4c + 0`` is from
    ``SA``, ``4c + 1`` from ``SB``, ``4c + 2`` from ``UA`` and ``4c + 3`` from ``UB``.
+   Where the partial store holds the 54-bit cell word (release 2, 256 slots), the four values
+   of a cell share a shift ``sh = max(0, bitlen(max |V|) - 11)`` (0 to 7) and each is kept as
+   the 12-bit signed mantissa ``V >> sh``. Steps 10 and 11 then use ``V = mantissa << sh``.
+   The word is 4 x 12 mantissa bits and a 6-bit shift field. The mantissa is truncated, not
+   rounded, because rounding needs an adder and a saturation at 2,047 and gave no better
+   agreement with the float model in the quality run.
 10. Normalization: ``Q = sum of V^2`` over the 64 elements (below ``2^40``). When ``Q = 0`` the
     record carries 64 zero bytes and status NO_GRADIENT. Otherwise ``n = bitlen(Q)``,
     ``e = (n - 1) >> 1``, ``idx = (Q << 8) >> 2e`` (256..1023) and
