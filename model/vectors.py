@@ -69,8 +69,8 @@ o_order.hex             valid entry in O result order: index [10] bucket [9] sec
                         the frame; second and pair rows 0 without a second job)
 cell_jobs.hex           the cells of the second jobs follow those of the first jobs, in entry
                         order, their slots counting on from the first jobs'
-normalizer_in.hex,      second jobs follow the first jobs, with flags 1 and the second angle
-normalizer_detail.hex
+normalizer_*.hex        second jobs follow the first jobs (normalizer_in.hex with flags 1 and the
+                        second angle)
 records.hex             every record in the order of its key (entry, flags): an entry's first
                         record, then its second record if it has one
 packets.hex             RECORD packets in that order, then the three words of LIST_DONE
