@@ -29,6 +29,16 @@ section Budgets, Latency; ``--first-sweep frontier`` holds the first sweep at ro
 takes each camera's angles from the frames of the top-level runs instead of those of section
 Budgets, Latency, so that the model can be compared with their records.
 
+Release 2 (``--release 2``) adds second jobs (``--seconds``): every tenth keypoint a quarter
+turn on, or, with the cap reached, the first 80 qualifying keypoints in the O stage's result
+order, a quarter turn on, 60 degrees from a first at 0 degrees, or at mixed angles. A keypoint's
+two jobs are listed, admitted and deferred together at the lower of their two first rows, each
+with its own slot (``--pair-row first`` admits them at the first job's row, which puts a second
+job's cells above the stripe and raises an error). ``--lane2`` runs the release 2 lane of
+section Budgets, Release 2 lane: the built lane with ``--deferral wait --later-extent pass
+--arbitration need --o-bucket unclamped --defer-reserved yes``. ``--normalizers`` and
+``--free-cycles`` set the record drain with ``--record-cycles``.
+
 ``--hull`` sets the hull of every builder (``build_pass``), ``--o-hull``, ``--d-first-hull`` and
 ``--d-later-hull`` that of the O builder, of a first-sweep D run and of a later-sweep D run
 alone, and ``--segments-limit`` the most segments live a builder. ``--hull run`` is the lane of
@@ -91,8 +101,11 @@ FRONTIER_MARGIN = ORIENT_TO_FIRST + 1   # first sweep waits at t until t + 70 <=
 ROW_STEP = 3                            # bank (x + 3 y) mod 29
 STRIPE_BANKS = bitexact.STRIPE_BANKS
 ANGLE_45 = 8192
-SECONDARY_EVERY = 10                    # release 2: every tenth keypoint, 80 of 800
+SECONDARY_EVERY = 10                    # release 2 "tenth": every tenth keypoint, 80 of 800
 SECONDARY_OFFSET = 16384                # second window a quarter turn from the first
+SECONDS_CAP = 80                        # second jobs a list, taken in the O stage's result order
+ANGLE_60 = 10923                        # 60 degrees, the least circular distance of a second
+SECOND_VARIANTS = ("tenth", "quarter", "sixty", "mixed")
 REACH_NUMERATOR = 1041                  # any-angle reach r = (1,041 sc + 4,095) >> 12 of the lane
 LOAD_CYCLES = 14                        # O stage list load a valid entry, two rectangles
 RECORD_CYCLES = 177                     # normalizer, slot taken to the next one, lane testbench
@@ -133,6 +146,11 @@ class Design:
     later_extent: str = "pass"          # later sweeps build the "pass"'s windows or the "job"'s
     admit_cycles: int = 0               # D stage busy an admission, 0 for none
     relink_cycles: int = 0              # D stage busy a relink, 0 for none
+    free_cycles: int = FREE_CYCLES      # normalizer, slot taken to slot freed
+    normalizers: int = 1                # normalizers a lane, each one record at a time
+    pair_row: str = "lower"             # a pair's admission row: "lower" or the "first" job's
+    defer_reserved: bool = False        # unoriented jobs deferred when relinked ones hold the slots
+    o_bucket: str = "clamped"           # O bucket row: orientation bottom row "clamped" or not
 
     def __post_init__(self) -> None:
         if self.hull not in HULLS:
@@ -156,8 +174,15 @@ class Design:
             raise ValueError(f"unknown list order {self.list_order}")
         if self.later_extent not in ("pass", "job"):
             raise ValueError(f"unknown later-sweep extent {self.later_extent}")
-        if min(self.load_cycles, self.record_cycles, self.admit_cycles, self.relink_cycles) < 0:
+        if min(self.load_cycles, self.record_cycles, self.admit_cycles, self.relink_cycles,
+               self.free_cycles) < 0:
             raise ValueError("the load and record times are cycle counts")
+        if self.o_bucket not in ("clamped", "unclamped"):
+            raise ValueError(f"unknown O bucket row {self.o_bucket}")
+        if self.pair_row not in ("lower", "first"):
+            raise ValueError(f"unknown pair row {self.pair_row}")
+        if self.normalizers < 1:
+            raise ValueError("a lane has at least one normalizer")
         # The frontier guarantees a keypoint's orientation at its first row only when F never
         # falls, which holds when the O stage issues keypoints in bottom-row order.
         if self.first_sweep == "frontier" and self.o_order != "bottom":
@@ -190,11 +215,18 @@ class Design:
         if self.load_cycles:
             text += f", O load {self.load_cycles} cycles a keypoint"
         if self.record_cycles:
-            text += f", normalizer {self.record_cycles} cycles a record"
+            text += (f", {self.normalizers} normalizer{'s' if self.normalizers > 1 else ''} "
+                     f"{self.record_cycles} cycles a record, slot freed at {self.free_cycles}")
         if self.list_order != "index":
             text += f", {self.list_order} lists"
         if self.later_extent != "pass":
             text += f", later sweeps over the {self.later_extent}'s components"
+        if self.defer_reserved:
+            text += ", unoriented jobs deferred when relinked jobs hold every free slot"
+        if self.o_bucket != "clamped":
+            text += ", O buckets by the unclamped bottom row"
+        if self.pair_row != "lower":
+            text += ", pairs admitted at the first job's row"
         if self.admit_cycles or self.relink_cycles:
             text += (f", D stage {self.admit_cycles} cycles an admission and "
                      f"{self.relink_cycles} a relink")
@@ -211,6 +243,12 @@ BUILT = Design(slots=192, hull="run", arbitration="built", first_sweep="own", de
                o_order="bottom", segments_limit=3, any_angle="rows", load_cycles=LOAD_CYCLES,
                record_cycles=RECORD_CYCLES, list_order="lifo", later_extent="job",
                admit_cycles=ADMIT_CYCLES, relink_cycles=RELINK_CYCLES)
+# Release 2 lane (section Budgets, Release 2 lane): the built lane with a D stage that waits for
+# a slot while cells of its top row run, later sweeps over the deferred jobs' windows, the
+# lane-aware SDRAM rules, O buckets by the unclamped orientation bottom row, and jobs not yet
+# oriented deferred once the relinked jobs hold every free slot; 192 slots as built
+LANE2 = replace(BUILT, deferral="wait", later_extent="pass", arbitration="need",
+                o_bucket="unclamped", defer_reserved=True)
 
 
 # ================================================================================================
@@ -302,6 +340,7 @@ class Geometry:
     orient_left: np.ndarray         # (N,) columns, clamped
     orient_right: np.ndarray
     orient_cycles: np.ndarray       # (N,)
+    orient_key: np.ndarray          # (N,) O bucket row: bottom row, clamped or not
     job_keypoint: np.ndarray        # (J,) keypoint of each descriptor job
     cell_top: np.ndarray            # (J, 16)
     cell_bottom: np.ndarray
@@ -314,10 +353,25 @@ class Geometry:
     bound_bottom: np.ndarray
     bound_left: np.ndarray
     bound_right: np.ndarray
+    job_second: np.ndarray          # (J,) second job of a first job, -1 for none
 
-    def first_top(self) -> np.ndarray:
-        """First cell top row of each job, the admission row."""
-        return self.cell_top.min(axis=1)
+    def first_top(self, pair_row: str = "lower") -> np.ndarray:
+        """First cell top row of each job, the admission row. A keypoint's pair is listed and
+        admitted together at the lower (smaller) of the two first rows; ``pair_row`` "first"
+        takes the first job's row instead, which admits a second job below its top cells."""
+        first = self.cell_top.min(axis=1)
+        head = np.nonzero(self.job_second >= 0)[0]
+        pair = (first[head] if pair_row == "first"
+                else np.minimum(first[head], first[self.job_second[head]]))
+        first[head] = pair
+        first[self.job_second[head]] = pair
+        return first
+
+    def heads(self) -> np.ndarray:
+        """Jobs listed by the D stage: every first job; a second job follows its first."""
+        second = np.zeros(len(self.job_keypoint), dtype=bool)
+        second[self.job_second[self.job_second >= 0]] = True
+        return np.nonzero(~second)[0]
 
 
 def _clamp_rows(values: np.ndarray) -> np.ndarray:
@@ -328,8 +382,59 @@ def _clamp_columns(values: np.ndarray) -> np.ndarray:
     return np.clip(values, 0, WIDTH - 1)
 
 
+def orient_windows(keypoints: Keypoints) -> tuple[np.ndarray, ...]:
+    """Top, bottom, left and right of every orientation window, clamped to the frame, and the
+    bottom row before clamping."""
+    x16, y16, sc = keypoints.x16, keypoints.y16, keypoints.scale
+    half_o = (2 * sc + 32) >> 6
+    u = (4 * x16[:, None] + sc[:, None] * bitexact.ORIENT_I[None, :] + 32) >> 6
+    v = (4 * y16[:, None] + sc[:, None] * bitexact.ORIENT_J[None, :] + 32) >> 6
+    bottom = v.max(axis=1) - 1 + half_o
+    return (_clamp_rows(v.min(axis=1) - 1 - half_o), _clamp_rows(bottom),
+            _clamp_columns(u.min(axis=1) - 1 - half_o),
+            _clamp_columns(u.max(axis=1) - 1 + half_o), bottom)
+
+
+def o_result_order(orient_bottom: np.ndarray) -> np.ndarray:
+    """Order in which the lane's O stage gives the orientation results of a list: bucket by
+    orientation window bottom row ascending, the last loaded of a bucket first."""
+    count = len(orient_bottom)
+    return np.lexsort((-np.arange(count), orient_bottom))
+
+
+def second_jobs(keypoints: Keypoints, angle: np.ndarray, variant: str, o_bucket: str = "clamped",
+                seed: int = 11) -> tuple[np.ndarray, np.ndarray]:
+    """Keypoints that get a second job and the second angles (release 2).
+
+    ``tenth``: every tenth keypoint, a quarter turn from its first (80, the cap not reached).
+    The others let more than 80 keypoints qualify and take the first 80 in the O stage's
+    result order: ``quarter`` every keypoint, a quarter turn on; ``sixty`` every keypoint,
+    60 degrees on; ``mixed`` every third keypoint, at a uniform distance of 60 to 300 degrees.
+    """
+    count = len(keypoints)
+    angle = np.asarray(angle, dtype=np.int64)
+    if variant == "tenth":
+        index = np.arange(0, count, SECONDARY_EVERY)
+        return index, (angle[index] + SECONDARY_OFFSET) % 65536
+    qualify = (np.arange(count) % 3 == 0) if variant == "mixed" else np.ones(count, dtype=bool)
+    windows_o = orient_windows(keypoints)
+    order = o_result_order(windows_o[1] if o_bucket == "clamped" else windows_o[4])
+    index = order[qualify[order]][:SECONDS_CAP]
+    if qualify.sum() <= SECONDS_CAP:
+        raise ValueError(f"{variant}: the cap of {SECONDS_CAP} is not reached")
+    if variant == "quarter":
+        offset = np.full(len(index), SECONDARY_OFFSET)
+    elif variant == "sixty":
+        offset = np.full(len(index), ANGLE_60)
+    elif variant == "mixed":
+        offset = np.random.default_rng(seed).integers(ANGLE_60, 65536 - ANGLE_60 + 1, len(index))
+    else:
+        raise ValueError(f"unknown second-job variant {variant}")
+    return index, (angle[index] + offset) % 65536
+
+
 def geometry(keypoints: Keypoints, angle: np.ndarray,
-             secondary: np.ndarray | None = None) -> Geometry:
+             secondary: np.ndarray | None = None, o_bucket: str = "clamped") -> Geometry:
     """Windows, cell rows and cycles of every keypoint and descriptor job.
 
     ``secondary`` holds the keypoint index and angle of each second descriptor (release 2).
@@ -338,21 +443,22 @@ def geometry(keypoints: Keypoints, angle: np.ndarray,
     x16, y16, sc = keypoints.x16, keypoints.y16, keypoints.scale
 
     # Orientation windows
-    half_o = (2 * sc + 32) >> 6
-    u = (4 * x16[:, None] + sc[:, None] * bitexact.ORIENT_I[None, :] + 32) >> 6
-    v = (4 * y16[:, None] + sc[:, None] * bitexact.ORIENT_J[None, :] + 32) >> 6
-    orient_cycles = np.full(len(x16), ORIENT_BEATS * u.shape[1], dtype=np.int64)
-    orient_top = _clamp_rows(v.min(axis=1) - 1 - half_o)
-    orient_bottom = _clamp_rows(v.max(axis=1) - 1 + half_o)
-    orient_left = _clamp_columns(u.min(axis=1) - 1 - half_o)
-    orient_right = _clamp_columns(u.max(axis=1) - 1 + half_o)
+    orient_top, orient_bottom, orient_left, orient_right, unclamped = orient_windows(keypoints)
+    orient_key = orient_bottom if o_bucket == "clamped" else unclamped
+    orient_cycles = np.full(len(x16), ORIENT_BEATS * len(bitexact.ORIENT_I), dtype=np.int64)
 
     # Descriptor jobs
     job_keypoint = np.arange(len(keypoints))
     job_angle = np.asarray(angle, dtype=np.int64)
+    job_second = np.full(len(keypoints), -1, dtype=np.int64)
     if secondary is not None:
-        job_keypoint = np.concatenate([job_keypoint, secondary[0]])
+        index = np.asarray(secondary[0], dtype=np.int64)
+        if len(np.unique(index)) != len(index):
+            raise ValueError("a keypoint has one second job at most")
+        job_second[index] = len(keypoints) + np.arange(len(index))
+        job_keypoint = np.concatenate([job_keypoint, index])
         job_angle = np.concatenate([job_angle, secondary[1]])
+        job_second = np.concatenate([job_second, np.full(len(index), -1, dtype=np.int64)])
     jobs = len(job_keypoint)
     step = bitexact.rotation_step(job_angle)
     cosine = bitexact.COSINE_TABLE[step]
@@ -396,10 +502,10 @@ def geometry(keypoints: Keypoints, angle: np.ndarray,
     if (np.any(bound_top > build_top) or np.any(bound_bottom < build_bottom)
             or np.any(bound_left > build_left) or np.any(bound_right < build_right)):
         raise ArithmeticError("the lane's any-angle bound is narrower than the build extent")
-    return Geometry(orient_top, orient_bottom, orient_left, orient_right, orient_cycles,
+    return Geometry(orient_top, orient_bottom, orient_left, orient_right, orient_cycles, orient_key,
                     job_keypoint, cell_top, cell_bottom, cell_cycles,
                     build_top, build_bottom, build_left, build_right,
-                    bound_top, bound_bottom, bound_left, bound_right)
+                    bound_top, bound_bottom, bound_left, bound_right, job_second)
 
 
 # ================================================================================================
@@ -720,7 +826,7 @@ class OStage:
             # The lane's O buckets are pushed at their head: last loaded, first issued
             lifo = self.design.list_order == "lifo"
             tie = -np.arange(len(g.orient_top)) if lifo else g.orient_top
-            self.order = np.lexsort((tie, g.orient_bottom))
+            self.order = np.lexsort((tie, g.orient_key))
         else:
             self.order = np.lexsort((g.orient_bottom, g.orient_top))
         frame.o_order = self.order
@@ -796,7 +902,7 @@ class DStage:
         self.pipe_free = [0.0, 0.0]
         self.in_flight: list[tuple[float, int, int]] = []
         self.slots_free = design.slots
-        self.normalizer_free = 0.0      # the normalizer takes its next slot from here
+        self.normalizer_free = [0.0] * design.normalizers   # each takes its next slot from here
         self.operation_end = 0.0        # the D stage's admission or relink under way ends here
         self.releases: list[float] = []  # times at which the normalizer frees a slot
         self.terms: list[FrameTerms] = []
@@ -808,7 +914,8 @@ class DStage:
         self.frame = frame
         g = frame.geometry
         jobs = len(g.job_keypoint)
-        self.first = g.first_top()
+        self.first = g.first_top(self.design.pair_row)
+        self.second = g.job_second
         self.remaining = np.full(jobs, CELLS, dtype=np.int64)
         self.complete = np.full(jobs, np.inf)
         self.ever_deferred = np.zeros(jobs, dtype=bool)
@@ -816,7 +923,7 @@ class DStage:
         self.ready: dict[int, list[tuple[int, int, int]]] = {}
         self.terms.append(FrameTerms(start=now))
         self.deferred: list[int] = []
-        self.start_pass(np.arange(jobs))
+        self.start_pass(g.heads())
 
     def start_pass(self, jobs: np.ndarray) -> None:
         g = self.frame.geometry
@@ -842,6 +949,7 @@ class DStage:
         order = jobs[np.lexsort((-jobs if self.lifo else jobs, self.key[jobs]))]
         self.candidates = list(order[::-1])         # by the earliest listing row, next at the end
         self.pending: list[tuple[int, int, int]] = []   # oriented, by first cell top
+        self.reserved = 0                               # slots the pending jobs need
         self.relinks = 0
         self.top = int(self.key[order[0]])
         self.cell_started = False
@@ -874,11 +982,12 @@ class DStage:
             self.remaining[job] -= 1
             if self.remaining[job] == 0:
                 if self.design.record_cycles:
-                    # One record at a time: the slot is freed FREE_CYCLES after the normalizer
-                    # takes it (section Lane scheduling, Normalizer)
-                    take = max(finish, self.normalizer_free)
-                    self.normalizer_free = take + self.design.record_cycles
-                    heapq.heappush(self.releases, take + FREE_CYCLES)
+                    # One record at a time a normalizer: the slot is freed free_cycles after
+                    # the normalizer takes it (section Lane scheduling, Normalizer)
+                    unit = int(np.argmin(self.normalizer_free))
+                    take = max(finish, self.normalizer_free[unit])
+                    self.normalizer_free[unit] = take + self.design.record_cycles
+                    heapq.heappush(self.releases, take + self.design.free_cycles)
                     finish = take
                 else:
                     self.slots_free += 1
@@ -911,13 +1020,15 @@ class DStage:
             # Oriented keypoints whose first cell top the stripe has reached
             if self.pending and self.pending[0][0] <= self.top:
                 job = self.pending[0][2]
-                if self.slots_free > 0:
+                if self.slots_free >= self.slots_needed(job):
                     heapq.heappop(self.pending)
+                    self.reserved -= self.slots_needed(job)
                     self.admit(job)
                     self.operation_end = max(self.operation_end, now) + self.design.admit_cycles
                     continue
                 if moving or self.design.deferral == "now":
                     heapq.heappop(self.pending)
+                    self.reserved -= self.slots_needed(job)
                     self.defer(job)
                     continue
 
@@ -944,7 +1055,10 @@ class DStage:
                         self.list_row[job] = self.first[job]
                     heapq.heappush(self.pending, self.pending_entry(job))
                     continue
-                if self.slots_free == 0 and moving and self.design.defer_unoriented:
+                # With ``defer_reserved`` the slots that oriented jobs waiting for their first
+                # row will take count as taken
+                left = self.slots_free - (self.reserved if self.design.defer_reserved else 0)
+                if left <= 0 and moving and self.design.defer_unoriented:
                     self.candidates.pop()
                     self.defer(job)
                     continue
@@ -956,23 +1070,37 @@ class DStage:
     def pending_entry(self, job: int) -> tuple[int, int, int]:
         """Oriented job at its first cell top; a relink goes to the head of that row's list."""
         self.relinks += 1
+        self.reserved += self.slots_needed(job)
         return (int(self.first[job]), -self.relinks if self.lifo else int(job), int(job))
 
+    def pair(self, job: int) -> list[int]:
+        """The job and its second job, which is listed, admitted and deferred with it."""
+        second = int(self.second[job])
+        return [int(job)] if second < 0 else [int(job), second]
+
+    def slots_needed(self, job: int) -> int:
+        return len(self.pair(job))
+
     def defer(self, job: int) -> None:
-        """No free slot: the job waits for another sweep."""
-        if not self.ever_deferred[job]:
-            self.ever_deferred[job] = True
-            self.terms[-1].deferred += 1
+        """No free slot: the job (and its second) waits for another sweep."""
+        for member in self.pair(job):
+            if not self.ever_deferred[member]:
+                self.ever_deferred[member] = True
+                self.terms[-1].deferred += 1
         self.deferred.append(int(job))
 
     def admit(self, job: int) -> None:
         g = self.frame.geometry
-        self.slots_free -= 1
-        for cell in range(CELLS):
-            top = int(g.cell_top[job, cell])
-            self.outstanding[top] += 1
-            heapq.heappush(self.ready.setdefault(top, []),
-                           (int(g.cell_bottom[job, cell]), job, cell))
+        for member in self.pair(job):
+            self.slots_free -= 1
+            for cell in range(CELLS):
+                top = int(g.cell_top[member, cell])
+                if top < self.top:
+                    raise ArithmeticError(f"job {member} admitted at row {self.top} below its "
+                                          f"cell top {top}")
+                self.outstanding[top] += 1
+                heapq.heappush(self.ready.setdefault(top, []),
+                               (int(g.cell_bottom[member, cell]), member, cell))
 
     def pass_done(self) -> bool:
         return (not self.pending and not self.candidates and not self.in_flight
@@ -980,7 +1108,7 @@ class DStage:
 
     def records_sent(self, now: float) -> bool:
         """Every record of the frame sent: LIST_DONE may follow and the next job start."""
-        return now >= self.normalizer_free
+        return now >= max(self.normalizer_free)
 
     # Sample pipes
     def next_cell(self, built: int) -> tuple[int, int] | None:
@@ -1084,17 +1212,21 @@ def allocate(groups: list[list[tuple[Builder, float]]], capacity: float,
 
 
 def simulate(layout: str, release: int, design: Design = CHOSEN,
-             frames: list[Geometry] | None = None, angles: str = "layout") -> Result:
+             frames: list[Geometry] | None = None, angles: str = "layout",
+             seconds: str = "tenth") -> Result:
     """Four lists of one layout ending together, two lanes, two frames each.
 
     Specification, section Budgets, Latency. ``angles`` is ``layout`` for the angles of that
-    section, or ``top`` for those of the top-level runs' frames, camera by camera.
+    section, or ``top`` for those of the top-level runs' frames, camera by camera. ``seconds``
+    picks the second jobs of release 2 (``second_jobs``).
     """
     if frames is None:
         if angles == "top":
-            frames = [layout_geometry(layout, release, camera) for camera in range(CAMERAS)]
+            frames = [layout_geometry(layout, release, camera, seconds, design.o_bucket)
+                      for camera in range(CAMERAS)]
         else:
-            frames = [layout_geometry(layout, release)] * CAMERAS
+            frames = [layout_geometry(layout, release, seconds=seconds,
+                                      o_bucket=design.o_bucket)] * CAMERAS
     rates = sdram_figures()
     per_cycle = rates["read_per_core_cycle"] * design.read_share
     step = design.step
@@ -1197,7 +1329,10 @@ def simulate(layout: str, release: int, design: Design = CHOSEN,
 # ================================================================================================
 LAYOUTS = ("spread", "band", "cluster", "right_edge", "corner", "sparse_dense",
            "sparse_tiling", "lines", "one_line")
-RANDOM_ANGLES = ("spread", "band")
+# Release 2 adds the four lines at uniform angles to the four lines at 45 degrees ("lines")
+REVIEW_LAYOUTS = ("spread", "band", "cluster", "right_edge", "corner", "sparse_dense",
+                  "sparse_tiling", "lines_uniform", "lines", "one_line")
+RANDOM_ANGLES = ("spread", "band", "lines_uniform")
 
 
 def layout_angles(name: str, count: int, seed: int = 7) -> np.ndarray:
@@ -1214,7 +1349,7 @@ def layout_one_line(count: int = 800) -> Keypoints:
     return Keypoints.from_positions(x, np.full(count, 240.0), detector.SCALE_WORST / 64.0)
 
 
-_GEOMETRY_CACHE: dict[tuple[str, int, int], Geometry] = {}
+_GEOMETRY_CACHE: dict[tuple[str, int, int, str, str], Geometry] = {}
 TOP_SEED = 1                            # seed of the top-level testbench's frames
 
 
@@ -1230,24 +1365,33 @@ def top_frame_angles(name: str, keypoints: Keypoints, camera: int) -> np.ndarray
     return bitexact.orient(integral, keypoints.x16, keypoints.y16, keypoints.scale).angle
 
 
-def layout_geometry(name: str, release: int, camera: int = -1) -> Geometry:
+def layout_keypoints(name: str) -> Keypoints:
+    """The 800 keypoints of a review layout."""
+    if name == "one_line":
+        return layout_one_line()
+    return detector.layout("lines" if name == "lines_uniform" else name)
+
+
+def layout_geometry(name: str, release: int, camera: int = -1, seconds: str = "tenth",
+                    o_bucket: str = "clamped") -> Geometry:
     """Geometry of a review layout: 800 keypoints, and in release 2 80 second descriptors.
 
     With ``camera`` -1 the angles are those of section Budgets, Latency; with a camera number
     they are the angles of that camera's frame in the top-level runs (``top_frame_angles``).
+    ``seconds`` picks the release 2 second jobs (``second_jobs``); ``sixty`` also puts the
+    first angle of every layout not at uniform angles at 0 degrees.
     """
-    key = (name, release, camera)
+    key = (name, release, camera, seconds if release == 2 else "", o_bucket)
     if key not in _GEOMETRY_CACHE:
-        keypoints = layout_one_line() if name == "one_line" else detector.layout(name)
+        keypoints = layout_keypoints(name)
         if camera < 0:
             angle = layout_angles(name, len(keypoints))
         else:
             angle = top_frame_angles(name, keypoints, camera)
-        secondary = None
-        if release == 2:
-            index = np.arange(0, len(keypoints), SECONDARY_EVERY)
-            secondary = (index, (angle[index] + SECONDARY_OFFSET) % 65536)
-        _GEOMETRY_CACHE[key] = geometry(keypoints, angle, secondary)
+        if release == 2 and seconds == "sixty" and name not in RANDOM_ANGLES:
+            angle = np.zeros(len(keypoints), dtype=np.int64)
+        secondary = second_jobs(keypoints, angle, seconds, o_bucket) if release == 2 else None
+        _GEOMETRY_CACHE[key] = geometry(keypoints, angle, secondary, o_bucket)
     return _GEOMETRY_CACHE[key]
 
 
@@ -1284,10 +1428,12 @@ TERM_NAMES = ("lead", "sampling", "second", "stall", "bucket", "build", "waits",
 
 
 def run_table(design: Design, releases: tuple[int, ...], layouts: tuple[str, ...],
-              verbose: bool, angles: str = "layout") -> list[Result]:
+              verbose: bool, angles: str = "layout", seconds: str = "tenth") -> list[Result]:
     """Print one line per layout and release; returns the results."""
     results = []
-    print(f"design: {design.label()}")
+    print(f"design: {design.label()}, read share {design.read_share}")
+    if 2 in releases:
+        print(f"release 2 second jobs: {seconds}")
     if angles == "top":
         print("angles: the top-level runs' frames, camera by camera")
     header = (f"{'layout':<14} {'rel':>3} {'bound':>6} {'result':>6} {'sweeps':>6} "
@@ -1297,7 +1443,7 @@ def run_table(design: Design, releases: tuple[int, ...], layouts: tuple[str, ...
     print(header)
     for name in layouts:
         for release in releases:
-            result = simulate(name, release, design, angles=angles)
+            result = simulate(name, release, design, angles=angles, seconds=seconds)
             results.append(result)
             frames = [t for terms in result.lanes for t in terms]
             verdict = "pass" if result.passed() else "FAIL"
@@ -1386,6 +1532,24 @@ def main(argv: list[str] | None = None) -> int:
                         help=f"D stage busy an admission (default 0, {ADMIT_CYCLES} with --built)")
     parser.add_argument("--relink-cycles", type=int,
                         help=f"D stage busy a relink (default 0, {RELINK_CYCLES} with --built)")
+    parser.add_argument("--normalizers", type=int,
+                        help="normalizers a lane, one record at a time each (default 1)")
+    parser.add_argument("--free-cycles", type=int,
+                        help=f"normalizer, slot taken to slot freed (default {FREE_CYCLES})")
+    parser.add_argument("--pair-row", choices=("lower", "first"),
+                        help="release 2: a pair admitted at the lower of its two first rows, "
+                             "or at the first job's (default lower)")
+    parser.add_argument("--defer-reserved", choices=("yes", "no"),
+                        help="defer a job not yet oriented when the oriented jobs waiting for "
+                             "their first row hold every free slot (default no)")
+    parser.add_argument("--o-bucket", choices=("clamped", "unclamped"),
+                        help="O bucket of a keypoint: its orientation bottom row clamped to the "
+                             "frame, or before clamping (default clamped)")
+    parser.add_argument("--seconds", choices=SECOND_VARIANTS, default="tenth",
+                        help="release 2 second jobs: every tenth keypoint a quarter turn on "
+                             "(tenth), or more than 80 qualifying and the first 80 of the O "
+                             "stage's results taken, a quarter turn on (quarter), 60 degrees "
+                             "from a first at 0 (sixty), or at mixed angles (mixed)")
     parser.add_argument("--angles", choices=("layout", "top"), default="layout",
                         help="angles of section Budgets, Latency, or of the frames of the "
                              "top-level runs")
@@ -1395,14 +1559,16 @@ def main(argv: list[str] | None = None) -> int:
     parser.add_argument("--plan", action="store_true", help="the plan's design before the fixes")
     parser.add_argument("--built", action="store_true",
                         help="the lane as built in release 1 (section Lane scheduling)")
+    parser.add_argument("--lane2", action="store_true",
+                        help="the release 2 lane (section Budgets, Release 2 lane)")
     parser.add_argument("--release", type=int, choices=(1, 2), action="append")
-    parser.add_argument("--layout", choices=LAYOUTS, action="append")
+    parser.add_argument("--layout", choices=REVIEW_LAYOUTS, action="append")
     parser.add_argument("--terms", action="store_true", help="print the latency terms")
     args = parser.parse_args(argv)
 
-    if args.plan and args.built:
-        parser.error("--plan and --built name two designs")
-    design = PLAN if args.plan else BUILT if args.built else CHOSEN
+    if args.plan + args.built + args.lane2 > 1:
+        parser.error("--plan, --built and --lane2 name three designs")
+    design = PLAN if args.plan else BUILT if args.built else LANE2 if args.lane2 else CHOSEN
     design = replace(design, slots=_pick(args.slots, design.slots),
                      pixels_per_cycle=_pick(args.pixels_per_cycle, design.pixels_per_cycle),
                      arbitration=_pick(args.arbitration, design.arbitration),
@@ -1418,7 +1584,13 @@ def main(argv: list[str] | None = None) -> int:
                      load_cycles=_pick(args.load_cycles, design.load_cycles),
                      record_cycles=_pick(args.record_cycles, design.record_cycles),
                      admit_cycles=_pick(args.admit_cycles, design.admit_cycles),
-                     relink_cycles=_pick(args.relink_cycles, design.relink_cycles))
+                     relink_cycles=_pick(args.relink_cycles, design.relink_cycles),
+                     normalizers=_pick(args.normalizers, design.normalizers),
+                     free_cycles=_pick(args.free_cycles, design.free_cycles),
+                     pair_row=_pick(args.pair_row, design.pair_row),
+                     o_bucket=_pick(args.o_bucket, design.o_bucket))
+    if args.defer_reserved is not None:
+        design = replace(design, defer_reserved=args.defer_reserved == "yes")
     first_sweep = args.first_sweep or design.first_sweep
     o_order = "bottom" if first_sweep == "frontier" else design.o_order
     defer_unoriented = (design.defer_unoriented if args.defer_unoriented is None
@@ -1427,8 +1599,9 @@ def main(argv: list[str] | None = None) -> int:
                      row_write_values=args.row_write_values, first_sweep=first_sweep,
                      o_order=o_order, defer_unoriented=defer_unoriented)
     print_rates()
-    results = run_table(design, tuple(args.release or (1, 2)), tuple(args.layout or LAYOUTS),
-                        args.terms, args.angles)
+    layouts = args.layout or (REVIEW_LAYOUTS if args.lane2 else LAYOUTS)
+    results = run_table(design, tuple(args.release or (1, 2)), tuple(layouts),
+                        args.terms, args.angles, args.seconds)
     failed = sum(1 for r in results if not r.passed())
     print(f"{len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0

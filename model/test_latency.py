@@ -29,8 +29,18 @@ size, commit 380e4ad, and the runs with the exact any-angle rows for the point c
 tiling and four lines); ``--omit-lane-terms`` runs this check on the model without the lane's own
 terms, which must then fail. And every layout must meet 14 ms in release 1 at the budget's read
 rate, the method of section Budgets, Latency. ``--part main`` runs every check but the built
-design's 14 ms and first-sweep checks, ``--part built`` only those. Prints one line per failed check
-and closes with 'N passed, N failed'; the exit code is 1 on any failure.
+design's 14 ms and first-sweep checks, ``--part built`` only those.
+
+``--part release2`` checks the release 2 lane (``latency.LANE2``, section Budgets, Release 2
+lane) on every review layout with each second-job variant (a quarter turn on, 60 degrees from a
+first at 0 degrees, mixed angles, each with more than 80 qualifying keypoints a camera and the cap
+reached): at the controller's read rate, shares 1.61, 1.645 and 1.68, every bound must leave
+0.5 ms to 14 ms after the model's largest error below the real top (0.13 ms), so at most
+13.37 ms. It also checks the cap and the pair rows (R2-1's keypoint: first rows 204 and 192,
+admitted at 192), that the pair admitted at the first job's row fails, and that the built lane
+misses. ``--part release2_budget`` checks the same runs at the budget's read rate (share 1.0)
+against 14 ms. Prints one line per failed check and closes with 'N passed, N failed'; the
+exit code is 1 on any failure.
 """
 
 from __future__ import annotations
@@ -40,10 +50,12 @@ import math
 import sys
 import traceback
 from dataclasses import replace
+from multiprocessing import Pool
 
 import numpy as np
 
 from model import latency
+from model.keypoints import Keypoints
 
 
 _RESULTS: dict[tuple[latency.Design, str, int, str], latency.Result] = {}
@@ -57,6 +69,16 @@ MEASURED_TOP = {"spread": 9.95, "band": 10.08, "cluster": 12.72, "right_edge": 9
 MEASURED_TOP.update({"cluster": 10.66, "corner": 12.70, "sparse_tiling": 12.01, "lines": 12.39})
 TESTBENCH_READ_SHARE = 1.68             # SDRAM read rate of the top-level testbench
 MEASURED_TOLERANCE_MS = 0.5
+
+# Release 2 lane: the controller's read rate after the frame writes at the pixel clock (1.61),
+# at their average rate (1.68) and between, the margin, and the model's largest error below the
+# real top
+CONTROLLER_SHARES = (1.61, 1.645, 1.68)
+BUDGET_SHARE = 1.0
+RELEASE2_MARGIN_MS = 0.5
+MODEL_BELOW_TOP_MS = 0.13
+RELEASE2_LIMIT_MS = latency.TARGET_MS - RELEASE2_MARGIN_MS - MODEL_BELOW_TOP_MS     # 13.37
+RELEASE2_VARIANTS = ("quarter", "sixty", "mixed")
 
 
 def simulate(design: latency.Design, name: str, release: int,
@@ -262,6 +284,124 @@ def check_hull_modes(suite: Suite, mutant: bool) -> None:
                   f"bursts a row")
 
 
+def _release2_run(case: tuple[latency.Design, str, str]) -> tuple[str, str, float, dict, int]:
+    """One release 2 bound: layout, variant, ms, terms and sweeps (a worker of the pool)."""
+    design, name, variant = case
+    result = latency.simulate(name, 2, design, seconds=variant)
+    frames = [t for terms in result.lanes for t in terms]
+    jobs = len(latency.layout_geometry(name, 2, seconds=variant,
+                                       o_bucket=design.o_bucket).job_keypoint)
+    samples = sum(t.sampling for t in frames)
+    expected = latency.LANES * 2 * jobs * latency.CELLS * latency.CELL_SAMPLES
+    terms = latency.latency_terms(result)
+    terms["samples_ok"] = float(samples == expected and all(math.isfinite(f)
+                                                            for f in result.finish))
+    return name, variant, result.milliseconds(), terms, max(t.sweeps for t in frames)
+
+
+def release2_bounds(design: latency.Design, jobs: int) -> dict[tuple[str, str], tuple]:
+    """Every review layout and second-job variant of release 2 on one design."""
+    cases = [(design, name, variant) for name in latency.REVIEW_LAYOUTS
+             for variant in RELEASE2_VARIANTS]
+    if jobs > 1:
+        with Pool(jobs) as pool:
+            results = pool.map(_release2_run, cases)
+    else:
+        results = [_release2_run(case) for case in cases]
+    return {(r[0], r[1]): r[2:] for r in results}
+
+
+def check_release2_jobs(suite: Suite) -> None:
+    """Second jobs: the cap, the O stage's result order and the pair's admission row (R2-1)."""
+    keypoints = Keypoints.from_positions(np.array([320.0]), np.array([240.0]), 179 / 64.0)
+    pair = latency.geometry(keypoints, np.array([0]),
+                            (np.array([0]), np.array([latency.ANGLE_60])))
+    rows = pair.cell_top.min(axis=1).tolist()
+    suite.check(rows == [204, 192], f"R2-1 keypoint: first rows {rows}, expected [204, 192]")
+    suite.check(pair.first_top().tolist() == [192, 192],
+                f"R2-1 keypoint: pair listed at {pair.first_top().tolist()}, expected 192")
+    for name in latency.REVIEW_LAYOUTS:
+        for variant in RELEASE2_VARIANTS:
+            g = latency.layout_geometry(name, 2, seconds=variant,
+                                        o_bucket=latency.LANE2.o_bucket)
+            count = len(g.orient_top)
+            seconds = g.job_keypoint[count:]
+            order = latency.o_result_order(g.orient_key)
+            qualify = (np.arange(count) % 3 == 0) if variant == "mixed" else np.ones(count, bool)
+            expected = order[qualify[order]][:latency.SECONDS_CAP]
+            cap = latency.SECONDS_CAP
+            suite.check(qualify.sum() > cap and len(seconds) == cap
+                        and np.array_equal(seconds, expected),
+                        f"{name} {variant}: the seconds are not the first {latency.SECONDS_CAP} "
+                        f"qualifying keypoints of the O stage's results")
+            head = np.nonzero(g.job_second >= 0)[0]
+            own = g.cell_top.min(axis=1)
+            lower = np.minimum(own[head], own[g.job_second[head]])
+            first = g.first_top()
+            suite.check(np.array_equal(first[head], lower)
+                        and np.array_equal(first[g.job_second[head]], lower),
+                        f"{name} {variant}: a pair is not listed at the lower first row")
+        g = latency.layout_geometry(name, 2, seconds="sixty", o_bucket=latency.LANE2.o_bucket)
+        head = np.nonzero(g.job_second >= 0)[0]
+        own = g.cell_top.min(axis=1)
+        apart = int((own[head] != own[g.job_second[head]]).sum())
+        print(f"  {name:<14} sixty: {apart} of {len(head)} pairs with two first rows")
+
+
+def check_release2(suite: Suite, jobs: int, budget: bool) -> None:
+    """The release 2 lane on every layout and variant: at most 13.37 ms at the controller's
+    shares, or with ``budget`` 14 ms at the budget's share."""
+    limit = RELEASE2_LIMIT_MS
+    shares = (BUDGET_SHARE,) if budget else CONTROLLER_SHARES
+    runs = {share: release2_bounds(replace(latency.LANE2, read_share=share), jobs)
+            for share in shares}
+    print(f"  release 2 lane, ms at read share {', '.join(str(s) for s in runs)}; limit "
+          f"{limit:.2f} ms at the controller's shares, {latency.TARGET_MS:.0f} ms at the budget's")
+    for name in latency.REVIEW_LAYOUTS:
+        for variant in RELEASE2_VARIANTS:
+            line = f"  {name:<14} {variant:<8}"
+            for share, bounds in runs.items():
+                ms, terms, sweeps = bounds[(name, variant)]
+                suite.check(terms["samples_ok"] == 1.0,
+                            f"{name} {variant} share {share}: samples or lists lost")
+                if share == BUDGET_SHARE:
+                    met = ms <= latency.TARGET_MS
+                    if budget:
+                        suite.check(met, f"release 2 lane, {name} {variant} at share {share}: "
+                                         f"{ms:.2f} ms, above {latency.TARGET_MS:.0f} ms "
+                                         f"(build {terms['build']:.2f}, waits {terms['waits']:.2f},"
+                                         f" lead {terms['lead']:.2f} ms)")
+                else:
+                    met = ms <= limit
+                    if not budget:
+                        suite.check(met, f"release 2 lane, {name} {variant} at share {share}: "
+                                         f"{ms:.2f} ms, above {limit:.2f} ms (build "
+                                         f"{terms['build']:.2f}, waits {terms['waits']:.2f}, "
+                                         f"lead {terms['lead']:.2f} ms)")
+                line += f"  {ms:6.2f}{'' if met else ' miss'} ({sweeps} sweeps)"
+            print(line)
+
+
+def check_release2_bad(suite: Suite) -> None:
+    """Designs that must fail: the pair at its first job's row, and the built lane."""
+    try:
+        latency.simulate("one_line", 2, replace(latency.LANE2, pair_row="first", read_share=1.61),
+                         seconds="sixty")
+        raised = ""
+    except ArithmeticError as error:
+        raised = str(error)
+    suite.check(bool(raised), "a pair admitted at its first job's row ran without an error")
+    print(f"  pair admitted at the first job's row, one line sixty: {raised or 'no error'}")
+    built = replace(latency.BUILT, read_share=CONTROLLER_SHARES[0])
+    result = latency.simulate("lines", 2, built, seconds="quarter")
+    suite.check(result.milliseconds() > RELEASE2_LIMIT_MS,
+                f"built lane, four lines at 45 degrees, quarter: {result.milliseconds():.2f} ms, "
+                f"within {RELEASE2_LIMIT_MS:.2f} ms: the check cannot tell it from the release 2 "
+                f"lane")
+    print(f"  built lane at share {CONTROLLER_SHARES[0]}, four lines at 45 degrees, quarter: "
+          f"{result.milliseconds():.2f} ms")
+
+
 def main(argv: list[str] | None = None) -> int:
     """Run every check."""
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -278,9 +418,13 @@ def main(argv: list[str] | None = None) -> int:
     parser.add_argument("--omit-lane-terms", action="store_true",
                         help="compare the built model without the lane's own terms with the "
                              "top-level runs (must fail)")
-    parser.add_argument("--part", choices=("all", "main", "built"), default="all",
+    parser.add_argument("--part", choices=("all", "main", "built", "release2", "release2_budget"),
+                        default="all",
                         help="main: every check but the built design's 14 ms and first-sweep "
-                             "checks; built: only those")
+                             "checks; built: only those; release2: the release 2 lane at the "
+                             "controller's read rate; release2_budget: at the budget's")
+    parser.add_argument("--jobs", type=int, default=3,
+                        help="processes for the release 2 runs (default 3)")
     args = parser.parse_args(argv)
     design = replace(latency.CHOSEN, slots=args.slots, pixels_per_cycle=args.pixels_per_cycle,
                      hull=args.hull, arbitration=args.arbitration, read_share=args.read_share)
@@ -313,6 +457,14 @@ def main(argv: list[str] | None = None) -> int:
             for name in latency.LAYOUTS:
                 check_layout(suite, latency.BUILT, name, 1, "built design, ")
             check_first_sweep(suite, "built lane", latency.BUILT, (1,), args.swap_first_sweep)
+        if args.part == "release2":
+            print(f"release 2 lane: {latency.LANE2.label()}")
+            check_release2_jobs(suite)
+            check_release2(suite, args.jobs, budget=False)
+            check_release2_bad(suite)
+        if args.part == "release2_budget":
+            print(f"release 2 lane: {latency.LANE2.label()}")
+            check_release2(suite, args.jobs, budget=True)
     except Exception:   # a crash is a failure, never a skip
         suite.failed += 1
         print("FAIL the latency model raised:")
