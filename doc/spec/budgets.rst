@@ -130,7 +130,7 @@ wait before a line is lost                   about 6,980  two line times
 Release 1 is built with this arbiter. The lane-aware rules chosen before it was built are not
 built: an O builder whose D stage waits on an orientation ahead of the D builders, and a D
 builder whose two pipes have no ready cell served alone, each from a lane status bit passed
-through ``cdc_sync_bits``. Section Latency, Release 2 on the built lane, gives their effect in
+through ``cdc_sync_bits``. Section Latency, Release 2 lane, gives their effect in
 the schedule model (``--arbitration need``).
 
 Host link
@@ -415,36 +415,233 @@ keypoints' windows (``--later-extent pass``) brings every release 1 layout withi
 model at both rates: the four lines 13.70 and 12.51 ms, the one line 12.74 and 11.97 ms, the
 worst other layout 13.38 ms (sparse, dense) at share 1.0. Neither is built.
 
-Release 2 on the built lane
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 2 lane
+~~~~~~~~~~~~~~
 
-Release 2 adds 80 jobs a list. On the built lane the model misses 14 ms on five layouts at the
-budget's read rate and two at the testbench's (table above). The fixes chosen before release 1
-do not close it once the lane's rules are modelled: the design of section Design chosen before
-release 1 (256 slots, segments, lane-aware arbitration) with the lane's rules of the former row
-bound (``--any-angle bound --list-order lifo --load-cycles 14 --record-cycles 177 --admit-cycles 44
---relink-cycles 25``) gives 14.07 ms on the point cluster and 15.07 ms on the one line in release
-2, and 14.00 ms on the four lines. Runs of the built lane's model with further changes, release
-2, are below (ms).
+Release 2 adds up to 80 second jobs a list. A second job has its first's centre and scale and its
+own angle, so its own first cell row. The model lists, admits and defers a keypoint's two jobs
+together at the lower (smaller) of their two first rows, each with a slot of its own, and stops
+with an error if a cell is admitted above the stripe top. With the pair admitted at the first
+job's row instead (``--pair-row first``) it stops on the one line with seconds 60 degrees on
+(job 879 admitted at row 204, its cell top 192), the case of the keypoint at y16 = 3840, scale
+code 179, first angle 0 and second 60 degrees, whose first rows are 204 and 192.
 
-================================================  =====  =========  ======  =========  =========
-Change to the built lane (``--built`` and)        Share  Cluster    Corner  Lines      One line
-================================================  =====  =========  ======  =========  =========
-none                                              1.0    **14.09**  13.81   **17.52**  **18.07**
-D lists at the exact any-angle row, wait for a    1.0    13.67      13.82   13.63      **15.19**
-slot, lane-aware arbitration, 256 slots
-the same at the testbench's rate                  1.68   13.55      13.77   13.54      **14.41**
-the same with a normalizer of 90 cycles a record  1.68   13.16      13.49   12.41      13.92
-================================================  =====  =========  ======  =========  =========
+Every review layout is run with 800 keypoints on all four cameras and three sets of second jobs.
+In each more than 80 keypoints a camera qualify, so the cap is reached on every camera, and the
+80 are the first qualifying keypoints in the O stage's result order (bucket row ascending, the
+last loaded of a bucket first).
 
-The first change row is ``--any-angle exact --deferral wait --arbitration need --slots 256``
-(full tiling 13.46 ms at share 1.0). Release 2 therefore needs more than the 256 slots and the
-lane-aware arbitration: listing each keypoint at its exact any-angle top row (a multiply by a
-constant in the O stage) so that the D stage admits each keypoint as it is oriented, a D stage
-that waits for a slot instead of leaving its list, and more record throughput than one
-normalizer at 177 cycles a record. Even then the one line is not shown to meet 14 ms at the
-budget's read rate. 256 slots also need 8 DP16KD that the device does not have free, unless the
-builders' row buffers move to distributed RAM (section Resources).
+========  ==========================  ===============================================
+Set       Qualifying keypoints        Second angle
+========  ==========================  ===============================================
+quarter   all 800                     a quarter turn from the first
+sixty     all 800                     60 degrees, the first at 0 degrees (the layouts
+                                      at 45 degrees) or at its own uniform angle
+mixed     every third (267)           uniform, 60 to 300 degrees from the first
+========  ==========================  ===============================================
+
+The layouts are those of section Method, with the four lines twice: at 45 degrees (``lines``)
+and at uniform angles (``lines_uniform``), as the top-level scenario ``lines`` takes the
+frame's angles. In the sixty set at least 19 (right edge) and up to all 80 pairs of a layout
+have two different first rows.
+
+The bar is the controller's measured read rate, read share 1.61 (what the controller leaves
+after the frame writes at the pixel clock and refresh, 106.55 M of the budget's 66.22 M cycles a
+second) to 1.68 (the top-level testbench's, section Release 1 as built). The model lies within
+-0.13 to +0.48 ms of the real top on release 1, so a real top 0.5 ms inside 14 ms needs a bound
+of at most 13.37 ms. The levers, their options and the cause each one removes are below.
+
+================================  ==========================  ==================================
+Lever                             Option                      Cause of the miss it removes
+================================  ==========================  ==================================
+D stage waits for a slot while    ``--deferral wait``         rest of a full-width line deferred
+cells of its top row run                                      at the first head without a slot
+Later sweeps build the deferred   ``--later-extent pass``     later sweep rebuilds every line of
+jobs' windows only                                            the job at full width
+Lane-aware SDRAM arbitration      ``--arbitration need``      D builder behind with idle pipes
+O buckets by the orientation      ``--o-bucket unclamped``    corner: every bottom row clamps to
+bottom row before clamping                                    479, one bucket issued last loaded
+                                                              first, D waits 2.2 ms on its head
+A job not yet oriented is         ``--defer-reserved yes``    keypoints at 0 degrees listed
+deferred once the relinked jobs                               above their first row: the row
+hold every free slot                                          waits for all 800 orientations
+                                                              (2.5 ms)
+256 slots, 54-bit cell word       ``--slots 256``             fewer sweeps (not needed)
+Faster record drain               ``--record-cycles``,        slots of a sweep freed one every
+                                  ``--free-cycles``,          177 cycles (not needed)
+                                  ``--normalizers``
+================================  ==========================  ==================================
+
+The runs that chose them are at read share 1.61, the worst of 30 cases (ten layouts, three sets)
+each, from ``python3 -m model.latency --built --release 2 --seconds SET --read-share 1.61 --terms``
+with the options named (record Release 2 lane design). Terms are those of section Terms (ms).
+
+=========================================  =====  ======================  ======================
+Lane                                       Worst  Case                    Term that sets it
+=========================================  =====  ======================  ======================
+built                                      14.86  four lines, quarter     build 3.17, 381
+                                                                          deferred
+wait                                       14.62  four lines, quarter     build 3.27
+wait, later sweeps                         13.82  four lines at uniform   build 2.20
+                                                  angles, sixty
+wait, later sweeps, need                   13.71  corner, sixty           lead 2.65
+the same and 256 slots                     13.70  corner, sixty           lead 2.65
+wait, later sweeps, need, unclamped,       13.03  sparse, dense, quarter  waits 1.76 (six
+reserved (chosen)                                                         sweeps' refills)
+chosen without need                        13.52  four lines at uniform   build 2.20
+                                                  angles, quarter
+chosen without later sweeps                13.36  four lines, quarter     build 2.12
+chosen without wait                        13.49  four lines, quarter     build 1.95, 381
+                                                                          deferred
+chosen without unclamped (*)               13.71  corner, sixty           lead 2.65
+chosen without reserved (*)                13.54  one line, sixty         lead 2.61
+chosen without later sweeps, 256 slots     12.90  sparse, dense, quarter  waits 1.32
+the same at share 1.68                     13.73  four lines, quarter     build 2.37
+=========================================  =====  ======================  ======================
+
+The rows marked (*) ran the point cluster, corner, sparse plus dense, full tiling and one line
+only, the layouts whose lead or sweeps the two rules change. The set without the later sweeps
+meets the bar by 0.01 ms at share 1.61, inside the 0.02 ms of the model's step, and with 256
+slots in their place it misses at share 1.68: the number of jobs a line leaves for the later
+sweep changes with the read rate, and that sweep rebuilds every line of the job. The chosen lane
+keeps 192 slots and the normalizer of release 1, since neither 256 slots nor a faster drain is
+needed for the bar. 256 slots with the later sweeps give at most 12.76 ms at shares 1.61, 1.645
+and 1.68 on the four lines (both), sparse plus dense, full tiling and one line, 0.27 ms more
+margin.
+
+The chosen lane is ``python3 -m model.latency --lane2 --release 2 --seconds SET --read-share
+SHARE --terms``, that is ``--built --deferral wait --later-extent pass --arbitration need
+--o-bucket unclamped --defer-reserved yes``, with 192 slots and the normalizer of release 1. The
+table gives its bound for every layout and set, at the budget's read rate (share 1.0, writers at
+the pixel clock) and at the controller's (ms). ``python3 -m model.test_latency --part release2``
+checks every bound at shares 1.61, 1.645 and 1.68 against 13.37 ms, and ``--part
+release2_budget`` every bound at share 1.0 against 14 ms (a listed miss).
+
+====================  =======  ===========  ===========  ===========  ===========
+Layout                Set      Share 1.0    Share 1.61   Share 1.645  Share 1.68
+====================  =======  ===========  ===========  ===========  ===========
+spread                quarter  10.97        10.83        10.83        10.83
+                      sixty    10.97        10.83        10.83        10.83
+                      mixed    10.97        10.85        10.85        10.85
+band                  quarter  11.28        10.99        10.98        10.98
+                      sixty    11.27        10.98        10.98        10.97
+                      mixed    11.31        11.01        11.00        11.00
+point cluster         quarter  11.49        11.35        11.36        11.33
+                      sixty    11.33        11.28        11.28        11.28
+                      mixed    11.50        11.39        11.39        11.38
+right edge            quarter  10.83        10.82        10.82        10.82
+                      sixty    10.78        10.77        10.77        10.77
+                      mixed    10.83        10.82        10.82        10.82
+corner                quarter  11.98        11.93        11.92        11.92
+                      sixty    12.04        12.01        12.01        12.01
+                      mixed    11.99        12.32        12.31        12.33
+sparse, dense         quarter  13.59        13.03        13.01        12.99
+                      sixty    13.23        12.74        12.72        12.70
+                      mixed    13.56        12.92        12.90        12.88
+full tiling           quarter  13.35        12.79        12.79        12.76
+                      sixty    13.09        12.58        12.57        12.55
+                      mixed    13.31        12.72        12.70        12.71
+four lines, uniform   quarter  **14.59**    12.68        12.68        12.61
+                      sixty    **14.42**    12.66        12.59        12.54
+                      mixed    **14.05**    12.61        12.57        12.53
+four lines, 45 deg    quarter  **14.07**    12.78        12.77        12.67
+                      sixty    13.31        11.80        11.79        11.77
+                      mixed    13.38        12.69        12.61        12.64
+one line, 45 deg      quarter  12.98        12.16        12.15        12.14
+                      sixty    11.87        11.61        11.60        11.59
+                      mixed    12.50        12.00        11.99        11.96
+====================  =======  ===========  ===========  ===========  ===========
+
+At the controller's rate every layout meets 13.37 ms, the worst 13.03 ms (sparse plus dense,
+quarter turn, share 1.61: six sweeps of the dense patch, whose refills are 1.76 ms). The real top
+then ends within 13.16 ms, 0.84 ms inside 14 ms, if the model's error on release 1 holds for
+these rules, which no top-level run has yet shown.
+
+At the budget's read rate four cases miss 14 ms: the four lines at uniform angles with the three
+sets (14.59, 14.42 and 14.05 ms) and at 45 degrees with the quarter turn (14.07 ms). The term that
+sets each is the build (3.12, 2.89, 2.64 and 2.72 ms): every line is fetched at full width, about
+160 words on each of about 100 rows, by the D builders of both lanes and the O builders at 62 %
+of the controller's rate, and a line of 200 keypoints and up to 80 seconds takes two sweeps in 192
+slots (125 to 194 jobs deferred), so the later sweep fetches the deferred jobs' rows at full width
+again. A faster record drain does not remove the misses: with a normalizer that reads the 64 values
+at two a cycle in both passes (a cell every second read, two multipliers; 113 cycles a record,
+the slot freed at 86, ``--record-cycles 113 --free-cycles 86``) the four lines at uniform angles
+give 14.32, 14.31 and 14.20 ms at share 1.0 and the four lines at 45 degrees 13.21 ms. Two
+normalizers a lane (``--normalizers 2``, 177 cycles each) give 14.31, 14.31 and 14.19 ms.
+Neither is taken.
+
+Counter widths and slot count
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The chosen lane keeps 192 slots, at which every counter below holds its largest value. Each
+width follows from the slot count ``S`` (``PARTIAL_SLOTS``), read from the RTL of this revision
+and not changed. A cell of one keypoint shares its top row with at most three others (a row of
+the 4 x 4 grid at 0 or 90 degrees), and a slot holds 16 cells.
+
+==========================================  =========  ==========================  =====  =====
+Counter or pointer                          Built      Derivation                  S=192  S=256
+==========================================  =========  ==========================  =====  =====
+``partial_slot_t`` (``surf_pkg``), every    8          clog2(S)                    8      8
+slot number, ``clear_slot_q``
+``sched_d_stage`` ``fresh_q``               9          clog2(S + 1)                8      9
+``recycle_write_q``, ``recycle_read_q``     9          clog2(S) + 1 (lap bit)      9      9
+slot memory depth (keypoint, link, and      512        2 x 2^clog2(S)              512    512
+the freed-slot list)
+``top_count_q``, ``top_count_here``,        10         clog2(4 S + 1)              10     **11**
+``apply_read_q``, ``apply_base``,
+``apply_value``, ``written_value_q``
+``cells_open_q``                            12         clog2(16 S + 1)             12     **13**
+``partial_store`` ``write_address``,        12         clog2(S) + 4                12     12
+``read_address``
+``partial_store`` ``BLOCKS``,               3, 2 bits  ceil(16 S / 1,024), clog2   3, 2   4, 2
+``read_block_q``
+``partial_store`` ``queue_write_q``,        9          clog2(S) + 1 (lap bit)      9      9
+``queue_read_q`` (depth S)
+==========================================  =========  ==========================  =====  =====
+
+At 256 slots the top-row count and the open-cell count are each one bit short: 1,024 open cells
+of one top row read 0 (R2-2), and 4,096 open cells of a full store read 0, which ends a sweep
+early. The partial store's value memories at 256 slots are 16 DP16KD a lane as built (1K x 18
+blocks), 12 with the 54-bit word of four 12-bit mantissas and a shift (2K x 9, six wide, two
+deep). Neither is needed by the chosen lane.
+
+Cost of the levers
+^^^^^^^^^^^^^^^^^^
+
+The product uses 70,600 of 83,640 logic cells (84.4 %), 494 below 85 %, and 204 of 208 DP16KD.
+The costs below are estimates, from the units each lever touches and their figures in
+``runs/fit/units_cb5baa7.txt`` (instance alone, logic cells as LUT4 plus two a CCU2C and six a
+DPR16X4); none has been synthesized.
+
+=================================  ===================================  ============  =====
+Lever                              Units touched                        Logic cells   EBR
+=================================  ===================================  ============  =====
+D stage waits for a slot           ``sched_d_stage`` choose state:      80 (40 a      0
+                                   hold the list head while the top     lane)
+                                   row has open cells
+Later sweeps over deferred jobs    a second component former for the    1,750 (875    0
+                                   deferred list in ``sched_d_stage``   a lane)
+                                   (``sched_components`` 499 alone)
+Lane-aware arbitration             two status bits a lane through       100           0
+                                   ``cdc_sync_bits``, two groups in
+                                   ``sdram_arbiter`` (607 alone)
+O buckets unclamped                ``sched_o_stage`` bucket key and     40 (20 a      0
+                                   walk to row 499 (512 buckets built)  lane)
+Deferral on reserved slots         ``sched_d_stage``: 9-bit count of    100 (50 a     0
+                                   slots the relinked jobs hold, a      lane)
+                                   free count, a compare
+Chosen set                                                              2,070         0
+256 slots, 54-bit word (not        ``partial_store`` shift and          600 (300 a    0
+taken)                             mantissas, counters one bit wider    lane)
+Read once at two values a cycle    ``normalizer`` second multiplier,    about 150 a   0, +1
+(not taken)                        64 x 18 buffer in DPR16X4            lane          MULT
+=================================  ===================================  ============  =====
+
+The chosen set needs about 2,070 cells against 494, so about 1,580 must be paid from the units of
+the per-unit table before a trial fit. The normalizers are the one row of section Resources
+whose built figure lies below its budget (779 a lane alone against 913, 268 for two). The later
+sweeps' former is the largest item. The rest must come from a reduction in the lane's scheduler
+or datapaths, which is not identified here.
 
 Design chosen before release 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -554,7 +751,7 @@ Method. Their costs are estimates except where a synthesis figure is named. Only
 built, as three components a run (section Lane scheduling, Stripe builders). The 256 slots and
 the lane-aware arbitration are not built: the slots' 8 DP16KD do not fit beside the 204 the
 product uses, and release 1 meets 14 ms at the real top without either (section Release 1 as
-built). Their effect on release 2 is in section Release 2 on the built lane.
+built). Their effect on release 2 is in section Release 2 lane.
 
 =======================  ================================================  =====================
 Change                   Effect in the model                               Cost
@@ -618,19 +815,19 @@ Requirements on the units
 
 The built design's bounds rest on the units doing what the model of ``--built`` assumes, the rules
 of section Method, read from the scheduler's RTL of commit 56a1474 and the lane testbench's runs,
-and on the D datapath writing a stripe row 29 values a port-A cycle. Release 2 would also need the
-items below, none of which is built.
+and on the D datapath writing a stripe row 29 values a port-A cycle. The release 2 lane of section
+Release 2 lane needs the items below, none of which is built.
 
-* D lists at each keypoint's exact any-angle top row,
-  ``((y16 2^17 + 2^20 - 23 sc M) >> 21) - 1 - hd`` with ``M = 23,170``, instead of the rounded
-  bound of section Row bounds, so that a 45-degree keypoint is admitted where it is listed,
-  without a relink.
 * A D stage that waits for a slot at a list's head while cells of its top row are open, instead
   of leaving the list at once (``--deferral wait``).
-* The partial store at 256 slots a lane (``PARTIAL_SLOTS`` of ``surf_pkg``), 16 DP16KD a lane,
-  which needs 8 DP16KD freed elsewhere. The slot number already has 8 bits; 256 has not been
-  simulated.
+* Later sweeps whose D runs hold the components of the deferred keypoints only, not those of the
+  whole job (``--later-extent pass``).
 * The SDRAM arbiter's lane-aware rules of section Arbitration, from two status bits a lane
-  passed through ``cdc_sync_bits``.
-* More record throughput than one normalizer at 177 cycles a record, which frees the slots of a
-  sweep too slowly for the next.
+  passed through ``cdc_sync_bits`` (``--arbitration need``).
+* O buckets by the orientation window's bottom row before clamping, at most 499, so that a
+  keypoint near the last row is issued in row order (``--o-bucket unclamped``). The second jobs'
+  cap follows the O stage's result order, so the bit-exact model's cap order changes with it.
+* A keypoint not yet oriented is left for the next sweep once the slots that the relinked
+  keypoints of the list will take cover every free slot (``--defer-reserved yes``).
+* A keypoint's two jobs listed, admitted and deferred together at the lower of their two first
+  rows, each with a slot.
