@@ -451,59 +451,66 @@ second) to 1.68 (the top-level testbench's, section Release 1 as built). The mod
 -0.13 to +0.48 ms of the real top on release 1, so a real top 0.5 ms inside 14 ms needs a bound
 of at most 13.37 ms. The levers, their options and the cause each one removes are below.
 
-================================  ==========================  ==================================
-Lever                             Option                      Cause of the miss it removes
-================================  ==========================  ==================================
-D stage waits for a slot while    ``--deferral wait``         rest of a full-width line deferred
-cells of its top row run                                      at the first head without a slot
-Later sweeps build the deferred   ``--later-extent pass``     later sweep rebuilds every line of
-jobs' windows only                                            the job at full width
-Lane-aware SDRAM arbitration      ``--arbitration need``      D builder behind with idle pipes
-O buckets by the orientation      ``--o-bucket unclamped``    corner: every bottom row clamps to
-bottom row before clamping                                    479, one bucket issued last loaded
-                                                              first, D waits 2.2 ms on its head
-A job not yet oriented is         ``--defer-reserved yes``    keypoints at 0 degrees listed
-deferred once the relinked jobs                               above their first row: the row
-hold every free slot                                          waits for all 800 orientations
-                                                              (2.5 ms)
-256 slots, 54-bit cell word       ``--slots 256``             fewer sweeps (not needed)
-Faster record drain               ``--record-cycles``,        slots of a sweep freed one every
-                                  ``--free-cycles``,          177 cycles (not needed)
-                                  ``--normalizers``
-================================  ==========================  ==================================
+===========================  ==========================  =======================================
+Lever                        Option                      Cause of the miss it removes
+===========================  ==========================  =======================================
+Wait for a slot              ``--deferral wait``         the rest of a full-width line left for
+                                                         the next sweep at the first head without
+                                                         a slot, while cells of the top row run
+Later sweeps, deferred only  ``--later-extent pass``     a later sweep rebuilding every line of
+                                                         the job at full width
+Lane-aware arbitration       ``--arbitration need``      the D builder behind while its pipes
+                                                         wait
+Unclamped O buckets          ``--o-bucket unclamped``    corner: every orientation bottom row
+                                                         clamps to 479, one O bucket issued last
+                                                         loaded first, the D stage waits 2.2 ms
+                                                         on the head of its first row
+Deferral on reserved slots   ``--defer-reserved yes``    keypoints at 0 degrees listed above
+                                                         their first row: the row waits for all
+                                                         800 orientations (2.5 ms); a keypoint
+                                                         not yet oriented is left for the next
+                                                         sweep once the relinked ones hold every
+                                                         free slot
+256 slots, 54-bit word       ``--slots 256``             fewer sweeps (not needed)
+Faster record drain          ``--record-cycles``,        slots of a sweep freed one every 177
+                             ``--free-cycles``,          cycles (not needed)
+                             ``--normalizers``
+===========================  ==========================  =======================================
 
 The runs that chose them are at read share 1.61, the worst of 30 cases (ten layouts, three sets)
 each, from ``python3 -m model.latency --built --release 2 --seconds SET --read-share 1.61 --terms``
 with the options named (record Release 2 lane design). Terms are those of section Terms (ms).
 
-=========================================  =====  ======================  ======================
-Lane                                       Worst  Case                    Term that sets it
-=========================================  =====  ======================  ======================
-built                                      14.86  four lines, quarter     build 3.17, 381
-                                                                          deferred
-wait                                       14.62  four lines, quarter     build 3.27
-wait, later sweeps                         13.82  four lines at uniform   build 2.20
-                                                  angles, sixty
-wait, later sweeps, need                   13.71  corner, sixty           lead 2.65
-the same and 256 slots                     13.70  corner, sixty           lead 2.65
-wait, later sweeps, need, unclamped,       13.03  sparse, dense, quarter  waits 1.76 (six
-reserved (chosen)                                                         sweeps' refills)
-chosen without need                        13.52  four lines at uniform   build 2.20
-                                                  angles, quarter
-chosen without later sweeps                13.36  four lines, quarter     build 2.12
-chosen without wait                        13.49  four lines, quarter     build 1.95, 381
-                                                                          deferred
-chosen without unclamped (*)               13.71  corner, sixty           lead 2.65
-chosen without reserved (*)                13.54  one line, sixty         lead 2.61
-chosen without later sweeps, 256 slots     12.90  sparse, dense, quarter  waits 1.32
-the same at share 1.68                     13.73  four lines, quarter     build 2.37
-=========================================  =====  ======================  ======================
+===============================================  =====  ======================  ================
+Lane                                             Worst  Case                    Term that sets
+                                                                                it
+===============================================  =====  ======================  ================
+built                                            14.86  four lines, quarter     build 3.17, 381
+                                                                                deferred
+wait                                             14.62  four lines, quarter     build 3.27
+wait, later sweeps                               13.82  four lines at uniform   build 2.20
+                                                        angles, sixty
+wait, later sweeps, need                         13.71  corner, sixty           lead 2.65
+wait, later sweeps, need, 256 slots              13.70  corner, sixty           lead 2.65
+wait, later sweeps, need, unclamped, reserved    13.03  sparse, dense, quarter  waits 1.76 (six
+                                                                                sweeps' refills)
+chosen without need                              13.52  four lines at uniform   build 2.20
+                                                        angles, quarter
+chosen without later sweeps                      13.36  four lines, quarter     build 2.12
+chosen without wait                              13.49  four lines, quarter     build 1.95, 381
+                                                                                deferred
+chosen without unclamped (*)                     13.71  corner, sixty           lead 2.65
+chosen without reserved (*)                      13.54  one line, sixty         lead 2.61
+chosen without later sweeps, with 256 slots      12.90  sparse, dense, quarter  waits 1.32
+the same at share 1.68                           13.73  four lines, quarter     build 2.37
+===============================================  =====  ======================  ================
 
-The rows marked (*) ran the point cluster, corner, sparse plus dense, full tiling and one line
-only, the layouts whose lead or sweeps the two rules change. The set without the later sweeps
-meets the bar by 0.01 ms at share 1.61, inside the 0.02 ms of the model's step, and with 256
-slots in their place it misses at share 1.68: the number of jobs a line leaves for the later
-sweep changes with the read rate, and that sweep rebuilds every line of the job. The chosen lane
+The chosen lane is the sixth row. The rows marked (*) ran the point cluster, corner, sparse plus
+dense, full tiling and one line only, the layouts whose lead or sweeps the two rules change.
+The set without the later sweeps meets the bar by 0.01 ms at share 1.61, inside the 0.02 ms of
+the model's step, and with 256 slots in their place it misses at share 1.68: the number of jobs
+a line leaves for the later sweep changes with the read rate, and that sweep rebuilds every line
+of the job. The chosen lane
 keeps 192 slots and the normalizer of release 1, since neither 256 slots nor a faster drain is
 needed for the bar. 256 slots with the later sweeps give at most 12.76 ms at shares 1.61, 1.645
 and 1.68 on the four lines (both), sparse plus dense, full tiling and one line, 0.27 ms more
@@ -578,29 +585,27 @@ width follows from the slot count ``S`` (``PARTIAL_SLOTS``), read from the RTL o
 and not changed. A cell of one keypoint shares its top row with at most three others (a row of
 the 4 x 4 grid at 0 or 90 degrees), and a slot holds 16 cells.
 
-==========================================  =========  ==========================  =====  =====
-Counter or pointer                          Built      Derivation                  S=192  S=256
-==========================================  =========  ==========================  =====  =====
-``partial_slot_t`` (``surf_pkg``), every    8          clog2(S)                    8      8
-slot number, ``clear_slot_q``
-``sched_d_stage`` ``fresh_q``               9          clog2(S + 1)                8      9
-``recycle_write_q``, ``recycle_read_q``     9          clog2(S) + 1 (lap bit)      9      9
-slot memory depth (keypoint, link, and      512        2 x 2^clog2(S)              512    512
-the freed-slot list)
-``top_count_q``, ``top_count_here``,        10         clog2(4 S + 1)              10     **11**
-``apply_read_q``, ``apply_base``,
-``apply_value``, ``written_value_q``
-``cells_open_q``                            12         clog2(16 S + 1)             12     **13**
-``partial_store`` ``write_address``,        12         clog2(S) + 4                12     12
-``read_address``
-``partial_store`` ``BLOCKS``,               3, 2 bits  ceil(16 S / 1,024), clog2   3, 2   4, 2
-``read_block_q``
-``partial_store`` ``queue_write_q``,        9          clog2(S) + 1 (lap bit)      9      9
-``queue_read_q`` (depth S)
-==========================================  =========  ==========================  =====  =====
+==========================================  =============  =====  ==================  =====  =====
+Counter or pointer                          Unit           Built  Derivation          S=192  S=256
+==========================================  =============  =====  ==================  =====  =====
+``partial_slot_t``, every slot number       surf_pkg       8      clog2(S)            8      8
+``fresh_q``                                 sched_d_stage  9      clog2(S + 1)        8      9
+``recycle_write_q``, ``recycle_read_q``     sched_d_stage  9      clog2(S) + 1 (lap)  9      9
+slot memory depth                           sched_d_stage  512    2 x 2^clog2(S)      512    512
+``top_count_q`` and its update path         sched_d_stage  10     clog2(4 S + 1)      10     **11**
+``cells_open_q``                            sched_d_stage  12     clog2(16 S + 1)     12     **13**
+``write_address``, ``read_address``         partial_store  12     clog2(S) + 4        12     12
+``BLOCKS``                                  partial_store  3      ceil(16 S / 1,024)  3      4
+``read_block_q``                            partial_store  2      clog2(BLOCKS)       2      2
+``queue_write_q``, ``queue_read_q``         partial_store  9      clog2(S) + 1 (lap)  9      9
+==========================================  =============  =====  ==================  =====  =====
+
+The top-count update path is ``top_count_here``, ``apply_read_q``, ``apply_base``,
+``apply_value`` and ``written_value_q``. The slot memory holds each slot's keypoint, rows issued
+and bucket link in its lower half and the list of freed slots in its upper half.
 
 At 256 slots the top-row count and the open-cell count are each one bit short: 1,024 open cells
-of one top row read 0 (R2-2), and 4,096 open cells of a full store read 0, which ends a sweep
+of one top row read 0, and 4,096 open cells of a full store read 0, which ends a sweep
 early. The partial store's value memories at 256 slots are 16 DP16KD a lane as built (1K x 18
 blocks), 12 with the 54-bit word of four 12-bit mantissas and a shift (2K x 9, six wide, two
 deep). Neither is needed by the chosen lane.
@@ -613,35 +618,37 @@ The costs below are estimates, from the units each lever touches and their figur
 ``runs/fit/units_cb5baa7.txt`` (instance alone, logic cells as LUT4 plus two a CCU2C and six a
 DPR16X4); none has been synthesized.
 
-=================================  ===================================  ============  =====
-Lever                              Units touched                        Logic cells   EBR
-=================================  ===================================  ============  =====
-D stage waits for a slot           ``sched_d_stage`` choose state:      80 (40 a      0
-                                   hold the list head while the top     lane)
-                                   row has open cells
-Later sweeps over deferred jobs    a second component former for the    1,750 (875    0
-                                   deferred list in ``sched_d_stage``   a lane)
-                                   (``sched_components`` 499 alone)
-Lane-aware arbitration             two status bits a lane through       100           0
-                                   ``cdc_sync_bits``, two groups in
-                                   ``sdram_arbiter`` (607 alone)
-O buckets unclamped                ``sched_o_stage`` bucket key and     40 (20 a      0
-                                   walk to row 499 (512 buckets built)  lane)
-Deferral on reserved slots         ``sched_d_stage``: 9-bit count of    100 (50 a     0
-                                   slots the relinked jobs hold, a      lane)
-                                   free count, a compare
-Chosen set                                                              2,070         0
-256 slots, 54-bit word (not        ``partial_store`` shift and          600 (300 a    0
-taken)                             mantissas, counters one bit wider    lane)
-Read once at two values a cycle    ``normalizer`` second multiplier,    about 150 a   0, +1
-(not taken)                        64 x 18 buffer in DPR16X4            lane          MULT
-=================================  ===================================  ============  =====
+================================  ======================================  ===========  =====
+Lever                             Units touched                           Logic cells  EBR
+================================  ======================================  ===========  =====
+Wait for a slot                   ``sched_d_stage`` choose state: hold    80, 40 a     0
+                                  the list head while the top row has     lane
+                                  open cells
+Later sweeps, deferred only       a second component former for the       1,750, 875   0
+                                  deferred list in ``sched_d_stage``      a lane
+                                  (``sched_components`` 499 alone)
+Lane-aware arbitration            two status bits a lane through          100          0
+                                  ``cdc_sync_bits``, two groups in
+                                  ``sdram_arbiter`` (607 alone)
+Unclamped O buckets               ``sched_o_stage`` bucket key and walk   40, 20 a     0
+                                  to row 499 (512 buckets built)          lane
+Deferral on reserved slots        ``sched_d_stage``: a 9-bit count of     100, 50 a    0
+                                  the slots the relinked keypoints will   lane
+                                  take, a free count, a compare
+Chosen set                                                                2,070        0
+256 slots, 54-bit word            ``partial_store`` shift and mantissas,  600, 300 a   0
+                                  counters one bit wider (not taken)      lane
+Read at two values a cycle        ``normalizer`` second multiplier and    300, 150 a   0
+                                  rounding path (not taken)               lane
+================================  ======================================  ===========  =====
 
-The chosen set needs about 2,070 cells against 494, so about 1,580 must be paid from the units of
-the per-unit table before a trial fit. The normalizers are the one row of section Resources
-whose built figure lies below its budget (779 a lane alone against 913, 268 for two). The later
-sweeps' former is the largest item. The rest must come from a reduction in the lane's scheduler
-or datapaths, which is not identified here.
+The chosen set needs about 2,070 cells against 494. In the per-unit table of section Resources
+three rows lie below their budget in ``runs/fit/units_cb5baa7.txt``: the memory system (8,629
+against 9,632, 1,003 below), the host link (4,785 against 5,779, 994 below, before the register
+stages of commit 43e7941, about 400) and the normalizers (779 a lane against 913, 268 for two).
+The lane's growth is charged to these lines first, about 1,870, and the rest to the 494. The two
+files count a DPR16X4 as six and two cells, and the product's 70,600 cells are the limit that a
+trial fit of the chosen set must show below 85 %. The later sweeps' former is the largest item.
 
 Design chosen before release 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,7 +686,11 @@ In this model every layout meets 14 ms in both releases, the worst with 1.20 ms 
 release 2). The bounds assume the lane's first-sweep rule of section Lane scheduling, D stage: each
 keypoint waits on its own orientation flag only while a partial slot is free (``--first-sweep own``,
 the default). With the earlier wait on the O frontier (``--first-sweep frontier``) the one line
-misses 14 ms in release 2 (14.51 ms). The point cluster and corner take four sweeps of 256 jobs, and
+misses 14 ms in release 2 (14.51 ms). The release 2 rows are of the model before a keypoint's
+two jobs were listed and admitted together (section Release 2 lane). With that rule the same run
+gives 12.17 ms for the one line in release 2 (sparse, dense 12.07, full tiling 12.54, four lines
+12.58 ms), and the frontier rule 13.95 ms, within 14 ms but not 0.5 ms inside, which ``python3 -m
+model.test_latency`` checks. The point cluster and corner take four sweeps of 256 jobs, and
 the four lines take none (200 and 220 jobs a line). Full tiling has at most three hull segments live
 on one row, and sparse plus dense two. The corner's 0.43 ms of second cycles are 1.046 read cycles a
 sample, and the right edge's 1.002.
@@ -781,7 +792,7 @@ Margins
 The bounds depend most on the builders' SDRAM read rate. The table gives the largest bound of
 the design chosen before release 1 at a fraction of the builders' budget rate
 (``--read-share``). The built design's bounds at 1.0 and 1.68 are in section Release 1 as
-built.
+built. The release 2 figures are of the model before the pair rule of section Release 2 lane.
 
 =====================  ===========  =========================
 Builders' read rate    Largest      Layout
