@@ -16,7 +16,7 @@ Latency; section Lane scheduling, D stage) on the chosen design in both releases
 lane as built in release 1: the own-orientation rule is never slower than the frontier rule,
 and where the frontier holds the first admission until every keypoint of the list is oriented,
 the gain lies between (N - S) x 327 and (N - 1) x 327 cycles. The chosen design with the
-frontier rule must miss 14 ms on the one-line layout in release 2. ``--swap-first-sweep`` runs
+frontier rule must miss 13.5 ms on the one-line layout in release 2. ``--swap-first-sweep`` runs
 these checks with the two rules exchanged, and they must then fail. The hull modes of the
 builders' passes are checked on full tiling and sparse plus dense (every window's words fetched
 on each of its rows, no mode above the job hull, a segment limit kept); ``--unlimited-segments``
@@ -39,8 +39,9 @@ reached): at the controller's read rate, shares 1.61, 1.645 and 1.68, every boun
 13.37 ms. It also checks the cap and the pair rows (R2-1's keypoint: first rows 204 and 192,
 admitted at 192), that the pair admitted at the first job's row fails, and that the built lane
 misses. ``--part release2_budget`` checks the same runs at the budget's read rate (share 1.0)
-against 14 ms. Prints one line per failed check and closes with 'N passed, N failed'; the
-exit code is 1 on any failure.
+against 14 ms. ``--lane2-without LEVER`` runs them on the lane without one lever (``wait``,
+``later``, ``need``, ``unclamped`` or ``reserved``), which must then fail. Prints one line per
+failed check and closes with 'N passed, N failed'; the exit code is 1 on any failure.
 """
 
 from __future__ import annotations
@@ -79,6 +80,10 @@ RELEASE2_MARGIN_MS = 0.5
 MODEL_BELOW_TOP_MS = 0.13
 RELEASE2_LIMIT_MS = latency.TARGET_MS - RELEASE2_MARGIN_MS - MODEL_BELOW_TOP_MS     # 13.37
 RELEASE2_VARIANTS = ("quarter", "sixty", "mixed")
+# Each lever of the release 2 lane and the built lane's value it replaces
+LANE2_LEVERS = {"wait": {"deferral": "now"}, "later": {"later_extent": "job"},
+                "need": {"arbitration": "built"}, "unclamped": {"o_bucket": "clamped"},
+                "reserved": {"defer_reserved": False}}
 
 
 def simulate(design: latency.Design, name: str, release: int,
@@ -165,14 +170,15 @@ def check_built_runs(suite: Suite, design: latency.Design) -> None:
 
 
 def check_bad_design(suite: Suite, label: str, design: latency.Design,
-                     cases: tuple[tuple[str, int], ...]) -> None:
-    """A design that must miss the target on at least one of the cases."""
+                     cases: tuple[tuple[str, int], ...], margin: float = 0.0) -> None:
+    """A design that must miss the target less ``margin`` ms on at least one of the cases."""
     misses = []
+    limit = latency.TARGET_MS - margin
     for name, release in cases:
         result = simulate(design, name, release)
-        if not result.passed():
+        if result.milliseconds() > limit:
             misses.append(f"{name} release {release} {result.milliseconds():.2f} ms")
-    suite.check(bool(misses), f"{label}: every case met {latency.TARGET_MS:.0f} ms, the check "
+    suite.check(bool(misses), f"{label}: every case met {limit:.2f} ms, the check "
                               f"cannot tell this design from the chosen one")
     print(f"  {label}: misses {', '.join(misses) if misses else 'none'}")
 
@@ -348,12 +354,12 @@ def check_release2_jobs(suite: Suite) -> None:
         print(f"  {name:<14} sixty: {apart} of {len(head)} pairs with two first rows")
 
 
-def check_release2(suite: Suite, jobs: int, budget: bool) -> None:
+def check_release2(suite: Suite, jobs: int, budget: bool, lane: latency.Design) -> None:
     """The release 2 lane on every layout and variant: at most 13.37 ms at the controller's
     shares, or with ``budget`` 14 ms at the budget's share."""
     limit = RELEASE2_LIMIT_MS
     shares = (BUDGET_SHARE,) if budget else CONTROLLER_SHARES
-    runs = {share: release2_bounds(replace(latency.LANE2, read_share=share), jobs)
+    runs = {share: release2_bounds(replace(lane, read_share=share), jobs)
             for share in shares}
     print(f"  release 2 lane, ms at read share {', '.join(str(s) for s in runs)}; limit "
           f"{limit:.2f} ms at the controller's shares, {latency.TARGET_MS:.0f} ms at the budget's")
@@ -423,6 +429,9 @@ def main(argv: list[str] | None = None) -> int:
                         help="main: every check but the built design's 14 ms and first-sweep "
                              "checks; built: only those; release2: the release 2 lane at the "
                              "controller's read rate; release2_budget: at the budget's")
+    parser.add_argument("--lane2-without", choices=tuple(LANE2_LEVERS),
+                        help="run the release 2 parts on the release 2 lane without one lever "
+                             "(must fail)")
     parser.add_argument("--jobs", type=int, default=3,
                         help="processes for the release 2 runs (default 3)")
     args = parser.parse_args(argv)
@@ -447,8 +456,11 @@ def main(argv: list[str] | None = None) -> int:
             check_bad_design(suite, "chosen design at 0.6 of the read rate",
                              replace(latency.CHOSEN, read_share=0.6), (("spread", 1),))
             rule = "own" if args.swap_first_sweep else "frontier"
+            # With a keypoint's two jobs paired the frontier rule's one line ends at 13.95 ms,
+            # inside 14 ms but not 0.5 ms inside (section Budgets, Design chosen before release 1)
             check_bad_design(suite, f"chosen design with the {rule} rule",
-                             with_rule(latency.CHOSEN, rule), (("one_line", 2),))
+                             with_rule(latency.CHOSEN, rule), (("one_line", 2),),
+                             RELEASE2_MARGIN_MS)
             check_first_sweep(suite, "chosen design", latency.CHOSEN, (1, 2),
                               args.swap_first_sweep)
             check_built_runs(suite, without_lane_terms(latency.BUILT) if args.omit_lane_terms
@@ -457,14 +469,17 @@ def main(argv: list[str] | None = None) -> int:
             for name in latency.LAYOUTS:
                 check_layout(suite, latency.BUILT, name, 1, "built design, ")
             check_first_sweep(suite, "built lane", latency.BUILT, (1,), args.swap_first_sweep)
+        lane = latency.LANE2
+        if args.lane2_without:
+            lane = replace(lane, **LANE2_LEVERS[args.lane2_without])
         if args.part == "release2":
-            print(f"release 2 lane: {latency.LANE2.label()}")
+            print(f"release 2 lane: {lane.label()}")
             check_release2_jobs(suite)
-            check_release2(suite, args.jobs, budget=False)
+            check_release2(suite, args.jobs, False, lane)
             check_release2_bad(suite)
         if args.part == "release2_budget":
-            print(f"release 2 lane: {latency.LANE2.label()}")
-            check_release2(suite, args.jobs, budget=True)
+            print(f"release 2 lane: {lane.label()}")
+            check_release2(suite, args.jobs, True, lane)
     except Exception:   # a crash is a failure, never a skip
         suite.failed += 1
         print("FAIL the latency model raised:")
