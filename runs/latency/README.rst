@@ -100,6 +100,14 @@ worst bound is 13.03 ms (sparse plus dense, quarter turn, share 1.61).
 (14.59, 14.42, 14.05 ms) and at 45 degrees with the quarter turn (14.07 ms), each by its build
 term (3.12, 2.89, 2.64, 2.72 ms). They are the listed miss ``latency_r2_budget``.
 
+Both parts run again on commit 411bd7c print the same bounds, 244 passed and 56 passed with the
+same 4 failed, in 3 min 24 s of wall time for the two.
+
+The check is seen to fail without a lever: ``python3 -m model.test_latency --part release2
+--lane2-without reserved`` on commit 411bd7c (``release2_without_reserved_411bd7c.txt``, 238
+passed, 6 failed in 2 min 52 s) misses 13.37 ms on the corner with the sixty set (13.47 ms at
+each share, waits 1.87 ms) and on the one line with the sixty set (13.54 ms, lead 2.61 ms).
+
 Not run
 -------
 
