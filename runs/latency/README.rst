@@ -23,7 +23,8 @@ Runs that chose the levers
 
 Each row is ``python3 -m model.latency --built --release 2 --seconds SET --read-share 1.61
 --terms --layout NAME`` with the options named, for the ten layouts and three sets (30 bounds),
-or for the five layouts named where marked. Before each run the terms of the worst case were
+or for the five layouts named where marked; "unclamped" is ``--o-bucket unclamped`` and
+"reserved" ``--defer-reserved yes``. Before each run the terms of the worst case were
 read to name the cause the next lever should remove.
 
 =============================================  =====  ========================  ===============
@@ -37,8 +38,7 @@ and ``--later-extent pass``                    13.82  four lines uniform,       
                                                       sixty
 and ``--arbitration need``                     13.71  corner, sixty             lead 2.65
 and ``--slots 256``                            13.70  corner, sixty             lead 2.65
-wait, later sweeps, need and ``--o-bucket      13.03  sparse, dense, quarter    waits 1.76
-unclamped --defer-reserved yes`` (chosen)
+chosen: need row, unclamped, reserved         13.03  sparse, dense, quarter    waits 1.76
 chosen, ``--arbitration built``                13.52  four lines uniform,       build 2.20
                                                       quarter
 chosen, ``--later-extent job``                 13.36  four lines 45 deg,        build 2.12
