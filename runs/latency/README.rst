@@ -23,8 +23,10 @@ Runs that chose the levers
 
 Each row is ``python3 -m model.latency --built --release 2 --seconds SET --read-share 1.61
 --terms --layout NAME`` with the options named, for the ten layouts and three sets (30 bounds),
-or for the five layouts named where marked; "unclamped" is ``--o-bucket unclamped`` and
-"reserved" ``--defer-reserved yes``. Before each run the terms of the worst case were
+or for five layouts where marked: (five) the point cluster, corner, sparse plus dense, full
+tiling and one line; (lines) both four lines, sparse plus dense, full tiling and one line, at
+shares 1.61, 1.645 and 1.68. "Unclamped" is ``--o-bucket unclamped`` and "reserved"
+``--defer-reserved yes``. Before each run the terms of the worst case were
 read to name the cause the next lever should remove.
 
 =============================================  =====  ========================  ===============
@@ -38,7 +40,7 @@ and ``--later-extent pass``                    13.82  four lines uniform,       
                                                       sixty
 and ``--arbitration need``                     13.71  corner, sixty             lead 2.65
 and ``--slots 256``                            13.70  corner, sixty             lead 2.65
-chosen: need row, unclamped, reserved         13.03  sparse, dense, quarter    waits 1.76
+chosen: need row, unclamped, reserved          13.03  sparse, dense, quarter    waits 1.76
 chosen, ``--arbitration built``                13.52  four lines uniform,       build 2.20
                                                       quarter
 chosen, ``--later-extent job``                 13.36  four lines 45 deg,        build 2.12
@@ -50,9 +52,8 @@ chosen, ``--defer-reserved no`` (five)         13.54  one line, sixty           
 chosen, ``--later-extent job --slots 256``     12.90  sparse, dense, quarter    waits 1.32
 the same at share 1.68                         13.73  four lines 45 deg,        build 2.37
                                                       quarter
-chosen and ``--slots 256``, shares 1.61,       12.76  sparse, dense, quarter    waits 1.32
-1.645, 1.68 (four lines both, sparse and
-dense, full tiling, one line)
+chosen and ``--slots 256`` (lines)             12.76  sparse, dense, quarter,   waits 1.32
+                                                      share 1.61
 =============================================  =====  ========================  ===============
 
 The causes, read from the terms:
