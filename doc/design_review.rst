@@ -160,7 +160,7 @@ and, once made, what was done.
        at the real top on the frames' angles (commit 380e4ad); at 45 degrees the model of the
        built design gives 14.13 ms at the testbench's read rate and 16.80 ms at the budget's,
        which the real top has not run. Release 2 needs more than the two fixes (section Budgets,
-       Release 2 on the built lane).
+       Release 2 lane).
      - ``python3 -m model.test_latency --part built`` (lines and one line miss 14 ms in release
        1, a listed miss); ``run_top.py --scenario lines`` on the built lane, frames' angles
        only. Release 2 is not built.
@@ -241,7 +241,7 @@ and, once made, what was done.
        (15.07 ms) and the point cluster (14.07 ms). On the built lane the own rule gains nothing
        on the cluster and corner, listed one row above their first rows, and is 0.60 ms slower
        than the frontier rule on the one line (model, budget's read rate). Release 2 is not
-       built (section Budgets, Release 2 on the built lane).
+       built (section Budgets, Release 2 lane).
      - ``python3 -m model.latency --first-sweep frontier --terms --release 2`` (one line
        14.51 ms) against the default ``own``; the checks of ``python3 -m model.test_latency``
        that ``own`` is never slower and that the frontier rule misses on one line in release 2;

@@ -345,15 +345,18 @@ def bar_list(qualifying: int, plain: int, rejected: int = 0) -> tuple[np.ndarray
 def test_second_descriptors(suite: Suite) -> None:
     """Second jobs: the O result order, the cap of 80 at, below and past the limit, counts,
     second records and LIST_DONE's third word; the switch off leaves release 1 results."""
-    # O result order: bucket by clamped bottom row ascending, last listed first in a bucket
+    # O result order: bucket by unclamped bottom row ascending, last listed first in a bucket;
+    # (entries 3 and 4 share the clamped row 479, where the last listed would go first)
     keypoints = Keypoints([100, 200, 300, 400, 500, 600, 700],
-                          [3000, 3000, 2000, 7679, 7670, 0, 3000],
+                          [3000, 3000, 2000, 7670, 7679, 0, 3000],
                           [128, 128, 128, 180, 180, 76, 76], range(7))
+    clamped = bitexact.orient_bottom_row(keypoints.y16, keypoints.scale, clamp=True)
     bottom = bitexact.orient_bottom_row(keypoints.y16, keypoints.scale)
     order = bitexact.o_stage_order(keypoints, np.arange(7))
-    suite.check(bottom.tolist() == [201, 201, 138, 479, 479, 7, 194]
-                and order.tolist() == [5, 2, 6, 1, 0, 4, 3],
-                f"O buckets {bottom.tolist()}, order {order.tolist()}")
+    suite.check(clamped.tolist() == [201, 201, 138, 479, 479, 7, 194]
+                and bottom.tolist() == [201, 201, 138, 498, 499, 7, 194]
+                and order.tolist() == [5, 2, 6, 1, 0, 3, 4],
+                f"O buckets {clamped.tolist()} {bottom.tolist()}, order {order.tolist()}")
     order = bitexact.o_stage_order(keypoints, np.array([0, 2, 3, 6]))
     suite.check(order.tolist() == [2, 6, 0, 3], f"O order of a subset {order.tolist()}")
     taken, capped = bitexact.take_seconds(np.array([9, 4, 7, 1, 3]),

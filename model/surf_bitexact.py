@@ -636,15 +636,17 @@ def list_done_packet(camera: int, count: int, frame_number: int, seconds: int | 
 # ================================================================================================
 # Second descriptors (release 2)
 # ================================================================================================
-def orient_bottom_row(y16: np.ndarray, scale: np.ndarray) -> np.ndarray:
-    """Bottom row of the orientation window, clamped to the frame: the keypoint's O bucket.
+def orient_bottom_row(y16: np.ndarray, scale: np.ndarray, clamp: bool = False) -> np.ndarray:
+    """Bottom row of the orientation window: the keypoint's O bucket.
 
-    Specification, section Lane scheduling, builders and normalizer, O stage.
+    The release 2 lane keys its O buckets by the row before clamping (at most 499, within the
+    512 buckets); release 1's lane clamps it to the frame (``clamp``). Specification, section
+    Lane scheduling, builders and normalizer, O stage, and section Budgets, Release 2 lane.
     """
     y16 = np.asarray(y16, dtype=np.int64)
     scale = np.asarray(scale, dtype=np.int64)
     bottom = ((4 * y16 + 5 * scale + 32) >> 6) - 1 + ((2 * scale + 32) >> 6)
-    return np.clip(bottom, 0, FRAME_HEIGHT - 1)
+    return np.clip(bottom, 0, FRAME_HEIGHT - 1) if clamp else bottom
 
 
 def first_row(y16: np.ndarray, scale: np.ndarray, angle: np.ndarray) -> np.ndarray:
@@ -662,8 +664,8 @@ def first_row(y16: np.ndarray, scale: np.ndarray, angle: np.ndarray) -> np.ndarr
 
 def o_stage_order(keypoints: Keypoints, entries: np.ndarray) -> np.ndarray:
     """The entries given in the order in which the lane's O stage takes their orientation
-    results: O buckets by bottom row ascending, and within a bucket the last entry listed
-    first, since the load pushes each entry at the head of its bucket.
+    results: O buckets by the unclamped bottom row ascending, and within a bucket the last
+    entry listed first, since the load pushes each entry at the head of its bucket.
 
     Specification, section Lane scheduling, builders and normalizer, O stage.
     """

@@ -87,9 +87,10 @@ Orientation
 
 A keypoint whose second window is valid makes a second descriptor job when SECONDARY_ENABLE is
 set, at most 80 a list, taken in the order in which the lane's O stage takes the orientation
-results (section Lane scheduling, builders and normalizer, O stage: by O bucket, the clamped
-bottom row ``((4 y16 + 5 sc + 32) >> 6) - 1 + ho``, ascending, and within a bucket the entry
-listed last first). The second job has the first's position and scale and the second angle,
+results (section Lane scheduling, builders and normalizer, O stage: by O bucket, the bottom row
+``((4 y16 + 5 sc + 32) >> 6) - 1 + ho`` before clamping to the frame, as the release 2 lane keys
+its buckets (section Budgets, Release 2 lane), ascending, and within a bucket the entry listed
+last first). The second job has the first's position and scale and the second angle,
 and its descriptor follows steps 1 to 11 of section Descriptor with that angle. The second
 window does not change the dominant angle or the first descriptor.
 

@@ -20,9 +20,9 @@ status TRUNCATED, DUPLICATE, FRAME_NA, OVER_LIMIT, POSITION or SCALE make no sec
 not counted.
 
 The cap is taken in the order in which the lane's O stage takes the orientation results of the
-list: by the bottom row of the orientation window (section Lane, O stage), smallest first, and
-within one bottom row in the reverse of the list order, since each keypoint is linked at the
-head of its O bucket. The bit-exact model reproduces this order, so the set of keypoints that get
+list: by the bottom row of the orientation window before clamping to the frame (the release 2
+lane's O buckets, section Budgets, Release 2 lane), smallest first, and within one bottom row in
+the reverse of the list order, since each keypoint is linked at the head of its O bucket. The bit-exact model reproduces this order, so the set of keypoints that get
 a second descriptor is part of its output and is compared by the testbenches.
 
 A second job has its own first cell row, since the cell grid turns with the angle (at scale code
