@@ -706,3 +706,113 @@ names the test or run that is to show it, and says where it does not exist yet.
      - Figures corrected in section Budgets; the rate run reports the traffic of the worst
        latency window beside the averages.
      - Rate run (whole-frame layout; release 2 rate run not yet run).
+
+The lane design chosen from the schedule model (section Budgets, Release 2 lane, and the models'
+second descriptors) then had one fresh review by a reviewer who had no part in it, working from
+the requirements, the specification and the change, who ran the schedule model and the bit-exact
+model on cases of its own (probes not in the repository). Its findings are below. Where the fix
+column names a model or specification change, that change is made; the RTL of the release 2
+lane is not written, so every RTL test named is still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 34 33 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV2-1
+     - high
+     - Fit: 70,600 cells and the chosen levers' estimated 2,070 give 72,670, 86.9 % of the
+       device, against 71,094 at 85 %. Figures charged to units below their budget line are not
+       free device space, since 70,600 is the product as built.
+     - The levers are costed in a trial fit before their RTL, and the lever set is chosen again
+       with each set's cost beside its latency bound; the later-sweep component former (about
+       1,750 cells) is the first to replace.
+     - Trial fit record (``runs/fit``); fit of the release 2 image against 85 % (not yet run)
+   * - RV2-2
+     - high
+     - The function itself was not costed. The keypoint store word (27 bits) fills its three
+       2K x 9 DP16KD; the second angle and flag make 44 bits and five DP16KD a lane (208 of
+       208), or a bit and an 80-entry angle table four (206 of 208). The slot word has no
+       second-job bit, so a second job's slot expanded again would recompute its cells at the
+       first angle. Cap counter, counts, LIST_DONE's third word and two registers are missing
+       from the costs.
+     - Added to the cost rows of the trial fit; the slot word gains the second-job bit.
+     - Synthesis of the cell scheduler with the second angle; a lane run with second jobs
+       expanded more than once (not yet written)
+   * - RV2-3
+     - high
+     - Unclamped O buckets used everywhere hang the O stage: the bucket row is also the issue
+       test (against a rows-done count of at most 480) and the window's last row, so a keypoint
+       at ``y16 = 7,679``, scale code 180 (bucket 499) is never issued and the D stage waits
+       on its flag forever, on every keypoint of the corner layout.
+     - The unclamped row is the bucket index only; the issue test and the window keep the
+       clamped row (model and section Budgets, Release 2 lane).
+     - 480-line lane run of the corner layout with a keypoint at ``y16 = 7,679``, scale code
+       180 (not yet written)
+   * - RV2-4
+     - medium
+     - The chosen lane misses its own 13.37 ms bar with the 80 seconds on the bottom line:
+       four lines at uniform angles, seconds a quarter turn from the line at row 420, 13.374 ms
+       at share 1.61 (13.395 ms on two other angle seeds) and 14.94 ms at share 1.0; with
+       exactly 80 qualifying, 14.65 ms (uniform) and 14.36 ms (45 degrees) at share 1.0. The
+       three second-job sets all put the 80 seconds at the top of the frame.
+     - The bottom-line and exactly-80 sets join the release 2 model runs and the lever choice.
+     - ``python3 -m model.test_latency --part release2`` and ``--part release2_budget``
+   * - RV2-5
+     - medium
+     - The listed miss at the budget's read rate can be removed by a lever: the chosen lane with
+       256 slots passes every quarter and mixed case at share 1.0 (worst 13.34 ms), four lines
+       12.51 ms and the bottom-line case 12.73 ms.
+     - 256 slots (54-bit cell word, quality figures unchanged) are weighed again with their cost
+       in the lever choice.
+     - ``--part release2_budget`` with the chosen slot count
+   * - RV2-6
+     - medium
+     - The quality run now includes second descriptors and exits 1 on their nearest-neighbour
+       agreement (94.81 % against 95 %), so ``make full`` fails on a miss that neither the known
+       misses nor the README listed.
+     - ``make full`` runs the release 1 quality run (must pass) and the release 2 run, whose
+       miss is listed (``FULL_KNOWN_MISSES`` in the Makefile, README known misses).
+     - ``make full``
+   * - RV2-7
+     - low
+     - A LIST_DONE of three words with SECONDARY_ENABLE clear is not what a release 1 host
+       reads: the header has no length, so word 2 reads as a header of type 0. The budget kept
+       8 B for LIST_DONE in release 2, and word 0's maximum was given as 1,600 (it is 880).
+     - The third word is sent only for a list taken with the bit set; figures corrected
+       (section Second descriptors, section Budgets, Host link).
+     - Host-link testbench, LIST_DONE with the bit clear and set (not yet written)
+   * - RV2-8
+     - low
+     - One SECONDARY_ENABLE wire into the lane cannot serve a lane holding list A (taken with
+       the bit set) in its D stage and list B (taken with it clear) in its O stage.
+     - The bit is stored with the list in the list buffer and carried in the lane job (section
+       Second descriptors, Enable).
+     - Top-level short scenario with a write between two list headers (not yet written)
+   * - RV2-9
+     - low
+     - The capped count after a reset during the O stage had no holder: the lane's count is
+       cleared by its reset, and the dispatcher took it only at the O stage's end.
+     - The dispatcher keeps a copy of the lane's running count and counts second records from
+       the flags byte (section Second descriptors, Records and counts).
+     - Top-level resets scenario, a reset during the O stage with second jobs (not yet written)
+   * - RV2-10
+     - low
+     - The reserved-slot count was costed at 9 bits, but the model's count reaches 880 (one line
+       and point cluster, sixty, share 1.61) and 720 (corner); its decrement when a list is left
+       whole was not specified.
+     - 10 bits and a stated decrement, in the model and section Budgets, Release 2 lane.
+     - Model assertion on the largest count; lane run of the one line with first angles at 0
+       degrees (not yet written)
+   * - RV2-11
+     - low
+     - The model charged nothing to defer a job, though building only the deferred jobs'
+       windows means each left keypoint's rectangle must reach a component former (at least 7
+       cycles and a keypoint load), about 0.2 ms on sparse plus dense against 0.34 ms of
+       margin; a pair's admission was charged once.
+     - The deferral walk and the pair's second admission are charged in the model.
+     - ``--part release2``; lane testbench cycle count (not yet written)

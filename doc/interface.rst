@@ -774,8 +774,8 @@ expected records of each.
      - top: every review layout with more than 80 qualifying keypoints a camera; host link:
        LIST_DONE with 80 sent and 720 capped
    * - SECONDARY_ENABLE clear, or written while lists run
-     - no second record for a list whose header arrived while it was clear; a write affects
-       later lists only; LIST_DONE word 2 zero
+     - no second record for a list whose header arrived while it was clear, and a LIST_DONE of
+       two words; a write affects later lists only
      - top: short with second descriptors (a list before and after the write)
    * - Entry rejected on arrival or list refused
      - no second job and no capped count

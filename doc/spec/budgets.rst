@@ -147,7 +147,7 @@ Traffic                                  Release 1    Release 2    Calculation
 Pixel lines out                          74.65 MB/s   74.65 MB/s   115,200 lines x 648 B
 Records out, average                     16.13 MB/s   17.74 MB/s   192,000 (211,200) x 84 B
 Records out, latency window              28.5 MB/s    28.5 MB/s    two lanes, 648 cycles each
-LIST_DONE out                            1.9 KB/s     1.9 KB/s     240 x 8 B
+LIST_DONE out                            1.9 KB/s     2.9 KB/s     240 x 8 B (12 B)
 Keypoint lists in                        1.54 MB/s    1.54 MB/s    240 x 6,408 B
 Total, average                           92.3 MB/s    93.9 MB/s    27 % of 340 MB/s
 Total, latency window                    104.7 MB/s   104.7 MB/s   31 % of 340 MB/s

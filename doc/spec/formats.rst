@@ -110,8 +110,8 @@ List done
 LIST_DONE follows the last record of a list, so the host knows when a frame's set is
 complete. Word 0 carries 0x03, the camera in bits 17:16 and the number of records sent for the
 list in bits 15:0. Word 1 carries the frame number in bits 15:0. In the release 2 image
-LIST_DONE has a third word with the counts of second descriptors, and word 0 counts first and
-second records (section Second descriptors).
+LIST_DONE has a third word with the counts of second descriptors for a list taken with
+SECONDARY_ENABLE set, and word 0 counts first and second records (section Second descriptors).
 
 Pixel line
 ----------

@@ -39,22 +39,25 @@ NO_GRADIENT for a zero descriptor vector) and its own descriptor bytes. Records 
 completion order, so a second record can leave before the first record of its keypoint. Only a
 first record marks its list entry as answered.
 
-LIST_DONE carries three words in the release 2 image, whether or not SECONDARY_ENABLE is set.
-The count of word 0 is the number of records sent for the list, first and second.
+LIST_DONE carries a third word for a list whose header was accepted with SECONDARY_ENABLE set,
+and two words as in release 1 for any other list, so a host that never sets the bit reads the
+packets of a release 1 image. The count of word 0 is the number of records sent for the list,
+first and second.
 
 =======  =========  ===========================================================================
 Word     Bits       Field
 =======  =========  ===========================================================================
 0        31:24      0x03
 0        17:16      camera
-0        15:0       records sent for the list, first and second (at most 1,600)
+0        15:0       records sent for the list, first and second (at most 880)
 1        15:0       frame number
 2        15:0       second records sent for the list, 0..80
 2        31:16      qualifying keypoints capped, 0..720
 =======  =========  ===========================================================================
 
-The capped count is the lane's count at the end of the list's O stage, taken by the dispatcher
-with the job's end. RECORDS_OUT counts every record. SECONDS_OUT and SECONDS_CAPPED (section
+The dispatcher counts the second records it sends from the record's flags byte. The lane counts
+the capped keypoints of its job, and the dispatcher keeps a copy of that running count, so the
+count is the lane's at the end of the list's O stage, or at the reset that aborted the job. RECORDS_OUT counts every record. SECONDS_OUT and SECONDS_CAPPED (section
 Registers) add up word 2's fields over all lists.
 
 Enable
@@ -62,8 +65,10 @@ Enable
 
 SECONDARY_ENABLE (CONTROL bit 3) resets to 0, so a host that does not set it receives one record
 per entry, as from a release 1 image, and the record count of every list equals its entry count.
-The bit is taken for each list when the list parser accepts the list's header. A write of the bit
-while lists run changes only the lists whose headers arrive after it.
+The bit is taken for each list when the list parser accepts the list's header, and it travels
+with the list: it is stored beside the list in the list buffer and carried in the lane job, since
+one lane can hold one list in its D stage and the next in its O stage. A write of the bit while
+lists run changes only the lists whose headers arrive after it.
 
 Outcomes at limits
 ------------------
@@ -79,7 +84,7 @@ OVER_LIMIT, POSITION, SCALE)
 Duplicate list                         every delivered entry of the later list gets DUPLICATE; the
                                        first list's second jobs run as usual
 ENGINE_ENABLE clear                    every entry gets FRAME_NA; no second job
-SECONDARY_ENABLE clear at the header   no second job; word 2 of LIST_DONE is zero
+SECONDARY_ENABLE clear at the header   no second job; LIST_DONE has two words
 Exactly 80 qualify                     80 second records, capped count 0
 More than 80 qualify                   80 second records, capped count the rest (up to 720)
 Zero second descriptor vector          second record with status NO_GRADIENT, its angle, zero
