@@ -15,6 +15,7 @@ from typing import Callable, Optional
 
 import numpy as np
 
+import rate_layout
 import top_plan as tp
 from model import detector
 from model.keypoints import Keypoints
@@ -559,23 +560,26 @@ def full(directory: pathlib.Path, seed: int, cameras: int = 4,
     return plan
 
 
-# layout of each frame of the rate run: the detector's keypoints, then every latency layout
-RATE_LAYOUTS = ["detector", "spread", "band", "cluster", "right_edge", "corner", "sparse_dense",
-                "sparse_tiling", "lines"]
+# rate run: frames with lists, row bands of its layout, share of keypoints with a qualifying
+# second window (None: as the frames give it)
+RATE_FRAMES = 9
+RATE_BANDS = 20
+RATE_SECOND_SHARE: Optional[float] = None
 
 
 def rate(directory: pathlib.Path, seed: int) -> tp.Plan:
     """Rate run at 640 x 480: four cameras at 60 frames a second, 800 keypoints on every camera
     and frame for nine frames, one and a half turns of the six-frame ring. Each list goes out
-    as soon as its frame has reached the host, while the next frames are captured. Frame f
-    carries layout f of RATE_LAYOUTS on every camera (the detector's keypoints of each frame
-    for the first; the cluster on the 45-degree edge frame). Every record is compared with the
-    bit-exact model and the rates are taken over whole frame periods (tb/top/top_rates.py)."""
-    frames = len(RATE_LAYOUTS)
-    pictures = {RATE_LAYOUTS.index("cluster"): detector.cluster_frame()}
+    as soon as its frame has reached the host, while the next frames are captured. Every list
+    has its own keypoints over every row band and across the width (``rate_layout``), so that
+    the O run and the D run of each list fetch every row of the frame, as section Budgets,
+    SDRAM takes it. Every record is compared with the bit-exact model and the rates are taken
+    over whole frame periods (tb/top/top_rates.py)."""
+    frames = RATE_FRAMES
     plan = tp.Plan("rate", directory, frame_lines=480, images=frames, trigger_period=1_833_333,
-                   seed=seed, pictures=pictures)
-    plan.rate_layouts = list(RATE_LAYOUTS)
+                   seed=seed)
+    plan.rate_layouts = ["row bands"] * frames
+    plan.rate_bars["frame_reads"] = 1.0
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
     plan.limit_ns = (frames + 2.5) * frame_time
 
@@ -584,15 +588,23 @@ def rate(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan.write(tp.REG_TRIGGER_PERIOD, 1000)
     plan.write(tp.REG_TRIGGER_PERIOD, plan.trigger_period)
     plan.read_exact(tp.REG_LATENCY_MAX, "LATENCY_MAX at start", 0)
-    for frame, layout in enumerate(RATE_LAYOUTS):
+    seconds = 0
+    for frame in range(frames):
         for camera in range(4):
             plan.wait_frame(camera, frame, 2 * frame_time)
             plan.complete.add((camera, frame))
-            if layout == "detector":
-                keypoints = plan.keypoints(camera, frame, 800)
-            else:
-                keypoints = detector.layout(layout)
+            keypoints = rate_layout.row_bands(1000 * seed + 10 * frame + camera, 800,
+                                              RATE_BANDS, RATE_SECOND_SHARE,
+                                              plan.image(camera, frame))
+            cover = rate_layout.fetch_cover(keypoints)
+            if not rate_layout.covers_frame(cover):
+                raise ValueError(f"rate layout of camera {camera} frame {frame} leaves rows or "
+                                 f"words unfetched: {cover}")
+            seconds += rate_layout.second_windows(keypoints, plan.image(camera, frame))
             plan.send_list(camera, frame, keypoints, "accept")
+    plan.notes.append(f"row bands: every list's O run and first D sweep fetch 480 rows of 160 "
+                      f"words by the schedule model; {seconds} of {4 * 800 * frames} keypoints "
+                      f"have a qualifying second window")
 
     # one more frame is captured while the last lists run
     for camera in range(4):
