@@ -833,7 +833,7 @@ def mutations(plan: tp.Plan) -> list[tuple[str, Callable[[tp.Plan], None]]]:
         found.append(("early event", early_event))
     if plan.pin_resets:
         found.append(("pin reset", pin_reset))
-    return found + (top_rates.mutations() if plan.rate_layouts else [])
+    return found + (top_rates.mutations(plan) if plan.rate_layouts else [])
 
 
 def self_test(scenario: str, directory: pathlib.Path, seed: int) -> int:

@@ -205,7 +205,8 @@ class Plan:
         self.clocks = dict(CLOCKS)
         self.meter_ns = 50.0e3        # meter samples besides those at every trigger
         self.rate_layouts: list[str] = []   # layout of each frame of a rate run
-        self.rate_bars = {"descriptors": 192_000.0, "sdram_mb": 372.0}
+        self.rate_bars = {"descriptors": 192_000.0, "sdram_mb": 372.0, "window_mb": 372.0,
+                          "frame_reads": 0.0}
         self._images = self._make_images(picture, pictures or {})
 
     # --------------------------------------------------------------------------------------------

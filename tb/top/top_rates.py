@@ -11,10 +11,15 @@ holds the capture of one frame a camera, the end of the previous frame's lists a
 its own. A group is the four lists of one frame, from the start of its first LIST packet at the
 pins to its last LIST_DONE.
 
+The worst latency window is the 14 ms after the end of the list with the worst latency,
+widened to the meter samples around it (at most 50 us more).
+
 Checks: every camera wrote and sent 640 x lines pixels in every whole period; each group ends
 before the next group's first list starts; the descriptors of the groups that start in the
 run's list-aligned window arrive at 192,000 a second or more; the SDRAM traffic of the steady
-periods stays within the budget of 372 MB/s.
+periods and of the worst latency window stays within the budget of 372 MB/s; with the bar
+``frame_reads`` above 0, each group's O reads and D reads are each at least that many frames a
+camera.
 """
 
 from __future__ import annotations
@@ -31,6 +36,7 @@ RECORD_BYTES = 84
 PIXEL_LINE_BYTES = 648
 DESCRIPTOR_BAR = 192_000.0           # descriptors a second
 SDRAM_BUDGET_MB = 372.0              # MB/s
+WINDOW_NS = 14.0e6                   # worst latency window
 SPEC = {"pixels": 18.43, "writes": 73.73, "reads": 147.46, "total": 221.2, "host": 90.78}
 
 
@@ -187,6 +193,12 @@ def report(plan: tp.Plan, trace: "object", checks: "object") -> list[str]:
             checks.check(last < following,
                          f"rates: frame {frame}: last LIST_DONE at {last / 1e6:.3f} ms, after "
                          f"the next frame's first list at {following / 1e6:.3f} ms")
+        needed = (plan.rate_bars.get("frame_reads", 0.0) * len(members) * FRAME_WIDTH
+                  * plan.frame_lines)
+        if needed > 0.0:
+            checks.check(o_reads >= needed and d_reads >= needed,
+                         f"rates: frame {frame}: O reads {o_reads:,} and D reads {d_reads:,} "
+                         f"bytes, {needed:,.0f} each expected ({len(members)} cameras)")
         lines.append(f"  {frame:5d}  {plan.rate_layouts[frame]:14s}  {busy / 1e6:7.3f}  "
                      f"{o_reads / 1e6:5.3f} MB  {d_reads / 1e6:5.3f} MB  "
                      f"{o_reads / frame_bytes:4.2f} {d_reads / frame_bytes:4.2f}  "
@@ -214,6 +226,24 @@ def report(plan: tp.Plan, trace: "object", checks: "object") -> list[str]:
     checks.check(total <= plan.rate_bars["sdram_mb"],
                  f"rates: SDRAM traffic {total:.1f} MB/s above the budget of "
                  f"{plan.rate_bars['sdram_mb']:.0f} MB/s")
+    # SDRAM over the worst latency window
+    worst = max((p for _, members, _, _ in groups for p in members),
+                key=lambda p: plan.latency.get(p.number, float("-inf")))
+    list_end = trace.outbound[plan.done_position[worst.number]][0] - plan.latency[worst.number]
+    window_begin = at_or_before(samples, list_end)
+    window_end = at_or_after(samples, list_end + WINDOW_NS)
+    window_time = window_end.moment - window_begin.moment
+    delta = window_end - window_begin
+    window_writes = megabytes(WORD_BYTES * sum(delta[f"written{c}"] for c in range(4)),
+                              window_time)
+    window_o = megabytes(WORD_BYTES * (delta["fetched0"] + delta["fetched2"]), window_time)
+    window_d = megabytes(WORD_BYTES * (delta["fetched1"] + delta["fetched3"]), window_time)
+    window_replay = megabytes(WORD_BYTES * delta["replayed"], window_time)
+    window_total = window_writes + window_o + window_d + window_replay
+    checks.check(window_total <= plan.rate_bars["window_mb"],
+                 f"rates: SDRAM traffic {window_total:.1f} MB/s over the worst latency window, "
+                 f"above the budget of {plan.rate_bars['window_mb']:.0f} MB/s")
+
     periods = [triggers[k + 1].moment - triggers[k].moment for k in range(frames)]
     pixel_rates = [steady[f"pixels{c}"] / time * 1e3 for c in range(4)]
     lines.append(f"rates: steady periods 1 to {frames - 1}, {time / 1e6:.3f} ms, frame period "
@@ -229,6 +259,13 @@ def report(plan: tp.Plan, trace: "object", checks: "object") -> list[str]:
                  f"{megabytes(steady['replay'], time):.2f}, total {total:.2f} MB/s "
                  f"(specification {SPEC['writes']}, {SPEC['reads']}, {SPEC['total']}; budget "
                  f"{SDRAM_BUDGET_MB:.0f})")
+    lines.append(f"  SDRAM over the worst latency window (list {worst.number}, camera "
+                 f"{worst.camera}, frame {worst.frame}, {plan.latency[worst.number] / 1e6:.3f} ms; "
+                 f"{window_begin.moment / 1e6:.3f} to {window_end.moment / 1e6:.3f} ms, list end "
+                 f"at {list_end / 1e6:.3f} ms): writes {window_writes:.2f}, reads "
+                 f"{window_o + window_d:.2f} (O {window_o:.2f}, D {window_d:.2f}), replay "
+                 f"{window_replay:.2f}, total {window_total:.2f} MB/s (budget "
+                 f"{SDRAM_BUDGET_MB:.0f})")
     lines.append(f"  host link out {megabytes(steady['host'], time):.2f} MB/s at the pins: pixel "
                  f"lines {megabytes(kinds[tp.PACKET_PIXEL_LINE], time):.2f}, records "
                  f"{megabytes(kinds[tp.PACKET_RECORD], time):.2f}, LIST_DONE "
@@ -239,7 +276,7 @@ def report(plan: tp.Plan, trace: "object", checks: "object") -> list[str]:
     return lines
 
 
-def mutations() -> list[tuple[str, Callable[[tp.Plan], None]]]:
+def mutations(plan: tp.Plan) -> list[tuple[str, Callable[[tp.Plan], None]]]:
     """Bars the rate run must miss, each caught by its check."""
     def descriptors(p: tp.Plan) -> None:
         p.rate_bars["descriptors"] = 1.5 * DESCRIPTOR_BAR
@@ -247,4 +284,14 @@ def mutations() -> list[tuple[str, Callable[[tp.Plan], None]]]:
     def sdram(p: tp.Plan) -> None:
         p.rate_bars["sdram_mb"] = 100.0
 
-    return [("descriptor bar", descriptors), ("SDRAM budget", sdram)]
+    def window(p: tp.Plan) -> None:
+        p.rate_bars["window_mb"] = 100.0
+
+    def frame_reads(p: tp.Plan) -> None:
+        p.rate_bars["frame_reads"] = 3.0
+
+    found = [("descriptor bar", descriptors), ("SDRAM budget", sdram),
+             ("SDRAM budget over the worst latency window", window)]
+    if plan.rate_bars.get("frame_reads", 0.0) > 0.0:
+        found.append(("frame reads", frame_reads))
+    return found
