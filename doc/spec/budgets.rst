@@ -90,6 +90,25 @@ The peak load falls in the latency window of the spread layout. There the four b
 testbench checks that the builders get at least 250 MB/s with all cameras writing, close to
 the 255 MB/s this budget assumes. Its result is not part of this section.
 
+The top-level rate run measures the traffic at the arbiter (record Rate run at full size, section
+Rate run with every row read, on commit 52cae70 with the RTL of release 1.0). Four cameras write
+at 60 frames a second, and every camera and frame has a list of 800 keypoints over every row
+band and across the width, so the O and the D builders each read every row of every frame. The
+table gives the steady periods (133.3 ms) and the worst latency window, the 14 ms after the end
+of the list with the worst latency (9.977 ms), taken between meter samples 14.05 ms apart.
+
+======================  ===========  ===========  ===========  ===========
+Traffic, MB/s           Writes       Reads        Total        Budget
+======================  ===========  ===========  ===========  ===========
+Steady periods          73.74        147.46       221.20       372
+Worst latency window    73.38        174.92       248.30       372
+======================  ===========  ===========  ===========  ===========
+
+The reads are 1,228,800 bytes for O and 1,228,800 for D in every frame, one frame a camera for
+each builder. The window holds all the reads of one frame's lists, which take 10.0 ms, while
+the writers move lines at their average rate, not at the pixel clock's *assumed* rate of the
+peak above.
+
 Arbitration
 ~~~~~~~~~~~
 
@@ -161,6 +180,10 @@ replays and lets two more REPLAYs wait without holding the inbound stream, so th
 of a host stall that lost lines of every camera delay no list. A fifth REPLAY holds the inbound
 stream, lists included, until the oldest replay ends, up to one replay time. That wait is not
 part of the 14 ms budget: a list sent behind a fifth outstanding REPLAY can miss it.
+
+The same rate run measured 90.78 MB/s out at the bridge pins over its steady periods: 74.66
+MB/s of pixel lines, 16.13 MB/s of records and 1.92 KB/s of LIST_DONE, with 1.54 MB/s of lists
+in.
 
 The turnaround of the shared bus between lists in and packets out is not budgeted. The drain
 from the last cell to the end of LIST_DONE is 968 clk_core cycles (8.8 us). It is made of 100

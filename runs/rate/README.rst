@@ -162,3 +162,130 @@ latency 12.677 ms (corner frame), every frame within 14 ms. The mean read rate i
 specification's 147.46 MB/s because the review layouts of frames 2 to 8 read only part of a
 frame; frames 0 and 1 read every row (1.229 MB for O and 1.229 MB for D, 147.5 MB/s at 60 frames
 a second), as the specification's figure assumes.
+
+
+Rate run with every row read, commit 52cae70
+--------------------------------------------
+
+The scenario ``rate`` now gives every list keypoints over every row band and across the width,
+so that the O run and the D run of each list read the whole frame, as section Budgets, SDRAM
+takes it. The review layouts of the earlier rate run read part of each frame (0.00 to 1.00 of a
+frame for O, 0.03 to 1.49 for D, table Each frame above), so its mean reads were 72 MB/s. The
+review layouts are run each alone in their own scenarios. The earlier sequence of layouts is no
+longer made by the scenario, and nothing depends on it.
+
+``tb/top/rate_layout.py`` cuts the frame into 20 row bands of 24 rows and each band into 40
+cells of 16 columns. One keypoint is placed a cell at a random point of it with a random scale
+of 1.2 to 2.8, and the list is put in a random order. The outer cells keep their keypoint in the
+third of the cell next to the frame edge. Each camera and frame has its own list (seed
+``1000 seed + 10 frame + camera``), on the textured frames of the plan (no edge frame).
+
+The placement follows the lane's rules (section Lane scheduling, builders and normalizer). The O
+run builds from the smallest top row to the largest bottom row over up to three components, and
+windows that share a row and a word merge. Neighbouring windows overlap everywhere, so the
+components become one rectangle of rows 0 to 479 and words 0 to 159 once a window reaches each
+frame edge. The keypoints of the outer cells lie within 8 rows of the top or bottom edge and
+5.3 columns of a side, and there an orientation window reaches the edge row or column even at
+scale 1.2 (the schedule model's windows). A D sweep starts its run at the first
+row of its first admission, row 0 for a keypoint of the top band (its cells reach row 0 at angle
+0, the smallest reach of any angle). A sweep skips rows only where no cell is open, and every
+row band holds keypoints. The generator
+predicts the fetches with the schedule model's windows and components (``fetch_cover``), and the
+scenario refuses a list that would leave a row or a word unfetched. The prediction agrees with
+the O reads that the earlier run measured on the review layouts (band 0.827 predicted against
+0.83 measured, four lines 0.506 against 0.51). It flags band, four lines, full tiling and the
+point cluster, and the row bands without the keypoints of rows 0 to 30 (465 O rows), as not
+covering the frame.
+
+The layout takes a share of keypoints with a qualifying second window (section Algorithm in fixed
+point, Orientation) as a parameter, ``RATE_SECOND_SHARE`` of ``tb/top/scenarios.py``. It picks
+among six candidate points a cell. The run leaves it at None, one point a cell whatever its
+second window, and 3,354 of the 28,800 keypoints (11.6 %) then have a qualifying second window.
+Release 1 sends no second descriptor.
+
+.. code-block:: sh
+
+   python3 tb/top/run_top.py --scenario rate --timeout 21600     # on 52cae70
+   python3 tb/top/run_top.py --scenario rate --check-only        # on 45b821d
+   python3 tb/top/run_top.py --scenario rate --self-test         # on 45b821d
+
+The model was built on commit 52cae70, whose RTL, constraints, sensor, SDRAM and bridge models
+and testbench top are those of the release commit d37da35 (``git diff d37da35 52cae70`` on them
+is empty). The build took 345 s and the simulation 3,904 s of wall time at ``nice -n 19`` beside
+other runs (load 5 to 8 on 15 cores when sampled). Its check passed 96,391 checks, 0 failed
+(``rate_52cae70.txt``). Commit 45b821d adds two checks to the rate report: each frame's O reads
+and D reads of at least one frame a camera, and the traffic over the worst latency window
+within the budget. Its check of the same outputs passed 96,400, 0 failed
+(``rate_45b821d.txt``, with the rate report and the self-test below). That count leaves out
+the run's own check of the simulation and adds the nine frame checks and the window check.
+``summary_52cae70.txt`` is the testbench's summary of the run.
+
+The table compares the steady periods 1 to 8 (133.320 ms) with section Budgets and the
+requirements. The worst latency window is the 14 ms after the end of list 31 (camera 3, frame 7,
+latency 9.977 ms), taken between the meter samples around it (132.750 to 146.800 ms, 14.05 ms).
+
+===============================  ========================  ===============  ============  ====
+Figure                           Measured                  Specification    Requirements  Met
+===============================  ========================  ===============  ============  ====
+Descriptors                      192,015 a second          192,000          192,000       yes
+Pixels, each camera              18.434 Mpixel/s           18.43            18.4
+SDRAM writes                     73.74 MB/s                73.73            74
+SDRAM reads                      147.46 MB/s (O 73.73,     147.46           147
+                                 D 73.74)
+SDRAM total                      221.20 MB/s               221.2            221           yes
+SDRAM, worst latency window      writes 73.38, reads       budget 372       budget 372    yes
+                                 174.92 (O 87.46, D
+                                 87.46), total 248.30
+Host link out                    90.78 MB/s (pixel lines   90.78            89
+                                 74.66, records 16.13,
+                                 LIST_DONE 1.92 KB/s)
+Host link in                     1.54 MB/s                 1.54
+Latency, worst list              9.977 ms                                   14 ms         yes
+Records against the model        28,800 of 28,800 exact
+===============================  ========================  ===============  ============  ====
+
+The SDRAM total is within the budget of 372 MB/s (59 %), and 67 % over the worst latency
+window, which holds all of frame 7's reads (2.458 MB). The lists of a frame take 9.98 to
+10.06 ms, and their reads run at 244.3 to 246.3 MB/s meanwhile. Section Budgets, SDRAM
+calculates the peak of the spread layout from 2.46 MB in 10.0 ms with the writers at the pixel
+clock's rate, 96 MB/s (*assumed*). The writers of the run moved 73.38 MB/s in the window, their
+average rate, so the window does not show that assumed peak.
+
+The arbiter's counts show the full reads. Each of the four builders (O and D of each lane)
+fetched 1,382,400 words (5,529,600 bytes, 18 frames), and the SDRAM model's read beats
+(5,529,600) equal their sum. Every frame's four lists read 1,228,800 bytes by the O builders and
+1,228,800 by the D builders, 2 x 307,200 bytes a camera and frame. An O run
+fetches at most 160 words a row, one frame, so each camera's O run fetched exactly one frame. The
+arbiter counts by builder and not by camera, so the D reads of one camera are shown by the
+frame's total only, in which skipped rows and a second sweep could offset each other. The frame
+writers wrote 3,072,000 words, equal to the model's write beats.
+
+The table gives each frame's lists: the time from the first list to the last LIST_DONE, the
+reads as a share of one frame a camera, and the latency of each camera's list from its end to
+its LIST_DONE at the bridge pins, in ms.
+
+=====  ========  =======  =======  ========  ========  ========  ========
+Frame  Busy      O reads  D reads  Camera 0  Camera 1  Camera 2  Camera 3
+=====  ========  =======  =======  ========  ========  ========  ========
+0      10.020    1.00     1.00     5.200     5.193     9.942     9.936
+1      10.010    1.00     1.00     5.206     5.196     9.946     9.929
+2      9.996     1.00     1.00     5.194     5.178     9.936     9.914
+3      9.991     1.00     1.00     5.183     5.170     9.921     9.908
+4      10.019    1.00     1.00     5.172     5.193     9.909     9.936
+5      9.977     1.00     1.00     5.178     5.137     9.917     9.875
+6      10.027    1.00     1.00     5.214     5.204     9.968     9.928
+7      10.058    1.00     1.00     5.136     5.237     9.876     9.977
+8      10.025    1.00     1.00     5.204     5.204     9.966     9.920
+=====  ========  =======  =======  ========  ========  ========  ========
+
+Every list ended within 14 ms, the worst with 4.02 ms to spare. Cameras 2 and 3 end about
+4.7 ms after cameras 0 and 1 because each lane runs two lists of a frame one after the other.
+The clocks wandered as in the first run (pix0 -198.0 to +198.0 ppm, ft -199.4 to +199.3 ppm
+over windows of 1,024 periods, no stop).
+
+The self-test of 45b821d planted thirteen wrong expectations into the check of this run (a
+pixel, a record, a missing entry, a count, a register, an event, a lost line, a clock band, a
+clock sweep, the descriptor bar, the SDRAM budget, the budget over the worst latency window and
+three frames a camera of reads), and each added failed checks (13 passed, 0 failed; the frame
+reads added 9, one a frame). The run covers one seed. Second descriptors, replays and bridge
+stalls were not part of it.
