@@ -41,6 +41,19 @@ CLOCK_TO_Q_MIN = 0.329
 SETUP_WINDOW = 0.232
 # Clock-to-output of a LUT RAM read port after its write clock, speed grade 8
 LUT_RAM_WRITE_TO_OUT = 0.717
+# Block RAM port access (clock to output without the output register), speed grade 8: the
+# figure that stands in for the time a write takes to reach the array
+BLOCK_RAM_ACCESS = 4.263
+# Read cycles of cdc_fifo from the first stage taking a moved pointer to the read register
+# loading the word: two synchronizer stages, two decode registers
+FIFO_READ_CYCLES = 4
+# Setup of memory inputs to their clock, speed grade 8, the larger of the two ports
+MEMORY_SETUP = {"WRE": 0.266, "WD": 0.0, "WAD": 0.0, "DI": 0.179, "AD": 0.202, "CE": 0.256,
+                "WE": 0.129, "OCE": 0.196, "CS": 0.027, "RST": 0.449}
+# Kind of a synchronous input by the type of its cell
+KINDS = {"TRELLIS_FF": "flip-flop", "TRELLIS_COMB": "LUT RAM write port",
+         "DP16KD": "block RAM", "MULT18X18D": "multiplier", "IOLOGIC": "I/O register",
+         "SIOLOGIC": "I/O register"}
 
 SAME_PHASE = {frozenset(("clk_sdr", "clk_sdr_rd"))}
 
@@ -118,6 +131,7 @@ class Design:
         self.endpoints: dict[str, list] = {}
         for entry in delays["endpoints"]:
             self.endpoints.setdefault(entry["cell"], []).append(entry)
+        self.memories = {memory["cell"]: memory for memory in delays["memories"]}
         self.synchronizers = sorted(
             prefix[: -len(".chain_q")] for prefix in self.nets
             if prefix.endswith(".chain_q")
@@ -141,6 +155,162 @@ def launch_delay(source: dict) -> tuple[float, float]:
     if source["type"] == "TRELLIS_FF":
         return (CLOCK_TO_Q_MAX + source["longest_ns"], CLOCK_TO_Q_MIN + source["shortest_ns"])
     return (LUT_RAM_WRITE_TO_OUT + source["longest_ns"], source["shortest_ns"])
+
+
+def memory_setup(port: str) -> float:
+    """Setup of a memory input to its clock, ns (table MEMORY_SETUP by port name stem)."""
+    stem = port.rstrip("0123456789")
+    for name in (stem, stem[:-1]):
+        if name in MEMORY_SETUP:
+            return MEMORY_SETUP[name]
+    raise KeyError(f"no setup figure for memory input {port}")
+
+
+def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
+                        tied: set[str], periods: dict,
+                        accounted: set[tuple[str, str]]) -> tuple[int, int]:
+    """Bound the data path of every FIFO through its memory; return (passed, failed).
+
+    A word written on write edge n is loaded into the read register no sooner than
+    FIFO_READ_CYCLES read periods after the first stage that takes the moved pointer, and that
+    edge can come no sooner than the first stage's hold after edge n. The write port's inputs
+    must meet the write clock, the read port's the read clock, and a LUT RAM's output must reach
+    the read register within the read cycles from the write clock.
+    """
+    passed = failed = 0
+
+    def judge(label: str, value: float, limit: float, what: str) -> None:
+        nonlocal passed, failed
+        if value <= limit:
+            print(f"ok   {label}: {what} {value:.2f} ns, limit {limit:.2f} ns, "
+                  f"slack {limit - value:.2f} ns")
+            passed += 1
+        else:
+            print(f"FAIL {label}: {what} {value:.2f} ns above {limit:.2f} ns")
+            failed += 1
+
+    def fail(text: str) -> None:
+        nonlocal failed
+        print(f"FAIL {text}")
+        failed += 1
+
+    def port_path(entries: list, clock: str, label: str) -> tuple[float, str] | None:
+        """Worst launch to a port of entries on one clock, or None after a FAIL."""
+        worst = (0.0, "")
+        for entry in entries:
+            accounted.add((entry["cell"], entry["port"]))
+            if entry["clock"] != clock:
+                fail(f"{label}: {entry['cell']}.{entry['port']} is on "
+                     f"{clock_name(entry['clock'])}, not on {clock_name(clock)}")
+                return None
+            for source in entry["sources"]:
+                if source["clock"] not in ("", clock):
+                    fail(f"{label}: {entry['cell']}.{entry['port']} is fed from "
+                         f"{source['cell']} on {clock_name(source['clock'])}")
+                    return None
+                if not source["clock"]:
+                    continue
+                delay = launch_delay(source)[0] + memory_setup(entry["port"])
+                if delay > worst[0]:
+                    worst = (delay, f"{entry['cell']}.{entry['port']}")
+        return worst
+
+    print()
+    for fifo in sorted(fifos):
+        if fifo + ".u_sync_wr_gray" in tied:
+            print(f"tied {fifo}: write pointer constant in this build, memory not checked")
+            continue
+        if fifo + ".u_sync_wr_gray" not in pointer_clocks:
+            fail(f"{fifo}: write pointer crossing not judged, memory not checked")
+            continue
+        write_clock, read_clock = pointer_clocks[fifo + ".u_sync_wr_gray"]
+        t_write = periods.get(clock_name(write_clock))
+        t_read = periods.get(clock_name(read_clock))
+        route = f"{clock_name(write_clock)} -> {clock_name(read_clock)}"
+        cells = sorted(name for name in design.memories if name.startswith(fifo + "."))
+        if not cells:
+            fail(f"{fifo} ({route}): no memory written on one clock and read on another "
+                 "found in the routed design")
+            continue
+        if t_write is None or t_read is None:
+            fail(f"{fifo}: no clock constraint in the report for {route}")
+            continue
+        # The read register may load the word this late after the write edge
+        window = FIFO_READ_CYCLES * t_read - SETUP_WINDOW
+        kinds = {design.memories[name]["type"] for name in cells}
+        writes = [entry for name in cells for entry in design.endpoints.get(name, [])
+                  if design.memories[name]["type"] == "TRELLIS_COMB"
+                  or entry["clock"] == write_clock]
+        reads = [entry for name in cells for entry in design.endpoints.get(name, [])
+                 if design.memories[name]["type"] == "DP16KD" and entry["clock"] != write_clock]
+        wrong = [name for name in cells
+                 if set(design.memories[name]["clocks"].values()) not in
+                 ({write_clock, read_clock}, {write_clock})]
+        if kinds == {"TRELLIS_COMB"}:
+            label = f"{fifo} ({route}, LUT RAM, {len(cells)} cells)"
+        elif kinds == {"DP16KD"}:
+            label = f"{fifo} ({route}, block RAM, {len(cells)} cells)"
+        else:
+            fail(f"{fifo}: memory of {len(kinds)} kinds")
+            continue
+        if wrong:
+            fail(f"{label}: {wrong[0]} is not clocked by the FIFO's write and read clocks")
+            continue
+        if not writes:
+            fail(f"{label}: write port not found in the routed design")
+            continue
+
+        write_port = port_path(writes, write_clock, label)
+        if write_port is None:
+            continue
+        judge(label, write_port[0], t_write, f"write port ({write_port[1]})")
+
+        if kinds == {"DP16KD"}:
+            # Both ports are registered in the block RAM: the array is written on the write
+            # edge and read on a read edge at least the window later
+            if not reads:
+                fail(f"{label}: read port not found in the routed design")
+                continue
+            read_port = port_path(reads, read_clock, label)
+            if read_port is None:
+                continue
+            judge(label, read_port[0], t_read, f"read port ({read_port[1]})")
+            judge(label, BLOCK_RAM_ACCESS, window, "array write before the read edge")
+            continue
+
+        # LUT RAM: every register that reads it, from the write clock through the read port
+        readers = [entry for entries in design.endpoints.values() for entry in entries
+                   if any(source["cell"] in cells for source in entry["sources"])
+                   and entry["cell"] not in cells]
+        if not readers:
+            fail(f"{label}: no register reads the memory in the routed design")
+            continue
+        worst = (0.0, "")
+        bad = ""
+        for entry in readers:
+            accounted.add((entry["cell"], entry["port"]))
+            if entry["clock"] != read_clock or entry.get("type") != "TRELLIS_FF":
+                bad = (f"{entry['cell']}.{entry['port']} reads the memory on "
+                       f"{clock_name(entry['clock'])}, not a flip-flop on "
+                       f"{clock_name(read_clock)}")
+                break
+            for source in entry["sources"]:
+                if source["cell"] in cells:
+                    delay = launch_delay(source)[0] + SETUP_WINDOW
+                    if delay > worst[0]:
+                        worst = (delay, f"{entry['cell']}.{entry['port']}")
+                elif source["clock"] not in ("", read_clock):
+                    bad = (f"{entry['cell']}.{entry['port']} is also fed from "
+                           f"{source['cell']} on {clock_name(source['clock'])}")
+                    break
+            if bad:
+                break
+        if bad:
+            fail(f"{label}: {bad}")
+            continue
+        judge(f"{label}, {len(readers)} read bits", worst[0], window,
+              f"write clock to read register ({worst[1]})")
+    return passed, failed
 
 
 def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int, int]:
@@ -209,6 +379,8 @@ def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int
     handshakes = {name.rsplit(".", 1)[0] for name in synchronizers
                   if name.endswith(".u_sync_request")}
     handshake_paths: dict[str, list] = {name: [] for name in handshakes}
+    pointer_clocks: dict[str, tuple[str, str]] = {}
+    tied_instances: set[str] = set()
     print(f"\n{len(synchronizers)} synchronizers: {len(fifos)} FIFOs, {len(handshakes)} "
           f"handshakes, {sum(1 for s in synchronizers if s.endswith('.u_sync_toggle'))} "
           f"pulses, the rest levels\n")
@@ -226,6 +398,7 @@ def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int
         live = [path for path in paths if not path["tied"]]
         if not live:
             print(f"tied {instance}: {len(paths)} bits constant or removed in this build")
+            tied_instances.add(instance)
             continue
         if len(live) != len(paths):
             print(f"FAIL {instance}: {len(paths) - len(live)} of {len(paths)} bits are constant")
@@ -244,6 +417,8 @@ def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int
             failed += 1
             continue
         source_clock = source_clocks.pop()
+        if gray:
+            pointer_clocks[instance] = (source_clock, target)
         t_src, t_dst = period(source_clock), period(target)
         route = f"{clock_name(source_clock)} -> {clock_name(target)}"
         if t_src is None or t_dst is None:
@@ -311,39 +486,47 @@ def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int
                  f"{clock_name(target)}, request and {len(words)} data bits)")
         judge(label, spread, t_dst - SETUP_WINDOW, "spread")
 
-    # Every other register input fed from another clock
+    # The data path of every FIFO through its memory
+    more_passed, more_failed = check_fifo_memories(design, fifos, pointer_clocks, tied_instances,
+                                                   periods, accounted)
+    passed += more_passed
+    failed += more_failed
+
+    # Every other synchronous input fed from another clock
+    found: dict[str, list[int]] = {}
     unlisted = 0
-    memories = 0
     for cell, entries in sorted(design.endpoints.items()):
         for entry in entries:
-            if (entry["cell"], entry["port"]) in accounted:
-                continue
             foreign = [source for source in entry["sources"]
                        if source["clock"] and source["clock"] != entry["clock"]]
             if not foreign:
+                continue
+            kind = KINDS.get(entry.get("type", ""), entry.get("type", "unknown"))
+            counts = found.setdefault(kind, [0, 0])
+            counts[0] += 1
+            if (entry["cell"], entry["port"]) in accounted:
                 continue
             pairs = {frozenset((clock_name(s["clock"]), clock_name(entry["clock"])))
                      for s in foreign}
             if pairs <= SAME_PHASE:
                 continue
-            if all(source["type"] == "TRELLIS_COMB" and
-                   any(source["cell"].startswith(fifo + ".") for fifo in fifos)
-                   for source in foreign):
-                memories += 1
-                continue
+            counts[1] += 1
             unlisted += 1
-            if unlisted <= 20:
+            if counts[1] <= 10:
                 source = foreign[0]
-                print(f"FAIL {cell}.{entry['port']} on {clock_name(entry['clock'])} is fed from "
-                      f"{source['cell']} on {clock_name(source['clock'])} outside the crossing "
-                      "modules")
-    if unlisted > 20:
-        print(f"FAIL ... {unlisted - 20} more register inputs fed from another clock")
+                print(f"FAIL {cell}.{entry['port']} ({kind}) on {clock_name(entry['clock'])} is "
+                      f"fed from {source['cell']} on {clock_name(source['clock'])} outside the "
+                      "crossing modules")
+    for kind, counts in sorted(found.items()):
+        if counts[1] > 10:
+            print(f"FAIL ... {counts[1] - 10} more inputs of kind {kind} fed from another clock")
     failed += unlisted
-    print(f"{memories} register inputs read a FIFO's LUT RAM written on another clock "
-          "(not bounded here)")
+    summary = ", ".join(f"{kind} {counts[0]} ({counts[1]} unlisted)"
+                        for kind, counts in sorted(found.items())) or "none"
+    print(f"synchronous inputs fed from another clock: {summary}")
     if unlisted == 0:
-        print("ok   no register input fed from another clock outside the crossing modules")
+        print("ok   no synchronous input fed from another clock outside the crossing modules and "
+              "the same-phase transfers")
         passed += 1
     return passed, failed
 
@@ -376,12 +559,23 @@ def main() -> int:
         passed, failed = check_same_phase(report)
     if args.delays:
         delays = json.loads(Path(args.delays).read_text())
-        if "endpoints" not in delays or "fmax" not in report:
-            print("FAIL the delays have no endpoints or the report no fmax section")
+        missing = [key for key in ("endpoints", "searched", "memories", "unmodelled")
+                   if key not in delays]
+        if missing or "fmax" not in report:
+            print(f"FAIL the delays have no {' or '.join(missing) or 'fault'} section or the "
+                  "report no fmax section (delays of an older flow/crossing_delays.py?)")
+            failed += 1
+        elif delays["unmodelled"]:
+            print(f"FAIL cells of types the delay script does not model: "
+                  f"{', '.join(delays['unmodelled'])}")
             failed += 1
         else:
             periods = {clock_name(clock): 1000.0 / float(entry["constraint"])
                        for clock, entry in report["fmax"].items()}
+            searched = ", ".join(f"{KINDS.get(kind, kind)} {entry['inputs']} inputs of "
+                                 f"{entry['cells']} cells"
+                                 for kind, entry in sorted(delays["searched"].items()))
+            print(f"\nsearched: {searched}")
             design = Design(json.loads(Path(args.netlist).read_text()), delays)
             more_passed, more_failed = check_crossings(design, periods, args.tied)
             passed += more_passed

@@ -6,12 +6,17 @@
 
 Specification, section Clocks, resets and crossings: Same-phase transfers and Crossing limits.
 Each expected failure text must appear among the checker's FAIL lines, so a checker that loses
-one of its checks fails here even though the case as a whole still fails. Prints one line per
-failed check and closes with 'N passed, N failed'.
+one of its checks fails here even though the case as a whole still fails. The edited cases are
+copies of the routed delays of crossing_case.sv with one fault each, made by the functions
+below in a temporary folder. Prints one line per failed check and closes with
+'N passed, N failed'.
 """
 
+import copy
+import json
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -26,7 +31,7 @@ SAME_PHASE = [
     "clk_sdr_rd -> clk_sdr: shortest path 0.60 ns below 0.73 ns",
 ]
 
-# Faults of crossing_case.sv routed for 2500 MHz (see its header)
+# Faults of crossing_case.sv routed for 2500 MHz (see its header), each the start of a FAIL line
 CROSSINGS = [
     "u_fifo.u_sync_wr_gray (clk_a_i -> clk_b_i, Gray, 3 bits): worst delay",
     "u_fifo.u_sync_wr_gray (clk_a_i -> clk_b_i, Gray, 3 bits): spread",
@@ -39,16 +44,97 @@ CROSSINGS = [
     "u_logic bit 0: 2 launching cells",
     "u_pin bit 0: launched by data_i[2]$tr_io (TRELLIS_IO), not a flip-flop",
     "u_tied bit 0: first stage not found in the routed design",
-    "raw_b_q_TRELLIS_FF_Q.M on clk_b_i is fed from raw_a_q_TRELLIS_FF_Q on clk_a_i outside",
+    "raw_b_q_TRELLIS_FF_Q.M (flip-flop) on clk_b_i is fed from raw_a_q_TRELLIS_FF_Q on clk_a_i "
+    "outside",
+    # data paths of the FIFOs
+    "u_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells): write port",
+    "u_wide_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): write port",
+    "u_wide_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): read port",
+    "u_wide_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): array write before the read edge",
+]
+
+# Inputs fed from the other clock, each a pair of texts within one FAIL line
+INPUTS = [
+    ("(block RAM) on clk_a_i is fed from", "address_b_q"),
+    ("(LUT RAM write port) on clk_a_i is fed from", "data_b_q"),
+    ("(multiplier) on clk_b_i is fed from", "factor_a_q"),
+    ("(I/O register) on clk_b_i is fed from", "other_a_q"),
+    ("product_b_q", "(flip-flop) on clk_b_i is fed from factor_"),
+]
+
+# The LUT RAM FIFO's read path passes at 2500 MHz; its routed line in the unedited case
+LUT_RAM_READ = "u_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells), 4 read bits: write clock to read "
+
+
+def lengthen_read_path(delays: dict) -> None:
+    """Lengthen the route from the LUT RAM FIFO's memory to one read register by 0.40 ns."""
+    for entry in delays["endpoints"]:
+        if entry["cell"].startswith("u_fifo.rd_data_q"):
+            for source in entry["sources"]:
+                if source["cell"].startswith("u_fifo.memory_q"):
+                    source["longest_ns"] += 0.40
+            return
+
+
+def third_clock_reader(delays: dict) -> None:
+    """Put the read pointer behind one read register of the LUT RAM FIFO on the write clock."""
+    memory = next(entry for entry in delays["endpoints"]
+                  if entry["cell"].startswith("u_fifo.memory_q"))
+    for entry in delays["endpoints"]:
+        if entry["cell"].startswith("u_fifo.rd_data_q"):
+            for source in entry["sources"]:
+                if source["cell"].startswith("u_fifo.rd_pointer_q"):
+                    source["clock"] = memory["clock"]
+            return
+
+
+def write_port_from_read_clock(delays: dict) -> None:
+    """Feed one data input of the block RAM FIFO from a register on the read clock."""
+    reader = next(entry for entry in delays["endpoints"]
+                  if entry["cell"].startswith("u_wide_fifo.memory_q")
+                  and entry["port"].startswith("CEB"))
+    for entry in delays["endpoints"]:
+        if entry["cell"].startswith("u_wide_fifo.memory_q") and entry["port"] == "DIA0":
+            for source in entry["sources"]:
+                source["clock"] = reader["clock"]
+            return
+
+
+def drop_memory(delays: dict) -> None:
+    """Leave the block RAM FIFO's memory out of the memories on two clocks."""
+    delays["memories"] = [memory for memory in delays["memories"]
+                          if not memory["cell"].startswith("u_wide_fifo.")]
+
+
+def older_script(delays: dict) -> None:
+    """Delays as the script wrote them before it searched every synchronous input."""
+    for key in ("searched", "memories", "unmodelled"):
+        del delays[key]
+
+
+def unmodelled_cell(delays: dict) -> None:
+    """A cell type that the delay script does not model."""
+    delays["unmodelled"] = ["ALU54B"]
+
+
+EDITS = [
+    (lengthen_read_path, LUT_RAM_READ + "register"),
+    (third_clock_reader, "u_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells): u_fifo.rd_data_q"),
+    (write_port_from_read_clock, "u_wide_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): "
+                                 "u_wide_fifo.memory_q.0.0.DIA0 is fed from"),
+    (drop_memory, "u_wide_fifo (clk_a_i -> clk_b_i): no memory written on one clock"),
+    (older_script, "the delays have no searched or memories or unmodelled section"),
+    (unmodelled_cell, "cells of types the delay script does not model: ALU54B"),
 ]
 
 
-def run(arguments: list[str]) -> tuple[int, list[str]]:
-    """Run the checker in this folder; return its exit status and its FAIL lines."""
-    result = subprocess.run([sys.executable, str(CHECKER), *arguments], cwd=HERE,
+def run(arguments: list[str], folder: Path = HERE) -> tuple[int, list[str], list[str]]:
+    """Run the checker in a folder; return its exit status, its FAIL lines and its ok lines."""
+    result = subprocess.run([sys.executable, str(CHECKER), *arguments], cwd=folder,
                             capture_output=True, text=True, timeout=600)
-    return result.returncode, [line[5:] for line in result.stdout.splitlines()
-                               if line.startswith("FAIL ")]
+    lines = result.stdout.splitlines()
+    return (result.returncode, [line[5:] for line in lines if line.startswith("FAIL ")],
+            [line[5:] for line in lines if line.startswith("ok   ")])
 
 
 def main() -> int:
@@ -63,27 +149,48 @@ def main() -> int:
             failed += 1
             print(f"FAIL {what}")
 
-    status, fails = run(["bad_report.json"])
+    status, fails, _ = run(["bad_report.json"])
     check(status != 0, "bad_report.json: the checker passed")
     for text in SAME_PHASE:
         check(any(line.startswith(text) for line in fails), f"bad_report.json: no '{text}'")
 
-    status, fails = run(CASE)
+    status, fails, oks = run(CASE)
     check(status != 0, "crossing case: the checker passed")
     for text in CROSSINGS:
         check(any(line.startswith(text) for line in fails), f"crossing case: no '{text}'")
+    for first, second in INPUTS:
+        check(any(first in line and second in line for line in fails),
+              f"crossing case: no '{first}' with '{second}'")
+    check(any(line.startswith(LUT_RAM_READ) for line in oks),
+          f"crossing case: no passing '{LUT_RAM_READ}'")
 
     # Naming the tied synchronizer takes exactly that failure away
-    status, tied = run(CASE + ["--tied", "u_tied"])
+    status, tied, _ = run(CASE + ["--tied", "u_tied"])
     check(status != 0 and len(tied) == len(fails) - 1 and
           not any(line.startswith("u_tied") for line in tied),
           f"crossing case with --tied u_tied: {len(tied)} failures, {len(fails) - 1} expected")
 
+    # Each edit of the routed delays adds its own failure to those of the case
+    original = json.loads((HERE / "crossing_case_delays.json").read_text())
+    with tempfile.TemporaryDirectory() as folder:
+        for edit, text in EDITS:
+            delays = copy.deepcopy(original)
+            edit(delays)
+            name = f"{edit.__name__}_delays.json"
+            (Path(folder) / name).write_text(json.dumps(delays))
+            arguments = [str(HERE / "crossing_case_report.json"), "--delays", name,
+                         "--netlist", str(HERE / "crossing_case_netlist.json"),
+                         "--crossings-only"]
+            status, edited, _ = run(arguments, Path(folder))
+            check(status != 0 and any(line.startswith(text) for line in edited) and
+                  not any(line.startswith(text) for line in fails),
+                  f"{edit.__name__}: no '{text}', or the unedited case has it")
+
     # Options that cannot be judged fail
-    status, fails = run(["crossing_case_report.json", "--delays", "crossing_case_delays.json"])
+    status, fails, _ = run(["crossing_case_report.json", "--delays", "crossing_case_delays.json"])
     check(status != 0 and bool(fails), "--delays without --netlist passed")
-    status, fails = run(CASE[:1] + ["--delays", "missing.json", "--netlist",
-                                    "crossing_case_netlist.json"])
+    status, fails, _ = run(CASE[:1] + ["--delays", "missing.json", "--netlist",
+                                       "crossing_case_netlist.json"])
     check(status != 0 and bool(fails), "a missing delays file passed")
 
     print(f"{passed} passed, {failed} failed")
