@@ -139,17 +139,34 @@ diag-timing:
 	$(PYTHON) flow/pnr_summary.py $(BUILD)/diag/seed$(SEED)/report.json \
 	  --log $(BUILD)/diag/seed$(SEED)/nextpnr.log --expect-clock clk_core --expect-clock clk_sdr --expect-clock ft_clk_i
 
-# Routed delays of every crossing against the limits of section Clocks, Crossing limits
+# Routed delays of every crossing against the limits of section Clocks, Crossing limits. The
+# delays are read from the routed design by flow/crossing_delays.py in a nextpnr of its own, so
+# a routed run made with an earlier script is judged by the current one without a new route.
 crossings:
+	CROSSING_DELAYS=$(BUILD)/pnr/seed$(SEED)/crossing_paths.json \
+	$(PYTHON) flow/stage.py crossing_paths_seed$(SEED) \
+	  --inputs $(BUILD)/pnr/seed$(SEED)/routed.json flow/crossing_delays.py \
+	  --outputs $(BUILD)/pnr/seed$(SEED)/crossing_paths.json -- \
+	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/pnr/seed$(SEED)/routed.json \
+	    --run flow/crossing_delays.py --log $(BUILD)/pnr/seed$(SEED)/crossing_paths.log
 	$(PYTHON) flow/check_crossings.py $(BUILD)/pnr/seed$(SEED)/report.json \
-	  --delays $(BUILD)/pnr/seed$(SEED)/crossing_delays.json --netlist $(BUILD)/synth/surf_top.json
+	  --delays $(BUILD)/pnr/seed$(SEED)/crossing_paths.json --netlist $(BUILD)/synth/surf_top.json
 
 # The one-lane build drops the write-pointer synchronizers of builders 2 and 3's request FIFOs
+# and the memories of their data FIFOs, which nothing reads
 diag-crossings:
+	CROSSING_DELAYS=$(BUILD)/diag/seed$(SEED)/crossing_paths.json \
+	$(PYTHON) flow/stage.py diag_crossing_paths_seed$(SEED) \
+	  --inputs $(BUILD)/diag/seed$(SEED)/routed.json flow/crossing_delays.py \
+	  --outputs $(BUILD)/diag/seed$(SEED)/crossing_paths.json -- \
+	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/diag/seed$(SEED)/routed.json \
+	    --run flow/crossing_delays.py --log $(BUILD)/diag/seed$(SEED)/crossing_paths.log
 	$(PYTHON) flow/check_crossings.py $(BUILD)/diag/seed$(SEED)/report.json \
-	  --delays $(BUILD)/diag/seed$(SEED)/crossing_delays.json --netlist $(BUILD)/diag/surf_top.json \
+	  --delays $(BUILD)/diag/seed$(SEED)/crossing_paths.json --netlist $(BUILD)/diag/surf_top.json \
 	  --tied 'u_memory_system.g_builder[2].u_request_fifo.u_sync_wr_gray' \
-	  --tied 'u_memory_system.g_builder[3].u_request_fifo.u_sync_wr_gray'
+	  --tied 'u_memory_system.g_builder[3].u_request_fifo.u_sync_wr_gray' \
+	  --tied 'u_memory_system.g_builder[2].u_data_fifo.memory_q' \
+	  --tied 'u_memory_system.g_builder[3].u_data_fifo.memory_q'
 
 # ------------------------------------------------------------------------------------------------
 # Outside CI

@@ -12,16 +12,22 @@ and setup); the minimum is bounded below by the launching register's clock-to-Q 
 smallest routed delay of each net that ends on the other clock. Both directions must be present.
 
 Crossings (with --delays and --netlist): --delays is the JSON that flow/crossing_delays.py
-writes after routing, --netlist the synthesized netlist the run placed. Every instance of
+writes from the routed design, --netlist the synthesized netlist the run placed. Every instance of
 cdc_sync_bits is found in the netlist by its wires (chain_q, data_i, clk_dst_i), and the
 instances of cdc_fifo, cdc_handshake and cdc_pulse by their synchronizers (u_sync_wr_gray and
 u_sync_rd_gray, u_sync_request, u_sync_toggle). For each first-stage bit the routed design
 must show exactly one launching cell, a flip-flop on another clock; its delay (clock-to-Q,
 routing, logic and setup) must stay within the limit, and the spread of every Gray pointer and
-of every handshake's request and data word within its limit. A first stage missing from the
-routed design, one fed from a constant (unless its instance is named with --tied) or from more
-than one cell, and any register input fed from another clock outside the crossing modules and
-the same-phase transfers, fail. Closes with 'N passed, N failed'.
+of every handshake's request and data word within its limit. Each cdc_fifo's memory, LUT RAM
+or block RAM, must be found among the routed memories written on one clock and read on another;
+its write port must meet the write clock, a LUT RAM's output must reach the read registers
+within the read cycles that the pointer's synchronizer and decode give it, and a block RAM's
+read port must meet the read clock and its array write fit those read cycles. A first stage or
+a FIFO memory missing from the routed design (unless named with --tied), a first stage fed from
+a constant or from more than one cell, any synchronous input (flip-flop, LUT RAM write port,
+block RAM, multiplier or I/O register) fed from another clock outside the crossing modules and
+the same-phase transfers, and delays without the search's sections or with a cell type the
+delay script does not model, fail. Closes with 'N passed, N failed'.
 """
 
 import argparse
@@ -168,7 +174,7 @@ def memory_setup(port: str) -> float:
 
 def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
                         tied: set[str], periods: dict,
-                        accounted: set[tuple[str, str]]) -> tuple[int, int]:
+                        accounted: dict, tied_prefixes: list[str]) -> tuple[int, int]:
     """Bound the data path of every FIFO through its memory; return (passed, failed).
 
     A word written on write edge n is loaded into the read register no sooner than
@@ -198,7 +204,7 @@ def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
         """Worst launch to a port of entries on one clock, or None after a FAIL."""
         worst = (0.0, "")
         for entry in entries:
-            accounted.add((entry["cell"], entry["port"]))
+            accounted[(entry["cell"], entry["port"])] = "FIFO memory port"
             if entry["clock"] != clock:
                 fail(f"{label}: {entry['cell']}.{entry['port']} is on "
                      f"{clock_name(entry['clock'])}, not on {clock_name(clock)}")
@@ -228,6 +234,9 @@ def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
         t_read = periods.get(clock_name(read_clock))
         route = f"{clock_name(write_clock)} -> {clock_name(read_clock)}"
         cells = sorted(name for name in design.memories if name.startswith(fifo + "."))
+        if not cells and any((fifo + ".memory_q").startswith(prefix) for prefix in tied_prefixes):
+            print(f"tied {fifo}: memory removed in this build, nothing reads it")
+            continue
         if not cells:
             fail(f"{fifo} ({route}): no memory written on one clock and read on another "
                  "found in the routed design")
@@ -288,7 +297,7 @@ def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
         worst = (0.0, "")
         bad = ""
         for entry in readers:
-            accounted.add((entry["cell"], entry["port"]))
+            accounted[(entry["cell"], entry["port"])] = "FIFO read register"
             if entry["clock"] != read_clock or entry.get("type") != "TRELLIS_FF":
                 bad = (f"{entry['cell']}.{entry['port']} reads the memory on "
                        f"{clock_name(entry['clock'])}, not a flip-flop on "
@@ -316,7 +325,8 @@ def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
 def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int, int]:
     """Check every crossing instance; return (passed, failed)."""
     passed = failed = 0
-    accounted: set[tuple[str, str]] = set()
+    # Inputs judged as part of a crossing, by the part they play
+    accounted: dict[tuple[str, str], str] = {}
 
     def period(clock: str) -> float | None:
         return periods.get(clock_name(clock))
@@ -333,7 +343,7 @@ def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int
             return None
         entries = design.endpoints[cell]
         for entry in entries:
-            accounted.add((entry["cell"], entry["port"]))
+            accounted[(entry["cell"], entry["port"])] = "first stage"
         data = [entry for entry in entries if entry["port"] in ("DI", "M")]
         others = [entry for entry in entries if entry["port"] not in ("DI", "M")]
         if len(data) != 1 or others:
@@ -462,7 +472,7 @@ def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int
         t_dst = period(target)
         bad = []
         for entry, _ in words:
-            accounted.add((entry["cell"], entry["port"]))
+            accounted[(entry["cell"], entry["port"])] = "handshake word"
             held = [s for s in entry["sources"] if s["cell"] in hold]
             rest = [s for s in entry["sources"] if s["cell"] not in hold
                     and s["clock"] not in ("", target)]
@@ -488,12 +498,12 @@ def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int
 
     # The data path of every FIFO through its memory
     more_passed, more_failed = check_fifo_memories(design, fifos, pointer_clocks, tied_instances,
-                                                   periods, accounted)
+                                                   periods, accounted, tied)
     passed += more_passed
     failed += more_failed
 
     # Every other synchronous input fed from another clock
-    found: dict[str, list[int]] = {}
+    found: dict[str, dict[str, int]] = {}
     unlisted = 0
     for cell, entries in sorted(design.endpoints.items()):
         for entry in entries:
@@ -502,28 +512,36 @@ def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int
             if not foreign:
                 continue
             kind = KINDS.get(entry.get("type", ""), entry.get("type", "unknown"))
-            counts = found.setdefault(kind, [0, 0])
-            counts[0] += 1
-            if (entry["cell"], entry["port"]) in accounted:
-                continue
+            counts = found.setdefault(kind, {"all": 0, "unlisted": 0})
+            counts["all"] += 1
             pairs = {frozenset((clock_name(s["clock"]), clock_name(entry["clock"])))
                      for s in foreign}
-            if pairs <= SAME_PHASE:
+            role = accounted.get((entry["cell"], entry["port"]))
+            if role is None and pairs <= SAME_PHASE:
+                role = "same-phase transfer"
+            if role is not None:
+                counts[role] = counts.get(role, 0) + 1
                 continue
-            counts[1] += 1
+            counts["unlisted"] += 1
             unlisted += 1
-            if counts[1] <= 10:
+            if counts["unlisted"] <= 10:
                 source = foreign[0]
                 print(f"FAIL {cell}.{entry['port']} ({kind}) on {clock_name(entry['clock'])} is "
                       f"fed from {source['cell']} on {clock_name(source['clock'])} outside the "
                       "crossing modules")
     for kind, counts in sorted(found.items()):
-        if counts[1] > 10:
-            print(f"FAIL ... {counts[1] - 10} more inputs of kind {kind} fed from another clock")
+        if counts["unlisted"] > 10:
+            print(f"FAIL ... {counts['unlisted'] - 10} more inputs of kind {kind} fed from "
+                  "another clock")
     failed += unlisted
-    summary = ", ".join(f"{kind} {counts[0]} ({counts[1]} unlisted)"
-                        for kind, counts in sorted(found.items())) or "none"
-    print(f"synchronous inputs fed from another clock: {summary}")
+    print("synchronous inputs fed from another clock:")
+    for kind, counts in sorted(found.items()):
+        roles = ", ".join(f"{role} {count}" for role, count in sorted(counts.items())
+                          if role not in ("all", "unlisted"))
+        print(f"     {kind} {counts['all']}: {roles or 'none listed'}, unlisted "
+              f"{counts['unlisted']}")
+    if not found:
+        print("     none")
     if unlisted == 0:
         print("ok   no synchronous input fed from another clock outside the crossing modules and "
               "the same-phase transfers")
@@ -538,7 +556,8 @@ def main() -> int:
     parser.add_argument("--delays", help="JSON written by flow/crossing_delays.py after routing")
     parser.add_argument("--netlist", help="synthesized netlist JSON that was placed and routed")
     parser.add_argument("--tied", action="append", default=[],
-                        help="instance path prefix whose crossings carry constants in this build")
+                        help="instance path prefix whose crossings carry constants or whose "
+                        "FIFO memory is removed in this build")
     parser.add_argument("--crossings-only", action="store_true",
                         help="check the crossings only, not the clk_sdr and clk_sdr_rd transfers")
     args = parser.parse_args()
@@ -572,9 +591,13 @@ def main() -> int:
         else:
             periods = {clock_name(clock): 1000.0 / float(entry["constraint"])
                        for clock, entry in report["fmax"].items()}
-            searched = ", ".join(f"{KINDS.get(kind, kind)} {entry['inputs']} inputs of "
-                                 f"{entry['cells']} cells"
-                                 for kind, entry in sorted(delays["searched"].items()))
+            kinds: dict[str, list[int]] = {}
+            for kind, entry in delays["searched"].items():
+                counts = kinds.setdefault(KINDS.get(kind, kind), [0, 0])
+                counts[0] += entry["inputs"]
+                counts[1] += entry["cells"]
+            searched = ", ".join(f"{kind} {counts[0]} inputs of {counts[1]} cells"
+                                 for kind, counts in sorted(kinds.items()))
             print(f"\nsearched: {searched}")
             design = Design(json.loads(Path(args.netlist).read_text()), delays)
             more_passed, more_failed = check_crossings(design, periods, args.tied)

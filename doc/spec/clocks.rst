@@ -107,6 +107,13 @@ Slice flip-flop clock-to-Q           0.33-0.40  CLK to Q, minimum and maximum
 Setup window at the first stage      0.23       0 ns setup and 0.23 ns hold for DI and M; the
                                                 sum is used as the window
 Combinational slice cell             0.50       largest input-to-output delay (carry to F1)
+Multiplier without registers         3.07       A or B to P
+LUT RAM write clock to output        0.71-0.72  WCK to F0 and F1
+Block RAM port access                4.26       CLKB to DOB without the output register, the
+                                                larger port (CLKA to DOA 4.10)
+Memory input setup                   0-0.45     WRE 0.27, WD and WAD 0; block RAM, the larger
+                                                port: DI 0.18, AD 0.20, CE 0.26, WE 0.13, OCE
+                                                0.20, CS 0.03, RST 0.45
 ===================================  =========  ==============================================
 
 T_src and T_dst are the periods of the launching and the destination clock and T_fast the
@@ -184,27 +191,85 @@ Instance                           From, to          Kind           Maximum  Spr
 clock, so their first stage is a same-clock path that nextpnr times; the check reports them as
 such.
 
-``flow/crossing_delays.py`` runs in nextpnr after routing and writes, for every flip-flop input
-fed from another clock and for every synchronizer stage, each launching cell with the longest
-and shortest routed path. ``flow/check_crossings.py`` finds every instance in the synthesized
-netlist by its wires and judges it by the table above, and fails on a first stage it cannot
-find in the routed design and on any flip-flop input fed from another clock outside the
-crossing modules and the same-phase transfers. The one-lane build does not build lane 1, so
-nothing writes the request FIFOs of builders 2 and 3: their write pointers are constant and
+A word crosses a ``cdc_fifo`` through its memory, written by the write port on the write clock
+(period T_wr) and read by the read port on the read clock (period T_rd). The write edge that
+stores a word also moves the Gray write pointer. The read side's first stage can take the moved
+pointer no sooner than that edge less its hold window, because the pointer's clock-to-Q and
+route only delay it, so neither is credited. The read register then loads the word on the
+fourth read edge (second stage, the two decode registers, then the read with the decoded
+pointer). The word thus has 4 T_rd - 0.23 ns from the write edge until the read register
+samples it, with the read register's setup taken as the window too. A slot is written again no
+sooner than five write cycles after the read that frees it (two stages and two decode steps of
+the read pointer, then the registered ready), so the read register's hold needs no figure. The
+data path of each FIFO is bounded in the parts below.
+
+=================  ==========================================================  ==============
+Part               Path                                                        Maximum
+=================  ==========================================================  ==============
+Write port         write-side register to the memory's write inputs (LUT RAM   T_wr
+                   WD, WAD and WRE; block RAM DI, AD, CE, WE, CS), with setup
+Read, LUT RAM      write clock (WCK to F) through the read port's route and    4 T_rd - 0.23
+                   logic to the read register, with the window
+Read, block RAM    read-side register to the read inputs (AD, CE, OCE), with   T_rd
+                   setup
+Array, block RAM   the write into the array, taken as the port access time     4 T_rd - 0.23
+=================  ==========================================================  ==============
+
+The request FIFOs (``TRELLIS_DPR16X4``) write the LUT RAM on WCK, and its read port is
+combinational from the read address, so the word reaches the read register WCK to F plus the
+route after the write edge. Their read address comes from the read pointer on the read clock, a
+path that nextpnr times, and a read register fed from a third clock fails. Every other FIFO is a
+block RAM, whose ports are registered on their own clocks, so no routed path crosses and the
+array must hold the word when the read port takes its address. The speed grade data give no
+separation between a write and a read of one address on different clocks; the port access
+time (4.26 ns) stands in for it, an assumed figure. The write and read ports are also timed by
+nextpnr, and the check bounds them again so that each FIFO's whole data path is in one report.
+The data-path limits per FIFO are listed below, in ns.
+
+=================================  ==========  ==========  =============  =========
+FIFO                               Memory      Write port  LUT RAM or     Read port
+                                                           array
+=================================  ==========  ==========  =============  =========
+``g_camera[c].u_line_fifo``        block RAM   41.67       29.77          7.50
+``g_camera[c].u_pixel_fifo``       block RAM   41.67       39.77          10.00
+``g_builder[b].u_request_fifo``    LUT RAM     9.09        29.77          --
+``g_builder[b].u_data_fifo``       block RAM   7.50        36.13          9.09
+``u_replay_fifo``                  block RAM   7.50        39.77          10.00
+``u_inbound``                      block RAM   10.00       36.13          9.09
+``u_outbound``                     block RAM   9.09        39.77          10.00
+=================================  ==========  ==========  =============  =========
+
+``flow/crossing_delays.py`` runs in nextpnr on the routed design; ``make crossings`` and
+``make diag-crossings`` run it on the routed JSON, so a routed run is judged by the current
+script without a new route. It searches every synchronous input: slice flip-flops (DI, M, CE,
+and LSR where the reset is synchronous), LUT RAM write ports (WD, WAD, WRE on WCK), block RAM
+(every input of a port on the clock of that port; in the 36-bit mode the write inputs on CLKA
+and the read inputs on CLKB), multipliers with registers (on the clock of the first register
+stage) and I/O registers. From each it walks back through slice logic, the LUT RAM's read port
+and write-port slice and multipliers without registers to the launching cells. It writes out
+every input fed from another clock, every synchronizer stage and every input of a memory
+written on one clock and read on another, each with the longest and shortest routed path from
+each launching cell. ``flow/check_crossings.py`` finds every instance in the synthesized
+netlist by its wires and judges it by the tables above. It fails on a first stage or a FIFO
+memory it cannot find in the routed design, on any synchronous input fed from another clock
+outside the crossing modules and the same-phase transfers, and on a cell type the script does
+not model. The one-lane build does not build lane 1, so nothing writes the request FIFOs of
+builders 2 and 3 and nothing reads their data FIFOs. Their write pointers are constant and
 synthesis removes the first stages of ``g_builder[2].u_request_fifo.u_sync_wr_gray`` and
-``g_builder[3].u_request_fifo.u_sync_wr_gray``, which the one-lane check names as tied off.
-Every other crossing of builders 2 and 3 is routed and checked in that build.
+``g_builder[3].u_request_fifo.u_sync_wr_gray`` and the memories
+``g_builder[2].u_data_fifo.memory_q`` and ``g_builder[3].u_data_fifo.memory_q``, which the
+one-lane check names as tied off. Every other crossing of builders 2 and 3 is routed and
+checked in that build.
 
 Not bounded by the check:
 
-- the asynchronous reset inputs (LSR) of the crossing modules and the reset synchronizers:
+- asynchronous set and reset inputs (flip-flops, block RAM and I/O registers in the
+  asynchronous mode), among them those of the crossing modules and the reset synchronizers:
   assertion is asynchronous by design and release is synchronized;
-- the read of a FIFO's memory (LUT RAM or block RAM): the word is written on the write clock
-  in the cycle the pointer moves, and the read side addresses it no sooner than four read
-  cycles later (two synchronizer stages and the two registered steps of the pointer decode);
 - skew of the global clock networks, which nextpnr does not report for global clocks;
-- pins sampled without a register of their own, and inputs of block RAM, LUT RAM write ports
-  and I/O registers fed from another clock: the search covers slice flip-flops only.
+- pins sampled without a register of their own;
+- the separation that a block RAM needs between a write and a read of one address on different
+  clocks, for which the port access time stands in (above).
 
 Resets
 ------
