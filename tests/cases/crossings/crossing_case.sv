@@ -147,7 +147,9 @@ module crossing_case (
   // multipliers on clk_b with factors from clk_a
   logic [8:0]  factor_a_q;
   logic [8:0]  factor_c_q;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [17:0] product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  product_b_q;
 
   always_ff @(posedge clk_a_i) begin
