@@ -20,9 +20,10 @@ must show exactly one launching cell, a flip-flop on another clock; its delay (c
 routing, logic and setup) must stay within the limit, and the spread of every Gray pointer and
 of every handshake's request and data word within its limit. Each cdc_fifo's memory, LUT RAM
 or block RAM, must be found among the routed memories written on one clock and read on another;
-its write port must meet the write clock, a LUT RAM's output must reach the read registers
-within the read cycles that the pointer's synchronizer and decode give it, and a block RAM's
-read port must meet the read clock and its array write fit those read cycles. A first stage or
+its write port must be launched on the write clock only and a block RAM's read port on the read
+clock only (nextpnr times both), a LUT RAM's output must reach the read registers within the
+read cycles that the pointer's synchronizer and decode give it, and a block RAM's array write
+must fit those read cycles. A first stage or
 a FIFO memory missing from the routed design (unless named with --tied), a first stage fed from
 a constant or from more than one cell, any synchronous input (flip-flop, LUT RAM write port,
 block RAM, multiplier or I/O register) fed from another clock outside the crossing modules and
@@ -53,9 +54,6 @@ BLOCK_RAM_ACCESS = 4.263
 # Read cycles of cdc_fifo from the first stage taking a moved pointer to the read register
 # loading the word: two synchronizer stages, two decode registers
 FIFO_READ_CYCLES = 4
-# Setup of memory inputs to their clock, speed grade 8, the larger of the two ports
-MEMORY_SETUP = {"WRE": 0.266, "WD": 0.0, "WAD": 0.0, "DI": 0.179, "AD": 0.202, "CE": 0.256,
-                "WE": 0.129, "OCE": 0.196, "CS": 0.027, "RST": 0.449}
 # Kind of a synchronous input by the type of its cell
 KINDS = {"TRELLIS_FF": "flip-flop", "TRELLIS_COMB": "LUT RAM write port",
          "DP16KD": "block RAM", "MULT18X18D": "multiplier", "IOLOGIC": "I/O register",
@@ -163,15 +161,6 @@ def launch_delay(source: dict) -> tuple[float, float]:
     return (LUT_RAM_WRITE_TO_OUT + source["longest_ns"], source["shortest_ns"])
 
 
-def memory_setup(port: str) -> float:
-    """Setup of a memory input to its clock, ns (table MEMORY_SETUP by port name stem)."""
-    stem = port.rstrip("0123456789")
-    for name in (stem, stem[:-1]):
-        if name in MEMORY_SETUP:
-            return MEMORY_SETUP[name]
-    raise KeyError(f"no setup figure for memory input {port}")
-
-
 def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
                         tied: set[str], periods: dict,
                         accounted: dict, tied_prefixes: list[str]) -> tuple[int, int]:
@@ -180,8 +169,9 @@ def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
     A word written on write edge n is loaded into the read register no sooner than
     FIFO_READ_CYCLES read periods after the first stage that takes the moved pointer, and that
     edge can come no sooner than the first stage's hold after edge n. The write port's inputs
-    must meet the write clock, the read port's the read clock, and a LUT RAM's output must reach
-    the read register within the read cycles from the write clock.
+    must be launched on the write clock only and the read port's on the read clock only, so that
+    nextpnr times them with those clocks; a LUT RAM's output must reach the read register within
+    the read cycles from the write clock, and a block RAM's array write fit them.
     """
     passed = failed = 0
 
@@ -200,26 +190,24 @@ def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
         print(f"FAIL {text}")
         failed += 1
 
-    def port_path(entries: list, clock: str, label: str) -> tuple[float, str] | None:
-        """Worst launch to a port of entries on one clock, or None after a FAIL."""
-        worst = (0.0, "")
+    def port_path(entries: list, clock: str, label: str, what: str) -> bool:
+        """Whether every input of a memory port is launched on the port's clock only."""
+        launched = 0
         for entry in entries:
             accounted[(entry["cell"], entry["port"])] = "FIFO memory port"
             if entry["clock"] != clock:
                 fail(f"{label}: {entry['cell']}.{entry['port']} is on "
                      f"{clock_name(entry['clock'])}, not on {clock_name(clock)}")
-                return None
+                return False
             for source in entry["sources"]:
                 if source["clock"] not in ("", clock):
                     fail(f"{label}: {entry['cell']}.{entry['port']} is fed from "
                          f"{source['cell']} on {clock_name(source['clock'])}")
-                    return None
-                if not source["clock"]:
-                    continue
-                delay = launch_delay(source)[0] + memory_setup(entry["port"])
-                if delay > worst[0]:
-                    worst = (delay, f"{entry['cell']}.{entry['port']}")
-        return worst
+                    return False
+            launched += any(source["clock"] for source in entry["sources"])
+        print(f"ok   {label}: {what}, {len(entries)} inputs, {launched} from registers, on "
+              f"{clock_name(clock)} only (nextpnr times them)")
+        return True
 
     print()
     for fifo in sorted(fifos):
@@ -269,10 +257,9 @@ def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
             fail(f"{label}: write port not found in the routed design")
             continue
 
-        write_port = port_path(writes, write_clock, label)
-        if write_port is None:
+        if not port_path(writes, write_clock, label, "write port"):
             continue
-        judge(label, write_port[0], t_write, f"write port ({write_port[1]})")
+        passed += 1
 
         if kinds == {"DP16KD"}:
             # Both ports are registered in the block RAM: the array is written on the write
@@ -280,10 +267,9 @@ def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
             if not reads:
                 fail(f"{label}: read port not found in the routed design")
                 continue
-            read_port = port_path(reads, read_clock, label)
-            if read_port is None:
+            if not port_path(reads, read_clock, label, "read port"):
                 continue
-            judge(label, read_port[0], t_read, f"read port ({read_port[1]})")
+            passed += 1
             judge(label, BLOCK_RAM_ACCESS, window, "array write before the read edge")
             continue
 

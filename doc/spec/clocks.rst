@@ -111,9 +111,6 @@ Multiplier without registers         3.07       A or B to P
 LUT RAM write clock to output        0.71-0.72  WCK to F0 and F1
 Block RAM port access                4.26       CLKB to DOB without the output register, the
                                                 larger port (CLKA to DOA 4.10)
-Memory input setup                   0-0.45     WRE 0.27, WD and WAD 0; block RAM, the larger
-                                                port: DI 0.18, AD 0.20, CE 0.26, WE 0.13, OCE
-                                                0.20, CS 0.03, RST 0.45
 ===================================  =========  ==============================================
 
 T_src and T_dst are the periods of the launching and the destination clock and T_fast the
@@ -201,43 +198,43 @@ pointer). The word thus has 4 T_rd - 0.23 ns from the write edge until the read 
 samples it, with the read register's setup taken as the window too. A slot is written again no
 sooner than five write cycles after the read that frees it (two stages and two decode steps of
 the read pointer, then the registered ready), so the read register's hold needs no figure. The
-data path of each FIFO is bounded in the parts below.
+data path of each FIFO is checked in the parts below.
 
 =================  ==========================================================  ==============
-Part               Path                                                        Maximum
+Part               Path                                                        Limit
 =================  ==========================================================  ==============
-Write port         write-side register to the memory's write inputs (LUT RAM   T_wr
-                   WD, WAD and WRE; block RAM DI, AD, CE, WE, CS), with setup
+Write port         launching registers of the memory's write inputs (LUT RAM   write clock
+                   WD, WAD and WRE; block RAM DI, AD, CE, WE, CS)              only
 Read, LUT RAM      write clock (WCK to F) through the read port's route and    4 T_rd - 0.23
                    logic to the read register, with the window
-Read, block RAM    read-side register to the read inputs (AD, CE, OCE), with   T_rd
-                   setup
+Read, block RAM    launching registers of the read inputs (AD, CE, OCE)        read clock only
 Array, block RAM   the write into the array, taken as the port access time     4 T_rd - 0.23
 =================  ==========================================================  ==============
 
-The request FIFOs (``TRELLIS_DPR16X4``) write the LUT RAM on WCK, and its read port is
-combinational from the read address, so the word reaches the read register WCK to F plus the
-route after the write edge. Their read address comes from the read pointer on the read clock, a
-path that nextpnr times, and a read register fed from a third clock fails. Every other FIFO is a
-block RAM, whose ports are registered on their own clocks, so no routed path crosses and the
-array must hold the word when the read port takes its address. The speed grade data give no
-separation between a write and a read of one address on different clocks; the port access
-time (4.26 ns) stands in for it, an assumed figure. The write and read ports are also timed by
-nextpnr, and the check bounds them again so that each FIFO's whole data path is in one report.
-The data-path limits per FIFO are listed below, in ns.
+The write and read ports are same-clock paths. nextpnr times them with the memory's setup
+figures, so the check requires only that every input of a port is launched on that port's clock,
+and a port fed from another clock fails. The request FIFOs (``TRELLIS_DPR16X4``) write the LUT
+RAM on WCK, and its read port is combinational from the read address, so the word reaches the
+read register WCK to F plus the route after the write edge. Their read address comes from the
+read pointer on the read clock, a path that nextpnr times, and a read register fed from a third
+clock fails. Every other FIFO is a block RAM, whose ports are registered on their own clocks, so
+no routed path crosses and the array must hold the word when the read port takes its address.
+The speed grade data give no separation between a write and a read of one address on different
+clocks; the port access time (4.26 ns) stands in for it, an assumed figure. The port clocks and
+the read limit in ns of each FIFO are listed below.
 
-=================================  ==========  ==========  =============  =========
-FIFO                               Memory      Write port  LUT RAM or     Read port
-                                                           array
-=================================  ==========  ==========  =============  =========
-``g_camera[c].u_line_fifo``        block RAM   41.67       29.77          7.50
-``g_camera[c].u_pixel_fifo``       block RAM   41.67       39.77          10.00
-``g_builder[b].u_request_fifo``    LUT RAM     9.09        29.77          --
-``g_builder[b].u_data_fifo``       block RAM   7.50        36.13          9.09
-``u_replay_fifo``                  block RAM   7.50        39.77          10.00
-``u_inbound``                      block RAM   10.00       36.13          9.09
-``u_outbound``                     block RAM   9.09        39.77          10.00
-=================================  ==========  ==========  =============  =========
+=================================  ==========  ==========  ==========  =============
+FIFO                               Memory      Write port  Read port   LUT RAM read
+                                                                       or array
+=================================  ==========  ==========  ==========  =============
+``g_camera[c].u_line_fifo``        block RAM   pix c       sdr         29.77
+``g_camera[c].u_pixel_fifo``       block RAM   pix c       ft          39.77
+``g_builder[b].u_request_fifo``    LUT RAM     core        --          29.77
+``g_builder[b].u_data_fifo``       block RAM   sdr         core        36.13
+``u_replay_fifo``                  block RAM   sdr         ft          39.77
+``u_inbound``                      block RAM   ft          core        36.13
+``u_outbound``                     block RAM   core        ft          39.77
+=================================  ==========  ==========  ==========  =============
 
 ``flow/crossing_delays.py`` runs in nextpnr on the routed design; ``make crossings`` and
 ``make diag-crossings`` run it on the routed JSON, so a routed run is judged by the current

@@ -46,10 +46,7 @@ CROSSINGS = [
     "u_tied bit 0: first stage not found in the routed design",
     "raw_b_q_TRELLIS_FF_Q.M (flip-flop) on clk_b_i is fed from raw_a_q_TRELLIS_FF_Q on clk_a_i "
     "outside",
-    # data paths of the FIFOs
-    "u_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells): write port",
-    "u_wide_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): write port",
-    "u_wide_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): read port",
+    # the block RAM FIFO's array
     "u_wide_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): array write before the read edge",
 ]
 
@@ -62,8 +59,12 @@ INPUTS = [
     ("product_b_q", "(flip-flop) on clk_b_i is fed from factor_"),
 ]
 
-# The LUT RAM FIFO's read path passes at 2500 MHz; its routed line in the unedited case
+# The LUT RAM FIFO's read path passes at 2500 MHz, and the FIFOs' ports are on their own clocks;
+# their routed lines in the unedited case
 LUT_RAM_READ = "u_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells), 4 read bits: write clock to read "
+PORTS = ["u_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells): write port, 24 inputs",
+         "u_wide_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): write port, 49 inputs",
+         "u_wide_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): read port, 10 inputs"]
 
 
 def lengthen_read_path(delays: dict) -> None:
@@ -88,15 +89,35 @@ def third_clock_reader(delays: dict) -> None:
             return
 
 
-def write_port_from_read_clock(delays: dict) -> None:
-    """Feed one data input of the block RAM FIFO from a register on the read clock."""
-    reader = next(entry for entry in delays["endpoints"]
-                  if entry["cell"].startswith("u_wide_fifo.memory_q")
-                  and entry["port"].startswith("CEB"))
-    for entry in delays["endpoints"]:
-        if entry["cell"].startswith("u_wide_fifo.memory_q") and entry["port"] == "DIA0":
+def launch_on(delays: dict, memory: str, port: str, clock_of: str) -> None:
+    """Put every launching cell of one memory input on the clock of another of its inputs."""
+    entries = [entry for entry in delays["endpoints"] if entry["cell"].startswith(memory)]
+    clock = next(entry["clock"] for entry in entries if entry["port"] == clock_of)
+    for entry in entries:
+        if entry["port"] == port:
             for source in entry["sources"]:
-                source["clock"] = reader["clock"]
+                source["clock"] = clock
+            return
+
+
+def block_write_from_read_clock(delays: dict) -> None:
+    """Feed one data input of the block RAM FIFO from a register on the read clock."""
+    launch_on(delays, "u_wide_fifo.memory_q", "DIA0", "CEB")
+
+
+def block_read_from_write_clock(delays: dict) -> None:
+    """Feed the block RAM FIFO's read enable from a register on the write clock."""
+    launch_on(delays, "u_wide_fifo.memory_q", "CEB", "DIA0")
+
+
+def lut_write_from_read_clock(delays: dict) -> None:
+    """Feed the write enable of the LUT RAM FIFO from a register on the read clock."""
+    reader = next(entry["clock"] for entry in delays["endpoints"]
+                  if entry["cell"].startswith("u_fifo.rd_data_q"))
+    for entry in delays["endpoints"]:
+        if entry["cell"].startswith("u_fifo.memory_q") and entry["port"] == "WRE":
+            for source in entry["sources"]:
+                source["clock"] = reader
             return
 
 
@@ -120,8 +141,12 @@ def unmodelled_cell(delays: dict) -> None:
 EDITS = [
     (lengthen_read_path, LUT_RAM_READ + "register"),
     (third_clock_reader, "u_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells): u_fifo.rd_data_q"),
-    (write_port_from_read_clock, "u_wide_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): "
-                                 "u_wide_fifo.memory_q.0.0.DIA0 is fed from"),
+    (block_write_from_read_clock, "u_wide_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): "
+                                  "u_wide_fifo.memory_q.0.0.DIA0 is fed from"),
+    (block_read_from_write_clock, "u_wide_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): "
+                                  "u_wide_fifo.memory_q.0.0.CEB is fed from"),
+    (lut_write_from_read_clock, "u_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells): "
+                                "u_fifo.memory_q.0.0$DPRAM_COMB0.WRE is fed from"),
     (drop_memory, "u_wide_fifo (clk_a_i -> clk_b_i): no memory written on one clock"),
     (older_script, "the delays have no searched or memories or unmodelled section"),
     (unmodelled_cell, "cells of types the delay script does not model: ALU54B"),
@@ -161,8 +186,8 @@ def main() -> int:
     for first, second in INPUTS:
         check(any(first in line and second in line for line in fails),
               f"crossing case: no '{first}' with '{second}'")
-    check(any(line.startswith(LUT_RAM_READ) for line in oks),
-          f"crossing case: no passing '{LUT_RAM_READ}'")
+    for text in [LUT_RAM_READ] + PORTS:
+        check(any(line.startswith(text) for line in oks), f"crossing case: no passing '{text}'")
 
     # Naming the tied synchronizer takes exactly that failure away
     status, tied, _ = run(CASE + ["--tied", "u_tied"])
