@@ -217,6 +217,13 @@ def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
         if fifo + ".u_sync_wr_gray" not in pointer_clocks:
             fail(f"{fifo}: write pointer crossing not judged, memory not checked")
             continue
+        # The read cycles rest on cdc_fifo's two synchronizer stages and two decode registers
+        stages = len(design.nets.get(fifo + ".u_sync_wr_gray.chain_q", {}).get("bits", []))
+        pointer = len(design.nets.get(fifo + ".wr_gray_q", {}).get("bits", []))
+        if fifo + ".wr_part_at_rd_q" not in design.nets or not pointer or stages != 2 * pointer:
+            fail(f"{fifo}: not two synchronizer stages and a decode register, the "
+                 f"{FIFO_READ_CYCLES} read cycles do not apply")
+            continue
         write_clock, read_clock = pointer_clocks[fifo + ".u_sync_wr_gray"]
         t_write = periods.get(clock_name(write_clock))
         t_read = periods.get(clock_name(read_clock))

@@ -248,9 +248,10 @@ every input fed from another clock, every synchronizer stage and every input of 
 written on one clock and read on another, each with the longest and shortest routed path from
 each launching cell. ``flow/check_crossings.py`` finds every instance in the synthesized
 netlist by its wires and judges it by the tables above. It fails on a first stage or a FIFO
-memory it cannot find in the routed design, on any synchronous input fed from another clock
-outside the crossing modules and the same-phase transfers, and on a cell type the script does
-not model. The one-lane build does not build lane 1, so nothing writes the request FIFOs of
+memory it cannot find in the routed design, on a FIFO without two synchronizer stages and a
+decode register (for which the four read cycles do not hold), on any synchronous input fed from
+another clock outside the crossing modules and the same-phase transfers, and on a cell type the
+script does not model. The one-lane build does not build lane 1, so nothing writes the request FIFOs of
 builders 2 and 3 and nothing reads their data FIFOs. Their write pointers are constant and
 synthesis removes the first stages of ``g_builder[2].u_request_fifo.u_sync_wr_gray`` and
 ``g_builder[3].u_request_fifo.u_sync_wr_gray`` and the memories

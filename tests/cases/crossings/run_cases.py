@@ -7,8 +7,8 @@
 Specification, section Clocks, resets and crossings: Same-phase transfers and Crossing limits.
 Each expected failure text must appear among the checker's FAIL lines, so a checker that loses
 one of its checks fails here even though the case as a whole still fails. The edited cases are
-copies of the routed delays of crossing_case.sv with one fault each, made by the functions
-below in a temporary folder. Prints one line per failed check and closes with
+copies of the routed delays (and one of the netlist) of crossing_case.sv with one fault each,
+made below in a temporary folder. Prints one line per failed check and closes with
 'N passed, N failed'.
 """
 
@@ -210,6 +210,19 @@ def main() -> int:
             check(status != 0 and any(line.startswith(text) for line in edited) and
                   not any(line.startswith(text) for line in fails),
                   f"{edit.__name__}: no '{text}', or the unedited case has it")
+
+    # A FIFO without its decode register: the read cycles of the limit do not apply
+    netlist = json.loads((HERE / "crossing_case_netlist.json").read_text())
+    del netlist["modules"]["crossing_case"]["netnames"]["u_fifo.wr_part_at_rd_q"]
+    text = "u_fifo: not two synchronizer stages and a decode register"
+    with tempfile.TemporaryDirectory() as folder:
+        (Path(folder) / "netlist.json").write_text(json.dumps(netlist))
+        status, edited, _ = run([str(HERE / "crossing_case_report.json"), "--delays",
+                                 str(HERE / "crossing_case_delays.json"), "--netlist",
+                                 "netlist.json", "--crossings-only"], Path(folder))
+        check(status != 0 and any(line.startswith(text) for line in edited) and
+              not any(line.startswith(text) for line in fails),
+              f"netlist without u_fifo.wr_part_at_rd_q: no '{text}', or the unedited case has it")
 
     # Options that cannot be judged fail
     status, fails, _ = run(["crossing_case_report.json", "--delays", "crossing_case_delays.json"])
