@@ -76,18 +76,15 @@ control-sets: synth
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
 	FLOORPLAN_JSON=$(BUILD)/pnr/seed$(SEED)/floorplan.json \
-	CROSSING_DELAYS=$(BUILD)/pnr/seed$(SEED)/crossing_delays.json \
 	$(PYTHON) flow/stage.py pnr_seed$(SEED) \
 	  --inputs $(BUILD)/synth/surf_top.json $(LPF) flow/floorplan.py \
-	    flow/crossing_delays.py \
-	  --outputs $(BUILD)/pnr/seed$(SEED)/surf_top.config $(BUILD)/pnr/seed$(SEED)/crossing_delays.json -- \
+	  --outputs $(BUILD)/pnr/seed$(SEED)/surf_top.config -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/surf_top.json --lpf $(LPF) \
 	    --placer static --seed $(SEED) $(PRODUCT_ROUTER) \
 	    --pre-place flow/floorplan.py --pre-route flow/floorplan.py \
 	    --textcfg $(BUILD)/pnr/seed$(SEED)/surf_top.config \
 	    --write $(BUILD)/pnr/seed$(SEED)/routed.json \
 	    --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
-	    --post-route flow/crossing_delays.py \
 	    --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 
 pack: pnr
@@ -117,18 +114,15 @@ $(BUILD)/diag/surf_top.json: $(RTL) flow/device_prims.sv
 diag-pnr: $(BUILD)/diag/surf_top.json
 	mkdir -p $(BUILD)/diag/seed$(SEED)
 	FLOORPLAN_JSON=$(BUILD)/diag/seed$(SEED)/floorplan.json \
-	CROSSING_DELAYS=$(BUILD)/diag/seed$(SEED)/crossing_delays.json \
 	$(PYTHON) flow/stage.py diag_pnr_seed$(SEED) \
 	  --inputs $(BUILD)/diag/surf_top.json $(LPF) flow/floorplan.py \
-	    flow/crossing_delays.py \
-	  --outputs $(BUILD)/diag/seed$(SEED)/surf_top.config $(BUILD)/diag/seed$(SEED)/crossing_delays.json -- \
+	  --outputs $(BUILD)/diag/seed$(SEED)/surf_top.config -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/diag/surf_top.json --lpf $(LPF) \
 	    --placer static --seed $(SEED) --timing-allow-fail \
 	    --pre-place flow/floorplan.py --pre-route flow/floorplan.py \
 	    --textcfg $(BUILD)/diag/seed$(SEED)/surf_top.config \
 	    --write $(BUILD)/diag/seed$(SEED)/routed.json \
 	    --report $(BUILD)/diag/seed$(SEED)/report.json --detailed-timing-report \
-	    --post-route flow/crossing_delays.py \
 	    --log $(BUILD)/diag/seed$(SEED)/nextpnr.log
 
 diag-pack: diag-pnr
