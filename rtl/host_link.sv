@@ -46,6 +46,8 @@ module host_link
   output logic [LANES-1:0]                    lane_reset_o,
   input  host_status_t                        status_i,
   input  logic [CAMERAS-1:0]                  lost_line_i,
+  output i2c_command_t                        i2c_command_o,
+  input  i2c_status_t                         i2c_status_i,
 
   // events
   input  logic [CAMERAS-1:0]                  camera_dropped_i,
@@ -479,7 +481,9 @@ module host_link
     .keypoint_in_i   (keypoint_in),
     .record_out_i    (record_out),
     .latency_valid_i (latency_valid),
-    .latency_i       (latency)
+    .latency_i       (latency),
+    .i2c_command_o   (i2c_command_o),
+    .i2c_status_i    (i2c_status_i)
   );
 
   // Lane resets leave a register, so that the dispatcher, the lanes' resets and the fetch purge

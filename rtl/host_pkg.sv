@@ -58,6 +58,54 @@ package host_pkg;
   } host_status_t;
 
   // ----------------------------------------------------------------------------------------------
+  // Sensor I2C registers (Specification, section Sensor I2C master)
+  // ----------------------------------------------------------------------------------------------
+  localparam logic [15:0] REG_I2C_CONTROL    = 16'h0080;
+  localparam logic [15:0] REG_I2C_REGISTER   = 16'h0084;
+  localparam logic [15:0] REG_I2C_WRITE_DATA = 16'h0088;
+  localparam logic [15:0] REG_I2C_READ_DATA  = 16'h008C;
+  localparam logic [15:0] REG_I2C_STATUS     = 16'h0090;
+  localparam logic [15:0] REG_I2C_TIMEOUT    = 16'h0094;
+
+  // I2C_CONTROL bits; RESET and START are pulses and read as zero
+  localparam int unsigned I2C_CONTROL_TARGET      = 0;    // bits 6:0
+  localparam int unsigned I2C_CONTROL_READ        = 7;
+  localparam int unsigned I2C_CONTROL_REGISTER_16 = 8;
+  localparam int unsigned I2C_CONTROL_LENGTH      = 9;    // bits 10:9, data bytes less one
+  localparam int unsigned I2C_CONTROL_FAST        = 11;
+  localparam int unsigned I2C_CONTROL_RESET       = 30;
+  localparam int unsigned I2C_CONTROL_START       = 31;
+
+  localparam logic [23:0] I2C_TIMEOUT_DEFAULT     = 24'd1_100_000;   // 10 ms
+
+  typedef struct packed {
+    logic        start;
+    logic        reset;
+    logic [6:0]  target;
+    logic        read;
+    logic        register_16;
+    logic [1:0]  length;
+    logic        fast;
+    logic [15:0] register_address;
+    logic [31:0] write_data;
+    logic [23:0] timeout;
+  } i2c_command_t;
+
+  typedef struct packed {
+    logic        busy;
+    logic        done;
+    logic        nack;
+    logic [2:0]  nack_byte;
+    logic        timeout;
+    logic        stuck;
+    logic        aborted;
+    logic        cleared;
+    logic        scl;
+    logic        sda;
+    logic [31:0] read_data;
+  } i2c_status_t;
+
+  // ----------------------------------------------------------------------------------------------
   // Packet headers
   // ----------------------------------------------------------------------------------------------
   function automatic logic [31:0] record_header();

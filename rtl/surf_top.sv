@@ -210,6 +210,10 @@ module surf_top
   logic [3:0]                    host_fault;
   logic [3:0]                    ring_error;
 
+  // sensor I2C
+  i2c_command_t                  i2c_command;
+  i2c_status_t                   i2c_status;
+
   // ----------------------------------------------------------------------------------------------
   // Cameras, frame writers and SDRAM
   // ----------------------------------------------------------------------------------------------
@@ -367,6 +371,8 @@ module surf_top
     .lane_reset_o             (lane_reset),
     .status_i                 (status),
     .lost_line_i              (lost_line),
+    .i2c_command_o            (i2c_command),
+    .i2c_status_i             (i2c_status),
     .camera_dropped_i         (camera_drop),
     .camera_rejoined_i        (camera_rejoin),
     .frame_aborted_i          (frame_aborted),
@@ -530,11 +536,33 @@ module surf_top
   // ----------------------------------------------------------------------------------------------
   // Sensor control and LEDs
   // ----------------------------------------------------------------------------------------------
+  logic [1:0] i2c_lines;
+  logic       i2c_scl_drive;
+  logic       i2c_sda_drive;
 
-  // No I2C master is built yet, so the bus is left released; the sensors leave reset with the
-  // core and are never put in standby.
-  assign cam_scl_io    = 1'bz;
-  assign cam_sda_io    = 1'bz;
+  i2c_master u_i2c (
+    .clk_core_i   (clk_core),
+    .rst_core_n_i (rst_core_n),
+    .command_i    (i2c_command),
+    .status_o     (i2c_status),
+    .scl_i        (i2c_lines[1]),
+    .sda_i        (i2c_lines[0]),
+    .scl_drive_o  (i2c_scl_drive),
+    .sda_drive_o  (i2c_sda_drive)
+  );
+
+  // Open drain: the output registers hold 0 and only the enables change
+  io_bidir_reg #(
+    .WIDTH (2)
+  ) u_i2c_pins (
+    .clk_i   (clk_core),
+    .data_i  (2'b00),
+    .drive_i ({i2c_scl_drive, i2c_sda_drive}),
+    .data_o  (i2c_lines),
+    .pad_io  ({cam_scl_io, cam_sda_io})
+  );
+
+  // The sensors leave reset with the core and are never put in standby
   assign cam_reset_n_o = rst_core_n;
   assign cam_standby_o = 1'b0;
 
