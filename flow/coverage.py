@@ -12,7 +12,7 @@ Usage::
 
 Runs: the top-level scenarios of flow/checks.txt (short, resets, faults and the replay scenarios,
 640 x 64) and spread (640 x 480), and the unit testbenches of the D and O datapaths, normalizer,
-lane (six layouts), host link, memory system and ring manager. Every testbench run is built again
+lane (six layouts), host link, memory system, ring manager and I2C master. Every testbench run is built again
 with ``--coverage-line`` in its own folder under ``build/coverage`` and run with the same vectors
 and options as its own script; each run must pass its own checks ('N passed, 0 failed'), and only
 passing runs count. The top-level scenarios are built and checked through ``tb/top/run_top.py``
@@ -222,6 +222,17 @@ def unit_runs(build: pathlib.Path) -> list[Run]:
         ["--binary", "--timing", "--timescale", "1ns/1ps", "-j", "2", "-Wno-lint", "-Wno-style",
          "--top-module", "tb_ring_manager", "-o", "tb_ring_manager", "tb/ring_manager/lint.vlt",
          *rtl("surf_pkg.sv", "ring_manager.sv"), "tb/ring_manager/tb_ring_manager.sv"]))
+
+    # tb/i2c/run.sh
+    runs.append(Run(
+        "i2c", "i2c", "i2c",
+        ["--binary", "--timing", "--timescale", "1ns/1ps", "-j", "2", "-Wno-fatal", "-Wno-lint",
+         "-Wno-style", "--top-module", "tb_i2c", "-o", "tb_i2c",
+         *rtl("surf_pkg.sv", "host_pkg.sv", "cdc_sync_bits.sv", "reg_file.sv",
+              "i2c_glitch_filter.sv", "i2c_master.sv", "io_bidir_reg.sv"),
+         "tb/prims/IFS1P3DX.sv", "tb/prims/OFS1P3DX.sv", "tb/prims/OFS1P3BX.sv",
+         "tb/prims/TRELLIS_IO.sv", "tb/prims/DELAYG.sv", "tb/models/i2c_target.sv",
+         "tb/i2c/tb_i2c.sv"]))
     return runs
 
 

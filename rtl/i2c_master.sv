@@ -34,10 +34,19 @@ module i2c_master
   // ----------------------------------------------------------------------------------------------
   // Line inputs
   // ----------------------------------------------------------------------------------------------
+  // The pad registers sample the lines asynchronously. pad_q moves the samples into a slice
+  // flip-flop so that the synchronizer's first stage is fed by one, as the crossing check
+  // requires; the I/O cell's own register would be reported as no flip-flop.
+  logic [1:0] pad_q;
   logic [1:0] lines_sync;
   logic [1:0] lines;
   logic       scl;
   logic       sda;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) pad_q <= 2'b11;
+    else               pad_q <= {scl_i, sda_i};
+  end
 
   cdc_sync_bits #(
     .WIDTH       (2),
@@ -45,7 +54,7 @@ module i2c_master
   ) u_sync (
     .clk_dst_i   (clk_core_i),
     .rst_dst_n_i (rst_core_n_i),
-    .data_i      ({scl_i, sda_i}),
+    .data_i      (pad_q),
     .data_o      (lines_sync)
   );
 
@@ -79,8 +88,7 @@ module i2c_master
 
   state_e      state_q;
   symbol_e     symbol_q;
-  logic [9:0]  count_q;
-  logic [23:0] wait_q;
+  logic [23:0] count_q;          // phase cycles, or cycles waited for a line to rise
   logic [2:0]  byte_q;
   logic [3:0]  bit_q;
   logic [3:0]  pulses_q;
@@ -135,8 +143,8 @@ module i2c_master
   assign low_last   = command_i.fast ? LOW_FAST - 10'd1  : LOW_STANDARD - 10'd1;
   assign high_last  = command_i.fast ? HIGH_FAST - 10'd1 : HIGH_STANDARD - 10'd1;
   assign hold_last  = command_i.fast ? HOLD_FAST - 10'd1 : HOLD_STANDARD - 10'd1;
-  assign low_end    = (count_q == low_last);
-  assign waited_out = (wait_q == command_i.timeout);
+  assign low_end    = (count_q[9:0] == low_last);
+  assign waited_out = (count_q == command_i.timeout);
 
   // SDA during the pulse under way: low for a 0 bit, the ACK of a read byte other than the last,
   // a STOP to come; released otherwise
@@ -159,7 +167,6 @@ module i2c_master
       state_q     <= STATE_IDLE;
       symbol_q    <= SYMBOL_BIT;
       count_q     <= '0;
-      wait_q      <= '0;
       byte_q      <= '0;
       bit_q       <= '0;
       pulses_q    <= '0;
@@ -191,7 +198,6 @@ module i2c_master
           if (command_i.start) begin
             state_q     <= STATE_FREE;
             count_q     <= '0;
-            wait_q      <= '0;
             byte_q      <= '0;
             bit_q       <= '0;
             pulses_q    <= '0;
@@ -207,38 +213,35 @@ module i2c_master
           end
         end
 
-        // bus free: both lines high for tBUF; SDA alone low that long calls for a bus clear
+        // bus free: both lines high for tBUF; SDA alone low that long calls for a bus clear, SCL
+        // low until the time-out ends the transfer. The count restarts when a line changes.
         STATE_FREE: begin
-          if (!scl) begin
+          if (lines != lines_q) begin
             count_q <= '0;
-            wait_q  <= wait_q + 1'b1;
+          end else if (!scl) begin
+            count_q <= count_q + 1'b1;
             if (waited_out) begin
               state_q   <= STATE_IDLE;
               done_q    <= 1'b1;
               timeout_q <= 1'b1;
             end
+          end else if (!low_end) begin
+            count_q <= count_q + 1'b1;
+          end else if (sda) begin
+            state_q     <= STATE_START;
+            count_q     <= '0;
+            sda_drive_q <= 1'b1;
+          end else if (cleared_q) begin
+            state_q <= STATE_IDLE;
+            done_q  <= 1'b1;
+            stuck_q <= 1'b1;
           end else begin
-            wait_q <= '0;
-            if (lines != lines_q) begin
-              count_q <= '0;
-            end else if (!low_end) begin
-              count_q <= count_q + 1'b1;
-            end else if (sda) begin
-              state_q     <= STATE_START;
-              count_q     <= '0;
-              sda_drive_q <= 1'b1;
-            end else if (cleared_q) begin
-              state_q <= STATE_IDLE;
-              done_q  <= 1'b1;
-              stuck_q <= 1'b1;
-            end else begin
-              state_q     <= STATE_LOW;
-              symbol_q    <= SYMBOL_CLEAR;
-              count_q     <= '0;
-              pulses_q    <= '0;
-              clearing_q  <= 1'b1;
-              scl_drive_q <= 1'b1;
-            end
+            state_q     <= STATE_LOW;
+            symbol_q    <= SYMBOL_CLEAR;
+            count_q     <= '0;
+            pulses_q    <= '0;
+            clearing_q  <= 1'b1;
+            scl_drive_q <= 1'b1;
           end
         end
 
@@ -257,11 +260,11 @@ module i2c_master
 
         // SCL low: SDA changes tHD;DAT after the fall, SCL is released after tLOW
         STATE_LOW: begin
-          if (count_q == '0 && symbol_q == SYMBOL_BIT && bit_q == '0) shift_q <= send_value;
-          if (count_q == hold_last) sda_drive_q <= sda_low;
+          if (count_q[9:0] == '0 && symbol_q == SYMBOL_BIT && bit_q == '0) shift_q <= send_value;
+          if (count_q[9:0] == hold_last) sda_drive_q <= sda_low;
           if (low_end) begin
             state_q     <= STATE_RISE;
-            wait_q      <= '0;
+            count_q     <= '0;
             scl_drive_q <= 1'b0;
           end else begin
             count_q <= count_q + 1'b1;
@@ -270,8 +273,8 @@ module i2c_master
 
         // SCL released: the target may hold it low (clock stretching) until the time-out
         STATE_RISE: begin
-          count_q <= '0;
           if (scl) begin
+            count_q <= '0;
             unique case (symbol_q)
               SYMBOL_STOP:    state_q <= STATE_STOP_SETUP;
               SYMBOL_RESTART: state_q <= STATE_RESTART_SETUP;
@@ -283,13 +286,13 @@ module i2c_master
             done_q      <= 1'b1;
             timeout_q   <= 1'b1;
           end else begin
-            wait_q <= wait_q + 1'b1;
+            count_q <= count_q + 1'b1;
           end
         end
 
         // SCL high for tHIGH; SDA is sampled in the last cycle
         STATE_HIGH: begin
-          if (count_q != high_last) begin
+          if (count_q[9:0] != high_last) begin
             count_q <= count_q + 1'b1;
           end else begin
             state_q     <= STATE_LOW;
@@ -335,7 +338,7 @@ module i2c_master
         STATE_STOP_SETUP: begin
           if (low_end) begin
             state_q     <= STATE_STOP_RISE;
-            wait_q      <= '0;
+            count_q     <= '0;
             sda_drive_q <= 1'b0;
           end else begin
             count_q <= count_q + 1'b1;
@@ -343,8 +346,8 @@ module i2c_master
         end
 
         STATE_STOP_RISE: begin
-          count_q <= '0;
           if (sda) begin
+            count_q    <= '0;
             clearing_q <= 1'b0;
             if (clearing_q) begin
               state_q <= STATE_FREE;
@@ -357,7 +360,7 @@ module i2c_master
             done_q    <= 1'b1;
             timeout_q <= 1'b1;
           end else begin
-            wait_q <= wait_q + 1'b1;
+            count_q <= count_q + 1'b1;
           end
         end
 

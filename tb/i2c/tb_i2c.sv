@@ -570,6 +570,50 @@ module tb_i2c;
     check(value == DONE, $sformatf("I2C_STATUS %h after SDA was freed", value));
   endtask
 
+  // SDA held low through a STOP (time-out), and low again after a bus clear has freed it
+  task automatic stuck_after_clear();
+    logic [31:0]     value;
+    longint unsigned cycles;
+    int unsigned     stops;
+
+    test_name = "SDA held through the STOP";
+    reg_write(REG_I2C_TIMEOUT, 32'd20_000);
+    start_transfer(1'b0, 1'b1, ADDRESS, 1'b0, 16'h0021, 1, 32'd5);
+    wait (u_dut.state_q == u_dut.STATE_STOP_SETUP);
+    u_target.stick_sda(1'b1);
+    u_target.checks_on = 1'b0;
+    wait_idle(value, cycles, 100_000);
+    check(value == 32'h0000_1102, $sformatf("I2C_STATUS %h, TIMEOUT with SDA low expected",
+                                            value));
+    check(released, "a line left driven after the time-out");
+    u_target.stick_sda(1'b0);
+    reg_write(REG_I2C_TIMEOUT, 32'h0010_C8E0);
+    repeat (200) @(negedge clk_core);
+
+    test_name = "SDA low again after a bus clear";
+    for (int k = 0; k < 4; k++) u_target.memory[32'h7300 + k] = 8'h00;
+    start_transfer(1'b1, 1'b1, ADDRESS, 1'b1, 16'h7300, 4, 32'd0);
+    wait (u_target.state == u_target.TARGET_READ && u_target.bit_count == 2);
+    @(negedge scl);
+    repeat (30) @(negedge clk_core);
+    reg_write(REG_I2C_CONTROL, 32'h4000_0000);
+    repeat (30) @(negedge clk_core);
+    stops = u_target.stops;
+    start_transfer(1'b0, 1'b1, ADDRESS, 1'b1, 16'h7400, 1, 32'd6);
+    wait (u_target.stops == stops + 1);
+    wait (u_dut.state_q == u_dut.STATE_FREE);
+    u_target.stick_sda(1'b1);
+    wait_idle(value, cycles, 100_000);
+    check(value == 32'h0000_1A02, $sformatf("I2C_STATUS %h, STUCK after CLEARED expected",
+                                            value));
+    u_target.stick_sda(1'b0);
+    repeat (200) @(negedge clk_core);
+    u_target.restart_checks();
+    transfer(1'b0, 1'b1, ADDRESS, 1'b1, 16'h7400, 1, 32'd6, value, cycles);
+    check(value == DONE && u_target.memory[32'h7400] == 8'h06,
+          $sformatf("I2C_STATUS %h after SDA was freed", value));
+  endtask
+
   // pulses of 1 to 10 clock cycles at the filter input, both polarities
   task automatic spike_filter();
     bit seen;
@@ -611,6 +655,7 @@ module tb_i2c;
     reset_in_transfer();
     writes_in_transfer();
     stuck_bus();
+    stuck_after_clear();
 
     test_name = "bus timing";
     check(u_target.violations == 0, $sformatf("%0d timing violations at the target",
