@@ -73,11 +73,12 @@ Port                   Dir    Standard           Clock        Reset  In reset, i
                                                                      reset; a camera soft reset
                                                                      does not reach it
 ``cam_standby_o``      out    LVCMOS18 slow      none         --     0 always
-``cam_scl_io``         inout  LVCMOS18 slow,     none         --     never driven; no I2C master
-                              pull up, open                          is built
-                              drain
-``cam_sda_io``         inout  LVCMOS18 slow,     none         --     never driven
-                              pull up, open
+``cam_scl_io``         inout  LVCMOS18 slow,     clk_core,    core   released in reset, from
+                              pull up, open      I/O regs            configuration and between
+                              drain                                  transfers; only ever pulled
+                                                                     low (section 3.7)
+``cam_sda_io``         inout  LVCMOS18 slow,     clk_core,    core   as ``cam_scl_io``
+                              pull up, open      I/O regs
                               drain
 ``sdram_clk_o``        out    LVCMOS33 8mA fast  clk_sdr,     none   clk_sdr inverted, running
                                                  ODDRX1F             whenever PLL B runs
@@ -260,6 +261,17 @@ Address  Name               Mode  Reset       Content
 0x044    SCRATCH            RW    0           free for the host
 0x048    FRAMES_DROPPED     RC    0           frames that a trigger gave no slot (section
                                               4.2, FRAME_DROPPED)
+0x080    I2C_CONTROL        RW    0           section 3.7; bits 30 and 31 are pulses and read
+                                              zero, bits 29:12 read zero
+0x084    I2C_REGISTER       RW    0           bits 15:0, the target's register address; bits
+                                              31:16 read zero
+0x088    I2C_WRITE_DATA     RW    0           bytes to write, the first in bits 7:0
+0x08C    I2C_READ_DATA      RO    0           bytes read, the first in bits 7:0; zero above
+                                              the bytes read
+0x090    I2C_STATUS         RO    0x00003000  section 3.7; 0x00003000 with both lines high and
+                                              no transfer since the reset
+0x094    I2C_TIMEOUT        RW    0x0010C8E0  bits 23:0, 1,100,000 clk_core cycles (10 ms); bits
+                                              31:24 read zero
 =======  =================  ====  ==========  ==================================================
 
 3.2 Access
@@ -371,6 +383,69 @@ Code   Name            Fault
 0x08   OVERFLOW        a line to be stored found its line FIFO without room
 =====  ==============  ==============================================================
 
+3.7 I2C registers
+~~~~~~~~~~~~~~~~~
+
+The sensor I2C master runs one transfer at a time on ``cam_scl_io`` and ``cam_sda_io``
+(specification, section Sensor I2C master). The host runs a transfer in four steps:
+
+1. Write I2C_REGISTER with the target's register address and, for a write, I2C_WRITE_DATA with
+   the bytes, the first in bits 7:0.
+2. Write I2C_CONTROL with the fields below and START set. The transfer uses the values of the
+   registers when this write takes effect.
+3. Read I2C_STATUS until BUSY is clear. A transfer of seven bytes on the bus takes about 0.65 ms
+   at 100 kHz and 0.17 ms at 400 kHz, more if a target stretches the clock.
+4. Check NACK, TIMEOUT, STUCK and ABORTED, and after a read take the bytes from I2C_READ_DATA.
+
+The fields of I2C_CONTROL are listed below.
+
+=====  ============  =====  ===================================================================
+Bit    Name          Reset  Meaning
+=====  ============  =====  ===================================================================
+6:0    TARGET        0      7-bit target address
+7      READ          0      1: read after a repeated START; 0: write
+8      REGISTER_16   0      1: two register address bytes, bits 15:8 of I2C_REGISTER first; 0:
+                            one byte, bits 7:0
+10:9   LENGTH        0      data bytes less one, 1 to 4 bytes
+11     FAST          0      1: 400 kHz; 0: 100 kHz
+30     RESET         --     write 1: stop the running transfer at once and release both lines
+31     START         --     write 1: start a transfer with the fields of this write
+=====  ============  =====  ===================================================================
+
+The bits of I2C_STATUS are listed below. Bits 3, 7, 15:14 and 31:24 read zero. DONE, NACK,
+NACK_BYTE, TIMEOUT, STUCK, ABORTED, CLEARED and IGNORED are cleared when a transfer starts and
+then describe that transfer.
+
+=====  ===========  ===========================================================================
+Bits   Name         Value
+=====  ===========  ===========================================================================
+0      BUSY         a transfer runs, from the cycle its START write takes effect
+1      DONE         the transfer has ended
+2      NACK         the transfer ended on a NACK
+6:4    NACK_BYTE    the byte not acknowledged, numbered on the bus from 0: the address byte,
+                    the register address bytes, then the data bytes or the address byte after
+                    the repeated START
+8      TIMEOUT      a released line stayed low for I2C_TIMEOUT cycles; both lines are
+                    released, no STOP is sent
+9      STUCK        SDA stayed low through a bus clear of nine clock pulses, or was low again
+                    after it; no START was sent
+10     ABORTED      RESET stopped the transfer
+11     CLEARED      a bus clear freed SDA before the START
+12     SCL          level of SCL after the spike filter
+13     SDA          level of SDA after the spike filter
+23:16  IGNORED      writes ignored while the transfer ran, saturating at 255
+=====  ===========  ===========================================================================
+
+While a transfer runs (BUSY set), a write to I2C_CONTROL, I2C_REGISTER, I2C_WRITE_DATA or
+I2C_TIMEOUT is ignored and counts one in IGNORED, a START included, and the transfer keeps its
+values. A write to I2C_CONTROL with RESET set is the exception: it stops the transfer (ABORTED
+and DONE set) and releases both lines four clk_core cycles after the engine's register file
+takes the write, and its other bits are ignored and not counted. While no transfer runs, a
+write with RESET set stores the other fields and starts nothing, and changes no status bit. A
+read of I2C_READ_DATA during a read transfer returns the bytes received so far and zero above
+them. A target left holding SDA by a RESET or a time-out is freed by the bus clear of the next
+transfer (CLEARED).
+
 4. Status and event codes
 -------------------------
 
@@ -461,6 +536,9 @@ host link    ``tb/host_link/tb_host_link.sv``             ``bash tb/host_link/ru
 memory       ``tb/memory_system/tb_memory_system.sv``     ``make -C tb/memory_system sim``, steps
 top          ``tb/top/run_top.py``, ``scenarios.py``      ``python3 tb/top/run_top.py --scenario
                                                           S``, scenarios
+i2c          ``tb/i2c/tb_i2c.sv``                         ``bash tb/i2c/run.sh``, tests
+i2c top      ``tb/i2c/tb_i2c_top.sv``                     ``bash tb/i2c/run_top.sh``, one write
+                                                          and one read at the pins of surf_top
 ===========  ===========================================  ========================================
 
 5.2 Lists, frames and replays
@@ -701,6 +779,18 @@ The outcomes of a register access that meets lists, frames or counter events are
      - The read returns the written value, since register packets are served in stream
        order.
      - host link: register reads, writes; top: short (SCRATCH, TRIGGER_PERIOD, FRAME_TIMEOUT).
+   * - A write to an I2C register while a transfer runs
+     - Ignored and counted in IGNORED of I2C_STATUS, the transfer unchanged; a RESET of
+       I2C_CONTROL stops the transfer and releases both lines four cycles after the write is
+       taken (section 3.7).
+     - i2c: register writes during a transfer (all four registers, a START among them: read
+       back unchanged, IGNORED 4, one transfer on the bus); reset while the target drives SDA,
+       reset while the master holds SDA (lines released within four cycles), reset while idle.
+       At the pins of surf_top: no test.
+   * - Two I2C transfers
+     - A START while a transfer runs is ignored (above). A transfer starts only once both lines
+       have been high for the bus-free time, so transfers in a row keep tBUF.
+     - i2c: bus timing (tBUF between every transfer of the testbench).
 
 5.5 The bridge bus
 ~~~~~~~~~~~~~~~~~~

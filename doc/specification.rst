@@ -29,6 +29,7 @@ at most 80 per camera and frame, within the same latency and pins.
 .. include:: spec/ring.rst
 .. include:: spec/memory.rst
 .. include:: spec/host_link.rst
+.. include:: spec/i2c.rst
 .. include:: spec/budgets.rst
 .. include:: spec/floorplan.rst
 .. include:: spec/handoff.rst

@@ -12,33 +12,35 @@ Unit list
 
 The following table names each unit's module and clock.
 
-=====================================  ==================  =====================================
-Unit                                   Module              Clock
-=====================================  ==================  =====================================
-Pins, PLLs, reset synchronizers        ``surf_top``        all
-Clock and reset generation             ``clock_reset``     all
-Camera capture (4)                     ``camera_capture``  clk_pix0..3
-Frame writer (4)                       ``frame_writer``    clk_sdr
-SDRAM controller and port arbiter      ``sdram_ctrl``,     clk_sdr, clk_sdr_rd
+=====================================  =====================  =====================================
+Unit                                   Module                 Clock
+=====================================  =====================  =====================================
+Pins, PLLs, reset synchronizers        ``surf_top``           all
+Clock and reset generation             ``clock_reset``        all
+Camera capture (4)                     ``camera_capture``     clk_pix0..3
+Frame writer (4)                       ``frame_writer``       clk_sdr
+SDRAM controller and port arbiter      ``sdram_ctrl``,        clk_sdr, clk_sdr_rd
                                        ``sdram_arbiter``,
                                        ``sdram_phy``
-Trigger and camera watchdogs           ``camera_monitor``  clk_core
-Ring manager                           ``ring_manager``    clk_core
-Host link: bus, framing, registers,    ``ft_phy``,         clk_ft, clk_core
+Trigger and camera watchdogs           ``camera_monitor``     clk_core
+Ring manager                           ``ring_manager``       clk_core
+Host link: bus, framing, registers,    ``ft_phy``,            clk_ft, clk_core
 list parser and buffers, dispatcher    ``host_rx``,
                                        ``host_tx``,
                                        ``reg_file``,
                                        ``list_parser``,
                                        ``list_buffers``,
                                        ``dispatcher``
-Lane (2)                               ``surf_lane``       clk_core
-Stripe builder (2 a lane)              ``stripe_builder``  clk_core
-O stripe and orientation engine        ``o_datapath``      clk_core
-D stripe and two sample pipes          ``d_datapath``      clk_core
-Cell scheduler and keypoint store      ``cell_scheduler``  clk_core
-Partial store                          ``partial_store``   clk_core
-Normalizer and packer                  ``normalizer``      clk_core
-=====================================  ==================  =====================================
+Sensor I2C master                      ``i2c_master``,        clk_core
+                                       ``i2c_glitch_filter``
+Lane (2)                               ``surf_lane``          clk_core
+Stripe builder (2 a lane)              ``stripe_builder``     clk_core
+O stripe and orientation engine        ``o_datapath``         clk_core
+D stripe and two sample pipes          ``d_datapath``         clk_core
+Cell scheduler and keypoint store      ``cell_scheduler``     clk_core
+Partial store                          ``partial_store``      clk_core
+Normalizer and packer                  ``normalizer``         clk_core
+=====================================  =====================  =====================================
 
 Streams inside a lane
 ---------------------
