@@ -12,13 +12,13 @@ Usage::
 
 Runs: the top-level scenarios of flow/checks.txt (short, resets, faults and the replay scenarios,
 640 x 64) and spread (640 x 480), and the unit testbenches of the D and O datapaths, normalizer,
-lane (six layouts), host link, memory system, ring manager and I2C master. Every testbench run is built again
-with ``--coverage-line`` in its own folder under ``build/coverage`` and run with the same vectors
-and options as its own script; each run must pass its own checks ('N passed, 0 failed'), and only
-passing runs count. The top-level scenarios are built and checked through ``tb/top/run_top.py``
-(its model, options and checks, with ``verilator --coverage-line`` in place of ``verilator``); the
-unit testbenches' commands are reproduced here from their run scripts and Makefiles (their
-planted-fault runs are left out: they are meant to fail).
+lane (six layouts), host link, memory system, ring manager and I2C master. Every testbench run is
+built again with ``--coverage-line`` in its own folder under ``build/coverage`` and run with the
+same vectors and options as its own script; each run must pass its own checks ('N passed, 0
+failed'), and only passing runs count. The top-level scenarios are built and checked through
+``tb/top/run_top.py`` (its model, options and checks, with ``verilator --coverage-line`` in place
+of ``verilator``); the unit testbenches' commands are reproduced here from their run scripts and
+Makefiles (their planted-fault runs are left out: they are meant to fail).
 
 Counting: Verilator's ``--coverage-line`` points (blocks and if/else/case branches) in
 ``rtl/*.sv``; points in ``tb/`` (testbenches, models and the device primitive models) are not

@@ -87,13 +87,14 @@ tBUF          at least (LOW + L) T    5.118     4.7       0.418   1.718     1.3 
 SCL period    (LOW + HIGH + L) T      10.027    10.0      0.027   2.536     2.5       0.036
 ============  ======================  ========  ========  ======  ========  ========  ======
 
-The 0.3 us margin of tLOW is left for the fall of SCL at the master's own pull-down, which
-shortens it, and covers the specification's largest fall time (tf, 300 ns). The clock runs at most at 99.7 and 394.3 kHz;
-rise times and clock stretching slow it further. The unit testbench measures every interval at
-the pins with ideal edges (run of ``tb/i2c/run.sh`` on commit 853c85a, 815 and 816 SCL periods): smallest tLOW 4,999.5 and 1,599.8 ns, tHIGH 5,026.8 and 936.3 ns, tHD;STA 4,999.5 and
-1,599.8 ns, tSU;STA 5,117.7 and 1,718.0 ns, tSU;DAT 3,999.6 and 1,199.9 ns, tHD;DAT 999.9 and
-400.0 ns, tSU;STO 5,117.7 and 1,718.0 ns, tBUF 5,499.4 and 2,099.8 ns, SCL period 10,026.3 and
-2,536.1 ns, at 100 and 400 kHz.
+The 0.3 us margin of tLOW is left for the fall of SCL at the master's own pull-down, which shortens
+it, and covers the specification's largest fall time (tf, 300 ns). The clock runs at most at 99.7
+and 394.3 kHz; rise times and clock stretching slow it further. The unit testbench measures every
+interval at the pins with ideal edges (run of ``tb/i2c/run.sh`` on commit 853c85a, 815 and 816 SCL
+periods): smallest tLOW 4,999.5 and 1,599.8 ns, tHIGH 5,026.8 and 936.3 ns, tHD;STA 4,999.5 and
+1,599.8 ns, tSU;STA 5,117.7 and 1,718.0 ns, tSU;DAT 3,999.6 and 1,199.9 ns, tHD;DAT 999.9 and 400.0
+ns, tSU;STO 5,117.7 and 1,718.0 ns, tBUF 5,499.4 and 2,099.8 ns, SCL period 10,026.3 and 2,536.1
+ns, at 100 and 400 kHz.
 
 Line inputs
 -----------
@@ -147,13 +148,13 @@ the registers, and the lines are released one cycle after the drive registers cl
 Resources and timing
 --------------------
 
-``python3 flow/ooc.py i2c_master --seeds 1 2`` on commit 853c85a (yosys ``synth_ecp5
--nowidelut``, ``nextpnr-ecp5 --out-of-context --freq 146``): 352 LUT4, 12 CCU2C, 111
-flip-flops; clk_core 188.3 and 177.4 MHz (aim 146 MHz). The worst path of both seeds runs from
-a flag of the sequencer through six LUT levels of its state decode into a clock enable. The I2C registers add 122 LUT4, 4
-CCU2C and 104 flip-flops to ``reg_file`` (``reg_file`` synthesized alone, against the RTL of
-release 1.0). ``make fit`` of the product on commit e3ce79d packs 71,081 of 83,640 logic cells
-(84.98 %) against the limit of 85 %.
+``python3 flow/ooc.py i2c_master --seeds 1 2`` on commit 853c85a (yosys ``synth_ecp5 -nowidelut``,
+``nextpnr-ecp5 --out-of-context --freq 146``): 352 LUT4, 12 CCU2C, 111 flip-flops; clk_core 188.3
+and 177.4 MHz (aim 146 MHz). The worst path of both seeds runs from a flag of the sequencer through
+six LUT levels of its state decode into a clock enable. The I2C registers add 122 LUT4, 4 CCU2C and
+104 flip-flops to ``reg_file`` (``reg_file`` synthesized alone, against the RTL of release 1.0).
+``make fit`` of the product on commit e3ce79d packs 71,081 of 83,640 logic cells (84.98 %) against
+the limit of 85 %.
 
 Verification
 ------------

@@ -57,8 +57,8 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
     # no wait for SCL high: clock stretching ignored
     "stretch_ignored": (
         "i2c_master.sv",
-        "          if (scl) begin\n            unique case (symbol_q)",
-        "          if (1'b1) begin\n            unique case (symbol_q)"),
+        "          if (scl) begin\n            count_q <= '0;\n            unique case (symbol_q)",
+        "          if (1'b1) begin\n            count_q <= '0;\n            unique case (symbol_q)"),
     # a NACK of the address byte is not seen
     "address_nack_ignored": (
         "i2c_master.sv",
@@ -94,8 +94,8 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
     # SDA low before the START ends the transfer as STUCK without a bus clear
     "bus_clear_skipped": (
         "i2c_master.sv",
-        "            end else if (cleared_q) begin",
-        "            end else if (1'b1) begin"),
+        "          end else if (cleared_q) begin",
+        "          end else if (1'b1) begin"),
     # eight clock pulses in a bus clear
     "bus_clear_eight_pulses": (
         "i2c_master.sv",

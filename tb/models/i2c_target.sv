@@ -235,18 +235,18 @@ module i2c_target #(
     TARGET_IDLE, TARGET_ADDRESS, TARGET_WRITE, TARGET_READ, TARGET_IGNORE
   } target_state_e;
 
-  target_state_e state        = TARGET_IDLE;
-  bit            in_transfer  = 1'b0;
-  int unsigned   bit_count    = 0;
-  logic [7:0]    shift        = '0;
-  int unsigned   position     = 0;
-  int unsigned   pointer      = 0;
+  target_state_e state         = TARGET_IDLE;
+  bit            in_transfer   = 1'b0;
+  int unsigned   bit_count     = 0;
+  logic [7:0]    shift         = '0;
+  int unsigned   position      = 0;
+  int unsigned   pointer       = 0;
   int unsigned   pointer_bytes = 0;
-  bit            ack_slot     = 1'b0;
-  bit            acked        = 1'b0;
-  bit            reading      = 1'b0;
-  bit            master_ack   = 1'b0;
-  logic [7:0]    sending      = '0;
+  bit            ack_slot      = 1'b0;
+  bit            acked         = 1'b0;
+  bit            reading       = 1'b0;
+  bit            master_ack    = 1'b0;
+  logic [7:0]    sending       = '0;
 
   // Each edge is timed first, then served; edges of the target's own stretch glitches are
   // neither

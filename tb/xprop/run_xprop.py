@@ -203,7 +203,8 @@ def reset_for(module: Module, reg: str, clock: str) -> Optional[str]:
 
 # Reset of the output enables of the bidirectional pads, by the unit they are in; the enable
 # register runs on the clock of its io_bidir_reg (port clk_i)
-PAD_RESETS = {"u_memory_system": "u_dut.rst_sdr_n", "u_host_link": "u_dut.rst_ft_n"}
+PAD_RESETS = {"u_memory_system": "u_dut.rst_sdr_n", "u_host_link": "u_dut.rst_ft_n",
+              "u_i2c_pins": "u_dut.rst_core_n"}
 
 
 def waived(name: str) -> Optional[str]:
