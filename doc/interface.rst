@@ -261,17 +261,14 @@ Address  Name               Mode  Reset       Content
 0x044    SCRATCH            RW    0           free for the host
 0x048    FRAMES_DROPPED     RC    0           frames that a trigger gave no slot (section
                                               4.2, FRAME_DROPPED)
-0x080    I2C_CONTROL        RW    0           section 3.7; bits 30 and 31 are pulses and read
-                                              zero, bits 29:12 read zero
-0x084    I2C_REGISTER       RW    0           bits 15:0, the target's register address; bits
-                                              31:16 read zero
-0x088    I2C_WRITE_DATA     RW    0           bytes to write, the first in bits 7:0
+0x080    I2C_CONTROL        RW    0x00007000  section 3.7; bits 30 and 31 are pulses and read
+                                              zero, bits 29:15 read zero
+0x084    I2C_REGISTER       WO    0           bits 15:0, the target's register address
+0x088    I2C_WRITE_DATA     WO    0           bytes to write, the first in bits 7:0
 0x08C    I2C_READ_DATA      RO    0           bytes read, the first in bits 7:0; zero above
                                               the bytes read
 0x090    I2C_STATUS         RO    0x00003000  section 3.7; 0x00003000 with both lines high and
                                               no transfer since the reset
-0x094    I2C_TIMEOUT        RW    0x0010C8E0  bits 23:0, 1,100,000 clk_core cycles (10 ms); bits
-                                              31:24 read zero
 =======  =================  ====  ==========  ==================================================
 
 3.2 Access
@@ -408,6 +405,8 @@ Bit    Name          Reset  Meaning
                             one byte, bits 7:0
 10:9   LENGTH        0      data bytes less one, 1 to 4 bytes
 11     FAST          0      1: 400 kHz; 0: 100 kHz
+14:12  TIMEOUT       7      time-out of a wait for a released line: 2^(13 + TIMEOUT) clk_core
+                            cycles, 74.5 us at 0 to 9.53 ms at 7
 30     RESET         --     write 1: stop the running transfer at once and release both lines
 31     START         --     write 1: start a transfer with the fields of this write
 =====  ============  =====  ===================================================================
@@ -425,8 +424,8 @@ Bits   Name         Value
 6:4    NACK_BYTE    the byte not acknowledged, numbered on the bus from 0: the address byte,
                     the register address bytes, then the data bytes or the address byte after
                     the repeated START
-8      TIMEOUT      a released line stayed low for I2C_TIMEOUT cycles; both lines are
-                    released, no STOP is sent
+8      TIMEOUT      a released line stayed low for the time-out of I2C_CONTROL; both lines
+                    are released, no STOP is sent
 9      STUCK        SDA stayed low through a bus clear of nine clock pulses, or was low again
                     after it; no START was sent
 10     ABORTED      RESET stopped the transfer
@@ -436,9 +435,9 @@ Bits   Name         Value
 23:16  IGNORED      writes ignored while the transfer ran, saturating at 255
 =====  ===========  ===========================================================================
 
-While a transfer runs (BUSY set), a write to I2C_CONTROL, I2C_REGISTER, I2C_WRITE_DATA or
-I2C_TIMEOUT is ignored and counts one in IGNORED, a START included, and the transfer keeps its
-values. A write to I2C_CONTROL with RESET set is the exception: it stops the transfer (ABORTED
+While a transfer runs (BUSY set), a write to I2C_CONTROL, I2C_REGISTER or I2C_WRITE_DATA is
+ignored and counts one in IGNORED, a START included, and the transfer keeps its values, which a
+later START alone uses again. A write to I2C_CONTROL with RESET set is the exception: it stops the transfer (ABORTED
 and DONE set) and releases both lines four clk_core cycles after the engine's register file
 takes the write, and its other bits are ignored and not counted. While no transfer runs, a
 write with RESET set stores the other fields and starts nothing, and changes no status bit. A
@@ -783,8 +782,9 @@ The outcomes of a register access that meets lists, frames or counter events are
      - Ignored and counted in IGNORED of I2C_STATUS, the transfer unchanged; a RESET of
        I2C_CONTROL stops the transfer and releases both lines four cycles after the write is
        taken (section 3.7).
-     - i2c: register writes during a transfer (all four registers, a START among them: read
-       back unchanged, IGNORED 4, one transfer on the bus); reset while the target drives SDA,
+     - i2c: register writes during a transfer (all three registers, a START among them:
+       I2C_CONTROL read back unchanged, IGNORED 3, one transfer on the bus, a START alone
+       after it repeats that transfer); reset while the target drives SDA,
        reset while the master holds SDA (lines released within four cycles), reset while idle.
        At the pins of surf_top: no test.
    * - Two I2C transfers

@@ -65,7 +65,6 @@ package host_pkg;
   localparam logic [15:0] REG_I2C_WRITE_DATA = 16'h0088;
   localparam logic [15:0] REG_I2C_READ_DATA  = 16'h008C;
   localparam logic [15:0] REG_I2C_STATUS     = 16'h0090;
-  localparam logic [15:0] REG_I2C_TIMEOUT    = 16'h0094;
 
   // I2C_CONTROL bits; RESET and START are pulses and read as zero
   localparam int unsigned I2C_CONTROL_TARGET      = 0;    // bits 6:0
@@ -73,10 +72,11 @@ package host_pkg;
   localparam int unsigned I2C_CONTROL_REGISTER_16 = 8;
   localparam int unsigned I2C_CONTROL_LENGTH      = 9;    // bits 10:9, data bytes less one
   localparam int unsigned I2C_CONTROL_FAST        = 11;
+  localparam int unsigned I2C_CONTROL_TIMEOUT     = 12;   // bits 14:12, 2^(13 + n) cycles
   localparam int unsigned I2C_CONTROL_RESET       = 30;
   localparam int unsigned I2C_CONTROL_START       = 31;
 
-  localparam logic [23:0] I2C_TIMEOUT_DEFAULT     = 24'd1_100_000;   // 10 ms
+  localparam logic [31:0] I2C_CONTROL_DEFAULT     = 32'h0000_7000;   // time-out 9.53 ms
 
   typedef struct packed {
     logic        start;
@@ -88,7 +88,7 @@ package host_pkg;
     logic        fast;
     logic [15:0] register_address;
     logic [31:0] write_data;
-    logic [23:0] timeout;
+    logic [2:0]  timeout;
   } i2c_command_t;
 
   typedef struct packed {

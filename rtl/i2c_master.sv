@@ -88,7 +88,7 @@ module i2c_master
 
   state_e      state_q;
   symbol_e     symbol_q;
-  logic [23:0] count_q;          // phase cycles, or cycles waited for a line to rise
+  logic [20:0] count_q;          // phase cycles, or cycles waited for a line to rise
   logic [2:0]  byte_q;
   logic [3:0]  bit_q;
   logic [3:0]  pulses_q;
@@ -144,7 +144,7 @@ module i2c_master
   assign high_last  = command_i.fast ? HIGH_FAST - 10'd1 : HIGH_STANDARD - 10'd1;
   assign hold_last  = command_i.fast ? HOLD_FAST - 10'd1 : HOLD_STANDARD - 10'd1;
   assign low_end    = (count_q[9:0] == low_last);
-  assign waited_out = (count_q == command_i.timeout);
+  assign waited_out = |(count_q[20:13] & (8'd1 << command_i.timeout));
 
   // SDA during the pulse under way: low for a 0 bit, the ACK of a read byte other than the last,
   // a STOP to come; released otherwise
@@ -182,7 +182,6 @@ module i2c_master
       stuck_q     <= 1'b0;
       aborted_q   <= 1'b0;
       cleared_q   <= 1'b0;
-      read_data_q <= '0;
     end else if (command_i.reset && state_q != STATE_IDLE) begin
       // both lines released at once, whatever the bus shows
       state_q     <= STATE_IDLE;
@@ -209,7 +208,6 @@ module i2c_master
             stuck_q     <= 1'b0;
             aborted_q   <= 1'b0;
             cleared_q   <= 1'b0;
-            read_data_q <= '0;
           end
         end
 
@@ -317,11 +315,6 @@ module i2c_master
               nack_q      <= 1'b1;
               nack_byte_q <= byte_q;
             end else begin
-              if (receiving) begin
-                for (int k = 0; k < 4; k++) begin
-                  if (read_index == 2'(k)) read_data_q[8 * k +: 8] <= shift_q;
-                end
-              end
               if (byte_q == byte_last) begin
                 symbol_q <= SYMBOL_STOP;
               end else if (command_i.read && byte_q == register_last) begin
@@ -378,6 +371,31 @@ module i2c_master
 
         default: state_q <= STATE_IDLE;
       endcase
+    end
+  end
+
+  // Read bytes. They have no asynchronous reset: clear_q clears them in reset and the cycle
+  // after, and each START, both through the flip-flops' synchronous reset.
+  logic clear_q;
+  logic read_clear;
+  logic read_store;
+
+  always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
+    if (!rst_core_n_i) clear_q <= 1'b1;
+    else               clear_q <= 1'b0;
+  end
+
+  assign read_clear = clear_q || (state_q == STATE_IDLE && command_i.start);
+  assign read_store = state_q == STATE_HIGH && symbol_q == SYMBOL_BIT && bit_q == 4'd8
+                      && count_q[9:0] == high_last && receiving && !command_i.reset;
+
+  always_ff @(posedge clk_core_i) begin
+    if (read_clear) begin
+      read_data_q <= '0;
+    end else if (read_store) begin
+      for (int k = 0; k < 4; k++) begin
+        if (read_index == 2'(k)) read_data_q[8 * k +: 8] <= shift_q;
+      end
     end
   end
 

@@ -53,7 +53,7 @@ module reg_file
     STROBE_CONTROL, STROBE_SOFT_RESET, STROBE_TRIGGER_PERIOD, STROBE_FRAME_TIMEOUT,
     STROBE_SCRATCH, STROBE_LOST_LINES, STROBE_KEYPOINTS_IN, STROBE_RECORDS_OUT,
     STROBE_LATENCY_MAX, STROBE_FRAMES_DROPPED, STROBE_I2C_CONTROL, STROBE_I2C_REGISTER,
-    STROBE_I2C_WRITE_DATA, STROBE_I2C_TIMEOUT, STROBES
+    STROBE_I2C_WRITE_DATA, STROBES
   } strobe_e;
 
   function automatic logic [15:0] strobe_address(input int unsigned r);
@@ -70,7 +70,6 @@ module reg_file
       STROBE_I2C_CONTROL:    return REG_I2C_CONTROL;
       STROBE_I2C_REGISTER:   return REG_I2C_REGISTER;
       STROBE_I2C_WRITE_DATA: return REG_I2C_WRITE_DATA;
-      STROBE_I2C_TIMEOUT:    return REG_I2C_TIMEOUT;
       default:               return REG_FRAMES_DROPPED;
     endcase
   endfunction
@@ -200,13 +199,13 @@ module reg_file
   // ----------------------------------------------------------------------------------------------
   // Sensor I2C registers (Specification, section Sensor I2C master, Registers)
   // ----------------------------------------------------------------------------------------------
-  // While a transfer runs (from the START pulse on) a write to I2C_CONTROL, I2C_REGISTER,
-  // I2C_WRITE_DATA or I2C_TIMEOUT is ignored and counted, except for the RESET bit of
-  // I2C_CONTROL, which acts at any time. The count restarts with each transfer.
-  logic [11:0] i2c_control_q;
+  // While a transfer runs (from the START pulse on) a write to I2C_CONTROL, I2C_REGISTER or
+  // I2C_WRITE_DATA is ignored and counted, except for the RESET bit of I2C_CONTROL, which acts
+  // at any time. The count restarts with each transfer. I2C_REGISTER and I2C_WRITE_DATA are
+  // write-only, which keeps 48 bits out of the read multiplexer.
+  logic [14:0] i2c_control_q;
   logic [15:0] i2c_register_q;
   logic [31:0] i2c_write_data_q;
-  logic [23:0] i2c_timeout_q;
   logic        i2c_start_q;
   logic        i2c_reset_q;
   logic [7:0]  i2c_ignored_q;
@@ -218,15 +217,13 @@ module reg_file
   assign i2c_reset_write = strobe_q[STROBE_I2C_CONTROL] && write_data_q[I2C_CONTROL_RESET];
   assign i2c_ignore      = i2c_busy && ((strobe_q[STROBE_I2C_CONTROL] && !i2c_reset_write)
                                         || strobe_q[STROBE_I2C_REGISTER]
-                                        || strobe_q[STROBE_I2C_WRITE_DATA]
-                                        || strobe_q[STROBE_I2C_TIMEOUT]);
+                                        || strobe_q[STROBE_I2C_WRITE_DATA]);
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
-      i2c_control_q    <= '0;
+      i2c_control_q    <= I2C_CONTROL_DEFAULT[14:0];
       i2c_register_q   <= '0;
       i2c_write_data_q <= '0;
-      i2c_timeout_q    <= I2C_TIMEOUT_DEFAULT;
       i2c_start_q      <= 1'b0;
       i2c_reset_q      <= 1'b0;
       i2c_ignored_q    <= '0;
@@ -235,10 +232,9 @@ module reg_file
                      && write_data_q[I2C_CONTROL_START];
       i2c_reset_q <= i2c_reset_write;
       if (!i2c_busy) begin
-        if (strobe_q[STROBE_I2C_CONTROL])    i2c_control_q    <= write_data_q[11:0];
+        if (strobe_q[STROBE_I2C_CONTROL])    i2c_control_q    <= write_data_q[14:0];
         if (strobe_q[STROBE_I2C_REGISTER])   i2c_register_q   <= write_data_q[15:0];
         if (strobe_q[STROBE_I2C_WRITE_DATA]) i2c_write_data_q <= write_data_q;
-        if (strobe_q[STROBE_I2C_TIMEOUT])    i2c_timeout_q    <= write_data_q[23:0];
       end
       if (i2c_start_q)                           i2c_ignored_q <= '0;
       else if (i2c_ignore && i2c_ignored_q != '1) i2c_ignored_q <= i2c_ignored_q + 1'b1;
@@ -256,7 +252,7 @@ module reg_file
     i2c_command_o.fast             = i2c_control_q[I2C_CONTROL_FAST];
     i2c_command_o.register_address = i2c_register_q;
     i2c_command_o.write_data       = i2c_write_data_q;
-    i2c_command_o.timeout          = i2c_timeout_q;
+    i2c_command_o.timeout          = i2c_control_q[I2C_CONTROL_TIMEOUT +: 3];
   end
 
   // read multiplexer: the address is decoded into a one-hot select first, then an AND-OR
@@ -264,8 +260,8 @@ module reg_file
     READ_ID, READ_VERSION, READ_CONTROL, READ_STATUS, READ_TRIGGER_PERIOD, READ_FRAME_NUMBER,
     READ_FRAME_TIMEOUT, READ_CAMERA_STATUS0, READ_CAMERA_STATUS1, READ_CAMERA_STATUS2,
     READ_CAMERA_STATUS3, READ_LOST_LINES, READ_KEYPOINTS_IN, READ_RECORDS_OUT, READ_LATENCY_MAX,
-    READ_LATENCY_LAST, READ_SCRATCH, READ_FRAMES_DROPPED, READ_I2C_CONTROL, READ_I2C_REGISTER,
-    READ_I2C_WRITE_DATA, READ_I2C_READ_DATA, READ_I2C_STATUS, READ_I2C_TIMEOUT, READS
+    READ_LATENCY_LAST, READ_SCRATCH, READ_FRAMES_DROPPED, READ_I2C_CONTROL, READ_I2C_READ_DATA,
+    READ_I2C_STATUS, READS
   } read_e;
 
   function automatic logic [15:0] read_address(input int unsigned r);
@@ -288,11 +284,8 @@ module reg_file
       READ_LATENCY_LAST:   return REG_LATENCY_LAST;
       READ_SCRATCH:        return REG_SCRATCH;
       READ_I2C_CONTROL:    return REG_I2C_CONTROL;
-      READ_I2C_REGISTER:   return REG_I2C_REGISTER;
-      READ_I2C_WRITE_DATA: return REG_I2C_WRITE_DATA;
       READ_I2C_READ_DATA:  return REG_I2C_READ_DATA;
       READ_I2C_STATUS:     return REG_I2C_STATUS;
-      READ_I2C_TIMEOUT:    return REG_I2C_TIMEOUT;
       default:             return REG_FRAMES_DROPPED;
     endcase
   endfunction
@@ -328,16 +321,13 @@ module reg_file
     read_value[READ_LATENCY_LAST]   = latency_last_q;
     read_value[READ_SCRATCH]        = scratch_q;
     read_value[READ_FRAMES_DROPPED] = frames_dropped_q;
-    read_value[READ_I2C_CONTROL]    = {20'd0, i2c_control_q};
-    read_value[READ_I2C_REGISTER]   = {16'd0, i2c_register_q};
-    read_value[READ_I2C_WRITE_DATA] = i2c_write_data_q;
+    read_value[READ_I2C_CONTROL]    = {17'd0, i2c_control_q};
     read_value[READ_I2C_READ_DATA]  = i2c_status_i.read_data;
     read_value[READ_I2C_STATUS]     = {8'd0, i2c_ignored_q, 2'd0, i2c_status_i.sda,
                                        i2c_status_i.scl, i2c_status_i.cleared,
                                        i2c_status_i.aborted, i2c_status_i.stuck,
                                        i2c_status_i.timeout, 1'b0, i2c_status_i.nack_byte,
                                        1'b0, i2c_status_i.nack, i2c_status_i.done, i2c_busy};
-    read_value[READ_I2C_TIMEOUT]    = {8'd0, i2c_timeout_q};
 
     read_data = '0;
     for (int r = 0; r < int'(READS); r++) begin

@@ -29,7 +29,9 @@ the host's sequence are those of the interface specification, section I2C regist
 Transfers
 ---------
 
-The bytes of a transfer are numbered on the bus from 0, which is the number I2C_STATUS gives for
+I2C_REGISTER and I2C_WRITE_DATA are write-only, since the host knows what it wrote and their 48
+bits would cost about 45 LUTs in the read multiplexer. The bytes of a transfer are numbered on
+the bus from 0, which is the number I2C_STATUS gives for
 a NACK. The target address is 7 bits, the register address one byte (bits 7:0 of I2C_REGISTER)
 or two (bits 15:8 first), and the data bytes go out or come in from bits 7:0 up.
 
@@ -123,8 +125,10 @@ Clock stretching, time-out and bus clear
 
 Wherever the master waits for a line it has released, it counts the cycles of the wait: SCL
 after a low phase (clock stretching, or a stuck SCL), SDA at a STOP, and SCL before the START.
-When the count reaches I2C_TIMEOUT the transfer ends with TIMEOUT set and both lines released,
-without a STOP. The reset value, 1,100,000 cycles, is 10 ms.
+When the count reaches 2^(13 + n) cycles, n being the TIMEOUT field of I2C_CONTROL, the
+transfer ends with TIMEOUT set and both lines released, without a STOP. The field runs from 74.5
+us (0) to 9.53 ms (7, its reset value); the master tests one bit of its wait count, so the
+time-out costs no comparator.
 
 If SDA is low while SCL is high for the LOW count before a START, a target is taken to be
 holding SDA in the middle of a byte (after an aborted transfer, for example). The master then
@@ -182,15 +186,15 @@ NACK of the address (write and read), of a register byte,  NACK and its byte num
 of a data byte, of the address after the repeated START    byte written after the NACK
 clock stretched 25 us after every byte, two 45 ns          bytes, timing, the transfer's length
 releases inside each stretch, both rates
-SCL held by the target inside a transfer and before the    TIMEOUT after 20,000 cycles, BUSY
+SCL held by the target inside a transfer and before the    TIMEOUT after 16,384 cycles, BUSY
 START                                                      and SCL in I2C_STATUS while held, no
                                                            START, next transfer correct
 RESET while the target drives SDA in a read, and while     lines released within 4 cycles,
 the master holds SDA after a START; RESET while idle       ABORTED; next transfer clears the
                                                            bus (CLEARED) and completes
-writes to I2C_WRITE_DATA, I2C_REGISTER, I2C_CONTROL (with  all four ignored and counted, read
-START) and I2C_TIMEOUT during a transfer                   back unchanged, one transfer on the
-                                                           bus; the count restarts
+writes to I2C_WRITE_DATA, I2C_REGISTER and I2C_CONTROL     all three ignored and counted, one
+(with START and another time-out) during a transfer        transfer on the bus; a START alone
+                                                           repeats it; the count restarts
 SDA held low throughout; SDA held through a STOP; SDA low  STUCK after nine clock pulses;
 again after a bus clear                                    TIMEOUT; STUCK after CLEARED
 pulses of 1 to 10 cycles of both polarities at the filter  passed from 7 cycles on

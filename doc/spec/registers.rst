@@ -33,17 +33,16 @@ Address  Name               Mode  Reset         Content
 0x040    LATENCY_LAST       RO    0             the same for the last list
 0x044    SCRATCH            RW    0             free for the host
 0x048    FRAMES_DROPPED     RC    0             frames not stored for want of a free ring slot
-0x080    I2C_CONTROL        RW    0             sensor I2C transfer: bits 6:0 target, bit 7 read,
+0x080    I2C_CONTROL        RW    0x00007000    sensor I2C transfer: bits 6:0 target, bit 7 read,
                                                 bit 8 two-byte register address, bits 10:9 data
-                                                bytes less one, bit 11 400 kHz; bit 30 RESET and
-                                                bit 31 START are pulses and read as zero
-0x084    I2C_REGISTER       RW    0             the target's register address, bits 15:0
-0x088    I2C_WRITE_DATA     RW    0             bytes to write, the first in bits 7:0
+                                                bytes less one, bit 11 400 kHz, bits 14:12
+                                                time-out; bit 30 RESET and bit 31 START are
+                                                pulses and read as zero
+0x084    I2C_REGISTER       WO    0             the target's register address, bits 15:0
+0x088    I2C_WRITE_DATA     WO    0             bytes to write, the first in bits 7:0
 0x08C    I2C_READ_DATA      RO    0             bytes read, the first in bits 7:0
 0x090    I2C_STATUS         RO    0x00003000    busy, outcome of the last transfer, line levels,
                                                 writes ignored
-0x094    I2C_TIMEOUT        RW    1,100,000     clk_core cycles a released line may stay low,
-                                                bits 23:0 (10 ms)
 =======  =================  ====  ============  ======================================================
 
 The I2C registers and the transfers they run are those of section Sensor I2C master, and their

@@ -89,8 +89,13 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
     # no time-out
     "timeout_never": (
         "i2c_master.sv",
-        "assign waited_out = (count_q == command_i.timeout);",
+        "assign waited_out = |(count_q[20:13] & (8'd1 << command_i.timeout));",
         "assign waited_out = 1'b0;"),
+    # the time-out twice as long as its field sets
+    "timeout_doubled": (
+        "i2c_master.sv",
+        "assign waited_out = |(count_q[20:13] & (8'd1 << command_i.timeout));",
+        "assign waited_out = |(count_q[20:13] & (8'd2 << command_i.timeout));"),
     # SDA low before the START ends the transfer as STUCK without a bus clear
     "bus_clear_skipped": (
         "i2c_master.sv",

@@ -174,6 +174,9 @@ module tb_i2c;
     check(data == value, $sformatf("%s: %h read at %h, %h expected", what, data, address, value));
   endtask
 
+  // time-out field of the transfers the tests start: 2^(13 + n) cycles
+  logic [2:0] timeout_code = 3'd7;
+
   function automatic logic [31:0] control_word(input bit read, input bit fast,
                                                input logic [6:0] target, input bit register_16,
                                                input int unsigned length);
@@ -184,6 +187,7 @@ module tb_i2c;
     word[I2C_CONTROL_REGISTER_16]  = register_16;
     word[I2C_CONTROL_LENGTH +: 2]  = 2'(length - 1);
     word[I2C_CONTROL_FAST]         = fast;
+    word[I2C_CONTROL_TIMEOUT +: 3] = timeout_code;
     word[I2C_CONTROL_START]        = 1'b1;
     return word;
   endfunction
@@ -233,25 +237,28 @@ module tb_i2c;
   // ----------------------------------------------------------------------------------------------
   task automatic reset_values();
     test_name = "reset_values";
-    expect_register(REG_I2C_CONTROL, 32'd0, "I2C_CONTROL");
+    expect_register(REG_I2C_CONTROL, 32'h0000_7000, "I2C_CONTROL");
     expect_register(REG_I2C_REGISTER, 32'd0, "I2C_REGISTER");
     expect_register(REG_I2C_WRITE_DATA, 32'd0, "I2C_WRITE_DATA");
     expect_register(REG_I2C_READ_DATA, 32'd0, "I2C_READ_DATA");
     expect_register(REG_I2C_STATUS, IDLE, "I2C_STATUS");
-    expect_register(REG_I2C_TIMEOUT, 32'h0010_C8E0, "I2C_TIMEOUT");
-    expect_register(16'h0098, 32'd0, "unused address above I2C_TIMEOUT");
+    expect_register(16'h0094, 32'd0, "unused address 0x094");
+    expect_register(16'h0098, 32'd0, "unused address 0x098");
     check(released && scl === 1'b1 && sda === 1'b1, "lines not released after reset");
 
     // RESET with START: the fields are stored and no transfer starts; read back without both
     reg_write(REG_I2C_CONTROL, 32'hFFFF_FFFF);
     repeat (20) @(negedge clk_core);
-    expect_register(REG_I2C_CONTROL, 32'h0000_0FFF, "I2C_CONTROL after RESET with START");
+    expect_register(REG_I2C_CONTROL, 32'h0000_7FFF, "I2C_CONTROL after RESET with START");
     expect_register(REG_I2C_STATUS, IDLE, "I2C_STATUS after RESET with START");
     check(u_target.starts == 0, "a START on the bus after RESET with START");
-    reg_write(REG_I2C_CONTROL, 32'd0);
-    reg_write(REG_I2C_TIMEOUT, 32'hFFFF_FFFF);
-    expect_register(REG_I2C_TIMEOUT, 32'h00FF_FFFF, "I2C_TIMEOUT bits 23:0");
-    reg_write(REG_I2C_TIMEOUT, 32'h0010_C8E0);
+    reg_write(REG_I2C_CONTROL, 32'h0000_7000);
+
+    // write-only and read-only registers
+    reg_write(REG_I2C_REGISTER, 32'hFFFF_FFFF);
+    reg_write(REG_I2C_WRITE_DATA, 32'hFFFF_FFFF);
+    expect_register(REG_I2C_REGISTER, 32'd0, "I2C_REGISTER after a write");
+    expect_register(REG_I2C_WRITE_DATA, 32'd0, "I2C_WRITE_DATA after a write");
     reg_write(REG_I2C_READ_DATA, 32'h1234_5678);
     expect_register(REG_I2C_READ_DATA, 32'd0, "I2C_READ_DATA after a write");
   endtask
@@ -420,7 +427,7 @@ module tb_i2c;
 
     // the bus is left mid-byte, so the target's timing checks are off until the next transfer
     test_name = "time-out inside a transfer";
-    reg_write(REG_I2C_TIMEOUT, 32'd20_000);
+    timeout_code = 3'd1;
     u_target.hold_scl_at = 1;
     start_transfer(1'b0, 1'b1, ADDRESS, 1'b1, 16'h6000, 4, 32'h0102_0304);
     wait (u_target.hold_scl);
@@ -447,11 +454,11 @@ module tb_i2c;
     transfer(1'b0, 1'b0, ADDRESS, 1'b0, 16'h0061, 1, 32'h0000_0077, value, cycles);
     check(value == (DONE & ~32'h1000 | 32'h100),
           $sformatf("I2C_STATUS %h, TIMEOUT expected", value));
-    check(cycles >= 20_000 && cycles < 20_100,
-          $sformatf("time-out after %0d cycles, 20,000 set", cycles));
+    check(cycles >= 16_384 && cycles < 16_500,
+          $sformatf("time-out after %0d cycles, 16,384 set", cycles));
     check(u_target.starts == starts, "a START while SCL was held low");
     u_target.hold_scl = 1'b0;
-    reg_write(REG_I2C_TIMEOUT, 32'h0010_C8E0);
+    timeout_code      = 3'd7;
     u_target.restart_checks();
   endtask
 
@@ -531,20 +538,25 @@ module tb_i2c;
     repeat (5_000) @(negedge clk_core);
     reg_write(REG_I2C_WRITE_DATA, 32'hDEAD_BEEF);
     reg_write(REG_I2C_REGISTER, 32'h0000_0456);
-    reg_write(REG_I2C_CONTROL, control_word(1'b1, 1'b1, 7'h11, 1'b0, 1));
-    reg_write(REG_I2C_TIMEOUT, 32'd5);
-    expect_register(REG_I2C_WRITE_DATA, 32'h7766_5544, "I2C_WRITE_DATA kept");
-    expect_register(REG_I2C_REGISTER, 32'h0000_0123, "I2C_REGISTER kept");
-    expect_register(REG_I2C_CONTROL, control_word(1'b0, 1'b0, ADDRESS, 1'b1, 4) & 32'hFFF,
+    reg_write(REG_I2C_CONTROL, control_word(1'b1, 1'b1, 7'h11, 1'b0, 1) & ~32'h7000);
+    expect_register(REG_I2C_CONTROL, control_word(1'b0, 1'b0, ADDRESS, 1'b1, 4) & 32'h7FFF,
                     "I2C_CONTROL kept");
-    expect_register(REG_I2C_TIMEOUT, 32'h0010_C8E0, "I2C_TIMEOUT kept");
-    expect_register(REG_I2C_STATUS, 32'h0004_0001 | (32'(scl) << 12) | (32'(sda) << 13),
-                    "I2C_STATUS: BUSY, four writes ignored");
+    expect_register(REG_I2C_STATUS, 32'h0003_0001 | (32'(scl) << 12) | (32'(sda) << 13),
+                    "I2C_STATUS: BUSY, three writes ignored");
     wait_idle(value, cycles, 2_000_000);
-    check(value == (DONE | 32'h0004_0000), $sformatf("I2C_STATUS %h at the end", value));
+    check(value == (DONE | 32'h0003_0000), $sformatf("I2C_STATUS %h at the end", value));
     check(u_target.starts == starts + 1 && u_target.memory[32'h0123] == 8'h44
           && u_target.memory[32'h0126] == 8'h77 && !u_target.memory.exists(32'h0456),
           "the target did not see exactly the first transfer");
+
+    // I2C_REGISTER and I2C_WRITE_DATA kept: a START alone repeats the first transfer
+    for (int k = 0; k < 4; k++) u_target.memory.delete(32'h0123 + k);
+    reg_write(REG_I2C_CONTROL, control_word(1'b0, 1'b0, ADDRESS, 1'b1, 4));
+    wait_idle(value, cycles, 2_000_000);
+    check(value == DONE && u_target.memory[32'h0123] == 8'h44 && u_target.memory[32'h0124] == 8'h55
+          && u_target.memory[32'h0125] == 8'h66 && u_target.memory[32'h0126] == 8'h77
+          && !u_target.memory.exists(32'h0456), $sformatf(
+          "a START alone did not repeat the first transfer (I2C_STATUS %h)", value));
     transfer(1'b0, 1'b1, ADDRESS, 1'b0, 16'h0030, 1, 32'h0000_0099, value, cycles);
     check(value == DONE, $sformatf("I2C_STATUS %h: the count restarts with a transfer", value));
   endtask
@@ -576,8 +588,8 @@ module tb_i2c;
     longint unsigned cycles;
     int unsigned     stops;
 
-    test_name = "SDA held through the STOP";
-    reg_write(REG_I2C_TIMEOUT, 32'd20_000);
+    test_name    = "SDA held through the STOP";
+    timeout_code = 3'd1;
     start_transfer(1'b0, 1'b1, ADDRESS, 1'b0, 16'h0021, 1, 32'd5);
     wait (u_dut.state_q == u_dut.STATE_STOP_SETUP);
     u_target.stick_sda(1'b1);
@@ -587,7 +599,7 @@ module tb_i2c;
                                             value));
     check(released, "a line left driven after the time-out");
     u_target.stick_sda(1'b0);
-    reg_write(REG_I2C_TIMEOUT, 32'h0010_C8E0);
+    timeout_code = 3'd7;
     repeat (200) @(negedge clk_core);
 
     test_name = "SDA low again after a bus clear";

@@ -238,6 +238,9 @@ module tb_i2c_top #(
     reg_read(REG_I2C_STATUS, value);
     check(value == 32'h0000_3000, $sformatf("I2C_STATUS %h after reset, 00003000 expected",
                                             value));
+    reg_read(REG_I2C_CONTROL, value);
+    check(value == 32'h0000_7000, $sformatf("I2C_CONTROL %h after reset, 00007000 expected",
+                                            value));
 
     // 400 kHz write of 0x5A, 0xC3 to register 0x3012 of the target at 0x10
     fast_mode            = 1'b1;
@@ -245,7 +248,7 @@ module tb_i2c_top #(
     starts               = u_target.starts;
     reg_write(REG_I2C_REGISTER, 32'h0000_3012);
     reg_write(REG_I2C_WRITE_DATA, 32'h0000_C35A);
-    reg_write(REG_I2C_CONTROL, 32'h8000_0B10);
+    reg_write(REG_I2C_CONTROL, 32'h8000_7B10);
     wait_idle(value);
     check(value == 32'h0000_3002, $sformatf("I2C_STATUS %h after the write, 00003002 expected",
                                             value));
@@ -258,7 +261,7 @@ module tb_i2c_top #(
 
     // 100 kHz read of both bytes back
     fast_mode = 1'b0;
-    reg_write(REG_I2C_CONTROL, 32'h8000_0390);
+    reg_write(REG_I2C_CONTROL, 32'h8000_7390);
     wait_idle(value);
     check(value == 32'h0000_3002, $sformatf("I2C_STATUS %h after the read, 00003002 expected",
                                             value));
