@@ -92,7 +92,7 @@ SCL period    (LOW + HIGH + L) T      10.027    10.0      0.027   2.536     2.5 
 The 0.3 us margin of tLOW is left for the fall of SCL at the master's own pull-down, which shortens
 it, and covers the specification's largest fall time (tf, 300 ns). The clock runs at most at 99.7
 and 394.3 kHz; rise times and clock stretching slow it further. The unit testbench measures every
-interval at the pins with ideal edges (run of ``tb/i2c/run.sh`` on commit 853c85a, 815 and 816 SCL
+interval at the pins with ideal edges (run of ``tb/i2c/run.sh`` on commit 8e9556f, 815 and 816 SCL
 periods): smallest tLOW 4,999.5 and 1,599.8 ns, tHIGH 5,026.8 and 936.3 ns, tHD;STA 4,999.5 and
 1,599.8 ns, tSU;STA 5,117.7 and 1,718.0 ns, tSU;DAT 3,999.6 and 1,199.9 ns, tHD;DAT 999.9 and 400.0
 ns, tSU;STO 5,117.7 and 1,718.0 ns, tBUF 5,499.4 and 2,099.8 ns, SCL period 10,026.3 and 2,536.1
@@ -152,13 +152,30 @@ the registers, and the lines are released one cycle after the drive registers cl
 Resources and timing
 --------------------
 
-``python3 flow/ooc.py i2c_master --seeds 1 2`` on commit 853c85a (yosys ``synth_ecp5 -nowidelut``,
-``nextpnr-ecp5 --out-of-context --freq 146``): 352 LUT4, 12 CCU2C, 111 flip-flops; clk_core 188.3
-and 177.4 MHz (aim 146 MHz). The worst path of both seeds runs from a flag of the sequencer through
-six LUT levels of its state decode into a clock enable. The I2C registers add 122 LUT4, 4 CCU2C and
-104 flip-flops to ``reg_file`` (``reg_file`` synthesized alone, against the RTL of release 1.0).
-``make fit`` of the product on commit e3ce79d packs 71,081 of 83,640 logic cells (84.98 %) against
-the limit of 85 %.
+The figures below come from ``python3 flow/ooc.py i2c_master`` (yosys ``synth_ecp5 -nowidelut``,
+``nextpnr-ecp5 --out-of-context --freq 146``, seeds 1 and 2 in one run and seed 3 in another) and
+from ``reg_file`` and the product synthesized alone, all on commit 8e9556f, against the RTL of
+release 1.0 (commit d37da35) for the differences.
+
+==========================  ==============================  =====================================
+Figure                      Value                           Note
+==========================  ==============================  =====================================
+``i2c_master``              335 LUT4, 11 CCU2C, 109         363 logic cells after packing
+                            flip-flops
+clk_core Fmax               179.5, 181.4, 177.1 MHz         110 MHz clock, aim 146 MHz: met
+``reg_file``, I2C part      +54 LUT4, +4 CCU2C, +79         registers, pulses, count of ignored
+                            flip-flops                      writes, read multiplexer inputs
+product synthesis           +298 LUT4, +17 CCU2C, +193      ``make synth``: 43,166 LUT4, 7,446
+                            flip-flops                      CCU2C, 53,393 flip-flops
+product fit                 70,936 of 83,640 logic cells    ``make fit``; 70,600 (84.4 %) for
+                            (84.8 %), limit 85 %            release 1.0, 158 cells left
+==========================  ==============================  =====================================
+
+The worst path of every seed runs from a flag of the sequencer through six LUT levels of its
+state decode into a status flag. Three choices keep the unit small: the time-out tests one bit of
+the wait count instead of comparing it with a register, the read bytes are cleared through the
+flip-flops' synchronous reset, and I2C_REGISTER and I2C_WRITE_DATA are write-only. Before them the
+product packed 71,132 logic cells (85.05 %, over the limit, commit 853c85a).
 
 Verification
 ------------
@@ -201,14 +218,15 @@ pulses of 1 to 10 cycles of both polarities at the filter  passed from 7 cycles 
 the pad output registers in every cycle                    never 1
 =========================================================  =====================================
 
-``python3 tb/i2c/mutants.py`` runs the testbench on 16 copies of the RTL, each with one planted
+``python3 tb/i2c/mutants.py`` runs the testbench on 17 copies of the RTL, each with one planted
 fault (the filter's sample count, the LOW and HIGH counts, the wait for SCL high, the NACK of the
 address and its byte number, the repeated START, the NACK of the last read byte, SDA kept by a
-RESET, the time-out, the bus clear and its pulse count, writes taken while busy, ignored writes
-not counted, the register address bytes swapped), after an unchanged run that must pass; each
-must make it fail. ``tb/i2c/run_top.sh`` runs ``tb_i2c_top``: ``surf_top`` with the bridge and
-host models and an I2C target on its pins, where REG_WRITE and REG_READ packets run a 400 kHz
-write of two bytes and a 100 kHz read of them back, with the target's timing checks. All three
+RESET, the time-out missing and doubled, the bus clear and its pulse count, writes taken while
+busy, ignored writes not counted, the register address bytes swapped), after an unchanged run
+that must pass; each must make it fail. ``tb/i2c/run_top.sh`` runs ``tb_i2c_top``: ``surf_top``
+with the bridge and host models and an I2C target on its pins, where REG_WRITE and REG_READ
+packets run a 400 kHz write of two bytes and a 100 kHz read of them back, with the target's
+timing checks; a copy of the RTL with SCL and SDA swapped at ``u_i2c_pins`` fails it. All three
 are in ``flow/checks.txt``, and ``tb/i2c/run.sh`` is a run of ``flow/coverage.py``.
 
 Not covered: rise and fall times at the pins (the testbench has ideal edges, and the margins
