@@ -37,7 +37,21 @@ Address  Name               Mode  Reset         Content
 0x04C    SECONDS_OUT        RC    0             second records sent (release 2 image)
 0x050    SECONDS_CAPPED     RC    0             qualifying keypoints past the cap of 80 a list
                                                 (release 2 image)
+0x080    I2C_CONTROL        RW    0x00007000    sensor I2C transfer: bits 6:0 target, bit 7 read,
+                                                bit 8 two-byte register address, bits 10:9 data
+                                                bytes less one, bit 11 400 kHz, bits 14:12
+                                                time-out; bit 30 RESET and bit 31 START are
+                                                pulses and read as zero
+0x084    I2C_REGISTER       WO    0             the target's register address, bits 15:0
+0x088    I2C_WRITE_DATA     WO    0             bytes to write, the first in bits 7:0
+0x08C    I2C_READ_DATA      RO    0             bytes read, the first in bits 7:0
+0x090    I2C_STATUS         RO    0x00003000    busy, outcome of the last transfer, line levels,
+                                                writes ignored
 =======  =================  ====  ============  ======================================================
+
+The I2C registers and the transfers they run are those of section Sensor I2C master, and their
+fields and the outcome of a write while a transfer runs are given in the interface
+specification, section I2C registers.
 
 RC registers are read-only and cleared by any write. The counters LOST_LINES, KEYPOINTS_IN,
 RECORDS_OUT, FRAMES_DROPPED, SECONDS_OUT and SECONDS_CAPPED saturate at 0xFFFFFFFF and stay there until a write clears them.
