@@ -55,6 +55,7 @@ COVERAGE: list[tuple[str, list[str]]] = [
     (r"rtl/(host_|list_|dispatcher|ft_phy|reg_file|io_)\w*\.sv", ["host:link"]),
     (r"rtl/cdc_(reset_sync|sync_bits|fifo)\.sv", ["host:link"]),
     (r"rtl/ring_manager\.sv", ["ring:manager"]),
+    (r"rtl/i2c_\w*\.sv", ["i2c:tb"]),
     (r"rtl/(normalizer|norm_rsqrt_table)\.sv", ["normalizer_tb"]),
     (r"rtl/(sched_|cell_scheduler|stripe_builder|partial_store|surf_lane)\w*\.sv", ["lane:tb"]),
     (r"rtl/d_\w*\.sv", ["d_datapath_tb"]),

@@ -181,12 +181,14 @@ Instance                           From, to          Kind           Maximum  Spr
 ``u_inbound``, ``u_outbound``      ft, core, back    Gray           9.09     8.86
 ``u_link_up_sync``                 core, core        same clock     --       --
 ``u_core_up_sync``                 ft, ft            same clock     --       --
+``u_i2c.u_sync``                   core, core        same clock     --       --
 ``u_sync_sdr_reset``               sdr, core         level          9.09     --
 =================================  ================  =============  =======  ======
 
 ``u_link_up_sync`` and ``u_core_up_sync`` take the output of a ``cdc_reset_sync`` on their own
 clock, so their first stage is a same-clock path that nextpnr times; the check reports them as
-such.
+such. ``u_i2c.u_sync`` takes the I2C lines from a clk_core register behind their pad input
+registers (section Sensor I2C master), also a same-clock path.
 
 A word crosses a ``cdc_fifo`` through its memory, written by the write port on the write clock
 (period T_wr) and read by the read port on the read clock (period T_rd). The write edge that
