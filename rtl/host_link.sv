@@ -418,6 +418,8 @@ module host_link
   ring_query_t  replay_wait;
   logic         replay_wait_valid;
   logic         replay_wait_ready;
+  logic         replay_busy;
+  logic         replay_busy_ready;
 
   host_router u_router (
     .clk_core_i          (clk_core_i),
@@ -440,7 +442,9 @@ module host_link
     .replay_valid_o      (replay_request_valid),
     .replay_ready_i      (replay_request_ready),
     .replay_camera_o     (replay_request_camera),
-    .replay_frame_o      (replay_request_frame)
+    .replay_frame_o      (replay_request_frame),
+    .replay_busy_o       (replay_busy),
+    .replay_busy_ready_i (replay_busy_ready)
   );
 
   host_skid #(
@@ -500,7 +504,7 @@ module host_link
   assign lane_reset_o = lane_reset_q;
 
   // Replay requests wait here unchecked while host_replay keeps two replays, the ring
-  // manager's limit, so four REPLAYs in a row pass without holding the inbound stream
+  // manager's limit; a REPLAY that finds both entries full gets EVENT REPLAY_BUSY
   host_skid #(
     .WIDTH ($bits(ring_query_t))
   ) u_replay_wait (
@@ -625,6 +629,10 @@ module host_link
     .replay_refused_camera_i (replay_refused_camera),
     .replay_refused_frame_i  (replay_refused_frame),
     .replay_refused_ready_o  (replay_refused_ready),
+    .replay_busy_i           (replay_busy),
+    .replay_busy_camera_i    (replay_request_camera),
+    .replay_busy_frame_i     (replay_request_frame),
+    .replay_busy_ready_o     (replay_busy_ready),
     .packet_o                (event_packet),
     .packet_valid_o          (event_valid),
     .packet_ready_i          (event_ready),

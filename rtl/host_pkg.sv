@@ -13,7 +13,13 @@ package host_pkg;
   localparam int unsigned LIST_BUFFER_DEPTH  = 1024;               // 800 entries used
   localparam int unsigned SHORT_PACKET_WORDS = 2;                  // LIST_DONE, REG_DATA, EVENT
   localparam int unsigned LINK_FIFO_LOG2     = 9;                  // 512 words each way
-  localparam int unsigned EVENT_SOURCES      = 4 * CAMERAS + 2;
+  localparam int unsigned EVENT_SOURCES      = 4 * CAMERAS + 3;    // cameras, SDRAM, replay x2
+  localparam int unsigned EVENT_ORDER_DEPTH  = 32;                 // arrival vectors, >= sources
+  localparam int unsigned EVENT_QUEUE_DEPTH  = 64;                 // section Replay and events
+  localparam int unsigned EVENT_ANSWER_LIMIT = 32;                 // replay answers below this
+
+  // event code beside surf_pkg::event_e: a REPLAY that found the replay queue full
+  localparam logic [7:0]  EVENT_REPLAY_BUSY  = 8'h07;
 
   typedef logic [2:0]  buffer_t;
   typedef logic [31:0] timestamp_t;
@@ -68,7 +74,7 @@ package host_pkg;
     return {PACKET_LIST_DONE, 6'd0, camera, count};
   endfunction
 
-  function automatic logic [31:0] event_header(input camera_t camera, input event_e code);
+  function automatic logic [31:0] event_header(input camera_t camera, input logic [7:0] code);
     return {PACKET_EVENT, 6'd0, camera, 8'h00, code};
   endfunction
 

@@ -3,8 +3,10 @@
 // ------------------------------------------------------------------------------------------------
 
 // LIST packets go word by word to the list parser, register packets to the register file and
-// replay requests to the replay unit. A REG_READ waits one cycle for the register file's two-cycle
-// read before its reply starts. A header is taken only while the list path has room, whatever
+// replay requests to the replay unit. A REPLAY that the replay queue cannot take in the cycle
+// after its frame word is answered by EVENT REPLAY_BUSY instead, so replays never hold the
+// stream behind them. A REG_READ waits one cycle for the register file's two-cycle read before
+// its reply starts. A header is taken only while the list path has room, whatever
 // its type, so that ready does not depend on the word. A host link reset empties the crossing
 // FIFO, so a packet under way at that moment is closed here: a list gets a cut word, anything
 // else is dropped.
@@ -37,7 +39,9 @@ module host_router
   output logic         replay_valid_o,
   input  logic         replay_ready_i,
   output camera_t      replay_camera_o,
-  output frame_t       replay_frame_o
+  output frame_t       replay_frame_o,
+  output logic         replay_busy_o,
+  input  logic         replay_busy_ready_i
 );
 
   typedef enum logic [2:0] {
@@ -149,7 +153,7 @@ module host_router
           end
         end
 
-        ROUTE_REPLAY_WAIT:  if (replay_ready_i) state_q <= ROUTE_HEADER;
+        ROUTE_REPLAY_WAIT:  if (replay_ready_i || replay_busy_ready_i) state_q <= ROUTE_HEADER;
         ROUTE_REPLY_READ:   state_q <= ROUTE_REPLY_HEADER;
         ROUTE_REPLY_HEADER: if (reply_ready_i)  state_q <= ROUTE_REPLY_DATA;
         ROUTE_REPLY_DATA:   if (reply_ready_i)  state_q <= ROUTE_HEADER;
@@ -178,6 +182,7 @@ module host_router
 
   // replay request
   assign replay_valid_o  = (state_q == ROUTE_REPLAY_WAIT);
+  assign replay_busy_o   = (state_q == ROUTE_REPLAY_WAIT) && !replay_ready_i;
   assign replay_camera_o = camera_q;
   assign replay_frame_o  = frame_q;
 

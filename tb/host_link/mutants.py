@@ -138,17 +138,17 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
     # of one cycle, the event-lost flag and the event path's ready
     "event_dropped_camera_field_stuck": (
         "host_event.sv",
-        "    camera = source_q[1:0];",
-        "    camera = (source_q[4:2] == 3'd0) ? 2'd1 : source_q[1:0];"),
+        "    take_camera = source_q[1:0];",
+        "    take_camera = (source_q[4:2] == 3'd0) ? 2'd1 : source_q[1:0];"),
     "event_rejoined_camera_bit1_dropped": (
         "host_event.sv",
-        "    camera = source_q[1:0];",
-        "    camera = (source_q[4:2] == 3'd1) ? {1'b0, source_q[0]} : source_q[1:0];"),
+        "    take_camera = source_q[1:0];",
+        "    take_camera = (source_q[4:2] == 3'd1) ? {1'b0, source_q[0]} : source_q[1:0];"),
     "event_aborted_cameras_0_3_swapped": (
         "host_event.sv",
-        "    camera = source_q[1:0];",
-        "    camera = (source_q[4:2] == 3'd2 && source_q[0] == source_q[1]) ? ~source_q[1:0]\n"
-        "                                                                     : source_q[1:0];"),
+        "    take_camera = source_q[1:0];",
+        "    take_camera = (source_q[4:2] == 3'd2 && source_q[0] == source_q[1]) ? ~source_q[1:0]\n"
+        "                                                                          : source_q[1:0];"),
     "event_aborted_frame_from_camera2": (
         "host_event.sv",
         "fire_frame[8 + c]  = frame_aborted_frame_i[c];",
@@ -163,8 +163,8 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
         ".frame_number_i          (status_i.frame_number),"),
     "event_same_cycle_lowest_only": (
         "host_event.sv",
-        "        if (fire[s]) begin",
-        "        if (fire[s] && (fire & ((SOURCES'(1) << s) - SOURCES'(1))) == '0) begin"),
+        "assign arrived = fire & (~pending_q | taken);",
+        "assign arrived = (fire & (~fire + 1'b1)) & (~pending_q | taken);"),
     "event_lost_on_other_pending": (
         "host_event.sv",
         "if (|(fire & pending_q & ~taken)) lost_q <= 1'b1;",
@@ -173,6 +173,33 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
         "host_event.sv",
         "if (sending_q && packet_ready_i) begin",
         "if (sending_q) begin"),
+    # Event order and the replay answers. The first restores the release 1.0 order: events wait
+    # in their sources while an EVENT is queued or sent and leave lowest source first, whatever
+    # their time (the release kept a rotating start, otherwise the same).
+    "event_order_by_source": (
+        "host_event.sv",
+        "  assign room      = (queue_count_q + (QUEUE_LOG2 + 1)'(pick_valid_q))\n"
+        "                     < (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);\n"
+        "  assign remaining = head_q & ~swept_q;",
+        "  assign room      = !sending_q && queue_count_q == '0 && !pick_valid_q;\n"
+        "  assign remaining = pending_q & ~pick_q;"),
+    "event_queue_room_off_by_one": (
+        "host_event.sv",
+        "                     < (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);",
+        "                     <= (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);"),
+    "event_answer_limit_ignored": (
+        "host_event.sv",
+        "                       < (QUEUE_LOG2 + 1)'(EVENT_ANSWER_LIMIT);",
+        "                       < (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);"),
+    # the release 1.0 hold: a REPLAY that finds the replay queue full waits in the router
+    "replay_busy_never": (
+        "host_router.sv",
+        "assign replay_busy_o   = (state_q == ROUTE_REPLAY_WAIT) && !replay_ready_i;",
+        "assign replay_busy_o   = 1'b0;"),
+    "replay_busy_ready_ignored": (
+        "host_router.sv",
+        "if (replay_ready_i || replay_busy_ready_i) state_q <= ROUTE_HEADER;",
+        "if (1'b1) state_q <= ROUTE_HEADER;"),
 }
 
 

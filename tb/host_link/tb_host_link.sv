@@ -975,11 +975,11 @@ module tb_host_link;
   logic [31:0] want_header [$];
   logic [31:0] want_frame [$];
 
-  function automatic logic [31:0] event_word(input int unsigned camera, input event_e code);
-    return {PACKET_EVENT, 6'd0, 2'(camera), 8'd0, 8'(code)};
+  function automatic logic [31:0] event_word(input int unsigned camera, input logic [7:0] code);
+    return {PACKET_EVENT, 6'd0, 2'(camera), 8'd0, code};
   endfunction
 
-  function automatic void want_event(input int unsigned camera, input event_e code,
+  function automatic void want_event(input int unsigned camera, input logic [7:0] code,
                                      input int unsigned frame);
     want_header.push_back(event_word(camera, code));
     want_frame.push_back(32'(frame[15:0]));
@@ -988,6 +988,26 @@ module tb_host_link;
   function automatic string event_name(input logic [31:0] header, input logic [31:0] frame);
     return $sformatf("camera %0d code %0d frame %h (header %h)", header[17:16], header[7:0],
                      frame, header);
+  endfunction
+
+  // Every REPLAY of the given cameras and frames (one REPLAY each) answered by exactly one EVENT
+  // FRAME_NA or REPLAY_BUSY with its camera and frame since 'first'
+  function automatic void check_replay_answers(input int unsigned first,
+                                               input int unsigned camera [$],
+                                               input int unsigned frame [$], input string name);
+    int unsigned hits;
+    for (int r = 0; r < camera.size(); r++) begin
+      hits = 0;
+      for (int i = int'(first); i < event_header.size(); i++) begin
+        if ((event_header[i] == event_word(camera[r], EVENT_FRAME_NA)
+             || event_header[i] == event_word(camera[r], EVENT_REPLAY_BUSY))
+            && event_frame[i] == 32'(frame[r][15:0])) begin
+          hits++;
+        end
+      end
+      check(hits == 1, $sformatf("%s: REPLAY of camera %0d frame %h answered by %0d EVENTs",
+                                 name, camera[r], frame[r], hits));
+    end
   endfunction
 
   // One clk_core cycle with the event inputs of several cameras high: camera c drops, rejoins
@@ -1136,6 +1156,338 @@ module tb_host_link;
           "%s: control output %h, then %h after the data word, %h before, %h written", name,
           first, second, previous, want));
     expect_register(address, want, name);
+  endtask
+
+  // Five replays of stored frames in one burst, each followed by a REG_READ: the first replay
+  // is taken by the memory and the second waits behind it, the ring manager's limit of two
+  // readers. The third and fourth wait unchecked in the host link; the fifth finds the replay
+  // queue full and is answered at once by EVENT REPLAY_BUSY, so the REG_READ behind it is
+  // answered at once too. Each queued replay is checked when the replay two ahead of it ends,
+  // so none is refused.
+  task automatic replay_burst_case();
+    int unsigned count;
+    int unsigned events_before;
+    count = replays;
+    events_before = event_header.size();
+    for (int r = 0; r < 4; r++) replay_request(r, 30 + r);
+    u_host.send({PACKET_REG_READ, 8'h00, REG_SCRATCH});
+    wait_cycles(500);
+    check(replays == count + 1 && replay_seen_frame == 16'd30,
+          "first replay of the burst taken by the memory, the others wait");
+    check(reply_data.size() == 1 && reply_data[0] == 32'h1234_5678,
+          "REG_READ behind four REPLAYs answered while two of them wait unchecked");
+    reply_data.delete();
+    reply_address.delete();
+    replay_request(0, 34);
+    u_host.send({PACKET_REG_READ, 8'h00, REG_SCRATCH});
+    wait_cycles(500);
+    check(reply_data.size() == 1 && reply_data[0] == 32'h1234_5678,
+          "REG_READ behind a fifth REPLAY answered at once");
+    reply_data.delete();
+    reply_address.delete();
+    check(event_header.size() == events_before + 1
+          && event_header[events_before] == event_word(0, EVENT_REPLAY_BUSY)
+          && event_frame[events_before] == 32'd34,
+          "fifth REPLAY answered at once by EVENT REPLAY_BUSY of camera 0, frame 34");
+    for (int r = 1; r < 4; r++) begin
+      replay_end();
+      wait_cycles(500);
+      check(replays == count + 1 + r && replay_seen_camera == camera_t'(r % 4)
+            && replay_seen_slot == slot_t'((30 + r) % 6) && replay_seen_frame == 16'(30 + r),
+            $sformatf("replay %0d of the burst reaches the memory port after replay %0d ends",
+                      r, r - 1));
+    end
+    replay_end();
+    wait_cycles(500);
+    check(replays == count + 4, $sformatf("%0d replays of the burst reached the memory port",
+                                          replays - count));
+    check(reader_limit_refusals == 0, $sformatf(
+          "%0d replay queries beyond the ring manager's two readers", reader_limit_refusals));
+    check(event_header.size() == events_before + 1, $sformatf(
+          "%0d EVENT packets for five replays of stored frames",
+          event_header.size() - events_before));
+    check(replay_readers == 0, $sformatf("%0d replay readers left after the burst",
+                                         replay_readers));
+  endtask
+
+  // More REPLAYs than the replay queue holds, with lists and register reads behind them: eight
+  // REPLAYs of stored frames, then lists 22 to 24 with a REG_READ after each. The memory
+  // stand-in ends no replay until every list is complete, so a list that waited behind a
+  // REPLAY would wait for good. The first four REPLAYs are queued and replayed in turn, the
+  // last four get EVENT REPLAY_BUSY in the order sent.
+  task automatic replay_flood_case();
+    int unsigned count;
+    int unsigned events_before;
+    count = replays;
+    events_before = event_header.size();
+    for (int k = 22; k < 25; k++) reopen_strict(k);
+    for (int r = 0; r < 8; r++) begin
+      replay_request((r + 1) % 4, 40 + r);
+      if (r >= 4) want_event((r + 1) % 4, EVENT_REPLAY_BUSY, 40 + r);
+    end
+    for (int k = 22; k < 25; k++) begin
+      send_list(k, list_entries[k], 1'b0);
+      u_host.send({PACKET_REG_READ, 8'h00, REG_SCRATCH});
+    end
+    for (int k = 22; k < 25; k++) wait_done(k, 20_000);
+    check(replays == count + 1 && replay_seen_frame == 16'd40, $sformatf(
+          "lists behind eight REPLAYs complete while the first replay runs (%0d replays)",
+          replays - count));
+    for (int k = 22; k < 25; k++) begin
+      check(list_ok[k] == valid_entries(k), $sformatf(
+            "list %0d behind the REPLAYs: %0d OK of %0d", k, list_ok[k], valid_entries(k)));
+    end
+    wait_cycles(500);
+    check(reply_data.size() == 3 && reply_data[0] == 32'h1234_5678
+          && reply_data[2] == 32'h1234_5678, $sformatf(
+          "%0d REG_DATA for the three REG_READs behind the REPLAYs", reply_data.size()));
+    reply_data.delete();
+    reply_address.delete();
+    check_events(events_before, 1'b1, "REPLAY_BUSY for the four REPLAYs beyond the queue");
+    events_before = event_header.size();
+    for (int r = 1; r < 4; r++) begin
+      replay_end();
+      wait_cycles(500);
+      check(replays == count + 1 + r && replay_seen_camera == camera_t'((r + 1) % 4)
+            && replay_seen_frame == 16'(40 + r),
+            $sformatf("queued replay %0d reaches the memory port after replay %0d ends", r,
+                      r - 1));
+    end
+    replay_end();
+    wait_cycles(500);
+    check(replays == count + 4 && event_header.size() == events_before
+          && reader_limit_refusals == 0 && replay_readers == 0, $sformatf(
+          "%0d replays, %0d more EVENTs, %0d refusals for the limit, %0d readers left",
+          replays - count, event_header.size() - events_before, reader_limit_refusals,
+          replay_readers));
+  endtask
+
+  // Events in time order through a stall of the outbound path (section Host link, Replay and
+  // events). With the bridge stalled and the records of list 14 filling the outbound path,
+  // camera 3 drops, camera 0 aborts a frame, camera 2 drops a frame, the SDRAM is reset, a
+  // REPLAY of camera 1 is refused, camera 3 rejoins, camera 1 drops and camera 0 aborts in
+  // one cycle, and camera 0 drops last. Every EVENT must arrive in that order, the pair of one
+  // cycle in source order (CAMERA_DROPPED before FRAME_ABORTED).
+  task automatic event_order_case();
+    int unsigned events_before;
+    frame_t none [4];
+    frame_t aborted [4];
+    int unsigned waited;
+    none = '{16'd0, 16'd0, 16'd0, 16'd0};
+    reopen_list(14);
+    list_abort_ok[14] = 1'b1;
+    events_before = event_header.size();
+    pixel_period = 200;
+    pixel_enable = 1'b1;
+    fork
+      u_host.stall_for(14_000);
+      begin
+        wait_cycles(5000);
+        send_list(14, list_entries[14], 1'b0);
+        wait_cycles(4000);
+        camera_pulses(4'b1000, 4'b0000, 4'b0000, none, 16'h0601);
+        want_event(3, EVENT_CAMERA_DROPPED, 16'h0601);
+        wait_cycles(100);
+        aborted = '{16'h0610, 16'h0000, 16'h0000, 16'h0000};
+        camera_pulses(4'b0000, 4'b0000, 4'b0001, aborted, 16'h0602);
+        want_event(0, EVENT_FRAME_ABORTED, 16'h0610);
+        wait_cycles(100);
+        frame_dropped_frame[2] = 16'h0620;
+        core_pulse(3, 2);
+        want_event(2, EVENT_FRAME_DROPPED, 16'h0620);
+        wait_cycles(100);
+        @(negedge clk_core);
+        frame_number = 16'h0603;
+        sdram_reset  = 1'b1;
+        @(negedge clk_core);
+        sdram_reset  = 1'b0;
+        frame_number = 16'h0E03;
+        want_event(0, EVENT_SDRAM_RESET, 16'h0603);
+        wait_cycles(100);
+        replay_accept = 1'b0;
+        replay_request(1, 16'h0630);
+        waited = 0;
+        while (!u_dut.u_event.pending_q[17] && waited < 2000) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        replay_accept = 1'b1;
+        want_event(1, EVENT_FRAME_NA, 16'h0630);
+        wait_cycles(100);
+        camera_pulses(4'b0000, 4'b1000, 4'b0000, none, 16'h0604);
+        want_event(3, EVENT_CAMERA_REJOINED, 16'h0604);
+        wait_cycles(100);
+        aborted = '{16'h0611, 16'h0000, 16'h0000, 16'h0000};
+        camera_pulses(4'b0010, 4'b0000, 4'b0001, aborted, 16'h0605);
+        want_event(1, EVENT_CAMERA_DROPPED, 16'h0605);
+        want_event(0, EVENT_FRAME_ABORTED, 16'h0611);
+        wait_cycles(100);
+        camera_pulses(4'b0001, 4'b0000, 4'b0000, none, 16'h0606);
+        want_event(0, EVENT_CAMERA_DROPPED, 16'h0606);
+        wait_cycles(500);
+        check(u_dut.event_valid && !u_dut.event_ready
+              && event_header.size() == events_before,
+              "event order: EVENT offered and not taken, none sent, while the outbound side is full");
+      end
+    join
+    wait_done(14, 200_000);
+    pixel_enable = 1'b0;
+    wait_cycles(3000);
+    check_events(events_before, 1'b1, "events of five sources and a refused REPLAY through a stall");
+    check(!fault[3], "event-lost flag clear after the ordered events");
+    frame_number = 16'd7;
+  endtask
+
+  // A REPLAY whose FRAME_NA waits to leave holds no list. With the outbound path stalled as
+  // above (records of list 15), five REPLAYs that the ring manager refuses are followed by a
+  // write of SECONDARY_ENABLE (no effect) and list 16; the write and the frame word of the list
+  // must be taken during the stall (the list's rejected entries then wait for the outbound
+  // path, as every record does).
+  // Each REPLAY gets exactly one EVENT, FRAME_NA or REPLAY_BUSY, after the stall.
+  task automatic frame_na_stall_case();
+    int unsigned events_before;
+    int unsigned answer_camera [$];
+    int unsigned answer_frame [$];
+    bit          list_taken;
+    reopen_list(15);
+    reopen_strict(16);
+    events_before = event_header.size();
+    pixel_period = 200;
+    pixel_enable = 1'b1;
+    fork
+      u_host.stall_for(14_000);
+      begin
+        wait_cycles(5000);
+        send_list(15, list_entries[15], 1'b0);
+        wait_cycles(4000);
+        replay_accept = 1'b0;
+        frame_take_cycle.delete(int'(list_camera[16]) * 65536 + int'(list_frame[16]));
+        for (int r = 0; r < 5; r++) begin
+          replay_request(r % 4, 16'h0640 + r);
+          answer_camera.push_back(r % 4);
+          answer_frame.push_back(16'h0640 + r);
+        end
+        reg_write(REG_CONTROL, CONTROL_DEFAULT | 32'h08);
+        send_list(16, list_entries[16], 1'b0);
+        wait_cycles(1000);
+        list_taken = frame_take_cycle.exists(int'(list_camera[16]) * 65536
+                                             + int'(list_frame[16]));
+        check(list_taken && control.secondary_enable && u_dut.event_valid
+              && !u_dut.event_ready && event_header.size() == events_before,
+              $sformatf("list and REG_WRITE behind five refused REPLAYs taken %s (%b %b %b %b)",
+                        "while the outbound side is full", list_taken,
+                        control.secondary_enable, u_dut.event_valid, u_dut.event_ready));
+      end
+    join
+    wait_done(15, 200_000);
+    wait_done(16, 200_000);
+    pixel_enable = 1'b0;
+    wait_cycles(3000);
+    replay_accept = 1'b1;
+    check(event_header.size() == events_before + 5, $sformatf(
+          "%0d EVENT packets for five refused REPLAYs", event_header.size() - events_before));
+    check_replay_answers(events_before, answer_camera, answer_frame, "refused REPLAYs");
+    check(list_ok[16] == valid_entries(16), $sformatf("list 16: %0d OK of %0d", list_ok[16],
+                                                       valid_entries(16)));
+    reg_write(REG_CONTROL, CONTROL_DEFAULT);
+  endtask
+
+  // Depth of the event queue and its replay answer limit. With the outbound path stalled
+  // (records of list 17), camera 2 aborts 40 frames, 0x0700 onwards, eight cycles apart; the
+  // queue then holds 39 events, above EVENT_ANSWER_LIMIT, so the FRAME_NA of a refused REPLAY
+  // waits, and five such REPLAYs hold a CONTROL write behind them until the stall ends. Then
+  // 30 more aborts: the queue fills at EVENT_QUEUE_DEPTH behind the EVENT in the packet
+  // register, the source holds one more, and the rest are lost and set the event-lost flag.
+  // After the stall the first 66 aborts arrive in order, then one answer for each REPLAY. The
+  // abort rate is far beyond the specified one on purpose.
+  task automatic event_queue_depth_case();
+    int unsigned events_before;
+    int unsigned answer_camera [$];
+    int unsigned answer_frame [$];
+    bit          order_good;
+    reopen_list(17);
+    events_before = event_header.size();
+    pixel_period = 200;
+    pixel_enable = 1'b1;
+    fork
+      u_host.stall_for(14_000);
+      begin
+        wait_cycles(5000);
+        send_list(17, list_entries[17], 1'b0);
+        wait_cycles(4000);
+        for (int k = 0; k < 40; k++) begin
+          frame_aborted_frame[2] = 16'h0700 + 16'(k);
+          core_pulse(2, 2);
+          repeat (6) @(negedge clk_core);
+        end
+        replay_accept = 1'b0;
+        for (int r = 0; r < 5; r++) begin
+          replay_request(3, 16'h0780 + r);
+          answer_camera.push_back(3);
+          answer_frame.push_back(16'h0780 + r);
+        end
+        reg_write(REG_CONTROL, CONTROL_DEFAULT | 32'h08);
+        wait_cycles(1000);
+        check(!control.secondary_enable && u_dut.u_event.queue_count_q == 7'd39
+              && u_dut.event_valid && !u_dut.event_ready, $sformatf("CONTROL write held behind REPLAYs at the answer limit (%0d queued)",
+                        u_dut.u_event.queue_count_q));
+        for (int k = 40; k < 70; k++) begin
+          frame_aborted_frame[2] = 16'h0700 + 16'(k);
+          core_pulse(2, 2);
+          repeat (6) @(negedge clk_core);
+        end
+        wait_cycles(200);
+        check(fault[3] && u_dut.u_event.queue_count_q == 7'(EVENT_QUEUE_DEPTH)
+              && event_header.size() == events_before,
+              $sformatf("queue full at %0d events, event-lost flag %b", 
+                        u_dut.u_event.queue_count_q, fault[3]));
+      end
+    join
+    wait_done(17, 200_000);
+    pixel_enable = 1'b0;
+    wait_cycles(3000);
+    replay_accept = 1'b1;
+    order_good = event_header.size() >= events_before + 66;
+    for (int k = 0; k < 66 && order_good; k++) begin
+      if (event_header[events_before + k] != event_word(2, EVENT_FRAME_ABORTED)
+          || event_frame[events_before + k] != 32'h0700 + 32'(k)) begin
+        order_good = 1'b0;
+      end
+    end
+    check(order_good && event_header.size() == events_before + 71, $sformatf(
+          "%0d EVENT packets: 66 aborts 0x0700 to 0x0741 in order, then five REPLAY answers",
+          event_header.size() - events_before));
+    check_replay_answers(events_before + 66, answer_camera, answer_frame,
+                         "REPLAYs at the answer limit");
+    check(control.secondary_enable, "CONTROL write behind the REPLAYs acts after the stall");
+    reg_write(REG_CONTROL, CONTROL_DEFAULT);
+  endtask
+
+  // The cases above run in a sequence of their own, started from the test sequence, which keeps
+  // the test sequence's process small enough for Verilator's C++ to build
+  int unsigned case_group = 0;
+  bit          case_group_done = 1'b0;
+
+  initial begin
+    forever begin
+      wait (case_group != 0);
+      if (case_group == 1) begin
+        replay_burst_case();
+        replay_flood_case();
+      end else begin
+        event_order_case();
+        frame_na_stall_case();
+        event_queue_depth_case();
+      end
+      case_group      = 0;
+      case_group_done = 1'b1;
+    end
+  end
+
+  task automatic run_cases(input int unsigned group);
+    case_group_done = 1'b0;
+    case_group      = group;
+    wait (case_group_done);
   endtask
 
   // ----------------------------------------------------------------------------------------------
@@ -1568,51 +1920,7 @@ module tb_host_link;
             event_header.size() - events_before));
     end
 
-    // Five replays of stored frames in one burst, each followed by a REG_READ: the first replay
-    // is taken by the memory and the second waits behind it, the ring manager's limit of two
-    // readers. The third and fourth wait unchecked in the host link without holding the inbound
-    // stream; the fifth holds it until the first replay ends. Each replay is checked when the
-    // replay two ahead of it ends, so none is refused.
-    replay_burst: begin
-      count = replays;
-      events_before = event_header.size();
-      for (int r = 0; r < 4; r++) replay_request(r, 30 + r);
-      u_host.send({PACKET_REG_READ, 8'h00, REG_SCRATCH});
-      wait_cycles(500);
-      check(replays == count + 1 && replay_seen_frame == 16'd30,
-            "first replay of the burst taken by the memory, the others wait");
-      check(reply_data.size() == 1 && reply_data[0] == 32'h1234_5678,
-            "REG_READ behind four REPLAYs answered while two of them wait unchecked");
-      reply_data.delete();
-      reply_address.delete();
-      replay_request(0, 34);
-      u_host.send({PACKET_REG_READ, 8'h00, REG_SCRATCH});
-      wait_cycles(500);
-      check(reply_data.size() == 0, "REG_READ behind a fifth REPLAY held");
-      for (int r = 1; r < 5; r++) begin
-        replay_end();
-        wait_cycles(500);
-        check(replays == count + 1 + r && replay_seen_camera == camera_t'(r % 4)
-              && replay_seen_slot == slot_t'((30 + r) % 6) && replay_seen_frame == 16'(30 + r),
-              $sformatf("replay %0d of the burst reaches the memory port after replay %0d ends",
-                        r, r - 1));
-        if (r == 1) begin
-          check(reply_data.size() == 1 && reply_data[0] == 32'h1234_5678,
-                "REG_READ behind the fifth REPLAY answered once the first replay ends");
-          reply_data.delete();
-          reply_address.delete();
-        end
-      end
-      replay_end();
-      wait_cycles(500);
-      check(reader_limit_refusals == 0, $sformatf(
-            "%0d replay queries beyond the ring manager's two readers", reader_limit_refusals));
-      check(event_header.size() == events_before, $sformatf(
-            "%0d EVENT packets for five replays of stored frames",
-            event_header.size() - events_before));
-      check(replay_readers == 0, $sformatf("%0d replay readers left after the burst",
-                                           replay_readers));
-    end
+    run_cases(1);
 
     // events and counters
     events_before = event_header.size();
@@ -1839,15 +2147,13 @@ module tb_host_link;
       frame_number = 16'd7;
     end
 
-    // A REG_READ held by a busy outbound side, and a lost event. The bridge is stalled until
-    // pixel lines have filled its buffer and the records of list 12 the outbound path behind it.
-    // Then a REG_READ of CONTROL, a REG_WRITE that sets SECONDARY_ENABLE (no effect) and a
-    // second REG_READ follow; the write must wait for the first reply. Camera 1 drops, and its
-    // EVENT waits to leave, so that the event pointer stands still while camera 2 aborts frame
-    // 200 and then frame 201, the second while the first is pending.
+    // A REG_READ held by a busy outbound side, and two events of one source through the stall.
+    // The bridge is stalled until pixel lines have filled its buffer and the records of list 12
+    // the outbound path behind it. Then a REG_READ of CONTROL, a REG_WRITE that sets
+    // SECONDARY_ENABLE (no effect) and a second REG_READ follow; the write must wait for the
+    // first reply. Camera 1 drops, and camera 2 aborts frame 200 and then frame 201 while the
+    // first abort waits to leave; the event queue keeps both, in order.
     held_read: begin
-      bit    second_sent;
-      string note;
       reopen_list(12);
       events_before = event_header.size();
       pixel_period = 200;
@@ -1890,21 +2196,14 @@ module tb_host_link;
       reply_data.delete();
       reply_address.delete();
       reg_write(REG_CONTROL, CONTROL_DEFAULT);
-      check(event_header.size() == events_before + 2, $sformatf(
-            "%0d EVENT packets for a camera drop and two aborts of one source",
-            event_header.size() - events_before));
-      check(has_event({PACKET_EVENT, 6'd0, 2'd1, 8'd0, EVENT_CAMERA_DROPPED}, 32'd7,
-                      events_before), "EVENT CAMERA_DROPPED sent after the stall");
-      second_sent = has_event({PACKET_EVENT, 6'd0, 2'd2, 8'd0, EVENT_FRAME_ABORTED}, 32'd201,
-                              events_before);
-      note = "";
-      if (second_sent) note = "; frame 201 was sent";
-      check(has_event({PACKET_EVENT, 6'd0, 2'd2, 8'd0, EVENT_FRAME_ABORTED}, 32'd200,
-                      events_before) && !second_sent,
-            $sformatf("EVENT FRAME_ABORTED of the first abort (frame 200), the second lost%s",
-                      note));
-      check(fault[3], "event-lost flag set by the second abort");
+      want_event(1, EVENT_CAMERA_DROPPED, 7);
+      want_event(2, EVENT_FRAME_ABORTED, 200);
+      want_event(2, EVENT_FRAME_ABORTED, 201);
+      check_events(events_before, 1'b1, "a camera drop and two aborts of one source");
+      check(!fault[3], "event-lost flag clear after two aborts of one source");
     end
+
+    run_cases(2);
 
     // Core packets in a row while a pixel line waits: lines from all five sources come faster
     // than the bus takes them, and the records of list 10 queue behind them. Core packets go
