@@ -424,6 +424,7 @@ Code   Name             Sent when                                            Cam
 0x05   SDRAM_RESET      an SDRAM initialization ends, except the first one   0       FRAME_NUMBER
                         after a clk_core reset
 0x06   FRAME_NA         a REPLAY is refused                                  asked   asked
+0x07   REPLAY_BUSY      a REPLAY finds the host link's replay queue full     asked   asked
 =====  ===============  ===================================================  ======  ============
 
 FRAME_ABORTED is sent for a frame whose assignment was to be stored and that ended without
@@ -437,9 +438,15 @@ a frame triggered while the SDRAM is not ready (covered by SDRAM_RESET). Each lo
 enabled camera triggered while the SDRAM is ready thus gives one event, FRAME_DROPPED or
 FRAME_ABORTED (specification, section Data formats, Replay and events).
 
-Each of the 18 event sources (four for each of the first four codes, SDRAM_RESET and the
-refused replay) holds one pending event. A pointer visits the sources one a cycle, so events
-of different sources within 18 cycles may leave in source order rather than in time order.
+EVENTs leave in the order in which their causes reached the host link, whatever their source
+and however long the outbound path is stalled. Events of one clk_core cycle leave in this
+order: CAMERA_DROPPED of cameras 0 to 3, CAMERA_REJOINED of cameras 0 to 3, FRAME_ABORTED of
+cameras 0 to 3, FRAME_DROPPED of cameras 0 to 3, SDRAM_RESET, FRAME_NA, REPLAY_BUSY. The events
+of one camera thus arrive in the order in which they happened, a CAMERA_DROPPED before the
+CAMERA_REJOINED that ends it. EVENTs wait for the outbound path in a 64-entry queue that holds
+every event of an outbound stall of up to 14 ms at a trigger period of at least 16.67 ms with
+at most one SDRAM initialization in it (specification, section Host link, Replay and events).
+Beyond that an event can be lost, which sets the event-lost flag.
 
 5. Requests that meet
 ---------------------
@@ -532,16 +539,25 @@ The outcomes when lists and replays meet on one frame, slot or buffer are listed
      - The host link handles one REPLAY at a time. Up to two replays are outstanding, one
        running in the memory system and one checked, passed on and waiting for it. Two further
        REPLAYs wait unchecked in the host link while the inbound stream goes on. A fifth
-       REPLAY waits unchecked and holds the inbound stream, register packets and lists behind
-       it included, until the running replay ends. Each waiting REPLAY is checked when the
-       replay two ahead of it ends. The ring manager's limit of two replay readers is
-       therefore never reached through the host link, and a REPLAY of a stored frame is never
-       refused for it (specification, section Host link, Replay and events).
+       REPLAY, sent while four are queued, is answered at once by EVENT REPLAY_BUSY with its
+       camera and frame and is not replayed; the host may send it again later. No REPLAY holds
+       the packets behind it, lists and register packets included, for longer than its answer
+       needs to enter the event queue, which is at once unless 32 EVENTs wait behind a stalled
+       outbound path. Each waiting REPLAY is checked when the replay two ahead of it ends. The
+       ring manager's limit of two replay readers is therefore never reached through the host
+       link, and a REPLAY of a stored frame is never refused for it with FRAME_NA
+       (specification, section Host link, Replay and events).
      - ring: replay_order (two readers, ends in order); host link: replay taken by the memory
        and one waiting behind it, five replays in one burst (ring stand-in with two readers, a
-       REG_READ behind the fourth answered at once and one behind the fifth held until the
-       first replay ends); top: replay_burst (four cameras in one burst, every frame replayed
-       whole, a list behind them with exact records).
+       REG_READ behind the fourth and one behind the fifth answered at once, REPLAY_BUSY for
+       the fifth), replay_flood (eight REPLAYs, three lists and REG_READs behind them complete
+       before any replay ends, REPLAY_BUSY for the last four in order), frame_na_stall (five
+       refused REPLAYs behind a stalled outbound path hold no list or REG_WRITE),
+       event_queue_depth (REPLAY answers and the packets behind them held at 32 queued
+       EVENTs); top: replay_burst (four cameras in one burst, every frame replayed whole, a
+       list behind them with exact records), replay_flood (640 x 480: eight REPLAYs, then the
+       four cameras' lists of 800; four frames replayed whole, four REPLAY_BUSY, every list
+       within 14 ms with exact records).
    * - A replay of a frame not in the ring, or while the SDRAM is not ready
      - EVENT FRAME_NA with the camera and frame asked for, and no line.
      - host link: replay accepted and refused; top: short (frame 0xFFF2), resets (replay during
@@ -735,15 +751,20 @@ The outcomes when packets meet on the bridge bus are listed below.
      - host link: 2 ms bridge stall with pixel traffic; memory: host stall on camera 0; top:
        short (1 ms stall, LOST_LINES).
    * - Two events of one source
-     - A second event of a source before the first has left is lost, and the event-lost flag
-       is set (``led_o[2]``); the EVENT sent carries the first event's frame. Events of
-       different sources are all sent.
-     - host link: events and counters (different sources, in any order); REG_READ held by the
-       outbound side (two aborts of one camera while its EVENT waits: one EVENT, with the first
-       frame, and the event-lost flag set); multi_camera_events (drops, rejoins and aborts of
-       two to four cameras in one cycle, interleaved, and twelve while the event path is
-       stalled: each EVENT once with its camera and frame word, the flag clear). The order of
-       events of one cycle or of a stall: no test, not specified.
+     - Both are sent, in order, through the event queue. Only beyond the specified case of
+       section 4.2 can an event be lost: a second event of a source before the first has
+       entered the full queue is lost, the event-lost flag is set (``led_o[2]``) and the EVENT
+       sent carries the first event's frame. Events of different sources are all sent, in
+       time order.
+     - host link: events and counters (different sources); multi_camera_events (drops,
+       rejoins and aborts of two to four cameras in one cycle, interleaved, and twelve while
+       the event path is stalled: each EVENT once with its camera and frame word, the flag
+       clear); REG_READ held by the outbound side (two aborts of one camera through a stall:
+       both EVENTs in order, the flag clear); event_order (through a stall, camera 3 drops and later rejoins while
+       cameras 0 and 2 abort and drop frames, the SDRAM is reset, a REPLAY is refused, and
+       camera 1 drops in the cycle of a camera 0 abort: every EVENT in time order, that pair in
+       source order); event_queue_depth (70 aborts of one camera in a stall: 66 arrive in
+       order, 64 queued, one sending, one pending, the rest lost with the flag set).
    * - A REG_READ while the outbound side is busy
      - The engine takes no further inbound word until its REG_DATA reply has been taken for
        the outbound stream.

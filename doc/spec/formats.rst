@@ -144,8 +144,9 @@ Replay and events
 REPLAY is two words: the header with 0x30 and the camera in bits 17:16, then the frame number
 in bits 15:0. The frame's 480 lines follow as PIXEL_LINE packets with the replay bit set, at
 the lowest SDRAM priority. A frame that is not in the ring is answered by an EVENT with code
-FRAME_NA instead. REPLAYs of stored frames are never refused for their number: they wait in
-the host link and run one after the other (section Host link, Replay and events). A
+FRAME_NA instead. Up to four REPLAYs wait in the host link and run one after the other; a
+REPLAY that finds four queued is answered at once by an EVENT with code REPLAY_BUSY and is not
+replayed (section Host link, Replay and events). A
 replay that an SDRAM reset stops before its last line, started or not, is answered by FRAME_NA
 too; lines of it that arrived before are valid. EVENT is two words: 0x05
 with the camera in bits 17:16 and the event code in bits 7:0, then the frame number in bits
@@ -164,6 +165,8 @@ Code    Name                Meaning
 0x05    SDRAM_RESET         the SDRAM was initialized again and every stored frame is invalid
 0x06    FRAME_NA            a replay request named a frame that is not in the ring or still
                             being written, or an SDRAM reset stopped the replay
+0x07    REPLAY_BUSY         a replay request found the host link's replay queue full; the host
+                            may send it again once a replay has ended
 ======  ==================  ======================================================================
 
 A frame of an enabled camera that is triggered while the SDRAM is ready and is not stored gives

@@ -398,22 +398,27 @@ Replay and events
 
 A REPLAY packet is checked by the ring manager (``replay_query``). An accepted one is passed to
 the memory system's replay port with its slot, and a refused one is answered by EVENT FRAME_NA
-with the camera and frame asked for. One replay request is handled at a time: the next REPLAY
-waits while the one before is queried and handed on or, when refused, until its FRAME_NA is
-given to the event unit, which holds one FRAME_NA at a time (below).
+with the camera and frame asked for. One replay request is checked at a time: the next waits
+while the one before is queried and handed on or, when refused, until its FRAME_NA has entered
+the event unit.
 
 ``host_replay`` keeps every replay it has passed on, oldest first, until ``replay_done_i``
 reports its end. The ring manager accepts at most two replays at a time, one running in the
 memory system and one waiting, and refuses a third. ``host_replay`` therefore takes a replay
 request only while it keeps fewer than two replays, and a replay of a stored frame is never
 refused for the ring manager's limit. Up to two further requests wait unchecked in a two-entry
-register slice between the router and ``host_replay``, so that four REPLAYs in a row, one for
-each camera after a host stall, pass without holding the inbound stream. A fifth waits in the
-router and holds the inbound stream behind it until the oldest replay ends. The replay end
-reaches the ring manager one cycle before ``host_replay``, which registers ``replay_done_i``,
-and the ring manager decides a waiting replay end ahead of a replay query, so the reader of the
-ended replay is removed before the next query is decided. A replay end belongs to the oldest
-replay kept that is not cancelled. While ``sdram_ready_i`` is low:
+register slice between the router and ``host_replay``. These four places are the replay queue,
+so four REPLAYs in a row, one for each camera after a host stall, are all replayed. A REPLAY
+that finds both entries of the slice full in the cycle after its frame word is answered at once
+by EVENT REPLAY_BUSY with the camera and frame asked for, and the router goes on with the next
+packet. The host may send it again once a replay has ended. No REPLAY therefore waits for a
+replay to end, and lists and register packets behind it pass at once. A REPLAY holds the
+inbound stream only while its answer (FRAME_NA or REPLAY_BUSY) cannot enter the event unit,
+which needs ``EVENT_ANSWER_LIMIT`` (32) EVENTs waiting behind a stalled outbound path (below).
+The replay end reaches the ring manager one cycle before ``host_replay``, which registers
+``replay_done_i``, and the ring manager decides a waiting replay end ahead of a replay query,
+so the reader of the ended replay is removed before the next query is decided. A replay end
+belongs to the oldest replay kept that is not cancelled. While ``sdram_ready_i`` is low:
 
 * every replay kept is cancelled and answered by EVENT FRAME_NA with its camera and frame,
 * the request waiting in the register slice to the memory system is dropped,
@@ -425,15 +430,10 @@ replay accepted before an SDRAM reset, started or waiting, therefore never reads
 after the initialization, and the host is told that the frame is not available. Lines of a
 started replay that left before the reset are valid, and the rest of it never comes. A replay
 whose end and the reset reach clk_core within a few cycles of each other can be answered with
-FRAME_NA after all its lines. Only one FRAME_NA is pending in the event unit at a time (one
-more can wait in its send register), so the replay unit gives the next one only when the
-pending one has been taken for sending, cancelled replays first, and none is lost. While one waits to leave, a new replay request waits too and holds the inbound stream
-behind it, at most for as long as the outbound path is stalled.
+FRAME_NA after all its lines. The replay unit gives a FRAME_NA only while the event unit can
+take it, cancelled replays first, so none is lost.
 
-The event sources, each with one pending event, are listed below. A pointer visits them one a
-cycle, so events of different sources that fire within 18 cycles may leave in source order
-rather than in time order. A second event of the same source before the first has left is
-lost and sets ``fault_o[3]``; the replay unit never gives one, as above.
+The event sources, each with one pending event, are listed below in their source order.
 
 =======================  ================  =======================================
 Input                    Event code        Frame word
@@ -445,7 +445,48 @@ Input                    Event code        Frame word
 ``sdram_reset_i``        SDRAM_RESET       FRAME_NUMBER, camera 0
 replay refused or        FRAME_NA          frame of the request
 cancelled
+REPLAY queue full        REPLAY_BUSY       frame of the request
 =======================  ================  =======================================
+
+Each of the first four inputs is one source per camera, cameras 0 to 3 in turn, so there are
+19 sources. EVENTs leave in the order in which their pulses reach the host link, and the
+events of one cycle in source order: CAMERA_DROPPED of cameras 0 to 3, then CAMERA_REJOINED,
+FRAME_ABORTED and FRAME_DROPPED of cameras 0 to 3, then SDRAM_RESET, FRAME_NA and REPLAY_BUSY.
+Every event input passes one register on entry, so the order is that of the pulses at the
+ports. The sources that fire in one cycle are written as one vector into a 32-entry order
+memory, and the vectors are taken in the order written. From the vector at the head the
+sources move one a cycle, lowest first, into the event queue, a 64-entry FIFO in distributed
+RAM (``EVENT_QUEUE_DEPTH``), from which the EVENT packets leave. Every source of a stored
+vector is pending, and a source is pending once, so at most 19 vectors are stored. While the
+queue has room, an event moves into it at most 22 clk_core cycles after its pulse (four cycles
+and one for each source ahead of it). A second event of a source before the first has moved
+on is lost and sets ``fault_o[3]``; the pending one keeps its frame word. A FRAME_NA or
+REPLAY_BUSY is taken only while its source is free and fewer than ``EVENT_ANSWER_LIMIT`` (32)
+EVENTs are queued, which keeps the rest of the queue for the engine's own events.
+
+The queue carries the EVENTs of an outbound stall. The specified case is a stall of up to
+14 ms, the latency limit, which a longer stall breaks for any list under way, with
+TRIGGER_PERIOD at least one 60 Hz period (16.67 ms), FRAME_TIMEOUT no longer than
+TRIGGER_PERIOD and at most one SDRAM initialization in the stall. An assignment's events come
+between its trigger and FRAME_TIMEOUT after it, so the events of a 14 ms window belong to
+assignments triggered within 30.67 ms, at most two of them. The bound on one camera's events in
+the window follows.
+
+======================================  =====  ==============================================
+Events of one camera in 14 ms           Bound  Reason
+======================================  =====  ==============================================
+FRAME_DROPPED or FRAME_ABORTED          2      one for each assignment
+CAMERA_REJOINED                         2      at the end of a clean frame, one an assignment
+CAMERA_DROPPED                          3      at a frame end or a stopped clock, and only
+                                               after a rejoin or as the first
+All                                     7
+======================================  =====  ==============================================
+
+The engine's own events in a stall are thus at most 4 x 7 + 1 = 29. Replay answers enter only
+while fewer than 32 EVENTs are queued, so at most 31 of them are queued and two more pending,
+33 in all, which leaves 31 entries for the engine's 29. No event is lost in the specified case,
+and ``fault_o[3]`` marks a case beyond it. Behind the queue the packet register holds the EVENT
+being sent, so 64 EVENTs wait in the queue and one more in each source.
 
 Resets
 ------

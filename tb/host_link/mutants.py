@@ -7,17 +7,19 @@ pass, since a testbench that already fails would catch every mutant.
 
 Usage::
 
-    python3 tb/host_link/mutants.py [NAME ...]
+    python3 tb/host_link/mutants.py [--jobs N] [NAME ...]
 
 Prints one line per mutant and closes with 'N passed, N failed'; a mutant passes when the
 testbench fails on it. A mutant whose text is not found exactly once in its file fails too, and
 so does the unchanged run ("unmutated") when the testbench fails on it. Naming mutants skips
-the unchanged run unless "unmutated" is named too. MUTANTS_RTL (default rtl) names the RTL
-that is copied and MUTANTS_OUT (default build/host/mutants) the build folder.
+the unchanged run unless "unmutated" is named too. --jobs N runs N testbenches side by side
+(default 2). MUTANTS_RTL (default rtl) names the RTL that is copied and MUTANTS_OUT (default
+build/host/mutants) the build folder.
 """
 
 from __future__ import annotations
 
+import concurrent.futures
 import os
 import pathlib
 import shutil
@@ -213,50 +215,73 @@ def run(name: str, rtl: pathlib.Path, vectors: pathlib.Path | None) -> bool:
     return result.returncode == 0
 
 
+def prepare(name: str) -> tuple[pathlib.Path, pathlib.Path | None, str | None]:
+    """Copy the RTL for one run and plant its fault; returns the RTL folder, the vector file
+    (None for the generated one) and an error text when the fault cannot be planted."""
+    rtl = BUILD / name / "rtl"
+    if rtl.exists():
+        shutil.rmtree(rtl)
+    shutil.copytree(SOURCE, rtl)
+    if name == "unmutated":
+        return rtl, None, None
+    if name == "vector_status_flipped":
+        subprocess.run([sys.executable, str(ROOT / "tb" / "host_link" / "make_vectors.py"),
+                        str(BUILD / name / "lists.hex")], check=True, stdout=subprocess.DEVNULL)
+        lines = (BUILD / name / "lists.hex").read_text().splitlines()
+        # list 0, entry 0 (x16 = 10240): POSITION in the model, SCALE here, in the expected
+        # status and in the status byte of the expected record
+        lines[1 + 3 + 2] = "%08x" % 2
+        word = int(lines[1 + 3 + 4], 16)
+        lines[1 + 3 + 4] = "%08x" % ((word & ~0x00FF0000) | (2 << 16))
+        vectors = BUILD / name / "lists.hex"
+        vectors.write_text("\n".join(lines) + "\n")
+        return rtl, vectors, None
+    file, original, planted = MUTANTS[name]
+    text = (rtl / file).read_text()
+    if text.count(original) != 1:
+        return rtl, None, "FAIL: mutant %s: text not found once in %s" % (name, file)
+    (rtl / file).write_text(text.replace(original, planted))
+    return rtl, None, None
+
+
 def main(argv: list[str]) -> int:
-    """Plant each fault in turn and count the ones the testbench catches."""
-    names = argv[1:] or ["unmutated"] + list(MUTANTS) + ["vector_status_flipped"]
+    """Plant each fault in turn and count the ones the testbench catches; --jobs N (default 2)
+    runs N testbenches side by side."""
+    args = argv[1:]
+    jobs = 2
+    if "--jobs" in args:
+        at = args.index("--jobs")
+        jobs = int(args[at + 1])
+        del args[at:at + 2]
+    names = args or ["unmutated"] + list(MUTANTS) + ["vector_status_flipped"]
     passed = failed = 0
+    runs = {}
     for name in names:
-        rtl = BUILD / name / "rtl"
-        if rtl.exists():
-            shutil.rmtree(rtl)
-        shutil.copytree(SOURCE, rtl)
-        vectors = None
-        if name == "unmutated":
-            if run(name, rtl, vectors):
-                print("passed: unmutated")
-                passed += 1
-            else:
-                print("FAIL: the testbench fails on the unmutated RTL")
-                failed += 1
-            continue
-        if name == "vector_status_flipped":
-            subprocess.run([sys.executable, str(ROOT / "tb" / "host_link" / "make_vectors.py"),
-                            str(BUILD / name / "lists.hex")], check=True,
-                           stdout=subprocess.DEVNULL)
-            lines = (BUILD / name / "lists.hex").read_text().splitlines()
-            # list 0, entry 0 (x16 = 10240): POSITION in the model, SCALE here, in the expected
-            # status and in the status byte of the expected record
-            lines[1 + 3 + 2] = "%08x" % 2
-            word = int(lines[1 + 3 + 4], 16)
-            lines[1 + 3 + 4] = "%08x" % ((word & ~0x00FF0000) | (2 << 16))
-            vectors = BUILD / name / "lists.hex"
-            vectors.write_text("\n".join(lines) + "\n")
-        else:
-            file, original, planted = MUTANTS[name]
-            text = (rtl / file).read_text()
-            if text.count(original) != 1:
-                print("FAIL: mutant %s: text not found once in %s" % (name, file))
-                failed += 1
-                continue
-            (rtl / file).write_text(text.replace(original, planted))
-        if run(name, rtl, vectors):
-            print("FAIL: mutant %s passed the testbench" % name)
+        rtl, vectors, error = prepare(name)
+        if error is not None:
+            print(error)
             failed += 1
-        else:
-            print("caught: %s" % name)
-            passed += 1
+            continue
+        runs[name] = (rtl, vectors)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = {name: pool.submit(run, name, rtl, vectors)
+                   for name, (rtl, vectors) in runs.items()}
+        for name, result in results.items():
+            testbench_passed = result.result()
+            if name == "unmutated":
+                if testbench_passed:
+                    print("passed: unmutated")
+                    passed += 1
+                else:
+                    print("FAIL: the testbench fails on the unmutated RTL")
+                    failed += 1
+            elif testbench_passed:
+                print("FAIL: mutant %s passed the testbench" % name)
+                failed += 1
+            else:
+                print("caught: %s" % name)
+                passed += 1
+            sys.stdout.flush()
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1
 

@@ -439,6 +439,56 @@ def replay_burst(directory: pathlib.Path, seed: int) -> tp.Plan:
     return plan
 
 
+def replay_flood(directory: pathlib.Path, seed: int, frame_lines: int = 480) -> tp.Plan:
+    """Eight REPLAY packets in one burst, more than the host link's replay queue holds, then a
+    register read and the four cameras' lists of frame 1 (800 keypoints each at 640 x 480).
+    The first four REPLAYs (frame 0 of cameras 0 to 3) are queued and replay whole; the other
+    four (frame 1) are answered at once by EVENT REPLAY_BUSY with their camera and frame, so
+    the register read and the lists pass at once: every list within the latency limit, every
+    record exact (Specification, section Host link, Replay and events)."""
+    full_size = frame_lines == 480
+    name = "replay_flood" if full_size else "replay_flood64"
+    period = 1_833_333 if full_size else 264_000
+    plan = tp.Plan(name, directory, frame_lines=frame_lines, images=2 if full_size else 8,
+                   trigger_period=period, seed=seed)
+    plan.build_name = "full" if full_size else "short8"
+    plan.limit_ns = (60 if full_size else 14) * MS
+    frame_time = plan.trigger_period / tp.CORE_MHZ * US
+    count = 800 if full_size else 20
+
+    plan.cmd("wait_ns 40000")
+    plan.write(tp.REG_FRAME_TIMEOUT, plan.trigger_period)
+    plan.write(tp.REG_TRIGGER_PERIOD, 1000)
+    plan.write(tp.REG_TRIGGER_PERIOD, plan.trigger_period)
+    plan.write(tp.REG_SCRATCH, 0x5EED0F1D)
+    for camera in range(4):
+        plan.wait_frame(camera, 1, 3 * frame_time)
+        plan.complete.update({(camera, 0), (camera, 1)})
+
+    words: list[int] = []
+    for frame in (0, 1):
+        for camera in range(4):
+            words += [0x30000000 | (camera << 16), frame]
+    (directory / f"{name}.hex").write_text("".join(f"{w:08x}\n" for w in words))
+    plan.cmd(f"send {name}.hex")
+    plan.read_exact(tp.REG_SCRATCH, "SCRATCH behind the REPLAYs", 0x5EED0F1D)
+    for camera in range(4):
+        plan.send_list(camera, 1, plan.keypoints(camera, 1, count), "accept")
+    for camera in range(4):
+        plan.replays.append((camera, 0, True))
+        plan.replays.append((camera, 1, False))
+        plan.expect_event(tp.EVENT_REPLAY_BUSY, camera, 1,
+                          f"REPLAY of camera {camera} frame 1 beyond the replay queue")
+    plan.wait_done(20 * MS if full_size else 4 * MS)
+    for camera in range(4):
+        plan.cmd(f"wait_replay {camera} 0 {int(4 * frame_time)}")
+    plan.read(tp.REG_LATENCY_MAX, "LATENCY_MAX", latency_check(plan, "max"))
+    plan.read(tp.REG_RECORDS_OUT, "RECORDS_OUT", records_out_check)
+    plan.read_exact(tp.REG_FRAMES_DROPPED, "FRAMES_DROPPED", 0)
+    plan.wait_replies(200 * US)
+    return plan
+
+
 def faults(directory: pathlib.Path, seed: int) -> tp.Plan:
     """Camera faults on frame 2: camera 1's clock stops for 1.5 frames, camera 2 sends a short
     line, camera 3's frame never ends (FV high, LV low, PCLK running). Each is flagged within
@@ -930,6 +980,8 @@ SCENARIOS: dict[str, Callable[[pathlib.Path, int], tp.Plan]] = {
     "faults": faults,
     "replay_reset": replay_reset,
     "replay_burst": replay_burst,
+    "replay_flood": replay_flood,
+    "replay_flood64": lambda directory, seed: replay_flood(directory, seed, frame_lines=64),
     "host_rules": host_rules,
     "full": full,
     "full1": lambda directory, seed: full(directory, seed, cameras=1),
