@@ -191,7 +191,7 @@ netlist-plant: $(BUILD)/netlist/surf_top.json
 # normal priority (load 15 to 37 on 15 cores) router1 took 2.2 times as long per arc.
 # Fails when any part fails (several hours on one machine).
 SCENARIOS := full spread band cluster right_edge corner sparse_dense sparse_tiling lines lines45 \
-             one_line45 faults resets short replay_reset replay_burst rate
+             one_line45 faults resets short replay_reset replay_burst replay_flood rate
 FULL_JOBS ?= 3
 # Wall-time guard of each full-size scenario: the rate run takes 45 to 80 minutes alone and the
 # runs share the machine with place and route (the 1,500 s default of run_top.py is for CI)

@@ -615,8 +615,8 @@ six lists with both lanes held, a SOFT_RESET of camera  inbound stream held, no 
 REG_READ, REG_WRITE and REG_READ held by the outbound   no inbound word taken while a reply
 side (bridge stalled until the path is full), two       waits; both REG_DATA whole and in order
 aborts of one camera while its EVENT waits              after the stall, the write after the
-                                                        first reply; one EVENT with the first
-                                                        frame, the event-lost flag set
+                                                        first reply; both EVENTs in order, the
+                                                        event-lost flag clear
 counter writes while increments of 2 and 3 arrive in    the increment of the write's cycle and
 every cycle; LATENCY_MAX written as reports arrive      every later one counted; a report in the
                                                         write's cycle or later is the new value
@@ -627,11 +627,25 @@ replay accepted and refused                             memory request, EVENT FR
 replay taken by the memory and one waiting behind it,   EVENT FRAME_NA for both, neither handed on
 then an SDRAM reset                                     after the initialization; three replays
                                                         after it handed on in turn
-five replays of stored frames in one burst, a REG_READ  each handed on when the replay two ahead
-behind the fourth and one behind the fifth, ring        ends, no EVENT, no query beyond two
-stand-in with two replay readers                        readers; the first REG_READ answered at
-                                                        once, the second when the first replay
-                                                        ends
+five replays of stored frames in one burst, a REG_READ  four handed on, each when the replay two
+behind the fourth and one behind the fifth, ring        ahead ends, no query beyond two readers;
+stand-in with two replay readers                        EVENT REPLAY_BUSY for the fifth and both
+                                                        REG_READs answered at once
+eight REPLAYs of stored frames, then three lists with   every list complete and both REG_DATA
+a REG_READ behind each, no replay ended until the       sent while the first replay runs; four
+lists are done (replay_flood)                           REPLAY_BUSY in the order sent, the
+                                                        other four replayed in turn
+through an outbound stall: camera 3 drops, camera 0     every EVENT in time order, the pair of
+aborts, camera 2 drops a frame, SDRAM reset, a refused  one cycle in source order, the event-lost
+REPLAY, camera 3 rejoins, camera 1 drops in the cycle   flag clear
+of a camera 0 abort, camera 0 drops (event_order)
+five refused REPLAYs, a CONTROL write and a list        the write and the list's frame word
+behind them during an outbound stall (frame_na_stall)   taken in the stall; one FRAME_NA or
+                                                        REPLAY_BUSY for each REPLAY
+through an outbound stall: 40 aborts of camera 2, five  write held while 39 EVENTs are queued;
+refused REPLAYs and a CONTROL write, 30 more aborts      64 queued and the flag set at the end;
+(event_queue_depth, beyond the specified rates)         after the stall 66 aborts in order, then
+                                                        one answer for each REPLAY
 events and counters                                     EVENT packets, register values
 core reset alone with pixel traffic                     lines keep flowing, waiting read answered
 bus rules at all times                                  bridge model faults, bus contention
@@ -755,10 +769,9 @@ copies of the scenario each failed 1 to 20 checks.
 The testbench does not cover the bus timing itself (the I/O budget does), a bridge that
 breaks the assumed TXE_N rule, BE other than 1111 on reads, or the idle time-out while the
 host stalls in the middle of a packet for longer than 1 ms. Which camera lost a line is not
-observable at the host link (above). The order of EVENTs fired in one cycle, or waiting while
-the event path is stalled, is not specified and not checked: the specification lets events of
-different sources within 18 cycles leave in source order, and says nothing of a stall. Through a
-stall the event unit sends the waiting events in source order from its pointer whatever their
-distance in time. A probe run of the stall case in which camera 3 dropped (frame word 0x602)
-about 110 cycles before it rejoined (0x603) received CAMERA_REJOINED before CAMERA_DROPPED, so a
-host that follows the events in arrival order takes that camera for dropped.
+observable at the host link (above). The event queue's bound of section Replay and events is a
+calculation; the testbench shows the order, the depth and the answer limit, not the event rates
+of real cameras. Before the event queue, the event unit sent the events waiting through a stall
+in source order from its rotating pointer, whatever their distance in time, and a probe run of
+the stall case in which camera 3 dropped about 110 cycles before it rejoined received
+CAMERA_REJOINED before CAMERA_DROPPED.

@@ -486,6 +486,8 @@ def replay_flood(directory: pathlib.Path, seed: int, frame_lines: int = 480) -> 
     plan.read(tp.REG_RECORDS_OUT, "RECORDS_OUT", records_out_check)
     plan.read_exact(tp.REG_FRAMES_DROPPED, "FRAMES_DROPPED", 0)
     plan.wait_replies(200 * US)
+    if not full_size:
+        plan.cmd("wait_ns 2000000")     # past the longest clock sweep, 7.1 ms
     return plan
 
 
