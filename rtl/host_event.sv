@@ -114,17 +114,20 @@ module host_event
 
   assign order_empty = (order_write_q == order_read_q);
 
-  // queue entries written or on their way, against the queue depth
+  // queue entries written or picked, so the room is a compare of a register
   logic [QUEUE_LOG2:0] queue_count_q;
+  logic [QUEUE_LOG2:0] queue_count_d;
+  logic                pick_any;
   logic                sending_q;
   logic                second_q;
 
-  // pick: the lowest source of the head vector not yet taken
-  assign room      = (queue_count_q + (QUEUE_LOG2 + 1)'(pick_valid_q))
-                     < (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);
+  // pick: the lowest source of the head vector not yet taken; the head is free once its last
+  // source is picked
+  assign room      = queue_count_q < (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);
   assign remaining = head_q & ~swept_q;
-  assign pick      = (head_valid_q && room) ? (remaining & (~remaining + 1'b1)) : '0;
-  assign head_free = !head_valid_q || (|pick && (remaining & ~pick) == '0);
+  assign pick_any  = head_valid_q && room && (remaining != '0);
+  assign pick      = pick_any ? (remaining & (~remaining + 1'b1)) : '0;
+  assign head_free = !head_valid_q || (pick_any && (remaining & (remaining - 1'b1)) == '0);
 
   always_comb begin
     pick_source = '0;
@@ -158,7 +161,7 @@ module host_event
       end
 
       pick_q       <= pick;
-      pick_valid_q <= |pick;
+      pick_valid_q <= pick_any;
       source_q     <= pick_source;
     end
   end
@@ -236,6 +239,8 @@ module host_event
 
   assign queue_pop = (!sending_q || (second_q && packet_ready_i))
                      && (queue_write_q != queue_read_q);
+  assign queue_count_d = queue_count_q + (QUEUE_LOG2 + 1)'(pick_any)
+                         - (QUEUE_LOG2 + 1)'(queue_pop);
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) begin
@@ -249,10 +254,8 @@ module host_event
     end else begin
       if (pick_valid_q) queue_write_q <= queue_write_q + 1'b1;
       if (queue_pop)    queue_read_q  <= queue_read_q + 1'b1;
-      queue_count_q <= queue_count_q + (QUEUE_LOG2 + 1)'(pick_valid_q)
-                       - (QUEUE_LOG2 + 1)'(queue_pop);
-      answer_room_q <= (queue_count_q + (QUEUE_LOG2 + 1)'(pick_valid_q))
-                       < (QUEUE_LOG2 + 1)'(EVENT_ANSWER_LIMIT);
+      queue_count_q <= queue_count_d;
+      answer_room_q <= queue_count_d < (QUEUE_LOG2 + 1)'(EVENT_ANSWER_LIMIT);
 
       // packet out
       if (sending_q && packet_ready_i) begin

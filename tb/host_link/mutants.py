@@ -180,19 +180,18 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
     # their time (the release kept a rotating start, otherwise the same).
     "event_order_by_source": (
         "host_event.sv",
-        "  assign room      = (queue_count_q + (QUEUE_LOG2 + 1)'(pick_valid_q))\n"
-        "                     < (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);\n"
+        "  assign room      = queue_count_q < (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);\n"
         "  assign remaining = head_q & ~swept_q;",
-        "  assign room      = !sending_q && queue_count_q == '0 && !pick_valid_q;\n"
+        "  assign room      = !sending_q && queue_count_q == '0;\n"
         "  assign remaining = pending_q & ~pick_q;"),
     "event_queue_room_off_by_one": (
         "host_event.sv",
-        "                     < (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);",
-        "                     <= (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);"),
+        "assign room      = queue_count_q < (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);",
+        "assign room      = queue_count_q <= (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);"),
     "event_answer_limit_ignored": (
         "host_event.sv",
-        "                       < (QUEUE_LOG2 + 1)'(EVENT_ANSWER_LIMIT);",
-        "                       < (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);"),
+        "answer_room_q <= queue_count_d < (QUEUE_LOG2 + 1)'(EVENT_ANSWER_LIMIT);",
+        "answer_room_q <= queue_count_d < (QUEUE_LOG2 + 1)'(EVENT_QUEUE_DEPTH);"),
     # the release 1.0 hold: a REPLAY that finds the replay queue full waits in the router
     "replay_busy_never": (
         "host_router.sv",
