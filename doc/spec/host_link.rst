@@ -542,52 +542,45 @@ The unit relies on the following behaviour of the units around it.
 Resources and timing
 --------------------
 
-The figures below come from ``tb/host_link/ooc.sh`` with its defaults (yosys ``synth_ecp5
--nowidelut``, ``nextpnr-ecp5 --out-of-context --freq 110 --placer static``, seeds 1 and 2), run
-on this revision. The script reads the I/O cell modules with the port-only device primitives
+The figures below come from ``tb/host_link/ooc.sh`` (yosys ``synth_ecp5 -nowidelut``,
+``nextpnr-ecp5 --out-of-context --freq 110 --placer static``, seeds 1 and 2, each run alone),
+run on this revision. The script reads the I/O cell modules with the port-only device primitives
 and replaces the pin buffers and the DELAYG cells by wires, since out of context they cannot
 reach a pin. The bridge tristates thus become outputs and ``syn_useioff`` is removed, so the
-pin paths are left to the I/O budget. The earlier figures are from the same script on commit
-62aea57, before the lane offer's registered ready and job copies, the receive register of the
-PHY, the registered readies of the arbiter and the staging FIFOs, and the replay table.
+pin paths are left to the I/O budget. The earlier figures are from the same script, run the
+same way, on commit d37da35 (release 1.0), before the event queue and REPLAY_BUSY.
 
 ===========================  ================  ================  ==============================
 Figure                       This revision     Earlier           Note
 ===========================  ================  ================  ==============================
-LUT4                         3,779             3,621             with the two crossing FIFOs
-TRELLIS_FF                   4,242             4,003
-CCU2C                        286               286
-TRELLIS_DPR16X4              29                29                8 write retry buffer, 13 job
-                                                                 memory, 8 list end times
+LUT4                         4,042             3,840             with the two crossing FIFOs
+TRELLIS_FF                   4,412             4,320
+CCU2C                        324               286
+TRELLIS_DPR16X4              63                29                8 write retry buffer, 13 job
+                                                                 memory, 8 list end times, 24
+                                                                 event queue, 10 order memory
 DP16KD                       21                21                15 list buffers, 1 marks,
                                                                  2 crossings, 3 packet FIFOs
 MULT18X18D                   0                 0
-clk_core Fmax                149.6, 155.4 MHz  155.2, 161.5 MHz  110 MHz clock, aim 146 MHz: met
-clk_ft Fmax                  178.3, 166.5 MHz  168.8, 159.3 MHz  100 MHz clock, aim 133 MHz: met
+clk_core Fmax                147.3, 144.5 MHz  151.9, 155.5 MHz  110 MHz clock, aim 146 MHz:
+                                                                 seed 1 met, seed 2 not
+clk_ft Fmax                  177.4, 177.7 MHz  169.7, 178.8 MHz  100 MHz clock, aim 133 MHz: met
 ===========================  ================  ================  ==============================
 
-Most of the 239 added flip-flops are each lane's copy of the offered job (100, kept apart by a
-``keep`` attribute, since synthesis would otherwise merge the two), the replay table with its
-FRAME_NA word (58), the PHY's receive register (34) and the arbiter's second output word with
-the readies of its five sources (38). The worst clk_core paths are still the outbound merge's:
-from its pick into its first-word state (seed 1, 6.68 ns, 5.03 ns of it routing) and through
-its word selection into its output register (seed 2, 6.44 ns, 4.96 ns routing). The worst
-clk_ft path on both seeds runs from the outbound crossing FIFO's block RAM output into the
-read of the bridge-side packet FIFO. Out of context the lanes and the memory system are absent,
-so the nets between the dispatcher's offer and a lane, which the routed product named among its
-worst clk_core paths, are not timed here. They now run from a flip-flop of the host link to
-the lane's logic and from the lane's ready into a flip-flop of the host link; the product has
-not been placed and routed with them.
-
-On the earlier revision the worst clk_core paths were the merge's arbitration as well (6.44 and
-6.19 ns). On the revision before it, without the two-cycle slot lookup and the registered
-one-hot selects (148.4 and 146.9 MHz), they ran through the arbitration of the outbound merge
-(seed 1, 6.74 ns) and from the offered job's camera and slot through the selection of its slot
-flag into the offer registers (seed 2, 6.81 ns). In the full design the slot flags come from the
-ring manager, and the lookup through a multiplexer tree was the worst clk_core path of the
-one-lane diagnostic build (record Diagnostic place and route, one lane). The port registers of
-the list buffers, the registered status and event inputs and the register slices, added before,
-took the earlier paths from the DP16KD outputs and through the packet match off.
+The event queue, the order memory, their pointers and counts and the REPLAY_BUSY path add 202
+LUT4, 92 flip-flops, 38 CCU2C and 34 TRELLIS_DPR16X4 to the unit, and the rotating pointer of
+release 1.0 is gone. The worst clk_core path of seed 1 runs in the event unit
+from the head vector's pick into the enable of the order memory's read pointer (6.79 ns, 4.46 ns
+of it routing). Seed 2 misses the aim by 0.38 ns on the outbound merge's arbitration, from the
+event unit's packet valid through eight LUT levels of the merge's pick into its state (6.92 ns,
+5.09 ns routing), a path that release 1.0 already placed among its worst (6.68 ns on commit
+43e7941). A first form of
+the event unit, in which the pick's room added the event in flight to the queue count, reached
+135.6 and 128.5 MHz, with the pick into the head's enable on both seeds; the count now takes an
+event when it is picked. The worst clk_ft path on both seeds runs from the outbound crossing
+FIFO's block RAM output into the advance of the bridge-side staging. Out of context the lanes
+and the memory system are absent, so the nets between the dispatcher's offer and a lane are not
+timed here.
 
 Verification
 ------------
@@ -691,7 +684,11 @@ than two replay readers exist, and removes a reader two cycles after its replay 
 answers a query in the cycle after it while the ring manager removes the reader at the earliest
 four cycles after the end and decides a query two cycles after taking it. With the removal three
 cycles after the end the run still passes, with four it refuses a replay of the burst. The run
-ends with ``2776 passed, 0 failed`` (2738 before the case multi_camera_events, which adds 78 checks
+ends with ``2781 passed, 0 failed`` (2776 before the event queue and REPLAY_BUSY, with the cases
+replay_flood, event_order, frame_na_stall and event_queue_depth added and the held REG_READ and
+the five-replay burst changed to the new outcomes; with the new RTL and the old testbench, 2650
+passed and 6 failed, the six on the fifth REPLAY, now answered by REPLAY_BUSY, and on the second
+abort of one source, now sent; 2738 before the case multi_camera_events, which adds 78 checks
 while latency_write, shifted in time, needs 20 fewer tries; 2653 before the case per_camera_counts;
 2465 before the cases control_timing, engine_enable_order, dispatch_order, keypoints_write and
 records_write; 2318 before the cases of the held REG_READ, the counter and LATENCY_MAX writes, the
@@ -701,8 +698,8 @@ kept its first frame word, 2464 passed, 1 failed; 1998 before the SDRAM reset an
 to the abort scan and on how many tries the new-job case needs, both of which follow the cycle
 timing).
 ``tb/host_link/mutants.py`` first runs the unmutated design, which must pass, then plants
-thirty-three faults in copies of the RTL and corrupts one expected record of the vector file; the
-testbench fails on each (``35 passed, 0 failed``). Among the faults are the removal of the late
+thirty-eight faults in copies of the RTL and corrupts one expected record of the vector file; the
+testbench fails on each (``40 passed, 0 failed``, two runs side by side by default). Among the faults are the removal of the late
 LIST_DONE marking, an offer valid set without the slot flag (3 of the 35 slot failure runs end
 with ABORTED records), and a lane 0 entry register loaded one cycle early. The twelfth fault
 keeps a slot lookup whose buffer took a new job in its first cycle; the testbench first passed
@@ -711,8 +708,8 @@ which it fails. The last five are an offer valid in two cycles in a row (the lan
 the job twice, and records arrive for no open list), a take in the cycle before a lane reset
 left running (list 19 never completes), the replay slice not emptied while the SDRAM is not
 ready (the waiting replay reaches the memory after the initialization), cancelled replays
-left without FRAME_NA, and a replay request taken while two replays are kept (the third to
-fifth replay of the burst are refused and answered by FRAME_NA). Four more are caught only by
+left without FRAME_NA, and a replay request taken while two replays are kept (the third and
+fourth replay of the burst are refused and answered by FRAME_NA). Four more are caught only by
 the five newest cases: the control outputs registered once more (9 checks of control_timing
 fail), KEYPOINTS_IN and RECORDS_OUT writes that drop the increment of their cycle (3 checks
 each) and the dispatcher's job age left out of its offer (dispatch_order takes 62 after 63).
@@ -732,7 +729,12 @@ behind the stall, which fails on scale_limit_shifted. A swap of two cameras' los
 cannot fail here: LOST_LINES counts the pulses of all cameras and no packet of the host link names
 the camera of a lost line (with cameras 0 and 1 swapped at the registered lost-line inputs the run
 gives 2776 passed, 0 failed), so it is no mutant row; the lost flag of each camera's line header
-comes from its capture.
+comes from its capture. The last five are of the event queue and REPLAY_BUSY: the order of
+release 1.0 (events wait in their sources while an EVENT is queued or sent and leave lowest
+source first, whatever their time; the release started from a rotating pointer instead), the
+queue's room one entry too large, the answer limit at the queue depth, REPLAY_BUSY never given
+(the hold of release 1.0) and the router leaving a REPLAY whose REPLAY_BUSY was not taken. The
+mutant texts of the camera fields and of the events of one cycle follow their rewritten lines.
 
 The top-level test ``run_top.py --scenario replay_reset`` runs the replay case on the real top.
 With the bridge full, so that the engine reads the three packets in one burst, a replay of frame
@@ -752,6 +754,17 @@ records 0.282 ms after its end at the bridge pins. On commit 6215092, before the
 requests waited for room in the table, the same run failed 8 checks: the third and fourth
 REPLAY (cameras 3 and 1) were answered by FRAME_NA at 7.443 ms, none of their lines arrived,
 and the scenario did not finish.
+
+The top-level test ``run_top.py --scenario replay_flood`` (640 x 480, in ``make full``) sends
+eight REPLAYs in one burst once frame 1 of every camera is stored, frame 0 of cameras 0 to 3 and
+then frame 1 of cameras 0 to 3, then a REG_READ and the four cameras' lists of frame 1 with 800
+detector keypoints each. On this revision it ends with ``20266 passed, 0 failed`` (935 s of
+simulation, 21 minutes with the build). The four REPLAYs of frame 1 get EVENT REPLAY_BUSY with
+their camera and frame 3 us after the burst (32.717 ms), the four frames 0 replay whole one
+after the other from 32.72 to 40.90 ms, and the lists end 5.19, 5.22, 9.97 and 9.87 ms before
+their LIST_DONE at the bridge pins, every record exact. Under the hold of release 1.0 the lists
+would have waited for the first replay's end, 2.8 ms after the burst in this run. Its 640 x 64
+form ``replay_flood64`` (20 keypoints a list, in CI) ends with ``2002 passed, 0 failed``.
 
 The top-level test ``run_top.py --scenario host_rules`` (640 x 64, about 11 minutes) shows
 rules of the interface specification at the bridge pins of the real top: a trigger of camera 0
