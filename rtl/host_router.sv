@@ -65,6 +65,7 @@ module host_router
   logic         list_header;
   logic         list_cut;
   logic         take;
+  logic         busy_taken;
 
   assign word_type   = word_i.data[31:24];
   assign list_header = (state_q == ROUTE_HEADER) && link_up_i && word_valid_i && !word_i.cut
@@ -153,7 +154,7 @@ module host_router
           end
         end
 
-        ROUTE_REPLAY_WAIT:  if (replay_ready_i || replay_busy_ready_i) state_q <= ROUTE_HEADER;
+        ROUTE_REPLAY_WAIT:  if (replay_ready_i || busy_taken) state_q <= ROUTE_HEADER;
         ROUTE_REPLY_READ:   state_q <= ROUTE_REPLY_HEADER;
         ROUTE_REPLY_HEADER: if (reply_ready_i)  state_q <= ROUTE_REPLY_DATA;
         ROUTE_REPLY_DATA:   if (reply_ready_i)  state_q <= ROUTE_HEADER;
@@ -183,6 +184,7 @@ module host_router
   // replay request
   assign replay_valid_o  = (state_q == ROUTE_REPLAY_WAIT);
   assign replay_busy_o   = (state_q == ROUTE_REPLAY_WAIT) && !replay_ready_i;
+  assign busy_taken      = replay_busy_o && replay_busy_ready_i;
   assign replay_camera_o = camera_q;
   assign replay_frame_o  = frame_q;
 

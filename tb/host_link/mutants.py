@@ -199,8 +199,8 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
         "assign replay_busy_o   = 1'b0;"),
     "replay_busy_ready_ignored": (
         "host_router.sv",
-        "if (replay_ready_i || replay_busy_ready_i) state_q <= ROUTE_HEADER;",
-        "if (1'b1) state_q <= ROUTE_HEADER;"),
+        "assign busy_taken      = replay_busy_o && replay_busy_ready_i;",
+        "assign busy_taken      = replay_busy_o;"),
 }
 
 
