@@ -760,11 +760,12 @@ The outcomes when packets meet on the bridge bus are listed below.
        rejoins and aborts of two to four cameras in one cycle, interleaved, and twelve while
        the event path is stalled: each EVENT once with its camera and frame word, the flag
        clear); REG_READ held by the outbound side (two aborts of one camera through a stall:
-       both EVENTs in order, the flag clear); event_order (through a stall, camera 3 drops and later rejoins while
-       cameras 0 and 2 abort and drop frames, the SDRAM is reset, a REPLAY is refused, and
-       camera 1 drops in the cycle of a camera 0 abort: every EVENT in time order, that pair in
-       source order); event_queue_depth (70 aborts of one camera in a stall: 66 arrive in
-       order, 64 queued, one sending, one pending, the rest lost with the flag set).
+       both EVENTs in order, the flag clear); event_order (through a stall, camera 3 drops and
+       later rejoins while cameras 0 and 2 abort and drop frames, the SDRAM is reset, a REPLAY
+       is refused, and camera 1 drops in the cycle of a camera 0 abort: every EVENT in time
+       order, that pair in source order); event_queue_depth (70 aborts of one camera in a
+       stall: 66 arrive in order, 64 queued, one sending, one pending, the rest lost with the
+       flag set).
    * - A REG_READ while the outbound side is busy
      - The engine takes no further inbound word until its REG_DATA reply has been taken for
        the outbound stream.

@@ -25,7 +25,7 @@ Module                  Clock     Function
 ``list_buffers``        clk_core  five 1024 x 54-bit buffers and the record-sent marks
 ``dispatcher``          clk_core  buffer states, lane jobs, abort scan, outbound merge
 ``host_replay``         clk_core  replay query to the ring manager, request to the memory
-``host_event``          clk_core  event pulses to EVENT packets
+``host_event``          clk_core  event pulses to EVENT packets in time order
 ======================  ========  =============================================================
 
 Ports
@@ -689,52 +689,55 @@ replay_flood, event_order, frame_na_stall and event_queue_depth added and the he
 the five-replay burst changed to the new outcomes; with the new RTL and the old testbench, 2650
 passed and 6 failed, the six on the fifth REPLAY, now answered by REPLAY_BUSY, and on the second
 abort of one source, now sent; 2738 before the case multi_camera_events, which adds 78 checks
-while latency_write, shifted in time, needs 20 fewer tries; 2653 before the case per_camera_counts;
-2465 before the cases control_timing, engine_enable_order, dispatch_order, keypoints_write and
-records_write; 2318 before the cases of the held REG_READ, the counter and LATENCY_MAX writes, the
-core packets in a row and the SOFT_RESET behind the held lists; with the RTL before the lost event
-kept its first frame word, 2464 passed, 1 failed; 1998 before the SDRAM reset and replay cases,
-2083 on an earlier revision; the number of checks depends on how many records the lane resets leave
-to the abort scan and on how many tries the new-job case needs, both of which follow the cycle
-timing).
-``tb/host_link/mutants.py`` first runs the unmutated design, which must pass, then plants
-thirty-eight faults in copies of the RTL and corrupts one expected record of the vector file; the
-testbench fails on each (``40 passed, 0 failed``, two runs side by side by default). Among the faults are the removal of the late
+while latency_write, shifted in time, needs 20 fewer tries; 2653 before the case
+per_camera_counts; 2465 before the cases control_timing, engine_enable_order, dispatch_order,
+keypoints_write and records_write; 2318 before the cases of the held REG_READ, the counter and
+LATENCY_MAX writes, the core packets in a row and the SOFT_RESET behind the held lists; with the
+RTL before the lost event kept its first frame word, 2464 passed, 1 failed; 1998 before the
+SDRAM reset and replay cases, 2083 on an earlier revision; the number of checks depends on how
+many records the lane resets leave to the abort scan and on how many tries the new-job case
+needs, both of which follow the cycle timing). ``tb/host_link/mutants.py`` first runs the
+unmutated design, which must pass, then plants thirty-eight faults in copies of the RTL and
+corrupts one expected record of the vector file; the testbench fails on each (``40 passed, 0
+failed``, two runs side by side by default). Among the faults are the removal of the late
 LIST_DONE marking, an offer valid set without the slot flag (3 of the 35 slot failure runs end
 with ABORTED records), and a lane 0 entry register loaded one cycle early. The twelfth fault
 keeps a slot lookup whose buffer took a new job in its first cycle; the testbench first passed
 on it, and the case of a new list in the buffer of a list that failed on its slot was added, on
-which it fails. The last five are an offer valid in two cycles in a row (the lane stub takes
-the job twice, and records arrive for no open list), a take in the cycle before a lane reset
-left running (list 19 never completes), the replay slice not emptied while the SDRAM is not
-ready (the waiting replay reaches the memory after the initialization), cancelled replays
-left without FRAME_NA, and a replay request taken while two replays are kept (the third and
-fourth replay of the burst are refused and answered by FRAME_NA). Four more are caught only by
-the five newest cases: the control outputs registered once more (9 checks of control_timing
-fail), KEYPOINTS_IN and RECORDS_OUT writes that drop the increment of their cycle (3 checks
-each) and the dispatcher's job age left out of its offer (dispatch_order takes 62 after 63).
-Three are caught only by per_camera_counts: camera 3's lost-line pulse counted in camera 1's
-place (LOST_LINES reads 1, 4, 0xC; 3 checks), camera 2's dropped frame counted in camera 1's
-place (3 checks) and cameras 0 and 1 swapped at the event unit's dropped-frame inputs (5 checks);
-the testbench before the case passed all three. Nine are of the event unit and its inputs and
-are caught by multi_camera_events: CAMERA_DROPPED always naming camera 1 (25 checks fail),
-CAMERA_REJOINED without camera bit 1 (16), FRAME_ABORTED with cameras 0 and 3 swapped (14),
-every abort with camera 2's frame word (22), camera 3's rejoin ignored (11), FRAME_NUMBER taken
-a cycle after the pulse (68), only the lowest source of a cycle kept (34), the event-lost flag
-set when any other source is pending (2: the flag before and after the case) and the event path's
-ready ignored (110). The testbench before the case passed the first eight (2738 passed, 0 failed;
-2698 for the seventh, whose timing needs fewer tries) and failed only the ninth. Each of the case's
-check statements fails on one of the nine at least, apart from the check of list 13's records
-behind the stall, which fails on scale_limit_shifted. A swap of two cameras' lost-line inputs
-cannot fail here: LOST_LINES counts the pulses of all cameras and no packet of the host link names
-the camera of a lost line (with cameras 0 and 1 swapped at the registered lost-line inputs the run
+which it fails. The last five are an offer valid in two cycles in a row (the lane stub takes the
+job twice, and records arrive for no open list), a take in the cycle before a lane reset left
+running (list 19 never completes), the replay slice not emptied while the SDRAM is not ready
+(the waiting replay reaches the memory after the initialization), cancelled replays left without
+FRAME_NA, and a replay request taken while two replays are kept (the third and fourth replay of
+the burst are refused and answered by FRAME_NA). Four more are caught only by the five newest
+cases: the control outputs registered once more (9 checks of control_timing fail), KEYPOINTS_IN
+and RECORDS_OUT writes that drop the increment of their cycle (3 checks each) and the
+dispatcher's job age left out of its offer (dispatch_order takes 62 after 63). Three are caught
+only by per_camera_counts: camera 3's lost-line pulse counted in camera 1's place (LOST_LINES
+reads 1, 4, 0xC; 3 checks), camera 2's dropped frame counted in camera 1's place (3 checks) and
+cameras 0 and 1 swapped at the event unit's dropped-frame inputs (5 checks); the testbench
+before the case passed all three. Nine are of the event unit and its inputs and are caught by
+multi_camera_events: CAMERA_DROPPED always naming camera 1 (25 checks fail), CAMERA_REJOINED
+without camera bit 1 (16), FRAME_ABORTED with cameras 0 and 3 swapped (14), every abort with
+camera 2's frame word (22), camera 3's rejoin ignored (11), FRAME_NUMBER taken a cycle after the
+pulse (68), only the lowest source of a cycle kept (34), the event-lost flag set when any other
+source is pending (2: the flag before and after the case) and the event path's ready ignored
+(110). The testbench before the case passed the first eight (2738 passed, 0 failed; 2698 for the
+seventh, whose timing needs fewer tries) and failed only the ninth. Each of the case's check
+statements fails on one of the nine at least, apart from the check of list 13's records behind
+the stall, which fails on scale_limit_shifted. A swap of two cameras' lost-line inputs cannot
+fail here: LOST_LINES counts the pulses of all cameras and no packet of the host link names the
+camera of a lost line (with cameras 0 and 1 swapped at the registered lost-line inputs the run
 gives 2776 passed, 0 failed), so it is no mutant row; the lost flag of each camera's line header
 comes from its capture. The last five are of the event queue and REPLAY_BUSY: the order of
 release 1.0 (events wait in their sources while an EVENT is queued or sent and leave lowest
-source first, whatever their time; the release started from a rotating pointer instead), the
-queue's room one entry too large, the answer limit at the queue depth, REPLAY_BUSY never given
-(the hold of release 1.0) and the router leaving a REPLAY whose REPLAY_BUSY was not taken. The
-mutant texts of the camera fields and of the events of one cycle follow their rewritten lines.
+source first, whatever their time; the release started from a rotating pointer instead; 21
+checks fail, among them every EVENT of event_order but the first), the queue's room one entry
+too large (2, in event_queue_depth), the answer limit at the queue depth (7), REPLAY_BUSY never
+given, which restores the hold of release 1.0 (94: the REG_READ behind the fifth REPLAY and the
+lists of replay_flood wait), and the router leaving a REPLAY whose REPLAY_BUSY was not taken (8,
+REPLAYs without an answer). The mutant texts of the camera fields and of the events of one cycle
+follow their rewritten lines.
 
 The top-level test ``run_top.py --scenario replay_reset`` runs the replay case on the real top.
 With the bridge full, so that the engine reads the three packets in one burst, a replay of frame
@@ -764,7 +767,7 @@ their camera and frame 3 us after the burst (32.717 ms), the four frames 0 repla
 after the other from 32.72 to 40.90 ms, and the lists end 5.19, 5.22, 9.97 and 9.87 ms before
 their LIST_DONE at the bridge pins, every record exact. Under the hold of release 1.0 the lists
 would have waited for the first replay's end, 2.8 ms after the burst in this run. Its 640 x 64
-form ``replay_flood64`` (20 keypoints a list, in CI) ends with ``2002 passed, 0 failed``.
+form ``replay_flood64`` (20 keypoints a list, in CI) ends with ``2424 passed, 0 failed`` (182 s).
 
 The top-level test ``run_top.py --scenario host_rules`` (640 x 64, about 11 minutes) shows
 rules of the interface specification at the bridge pins of the real top: a trigger of camera 0

@@ -149,8 +149,8 @@ MUTANTS: dict[str, tuple[str, str, str]] = {
     "event_aborted_cameras_0_3_swapped": (
         "host_event.sv",
         "    take_camera = source_q[1:0];",
-        "    take_camera = (source_q[4:2] == 3'd2 && source_q[0] == source_q[1]) ? ~source_q[1:0]\n"
-        "                                                                          : source_q[1:0];"),
+        "    take_camera = (source_q[4:2] == 3'd2 && source_q[0] == source_q[1])\n"
+        "                  ? ~source_q[1:0] : source_q[1:0];"),
     "event_aborted_frame_from_camera2": (
         "host_event.sv",
         "fire_frame[8 + c]  = frame_aborted_frame_i[c];",

@@ -1327,13 +1327,14 @@ module tb_host_link;
         wait_cycles(500);
         check(u_dut.event_valid && !u_dut.event_ready
               && event_header.size() == events_before,
-              "event order: EVENT offered and not taken, none sent, while the outbound side is full");
+              "event order: EVENT offered and not taken, none sent, the outbound side full");
       end
     join
     wait_done(14, 200_000);
     pixel_enable = 1'b0;
     wait_cycles(3000);
-    check_events(events_before, 1'b1, "events of five sources and a refused REPLAY through a stall");
+    check_events(events_before, 1'b1,
+                 "events of five sources and a refused REPLAY through a stall");
     check(!fault[3], "event-lost flag clear after the ordered events");
     frame_number = 16'd7;
   endtask
@@ -1429,7 +1430,8 @@ module tb_host_link;
         reg_write(REG_CONTROL, CONTROL_DEFAULT | 32'h08);
         wait_cycles(1000);
         check(!control.secondary_enable && u_dut.u_event.queue_count_q == 7'd39
-              && u_dut.event_valid && !u_dut.event_ready, $sformatf("CONTROL write held behind REPLAYs at the answer limit (%0d queued)",
+              && u_dut.event_valid && !u_dut.event_ready, $sformatf(
+              "CONTROL write held behind REPLAYs at the answer limit (%0d queued)",
                         u_dut.u_event.queue_count_q));
         for (int k = 40; k < 70; k++) begin
           frame_aborted_frame[2] = 16'h0700 + 16'(k);
