@@ -761,13 +761,19 @@ and the scenario did not finish.
 The top-level test ``run_top.py --scenario replay_flood`` (640 x 480, in ``make full``) sends
 eight REPLAYs in one burst once frame 1 of every camera is stored, frame 0 of cameras 0 to 3 and
 then frame 1 of cameras 0 to 3, then a REG_READ and the four cameras' lists of frame 1 with 800
-detector keypoints each. On this revision it ends with ``20266 passed, 0 failed`` (935 s of
-simulation, 21 minutes with the build). The four REPLAYs of frame 1 get EVENT REPLAY_BUSY with
+detector keypoints each. On commit 17e0b47 it ends with ``20266 passed, 0 failed`` (935 s of
+simulation, 21 minutes with the build); the router's REPLAY_BUSY take was later written as a
+signal of its own, the same logic. The four REPLAYs of frame 1 get EVENT REPLAY_BUSY with
 their camera and frame 3 us after the burst (32.717 ms), the four frames 0 replay whole one
 after the other from 32.72 to 40.90 ms, and the lists end 5.19, 5.22, 9.97 and 9.87 ms before
-their LIST_DONE at the bridge pins, every record exact. Under the hold of release 1.0 the lists
-would have waited for the first replay's end, 2.8 ms after the burst in this run. Its 640 x 64
-form ``replay_flood64`` (20 keypoints a list, in CI) ends with ``2424 passed, 0 failed`` (182 s).
+their LIST_DONE at the bridge pins, every record exact. The first replay ended 2.8 ms after the
+burst, which is how long the lists would have waited under the hold of release 1.0 (from this
+run's timing; the full-size run was not repeated with the hold). Its 640 x 64 form
+``replay_flood64`` (20 keypoints a list, in CI) ends with ``2424 passed, 0 failed`` (182 s).
+With the hold restored in a copy of the RTL (REPLAY_BUSY never given) it fails 9 checks: no
+REPLAY_BUSY arrives, the four frames 1 are replayed after all, and the lists, held in the
+inbound path, end 0.85 to 1.24 ms before their LIST_DONE at the pins instead of 0.36 to 0.75 ms,
+so LATENCY_MAX, which counts from the list parser, no longer matches the pins.
 
 The top-level test ``run_top.py --scenario host_rules`` (640 x 64, about 11 minutes) shows
 rules of the interface specification at the bridge pins of the real top: a trigger of camera 0
