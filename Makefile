@@ -206,7 +206,7 @@ netlist-plant: $(BUILD)/netlist/surf_top.json
 # verdict is the release criterion of flow/release_verdict.py (the committed seed and one other
 # met, every seed reported). Fails when that criterion or any other part fails (several hours).
 SCENARIOS := full spread band cluster right_edge corner sparse_dense sparse_tiling lines lines45 \
-             one_line45 faults resets short replay_reset replay_burst rate
+             one_line45 faults resets short replay_reset replay_burst replay_flood rate
 FULL_JOBS ?= 3
 # Parts of the release run that fail on the design as it stands, each listed in the README's
 # known misses: quality_r2, the second descriptors' nearest-neighbour agreement (94.81 % of the

@@ -25,7 +25,7 @@ Module                  Clock     Function
 ``list_buffers``        clk_core  five 1024 x 54-bit buffers and the record-sent marks
 ``dispatcher``          clk_core  buffer states, lane jobs, abort scan, outbound merge
 ``host_replay``         clk_core  replay query to the ring manager, request to the memory
-``host_event``          clk_core  event pulses to EVENT packets
+``host_event``          clk_core  event pulses to EVENT packets in time order
 ======================  ========  =============================================================
 
 Ports
@@ -398,22 +398,27 @@ Replay and events
 
 A REPLAY packet is checked by the ring manager (``replay_query``). An accepted one is passed to
 the memory system's replay port with its slot, and a refused one is answered by EVENT FRAME_NA
-with the camera and frame asked for. One replay request is handled at a time: the next REPLAY
-waits while the one before is queried and handed on or, when refused, until its FRAME_NA is
-given to the event unit, which holds one FRAME_NA at a time (below).
+with the camera and frame asked for. One replay request is checked at a time: the next waits
+while the one before is queried and handed on or, when refused, until its FRAME_NA has entered
+the event unit.
 
 ``host_replay`` keeps every replay it has passed on, oldest first, until ``replay_done_i``
 reports its end. The ring manager accepts at most two replays at a time, one running in the
 memory system and one waiting, and refuses a third. ``host_replay`` therefore takes a replay
 request only while it keeps fewer than two replays, and a replay of a stored frame is never
 refused for the ring manager's limit. Up to two further requests wait unchecked in a two-entry
-register slice between the router and ``host_replay``, so that four REPLAYs in a row, one for
-each camera after a host stall, pass without holding the inbound stream. A fifth waits in the
-router and holds the inbound stream behind it until the oldest replay ends. The replay end
-reaches the ring manager one cycle before ``host_replay``, which registers ``replay_done_i``,
-and the ring manager decides a waiting replay end ahead of a replay query, so the reader of the
-ended replay is removed before the next query is decided. A replay end belongs to the oldest
-replay kept that is not cancelled. While ``sdram_ready_i`` is low:
+register slice between the router and ``host_replay``. These four places are the replay queue,
+so four REPLAYs in a row, one for each camera after a host stall, are all replayed. A REPLAY
+that finds both entries of the slice full in the cycle after its frame word is answered at once
+by EVENT REPLAY_BUSY with the camera and frame asked for, and the router goes on with the next
+packet. The host may send it again once a replay has ended. No REPLAY therefore waits for a
+replay to end, and lists and register packets behind it pass at once. A REPLAY holds the
+inbound stream only while its answer (FRAME_NA or REPLAY_BUSY) cannot enter the event unit,
+which needs ``EVENT_ANSWER_LIMIT`` (32) EVENTs waiting behind a stalled outbound path (below).
+The replay end reaches the ring manager one cycle before ``host_replay``, which registers
+``replay_done_i``, and the ring manager decides a waiting replay end ahead of a replay query,
+so the reader of the ended replay is removed before the next query is decided. A replay end
+belongs to the oldest replay kept that is not cancelled. While ``sdram_ready_i`` is low:
 
 * every replay kept is cancelled and answered by EVENT FRAME_NA with its camera and frame,
 * the request waiting in the register slice to the memory system is dropped,
@@ -425,15 +430,10 @@ replay accepted before an SDRAM reset, started or waiting, therefore never reads
 after the initialization, and the host is told that the frame is not available. Lines of a
 started replay that left before the reset are valid, and the rest of it never comes. A replay
 whose end and the reset reach clk_core within a few cycles of each other can be answered with
-FRAME_NA after all its lines. Only one FRAME_NA is pending in the event unit at a time (one
-more can wait in its send register), so the replay unit gives the next one only when the
-pending one has been taken for sending, cancelled replays first, and none is lost. While one waits to leave, a new replay request waits too and holds the inbound stream
-behind it, at most for as long as the outbound path is stalled.
+FRAME_NA after all its lines. The replay unit gives a FRAME_NA only while the event unit can
+take it, cancelled replays first, so none is lost.
 
-The event sources, each with one pending event, are listed below. A pointer visits them one a
-cycle, so events of different sources that fire within 18 cycles may leave in source order
-rather than in time order. A second event of the same source before the first has left is
-lost and sets ``fault_o[3]``; the replay unit never gives one, as above.
+The event sources, each with one pending event, are listed below in their source order.
 
 =======================  ================  =======================================
 Input                    Event code        Frame word
@@ -445,7 +445,48 @@ Input                    Event code        Frame word
 ``sdram_reset_i``        SDRAM_RESET       FRAME_NUMBER, camera 0
 replay refused or        FRAME_NA          frame of the request
 cancelled
+REPLAY queue full        REPLAY_BUSY       frame of the request
 =======================  ================  =======================================
+
+Each of the first four inputs is one source per camera, cameras 0 to 3 in turn, so there are
+19 sources. EVENTs leave in the order in which their pulses reach the host link, and the
+events of one cycle in source order: CAMERA_DROPPED of cameras 0 to 3, then CAMERA_REJOINED,
+FRAME_ABORTED and FRAME_DROPPED of cameras 0 to 3, then SDRAM_RESET, FRAME_NA and REPLAY_BUSY.
+Every event input passes one register on entry, so the order is that of the pulses at the
+ports. The sources that fire in one cycle are written as one vector into a 32-entry order
+memory, and the vectors are taken in the order written. From the vector at the head the
+sources move one a cycle, lowest first, into the event queue, a 64-entry FIFO in distributed
+RAM (``EVENT_QUEUE_DEPTH``), from which the EVENT packets leave. Every source of a stored
+vector is pending, and a source is pending once, so at most 19 vectors are stored. While the
+queue has room, an event moves into it at most 22 clk_core cycles after its pulse (four cycles
+and one for each source ahead of it). A second event of a source before the first has moved
+on is lost and sets ``fault_o[3]``; the pending one keeps its frame word. A FRAME_NA or
+REPLAY_BUSY is taken only while its source is free and fewer than ``EVENT_ANSWER_LIMIT`` (32)
+EVENTs are queued, which keeps the rest of the queue for the engine's own events.
+
+The queue carries the EVENTs of an outbound stall. The specified case is a stall of up to
+14 ms, the latency limit, which a longer stall breaks for any list under way, with
+TRIGGER_PERIOD at least one 60 Hz period (16.67 ms), FRAME_TIMEOUT no longer than
+TRIGGER_PERIOD and at most one SDRAM initialization in the stall. An assignment's events come
+between its trigger and FRAME_TIMEOUT after it, so the events of a 14 ms window belong to
+assignments triggered within 30.67 ms, at most two of them. The bound on one camera's events in
+the window follows.
+
+======================================  =====  ==============================================
+Events of one camera in 14 ms           Bound  Reason
+======================================  =====  ==============================================
+FRAME_DROPPED or FRAME_ABORTED          2      one for each assignment
+CAMERA_REJOINED                         2      at the end of a clean frame, one an assignment
+CAMERA_DROPPED                          3      at a frame end or a stopped clock, and only
+                                               after a rejoin or as the first
+All                                     7
+======================================  =====  ==============================================
+
+The engine's own events in a stall are thus at most 4 x 7 + 1 = 29. Replay answers enter only
+while fewer than 32 EVENTs are queued, so at most 31 of them are queued and two more pending,
+33 in all, which leaves 31 entries for the engine's 29. No event is lost in the specified case,
+and ``fault_o[3]`` marks a case beyond it. Behind the queue the packet register holds the EVENT
+being sent, so 64 EVENTs wait in the queue and one more in each source.
 
 Resets
 ------
@@ -501,52 +542,45 @@ The unit relies on the following behaviour of the units around it.
 Resources and timing
 --------------------
 
-The figures below come from ``tb/host_link/ooc.sh`` with its defaults (yosys ``synth_ecp5
--nowidelut``, ``nextpnr-ecp5 --out-of-context --freq 110 --placer static``, seeds 1 and 2), run
-on this revision. The script reads the I/O cell modules with the port-only device primitives
+The figures below come from ``tb/host_link/ooc.sh`` (yosys ``synth_ecp5 -nowidelut``,
+``nextpnr-ecp5 --out-of-context --freq 110 --placer static``, seeds 1 and 2, each run alone),
+run on this revision. The script reads the I/O cell modules with the port-only device primitives
 and replaces the pin buffers and the DELAYG cells by wires, since out of context they cannot
 reach a pin. The bridge tristates thus become outputs and ``syn_useioff`` is removed, so the
-pin paths are left to the I/O budget. The earlier figures are from the same script on commit
-62aea57, before the lane offer's registered ready and job copies, the receive register of the
-PHY, the registered readies of the arbiter and the staging FIFOs, and the replay table.
+pin paths are left to the I/O budget. The earlier figures are from the same script, run the
+same way, on commit d37da35 (release 1.0), before the event queue and REPLAY_BUSY.
 
 ===========================  ================  ================  ==============================
 Figure                       This revision     Earlier           Note
 ===========================  ================  ================  ==============================
-LUT4                         3,779             3,621             with the two crossing FIFOs
-TRELLIS_FF                   4,242             4,003
-CCU2C                        286               286
-TRELLIS_DPR16X4              29                29                8 write retry buffer, 13 job
-                                                                 memory, 8 list end times
+LUT4                         4,042             3,840             with the two crossing FIFOs
+TRELLIS_FF                   4,412             4,320
+CCU2C                        324               286
+TRELLIS_DPR16X4              63                29                8 write retry buffer, 13 job
+                                                                 memory, 8 list end times, 24
+                                                                 event queue, 10 order memory
 DP16KD                       21                21                15 list buffers, 1 marks,
                                                                  2 crossings, 3 packet FIFOs
 MULT18X18D                   0                 0
-clk_core Fmax                149.6, 155.4 MHz  155.2, 161.5 MHz  110 MHz clock, aim 146 MHz: met
-clk_ft Fmax                  178.3, 166.5 MHz  168.8, 159.3 MHz  100 MHz clock, aim 133 MHz: met
+clk_core Fmax                147.3, 144.5 MHz  151.9, 155.5 MHz  110 MHz clock, aim 146 MHz:
+                                                                 seed 1 met, seed 2 not
+clk_ft Fmax                  177.4, 177.7 MHz  169.7, 178.8 MHz  100 MHz clock, aim 133 MHz: met
 ===========================  ================  ================  ==============================
 
-Most of the 239 added flip-flops are each lane's copy of the offered job (100, kept apart by a
-``keep`` attribute, since synthesis would otherwise merge the two), the replay table with its
-FRAME_NA word (58), the PHY's receive register (34) and the arbiter's second output word with
-the readies of its five sources (38). The worst clk_core paths are still the outbound merge's:
-from its pick into its first-word state (seed 1, 6.68 ns, 5.03 ns of it routing) and through
-its word selection into its output register (seed 2, 6.44 ns, 4.96 ns routing). The worst
-clk_ft path on both seeds runs from the outbound crossing FIFO's block RAM output into the
-read of the bridge-side packet FIFO. Out of context the lanes and the memory system are absent,
-so the nets between the dispatcher's offer and a lane, which the routed product named among its
-worst clk_core paths, are not timed here. They now run from a flip-flop of the host link to
-the lane's logic and from the lane's ready into a flip-flop of the host link; the product has
-not been placed and routed with them.
-
-On the earlier revision the worst clk_core paths were the merge's arbitration as well (6.44 and
-6.19 ns). On the revision before it, without the two-cycle slot lookup and the registered
-one-hot selects (148.4 and 146.9 MHz), they ran through the arbitration of the outbound merge
-(seed 1, 6.74 ns) and from the offered job's camera and slot through the selection of its slot
-flag into the offer registers (seed 2, 6.81 ns). In the full design the slot flags come from the
-ring manager, and the lookup through a multiplexer tree was the worst clk_core path of the
-one-lane diagnostic build (record Diagnostic place and route, one lane). The port registers of
-the list buffers, the registered status and event inputs and the register slices, added before,
-took the earlier paths from the DP16KD outputs and through the packet match off.
+The event queue, the order memory, their pointers and counts and the REPLAY_BUSY path add 202
+LUT4, 92 flip-flops, 38 CCU2C and 34 TRELLIS_DPR16X4 to the unit, and the rotating pointer of
+release 1.0 is gone. The worst clk_core path of seed 1 runs in the event unit
+from the head vector's pick into the enable of the order memory's read pointer (6.79 ns, 4.46 ns
+of it routing). Seed 2 misses the aim by 0.38 ns on the outbound merge's arbitration, from the
+event unit's packet valid through eight LUT levels of the merge's pick into its state (6.92 ns,
+5.09 ns routing), a path that release 1.0 already placed among its worst (6.68 ns on commit
+43e7941). A first form of
+the event unit, in which the pick's room added the event in flight to the queue count, reached
+135.6 and 128.5 MHz, with the pick into the head's enable on both seeds; the count now takes an
+event when it is picked. The worst clk_ft path on both seeds runs from the outbound crossing
+FIFO's block RAM output into the advance of the bridge-side staging. Out of context the lanes
+and the memory system are absent, so the nets between the dispatcher's offer and a lane are not
+timed here.
 
 Verification
 ------------
@@ -574,8 +608,8 @@ six lists with both lanes held, a SOFT_RESET of camera  inbound stream held, no 
 REG_READ, REG_WRITE and REG_READ held by the outbound   no inbound word taken while a reply
 side (bridge stalled until the path is full), two       waits; both REG_DATA whole and in order
 aborts of one camera while its EVENT waits              after the stall, the write after the
-                                                        first reply; one EVENT with the first
-                                                        frame, the event-lost flag set
+                                                        first reply; both EVENTs in order, the
+                                                        event-lost flag clear
 counter writes while increments of 2 and 3 arrive in    the increment of the write's cycle and
 every cycle; LATENCY_MAX written as reports arrive      every later one counted; a report in the
                                                         write's cycle or later is the new value
@@ -586,11 +620,25 @@ replay accepted and refused                             memory request, EVENT FR
 replay taken by the memory and one waiting behind it,   EVENT FRAME_NA for both, neither handed on
 then an SDRAM reset                                     after the initialization; three replays
                                                         after it handed on in turn
-five replays of stored frames in one burst, a REG_READ  each handed on when the replay two ahead
-behind the fourth and one behind the fifth, ring        ends, no EVENT, no query beyond two
-stand-in with two replay readers                        readers; the first REG_READ answered at
-                                                        once, the second when the first replay
-                                                        ends
+five replays of stored frames in one burst, a REG_READ  four handed on, each when the replay two
+behind the fourth and one behind the fifth, ring        ahead ends, no query beyond two readers;
+stand-in with two replay readers                        EVENT REPLAY_BUSY for the fifth and both
+                                                        REG_READs answered at once
+eight REPLAYs of stored frames, then three lists with   every list complete and both REG_DATA
+a REG_READ behind each, no replay ended until the       sent while the first replay runs; four
+lists are done (replay_flood)                           REPLAY_BUSY in the order sent, the
+                                                        other four replayed in turn
+through an outbound stall: camera 3 drops, camera 0     every EVENT in time order, the pair of
+aborts, camera 2 drops a frame, SDRAM reset, a refused  one cycle in source order, the event-lost
+REPLAY, camera 3 rejoins, camera 1 drops in the cycle   flag clear
+of a camera 0 abort, camera 0 drops (event_order)
+five refused REPLAYs, a CONTROL write and a list        the write and the list's frame word
+behind them during an outbound stall (frame_na_stall)   taken in the stall; one FRAME_NA or
+                                                        REPLAY_BUSY for each REPLAY
+through an outbound stall: 40 aborts of camera 2, five  write held while 39 EVENTs are queued;
+refused REPLAYs and a CONTROL write, 30 more aborts      64 queued and the flag set at the end;
+(event_queue_depth, beyond the specified rates)         after the stall 66 aborts in order, then
+                                                        one answer for each REPLAY
 events and counters                                     EVENT packets, register values
 core reset alone with pixel traffic                     lines keep flowing, waiting read answered
 bus rules at all times                                  bridge model faults, bus contention
@@ -636,48 +684,60 @@ than two replay readers exist, and removes a reader two cycles after its replay 
 answers a query in the cycle after it while the ring manager removes the reader at the earliest
 four cycles after the end and decides a query two cycles after taking it. With the removal three
 cycles after the end the run still passes, with four it refuses a replay of the burst. The run
-ends with ``2776 passed, 0 failed`` (2738 before the case multi_camera_events, which adds 78 checks
-while latency_write, shifted in time, needs 20 fewer tries; 2653 before the case per_camera_counts;
-2465 before the cases control_timing, engine_enable_order, dispatch_order, keypoints_write and
-records_write; 2318 before the cases of the held REG_READ, the counter and LATENCY_MAX writes, the
-core packets in a row and the SOFT_RESET behind the held lists; with the RTL before the lost event
-kept its first frame word, 2464 passed, 1 failed; 1998 before the SDRAM reset and replay cases,
-2083 on an earlier revision; the number of checks depends on how many records the lane resets leave
-to the abort scan and on how many tries the new-job case needs, both of which follow the cycle
-timing).
-``tb/host_link/mutants.py`` first runs the unmutated design, which must pass, then plants
-thirty-three faults in copies of the RTL and corrupts one expected record of the vector file; the
-testbench fails on each (``35 passed, 0 failed``). Among the faults are the removal of the late
+ends with ``2781 passed, 0 failed`` (2776 before the event queue and REPLAY_BUSY, with the cases
+replay_flood, event_order, frame_na_stall and event_queue_depth added and the held REG_READ and
+the five-replay burst changed to the new outcomes; with the new RTL and the old testbench, 2650
+passed and 6 failed, the six on the fifth REPLAY, now answered by REPLAY_BUSY, and on the second
+abort of one source, now sent; 2738 before the case multi_camera_events, which adds 78 checks
+while latency_write, shifted in time, needs 20 fewer tries; 2653 before the case
+per_camera_counts; 2465 before the cases control_timing, engine_enable_order, dispatch_order,
+keypoints_write and records_write; 2318 before the cases of the held REG_READ, the counter and
+LATENCY_MAX writes, the core packets in a row and the SOFT_RESET behind the held lists; with the
+RTL before the lost event kept its first frame word, 2464 passed, 1 failed; 1998 before the
+SDRAM reset and replay cases, 2083 on an earlier revision; the number of checks depends on how
+many records the lane resets leave to the abort scan and on how many tries the new-job case
+needs, both of which follow the cycle timing). ``tb/host_link/mutants.py`` first runs the
+unmutated design, which must pass, then plants thirty-eight faults in copies of the RTL and
+corrupts one expected record of the vector file; the testbench fails on each (``40 passed, 0
+failed``, two runs side by side by default). Among the faults are the removal of the late
 LIST_DONE marking, an offer valid set without the slot flag (3 of the 35 slot failure runs end
 with ABORTED records), and a lane 0 entry register loaded one cycle early. The twelfth fault
 keeps a slot lookup whose buffer took a new job in its first cycle; the testbench first passed
 on it, and the case of a new list in the buffer of a list that failed on its slot was added, on
-which it fails. The last five are an offer valid in two cycles in a row (the lane stub takes
-the job twice, and records arrive for no open list), a take in the cycle before a lane reset
-left running (list 19 never completes), the replay slice not emptied while the SDRAM is not
-ready (the waiting replay reaches the memory after the initialization), cancelled replays
-left without FRAME_NA, and a replay request taken while two replays are kept (the third to
-fifth replay of the burst are refused and answered by FRAME_NA). Four more are caught only by
-the five newest cases: the control outputs registered once more (9 checks of control_timing
-fail), KEYPOINTS_IN and RECORDS_OUT writes that drop the increment of their cycle (3 checks
-each) and the dispatcher's job age left out of its offer (dispatch_order takes 62 after 63).
-Three are caught only by per_camera_counts: camera 3's lost-line pulse counted in camera 1's
-place (LOST_LINES reads 1, 4, 0xC; 3 checks), camera 2's dropped frame counted in camera 1's
-place (3 checks) and cameras 0 and 1 swapped at the event unit's dropped-frame inputs (5 checks);
-the testbench before the case passed all three. Nine are of the event unit and its inputs and
-are caught by multi_camera_events: CAMERA_DROPPED always naming camera 1 (25 checks fail),
-CAMERA_REJOINED without camera bit 1 (16), FRAME_ABORTED with cameras 0 and 3 swapped (14),
-every abort with camera 2's frame word (22), camera 3's rejoin ignored (11), FRAME_NUMBER taken
-a cycle after the pulse (68), only the lowest source of a cycle kept (34), the event-lost flag
-set when any other source is pending (2: the flag before and after the case) and the event path's
-ready ignored (110). The testbench before the case passed the first eight (2738 passed, 0 failed;
-2698 for the seventh, whose timing needs fewer tries) and failed only the ninth. Each of the case's
-check statements fails on one of the nine at least, apart from the check of list 13's records
-behind the stall, which fails on scale_limit_shifted. A swap of two cameras' lost-line inputs
-cannot fail here: LOST_LINES counts the pulses of all cameras and no packet of the host link names
-the camera of a lost line (with cameras 0 and 1 swapped at the registered lost-line inputs the run
+which it fails. The last five are an offer valid in two cycles in a row (the lane stub takes the
+job twice, and records arrive for no open list), a take in the cycle before a lane reset left
+running (list 19 never completes), the replay slice not emptied while the SDRAM is not ready
+(the waiting replay reaches the memory after the initialization), cancelled replays left without
+FRAME_NA, and a replay request taken while two replays are kept (the third and fourth replay of
+the burst are refused and answered by FRAME_NA). Four more are caught only by the five newest
+cases: the control outputs registered once more (9 checks of control_timing fail), KEYPOINTS_IN
+and RECORDS_OUT writes that drop the increment of their cycle (3 checks each) and the
+dispatcher's job age left out of its offer (dispatch_order takes 62 after 63). Three are caught
+only by per_camera_counts: camera 3's lost-line pulse counted in camera 1's place (LOST_LINES
+reads 1, 4, 0xC; 3 checks), camera 2's dropped frame counted in camera 1's place (3 checks) and
+cameras 0 and 1 swapped at the event unit's dropped-frame inputs (5 checks); the testbench
+before the case passed all three. Nine are of the event unit and its inputs and are caught by
+multi_camera_events: CAMERA_DROPPED always naming camera 1 (25 checks fail), CAMERA_REJOINED
+without camera bit 1 (16), FRAME_ABORTED with cameras 0 and 3 swapped (14), every abort with
+camera 2's frame word (22), camera 3's rejoin ignored (11), FRAME_NUMBER taken a cycle after the
+pulse (68), only the lowest source of a cycle kept (34), the event-lost flag set when any other
+source is pending (2: the flag before and after the case) and the event path's ready ignored
+(110). The testbench before the case passed the first eight (2738 passed, 0 failed; 2698 for the
+seventh, whose timing needs fewer tries) and failed only the ninth. Each of the case's check
+statements fails on one of the nine at least, apart from the check of list 13's records behind
+the stall, which fails on scale_limit_shifted. A swap of two cameras' lost-line inputs cannot
+fail here: LOST_LINES counts the pulses of all cameras and no packet of the host link names the
+camera of a lost line (with cameras 0 and 1 swapped at the registered lost-line inputs the run
 gives 2776 passed, 0 failed), so it is no mutant row; the lost flag of each camera's line header
-comes from its capture.
+comes from its capture. The last five are of the event queue and REPLAY_BUSY: the order of
+release 1.0 (events wait in their sources while an EVENT is queued or sent and leave lowest
+source first, whatever their time; the release started from a rotating pointer instead; 21
+checks fail, among them every EVENT of event_order but the first), the queue's room one entry
+too large (2, in event_queue_depth), the answer limit at the queue depth (7), REPLAY_BUSY never
+given, which restores the hold of release 1.0 (94: the REG_READ behind the fifth REPLAY and the
+lists of replay_flood wait), and the router leaving a REPLAY whose REPLAY_BUSY was not taken (8,
+REPLAYs without an answer). The mutant texts of the camera fields and of the events of one cycle
+follow their rewritten lines.
 
 The top-level test ``run_top.py --scenario replay_reset`` runs the replay case on the real top.
 With the bridge full, so that the engine reads the three packets in one burst, a replay of frame
@@ -698,6 +758,23 @@ requests waited for room in the table, the same run failed 8 checks: the third a
 REPLAY (cameras 3 and 1) were answered by FRAME_NA at 7.443 ms, none of their lines arrived,
 and the scenario did not finish.
 
+The top-level test ``run_top.py --scenario replay_flood`` (640 x 480, in ``make full``) sends
+eight REPLAYs in one burst once frame 1 of every camera is stored, frame 0 of cameras 0 to 3 and
+then frame 1 of cameras 0 to 3, then a REG_READ and the four cameras' lists of frame 1 with 800
+detector keypoints each. On commit 17e0b47 it ends with ``20266 passed, 0 failed`` (935 s of
+simulation, 21 minutes with the build); the router's REPLAY_BUSY take was later written as a
+signal of its own, the same logic. The four REPLAYs of frame 1 get EVENT REPLAY_BUSY with
+their camera and frame 3 us after the burst (32.717 ms), the four frames 0 replay whole one
+after the other from 32.72 to 40.90 ms, and the lists end 5.19, 5.22, 9.97 and 9.87 ms before
+their LIST_DONE at the bridge pins, every record exact. The first replay ended 2.8 ms after the
+burst, which is how long the lists would have waited under the hold of release 1.0 (from this
+run's timing; the full-size run was not repeated with the hold). Its 640 x 64 form
+``replay_flood64`` (20 keypoints a list, in CI) ends with ``2424 passed, 0 failed`` (182 s).
+With the hold restored in a copy of the RTL (REPLAY_BUSY never given) it fails 9 checks: no
+REPLAY_BUSY arrives, the four frames 1 are replayed after all, and the lists, held in the
+inbound path, end 0.85 to 1.24 ms before their LIST_DONE at the pins instead of 0.36 to 0.75 ms,
+so LATENCY_MAX, which counts from the list parser, no longer matches the pins.
+
 The top-level test ``run_top.py --scenario host_rules`` (640 x 64, about 11 minutes) shows
 rules of the interface specification at the bridge pins of the real top: a trigger of camera 0
 with its six slots held by a replay and five lists behind a bridge stall (EVENT FRAME_DROPPED,
@@ -714,10 +791,9 @@ copies of the scenario each failed 1 to 20 checks.
 The testbench does not cover the bus timing itself (the I/O budget does), a bridge that
 breaks the assumed TXE_N rule, BE other than 1111 on reads, or the idle time-out while the
 host stalls in the middle of a packet for longer than 1 ms. Which camera lost a line is not
-observable at the host link (above). The order of EVENTs fired in one cycle, or waiting while
-the event path is stalled, is not specified and not checked: the specification lets events of
-different sources within 18 cycles leave in source order, and says nothing of a stall. Through a
-stall the event unit sends the waiting events in source order from its pointer whatever their
-distance in time. A probe run of the stall case in which camera 3 dropped (frame word 0x602)
-about 110 cycles before it rejoined (0x603) received CAMERA_REJOINED before CAMERA_DROPPED, so a
-host that follows the events in arrival order takes that camera for dropped.
+observable at the host link (above). The event queue's bound of section Replay and events is a
+calculation; the testbench shows the order, the depth and the answer limit, not the event rates
+of real cameras. Before the event queue, the event unit sent the events waiting through a stall
+in source order from its rotating pointer, whatever their distance in time, and a probe run of
+the stall case in which camera 3 dropped about 110 cycles before it rejoined received
+CAMERA_REJOINED before CAMERA_DROPPED.
