@@ -339,7 +339,9 @@ and, once made, what was done.
        fewer than two, and a two-entry slice in front of it (``u_replay_wait``) holds two more,
        so four REPLAYs in a row hold nothing behind them and a fifth holds the inbound stream
        until the oldest replay ends (section Host link, Replay and events; Budgets carries the
-       wait). The ring manager keeps its two readers.
+       wait). The ring manager keeps its two readers. Later changed: a REPLAY that finds the
+       four places taken is answered at once by EVENT REPLAY_BUSY and holds nothing, so no
+       REPLAY can hold a list (scenario ``replay_flood``).
      - Top-level scenario ``replay_burst`` (REPLAYs of four cameras in one burst, then a
        list; every frame replayed whole, no FRAME_NA): 8 failed before the fix, 1,856 passed
        after. Host-link testbench: ring stand-in with the two-reader limit, five REPLAYs in a

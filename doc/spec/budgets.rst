@@ -177,9 +177,10 @@ In the top-level scenario replay_burst of this revision (64-line frames, live li
 cameras throughout) a replay took 2.04 us a line, and 4.46 us a line while a lane job read the
 SDRAM, so a 480-line replay takes about 1.0 to 2.1 ms (calculation). The host link keeps two
 replays and lets two more REPLAYs wait without holding the inbound stream, so the four replays
-of a host stall that lost lines of every camera delay no list. A fifth REPLAY holds the inbound
-stream, lists included, until the oldest replay ends, up to one replay time. That wait is not
-part of the 14 ms budget: a list sent behind a fifth outstanding REPLAY can miss it.
+of a host stall that lost lines of every camera delay no list. A REPLAY that finds those four
+places taken is answered at once by EVENT REPLAY_BUSY and holds nothing, so no replay traffic
+adds to the 14 ms budget (section Host link, Replay and events). The top-level scenario
+replay_flood shows it at full size.
 
 The same rate run measured 90.78 MB/s out at the bridge pins over its steady periods: 74.66
 MB/s of pixel lines, 16.13 MB/s of records and 1.92 KB/s of LIST_DONE, with 1.54 MB/s of lists
