@@ -25,7 +25,7 @@ RTL   := $(foreach f,$(RTL_FILES),$(or $(filter %/$(notdir $(f)),$(OVERRIDE)),$(
 BUILD := $(ROOT)/build/mem$(if $(OVERRIDE),_override$(subst /,_,$(OVERRIDE)))
 
 MODELS := $(sort $(wildcard $(ROOT)/tb/prims/*.sv)) $(ROOT)/tb/models/sdram_model.sv \
-          $(ROOT)/tb/models/sensor_model.sv
+          $(ROOT)/tb/models/sdram_capture_check.sv $(ROOT)/tb/models/sensor_model.sv
 
 .PHONY: all lint slang sim mutants ooc ooc_core clean
 
@@ -54,18 +54,51 @@ $(BUILD)/obj/tb_memory_system: $(RTL) $(MODELS) tb_memory_system.sv
 	  --top-module tb_memory_system --Mdir $(BUILD)/obj -o tb_memory_system \
 	  $(RTL) $(MODELS) tb_memory_system.sv
 
-# The run fails unless the last line reports no failed check
+# The run is made at the read-capture corners of the I/O timing budget side by side, clk_sdr_rd
+# at the built phase: every read word changing at tOH with the fast corner's board and pads
+# (toh), and at tAC with the slow corner's (tac); 'typical' is the testbench's own board with the
+# model's tOH to tAC window. SIM_ARGS adds plusargs to every run. It fails unless the last line
+# of each run reports no failed check.
+CORNERS  ?= toh tac
+SIM_ARGS ?=
+
 sim: $(BUILD)/obj/tb_memory_system
-	$(BUILD)/obj/tb_memory_system | tee $(BUILD)/sim.log
-	grep '^[0-9]* passed, [0-9]* failed$$' $(BUILD)/sim.log | tail -n 1 | grep -q ' 0 failed$$'
+	for corner in $(CORNERS); do \
+	  $(BUILD)/obj/tb_memory_system +sdram_corner=$$corner $(SIM_ARGS) \
+	    > $(BUILD)/sim_$$corner.log 2>&1 & \
+	done; wait
+	status=0; \
+	for corner in $(CORNERS); do \
+	  echo "---- corner $$corner"; cat $(BUILD)/sim_$$corner.log; \
+	  grep '^[0-9]* passed, [0-9]* failed$$' $(BUILD)/sim_$$corner.log | tail -n 1 \
+	    | grep -q ' 0 failed$$' || status=1; \
+	done; \
+	for corner in $(CORNERS); do \
+	  echo "$$corner: $$(grep '^[0-9]* passed, [0-9]* failed$$' $(BUILD)/sim_$$corner.log | tail -n 1)"; \
+	done; \
+	exit $$status
 
 # Two wrong builds that the testbench must reject within the first frames: a read latency one
 # cycle short (fetched words shifted) and an SDRAM model with a longer tRCD than the controller
-# allows for (timing check)
+# allows for (timing check). Three wrong read timings of the sim build follow, each a corner and
+# plusargs (name:plusarg,plusarg): data out 0.08 ns beyond the slow corner's setup slack, the fast
+# corner's data changing 0.12 ns inside its hold slack, and the fast corner with clk_sdr_rd
+# 1.875 ns after clk_sdr.
 MUTANTS := READ_LATENCY=7 MODEL_T_RCD=25.0
+TIMING_MUTANTS := late_data:+sdram_corner=tac,+sdram_data_out_ns=5.8 \
+                  early_change:+sdram_corner=toh,+sdram_data_out_ns=1.5 \
+                  late_phase:+sdram_corner=toh,+sdram_rd_phase_ns=1.875
 
-mutants: $(RTL) $(MODELS) tb_memory_system.sv
+mutants: $(RTL) $(MODELS) tb_memory_system.sv $(BUILD)/obj/tb_memory_system
 	mkdir -p $(BUILD)
+	for mutant in $(TIMING_MUTANTS); do \
+	  name=$${mutant%%:*}; \
+	  $(BUILD)/obj/tb_memory_system +stop_us=6000 $$(echo $${mutant#*:} | tr ',' ' ') \
+	    > $(BUILD)/$$name.log 2>&1; \
+	  grep '^[0-9]* passed, [0-9]* failed$$' $(BUILD)/$$name.log | tail -n 1 > $(BUILD)/$$name.result; \
+	  echo "$$mutant: $$(cat $(BUILD)/$$name.result)"; \
+	  grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(BUILD)/$$name.result || exit 1; \
+	done
 	for mutant in $(MUTANTS); do \
 	  name=$$(echo $$mutant | tr '=.' '__'); \
 	  verilator --binary --timing --timescale 1ns/1ps $(SIM_OPT) -j 2 -Wno-fatal -Wno-lint \

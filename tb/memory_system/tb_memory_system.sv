@@ -5,7 +5,10 @@
 // Four sensor models, the SDRAM model, a ring manager stub, four builder stubs and a host stub
 // around memory_system with 640 x 64 frames. Checks pixels, frame ends, faults, rates, resets
 // and the writers' order, last with lines back to back and staggered frame starts; prints one
-// line per failed check and 'N passed, N failed' at the end.
+// line per failed check and 'N passed, N failed' at the end. clk_sdr_rd runs at the built phase,
+// in phase with clk_sdr, unless +sdram_rd_phase_ns moves it; the board and SDRAM read timing are
+// those of the corner named by +sdram_corner (sdram_capture_check), which checks the capture of
+// every read word.
 `timescale 1ns/1ps
 module tb_memory_system #(
   // overridden only to show that the checks catch a wrong design or a wrong figure
@@ -21,10 +24,7 @@ module tb_memory_system #(
   localparam real         PERIOD_NS      = 2_400_000.0;
   localparam real         T_CORE         = 1000.0 / 110.0;
   localparam real         T_SDR          = 7.5;
-  localparam real         T_RD_PHASE     = 1.875;              // clk_sdr_rd after clk_sdr
   localparam real         T_FT           = 10.0;
-  localparam real         T_BOARD_OUT    = 4.0;                // clock and command to the SDRAM
-  localparam real         T_BOARD_IN     = 1.5;                // read data back to the FPGA
   localparam int unsigned KEY            = 1_000_000;
 
   localparam int unsigned SENSOR_NONE        = 0;
@@ -78,15 +78,23 @@ module tb_memory_system #(
   // ----------------------------------------------------------------------------------------------
   // Clocks and resets
   // ----------------------------------------------------------------------------------------------
-  logic clk_core = 1'b0;
-  logic clk_sdr  = 1'b0;
-  logic clk_ft   = 1'b0;
-  logic clk_sdr_rd;
+  logic clk_core   = 1'b0;
+  logic clk_sdr    = 1'b0;
+  logic clk_ft     = 1'b0;
+  logic clk_sdr_rd = 1'b0;
+  real  rd_phase;
 
   always #(T_CORE / 2.0) clk_core = !clk_core;
   always #(T_SDR / 2.0)  clk_sdr  = !clk_sdr;
   always #(T_FT / 2.0)   clk_ft   = !clk_ft;
-  assign #(T_RD_PHASE) clk_sdr_rd = clk_sdr;
+
+  // clk_sdr_rd toggles in its own process, as the PLL's outputs do, so at phase 0 both clocks
+  // change before any register on either takes its new value
+  initial begin
+    if (!$value$plusargs("sdram_rd_phase_ns=%f", rd_phase)) rd_phase = 0.0;
+    #(rd_phase);
+    forever #(T_SDR / 2.0) clk_sdr_rd = !clk_sdr_rd;
+  end
 
   logic [CAMERAS-1:0] clk_pix;
 
@@ -194,7 +202,8 @@ module tb_memory_system #(
   logic        model_dq_oe;
 
   // The FPGA side changes only on clk_sdr edges, so each signal is taken just after an edge
-  // and reappears at the SDRAM T_BOARD_OUT later
+  // and reappears at the SDRAM the corner's delay later: the SDRAM clock after clock_out, every
+  // other signal after command_out
   logic        clock_at_rise;
   logic        clock_at_fall;
   logic [3:0]  command_sample;
@@ -204,17 +213,27 @@ module tb_memory_system #(
   logic        cke_sample;
   logic [31:0] dq_sample;
 
+  int unsigned corner_data_out;
+  int unsigned corner_clock_out;
+  int unsigned corner_command_out;
+  int unsigned corner_data_in;
+  real         clock_out;
+  real         command_out;
+  real         data_in;
+
+  assign clock_out   = real'(corner_clock_out) / 1000.0;
+  assign command_out = real'(corner_command_out) / 1000.0;
+  assign data_in     = real'(corner_data_in) / 1000.0;
+
   always @(posedge clk_sdr) begin
     #0.1;
-    clock_at_rise = sdram_clk;
     command_sample    = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
     a_sample          = sdram_a;
     ba_sample         = sdram_ba;
     dqm_sample        = sdram_dqm;
     cke_sample        = sdram_cke;
     dq_sample         = sdram_dq;
-    #(T_BOARD_OUT - 0.1);
-    board_clk     = clock_at_rise;
+    #(command_out - 0.1);
     board_command = command_sample;
     board_a       = a_sample;
     board_ba      = ba_sample;
@@ -223,18 +242,30 @@ module tb_memory_system #(
     board_dq      = dq_sample;
   end
 
+  always @(posedge clk_sdr) begin
+    #0.1;
+    clock_at_rise = sdram_clk;
+    #(clock_out - 0.1);
+    board_clk = clock_at_rise;
+  end
+
   always @(negedge clk_sdr) begin
     #0.1;
     clock_at_fall = sdram_clk;
-    #(T_BOARD_OUT - 0.1);
+    #(clock_out - 0.1);
     board_clk = clock_at_fall;
   end
 
-  logic [31:0] return_dq;
-  logic        return_oe;
-  assign #(T_BOARD_IN)  return_dq     = model_dq;
-  assign #(T_BOARD_IN)  return_oe     = model_dq_oe;
-  assign                sdram_dq      = return_oe ? return_dq : 'z;
+  // read data, enable and word tag back to the FPGA, transport delays
+  logic [31:0]     return_dq;
+  logic            return_oe = 1'b0;
+  longint unsigned model_tag;
+  longint unsigned return_tag = 0;
+
+  always @(model_dq)    return_dq  <= #(data_in) model_dq;
+  always @(model_dq_oe) return_oe  <= #(data_in) model_dq_oe;
+  always @(model_tag)   return_tag <= #(data_in) model_tag;
+  assign sdram_dq = return_oe ? return_dq : 'z;
 
   int unsigned     sdram_errors;
   longint unsigned read_beats;
@@ -257,12 +288,30 @@ module tb_memory_system #(
     .dq_i          (board_dq),
     .dq_o          (model_dq),
     .dq_oe_o       (model_dq_oe),
+    .data_out_ps_i (corner_data_out),
+    .dq_tag_o      (model_tag),
     .reinit_i      (reinit),
     .errors_o      (sdram_errors),
     .read_beats_o  (read_beats),
     .write_beats_o (write_beats),
     .refreshes_o   (refreshes),
     .cycles_o      (sdram_cycles)
+  );
+
+  // Capture edge, setup, hold and transfer cycle of every read word at the DQ pins
+  sdram_capture_check #(
+    .READ_LATENCY (READ_LATENCY),
+    .T_SDR        (T_SDR)
+  ) u_capture (
+    .clk_sdr_i        (clk_sdr),
+    .clk_sdr_rd_i     (clk_sdr_rd),
+    .pin_tag_i        (return_oe ? return_tag : 64'd0),
+    .pin_data_i       (sdram_dq),
+    .transfer_data_i  (u_dut.u_phy.u_capture.transfer_q),
+    .data_out_ps_o    (corner_data_out),
+    .clock_out_ps_o   (corner_clock_out),
+    .command_out_ps_o (corner_command_out),
+    .data_in_ps_o     (corner_data_in)
   );
 
   // ----------------------------------------------------------------------------------------------
@@ -1429,7 +1478,9 @@ module tb_memory_system #(
     $display("     fetch requests checked %0d, stale words dropped %0d, SDRAM refreshes %0d",
              requests_checked, stale_words[3], refreshes);
     $display("     SDRAM model: %0d violations", sdram_errors);
-    failed += sdram_errors;
+    u_capture.finish();
+    passed += u_capture.passed;
+    failed += sdram_errors + u_capture.failed;
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
@@ -1440,7 +1491,9 @@ module tb_memory_system #(
     if ($value$plusargs("stop_us=%d", stop_us)) begin
       #(real'(stop_us) * 1000.0);
       $display("     stopped at %0d us", stop_us);
-      $display("%0d passed, %0d failed", passed, failed + sdram_errors);
+      u_capture.finish();
+      $display("%0d passed, %0d failed", passed + u_capture.passed,
+               failed + sdram_errors + u_capture.failed);
       $finish;
     end
   end

@@ -4,7 +4,11 @@
 
 // Four banks of 4096 rows and 512 columns, CAS latency 3, full-page or fixed bursts. Every
 // violation prints one line starting with FAIL and counts in errors_o. The DQ pins are split:
-// dq_i is the bus as the SDRAM sees it, dq_o with dq_oe_o is what it drives.
+// dq_i is the bus as the SDRAM sees it, dq_o with dq_oe_o is what it drives. Read data keep the
+// old word for T_OH after a clock edge and hold the new one from T_AC, unknown between; with
+// data_out_ps_i above zero every change happens at that one delay instead (a timing corner).
+// dq_tag_o names the word on dq_o for sdram_capture_check: the time of the clock edge that took
+// its column in ps, times two, plus one for the first word of a burst; zero while none.
 `timescale 1ns/1ps
 module sdram_model #(
   parameter real         T_CK     = 7.5,
@@ -35,6 +39,8 @@ module sdram_model #(
   input  logic [31:0] dq_i,
   output logic [31:0] dq_o,
   output logic        dq_oe_o,
+  input  int unsigned data_out_ps_i,
+  output longint unsigned dq_tag_o,
 
   // an SDRAM-domain reset of the controller is under way: re-initialization follows
   input  logic        reinit_i,
@@ -92,9 +98,11 @@ module sdram_model #(
 
   logic        pipe_valid [CL-1];
   logic [31:0] pipe_data [CL-1];
+  longint unsigned pipe_tag [CL-1];
   logic        launch_prev;
 
   int unsigned errors;
+  int unsigned ignored;
   bit          trace;
   longint unsigned read_beats;
   longint unsigned write_beats;
@@ -111,6 +119,7 @@ module sdram_model #(
     for (int i = 0; i < CL - 1; i++) begin
       pipe_valid[i] = 1'b0;
       pipe_data[i]  = '0;
+      pipe_tag[i]   = 0;
     end
     t_activate_any  = -1.0e9;
     t_refresh       = -1.0e9;
@@ -133,12 +142,14 @@ module sdram_model #(
     burst_left      = 0;
     launch_prev     = 1'b0;
     errors          = 0;
+    ignored         = 0;
     trace           = $test$plusargs("sdram_trace");
     read_beats      = 0;
     write_beats     = 0;
     cycles          = 0;
     dq_o            = '0;
     dq_oe_o         = 1'b0;
+    dq_tag_o        = 0;
   end
 
   task automatic fail(input string message);
@@ -169,10 +180,14 @@ module sdram_model #(
     realtime     now;
     logic        launch;
     logic [31:0] launch_data;
+    longint unsigned launch_tag;
+    longint unsigned column_tag;
     logic        terminate;
+    real         data_out;
 
-    now     = $realtime;
-    command = cs_n ? CMD_NOP : cmd_e'({1'b0, ras_n, cas_n, we_n});
+    now        = $realtime;
+    command    = cs_n ? CMD_NOP : cmd_e'({1'b0, ras_n, cas_n, we_n});
+    column_tag = longint'(now * 1000.0) << 1;
     if (initialized) cycles++;
 
     if (!powered && cke) begin
@@ -184,6 +199,17 @@ module sdram_model #(
     end
     reinit_q = reinit_i;
 
+    // Before CKE first rises the SDRAM registers no command. A two-state simulation of the
+    // FPGA starts its registers at 0 rather than at their configuration values, so its pins can
+    // show a command with CKE low in the first cycles of clk_sdr; it is counted, not executed.
+    if (!powered && !cke && command != CMD_NOP) begin
+      ignored++;
+      if (ignored == 1) begin
+        $display("sdram %0t ns: %s with CKE low before power-up ignored", $realtime,
+                 command.name());
+      end
+      command = CMD_NOP;
+    end
     if (!cke && command != CMD_NOP) fail("command with CKE low");
     if (trace && command != CMD_NOP) begin
       $display("sdram %0t ns: %s bank %0d a %h dq %h dqm %b", $realtime, command.name(), ba, a,
@@ -193,9 +219,11 @@ module sdram_model #(
     // read data leave CL-1 edges after their column was taken
     launch      = pipe_valid[CL-2];
     launch_data = pipe_data[CL-2];
+    launch_tag  = pipe_tag[CL-2];
     for (int i = CL - 2; i > 0; i--) begin
       pipe_valid[i] = pipe_valid[i-1];
       pipe_data[i]  = pipe_data[i-1];
+      pipe_tag[i]   = pipe_tag[i-1];
     end
     pipe_valid[0] = 1'b0;
 
@@ -218,6 +246,7 @@ module sdram_model #(
       end else begin
         pipe_valid[0] = 1'b1;
         pipe_data[0]  = memory[index(burst_bank, burst_row, burst_column)];
+        pipe_tag[0]   = column_tag;
         read_beats++;
       end
       burst_column = burst_column + 9'd1;
@@ -272,6 +301,7 @@ module sdram_model #(
         end else begin
           pipe_valid[0] = 1'b1;
           pipe_data[0]  = memory[index(burst_bank, burst_row, burst_column)];
+          pipe_tag[0]   = column_tag | 1;
           read_beats++;
         end
         burst_column = burst_column + 9'd1;
@@ -345,14 +375,29 @@ module sdram_model #(
       end
     end
 
-    // read data out: old data held for tOH, new data valid after tAC
-    if (launch) begin
-      dq_oe_o <= #(T_OH) 1'b1;
-      dq_o    <= #(T_OH) 'x;
-      dq_o    <= #(T_AC) launch_data;
+    // read data out: old data held for tOH, new data valid after tAC, or every change at the
+    // corner's delay
+    data_out = real'(data_out_ps_i) / 1000.0;
+    if (data_out_ps_i != 0) begin
+      if (launch) begin
+        dq_oe_o  <= #(data_out) 1'b1;
+        dq_o     <= #(data_out) launch_data;
+        dq_tag_o <= #(data_out) launch_tag;
+      end else if (launch_prev) begin
+        dq_o     <= #(data_out) 'x;
+        dq_oe_o  <= #(data_out) 1'b0;
+        dq_tag_o <= #(data_out) 0;
+      end
+    end else if (launch) begin
+      dq_oe_o  <= #(T_OH) 1'b1;
+      dq_o     <= #(T_OH) 'x;
+      dq_tag_o <= #(T_OH) 0;
+      dq_o     <= #(T_AC) launch_data;
+      dq_tag_o <= #(T_AC) launch_tag;
     end else if (launch_prev) begin
-      dq_o    <= #(T_OH) 'x;
-      dq_oe_o <= #(T_AC) 1'b0;
+      dq_o     <= #(T_OH) 'x;
+      dq_tag_o <= #(T_OH) 0;
+      dq_oe_o  <= #(T_AC) 1'b0;
     end
     launch_prev = launch;
   end

@@ -89,6 +89,7 @@ def source_files() -> list[pathlib.Path]:
     design = packages + [p for p in every if p not in packages]
     models = sorted((ROOT / "tb" / "prims").glob("*.sv")) + [
               ROOT / "tb" / "models" / "sdram_model.sv",
+              ROOT / "tb" / "models" / "sdram_capture_check.sv",
               ROOT / "tb" / "models" / "sensor_model.sv",
               ROOT / "tb" / "models" / "bridge_model.sv"]
     bench = [ROOT / "tb" / "top" / name for name in ("drift_clock.sv", "clock_meter.sv",
@@ -144,12 +145,13 @@ def build_locked(plan: tp.Plan, obj: pathlib.Path, checks: Checks) -> Optional[p
     return binary
 
 
-def run(plan: tp.Plan, binary: pathlib.Path, timeout: float, checks: Checks) -> bool:
+def run(plan: tp.Plan, binary: pathlib.Path, timeout: float, checks: Checks,
+        plusargs: Optional[list[str]] = None) -> bool:
     """Run the simulation; False on a crash or a time-out."""
     for name in ("trace.txt", "summary.txt", "sim.log", "meters.txt"):
         (plan.directory / name).unlink(missing_ok=True)
     command = [str(binary), f"+dir={plan.directory}", f"+limit_ns={plan.limit_ns:.0f}",
-               f"+meter_ns={plan.meter_ns:.0f}"]
+               f"+meter_ns={plan.meter_ns:.0f}", *(plusargs or [])]
     for name, (_, low, high, sweep, phase) in plan.clocks.items():
         command.append(f"+clock_{name}={low:.1f},{high:.1f},{sweep:.0f},{phase:.3f}")
     print(f"run: {' '.join(command)}")
@@ -869,9 +871,21 @@ def main(argv: Optional[list[str]] = None) -> int:
     parser.add_argument("--self-test", action="store_true",
                         help="plant wrong expectations and show that the checks of the last "
                              "run catch each")
+    parser.add_argument("--sdram-corner", choices=("toh", "tac"),
+                        help="SDRAM read timing corner of the I/O budget (sdram_capture_check); "
+                             "the run goes to build/toptb/<scenario>_<corner>")
+    parser.add_argument("--sdram-data-out", type=float,
+                        help="SDRAM data-out delay in ns instead of the corner's")
     args = parser.parse_args(argv)
 
+    plusargs = []
     directory = BUILD / args.scenario
+    if args.sdram_corner:
+        plusargs.append(f"+sdram_corner={args.sdram_corner}")
+        directory = BUILD / f"{args.scenario}_{args.sdram_corner}"
+    if args.sdram_data_out is not None:
+        plusargs.append(f"+sdram_data_out_ns={args.sdram_data_out:.3f}")
+        directory = directory.with_name(f"{directory.name}_out{args.sdram_data_out:.2f}")
     if args.self_test:
         return self_test(args.scenario, directory, args.seed)
     directory.mkdir(parents=True, exist_ok=True)
@@ -891,7 +905,7 @@ def main(argv: Optional[list[str]] = None) -> int:
         if binary is None or args.build_only:
             print(f"{checks.passed} passed, {checks.failed} failed")
             return 1 if checks.failed else 0
-        run(plan, binary, args.timeout, checks)
+        run(plan, binary, args.timeout, checks, plusargs)
     check(plan, checks)
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

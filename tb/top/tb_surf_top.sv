@@ -47,8 +47,6 @@ module tb_surf_top #(
   localparam real         T_OSC        = 40.0;
   localparam real         T_PCLK       = 1000.0 / 24.0;
   localparam real         T_FT         = 10.0;
-  localparam real         T_BOARD_OUT  = 4.0;     // FPGA pins to SDRAM balls
-  localparam real         T_BOARD_IN   = 1.5;     // SDRAM balls to FPGA pins
 
   string directory;
   real   limit_ns;
@@ -210,26 +208,50 @@ module tb_surf_top #(
   logic        model_dq_oe;
   logic [31:0] return_dq;
   logic        return_oe;
+  longint unsigned model_tag;
+  longint unsigned return_tag;
 
-  // transport delays: the trace delay is longer than half a clock period
-  always @(sdram_clk) board_clk <= #(T_BOARD_OUT) sdram_clk;
+  // Board and SDRAM read timing of the corner named by +sdram_corner (sdram_capture_check): the
+  // SDRAM clock, the other pins to the SDRAM, the read data back, the model's data-out delay
+  int unsigned corner_data_out;
+  int unsigned corner_clock_out;
+  int unsigned corner_command_out;
+  int unsigned corner_data_in;
+  real         clock_out;
+  real         command_out;
+  real         data_in;
+
+  assign clock_out   = real'(corner_clock_out) / 1000.0;
+  assign command_out = real'(corner_command_out) / 1000.0;
+  assign data_in     = real'(corner_data_in) / 1000.0;
+
+  // Transport delays. The SDRAM clock takes one process an edge: a delayed assignment in a
+  // process woken by both edges is not carried over the next edge when the delay is longer than
+  // half a clock period (Verilator 5.046), which held the SDRAM clock back by half a period.
+  always @(posedge sdram_clk) board_clk <= #(clock_out) 1'b1;
+  always @(negedge sdram_clk) board_clk <= #(clock_out) 1'b0;
   always @(sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n) begin
-    board_command <= #(T_BOARD_OUT) {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+    board_command <= #(command_out) {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
   end
-  always @(sdram_a)   board_a   <= #(T_BOARD_OUT) sdram_a;
-  always @(sdram_ba)  board_ba  <= #(T_BOARD_OUT) sdram_ba;
-  always @(sdram_dqm) board_dqm <= #(T_BOARD_OUT) sdram_dqm;
-  always @(sdram_cke) board_cke <= #(T_BOARD_OUT) sdram_cke;
-  always @(sdram_dq)  board_dq  <= #(T_BOARD_OUT) sdram_dq;
-  assign #(T_BOARD_IN) return_dq = model_dq;
-  assign #(T_BOARD_IN) return_oe = model_dq_oe;
+  always @(sdram_a)   board_a   <= #(command_out) sdram_a;
+  always @(sdram_ba)  board_ba  <= #(command_out) sdram_ba;
+  always @(sdram_dqm) board_dqm <= #(command_out) sdram_dqm;
+  always @(sdram_cke) board_cke <= #(command_out) sdram_cke;
+  always @(sdram_dq)  board_dq  <= #(command_out) sdram_dq;
+  initial begin
+    return_oe  = 1'b0;
+    return_tag = 0;
+  end
+  always @(model_dq)    return_dq  <= #(data_in) model_dq;
+  always @(model_dq_oe) return_oe  <= #(data_in) model_dq_oe;
+  always @(model_tag)   return_tag <= #(data_in) model_tag;
   assign sdram_dq = return_oe ? return_dq : 'z;
 
 `ifdef NETLIST
   // The netlist's pins hold their power-up levels (each flip-flop's set or reset value) until
   // they first change; no change event carries these levels, so the board nets take them here
   initial begin
-    #(T_BOARD_OUT);
+    #4.0;
     board_command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
     board_a       = sdram_a;
     board_ba      = sdram_ba;
@@ -263,6 +285,8 @@ module tb_surf_top #(
     .dq_i          (board_dq),
     .dq_o          (model_dq),
     .dq_oe_o       (model_dq_oe),
+    .data_out_ps_i (corner_data_out),
+    .dq_tag_o      (model_tag),
     .reinit_i      (reinit),
     .errors_o      (sdram_errors),
     .read_beats_o  (read_beats),
@@ -270,6 +294,28 @@ module tb_surf_top #(
     .refreshes_o   (refreshes),
     .cycles_o      (sdram_cycles)
   );
+
+  // Capture edge, setup, hold and transfer cycle of every read word at the DQ pins; the
+  // synthesized netlist keeps no name for the clocks or the transfer register, so it runs with
+  // the typical figures and no capture check
+`ifdef NETLIST
+  assign corner_data_out    = 0;
+  assign corner_clock_out   = 4000;
+  assign corner_command_out = 4000;
+  assign corner_data_in     = 1500;
+`else
+  sdram_capture_check u_capture (
+    .clk_sdr_i        (u_dut.clk_sdr),
+    .clk_sdr_rd_i     (u_dut.clk_sdr_rd),
+    .pin_tag_i        (return_oe ? return_tag : 64'd0),
+    .pin_data_i       (sdram_dq),
+    .transfer_data_i  (u_dut.u_memory_system.u_phy.u_capture.transfer_q),
+    .data_out_ps_o    (corner_data_out),
+    .clock_out_ps_o   (corner_clock_out),
+    .command_out_ps_o (corner_command_out),
+    .data_in_ps_o     (corner_data_in)
+  );
+`endif
 
   // Words moved at the arbiter: each word popped by the controller for a writer's burst (slot)
   // and those carrying the writer's data (written), each read word returned to a builder
