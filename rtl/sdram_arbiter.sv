@@ -58,12 +58,14 @@ module sdram_arbiter
   logic                                 round_d_q;
   logic                                 round_o_q;
   logic [BUILDERS-1:0][FETCH_DEPTH_LOG2:0] flight_q;
+  logic [BUILDERS-1:0][FETCH_DEPTH_LOG2:0] level_q;
   logic [BUILDERS-1:0]                  room_q;
   logic [BUILDERS-1:0]                  space_q;
   logic [BUILDERS-1:0]                  generation_q;
   logic [BUILDERS-1:0]                  down_q;
   logic [BUILDERS-1:0]                  down;
   logic [BUILDERS-1:0]                  return_q;
+  logic [BUILDERS-1:0]                  counted_q;
   logic [BUILDERS-1:0]                  granted_q;
   word_index_t                          granted_count_q;
   logic [CAMERAS-1:0][5:0]              urgency_q;
@@ -95,11 +97,15 @@ module sdram_arbiter
   // ----------------------------------------------------------------------------------------------
   // Room in each read-data FIFO for a whole line
   // ----------------------------------------------------------------------------------------------
-  // The FIFO levels come through Gray synchronizers and are registered here before use. Words
-  // leave the flight count one cycle after they are pushed, when the registered level has
-  // them, so the sum never falls short. Room is checked for a full line whatever the request.
+  // Each FIFO's level and ready are registered here as a pair before any use, so the FIFO's
+  // pointer subtraction ends at a register beside it and the room sum starts from registers
+  // (the subtraction, the sum and the compare in one cycle were the worst clk_sdr path of the
+  // routed product). Words leave the flight count two cycles after they are pushed, when the
+  // registered level has them, so the sum never falls short. Room is checked for a full line
+  // whatever the request.
   always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
     if (!rst_sdr_n_i) begin
+      level_q             <= '0;
       room_q              <= '0;
       space_q             <= '0;
       urgency_q           <= '0;
@@ -110,9 +116,10 @@ module sdram_arbiter
       fetch_any_q         <= 1'b0;
     end else begin
       for (int b = 0; b < int'(BUILDERS); b++) begin
-        room_q[b]  <= ({1'b0, fetch_level_i[b]} + {1'b0, flight_q[b]})
-                      <= (FETCH_DEPTH_LOG2+2)'(FETCH_DEPTH - WORDS_PER_LINE);
+        level_q[b] <= fetch_level_i[b];
         space_q[b] <= fetch_space_i[b];
+        room_q[b]  <= ({1'b0, level_q[b]} + {1'b0, flight_q[b]})
+                      <= (FETCH_DEPTH_LOG2+2)'(FETCH_DEPTH - WORDS_PER_LINE);
       end
       for (int c = 0; c < int'(CAMERAS); c++) begin
         urgency_q[c] <= writer_level_i[c][WRITER_DEPTH_LOG2 -: 6];
@@ -321,10 +328,11 @@ module sdram_arbiter
 
   // A read-data FIFO that refuses while below full is in reset (its core side was reset).
   // Words of bursts granted before that would otherwise land in the emptied FIFO and look
-  // like the answer to the next request, so they are dropped by their generation.
+  // like the answer to the next request, so they are dropped by their generation. The ready
+  // and the level are taken from the same cycle's registers.
   always_comb begin
     for (int b = 0; b < int'(BUILDERS); b++) begin
-      down[b] = !fetch_space_i[b] && !fetch_level_i[b][FETCH_DEPTH_LOG2];
+      down[b] = !space_q[b] && !level_q[b][FETCH_DEPTH_LOG2];
     end
   end
 
@@ -354,12 +362,14 @@ module sdram_arbiter
       down_q          <= '0;
       generation_q    <= '0;
       return_q        <= '0;
+      counted_q       <= '0;
       granted_q       <= '0;
       granted_count_q <= '0;
     end else begin
       down_q          <= down;
       generation_q    <= generation_q ^ (down & ~down_q);
       return_q        <= fetch_return;
+      counted_q       <= return_q;
       granted_q       <= fetch_grant;
       granted_count_q <= choice_burst_q.count;
     end
@@ -377,7 +387,9 @@ module sdram_arbiter
   // Words granted to a builder and not yet counted in its registered level; a word that finds
   // the FIFO in reset is dropped there and counted out here all the same. A grant enters the
   // count one cycle late; the controller takes no other burst for at least five cycles after
-  // one, so the room figure is complete again before the next grant.
+  // one, so the room figure is complete again before the next grant. A word is pushed in the
+  // cycle of its return_q, the FIFO's level has it one cycle later and level_q one more, so it
+  // leaves the count with counted_q, a cycle after return_q.
   always_ff @(posedge clk_sdr_i or negedge rst_sdr_n_i) begin
     if (!rst_sdr_n_i) begin
       flight_q <= '0;
@@ -385,7 +397,7 @@ module sdram_arbiter
       for (int b = 0; b < int'(BUILDERS); b++) begin
         flight_q[b] <= flight_q[b]
                        + (granted_q[b] ? (FETCH_DEPTH_LOG2+1)'(granted_count_q) : '0)
-                       - ((FETCH_DEPTH_LOG2+1)'(return_q[b]));
+                       - ((FETCH_DEPTH_LOG2+1)'(counted_q[b]));
       end
     end
   end
