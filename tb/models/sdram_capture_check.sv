@@ -183,9 +183,8 @@ module sdram_capture_check #(
           hold_slack = $realtime - current_capture - hold_ns;
         end
         if ($realtime - current_capture < hold_ns - EPSILON / 10.0) begin
-          word_fail($sformatf({"word of column %0.3f ns changed %0.3f ns after its capture, ",
-                               "%0.3f ns hold needed"}, column_ns(current_tag),
-                              $realtime - current_capture, hold_ns));
+          word_fail($sformatf("word of column %0.3f ns held %0.3f ns, %0.3f ns needed",
+                              column_ns(current_tag), $realtime - current_capture, hold_ns));
         end
       end
     end
@@ -219,17 +218,14 @@ module sdram_capture_check #(
         setup_slack = $realtime - current_since - setup_ns;
       end
       if ($realtime - current_since < setup_ns - EPSILON / 10.0) begin
-        word_fail($sformatf({"word of column %0.3f ns on the pins %0.3f ns before its capture, ",
-                             "%0.3f ns setup needed"}, column_ns(current_tag),
-                            $realtime - current_since, setup_ns));
+        word_fail($sformatf("word of column %0.3f ns set up %0.3f ns, %0.3f ns needed",
+                            column_ns(current_tag), $realtime - current_since, setup_ns));
       end
       if ($realtime < launch + real'(CAPTURE_CYCLES) * T_SDR - EPSILON
           || $realtime >= launch + real'(CAPTURE_CYCLES + 1) * T_SDR - EPSILON) begin
-        word_fail($sformatf({"word of column %0.3f ns launched at %0.3f ns taken %0.3f ns ",
-                             "later, by the clk_sdr_rd edge %0d periods after the launch, ",
-                             "%0d expected"}, column_ns(current_tag), launch,
-                            $realtime - launch,
-                            $rtoi(($realtime - launch + EPSILON) / T_SDR), CAPTURE_CYCLES));
+        word_fail($sformatf("word of column %0.3f ns taken %0d periods after its launch, %0d %s",
+                            column_ns(current_tag), $rtoi(($realtime - launch + EPSILON) / T_SDR),
+                            CAPTURE_CYCLES, "expected"));
       end
       if (CHECK_TRANSFER) begin
         transfer_time.push_back(launch + real'(CAPTURE_CYCLES + 1) * T_SDR);
