@@ -309,7 +309,12 @@ The controller tags each read word ``SDRAM_READ_LATENCY`` (8) cycles after its c
 takes the READ: one cycle to the input stage, one to the pin-side stage, one to the I/O register
 that launches the command, CAS latency 3 and one cycle of round trip to the DQ input register,
 and one to the transfer register. The I/O budget owns the capture timing; a different capture phase can change
-the latency parameter, not the logic.
+the latency parameter, not the logic. Both testbenches run clk_sdr_rd at the built phase and
+check, for every read word, that the DQ input registers take it on the clk_sdr_rd edge seven
+cycles after the command register took the READ (the edge four cycles after the I/O register
+launched it; each further word of the burst one cycle later), within the input register's setup
+and hold, and that the transfer register holds it one clk_sdr cycle later, at the corners of
+the I/O budget (section Read capture in simulation).
 
 Port arbiter
 ------------
@@ -338,6 +343,27 @@ write data are taken from the writer whose pop is high. The words come back in r
 with the request's epoch; the arbiter drops none by epoch, and a builder discards the words of
 an epoch it has left. ``purge_i`` resets the builder's request FIFO, which drops every queued
 request; a burst already granted still returns its words.
+
+The room figure is the FIFO's level plus the flight count, the words granted and not yet in the
+level, and it must not exceed 352 (512 less a line). The arbiter registers each FIFO's level and
+ready together before any use, so the FIFO's pointer subtraction ends at a register and the room
+sum and compare start from registers. With the three in one cycle, that path was the clk_sdr
+path of least margin in the routed product (seed 3 of d37da35: 7.60 ns, 4.86 ns of it routing,
+0.10 ns short; seed 2: 0.41 ns of slack). A returned word is written into the FIFO at the end of
+the cycle in which ``return_q`` marks it, is in the FIFO's level one cycle later and in the
+registered level one cycle after that, and it leaves the flight count in that same cycle
+(``counted_q``), so each word is counted exactly once and the sum never falls short of the
+words held and granted. The registered level shows the words the builder has read one cycle
+later than before, so the room figure can only be larger, by the words read in that cycle. A
+FIFO in reset is detected from the registered pair (not ready and below full), one cycle later
+than before. The FIFO stays not ready until at least three clk_sdr cycles after either side's
+reset ends (its reset and alive flags pass two-stage synchronizers), no burst is granted while it is not
+ready, and the words of a burst come back at least eight cycles after its grant, so every word
+of a burst granted before the reset still meets the changed generation. The arbiter is
+therefore not cycle-identical to its form before this change: a grant can come one cycle later
+when a FIFO is within a read word of the room limit. It is shown by the memory-system
+testbench and the top-level short scenario at both read-capture corners (section Verification
+and the I/O timing budget, section Read capture in simulation).
 
 Each fetch burst also carries a generation bit of its builder's read-data FIFO. A reset of
 the core side of that FIFO changes the bit, and words of bursts granted before it are dropped
@@ -593,6 +619,30 @@ to its pad; its route takes 5.57 and 5.30 ns.
 The arbiter and controller alone (``make -C tb/memory_system ooc_core``, clocks as above) reach
 202.4 and 200.4 MHz on clk_sdr (186.6 and 196.0 MHz before the registered flags).
 
+The arbiter's registered level and ready (section Port arbiter) were timed the same way, each
+design with an empty build folder of its own on a shared machine, against 177 MHz as the
+aim for clk_sdr (a third above its frequency). The design before them is that of d37da35. The
+table lists clk_sdr and its worst path on each seed.
+
+==========  =================================  =================================================
+Seed        d37da35                            Registered level and ready
+==========  =================================  =================================================
+1           148.41 MHz, 6.74 ns: read-data     169.18 MHz, 5.91 ns: read-data FIFO 2's write
+            FIFO 2's write pointer, its level  pointer, its level subtraction and room compare
+            subtraction, the arbiter's room    into its own ready register (1.98 ns logic, 3.93
+            sum and compare into ``room_q``    ns routing)
+            (2.79 ns logic, 3.95 ns routing)
+2           156.27 MHz, 6.40 ns: the same      167.48 MHz, 5.97 ns: the controller's bank-free
+            path (2.76 ns logic, 3.64 ns       flags into its banks-idle flag (1.65 ns logic,
+            routing)                           4.32 ns routing)
+==========  =================================  =================================================
+
+The other clocks met their frequencies in both (clk_core 134.30 and 124.19 MHz, clk_ft 164.18 and
+162.84 MHz, pixel clocks 85.7 MHz or more); the same-phase transfers took 1.92 and 2.35 ns (pin-side
+stage to DQ output registers) and 1.38 and 1.35 ns (DQ input registers to ``transfer_q``). 177 MHz
+is not reached: the limit on seed 1 is now inside ``cdc_fifo``, whose write side decides its
+ready from the pointer subtraction and two compares in one cycle.
+
 In the one-lane diagnostic build of this design (``make diag-pack SEED=1`` and ``make
 diag-timing SEED=1``), clk_sdr reaches 142.2 MHz, against 117.9 MHz in the same build of commit
 fd4230a, whose worst clk_sdr path was the sdr reset's fan-out to the PHY's pin-side stage
@@ -610,13 +660,18 @@ Verification
 ------------
 
 The testbench ``tb/memory_system/tb_memory_system.sv`` (``make -C tb/memory_system sim``,
-Verilator 5.046, about six minutes) runs ``memory_system`` with ``FRAME_LINES`` 64 against four
+Verilator 5.046) runs ``memory_system`` with ``FRAME_LINES`` 64 against four
 sensor models (``tb/models/sensor_model.sv``, 24 MHz PCLKs that differ by up to 0.14 %), the
 SDRAM model (``tb/models/sdram_model.sv``, every timing rule of the table above, the
 initialization order, commands in the wrong bank state, the refresh rate and read-write bus
 contention), a ring manager stub, four builder stubs and a host stub. It checks every end
 event against the frame's expected outcome, every fetched word and every live and replayed
-line packet against the sensor's pixels, and prints one line for each failed check.
+line packet against the sensor's pixels, and prints one line for each failed check. clk_sdr_rd
+runs at the built phase, in phase with clk_sdr. ``make sim`` runs the testbench twice side by
+side, at the two read-capture corners of the I/O timing budget (section Read capture in
+simulation, about ten minutes each on a shared machine), and ``sdram_capture_check`` adds one
+check for every read burst: each of its words taken by the right clk_sdr_rd edge within the
+capture register's setup and hold, and in the transfer register eight cycles after the READ.
 
 The run covers 31 triggers: full-rate capture with fetches of whole and partial lines under random
 backpressure; all four builders saturating the SDRAM for 4.7 ms; a purge in mid-burst; a replay;
@@ -693,22 +748,34 @@ patterns suit the present burst and controller timing; and the correct design re
 in trial patterns. Only this phase runs the pixel clocks within +-200 ppm; the rest of the
 testbench keeps clocks up to 792 ppm off 24 MHz.
 
+The run of commit 1585928, with the arbiter's registered level and ready and the read capture
+check, at the built phase and both corners (78 ms simulated, about 11 minutes each beside other
+runs): **48,965 passed, 0 failed** at each corner, the 28,476 checks above and one for each of
+20,489 read bursts (3,164,703 and 3,164,702 words); the writers' order figures are those above
+(2,048 phase acceptances, 983 contested pairs, 126 of them 16 words apart or more, largest
+shortfall 10 words; whole run 7,004 and 3,200), with 20,423 fetch requests checked.
+
 ``make -C tb/memory_system mutants`` builds the testbench twice with a fault planted and
 requires failures within the first 6 ms: a read latency one cycle short (``READ_LATENCY`` 7 since
 the input stage; 6 before it, 256 checks failed) and an SDRAM model that needs 25 ns tRCD (641 failed).
+It also runs the testbench of ``make sim`` to 6 ms with three wrong read timings, listed with
+their results in the I/O timing budget, section Read capture in simulation.
 
 The following are not covered or not met.
 
-* clk_sdr reaches 154.4 and 156.8 MHz out of context; 160 MHz, a fifth above its frequency, is not
-  reached on either seed. The limit is now a read-data FIFO's write-side level (a pointer
-  subtraction) into its ready register and into the arbiter's ``down_q``.
+* clk_sdr reaches 169.18 and 167.48 MHz out of context (section Resources and timing); 177 MHz
+  is not reached on either seed. The limits are a read-data FIFO's write-side level (a pointer
+  subtraction) into its own ready register and the controller's bank flags.
 * nextpnr does not time the transfers between clk_sdr and clk_sdr_rd. Since 65c2202 the
   floorplan binds the pin-side flip-flops within 5 tiles of their pads before placement (section
   Floorplan), so the transfer into the DQ output registers is short by construction: 1.24 to
   1.44 ns in the one-lane build of 60bdd63 on seed 1, 1.44 ns worst on 65c2202 (7.11 ns on
   seed 1 of the build before the binding, 6.80 ns on fd4230a; limit 7.20 ns).
-* The testbench runs clk_sdr_rd 1.875 ns after clk_sdr, not in phase as the I/O budget sets it,
-  so the read latency of 8 is simulated at that phase only.
+* The SDRAM model ignores a command with CKE low before CKE first rises, and prints the first
+  one. The top-level testbench, which has no reset edge at time 0, shows MODE with CKE low on
+  the SDRAM pins in the first clk_sdr cycles, because its two-state registers start at 0 and not
+  at their configuration values; a controller that sent a command before raising CKE would pass
+  there. The memory-system testbench resets every domain at time 0 and shows none.
 * Giving the O builders precedence while a D stage waits on orientation, as the plan of record
   allows, is not implemented: no port carries that state.
 * Full 480-line frames were not simulated, nor were a replay cut by an SDRAM reset (the
