@@ -222,19 +222,20 @@ toh     2.50      1.83         2.00         0.85         0.59         0.56
 tac     5.00      3.39         3.66         1.42         0.72         0.66
 ======  ========  ===========  ===========  ===========  ===========  ===========
 
-The toh corner is the fast corner with every word changing at the tOH used, so it shows the
-hold side of the window; the tac corner is the slow corner with every word changing at tAC, so
-it shows the setup side. Without +sdram_corner the testbenches keep their own figures (4.0 ns to
+The toh corner is the fast corner with every word changing at the tOH used, so it shows the hold
+side of the window; the tac corner is the slow corner with every word changing at tAC, so it
+shows the setup side. Without +sdram_corner the testbenches keep their own figures (4.0 ns to
 the SDRAM, 1.5 ns back, the model's data between 2.7 and 5.4 ns) with no setup or hold margin.
 Before commit 55abdfc the top-level testbench's SDRAM clock reached the model half a period
 late, since Verilator 5.046 does not carry a delayed assignment longer than half a period over
-the next edge of a process woken by both edges; each edge now has a process of its own. For every word the check (tb/models/sdram_capture_check.sv) requires
-that exactly one clk_sdr_rd edge takes it, the edge four periods after the clk_sdr edge whose I/O
-registers launched the READ (or, for a later word of the burst, that word's cycle), that the word
-is on the DQ pins for the setup figure before that edge and for the hold figure after it, and
-that the transfer register holds it after the next clk_sdr edge, eight cycles after the
-controller's command register took the READ. The results are below; the slacks are the least
-seen over all words and equal the calculation of section 2.4.
+the next edge of a process woken by both edges; each edge now has a process of its own. For
+every word the check (tb/models/sdram_capture_check.sv) requires that exactly one clk_sdr_rd
+edge takes it, the edge four periods after the clk_sdr edge whose I/O registers launched the
+READ (or, for a later word of the burst, that word's cycle), that the word is on the DQ pins for
+the setup figure before that edge and for the hold figure after it, and that the transfer
+register holds it after the next clk_sdr edge, eight cycles after the controller's command
+register took the READ. The results are below; the slacks are the least seen over all words and
+equal the calculation of section 2.4.
 
 ======================================  ======  ======  =========  ======  ======  ==========
 Run                                     Corner  Bursts  Words      Setup   Hold    Result
@@ -247,10 +248,10 @@ run_top.py --scenario short             tac     1,606   119,312    0.73    5.40 
 
 The memory-system runs also pass all of their other checks (48,965 passed, 0 failed each), and
 the top-level runs pass every check of the scenario (3,524 passed, 0 failed each) with the trace
-at the bridge pins identical to that of the testbench's own board figures. The runs are of commit
-1585928. The testbenches ran clk_sdr_rd 1.875 ns after clk_sdr
-before; that phase is not built, and nothing in this budget calls for it, so no run keeps it. The checks fail on wrong timing, each shown once
-in ``make -C tb/memory_system mutants`` (runs to 6 ms):
+at the bridge pins identical to that of the testbench's own board figures. The runs are of
+commit 1585928. The testbenches ran clk_sdr_rd 1.875 ns after clk_sdr before; that phase is not
+built, and nothing in this budget calls for it, so no run keeps it. The checks fail on wrong
+timing, each shown once in ``make -C tb/memory_system mutants`` (runs to 6 ms):
 
 ==============================================  ===============  ==============================
 Wrong timing                                    Checks           Read capture
@@ -266,9 +267,9 @@ toh with clk_sdr_rd 1.875 ns after clk_sdr      402 passed,      every burst, se
 ==============================================  ===============  ==============================
 
 At the old phase each clk_sdr_rd edge of the fast corner takes the word after the one it should,
-so the fetched lines are wrong as well. The top-level short scenario at the tac corner with data out 5.80 fails the
-capture check on all of its 1,606 bursts (setup slack -0.07) while its other 3,524 checks pass,
-since the zero-delay registers still take each word on the right edge.
+so the fetched lines are wrong as well. The top-level short scenario at the tac corner with data
+out 5.80 fails the capture check on all of its 1,606 bursts (setup slack -0.07) while its other
+3,524 checks pass, since the zero-delay registers still take each word on the right edge.
 
 3. USB FIFO bridge at 100 MHz
 -----------------------------

@@ -83,9 +83,9 @@ Port                              Dir    Clock       Meaning
 ================================  =====  ==========  =============================================
 
 Parameter ``FRAME_LINES`` (480) sets the frame height, ``SDRAM_READ_LATENCY`` (8) the read
-latency in clk_sdr cycles that the PHY's input and pin-side stages and the read-capture phase give (section Read
-capture), and
-``SDRAM_INIT_WAIT`` the power-up wait in clk_sdr cycles (13,400, 100 us).
+latency in clk_sdr cycles that the PHY's input and pin-side stages and the read-capture phase
+give (section Read capture), and ``SDRAM_INIT_WAIT`` the power-up wait in clk_sdr cycles
+(13,400, 100 us).
 
 Trigger and frame numbers
 -------------------------
@@ -308,13 +308,13 @@ transfers.
 The controller tags each read word ``SDRAM_READ_LATENCY`` (8) cycles after its command register
 takes the READ: one cycle to the input stage, one to the pin-side stage, one to the I/O register
 that launches the command, CAS latency 3 and one cycle of round trip to the DQ input register,
-and one to the transfer register. The I/O budget owns the capture timing; a different capture phase can change
-the latency parameter, not the logic. Both testbenches run clk_sdr_rd at the built phase and
-check, for every read word, that the DQ input registers take it on the clk_sdr_rd edge seven
-cycles after the command register took the READ (the edge four cycles after the I/O register
-launched it; each further word of the burst one cycle later), within the input register's setup
-and hold, and that the transfer register holds it one clk_sdr cycle later, at the corners of
-the I/O budget (section Read capture in simulation).
+and one to the transfer register. The I/O budget owns the capture timing; a different capture
+phase can change the latency parameter, not the logic. Both testbenches run clk_sdr_rd at the
+built phase and check, for every read word, that the DQ input registers take it on the
+clk_sdr_rd edge seven cycles after the command register took the READ (the edge four cycles
+after the I/O register launched it; each further word of the burst one cycle later), within the
+input register's setup and hold, and that the transfer register holds it one clk_sdr cycle
+later, at the corners of the I/O budget (section Read capture in simulation).
 
 Port arbiter
 ------------
@@ -352,18 +352,18 @@ path of least margin in the routed product (seed 3 of d37da35: 7.60 ns, 4.86 ns 
 0.10 ns short; seed 2: 0.41 ns of slack). A returned word is written into the FIFO at the end of
 the cycle in which ``return_q`` marks it, is in the FIFO's level one cycle later and in the
 registered level one cycle after that, and it leaves the flight count in that same cycle
-(``counted_q``), so each word is counted exactly once and the sum never falls short of the
-words held and granted. The registered level shows the words the builder has read one cycle
-later than before, so the room figure can only be larger, by the words read in that cycle. A
-FIFO in reset is detected from the registered pair (not ready and below full), one cycle later
-than before. The FIFO stays not ready until at least three clk_sdr cycles after either side's
-reset ends (its reset and alive flags pass two-stage synchronizers), no burst is granted while it is not
-ready, and the words of a burst come back at least eight cycles after its grant, so every word
-of a burst granted before the reset still meets the changed generation. The arbiter is
-therefore not cycle-identical to its form before this change: a grant can come one cycle later
-when a FIFO is within a read word of the room limit. It is shown by the memory-system
-testbench and the top-level short scenario at both read-capture corners (section Verification
-and the I/O timing budget, section Read capture in simulation).
+(``counted_q``), so each word is counted exactly once and the sum never falls short of the words
+held and granted. The registered level shows the words the builder has read one cycle later than
+before, so the room figure can only be larger, by the words read in that cycle. A FIFO in reset
+is detected from the registered pair (not ready and below full), one cycle later than before.
+The FIFO stays not ready until at least three clk_sdr cycles after either side's reset ends (its
+reset and alive flags pass two-stage synchronizers), no burst is granted while it is not ready,
+and the words of a burst come back at least eight cycles after its grant, so every word of a
+burst granted before the reset still meets the changed generation. The arbiter is therefore not
+cycle-identical to its form before this change: a grant can come one cycle later when a FIFO is
+within a read word of the room limit. It is shown by the memory-system testbench and the
+top-level short scenario at both read-capture corners (section Verification and the I/O timing
+budget, section Read capture in simulation).
 
 Each fetch burst also carries a generation bit of its builder's read-data FIFO. A reset of
 the core side of that FIFO changes the bit, and words of bursts granted before it are dropped
@@ -643,18 +643,27 @@ stage to DQ output registers) and 1.38 and 1.35 ns (DQ input registers to ``tran
 is not reached: the limit on seed 1 is now inside ``cdc_fifo``, whose write side decides its
 ready from the pointer subtraction and two compares in one cycle.
 
+The clk_sdr path of least margin on seed 1 of the routed d37da35 (0.26 ns of slack, 5.69 ns of
+routing) runs from a line FIFO's read pointer into its block RAM, inside ``cdc_fifo``, and is
+not changed here. In the seed 1 run of the registered arbiter above, repeated with nextpnr's
+``--detailed-timing-report``, the routes into the four line FIFOs' block RAMs on clk_sdr take
+1.56 to 1.69 ns to the address inputs and 4.44 to 4.62 ns to the clock enable, which the FIFO's
+fetch decision drives. A copy of ``cdc_fifo`` that reads at an address counter of its own beside
+the block RAM took 1.55 to 1.86 ns to the address and 4.01 to 4.63 ns to the clock enable in a run with the same
+settings, with clk_sdr at 162.97 MHz against 169.18, so the address is not the long route there.
+
 In the one-lane diagnostic build of this design (``make diag-pack SEED=1`` and ``make
 diag-timing SEED=1``), clk_sdr reaches 142.2 MHz, against 117.9 MHz in the same build of commit
-fd4230a, whose worst clk_sdr path was the sdr reset's fan-out to the PHY's pin-side stage
-(8.48 ns, 7.62 ns of it routing). The domain reset, inverted by one LUT, now reaches the 16
-copies in at most 4.4 ns of routing, and the copies reach their loads in at most 3.3 ns. The worst clk_sdr path is the
-arbiter's writer pick (7.04 ns, 5.20 ns routing), and the transfer from the pin-side stage into
-the DQ output registers takes 7.11 ns, 0.09 ns inside the 7.20 ns limit (6.80 ns on fd4230a).
-Later builds (record Diagnostic place and route, one lane): with the writers' order registered
-(12172c6) clk_sdr reached 151.54 MHz, limited by the controller's read phase into its address
-register; with the address and bank registers following the state and the counters' zero flags
-(2c9c8c5, the release run's one-lane build, seed 1) 148.43 MHz, limited by a read-data FIFO's
-write pointer increment (6.74 ns), no controller path among the worst.
+fd4230a, whose worst clk_sdr path was the sdr reset's fan-out to the PHY's pin-side stage (8.48
+ns, 7.62 ns of it routing). The domain reset, inverted by one LUT, now reaches the 16 copies in
+at most 4.4 ns of routing, and the copies reach their loads in at most 3.3 ns. The worst clk_sdr
+path is the arbiter's writer pick (7.04 ns, 5.20 ns routing), and the transfer from the pin-side
+stage into the DQ output registers takes 7.11 ns, 0.09 ns inside the 7.20 ns limit (6.80 ns on
+fd4230a). Later builds (record Diagnostic place and route, one lane): with the writers' order
+registered (12172c6) clk_sdr reached 151.54 MHz, limited by the controller's read phase into its
+address register; with the address and bank registers following the state and the counters' zero
+flags (2c9c8c5, the release run's one-lane build, seed 1) 148.43 MHz, limited by a read-data
+FIFO's write pointer increment (6.74 ns), no controller path among the worst.
 
 Verification
 ------------
@@ -705,11 +714,11 @@ initialization: every camera's frame 16 must end unstored and not committed, so 
 FRAME_ABORTED for it; with the watchdog ignoring the SDRAM ready level in a copy of the RTL, the
 run to 43.6 ms failed 4 checks. Camera 1's frame 17 is assigned with store clear, as the ring
 manager assigns a frame for which no slot is free: it must end unstored, so FRAME_DROPPED comes
-alone; with the watchdog ignoring the assignment's store flag in a copy, the run to 45.8 ms failed
-2 checks. The run of the testbench with both (commit be72735, before the writers' order phase): **13,033 passed, 0 failed**, 23
-triggers, commits 17, 15, 18 and 17 (cameras 0 to 3), 7,193 fetch requests checked, 4,956 writer
-acceptances; fewer checks than the 13,348 before, as fewer frames are committed and give line
-packets.
+alone; with the watchdog ignoring the assignment's store flag in a copy, the run to 45.8 ms
+failed 2 checks. The run of the testbench with both (commit be72735, before the writers' order
+phase): **13,033 passed, 0 failed**, 23 triggers, commits 17, 15, 18 and 17 (cameras 0 to 3),
+7,193 fetch requests checked, 4,956 writer acceptances; fewer checks than the 13,348 before, as
+fewer frames are committed and give line packets.
 
 The testbench also checks every burst the controller accepts against the one before: the
 arbiter's registered picks, offer and grants are correct only because the controller takes no
@@ -756,10 +765,10 @@ runs): **48,965 passed, 0 failed** at each corner, the 28,476 checks above and o
 shortfall 10 words; whole run 7,004 and 3,200), with 20,423 fetch requests checked.
 
 ``make -C tb/memory_system mutants`` builds the testbench twice with a fault planted and
-requires failures within the first 6 ms: a read latency one cycle short (``READ_LATENCY`` 7 since
-the input stage; 6 before it, 256 checks failed) and an SDRAM model that needs 25 ns tRCD (641 failed).
-It also runs the testbench of ``make sim`` to 6 ms with three wrong read timings, listed with
-their results in the I/O timing budget, section Read capture in simulation.
+requires failures within the first 6 ms: a read latency one cycle short (``READ_LATENCY`` 7
+since the input stage; 6 before it, 256 checks failed) and an SDRAM model that needs 25 ns tRCD
+(641 failed). It also runs the testbench of ``make sim`` to 6 ms with three wrong read timings,
+listed with their results in the I/O timing budget, section Read capture in simulation.
 
 The following are not covered or not met.
 
