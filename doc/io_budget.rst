@@ -249,9 +249,11 @@ run_top.py --scenario short             tac     1,606   119,312    0.73    5.40 
 The memory-system runs also pass all of their other checks (48,965 passed, 0 failed each), and
 the top-level runs pass every check of the scenario (3,524 passed, 0 failed each) with the trace
 at the bridge pins identical to that of the testbench's own board figures. The runs are of
-commit 1585928. The testbenches ran clk_sdr_rd 1.875 ns after clk_sdr before; that phase is not
-built, and nothing in this budget calls for it, so no run keeps it. The checks fail on wrong
-timing, each shown once in ``make -C tb/memory_system mutants`` (runs to 6 ms):
+commit 1585928; the memory-system runs of 89323a7 give the same counts. The memory-system
+testbench ran clk_sdr_rd 1.875 ns after clk_sdr before (the top-level testbench already took
+the PLL model's phase, 0); that phase is not built, and nothing in this budget calls for it, so
+no run keeps it. The checks fail on wrong timing, each shown once in ``make -C tb/memory_system
+mutants`` (runs to 6 ms):
 
 ==============================================  ===============  ==============================
 Wrong timing                                    Checks           Read capture
