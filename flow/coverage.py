@@ -213,8 +213,8 @@ def unit_runs(build: pathlib.Path) -> list[Run]:
               "mem_read_capture.sv", "mem_replay.sv", "mem_reset_copy.sv", "mem_packet_gate.sv",
               "mem_camera_watchdog.sv", "camera_monitor.sv", "memory_system.sv", "mem_skid.sv",
               "io_input_reg.sv", "io_output_reg.sv", "io_bidir_reg.sv"),
-         *models, "tb/models/sdram_model.sv", "tb/models/sensor_model.sv",
-         "tb/memory_system/tb_memory_system.sv"], timeout=2400.0))
+         *models, "tb/models/sdram_model.sv", "tb/models/sdram_capture_check.sv",
+         "tb/models/sensor_model.sv", "tb/memory_system/tb_memory_system.sv"], timeout=2400.0))
 
     # make -C tb/ring_manager sim
     runs.append(Run(
