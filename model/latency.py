@@ -54,6 +54,7 @@ import heapq
 import math
 import sys
 from dataclasses import dataclass, field, replace
+from multiprocessing import Pool
 from typing import TypeVar
 
 import numpy as np
@@ -105,13 +106,23 @@ SECONDARY_EVERY = 10                    # release 2 "tenth": every tenth keypoin
 SECONDARY_OFFSET = 16384                # second window a quarter turn from the first
 SECONDS_CAP = 80                        # second jobs a list, taken in the O stage's result order
 ANGLE_60 = 10923                        # 60 degrees, the least circular distance of a second
-SECOND_VARIANTS = ("tenth", "quarter", "sixty", "mixed")
+SECOND_VARIANTS = ("tenth", "quarter", "sixty", "mixed", "bottom")
+BOTTOM_QUALIFY = 200                    # "bottom": the keypoints of the lowest centre rows
 REACH_NUMERATOR = 1041                  # any-angle reach r = (1,041 sc + 4,095) >> 12 of the lane
 LOAD_CYCLES = 14                        # O stage list load a valid entry, two rectangles
 RECORD_CYCLES = 177                     # normalizer, slot taken to the next one, lane testbench
 FREE_CYCLES = 150                       # normalizer, slot taken to the slot freed
 ADMIT_CYCLES = 44                       # D stage, one admission, lane testbench
 RELINK_CYCLES = 25                      # D stage, flag read, load and relink of one keypoint
+LIST_READ_LATENCY = 4                   # list buffer read, surf_pkg
+LEAVE_CYCLES = 4                        # D stage, a list left whole for the next sweep
+# D stage, a keypoint left for a later sweep over the deferred windows: its load, then its
+# rectangle into the deferred list's component former (7 cycles into a free entry), or, where
+# a later run is one box over windows chained by shared rows (``single``), into the last box
+FORMER_CYCLES = 9 + LIST_READ_LATENCY + 7
+BOX_CYCLES = 9 + LIST_READ_LATENCY + 2
+LEFT_LIST_ROWS = 99                     # rows of a list at t that a keypoint can reach, sc 180
+RESERVED_ROWS = 16                      # per-row reserved counts, rows t + 1 .. t + 14 live
 
 
 HULLS = ("single", "job", "union", "segments", "run")
@@ -151,6 +162,9 @@ class Design:
     pair_row: str = "lower"             # a pair's admission row: "lower" or the "first" job's
     defer_reserved: bool = False        # unoriented jobs deferred when relinked ones hold the slots
     o_bucket: str = "clamped"           # O bucket row: orientation bottom row "clamped" or not
+    o_issue: str = "clamped"            # O issue test on the window's "clamped" bottom row or on
+    #                                     the "bucket" row (a bucket above 479 is never issued)
+    defer_charge: bool = False          # D stage time to leave a list or walk it into a former
 
     def __post_init__(self) -> None:
         if self.hull not in HULLS:
@@ -172,13 +186,15 @@ class Design:
             raise ValueError(f"unknown any-angle extent {self.any_angle}")
         if self.list_order not in ("index", "lifo"):
             raise ValueError(f"unknown list order {self.list_order}")
-        if self.later_extent not in ("pass", "job"):
+        if self.later_extent not in ("pass", "job", "rows"):
             raise ValueError(f"unknown later-sweep extent {self.later_extent}")
         if min(self.load_cycles, self.record_cycles, self.admit_cycles, self.relink_cycles,
                self.free_cycles) < 0:
             raise ValueError("the load and record times are cycle counts")
         if self.o_bucket not in ("clamped", "unclamped"):
             raise ValueError(f"unknown O bucket row {self.o_bucket}")
+        if self.o_issue not in ("clamped", "bucket"):
+            raise ValueError(f"unknown O issue row {self.o_issue}")
         if self.pair_row not in ("lower", "first"):
             raise ValueError(f"unknown pair row {self.pair_row}")
         if self.normalizers < 1:
@@ -219,12 +235,21 @@ class Design:
                      f"{self.record_cycles} cycles a record, slot freed at {self.free_cycles}")
         if self.list_order != "index":
             text += f", {self.list_order} lists"
-        if self.later_extent != "pass":
-            text += f", later sweeps over the {self.later_extent}'s components"
+        if self.later_extent == "job":
+            text += ", later sweeps over the job's components"
+        elif self.later_extent == "rows":
+            text += (f", later sweeps over the job's components on the {LEFT_LIST_ROWS} rows "
+                     f"of each list left")
         if self.defer_reserved:
             text += ", unoriented jobs deferred when relinked jobs hold every free slot"
         if self.o_bucket != "clamped":
             text += ", O buckets by the unclamped bottom row"
+        if self.o_issue != "clamped":
+            text += ", O issue on the bucket row"
+        if self.defer_charge:
+            walk = (BOX_CYCLES if self.hull_of("d2") in ("single", "job") else FORMER_CYCLES)
+            text += (f", a keypoint left in {walk} cycles" if self.later_extent == "pass"
+                     else f", a list left in {LEAVE_CYCLES} cycles")
         if self.pair_row != "lower":
             text += ", pairs admitted at the first job's row"
         if self.admit_cycles or self.relink_cycles:
@@ -244,11 +269,15 @@ BUILT = Design(slots=192, hull="run", arbitration="built", first_sweep="own", de
                record_cycles=RECORD_CYCLES, list_order="lifo", later_extent="job",
                admit_cycles=ADMIT_CYCLES, relink_cycles=RELINK_CYCLES)
 # Release 2 lane (section Budgets, Release 2 lane): the built lane with a D stage that waits for
-# a slot while cells of its top row run, later sweeps over the deferred jobs' windows, the
-# lane-aware SDRAM rules, O buckets by the unclamped orientation bottom row, and jobs not yet
-# oriented deferred once the relinked jobs hold every free slot; 192 slots as built
-LANE2 = replace(BUILT, deferral="wait", later_extent="pass", arbitration="need",
-                o_bucket="unclamped", defer_reserved=True)
+# a slot while cells of its top row run, later sweeps over the deferred jobs' windows in runs of
+# windows chained by shared rows, one box each (no second component former), the lane-aware
+# SDRAM rules, O buckets by the unclamped orientation bottom row, and jobs not yet oriented
+# deferred once the relinked jobs hold every free slot; 192 slots as built
+LANE2 = replace(BUILT, deferral="wait", later_extent="pass", d_later_hull="single",
+                arbitration="need", o_bucket="unclamped", defer_reserved=True, defer_charge=True)
+# The lane of the first round: later sweeps over the deferred jobs' components from a second
+# component former
+LANE2_FORMER = replace(LANE2, d_later_hull="")
 
 
 # ================================================================================================
@@ -402,6 +431,19 @@ def o_result_order(orient_bottom: np.ndarray) -> np.ndarray:
     return np.lexsort((-np.arange(count), orient_bottom))
 
 
+def qualifying(keypoints: Keypoints, variant: str) -> np.ndarray:
+    """Keypoints whose second window is valid in a second-job set that reaches the cap."""
+    count = len(keypoints)
+    if variant == "mixed":
+        return np.arange(count) % 3 == 0
+    if variant == "bottom":
+        lowest = np.lexsort((np.arange(count), -keypoints.y16))[:BOTTOM_QUALIFY]
+        qualify = np.zeros(count, dtype=bool)
+        qualify[lowest] = True
+        return qualify
+    return np.ones(count, dtype=bool)
+
+
 def second_jobs(keypoints: Keypoints, angle: np.ndarray, variant: str, o_bucket: str = "clamped",
                 seed: int = 11) -> tuple[np.ndarray, np.ndarray]:
     """Keypoints that get a second job and the second angles (release 2).
@@ -409,20 +451,22 @@ def second_jobs(keypoints: Keypoints, angle: np.ndarray, variant: str, o_bucket:
     ``tenth``: every tenth keypoint, a quarter turn from its first (80, the cap not reached).
     The others let more than 80 keypoints qualify and take the first 80 in the O stage's
     result order: ``quarter`` every keypoint, a quarter turn on; ``sixty`` every keypoint,
-    60 degrees on; ``mixed`` every third keypoint, at a uniform distance of 60 to 300 degrees.
+    60 degrees on; ``mixed`` every third keypoint, at a uniform distance of 60 to 300 degrees;
+    ``bottom`` the 200 keypoints of the lowest centre rows (the four lines' line at row 420), a
+    quarter turn on, which puts the 80 at the bottom of the frame.
     """
     count = len(keypoints)
     angle = np.asarray(angle, dtype=np.int64)
     if variant == "tenth":
         index = np.arange(0, count, SECONDARY_EVERY)
         return index, (angle[index] + SECONDARY_OFFSET) % 65536
-    qualify = (np.arange(count) % 3 == 0) if variant == "mixed" else np.ones(count, dtype=bool)
+    qualify = qualifying(keypoints, variant)
     windows_o = orient_windows(keypoints)
     order = o_result_order(windows_o[1] if o_bucket == "clamped" else windows_o[4])
     index = order[qualify[order]][:SECONDS_CAP]
     if qualify.sum() <= SECONDS_CAP:
         raise ValueError(f"{variant}: the cap of {SECONDS_CAP} is not reached")
-    if variant == "quarter":
+    if variant in ("quarter", "bottom"):
         offset = np.full(len(index), SECONDARY_OFFSET)
     elif variant == "sixty":
         offset = np.full(len(index), ANGLE_60)
@@ -653,7 +697,7 @@ def _union_bursts(first: np.ndarray, last: np.ndarray) -> list[tuple[int, int]]:
 
 def build_pass(top: np.ndarray, bottom: np.ndarray, left: np.ndarray, right: np.ndarray,
                hull: str, row_write_values: int = STRIPE_BANKS, limit: int = 0,
-               row_first: int = 0) -> Pass:
+               row_first: int = 0, rows_kept: np.ndarray | None = None) -> Pass:
     """Rows and bursts of a pass over the given windows.
 
     Specification, section Banked stripe; section Lane scheduling, Stripe builders; section
@@ -667,7 +711,8 @@ def build_pass(top: np.ndarray, bottom: np.ndarray, left: np.ndarray, right: np.
     fetches one burst for every component live on it, at most ``limit`` live when not 0.
     ``run``: the components of the lane, at most ``limit`` (3 when 0) over the whole pass,
     formed in list order (section Lane scheduling, Stripe builders). Rows above ``row_first``
-    are not fetched: a lane's run starts at its first admission row.
+    are not fetched: a lane's run starts at its first admission row. Where ``rows_kept`` is
+    given, only the rows it marks are fetched.
     """
     first = left // 4
     last = right // 4
@@ -714,6 +759,9 @@ def build_pass(top: np.ndarray, bottom: np.ndarray, left: np.ndarray, right: np.
         cost[rows] += int(read_cycles(width))
         stall[rows] += math.ceil(4 * width / row_write_values)
         live[rows] += 1
+    if rows_kept is not None:
+        for values in (words, cost, stall, live, walk):
+            values[~rows_kept] = 0
     used = np.nonzero(walk)[0]
     return Pass(used, words[used], cost[used], stall[used], int(live.max(initial=0)), walk[used])
 
@@ -855,13 +903,19 @@ class OStage:
         return HEIGHT - 1
 
     def run(self, begin: float, end: float) -> None:
-        """Start every keypoint whose window rows are in the stripe."""
+        """Start every keypoint whose window rows are in the stripe.
+
+        The issue test takes the window's last row clamped to the frame, also where the bucket
+        is the row before clamping (up to 499): a bucket above 479 is issued once row 479 is
+        done. ``o_issue`` "bucket" tests the bucket row instead, which never issues it.
+        """
         g = self.frame.geometry
         self.clock = begin
         built = self.builder.built_row()
+        last_row = g.orient_key if self.design.o_issue == "bucket" else g.orient_bottom
         while self.position < len(self.order):
             k = self.order[self.position]
-            if g.orient_bottom[k] > built:
+            if last_row[k] > built:
                 break
             start = max(self.engine_free, begin)
             if start >= end:
@@ -890,6 +944,9 @@ class FrameTerms:
     deferred: int = 0
     slots_peak: int = 0
     segments_max: int = 0
+    reserved_peak: int = 0          # most slots reserved by relinked jobs below the top row
+    row_reserved_peak: int = 0      # most reserved in one row's count
+    lists_left: int = 0
 
 
 class DStage:
@@ -950,17 +1007,27 @@ class DStage:
         self.candidates = list(order[::-1])         # by the earliest listing row, next at the end
         self.pending: list[tuple[int, int, int]] = []   # oriented, by first cell top
         self.reserved = 0                               # slots the pending jobs need
+        self.reserved_row = np.zeros(HEIGHT + 1, dtype=np.int64)    # the same by first row
         self.relinks = 0
+        left_before = sorted(getattr(self, "left_rows", set()))
+        self.left_rows: set[int] = set()                # rows whose list was left this sweep
         self.top = int(self.key[order[0]])
         self.cell_started = False
         hull = self.design.hull_of("d1" if self.terms[-1].sweeps == 0 else "d2")
-        # A lane's later sweep builds the components of the whole job, from its first row
+        # A lane's later sweep builds the components of the whole job, from its first row; with
+        # ``rows`` only on the rows that a keypoint of a list left at t can reach, t .. t + 98
+        later = self.terms[-1].sweeps > 0
         built = (np.arange(len(g.job_keypoint))
-                 if self.terms[-1].sweeps and self.design.later_extent == "job" else jobs)
+                 if later and self.design.later_extent in ("job", "rows") else jobs)
+        kept = None
+        if later and self.design.later_extent == "rows":
+            kept = np.zeros(HEIGHT, dtype=bool)
+            for row in left_before:
+                kept[row:row + LEFT_LIST_ROWS] = True
         rows = build_pass(extent[0][built], extent[1][built], extent[2][built],
                           extent[3][built], hull, self.design.row_write_values,
                           self.design.segments_limit,
-                          row_first=self.top if hull == "run" else 0)
+                          row_first=self.top if hull == "run" else 0, rows_kept=kept)
         self.builder.start(rows)
         terms = self.terms[-1]
         terms.sweeps += 1
@@ -1022,14 +1089,16 @@ class DStage:
                 job = self.pending[0][2]
                 if self.slots_free >= self.slots_needed(job):
                     heapq.heappop(self.pending)
-                    self.reserved -= self.slots_needed(job)
+                    self.unreserve(job)
                     self.admit(job)
-                    self.operation_end = max(self.operation_end, now) + self.design.admit_cycles
+                    # One admission a job: a pair is admitted twice
+                    self.operation_end = (max(self.operation_end, now)
+                                          + self.design.admit_cycles * self.slots_needed(job))
                     continue
                 if moving or self.design.deferral == "now":
                     heapq.heappop(self.pending)
-                    self.reserved -= self.slots_needed(job)
-                    self.defer(job)
+                    self.unreserve(job)
+                    self.defer(job, now)
                     continue
 
             # Frontier rule: the list of row t, taken once the frontier clears t
@@ -1055,12 +1124,15 @@ class DStage:
                         self.list_row[job] = self.first[job]
                     heapq.heappush(self.pending, self.pending_entry(job))
                     continue
-                # With ``defer_reserved`` the slots that oriented jobs waiting for their first
-                # row will take count as taken
-                left = self.slots_free - (self.reserved if self.design.defer_reserved else 0)
+                # With ``defer_reserved`` the slots that oriented jobs relinked below the top row
+                # will take count as taken. The lane keeps them as one count a row, rows modulo
+                # 16, added at a relink and taken off the total when the top row reaches the
+                # row, so a list left whole needs no walk
+                left = self.slots_free - (self.reserved_ahead() if self.design.defer_reserved
+                                          else 0)
                 if left <= 0 and moving and self.design.defer_unoriented:
                     self.candidates.pop()
-                    self.defer(job)
+                    self.defer(job, now)
                     continue
                 if self.slots_free > 0 or not self.design.defer_unoriented:
                     self.waiting_orientation = True
@@ -1070,8 +1142,28 @@ class DStage:
     def pending_entry(self, job: int) -> tuple[int, int, int]:
         """Oriented job at its first cell top; a relink goes to the head of that row's list."""
         self.relinks += 1
-        self.reserved += self.slots_needed(job)
+        need = self.slots_needed(job)
+        self.reserved += need
+        self.reserved_row[self.first[job]] += need
+        terms = self.terms[-1]
+        terms.reserved_peak = max(terms.reserved_peak, self.reserved_ahead())
+        if self.first[job] > self.top:
+            terms.row_reserved_peak = max(terms.row_reserved_peak,
+                                          int(self.reserved_row[self.first[job]]))
+            if self.first[job] - self.top >= RESERVED_ROWS:
+                raise ArithmeticError(f"job {job} relinked {self.first[job] - self.top} rows "
+                                      f"below the top row, beyond the {RESERVED_ROWS} counts")
         return (int(self.first[job]), -self.relinks if self.lifo else int(job), int(job))
+
+    def unreserve(self, job: int) -> None:
+        """A pending job admitted or left at its first row."""
+        need = self.slots_needed(job)
+        self.reserved -= need
+        self.reserved_row[self.first[job]] -= need
+
+    def reserved_ahead(self) -> int:
+        """Slots reserved by relinked jobs whose first row is below the top row."""
+        return int(self.reserved - self.reserved_row[min(self.top, HEIGHT)])
 
     def pair(self, job: int) -> list[int]:
         """The job and its second job, which is listed, admitted and deferred with it."""
@@ -1081,13 +1173,30 @@ class DStage:
     def slots_needed(self, job: int) -> int:
         return len(self.pair(job))
 
-    def defer(self, job: int) -> None:
-        """No free slot: the job (and its second) waits for another sweep."""
+    def defer(self, job: int, now: float) -> None:
+        """No free slot: the job (and its second) waits for another sweep.
+
+        With ``defer_charge`` the D stage spends LEAVE_CYCLES on the first job it leaves at a row
+        (the rest of the list stays linked, with no walk), or, where later sweeps build only the
+        deferred windows, FORMER_CYCLES on every keypoint it leaves: its load and its rectangle
+        into the component former of the deferred list.
+        """
         for member in self.pair(job):
             if not self.ever_deferred[member]:
                 self.ever_deferred[member] = True
                 self.terms[-1].deferred += 1
         self.deferred.append(int(job))
+        row = min(self.top, HEIGHT - 1)
+        first_here = row not in self.left_rows
+        if first_here:
+            self.left_rows.add(row)
+            self.terms[-1].lists_left += 1
+        if self.design.defer_charge:
+            walk = (BOX_CYCLES if self.design.hull_of("d2") in ("single", "job")
+                    else FORMER_CYCLES)
+            cost = (walk if self.design.later_extent == "pass"
+                    else LEAVE_CYCLES if first_here else 0)
+            self.operation_end = max(self.operation_end, now) + cost
 
     def admit(self, job: int) -> None:
         g = self.frame.geometry
@@ -1213,12 +1322,12 @@ def allocate(groups: list[list[tuple[Builder, float]]], capacity: float,
 
 def simulate(layout: str, release: int, design: Design = CHOSEN,
              frames: list[Geometry] | None = None, angles: str = "layout",
-             seconds: str = "tenth") -> Result:
+             seconds: str = "tenth", angle_seed: int = 7) -> Result:
     """Four lists of one layout ending together, two lanes, two frames each.
 
     Specification, section Budgets, Latency. ``angles`` is ``layout`` for the angles of that
     section, or ``top`` for those of the top-level runs' frames, camera by camera. ``seconds``
-    picks the second jobs of release 2 (``second_jobs``).
+    picks the second jobs of release 2 (``second_jobs``); ``angle_seed`` the uniform angles.
     """
     if frames is None:
         if angles == "top":
@@ -1226,7 +1335,7 @@ def simulate(layout: str, release: int, design: Design = CHOSEN,
                       for camera in range(CAMERAS)]
         else:
             frames = [layout_geometry(layout, release, seconds=seconds,
-                                      o_bucket=design.o_bucket)] * CAMERAS
+                                      o_bucket=design.o_bucket, angle_seed=angle_seed)] * CAMERAS
     rates = sdram_figures()
     per_cycle = rates["read_per_core_cycle"] * design.read_share
     step = design.step
@@ -1349,7 +1458,7 @@ def layout_one_line(count: int = 800) -> Keypoints:
     return Keypoints.from_positions(x, np.full(count, 240.0), detector.SCALE_WORST / 64.0)
 
 
-_GEOMETRY_CACHE: dict[tuple[str, int, int, str, str], Geometry] = {}
+_GEOMETRY_CACHE: dict[tuple[str, int, int, str, str, int], Geometry] = {}
 TOP_SEED = 1                            # seed of the top-level testbench's frames
 
 
@@ -1373,7 +1482,7 @@ def layout_keypoints(name: str) -> Keypoints:
 
 
 def layout_geometry(name: str, release: int, camera: int = -1, seconds: str = "tenth",
-                    o_bucket: str = "clamped") -> Geometry:
+                    o_bucket: str = "clamped", angle_seed: int = 7) -> Geometry:
     """Geometry of a review layout: 800 keypoints, and in release 2 80 second descriptors.
 
     With ``camera`` -1 the angles are those of section Budgets, Latency; with a camera number
@@ -1381,11 +1490,11 @@ def layout_geometry(name: str, release: int, camera: int = -1, seconds: str = "t
     ``seconds`` picks the release 2 second jobs (``second_jobs``); ``sixty`` also puts the
     first angle of every layout not at uniform angles at 0 degrees.
     """
-    key = (name, release, camera, seconds if release == 2 else "", o_bucket)
+    key = (name, release, camera, seconds if release == 2 else "", o_bucket, angle_seed)
     if key not in _GEOMETRY_CACHE:
         keypoints = layout_keypoints(name)
         if camera < 0:
-            angle = layout_angles(name, len(keypoints))
+            angle = layout_angles(name, len(keypoints), angle_seed)
         else:
             angle = top_frame_angles(name, keypoints, camera)
         if release == 2 and seconds == "sixty" and name not in RANDOM_ANGLES:
@@ -1427,35 +1536,48 @@ def latency_terms(result: Result) -> dict[str, float]:
 TERM_NAMES = ("lead", "sampling", "second", "stall", "bucket", "build", "waits", "drain", "rest")
 
 
+def _table_run(case: tuple) -> Result:
+    """One row of the table (a worker of the pool)."""
+    name, release, design, angles, seconds, angle_seed = case
+    return simulate(name, release, design, angles=angles, seconds=seconds, angle_seed=angle_seed)
+
+
 def run_table(design: Design, releases: tuple[int, ...], layouts: tuple[str, ...],
-              verbose: bool, angles: str = "layout", seconds: str = "tenth") -> list[Result]:
-    """Print one line per layout and release; returns the results."""
-    results = []
+              verbose: bool, angles: str = "layout", seconds: tuple[str, ...] = ("tenth",),
+              angle_seed: int = 7, jobs: int = 1) -> list[Result]:
+    """Print one line per layout, release and second-job set; returns the results."""
     print(f"design: {design.label()}, read share {design.read_share}")
     if 2 in releases:
-        print(f"release 2 second jobs: {seconds}")
+        print(f"release 2 second jobs: {', '.join(seconds)}")
     if angles == "top":
         print("angles: the top-level runs' frames, camera by camera")
-    header = (f"{'layout':<14} {'rel':>3} {'bound':>6} {'result':>6} {'sweeps':>6} "
-              f"{'deferred':>8} {'slots':>5} {'segs':>4} {'MB read':>7} {'SDRAM':>5}")
+    header = (f"{'layout':<14} {'rel':>3} {'seconds':<7} {'bound':>6} {'result':>6} {'sweeps':>6} "
+              f"{'deferred':>8} {'slots':>5} {'resv':>4} {'segs':>4} {'MB read':>7} {'SDRAM':>5}")
     if verbose:
         header += "  " + " ".join(f"{name:>8}" for name in TERM_NAMES)
     print(header)
-    for name in layouts:
-        for release in releases:
-            result = simulate(name, release, design, angles=angles, seconds=seconds)
-            results.append(result)
-            frames = [t for terms in result.lanes for t in terms]
-            verdict = "pass" if result.passed() else "FAIL"
-            line = (f"{name:<14} {release:>3} {result.milliseconds():>6.2f} {verdict:>6} "
-                    f"{max(t.sweeps for t in frames):>6} {max(t.deferred for t in frames):>8} "
-                    f"{max(t.slots_peak for t in frames):>5} "
-                    f"{max(t.segments_max for t in frames):>4} "
-                    f"{result.words_read * 4 / 1e6:>7.2f} {100 * result.sdram_load():>4.0f}%")
-            if verbose:
-                terms = latency_terms(result)
-                line += "  " + " ".join(f"{terms[key]:>8.2f}" for key in TERM_NAMES)
-            print(line)
+    cases = [(name, release, design, angles, variant, angle_seed) for name in layouts
+             for release in releases for variant in (seconds if release == 2 else ("-",))]
+    if jobs > 1:
+        with Pool(jobs) as pool:
+            results = pool.map(_table_run, cases)
+    else:
+        results = [_table_run(case) for case in cases]
+    for case, result in zip(cases, results):
+        name, release, variant = case[0], case[1], case[4]
+        frames = [t for terms in result.lanes for t in terms]
+        verdict = "pass" if result.passed() else "FAIL"
+        line = (f"{name:<14} {release:>3} {variant:<7} {result.milliseconds():>6.2f} "
+                f"{verdict:>6} "
+                f"{max(t.sweeps for t in frames):>6} {max(t.deferred for t in frames):>8} "
+                f"{max(t.slots_peak for t in frames):>5} "
+                f"{max(t.reserved_peak for t in frames):>4} "
+                f"{max(t.segments_max for t in frames):>4} "
+                f"{result.words_read * 4 / 1e6:>7.2f} {100 * result.sdram_load():>4.0f}%")
+        if verbose:
+            terms = latency_terms(result)
+            line += "  " + " ".join(f"{terms[key]:>8.2f}" for key in TERM_NAMES)
+        print(line)
     return results
 
 
@@ -1519,9 +1641,16 @@ def main(argv: list[str] | None = None) -> int:
     parser.add_argument("--list-order", choices=("index", "lifo"),
                         help="ties within a row of the O buckets and D lists (default index, "
                              "lifo with --built)")
-    parser.add_argument("--later-extent", choices=("pass", "job"),
-                        help="later sweeps build the deferred keypoints' windows or the whole "
-                             "job's (default pass, job with --built)")
+    parser.add_argument("--later-extent", choices=("pass", "job", "rows"),
+                        help="later sweeps build the deferred keypoints' windows, the whole "
+                             "job's, or the job's on the rows of the lists left (default pass, "
+                             "job with --built)")
+    parser.add_argument("--o-issue", choices=("clamped", "bucket"),
+                        help="O issue test on the window's clamped last row or on the bucket "
+                             "row (default clamped)")
+    parser.add_argument("--defer-charge", choices=("yes", "no"),
+                        help="D stage time to leave a list, or to walk it into the later "
+                             "sweep's former (default no, yes with --lane2)")
     parser.add_argument("--load-cycles", type=int,
                         help=f"O stage list load a keypoint (default 0, {LOAD_CYCLES} with "
                              "--built)")
@@ -1545,14 +1674,18 @@ def main(argv: list[str] | None = None) -> int:
     parser.add_argument("--o-bucket", choices=("clamped", "unclamped"),
                         help="O bucket of a keypoint: its orientation bottom row clamped to the "
                              "frame, or before clamping (default clamped)")
-    parser.add_argument("--seconds", choices=SECOND_VARIANTS, default="tenth",
+    parser.add_argument("--jobs", type=int, default=1, help="processes for the table's runs")
+    parser.add_argument("--seconds", choices=SECOND_VARIANTS, action="append",
                         help="release 2 second jobs: every tenth keypoint a quarter turn on "
                              "(tenth), or more than 80 qualifying and the first 80 of the O "
                              "stage's results taken, a quarter turn on (quarter), 60 degrees "
-                             "from a first at 0 (sixty), or at mixed angles (mixed)")
+                             "from a first at 0 (sixty), at mixed angles (mixed), or the 200 "
+                             "lowest keypoints qualifying, a quarter turn on (bottom)")
     parser.add_argument("--angles", choices=("layout", "top"), default="layout",
                         help="angles of section Budgets, Latency, or of the frames of the "
                              "top-level runs")
+    parser.add_argument("--angle-seed", type=int, default=7,
+                        help="seed of the uniform angles of spread, band and lines_uniform")
     parser.add_argument("--read-share", type=float, default=1.0)
     parser.add_argument("--row-write-values", type=int, default=CHOSEN.row_write_values)
     parser.add_argument("--step", type=int, default=CHOSEN.step)
@@ -1588,9 +1721,12 @@ def main(argv: list[str] | None = None) -> int:
                      normalizers=_pick(args.normalizers, design.normalizers),
                      free_cycles=_pick(args.free_cycles, design.free_cycles),
                      pair_row=_pick(args.pair_row, design.pair_row),
-                     o_bucket=_pick(args.o_bucket, design.o_bucket))
+                     o_bucket=_pick(args.o_bucket, design.o_bucket),
+                     o_issue=_pick(args.o_issue, design.o_issue))
     if args.defer_reserved is not None:
         design = replace(design, defer_reserved=args.defer_reserved == "yes")
+    if args.defer_charge is not None:
+        design = replace(design, defer_charge=args.defer_charge == "yes")
     first_sweep = args.first_sweep or design.first_sweep
     o_order = "bottom" if first_sweep == "frontier" else design.o_order
     defer_unoriented = (design.defer_unoriented if args.defer_unoriented is None
@@ -1601,7 +1737,8 @@ def main(argv: list[str] | None = None) -> int:
     print_rates()
     layouts = args.layout or (REVIEW_LAYOUTS if args.lane2 else LAYOUTS)
     results = run_table(design, tuple(args.release or (1, 2)), tuple(layouts),
-                        args.terms, args.angles, args.seconds)
+                        args.terms, args.angles, tuple(args.seconds or ("tenth",)),
+                        args.angle_seed, args.jobs)
     failed = sum(1 for r in results if not r.passed())
     print(f"{len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0

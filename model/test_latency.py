@@ -79,9 +79,11 @@ BUDGET_SHARE = 1.0
 RELEASE2_MARGIN_MS = 0.5
 MODEL_BELOW_TOP_MS = 0.13
 RELEASE2_LIMIT_MS = latency.TARGET_MS - RELEASE2_MARGIN_MS - MODEL_BELOW_TOP_MS     # 13.37
-RELEASE2_VARIANTS = ("quarter", "sixty", "mixed")
+RELEASE2_VARIANTS = ("quarter", "sixty", "mixed", "bottom", "tenth")
+CAPPED_VARIANTS = ("quarter", "sixty", "mixed", "bottom")
+RESERVED_BITS = 10                      # reserved-slot count and each row's count
 # Each lever of the release 2 lane and the built lane's value it replaces
-LANE2_LEVERS = {"wait": {"deferral": "now"}, "later": {"later_extent": "job"},
+LANE2_LEVERS = {"wait": {"deferral": "now"}, "later": {"later_extent": "job", "d_later_hull": ""},
                 "need": {"arbitration": "built"}, "unclamped": {"o_bucket": "clamped"},
                 "reserved": {"defer_reserved": False}}
 
@@ -302,6 +304,8 @@ def _release2_run(case: tuple[latency.Design, str, str]) -> tuple[str, str, floa
     terms = latency.latency_terms(result)
     terms["samples_ok"] = float(samples == expected and all(math.isfinite(f)
                                                             for f in result.finish))
+    terms["reserved_peak"] = float(max(t.reserved_peak for t in frames))
+    terms["row_reserved_peak"] = float(max(t.row_reserved_peak for t in frames))
     return name, variant, result.milliseconds(), terms, max(t.sweeps for t in frames)
 
 
@@ -333,13 +337,17 @@ def check_release2_jobs(suite: Suite) -> None:
             count = len(g.orient_top)
             seconds = g.job_keypoint[count:]
             order = latency.o_result_order(g.orient_key)
-            qualify = (np.arange(count) % 3 == 0) if variant == "mixed" else np.ones(count, bool)
-            expected = order[qualify[order]][:latency.SECONDS_CAP]
             cap = latency.SECONDS_CAP
-            suite.check(qualify.sum() > cap and len(seconds) == cap
-                        and np.array_equal(seconds, expected),
-                        f"{name} {variant}: the seconds are not the first {latency.SECONDS_CAP} "
-                        f"qualifying keypoints of the O stage's results")
+            if variant == "tenth":
+                suite.check(np.array_equal(seconds, np.arange(0, count, 10)),
+                            f"{name} tenth: the seconds are not every tenth keypoint")
+            else:
+                qualify = latency.qualifying(latency.layout_keypoints(name), variant)
+                expected = order[qualify[order]][:cap]
+                suite.check(qualify.sum() > cap and len(seconds) == cap
+                            and np.array_equal(seconds, expected),
+                            f"{name} {variant}: the seconds are not the first {cap} qualifying "
+                            f"keypoints of the O stage's results")
             head = np.nonzero(g.job_second >= 0)[0]
             own = g.cell_top.min(axis=1)
             lower = np.minimum(own[head], own[g.job_second[head]])
@@ -347,6 +355,11 @@ def check_release2_jobs(suite: Suite) -> None:
             suite.check(np.array_equal(first[head], lower)
                         and np.array_equal(first[g.job_second[head]], lower),
                         f"{name} {variant}: a pair is not listed at the lower first row")
+        if name == "lines_uniform":
+            g = latency.layout_geometry(name, 2, seconds="bottom", o_bucket=latency.LANE2.o_bucket)
+            rows = np.unique(latency.layout_keypoints(name).y16[g.job_keypoint[800:]] >> 4)
+            suite.check(rows.tolist() == [420],
+                        f"lines_uniform bottom: seconds on rows {rows.tolist()}, expected [420]")
         g = latency.layout_geometry(name, 2, seconds="sixty", o_bucket=latency.LANE2.o_bucket)
         head = np.nonzero(g.job_second >= 0)[0]
         own = g.cell_top.min(axis=1)
@@ -361,6 +374,14 @@ def check_release2(suite: Suite, jobs: int, budget: bool, lane: latency.Design) 
     shares = (BUDGET_SHARE,) if budget else CONTROLLER_SHARES
     runs = {share: release2_bounds(replace(lane, read_share=share), jobs)
             for share in shares}
+    reserved = max(bounds[case][1]["reserved_peak"] for bounds in runs.values() for case in bounds)
+    row_most = max(bounds[case][1]["row_reserved_peak"] for bounds in runs.values()
+                   for case in bounds)
+    suite.check(max(reserved, row_most) < 2 ** RESERVED_BITS,
+                f"reserved slots reach {reserved:.0f} (one row {row_most:.0f}), beyond "
+                f"{RESERVED_BITS} bits")
+    print(f"  reserved slots below the top row at most {reserved:.0f}, in one row's count "
+          f"{row_most:.0f} ({RESERVED_BITS} bits)")
     print(f"  release 2 lane, ms at read share {', '.join(str(s) for s in runs)}; limit "
           f"{limit:.2f} ms at the controller's shares, {latency.TARGET_MS:.0f} ms at the budget's")
     for name in latency.REVIEW_LAYOUTS:
@@ -386,6 +407,34 @@ def check_release2(suite: Suite, jobs: int, budget: bool, lane: latency.Design) 
                                          f"lead {terms['lead']:.2f} ms)")
                 line += f"  {ms:6.2f}{'' if met else ' miss'} ({sweeps} sweeps)"
             print(line)
+
+
+def o_stage_orients(design: latency.Design) -> tuple[np.ndarray, np.ndarray]:
+    """One O stage alone, its builder never short of reads, on two keypoints: one at y16 =
+    7,367 and scale code 180 (orientation bottom row 480 before clamping) and one at row 100.
+    Returns the bucket rows and the times at which the keypoints are oriented."""
+    keypoints = Keypoints.from_positions(np.array([100.0, 300.0]),
+                                         np.array([7367 / 16, 100.0]), 180 / 64.0)
+    g = latency.geometry(keypoints, np.zeros(2, dtype=np.int64), None, design.o_bucket)
+    frame = latency.Frame(0, g)
+    stage = latency.OStage(design)
+    stage.start(frame, 0.0)
+    now = 0.0
+    while now < 1.0e6 and not stage.finished(now):
+        stage.run(now, now + design.step)
+        stage.builder.grant(stage.builder.demand(stage.limit_row(), design.step))
+        now += design.step
+    return g.orient_key, frame.oriented
+
+
+def check_o_issue(suite: Suite, lane: latency.Design) -> None:
+    """Unclamped O buckets: a bucket above 479 is issued once row 479 is done (RV2-3's case)."""
+    key, oriented = o_stage_orients(lane)
+    suite.check(bool(np.all(np.isfinite(oriented))),
+                f"O stage: keypoint of bucket {int(key[0])} never oriented ({lane.o_issue} issue "
+                f"row)")
+    print(f"  O stage, buckets {key.tolist()}: oriented at cycles "
+          f"{', '.join(f'{t:.0f}' for t in oriented)} ({lane.o_issue} issue row)")
 
 
 def check_release2_bad(suite: Suite) -> None:
@@ -432,6 +481,9 @@ def main(argv: list[str] | None = None) -> int:
     parser.add_argument("--lane2-without", choices=tuple(LANE2_LEVERS),
                         help="run the release 2 parts on the release 2 lane without one lever "
                              "(must fail)")
+    parser.add_argument("--o-issue-bucket", action="store_true",
+                        help="release 2 lane with the O issue test on the bucket row, so a "
+                             "bucket above 479 is never issued (must fail)")
     parser.add_argument("--jobs", type=int, default=3,
                         help="processes for the release 2 runs (default 3)")
     args = parser.parse_args(argv)
@@ -474,6 +526,8 @@ def main(argv: list[str] | None = None) -> int:
             lane = replace(lane, **LANE2_LEVERS[args.lane2_without])
         if args.part == "release2":
             print(f"release 2 lane: {lane.label()}")
+            check_o_issue(suite, replace(lane, o_issue="bucket") if args.o_issue_bucket
+                          else lane)
             check_release2_jobs(suite)
             check_release2(suite, args.jobs, False, lane)
             check_release2_bad(suite)
