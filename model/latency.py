@@ -29,15 +29,18 @@ section Budgets, Latency; ``--first-sweep frontier`` holds the first sweep at ro
 takes each camera's angles from the frames of the top-level runs instead of those of section
 Budgets, Latency, so that the model can be compared with their records.
 
-Release 2 (``--release 2``) adds second jobs (``--seconds``): every tenth keypoint a quarter
-turn on, or, with the cap reached, the first 80 qualifying keypoints in the O stage's result
-order, a quarter turn on, 60 degrees from a first at 0 degrees, or at mixed angles. A keypoint's
-two jobs are listed, admitted and deferred together at the lower of their two first rows, each
+Release 2 (``--release 2``) adds second jobs (``--seconds``, more than one a run): every tenth
+keypoint a quarter turn on, or, with the cap reached, the first 80 qualifying keypoints in the O
+stage's result order, a quarter turn on, 60 degrees from a first at 0 degrees, at mixed angles,
+or the 200 lowest keypoints qualifying a quarter turn on. A keypoint's two jobs are listed,
+admitted (one admission each) and deferred together at the lower of their two first rows, each
 with its own slot (``--pair-row first`` admits them at the first job's row, which puts a second
 job's cells above the stripe and raises an error). ``--lane2`` runs the release 2 lane of
-section Budgets, Release 2 lane: the built lane with ``--deferral wait --later-extent pass
---arbitration need --o-bucket unclamped --defer-reserved yes``. ``--normalizers`` and
-``--free-cycles`` set the record drain with ``--record-cycles``.
+section Budgets, Release 2 lane: the built lane with ``--later-extent pass --d-later-hull
+single --arbitration need --o-bucket unclamped --defer-reserved yes --defer-charge yes``. ``--defer-charge`` charges the D stage for leaving a list (4 cycles) or,
+with later sweeps over the deferred windows, for walking each left keypoint into its box or
+component former. ``--normalizers`` and ``--free-cycles`` set the record drain with
+``--record-cycles``. ``--jobs`` runs the table's cases in that many processes.
 
 ``--hull`` sets the hull of every builder (``build_pass``), ``--o-hull``, ``--d-first-hull`` and
 ``--d-later-hull`` that of the O builder, of a first-sweep D run and of a later-sweep D run
@@ -268,16 +271,13 @@ BUILT = Design(slots=192, hull="run", arbitration="built", first_sweep="own", de
                o_order="bottom", segments_limit=3, any_angle="rows", load_cycles=LOAD_CYCLES,
                record_cycles=RECORD_CYCLES, list_order="lifo", later_extent="job",
                admit_cycles=ADMIT_CYCLES, relink_cycles=RELINK_CYCLES)
-# Release 2 lane (section Budgets, Release 2 lane): the built lane with a D stage that waits for
-# a slot while cells of its top row run, later sweeps over the deferred jobs' windows in runs of
-# windows chained by shared rows, one box each (no second component former), the lane-aware
-# SDRAM rules, O buckets by the unclamped orientation bottom row, and jobs not yet oriented
-# deferred once the relinked jobs hold every free slot; 192 slots as built
-LANE2 = replace(BUILT, deferral="wait", later_extent="pass", d_later_hull="single",
-                arbitration="need", o_bucket="unclamped", defer_reserved=True, defer_charge=True)
-# The lane of the first round: later sweeps over the deferred jobs' components from a second
-# component former
-LANE2_FORMER = replace(LANE2, d_later_hull="")
+# Release 2 lane (section Budgets, Release 2 lane): the built lane with later sweeps over the
+# deferred jobs' windows in runs of windows chained by shared rows, one box each (no second
+# component former), the lane-aware SDRAM rules, O buckets by the unclamped orientation bottom
+# row, and jobs not yet oriented deferred once the relinked jobs hold every free slot; the D
+# stage's own time to leave keypoints; 192 slots and the deferral of release 1
+LANE2 = replace(BUILT, later_extent="pass", d_later_hull="single", arbitration="need",
+                o_bucket="unclamped", defer_reserved=True, defer_charge=True)
 
 
 # ================================================================================================

@@ -33,15 +33,18 @@ design's 14 ms and first-sweep checks, ``--part built`` only those.
 
 ``--part release2`` checks the release 2 lane (``latency.LANE2``, section Budgets, Release 2
 lane) on every review layout with each second-job variant (a quarter turn on, 60 degrees from a
-first at 0 degrees, mixed angles, each with more than 80 qualifying keypoints a camera and the cap
-reached): at the controller's read rate, shares 1.61, 1.645 and 1.68, every bound must leave
-0.5 ms to 14 ms after the model's largest error below the real top (0.13 ms), so at most
-13.37 ms. It also checks the cap and the pair rows (R2-1's keypoint: first rows 204 and 192,
-admitted at 192), that the pair admitted at the first job's row fails, and that the built lane
-misses. ``--part release2_budget`` checks the same runs at the budget's read rate (share 1.0)
-against 14 ms. ``--lane2-without LEVER`` runs them on the lane without one lever (``wait``,
-``later``, ``need``, ``unclamped`` or ``reserved``), which must then fail. Prints one line per
-failed check and closes with 'N passed, N failed'; the exit code is 1 on any failure.
+first at 0 degrees, mixed angles and the 200 lowest keypoints, each with more than 80 qualifying
+keypoints a camera and the cap reached, and exactly 80, every tenth keypoint): at the
+controller's read rate, shares 1.61, 1.645 and 1.68, every bound must leave 0.5 ms to 14 ms
+after the model's largest error below the real top (0.13 ms), so at most 13.37 ms. It also
+checks the cap and the pair rows (R2-1's keypoint: first rows 204 and 192, admitted at 192),
+that the reserved-slot counts fit 10 bits, that an O bucket above 479 is issued
+(``--o-issue-bucket`` tests the bucket row instead, which must fail), that the pair admitted at
+the first job's row fails, and that the built lane misses. ``--part release2_budget`` checks the
+same runs at the budget's read rate (share 1.0) against 14 ms. ``--lane2-without LEVER`` runs
+them on the lane without one lever (``later``, ``need``, ``unclamped`` or ``reserved``), which
+must then fail. Prints one
+line per failed check and closes with 'N passed, N failed'; the exit code is 1 on any failure.
 """
 
 from __future__ import annotations
@@ -83,7 +86,7 @@ RELEASE2_VARIANTS = ("quarter", "sixty", "mixed", "bottom", "tenth")
 CAPPED_VARIANTS = ("quarter", "sixty", "mixed", "bottom")
 RESERVED_BITS = 10                      # reserved-slot count and each row's count
 # Each lever of the release 2 lane and the built lane's value it replaces
-LANE2_LEVERS = {"wait": {"deferral": "now"}, "later": {"later_extent": "job", "d_later_hull": ""},
+LANE2_LEVERS = {"later": {"later_extent": "job", "d_later_hull": ""},
                 "need": {"arbitration": "built"}, "unclamped": {"o_bucket": "clamped"},
                 "reserved": {"defer_reserved": False}}
 
