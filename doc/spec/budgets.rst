@@ -424,12 +424,15 @@ together at the lower (smaller) of their two first rows, each with a slot of its
 with an error if a cell is admitted above the stripe top. With the pair admitted at the first
 job's row instead (``--pair-row first``) it stops on the one line with seconds 60 degrees on
 (job 879 admitted at row 204, its cell top 192), the case of the keypoint at y16 = 3840, scale
-code 179, first angle 0 and second 60 degrees, whose first rows are 204 and 192.
+code 179, first angle 0 and second 60 degrees, whose first rows are 204 and 192. Each job of a
+pair is an admission of its own, 88 cycles for the pair.
 
-Every review layout is run with 800 keypoints on all four cameras and three sets of second jobs.
-In each more than 80 keypoints a camera qualify, so the cap is reached on every camera, and the
-80 are the first qualifying keypoints in the O stage's result order (bucket row ascending, the
-last loaded of a bucket first).
+Every review layout is run with 800 keypoints on all four cameras and five sets of second jobs.
+In the first four more than 80 keypoints a camera qualify, so the cap is reached on every camera,
+and the 80 are the first qualifying keypoints in the O stage's result order (bucket row
+ascending, the last loaded of a bucket first). The first three put the 80 at the top of the
+frame. The bottom set puts them on the lowest rows (on the four lines, the line at row 420), and
+the tenth set has exactly 80 qualify, spread over the frame.
 
 ========  ==========================  ===============================================
 Set       Qualifying keypoints        Second angle
@@ -438,6 +441,9 @@ quarter   all 800                     a quarter turn from the first
 sixty     all 800                     60 degrees, the first at 0 degrees (the layouts
                                       at 45 degrees) or at its own uniform angle
 mixed     every third (267)           uniform, 60 to 300 degrees from the first
+bottom    the 200 of the lowest       a quarter turn from the first
+          centre rows
+tenth     every tenth (80)            a quarter turn from the first
 ========  ==========================  ===============================================
 
 The layouts are those of section Method, with the four lines twice: at 45 degrees (``lines``)
@@ -449,7 +455,9 @@ The bar is the controller's measured read rate, read share 1.61 (what the contro
 after the frame writes at the pixel clock and refresh, 106.55 M of the budget's 66.22 M cycles a
 second) to 1.68 (the top-level testbench's, section Release 1 as built). The model lies within
 -0.13 to +0.48 ms of the real top on release 1, so a real top 0.5 ms inside 14 ms needs a bound
-of at most 13.37 ms. The levers, their options and the cause each one removes are below.
+of at most 13.37 ms. The budget's read rate (share 1.0) is the customer's figure, and a miss
+there is removed where a lever can remove it and listed otherwise. The levers, their options
+and the cause each one removes are below.
 
 ===========================  ==========================  =======================================
 Lever                        Option                      Cause of the miss it removes
@@ -458,7 +466,12 @@ Wait for a slot              ``--deferral wait``         the rest of a full-widt
                                                          the next sweep at the first head without
                                                          a slot, while cells of the top row run
 Later sweeps, deferred only  ``--later-extent pass``     a later sweep rebuilding every line of
-                                                         the job at full width
+                             with ``--d-later-hull       the job at full width
+                             single`` (boxes) or
+                             ``run`` (second former)
+Later sweeps, left rows      ``--later-extent rows``     the same, over the job's components on
+                                                         the 99 rows a list left at ``t`` can
+                                                         reach (no walk of the list)
 Lane-aware arbitration       ``--arbitration need``      the D builder behind while its pipes
                                                          wait
 Unclamped O buckets          ``--o-bucket unclamped``    corner: every orientation bottom row
@@ -471,15 +484,34 @@ Deferral on reserved slots   ``--defer-reserved yes``    keypoints at 0 degrees 
                                                          not yet oriented is left for the next
                                                          sweep once the relinked ones hold every
                                                          free slot
-256 slots, 54-bit word       ``--slots 256``             fewer sweeps (not needed)
+256 slots, 54-bit word       ``--slots 256``             fewer sweeps
 Faster record drain          ``--record-cycles``,        slots of a sweep freed one every 177
-                             ``--free-cycles``,          cycles (not needed)
+                             ``--free-cycles``,          cycles
                              ``--normalizers``
 ===========================  ==========================  =======================================
 
-The runs that chose them are at read share 1.61, the worst of 30 cases (ten layouts, three sets)
-each, from ``python3 -m model.latency --built --release 2 --seconds SET --read-share 1.61 --terms``
-with the options named (record Release 2 lane design). Terms are those of section Terms (ms).
+With unclamped buckets the bucket is the orientation window's bottom row before clamping, up to
+499 (scale code 180 and y16 from 7,367 give buckets 480 to 499), in the O stage's 512 buckets.
+The O stage's issue test and the window's last row keep the clamped row: a bucket above 479 is
+issued once row 479 is done (``head_ready`` compares the bucket row, at most 479, with the rows
+done, at most 480). The model issues a keypoint on its clamped last row, and ``python3 -m
+model.test_latency --part release2`` checks that a keypoint of bucket 480 is oriented; with the
+issue test on the bucket row (``--o-issue-bucket``) it is never oriented and the check fails.
+
+The D stage charges its own time for leaving keypoints (``--defer-charge yes``, set by
+``--lane2``). Release 1 leaves the rest of a list in 4 cycles, with no walk, and a later sweep
+over the job's components (``--later-extent job``) or the rows of the lists left (``rows``)
+needs no more. A later sweep over the deferred windows needs each left keypoint's rectangle, so
+the stage walks the list: a keypoint load of ``9 + LIST_READ_LATENCY`` cycles and then 2 cycles
+into the last box (``single``), 15 in all, or 7 into a free entry of a second component former
+(``run``), 20 in all. The walk runs while the pipes take the cells already admitted, and a slot
+freed during the walk admits the next keypoint instead of leaving it.
+
+The first round chose its levers from the runs below, at read share 1.61, the worst of 30 cases
+(ten layouts, the first three sets) each, from ``python3 -m model.latency --built --release 2
+--seconds SET --read-share 1.61 --terms`` with the options named (record Release 2 lane design).
+They are of the model of commit e46ac31, which charged the D stage nothing to leave a keypoint
+and one admission to a pair. Terms are those of section Terms (ms).
 
 ===============================================  =====  ======================  ================
 Lane                                             Worst  Case                    Term that sets
@@ -505,24 +537,88 @@ chosen without later sweeps, with 256 slots      12.90  sparse, dense, quarter  
 the same at share 1.68                           13.73  four lines, quarter     build 2.37
 ===============================================  =====  ======================  ================
 
-The chosen lane is the sixth row. The rows marked (*) ran the point cluster, corner, sparse plus
-dense, full tiling and one line only, the layouts whose lead or sweeps the two rules change.
-The set without the later sweeps meets the bar by 0.01 ms at share 1.61, inside the 0.02 ms of
-the model's step, and with 256 slots in their place it misses at share 1.68: the number of jobs
-a line leaves for the later sweep changes with the read rate, and that sweep rebuilds every line
-of the job. The chosen lane
-keeps 192 slots and the normalizer of release 1, since neither 256 slots nor a faster drain is
-needed for the bar. 256 slots with the later sweeps give at most 12.76 ms at shares 1.61, 1.645
-and 1.68 on the four lines (both), sparse plus dense, full tiling and one line, 0.27 ms more
-margin.
+The first round's lane is the sixth row. The rows marked (*) ran the point cluster, corner, sparse
+plus dense, full tiling and one line only, the layouts whose lead or sweeps the two rules change.
+The set without the later sweeps meets the bar by 0.01 ms at share 1.61, inside the 0.02 ms of the
+model's step, and with 256 slots in their place it misses at share 1.68: the number of jobs a line
+leaves for the later sweep changes with the read rate, and that sweep rebuilds every line of the
+job. That lane kept 192 slots and the normalizer of release 1. 256 slots with the later sweeps give
+at most 12.76 ms at shares 1.61, 1.645 and 1.68 on the four lines (both), sparse plus dense, full
+tiling and one line, 0.27 ms more margin.
+
+
+The model of this revision charges the D stage for what the first round left out, and the lane
+was chosen again on it with the five sets. On it the first round's lane (wait, later sweeps over
+a second component former, need, unclamped, reserved) gives at most 13.34 ms at share 1.61 (four
+lines at 45 degrees, bottom set, build 1.72 ms), inside the bar, but its later sweeps' former is
+estimated at 1,750 logic cells against the 494 that the product leaves below 85 % (section Cost
+of the levers). The search was therefore for the cheapest set of levers that meets 13.37 ms.
+Each row below is ``python3 -m model.latency --lane2 --release 2 --seconds quarter --seconds
+sixty --seconds mixed --seconds bottom --seconds tenth --read-share SHARE --terms --jobs 3``
+with the options that give the set, the worst of the 50 cases (ten layouts, five sets) at share
+1.61, or at 1.61, 1.645 and 1.68 where the shares are named (the test part), and the worst at
+share 1.0. Cells are the estimates of section Cost of the levers, none synthesized; no set takes
+an EBR (ms).
+
+=================================================  ======  ================  =================
+Levers (192 slots unless named)                    Cells   Worst, share      Worst, share 1.0
+                                                           1.61 (case)       (case)
+=================================================  ======  ================  =================
+release 1's later sweeps over the job; need,       350     13.80 (lines,     not run
+unclamped, reserved, wait                                  bottom)
+later sweeps on the left lists' rows; unclamped,   390     14.93 (lines,     not run
+reserved, wait                                             bottom)
+the same with need                                 490     13.71 (lines,     not run
+                                                           bottom)
+later sweeps over the deferred windows in runs,    550     13.60 (lines,     15.40 (lines,
+one column box for all; need, unclamped,                   bottom)           bottom)
+reserved, wait
+later sweeps in boxes; unclamped, reserved, wait   650     13.86 (lines      not run
+                                                           uniform, bottom)
+later sweeps in boxes; need, unclamped, reserved   670     13.30, shares     14.51 (lines
+(chosen)                                                   1.61 to 1.68      uniform, bottom)
+                                                           (lines, bottom)
+the same with wait                                 750     13.08, shares     14.58 (lines
+                                                           1.61 to 1.68      uniform, bottom)
+                                                           (lines, bottom)
+the chosen with 256 slots                          1,270   12.95 (lines,     13.92 (lines,
+                                                           bottom)           bottom)
+the same with wait                                 1,350   12.82 (sparse,    13.42 (sparse,
+                                                           dense, quarter)   dense, quarter)
+first round: second former; need, unclamped,       2,100   13.34 (lines,     not run
+reserved, wait                                             bottom)
+=================================================  ======  ================  =================
+
+The causes, read from the terms:
+
+* A later sweep must build the deferred windows only. Over the whole job (release 1) the four lines
+  at 45 degrees rebuild every line at full width below the first one left (build 2.12 ms); over the
+  job's components on the 99 rows of each list left, the lines left are still rebuilt at full width
+  (2.03 ms); with one column box over every deferred window it is 1.91 ms. Runs of deferred windows
+  chained by shared rows, each built over its own column box (``--d-later-hull single``), give 1.47
+  ms and need no component former: a left keypoint either extends the last box, when its rows reach
+  the box's last row, or opens a new one. The second former of the first round is not needed, and
+  its components do no better (13.34 against 13.08 ms with the wait).
+* Without the lane-aware arbitration the four lines at uniform angles with the bottom set reach
+  13.86 ms (build 2.11 ms): a D builder whose pipes wait shares the reads with the other lane's D
+  builder.
+* The unclamped buckets and the reserved slots remain needed: with the clamped buckets the corner
+  gives 14.05 ms (sixty set, lead 2.65 ms), without the reserved slots the one line gives 14.11 ms
+  (sixty set, lead 2.61 ms), both at share 1.61 on the lane with the wait, over the point cluster,
+  corner, sparse plus dense, full tiling and one line.
+* The wait for a slot is no longer needed: without it the lists left at their first head without a
+  slot go to later sweeps that build only their boxes. It gains 0.22 ms at the controller's rate and
+  loses 0.07 ms at the budget's, for about 80 cells, and is not taken.
+* 256 slots are the lever that removes the misses at the budget's rate (section below).
 
 The chosen lane is ``python3 -m model.latency --lane2 --release 2 --seconds SET --read-share
-SHARE --terms``, that is ``--built --deferral wait --later-extent pass --arbitration need
---o-bucket unclamped --defer-reserved yes``, with 192 slots and the normalizer of release 1. The
-table gives its bound for every layout and set, at the budget's read rate (share 1.0, writers at
-the pixel clock) and at the controller's (ms). ``python3 -m model.test_latency --part release2``
-checks every bound at shares 1.61, 1.645 and 1.68 against 13.37 ms, and ``--part
-release2_budget`` every bound at share 1.0 against 14 ms (a listed miss).
+SHARE --terms``, that is ``--built --later-extent pass --d-later-hull single --arbitration need
+--o-bucket unclamped --defer-reserved yes --defer-charge yes``, with 192 slots, the deferral of
+release 1 and the normalizer of release 1. The table gives its bound for every layout and set,
+at the budget's read rate (share 1.0, writers at the pixel clock) and at the controller's (ms).
+``python3 -m model.test_latency --part release2`` checks every bound at shares 1.61, 1.645 and
+1.68 against 13.37 ms, and ``--part release2_budget`` every bound at share 1.0 against 14 ms (a
+listed miss).
 
 ====================  =======  ===========  ===========  ===========  ===========
 Layout                Set      Share 1.0    Share 1.61   Share 1.645  Share 1.68
@@ -530,60 +626,84 @@ Layout                Set      Share 1.0    Share 1.61   Share 1.645  Share 1.68
 spread                quarter  10.97        10.83        10.83        10.83
                       sixty    10.97        10.83        10.83        10.83
                       mixed    10.97        10.85        10.85        10.85
+                      bottom   11.02        10.88        10.88        10.88
+                      tenth    10.98        10.87        10.87        10.87
 band                  quarter  11.28        10.99        10.98        10.98
                       sixty    11.27        10.98        10.98        10.97
                       mixed    11.31        11.01        11.00        11.00
-point cluster         quarter  11.49        11.35        11.36        11.33
-                      sixty    11.33        11.28        11.28        11.28
-                      mixed    11.50        11.39        11.39        11.38
+                      bottom   11.40        11.04        11.03        11.03
+                      tenth    11.36        11.04        11.03        11.03
+point cluster         quarter  12.11        12.02        12.01        11.99
+                      sixty    11.56        11.50        11.50        11.49
+                      mixed    12.09        12.02        12.02        12.00
+                      bottom   12.21        12.11        12.11        12.09
+                      tenth    12.23        12.13        12.13        12.11
 right edge            quarter  10.83        10.82        10.82        10.82
-                      sixty    10.78        10.77        10.77        10.77
+                      sixty    10.78        10.78        10.78        10.78
                       mixed    10.83        10.82        10.82        10.82
-corner                quarter  11.98        11.93        11.92        11.92
-                      sixty    12.04        12.01        12.01        12.01
-                      mixed    11.99        12.32        12.31        12.33
-sparse, dense         quarter  13.59        13.03        13.01        12.99
-                      sixty    13.23        12.74        12.72        12.70
-                      mixed    13.56        12.92        12.90        12.88
-full tiling           quarter  13.35        12.79        12.79        12.76
-                      sixty    13.09        12.58        12.57        12.55
-                      mixed    13.31        12.72        12.70        12.71
-four lines, uniform   quarter  **14.59**    12.68        12.68        12.61
-                      sixty    **14.42**    12.66        12.59        12.54
-                      mixed    **14.05**    12.61        12.57        12.53
-four lines, 45 deg    quarter  **14.07**    12.78        12.77        12.67
-                      sixty    13.31        11.80        11.79        11.77
-                      mixed    13.38        12.69        12.61        12.64
-one line, 45 deg      quarter  12.98        12.16        12.15        12.14
-                      sixty    11.87        11.61        11.60        11.59
-                      mixed    12.50        12.00        11.99        11.96
+                      bottom   10.83        10.82        10.82        10.82
+                      tenth    10.84        10.83        10.83        10.83
+corner                quarter  12.45        12.42        12.42        12.42
+                      sixty    12.34        12.30        12.30        12.30
+                      mixed    12.44        12.40        12.41        12.41
+                      bottom   12.51        12.45        12.44        12.47
+                      tenth    12.48        12.43        12.43        12.43
+sparse, dense         quarter  13.83        13.11        13.13        13.07
+                      sixty    13.53        12.96        12.94        12.92
+                      mixed    13.78        13.04        13.03        12.99
+                      bottom   13.70        13.08        13.08        13.06
+                      tenth    13.74        13.12        13.07        13.05
+full tiling           quarter  13.69        12.99        12.95        12.94
+                      sixty    13.83        13.05        13.03        13.00
+                      mixed    13.63        12.96        12.93        12.92
+                      bottom   13.69        13.02        13.01        12.99
+                      tenth    13.63        12.99        12.97        12.97
+four lines, uniform   quarter  13.98        12.50        12.46        12.42
+                      sixty    13.97        12.50        12.44        12.39
+                      mixed    13.74        12.54        12.47        12.42
+                      bottom   **14.51**    12.95        12.86        12.78
+                      tenth    13.94        12.64        12.61        12.57
+four lines, 45 deg    quarter  **14.39**    12.93        12.90        12.90
+                      sixty    12.47        11.85        11.84        11.81
+                      mixed    **14.46**    12.78        12.76        12.73
+                      bottom   **14.45**    13.30        13.26        13.18
+                      tenth    **14.21**    13.15        13.12        13.09
+one line, 45 deg      quarter  13.32        12.76        12.62        12.60
+                      sixty    12.20        11.89        11.88        11.87
+                      mixed    12.91        12.43        12.42        12.41
+                      bottom   13.26        12.70        12.69        12.62
+                      tenth    13.38        12.78        12.71        12.69
 ====================  =======  ===========  ===========  ===========  ===========
 
-At the controller's rate every layout meets 13.37 ms, the worst 13.03 ms (sparse plus dense,
-quarter turn, share 1.61: six sweeps of the dense patch, whose refills are 1.76 ms). The real top
-then ends within 13.16 ms, 0.84 ms inside 14 ms, if the model's error on release 1 holds for
-these rules, which no top-level run has yet shown.
+At the controller's rate every layout meets 13.37 ms, the worst 13.30 ms (four lines at 45 degrees,
+bottom set, share 1.61, build 1.60 ms). The real top then ends within 13.43 ms if the model's error
+on release 1 holds for these rules, which no top-level run has yet shown.
 
-At the budget's read rate four cases miss 14 ms: the four lines at uniform angles with the three
-sets (14.59, 14.42 and 14.05 ms) and at 45 degrees with the quarter turn (14.07 ms). The term that
-sets each is the build (3.12, 2.89, 2.64 and 2.72 ms): every line is fetched at full width, about
-160 words on each of about 100 rows, by the D builders of both lanes and the O builders at 62 %
-of the controller's rate, and a line of 200 keypoints and up to 80 seconds takes two sweeps in 192
-slots (125 to 194 jobs deferred), so the later sweep fetches the deferred jobs' rows at full width
-again. A faster record drain does not remove the misses: with a normalizer that reads the 64 values
-at two a cycle in both passes (a cell every second read, two multipliers; 113 cycles a record,
-the slot freed at 86, ``--record-cycles 113 --free-cycles 86``) the four lines at uniform angles
-give 14.32, 14.31 and 14.20 ms at share 1.0 and the four lines at 45 degrees 13.21 ms. Two
-normalizers a lane (``--normalizers 2``, 177 cycles each) give 14.31, 14.31 and 14.19 ms.
-Neither is taken.
+At the budget's read rate five cases miss 14 ms, every one on the four lines: at uniform angles with
+the bottom set (14.51 ms) and at 45 degrees with the quarter, mixed, bottom and tenth sets (14.39,
+14.46, 14.45 and 14.21 ms). The term that sets each is the build (2.40 to 2.48 ms): every line is
+fetched at full width by the D builders of both lanes and the O builders at 62 % of the controller's
+rate, and a line of 200 keypoints and up to 80 seconds takes two sweeps in 192 slots. With 256 slots
+(``--slots 256``, the 54-bit cell word of section Descriptor in fixed point, 12 DP16KD a lane as
+with 192) every case meets 14 ms at share 1.0, the worst 13.92 ms (four lines at 45 degrees, bottom
+set), and the controller's rate gives at most 12.95 ms (four lines at 45 degrees, bottom set) at
+share 1.61. The quality run with the 54-bit word, mantissas truncated, keeps both agreement figures
+of the 18-bit values (record Quality run and window enumeration, Release 2: second descriptors). The
+slots cost no EBR, only the word packing and two counters one bit wider (section Counter widths and
+slot count), estimated at about 600 cells, which the fit does not have by estimate (section Cost of
+the levers), so the chosen lane keeps 192 slots and the misses at the budget's rate stay listed
+(``latency_r2_budget``) until the trial fit gives the figures. A faster record drain does not remove
+them: with a normalizer that reads the 64 values at two a cycle in both passes (``--record-cycles
+113 --free-cycles 86``) the four lines give at most 14.47 ms (at uniform angles, bottom set), and
+four of the five sets at uniform angles still miss ms at share 1.0.
 
 Counter widths and slot count
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The chosen lane keeps 192 slots, at which every counter below holds its largest value. Each
-width follows from the slot count ``S`` (``PARTIAL_SLOTS``), read from the RTL of this revision
-and not changed. A cell of one keypoint shares its top row with at most three others (a row of
-the 4 x 4 grid at 0 or 90 degrees), and a slot holds 16 cells.
+The chosen lane keeps 192 slots. Each width below follows from the slot count ``S``
+(``PARTIAL_SLOTS``), read from the RTL of this revision and not changed, or, for the reserved
+count, from the entries of a list. A cell of one keypoint shares its top row with at most three
+others (a row of the 4 x 4 grid at 0 or 90 degrees), and a slot holds 16 cells.
 
 ==========================================  =============  =====  ==================  =====  =====
 Counter or pointer                          Unit           Built  Derivation          S=192  S=256
@@ -598,57 +718,89 @@ slot memory depth                           sched_d_stage  512    2 x 2^clog2(S)
 ``BLOCKS``                                  partial_store  3      ceil(16 S / 1,024)  3      4
 ``read_block_q``                            partial_store  2      clog2(BLOCKS)       2      2
 ``queue_write_q``, ``queue_read_q``         partial_store  9      clog2(S) + 1 (lap)  9      9
+reserved count and each row's count         sched_d_stage  none   clog2(880 + 1)      10     10
 ==========================================  =============  =====  ==================  =====  =====
 
 The top-count update path is ``top_count_here``, ``apply_read_q``, ``apply_base``,
 ``apply_value`` and ``written_value_q``. The slot memory holds each slot's keypoint, rows issued
 and bucket link in its lower half and the list of freed slots in its upper half.
 
+The reserved count holds the slots that oriented keypoints relinked below the top row ``t``
+will take. A relink to row ``f`` adds the keypoint's slots (one, or two with its second job) to
+the total and to the count of row ``f``, one of 16 counts indexed by ``f`` modulo 16, because a
+relink goes at most 14 rows below ``t`` (section Row bounds). When ``t`` advances to a row, that
+row's count is taken off the total and cleared: its keypoints are then at the head of the list
+of ``t``, where they are admitted or left with the list. A list left whole therefore changes no
+count and needs no walk, in its 4 cycles as in release 1. A sweep starts with every count clear.
+A keypoint not yet oriented is left for the next sweep when the free slots less the total are
+0 or fewer and no cell of ``t`` is open. The total reaches 880 (one line and point cluster, sixty
+set, share 1.61, every keypoint and its second relinked 14 rows down) and 720 (corner), and one
+row's count 720, so each takes 10 bits whatever the slot count; ``python3 -m model.test_latency
+--part release2`` checks that no count passes 1,023 and that no relink goes 16 rows down.
+
 At 256 slots the top-row count and the open-cell count are each one bit short: 1,024 open cells
 of one top row read 0, and 4,096 open cells of a full store read 0, which ends a sweep
 early. The partial store's value memories at 256 slots are 16 DP16KD a lane as built (1K x 18
 blocks), 12 with the 54-bit word of four 12-bit mantissas and a shift (2K x 9, six wide, two
-deep). Neither is needed by the chosen lane.
+deep).
 
 Cost of the levers
 ^^^^^^^^^^^^^^^^^^
 
 The product uses 70,600 of 83,640 logic cells (84.4 %), 494 below 85 %, and 204 of 208 DP16KD.
-The costs below are estimates, from the units each lever touches and their figures in
-``runs/fit/units_cb5baa7.txt`` (instance alone, logic cells as LUT4 plus two a CCU2C and six a
-DPR16X4); none has been synthesized.
+The 494 are the limit: the units that lie below their lines of section Resources are already
+inside the 70,600 fitted cells, so growth can not be charged to them. The costs below are
+estimates, from the units each lever touches and their figures in ``runs/fit/units_cb5baa7.txt``
+(instance alone, logic cells as LUT4 plus two a CCU2C and six a DPR16X4); none has been
+synthesized, and the trial fit's figures replace them.
 
 ================================  ======================================  ===========  =====
 Lever                             Units touched                           Logic cells  EBR
 ================================  ======================================  ===========  =====
-Wait for a slot                   ``sched_d_stage`` choose state: hold    80, 40 a     0
-                                  the list head while the top row has     lane
-                                  open cells
-Later sweeps, deferred only       a second component former for the       1,750, 875   0
-                                  deferred list in ``sched_d_stage``      a lane
-                                  (``sched_components`` 499 alone)
+Later sweeps in boxes             ``sched_d_stage``: the last box's       400, 200 a   0
+                                  compare and extension (about 90), a     lane
+                                  16-entry box store in distributed RAM
+                                  (54), the run's component from a box
+                                  (36), states (20)
 Lane-aware arbitration            two status bits a lane through          100          0
                                   ``cdc_sync_bits``, two groups in
                                   ``sdram_arbiter`` (607 alone)
-Unclamped O buckets               ``sched_o_stage`` bucket key and walk   40, 20 a     0
-                                  to row 499 (512 buckets built)          lane
-Deferral on reserved slots        ``sched_d_stage``: a 9-bit count of     100, 50 a    0
-                                  the slots the relinked keypoints will   lane
-                                  take, a free count, a compare
-Chosen set                                                                2,070        0
-256 slots, 54-bit word            ``partial_store`` shift and mantissas,  600, 300 a   0
-                                  counters one bit wider (not taken)      lane
+Unclamped O buckets               ``sched_o_stage`` bucket key and walk   50, 25 a     0
+                                  to row 499 (512 buckets built), the     lane
+                                  issue test at row 480 done
+Deferral on reserved slots        ``sched_d_stage``: a 10-bit total, 16   120, 60 a    0
+                                  row counts of 10 bits (3 DPR16X4), an   lane
+                                  adder, a compare with the free count
+Chosen set                                                                670          0
+Wait for a slot                   ``sched_d_stage`` choose state: hold    80, 40 a     0
+                                  the list head while the top row has     lane
+                                  open cells (not taken)
+Later sweeps, left lists' rows    ``sched_d_stage``: a store of row       140, 70 a    0
+                                  intervals and the run's last row (not   lane
+                                  taken)
+Later sweeps, one column box      row intervals and a column box (not     200, 100 a   0
+                                  taken)                                  lane
+Later sweeps, second former       a second component former for the       1,750, 875   0
+                                  deferred list in ``sched_d_stage``      a lane
+                                  (``sched_components`` 499 alone; not
+                                  taken)
+256 slots, 54-bit word            ``partial_store`` shift, mantissas and  600, 300 a   0
+                                  the unpacking after the normalizer's    lane
+                                  value select, counters one bit wider
+                                  (not taken)
 Read at two values a cycle        ``normalizer`` second multiplier and    300, 150 a   0
                                   rounding path (not taken)               lane
 ================================  ======================================  ===========  =====
 
-The chosen set needs about 2,070 cells against 494. In the per-unit table of section Resources
-three rows lie below their budget in ``runs/fit/units_cb5baa7.txt``: the memory system (8,629
-against 9,632, 1,003 below), the host link (4,785 against 5,779, 994 below, before the register
-stages of commit 43e7941, about 400) and the normalizers (779 a lane against 913, 268 for two).
-The lane's growth is charged to these lines first, about 1,870, and the rest to the 494. The two
-files count a DPR16X4 as six and two cells, and the product's 70,600 cells are the limit that a
-trial fit of the chosen set must show below 85 %. The later sweeps' former is the largest item.
+The chosen set needs about 670 cells against 494, 176 more by these estimates, and no EBR. The
+boxes are the largest item; their store could move into the spare words of the slot memory (64
+of the lower half at 192 slots), which saves its 54 cells for a share of that memory's port.
+The packing of the 54-bit word is the
+larger part of the 256 slots: a shift from the bit length of the largest of four magnitudes and
+four 12-bit mantissas on the write side, about 230 to 390 cells a lane depending on whether the
+four values are packed at once or one a cycle, and one shifter after the normalizer's value
+select on the read side. Whether the chosen set fits, and whether 256 slots can be added, is for
+the trial fit to show.
 
 Design chosen before release 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -829,16 +981,20 @@ of section Method, read from the scheduler's RTL of commit 56a1474 and the lane 
 and on the D datapath writing a stripe row 29 values a port-A cycle. The release 2 lane of section
 Release 2 lane needs the items below, none of which is built.
 
-* A D stage that waits for a slot at a list's head while cells of its top row are open, instead
-  of leaving the list at once (``--deferral wait``).
-* Later sweeps whose D runs hold the components of the deferred keypoints only, not those of the
-  whole job (``--later-extent pass``).
+* Later sweeps whose D runs cover the deferred keypoints only: the D stage walks a list it
+  leaves, loads each keypoint (``9 + LIST_READ_LATENCY`` cycles) and puts its rectangle into the
+  last box, extending it when the rectangle's rows reach the box's last row and opening a new
+  box otherwise; a later sweep builds each box as a run of one component (``--later-extent pass
+  --d-later-hull single``).
 * The SDRAM arbiter's lane-aware rules of section Arbitration, from two status bits a lane
   passed through ``cdc_sync_bits`` (``--arbitration need``).
 * O buckets by the orientation window's bottom row before clamping, at most 499, so that a
-  keypoint near the last row is issued in row order (``--o-bucket unclamped``). The second jobs'
-  cap follows the O stage's result order, so the bit-exact model's cap order changes with it.
-* A keypoint not yet oriented is left for the next sweep once the slots that the relinked
-  keypoints of the list will take cover every free slot (``--defer-reserved yes``).
+  keypoint near the last row is issued in row order (``--o-bucket unclamped``), with the issue
+  test and the window's last row on the clamped row, so that a bucket above 479 is issued once
+  row 479 is done. The second jobs' cap follows the O stage's result order, so the bit-exact
+  model's cap order changes with it.
+* A keypoint not yet oriented is left for the next sweep once the slots that the keypoints
+  relinked below the top row will take cover every free slot (``--defer-reserved yes``), with
+  the 10-bit total and 16 row counts of section Counter widths and slot count.
 * A keypoint's two jobs listed, admitted and deferred together at the lower of their two first
-  rows, each with a slot.
+  rows, each with a slot and an admission of its own.
