@@ -730,10 +730,13 @@ lane is not written, so every RTL test named is still to be written.
      - Fit: 70,600 cells and the chosen levers' estimated 2,070 give 72,670, 86.9 % of the
        device, against 71,094 at 85 %. Figures charged to units below their budget line are not
        free device space, since 70,600 is the product as built.
-     - The levers are costed in a trial fit before their RTL, and the lever set is chosen again
-       with each set's cost beside its latency bound; the later-sweep component former (about
-       1,750 cells) is the first to replace.
-     - Trial fit record (``runs/fit``); fit of the release 2 image against 85 % (not yet run)
+     - The levers were costed in a trial fit before their RTL: 74,283 cells (88.8 %) and 208 of
+       208 DP16KD, the second component former 1,678 cells and the function 1,250. The lever set
+       was chosen again with each set's cost beside its bound: later sweeps over the deferred
+       windows' column boxes replace the second component former (about 670 cells for the
+       levers, estimated). The function's cost remains, so the fit is still open.
+     - Trial fit record (``runs/fit/trial_release2.rst``); fit of the release 2 image against
+       85 % (not yet run)
    * - RV2-2
      - high
      - The function itself was not costed. The keypoint store word (27 bits) fills its three
@@ -769,8 +772,9 @@ lane is not written, so every RTL test named is still to be written.
      - The listed miss at the budget's read rate can be removed by a lever: the chosen lane with
        256 slots passes every quarter and mixed case at share 1.0 (worst 13.34 ms), four lines
        12.51 ms and the bottom-line case 12.73 ms.
-     - 256 slots (54-bit cell word, quality figures unchanged) are weighed again with their cost
-       in the lever choice.
+     - Weighed in the second round: 256 slots remove every miss at share 1.0 (worst 13.92 ms)
+       for about 600 more cells (estimate); not taken while the fit is open, so the misses at
+       the budget's rate stay listed (``latency_r2_budget``).
      - ``--part release2_budget`` with the chosen slot count
    * - RV2-6
      - medium

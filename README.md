@@ -29,17 +29,17 @@ Each check's log is in `build/checks/`. Single checks:
 |---|---|
 | `make lint` | Verilator `-Wall` and yosys read_slang on the whole top |
 | `python3 -m model.run_tests` | model self-tests, window enumeration, short quality run |
-| `python3 -m model.quality` | quality run, bit-exact against float |
-| `python3 -m model.test_latency` | latency of every review layout, schedule model |
+| `python3 -m model.quality [--no-secondary]` | quality run, bit-exact against float, first and second descriptors counted apart (`--no-secondary`: release 1) |
+| `python3 -m model.test_latency --part P` | latency of every review layout in the schedule model: `main`, `built` (the lane of release 1), `release2` (the release 2 lane at the controller's read rate) and `release2_budget` (at the budget's) |
 | `python3 flow/check_pins.py constraints/surf_top.lpf` | pin plan against the package data |
 | `bash tb/d_datapath/run.sh`, `bash tb/o_datapath/run.sh`, `bash tb/normalizer/run.sh` | unit testbenches against bit-exact vectors |
 | `bash tb/lane/run.sh` | lane testbench: scheduler, builders, partial store and normalizer with both datapaths |
-| `make -C tb/memory_system sim`, `bash tb/host_link/run.sh`, `make -C tb/ring_manager sim` | unit testbenches of the memory system, host link and ring manager |
-| `python3 tb/top/run_top.py --scenario S` | top-level testbench of the real top with drifting pixel and bridge clocks; S is `short`, `resets`, `faults`, `replay_reset`, `replay_burst`, `host_rules` (640 x 64), `full`, a review layout (`spread`, `band`, `cluster`, `right_edge`, `corner`, `sparse_dense`, `sparse_tiling`, `lines`), `lines45`, `one_line45`, or `rate` (ten frames at 60 fps, about 45 minutes) |
+| `make -C tb/memory_system sim`, `bash tb/host_link/run.sh`, `make -C tb/ring_manager sim`, `bash tb/i2c/run.sh` | unit testbenches of the memory system (read capture checked word by word at the built phase, at the I/O budget's tOH and tAC corners), host link, ring manager and sensor I2C master; `python3 tb/host_link/mutants.py`, `python3 tb/i2c/mutants.py`, `make -C tb/ring_manager mutants`, `make -C tb/memory_system mutants` plant faults in copies of each |
+| `python3 tb/top/run_top.py --scenario S` | top-level testbench of the real top with drifting pixel and bridge clocks; S is `short` (`--sdram-corner toh` or `tac` for the SDRAM data-out corners), `resets`, `faults`, `replay_reset`, `replay_burst`, `replay_flood64`, `host_rules` (640 x 64), `full`, `replay_flood` (lists behind more REPLAYs than the queue holds), a review layout (`spread`, `band`, `cluster`, `right_edge`, `corner`, `sparse_dense`, `sparse_tiling`, `lines`), `lines45`, `one_line45`, or `rate` (ten frames at 60 fps with every row of every frame read by both passes, about 65 minutes); `bash tb/i2c/run_top.sh` runs an I2C transfer at the pins of the real top |
 | `make synth`, `make fit`, `make control-sets` | synthesis of the product, its fit after packing, and its flip-flops by clock, set/reset net and mode (`flow/control_sets.py`) |
 | `make pack SEED=n`, `make timing SEED=n`, `make crossings SEED=n`, `make placement SEED=n` | place, route and pack the product with the floorplan (`flow/floorplan.py`), check its clocks and hold, the routed delay of every crossing, draw its placement and regions (outside CI; `PRODUCT_ROUTER` picks the router) |
 | `make diag-pack SEED=n`, `make diag-timing SEED=n`, `make diag-crossings SEED=n` | place, route and pack the one-lane diagnostic build with the floorplan, check its clocks and hold, and the routed delay of every crossing (outside CI, about 30 minutes) |
-| `make full` | every full-size run (the release run): the product placed, routed and packed on four seeds and the one-lane build, started first; beside them the quality run, every top-level scenario at 640 x 480 and the rate run, the datapaths out of context, the four-state run and the coverage run; then each routed run's clock, hold and crossing checks and placement picture; the simulation chains run at low priority (`SIM_NICE`); logs in `build/full` |
+| `make full` | every full-size run (the release run): the product placed, routed and packed on four seeds and the one-lane build, started first; beside them the quality run, every top-level scenario at 640 x 480 and the rate run, the datapaths out of context, the four-state run and the coverage run; then each routed run's clock, hold and crossing checks and placement picture; the simulation chains run at low priority (`SIM_NICE`); logs in `build/full`. Its exit status is the release criterion over the seeds (`flow/release_verdict.py`: the committed seed and one other met, every seed reported) and every other part passing, apart from the parts listed in `FULL_KNOWN_MISSES` |
 | `make netlist`, `make netlist-plant` | the short scenario on the synthesized product netlist with the ECP5 cell models of yosys (outside CI, about two hours); the planted LUT fault must fail |
 | `make coverage`, `make xprop` | line coverage of `rtl/` by the testbenches; four-state run of the real top in Icarus (both outside CI, in `make full`) |
 | `python3 flow/long_nets.py REPORT` | the late register inputs of a routed run, grouped by the units their last net joins |
@@ -51,6 +51,46 @@ Each check's log is in `build/checks/`. Single checks:
 
 `build/` may be a link to a folder under `/var/cache`; each flow stage reruns only when the
 content of its inputs changes (`flow/stage.py`).
+
+## Main after release 1.0
+
+Release 1.0 is closed on d37da35 and its record below stands. The commits after it fix faults of
+release 1 that a user would meet and carry the specification, models and lane design of release
+2. Main after d37da35 is **not a closed image**: its RTL changes (the host link's event order and
+REPLAY_BUSY, the sensor I2C master, the arbiter's registered read-data FIFO levels) have passed
+their unit and top-level testbenches and CI, but the product has not been placed, routed and
+closed with them. They are closed with the release 2 image, which is not built yet. Each figure
+below names the commit and run it comes from; figures of d37da35 are of the release 1.0 image.
+
+| Change after d37da35 | Figure | Commit, run |
+|---|---|---|
+| EVENTs leave in time order (events of one cycle in source order) through an order memory and a 64-entry event queue | host-link testbench 2,781 passed, 0 failed, with a stall spanning a camera's drop and rejoin while other cameras raise events; 40 of 40 mutants caught (the one restoring the old order fails 21 checks) | c341b0a to 5844bca, `bash tb/host_link/run.sh`, `python3 tb/host_link/mutants.py` |
+| A REPLAY that finds the replay queue full is answered at once by EVENT REPLAY_BUSY (0x07) and holds nothing | full size, `replay_flood`: four cameras' lists (800 keypoints each) behind a burst of more REPLAYs than the queue holds, 20,266 passed, 0 failed, worst list 9.967 ms, every REPLAY answered by data or REPLAY_BUSY; `replay_flood64` (CI) 2,424 passed; with the old hold restored it fails 9 checks | 17e0b47 (full size), 5844bca; `python3 tb/top/run_top.py --scenario replay_flood` |
+| Sensor I2C master, 100 and 400 kHz, registers 0x080 to 0x090 (section Sensor I2C master) | unit 304 passed, 0 failed (every I2C interval measured by the target model); 17 of 17 mutants caught; at the pins of the real top 309 passed; out of context 179.5, 181.4, 177.1 MHz; 336 logic cells | 8e9556f, `bash tb/i2c/run.sh`, `python3 tb/i2c/mutants.py`, `bash tb/i2c/run_top.sh` |
+| Read capture simulated at the built phase of clk_sdr_rd with the SDRAM data out at tOH and at tAC, every word's capture edge and cycle checked | memory-system testbench 48,965 passed, 0 failed at each corner (least hold slack 0.883 ns, least setup 0.727 ns, the budget's 0.88 and 0.73); top `short` 3,524 passed at both corners; a model delay past either corner, the old 1.875 ns phase and a read latency of 7 each fail | 55abdfc, `make -C tb/memory_system sim`, `mutants` |
+| Arbiter: each read-data FIFO's level and ready registered as a pair before the room sum (the down-count path that missed clk_sdr on seed 3 of d37da35) | memory system out of context clk_sdr 169.18 and 167.48 MHz against 148.41 and 156.27 before (aim 177) | 1585928, `make -C tb/memory_system ooc` |
+| Rate run reads every row of every frame in both passes | writes 73.74, reads 147.46, total 221.20 MB/s at the arbiter (budget 372); worst latency window 248.30 MB/s; host link out 90.78 MB/s; 192,015 descriptors/s; worst latency 9.977 ms; 96,391 checks, every record exact | 52cae70 (RTL of d37da35), `--scenario rate`, `runs/rate` |
+| Crossing check bounds every FIFO's data path through its memory and searches every synchronous input (block RAM, LUT RAM write ports, multipliers, I/O registers) | product of 2094d1d (RTL of d37da35), seed 1: 229 passed, 0 failed (176 under the earlier check), 120,183 inputs searched; one-lane build 215 passed, 0 failed; every new kind of fault fails in `crossing_cases` (38 cases) | 686ad53, `make crossings SEED=1`, `runs/product_pnr`, `runs/diag_pnr` |
+| `make full` exits with the release criterion (committed seed and one other met, every seed reported) | seven cases, failing where the committed seed misses or a seed is not reported (`verdict_cases`, CI) | 7c01ee9 |
+
+## Release 2 (second descriptors): not built
+
+Release 2 gives a keypoint whose second-best orientation window reaches 80 % of the peak a
+second descriptor, at most 80 a camera and frame. Its specification (section Second descriptors,
+Algorithm step 12, LIST_DONE's third word, SECONDARY_ENABLE, SECONDS_OUT and SECONDS_CAPPED), the
+float and bit-exact models, the quality run and the lane design from the schedule model are on
+main; the design review carries R2-1 to R2-7 and the fresh review of the lane design, RV2-1 to
+RV2-11. The RTL of release 2 is not written: the trial fit of the chosen lane does not fit.
+
+| Item | Figure | Target | Met | Commit, run |
+|---|---|---|---|---|
+| First descriptors, bit-exact against float | 99.22 % within 3 degrees, 98.36 % nearest-neighbour agreement | 98 %, 95 % | yes | 98e4d8a, `python3 -m model.quality`, `runs/quality` |
+| Second descriptors, bit-exact against float | 98.67 % of 1,430 within 3 degrees; nearest-neighbour agreement **94.81 %** of 2,234 (95.38 % without the cap: a turned frame's cap leaves a query's own second record out); 1,832 keypoints qualify in both models, 14 in one | 98 %, 95 % | orientation yes, agreement **no** | 98e4d8a, `runs/quality` |
+| 54-bit cell word (four 12-bit mantissas, shared shift, truncated) | the same quality figures as 18-bit values | | yes | 8f2f8ab, `runs/quality` |
+| Release 2 lane in the schedule model (second round, after the fresh review: 192 slots, later sweeps over the deferred windows' column boxes, lane-aware arbitration, unclamped O buckets, reserved slots), controller's read rate | every review layout and second-job set, the bottom-line and exactly-80 sets included, within the 13.37 ms bar (0.5 ms to spare and the model's error), worst 13.30 ms | 13.37 ms | yes (model, 0.07 ms to spare) | 9490ad6, `--part release2` (407 passed), `runs/latency` |
+| The same at the budget's read rate | four lines: 14.51, 14.46, 14.45, 14.39 and 14.21 ms on five sets (the build term, 2.40 to 2.48 ms); 256 slots would remove every miss (worst 13.92 ms, about 600 more cells, estimate) | 14 ms | **no** (model; known miss `latency_r2_budget`) | 9490ad6, `--part release2_budget` |
+| Trial fit of the first-round lane (prototype RTL of the five levers and the function, never merged, not simulated) | 74,283 of 83,640 logic cells (88.8 %), 3,189 over the limit; 208 of 208 DP16KD; a second component former for later sweeps +1,678 cells, the function +1,250 (store word 27 to 45 bits, 4 more DP16KD) | 85 % | **no** | 179a3bc (branch of the trial), `runs/fit/trial_release2.rst` |
+| Cost of the second-round lane | about 670 cells for the levers (estimate, not synthesized) plus the function's 1,250 measured in the trial: above the room left below 85 % on main (see Status, fit) | 85 % | **no** (estimate) | 9490ad6, section Budgets, Release 2 lane |
 
 ## Release 1.0 candidate
 
@@ -135,13 +175,30 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 
 ## Known misses and open items
 
-`tests/known_misses.txt` lists one check: `latency_built`, the schedule model of the lane as
+`tests/known_misses.txt` lists two checks: `latency_built`, the schedule model of the lane as
 built with every keypoint at 45 degrees at the budget's read rate (four lines 16.77 ms, one line
 14.97 ms; the same layouts measure 12.55 and 11.67 ms at the real top at the testbench's SDRAM
-rate). Every other check of `make test` passes.
+rate), and `latency_r2_budget`, the release 2 lane's model at the budget's read rate (four lines
+14.21 to 14.51 ms, section Release 2 above). Every other check of `make test` passes. `make full`
+lists one part, `quality_r2` (`FULL_KNOWN_MISSES`): the second descriptors' nearest-neighbour
+agreement of 94.81 % against 95 %.
 
 Open items, not built or not done:
 
+- Main after d37da35 has not been placed and routed: the host link's event queue, REPLAY_BUSY,
+  the I2C master and the arbiter change are closed only with the release 2 image. The host link
+  out of context on 17e0b47 reached clk_core 147.3 and 144.5 MHz, seed 2 below the 146 MHz aim
+  (the outbound merge's arbitration, a path of release 1.0's worst set); the memory system out of
+  context on 1585928 169.18 and 167.48 MHz, below its 177 MHz aim (a data FIFO's ready inside
+  ``cdc_fifo`` and the controller's bank flags).
+- Release 2 is not built: its first-round trial fit needs 88.8 % of the logic cells and every
+  DP16KD, and the second-round lane is costed by estimate only (section Release 2 above). The
+  O stage's issue test must keep the clamped row when its buckets take the unclamped one (RV2-3).
+- The clk_sdr path of least margin on seed 1 of d37da35 (a line FIFO's read side into its block
+  RAM, 0.26 ns) is not fixed: out of context its address route is short (1.56 to 1.69 ns) and its
+  clock enable long (4.44 to 4.62 ns), and a separate address counter tried for it gained nothing
+  (162.97 MHz on seed 1); the cause sits in ``cdc_fifo``'s fetch decision. The arbiter's down
+  count of seed 3 is changed (1585928) but not routed in the product.
 - Timing closure of the product: met on d37da35, seeds 1 (committed), 2 and 4; seed 3 misses
   clk_sdr by 0.10 ns (the arbiter's down count into a builder data FIFO's ready, 4.86 ns of
   routing). Margins are small: seed 1 clk_sdr 0.26 ns of slack
@@ -167,15 +224,23 @@ Open items, not built or not done:
 - The ring manager's mutant release_by_slot_only stopped applying with 213dac0 and CI of 72031b6
   failed on it; the unit's mutants were not rerun before that RTL change was placed.
 - Latency: the schedule model of the built lane misses 14 ms at the budget's read rate with every
-  keypoint at 45 degrees (above); a fix that passes it (later sweeps rebuilding only the deferred
-  keypoints' windows) is not built. Release 2 (second descriptors) is not built; the model gives
-  misses on five layouts for it with the built lane (section Budgets, Release 2 on the built
-  lane), which needs more than 256 slots and lane-aware arbitration.
-- 256 partial slots and lane-aware arbitration are not built (decision in section Budgets: 8
-  more DP16KD do not fit beside 204).
-- A list sent behind a fifth outstanding REPLAY waits up to one replay time (about 1 to 2 ms at
-  full size, calculated), which the 14 ms budget does not cover.
-- No I2C master is built; the sensor bus is left released.
+  keypoint at 45 degrees (above); the release 2 lane's model misses it on the four lines at that
+  rate too (`latency_r2_budget`).
+- 256 partial slots and lane-aware arbitration are not built.
+- Fixed after d37da35: a list behind a fifth outstanding REPLAY (REPLAY_BUSY, 17e0b47); the
+  unbuilt I2C master (8e9556f); EVENTs leaving in source order through a stall (c341b0a); a rate
+  run that read part of each frame (52cae70); read capture simulated at a phase the hardware
+  does not use (55abdfc); the crossing check's unbounded FIFO read registers and flip-flop-only
+  search (686ad53); `make full` failing on a seed whose miss the release criterion allows
+  (7c01ee9).
+- I2C master: rise and fall times are calculated, not simulated (ideal edges); a second master on
+  the bus and clock stretching inside a byte are not tested; a register write during a transfer is
+  tested in the unit testbench only. A REPLAY still waits while 32 EVENTs are queued behind a
+  stalled outbound path (section Host link).
+- The SDRAM model now ignores commands while CKE is low before its first rise (the two-state
+  start shows a MODE command there), and the top-level testbench's SDRAM clock had been half a
+  period late in every run before 55abdfc under Verilator 5.046 (a delay longer than half a period
+  is not carried over the next edge); each clock edge now has its own process.
 - Host link: ABORTED records after an SDRAM reset are sent when the initialization finishes, not
   when the reset starts; LATENCY_MAX and LATENCY_LAST count from the list parser, not from the
   pins; a replay of a frame still being written is answered with EVENT FRAME_NA; a replay whose
@@ -193,9 +258,7 @@ Open items, not built or not done:
   context reached 142.9 MHz on seed 2 of 2c9c8c5, below the 146 MHz aim (best seed 158.9).
 - Weaknesses found: which camera lost a line is not observable at the host link (LOST_LINES
   counts all cameras), so a swap of two cameras' lost-line inputs passes the host-link testbench;
-  EVENTs that wait through a stall of the host link's event path leave in source order whatever
-  their distance in time, which the specification does not bound (a probe received a camera's
-  CAMERA_REJOINED before its CAMERA_DROPPED); the cell
+  the cell
   scheduler's single loaded-context register set
   rests on an argument checked by a simulation check, not a proof; the D datapath's hand-placed
   carry and slice-mux cells are simulated with the project's own models (`tb/prims`), which match
