@@ -50,12 +50,14 @@ model-test:
 # Implementation: the product (two lanes) and the one-lane diagnostic build
 # ------------------------------------------------------------------------------------------------
 SYNTH_CMD = read_slang $(RTL) flow/device_prims.sv --top surf_top --empty-blackboxes
+# synth_ecp5 options of the product, the one-lane build and the netlist run
+SYNTH_OPTS ?= -nowidelut
 
 $(BUILD)/synth/surf_top.json: $(RTL) flow/device_prims.sv
 	mkdir -p $(BUILD)/synth
 	$(PYTHON) flow/stage.py synth --inputs $(RTL) flow/device_prims.sv --outputs $@ -- \
 	  yosys -q -l $(BUILD)/synth/yosys.log -p "$(SYNTH_CMD); \
-	    synth_ecp5 -nowidelut -top surf_top -json $@; tee -q -o $(BUILD)/synth/stat.txt stat"
+	    synth_ecp5 $(SYNTH_OPTS) -top surf_top -json $@; tee -q -o $(BUILD)/synth/stat.txt stat"
 
 synth: $(BUILD)/synth/surf_top.json
 
@@ -108,7 +110,7 @@ $(BUILD)/diag/surf_top.json: $(RTL) flow/device_prims.sv
 	mkdir -p $(BUILD)/diag
 	$(PYTHON) flow/stage.py diag_synth --inputs $(RTL) flow/device_prims.sv --outputs $@ -- \
 	  yosys -q -l $(BUILD)/diag/yosys.log -p "$(SYNTH_CMD) -G LANES_BUILT=1; \
-	    synth_ecp5 -nowidelut -top surf_top -json $@; tee -q -o $(BUILD)/diag/stat.txt stat"
+	    synth_ecp5 $(SYNTH_OPTS) -top surf_top -json $@; tee -q -o $(BUILD)/diag/stat.txt stat"
 
 # The diagnostic build's timing may fail: it is reported by diag-timing, not by the pack
 diag-pnr: $(BUILD)/diag/surf_top.json
@@ -187,7 +189,7 @@ $(BUILD)/netlist/surf_top.json: $(RTL) flow/device_prims.sv
 	$(PYTHON) flow/stage.py netlist_synth --inputs $(RTL) flow/device_prims.sv --outputs $@ \
 	  $(BUILD)/netlist/yosys.log -- \
 	  yosys -q -l $(BUILD)/netlist/yosys.log -p "$(SYNTH_CMD) $(NETLIST_PARAMS); \
-	    synth_ecp5 -nowidelut -top surf_top -json $@; tee -q -o $(BUILD)/netlist/stat.txt stat"
+	    synth_ecp5 $(SYNTH_OPTS) -top surf_top -json $@; tee -q -o $(BUILD)/netlist/stat.txt stat"
 
 netlist: $(BUILD)/netlist/surf_top.json
 	$(PYTHON) tb/netlist/run_netlist.py --scenario short --json $< --jobs $(NETLIST_JOBS)
