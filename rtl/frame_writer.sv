@@ -151,7 +151,8 @@ module frame_writer
     end
   end
 
-  assign line_whole = 32'(available_q) >= WORDS_PER_LINE + 32'(took_q);
+  assign line_whole = took_q ? not_below(16'(available_q), WORDS_PER_LINE + 1)
+                             : not_below(16'(available_q), WORDS_PER_LINE);
 
   assign head_data  = head_data_q;
   assign head_start = head_start_q;

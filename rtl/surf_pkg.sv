@@ -307,4 +307,16 @@ package surf_pkg;
   localparam int unsigned SOFT_RESET_SDRAM  = 6;
   localparam int unsigned SOFT_RESET_HOST   = 7;
 
+  // ----------------------------------------------------------------------------------------------
+  // Comparisons with a constant in lookup tables
+  // ----------------------------------------------------------------------------------------------
+  // value >= limit for a constant limit below 2^16, from the least significant bit up, so that
+  // the comparison maps to a few LUTs instead of a carry chain and its two feed cells
+  function automatic logic not_below(input logic [15:0] value, input int unsigned limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 16; i++) result = limit[i] ? (value[i] & result) : (value[i] | result);
+    return result;
+  endfunction
+
 endpackage

@@ -5,7 +5,9 @@
 # Specification, sections Frame writer and address mapping (memory system) and Frame ring,
 # Pipeline: registers that stand for a decode after another register (the frame writer's kind
 # flags, loaded from the line FIFO entry's flags, and the ring manager's camera match) equal that
-# decode in every cycle. For each unit yosys flattens the proof top of rtl/UNIT.sv and of
+# decode in every cycle; the packet gate's whole-packet test, written as two constant
+# comparisons in lookup tables (specification, section Budgets, Resources), equals its 32-bit
+# comparison. For each unit yosys flattens the proof top of rtl/UNIT.sv and of
 # UNIT_gold.sv, matches every named signal (equiv_make) and proves each match (equiv_simple -seq
 # 5, equiv_induct -seq 5, equiv_status -assert); the frame writer's tops put the write side's
 # encoding (line_entry) before the design. A mutant of each unit must fail the same proof. Prints one line per failed check and 'N passed, N failed'.
@@ -81,6 +83,11 @@ check frame_writer "$PKG $E/frame_writer_gold.sv $E/frame_writer_top_gold.sv" \
 # ring manager: the camera match taken from the event's camera one cycle late
 check ring_manager "$ROOT/rtl/surf_pkg.sv $E/ring_manager_gold.sv" "$ROOT/rtl/surf_pkg.sv" \
   ring_manager 's/\&\& (load_camera_q == camera_t'"'"'(c));/\&\& (event_camera_q == camera_t'"'"'(c));/'
+
+# packet gate: the whole-packet test against the level with the word taken this cycle, one off
+check mem_packet_gate "$ROOT/rtl/surf_pkg.sv $ROOT/rtl/mem_skid.sv $E/mem_packet_gate_gold.sv" \
+  "$ROOT/rtl/surf_pkg.sv $ROOT/rtl/mem_skid.sv" \
+  mem_packet_gate 's/LINE_PACKET_WORDS + 1)/LINE_PACKET_WORDS + 2)/'
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
