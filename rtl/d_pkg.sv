@@ -226,7 +226,7 @@ package d_pkg;
     logic [5:0] sum;
     logic       wrap;
     sum  = 6'(a) + 6'(b);
-    wrap = sum >= 6'd29;
+    wrap = at_least(12'(sum), 29);             // lookup tables, not a carry chain
     return sum[4:0] + {3'd0, wrap, wrap};      // less 29, as plus 3 modulo 32
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */

@@ -7,7 +7,8 @@
 # flags, loaded from the line FIFO entry's flags, and the ring manager's camera match) equal that
 # decode in every cycle; the packet gate's whole-packet test, written as two constant
 # comparisons in lookup tables (specification, section Budgets, Resources), equals its 32-bit
-# comparison. For each unit yosys flattens the proof top of rtl/UNIT.sv and of
+# comparison, and the wrap of add29 in the D datapath package, taken in lookup tables, equals
+# its carry-chain comparison (proved through the corner map). For each unit yosys flattens the proof top of rtl/UNIT.sv and of
 # UNIT_gold.sv, matches every named signal (equiv_make) and proves each match (equiv_simple -seq
 # 5, equiv_induct -seq 5, equiv_status -assert); the frame writer's tops put the write side's
 # encoding (line_entry) before the design. A mutant of each unit must fail the same proof. Prints one line per failed check and 'N passed, N failed'.
@@ -88,6 +89,11 @@ check ring_manager "$ROOT/rtl/surf_pkg.sv $E/ring_manager_gold.sv" "$ROOT/rtl/su
 check mem_packet_gate "$ROOT/rtl/surf_pkg.sv $ROOT/rtl/mem_skid.sv $E/mem_packet_gate_gold.sv" \
   "$ROOT/rtl/surf_pkg.sv $ROOT/rtl/mem_skid.sv" \
   mem_packet_gate 's/LINE_PACKET_WORDS + 1)/LINE_PACKET_WORDS + 2)/'
+
+# D datapath package through the corner map: add29 wraps at 28 instead of 29
+check d_pkg "$ROOT/rtl/surf_pkg.sv $E/d_pkg_gold.sv $ROOT/rtl/d_corner_map.sv" \
+  "$ROOT/rtl/surf_pkg.sv $ROOT/rtl/d_corner_map.sv" d_corner_map \
+  's/at_least(12'"'"'(sum), 29)/at_least(12'"'"'(sum), 28)/'
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
