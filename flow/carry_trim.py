@@ -3,7 +3,7 @@
 # carry_trim.py : carry chain ends freed of packer feed cells
 # ------------------------------------------------------------------------------------------------
 """Disconnect the carry ports of a synthesized netlist that no logic reads, so that
-nextpnr-ecp5 packs no feed cell for them (specification, section Budgets, Resources).
+nextpnr-ecp5 packs no feed cell for them (record Logic-cell savings for release 2).
 
 The packer gives every carry chain a feed-out CCU2C (two logic cells) when the last COUT is
 connected to a net, used or not, and a feed-in CCU2C when the first CIN is connected to a net,

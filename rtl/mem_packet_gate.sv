@@ -66,8 +66,9 @@ module mem_packet_gate
     if (!rst_ft_n_i) begin
       whole_q <= 1'b0;
     end else begin
-      whole_q <= (fifo_valid_i && fifo_ready_o) ? not_below(16'(fifo_level_i), LINE_PACKET_WORDS + 1)
-                                                : not_below(16'(fifo_level_i), LINE_PACKET_WORDS);
+      whole_q <= (fifo_valid_i && fifo_ready_o)
+                 ? not_below(16'(fifo_level_i), LINE_PACKET_WORDS + 1)
+                 : not_below(16'(fifo_level_i), LINE_PACKET_WORDS);
     end
   end
 

@@ -5,7 +5,7 @@
 """Keep only module TOP of a synthesized netlist, so that yosys takes the CCU2C simulation model
 and not the netlist's black boxes, and give every carry port that flow/carry_trim.py left
 unconnected a net of its own with no driver, which the proof makes a free value in every cycle.
-Used by tests/cases/carry_trim/run.sh only (specification, section Budgets, Resources).
+Used by tests/cases/carry_trim/run.sh only (record Logic-cell savings for release 2).
 
 Usage: proof_netlist.py IN.json OUT.json TOP [--free-first-cin]
 

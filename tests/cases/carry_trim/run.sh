@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------------------------------------
 # run.sh : carry feed cells trimmed, proved and counted
 # ------------------------------------------------------------------------------------------------
-# Specification, section Budgets, Resources. For the bench addsub (an adder and a comparison)
+# Record Logic-cell savings for release 2. For the bench addsub (an adder and a comparison)
 # and the hand-built chains d_bank_address and d_carry_add (carry in injected by the first half),
 # synthesis (synth_ecp5 -nowidelut), flow/carry_trim.py, then: the trimmed netlist is proved
 # equivalent to the untrimmed one (yosys with the CCU2C simulation model, equiv_simple -seq 2,
@@ -17,7 +17,8 @@ OUT=$ROOT/build/carry_trim
 mkdir -p "$OUT"
 passed=0; failed=0
 for tool in yosys nextpnr-ecp5 python3; do
-  command -v $tool > /dev/null || { echo "FAIL: $tool not found"; echo "0 passed, 1 failed"; exit 1; }
+  command -v $tool > /dev/null \
+    || { echo "FAIL: $tool not found"; echo "0 passed, 1 failed"; exit 1; }
 done
 pass() { passed=$((passed + 1)); }
 fail() { echo "FAIL: $*"; failed=$((failed + 1)); }
@@ -80,7 +81,8 @@ case_unit() {  # $1 top, $2 source files, $3 yosys options of read_slang
   local before after
   before=$(comb "$n.json" "$n.pack.log"); after=$(comb "$n.trim.json" "$n.trim.pack.log")
   if [ -n "$before" ] && [ -n "$after" ] && [ "$after" -lt "$before" ]; then
-    pass; echo "$top: $(cat "$n.trim.out" | sed 's/^carry_trim: //'); TRELLIS_COMB $before -> $after"
+    pass
+    echo "$top: $(sed 's/^carry_trim: //' "$n.trim.out"); TRELLIS_COMB $before -> $after"
   else
     fail "$top: TRELLIS_COMB not reduced ('$before' -> '$after')"
   fi

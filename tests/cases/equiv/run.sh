@@ -6,12 +6,13 @@
 # Pipeline: registers that stand for a decode after another register (the frame writer's kind
 # flags, loaded from the line FIFO entry's flags, and the ring manager's camera match) equal that
 # decode in every cycle; the packet gate's whole-packet test, written as two constant
-# comparisons in lookup tables (specification, section Budgets, Resources), equals its 32-bit
+# comparisons in lookup tables (record Logic-cell savings for release 2), equals its 32-bit
 # comparison, and the wrap of add29 in the D datapath package, taken in lookup tables, equals
-# its carry-chain comparison (proved through the corner map). For each unit yosys flattens the proof top of rtl/UNIT.sv and of
-# UNIT_gold.sv, matches every named signal (equiv_make) and proves each match (equiv_simple -seq
-# 5, equiv_induct -seq 5, equiv_status -assert); the frame writer's tops put the write side's
-# encoding (line_entry) before the design. A mutant of each unit must fail the same proof. Prints one line per failed check and 'N passed, N failed'.
+# its carry-chain comparison (proved through the corner map). For each unit yosys flattens
+# the proof top of rtl/UNIT.sv and of UNIT_gold.sv, matches every named signal (equiv_make) and
+# proves each match (equiv_simple -seq 5, equiv_induct -seq 5, equiv_status -assert); the frame
+# writer's tops put the write side's encoding (line_entry) before the design. A mutant of each
+# unit must fail the same proof. Prints one line per failed check and 'N passed, N failed'.
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=$ROOT/build/equiv
