@@ -294,7 +294,8 @@ module orient_sequencer
   logic                    sample_valid_q;
 
   always_comb begin
-    for (int b = 0; b < int'(WRAP_BANKS); b++) below[b] = (5'(b) < residue_q[7]);
+    // b < residue as residue >= b + 1, in lookup tables
+    for (int b = 0; b < int'(WRAP_BANKS); b++) below[b] = not_below(16'(residue_q[7]), b + 1);
   end
 
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin

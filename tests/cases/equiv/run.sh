@@ -8,7 +8,8 @@
 # decode in every cycle; the packet gate's whole-packet test, written as two constant
 # comparisons in lookup tables (record Logic-cell savings for release 2), equals its 32-bit
 # comparison, and the wrap of add29 in the D datapath package, taken in lookup tables, equals
-# its carry-chain comparison (proved through the corner map). For each unit yosys flattens
+# its carry-chain comparison (proved through the corner map), as do the orientation sequencer's
+# bank thresholds. For each unit yosys flattens
 # the proof top of rtl/UNIT.sv and of UNIT_gold.sv, matches every named signal (equiv_make) and
 # proves each match (equiv_simple -seq 5, equiv_induct -seq 5, equiv_status -assert); the frame
 # writer's tops put the write side's encoding (line_entry) before the design. A mutant of each
@@ -95,6 +96,11 @@ check mem_packet_gate "$ROOT/rtl/surf_pkg.sv $ROOT/rtl/mem_skid.sv $E/mem_packet
 check d_pkg "$ROOT/rtl/surf_pkg.sv $E/d_pkg_gold.sv $ROOT/rtl/d_corner_map.sv" \
   "$ROOT/rtl/surf_pkg.sv $ROOT/rtl/d_corner_map.sv" d_corner_map \
   's/at_least(12'"'"'(sum), 29)/at_least(12'"'"'(sum), 28)/'
+
+# orientation sequencer: the bank thresholds one bank off
+check orient_sequencer "$ROOT/rtl/surf_pkg.sv $ROOT/rtl/orient_pkg.sv $E/orient_sequencer_gold.sv" \
+  "$ROOT/rtl/surf_pkg.sv $ROOT/rtl/orient_pkg.sv" orient_sequencer \
+  's/not_below(16'"'"'(residue_q\[7\]), b + 1)/not_below(16'"'"'(residue_q[7]), b + 2)/'
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
