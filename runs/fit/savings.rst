@@ -21,15 +21,16 @@ packing).
 Command                                                     Where
 ==========================================================  ===================================
 ``make fit SYNTH_OPTS=... BUILD=build_SET``                 ``e81e764``, six option sets
-``python3 flow/carry_trim.py IN.json OUT.json``             six netlists, ``7a8cf3e``
+``python3 flow/carry_trim.py IN.json OUT.json``             six netlists, two commits
 ``nextpnr-ecp5 ... --lpf ... --pack-only`` on OUT.json      the same
 ``synth_ecp5 -nowidelut`` of one unit, flattened            ``e81e764`` and the change's commit
 ``nextpnr-ecp5 ... --pack-only --out-of-context``           the same
 ``bash tests/cases/carry_trim/run.sh``                      ``276db0e``
-``bash tests/cases/equiv/run.sh``                           ``7a8cf3e``
+``bash tests/cases/equiv/run.sh``                           ``5a82d95``
 ``bash tb/d_datapath/run.sh``                               ``7a8cf3e``
+``bash tb/o_datapath/run.sh``                               ``5a82d95``
 ``make -C tb/memory_system sim``                            ``7a8cf3e``
-``make fit``                                                ``7a8cf3e``
+``make fit``                                                ``7a8cf3e``, ``5a82d95``
 ``python3 flow/unit_resources.py`` (three tops)             ``e81e764`` and ``7a8cf3e``
 ==========================================================  ===================================
 
@@ -118,57 +119,75 @@ Commit       Change                                         Unit                
 ``3964c9a``  the same                                       ``frame_writer``       158     148
 ``7a8cf3e``  wrap of ``add29`` (sum >= 29) with             ``d_corner_map``       916     852
              ``at_least`` of ``d_pkg``, not a carry chain
+``7a8cf3e``  the same (stripe writer's ``add29``)           ``d_stripe_writer``    1,901   1,941
+``5a82d95``  bank thresholds ``b < residue`` as              ``orient_sequencer``   540     494
+             ``not_below(residue, b + 1)``
 ===========  =============================================  =====================  ======  =====
 
-The product holds five packet gates, four frame writers and 34 ``add29`` (corner maps and
-stripe writers), about 90 and 270 cells by these unit figures; ``make fit`` gives 212 for both
-together (below).
+The product holds five packet gates, four frame writers, four corner maps (32 ``add29``), two
+stripe writers and two sequencers: about -90, -256, +80 and -92 cells by these unit figures.
+The stripe writer grows by 40 with the lookup-table wrap (its LUT4 count rises by 50 where
+three CCU2C and their feed cells go); keeping the carry-chain ``add29`` there and the new form
+in the corner map only would take those 80 cells back (not done, not measured). ``make fit``
+gives 212 for the first two commits together and 430 with the third (below).
 
-Proofs (``tests/cases/equiv/run.sh`` on ``7a8cf3e``: 8 passed, 0 failed): ``mem_packet_gate``
-225 equivalence points against ``mem_packet_gate_gold.sv`` (mutant: the level's limit one
-higher); ``frame_writer`` 446 points against its existing reference form, which holds the
-32-bit comparison (its mutant is the existing one, not one of this change); ``d_pkg`` 671 points
-through ``d_corner_map`` against ``d_pkg_gold.sv`` (mutant: the wrap at 28). Simulation:
-``tb/d_datapath/run.sh`` passes (main64 8,643 passed, edges480 53,561 passed, 0 failed; both
-planted faults reported); ``make -C tb/memory_system sim`` passes at both read-capture corners
-(toh and tac: 48,965 passed, 0 failed each, 536 s).
+``flow/unit_resources.py surf_lane memory_system host_link`` (hierarchy kept, cells before packing,
+so without the feed cells) on ``e81e764`` and ``7a8cf3e`` (``units_e81e764.txt`` and
+``units_7a8cf3e.txt`` beside this file) changes only the units touched: each corner map 694 to 662,
+each packet gate 65 to 60, each frame writer 140 to 134, and the D stripe writer 1,816 to 1,853
+(+37, its ``add29``, as after packing); ``host_link`` is unchanged. Most of each saving is feed
+cells, which only packing shows.
+
+Proofs (``tests/cases/equiv/run.sh`` on ``5a82d95``: 10 passed, 0 failed): ``mem_packet_gate`` 225
+equivalence points against ``mem_packet_gate_gold.sv`` (mutant: the level's limit one higher);
+``frame_writer`` 446 points against its existing reference form, which holds the 32-bit comparison
+(its mutant is the existing one, not one of this change); ``d_pkg`` 671 points through
+``d_corner_map`` against ``d_pkg_gold.sv`` (mutant: the wrap at 28); ``orient_sequencer`` 861 points
+against ``orient_sequencer_gold.sv`` (mutant: the thresholds one bank off). Simulation:
+``tb/d_datapath/run.sh`` passes (main64 8,643 passed, edges480 53,561 passed, 0 failed; both planted
+faults reported); ``make -C tb/memory_system sim`` passes at both read-capture corners (toh and tac:
+48,965 passed, 0 failed each, 536 s); ``tb/o_datapath/run.sh`` passes on ``5a82d95`` (main64 5,416
+passed, sweep480 4,993 passed, 0 failed; five planted faults reported, 115 s).
 
 The ``add29`` sum is formed between two registers of the corner map (``s5`` to ``bank_o``) and of
 the stripe writer (``s3`` to ``s4``); the comparison now maps to lookup tables where it took a
 three-CCU2C chain with its two feed cells. Its timing was not placed; section D stripe and sample
 pipes, Resources and timing, lists the pipe's out-of-context runs, to be repeated with it.
 
-Both changes replace comparisons with a constant, which ``-cmp2softlogic`` also maps to lookup
+All three changes replace comparisons with a constant, which ``-cmp2softlogic`` also maps to lookup
 tables: with that option their saving is mostly taken already.
 
 Product
 -------
 
 ``make fit`` on ``7a8cf3e`` (``-nowidelut``) gives 71,244 TRELLIS_COMB (85.2 %, 27 passed, 1
-failed: still over the limit), 212 fewer than ``e81e764``; synthesis gives 43,684 LUT4 and 7,315
-CCU2C (43,406 and 7,472 on ``e81e764``), and TRELLIS_FF (53,250), DP16KD and MULT18X18D are
-unchanged. The same netlist after ``flow/carry_trim.py`` packs into 68,960 (82.4 %): 2,496 fewer
-than ``e81e764`` as built, 2,134 under the limit.
+failed), 212 fewer than ``e81e764``, and on ``5a82d95`` 71,026 (84.9 %, 28 passed, 0 failed),
+430 fewer and 68 under the limit: main's RTL fits again with these savings alone. Synthesis of
+``5a82d95`` gives 43,568 LUT4 and 7,289 CCU2C (43,406 and 7,472 on ``e81e764``); TRELLIS_FF
+(53,250), DP16KD (204) and MULT18X18D (96) are unchanged. The same netlist after
+``flow/carry_trim.py`` (1,012 COUT and 132 CIN) packs into 68,738 (82.2 %).
 
 ===========================================  ============  =======  ===============
 Product                                      TRELLIS_COMB  Saving   Under the limit
 ===========================================  ============  =======  ===============
 ``e81e764``, ``make fit``                    71,456        --       -362
-``7a8cf3e`` (RTL savings), ``make fit``      71,244        212      -150
+``7a8cf3e`` (two RTL commits), ``make fit``  71,244        212      -150
+``5a82d95`` (three RTL commits), make fit    71,026        430      68
 ``e81e764`` trimmed                          69,152        2,304    1,942
-``7a8cf3e`` trimmed                          68,960        2,496    2,134
+``5a82d95`` trimmed                          68,738        2,718    2,356
 ``e81e764``, all three options, trimmed      67,818        3,638    3,276
 ===========================================  ============  =======  ===============
 
 The RTL savings were not run with the other option sets: with ``-cmp2softlogic`` most of their
 212 cells are taken by the option.
 
-Candidates measured only on a bench or counted, not changed: the comparisons between two
-signals (196 chains with a feed-out after the trim, the largest groups the stripe builders'
-component order and row tests, 44 chains at 7 to 10 bits) would save about two cells each in
-lookup tables (bench of the trial: 15.1 to 13.1 cells at 10 bits) and lengthen their logic
-paths; ``orient_sequencer``'s bank thresholds (12 chains, constant) go to lookup tables with
-``-cmp2softlogic``.
+Candidates counted or measured on a bench only, not changed: of the 196 comparison chains of
+``e81e764`` (a feed-out each, which the trim keeps), the 46 of ``add29`` and the sequencer are gone
+with the changes above; the largest group between two signals is the stripe builders' component
+order and row tests (44 chains at 7 to 10 bits), which in lookup tables would save about two cells
+each (bench of the trial: 15.1 against 13.1 cells at 10 bits) and lengthen their logic paths; the
+other comparisons with a constant (camera captures, stripe writers, ``o_stripe``) go to lookup
+tables with ``-cmp2softlogic``.
 
 Release 2 function: design notes
 --------------------------------
@@ -193,8 +212,8 @@ Second angle apart from the store word. Widening the store word from 27 to 45 bi
 DP16KD a lane (+4 in all, 208 of 208). Holding the second angle for the 80 second jobs of a list
 in a table of its own needs an index to it in the word (7 bits: 27 + relinked + flag + index is
 36 bits, four DP16KD) and the table: one DP16KD a lane, which gives back nothing, or 80 entries
-of LUT RAM, about 384 cells a lane (trial record), which frees one DP16KD a lane for logic
-cells. For the logic-cell limit the widened word is the cheaper form; the table is a lever for
+of LUT RAM, about 384 cells a lane (trial record), which frees one DP16KD a lane at the cost
+of those cells. For the logic-cell limit the widened word is the cheaper form; the table is a lever for
 block RAM only.
 
 Where release 2 stands
@@ -208,12 +227,12 @@ the second-round lane levers (about +670), both by unit before packing, so about
 Flow                                                     Main, packed    With about +1,920
 =======================================================  ==============  ==================
 ``-nowidelut`` (as today)                                71,456          about 73,380
-``-nowidelut``, RTL savings, trimmed                     68,960          about 70,880
+``-nowidelut``, RTL savings (``5a82d95``), trimmed       68,738          about 70,660
 ``-nowidelut -cmp2softlogic``, trimmed                   68,401          about 70,320
 ``-widelut -cmp2softlogic -dff``, trimmed                67,818          about 69,740
 =======================================================  ==============  ==================
 
-Only these sums are estimates; the limit is 71,094. With the trim, release 2 fits by about 200
+Only these sums are estimates; the limit is 71,094. With the trim, release 2 fits by about 430
 cells on today's options and RTL, by about 770 with ``-cmp2softlogic`` and about 1,350 with all
 three options, before the savings of the design notes above. Without the trim no option set
 measured here makes room for it. None of these netlists has been placed and routed.
