@@ -213,8 +213,8 @@ DP16KD a lane (+4 in all, 208 of 208). Holding the second angle for the 80 secon
 in a table of its own needs an index to it in the word (7 bits: 27 + relinked + flag + index is
 36 bits, four DP16KD) and the table: one DP16KD a lane, which gives back nothing, or 80 entries
 of LUT RAM, about 384 cells a lane (trial record), which frees one DP16KD a lane at the cost
-of those cells. For the logic-cell limit the widened word is the cheaper form; the table is a lever for
-block RAM only.
+of those cells. For the logic-cell limit the widened word is the cheaper form; the table is a
+lever for block RAM only.
 
 Where release 2 stands
 ----------------------
