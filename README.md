@@ -72,6 +72,7 @@ below names the commit and run it comes from; figures of d37da35 are of the rele
 | Rate run reads every row of every frame in both passes | writes 73.74, reads 147.46, total 221.20 MB/s at the arbiter (budget 372); worst latency window 248.30 MB/s; host link out 90.78 MB/s; 192,015 descriptors/s; worst latency 9.977 ms; 96,391 checks, every record exact | 52cae70 (RTL of d37da35), `--scenario rate`, `runs/rate` |
 | Crossing check bounds every FIFO's data path through its memory and searches every synchronous input (block RAM, LUT RAM write ports, multipliers, I/O registers) | product of 2094d1d (RTL of d37da35), seed 1: 229 passed, 0 failed (176 under the earlier check), 120,183 inputs searched; one-lane build 215 passed, 0 failed; every new kind of fault fails in `crossing_cases` (38 cases) | 686ad53, `make crossings SEED=1`, `runs/product_pnr`, `runs/diag_pnr` |
 | `make full` exits with the release criterion (committed seed and one other met, every seed reported) | seven cases, failing where the committed seed misses or a seed is not reported (`verdict_cases`, CI) | 7c01ee9 |
+| Comparisons with constants in lookup tables instead of carry chains (packet gate, frame writer, D corner map's wrap, orientation sequencer), each proved sequentially equivalent with a mutant that fails | main packs into 71,026 of 83,640 logic cells (84.9 %) against 71,456 (85.4 %, over the limit) on e81e764 after the I2C master and the event queue; unit testbenches pass | 3964c9a to 5a82d95, `make fit`, `tests/cases/equiv/run.sh`, `runs/fit/savings.rst` |
 
 ## Release 2 (second descriptors): not built
 
@@ -90,7 +91,7 @@ RV2-11. The RTL of release 2 is not written: the trial fit of the chosen lane do
 | Release 2 lane in the schedule model (second round, after the fresh review: 192 slots, later sweeps over the deferred windows' column boxes, lane-aware arbitration, unclamped O buckets, reserved slots), controller's read rate | every review layout and second-job set, the bottom-line and exactly-80 sets included, within the 13.37 ms bar (0.5 ms to spare and the model's error), worst 13.30 ms | 13.37 ms | yes (model, 0.07 ms to spare) | 9490ad6, `--part release2` (407 passed), `runs/latency` |
 | The same at the budget's read rate | four lines: 14.51, 14.46, 14.45, 14.39 and 14.21 ms on five sets (the build term, 2.40 to 2.48 ms); 256 slots would remove every miss (worst 13.92 ms, about 600 more cells, estimate) | 14 ms | **no** (model; known miss `latency_r2_budget`) | 9490ad6, `--part release2_budget` |
 | Trial fit of the first-round lane (prototype RTL of the five levers and the function, never merged, not simulated) | 74,283 of 83,640 logic cells (88.8 %), 3,189 over the limit; 208 of 208 DP16KD; a second component former for later sweeps +1,678 cells, the function +1,250 (store word 27 to 45 bits, 4 more DP16KD) | 85 % | **no** | 179a3bc (branch of the trial), `runs/fit/trial_release2.rst` |
-| Cost of the second-round lane | about 670 cells for the levers (estimate, not synthesized) plus the function's 1,250 measured in the trial: above the room left below 85 % on main (see Status, fit) | 85 % | **no** (estimate) | 9490ad6, section Budgets, Release 2 lane |
+| Cost of the second-round lane | about 670 cells for the levers (estimate, not synthesized) plus the function's 1,250 measured in the trial: above the 68 cells left below 85 % on main at 5a82d95. A netlist step that cuts carry ports no logic reads (`flow/carry_trim.py`, proved equivalent on its cases, not yet in the flow) gives 68,738 cells on 5a82d95, which would leave about 430 cells with release 2 (estimate); it needs place and route before it is taken | 85 % | **no** (estimate) | 9490ad6, section Budgets, Release 2 lane; `runs/fit/savings.rst` |
 
 ## Release 1.0 candidate
 
