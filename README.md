@@ -72,6 +72,7 @@ below names the commit and run it comes from; figures of d37da35 are of the rele
 | Rate run reads every row of every frame in both passes | writes 73.74, reads 147.46, total 221.20 MB/s at the arbiter (budget 372); worst latency window 248.30 MB/s; host link out 90.78 MB/s; 192,015 descriptors/s; worst latency 9.977 ms; 96,391 checks, every record exact | 52cae70 (RTL of d37da35), `--scenario rate`, `runs/rate` |
 | Crossing check bounds every FIFO's data path through its memory and searches every synchronous input (block RAM, LUT RAM write ports, multipliers, I/O registers) | product of 2094d1d (RTL of d37da35), seed 1: 229 passed, 0 failed (176 under the earlier check), 120,183 inputs searched; one-lane build 215 passed, 0 failed; every new kind of fault fails in `crossing_cases` (38 cases) | 686ad53, `make crossings SEED=1`, `runs/product_pnr`, `runs/diag_pnr` |
 | `make full` exits with the release criterion (committed seed and one other met, every seed reported) | seven cases, failing where the committed seed misses or a seed is not reported (`verdict_cases`, CI) | 7c01ee9 |
+| CI of main | 45 passed and the known misses `latency_built` and `latency_r2_budget` (47 checks, 8 jobs) in 25.2 minutes, `.ci/run` with an empty HOME in a clean clone of b2f1908, beside four place-and-route runs; critical path host_rules (model build 317 s, simulation 1,184 s). CI of 3a9bd15 failed `impl:fit` (85.4 %), fixed by the savings below | b2f1908, `.ci/run` |
 | Comparisons with constants in lookup tables instead of carry chains (packet gate, frame writer, D corner map's wrap, orientation sequencer), each proved sequentially equivalent with a mutant that fails | main packs into 71,026 of 83,640 logic cells (84.9 %) against 71,456 (85.4 %, over the limit) on e81e764 after the I2C master and the event queue; unit testbenches pass | 3964c9a to 5a82d95, `make fit`, `tests/cases/equiv/run.sh`, `runs/fit/savings.rst` |
 
 ## Release 2 (second descriptors): not built
@@ -218,10 +219,11 @@ Open items, not built or not done:
   it (section Floorplan).
 - The one-lane build meets every clock on seed 1 (d37da35: clk_core 125.45, clk_sdr 146.18,
   clk_ft 132.03 MHz); other seeds were not run.
-- CI's critical path is the top-level scenario host_rules behind the shared 640 x 64 model, with
-  the host link mutants (35 since the multi-camera event cases, 1,229 s beside a release run) close
-  behind; CI runs here were measured beside routing runs (9357728: 14.4 minutes; 3cdbe8e: 22.3
-  beside two release runs).
+- CI time: 25.2 minutes on b2f1908 beside four place-and-route runs, above the aim of about 20.
+  Its critical path is the top-level scenario host_rules (simulation 1,184 s after the shared
+  640 x 64 model's build of 317 s, against about 830 s on release 1.0), with the host link mutants
+  (40, 1,050 s) behind; the scenario's growth since release 1.0 was not analysed. Earlier: 9357728
+  14.4 minutes; 3cdbe8e 22.3 beside two release runs.
 - The ring manager's mutant release_by_slot_only stopped applying with 213dac0 and CI of 72031b6
   failed on it; the unit's mutants were not rerun before that RTL change was placed.
 - Latency: the schedule model of the built lane misses 14 ms at the budget's read rate with every
