@@ -121,6 +121,7 @@ module camera_capture
   logic        word_done;
   logic [31:0] word;
   logic        line_room;
+  logic        line_down;
   logic        host_room;
   logic        accept_store;
   logic        accept_live;
@@ -155,14 +156,18 @@ module camera_capture
                        && (pixel_count_q <= LAST_PIXEL);
   assign word        = {d_io_q, word_q};
 
+  // A line FIFO that refuses with room has its clk_sdr side in reset (an sdr reset or PLL B's
+  // lock lost): the frame's storage is given up without a fault and its live lines go on
   assign line_room   = (32'(line_level_i) <= LINE_ROOM) && line_ready_i;
+  assign line_down   = (32'(line_level_i) <= LINE_ROOM) && !line_ready_i;
   assign host_room   = (32'(host_level_i) <= HOST_ROOM) && host_ready_i;
 
   // A line is stored or sent only if its whole length fits, so a FIFO never holds a partial
   // line except after a reset of its other side or a stopped pixel clock
   assign accept_store = frame_ok_q && store_q && !marker_any && line_room;
   assign accept_live  = frame_ok_q && live_q && host_room;
-  assign start_fail   = (line_count_q == LINES) || (frame_ok_q && store_q && !accept_store);
+  assign start_fail   = (line_count_q == LINES)
+                        || (frame_ok_q && store_q && !accept_store && !line_down);
   assign line_go      = line_start && !start_fail;
 
   assign line_data_write = word_done && line_store_q;
@@ -216,10 +221,6 @@ module camera_capture
         fault_new = FAULT_LONG_LINE;
         close     = 1'b1;
       end
-    end
-    if (line_refused) begin
-      fault_hit = 1'b1;
-      fault_new = FAULT_OVERFLOW;
     end
     if (pad_done) close = 1'b1;
   end
@@ -331,8 +332,11 @@ module camera_capture
         host_words_q <= host_words_q + 8'd1;
       end
 
-      // a refused word can only follow a reset of the FIFO's other side: give up the line
-      if (line_refused) line_store_q <= 1'b0;
+      // a refused word can only follow a reset of the FIFO's other side: give up the storage
+      if (line_refused) begin
+        line_store_q <= 1'b0;
+        store_q      <= 1'b0;
+      end
       if (host_refused) begin
         line_live_q <= 1'b0;
         if (state_q != STATE_PAD) begin
@@ -405,6 +409,7 @@ module camera_capture
         endcase
 
         if (line_start) begin
+          if (frame_ok_q && store_q && line_down) store_q <= 1'b0;
           line_words_q <= '0;
           host_words_q <= (line_go && accept_live) ? 8'd1 : 8'd0;
           line_store_q <= line_go && accept_store;

@@ -2,6 +2,8 @@
 // clock_reset.sv : PLLs and per-domain reset synchronizers
 // ------------------------------------------------------------------------------------------------
 
+// Specification, section Clocks, resets and crossings.
+
 module clock_reset #(
   // Read-capture phase of clk_sdr_rd in 1/8 VCO steps (VCO 533.33 MHz, 0.234 ns a step)
   parameter int unsigned SDR_RD_PHASE_STEPS = 0,
@@ -27,7 +29,7 @@ module clock_reset #(
   output logic [3:0] rst_pix_n_o,
   output logic [1:0] rst_lane_n_o,
   output logic       sdram_in_reset_o,      // clk_core level, the sdr domain is held in reset
-  output logic       pll_locked_o
+  output logic       pll_locked_o           // clk_core level, both PLLs locked
 );
 
   logic lock_core;
@@ -140,7 +142,6 @@ module clock_reset #(
   );
 
   assign clk_sdr_o    = feedback_sdr;
-  assign pll_locked_o = lock_core && lock_sdr;
   assign rst_board_n  = rst_ext_n_i;
 
   // ----------------------------------------------------------------------------------------------
@@ -225,6 +226,17 @@ module clock_reset #(
     );
   end
 
+  // Both LOCK outputs are asynchronous to clk_core: synchronized before any register reads them
+  logic [1:0] lock_at_core;
+
+  cdc_sync_bits #(.WIDTH(2)) u_sync_pll_lock (
+    .clk_dst_i   (clk_core_o),
+    .rst_dst_n_i (rst_core_n),
+    .data_i      ({lock_sdr, lock_core}),
+    .data_o      (lock_at_core)
+  );
+
+  assign pll_locked_o     = &lock_at_core;
   assign rst_core_n_o     = rst_core_n;
   assign rst_sdr_n_o      = rst_sdr_n;
   assign sdram_in_reset_o = sdr_in_reset_core;

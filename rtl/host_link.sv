@@ -179,6 +179,8 @@ module host_link
   logic                    outbound_ft_valid;
   logic                    outbound_ft_ready;
   logic                    outbound_room_q;
+  logic                    outbound_ready;
+  logic                    outbound_take;
   logic [LINK_FIFO_LOG2:0] outbound_level;
   logic                    outbound_write;
   stream_word_t            outbound_merge;
@@ -272,9 +274,7 @@ module host_link
     .clk_wr_i   (clk_core_i),
     .rst_wr_n_i (rst_core_n_i),
     .wr_valid_i (outbound_write),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .wr_ready_o (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .wr_ready_o (outbound_ready),
     .wr_data_i  (outbound_core),
     .wr_level_o (outbound_level),
     .clk_rd_i   (clk_ft_i),
@@ -324,17 +324,17 @@ module host_link
     .ready_i (inbound_core_ready)
   );
 
-  // The outbound FIFO's ready comes late (pointer synchronizer, Gray decode and subtraction),
-  // so the slice writes on a registered room flag with two words of margin instead. A word
-  // written while the FIFO is in reset is lost with the rest of its packet, which the merge
-  // drops on link_up anyway.
+  // The slice writes on a registered room flag (link_up and the level, two words of margin) and
+  // the FIFO's own registered ready, so no word is written before the FIFO leaves a reset: after
+  // a bridge-side reset link_up rises before the FIFO's ready, which waits for its read side.
   always_ff @(posedge clk_core_i or negedge rst_core_n_i) begin
     if (!rst_core_n_i) outbound_room_q <= 1'b0;
     else outbound_room_q <= link_up
                             && (outbound_level < (LINK_FIFO_LOG2+1)'((1 << LINK_FIFO_LOG2) - 2));
   end
 
-  assign outbound_write = outbound_core_valid && outbound_room_q;
+  assign outbound_take  = outbound_room_q && outbound_ready;
+  assign outbound_write = outbound_core_valid && outbound_take;
 
   host_skid #(
     .WIDTH ($bits(stream_word_t))
@@ -347,7 +347,7 @@ module host_link
     .ready_o (outbound_merge_ready),
     .data_o  (outbound_core),
     .valid_o (outbound_core_valid),
-    .ready_i (outbound_room_q)
+    .ready_i (outbound_take)
   );
 
   // ----------------------------------------------------------------------------------------------

@@ -139,8 +139,10 @@ module mem_camera_watchdog
 
   assign sdram_fall = ready_prev_q && !ready_q;
   assign fv_rise    = fv_q && !fv_prev_q;
-  assign stopped    = stopped_q && !pix_reset_i;
-  assign stop_now   = !stopped_q && !pix_reset_i && (activity_i == activity_q)
+  // The clock check runs while the camera's reset is held too: a pixel reset releases on its own
+  // clock, so a camera whose clock is dead stays in reset and is flagged by the check alone
+  assign stopped    = stopped_q;
+  assign stop_now   = !stopped_q && (activity_i == activity_q)
                       && (idle_q == 12'(CLOCK_TIMEOUT - 1));
   assign accept     = assign_valid_i && assign_ready_o;
 
@@ -304,7 +306,7 @@ module mem_camera_watchdog
           closing_q[i]   <= pix_reset_i || stopped;
           committed_q[i] <= 1'b0;
           clean_q[i]     <= 1'b0;
-          fault_q[i]     <= (stopped && !pix_reset_i) ? FAULT_CLOCK_STOPPED : FAULT_NONE;
+          fault_q[i]     <= stopped ? FAULT_CLOCK_STOPPED : FAULT_NONE;
           frame_q[i]     <= assign_frame_i;
           slot_q[i]      <= assign_slot_i;
           store_q[i]     <= assign_store_i && camera_enable_i && ready_q;
@@ -321,10 +323,10 @@ module mem_camera_watchdog
             closing_q[i]   <= 1'b1;
             committed_q[i] <= 1'b0;
             clean_q[i]     <= 1'b0;
-            if (pix_reset_i || sdram_fall) begin
-              fault_q[i] <= FAULT_NONE;
-            end else if (stopped) begin
+            if (stopped) begin
               fault_q[i] <= FAULT_CLOCK_STOPPED;
+            end else if (pix_reset_i || sdram_fall) begin
+              fault_q[i] <= FAULT_NONE;
             end else if (report_hit[i]) begin
               // a camera disabled between the assignment and its frame start stores nothing
               store_q[i]     <= store_q[i] && report_i.store;
@@ -387,7 +389,7 @@ module mem_camera_watchdog
       end
 
       // pixel clock activity
-      if (activity_i != activity_q || pix_reset_i) begin
+      if (activity_i != activity_q) begin
         idle_q    <= '0;
         stopped_q <= 1'b0;
       end else if (stop_now) begin

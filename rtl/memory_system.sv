@@ -364,8 +364,13 @@ module memory_system
       .rd_level_o (line_rd_level[c])
     );
 
-    // pixel FIFO, clk_pix to clk_ft
-    cdc_fifo #(.WIDTH($bits(stream_word_t)), .DEPTH_LOG2(HOST_DEPTH_LOG2)) u_pixel_fifo (
+    // pixel FIFO, clk_pix to clk_ft: whole line packets only, so a camera reset drops only the
+    // packet being written
+    cdc_packet_fifo #(
+      .WIDTH        ($bits(stream_word_t)),
+      .DEPTH_LOG2   (HOST_DEPTH_LOG2),
+      .PACKET_WORDS (LINE_PACKET_WORDS)
+    ) u_pixel_fifo (
       .clk_wr_i   (clk_pix_i[c]),
       .rst_wr_n_i (rst_pix_n_i[c]),
       .wr_valid_i (host_wr_valid[c]),

@@ -57,15 +57,17 @@ Crossings
 ---------
 
 Every transfer between unrelated clocks goes through one of the modules ``cdc_fifo``,
-``cdc_handshake``, ``cdc_pulse`` or ``cdc_sync_bits``, listed with their instances in the unit
-sections; the link-up levels cross as the asynchronous reset of a ``cdc_reset_sync`` (each
-followed by a ``cdc_sync_bits`` on the same clock). The following table summarizes them.
+``cdc_packet_fifo``, ``cdc_handshake``, ``cdc_pulse`` or ``cdc_sync_bits``, listed with their
+instances in the unit sections; the link-up levels cross as the asynchronous reset of a
+``cdc_reset_sync`` (each followed by a ``cdc_sync_bits`` on the same clock). The PLLs' LOCK
+outputs, which no clock launches, enter clk_core through ``u_sync_pll_lock``. The following
+table summarizes them.
 
 ==================  ===========================================  ==============================
 From, to            Content                                      Unit and modules
 ==================  ===========================================  ==============================
 pix c, sdr          line words with frame start and end marks    memory, ``cdc_fifo``
-pix c, ft           live pixel line packets                      memory, ``cdc_fifo``
+pix c, ft           live pixel line packets                      memory, ``cdc_packet_fifo``
 pix c, core         FV level, clock activity, lost lines         memory, ``cdc_sync_bits``,
                                                                  ``cdc_pulse``
 core, pix c         slot assignment with the frame number,       memory, ``cdc_handshake``,
@@ -82,11 +84,25 @@ core, ft            records, LIST_DONE, REG_DATA, EVENT          host link, ``cd
 ft, core and back   link up levels                               host link, ``cdc_reset_sync``
 sdr reset, core     SDRAM domain in reset                        clock and reset,
                                                                  ``cdc_sync_bits``
+PLL A and B, core   both PLLs locked (STATUS bit 11, LED 0)      clock and reset,
+                                                                 ``cdc_sync_bits``
 ==================  ===========================================  ==============================
 
 A reset on either side of a crossing module resets both of its sides, and each side stays
 not-ready until both are out of reset, so no word crosses a reset and no port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset. The exception is the write side of ``cdc_packet_fifo``:
+its reset drops only the packet being written (below), and its read side goes on.
+
+``cdc_packet_fifo`` carries packets of a fixed length (the pixel FIFOs, 162 words). Its write
+side counts whole packets in a Gray counter, which crosses to the read side; the read side adds
+the packet length to its copy of the write pointer for each packet counted, so it sees a packet
+only once all of its words are written. The write side's own reset, taken through a
+``cdc_reset_sync`` and two registers on the write clock, returns the write pointer to the end of
+the last whole packet and holds the write side not-ready; packets already whole leave whole. A
+read-side reset clears both sides, and the write side stays not-ready until the read side is out
+of reset. A reset asserted in the setup window of the edge that writes a packet's last word may
+leave that word's value undefined in a packet that leaves whole, as for any register a reset
+meets in mid-transfer.
 
 Crossing limits
 ---------------
@@ -123,8 +139,8 @@ Level (``cdc_sync_bits`` alone,     source register to first stage   T_dst      
 FIFO alive flags)
 Toggle, request, acknowledge        toggle or request register to    T_dst         --
 (``cdc_pulse``, ``cdc_handshake``)  first stage
-Gray pointer (``cdc_fifo``)         pointer register to first        T_fast        T_fast - 0.23
-                                    stage, every bit
+Gray pointer (``cdc_fifo``,         pointer or count register to     T_fast        T_fast - 0.23
+``cdc_packet_fifo``)                first stage, every bit
 Handshake word (``cdc_handshake``)  request to first stage, hold     --            T_dst - 0.23
                                     register to word register
 ==================================  ===============================  ============  ==============
@@ -155,8 +171,12 @@ The limits per crossing are listed below, in ns; the instances are under ``u_mem
 flag back to the source (``u_sync_dst_alive``), each a level with the destination's limit.
 ``cdc_fifo`` decodes each synchronized Gray pointer in two registered steps, so a pointer reaches
 the other side's compare four of its cycles after it moves (two synchronizer stages and two
-decode registers); ``cdc_handshake`` takes a word only once its destination side has left
-reset.
+decode registers); ``cdc_packet_fifo`` decodes its packet count in one register and adds the
+packet to its write pointer copy in the next, also four read cycles. ``cdc_packet_fifo`` has an
+alive flag from the read side only. ``cdc_handshake`` takes a word only once its destination
+side has left reset. The PLLs' LOCK outputs have no launching clock: the check requires each to
+feed a first stage of ``u_sync_pll_lock`` alone and sets no delay limit (a level that changes
+only when a PLL locks or loses lock).
 
 =================================  ================  =============  =======  ======
 Instance                           From, to          Kind           Maximum  Spread
@@ -183,6 +203,7 @@ Instance                           From, to          Kind           Maximum  Spr
 ``u_core_up_sync``                 ft, ft            same clock     --       --
 ``u_i2c.u_sync``                   core, core        same clock     --       --
 ``u_sync_sdr_reset``               sdr, core         level          9.09     --
+``u_sync_pll_lock``                LOCK, core        asynchronous   --       --
 =================================  ================  =============  =======  ======
 
 ``u_link_up_sync`` and ``u_core_up_sync`` take the output of a ``cdc_reset_sync`` on their own
@@ -197,7 +218,10 @@ pointer no sooner than that edge less its hold window, because the pointer's clo
 route only delay it, so neither is credited. The read register then loads the word on the
 fourth read edge (second stage, the two decode registers, then the read with the decoded
 pointer). The word thus has 4 T_rd - 0.23 ns from the write edge until the read register
-samples it, with the read register's setup taken as the window too. A slot is written again no
+samples it, with the read register's setup taken as the window too. In ``cdc_packet_fifo`` the
+write of a packet's last word moves the Gray packet count, which reaches the read register by the
+same four read edges (second stage, count decode, pointer add, read), and the packet's other
+words are written earlier, so the same bound holds. A slot is written again no
 sooner than five write cycles after the read that frees it (two stages and two decode steps of
 the read pointer, then the registered ready), so the read register's hold needs no figure. The
 data path of each FIFO is checked in the parts below.
@@ -306,12 +330,17 @@ sdr              The SDRAM is initialized again. The lanes are held in reset whi
                  the host link answers the lanes' unfinished entries with ABORTED records and an
                  EVENT SDRAM_RESET is sent. Replays accepted before the reset and not finished are
                  answered with EVENT FRAME_NA. Lists and replays are accepted again only for frames
-                 that start after the initialization. The frame number is not cleared.
+                 that start after the initialization. The frame number is not cleared. The
+                 cameras' live lines go on; the frames being written lose only their storage.
 ft               The bridge side of the host link restarts. A list cut by it gets TRUNCATED
                  records, and packets queued on the bridge side are lost. The core side keeps
                  running.
-pix c            Camera c's capture and its FIFOs are cleared and its open frame is aborted. The
-                 camera rejoins on its next clean frame. The other cameras keep full rate.
+pix c            Camera c's capture and line FIFO are cleared, its pixel FIFO drops the packet
+                 being written (whole packets leave whole) and its open frame is aborted. The
+                 reset releases on the camera's clock, so a camera whose clock is dead stays in
+                 it; the clock check runs through the reset and drops such a camera with
+                 CLOCK_STOPPED. The camera rejoins on its next clean frame. The other cameras
+                 keep full rate.
 lane l (soft)    The lane's jobs are aborted. Its epoch advances and its queued fetches are
                  purged, so stale returns are dropped. The host link answers the unfinished
                  entries with ABORTED records and LIST_DONE, and releases the list buffers and

@@ -494,8 +494,11 @@ Resets
 A reset of either domain clears both crossing FIFOs. ``link_up`` (clk_core) and ``core_up``
 (clk_ft) follow the two resets through ``cdc_reset_sync`` and ``cdc_sync_bits``, so each side
 learns that the other was reset even when the reset was short. No port accepts a transfer
-while the logic behind it is in reset: every ready and valid output is low. The effect of each
-reset alone is listed below.
+while the logic behind it is in reset: every ready and valid output is low. The slice in front
+of the outbound FIFO writes only while ``link_up``, the FIFO's level and the FIFO's own ready
+allow it; after a bridge-side reset ``link_up`` rises before that ready, which waits for the
+FIFO's read side, so the first word written is a header. The effect of each reset alone is
+listed below.
 
 =================================  ==========================================================
 Reset                              Effect

@@ -130,14 +130,18 @@ arrives for an assignment already closed is dropped.
 ==========================================  ============================  =====================
 Cause                                       Closed                        ``end_fault_o``
 ==========================================  ============================  =====================
-pixel clock stopped                         every open assignment, and    CLOCK_STOPPED
-                                            new ones at once
+pixel clock stopped, also while               every open assignment, and    CLOCK_STOPPED
+the camera is in reset                      new ones at once
 frame not ended ``frame_timeout_i`` after   the oldest assignment         FRAME_TIMEOUT if FV
 the assignment                                                            rose, else NO_FRAME
 camera reset                                every open assignment, and    NONE
                                             new ones at once
 SDRAM not ready (sdr reset)                 every open assignment         NONE
 ==========================================  ============================  =====================
+
+A stopped clock comes before a camera reset. A camera's reset releases on its own clock, so a
+camera whose clock is dead stays in reset; the clock check runs through the reset, so such a
+camera is dropped with CLOCK_STOPPED after a board reset, a core reset or its soft reset too.
 
 A timed-out assignment that was already sent is cancelled at the capture, unless a newer one
 has replaced it there, so a late FV cannot take a stale frame number. Assignments accepted
@@ -167,7 +171,10 @@ line FIFO (512 words) has room for all 160 words at its first pixel, and sent li
 pixel FIFO (512 words) has room for the whole 162-word packet, so neither FIFO ever holds a
 partial line in normal operation. A short line is completed with zero words in both FIFOs
 before the END word, so the writer and the host link only ever see whole lines. After a fault
-the capture ignores the frame until FV falls.
+the capture ignores the frame until FV falls. A line FIFO that refuses a word, or is not ready
+at a line start while it has room, has its clk_sdr side in reset (an sdr reset or PLL B's lock
+lost): the capture gives up the storage of the rest of the frame without a fault, and the
+frame's live lines go on.
 
 A live line that finds no room is dropped, counted on ``lost_line_pulse_o`` and flagged in the
 next line sent for that frame: header bit 18 is set and word 1 bits 31:16 hold the lines of
@@ -420,9 +427,12 @@ Each of the five FIFOs to clk_ft is read through ``mem_packet_gate``, which star
 only when all 162 words are in the FIFO, so a packet leaves at the host link's rate. The gate's
 words leave through ``mem_skid``, so ``line_valid_o`` and ``line_o`` come from flip-flops, the
 host link's ``line_ready_i`` ends at flip-flops in the gate and never reaches the FIFO read in the
-same cycle, and a packet leaves one clk_ft cycle after the gate releases it. If the
-FIFO loses the rest of a started packet to a reset of its write side, the gate completes the
-packet with zero words, so the host link never waits in mid-packet.
+same cycle, and a packet leaves one clk_ft cycle after the gate releases it. A pixel FIFO
+(``cdc_packet_fifo``) shows its read side a packet only once all 162 words are written, and a
+camera reset drops only the packet being written, so a camera's packet that the gate starts
+leaves whole. The replay FIFO is a ``cdc_fifo``: if an sdr reset clears it under a started
+packet, the gate completes the packet with zero words, so the host link never waits in
+mid-packet, and the host link answers the cut replay with EVENT FRAME_NA.
 
 Camera faults, drop and rejoin
 ------------------------------
@@ -504,11 +514,14 @@ sdr       The controller starts initialization again (100 us) and ``sdram_ready_
           that reaches ``mem_replay`` before the controller is ready again is dropped too; the
           host link answers both with EVENT FRAME_NA. Every open
           assignment ends at once with committed clear and fault NONE; no camera is dropped.
-          Frame numbers and the camera captures continue.
-pix c     Camera c's capture, its line and pixel FIFOs and its assignment crossing are cleared.
-          Its open assignments end with fault NONE and new ones end at once until the reset is
-          released. The camera's next frame with an assignment is captured normally, and a
-          dropped camera rejoins on its next clean frame. Other cameras are not affected.
+          Frame numbers and the camera captures continue: the frames being written lose their
+          storage and keep their live lines.
+pix c     Camera c's capture, its line FIFO and its assignment crossing are cleared; its pixel
+          FIFO drops the packet being written, and packets already whole in it leave whole.
+          Its open assignments end with fault NONE (CLOCK_STOPPED if its clock is stopped)
+          and new ones end at once until the reset is released. The camera's next frame with
+          an assignment is captured normally, and a dropped camera rejoins on its next clean
+          frame. Other cameras are not affected.
 ft        The five packet FIFOs and gates are cleared; lines in them are lost without a count.
           Storage and frame ends continue. A live line that meets the reset is dropped and
           counted.
@@ -524,24 +537,24 @@ Clock crossings
 
 The crossings of the memory system are listed below.
 
-=======================  =================  =================  ========================
-Instance                 Module             From, to           Content
-=======================  =================  =================  ========================
-``u_control_sync``       ``cdc_sync_bits``  core, pix c        camera and pixel enables
-``u_assign_cdc``         ``cdc_handshake``  core, pix c        assignment or cancel
-``u_line_fifo``          ``cdc_fifo`` 512   pix c, sdr         START, lines, END
-``u_pixel_fifo``         ``cdc_fifo`` 512   pix c, ft          live line packets
-``u_status_sync``        ``cdc_sync_bits``  pix c, core        FV level, clock activity
-``u_pix_reset_sync``     ``cdc_sync_bits``  pix c reset, core  camera in reset
-``u_lost_line_pulse``    ``cdc_pulse``      pix c, core        lost line
-``u_report_cdc``         ``cdc_handshake``  sdr, core          writer frame report
-``u_request_fifo``       ``cdc_fifo`` 4     core, sdr          fetch requests
-``u_data_fifo``          ``cdc_fifo`` 512   sdr, core          fetch data
-``u_replay_cdc``         ``cdc_handshake``  core, sdr          replay request
-``u_replay_done_pulse``  ``cdc_pulse``      sdr, core          replay done
-``u_replay_fifo``        ``cdc_fifo`` 512   sdr, ft            replay line packets
-``u_ready_sync``         ``cdc_sync_bits``  sdr, core          SDRAM ready
-=======================  =================  =================  ========================
+=======================  =====================  =================  ========================
+Instance                 Module                 From, to           Content
+=======================  =====================  =================  ========================
+``u_control_sync``       ``cdc_sync_bits``      core, pix c        camera and pixel enables
+``u_assign_cdc``         ``cdc_handshake``      core, pix c        assignment or cancel
+``u_line_fifo``          ``cdc_fifo`` 512       pix c, sdr         START, lines, END
+``u_pixel_fifo``         ``cdc_packet_fifo``    pix c, ft          live line packets
+``u_status_sync``        ``cdc_sync_bits``      pix c, core        FV level, clock activity
+``u_pix_reset_sync``     ``cdc_sync_bits``      pix c reset, core  camera in reset
+``u_lost_line_pulse``    ``cdc_pulse``          pix c, core        lost line
+``u_report_cdc``         ``cdc_handshake``      sdr, core          writer frame report
+``u_request_fifo``       ``cdc_fifo`` 4         core, sdr          fetch requests
+``u_data_fifo``          ``cdc_fifo`` 512       sdr, core          fetch data
+``u_replay_cdc``         ``cdc_handshake``      core, sdr          replay request
+``u_replay_done_pulse``  ``cdc_pulse``          sdr, core          replay done
+``u_replay_fifo``        ``cdc_fifo`` 512       sdr, ft            replay line packets
+``u_ready_sync``         ``cdc_sync_bits``      sdr, core          SDRAM ready
+=======================  =====================  =================  ========================
 
 Resources and timing
 --------------------

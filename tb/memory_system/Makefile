@@ -6,7 +6,8 @@ ROOT  := $(abspath ../..)
 SEEDS ?= 1 2
 
 RTL_FILES := $(addprefix $(ROOT)/rtl/, surf_pkg.sv mem_pkg.sv cdc_reset_sync.sv cdc_sync_bits.sv \
-         cdc_fifo.sv cdc_handshake.sv cdc_pulse.sv camera_capture.sv frame_writer.sv \
+         cdc_fifo.sv cdc_packet_fifo.sv cdc_handshake.sv cdc_pulse.sv camera_capture.sv \
+         frame_writer.sv \
          sdram_ctrl.sv sdram_arbiter.sv sdram_phy.sv mem_read_capture.sv mem_replay.sv \
          mem_reset_copy.sv \
          mem_packet_gate.sv mem_camera_watchdog.sv camera_monitor.sv memory_system.sv \
