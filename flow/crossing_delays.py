@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------------------------
 # crossing_delays.py : nextpnr-ecp5 script, routed delays of every clock crossing
 # ------------------------------------------------------------------------------------------------
-"""Write the routed delays of every synchronous input fed from another clock as JSON.
+"""Write the routed delays of every synchronous input fed from another clock or a PLL lock.
 
 Specification, section Clocks, resets and crossings, Crossing limits. Runs inside nextpnr-ecp5
 0.11.1 after routing (``--post-route flow/crossing_delays.py``) or on a routed JSON
@@ -27,6 +27,12 @@ shortest path to the end point: the sum of the routed net delays
 (ctx.getNetinfoRouteDelay) and, on the longest path only, the largest delay of each
 combinational cell passed. Asynchronous set and reset inputs are not followed. A cell type the
 script does not model is listed in ``unmodelled`` so that the check fails.
+
+A PLL's LOCK and INTLOCK outputs (EHXPLLL) change asynchronously to every clock. Each connected
+one is listed in ``asynchronous``, and every synchronous input whose cone reaches one is an end
+point too, with the PLL as a launching cell on no clock. A flip-flop's LSR counts as synchronous
+unless its SRMODE is ASYNC (the asynchronous set or reset of a reset synchronizer, which is not
+followed); a cell without SRMODE takes nextpnr's default, LSR_OVER_CE, a synchronous reset.
 """
 
 import json
@@ -55,6 +61,8 @@ INFRASTRUCTURE = ("TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "GSR", "CLKDIVF", "EC
                   "TRELLIS_ECLKBUF", "ECLKBRIDGECS", "DELAYG", "DELAYF")
 MODELLED = ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "IOLOGIC",
             "SIOLOGIC")
+# Outputs that change asynchronously to every clock: a PLL's lock indications
+ASYNCHRONOUS_OUTPUTS = {"EHXPLLL": ("LOCK", "INTLOCK")}
 
 
 def entries(mapping) -> list:
@@ -106,6 +114,7 @@ class Netlist:
         self.sink_delay = {}
         self.cones = {}
         self.clock_sets = {}
+        self.async_sets = {}
 
     def net_of(self, cell_name: str, port: str):
         """The net on a cell port, or None."""
@@ -278,6 +287,26 @@ class Netlist:
         self.clock_sets[key] = result
         return result
 
+    def asynchronous(self, net) -> frozenset:
+        """(cell, port) of the asynchronous outputs (PLL LOCK, INTLOCK) in a net's cone."""
+        key = str(net.name)
+        if key in self.async_sets:
+            return self.async_sets[key]
+        self.async_sets[key] = frozenset()
+        found = set()
+        driver = net.driver
+        if driver.cell is not None:
+            name = str(driver.cell.name)
+            port = str(driver.port)
+            if port in ASYNCHRONOUS_OUTPUTS.get(str(driver.cell.type), ()):
+                found.add((name, port))
+            if self.is_comb(net):
+                for _, in_net in self.comb_inputs(name, port):
+                    found |= self.asynchronous(in_net)
+        result = frozenset(found)
+        self.async_sets[key] = result
+        return result
+
     def cone(self, net) -> dict:
         """Launching cells of a net: {(cell, port): [clock, longest ns, shortest ns, cells]}.
 
@@ -375,10 +404,22 @@ def main() -> None:
             clock = netlist.net_name(name, clock_port)
             net = netlist.net_of(name, port)
             if not (synchronizer and port in ("DI", "M", "CE")) and \
-                    not netlist.clocks(net) - {clock, ""}:
+                    not netlist.clocks(net) - {clock, ""} and not netlist.asynchronous(net):
                 continue
             endpoints.append(netlist.endpoint(name, port, clock))
             written.add((name, port))
+
+    # Every connected asynchronous output and the number of its sinks
+    asynchronous = []
+    for name, cell in sorted(netlist.cells.items()):
+        for port in ASYNCHRONOUS_OUTPUTS.get(str(cell.type), ()):
+            net = netlist.net_of(name, port)
+            if net is not None:
+                sinks = 0
+                for _ in net.users:
+                    sinks += 1
+                asynchronous.append({"cell": name, "port": port, "type": str(cell.type),
+                                     "net": str(net.name), "sinks": sinks})
 
     # Memories written on one clock and read on another, and every synchronous input of them
     memories = {}
@@ -412,10 +453,12 @@ def main() -> None:
                    "cell_types": dict(sorted(cell_types.items())),
                    "unmodelled": sorted(unmodelled),
                    "memories": [memories[name] for name in sorted(memories)],
+                   "asynchronous": asynchronous,
                    "endpoints": endpoints}, handle, indent=1)
     inputs = sum(counts[1] for counts in searched.values())
     print(f"crossing_delays.py: {len(endpoints)} end points of {inputs} synchronous inputs, "
-          f"{len(memories)} memories on two clocks, written to {target}")
+          f"{len(memories)} memories on two clocks, {len(asynchronous)} asynchronous outputs, "
+          f"written to {target}")
 
 
 main()
