@@ -28,7 +28,17 @@ a FIFO memory missing from the routed design (unless named with --tied), a first
 a constant or from more than one cell, any synchronous input (flip-flop, LUT RAM write port,
 block RAM, multiplier or I/O register) fed from another clock outside the crossing modules and
 the same-phase transfers, and delays without the search's sections or with a cell type the
-delay script does not model, fail. Closes with 'N passed, N failed'.
+delay script does not model, fail.
+
+A PLL's LOCK or INTLOCK output changes asynchronously to every clock. It may reach a synchronous
+input only as the first stage of a level cdc_sync_bits, alone and straight, with no logic
+between them: that bit passes with no delay limit (a quasi-static level) and is listed as
+'async LOCK <PLL> -> <instance> bit <n> first stage'. A lock through logic, even an inverter, or
+with a second launching cell at a first stage, at a Gray pointer's, toggle's, request's or
+acknowledge's first stage, or at any other synchronous input fails with a line that names the
+input and the PLL. The asynchronous set and reset inputs (the reset synchronizers') are not
+synchronous inputs and are not searched. Every lock output that the netlist connects must be
+among the routed search's asynchronous sources. Closes with 'N passed, N failed'.
 """
 
 import argparse
@@ -60,6 +70,9 @@ KINDS = {"TRELLIS_FF": "flip-flop", "TRELLIS_COMB": "LUT RAM write port",
          "SIOLOGIC": "I/O register"}
 
 SAME_PHASE = {frozenset(("clk_sdr", "clk_sdr_rd"))}
+
+# Outputs that change asynchronously to every clock: a PLL's lock indications
+ASYNCHRONOUS_OUTPUTS = {"EHXPLLL": ("LOCK", "INTLOCK")}
 
 
 def clock_name(event: str) -> str:
@@ -136,6 +149,18 @@ class Design:
         for entry in delays["endpoints"]:
             self.endpoints.setdefault(entry["cell"], []).append(entry)
         self.memories = {memory["cell"]: memory for memory in delays["memories"]}
+        # PLL lock outputs: those the routed search found, and those the netlist connects
+        self.asynchronous = {(source["cell"], source["port"]): source
+                             for source in delays["asynchronous"]}
+        used = {bit for cell in tops[0]["cells"].values()
+                for port, bits in cell["connections"].items()
+                if cell.get("port_directions", {}).get(port) == "input" for bit in bits}
+        used |= {bit for port in tops[0].get("ports", {}).values()
+                 if port.get("direction") == "output" for bit in port["bits"]}
+        self.netlist_locks = {(name, port) for name, cell in tops[0]["cells"].items()
+                              if cell["type"] in ASYNCHRONOUS_OUTPUTS
+                              for port in ASYNCHRONOUS_OUTPUTS[cell["type"]]
+                              if set(cell["connections"].get(port, [])) & used}
         self.synchronizers = sorted(
             prefix[: -len(".chain_q")] for prefix in self.nets
             if prefix.endswith(".chain_q")
@@ -356,6 +381,15 @@ def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int
             failed += 1
             return None
         source = sources[0]
+        if (source["cell"], source["port"]) in design.asynchronous:
+            if source["logic_cells"]:
+                print(f"FAIL {label}: fed from the asynchronous {source['port']} of "
+                      f"{source['cell']} through {source['logic_cells']} logic cells, a lock "
+                      "must reach the first stage directly")
+                failed += 1
+                return None
+            return {"tied": False, "asynchronous": True, "bit": index, "source": source,
+                    "clock": data[0]["clock"]}
         if source["type"] != "TRELLIS_FF" or not source["clock"]:
             print(f"FAIL {label}: launched by {source['cell']} ({source['type']}), "
                   "not a flip-flop")
@@ -406,6 +440,23 @@ def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int
         if len(live) != len(paths):
             print(f"FAIL {instance}: {len(paths) - len(live)} of {len(paths)} bits are constant")
             failed += 1
+            continue
+        # A PLL lock taken straight by a level synchronizer: a quasi-static level, no delay limit
+        locks = [path for path in live if path.get("asynchronous")]
+        if locks and (gray or parent in handshakes or parent in fifos or
+                      leaf in ("u_sync_toggle", "u_sync_acknowledge")):
+            print(f"FAIL {instance}: bit {locks[0]['bit']} launched by the asynchronous "
+                  f"{locks[0]['source']['port']} of {locks[0]['source']['cell']}, allowed at a "
+                  "level synchronizer only")
+            failed += 1
+            continue
+        for path in locks:
+            print(f"ok   async {path['source']['port']} {path['source']['cell']} -> {instance} "
+                  f"bit {path['bit']} first stage on {clock_name(path['clock'])}: quasi-static "
+                  "level, no delay limit")
+            passed += 1
+        live = [path for path in live if not path.get("asynchronous")]
+        if not live:
             continue
         source_clocks = {path["source"]["clock"] for path in live}
         target = live[0]["clock"]
@@ -539,6 +590,54 @@ def check_crossings(design: Design, periods: dict, tied: list[str]) -> tuple[int
         print("ok   no synchronous input fed from another clock outside the crossing modules and "
               "the same-phase transfers")
         passed += 1
+
+    more_passed, more_failed = check_locks(design, accounted)
+    return passed + more_passed, failed + more_failed
+
+
+def check_locks(design: Design, accounted: dict) -> tuple[int, int]:
+    """Every synchronous input reached from a PLL lock output; return (passed, failed).
+
+    A lock changes asynchronously to every clock, so it may reach a synchronous input only as
+    the first stage of a cdc_sync_bits, straight and alone (judged with the synchronizers). Every
+    other input it reaches, through logic or not, fails; an asynchronous set or reset input is
+    no synchronous input and is not searched. Every lock output the netlist connects must be
+    among the routed search's asynchronous sources.
+    """
+    passed = failed = 0
+    print()
+    routed = sorted(f"{cell}.{port}" for cell, port in design.asynchronous)
+    print(f"asynchronous sources: {len(routed)} PLL lock outputs"
+          f"{' (' + ', '.join(routed) + ')' if routed else ''}")
+    for cell, port in sorted(design.netlist_locks - set(design.asynchronous)):
+        print(f"FAIL {cell}.{port}: a PLL lock output of the netlist not among the routed "
+              "asynchronous sources")
+        failed += 1
+    counts = {"first stage": 0, "unlisted": 0}
+    for cell, entries in sorted(design.endpoints.items()):
+        for entry in entries:
+            locks = [source for source in entry["sources"]
+                     if (source["cell"], source["port"]) in design.asynchronous]
+            if not locks:
+                continue
+            if accounted.get((entry["cell"], entry["port"])) == "first stage":
+                counts["first stage"] += 1
+                continue
+            counts["unlisted"] += 1
+            failed += 1
+            kind = KINDS.get(entry.get("type", ""), entry.get("type", "unknown"))
+            names = ", ".join(f"{source['port']} of {source['cell']}" for source in locks)
+            logic = max(source["logic_cells"] for source in locks)
+            path = f"through {logic} logic cells" if logic else "directly"
+            print(f"FAIL {cell}.{entry['port']} ({kind}) on {clock_name(entry['clock'])} is fed "
+                  f"from the asynchronous {names} {path}, not the first stage of a "
+                  "cdc_sync_bits")
+    print(f"synchronous inputs reached from a PLL lock: first stage {counts['first stage']}, "
+          f"unlisted {counts['unlisted']}")
+    if failed == 0:
+        print("ok   no synchronous input reached from a PLL lock output but synchronizer first "
+              "stages")
+        passed += 1
     return passed, failed
 
 
@@ -571,8 +670,8 @@ def main() -> int:
         passed, failed = check_same_phase(report)
     if args.delays:
         delays = json.loads(Path(args.delays).read_text())
-        missing = [key for key in ("endpoints", "searched", "memories", "unmodelled")
-                   if key not in delays]
+        missing = [key for key in ("endpoints", "searched", "memories", "unmodelled",
+                                   "asynchronous") if key not in delays]
         if missing or "fmax" not in report:
             print(f"FAIL the delays have no {' or '.join(missing) or 'fault'} section or the "
                   "report no fmax section (delays of an older flow/crossing_delays.py?)")

@@ -129,8 +129,25 @@ def drop_memory(delays: dict) -> None:
 
 def older_script(delays: dict) -> None:
     """Delays as the script wrote them before it searched every synchronous input."""
-    for key in ("searched", "memories", "unmodelled"):
+    for key in ("searched", "memories", "unmodelled", "asynchronous"):
         del delays[key]
+
+
+def no_asynchronous(delays: dict) -> None:
+    """Delays as the script wrote them before it searched the PLL lock outputs."""
+    del delays["asynchronous"]
+
+
+def lock_at_toggle(delays: dict) -> None:
+    """Launch the pulse's toggle synchronizer from a PLL lock instead of its toggle register."""
+    delays["asynchronous"].append({"cell": "u_pll", "port": "LOCK", "type": "EHXPLLL",
+                                   "net": "lock", "sinks": 1})
+    for entry in delays["endpoints"]:
+        if entry["cell"].startswith("u_pulse.u_sync_toggle.chain_q") and \
+                entry["sources"][0]["cell"].startswith("u_pulse.toggle"):
+            entry["sources"] = [{"cell": "u_pll", "port": "LOCK", "type": "EHXPLLL",
+                                 "clock": "", "longest_ns": 1.0, "shortest_ns": 1.0,
+                                 "logic_cells": 0}]
 
 
 def unmodelled_cell(delays: dict) -> None:
@@ -148,7 +165,11 @@ EDITS = [
     (lut_write_from_read_clock, "u_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells): "
                                 "u_fifo.memory_q.0.0$DPRAM_COMB0.WRE is fed from"),
     (drop_memory, "u_wide_fifo (clk_a_i -> clk_b_i): no memory written on one clock"),
-    (older_script, "the delays have no searched or memories or unmodelled section"),
+    (older_script, "the delays have no searched or memories or unmodelled or asynchronous "
+                   "section"),
+    (no_asynchronous, "the delays have no asynchronous section"),
+    (lock_at_toggle, "u_pulse.u_sync_toggle: bit 0 launched by the asynchronous LOCK of u_pll, "
+                     "allowed at a level synchronizer only"),
     (unmodelled_cell, "cells of types the delay script does not model: ALU54B"),
 ]
 
