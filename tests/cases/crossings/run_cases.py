@@ -7,13 +7,20 @@
 Specification, section Clocks, resets and crossings: Same-phase transfers and Crossing limits.
 Each expected failure text must appear among the checker's FAIL lines, so a checker that loses
 one of its checks fails here even though the case as a whole still fails. The edited cases are
-copies of the routed delays (and one of the netlist) of crossing_case.sv with one fault each,
-made below in a temporary folder. Prints one line per failed check and closes with
-'N passed, N failed'.
+copies of the routed delays (and one of the netlist) of crossing_case.sv and lock_good.sv with
+one fault each, made below in a temporary folder. The PLL lock cases are routed: every FAIL
+line of lock_case.sv must be one of its listed faults, so its reset synchronizers and its
+u_sync_pll_lock, which are correct, must not fail, and lock_good.sv must pass whole. Prints one
+line per failed check and closes with 'N passed, N failed'. With --routed it first makes every
+case again with generate.sh (yosys and nextpnr-ecp5, about 15 s) and requires each file to
+equal the committed one, so that a change of flow/crossing_delays.py or of a case's design
+that the committed files do not show fails.
 """
 
+import argparse
 import copy
 import json
+import os
 import subprocess
 import sys
 import tempfile
@@ -22,6 +29,8 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 CHECKER = ROOT / "flow" / "check_crossings.py"
+# The routed cases that generate.sh makes
+CASES = ("crossing_case", "lock_case", "lock_good")
 CASE = ["crossing_case_report.json", "--delays", "crossing_case_delays.json",
         "--netlist", "crossing_case_netlist.json", "--crossings-only"]
 
@@ -174,6 +183,63 @@ EDITS = [
 ]
 
 
+# Faults of lock_case.sv, each a pair of texts within one FAIL line: a lock straight at a
+# flip-flop, through a LUT, at a synchronous reset, at a LUT RAM's write enable, INTLOCK straight
+# at a flip-flop, and a lock through an inverter at a synchronizer's first stage
+LOCK_FAULTS = [
+    ("direct_q", ".M (flip-flop) on clk_core is fed from the asynchronous LOCK of "
+     "u_plls.u_pll_core directly, not the first stage"),
+    ("status_q", ".DI (flip-flop) on clk_core is fed from the asynchronous LOCK of "
+     "u_plls.u_pll_core, LOCK of u_plls.u_pll_sdr through 1 logic cells"),
+    ("count_q", ".LSR (flip-flop) on clk_sdr is fed from the asynchronous LOCK of "
+     "u_plls.u_pll_sdr through 1 logic cells"),
+    ("lut_q", ".WRE (LUT RAM write port) on clk_core is fed from the asynchronous LOCK of "
+     "u_plls.u_pll_sdr directly"),
+    ("intlock_", ".M (flip-flop) on clk_sdr is fed from the asynchronous INTLOCK of "
+     "u_plls.u_pll_sdr directly"),
+    ("u_sync_inverted bit 0: ", "fed from the asynchronous LOCK of u_plls.u_pll_core through 1 "
+     "logic cells, a lock must reach the first stage directly"),
+]
+# Both bits of u_sync_pll_lock pass in lock_case.sv and lock_good.sv
+LOCK_PASSES = [
+    "async LOCK u_plls.u_pll_core -> u_sync_pll_lock bit 0 first stage on clk_core",
+    "async LOCK u_plls.u_pll_sdr -> u_sync_pll_lock bit 1 first stage on clk_core",
+    "no synchronous input reached from a PLL lock output but synchronizer first stages",
+]
+
+
+def lock_through_logic(delays: dict) -> None:
+    """Put a logic cell between PLL A's lock and its first stage."""
+    for entry in delays["endpoints"]:
+        for source in entry["sources"]:
+            if source["cell"] == "u_plls.u_pll_core" and entry["cell"].startswith(
+                    "u_sync_pll_lock."):
+                source["logic_cells"] = 1
+
+
+def two_locks(delays: dict) -> None:
+    """Feed PLL A's first stage from both locks."""
+    for entry in delays["endpoints"]:
+        if any(source["cell"] == "u_plls.u_pll_core" for source in entry["sources"]) and \
+                entry["cell"].startswith("u_sync_pll_lock."):
+            entry["sources"].append(dict(entry["sources"][0], cell="u_plls.u_pll_sdr"))
+
+
+def lock_forgotten(delays: dict) -> None:
+    """Leave PLL A's lock out of the asynchronous sources, as a script that missed it would."""
+    delays["asynchronous"] = [source for source in delays["asynchronous"]
+                              if source["cell"] != "u_plls.u_pll_core"]
+
+
+LOCK_EDITS = [
+    (lock_through_logic, "u_sync_pll_lock bit 0: fed from the asynchronous LOCK of "
+                         "u_plls.u_pll_core through 1 logic cells"),
+    (two_locks, "u_sync_pll_lock bit 0: 2 launching cells"),
+    (lock_forgotten, "u_plls.u_pll_core.LOCK: a PLL lock output of the netlist not among the "
+                     "routed asynchronous sources"),
+]
+
+
 def run(arguments: list[str], folder: Path = HERE) -> tuple[int, list[str], list[str]]:
     """Run the checker in a folder; return its exit status, its FAIL lines and its ok lines."""
     result = subprocess.run([sys.executable, str(CHECKER), *arguments], cwd=folder,
@@ -183,8 +249,36 @@ def run(arguments: list[str], folder: Path = HERE) -> tuple[int, list[str], list
             [line[5:] for line in lines if line.startswith("ok   ")])
 
 
+def routed_again() -> list[tuple[bool, str]]:
+    """Make every case again with generate.sh; (passed, failure text) per file."""
+    with tempfile.TemporaryDirectory() as folder:
+        try:
+            result = subprocess.run(["bash", str(HERE / "generate.sh")], cwd=ROOT,
+                                    env=dict(os.environ, CROSSING_CASES_OUT=folder),
+                                    capture_output=True, text=True, timeout=900)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            return [(False, f"generate.sh did not run: {error}")]
+        if result.returncode != 0:
+            tail = (result.stderr.strip().splitlines() or ["no output"])[-1]
+            return [(False, f"generate.sh exited with {result.returncode}: {tail}")]
+        outcome = []
+        for case in CASES:
+            for kind in ("netlist", "delays", "report"):
+                name = f"{case}_{kind}.json"
+                made = Path(folder) / name
+                outcome.append((made.is_file() and
+                                json.loads(made.read_text()) ==
+                                json.loads((HERE / name).read_text()),
+                                f"{name}: generate.sh makes another file than the committed one"))
+        return outcome
+
+
 def main() -> int:
     """Run every case; print one line per failed check and the totals."""
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--routed", action="store_true",
+                        help="make the routed cases again and compare them first")
+    args = parser.parse_args()
     passed = failed = 0
 
     def check(ok: bool, what: str) -> None:
@@ -194,6 +288,10 @@ def main() -> int:
         else:
             failed += 1
             print(f"FAIL {what}")
+
+    if args.routed:
+        for equal, text in routed_again():
+            check(equal, text)
 
     status, fails, _ = run(["bad_report.json"])
     check(status != 0, "bad_report.json: the checker passed")
@@ -244,6 +342,40 @@ def main() -> int:
         check(status != 0 and any(line.startswith(text) for line in edited) and
               not any(line.startswith(text) for line in fails),
               f"netlist without u_fifo.wr_part_at_rd_q: no '{text}', or the unedited case has it")
+
+    # The PLL lock cases: every fault of lock_case.sv and nothing else fails, and lock_good.sv
+    # passes whole
+    status, fails, oks = run(["lock_case_report.json", "--delays", "lock_case_delays.json",
+                              "--netlist", "lock_case_netlist.json", "--crossings-only"])
+    check(status != 0, "lock case: the checker passed")
+    for first, second in LOCK_FAULTS:
+        check(any(first in line and second in line for line in fails),
+              f"lock case: no '{first}' with '{second}'")
+    for line in fails:
+        check(any(first in line and second in line for first, second in LOCK_FAULTS),
+              f"lock case: unexpected failure '{line}'")
+    for text in LOCK_PASSES[:2]:
+        check(any(line.startswith(text) for line in oks), f"lock case: no passing '{text}'")
+    good = ["lock_good_report.json", "--delays", "lock_good_delays.json", "--netlist",
+            "lock_good_netlist.json", "--crossings-only"]
+    status, fails, oks = run(good)
+    check(status == 0 and not fails, f"lock good case: {len(fails)} failures, none expected")
+    for text in LOCK_PASSES:
+        check(any(line.startswith(text) for line in oks), f"lock good case: no passing '{text}'")
+
+    # Each edit of lock_good.sv's routed delays fails with its own line
+    original = json.loads((HERE / "lock_good_delays.json").read_text())
+    with tempfile.TemporaryDirectory() as folder:
+        for edit, text in LOCK_EDITS:
+            delays = copy.deepcopy(original)
+            edit(delays)
+            name = f"{edit.__name__}_delays.json"
+            (Path(folder) / name).write_text(json.dumps(delays))
+            arguments = [str(HERE / "lock_good_report.json"), "--delays", name,
+                         "--netlist", str(HERE / "lock_good_netlist.json"), "--crossings-only"]
+            status, edited, _ = run(arguments, Path(folder))
+            check(status != 0 and any(line.startswith(text) for line in edited),
+                  f"{edit.__name__}: no '{text}'")
 
     # Options that cannot be judged fail
     status, fails, _ = run(["crossing_case_report.json", "--delays", "crossing_case_delays.json"])
