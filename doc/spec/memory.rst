@@ -165,9 +165,9 @@ OVERFLOW           a line to be stored finds its line FIFO without room for the 
 Four pixels make a word, pixel ``4w+n`` in bits ``8n+7:8n``. A line is stored only if its
 line FIFO (512 words) has room for all 160 words at its first pixel, and sent live only if its
 pixel FIFO (512 words) has room for the whole 162-word packet, so neither FIFO ever holds a
-partial line in normal operation. A short line is completed with zero words in both FIFOs
-before the END word, so the writer and the host link only ever see whole lines. After a fault
-the capture ignores the frame until FV falls.
+partial line in normal operation. A short line is kept up to its last whole word of four pixels
+and completed with zero words in both FIFOs before the END word, so the writer and the host link
+only ever see whole lines. After a fault the capture ignores the frame until FV falls.
 
 A live line that finds no room is dropped, counted on ``lost_line_pulse_o`` and flagged in the
 next line sent for that frame: header bit 18 is set and word 1 bits 31:16 hold the lines of
