@@ -245,7 +245,8 @@ Address  Name               Mode  Reset       Content
                                               the SDRAM ready and both lanes idle
 0x014    TRIGGER_PERIOD     RW    0x001BF975  1,833,333 clk_core cycles from one trigger to
                                               the next (60 Hz); 0 acts as 1 (section 3.3)
-0x018    FRAME_NUMBER       RO    0           bits 15:0, the number of the last trigger; 0
+0x018    FRAME_NUMBER       RO    0           bits 15:0, the number of the last trigger; the
+                                              first trigger after a core reset is frame 0; 0
                                               before the first one; wraps at 65,536
 0x01C    FRAME_TIMEOUT      RW    0x001BF975  clk_core cycles from a trigger's assignment to
                                               its frame end; must be below 2^31

@@ -93,7 +93,8 @@ Trigger and frame numbers
 With ``trigger_enable_i`` set, ``camera_monitor`` raises ``cam_trigger_o`` for 110 clk_core
 cycles every ``trigger_period_i`` cycles and pulses ``trigger_valid_o`` with the frame number
 of that trigger. The first trigger follows one period after the enable. Frame numbers count
-triggers from 0 after a core reset. No camera, SDRAM or host link reset changes them.
+triggers: the first trigger after a core reset is frame 0, each later one takes the next
+number. No camera, SDRAM or host link reset changes them.
 
 Slot assignment and frame end
 -----------------------------

@@ -21,7 +21,8 @@ Address  Name               Mode  Reset         Content
 0x014    TRIGGER_PERIOD     RW    1,833,333     trigger period in clk_core cycles (60 Hz); 0 acts
                                                 as 1
 0x018    FRAME_NUMBER       RO    0             number of the last trigger, bits 15:0, wraps at
-                                                65,536; never cleared by a camera or SDRAM reset
+                                                65,536; the first trigger after a core reset is
+                                                frame 0; never cleared by a camera or SDRAM reset
 0x01C    FRAME_TIMEOUT      RW    1,833,333     clk_core cycles from a trigger to the end of its
                                                 frame before the camera is flagged
 0x020    CAMERA_STATUS0     RO    0             bits 7:0 last fault code (below), bits 15:8 drops,
