@@ -241,7 +241,11 @@ power-up wait     100 us     13,400          NOP before the first PRECHARGE ALL
 Initialization after every sdr reset is 13,400 cycles of NOP with CKE high, PRECHARGE ALL,
 eight AUTO REFRESH and LOAD MODE (0x037: full page, sequential, CL 3), then ``sdram_ready_o``
 rises. A refresh falls due every 1,000 cycles (7.5 us, 8,533 in 64 ms); it is issued between
-bursts, ahead of any waiting burst, so at most one burst (165 cycles) delays it.
+bursts, ahead of any waiting burst, so at most one burst and one cycle (166 cycles) delays it: a
+160-word write burst accepted in the cycle it falls due, then tRP before the refresh. Consecutive
+refreshes after initialization are therefore at most 1,166 cycles apart, and 8,192 in a row span
+at most 8,191 x 1,000 + 166 = 8,191,166 cycles (61.43 ms), within the part's 8,192 in 64 ms. The
+first of them follows the last initialization refresh by 1,013 to 1,179 cycles.
 
 A 160-word read burst occupies the bus for 164 cycles and a write burst for 165, 97.6 % and
 97.0 %. With refresh the bus can carry about 95.5 % of its 533 MB/s.
