@@ -714,7 +714,8 @@ The outcomes of a reset that meets lists, jobs, replays and packets are listed b
        reader is removed, a replay of the old frame refused).
    * - SDRAM-domain reset during a replay
      - The replay stops. The line on the bus is completed with zero words, the lines not yet
-       started are lost, and no EVENT is sent. The ring manager removes the replay reader.
+       started are lost, and EVENT FRAME_NA with the camera and frame of the replay follows.
+       The ring manager removes the replay reader.
      - ring: replay_reset (the reader). At the pins: no test.
    * - Bridge-side reset (SOFT_RESET bit 7) during a list
      - The entries of the list not yet delivered get TRUNCATED. Packets queued for the bus are
