@@ -245,7 +245,8 @@ Address  Name               Mode  Reset       Content
                                               the SDRAM ready and both lanes idle
 0x014    TRIGGER_PERIOD     RW    0x001BF975  1,833,333 clk_core cycles from one trigger to
                                               the next (60 Hz); 0 acts as 1 (section 3.3)
-0x018    FRAME_NUMBER       RO    0           bits 15:0, the number of the last trigger; 0
+0x018    FRAME_NUMBER       RO    0           bits 15:0, the number of the last trigger; the
+                                              first trigger after a core reset is frame 0; 0
                                               before the first one; wraps at 65,536
 0x01C    FRAME_TIMEOUT      RW    0x001BF975  clk_core cycles from a trigger's assignment to
                                               its frame end; must be below 2^31
@@ -713,7 +714,8 @@ The outcomes of a reset that meets lists, jobs, replays and packets are listed b
        reader is removed, a replay of the old frame refused).
    * - SDRAM-domain reset during a replay
      - The replay stops. The line on the bus is completed with zero words, the lines not yet
-       started are lost, and no EVENT is sent. The ring manager removes the replay reader.
+       started are lost, and EVENT FRAME_NA with the camera and frame of the replay follows.
+       The ring manager removes the replay reader.
      - ring: replay_reset (the reader). At the pins: no test.
    * - Bridge-side reset (SOFT_RESET bit 7) during a list
      - The entries of the list not yet delivered get TRUNCATED. Packets queued for the bus are

@@ -93,7 +93,8 @@ Trigger and frame numbers
 With ``trigger_enable_i`` set, ``camera_monitor`` raises ``cam_trigger_o`` for 110 clk_core
 cycles every ``trigger_period_i`` cycles and pulses ``trigger_valid_o`` with the frame number
 of that trigger. The first trigger follows one period after the enable. Frame numbers count
-triggers from 0 after a core reset. No camera, SDRAM or host link reset changes them.
+triggers: the first trigger after a core reset is frame 0, each later one takes the next
+number. No camera, SDRAM or host link reset changes them.
 
 Slot assignment and frame end
 -----------------------------
@@ -169,12 +170,12 @@ OVERFLOW           a line to be stored finds its line FIFO without room for the 
 Four pixels make a word, pixel ``4w+n`` in bits ``8n+7:8n``. A line is stored only if its
 line FIFO (512 words) has room for all 160 words at its first pixel, and sent live only if its
 pixel FIFO (512 words) has room for the whole 162-word packet, so neither FIFO ever holds a
-partial line in normal operation. A short line is completed with zero words in both FIFOs
-before the END word, so the writer and the host link only ever see whole lines. After a fault
-the capture ignores the frame until FV falls. A line FIFO that refuses a word, or is not ready
-at a line start while it has room, has its clk_sdr side in reset (an sdr reset or PLL B's lock
-lost): the capture gives up the storage of the rest of the frame without a fault, and the
-frame's live lines go on.
+partial line in normal operation. A short line is kept up to its last whole word of four pixels
+and completed with zero words in both FIFOs before the END word, so the writer and the host link
+only ever see whole lines. After a fault the capture ignores the frame until FV falls. A line
+FIFO that refuses a word, or is not ready at a line start while it has room, has its clk_sdr
+side in reset (an sdr reset or PLL B's lock lost): the capture gives up the storage of the rest
+of the frame without a fault, and the frame's live lines go on.
 
 A live line that finds no room is dropped, counted on ``lost_line_pulse_o`` and flagged in the
 next line sent for that frame: header bit 18 is set and word 1 bits 31:16 hold the lines of
@@ -247,7 +248,11 @@ power-up wait     100 us     13,400          NOP before the first PRECHARGE ALL
 Initialization after every sdr reset is 13,400 cycles of NOP with CKE high, PRECHARGE ALL,
 eight AUTO REFRESH and LOAD MODE (0x037: full page, sequential, CL 3), then ``sdram_ready_o``
 rises. A refresh falls due every 1,000 cycles (7.5 us, 8,533 in 64 ms); it is issued between
-bursts, ahead of any waiting burst, so at most one burst (165 cycles) delays it.
+bursts, ahead of any waiting burst, so at most one burst and one cycle (166 cycles) delays it: a
+160-word write burst accepted in the cycle it falls due, then tRP before the refresh. Consecutive
+refreshes after initialization are therefore at most 1,166 cycles apart, and 8,192 in a row span
+at most 8,191 x 1,000 + 166 = 8,191,166 cycles (61.43 ms), within the part's 8,192 in 64 ms. The
+first of them follows the last initialization refresh by 1,013 to 1,179 cycles.
 
 A 160-word read burst occupies the bus for 164 cycles and a write burst for 165, 97.6 % and
 97.0 %. With refresh the bus can carry about 95.5 % of its 533 MB/s.
