@@ -242,10 +242,15 @@ def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
         if fifo + ".u_sync_wr_gray" not in pointer_clocks:
             fail(f"{fifo}: write pointer crossing not judged, memory not checked")
             continue
-        # The read cycles rest on cdc_fifo's two synchronizer stages and two decode registers
+        # The read cycles rest on cdc_fifo's two synchronizer stages and two decode registers,
+        # or on cdc_packet_fifo's two stages, its count decode register and its pointer add
         stages = len(design.nets.get(fifo + ".u_sync_wr_gray.chain_q", {}).get("bits", []))
-        pointer = len(design.nets.get(fifo + ".wr_gray_q", {}).get("bits", []))
-        if fifo + ".wr_part_at_rd_q" not in design.nets or not pointer or stages != 2 * pointer:
+        pointer = len(design.nets.get(fifo + ".wr_gray_q", {}).get("bits", [])
+                      or design.nets.get(fifo + ".wr_count_gray_q", {}).get("bits", []))
+        decode = (fifo + ".wr_part_at_rd_q" in design.nets
+                  or (fifo + ".wr_count_at_rd_q" in design.nets
+                      and fifo + ".wr_pointer_at_rd_q" in design.nets))
+        if not decode or not pointer or stages != 2 * pointer:
             fail(f"{fifo}: not two synchronizer stages and a decode register, the "
                  f"{FIFO_READ_CYCLES} read cycles do not apply")
             continue
