@@ -190,6 +190,14 @@ complete packets are sent and a packet cut by a core reset is dropped there. A p
 must offer a packet only when all of its 162 words can follow without gaps; a gap holds the bus
 idle but does not break the packet.
 
+A live line waits at the arbiter from at most one pixel clock period and seven clk_ft cycles
+after the pixel clock edge that takes its last pixel, 12 clk_ft cycles (0.12 us) at 24 MHz:
+the capture writes the last word into the pixel FIFO on the next pixel clock edge; the FIFO's
+packet count reaches its first synchronizer stage within two clk_ft edges (crossing limit
+10 ns); then the second stage, the count decode, the pointer add, the FIFO's output register
+and the packet gate's output register take one clk_ft edge each. The bound is derived from the
+RTL (``camera_capture``, ``cdc_packet_fifo``, ``mem_packet_gate``), not measured.
+
 Registers
 ---------
 
