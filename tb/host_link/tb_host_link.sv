@@ -72,8 +72,14 @@ module tb_host_link;
   logic        out_valid;
   logic [31:0] out_data;
   int unsigned bridge_errors;
+  logic        bridge_txe_n;
+  logic        txe_hold = 1'b0;
 
   pullup (ft_wakeup_n);
+
+  // With txe_hold set the host holds TXE_N high towards the host link, and WR_N is held high
+  // towards the bridge model, so that both see the same transfers (case ft_reset_phase)
+  assign ft_txe_n = bridge_txe_n | txe_hold;
 
   bridge_model #(
     .GAP_PERIOD (997),
@@ -82,9 +88,9 @@ module tb_host_link;
     .clk_o        (clk_ft),
     .data_io      (ft_data),
     .be_io        (ft_be),
-    .txe_n_o      (ft_txe_n),
+    .txe_n_o      (bridge_txe_n),
     .rxf_n_o      (ft_rxf_n),
-    .wr_n_i       (ft_wr_n),
+    .wr_n_i       (ft_wr_n | txe_hold),
     .rd_n_i       (ft_rd_n),
     .oe_n_i       (ft_oe_n),
     .host_valid_i (host_valid),
@@ -257,11 +263,15 @@ module tb_host_link;
     for (int c = 0; c < 4; c++) status.camera_status[c] = 32'h0A00_0000 + 32'(c);
   end
 
-  // host link framing soft reset and lane resets, as the top derives them
+  // host link framing soft reset and lane resets, as the top derives them; ft_reset_hold keeps
+  // the bridge side in reset longer (case ft_reset_phase)
+  logic ft_reset_hold = 1'b0;
+
   always @(posedge clk_core) begin
     if (soft_reset[SOFT_RESET_HOST]) begin
       ft_soft_reset <= 1'b1;
       repeat (8) @(posedge clk_ft);
+      while (ft_reset_hold) @(posedge clk_ft);
       ft_soft_reset <= 1'b0;
     end
   end
@@ -1465,6 +1475,282 @@ module tb_host_link;
     reg_write(REG_CONTROL, CONTROL_DEFAULT);
   endtask
 
+  // Bridge-side reset with core packets waiting for the outbound path, at each clk_core phase
+  // (section Host link, Resets; interface specification, section Resets). Each phase is run in
+  // two ways (ft_reset_once): the host holds TXE_N high from a packet boundary while camera 2
+  // aborts frames until the outbound path is full and an EVENT waits at the outbound merge; or
+  // the bus runs and the EVENT comes so that the merge picks it in the cycle in which link_up
+  // falls, and so holds it unsent through the reset. SOFT_RESET bit 7 is written, and the
+  // bridge side is held in reset until the clk_ft edge whose last clk_core rising edge lies
+  // FT_PHASE_FIRST_PS + i * FT_PHASE_STEP_PS before it (clk_ft edges meet each phase on a 10 ps
+  // grid ending in 5 ps once in 909 edges, and no clk_core edge ever meets a clk_ft edge). The
+  // host then takes words again, writes SCRATCH and reads SCRATCH and ID. Every word the host
+  // takes after the reset must belong to a whole packet behind its header: a run of the EVENTs
+  // up to the last one, in order, and the two REG_DATA. The words before the reset are those
+  // the bridge was given before it, counted at the bus.
+  localparam int unsigned FT_PHASES         = 36;
+  localparam longint      FT_PHASE_FIRST_PS = 125;
+  localparam longint      FT_PHASE_STEP_PS  = 250;
+  localparam longint      CORE_PERIOD_PS    = 9090;
+  localparam longint      FT_PERIOD_PS      = 10_000;
+  localparam int unsigned FT_RESET_EDGES    = 8;        // the stretch of SOFT_RESET bit 7 above
+  localparam int unsigned FT_RESET_SEARCH   = 1000;     // clk_ft edges tried for the phase
+
+  longint      ft_rise_ps = 0;
+  longint      core_rise_ps = 0;
+  longint      bus_writes = 0;
+  longint      host_words = 0;
+  longint      after_start = 0;
+  bit          after_capture = 1'b0;
+  logic [31:0] after_word [$];
+
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge clk_core) core_rise_ps = now_ps();
+
+  always @(posedge clk_ft) begin
+    ft_rise_ps = now_ps();
+    if (out_valid) begin
+      if (after_capture && host_words >= after_start) after_word.push_back(out_data);
+      host_words++;
+    end
+    if (!ft_wr_n && !ft_txe_n) bus_writes++;
+  end
+
+  task automatic set_txe_hold(input logic hold);
+    @(posedge clk_ft);
+    #3;
+    txe_hold = hold;
+  endtask
+
+  // Parses the words the host took after one reset; one line per failed check
+  function automatic void check_after_reset(input string name, input int unsigned first_frame,
+                                            input int unsigned events, input logic [31:0] scratch);
+    int unsigned    at;
+    int unsigned    length;
+    int unsigned    stray;
+    int             first_stray;
+    logic [31:0]    stray_word;
+    bit             cut;
+    int unsigned    others;
+    int             frame_from;
+    int             frame_to;
+    bit             run_good;
+    logic [31:0]    reply_word [$];
+    string          stray_text;
+    at = 0;
+    stray = 0;
+    first_stray = -1;
+    stray_word = '0;
+    cut = 1'b0;
+    others = 0;
+    frame_from = -1;
+    frame_to = -1;
+    run_good = 1'b1;
+    while (at < after_word.size()) begin
+      unique case (after_word[at][31:24])
+        PACKET_PIXEL_LINE: length = 162;
+        PACKET_RECORD:     length = 1 + int'(after_word[at][15:0]);
+        PACKET_LIST_DONE, PACKET_REG_DATA, PACKET_EVENT: length = 2;
+        default:           length = 0;
+      endcase
+      if (length == 0) begin
+        if (first_stray < 0) begin
+          first_stray = int'(at);
+          stray_word  = after_word[at];
+        end
+        stray++;
+        at++;
+      end else if (at + length > after_word.size()) begin
+        cut = 1'b1;
+        at  = after_word.size();
+      end else begin
+        if (after_word[at][31:24] == PACKET_EVENT
+            && after_word[at] == event_word(2, EVENT_FRAME_ABORTED)
+            && after_word[at + 1][31:16] == 16'd0
+            && int'(after_word[at + 1][15:0]) >= int'(first_frame)
+            && int'(after_word[at + 1][15:0]) < int'(first_frame + events)) begin
+          if (frame_to >= 0 && int'(after_word[at + 1][15:0]) != frame_to + 1) run_good = 1'b0;
+          if (frame_from < 0) frame_from = int'(after_word[at + 1][15:0]);
+          frame_to = int'(after_word[at + 1][15:0]);
+        end else if (after_word[at][31:24] == PACKET_REG_DATA) begin
+          reply_word.push_back(after_word[at]);
+          reply_word.push_back(after_word[at + 1]);
+        end else begin
+          others++;
+        end
+        at += length;
+      end
+    end
+    stray_text = "";
+    if (first_stray >= 0) begin
+      stray_text = $sformatf(", word %0d (%h) where a header belongs", first_stray, stray_word);
+      if (stray_word[31:16] == 16'd0 && int'(stray_word[15:0]) >= int'(first_frame)
+          && int'(stray_word[15:0]) < int'(first_frame + events)) begin
+        stray_text = {stray_text, " is word 1 of the EVENT of frame ",
+                      $sformatf("%h", stray_word[15:0]), ", its header lost"};
+      end
+    end
+    if (cut) stray_text = {", the last packet cut short", stray_text};
+    check(stray == 0 && !cut && others == 0, $sformatf(
+          "%s: %0d words after the reset, %0d without a header, %0d other packets%s", name,
+          after_word.size(), stray, others, stray_text));
+    check(frame_from >= 0 && run_good && frame_to == int'(first_frame + events - 1), $sformatf(
+          "%s: EVENTs after the reset %s, expected a run in order up to frame %h", name,
+          (frame_from < 0) ? string'("none") : $sformatf("frames %h to %h%s", frame_from,
+                                                         frame_to, run_good ? "" : " (gaps)"),
+          first_frame + events - 1));
+    check(reply_word.size() == 4 && reply_word[0] == {PACKET_REG_DATA, 8'h00, REG_SCRATCH}
+          && reply_word[1] == scratch && reply_word[2] == {PACKET_REG_DATA, 8'h00, REG_ID}
+          && reply_word[3] == ID_VALUE, $sformatf(
+          "%s: %0d REG_DATA after the reset, expected SCRATCH %h and ID", name,
+          reply_word.size() / 2, scratch));
+  endfunction
+
+  // Watches the merge in the cycle in which link_up falls: picked and first word not passed
+  bit merge_picked_at_fall = 1'b0;
+
+  always @(negedge u_dut.link_up) begin
+    @(negedge clk_core);
+    merge_picked_at_fall = u_dut.u_dispatcher.u_merge.busy_q
+                           && u_dut.u_dispatcher.u_merge.first_q
+                           && !u_dut.u_dispatcher.u_merge.cut_q;
+  end
+
+  // One bridge-side reset released at the given phase. With 'pick' clear the outbound path is
+  // filled behind TXE_N as above; with it set the bus runs, and 'delay' clk_core cycles after
+  // the bridge takes the data word of the SOFT_RESET write camera 2 aborts three frames, so
+  // that with the right delay the merge picks the first EVENT in the cycle in which link_up
+  // falls. 'ok' tells whether the merge then held an EVENT whose first word it had not passed.
+  // The checks are made with 'report' 1, or 2 and 'ok' set.
+  task automatic ft_reset_once(input longint phase_ps, input bit pick, input int unsigned delay,
+                               input int unsigned first_frame, input logic [31:0] scratch,
+                               input string name, input int unsigned report, output bit ok);
+    longint      next_phase_ps;
+    longint      measured_ps;
+    int unsigned events;
+    int unsigned stuck;
+    int unsigned edges;
+    bit          waiting;
+    string       state_text;
+    events = 0;
+    if (!pick) begin
+      // hold TXE_N high from a packet boundary on the bus; EVENTs until one has waited at the
+      // merge for 20 cycles, then four more
+      wait (bus_words_left == 0);
+      set_txe_hold(1'b1);
+      stuck = 0;
+      while (stuck < 20 && events < 1000) begin
+        frame_aborted_frame[2] = frame_t'(first_frame + events);
+        core_pulse(2, 2);
+        @(negedge clk_core);
+        events++;
+        stuck = (u_dut.event_valid && !u_dut.event_ready) ? stuck + 3 : 0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        frame_aborted_frame[2] = frame_t'(first_frame + events);
+        core_pulse(2, 2);
+        @(negedge clk_core);
+        events++;
+      end
+      wait_cycles(50);
+    end
+    after_word.delete();
+    after_start   = bus_writes;
+    after_capture = 1'b1;
+    ft_reset_hold = 1'b1;
+    merge_picked_at_fall = 1'b0;
+    if (!pick) begin
+      reg_write(REG_SOFT_RESET, 32'h80);
+    end else begin
+      fork
+        reg_write(REG_SOFT_RESET, 32'h80);
+        begin
+          @(posedge clk_ft iff (host_valid && host_ready && host_data == 32'h80));
+          repeat (delay) @(negedge clk_core);
+          for (int k = 0; k < 3; k++) begin
+            frame_aborted_frame[2] = frame_t'(first_frame + events);
+            core_pulse(2, 2);
+            @(negedge clk_core);
+            events++;
+          end
+        end
+      join
+    end
+    wait (ft_soft_reset);
+    waiting = u_dut.event_valid && !u_dut.event_ready;
+    // release on the first clk_ft edge from the FT_RESET_EDGES-th on with the wanted phase
+    edges = 0;
+    while (ft_reset_hold && edges < FT_RESET_SEARCH) begin
+      @(posedge clk_ft);
+      #3;
+      edges++;
+      next_phase_ps = (ft_rise_ps + FT_PERIOD_PS - core_rise_ps) % CORE_PERIOD_PS;
+      if (edges + 1 >= FT_RESET_EDGES && next_phase_ps == phase_ps) ft_reset_hold = 1'b0;
+    end
+    ft_reset_hold = 1'b0;
+    @(negedge ft_soft_reset);
+    measured_ps = now_ps() - core_rise_ps;
+    ok = pick ? merge_picked_at_fall : waiting;
+    state_text = ok ? string'("an EVENT waited at the outbound merge")
+                    : string'("no EVENT waited at the outbound merge");
+    if (report == 1 || (report == 2 && ok)) begin
+      check(ok && measured_ps == phase_ps && bus_writes == after_start, $sformatf(
+            "%s: %s, phase measured %0.3f ns, %0d bus writes during the reset", name,
+            state_text, real'(measured_ps) / 1000.0, bus_writes - after_start));
+    end
+    // the host takes words again and sends requests
+    wait_cycles(50);
+    set_txe_hold(1'b0);
+    reg_write(REG_SCRATCH, scratch);
+    u_host.send({PACKET_REG_READ, 8'h00, REG_SCRATCH});
+    u_host.send({PACKET_REG_READ, 8'h00, REG_ID});
+    wait_cycles(pick ? 500 : 2000);
+    after_capture = 1'b0;
+    if (report == 1 || (report == 2 && ok)) check_after_reset(name, first_frame, events, scratch);
+    reply_data.delete();
+    reply_address.delete();
+  endtask
+
+  task automatic ft_reset_phase_case();
+    longint      phase_ps;
+    int unsigned delay;
+    int unsigned found;
+    int          step;
+    bit          ok;
+    // the delay at which the merge picks as link_up falls, searched once and then near the
+    // last one found at each phase (the crossing of the write moves it by a cycle or two)
+    delay = 0;
+    ok    = 1'b0;
+    while (!ok && delay < 40) begin
+      ft_reset_once(FT_PHASE_FIRST_PS, 1'b1, delay, 16'h0F00, 32'h5A5A_0000, "", 0, ok);
+      if (!ok) delay++;
+    end
+    check(ok, $sformatf("bridge-side reset: no delay up to %0d picks as link_up falls", delay));
+    found = delay;
+    for (int i = 0; i < int'(FT_PHASES); i++) begin
+      phase_ps = FT_PHASE_FIRST_PS + longint'(i) * FT_PHASE_STEP_PS;
+      ft_reset_once(phase_ps, 1'b0, 0, 16'h1000 + 512 * i, 32'h5A00_0000 + 32'(i), $sformatf(
+                    "bridge-side reset at clk_core phase %0.3f ns, outbound path full",
+                    real'(phase_ps) / 1000.0), 1, ok);
+      ok = 1'b0;
+      for (int t = 0; t < 9 && !ok; t++) begin
+        step  = (t % 2 == 0) ? t / 2 : -(t + 1) / 2;
+        delay = int'(found) + step;
+        ft_reset_once(phase_ps, 1'b1, delay, 16'h1000 + 512 * i + 300 + 8 * t,
+                      32'h5A80_0000 + 32'(i), $sformatf(
+                      "bridge-side reset at clk_core phase %0.3f ns, %s",
+                      real'(phase_ps) / 1000.0, "merge picked as the link fell"),
+                      (t == 8) ? 1 : 2, ok);
+        if (ok) found = delay;
+      end
+    end
+  endtask
+
   // The cases above run in a sequence of their own, started from the test sequence, which keeps
   // the test sequence's process small enough for Verilator's C++ to build
   int unsigned case_group = 0;
@@ -1476,10 +1762,12 @@ module tb_host_link;
       if (case_group == 1) begin
         replay_burst_case();
         replay_flood_case();
-      end else begin
+      end else if (case_group == 2) begin
         event_order_case();
         frame_na_stall_case();
         event_queue_depth_case();
+      end else begin
+        ft_reset_phase_case();
       end
       case_group      = 0;
       case_group_done = 1'b1;
@@ -2515,6 +2803,8 @@ module tb_host_link;
     expect_register(REG_SCRATCH, 32'd0, "SCRATCH back to its reset value");
     pixel_enable = 1'b0;
     wait_cycles(5000);
+
+    run_cases(3);
 
     // closing checks
     check(open_lists() == 0, $sformatf("%0d lists left open", open_lists()));
