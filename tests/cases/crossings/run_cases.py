@@ -10,7 +10,11 @@ one of its checks fails here even though the case as a whole still fails. The ed
 copies of the routed delays (and one of the netlist) of crossing_case.sv and lock_good.sv with
 one fault each, made below in a temporary folder. The PLL lock cases are routed: every FAIL
 line of lock_case.sv must be one of its listed faults, so its reset synchronizers and its
-u_sync_pll_lock, which are correct, must not fail, and lock_good.sv must pass whole. Prints one
+u_sync_pll_lock, which are correct, must not fail, and lock_good.sv must pass whole. The packet
+FIFO case (packet_case.sv) must be taken as two FIFOs whose crossings miss their limits at
+2500 MHz and whose memories' data paths are judged, with no other failure; copies of its
+netlist without a decode register, or with it renamed, and of its delays without the block RAM
+must fail. Prints one
 line per failed check and closes with 'N passed, N failed'. With --routed it first makes every
 case again with generate.sh (yosys and nextpnr-ecp5, about 15 s) and requires each file to
 equal the committed one, so that a change of flow/crossing_delays.py or of a case's design
@@ -30,7 +34,7 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 CHECKER = ROOT / "flow" / "check_crossings.py"
 # The routed cases that generate.sh makes
-CASES = ("crossing_case", "lock_case", "lock_good")
+CASES = ("crossing_case", "lock_case", "lock_good", "packet_case")
 CASE = ["crossing_case_report.json", "--delays", "crossing_case_delays.json",
         "--netlist", "crossing_case_netlist.json", "--crossings-only"]
 
@@ -208,6 +212,54 @@ LOCK_PASSES = [
 ]
 
 
+# Faults of packet_case.sv routed for 2500 MHz, each the start of a FAIL line: every crossing of
+# both packet FIFOs misses its limit, two Gray spreads miss theirs, and the block RAM's array
+# write misses the four read cycles
+PACKET = ["packet_case_report.json", "--delays", "packet_case_delays.json",
+          "--netlist", "packet_case_netlist.json", "--crossings-only"]
+PACKET_FAULTS = [
+    "u_packet_fifo.u_sync_wr_gray (clk_a_i -> clk_b_i, Gray, 3 bits): worst delay",
+    "u_packet_fifo.u_sync_rd_gray (clk_b_i -> clk_a_i, Gray, 10 bits): worst delay",
+    "u_packet_fifo.u_sync_rd_gray (clk_b_i -> clk_a_i, Gray, 10 bits): spread",
+    "u_packet_fifo.u_sync_rd_alive (clk_b_i -> clk_a_i, alive, 1 bits): worst delay",
+    "u_small_packet_fifo.u_sync_wr_gray (clk_a_i -> clk_b_i, Gray, 3 bits): worst delay",
+    "u_small_packet_fifo.u_sync_wr_gray (clk_a_i -> clk_b_i, Gray, 3 bits): spread",
+    "u_small_packet_fifo.u_sync_rd_gray (clk_b_i -> clk_a_i, Gray, 3 bits): worst delay",
+    "u_small_packet_fifo.u_sync_rd_alive (clk_b_i -> clk_a_i, alive, 1 bits): worst delay",
+    "u_packet_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): array write before the read edge",
+]
+# The memories' ports and the LUT RAM read path pass, and nothing crosses outside the modules
+PACKET_PASSES = [
+    "u_packet_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): write port",
+    "u_packet_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): read port",
+    "u_small_packet_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells): write port",
+    "u_small_packet_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells), 4 read bits: write clock to "
+    "read register",
+    "no synchronous input fed from another clock outside the crossing modules",
+]
+PACKET_COUNT = "6 synchronizers: 2 FIFOs, 0 handshakes, 0 pulses, the rest levels"
+NO_DECODE = "{}: not two synchronizer stages and a decode register"
+
+
+def drop_net(netlist: dict, net: str, new: str | None = None) -> bool:
+    """Remove a wire from the packet case's netlist, or rename it; False when it is missing."""
+    nets = netlist["modules"]["packet_case"]["netnames"]
+    if net not in nets:
+        return False
+    bits = nets.pop(net)
+    if new is not None:
+        nets[new] = bits
+    return True
+
+
+# Netlist edits: (instance, wire removed, new name or None)
+PACKET_NETLIST_EDITS = [
+    ("u_packet_fifo", "u_packet_fifo.wr_pointer_at_rd_q", None),
+    ("u_packet_fifo", "u_packet_fifo.wr_count_at_rd_q", "u_packet_fifo.wr_count_sync_q"),
+    ("u_small_packet_fifo", "u_small_packet_fifo.wr_count_at_rd_q", None),
+]
+
+
 def lock_through_logic(delays: dict) -> None:
     """Put a logic cell between PLL A's lock and its first stage."""
     for entry in delays["endpoints"]:
@@ -240,12 +292,17 @@ LOCK_EDITS = [
 ]
 
 
-def run(arguments: list[str], folder: Path = HERE) -> tuple[int, list[str], list[str]]:
-    """Run the checker in a folder; return its exit status, its FAIL lines and its ok lines."""
+def output(arguments: list[str], folder: Path = HERE) -> tuple[int, list[str]]:
+    """Run the checker in a folder; return its exit status and its lines."""
     result = subprocess.run([sys.executable, str(CHECKER), *arguments], cwd=folder,
                             capture_output=True, text=True, timeout=600)
-    lines = result.stdout.splitlines()
-    return (result.returncode, [line[5:] for line in lines if line.startswith("FAIL ")],
+    return result.returncode, result.stdout.splitlines()
+
+
+def run(arguments: list[str], folder: Path = HERE) -> tuple[int, list[str], list[str]]:
+    """Run the checker in a folder; return its exit status, its FAIL lines and its ok lines."""
+    returncode, lines = output(arguments, folder)
+    return (returncode, [line[5:] for line in lines if line.startswith("FAIL ")],
             [line[5:] for line in lines if line.startswith("ok   ")])
 
 
@@ -376,6 +433,53 @@ def main() -> int:
             status, edited, _ = run(arguments, Path(folder))
             check(status != 0 and any(line.startswith(text) for line in edited),
                   f"{edit.__name__}: no '{text}'")
+
+    # The packet FIFO case: both instances are FIFOs, every listed fault fails, nothing else
+    status, lines = output(PACKET)
+    fails = [line[5:] for line in lines if line.startswith("FAIL ")]
+    oks = [line[5:] for line in lines if line.startswith("ok   ")]
+    check(status != 0, "packet case: the checker passed")
+    check(PACKET_COUNT in lines, f"packet case: no '{PACKET_COUNT}'")
+    for text in PACKET_FAULTS:
+        check(any(line.startswith(text) for line in fails), f"packet case: no '{text}'")
+    for line in fails:
+        check(any(line.startswith(text) for text in PACKET_FAULTS),
+              f"packet case: unexpected failure '{line}'")
+    for text in PACKET_PASSES:
+        check(any(line.startswith(text) for line in oks), f"packet case: no passing '{text}'")
+
+    # A packet FIFO without its count decode register or its pointer add, or with one renamed:
+    # the read cycles of the limit do not apply
+    for instance, net, new in PACKET_NETLIST_EDITS:
+        netlist = json.loads((HERE / "packet_case_netlist.json").read_text())
+        what = f"netlist with {net} {'renamed' if new else 'removed'}"
+        if not drop_net(netlist, net, new):
+            check(False, f"{what}: packet_case_netlist.json has no {net}")
+            continue
+        text = NO_DECODE.format(instance)
+        with tempfile.TemporaryDirectory() as folder:
+            (Path(folder) / "netlist.json").write_text(json.dumps(netlist))
+            status, edited, _ = run([str(HERE / "packet_case_report.json"), "--delays",
+                                     str(HERE / "packet_case_delays.json"), "--netlist",
+                                     "netlist.json", "--crossings-only"], Path(folder))
+        check(status != 0 and any(line.startswith(text) for line in edited) and
+              not any(line.startswith(text) for line in fails),
+              f"{what}: no '{text}', or the unedited case has it")
+
+    # The block RAM of the packet FIFO left out of the routed memories
+    delays = json.loads((HERE / "packet_case_delays.json").read_text())
+    delays["memories"] = [memory for memory in delays["memories"]
+                          if not memory["cell"].startswith("u_packet_fifo.")]
+    text = "u_packet_fifo (clk_a_i -> clk_b_i): no memory written on one clock"
+    with tempfile.TemporaryDirectory() as folder:
+        (Path(folder) / "delays.json").write_text(json.dumps(delays))
+        status, edited, _ = run([str(HERE / "packet_case_report.json"), "--delays",
+                                 "delays.json", "--netlist",
+                                 str(HERE / "packet_case_netlist.json"), "--crossings-only"],
+                                Path(folder))
+    check(status != 0 and any(line.startswith(text) for line in edited) and
+          not any(line.startswith(text) for line in fails),
+          f"packet case without the block RAM: no '{text}', or the unedited case has it")
 
     # Options that cannot be judged fail
     status, fails, _ = run(["crossing_case_report.json", "--delays", "crossing_case_delays.json"])

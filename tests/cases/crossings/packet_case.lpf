@@ -1,0 +1,3 @@
+# ------------------------------------------------------------------------------------------------
+# packet_case.lpf : the packet FIFO case places its pins freely; no constraint
+# ------------------------------------------------------------------------------------------------
