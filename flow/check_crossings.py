@@ -242,14 +242,18 @@ def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
         if fifo + ".u_sync_wr_gray" not in pointer_clocks:
             fail(f"{fifo}: write pointer crossing not judged, memory not checked")
             continue
-        # The read cycles rest on cdc_fifo's two synchronizer stages and two decode registers,
-        # or on cdc_packet_fifo's two stages, its count decode register and its pointer add
+        # The read cycles rest on cdc_fifo's two synchronizer stages and two decode registers.
+        # cdc_packet_fifo (a Gray packet count) has two stages, a count decode register and the
+        # pointer add; synthesis does not keep the decode register's name, so only the stages
+        # and the pointer add are found and credited, one read cycle fewer.
         stages = len(design.nets.get(fifo + ".u_sync_wr_gray.chain_q", {}).get("bits", []))
-        pointer = len(design.nets.get(fifo + ".wr_gray_q", {}).get("bits", [])
-                      or design.nets.get(fifo + ".wr_count_gray_q", {}).get("bits", []))
-        decode = (fifo + ".wr_part_at_rd_q" in design.nets
-                  or (fifo + ".wr_count_at_rd_q" in design.nets
-                      and fifo + ".wr_pointer_at_rd_q" in design.nets))
+        pointer = len(design.nets.get(fifo + ".wr_gray_q", {}).get("bits", []))
+        read_cycles = FIFO_READ_CYCLES
+        decode = fifo + ".wr_part_at_rd_q" in design.nets
+        if not pointer:
+            pointer = len(design.nets.get(fifo + ".wr_count_gray_q", {}).get("bits", []))
+            read_cycles = FIFO_READ_CYCLES - 1
+            decode = fifo + ".wr_pointer_at_rd_q" in design.nets
         if not decode or not pointer or stages != 2 * pointer:
             fail(f"{fifo}: not two synchronizer stages and a decode register, the "
                  f"{FIFO_READ_CYCLES} read cycles do not apply")
@@ -270,7 +274,7 @@ def check_fifo_memories(design: Design, fifos: set[str], pointer_clocks: dict,
             fail(f"{fifo}: no clock constraint in the report for {route}")
             continue
         # The read register may load the word this late after the write edge
-        window = FIFO_READ_CYCLES * t_read - SETUP_WINDOW
+        window = read_cycles * t_read - SETUP_WINDOW
         kinds = {design.memories[name]["type"] for name in cells}
         writes = [entry for name in cells for entry in design.endpoints.get(name, [])
                   if design.memories[name]["type"] == "TRELLIS_COMB"

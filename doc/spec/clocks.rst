@@ -98,7 +98,9 @@ side counts whole packets in a Gray counter, which crosses to the read side; the
 the packet length to its copy of the write pointer for each packet counted, so it sees a packet
 only once all of its words are written. The write side's own reset, taken through a
 ``cdc_reset_sync`` and two registers on the write clock, returns the write pointer to the end of
-the last whole packet and holds the write side not-ready; packets already whole leave whole. A
+the last whole packet and holds the write side not-ready (its ready falls on the third write
+edge after the reset asserts, and a word taken in between is dropped with its packet, which a
+writer in the same reset never sends); packets already whole leave whole. A
 read-side reset clears both sides, and the write side stays not-ready until the read side is out
 of reset. A reset asserted in the setup window of the edge that writes a packet's last word may
 leave that word's value undefined in a packet that leaves whole, as for any register a reset
@@ -172,7 +174,8 @@ flag back to the source (``u_sync_dst_alive``), each a level with the destinatio
 ``cdc_fifo`` decodes each synchronized Gray pointer in two registered steps, so a pointer reaches
 the other side's compare four of its cycles after it moves (two synchronizer stages and two
 decode registers); ``cdc_packet_fifo`` decodes its packet count in one register and adds the
-packet to its write pointer copy in the next, also four read cycles. ``cdc_packet_fifo`` has an
+packet to its write pointer copy in the next, also four read cycles, of which the check credits
+three (synthesis does not keep the decode register's name, so only the pointer add is found). ``cdc_packet_fifo`` has an
 alive flag from the read side only. ``cdc_handshake`` takes a word only once its destination
 side has left reset. The PLLs' LOCK outputs have no launching clock: the check requires each to
 feed a first stage of ``u_sync_pll_lock`` alone and sets no delay limit (a level that changes
@@ -221,7 +224,8 @@ pointer). The word thus has 4 T_rd - 0.23 ns from the write edge until the read 
 samples it, with the read register's setup taken as the window too. In ``cdc_packet_fifo`` the
 write of a packet's last word moves the Gray packet count, which reaches the read register by the
 same four read edges (second stage, count decode, pointer add, read), and the packet's other
-words are written earlier, so the same bound holds. A slot is written again no
+words are written earlier, so the same bound holds; the check credits three read edges there
+(3 T_rd - 0.23 ns). A slot is written again no
 sooner than five write cycles after the read that frees it (two stages and two decode steps of
 the read pointer, then the registered ready), so the read register's hold needs no figure. The
 data path of each FIFO is checked in the parts below.
@@ -254,7 +258,7 @@ FIFO                               Memory      Write port  Read port   LUT RAM r
                                                                        or array
 =================================  ==========  ==========  ==========  =============
 ``g_camera[c].u_line_fifo``        block RAM   pix c       sdr         29.77
-``g_camera[c].u_pixel_fifo``       block RAM   pix c       ft          39.77
+``g_camera[c].u_pixel_fifo``       block RAM   pix c       ft          29.77
 ``g_builder[b].u_request_fifo``    LUT RAM     core        --          29.77
 ``g_builder[b].u_data_fifo``       block RAM   sdr         core        36.13
 ``u_replay_fifo``                  block RAM   sdr         ft          39.77

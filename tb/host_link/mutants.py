@@ -32,6 +32,10 @@ BUILD = ROOT / os.environ.get("MUTANTS_OUT", "build/host/mutants")
 
 # name: (file, original text, planted text)
 MUTANTS: dict[str, tuple[str, str, str]] = {
+    "outbound_writes_before_ready": (
+        "host_link.sv",
+        "assign outbound_take  = outbound_room_q && outbound_ready;",
+        "assign outbound_take  = outbound_room_q;"),
     "over_limit_off_by_one": (
         "list_parser.sv",
         "over_limit_q    <= (index_q >= 16'(KEYPOINTS_MAX));",

@@ -227,14 +227,15 @@ PACKET_FAULTS = [
     "u_small_packet_fifo.u_sync_rd_gray (clk_b_i -> clk_a_i, Gray, 3 bits): worst delay",
     "u_small_packet_fifo.u_sync_rd_alive (clk_b_i -> clk_a_i, alive, 1 bits): worst delay",
     "u_packet_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): array write before the read edge",
+    # three read cycles credited (the count decode register's name is not kept): 0.97 ns
+    "u_small_packet_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells), 4 read bits: write clock to "
+    "read register",
 ]
-# The memories' ports and the LUT RAM read path pass, and nothing crosses outside the modules
+# The memories' ports pass, and nothing crosses outside the modules
 PACKET_PASSES = [
     "u_packet_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): write port",
     "u_packet_fifo (clk_a_i -> clk_b_i, block RAM, 1 cells): read port",
     "u_small_packet_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells): write port",
-    "u_small_packet_fifo (clk_a_i -> clk_b_i, LUT RAM, 4 cells), 4 read bits: write clock to "
-    "read register",
     "no synchronous input fed from another clock outside the crossing modules",
 ]
 PACKET_COUNT = "6 synchronizers: 2 FIFOs, 0 handshakes, 0 pulses, the rest levels"
@@ -255,8 +256,8 @@ def drop_net(netlist: dict, net: str, new: str | None = None) -> bool:
 # Netlist edits: (instance, wire removed, new name or None)
 PACKET_NETLIST_EDITS = [
     ("u_packet_fifo", "u_packet_fifo.wr_pointer_at_rd_q", None),
-    ("u_packet_fifo", "u_packet_fifo.wr_count_at_rd_q", "u_packet_fifo.wr_count_sync_q"),
-    ("u_small_packet_fifo", "u_small_packet_fifo.wr_count_at_rd_q", None),
+    ("u_packet_fifo", "u_packet_fifo.wr_pointer_at_rd_q", "u_packet_fifo.wr_pointer_sync_q"),
+    ("u_small_packet_fifo", "u_small_packet_fifo.wr_pointer_at_rd_q", None),
 ]
 
 
