@@ -8,9 +8,10 @@
 // word times, word count, two header words), 'C t command' command started, 'T t text' a wait
 // that timed out, 'X t text' a protocol fault seen at the pins, 'K t text' a packet cut by a
 // reset of the bridge side, 'G t n' the n-th trigger pulse, 'P t text' an observation of the
-// testbench. Besides the host, it drives the board reset (ext_reset) and marks the window in which
-// the testbench takes the pins' idle values (pins_idle). Specification, section Data
-// formats.
+// testbench. Besides the host, it drives the board reset (ext_reset), marks the window in which
+// the testbench takes the pins' idle values (pins_idle), holds and starts the cameras' pixel
+// clocks (pclk_hold, from time 0 with +pclk_hold=<mask>) and waits for a sensor's place in its
+// frame (wait_pclk). Specification, section Data formats.
 `timescale 1ns/1ps
 module host_driver #(
   parameter int unsigned FRAME_LINES = 64
@@ -37,6 +38,9 @@ module host_driver #(
   output int unsigned        fault_o [4],
   output int unsigned        stop_cycles_o [4],
   output int unsigned        stuck_cycles_o [4],
+  input  int unsigned        sensor_seed_i [4],
+  input  int unsigned        sensor_count_i [4],
+  output logic [3:0]         pclk_hold_o,
   output logic               reinit_o,
   output logic               ext_reset_o,
   output logic               pins_idle_o,
@@ -242,6 +246,7 @@ module host_driver #(
     ext_reset_o  = 1'b0;
     pins_idle_o  = 1'b0;
     done_o       = 1'b0;
+    if (!$value$plusargs("pclk_hold=%h", pclk_hold_o)) pclk_hold_o = '0;
     for (int c = 0; c < 4; c++) begin
       fault_o[c]        = 0;
       stop_cycles_o[c]  = 24_000;
@@ -478,6 +483,25 @@ module host_driver #(
           // the window in which the pin monitor takes the idle values
           items = $sscanf(text, "%s %d", command, a);
           pins_idle_o = (a != 0);
+
+        end else if (command == "pclk_hold") begin
+          // camera a's pixel clock held at its level (b = 1) or running (b = 0)
+          items = $sscanf(text, "%s %d %d", command, a, b);
+          pclk_hold_o[a[1:0]] = (b != 0);
+
+        end else if (command == "wait_pclk") begin
+          // until camera a's sensor is c PCLK falling edges into the frame of trigger b
+          items = $sscanf(text, "%s %d %d %d %d", command, a, b, c, d);
+          limit = $realtime + real'(d) * 1.0ns;
+          ok = 1'b0;
+          while (!ok && $realtime < limit) begin
+            @(posedge clk_ft_i);
+            ok = sensor_seed_i[a] == b && sensor_count_i[a] >= c;
+          end
+          if (!ok) begin
+            $fwrite(trace, "T %0.3f wait_pclk camera %0d frame %0d count %0d\n", $realtime, a,
+                    b, c);
+          end
 
         end else if (command == "mark") begin
           // the command line in the trace is the mark

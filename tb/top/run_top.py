@@ -9,12 +9,12 @@ Usage::
     python3 tb/top/run_top.py --scenario NAME [--seed N] [--timeout SECONDS]
                               [--build-only | --check-only | --self-test]
 
-NAME is short, resets, faults, replay_reset, replay_burst, replay_flood64 or host_rules (640 x 64
-frames), full or full1 (640 x 480, detector keypoints on four cameras or one), replay_flood
-(640 x 480, eight REPLAYs ahead of the four cameras' lists of 800), a latency layout of the
-design review on four cameras (spread, band, cluster, right_edge, corner, sparse_dense,
-sparse_tiling, lines), or rate (nine frames of 800 keypoints a camera at 60 frames a second,
-with the rates of top_rates.py).
+NAME is short, resets, faults, replay_reset, replay_burst, replay_flood64, host_rules,
+dead_clock or reset_lines (640 x 64 frames), full or full1 (640 x 480, detector keypoints on
+four cameras or one), replay_flood (640 x 480, eight REPLAYs ahead of the four cameras' lists of
+800), a latency layout of the design review on four cameras (spread, band, cluster, right_edge,
+corner, sparse_dense, sparse_tiling, lines), or rate (nine frames of 800 keypoints a camera at
+60 frames a second, with the rates of top_rates.py).
 
 The scenario's stimulus and expectations are generated into build/toptb/<scenario>/, the
 Verilator model is built in build/toptb/obj_<scenario> (again only when a source or an option
@@ -152,7 +152,7 @@ def run(plan: tp.Plan, binary: pathlib.Path, timeout: float, checks: Checks,
     for name in ("trace.txt", "summary.txt", "sim.log", "meters.txt"):
         (plan.directory / name).unlink(missing_ok=True)
     command = [str(binary), f"+dir={plan.directory}", f"+limit_ns={plan.limit_ns:.0f}",
-               f"+meter_ns={plan.meter_ns:.0f}", *(plusargs or [])]
+               f"+meter_ns={plan.meter_ns:.0f}", *plan.plusargs, *(plusargs or [])]
     for name, (_, low, high, sweep, phase) in plan.clocks.items():
         command.append(f"+clock_{name}={low:.1f},{high:.1f},{sweep:.0f},{phase:.3f}")
     print(f"run: {' '.join(command)}")
@@ -319,7 +319,10 @@ def check_clocks(plan: tp.Plan, checks: Checks) -> list[str]:
 
 def check_pixels(plan: tp.Plan, trace: Trace, checks: Checks) -> None:
     """PIXEL_LINE packets against the frames, lost-line flags, completeness and replays
-    (Specification, section Data formats, Pixel line)."""
+    (Specification, section Data formats, Pixel line). Every line that arrives is compared
+    pixel for pixel, those of a frame a fault or reset cuts too; a short line of the plan is
+    completed with zero pixels (Specification, section Cameras, frame ring storage and SDRAM,
+    Camera capture). A frame cut after line L brings exactly lines 0 to L-1."""
     live: dict[tuple[int, int], list[tuple[int, int, int]]] = {}
     replayed: dict[tuple[int, int], list[int]] = {}
     for _, moment, words in trace.packets(tp.PACKET_PIXEL_LINE):
@@ -338,10 +341,10 @@ def check_pixels(plan: tp.Plan, trace: Trace, checks: Checks) -> None:
             replayed.setdefault(key, []).append(line)
         else:
             live.setdefault(key, []).append((line, lost, dropped))
-        if key in plan.disturbed and not replay:
-            continue
         pixels = np.array(words[2:], dtype="<u4").view(np.uint8)
-        expected = plan.image(camera, frame)[line]
+        expected = plan.image(camera, frame)[line].copy()
+        if not replay and (camera, frame, line) in plan.zero_from:
+            expected[plan.zero_from[(camera, frame, line)]:] = 0
         # a packet cut short (a run stopped by its time-out) is a failed check, not a crash
         if pixels.shape != expected.shape:
             checks.fail(f"pixel line {where}: {pixels.size} pixels, expected {expected.size}")
@@ -386,6 +389,14 @@ def check_pixels(plan: tp.Plan, trace: Trace, checks: Checks) -> None:
             checks.passed += 1
     for key in sorted(plan.complete):
         checks.check(key in live, f"pixel lines camera {key[0]} frame {key[1]}: none arrived")
+    for key, cut in sorted(plan.cut_at.items()):
+        arrived = sorted(line for line, _, _ in live.get(key, []))
+        missing = sorted(set(range(cut)) - set(arrived))
+        extra = sorted(set(arrived) - set(range(cut)))
+        checks.check(not missing and not extra,
+                     f"pixel lines camera {key[0]} frame {key[1]}: {len(arrived)} live lines, "
+                     f"lines 0 to {cut - 1} expected; missing {missing or 'none'}, beyond "
+                     f"{extra[:8] or 'none'}")
     for key in sorted(plan.absent):
         checks.check(key not in live, f"pixel lines camera {key[0]} frame {key[1]}: "
                      f"{len(live.get(key, []))} live lines arrived, none expected")
@@ -813,6 +824,14 @@ def mutations(plan: tp.Plan) -> list[tuple[str, Callable[[tp.Plan], None]]]:
     def absent(p: tp.Plan) -> None:
         p.absent.add(sorted(p.complete)[0])
 
+    def cut(p: tp.Plan) -> None:
+        key = sorted(p.cut_at)[0]
+        p.cut_at[key] += 1
+
+    def disturbed_pixel(p: tp.Plan) -> None:
+        camera, frame = sorted(p.disturbed | set(p.cut_at))[0]
+        p.image(camera, frame)[0, 7] ^= 0x10
+
     def trace_rule(p: tp.Plan) -> None:
         label, _ = p.trace_checks[0]
         p.trace_checks[0] = (label, lambda trace: "planted")
@@ -830,6 +849,10 @@ def mutations(plan: tp.Plan) -> list[tuple[str, Callable[[tp.Plan], None]]]:
              ("wander", wander)]
     if plan.absent:
         found.append(("absent", absent))
+    if plan.cut_at:
+        found.append(("cut", cut))
+    if plan.disturbed or plan.cut_at:
+        found.append(("disturbed pixel", disturbed_pixel))
     if plan.trace_checks:
         found.append(("trace", trace_rule))
     if any(e.not_before_ns > 0.0 for e in plan.events):

@@ -522,6 +522,7 @@ def faults(directory: pathlib.Path, seed: int) -> tp.Plan:
     # a fault shows at line 10 (clock), line 5 (short line) or at the end of the frame (FV),
     # and must be flagged within one frame period of that
     shows = {1: 0.40 * MS, 2: 0.25 * MS, 3: 2.20 * MS}
+    plan.zero_from[(2, 2, 5)] = 600     # the short line, completed with zero pixels
     for camera in (1, 2, 3):
         plan.disturbed.add((camera, 2))
         plan.expect_event(tp.EVENT_CAMERA_DROPPED, camera, None, "fault flagged within a frame",

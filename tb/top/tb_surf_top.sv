@@ -9,8 +9,12 @@
 // ppm bands (drift_clock, plusargs +clock_pix0..3 and +clock_ft); each is measured at the
 // device pins. Results go to <dir>/trace.txt, <dir>/summary.txt and <dir>/meters.txt (SDRAM
 // words at the arbiter, pixels and bridge words at the pins, sampled at every trigger and every
-// +meter_ns); run_top.py checks them. With NETLIST defined the instance is the synthesized
-// netlist (tb/netlist/run_netlist.py): no parameters, no fetch or arbiter word count.
+// +meter_ns); run_top.py checks them. A camera's pixel clock is held at its level while the
+// host driver's pclk_hold bit of it is set (from time 0 with +pclk_hold=<mask>), as a dead or
+// unplugged camera's. With +watch_cameras the trace notes the clk_core reset releases, the
+// changes of led_o[2] and where each camera's sensor was when its capture reset rose. With
+// NETLIST defined the instance is the synthesized netlist (tb/netlist/run_netlist.py): no
+// parameters, no fetch or arbiter word count.
 `timescale 1ns/1ps
 
 // reset nets inside the top, low while the domain is in reset
@@ -87,6 +91,9 @@ module tb_surf_top #(
   int unsigned             stop_cycles [CAMERAS];
   int unsigned             stuck_cycles [CAMERAS];
   longint unsigned         pixels [CAMERAS];
+  logic [CAMERAS-1:0]      pclk_hold;            // pixel clock held (host driver pclk_hold)
+  int unsigned             sensor_seed [CAMERAS];    // trigger number of the frame being read
+  int unsigned             sensor_count [CAMERAS];   // PCLK falling edges since FV rose
 
   for (genvar c = 0; c < int'(CAMERAS); c++) begin : g_sensor
     logic pclk;
@@ -116,7 +123,7 @@ module tb_surf_top #(
       .NAME    ($sformatf("pix%0d", c)),
       .NOMINAL (T_PCLK)
     ) u_clock (
-      .hold_i (u_sensor.stopped),
+      .hold_i (u_sensor.stopped || pclk_hold[c]),
       .clk_o  (pclk)
     );
 
@@ -138,6 +145,7 @@ module tb_surf_top #(
     int unsigned seed;
     int unsigned line;
     int unsigned column;
+    int unsigned count;
     logic        fv_q;
     logic        lv_q;
     logic [7:0]  pixel;
@@ -149,6 +157,7 @@ module tb_surf_top #(
       seed   = 0;
       line   = 0;
       column = 0;
+      count  = 0;
       fv_q   = 1'b0;
       lv_q   = 1'b0;
       pixel  = '0;
@@ -158,8 +167,11 @@ module tb_surf_top #(
       logic [$clog2(IMAGE_WORDS)-1:0] index;
       #1ns;
       if (cam_fv[c] && !fv_q) begin
-        seed = sensor_triggers[c] - 1;
-        line = 0;
+        seed  = sensor_triggers[c] - 1;
+        line  = 0;
+        count = 0;
+      end else if (cam_fv[c]) begin
+        count++;
       end
       if (cam_lv[c]) begin
         if (!lv_q) column = 0;
@@ -175,7 +187,9 @@ module tb_surf_top #(
       lv_q = cam_lv[c];
     end
 
-    assign cam_d[c] = pixel;
+    assign cam_d[c]        = pixel;
+    assign sensor_seed[c]  = seed;
+    assign sensor_count[c] = count;
   end
 
   int unsigned triggers;
@@ -465,6 +479,9 @@ module tb_surf_top #(
     .fault_o        (fault),
     .stop_cycles_o  (stop_cycles),
     .stuck_cycles_o (stuck_cycles),
+    .sensor_seed_i  (sensor_seed),
+    .sensor_count_i (sensor_count),
+    .pclk_hold_o    (pclk_hold),
     .reinit_o       (reinit),
     .ext_reset_o    (host_ext_reset),
     .pins_idle_o    (pins_idle),
@@ -544,6 +561,36 @@ module tb_surf_top #(
   // Reset probes, high while the domain is in reset: [0] ft, [1] sdr, [5:2] pix0..3, [7:6] lanes
   assign probe = {!`PROBE_RST_LANE1, !`PROBE_RST_LANE0, !`PROBE_RST_PIX3, !`PROBE_RST_PIX2,
                   !`PROBE_RST_PIX1, !`PROBE_RST_PIX0, !`PROBE_RST_SDR, !`PROBE_RST_FT};
+
+  // ----------------------------------------------------------------------------------------------
+  // Camera observations for the trace (+watch_cameras)
+  // ----------------------------------------------------------------------------------------------
+  // 'clk_core reset released', 'led_o[2] V' at each change, and at each rise of a capture reset
+  // 'camera c capture reset at sensor frame F count N', N the PCLK falling edges since that
+  // frame's FV rose (FV low: the count of the last frame)
+  bit watch_cameras;
+  initial watch_cameras = $test$plusargs("watch_cameras");
+
+`ifdef NETLIST
+  // The synthesized netlist keeps no name for the clk_core reset net: no release is noted
+`else
+  always @(posedge u_dut.rst_core_n) begin
+    if (watch_cameras) u_host.note("clk_core reset released");
+  end
+`endif
+
+  always @(led[2]) begin
+    if (watch_cameras && $realtime > 0.0) u_host.note($sformatf("led_o[2] %b", led[2]));
+  end
+
+  for (genvar c = 0; c < int'(CAMERAS); c++) begin : g_reset_watch
+    always @(posedge probe[2 + c]) begin
+      if (watch_cameras) begin
+        u_host.note($sformatf("camera %0d capture reset at sensor frame %0d count %0d fv %b",
+                              c, sensor_seed[c], sensor_count[c], cam_fv[c]));
+      end
+    end
+  end
 
   // Fetch requests of each lane taken and not yet answered with their last word, as a lane
   // reset finds them

@@ -189,6 +189,10 @@ class Plan:
         self.complete: set[tuple[int, int]] = set()       # frames that must arrive whole
         self.loss_allowed: set[tuple[int, int]] = set()   # frames a stall may cut
         self.disturbed: set[tuple[int, int]] = set()      # frames a fault or reset cuts
+        # frames a reset cuts after a known line: exactly lines 0 to L-1 arrive, flags clear
+        self.cut_at: dict[tuple[int, int], int] = {}
+        # lines of a disturbed frame completed with zero pixels from a column on (short line)
+        self.zero_from: dict[tuple[int, int, int], int] = {}
         self.flags_unchecked: set[tuple[int, int]] = set()  # lines cut at the bridge pins
         self.replays: list[tuple[int, int, bool]] = []    # camera, frame, answered by lines
         self.absent: set[tuple[int, int]] = set()         # live frames of which no line may come
@@ -198,6 +202,7 @@ class Plan:
         # empty: the pins are not checked (Interface specification, section Pins)
         self.pin_resets: dict[str, int] = {}
         self.pin_idle = False         # the scenario marks an idle window (pins_idle)
+        self.plusargs: list[str] = []  # the scenario's own simulator options
         self.notes: list[str] = []
         self.fetch_in_flight = 0      # lane resets, first ones, that must find fetches
         self.next_id = 1
