@@ -989,6 +989,380 @@ def host_rules(directory: pathlib.Path, seed: int) -> tp.Plan:
     return plan
 
 
+# ================================================================================================
+# Camera-path faults: a pixel clock dead at reset, resets that meet live lines
+# ================================================================================================
+def reference_time(trace: object, reference: str) -> Optional[float]:
+    """Time of a scenario mark ('mark NAME') or of the first testbench note with that text."""
+    for moment, text in trace.commands:
+        if text == f"mark {reference}":
+            return moment
+    for moment, text in trace.notes:
+        if text == reference:
+            return moment
+    return None
+
+
+def event_after_check(code: int, camera: int, frame: Optional[int], reference: str,
+                      not_before_ns: float, within_ns: float) -> Callable[[object],
+                                                                          Optional[str]]:
+    """An EVENT ``code`` of ``camera`` (and ``frame`` when given) arrives between
+    ``not_before_ns`` and ``within_ns`` after the mark or note ``reference``."""
+    def check(trace: object) -> Optional[str]:
+        start = reference_time(trace, reference)
+        if start is None:
+            return f"'{reference}' not in the trace"
+        found = [(moment, w[1] & 0xFFFF) for _, moment, w in trace.packets(tp.PACKET_EVENT)
+                 if w[0] & 0xFF == code and (w[0] >> 16) & 3 == camera]
+        for moment, number in found:
+            if start + not_before_ns <= moment <= start + within_ns and (
+                    frame is None or number == frame):
+                return None
+        seen = ", ".join(f"frame {n} at {(t - start) / 1e3:+.2f} us" for t, n in found)
+        return (f"none between {not_before_ns / 1e3:.1f} and {within_ns / 1e3:.1f} us after "
+                f"{reference} at {start / 1e6:.4f} ms; seen: {seen or 'none'}")
+    return check
+
+
+def no_event_between_check(code: int, camera: int, first: str,
+                           last: str) -> Callable[[object], Optional[str]]:
+    """No EVENT ``code`` of ``camera`` between the marks ``first`` and ``last``."""
+    def check(trace: object) -> Optional[str]:
+        start, end = reference_time(trace, first), reference_time(trace, last)
+        if start is None or end is None:
+            return f"mark {first} or {last} not in the trace"
+        found = [moment for _, moment, w in trace.packets(tp.PACKET_EVENT)
+                 if w[0] & 0xFF == code and (w[0] >> 16) & 3 == camera
+                 and start <= moment <= end]
+        if found:
+            return (f"{len(found)} between {start / 1e6:.4f} and {end / 1e6:.4f} ms, first at "
+                    f"{found[0] / 1e6:.4f} ms")
+        return None
+    return check
+
+
+def led_check(mark: str, value: int) -> Callable[[object], Optional[str]]:
+    """led_o[2] has ``value`` at the mark, by the testbench's notes of its changes
+    (+watch_cameras)."""
+    def check(trace: object) -> Optional[str]:
+        moment = reference_time(trace, mark)
+        if moment is None:
+            return f"mark {mark} not in the trace"
+        level = None
+        for t, text in trace.notes:
+            if text.startswith("led_o[2] ") and t <= moment:
+                level = int(text.split()[1], 2) if text.split()[1] in ("0", "1") else -1
+        if level is None:
+            level = 0             # low from the clk_core reset on (Interface specification, Pins)
+        if level != value:
+            return f"led_o[2] {level} at {moment / 1e6:.4f} ms, expected {value}"
+        return None
+    return check
+
+
+def reset_landing_check(camera: int, frame: int, line: int, low: int,
+                        high: int) -> Callable[[object], Optional[str]]:
+    """Camera ``camera``'s capture reset rose ``low`` to ``high`` PCLK cycles into line
+    ``line`` of the sensor's frame ``frame``, by the testbench's note (+watch_cameras); pixel 0
+    of line L comes 21 + 800 L falling edges after FV rose (h_blank 160, FV to LV 20)."""
+    def check(trace: object) -> Optional[str]:
+        prefix = f"camera {camera} capture reset at sensor frame {frame} count "
+        landed = [text for _, text in trace.notes if text.startswith(prefix)]
+        if len(landed) != 1:
+            return f"{len(landed)} capture resets noted in the frame, one expected"
+        count = int(landed[0][len(prefix):].split()[0])
+        offset = count - (21 + 800 * line)
+        if not low <= offset <= high:
+            return f"landed {offset} PCLK cycles into line {line}, count {count}"
+        return None
+    return check
+
+
+def dead_clock(directory: pathlib.Path, seed: int) -> tp.Plan:
+    """A pixel clock dead when its reset releases (Specification, section Cameras, frame ring
+    storage and SDRAM, Camera faults, drop and rejoin, and Resets; Interface specification,
+    sections STATUS, CAMERA_STATUS and Events), on 640 x 64 frames:
+
+    * camera 3's PCLK held low from power-up, ``rst_ext_n_i`` low for 2 us, every register at
+      its reset value: EVENT CAMERA_DROPPED of camera 3 (frame 0) 2,048 clk_core cycles after
+      the clk_core reset releases; STATUS 0x987 (bit 7 set, bit 3 clear), CAMERA_STATUS3
+      CLOCK_STOPPED with one drop, led_o[2] high; a camera soft reset meanwhile changes none of
+      it and gives no CAMERA_REJOINED;
+    * the clock started before the first trigger: CAMERA_REJOINED on frame 0, the first clean
+      frame; frames 0 to 2 arrive whole, frame 1 replays whole and a list of it is served;
+    * camera 3's PCLK held again between frames 2 and 3: CAMERA_DROPPED 2,048 cycles later, a
+      camera soft reset while it is held leaves the camera dropped (CLOCK_STOPPED, two drops,
+      STATUS 0x987, no CAMERA_REJOINED); started again before trigger 3, the camera rejoins on
+      frame 3 and frames 3 and 4 arrive whole and are stored."""
+    plan = tp.Plan("dead_clock", directory, frame_lines=64, images=8, trigger_period=264_000,
+                   seed=seed)
+    plan.build_name = "short8"     # 640 x 64, eight images: the model of resets and faults
+    plan.plusargs = ["+pclk_hold=8", "+watch_cameras"]
+    plan.limit_ns = 16 * MS
+    period = plan.trigger_period
+    frame_time = period / tp.CORE_MHZ * US
+    stop_ns = 2048 * 1000.0 / tp.CORE_MHZ
+    # a frame of camera 3 assigned while its clock is dead or held may end unstored
+    plan.tolerated_events.add((tp.EVENT_FRAME_ABORTED, 3))
+
+    # (a) dead from power-up: the board reset, then nothing written until the checks
+    plan.cmd("ext_reset 2000")
+    plan.expect_event(tp.EVENT_CAMERA_DROPPED, 3, 0, "PCLK dead from power-up")
+    plan.trace_checks.append((
+        "CAMERA_DROPPED of camera 3 (frame 0) 2,048 clk_core cycles after the clk_core reset "
+        "released, PCLK dead from power-up",
+        event_after_check(tp.EVENT_CAMERA_DROPPED, 3, 0, "clk_core reset released",
+                          stop_ns - 500.0, stop_ns + 8.0 * US)))
+    plan.cmd("wait_ns 150000")
+    plan.cmd("mark dead_status")
+    plan.read_exact(tp.REG_STATUS, "STATUS, camera 3's PCLK dead since power-up", 0x987,
+                    mask=0x9FF)
+    plan.read(tp.REG_CAMERA_STATUS0 + 12, "CAMERA_STATUS3, PCLK dead since power-up",
+              camera_status_check(0, fault=0x01, drops=1))
+    for camera in range(3):
+        plan.read(tp.REG_CAMERA_STATUS0 + 4 * camera, f"CAMERA_STATUS{camera} at start",
+                  camera_status_check(0))
+    plan.wait_replies(100 * US)
+    plan.trace_checks.append(("led_o[2] high with camera 3 dropped", led_check("dead_status",
+                                                                                 1)))
+    plan.cmd("mark dead_reset")
+    plan.soft_reset(1 << (tp.SOFT_RESET_CAMERA + 3))
+    plan.cmd("wait_ns 60000")
+    plan.cmd("mark dead_reset_status")
+    plan.read_exact(tp.REG_STATUS, "STATUS after a camera 3 soft reset, PCLK still dead", 0x987,
+                    mask=0x9FF)
+    plan.read(tp.REG_CAMERA_STATUS0 + 12, "CAMERA_STATUS3 after a soft reset, PCLK still dead",
+              camera_status_check(0, fault=0x01, drops=1))
+    plan.wait_replies(100 * US)
+    plan.trace_checks.append(("led_o[2] high after a camera 3 soft reset, PCLK still dead",
+                              led_check("dead_reset_status", 1)))
+    plan.trace_checks.append(("no CAMERA_REJOINED of camera 3 while its PCLK is dead",
+                              no_event_between_check(tp.EVENT_CAMERA_REJOINED, 3, "dead_reset",
+                                                     "pclk_start")))
+    # the first trigger comes 264,000 cycles (2.4 ms) after the clk_core reset
+    plan.write(tp.REG_TRIGGER_PERIOD, period)
+    plan.write(tp.REG_FRAME_TIMEOUT, period)
+
+    # (b) the clock starts at 1 ms, before the first trigger: camera 3 rejoins on frame 0
+    plan.cmd("wait_ns 650000")
+    plan.cmd("mark pclk_start")
+    plan.cmd("pclk_hold 3 0")
+    plan.expect_event(tp.EVENT_CAMERA_REJOINED, 3, None, "frame 0, the first clean frame",
+                      after_trigger=0, within_ns=frame_time)
+    for frame in range(2):
+        for camera in range(4):
+            plan.wait_frame(camera, frame, 3 * frame_time)
+            plan.complete.add((camera, frame))
+    # frame 1 is committed a little after its last line has reached the host
+    plan.cmd("wait_ns 300000")
+    plan.send_list(3, 1, plan.keypoints(3, 1, 30), "accept")
+    plan.replay(3, 1, True, 2 * frame_time)
+    plan.wait_done(4 * MS)
+    plan.read_exact(tp.REG_STATUS, "STATUS after camera 3 rejoined", 0x90F, mask=0x9FF)
+    plan.read(tp.REG_CAMERA_STATUS0 + 12, "CAMERA_STATUS3 after it rejoined",
+              camera_status_check(2, fault=0x01, drops=1))
+    plan.wait_replies(100 * US)
+    for camera in range(4):
+        plan.wait_frame(camera, 2, 3 * frame_time)
+        plan.complete.add((camera, 2))
+
+    # (c) held again once frame 2 has ended (FV falls 20 PCLK cycles after the last line), a
+    # camera soft reset while it is held, started again before trigger 3
+    plan.cmd("wait_ns 5000")
+    plan.cmd("mark pclk_stop")
+    plan.cmd("pclk_hold 3 1")
+    plan.expect_event(tp.EVENT_CAMERA_DROPPED, 3, 2, "PCLK held after frame 2")
+    plan.trace_checks.append((
+        "CAMERA_DROPPED of camera 3 2,048 clk_core cycles after its PCLK stopped between frames",
+        event_after_check(tp.EVENT_CAMERA_DROPPED, 3, 2, "pclk_stop", stop_ns - 500.0,
+                          stop_ns + 8.0 * US)))
+    plan.cmd("wait_ns 40000")
+    plan.cmd("mark held_reset")
+    plan.soft_reset(1 << (tp.SOFT_RESET_CAMERA + 3))
+    plan.cmd("wait_ns 40000")
+    plan.cmd("mark held_reset_status")
+    plan.read_exact(tp.REG_STATUS, "STATUS after a camera 3 soft reset, PCLK held", 0x987,
+                    mask=0x9FF)
+    plan.read(tp.REG_CAMERA_STATUS0 + 12, "CAMERA_STATUS3 after a soft reset, PCLK held",
+              camera_status_check(3, fault=0x01, drops=2))
+    plan.wait_replies(100 * US)
+    plan.trace_checks.append(("led_o[2] high after a camera 3 soft reset, PCLK held",
+                              led_check("held_reset_status", 1)))
+    plan.cmd("wait_ns 20000")
+    plan.cmd("mark pclk_restart")
+    plan.cmd("pclk_hold 3 0")
+    plan.trace_checks.append(("no CAMERA_REJOINED of camera 3 while its PCLK is held",
+                              no_event_between_check(tp.EVENT_CAMERA_REJOINED, 3, "pclk_stop",
+                                                     "pclk_restart")))
+    plan.trace_checks.append(("PCLK of camera 3 started again before trigger 3",
+                              lambda trace: None if (reference_time(trace, "pclk_restart")
+                                                     or 1e18) < (trace.trigger_time(3) or 0.0)
+                              else "trigger 3 came first"))
+    plan.expect_event(tp.EVENT_CAMERA_REJOINED, 3, None, "frame 3, the first clean frame after "
+                      "the PCLK was held", after_trigger=3, within_ns=frame_time)
+    for frame in (3, 4):
+        for camera in range(4):
+            plan.wait_frame(camera, frame, 3 * frame_time)
+            plan.complete.add((camera, frame))
+    plan.send_list(3, 4, plan.keypoints(3, 4, 30), "accept")
+    plan.wait_done(4 * MS)
+    plan.read_exact(tp.REG_STATUS, "STATUS at the end", 0x90F, mask=0x9FF)
+    plan.read(tp.REG_CAMERA_STATUS0 + 12, "CAMERA_STATUS3 at the end",
+              camera_status_check(4, fault=0x01, drops=2))
+    plan.read_exact(tp.REG_LOST_LINES, "LOST_LINES at the end", 0)
+    plan.wait_replies(200 * US)
+    return plan
+
+
+# Camera soft resets of reset_lines: camera and reset landing in PCLK cycles into line
+# RESET_LINE, one a frame from frame 9 on. RESET_LATENCY_PCLK: the PCLK cycles from the
+# wait_pclk that starts the SOFT_RESET write to the capture reset, as the notes of
+# +watch_cameras measured it.
+CAMERA_RESETS = ((1, 2), (1, 10), (1, 20), (2, 30), (2, 40), (3, 20))
+RESET_LINE = 16
+RESET_LATENCY_PCLK = 4
+SDRAM_RESETS_US = (50, 200, 400)
+
+
+def packet_after_reset_check(camera: int, frame: int,
+                             line: int) -> Callable[[object], Optional[str]]:
+    """The live PIXEL_LINE of ``line`` of the camera's frame had not wholly left when the
+    camera's capture reset rose (+watch_cameras): its last word crossed the bridge pins after
+    the reset, within two packet times (3.3 us)."""
+    def check(trace: object) -> Optional[str]:
+        prefix = f"camera {camera} capture reset at sensor frame {frame} count "
+        landed = [moment for moment, text in trace.notes if text.startswith(prefix)]
+        ends = [moment for _, moment, w in trace.packets(tp.PACKET_PIXEL_LINE)
+                if (w[0] >> 16) & 3 == camera and w[0] & 0xFFFF == line
+                and w[1] & 0xFFFF == frame and not (w[0] >> 19) & 1]
+        if len(landed) != 1 or len(ends) != 1:
+            return f"{len(landed)} capture resets and {len(ends)} packets of the line"
+        after = ends[0] - landed[0]
+        if not 0.0 < after <= 3300.0:
+            return f"its last word crossed the pins {after / 1e3:+.3f} us after the reset"
+        return None
+    return check
+
+
+def stored_check(frames: int) -> Callable[[int, tp.ReadContext], Optional[str]]:
+    """CAMERA_STATUS counts exactly ``frames`` frames stored, with no fault and no drop."""
+    def check(value: int, context: tp.ReadContext) -> Optional[str]:
+        if value != frames << 16:
+            return (f"frames stored {value >> 16}, drops {(value >> 8) & 0xFF}, fault "
+                    f"0x{value & 0xFF:02x}; expected {frames} stored, no drop, no fault")
+        return None
+    return check
+
+
+def reset_lines(directory: pathlib.Path, seed: int) -> tp.Plan:
+    """Resets that meet live pixel lines, on 640 x 64 frames with the four pixel clocks in
+    phase and the host never stalling (Specification, section Cameras, frame ring storage and
+    SDRAM, Camera capture and Resets; Interface specification, sections Resets and Pixel
+    line):
+
+    * an SDRAM-domain reset 50, 200 and 400 us after the triggers of frames 2, 4 and 6: every
+      camera's 64 live lines of the frame arrive exactly as sent with the lost bit clear, only
+      the frame's storage is aborted (EVENT FRAME_ABORTED of every camera and EVENT
+      SDRAM_RESET; a REPLAY of the frame answered by FRAME_NA, a list of it FRAME_NA), the
+      next frame streams and is stored (CAMERA_STATUS counts frames 0, 1, 3, 5 and 7 stored;
+      frame 7 replays whole and a list of it is served), LOST_LINES stays 0;
+    * a camera soft reset landing 2 to 40 PCLK cycles into line 16 of frames 9 to 14 of the
+      camera, meant to meet the camera's PIXEL_LINE of line 15 in its pixel FIFO or leaving
+      it (checked at the bridge pins: the packet's last word crosses them after the reset):
+      lines 0 to 15 of the camera's frame arrive exactly as sent, none after them, EVENT
+      FRAME_ABORTED of the frame, the other cameras' frames whole, and the camera back on its
+      next frame (frame 15 stored, a REPLAY and a list of it)."""
+    plan = tp.Plan("reset_lines", directory, frame_lines=64, images=8, trigger_period=264_000,
+                   seed=seed)
+    plan.build_name = "short8"     # 640 x 64, eight images: the model of resets and faults
+    plan.plusargs = ["+watch_cameras"]
+    plan.limit_ns = 44 * MS
+    frame_time = plan.trigger_period / tp.CORE_MHZ * US
+    for camera in range(1, 4):
+        plan.clocks[f"pix{camera}"] = plan.clocks["pix0"]
+
+    plan.cmd("wait_ns 40000")
+    plan.write(tp.REG_TRIGGER_PERIOD, plan.trigger_period)
+    plan.write(tp.REG_FRAME_TIMEOUT, plan.trigger_period)
+    for camera in range(4):
+        plan.wait_frame(camera, 1, 4 * frame_time)
+        plan.complete.update({(camera, 0), (camera, 1)})
+
+    # SDRAM-domain resets in mid-frame; each frame after one streams and is stored
+    for number, (frame, after_us) in enumerate(zip((2, 4, 6), SDRAM_RESETS_US)):
+        plan.cmd(f"wait_trigger {frame + 1} {int(3 * frame_time)}")
+        plan.cmd(f"wait_ns {int(after_us * US)}")
+        plan.cmd("reinit 1")
+        plan.cmd(f"mark sdram_reset_{frame}")
+        plan.soft_reset(1 << tp.SOFT_RESET_SDRAM)
+        plan.cmd(f"wait_probe {tp.PROBE_SDR} 1 100000")
+        plan.cmd(f"wait_probe {tp.PROBE_SDR} 0 100000")
+        plan.cmd("wait_ns 100000")
+        plan.cmd("reinit 0")
+        plan.expect_event(tp.EVENT_SDRAM_RESET, 0, None,
+                          f"SDRAM initialized again in frame {frame}", after_trigger=frame,
+                          within_ns=frame_time)
+        for camera in range(4):
+            plan.expect_event(tp.EVENT_FRAME_ABORTED, camera, frame,
+                              f"frame {frame} cut by the SDRAM reset {after_us} us after its "
+                              f"trigger")
+            plan.complete.update({(camera, frame), (camera, frame + 1)})
+        for camera in range(4):
+            plan.wait_frame(camera, frame + 1, 3 * frame_time)
+        plan.replay(number, frame, False, 0)
+        plan.send_list(number + 1, frame, plan.keypoints(number + 1, frame, 12), "frame_na")
+
+    # frame 7 committed: frames 0, 1, 3, 5 and 7 stored on every camera; frame 7 replays
+    # whole and a list of it is served during frame 8
+    plan.cmd("wait_ns 300000")
+    for camera in range(4):
+        plan.read(tp.REG_CAMERA_STATUS0 + 4 * camera,
+                  f"CAMERA_STATUS{camera} after the SDRAM resets", stored_check(5))
+    plan.read_exact(tp.REG_LOST_LINES, "LOST_LINES after the SDRAM resets", 0)
+    plan.replay(3, 7, True, 2 * frame_time)
+    plan.send_list(0, 7, plan.keypoints(0, 7, 30), "accept")
+    plan.wait_done(2 * MS)
+    plan.wait_replies(100 * US)
+    for camera in range(4):
+        plan.wait_frame(camera, 8, 3 * frame_time)
+        plan.complete.add((camera, 8))
+
+    # camera soft resets while line 15 leaves the pixel FIFO
+    first = 9
+    for number, (camera, offset) in enumerate(CAMERA_RESETS):
+        frame = first + number
+        count = 21 + 800 * RESET_LINE + offset - RESET_LATENCY_PCLK
+        plan.cmd(f"wait_pclk {camera} {frame} {count} {int(3 * frame_time)}")
+        plan.soft_reset(1 << (tp.SOFT_RESET_CAMERA + camera))
+        plan.trace_checks.append((
+            f"camera {camera} reset aimed {offset} PCLK cycles into line {RESET_LINE} of frame "
+            f"{frame} lands 2 to 40 cycles into it",
+            reset_landing_check(camera, frame, RESET_LINE, 2, 40)))
+        plan.trace_checks.append((
+            f"camera {camera} line {RESET_LINE - 1} of frame {frame} not yet out of the pixel "
+            f"FIFO when the reset landed",
+            packet_after_reset_check(camera, frame, RESET_LINE - 1)))
+        plan.cut_at[(camera, frame)] = RESET_LINE
+        plan.expect_event(tp.EVENT_FRAME_ABORTED, camera, frame,
+                          f"frame {frame} cut by the camera reset")
+        for other in range(4):
+            plan.wait_frame(other, frame, 3 * frame_time)
+    last = first + len(CAMERA_RESETS)
+    for camera in range(4):
+        plan.wait_frame(camera, last, 3 * frame_time)
+        for frame in range(first, last + 1):
+            if (camera, frame) not in plan.cut_at:
+                plan.complete.add((camera, frame))
+    plan.replay(1, first, False, 0)
+    plan.cmd("wait_ns 300000")
+    plan.replay(1, last, True, 2 * frame_time)
+    plan.send_list(1, last, plan.keypoints(1, last, 30), "accept")
+    plan.wait_done(4 * MS)
+    plan.read_exact(tp.REG_LOST_LINES, "LOST_LINES at the end", 0)
+    plan.read_exact(tp.REG_STATUS, "STATUS at the end", 0x90F, mask=0x9FF)
+    plan.wait_replies(200 * US)
+    return plan
+
 SCENARIOS: dict[str, Callable[[pathlib.Path, int], tp.Plan]] = {
     "short": short,
     "resets": resets,
@@ -998,6 +1372,8 @@ SCENARIOS: dict[str, Callable[[pathlib.Path, int], tp.Plan]] = {
     "replay_flood": replay_flood,
     "replay_flood64": lambda directory, seed: replay_flood(directory, seed, frame_lines=64),
     "host_rules": host_rules,
+    "dead_clock": dead_clock,
+    "reset_lines": reset_lines,
     "full": full,
     "full1": lambda directory, seed: full(directory, seed, cameras=1),
     "rate": rate,
