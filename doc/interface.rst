@@ -699,11 +699,13 @@ The outcomes of a reset that meets lists, jobs, replays and packets are listed b
        get ABORTED when the initialization ends, and EVENT SDRAM_RESET is sent then. The frame
        each camera was writing gives EVENT FRAME_ABORTED. Lists of frames triggered before the
        initialization ended get FRAME_NA. Frame numbers continue, no camera is dropped, and
-       STATUS bit 8 is clear until the initialization ends.
+       STATUS bit 8 is clear until the initialization ends. The cameras' live lines go on: the
+       frames being written lose only their storage.
      - host link: lane 0 and lane 1 reset inside a record, SDRAM reset; slot failing 0 to 6
        cycles before a lane is ready; top: resets; ring: sdram_reset_invalidates,
        held_slot_survives_reset; memory: SDRAM domain reset in mid-frame; top: resets
-       (FRAME_ABORTED of frame 8 of every camera, no other).
+       (FRAME_ABORTED of frame 8 of every camera, no other); top: reset_lines (resets 50, 200
+       and 400 us into a frame: every camera's 64 live lines exact, LOST_LINES 0).
    * - SDRAM-domain reset with a replay accepted and not yet started
      - EVENT FRAME_NA with the camera and frame of the replay, and no line, before or after
        the initialization. The host link cancels every replay it keeps while the SDRAM is not
@@ -722,14 +724,26 @@ The outcomes of a reset that meets lists, jobs, replays and packets are listed b
        lost (records, LIST_DONE, REG_DATA, EVENT and pixel lines), and a record half written
        into the bridge side is dropped whole. Registers, list buffers and jobs are kept. The
        host must start again with a header.
-     - host link: list cut by the idle time-out, by a host link reset; top: resets (bridge
+     - host link: list cut by the idle time-out, by a host link reset; bridge-side reset with
+       a core packet picked at the outbound merge, over 36 clk_core phases; top: resets (bridge
        side while records and lines stream, a REG_READ in the first cycle after).
    * - Camera soft reset during a frame
      - The frame fails with EVENT FRAME_ABORTED, so a list waiting on it gets FRAME_NA and
        later lists of it too. The camera is not dropped. Its stored frames stay readable, and
-       it is stored again from its next triggered frame. The other cameras are not affected.
-     - top: resets (camera 3 in frame 4, FRAME_ABORTED of that frame); memory: camera 3 reset
-       in mid-frame.
+       it is stored again from its next triggered frame. Its PIXEL_LINEs already whole in the
+       pixel FIFO leave whole; the line being captured is dropped. The other cameras are not
+       affected.
+     - top: resets (camera 3 in frame 4, FRAME_ABORTED of that frame); top: reset_lines
+       (resets 2 to 40 pixel clocks into line 16 while line 15 waits behind core packets:
+       lines 0 to 15 exact, none after); memory: camera 3 reset in mid-frame.
+   * - A camera whose pixel clock is dead when a reset releases (board, core or its soft
+       reset)
+     - The camera's reset releases on its own clock, so it stays in reset; the clock check
+       runs through it: EVENT CAMERA_DROPPED with CLOCK_STOPPED 2,048 clk_core cycles
+       (18.6 us) after the core reset's release, STATUS bit 7 set and bit 3 clear,
+       ``led_o[2]`` high. The camera rejoins on its first clean frame once its clock runs.
+     - top: dead_clock (camera 3's clock held low from power-up, then started; held again
+       between frames with a soft reset of the camera).
    * - clk_core reset (``rst_ext_n_i`` or PLL A)
      - Every register takes its reset value, every slot is free, open lists are lost without
        records and frame numbers restart at 0. The bridge side drops the rest of an inbound

@@ -158,6 +158,12 @@ def insert(base: Keypoints, extra: Keypoints, positions: list[int]) -> Keypoints
     return Keypoints.concat([base, extra]).subset(order)
 
 
+def rejected_entries(count: int) -> Keypoints:
+    """``count`` entries with scale code 200, each answered by a SCALE record at once."""
+    return Keypoints(np.arange(count) * 12 % 10000, np.arange(count) % 900,
+                     np.full(count, 200), np.zeros(count))
+
+
 def over_limit_list(plan: tp.Plan, camera: int, frame: int, valid: int) -> Keypoints:
     """801 entries: ``valid`` detector keypoints, then entries with scale code 200, and a
     valid-looking 801st entry that gets OVER_LIMIT."""
@@ -1221,6 +1227,7 @@ def dead_clock(directory: pathlib.Path, seed: int) -> tp.Plan:
 CAMERA_RESETS = ((1, 2), (1, 10), (1, 20), (2, 30), (2, 40), (3, 20))
 RESET_LINE = 16
 RESET_LATENCY_PCLK = 4
+STALL_LINES = 7.0
 SDRAM_RESETS_US = (50, 200, 400)
 
 
@@ -1228,7 +1235,8 @@ def packet_after_reset_check(camera: int, frame: int,
                              line: int) -> Callable[[object], Optional[str]]:
     """The live PIXEL_LINE of ``line`` of the camera's frame had not wholly left when the
     camera's capture reset rose (+watch_cameras): its last word crossed the bridge pins after
-    the reset, within two packet times (3.3 us)."""
+    the reset, within 20 us (the records of a rejected list hold each line behind up to eight
+    core packets, about 11 us for a round of four cameras)."""
     def check(trace: object) -> Optional[str]:
         prefix = f"camera {camera} capture reset at sensor frame {frame} count "
         landed = [moment for moment, text in trace.notes if text.startswith(prefix)]
@@ -1238,7 +1246,7 @@ def packet_after_reset_check(camera: int, frame: int,
         if len(landed) != 1 or len(ends) != 1:
             return f"{len(landed)} capture resets and {len(ends)} packets of the line"
         after = ends[0] - landed[0]
-        if not 0.0 < after <= 3300.0:
+        if not 0.0 < after <= 20000.0:
             return f"its last word crossed the pins {after / 1e3:+.3f} us after the reset"
         return None
     return check
@@ -1254,7 +1262,7 @@ def stored_check(frames: int) -> Callable[[int, tp.ReadContext], Optional[str]]:
     return check
 
 
-def reset_lines(directory: pathlib.Path, seed: int) -> tp.Plan:
+def reset_lines(directory: pathlib.Path, seed: int, sdram: bool = True) -> tp.Plan:
     """Resets that meet live pixel lines, on 640 x 64 frames with the four pixel clocks in
     phase and the host never stalling (Specification, section Cameras, frame ring storage and
     SDRAM, Camera capture and Resets; Interface specification, sections Resets and Pixel
@@ -1288,52 +1296,62 @@ def reset_lines(directory: pathlib.Path, seed: int) -> tp.Plan:
         plan.wait_frame(camera, 1, 4 * frame_time)
         plan.complete.update({(camera, 0), (camera, 1)})
 
-    # SDRAM-domain resets in mid-frame; each frame after one streams and is stored
-    for number, (frame, after_us) in enumerate(zip((2, 4, 6), SDRAM_RESETS_US)):
-        plan.cmd(f"wait_trigger {frame + 1} {int(3 * frame_time)}")
-        plan.cmd(f"wait_ns {int(after_us * US)}")
-        plan.cmd("reinit 1")
-        plan.cmd(f"mark sdram_reset_{frame}")
-        plan.soft_reset(1 << tp.SOFT_RESET_SDRAM)
-        plan.cmd(f"wait_probe {tp.PROBE_SDR} 1 100000")
-        plan.cmd(f"wait_probe {tp.PROBE_SDR} 0 100000")
-        plan.cmd("wait_ns 100000")
-        plan.cmd("reinit 0")
-        plan.expect_event(tp.EVENT_SDRAM_RESET, 0, None,
-                          f"SDRAM initialized again in frame {frame}", after_trigger=frame,
-                          within_ns=frame_time)
-        for camera in range(4):
-            plan.expect_event(tp.EVENT_FRAME_ABORTED, camera, frame,
-                              f"frame {frame} cut by the SDRAM reset {after_us} us after its "
-                              f"trigger")
-            plan.complete.update({(camera, frame), (camera, frame + 1)})
-        for camera in range(4):
-            plan.wait_frame(camera, frame + 1, 3 * frame_time)
-        plan.replay(number, frame, False, 0)
-        plan.send_list(number + 1, frame, plan.keypoints(number + 1, frame, 12), "frame_na")
+    if sdram:
+        # SDRAM-domain resets in mid-frame; each frame after one streams and is stored
+        for number, (frame, after_us) in enumerate(zip((2, 4, 6), SDRAM_RESETS_US)):
+            plan.cmd(f"wait_trigger {frame + 1} {int(3 * frame_time)}")
+            plan.cmd(f"wait_ns {int(after_us * US)}")
+            plan.cmd("reinit 1")
+            plan.cmd(f"mark sdram_reset_{frame}")
+            plan.soft_reset(1 << tp.SOFT_RESET_SDRAM)
+            plan.cmd(f"wait_probe {tp.PROBE_SDR} 1 100000")
+            plan.cmd(f"wait_probe {tp.PROBE_SDR} 0 100000")
+            plan.cmd("wait_ns 100000")
+            plan.cmd("reinit 0")
+            plan.expect_event(tp.EVENT_SDRAM_RESET, 0, None,
+                              f"SDRAM initialized again in frame {frame}", after_trigger=frame,
+                              within_ns=frame_time)
+            for camera in range(4):
+                plan.expect_event(tp.EVENT_FRAME_ABORTED, camera, frame,
+                                  f"frame {frame} cut by the SDRAM reset {after_us} us after its "
+                                  f"trigger")
+                plan.complete.update({(camera, frame), (camera, frame + 1)})
+            for camera in range(4):
+                plan.wait_frame(camera, frame + 1, 3 * frame_time)
+            plan.replay(number, frame, False, 0)
+            plan.send_list(number + 1, frame, plan.keypoints(number + 1, frame, 12), "frame_na")
 
-    # frame 7 committed: frames 0, 1, 3, 5 and 7 stored on every camera; frame 7 replays
-    # whole and a list of it is served during frame 8
-    plan.cmd("wait_ns 300000")
-    for camera in range(4):
-        plan.read(tp.REG_CAMERA_STATUS0 + 4 * camera,
-                  f"CAMERA_STATUS{camera} after the SDRAM resets", stored_check(5))
-    plan.read_exact(tp.REG_LOST_LINES, "LOST_LINES after the SDRAM resets", 0)
-    plan.replay(3, 7, True, 2 * frame_time)
-    plan.send_list(0, 7, plan.keypoints(0, 7, 30), "accept")
-    plan.wait_done(2 * MS)
-    plan.wait_replies(100 * US)
-    for camera in range(4):
-        plan.wait_frame(camera, 8, 3 * frame_time)
-        plan.complete.add((camera, 8))
+        # frame 7 committed: frames 0, 1, 3, 5 and 7 stored on every camera; frame 7 replays
+        # whole and a list of it is served during frame 8
+        plan.cmd("wait_ns 300000")
+        for camera in range(4):
+            plan.read(tp.REG_CAMERA_STATUS0 + 4 * camera,
+                      f"CAMERA_STATUS{camera} after the SDRAM resets", stored_check(5))
+        plan.read_exact(tp.REG_LOST_LINES, "LOST_LINES after the SDRAM resets", 0)
+        plan.replay(3, 7, True, 2 * frame_time)
+        plan.send_list(0, 7, plan.keypoints(0, 7, 30), "accept")
+        plan.wait_done(2 * MS)
+        plan.wait_replies(100 * US)
+        for camera in range(4):
+            plan.wait_frame(camera, 8, 3 * frame_time)
+            plan.complete.add((camera, 8))
 
-    # camera soft resets while line 15 leaves the pixel FIFO
-    first = 9
+    # camera soft resets while line 15 waits in or leaves the pixel FIFO: the host stops
+    # reading the bridge STALL_LINES lines before line 16, so that the bridge's 4,096-word
+    # buffer fills with the four cameras' lines (about 19.4 words a us) shortly after line 15
+    # ends and holds the packets of line 15 in the pixel FIFOs; the host reads again 2 us after
+    # the reset
+    first = 9 if sdram else 2
     for number, (camera, offset) in enumerate(CAMERA_RESETS):
         frame = first + number
+        plan.cmd(f"wait_pclk {camera} {frame} {int(21 + 800 * (RESET_LINE - STALL_LINES))} "
+                 f"{int(3 * frame_time)}")
+        plan.cmd("stall_on")
         count = 21 + 800 * RESET_LINE + offset - RESET_LATENCY_PCLK
         plan.cmd(f"wait_pclk {camera} {frame} {count} {int(3 * frame_time)}")
         plan.soft_reset(1 << (tp.SOFT_RESET_CAMERA + camera))
+        plan.cmd("wait_ns 2000")
+        plan.cmd("stall_off")
         plan.trace_checks.append((
             f"camera {camera} reset aimed {offset} PCLK cycles into line {RESET_LINE} of frame "
             f"{frame} lands 2 to 40 cycles into it",
