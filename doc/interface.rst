@@ -498,7 +498,8 @@ Code   Name             Sent when                                            Cam
                         slot with a reader or being written
 0x05   SDRAM_RESET      an SDRAM initialization ends, except the first one   0       FRAME_NUMBER
                         after a clk_core reset
-0x06   FRAME_NA         a REPLAY is refused                                  asked   asked
+0x06   FRAME_NA         a REPLAY is refused, or a replay is cut by an        asked   asked
+                        SDRAM-domain reset
 0x07   REPLAY_BUSY      a REPLAY finds the host link's replay queue full     asked   asked
 =====  ===============  ===================================================  ======  ============
 
