@@ -311,3 +311,12 @@ checks passed, DQ transfers 1.24 to 1.51 ns; 42,357 logic cells (50.6 %), router
 2's read-data FIFO write pointer increment (6.78 ns, 0.72 ns of slack); worst clk_core path: the
 ring manager's held flags into its state (8.06 ns, 1.03 ns of slack); worst clk_ft path: the
 bridge PHY's acknowledge into a data pin (8.20 ns, 1.80 ns of slack).
+
+Release 1.1: e99cdea
+--------------------
+
+The release run of e99cdea built the one-lane design with ``make diag-pack SEED=1`` (router1
+398 s): clk_core 120.09, clk_sdr 145.26, clk_ft 132.75 MHz, pixel clocks 80.84 to 90.60 MHz,
+no hold violation, packed (``summary_e99cdea_seed1.txt``). The crossing check of the final
+commit (``make diag-crossings`` commands on the routed design, the packet FIFO rule of c315dc7
+and the PLL lock search of 78d993e) gives 215 passed, 0 failed (``crossings_e99cdea_seed1.txt``).

@@ -34,8 +34,8 @@ Each check's log is in `build/checks/`. Single checks:
 | `python3 flow/check_pins.py constraints/surf_top.lpf` | pin plan against the package data |
 | `bash tb/d_datapath/run.sh`, `bash tb/o_datapath/run.sh`, `bash tb/normalizer/run.sh` | unit testbenches against bit-exact vectors |
 | `bash tb/lane/run.sh` | lane testbench: scheduler, builders, partial store and normalizer with both datapaths |
-| `make -C tb/memory_system sim`, `bash tb/host_link/run.sh`, `make -C tb/ring_manager sim`, `bash tb/i2c/run.sh` | unit testbenches of the memory system (read capture checked word by word at the built phase, at the I/O budget's tOH and tAC corners), host link, ring manager and sensor I2C master; `python3 tb/host_link/mutants.py`, `python3 tb/i2c/mutants.py`, `make -C tb/ring_manager mutants`, `make -C tb/memory_system mutants` plant faults in copies of each |
-| `python3 tb/top/run_top.py --scenario S` | top-level testbench of the real top with drifting pixel and bridge clocks; S is `short` (`--sdram-corner toh` or `tac` for the SDRAM data-out corners), `resets`, `faults`, `replay_reset`, `replay_burst`, `replay_flood64`, `host_rules` (640 x 64), `full`, `replay_flood` (lists behind more REPLAYs than the queue holds), a review layout (`spread`, `band`, `cluster`, `right_edge`, `corner`, `sparse_dense`, `sparse_tiling`, `lines`), `lines45`, `one_line45`, or `rate` (ten frames at 60 fps with every row of every frame read by both passes, about 65 minutes); `bash tb/i2c/run_top.sh` runs an I2C transfer at the pins of the real top |
+| `make -C tb/memory_system sim`, `bash tb/host_link/run.sh`, `make -C tb/ring_manager sim`, `bash tb/i2c/run.sh`, `bash tb/cdc_packet_fifo/run.sh` | unit testbenches of the memory system (read capture checked word by word at the built phase, at the I/O budget's tOH and tAC corners), host link (a bridge-side reset swept over 36 clk_core phases), ring manager, sensor I2C master and the pixel FIFOs' packet FIFO; `python3 tb/host_link/mutants.py`, `python3 tb/i2c/mutants.py`, `make -C tb/ring_manager mutants`, `make -C tb/memory_system mutants`, `python3 tb/cdc_packet_fifo/mutants.py` plant faults in copies of each |
+| `python3 tb/top/run_top.py --scenario S` | top-level testbench of the real top with drifting pixel and bridge clocks; S is `short` (`--sdram-corner toh` or `tac` for the SDRAM data-out corners), `resets`, `reset_lines` (SDRAM resets in mid-frame, camera resets while a line waits in its pixel FIFO), `dead_clock` (a camera's clock dead from power-up), `faults`, `replay_reset`, `replay_burst`, `replay_flood64`, `host_rules` (640 x 64), `full`, `replay_flood` (lists behind more REPLAYs than the queue holds), a review layout (`spread`, `band`, `cluster`, `right_edge`, `corner`, `sparse_dense`, `sparse_tiling`, `lines`), `lines45`, `one_line45`, or `rate` (ten frames at 60 fps with every row of every frame read by both passes, about 65 minutes); `bash tb/i2c/run_top.sh` runs an I2C transfer at the pins of the real top |
 | `make synth`, `make fit`, `make control-sets` | synthesis of the product, its fit after packing, and its flip-flops by clock, set/reset net and mode (`flow/control_sets.py`) |
 | `make pack SEED=n`, `make timing SEED=n`, `make crossings SEED=n`, `make placement SEED=n` | place, route and pack the product with the floorplan (`flow/floorplan.py`), check its clocks and hold, the routed delay of every crossing, draw its placement and regions (outside CI; `PRODUCT_ROUTER` picks the router) |
 | `make diag-pack SEED=n`, `make diag-timing SEED=n`, `make diag-crossings SEED=n` | place, route and pack the one-lane diagnostic build with the floorplan, check its clocks and hold, and the routed delay of every crossing (outside CI, about 30 minutes) |
@@ -52,15 +52,44 @@ Each check's log is in `build/checks/`. Single checks:
 `build/` may be a link to a folder under `/var/cache`; each flow stage reruns only when the
 content of its inputs changes (`flow/stage.py`).
 
-## Main after release 1.0
+## Release 1.1 candidate
 
-Release 1.0 is closed on d37da35 and its record below stands. The commits after it fix faults of
-release 1 that a user would meet and carry the specification, models and lane design of release
-2. Main after d37da35 is **not a closed image**: its RTL changes (the host link's event order and
-REPLAY_BUSY, the sensor I2C master, the arbiter's registered read-data FIFO levels) have passed
-their unit and top-level testbenches and CI, but the product has not been placed, routed and
-closed with them. They are closed with the release 2 image, which is not built yet. Each figure
-below names the commit and run it comes from; figures of d37da35 are of the release 1.0 image.
+Release 1.1 is release 1 with the fixes made after release 1.0 (d37da35), laid out again in one
+release run: `make full` in a clean clone of e99cdea (record `runs/release_1.1`). The RTL,
+constraints, Makefile and floorplan of e99cdea are those of this commit (`git diff e99cdea --
+rtl constraints Makefile flow/floorplan.py flow/device_prims.sv flow/stage.py` is empty); the
+commits after it change the crossing check, the four-state probe list, testbenches, tests and
+documents, and the parts they touch were run again on the same routed designs.
+
+**Release 1.1 is not declared yet.** Its product meets every clock, hold included, with every
+crossing bounded, its placement checks passed and its bitstream packed, on the committed seed
+(1) and on seed 2, with no allow-fail option; every other part of the release run passed, apart
+from the known miss `quality_r2` and the four-state part, which failed on a stale probe list and
+passed once the list was regenerated (4d0a95e). Seeds 3 and 4 were still routing when this
+commit landed (router1, SEEDS34), so the criterion's last condition, every seed reported, is
+not yet met and `make full` has not returned its verdict.
+
+| Sign-off check | Result | Met | Commit, run |
+|---|---|---|---|
+| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets, dead and held pixel clocks and drifting clocks, unit testbenches with planted faults, synthesis and pack of the whole design | 49 passed and the known misses `latency_built` and `latency_r2_budget` (51 checks, 8 jobs) in 27.0 minutes, `.ci/run` with an empty HOME in a clean clone at `nice -n 10` beside the release run; critical path top_short, top_short_tac, i2c_top, top_dead_clock, d_datapath_tb, packet | yes (above the 20-minute aim) | 664688c |
+| Faults planted by CI (at least three, one in constraints or flow) | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | yes | CI of 664688c (`faults`) |
+| Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, every row read by both passes: 96,401 checks, 0 failed, every record exact; 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 147.46, total 221.20 MB/s (budget 372); worst latency window 248.30 MB/s; host link out 90.78 MB/s; worst latency 9.977 ms | yes | e99cdea, release run, `runs/release_1.1` |
+| Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; replay_flood 9.97 ms; every record exact (12,515 to 20,266 checks a scenario, 0 failed) | yes (14 ms) | e99cdea, release run |
+| Faults, resets, replays and interface rules at the real top (640 x 64) | faults 5,448, resets 7,753, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed (release run); host_rules 10,928, reset_lines 8,418, dead_clock 2,936, replay_flood64, short at the tOH and tAC corners, 0 failed (CI) | yes | e99cdea, release run; CI of 664688c |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | seed 1 (committed), router1 12,109 s: clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2, router1 9,358 s: clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; both: pixel clocks met, no hold violation, 36 placement checks, packed. Seeds 3 and 4: still routing at this commit (SEEDS34) | committed seed and one other **yes**; every seed reported **not yet** | e99cdea, release run, `runs/product_pnr` (section Release 1.1) |
+| Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught; pin plan unchanged | yes | CI of 664688c, `flow/check_pins.py` |
+| Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks (the PLL lock crossing added); product of e99cdea, seeds 1 and 2: 229 passed, 0 failed each (the PLL locks reach only `u_sync_pll_lock`'s first stages; the pixel FIFOs' Gray counts 0.57 ns of spread or less, their block RAM 25.51 ns of slack); one-lane build 215 passed, 0 failed | yes (seeds 1 and 2) | e99cdea routed, check of c315dc7 and later (`make crossings`, `make diag-crossings`) |
+| Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
+| Line coverage of the RTL by the testbenches | 92.94 % (2,185 of 2,351 lines), points 94.9 % | yes (90 %) | e99cdea, release run |
+| Smoke test on the synthesized netlist | 3,543 passed, 0 failed (short scenario, 2,942 s), trace and summary identical byte for byte to the RTL run; planted LUT fault 3,456 passed, 90 failed, as it must | yes | e99cdea, `make netlist`, `make netlist-plant` |
+| Short four-state run (Icarus): no unknown control output after reset | the release run's part failed on the stale probe list (0 passed, 1 failed); with the list regenerated for the new registers, 1,047 passed, 0 failed on the same RTL | yes | 4d0a95e (RTL of e99cdea), `make xprop` |
+| The bitstream packs | product of e99cdea, seeds 1 (committed) and 2: packed after meeting every clock (not committed); one-lane build packed | yes | e99cdea, release run |
+| One-lane diagnostic build | seed 1: clk_core 120.09, clk_sdr 145.26, clk_ft 132.75 MHz, router1 398 s, packed; crossings 215 passed, 0 failed | yes | e99cdea, release run, `runs/diag_pnr` |
+| Quality, bit-exact against float | orientation 99.22 % within 3 degrees, nearest-neighbour agreement 98.24 % | yes (98 %, 95 %) | e99cdea, release run |
+| Fit against the requirements' figures | 58,089 LUT4 (71,005 logic cells), 204 DP16KD, 96 multipliers against about 48,600 LUTs, 152 RAMs and 88 multipliers | **no** (known miss) | e99cdea, release run |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | section Hand-off of the specification, document Pin plan, section Clocks, section Floorplan; no ECO or netlist patch is used | yes | e99cdea |
+
+The changes since d37da35, each with its unit or scenario figure:
 
 | Change after d37da35 | Figure | Commit, run |
 |---|---|---|
@@ -72,8 +101,12 @@ below names the commit and run it comes from; figures of d37da35 are of the rele
 | Rate run reads every row of every frame in both passes | writes 73.74, reads 147.46, total 221.20 MB/s at the arbiter (budget 372); worst latency window 248.30 MB/s; host link out 90.78 MB/s; 192,015 descriptors/s; worst latency 9.977 ms; 96,391 checks, every record exact | 52cae70 (RTL of d37da35), `--scenario rate`, `runs/rate` |
 | Crossing check bounds every FIFO's data path through its memory and searches every synchronous input (block RAM, LUT RAM write ports, multipliers, I/O registers) | product of 2094d1d (RTL of d37da35), seed 1: 229 passed, 0 failed (176 under the earlier check), 120,183 inputs searched; one-lane build 215 passed, 0 failed; every new kind of fault fails in `crossing_cases` (38 cases) | 686ad53, `make crossings SEED=1`, `runs/product_pnr`, `runs/diag_pnr` |
 | `make full` exits with the release criterion (committed seed and one other met, every seed reported) | seven cases, failing where the committed seed misses or a seed is not reported (`verdict_cases`, CI) | 7c01ee9 |
-| CI of main | 45 passed and the known misses `latency_built` and `latency_r2_budget` (47 checks, 8 jobs) in 25.2 minutes, `.ci/run` with an empty HOME in a clean clone of b2f1908, beside four place-and-route runs; critical path host_rules (model build 317 s, simulation 1,184 s). CI of 3a9bd15 failed `impl:fit` (85.4 %), fixed by the savings below | b2f1908, `.ci/run` |
 | Comparisons with constants in lookup tables instead of carry chains (packet gate, frame writer, D corner map's wrap, orientation sequencer), each proved sequentially equivalent with a mutant that fails | main packs into 71,026 of 83,640 logic cells (84.9 %) against 71,456 (85.4 %, over the limit) on e81e764 after the I2C master and the event queue; unit testbenches pass | 3964c9a to 5a82d95, `make fit`, `tests/cases/equiv/run.sh`, `runs/fit/savings.rst` |
+| A camera whose pixel clock is dead when its reset releases is dropped with CLOCK_STOPPED: the clock check runs through the camera's reset, and a stopped clock closes assignments before a camera reset does | `dead_clock` (clock held low from power-up, then started; held again with a soft reset of the camera): 2,936 passed, 0 failed; on the RTL before, 2,923 passed, 12 failed (no CAMERA_DROPPED, STATUS 0x90F, `led_o[2]` low) | 380d644, `--scenario dead_clock` (CI) |
+| An SDRAM-domain reset (or PLL B's lock lost) gives up only the storage of the frames being written; their live lines go on | `reset_lines`, resets 50, 200 and 400 us into a frame: every camera's 64 lines exact, LOST_LINES 0; before, 52 to 62 lines of each camera missing, uncounted | 380d644, `--scenario reset_lines` (CI) |
+| Pixel FIFOs are packet FIFOs (`cdc_packet_fifo`): the reader sees a line only when all 162 words are in, and a camera reset drops only the packet being written | `reset_lines`, six camera resets 2 to 40 pixel clocks into line 16 with line 15 held in the pixel FIFO: lines 0 to 15 exact; before, line 15 zero-filled (from pixel 0 or 204). Unit testbench 2,851,740 passed, 0 failed (three sizes, two clock pairs, resets inside packets); 12 of 12 planted faults caught | 380d644, 4d6e78a, `bash tb/cdc_packet_fifo/run.sh` |
+| The outbound FIFO's writer waits for the FIFO's own ready after a bridge-side reset | host-link testbench 3,070 passed, 0 failed with a bridge-side reset at 36 clk_core phases; before, 3,043 passed, 27 failed (a header lost at 14 phases, 5.625 to 8.875 ns); mutant restoring the old write caught (41 of 41) | 380d644, 8f03105, `bash tb/host_link/run.sh` |
+| Both PLL LOCK outputs enter clk_core through `u_sync_pll_lock`; the crossing check treats LOCK as an asynchronous source | routed lock cases: a LOCK into a flip-flop, through a LUT, at a synchronous reset, at a LUT RAM write enable and through an inverter each fail; the synchronized case passes; `crossing_cases` 98 passed, 0 failed (110 with `--routed`, in CI) | 380d644, 78d993e, c315dc7 |
 
 ## Release 2 (second descriptors): not built
 
@@ -145,35 +178,35 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Orientation, bit-exact against float | 99.22 % of 12,357 keypoints within 3 degrees | 98 % | yes | 94e7c05, `runs/quality` |
 | Nearest-neighbour agreement | 98.24 % of 19,914 matches | 95 % | yes | 94e7c05, `runs/quality` |
 | Window heights, bank mapping | orientation 42 rows, cell 39 rows at code 180; 9 distinct banks for every half size and position | fit the 44-row stripe | yes | 94e7c05, `runs/quality/enumerate_windows.txt` |
-| Latency at full size, real top, drifting clocks | worst 12.70 ms (corner); sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69, point cluster 10.66, band 10.09, spread 9.95, full 9.91, right edge 9.80 ms; every record matches the bit-exact model | 14 ms | yes | d37da35, release run, `runs/release_1.0` (`runs/top_full` holds the 380e4ad set) |
+| Latency at full size, real top, drifting clocks | worst 12.70 ms (corner); sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69, point cluster 10.66, band 10.09, spread 9.95, full 9.91, right edge 9.80 ms; replay_flood 9.97 ms; every record matches the bit-exact model | 14 ms | yes | e99cdea, release run, `runs/release_1.1` |
 | Latency before the exact-row listing | one line at 45 degrees 13.73 ms, four lines at 45 degrees 13.20 ms, point cluster 12.72 ms | 14 ms | yes, 0.27 ms margin | c47dc31 and 380e4ad |
 | Rate run: four cameras at 60 fps, 800 keypoints a camera and frame, ten frames | 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 72.00, total 145.74 MB/s (review layouts read part of each frame; 147.5 MB/s of reads with frames reading every row, cb5baa7); host link out 90.77 MB/s; worst 12.68 ms; 96,391 checks, every record exact | 192,000/s, 14 ms, SDRAM budget 372 MB/s | yes | d37da35, release run, `runs/release_1.0`; `runs/rate` (cb5baa7, 9fda806) |
 | Schedule model of the lane as built, against the real top | within -0.13 to +0.48 ms on every measured layout | 0.5 ms | yes | 549cab2, `python3 -m model.test_latency --part main` |
 | Schedule model of the lane as built, every keypoint at 45 degrees, budget read rate | four lines 16.77 ms, one line 14.97 ms in release 1 (four lines 14.09 at the testbench's SDRAM rate) | 14 ms | **no** (model) | 549cab2, `python3 -m model.latency --built --terms`, known miss `latency_built` |
-| Camera faults | stopped clock, short line and a frame that never ends each flagged within one frame; one FRAME_ABORTED per lost frame; other cameras at full rate | one frame | yes | e644ab7, `python3 tb/top/run_top.py --scenario faults` (5,448 checks) |
-| Resets of each domain alone, in traffic | 7,419 checks, every record exact; FRAME_NA for frames stored before an SDRAM reset | | yes | e644ab7, `--scenario resets` |
+| Camera faults | stopped clock, short line and a frame that never ends each flagged within one frame; one FRAME_ABORTED per lost frame; other cameras at full rate (faults, 5,448 checks); a camera whose clock is dead from power-up or at its soft reset dropped with CLOCK_STOPPED 18.6 us after the reset and rejoined on its first clean frame (dead_clock, 2,936 checks) | one frame | yes | e99cdea, release run (`faults`); 664688c, CI (`dead_clock`) |
+| Resets of each domain alone, in traffic | resets 7,753 checks, every record exact; FRAME_NA for frames stored before an SDRAM reset; reset_lines 8,418 checks: SDRAM resets in mid-frame keep every live line, camera resets keep the line waiting in the pixel FIFO | | yes | e99cdea, release run (`resets`); 664688c, CI (`reset_lines`) |
 | Replays across an SDRAM reset, in a burst | replay_reset 3,032 checks (FRAME_NA for a replay held across the reset); replay_burst 1,856 checks (four cameras' REPLAYs in one burst, each replayed whole) | | yes | bfa8a57 and 6215092 |
 | Interface rules at the real top | host_rules, 10,672 checks, 0 failed, 692 s: a trigger with no free slot (FRAME_DROPPED alone), a trigger in an SDRAM reset, a replay of a frame being written (FRAME_NA), PIXEL_ENABLE, TRIGGER_PERIOD and FRAME_TIMEOUT under way, pins in each reset and idle; a copy with four planted faults fails 13 checks | | yes, with the gaps of the interface specification's section 6.1 | 117c031, `python3 tb/top/run_top.py --scenario host_rules` |
 | Frame ring protocol | 4 Murphi configurations, no error (2,177,764 states in the pipeline model, 291 s); 43 model variants as expected | | yes | model files of 62aea57 (unchanged since), `make model` |
 | Pin plan | 156 pins, 2,364 checks; 17 bad cases each caught | 156 of 205 | yes | ec000db, `python3 flow/check_pins.py` |
 | SDRAM I/O budget at 133.33 MHz | read setup 0.73 ns, hold 0.88 ns; write and command slack 1.05 ns or more | closes by calculation | yes (assumed figures marked) | `doc/io_budget.rst` |
-| Fit of the two-lane product | 70,600 of 83,640 logic cells (84.4 %), 53,200 flip-flops before packing, 1,335 LUT RAM cells, 204 of 208 EBR, 96 of 156 multipliers (be72735: 70,549) | at most 85 % of the logic cells | yes | d37da35, release run (nextpnr utilization), `runs/product_pnr`; `make fit`, `runs/fit`; per unit `runs/fit/units_84ec143.txt` and section Hand-off |
-| D datapath out of context | 161.9, 158.2 and 148.6 MHz, seeds 1 to 3 | 146 MHz | yes | d37da35, release run, `python3 flow/ooc.py d_datapath` |
-| O datapath out of context | 158.9, 142.9 and 156.1 MHz, seeds 1 to 3 | 146 MHz | best seed yes; seed 2 **no** | d37da35, release run, `python3 flow/ooc.py o_datapath` |
+| Fit of the two-lane product against the requirements' figures | 58,089 LUT4 in logic and carry chains (43,435 LUT4 and 7,327 CCU2C of two each), 1,369 LUT RAM cells, 71,005 of 83,640 logic cells after packing (84.9 %); 204 of 208 DP16KD (98.1 %); 96 of 156 multipliers (61.5 %); 53,229 flip-flops. The team's own limit for release 2's room, at most 85 % of the logic cells, is met | about 48,600 LUTs; 152 RAMs (73 %); 88 multipliers (56 %) | **no** (each above; known miss, below) | e99cdea, release run (synthesis and nextpnr utilization), `runs/release_1.1`; per unit `runs/fit/units_e81e764.txt` |
+| D datapath out of context | 146.0, 157.0 and 143.0 MHz, seeds 1 to 3 | 146 MHz | seeds 1 and 2 yes; seed 3 **no** (3.0 MHz short) | e99cdea, release run, `python3 flow/ooc.py d_datapath` |
+| O datapath out of context | 151.2, 166.1 and 165.4 MHz, seeds 1 to 3 | 146 MHz | yes | e99cdea, release run, `python3 flow/ooc.py o_datapath` |
 | Cell scheduler out of context | 147.4 and 157.8 MHz, seeds 1 and 2 | 146 MHz | yes (1.4 MHz to spare) | 549cab2, `python3 flow/ooc.py cell_scheduler` |
 | Stripe builder, normalizer, partial store out of context | 181.0, 158.4, 181.2 MHz, seed 1 | 146 MHz | yes | 09b9f61, `python3 flow/ooc.py UNIT` |
 | Ring manager out of context | 182.98 MHz, seed 1, with the registered camera match (0b59157: 187.8 and 181.5) | 146 MHz | yes | 213dac0, `make -C tb/ring_manager ooc` |
 | Host link out of context | clk_core 149.6 and 155.4 MHz, clk_ft 178.3 and 166.5 MHz | 146 and 133 MHz | yes | 43e7941 (on 9fda806), `bash tb/host_link/ooc.sh` |
 | Memory system out of context | clk_sdr 152.79 and 150.49 MHz (f6d693a, frame writer kind flags); c7b72f7: 154.4 and 156.8; d37da35 not run alone | 133.33 MHz, aim 177 | 133.33 yes, aim no | f6d693a, `make -C tb/memory_system ooc` |
-| Product placed, routed and packed | d37da35: seed 1 (committed) router1 1 h 26 min, clk_core 119.15, clk_sdr 138.08, clk_ft 111.40 MHz; seed 2 router1 2 h 4 min, clk_core 118.06, clk_sdr 141.08, clk_ft 107.17 MHz; both: pixel clocks met, no hold violation, 176 crossing checks passed, 36 placement checks, packed; seed 4 (router1 2 h 23 min) clk_core 113.78, clk_sdr 147.60, clk_ft 114.59 MHz, met, packed; seed 3 (2 h 25 min) clk_sdr 131.58 MHz, 0.10 ns short (arbiter down count into a builder data FIFO's ready), the rest met, hold met, 176 crossings. Before: f6d693a seed 4 met, seed 1 missed clk_core 102.40 and clk_sdr 129.00; 213dac0 seed 1 missed clk_sdr 127.75 | every clock, hold included, on the committed seed and one other | **yes** | d37da35, release run, `runs/product_pnr` (sections Ninth to Eleventh attempt) |
+| Product placed, routed and packed | e99cdea: seed 1 (committed) router1 12,109 s, clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2 router1 9,358 s, clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; both: pixel clocks met, no hold violation, 229 crossing checks passed, 36 placement checks, packed; seeds 3 and 4 still routing at this commit (SEEDS34). d37da35 (release 1.0): seeds 1, 2 and 4 met, seed 3 missed clk_sdr by 0.10 ns | every clock, hold included, on the committed seed and one other, every seed reported | committed seed and one other **yes**; every seed reported **not yet** | e99cdea, release run, `runs/product_pnr` (section Release 1.1) |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
-| One-lane diagnostic build, placed and routed | d37da35 seed 1: clk_core 125.45, clk_sdr 146.18, clk_ft 132.03 MHz, no hold violation, 172 crossing checks, packed; f6d693a: 120.29 / 144.53 / 132.21 MHz | every clock | yes (one seed) | d37da35, release run, `runs/diag_pnr` |
-| Crossings in routed delay, one-lane build | 172 passed, 0 failed | section Clocks, Crossing limits; 0.50 to 7.20 ns | yes | d37da35, release run, `make diag-crossings` |
+| One-lane diagnostic build, placed and routed | e99cdea seed 1: clk_core 120.09, clk_sdr 145.26, clk_ft 132.75 MHz, no hold violation, packed; d37da35: 125.45 / 146.18 / 132.03 MHz | every clock | yes (one seed) | e99cdea, release run, `runs/diag_pnr` |
+| Crossings in routed delay, one-lane build | 215 passed, 0 failed | section Clocks, Crossing limits | yes | e99cdea routed, check of c315dc7, `make diag-crossings` |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | CI of 117c031, table of b2c4404, `python3 flow/plant_faults.py run` |
-| CI time | 14.4 minutes (37 checks, 8 jobs; 36 passed and the known miss `latency_built`), `.ci/run` with an empty HOME in a clean clone, beside two routing runs; critical path host_rules; 3cdbe8e beside two release runs: 22.3 | about 20 minutes | yes | 9357728, `.ci/run` |
-| Line coverage of `rtl/` by the testbenches | 92.88 % (2,061 of 2,219 lines, points 94.8 %); uncovered points read by kind on earlier commits (95eaa9d, 97db6a7) | 90 % | yes | d37da35, release run, `make coverage`, `runs/coverage` |
-| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,037 passed, 0 failed: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported (92 checks fail) | no X | yes | d37da35, release run, `make xprop`, `runs/xprop` |
-| Smoke test of the synthesized netlist | d37da35: 3,543 passed, 0 failed (short scenario), trace and summary at the bridge pins identical to the release run's RTL run; planted LUT fault on the same netlist 3,456 passed, 90 failed, as it must; the 'act' check finds 0 of 54,820 variables with delayed assignments from processes on different triggers | short scenario passes | yes | d37da35, `make netlist`, `runs/netlist` |
+| CI time | 27.0 minutes (51 checks, 8 jobs; 49 passed and the known misses `latency_built` and `latency_r2_budget`), `.ci/run` with an empty HOME in a clean clone of 664688c at `nice -n 10` beside the release run's four routing runs and simulations; critical path top_short, top_short_tac, i2c_top, top_dead_clock, d_datapath_tb, packet | about 20 minutes | **no** (27.0) | 664688c, `.ci/run` |
+| Line coverage of `rtl/` by the testbenches | 92.94 % (2,185 of 2,351 lines, points 94.9 %); uncovered points read by kind on earlier commits (95eaa9d, 97db6a7) | 90 % | yes | e99cdea, release run, `make coverage` |
+| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,047 passed, 0 failed on 510 probes: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; the release run's part had failed on the probe list made stale by the new registers | no X | yes | 4d0a95e (RTL of e99cdea), `make xprop` |
+| Smoke test of the synthesized netlist | e99cdea: 3,543 passed, 0 failed (short scenario, 2,942 s), trace and summary at the bridge pins identical byte for byte to the RTL run of `short`; the planted LUT fault on the same netlist gives 3,456 passed, 90 failed, as it must | short scenario passes | yes | e99cdea, `make netlist`, `runs/release_1.1` |
 
 ## Known misses and open items
 
@@ -185,33 +218,55 @@ rate), and `latency_r2_budget`, the release 2 lane's model at the budget's read 
 lists one part, `quality_r2` (`FULL_KNOWN_MISSES`): the second descriptors' nearest-neighbour
 agreement of 94.81 % against 95 %.
 
+The product's size misses the requirements' figures (release run of e99cdea, `runs/release_1.1`):
+58,089 LUT4 (71,005 logic cells after packing) against about 48,600 LUTs, 204 DP16KD (98 %)
+against 152 RAMs (73 %), 96 multipliers (62 %) against 88 (56 %). The cause is the units as
+built against the requirements' unit estimates (synthesis of each unit alone on e81e764, 430
+cells above today, logic cells as LUT4 plus two a CCU2C and six a LUT RAM cell,
+`runs/fit/units_e81e764.txt`):
+
+| Unit (count) | Built: cells, EBR, multipliers | Requirements: LUTs, RAMs, multipliers |
+|---|---|---|
+| Descriptor sample pipes with their banked D stripes and read crossbars (2 lanes) | 24,560, 58, 28 | pipes 18,000, 4, 56 |
+| Orientation engines with their O stripes (2) | 13,194, 62, 44 | 10,000, 6, 16 |
+| Stripe builders (4) | 3,826, 8, 0 | builders and stripes 4,800, 116, 0 |
+| Cell schedulers (2) | 7,254, 16, 22 | 3,000, 8, 4 |
+| Normalizers (2) and partial stores of 192 slots (2) | 1,552 + 1,682, 2 + 24, 2 | normalizers 3,000, 4, 12 |
+| Memory system: captures, frame writers, SDRAM controller and arbiter, FIFOs | 9,001, 13, 0 | 5,800, 10, 0 |
+| Host link, registers, list buffers, dispatcher | 5,392, 21, 0 | 4,000, 4, 0 |
+| Total | 66,469, 204, 96 | 48,600, 152, 88 |
+
+The largest parts of the excess are the schedulers (components, buckets and the D stage's
+sweeps, about 4,250 cells over), the D sample pipes with the crossbars that feed nine corners
+a sample from 29 banks (about 6,560 over), the orientation engines (3,200 over, and 28 more
+multipliers in the Haar and window sums), the memory system (3,200 over: registered skids,
+watchdogs with four open assignments a camera, the replay path and the packet gates) and the
+host link (1,390 over: the dispatcher 1,770, the event queue 820 and the registers 710). The
+D and O datapaths hold 120 DP16KD (their stripes) and the builders 8 row buffers, against the
+116 estimated for builders and stripes, and the partial stores (24) and list buffers (16) have
+no RAM in the requirements' table. Carry chains count two LUTs
+each; packing adds the LUT RAM's and carries' slices (71,005 cells). No saving of this size is
+known short of a different architecture; the trims found (`flow/carry_trim.py`, about 2,300
+cells; synthesis options, up to about 1,300) are kept for release 2's room.
+
 Open items, not built or not done:
 
-- Main after d37da35 has not been placed and routed: the host link's event queue, REPLAY_BUSY,
-  the I2C master and the arbiter change are closed only with the release 2 image. The host link
-  out of context on 17e0b47 reached clk_core 147.3 and 144.5 MHz, seed 2 below the 146 MHz aim
-  (the outbound merge's arbitration, a path of release 1.0's worst set); the memory system out of
-  context on 1585928 169.18 and 167.48 MHz, below its 177 MHz aim (a data FIFO's ready inside
-  ``cdc_fifo`` and the controller's bank flags).
+- Release 1.1's verdict waits for seeds 3 and 4 (SEEDS34); the committed seed and seed 2 meet
+  every clock. Router1 took 2.6 and 3.4 hours on seeds 2 and 1 here and stalls for an hour or
+  more between about 28,000 and 35,000 arcs left (record Place and route of the product,
+  section Release 1.1). The host link out of context on 17e0b47 reached clk_core 147.3 and 144.5
+  MHz, seed 2 below the 146 MHz aim; the memory system out of context on 1585928 169.18 and
+  167.48 MHz, below its 177 MHz aim.
 - Release 2 is not built: its first-round trial fit needs 88.8 % of the logic cells and every
   DP16KD, and the second-round lane is costed by estimate only (section Release 2 above). The
   O stage's issue test must keep the clamped row when its buckets take the unclamped one (RV2-3).
-- The clk_sdr path of least margin on seed 1 of d37da35 (a line FIFO's read side into its block
-  RAM, 0.26 ns) is not fixed: out of context its address route is short (1.56 to 1.69 ns) and its
-  clock enable long (4.44 to 4.62 ns), and a separate address counter tried for it gained nothing
-  (162.97 MHz on seed 1); the cause sits in ``cdc_fifo``'s fetch decision. The arbiter's down
-  count of seed 3 is changed (1585928) but not routed in the product.
-- Timing closure of the product: met on d37da35, seeds 1 (committed), 2 and 4; seed 3 misses
-  clk_sdr by 0.10 ns (the arbiter's down count into a builder data FIFO's ready, 4.86 ns of
-  routing). Margins are small: seed 1 clk_sdr 0.26 ns of slack
-  (a line FIFO read pointer into its block RAM address, 5.69 ns of routing), clk_core 0.70 ns;
-  seed 2 clk_sdr 0.41 ns (the arbiter's down count), clk_core 0.62 ns. Paths seen near the clock
-  on other seeds and not changed: lane 0's D stripe builder into its scheduler's D stage (9.71
-  ns on f6d693a seed 2), lane 1's D stripe writer (9.10 ns on f6d693a seed 1), the bridge PHY
-  into the data pins' output enables (0.67 to 1.4 ns of slack, 7 ns of routing). Router1 takes
-  1 h 26 min to 2 h 20 min on the seeds that route and stalls above 30,000 arcs on others
-  (record Place and route of the product, section Eighth attempt).
-- Smoke test of the synthesized netlist: met on d37da35; it covers the 640 x 64 netlist in
+- Timing margins of the product are small: e99cdea seed 1 clk_core 0.36 ns of slack (the ring
+  manager's state into lane 0's scheduler job ready, 7.07 ns of routing), clk_sdr 0.83 ns;
+  seed 2 clk_sdr 0.56 ns (a line FIFO's block RAM into the frame writer's end decode), clk_core
+  0.80 ns. The clk_sdr path of least margin on seed 1 of d37da35 (a line FIFO's read side into
+  its block RAM, 0.26 ns) was not changed: its cause sits in ``cdc_fifo``'s fetch decision
+  (out of context its clock enable takes 4.44 to 4.62 ns).
+- Smoke test of the synthesized netlist: met on e99cdea; it covers the 640 x 64 netlist in
   zero-delay simulation, not the 480-line product netlist, and its check of the generated C++ is
   written for Verilator 5.046's names (another version makes it fail, not pass).
 - Floorplan: nextpnr 0.11.1's static placer keeps only block RAM and multipliers in the unit
