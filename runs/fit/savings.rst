@@ -236,3 +236,19 @@ Only these sums are estimates; the limit is 71,094. With the trim, release 2 fit
 cells on today's options and RTL, by about 770 with ``-cmp2softlogic`` and about 1,350 with all
 three options, before the savings of the design notes above. Without the trim no option set
 measured here makes room for it. None of these netlists has been placed and routed.
+
+The trimmed product placed and routed (e99cdea)
+-----------------------------------------------
+
+``flow/carry_trim.py`` on the release run's synthesis of e99cdea (1,017 unused COUT and 132
+don't-care CIN disconnected), then nextpnr with the command of ``make pnr`` on seed 1 (router1,
+floorplan, no allow-fail), run by hand outside the flow at ``nice -n 5`` beside the release
+run, started 2026-12-25 at 10:46. It packs into 68,707 of 83,640 logic cells (82.1 %), 2,298
+fewer than the untrimmed 71,005, with the same 204 DP16KD and 96 multipliers. Router1 took
+7,516 s (the untrimmed seed 1 beside it: 12,109 s). It meets every clock with no hold violation:
+clk_core 116.41, clk_sdr 145.39, clk_ft 114.82 MHz, pixel clocks 78.78 to 89.69 MHz; worst
+paths: clk_core 8.59 ns (lane 0's D builder request into its row register), clk_sdr 6.88 ns
+(the controller's bank flags into its ready), clk_ft 8.71 ns (the bridge PHY's fill flag into a
+data pin's output enable). The crossing check, the placement checks and the simulation of the
+trimmed netlist were not run on it, and it was not packed. The trim is still not in the flow;
+release 1.1's product is the untrimmed netlist.

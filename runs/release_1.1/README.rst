@@ -111,7 +111,8 @@ product, section Release 1.1; record Diagnostic place and route, section Release
   pixel clocks 65.21 to 90.96 MHz; no hold violation; 36 placement checks; packed.
 - Seed 2: router1 9,358 s; clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; no hold
   violation; 36 placement checks; packed.
-- Seeds 3 and 4: SEEDS34_RECORD
+- Seeds 3 and 4: still routing when the record was written (router1; seed 3 with 5,512 arcs
+  left after 15,336 s, seed 4 with 38,142 left after 15,425 s, at 13:20), so not reported.
 - One-lane build, seed 1: router1 398 s; clk_core 120.09, clk_sdr 145.26, clk_ft 132.75 MHz;
   no hold violation; packed.
 

@@ -66,7 +66,7 @@ crossing bounded, its placement checks passed and its bitstream packed, on the c
 (1) and on seed 2, with no allow-fail option; every other part of the release run passed, apart
 from the known miss `quality_r2` and the four-state part, which failed on a stale probe list and
 passed once the list was regenerated (4d0a95e). Seeds 3 and 4 were still routing when this
-commit landed (router1, SEEDS34), so the criterion's last condition, every seed reported, is
+commit landed (router1, seed 3 with 5,512 arcs left after 15,336 s of routing, seed 4 with 38,142 after 15,425 s, at 13:20), so the criterion's last condition, every seed reported, is
 not yet met and `make full` has not returned its verdict.
 
 | Sign-off check | Result | Met | Commit, run |
@@ -76,7 +76,7 @@ not yet met and `make full` has not returned its verdict.
 | Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, every row read by both passes: 96,401 checks, 0 failed, every record exact; 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 147.46, total 221.20 MB/s (budget 372); worst latency window 248.30 MB/s; host link out 90.78 MB/s; worst latency 9.977 ms | yes | e99cdea, release run, `runs/release_1.1` |
 | Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; replay_flood 9.97 ms; every record exact (12,515 to 20,266 checks a scenario, 0 failed) | yes (14 ms) | e99cdea, release run |
 | Faults, resets, replays and interface rules at the real top (640 x 64) | faults 5,448, resets 7,753, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed (release run); host_rules 10,928, reset_lines 8,418, dead_clock 2,936, replay_flood64, short at the tOH and tAC corners, 0 failed (CI) | yes | e99cdea, release run; CI of 664688c |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | seed 1 (committed), router1 12,109 s: clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2, router1 9,358 s: clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; both: pixel clocks met, no hold violation, 36 placement checks, packed. Seeds 3 and 4: still routing at this commit (SEEDS34) | committed seed and one other **yes**; every seed reported **not yet** | e99cdea, release run, `runs/product_pnr` (section Release 1.1) |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | seed 1 (committed), router1 12,109 s: clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2, router1 9,358 s: clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; both: pixel clocks met, no hold violation, 36 placement checks, packed. Seeds 3 and 4: still routing at this commit (seed 3 with 5,512 arcs left after 15,336 s of routing, seed 4 with 38,142 after 15,425 s, at 13:20) | committed seed and one other **yes**; every seed reported **not yet** | e99cdea, release run, `runs/product_pnr` (section Release 1.1) |
 | Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught; pin plan unchanged | yes | CI of 664688c, `flow/check_pins.py` |
 | Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks (the PLL lock crossing added); product of e99cdea, seeds 1 and 2: 229 passed, 0 failed each (the PLL locks reach only `u_sync_pll_lock`'s first stages; the pixel FIFOs' Gray counts 0.57 ns of spread or less, their block RAM 25.51 ns of slack); one-lane build 215 passed, 0 failed | yes (seeds 1 and 2) | e99cdea routed, check of c315dc7 and later (`make crossings`, `make diag-crossings`) |
 | Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
@@ -125,7 +125,7 @@ RV2-11. The RTL of release 2 is not written: the trial fit of the chosen lane do
 | Release 2 lane in the schedule model (second round, after the fresh review: 192 slots, later sweeps over the deferred windows' column boxes, lane-aware arbitration, unclamped O buckets, reserved slots), controller's read rate | every review layout and second-job set, the bottom-line and exactly-80 sets included, within the 13.37 ms bar (0.5 ms to spare and the model's error), worst 13.30 ms | 13.37 ms | yes (model, 0.07 ms to spare) | 9490ad6, `--part release2` (407 passed), `runs/latency` |
 | The same at the budget's read rate | four lines: 14.51, 14.46, 14.45, 14.39 and 14.21 ms on five sets (the build term, 2.40 to 2.48 ms); 256 slots would remove every miss (worst 13.92 ms, about 600 more cells, estimate) | 14 ms | **no** (model; known miss `latency_r2_budget`) | 9490ad6, `--part release2_budget` |
 | Trial fit of the first-round lane (prototype RTL of the five levers and the function, never merged, not simulated) | 74,283 of 83,640 logic cells (88.8 %), 3,189 over the limit; 208 of 208 DP16KD; a second component former for later sweeps +1,678 cells, the function +1,250 (store word 27 to 45 bits, 4 more DP16KD) | 85 % | **no** | 179a3bc (branch of the trial), `runs/fit/trial_release2.rst` |
-| Cost of the second-round lane | about 670 cells for the levers (estimate, not synthesized) plus the function's 1,250 measured in the trial: above the 68 cells left below 85 % on main at 5a82d95. A netlist step that cuts carry ports no logic reads (`flow/carry_trim.py`, proved equivalent on its cases, not yet in the flow) gives 68,738 cells on 5a82d95, which would leave about 430 cells with release 2 (estimate); it needs place and route before it is taken | 85 % | **no** (estimate) | 9490ad6, section Budgets, Release 2 lane; `runs/fit/savings.rst` |
+| Cost of the second-round lane | about 670 cells for the levers (estimate, not synthesized) plus the function's 1,250 measured in the trial: above the 68 cells left below 85 % on main at 5a82d95. A netlist step that cuts carry ports no logic reads (`flow/carry_trim.py`, proved equivalent on its cases, not yet in the flow) gives 68,707 cells on e99cdea, which would leave about 430 cells with release 2 (estimate); placed and routed by hand on seed 1 it meets every clock (clk_core 116.41, clk_sdr 145.39, clk_ft 114.82 MHz, hold met, router1 7,516 s); its crossings and simulation were not run | 85 % | **no** (estimate) | 9490ad6, section Budgets, Release 2 lane; `runs/fit/savings.rst` |
 
 ## Release 1.0 candidate
 
@@ -198,7 +198,7 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Ring manager out of context | 182.98 MHz, seed 1, with the registered camera match (0b59157: 187.8 and 181.5) | 146 MHz | yes | 213dac0, `make -C tb/ring_manager ooc` |
 | Host link out of context | clk_core 149.6 and 155.4 MHz, clk_ft 178.3 and 166.5 MHz | 146 and 133 MHz | yes | 43e7941 (on 9fda806), `bash tb/host_link/ooc.sh` |
 | Memory system out of context | clk_sdr 152.79 and 150.49 MHz (f6d693a, frame writer kind flags); c7b72f7: 154.4 and 156.8; d37da35 not run alone | 133.33 MHz, aim 177 | 133.33 yes, aim no | f6d693a, `make -C tb/memory_system ooc` |
-| Product placed, routed and packed | e99cdea: seed 1 (committed) router1 12,109 s, clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2 router1 9,358 s, clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; both: pixel clocks met, no hold violation, 229 crossing checks passed, 36 placement checks, packed; seeds 3 and 4 still routing at this commit (SEEDS34). d37da35 (release 1.0): seeds 1, 2 and 4 met, seed 3 missed clk_sdr by 0.10 ns | every clock, hold included, on the committed seed and one other, every seed reported | committed seed and one other **yes**; every seed reported **not yet** | e99cdea, release run, `runs/product_pnr` (section Release 1.1) |
+| Product placed, routed and packed | e99cdea: seed 1 (committed) router1 12,109 s, clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2 router1 9,358 s, clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; both: pixel clocks met, no hold violation, 229 crossing checks passed, 36 placement checks, packed; seeds 3 and 4 still routing at this commit (seed 3 with 5,512 arcs left after 15,336 s of routing, seed 4 with 38,142 after 15,425 s, at 13:20). d37da35 (release 1.0): seeds 1, 2 and 4 met, seed 3 missed clk_sdr by 0.10 ns | every clock, hold included, on the committed seed and one other, every seed reported | committed seed and one other **yes**; every seed reported **not yet** | e99cdea, release run, `runs/product_pnr` (section Release 1.1) |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
 | One-lane diagnostic build, placed and routed | e99cdea seed 1: clk_core 120.09, clk_sdr 145.26, clk_ft 132.75 MHz, no hold violation, packed; d37da35: 125.45 / 146.18 / 132.03 MHz | every clock | yes (one seed) | e99cdea, release run, `runs/diag_pnr` |
 | Crossings in routed delay, one-lane build | 215 passed, 0 failed | section Clocks, Crossing limits | yes | e99cdea routed, check of c315dc7, `make diag-crossings` |
@@ -251,7 +251,7 @@ cells; synthesis options, up to about 1,300) are kept for release 2's room.
 
 Open items, not built or not done:
 
-- Release 1.1's verdict waits for seeds 3 and 4 (SEEDS34); the committed seed and seed 2 meet
+- Release 1.1's verdict waits for seeds 3 and 4 (seed 3 with 5,512 arcs left after 15,336 s of routing, seed 4 with 38,142 after 15,425 s, at 13:20); the committed seed and seed 2 meet
   every clock. Router1 took 2.6 and 3.4 hours on seeds 2 and 1 here and stalls for an hour or
   more between about 28,000 and 35,000 arcs left (record Place and route of the product,
   section Release 1.1). The host link out of context on 17e0b47 reached clk_core 147.3 and 144.5
