@@ -66,8 +66,9 @@ crossing bounded, its placement checks passed and its bitstream packed, on the c
 (1) and on seed 2, with no allow-fail option; every other part of the release run passed, apart
 from the known miss `quality_r2` and the four-state part, which failed on a stale probe list and
 passed once the list was regenerated (4d0a95e). Seeds 3 and 4 were still routing when this
-commit landed (router1, seed 3 with 5,512 arcs left after 15,336 s of routing, seed 4 with 38,142 after 15,425 s, at 13:20), so the criterion's last condition, every seed reported, is
-not yet met and `make full` has not returned its verdict.
+commit landed (router1, seed 3 with 5,512 arcs left after 15,336 s of routing, seed 4 with
+38,142 after 15,425 s, at 13:20), so the criterion's last condition, every seed reported, is not
+yet met and `make full` has not returned its verdict.
 
 | Sign-off check | Result | Met | Commit, run |
 |---|---|---|---|
