@@ -111,13 +111,15 @@ product, section Release 1.1; record Diagnostic place and route, section Release
   pixel clocks 65.21 to 90.96 MHz; no hold violation; 36 placement checks; packed.
 - Seed 2: router1 9,358 s; clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; no hold
   violation; 36 placement checks; packed.
-- Seeds 3 and 4: still routing when the record was written (router1; seed 3 with 5,512 arcs
-  left after 15,336 s, seed 4 with 38,142 left after 15,425 s, at 13:20), so not reported.
+- Seed 3: router1 16,510 s; clk_core 112.07, clk_sdr 135.06 (0.10 ns of slack), clk_ft 118.50
+  MHz; no hold violation; 36 placement checks; packed; crossings 229 passed, 0 failed.
+- Seed 4: still routing when the record was written (router1, 30,253 arcs left after 17,308 s
+  at 13:52), so not reported.
 - One-lane build, seed 1: router1 398 s; clk_core 120.09, clk_sdr 145.26, clk_ft 132.75 MHz;
   no hold violation; packed.
 
 The target's crossing steps run the check of e99cdea, whose packet FIFO rule looked for a
 register name that synthesis does not keep; the check of the final commit (c315dc7) was run on
 the same routed designs: seeds 1 and 2 229 passed, 0 failed each, the one-lane build 215 passed,
-0 failed. ``make full`` had not returned when the record was written: it waits for seeds 3 and
-4, so its verdict (``flow/release_verdict.py``) is not reached.
+0 failed, seed 3 229 passed, 0 failed. ``make full`` had not returned when the record was written: it waits for
+seed 4, so its verdict (``flow/release_verdict.py``) is not reached.

@@ -63,12 +63,11 @@ documents, and the parts they touch were run again on the same routed designs.
 
 **Release 1.1 is not declared yet.** Its product meets every clock, hold included, with every
 crossing bounded, its placement checks passed and its bitstream packed, on the committed seed
-(1) and on seed 2, with no allow-fail option; every other part of the release run passed, apart
+(1) and on seeds 2 and 3, with no allow-fail option; every other part of the release run passed, apart
 from the known miss `quality_r2` and the four-state part, which failed on a stale probe list and
-passed once the list was regenerated (4d0a95e). Seeds 3 and 4 were still routing when this
-commit landed (router1, seed 3 with 5,512 arcs left after 15,336 s of routing, seed 4 with
-38,142 after 15,425 s, at 13:20), so the criterion's last condition, every seed reported, is not
-yet met and `make full` has not returned its verdict.
+passed once the list was regenerated (4d0a95e). Seed 4 was still routing when this commit
+landed (router1, 30,253 arcs left after 17,308 s of routing, at 13:52), so the criterion's last
+condition, every seed reported, is not yet met and `make full` has not returned its verdict.
 
 | Sign-off check | Result | Met | Commit, run |
 |---|---|---|---|
@@ -77,14 +76,14 @@ yet met and `make full` has not returned its verdict.
 | Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, every row read by both passes: 96,401 checks, 0 failed, every record exact; 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 147.46, total 221.20 MB/s (budget 372); worst latency window 248.30 MB/s; host link out 90.78 MB/s; worst latency 9.977 ms | yes | e99cdea, release run, `runs/release_1.1` |
 | Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; replay_flood 9.97 ms; every record exact (12,515 to 20,266 checks a scenario, 0 failed) | yes (14 ms) | e99cdea, release run |
 | Faults, resets, replays and interface rules at the real top (640 x 64) | faults 5,448, resets 7,753, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed (release run); host_rules 10,928, reset_lines 8,418, dead_clock 2,936, replay_flood64, short at the tOH and tAC corners, 0 failed (CI) | yes | e99cdea, release run; CI of 664688c |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | seed 1 (committed), router1 12,109 s: clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2, router1 9,358 s: clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; both: pixel clocks met, no hold violation, 36 placement checks, packed. Seeds 3 and 4: still routing at this commit (seed 3 with 5,512 arcs left after 15,336 s of routing, seed 4 with 38,142 after 15,425 s, at 13:20) | committed seed and one other **yes**; every seed reported **not yet** | e99cdea, release run, `runs/product_pnr` (section Release 1.1) |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | seed 1 (committed), router1 12,109 s: clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2, router1 9,358 s: clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; both: pixel clocks met, no hold violation, 36 placement checks, packed. Seed 3, router1 16,510 s: clk_core 112.07, clk_sdr 135.06 (0.10 ns of slack), clk_ft 118.50 MHz, hold met, packed. Seed 4: still routing at this commit (30,253 arcs left after 17,308 s, at 13:52) | committed seed and two others **yes**; every seed reported **not yet** (seed 4) | e99cdea, release run, `runs/product_pnr` (section Release 1.1) |
 | Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught; pin plan unchanged | yes | CI of 664688c, `flow/check_pins.py` |
-| Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks (the PLL lock crossing added); product of e99cdea, seeds 1 and 2: 229 passed, 0 failed each (the PLL locks reach only `u_sync_pll_lock`'s first stages; the pixel FIFOs' Gray counts 0.57 ns of spread or less, their block RAM 25.51 ns of slack); one-lane build 215 passed, 0 failed | yes (seeds 1 and 2) | e99cdea routed, check of c315dc7 and later (`make crossings`, `make diag-crossings`) |
+| Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks (the PLL lock crossing added); product of e99cdea, seeds 1 and 2: 229 passed, 0 failed each, seed 3: 229 passed, 0 failed (the PLL locks reach only `u_sync_pll_lock`'s first stages; the pixel FIFOs' Gray counts 0.57 ns of spread or less, their block RAM 25.51 ns of slack); one-lane build 215 passed, 0 failed | yes (seeds 1 to 3) | e99cdea routed, check of c315dc7 and later (`make crossings`, `make diag-crossings`) |
 | Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
 | Line coverage of the RTL by the testbenches | 92.94 % (2,185 of 2,351 lines), points 94.9 % | yes (90 %) | e99cdea, release run |
 | Smoke test on the synthesized netlist | 3,543 passed, 0 failed (short scenario, 2,942 s), trace and summary identical byte for byte to the RTL run; planted LUT fault 3,456 passed, 90 failed, as it must | yes | e99cdea, `make netlist`, `make netlist-plant` |
 | Short four-state run (Icarus): no unknown control output after reset | the release run's part failed on the stale probe list (0 passed, 1 failed); with the list regenerated for the new registers, 1,047 passed, 0 failed on the same RTL | yes | 4d0a95e (RTL of e99cdea), `make xprop` |
-| The bitstream packs | product of e99cdea, seeds 1 (committed) and 2: packed after meeting every clock (not committed); one-lane build packed | yes | e99cdea, release run |
+| The bitstream packs | product of e99cdea, seeds 1 (committed), 2 and 3: packed after meeting every clock (not committed); one-lane build packed | yes | e99cdea, release run |
 | One-lane diagnostic build | seed 1: clk_core 120.09, clk_sdr 145.26, clk_ft 132.75 MHz, router1 398 s, packed; crossings 215 passed, 0 failed | yes | e99cdea, release run, `runs/diag_pnr` |
 | Quality, bit-exact against float | orientation 99.22 % within 3 degrees, nearest-neighbour agreement 98.24 % | yes (98 %, 95 %) | e99cdea, release run |
 | Fit against the requirements' figures | 58,089 LUT4 (71,005 logic cells), 204 DP16KD, 96 multipliers against about 48,600 LUTs, 152 RAMs and 88 multipliers | **no** (known miss) | e99cdea, release run |
@@ -199,7 +198,7 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Ring manager out of context | 182.98 MHz, seed 1, with the registered camera match (0b59157: 187.8 and 181.5) | 146 MHz | yes | 213dac0, `make -C tb/ring_manager ooc` |
 | Host link out of context | clk_core 149.6 and 155.4 MHz, clk_ft 178.3 and 166.5 MHz | 146 and 133 MHz | yes | 43e7941 (on 9fda806), `bash tb/host_link/ooc.sh` |
 | Memory system out of context | clk_sdr 152.79 and 150.49 MHz (f6d693a, frame writer kind flags); c7b72f7: 154.4 and 156.8; d37da35 not run alone | 133.33 MHz, aim 177 | 133.33 yes, aim no | f6d693a, `make -C tb/memory_system ooc` |
-| Product placed, routed and packed | e99cdea: seed 1 (committed) router1 12,109 s, clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2 router1 9,358 s, clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; both: pixel clocks met, no hold violation, 229 crossing checks passed, 36 placement checks, packed; seeds 3 and 4 still routing at this commit (seed 3 with 5,512 arcs left after 15,336 s of routing, seed 4 with 38,142 after 15,425 s, at 13:20). d37da35 (release 1.0): seeds 1, 2 and 4 met, seed 3 missed clk_sdr by 0.10 ns | every clock, hold included, on the committed seed and one other, every seed reported | committed seed and one other **yes**; every seed reported **not yet** | e99cdea, release run, `runs/product_pnr` (section Release 1.1) |
+| Product placed, routed and packed | e99cdea: seed 1 (committed) router1 12,109 s, clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2 router1 9,358 s, clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; both: pixel clocks met, no hold violation, 229 crossing checks passed, 36 placement checks, packed; seed 3 router1 16,510 s, clk_core 112.07, clk_sdr 135.06, clk_ft 118.50 MHz, hold met, packed; seed 4 still routing at this commit (30,253 arcs left after 17,308 s, at 13:52). d37da35 (release 1.0): seeds 1, 2 and 4 met, seed 3 missed clk_sdr by 0.10 ns | every clock, hold included, on the committed seed and one other, every seed reported | committed seed and one other **yes**; every seed reported **not yet** | e99cdea, release run, `runs/product_pnr` (section Release 1.1) |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
 | One-lane diagnostic build, placed and routed | e99cdea seed 1: clk_core 120.09, clk_sdr 145.26, clk_ft 132.75 MHz, no hold violation, packed; d37da35: 125.45 / 146.18 / 132.03 MHz | every clock | yes (one seed) | e99cdea, release run, `runs/diag_pnr` |
 | Crossings in routed delay, one-lane build | 215 passed, 0 failed | section Clocks, Crossing limits | yes | e99cdea routed, check of c315dc7, `make diag-crossings` |
@@ -252,8 +251,8 @@ cells; synthesis options, up to about 1,300) are kept for release 2's room.
 
 Open items, not built or not done:
 
-- Release 1.1's verdict waits for seeds 3 and 4 (seed 3 with 5,512 arcs left after 15,336 s of routing, seed 4 with 38,142 after 15,425 s, at 13:20); the committed seed and seed 2 meet
-  every clock. Router1 took 2.6 and 3.4 hours on seeds 2 and 1 here and stalls for an hour or
+- Release 1.1's verdict waits for seed 4 (30,253 arcs left after 17,308 s of routing, at
+  13:52); the committed seed and seeds 2 and 3 meet every clock (seed 3 clk_sdr by 0.10 ns). Router1 took 2.6, 3.4 and 4.6 hours on seeds 2, 1 and 3 here and stalls for an hour or
   more between about 28,000 and 35,000 arcs left (record Place and route of the product,
   section Release 1.1). The host link out of context on 17e0b47 reached clk_core 147.3 and 144.5
   MHz, seed 2 below the 146 MHz aim; the memory system out of context on 1585928 169.18 and
@@ -264,7 +263,8 @@ Open items, not built or not done:
 - Timing margins of the product are small: e99cdea seed 1 clk_core 0.36 ns of slack (the ring
   manager's state into lane 0's scheduler job ready, 7.07 ns of routing), clk_sdr 0.83 ns;
   seed 2 clk_sdr 0.56 ns (a line FIFO's block RAM into the frame writer's end decode), clk_core
-  0.80 ns. The clk_sdr path of least margin on seed 1 of d37da35 (a line FIFO's read side into
+  0.80 ns; seed 3 clk_sdr 0.10 ns (camera 2's writer level into its line FIFO's block RAM),
+  clk_core 0.17 ns (lane 0's D stage slot memory into its bucket head). The clk_sdr path of least margin on seed 1 of d37da35 (a line FIFO's read side into
   its block RAM, 0.26 ns) was not changed: its cause sits in ``cdc_fifo``'s fetch decision
   (out of context its clock enable takes 4.44 to 4.62 ns).
 - Smoke test of the synthesized netlist: met on e99cdea; it covers the 640 x 64 netlist in
