@@ -20,7 +20,7 @@ PRODUCT_ROUTER ?=
 
 .PHONY: control-sets test lint pins model-test synth fit pnr pack timing placement diag-pnr diag-pack diag-timing model \
         coverage xprop crossings diag-crossings netlist netlist-plant \
-        full clean
+        full seed-results clean
 
 # ------------------------------------------------------------------------------------------------
 # CI entry: every check, with the known misses listed in tests/known_misses.txt; eight jobs on
@@ -74,13 +74,19 @@ control-sets: synth
 
 # Release target: nextpnr fails on a missed clock (no --timing-allow-fail), after writing the
 # routed design and the report, which timing, crossings and placement then read; the pack
-# (bitstream) follows only a run that meets every clock
+# (bitstream) follows only a run that meets every clock. A run still placing or routing after
+# PNR_TIME_LIMIT seconds is stopped and fails, leaving no report (section Hand-off, Release
+# criterion); in the release run of e99cdea seeds 1 to 3 took 2.8 to 4.9 hours beside each other.
+PNR_TIME_LIMIT ?= 18000
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
 	FLOORPLAN_JSON=$(BUILD)/pnr/seed$(SEED)/floorplan.json \
 	$(PYTHON) flow/stage.py pnr_seed$(SEED) \
 	  --inputs $(BUILD)/synth/surf_top.json $(LPF) flow/floorplan.py \
-	  --outputs $(BUILD)/pnr/seed$(SEED)/surf_top.config -- \
+	  --outputs $(BUILD)/pnr/seed$(SEED)/surf_top.config \
+	  --clears $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/report.json \
+	    $(BUILD)/pnr/seed$(SEED)/surf_top.bit \
+	  --time-limit $(PNR_TIME_LIMIT) -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/surf_top.json --lpf $(LPF) \
 	    --placer static --seed $(SEED) $(PRODUCT_ROUTER) \
 	    --pre-place flow/floorplan.py --pre-route flow/floorplan.py \
@@ -118,7 +124,10 @@ diag-pnr: $(BUILD)/diag/surf_top.json
 	FLOORPLAN_JSON=$(BUILD)/diag/seed$(SEED)/floorplan.json \
 	$(PYTHON) flow/stage.py diag_pnr_seed$(SEED) \
 	  --inputs $(BUILD)/diag/surf_top.json $(LPF) flow/floorplan.py \
-	  --outputs $(BUILD)/diag/seed$(SEED)/surf_top.config -- \
+	  --outputs $(BUILD)/diag/seed$(SEED)/surf_top.config \
+	  --clears $(BUILD)/diag/seed$(SEED)/routed.json $(BUILD)/diag/seed$(SEED)/report.json \
+	    $(BUILD)/diag/seed$(SEED)/surf_top.bit \
+	  --time-limit $(PNR_TIME_LIMIT) -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/diag/surf_top.json --lpf $(LPF) \
 	    --placer static --seed $(SEED) --timing-allow-fail \
 	    --pre-place flow/floorplan.py --pre-route flow/floorplan.py \
@@ -242,17 +251,7 @@ full:
 	wait
 	status=0; \
 	$(MAKE) diag-timing SEED=1 || status=1; $(MAKE) diag-crossings SEED=1 || status=1; \
-	for seed in $(SEEDS); do \
-	  result=$(BUILD)/full/seed$$seed.result; rm -f $$result; \
-	  test -f $(BUILD)/pnr/seed$$seed/report.json || { echo "seed $$seed: no routed report"; continue; }; \
-	  for step in placement timing crossings; do \
-	    if $(MAKE) $$step SEED=$$seed; then echo "$$step pass"; else echo "$$step fail"; fi >> $$result; \
-	  done; \
-	  if test -f $(BUILD)/pnr/seed$$seed/surf_top.bit; then echo "bitstream pass"; \
-	  else echo "bitstream fail"; fi >> $$result; \
-	done; \
-	$(PYTHON) flow/release_verdict.py $(BUILD)/full --seeds $(SEEDS) --committed $(COMMITTED_SEED) \
-	  || status=1; \
+	$(MAKE) seed-results || status=1; \
 	for part in $(SCENARIOS); do test -f $(BUILD)/full/top_$$part.fail || test -s $(BUILD)/full/top_$$part.log \
 	  || { echo "scenario $$part: no log"; status=1; }; done; \
 	for fail in $(BUILD)/full/*.fail; do test -e "$$fail" || continue; \
@@ -263,6 +262,24 @@ full:
 	for part in $(FULL_KNOWN_MISSES); do test -e $(BUILD)/full/$$part.fail || \
 	  echo "NOTE: known miss $$part now passes"; done; \
 	exit $$status
+
+# Each product seed's steps into build/full/seedN.result and the release verdict over them. A
+# seed whose place and route left no report (stopped by PNR_TIME_LIMIT, or failed before
+# routing) is reported as `route fail`; its other steps cannot run.
+seed-results:
+	mkdir -p $(BUILD)/full
+	for seed in $(SEEDS); do \
+	  result=$(BUILD)/full/seed$$seed.result; rm -f $$result; \
+	  if ! test -f $(BUILD)/pnr/seed$$seed/report.json; then \
+	    echo "seed $$seed: no routed report"; echo "route fail" > $$result; continue; fi; \
+	  echo "route pass" > $$result; \
+	  for step in placement timing crossings; do \
+	    if $(MAKE) $$step SEED=$$seed; then echo "$$step pass"; else echo "$$step fail"; fi >> $$result; \
+	  done; \
+	  if test -f $(BUILD)/pnr/seed$$seed/surf_top.bit; then echo "bitstream pass"; \
+	  else echo "bitstream fail"; fi >> $$result; \
+	done; \
+	$(PYTHON) flow/release_verdict.py $(BUILD)/full --seeds $(SEEDS) --committed $(COMMITTED_SEED)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -17,7 +17,7 @@ import argparse
 import sys
 from pathlib import Path
 
-STEPS = ("placement", "timing", "crossings", "bitstream")
+STEPS = ("route", "placement", "timing", "crossings", "bitstream")
 
 
 def read_seed(path: Path) -> tuple[str, list[str]]:
@@ -36,6 +36,8 @@ def read_seed(path: Path) -> tuple[str, list[str]]:
         if fields[0] in steps:
             problems.append(f"step {fields[0]} given twice")
         steps[fields[0]] = fields[1]
+    if steps.get("route") == "fail" and len(steps) == 1 and not problems:
+        return "missed", ["route"]
     problems += [f"step {step} not reported" for step in STEPS if step not in steps]
     if problems:
         return "unreported", problems

@@ -7,8 +7,9 @@
 Specification, section Hand-off, Release criterion. Each case writes the seed result files of a
 release run into a temporary folder, as the make target `full` does, and expects the verdict's
 exit status and, for a failing case, its FAIL text. The first case is the release run of
-d37da35 (seeds 1, 2 and 4 met, seed 3 missed clk_sdr). Prints one line per failed check and
-closes with 'N passed, N failed'.
+d37da35 (seeds 1, 2 and 4 met, seed 3 missed clk_sdr); a seed stopped at the place-and-route
+time limit reports `route fail` alone. Prints one line per failed check and closes with
+'N passed, N failed'.
 """
 
 import subprocess
@@ -19,8 +20,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 VERDICT = ROOT / "flow" / "release_verdict.py"
 
-MET = "placement pass\ntiming pass\ncrossings pass\nbitstream pass\n"
-MISSED = "placement pass\ntiming fail\ncrossings pass\nbitstream fail\n"
+MET = "route pass\nplacement pass\ntiming pass\ncrossings pass\nbitstream pass\n"
+MISSED = "route pass\nplacement pass\ntiming fail\ncrossings pass\nbitstream fail\n"
+STOPPED = "route fail\n"
 
 CASES = [
     # (name, {seed: file text or None for no file}, expected FAIL text or None for a pass)
@@ -34,6 +36,14 @@ CASES = [
      "every seed reported"),
     ("crossings failed", {1: MET.replace("crossings pass", "crossings fail"), 2: MET, 3: MET,
                           4: MET}, "committed seed 1 met"),
+    ("a seed stopped at the time limit", {1: MET, 2: MET, 3: MET, 4: STOPPED}, None),
+    ("committed seed stopped", {1: STOPPED, 2: MET, 3: MET, 4: MET}, "committed seed 1 met"),
+    ("only two seeds routed", {1: MET, 2: STOPPED, 3: MET, 4: STOPPED}, None),
+    ("committed seed alone routed", {1: MET, 2: STOPPED, 3: STOPPED, 4: STOPPED},
+     "another seed met"),
+    ("routed seed without its route step", {1: MET, 2: MET, 3: MET,
+                                            4: MET.replace("route pass\n", "")},
+     "every seed reported"),
 ]
 
 
