@@ -20,7 +20,7 @@ PRODUCT_ROUTER ?=
 
 .PHONY: control-sets test lint pins model-test synth fit pnr pack timing placement diag-pnr diag-pack diag-timing model \
         coverage xprop crossings diag-crossings netlist netlist-plant \
-        full seed-results clean
+        full seed-result seed-results clean
 
 # ------------------------------------------------------------------------------------------------
 # CI entry: every check, with the known misses listed in tests/known_misses.txt; eight jobs on
@@ -210,7 +210,8 @@ netlist-plant: $(BUILD)/netlist/surf_top.json
 # started first; beside them three chains: the quality run and every top-level scenario at
 # 640 x 480 with the rate run (FULL_JOBS at a time), the units out of context and the
 # four-state run, and line coverage. Each part logs to build/full and leaves a .fail file when
-# it fails; then each routed run's clock, hold and crossing checks and placement picture.
+# it fails; each routed run's clock, hold and crossing checks and placement picture follow its
+# own pack (target seed-result), so the run ends soon after its slowest seed.
 # The chains run at low priority (SIM_NICE): nextpnr is single-threaded, and beside them at
 # normal priority (load 15 to 37 on 15 cores) router1 took 2.2 times as long per arc.
 # A seed that misses a clock leaves no bitstream and fails its own steps only: the product's
@@ -231,9 +232,13 @@ SIM_NICE    ?= nice -n 15
 full:
 	rm -rf $(BUILD)/full; mkdir -p $(BUILD)/full
 	$(MAKE) -j2 synth $(BUILD)/diag/surf_top.json
-	$(MAKE) diag-pack SEED=1 > $(BUILD)/full/diag_pack_seed1.log 2>&1 || touch $(BUILD)/full/diag_pack.fail & \
+	{ $(MAKE) diag-pack SEED=1 > $(BUILD)/full/diag_pack_seed1.log 2>&1 || touch $(BUILD)/full/diag_pack.fail; \
+	  $(MAKE) diag-timing SEED=1 > $(BUILD)/full/diag_timing.log 2>&1 || touch $(BUILD)/full/diag_timing.fail; \
+	  $(MAKE) diag-crossings SEED=1 > $(BUILD)/full/diag_crossings.log 2>&1 \
+	    || touch $(BUILD)/full/diag_crossings.fail; } & \
 	for seed in $(SEEDS); do \
-	  $(MAKE) pack SEED=$$seed > $(BUILD)/full/pack_seed$$seed.log 2>&1 || touch $(BUILD)/full/pack_seed$$seed.fail & \
+	  { $(MAKE) pack SEED=$$seed > $(BUILD)/full/pack_seed$$seed.log 2>&1 || touch $(BUILD)/full/pack_seed$$seed.fail; \
+	    $(MAKE) seed-result SEED=$$seed > $(BUILD)/full/steps_seed$$seed.log 2>&1; } & \
 	done; \
 	{ $(SIM_NICE) $(PYTHON) -m model.quality --no-secondary --report $(BUILD)/quality.txt \
 	    > $(BUILD)/full/quality.log 2>&1 || touch $(BUILD)/full/quality.fail; \
@@ -250,8 +255,8 @@ full:
 	$(SIM_NICE) $(MAKE) coverage > $(BUILD)/full/coverage.log 2>&1 || touch $(BUILD)/full/coverage.fail & \
 	wait
 	status=0; \
-	$(MAKE) diag-timing SEED=1 || status=1; $(MAKE) diag-crossings SEED=1 || status=1; \
-	$(MAKE) seed-results || status=1; \
+	$(PYTHON) flow/release_verdict.py $(BUILD)/full --seeds $(SEEDS) --committed $(COMMITTED_SEED) \
+	  || status=1; \
 	for part in $(SCENARIOS); do test -f $(BUILD)/full/top_$$part.fail || test -s $(BUILD)/full/top_$$part.log \
 	  || { echo "scenario $$part: no log"; status=1; }; done; \
 	for fail in $(BUILD)/full/*.fail; do test -e "$$fail" || continue; \
@@ -263,22 +268,25 @@ full:
 	  echo "NOTE: known miss $$part now passes"; done; \
 	exit $$status
 
-# Each product seed's steps into build/full/seedN.result and the release verdict over them. A
-# seed whose place and route left no report (stopped by PNR_TIME_LIMIT, or failed before
-# routing) is reported as `route fail`; its other steps cannot run.
-seed-results:
+# One product seed's steps into build/full/seedN.result, run by `full` as soon as that seed's
+# pack ends. A seed whose place and route left no report (stopped by PNR_TIME_LIMIT, or failed
+# before routing) is reported as `route fail`; its other steps cannot run.
+seed-result:
 	mkdir -p $(BUILD)/full
-	for seed in $(SEEDS); do \
-	  result=$(BUILD)/full/seed$$seed.result; rm -f $$result; \
-	  if ! test -f $(BUILD)/pnr/seed$$seed/report.json; then \
-	    echo "seed $$seed: no routed report"; echo "route fail" > $$result; continue; fi; \
-	  echo "route pass" > $$result; \
-	  for step in placement timing crossings; do \
-	    if $(MAKE) $$step SEED=$$seed; then echo "$$step pass"; else echo "$$step fail"; fi >> $$result; \
-	  done; \
-	  if test -f $(BUILD)/pnr/seed$$seed/surf_top.bit; then echo "bitstream pass"; \
-	  else echo "bitstream fail"; fi >> $$result; \
+	result=$(BUILD)/full/seed$(SEED).result; rm -f $$result; \
+	if ! test -f $(BUILD)/pnr/seed$(SEED)/report.json; then \
+	  echo "seed $(SEED): no routed report"; echo "route fail" > $$result; exit 0; fi; \
+	echo "route pass" > $$result; \
+	for step in placement timing crossings; do \
+	  if $(MAKE) $$step SEED=$(SEED); then verdict=pass; else verdict=fail; fi; \
+	  echo "$$step $$verdict" >> $$result; \
 	done; \
+	if test -f $(BUILD)/pnr/seed$(SEED)/surf_top.bit; then echo "bitstream pass"; \
+	else echo "bitstream fail"; fi >> $$result
+
+# Every seed's steps and the release verdict over them, for a product routed outside `full`
+seed-results:
+	for seed in $(SEEDS); do $(MAKE) seed-result SEED=$$seed || exit 1; done
 	$(PYTHON) flow/release_verdict.py $(BUILD)/full --seeds $(SEEDS) --committed $(COMMITTED_SEED)
 
 clean:

@@ -28,14 +28,23 @@ Release criterion
 A release image is the product placed, routed and packed on the committed seed (``COMMITTED_SEED``,
 1) with every clock met, hold included, every crossing bounded in routed delay (section Clocks),
 its placement checks passed and its bitstream written, and the same on at least one of three
-other seeds, with every seed reported. The release run ``make full`` writes each seed's steps to
-``build/full/seedN.result`` and ``flow/release_verdict.py`` decides the criterion from them, so
-its exit status is the release verdict: a seed that misses a clock fails its own steps and not
-the run. A seed without a routed report is not reported and fails the release. Every other part
-of the run (scenarios, quality, coverage, four-state run, one-lane build, units out of context)
-must still pass. ``tests/cases/verdict/run_cases.py`` shows the verdict passing on the seeds of
-the release run of d37da35 and failing where the committed seed misses, where only the committed
-seed meets, and where a seed is not reported.
+other seeds, with every seed reported. The release run ``make full`` writes each seed's steps
+(route, placement, timing, crossings, bitstream) to ``build/full/seedN.result`` as soon as that
+seed's pack ends, and ``flow/release_verdict.py`` decides the criterion from them, so its exit
+status is the release verdict: a seed that misses a clock fails its own steps and not the run.
+
+A place and route still running after ``PNR_TIME_LIMIT`` (18,000 s, five hours) is stopped and
+leaves no report; its seed is reported as ``route fail`` and counts as missed. The limit lets the
+release run end: in the release run of e99cdea, seeds 1 to 3 were placed and routed in 2.8 to
+4.9 hours side by side, and router1 of seed 4 still had 30,253 arcs to route after 4.8 hours. A
+seed whose result file is missing, incomplete or unreadable is not reported and fails the
+release. Every other part of the run (scenarios, quality, coverage, four-state run, one-lane
+build, units out of context) must still pass. ``tests/cases/verdict/run_cases.py`` shows the verdict passing on the
+seeds of the release run of d37da35 and with seeds stopped at the limit, and failing where the
+committed seed misses or is stopped, where only the committed seed meets, and where a seed is not
+reported; it runs the make target ``seed-result`` on a seed without a report and on one with a
+broken report. ``tests/cases/stage/run_cases.py`` shows a stage stopped at its limit failing and
+leaving neither its outputs nor the earlier run's report and bitstream.
 
 Per-unit resources
 ------------------

@@ -8,8 +8,10 @@ Specification, section Hand-off, Release criterion. Each case writes the seed re
 release run into a temporary folder, as the make target `full` does, and expects the verdict's
 exit status and, for a failing case, its FAIL text. The first case is the release run of
 d37da35 (seeds 1, 2 and 4 met, seed 3 missed clk_sdr); a seed stopped at the place-and-route
-time limit reports `route fail` alone. Prints one line per failed check and closes with
-'N passed, N failed'.
+time limit reports `route fail` alone. Two more cases run the make target `seed-result` on a
+build folder without a routed report and on one with an unreadable report, and expect result
+files the verdict reads: `route fail` alone, and five steps with placement, timing, crossings and
+bitstream failed. Prints one line per failed check and closes with 'N passed, N failed'.
 """
 
 import subprocess
@@ -47,9 +49,45 @@ CASES = [
 ]
 
 
+def seed_result(build: Path) -> str:
+    """Run `make seed-result SEED=9` on build and return the result file's text."""
+    subprocess.run(["make", "--no-print-directory", "-C", str(ROOT), "seed-result", "SEED=9",
+                    f"BUILD={build}"], capture_output=True, text=True, timeout=300)
+    path = build / "full" / "seed9.result"
+    return path.read_text() if path.is_file() else "(no result file)"
+
+
+def make_cases() -> list[tuple[str, bool, str]]:
+    """The make target's result files for a seed not routed and for a broken routed seed."""
+    cases = []
+    with tempfile.TemporaryDirectory() as folder:
+        build = Path(folder)
+        text = seed_result(build)
+        cases.append(("seed-result of a seed without a report", text == STOPPED, text))
+        (build / "pnr" / "seed9").mkdir(parents=True)
+        (build / "pnr" / "seed9" / "report.json").write_text("{ not json\n")
+        text = seed_result(build)
+        wanted = MET.replace("placement pass", "placement fail").replace(
+            "timing pass", "timing fail").replace("crossings pass", "crossings fail").replace(
+            "bitstream pass", "bitstream fail")
+        cases.append(("seed-result of a seed with a broken report", text == wanted, text))
+        verdict = subprocess.run([sys.executable, str(VERDICT), str(build / "full"), "--seeds",
+                                  "9", "--committed", "9"], capture_output=True, text=True,
+                                 timeout=60)
+        cases.append(("the verdict reads seed-result's file",
+                      "seed 9 (committed): missed" in verdict.stdout, verdict.stdout))
+    return cases
+
+
 def main() -> int:
     """Run every case; print one line per failed check and the totals."""
     passed = failed = 0
+    for name, good, text in make_cases():
+        if good:
+            passed += 1
+        else:
+            failed += 1
+            print(f"FAIL case '{name}': {text!r}")
     for name, seeds, text in CASES:
         with tempfile.TemporaryDirectory() as folder:
             for seed, content in seeds.items():
