@@ -10,8 +10,9 @@
 // reset of the bridge side, 'G t n' the n-th trigger pulse, 'P t text' an observation of the
 // testbench. Besides the host, it drives the board reset (ext_reset), marks the window in which
 // the testbench takes the pins' idle values (pins_idle), holds and starts the cameras' pixel
-// clocks (pclk_hold, from time 0 with +pclk_hold=<mask>) and waits for a sensor's place in its
-// frame (wait_pclk). Specification, section Data formats.
+// clocks (pclk_hold, from time 0 with +pclk_hold=<mask>), waits for a sensor's place in its
+// frame (wait_pclk) and stands the bus, the bridge full, at a chosen word of a replayed line
+// (stall_replay). Specification, section Data formats.
 `timescale 1ns/1ps
 module host_driver #(
   parameter int unsigned FRAME_LINES = 64
@@ -76,6 +77,7 @@ module host_driver #(
   int unsigned list_done_count;
   int unsigned reg_data_count;
   int unsigned event_count;
+  logic [31:0] last_words [2];                     // header words of the last whole packet
 
   function automatic int unsigned packet_length(input logic [7:0] kind);
     unique case (kind)
@@ -102,6 +104,8 @@ module host_driver #(
     $fwrite(trace, "O %0.3f", $realtime);
     for (int unsigned i = 0; i < out_length; i++) $fwrite(trace, " %08h", out_words[i]);
     $fwrite(trace, "\n");
+    last_words[0] = out_words[0];
+    last_words[1] = out_words[1];
 
     unique case (out_words[0][31:24])
       8'h01: begin
@@ -232,6 +236,8 @@ module host_driver #(
     out_count       = 0;
     out_length      = 0;
     list_done_count = 0;
+    last_words[0]   = '0;
+    last_words[1]   = '0;
     reg_data_count  = 0;
     event_count     = 0;
     in_count        = 0;
@@ -304,6 +310,25 @@ module host_driver #(
     return live_seen[camera] && frame_after(live_frame[camera], frame);
   endfunction
 
+  // header words of a replayed line of the camera and frame
+  function automatic bit replay_header(input logic [31:0] word0, input logic [31:0] word1,
+                                       input int unsigned camera, input int unsigned frame);
+    return word0[31:24] == 8'h01 && word0[19] && 32'(word0[17:16]) == camera
+           && 32'(word1[15:0]) == (frame & 32'hFFFF);
+  endfunction
+
+  // The bus stands where stall_replay wants it: a replayed line of the camera and frame with
+  // first to last of its words across the pins, or, with first and last 0, such a line whole
+  // and no word of the next packet across
+  function automatic bit replay_stand(input int unsigned camera, input int unsigned frame,
+                                      input int unsigned first, input int unsigned last);
+    if (first == 0 && last == 0) begin
+      return out_count == 0 && replay_header(last_words[0], last_words[1], camera, frame);
+    end
+    return out_count >= 2 && out_count >= first && out_count <= last
+           && replay_header(out_words[0], out_words[1], camera, frame);
+  endfunction
+
   // ----------------------------------------------------------------------------------------------
   // Scenario player
   // ----------------------------------------------------------------------------------------------
@@ -317,6 +342,7 @@ module host_driver #(
     int          b;
     int          c;
     int          d;
+    int          e;
     logic [15:0] address;
     logic [31:0] data;
     realtime     limit;
@@ -332,7 +358,7 @@ module host_driver #(
         if (items != 1 || command.len() == 0 || command.substr(0, 0) == "#") continue;
         @(negedge clk_ft_i);
         $fwrite(trace, "C %0.3f %s", $realtime, text);
-        a = 0; b = 0; c = 0; d = 0;
+        a = 0; b = 0; c = 0; d = 0; e = 0;
 
         if (command == "finish") begin
           break;
@@ -405,6 +431,53 @@ module host_driver #(
           if (!replay_lines.exists(a * 65536 + b) || replay_lines[a * 65536 + b] < FRAME_LINES)
           begin
             $fwrite(trace, "T %0.3f wait_replay camera %0d frame %0d\n", $realtime, a, b);
+          end
+
+        end else if (command == "wait_replay_lines") begin
+          // until c replayed lines of camera a, frame b have crossed the pins
+          items = $sscanf(text, "%s %d %d %d %d", command, a, b, c, d);
+          limit = $realtime + real'(d) * 1.0ns;
+          while ((!replay_lines.exists(a * 65536 + b) || replay_lines[a * 65536 + b] < c)
+                 && $realtime < limit) begin
+            @(posedge clk_ft_i);
+          end
+          if (!replay_lines.exists(a * 65536 + b) || replay_lines[a * 65536 + b] < c) begin
+            $fwrite(trace, "T %0.3f wait_replay_lines camera %0d frame %0d lines %0d\n",
+                    $realtime, a, b, c);
+          end
+
+        end else if (command == "stall_replay") begin
+          // The host stalls until the bridge is full, then takes one word at a time, so that
+          // the FPGA writes one more word each time, until the bus stands, the bridge full,
+          // inside a replayed line of camera a, frame b after c to d of its words (c = d = 0:
+          // right after such a line); the stall stays on
+          items = $sscanf(text, "%s %d %d %d %d %d", command, a, b, c, d, e);
+          limit = $realtime + real'(e) * 1.0ns;
+          stall_o = 1'b1;
+          while (!ft_txe_n_i && $realtime < limit) @(posedge clk_ft_i);
+          ok = ft_txe_n_i && replay_stand(a, b, c, d);
+          while (!ok && $realtime < limit) begin
+            @(negedge clk_ft_i);
+            stall_o = 1'b0;
+            @(posedge clk_ft_i);
+            #1ns;
+            stall_o = 1'b1;
+            // the bridge takes the FPGA's next word, if it has one, within a few edges
+            for (int i = 0; i < 32; i++) begin
+              @(posedge clk_ft_i);
+              if (i >= 3 && ft_txe_n_i) break;
+            end
+            ok = ft_txe_n_i && replay_stand(a, b, c, d);
+          end
+          if (ok && c == 0) begin
+            note($sformatf("bus stands after replay camera %0d frame %0d line %0d", a, b,
+                           last_words[0][15:0]));
+          end else if (ok) begin
+            note($sformatf("bus stands in replay camera %0d frame %0d line %0d after %0d words",
+                           a, b, out_words[0][15:0], out_count));
+          end else begin
+            $fwrite(trace, "T %0.3f stall_replay camera %0d frame %0d words %0d to %0d\n",
+                    $realtime, a, b, c, d);
           end
 
         end else if (command == "wait_full") begin
