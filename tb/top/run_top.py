@@ -337,6 +337,9 @@ def check_pixels(plan: tp.Plan, trace: Trace, checks: Checks) -> None:
         where = f"camera {camera} frame {frame} line {line}" + (" (replay)" if replay else "")
         if not checks.check(line < plan.frame_lines, f"pixel line {where}: line out of range"):
             continue
+        if replay and ((camera, frame) in plan.cut_replays
+                       or (frame == 0 and camera in {c for c, _ in plan.cut_replays})):
+            continue
         if replay:
             replayed.setdefault(key, []).append(line)
         else:
@@ -844,6 +847,10 @@ def mutations(plan: tp.Plan) -> list[tuple[str, Callable[[tp.Plan], None]]]:
     def pin_reset(p: tp.Plan) -> None:
         p.pin_resets["sdr"] += 1
 
+    def cut_replay(p: tp.Plan) -> None:
+        for camera, frame in p.cut_replays:
+            p.image(camera, frame)[:, 5] ^= 0x40
+
     found = [("pixel", pixel), ("record", record), ("entry", entry), ("count", count),
              ("register", register), ("event", event), ("loss", loss), ("clock", clock),
              ("wander", wander)]
@@ -859,6 +866,8 @@ def mutations(plan: tp.Plan) -> list[tuple[str, Callable[[tp.Plan], None]]]:
         found.append(("early event", early_event))
     if plan.pin_resets:
         found.append(("pin reset", pin_reset))
+    if plan.cut_replays:
+        found.append(("cut replay", cut_replay))
     return found + (top_rates.mutations(plan) if plan.rate_layouts else [])
 
 

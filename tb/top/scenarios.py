@@ -344,14 +344,171 @@ def resets(directory: pathlib.Path, seed: int) -> tp.Plan:
     return plan
 
 
+def replay_line_words(plan: tp.Plan, camera: int, frame: int, line: int) -> list[int]:
+    """The 162 words of a replayed PIXEL_LINE: the replay bit set, the lost bit clear, a
+    dropped count of zero, the frame's pixels (Interface specification, section Packets;
+    Specification, section Data formats, Pixel line)."""
+    pixels = plan.image(camera, frame)[line].astype(np.uint32).reshape(-1, 4)
+    packed = pixels[:, 0] | (pixels[:, 1] << 8) | (pixels[:, 2] << 16) | (pixels[:, 3] << 24)
+    header = (tp.PACKET_PIXEL_LINE << 24) | (1 << 19) | (camera << 16) | line
+    return [header, frame & 0xFFFF] + [int(w) for w in packed]
+
+
+def cut_replay_packets(trace: object, camera: int,
+                       frame: int) -> list[tuple[float, list[int]]]:
+    """Replayed PIXEL_LINE packets of the camera with the frame's number, or with frame word 0,
+    which a line cut before its word 1 carries."""
+    found = []
+    for _, moment, words in trace.packets(tp.PACKET_PIXEL_LINE):
+        if (words[0] >> 19) & 1 and (words[0] >> 16) & 3 == camera and (
+                words[1] & 0xFFFF) in (frame & 0xFFFF, 0):
+            found.append((moment, words))
+    return found
+
+
+def replay_cut_rules(plan: tp.Plan, camera: int, frame: int, mark: str,
+                     inside: bool) -> None:
+    """Checks of a replay that an SDRAM-domain reset stops while the bus stands in one of its
+    lines (``inside``) or between two of its lines; ``mark`` is set after the bus stood and
+    before the SOFT_RESET was sent. The lines that crossed the pins before are lines 0 to n-1,
+    each exact; the line on the bus is line n, whole, exact up to a word and zero from there,
+    with at least one zero word; no later line of the replay comes, FRAME_NA with the camera
+    and frame follows its last line, and SDRAM_RESET follows the reset (Interface
+    specification, section Resets, SDRAM-domain reset during a replay)."""
+    plan.cut_replays.add((camera, frame & 0xFFFF))
+    where = f"replay camera {camera} frame {frame} cut at {mark}"
+
+    def split(trace: object) -> Optional[tuple[float, list, list]]:
+        start = reference_time(trace, mark)
+        if start is None:
+            return None
+        packets = cut_replay_packets(trace, camera, frame)
+        return (start, [p for p in packets if p[0] <= start],
+                [p for p in packets if p[0] > start])
+
+    def differ(words: list[int], want: list[int]) -> Optional[int]:
+        for n, (got, expected) in enumerate(zip(words, want)):
+            if got != expected:
+                return n
+        return None
+
+    def before_rule(trace: object) -> Optional[str]:
+        parts = split(trace)
+        if parts is None:
+            return f"mark {mark} not in the trace"
+        _, before, _ = parts
+        if not before:
+            return "no line crossed the pins before the reset"
+        for line, (moment, words) in enumerate(before):
+            want = replay_line_words(plan, camera, frame, line)
+            first = differ(words, want)
+            if first is not None or len(words) != len(want):
+                return (f"packet {line} at {moment / 1e6:.4f} ms (header 0x{words[0]:08x}) "
+                        f"differs from line {line} first at word {first}: 0x{words[first]:08x}, "
+                        f"expected 0x{want[first]:08x}" if first is not None
+                        else f"packet {line}: {len(words)} words")
+        return None
+
+    def cut_rule(trace: object) -> Optional[str]:
+        parts = split(trace)
+        if parts is None:
+            return f"mark {mark} not in the trace"
+        _, before, after = parts
+        if not after:
+            return "no line after the reset"
+        moment, words = after[0]
+        line = len(before)
+        want = replay_line_words(plan, camera, frame, line)
+        if len(words) != len(want):
+            return f"line {line}: {len(words)} words, {len(want)} expected"
+        exact = differ(words, want)
+        exact = len(want) if exact is None else exact
+        rest = [n for n in range(exact, len(words)) if words[n] != 0]
+        if words[0] != want[0] or rest:
+            return (f"packet at {moment / 1e6:.4f} ms, header 0x{words[0]:08x} (line {line} "
+                    f"expected 0x{want[0]:08x}): words 0 to {exact - 1} exact, "
+                    f"{len(rest)} words from word {exact} on neither exact nor zero, first "
+                    f"word {rest[0] if rest else '-'}")
+        if exact == len(want):
+            return f"line {line} arrived whole and exact, no zero word after the cut"
+        return None
+
+    def later_rule(trace: object) -> Optional[str]:
+        parts = split(trace)
+        if parts is None:
+            return f"mark {mark} not in the trace"
+        _, before, after = parts
+        extra = after[1:] if inside else after
+        if not extra:
+            return None
+        moment, words = extra[0]
+        line = len(before) + len(after) - len(extra)
+        want = replay_line_words(plan, camera, frame, line)
+        exact = differ(words, want)
+        exact = len(want) if exact is None else exact
+        zero = all(w == 0 for w in words[exact:])
+        return (f"{len(extra)} later packets, the first at {moment / 1e6:.4f} ms with header "
+                f"0x{words[0]:08x}: against line {line}, words 0 to {exact - 1} exact and "
+                f"{exact} to {len(words) - 1} {'zero' if zero else 'neither exact nor zero'}")
+
+    def frame_na_rule(trace: object) -> Optional[str]:
+        parts = split(trace)
+        if parts is None:
+            return f"mark {mark} not in the trace"
+        start, before, after = parts
+        last = max([start] + [t for t, _ in before + after])
+        found = [t for _, t, w in trace.packets(tp.PACKET_EVENT)
+                 if w[0] & 0xFF == tp.EVENT_FRAME_NA and (w[0] >> 16) & 3 == camera
+                 and w[1] & 0xFFFF == frame & 0xFFFF and t > start]
+        if len(found) != 1 or found[0] <= last:
+            seen = ", ".join(f"{t / 1e6:.4f} ms" for t in found)
+            return (f"{len(found)} FRAME_NA after the mark ({seen or 'none'}), one expected "
+                    f"after the replay's last line at {last / 1e6:.4f} ms")
+        return None
+
+    plan.trace_checks += [
+        (f"{where}: lines before the reset", before_rule),
+        (f"{where}: no later line", later_rule),
+        (f"{where}: FRAME_NA after its last line", frame_na_rule),
+        (f"{where}: SDRAM_RESET after the reset",
+         event_after_check(tp.EVENT_SDRAM_RESET, 0, None, mark, 0.0, 1.0 * MS)),
+    ]
+    if inside:
+        plan.trace_checks.append((f"{where}: the line on the bus", cut_rule))
+
+
+def replay_cut_at(plan: tp.Plan, camera: int, frame: int, lines: int, inside: bool,
+                  mark: str) -> None:
+    """A REPLAY of a stored frame; once ``lines`` of its lines crossed the pins, the host
+    stalls until the bus stands inside a replayed line (``inside``, 40 to 120 of its 162 words
+    across) or right after one, and the SDRAM domain is reset there; the stall ends after the
+    initialization."""
+    plan.cmd(f"replay {camera} {frame}")
+    plan.cmd(f"wait_replay_lines {camera} {frame} {lines} 1000000")
+    window = "40 120" if inside else "0 0"
+    plan.cmd(f"stall_replay {camera} {frame} {window} 1000000")
+    plan.cmd(f"mark {mark}")
+    plan.cmd("reinit 1")
+    plan.soft_reset(1 << tp.SOFT_RESET_SDRAM)
+    plan.cmd(f"wait_probe {tp.PROBE_SDR} 1 100000")
+    plan.cmd(f"wait_probe {tp.PROBE_SDR} 0 100000")
+    plan.cmd("wait_ns 20000")
+    plan.cmd("stall_off")
+    plan.cmd("wait_ns 60000")
+    plan.cmd("reinit 0")
+    replay_cut_rules(plan, camera, frame, mark, inside)
+
+
 def replay_reset(directory: pathlib.Path, seed: int) -> tp.Plan:
-    """Replays caught by an SDRAM reset: a replay of frame 1 of camera 0 has started in the
+    """Replays caught by SDRAM resets. First a replay of frame 1 of camera 0 has started in the
     memory system and one of frame 1 of camera 1, accepted by the ring manager, waits behind it
     in the host link when the SDRAM domain is reset. Both frames were stored before the reset,
     so each is answered by EVENT FRAME_NA and no line of either arrives, before or after the
-    initialization. A replay of a frame stored after the reset then arrives whole, and lists of
-    a frame from before the reset and of one after it get FRAME_NA and exact records
-    (Specification, sections Host link, Replay and events, and Frame ring, Rules)."""
+    initialization. Then a replay of frame 3 of camera 3 is reset while the bus stands inside
+    one of its lines, after its first lines crossed the pins. A replay of a frame stored after
+    that reset arrives whole, and lists of a frame from before the first reset and of one
+    after the second get FRAME_NA and exact records (Specification, sections Host link, Replay
+    and events, and Frame ring, Rules; Interface specification, section Resets)."""
     plan = tp.Plan("replay_reset", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
     plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
@@ -388,8 +545,17 @@ def replay_reset(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan.cmd("reinit 0")
     plan.expect_event(tp.EVENT_SDRAM_RESET, 0, None, "SDRAM initialized again")
 
-    # a frame stored after the reset replays whole; its last line reaches the host before the
-    # frame is committed, so the replay waits a little
+    # frame 3, stored after the reset, replayed and reset inside a line in the frame gap, so
+    # that frame 4 starts after the initialization; the replay waits for the frame's commit
+    for camera in range(4):
+        plan.wait_frame(camera, 3, 4 * frame_time)
+        plan.complete.add((camera, 3))
+    plan.cmd("wait_ns 30000")
+    replay_cut_at(plan, 3, 3, 4, True, "cut_inside")
+    plan.expect_event(tp.EVENT_FRAME_NA, 3, 3, "replay cut inside a line")
+
+    # a frame stored after the second reset replays whole; its last line reaches the host
+    # before the frame is committed, so the replay waits a little
     for camera in range(4):
         plan.wait_frame(camera, 4, 4 * frame_time)
         plan.complete.add((camera, 4))

@@ -195,6 +195,9 @@ class Plan:
         self.zero_from: dict[tuple[int, int, int], int] = {}
         self.flags_unchecked: set[tuple[int, int]] = set()  # lines cut at the bridge pins
         self.replays: list[tuple[int, int, bool]] = []    # camera, frame, answered by lines
+        # replays an SDRAM reset stops, camera and frame: their lines, and a cut line with frame
+        # word 0, are checked by the scenario's trace checks
+        self.cut_replays: set[tuple[int, int]] = set()
         self.absent: set[tuple[int, int]] = set()         # live frames of which no line may come
         # checks of the whole trace: label and a function of the trace giving a problem or None
         self.trace_checks: list[tuple[str, Callable[["object"], Optional[str]]]] = []
