@@ -9,12 +9,12 @@ Usage::
     python3 tb/top/run_top.py --scenario NAME [--seed N] [--timeout SECONDS]
                               [--build-only | --check-only | --self-test]
 
-NAME is short, resets, faults, replay_reset, replay_burst, replay_flood64, host_rules,
-dead_clock or reset_lines (640 x 64 frames), full or full1 (640 x 480, detector keypoints on
-four cameras or one), replay_flood (640 x 480, eight REPLAYs ahead of the four cameras' lists of
-800), a latency layout of the design review on four cameras (spread, band, cluster, right_edge,
-corner, sparse_dense, sparse_tiling, lines), or rate (nine frames of 800 keypoints a camera at
-60 frames a second, with the rates of top_rates.py).
+NAME is short, resets, faults, replay_reset, replay_cut, replay_burst, replay_flood64,
+host_rules, dead_clock or reset_lines (640 x 64 frames), full or full1 (640 x 480, detector
+keypoints on four cameras or one), replay_flood (640 x 480, eight REPLAYs ahead of the four
+cameras' lists of 800), a latency layout of the design review on four cameras (spread, band,
+cluster, right_edge, corner, sparse_dense, sparse_tiling, lines), or rate (nine frames of 800
+keypoints a camera at 60 frames a second, with the rates of top_rates.py).
 
 The scenario's stimulus and expectations are generated into build/toptb/<scenario>/, the
 Verilator model is built in build/toptb/obj_<scenario> (again only when a source or an option

@@ -571,6 +571,42 @@ def replay_reset(directory: pathlib.Path, seed: int) -> tp.Plan:
     return plan
 
 
+def replay_cut(directory: pathlib.Path, seed: int) -> tp.Plan:
+    """A replay reset between two of its lines: frame 0 of camera 1 is replayed, and once its
+    first lines crossed the pins the host stalls until the bus stands right after one of its
+    lines, with no word of the next packet across, and resets the SDRAM domain there, in the
+    gap before frame 1, so that frame 1 starts after the initialization. The lines before are
+    exact, no later line of the replay comes, FRAME_NA with its camera and frame and
+    SDRAM_RESET follow, and a replay of frame 1 arrives whole (Interface specification, section
+    Resets, SDRAM-domain reset during a replay; Specification, section Host link, Replay and
+    events)."""
+    plan = tp.Plan("replay_cut", directory, frame_lines=64, images=8, trigger_period=264_000,
+                   seed=seed)
+    plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
+    plan.limit_ns = 10 * MS
+    frame_time = plan.trigger_period / tp.CORE_MHZ * US
+    plan.tolerated_events.add((tp.EVENT_FRAME_ABORTED, None))
+
+    plan.cmd("wait_ns 40000")
+    plan.write(tp.REG_TRIGGER_PERIOD, plan.trigger_period)
+    plan.write(tp.REG_FRAME_TIMEOUT, plan.trigger_period)
+    for camera in range(4):
+        plan.wait_frame(camera, 0, 3 * frame_time)
+        plan.complete.add((camera, 0))
+    plan.cmd("wait_ns 30000")
+    replay_cut_at(plan, 1, 0, 4, False, "cut_between")
+    plan.expect_event(tp.EVENT_FRAME_NA, 1, 0, "replay cut between two lines")
+    plan.expect_event(tp.EVENT_SDRAM_RESET, 0, None, "SDRAM initialized again")
+    for camera in range(4):
+        plan.wait_frame(camera, 1, 3 * frame_time)
+        plan.complete.add((camera, 1))
+    plan.cmd("wait_ns 100000")
+    plan.replay(0, 1, True, 2 * frame_time)
+    plan.read_exact(tp.REG_STATUS, "STATUS at the end", 0x90F, mask=0x9FF)
+    plan.wait_replies(200 * US)
+    return plan
+
+
 def replay_burst(directory: pathlib.Path, seed: int) -> tp.Plan:
     """Four REPLAY packets of stored frames, frame 1 of cameras 2, 0, 3 and 1, in one burst
     and a list behind them, as a host sends them after a stall that lost lines of every camera.
@@ -1552,6 +1588,7 @@ SCENARIOS: dict[str, Callable[[pathlib.Path, int], tp.Plan]] = {
     "resets": resets,
     "faults": faults,
     "replay_reset": replay_reset,
+    "replay_cut": replay_cut,
     "replay_burst": replay_burst,
     "replay_flood": replay_flood,
     "replay_flood64": lambda directory, seed: replay_flood(directory, seed, frame_lines=64),
