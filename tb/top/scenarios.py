@@ -346,8 +346,8 @@ def resets(directory: pathlib.Path, seed: int) -> tp.Plan:
 
 def replay_line_words(plan: tp.Plan, camera: int, frame: int, line: int) -> list[int]:
     """The 162 words of a replayed PIXEL_LINE: the replay bit set, the lost bit clear, a
-    dropped count of zero, the frame's pixels (Interface specification, section Packets;
-    Specification, section Data formats, Pixel line)."""
+    dropped count of zero, the frame's pixels (Interface specification, section Outbound
+    packets; Specification, section Data formats, Pixel line)."""
     pixels = plan.image(camera, frame)[line].astype(np.uint32).reshape(-1, 4)
     packed = pixels[:, 0] | (pixels[:, 1] << 8) | (pixels[:, 2] << 16) | (pixels[:, 3] << 24)
     header = (tp.PACKET_PIXEL_LINE << 24) | (1 << 19) | (camera << 16) | line
