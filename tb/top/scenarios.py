@@ -366,25 +366,20 @@ def cut_replay_packets(trace: object, camera: int,
     return found
 
 
-def replay_cut_rules(plan: tp.Plan, camera: int, frame: int, mark: str,
-                     inside: bool) -> None:
+def replay_cut_rules(plan: tp.Plan, camera: int, frame: int, mark: str, mode: str,
+                     lines: int) -> None:
     """Checks of a replay that an SDRAM-domain reset stops while the bus stands in one of its
-    lines (``inside``) or between two of its lines; ``mark`` is set after the bus stood and
-    before the SOFT_RESET was sent. The lines that crossed the pins before are lines 0 to n-1,
-    each exact; the line on the bus is line n, whole, exact up to a word and zero from there,
-    with at least one zero word; no later line of the replay comes, FRAME_NA with the camera
-    and frame follows its last line, and SDRAM_RESET follows the reset (Interface
-    specification, section Resets, SDRAM-domain reset during a replay)."""
+    lines (``mode`` inside) or right after one (between), or while the bus runs (running);
+    ``mark`` is set before the SOFT_RESET is sent, after the bus stood. The lines that crossed
+    the pins before are lines 0 to n-1, each exact, at least ``lines`` of them; the line on the
+    bus is line n, whole, exact up to a word and zero from there, with at least one zero word;
+    no later line of the replay comes, FRAME_NA with the camera and frame follows its last
+    line, and SDRAM_RESET follows the reset (Interface specification, section Resets,
+    SDRAM-domain reset during a replay). With the bus running, the lines before are those that
+    arrive whole and exact, since a line or two may still cross the pins between the mark and
+    the reset."""
     plan.cut_replays.add((camera, frame & 0xFFFF))
     where = f"replay camera {camera} frame {frame} cut at {mark}"
-
-    def split(trace: object) -> Optional[tuple[float, list, list]]:
-        start = reference_time(trace, mark)
-        if start is None:
-            return None
-        packets = cut_replay_packets(trace, camera, frame)
-        return (start, [p for p in packets if p[0] <= start],
-                [p for p in packets if p[0] > start])
 
     def differ(words: list[int], want: list[int]) -> Optional[int]:
         for n, (got, expected) in enumerate(zip(words, want)):
@@ -392,13 +387,27 @@ def replay_cut_rules(plan: tp.Plan, camera: int, frame: int, mark: str,
                 return n
         return None
 
+    def split(trace: object) -> Optional[tuple[float, list, list]]:
+        start = reference_time(trace, mark)
+        if start is None:
+            return None
+        packets = cut_replay_packets(trace, camera, frame)
+        if mode != "running":
+            return (start, [p for p in packets if p[0] <= start],
+                    [p for p in packets if p[0] > start])
+        whole = 0
+        while whole < len(packets) and packets[whole][1] == replay_line_words(plan, camera,
+                                                                              frame, whole):
+            whole += 1
+        return (start, packets[:whole], packets[whole:])
+
     def before_rule(trace: object) -> Optional[str]:
         parts = split(trace)
         if parts is None:
             return f"mark {mark} not in the trace"
         _, before, _ = parts
-        if not before:
-            return "no line crossed the pins before the reset"
+        if len(before) < lines:
+            return f"{len(before)} lines before the reset, at least {lines} expected"
         for line, (moment, words) in enumerate(before):
             want = replay_line_words(plan, camera, frame, line)
             first = differ(words, want)
@@ -438,7 +447,7 @@ def replay_cut_rules(plan: tp.Plan, camera: int, frame: int, mark: str,
         if parts is None:
             return f"mark {mark} not in the trace"
         _, before, after = parts
-        extra = after[1:] if inside else after
+        extra = after if mode == "between" else after[1:]
         if not extra:
             return None
         moment, words = extra[0]
@@ -473,20 +482,21 @@ def replay_cut_rules(plan: tp.Plan, camera: int, frame: int, mark: str,
         (f"{where}: SDRAM_RESET after the reset",
          event_after_check(tp.EVENT_SDRAM_RESET, 0, None, mark, 0.0, 1.0 * MS)),
     ]
-    if inside:
+    if mode != "between":
         plan.trace_checks.append((f"{where}: the line on the bus", cut_rule))
 
 
-def replay_cut_at(plan: tp.Plan, camera: int, frame: int, lines: int, inside: bool,
+def replay_cut_at(plan: tp.Plan, camera: int, frame: int, lines: int, mode: str,
                   mark: str) -> None:
-    """A REPLAY of a stored frame; once ``lines`` of its lines crossed the pins, the host
-    stalls until the bus stands inside a replayed line (``inside``, 40 to 120 of its 162 words
-    across) or right after one, and the SDRAM domain is reset there; the stall ends after the
-    initialization."""
+    """A REPLAY of a stored frame; once ``lines`` of its lines crossed the pins, the SDRAM
+    domain is reset: with the bus running (``mode`` running), or after the host stalled until
+    the bus stands inside a replayed line (inside, 40 to 120 of its 162 words across) or right
+    after one (between), the stall ending after the initialization."""
     plan.cmd(f"replay {camera} {frame}")
     plan.cmd(f"wait_replay_lines {camera} {frame} {lines} 1000000")
-    window = "40 120" if inside else "0 0"
-    plan.cmd(f"stall_replay {camera} {frame} {window} 1000000")
+    if mode != "running":
+        window = "40 120" if mode == "inside" else "0 0"
+        plan.cmd(f"stall_replay {camera} {frame} {window} 1000000")
     plan.cmd(f"mark {mark}")
     plan.cmd("reinit 1")
     plan.soft_reset(1 << tp.SOFT_RESET_SDRAM)
@@ -496,7 +506,7 @@ def replay_cut_at(plan: tp.Plan, camera: int, frame: int, lines: int, inside: bo
     plan.cmd("stall_off")
     plan.cmd("wait_ns 60000")
     plan.cmd("reinit 0")
-    replay_cut_rules(plan, camera, frame, mark, inside)
+    replay_cut_rules(plan, camera, frame, mark, mode, lines)
 
 
 def replay_reset(directory: pathlib.Path, seed: int) -> tp.Plan:
@@ -505,10 +515,11 @@ def replay_reset(directory: pathlib.Path, seed: int) -> tp.Plan:
     in the host link when the SDRAM domain is reset. Both frames were stored before the reset,
     so each is answered by EVENT FRAME_NA and no line of either arrives, before or after the
     initialization. Then a replay of frame 3 of camera 3 is reset while the bus stands inside
-    one of its lines, after its first lines crossed the pins. A replay of a frame stored after
-    that reset arrives whole, and lists of a frame from before the first reset and of one
-    after the second get FRAME_NA and exact records (Specification, sections Host link, Replay
-    and events, and Frame ring, Rules; Interface specification, section Resets)."""
+    one of its lines, after its first lines crossed the pins, and a replay of frame 4 of camera
+    1 while the bus runs. A replay of a frame stored after the third reset arrives whole, and
+    lists of a frame from before the first reset and of one after the third get FRAME_NA and
+    exact records (Specification, sections Host link, Replay and events, and Frame ring, Rules;
+    Interface specification, section Resets)."""
     plan = tp.Plan("replay_reset", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
     plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
@@ -551,20 +562,29 @@ def replay_reset(directory: pathlib.Path, seed: int) -> tp.Plan:
         plan.wait_frame(camera, 3, 4 * frame_time)
         plan.complete.add((camera, 3))
     plan.cmd("wait_ns 30000")
-    replay_cut_at(plan, 3, 3, 4, True, "cut_inside")
+    replay_cut_at(plan, 3, 3, 4, "inside", "cut_inside")
     plan.expect_event(tp.EVENT_FRAME_NA, 3, 3, "replay cut inside a line")
 
-    # a frame stored after the second reset replays whole; its last line reaches the host
-    # before the frame is committed, so the replay waits a little
+    # frame 4, stored after the second reset, replayed and reset with the bus running, in the
+    # gap before frame 5
     for camera in range(4):
         plan.wait_frame(camera, 4, 4 * frame_time)
         plan.complete.add((camera, 4))
-    plan.cmd("wait_ns 500000")
-    plan.replay(2, 4, True, 2 * frame_time)
+    plan.cmd("wait_ns 30000")
+    replay_cut_at(plan, 1, 4, 4, "running", "cut_running")
+    plan.expect_event(tp.EVENT_FRAME_NA, 1, 4, "replay cut with the bus running")
 
-    # lists of a frame from before the reset and of one after it
+    # a frame stored after the third reset replays whole; its last line reaches the host
+    # before the frame is committed, so the replay waits a little
+    for camera in range(4):
+        plan.wait_frame(camera, 5, 4 * frame_time)
+        plan.complete.add((camera, 5))
+    plan.cmd("wait_ns 100000")
+    plan.replay(2, 5, True, 2 * frame_time)
+
+    # lists of a frame from before the resets and of one after them
     plan.send_list(1, 1, plan.keypoints(1, 1, 12), "frame_na")
-    plan.send_list(0, 4, plan.keypoints(0, 4, 30), "accept")
+    plan.send_list(0, 5, plan.keypoints(0, 5, 30), "accept")
     plan.wait_done(8 * MS)
     plan.read_exact(tp.REG_STATUS, "STATUS at the end", 0x90F, mask=0x9FF)
     plan.wait_replies(200 * US)
@@ -577,9 +597,9 @@ def replay_cut(directory: pathlib.Path, seed: int) -> tp.Plan:
     lines, with no word of the next packet across, and resets the SDRAM domain there, in the
     gap before frame 1, so that frame 1 starts after the initialization. The lines before are
     exact, no later line of the replay comes, FRAME_NA with its camera and frame and
-    SDRAM_RESET follow, and a replay of frame 1 arrives whole (Interface specification, section
-    Resets, SDRAM-domain reset during a replay; Specification, section Host link, Replay and
-    events)."""
+    SDRAM_RESET follow, a replay of frame 1 arrives whole, and lists of frames 0 and 1 get
+    FRAME_NA and exact records (Interface specification, section Resets, SDRAM-domain reset
+    during a replay; Specification, section Host link, Replay and events)."""
     plan = tp.Plan("replay_cut", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
     plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
@@ -594,7 +614,7 @@ def replay_cut(directory: pathlib.Path, seed: int) -> tp.Plan:
         plan.wait_frame(camera, 0, 3 * frame_time)
         plan.complete.add((camera, 0))
     plan.cmd("wait_ns 30000")
-    replay_cut_at(plan, 1, 0, 4, False, "cut_between")
+    replay_cut_at(plan, 1, 0, 4, "between", "cut_between")
     plan.expect_event(tp.EVENT_FRAME_NA, 1, 0, "replay cut between two lines")
     plan.expect_event(tp.EVENT_SDRAM_RESET, 0, None, "SDRAM initialized again")
     for camera in range(4):
@@ -602,6 +622,9 @@ def replay_cut(directory: pathlib.Path, seed: int) -> tp.Plan:
         plan.complete.add((camera, 1))
     plan.cmd("wait_ns 100000")
     plan.replay(0, 1, True, 2 * frame_time)
+    plan.send_list(1, 0, plan.keypoints(1, 0, 12), "frame_na")
+    plan.send_list(0, 1, plan.keypoints(0, 1, 12), "accept")
+    plan.wait_done(4 * MS)
     plan.read_exact(tp.REG_STATUS, "STATUS at the end", 0x90F, mask=0x9FF)
     plan.wait_replies(200 * US)
     return plan
