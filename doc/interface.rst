@@ -721,12 +721,14 @@ The outcomes of a reset that meets lists, jobs, replays and packets are listed b
        The ring manager removes the replay reader.
      - ring: replay_reset (the reader); top: replay_reset (the bus standing, the bridge full,
        45 words into line 29 of a replay: lines 0 to 28 exact, line 29 whole with words 0 to 52
-       exact and 53 to 161 zero, no later line, FRAME_NA after it, SDRAM_RESET, a frame stored
-       after the reset replayed whole); top: replay_cut (the bus standing right after line 29:
-       lines 0 to 29 exact, FRAME_NA, SDRAM_RESET, a frame stored after the reset replayed
-       whole). replay_cut fails: line 30, of which no word had crossed the pins, still arrives
-       after the reset with words 0 to 7 exact and 8 to 161 zero (the packet gate had started
-       it and the host link held its first words); known miss top_replay_cut.
+       exact and 53 to 161 zero, no later line, FRAME_NA after it, SDRAM_RESET; a replay reset
+       with the bus running: lines 0 to 3 exact, line 4 with words 0 to 14 exact and 15 to 161
+       zero, no later line, FRAME_NA after it, SDRAM_RESET; a frame stored after the resets
+       replayed whole); top: replay_cut (the bus standing right after line 29: lines 0 to 29
+       exact, FRAME_NA, SDRAM_RESET, a frame stored after the reset replayed whole). replay_cut
+       fails: line 30, of which no word had crossed the pins, still arrives after the reset
+       with words 0 to 7 exact and 8 to 161 zero (the packet gate had started it and the host
+       link held its first words); known miss top_replay_cut.
    * - Bridge-side reset (SOFT_RESET bit 7) during a list
      - The entries of the list not yet delivered get TRUNCATED. Packets queued for the bus are
        lost (records, LIST_DONE, REG_DATA, EVENT and pixel lines), and a record half written
@@ -950,8 +952,8 @@ The rules of section 5 that no test shows are listed below.
   testbench sweeps the alignment at the ring's ports).
 * A lane job's and a replay's bursts on one slot meeting at the arbiter (the ring testbench
   shows both held on the slot).
-* An SDRAM-domain reset during a replay while the bus runs: the top-level scenarios
-  replay_reset and replay_cut stand the bus, the bridge full, before the reset.
+* An SDRAM-domain reset during a replay while live lines share the bus: the top-level
+  scenarios replay_reset and replay_cut reset in the gap between frames.
 * PIXEL_ENABLE, TRIGGER_PERIOD and FRAME_TIMEOUT at the cameras: TRIGGER_PERIOD 0 and 1
   (outside the operating range) and a lowered FRAME_TIMEOUT that meets two open assignments
   (the sensor model cannot open two within the operating range); top: host_rules shows the

@@ -758,18 +758,21 @@ FRAME_NA and no line of either arrives. A second SDRAM reset then meets a replay
 camera 3 after its first 29 lines crossed the pins, with the host's stall holding the bus, the
 bridge full, 45 words into line 29: line 29 arrives whole, words 0 to 52 exact and 53 to 161
 zero, no later line of it comes, and FRAME_NA with its camera and frame follows the line. A
-replay of a frame stored after that reset arrives whole, and lists of frames before and after
-the resets get FRAME_NA and exact records. The run ends with ``3072 passed, 0 failed``. On
+third reset meets a replay of frame 4 of camera 1 with the bus running, after 4 of its lines:
+line 4 arrives with words 0 to 14 exact and 15 to 161 zero, then FRAME_NA. A replay of a frame
+stored after the third reset arrives whole, and lists of frames before and after the resets get
+FRAME_NA and exact records. The run ends with ``3499 passed, 0 failed``. On
 commit 9fda806, before the replay table, the first reset's part failed 3 checks: the waiting
 replay started after the initialization and sent its 64 lines, and neither replay got FRAME_NA.
 
 The top-level test ``run_top.py --scenario replay_cut`` holds the bus, the bridge full, right
 after line 29 of a replay of frame 0 of camera 1, with no word of line 30 across the pins, and
-resets the SDRAM domain there. Lines 0 to 29 are exact, FRAME_NA and SDRAM_RESET follow, and a
-frame stored after the reset replays whole, but line 30 still arrives, words 0 to 7 exact and 8
-to 161 zero, since the packet gate had started it and the host link's output registers held its
-first words. The run ends with ``1235 passed, 1 failed``; the check is a known miss against the
-interface specification (section Resets), which loses the lines not yet started on the bus.
+resets the SDRAM domain there. Lines 0 to 29 are exact, FRAME_NA and SDRAM_RESET follow, a
+frame stored after the reset replays whole and lists of frames before and after the reset get
+FRAME_NA and exact records, but line 30 still arrives, words 0 to 7 exact and 8 to 161 zero,
+since the packet gate had started it and the host link's output registers held its first words.
+The run ends with ``1331 passed, 1 failed``; the check is a known miss against the interface
+specification (section Resets), which loses the lines not yet started on the bus.
 
 The top-level test ``run_top.py --scenario replay_burst`` sends four REPLAYs of frame 1 of
 cameras 2, 0, 3 and 1 in one burst, 0.5 ms after the frames were stored, and a list of 20

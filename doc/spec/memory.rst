@@ -807,8 +807,8 @@ The following are not covered or not met.
   allows, is not implemented: no port carries that state.
 * Full 480-line frames were not simulated, nor were a replay cut by an SDRAM reset (the
   top-level tests ``run_top.py --scenario replay_reset`` and ``replay_cut`` cover one started
-  before its first line left, one waiting, one cut inside a line and one between two lines,
-  section Host link), a replay request reaching ``mem_replay`` during the
+  before its first line left, one waiting, one cut inside a line with the bus standing, one
+  with the bus running and one between two lines, section Host link), a replay request reaching ``mem_replay`` during the
   initialization, disabled cameras other than the two frames above, ``pixel_enable_i`` low,
   a full assignment table, or Icarus runs. The SDRAM model does
   not model the DQM read latency and ends a full-page burst after 512 words rather than
