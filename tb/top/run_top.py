@@ -844,12 +844,12 @@ def mutations(plan: tp.Plan) -> list[tuple[str, Callable[[tp.Plan], None]]]:
         timed.within_ns = timed.not_before_ns
         timed.not_before_ns = 0.0
 
-    def pin_reset(p: tp.Plan) -> None:
-        p.pin_resets["sdr"] += 1
-
     def cut_replay(p: tp.Plan) -> None:
         for camera, frame in p.cut_replays:
             p.image(camera, frame)[:, 5] ^= 0x40
+
+    def pin_reset(p: tp.Plan) -> None:
+        p.pin_resets["sdr"] += 1
 
     found = [("pixel", pixel), ("record", record), ("entry", entry), ("count", count),
              ("register", register), ("event", event), ("loss", loss), ("clock", clock),
@@ -862,12 +862,12 @@ def mutations(plan: tp.Plan) -> list[tuple[str, Callable[[tp.Plan], None]]]:
         found.append(("disturbed pixel", disturbed_pixel))
     if plan.trace_checks:
         found.append(("trace", trace_rule))
+    if plan.cut_replays:
+        found.append(("cut replay", cut_replay))
     if any(e.not_before_ns > 0.0 for e in plan.events):
         found.append(("early event", early_event))
     if plan.pin_resets:
         found.append(("pin reset", pin_reset))
-    if plan.cut_replays:
-        found.append(("cut replay", cut_replay))
     return found + (top_rates.mutations(plan) if plan.rate_layouts else [])
 
 
