@@ -716,19 +716,21 @@ The outcomes of a reset that meets lists, jobs, replays and packets are listed b
        by the memory and one waiting behind it, then an SDRAM reset; ring: replay_reset (the
        reader is removed, a replay of the old frame refused).
    * - SDRAM-domain reset during a replay
-     - The replay stops. The line on the bus is completed with zero words, the lines not yet
-       started are lost, and EVENT FRAME_NA with the camera and frame of the replay follows.
-       The ring manager removes the replay reader.
+     - The replay stops. The line under way, whose packet the memory system has begun, is
+       completed with zero words to its full length, even when none of its words has crossed
+       the pins yet (its first words wait in the output registers while the bridge is full);
+       the lines not yet begun are lost, and EVENT FRAME_NA with the camera and frame of the
+       replay follows. So at most one line of the replay arrives after the reset, and it may
+       end in zero words. The ring manager removes the replay reader.
      - ring: replay_reset (the reader); top: replay_reset (the bus standing, the bridge full,
        45 words into line 29 of a replay: lines 0 to 28 exact, line 29 whole with words 0 to 52
        exact and 53 to 161 zero, no later line, FRAME_NA after it, SDRAM_RESET; a replay reset
        with the bus running: lines 0 to 3 exact, line 4 with words 0 to 14 exact and 15 to 161
        zero, no later line, FRAME_NA after it, SDRAM_RESET; a frame stored after the resets
-       replayed whole); top: replay_cut (the bus standing right after line 29: lines 0 to 29
-       exact, FRAME_NA, SDRAM_RESET, a frame stored after the reset replayed whole). replay_cut
-       fails: line 30, of which no word had crossed the pins, still arrives after the reset
-       with words 0 to 7 exact and 8 to 161 zero (the packet gate had started it and the host
-       link held its first words); known miss top_replay_cut.
+       replayed whole); top: replay_cut (the bus standing right after line 29, no word of line
+       30 across the pins: lines 0 to 29 exact, line 30 whole with words 0 to 7 exact and 8 to
+       161 zero, no later line, FRAME_NA after it, SDRAM_RESET, a frame stored after the reset
+       replayed whole).
    * - Bridge-side reset (SOFT_RESET bit 7) during a list
      - The entries of the list not yet delivered get TRUNCATED. Packets queued for the bus are
        lost (records, LIST_DONE, REG_DATA, EVENT and pixel lines), and a record half written

@@ -767,12 +767,12 @@ replay started after the initialization and sent its 64 lines, and neither repla
 
 The top-level test ``run_top.py --scenario replay_cut`` holds the bus, the bridge full, right
 after line 29 of a replay of frame 0 of camera 1, with no word of line 30 across the pins, and
-resets the SDRAM domain there. Lines 0 to 29 are exact, FRAME_NA and SDRAM_RESET follow, a
-frame stored after the reset replays whole and lists of frames before and after the reset get
-FRAME_NA and exact records, but line 30 still arrives, words 0 to 7 exact and 8 to 161 zero,
-since the packet gate had started it and the host link's output registers held its first words.
-The run ends with ``1331 passed, 1 failed``; the check is a known miss against the interface
-specification (section Resets), which loses the lines not yet started on the bus.
+resets the SDRAM domain there. Lines 0 to 29 are exact. The packet gate had begun line 30 and
+its first eight words waited in the output registers (the gate's skid, ``host_tx`` and
+``ft_phy``), so line 30 is the line under way: it arrives whole, words 0 to 7 exact and 8 to 161
+zero, and no later line follows (the interface specification, section Resets). FRAME_NA and
+SDRAM_RESET follow, a frame stored after the reset replays whole and lists of frames before and
+after the reset get FRAME_NA and exact records.
 
 The top-level test ``run_top.py --scenario replay_burst`` sends four REPLAYs of frame 1 of
 cameras 2, 0, 3 and 1 in one burst, 0.5 ms after the frames were stored, and a list of 20

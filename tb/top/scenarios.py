@@ -371,13 +371,14 @@ def replay_cut_rules(plan: tp.Plan, camera: int, frame: int, mark: str, mode: st
     """Checks of a replay that an SDRAM-domain reset stops while the bus stands in one of its
     lines (``mode`` inside) or right after one (between), or while the bus runs (running);
     ``mark`` is set before the SOFT_RESET is sent, after the bus stood. The lines that crossed
-    the pins before are lines 0 to n-1, each exact, at least ``lines`` of them; the line on the
-    bus is line n, whole, exact up to a word and zero from there, with at least one zero word;
-    no later line of the replay comes, FRAME_NA with the camera and frame follows its last
-    line, and SDRAM_RESET follows the reset (Interface specification, section Resets,
-    SDRAM-domain reset during a replay). With the bus running, the lines before are those that
-    arrive whole and exact, since a line or two may still cross the pins between the mark and
-    the reset."""
+    the pins before are lines 0 to n-1, each exact, at least ``lines`` of them; the line under
+    way, whose packet the memory system has begun, is line n, whole, exact up to a word and zero
+    from there, with at least one zero word (with the bus standing between two lines it may
+    have been begun with none of its words across the pins, or not at all); no later line of
+    the replay comes, FRAME_NA with the camera and frame follows its last line, and SDRAM_RESET
+    follows the reset (Interface specification, section Resets, SDRAM-domain reset during a
+    replay). With the bus running, the lines before are those that arrive whole and exact,
+    since a line or two may still cross the pins between the mark and the reset."""
     plan.cut_replays.add((camera, frame & 0xFFFF))
     where = f"replay camera {camera} frame {frame} cut at {mark}"
 
@@ -424,7 +425,7 @@ def replay_cut_rules(plan: tp.Plan, camera: int, frame: int, mark: str, mode: st
             return f"mark {mark} not in the trace"
         _, before, after = parts
         if not after:
-            return "no line after the reset"
+            return None if mode == "between" else "no line after the reset"
         moment, words = after[0]
         line = len(before)
         want = replay_line_words(plan, camera, frame, line)
@@ -447,7 +448,7 @@ def replay_cut_rules(plan: tp.Plan, camera: int, frame: int, mark: str, mode: st
         if parts is None:
             return f"mark {mark} not in the trace"
         _, before, after = parts
-        extra = after if mode == "between" else after[1:]
+        extra = after[1:]
         if not extra:
             return None
         moment, words = extra[0]
@@ -481,9 +482,8 @@ def replay_cut_rules(plan: tp.Plan, camera: int, frame: int, mark: str, mode: st
         (f"{where}: FRAME_NA after its last line", frame_na_rule),
         (f"{where}: SDRAM_RESET after the reset",
          event_after_check(tp.EVENT_SDRAM_RESET, 0, None, mark, 0.0, 1.0 * MS)),
+        (f"{where}: the line under way", cut_rule),
     ]
-    if mode != "between":
-        plan.trace_checks.append((f"{where}: the line on the bus", cut_rule))
 
 
 def replay_cut_at(plan: tp.Plan, camera: int, frame: int, lines: int, mode: str,
@@ -596,7 +596,8 @@ def replay_cut(directory: pathlib.Path, seed: int) -> tp.Plan:
     first lines crossed the pins the host stalls until the bus stands right after one of its
     lines, with no word of the next packet across, and resets the SDRAM domain there, in the
     gap before frame 1, so that frame 1 starts after the initialization. The lines before are
-    exact, no later line of the replay comes, FRAME_NA with its camera and frame and
+    exact, the line under way, if the memory system has begun it, arrives whole and ends in zero
+    words, no later line of the replay comes, FRAME_NA with its camera and frame and
     SDRAM_RESET follow, a replay of frame 1 arrives whole, and lists of frames 0 and 1 get
     FRAME_NA and exact records (Interface specification, section Resets, SDRAM-domain reset
     during a replay; Specification, section Host link, Replay and events)."""

@@ -35,7 +35,7 @@ Each check's log is in `build/checks/`. Single checks:
 | `bash tb/d_datapath/run.sh`, `bash tb/o_datapath/run.sh`, `bash tb/normalizer/run.sh` | unit testbenches against bit-exact vectors |
 | `bash tb/lane/run.sh` | lane testbench: scheduler, builders, partial store and normalizer with both datapaths |
 | `make -C tb/memory_system sim`, `bash tb/host_link/run.sh`, `make -C tb/ring_manager sim`, `bash tb/i2c/run.sh`, `bash tb/cdc_packet_fifo/run.sh` | unit testbenches of the memory system (read capture checked word by word at the built phase, at the I/O budget's tOH and tAC corners), host link (a bridge-side reset swept over 36 clk_core phases), ring manager, sensor I2C master and the pixel FIFOs' packet FIFO; `python3 tb/host_link/mutants.py`, `python3 tb/i2c/mutants.py`, `make -C tb/ring_manager mutants`, `make -C tb/memory_system mutants`, `python3 tb/cdc_packet_fifo/mutants.py` plant faults in copies of each |
-| `python3 tb/top/run_top.py --scenario S` | top-level testbench of the real top with drifting pixel and bridge clocks; S is `short` (`--sdram-corner toh` or `tac` for the SDRAM data-out corners), `resets`, `reset_lines` (SDRAM resets in mid-frame, camera resets while a line waits in its pixel FIFO), `dead_clock` (a camera's clock dead from power-up), `faults`, `replay_reset`, `replay_cut` (an SDRAM reset between two replayed lines, a known miss), `replay_burst`, `replay_flood64`, `host_rules` (640 x 64), `full`, `replay_flood` (lists behind more REPLAYs than the queue holds), a review layout (`spread`, `band`, `cluster`, `right_edge`, `corner`, `sparse_dense`, `sparse_tiling`, `lines`), `lines45`, `one_line45`, or `rate` (ten frames at 60 fps with every row of every frame read by both passes, about 65 minutes); `bash tb/i2c/run_top.sh` runs an I2C transfer at the pins of the real top |
+| `python3 tb/top/run_top.py --scenario S` | top-level testbench of the real top with drifting pixel and bridge clocks; S is `short` (`--sdram-corner toh` or `tac` for the SDRAM data-out corners), `resets`, `reset_lines` (SDRAM resets in mid-frame, camera resets while a line waits in its pixel FIFO), `dead_clock` (a camera's clock dead from power-up), `faults`, `replay_reset`, `replay_cut` (an SDRAM reset between two replayed lines), `replay_burst`, `replay_flood64`, `host_rules` (640 x 64), `full`, `replay_flood` (lists behind more REPLAYs than the queue holds), a review layout (`spread`, `band`, `cluster`, `right_edge`, `corner`, `sparse_dense`, `sparse_tiling`, `lines`), `lines45`, `one_line45`, or `rate` (ten frames at 60 fps with every row of every frame read by both passes, about 65 minutes); `bash tb/i2c/run_top.sh` runs an I2C transfer at the pins of the real top |
 | `make synth`, `make fit`, `make control-sets` | synthesis of the product, its fit after packing, and its flip-flops by clock, set/reset net and mode (`flow/control_sets.py`) |
 | `make pack SEED=n`, `make timing SEED=n`, `make crossings SEED=n`, `make placement SEED=n` | place, route and pack the product with the floorplan (`flow/floorplan.py`), check its clocks and hold, the routed delay of every crossing, draw its placement and regions (outside CI; `PRODUCT_ROUTER` picks the router) |
 | `make diag-pack SEED=n`, `make diag-timing SEED=n`, `make diag-crossings SEED=n` | place, route and pack the one-lane diagnostic build with the floorplan, check its clocks and hold, and the routed delay of every crossing (outside CI, about 30 minutes) |
@@ -210,15 +210,11 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 
 ## Known misses and open items
 
-`tests/known_misses.txt` lists three checks: `latency_built`, the schedule model of the lane as
+`tests/known_misses.txt` lists two checks: `latency_built`, the schedule model of the lane as
 built with every keypoint at 45 degrees at the budget's read rate (four lines 16.77 ms, one line
 14.97 ms; the same layouts measure 12.55 and 11.67 ms at the real top at the testbench's SDRAM
-rate), `latency_r2_budget`, the release 2 lane's model at the budget's read rate (four lines
-14.21 to 14.51 ms, section Release 2 above), and `top_replay_cut`, an SDRAM reset with the bus
-standing between two replayed lines: the next line, of which no word had crossed the pins,
-still arrives with 8 words exact and 154 zero, where the interface specification (section
-Resets) loses it; the RTL or the wording is to be settled. Every other check of `make test`
-passes. `make full`
+rate), and `latency_r2_budget`, the release 2 lane's model at the budget's read rate (four lines
+14.21 to 14.51 ms, section Release 2 above). Every other check of `make test` passes. `make full`
 lists one part, `quality_r2` (`FULL_KNOWN_MISSES`): the second descriptors' nearest-neighbour
 agreement of 94.81 % against 95 %.
 
