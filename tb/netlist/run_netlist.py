@@ -27,10 +27,12 @@ different triggers in Verilator's 'act' region, where such an assignment can be 
 act_hazards); --act-check runs only this on a Verilator folder.
 
 Stimulus, run and checks are tb/top/run_top.py's: every record against the bit-exact model,
-pixel lines, LIST_DONE, registers and events. --plant lut inverts the INIT of the LUT4 that
-drives the D input of the flip-flop of --plant-net, in a copy of the netlist, and the run must
-then fail. One line per failed check, then 'N passed, N failed'; the exit status is non-zero
-on any failure, a missing netlist or log, a build error, a time-out or a missing output.
+pixel lines, LIST_DONE, registers and events; the live line wait at the outbound arbiter is not
+measured, since the netlist keeps no name for the arbiter's inputs. --plant lut inverts the
+INIT of the LUT4 that drives the D input of the flip-flop of --plant-net, in a copy of the
+netlist, and the run must then fail. One line per failed check, then 'N passed, N failed'; the
+exit status is non-zero on any failure, a missing netlist or log, a build error, a time-out or
+a missing output.
 """
 
 from __future__ import annotations
@@ -453,6 +455,10 @@ def main(argv: Optional[list[str]] = None) -> int:
     plan.write_files()
     print(f"plan: {len(plan.lists)} lists, {len(plan.reads)} register reads, "
           f"{len(plan.commands)} commands")
+    if plan.line_wait_cycles:
+        # the netlist keeps no name for the outbound arbiter's inputs (tb_surf_top.sv)
+        plan.line_wait_cycles = 0
+        print("plan: live line wait at the outbound arbiter not measured on the netlist")
 
     if not args.check_only:
         binary = None

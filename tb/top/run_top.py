@@ -22,9 +22,10 @@ changed), the simulation runs, and every packet in the trace is checked: pixel l
 the frames (live and replayed, lost-line flags), records against the bit-exact model, one
 record per list entry, LIST_DONE after the last record of its list, register replies and
 events, the scenario's trigger-time rules, the pin values in reset and while idle (host_rules),
-and the range each wandering clock took. The latency from each list end to its
-LIST_DONE is printed. One line per failed check, then 'N passed, N failed'; the exit status is
-non-zero on any failure, a build error, a time-out or a missing output.
+the wait of each live line at the outbound arbiter (short) and the range each wandering clock
+took. The latency from each list end to its LIST_DONE is printed. One line per failed check,
+then 'N passed, N failed'; the exit status is non-zero on any failure, a build error, a time-out
+or a missing output.
 """
 
 from __future__ import annotations
@@ -32,6 +33,7 @@ from __future__ import annotations
 import argparse
 import fcntl
 import hashlib
+import math
 import pathlib
 import subprocess
 import sys
@@ -149,7 +151,7 @@ def build_locked(plan: tp.Plan, obj: pathlib.Path, checks: Checks) -> Optional[p
 def run(plan: tp.Plan, binary: pathlib.Path, timeout: float, checks: Checks,
         plusargs: Optional[list[str]] = None) -> bool:
     """Run the simulation; False on a crash or a time-out."""
-    for name in ("trace.txt", "summary.txt", "sim.log", "meters.txt"):
+    for name in ("trace.txt", "summary.txt", "sim.log", "meters.txt", "waits.txt"):
         (plan.directory / name).unlink(missing_ok=True)
     command = [str(binary), f"+dir={plan.directory}", f"+limit_ns={plan.limit_ns:.0f}",
                f"+meter_ns={plan.meter_ns:.0f}", *plan.plusargs, *(plusargs or [])]
@@ -646,6 +648,124 @@ def check_trace_rules(plan: tp.Plan, trace: Trace, checks: Checks) -> None:
         checks.check(problem is None, f"{label}: {problem}")
 
 
+def check_line_wait(plan: tp.Plan, trace: Trace, checks: Checks) -> list[str]:
+    """Live line wait at the outbound arbiter (Specification, section Host link, Outbound
+    arbitration), from the testbench's waits.txt: each packet a camera's packet gate offers at
+    the arbiter (the clk_ft edge that loads its first word into the gate's output register,
+    which drives the arbiter's line_valid_i) is matched with the pixel clock edge t0 that took
+    its line's last pixel at the pins (the latest one of that camera and line number before
+    it). A line is free when the camera's earlier packet had left the arbiter by t0; each free
+    line is checked against the bound, one pixel clock period (t1 - t0, t1 the next pixel clock
+    edge, which writes the last word) and seven clk_ft cycles, and 12 clk_ft cycles, with the
+    clk_ft period that ends at the offer; and against the testbench's sharper form, at most
+    six clk_ft cycles after t1: in a simulation without wire delays the first synchronizer
+    stage takes the packet count at the first clk_ft edge after t1, and the bound's seventh
+    edge is the crossing's second edge in the device (0.01 ns allowed for edge times rounded to
+    1 ps). A line queued behind an earlier line of its camera is not free: the chain of the
+    bound does not start until that line has left, so its wait is reported, not held to the
+    bound; its t0 must lie inside a bridge stall of the scenario (host driver commands 'stall N',
+    'stall_on' to 'stall_off'), the one cause that may hold a camera's line at the arbiter for
+    a line period. Returns the report lines."""
+    if plan.line_wait_cycles == 0:
+        return []
+    stalls: list[tuple[float, float]] = []
+    for moment, text in trace.commands:
+        words = text.split()
+        if words and words[0] == "stall" and len(words) == 2:
+            stalls.append((moment, moment + float(words[1])))
+        elif words and words[0] == "stall_on":
+            stalls.append((moment, float("inf")))
+        elif words and words[0] == "stall_off" and stalls and stalls[-1][1] == float("inf"):
+            stalls[-1] = (stalls[-1][0], moment)
+    path = plan.directory / "waits.txt"
+    if not checks.check(path.exists(), "line wait: waits.txt missing"):
+        return []
+    ends: dict[int, list[tuple[int, int, float, float]]] = {}
+    offers: dict[int, list[tuple[float, float, int]]] = {}
+    dones: dict[int, list[float]] = {}
+    for text in path.read_text().splitlines():
+        words = text.split()
+        try:
+            if words[0] == "E" and len(words) == 6:
+                ends.setdefault(int(words[1]), []).append((int(words[2]), int(words[3]),
+                                                           float(words[4]), float(words[5])))
+            elif words[0] == "O" and len(words) == 5:
+                offers.setdefault(int(words[1]), []).append((float(words[2]), float(words[3]),
+                                                             int(words[4], 16)))
+            elif words[0] == "D" and len(words) == 3:
+                dones.setdefault(int(words[1]), []).append(float(words[2]))
+            else:
+                checks.fail(f"line wait: unparsed line '{text}'")
+        except (IndexError, ValueError):
+            checks.fail(f"line wait: unparsed line '{text}'")
+    limit = plan.line_wait_cycles
+    free: list[tuple[float, float, int, int, float, float]] = []   # wait, cycles, camera, ...
+    queued: list[tuple[float, int, int, float]] = []
+    edges_after: dict[int, int] = {}
+    for camera in range(4):
+        for number, (moment, period, header) in enumerate(offers.get(camera, [])):
+            line = header & 0xFFFF
+            where = f"line wait camera {camera} line {line} offered at {moment / 1e6:.6f} ms"
+            if header >> 24 != tp.PACKET_PIXEL_LINE or (header >> 16) & 3 != camera \
+                    or (header >> 19) & 1:
+                checks.fail(f"{where}: header 0x{header:08x} is not a live line of the camera")
+                continue
+            found = [(t0, t1) for n, count, t0, t1 in ends.get(camera, [])
+                     if n == line and count == tp.FRAME_WIDTH and t1 <= moment]
+            if not found:
+                checks.fail(f"{where}: no pixel clock edge took its last pixel before")
+                continue
+            t0, t1 = found[-1]
+            wait = moment - t0
+            earlier = dones.get(camera, [])
+            if number > 0 and (number - 1 >= len(earlier) or earlier[number - 1] > t0):
+                stalled = any(start <= t0 <= end for start, end in stalls)
+                checks.check(stalled, f"{where}: {wait / 1e3:.3f} us after the edge at "
+                                      f"{t0 / 1e6:.6f} ms that took its last pixel, queued "
+                                      f"behind an earlier line of the camera with the bridge "
+                                      f"not stalled")
+                queued.append((wait, camera, line, t0))
+                continue
+            if period <= 0.0:
+                checks.fail(f"{where}: no clk_ft period measured")
+                continue
+            bound = (t1 - t0) + limit * period
+            ceiling = tp.LINE_WAIT_LIMIT_FT_CYCLES * period
+            sharper = (t1 - t0) + (limit - 1) * period + 0.01
+            cycles = wait / period
+            after = math.ceil((moment - t1) / period - 0.001)
+            edges_after[after] = edges_after.get(after, 0) + 1
+            free.append((wait, cycles, camera, line, t0, bound))
+            broken = ([f"bound {bound:.3f} ns"] if wait > bound else []) \
+                + ([f"{ceiling:.3f} ns"] if wait > ceiling else []) \
+                + ([f"simulation's {sharper:.3f} ns"] if wait > sharper else [])
+            checks.check(not broken,
+                         f"{where}: above {' and '.join(broken)}: "
+                         f"{wait:.3f} ns ({cycles:.2f} clk_ft cycles) after the edge "
+                         f"at {t0 / 1e6:.6f} ms that took its last pixel, {after} clk_ft edges "
+                         f"after the next one; bound {bound:.3f} ns (pixel clock period "
+                         f"{t1 - t0:.3f} ns and {limit} clk_ft cycles of {period:.4f} ns) and "
+                         f"{ceiling:.3f} ns ({tp.LINE_WAIT_LIMIT_FT_CYCLES} clk_ft cycles), "
+                         f"{sharper:.3f} ns in simulation ({limit - 1} clk_ft cycles after the "
+                         f"next edge)")
+    if not checks.check(bool(free), "line wait: no free live line measured"):
+        return []
+    worst = max(free)
+    report = [f"line wait: {len(free)} free live lines, largest {worst[0]:.3f} ns "
+              f"({worst[1]:.2f} clk_ft cycles) camera {worst[2]} line {worst[3]} at "
+              f"{worst[4] / 1e6:.6f} ms, bound {worst[5]:.3f} ns; smallest "
+              f"{min(free)[0]:.3f} ns; offered at clk_ft edge "
+              + ", ".join(f"{k} after the write edge: {n} lines"
+                          for k, n in sorted(edges_after.items()))]
+    if queued:
+        longest = max(queued)
+        report.append(f"line wait: {len(queued)} live lines queued behind an earlier line of "
+                      f"their camera in a bridge stall, not held to the bound: largest "
+                      f"{longest[0] / 1e3:.3f} us camera {longest[1]} line {longest[2]} at "
+                      f"{longest[3] / 1e6:.6f} ms")
+    return report
+
+
 def check_pins(plan: tp.Plan, checks: Checks) -> list[str]:
     """Pin values in each reset, while idle and always, as the testbench sampled them in
     pins.txt, against the Interface specification, section Pins: every rule sampled at least
@@ -754,6 +874,7 @@ def check(plan: tp.Plan, checks: Checks) -> None:
     check_events(plan, trace, checks)
     check_fetch_in_flight(plan, trace, checks)
     check_trace_rules(plan, trace, checks)
+    wait_report = check_line_wait(plan, trace, checks)
     pin_report = check_pins(plan, checks)
     clocks = check_clocks(plan, checks)
     rates = top_rates.report(plan, trace, checks) if plan.rate_layouts else []
@@ -768,6 +889,8 @@ def check(plan: tp.Plan, checks: Checks) -> None:
           f"{len(trace.triggers)} triggers, last packet at "
           f"{(trace.outbound[-1][0] if outbound else 0.0) / 1e6:.3f} ms")
     for line in rates:
+        print(line)
+    for line in wait_report:
         print(line)
     for line in pin_report:
         print(line)
@@ -844,6 +967,9 @@ def mutations(plan: tp.Plan) -> list[tuple[str, Callable[[tp.Plan], None]]]:
     def pin_reset(p: tp.Plan) -> None:
         p.pin_resets["sdr"] += 1
 
+    def line_wait(p: tp.Plan) -> None:
+        p.line_wait_cycles -= 1
+
     found = [("pixel", pixel), ("record", record), ("entry", entry), ("count", count),
              ("register", register), ("event", event), ("loss", loss), ("clock", clock),
              ("wander", wander)]
@@ -859,6 +985,8 @@ def mutations(plan: tp.Plan) -> list[tuple[str, Callable[[tp.Plan], None]]]:
         found.append(("early event", early_event))
     if plan.pin_resets:
         found.append(("pin reset", pin_reset))
+    if plan.line_wait_cycles:
+        found.append(("line wait", line_wait))
     return found + (top_rates.mutations(plan) if plan.rate_layouts else [])
 
 

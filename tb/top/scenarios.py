@@ -185,6 +185,7 @@ def short(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan = tp.Plan("short", directory, frame_lines=64, images=4, trigger_period=264_000,
                    seed=seed)
     plan.limit_ns = 30 * MS
+    plan.line_wait_cycles = tp.LINE_WAIT_FT_CYCLES
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
 
     plan.cmd("wait_ns 40000")

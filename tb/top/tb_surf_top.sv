@@ -39,6 +39,11 @@
   `define PROBE_ARBITER u_dut.u_memory_system.u_arbiter
 `endif
 
+// the outbound arbiter's pixel line inputs
+`ifndef PROBE_TX
+  `define PROBE_TX u_dut.u_host_link.u_tx
+`endif
+
 module tb_surf_top #(
   parameter int unsigned FRAME_LINES     = 64,
   parameter int unsigned IMAGES          = 4,
@@ -631,6 +636,94 @@ module tb_surf_top #(
       outstanding[l] = 0;
     end
   end
+
+  // ----------------------------------------------------------------------------------------------
+  // Live line wait at the outbound arbiter (Specification, section Host link, Outbound
+  // arbitration)
+  // ----------------------------------------------------------------------------------------------
+  // For every line of every camera, 'E c line pixels t0 t1' in <dir>/waits.txt: the pixel clock
+  // edge t0 that takes the line's last pixel at the pins and the next one t1, the line's number
+  // from its frame's FV rise and its pixel count. For every packet of each pixel line source
+  // (0 to 3 the cameras, 4 the replay), 'O s t period header' at the clk_ft edge t that loads
+  // its first word into the packet gate's output register, which offers it at the arbiter's
+  // line_valid_i, with the clk_ft period ending at t and the header word; 'D s t' at the clk_ft
+  // edge that takes its last word. The arbiter's inputs are sampled at each clk_ft edge as they
+  // stood before it. run_top.py matches and checks them.
+`ifdef NETLIST
+  // The synthesized netlist keeps no name for the arbiter's inputs: no wait is measured there
+`else
+  int waits;
+
+  initial begin
+    string folder;
+    if (!$value$plusargs("dir=%s", folder)) folder = ".";
+    waits = $fopen({folder, "/waits.txt"}, "w");
+    if (waits == 0) $display("FAIL cannot open %s/waits.txt", folder);
+  end
+
+  for (genvar c = 0; c < int'(CAMERAS); c++) begin : g_wait_line
+    int unsigned line;
+    int unsigned count;
+    realtime     last;
+    logic        fv_q;
+
+    initial begin
+      line  = 0;
+      count = 0;
+      last  = 0.0;
+      fv_q  = 1'b0;
+    end
+
+    always @(posedge cam_pclk[c]) begin
+      if (cam_fv[c] && !fv_q) line = 0;
+      if (cam_fv[c] && cam_lv[c]) begin
+        count++;
+        last = $realtime;
+      end else if (count != 0) begin
+        if (waits != 0) begin
+          $fwrite(waits, "E %0d %0d %0d %0.3f %0.3f\n", c, line, count, last, $realtime);
+        end
+        line++;
+        count = 0;
+      end
+      fv_q = cam_fv[c];
+    end
+  end
+
+  logic [host_pkg::LINE_SOURCES-1:0] wait_open;
+  realtime                           wait_edge;
+  realtime                           wait_period;
+
+  initial begin
+    wait_open   = '0;
+    wait_edge   = 0.0;
+    wait_period = 0.0;
+  end
+
+  always @(posedge `PROBE_TX.clk_ft_i) begin
+    for (int s = 0; s < int'(host_pkg::LINE_SOURCES); s++) begin
+      if (!`PROBE_RST_FT) begin
+        wait_open[s] = 1'b0;
+      end else if (`PROBE_TX.line_valid_i[s]) begin
+        if (!wait_open[s] && waits != 0) begin
+          $fwrite(waits, "O %0d %0.3f %0.3f %08h\n", s, wait_edge, wait_period,
+                  `PROBE_TX.line_i[s].data);
+        end
+        wait_open[s] = 1'b1;
+        if (`PROBE_TX.line_ready_o[s] && `PROBE_TX.line_i[s].last) begin
+          wait_open[s] = 1'b0;
+          if (waits != 0) $fwrite(waits, "D %0d %0.3f\n", s, $realtime);
+        end
+      end
+    end
+    wait_period = $realtime - wait_edge;
+    wait_edge   = $realtime;
+  end
+
+  final begin
+    if (waits != 0) $fclose(waits);
+  end
+`endif
 
   // ----------------------------------------------------------------------------------------------
   // Pin values in reset and while idle (Interface specification, section Pins)

@@ -86,6 +86,12 @@ SENSOR_FV_STUCK = 6
 
 LATENCY_LIMIT_MS = 14.0
 
+# Live line wait at the outbound arbiter (Specification, section Host link, Outbound
+# arbitration): from the pixel clock edge that takes a line's last pixel, at most one pixel clock
+# period and seven clk_ft cycles, 12 clk_ft cycles at 24 MHz
+LINE_WAIT_FT_CYCLES = 7
+LINE_WAIT_LIMIT_FT_CYCLES = 12
+
 # Clock wander: the specification gives no frequency tolerance for the sensors' pixel clocks
 # (an assumed 24 MHz) or the bridge clock (100 MHz), so every one sweeps over +-200 ppm, each
 # at its own rate and phase, and the shortest run (about 9 ms) sees every sweep whole. Name:
@@ -205,6 +211,9 @@ class Plan:
         self.plusargs: list[str] = []  # the scenario's own simulator options
         self.notes: list[str] = []
         self.fetch_in_flight = 0      # lane resets, first ones, that must find fetches
+        # clk_ft cycles after a pixel clock period within which every live line is offered at
+        # the outbound arbiter (waits.txt); 0: not checked
+        self.line_wait_cycles = 0
         self.next_id = 1
         self.latency: dict[int, float] = {}
         self.done_position: dict[int, int] = {}
