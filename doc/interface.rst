@@ -847,7 +847,9 @@ The outcomes when packets meet on the bridge bus are listed below.
        records, the abort scan, the parser's records, REG_DATA and EVENT take turns by packet.
      - host link: bus rules at all times, 2 ms bridge stall with pixel traffic, core packets
        in a row (lines of five sources faster than the bus with the records of a 200-entry
-       list behind them: runs of exactly eight core packets between lines, none longer).
+       list behind them: runs of exactly eight core packets between lines, none longer). top:
+       short measures every live line's wait at the arbiter against the bound (worst 10.17
+       clk_ft cycles).
    * - Records of one list
      - The parser's records of rejected entries leave in entry order, before the job reaches a
        lane. The lane's records leave in completion order, not in entry order. LIST_DONE

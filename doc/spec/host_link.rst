@@ -196,7 +196,14 @@ the capture writes the last word into the pixel FIFO on the next pixel clock edg
 packet count reaches its first synchronizer stage within two clk_ft edges (crossing limit
 10 ns); then the second stage, the count decode, the pointer add, the FIFO's output register
 and the packet gate's output register take one clk_ft edge each. The bound is derived from the
-RTL (``camera_capture``, ``cdc_packet_fifo``, ``mem_packet_gate``), not measured.
+RTL (``camera_capture``, ``cdc_packet_fifo``, ``mem_packet_gate``) and measured by the top-level
+scenario ``short`` for every live line, to the clk_ft edge that loads the line's first word into
+the packet gate's output register (``line_valid_i`` of ``host_tx``): worst 101.67 ns (10.17
+clk_ft cycles) over 673 lines, each offered at the sixth clk_ft edge after the write edge, since
+without wire delays the first synchronizer stage takes the count at the first clk_ft edge
+(commit 7fb1871, seed 1, and at both SDRAM read-capture corners). The eight lines of that run
+that find an earlier line of their camera still waiting in a 1 ms bridge stall are reported
+apart (up to 744 us).
 
 Registers
 ---------
