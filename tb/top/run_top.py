@@ -31,6 +31,7 @@ or a missing output.
 from __future__ import annotations
 
 import argparse
+import bisect
 import fcntl
 import hashlib
 import math
@@ -654,7 +655,8 @@ def check_line_wait(plan: tp.Plan, trace: Trace, checks: Checks) -> list[str]:
     the arbiter (the clk_ft edge that loads its first word into the gate's output register,
     which drives the arbiter's line_valid_i) is matched with the pixel clock edge t0 that took
     its line's last pixel at the pins (the latest one of that camera and line number before
-    it). A line is free when the camera's earlier packet had left the arbiter by t0; each free
+    it). A line is free when no earlier packet of the camera was still at or before the arbiter
+    at t0 (each one's last word taken, or the packet dropped by a clk_ft reset); each free
     line is checked against the bound, one pixel clock period (t1 - t0, t1 the next pixel clock
     edge, which writes the last word) and seven clk_ft cycles, and 12 clk_ft cycles, with the
     clk_ft period that ends at the offer; and against the testbench's sharper form, at most
@@ -682,7 +684,7 @@ def check_line_wait(plan: tp.Plan, trace: Trace, checks: Checks) -> list[str]:
         return []
     ends: dict[int, list[tuple[int, int, float, float]]] = {}
     offers: dict[int, list[tuple[float, float, int]]] = {}
-    dones: dict[int, list[float]] = {}
+    closes: dict[int, list[float]] = {}     # last word taken or packet dropped
     for text in path.read_text().splitlines():
         words = text.split()
         try:
@@ -692,8 +694,8 @@ def check_line_wait(plan: tp.Plan, trace: Trace, checks: Checks) -> list[str]:
             elif words[0] == "O" and len(words) == 5:
                 offers.setdefault(int(words[1]), []).append((float(words[2]), float(words[3]),
                                                              int(words[4], 16)))
-            elif words[0] == "D" and len(words) == 3:
-                dones.setdefault(int(words[1]), []).append(float(words[2]))
+            elif words[0] in ("D", "C") and len(words) == 3:
+                closes.setdefault(int(words[1]), []).append(float(words[2]))
             else:
                 checks.fail(f"line wait: unparsed line '{text}'")
         except (IndexError, ValueError):
@@ -703,7 +705,9 @@ def check_line_wait(plan: tp.Plan, trace: Trace, checks: Checks) -> list[str]:
     queued: list[tuple[float, int, int, float]] = []
     edges_after: dict[int, int] = {}
     for camera in range(4):
-        for number, (moment, period, header) in enumerate(offers.get(camera, [])):
+        offered = sorted(moment for moment, _, _ in offers.get(camera, []))
+        closed = sorted(closes.get(camera, []))
+        for moment, period, header in offers.get(camera, []):
             line = header & 0xFFFF
             where = f"line wait camera {camera} line {line} offered at {moment / 1e6:.6f} ms"
             if header >> 24 != tp.PACKET_PIXEL_LINE or (header >> 16) & 3 != camera \
@@ -717,8 +721,8 @@ def check_line_wait(plan: tp.Plan, trace: Trace, checks: Checks) -> list[str]:
                 continue
             t0, t1 = found[-1]
             wait = moment - t0
-            earlier = dones.get(camera, [])
-            if number > 0 and (number - 1 >= len(earlier) or earlier[number - 1] > t0):
+            # packets of the camera offered before t0 and not closed by t0
+            if bisect.bisect_left(offered, t0) > bisect.bisect_right(closed, t0):
                 stalled = any(start <= t0 <= end for start, end in stalls)
                 checks.check(stalled, f"{where}: {wait / 1e3:.3f} us after the edge at "
                                       f"{t0 / 1e6:.6f} ms that took its last pixel, queued "

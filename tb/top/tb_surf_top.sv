@@ -647,8 +647,9 @@ module tb_surf_top #(
   // (0 to 3 the cameras, 4 the replay), 'O s t period header' at the clk_ft edge t that loads
   // its first word into the packet gate's output register, which offers it at the arbiter's
   // line_valid_i, with the clk_ft period ending at t and the header word; 'D s t' at the clk_ft
-  // edge that takes its last word. The arbiter's inputs are sampled at each clk_ft edge as they
-  // stood before it. run_top.py matches and checks them.
+  // edge that takes its last word, or 'C s t' at the first clk_ft edge in a clk_ft reset, which
+  // drops the rest of it. The arbiter's inputs are sampled at each clk_ft edge as they stood
+  // before it. run_top.py matches and checks them.
 `ifdef NETLIST
   // The synthesized netlist keeps no name for the arbiter's inputs: no wait is measured there
 `else
@@ -703,6 +704,7 @@ module tb_surf_top #(
   always @(posedge `PROBE_TX.clk_ft_i) begin
     for (int s = 0; s < int'(host_pkg::LINE_SOURCES); s++) begin
       if (!`PROBE_RST_FT) begin
+        if (wait_open[s] && waits != 0) $fwrite(waits, "C %0d %0.3f\n", s, $realtime);
         wait_open[s] = 1'b0;
       end else if (`PROBE_TX.line_valid_i[s]) begin
         if (!wait_open[s] && waits != 0) begin
