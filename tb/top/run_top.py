@@ -667,7 +667,10 @@ def check_line_wait(plan: tp.Plan, trace: Trace, checks: Checks) -> list[str]:
     bound does not start until that line has left, so its wait is reported, not held to the
     bound; its t0 must lie inside a bridge stall of the scenario (host driver commands 'stall N',
     'stall_on' to 'stall_off'), the one cause that may hold a camera's line at the arbiter for
-    a line period. Returns the report lines."""
+    a line period. The 12 clk_ft cycles hold at 24 MHz: a line whose pixel clock stopped after
+    its last pixel (t1 - t0 beyond the clock's band) is held to the bound only. A short line,
+    completed with zero pixels by the capture, is not the bound's chain and is reported apart.
+    Returns the report lines."""
     if plan.line_wait_cycles == 0:
         return []
     stalls: list[tuple[float, float]] = []
@@ -703,8 +706,12 @@ def check_line_wait(plan: tp.Plan, trace: Trace, checks: Checks) -> list[str]:
     limit = plan.line_wait_cycles
     free: list[tuple[float, float, int, int, float, float]] = []   # wait, cycles, camera, ...
     queued: list[tuple[float, int, int, float]] = []
+    padded: list[tuple[float, int, int, float]] = []
+    held: list[tuple[float, int, int, float]] = []
     edges_after: dict[int, int] = {}
     for camera in range(4):
+        nominal, low, _, _, _ = plan.clocks[f"pix{camera}"]
+        slowest = nominal / (1.0 + low * 1.0e-6) + 0.002
         offered = sorted(moment for moment, _, _ in offers.get(camera, []))
         closed = sorted(closes.get(camera, []))
         for moment, period, header in offers.get(camera, []):
@@ -714,13 +721,16 @@ def check_line_wait(plan: tp.Plan, trace: Trace, checks: Checks) -> list[str]:
                     or (header >> 19) & 1:
                 checks.fail(f"{where}: header 0x{header:08x} is not a live line of the camera")
                 continue
-            found = [(t0, t1) for n, count, t0, t1 in ends.get(camera, [])
-                     if n == line and count == tp.FRAME_WIDTH and t1 <= moment]
+            found = [(count, t0, t1) for n, count, t0, t1 in ends.get(camera, [])
+                     if n == line and t1 <= moment]
             if not found:
                 checks.fail(f"{where}: no pixel clock edge took its last pixel before")
                 continue
-            t0, t1 = found[-1]
+            count, t0, t1 = found[-1]
             wait = moment - t0
+            if count != tp.FRAME_WIDTH:
+                padded.append((wait, camera, line, t0))
+                continue
             # packets of the camera offered before t0 and not closed by t0
             if bisect.bisect_left(offered, t0) > bisect.bisect_right(closed, t0):
                 stalled = any(start <= t0 <= end for start, end in stalls)
@@ -733,13 +743,17 @@ def check_line_wait(plan: tp.Plan, trace: Trace, checks: Checks) -> list[str]:
             if period <= 0.0:
                 checks.fail(f"{where}: no clk_ft period measured")
                 continue
+            running = t1 - t0 <= slowest
             bound = (t1 - t0) + limit * period
-            ceiling = tp.LINE_WAIT_LIMIT_FT_CYCLES * period
+            ceiling = tp.LINE_WAIT_LIMIT_FT_CYCLES * period if running else float("inf")
             sharper = (t1 - t0) + (limit - 1) * period + 0.01
             cycles = wait / period
             after = math.ceil((moment - t1) / period - 0.001)
             edges_after[after] = edges_after.get(after, 0) + 1
-            free.append((wait, cycles, camera, line, t0, bound))
+            if running:
+                free.append((wait, cycles, camera, line, t0, bound))
+            else:
+                held.append((wait, camera, line, t0))
             broken = ([f"bound {bound:.3f} ns"] if wait > bound else []) \
                 + ([f"{ceiling:.3f} ns"] if wait > ceiling else []) \
                 + ([f"simulation's {sharper:.3f} ns"] if wait > sharper else [])
@@ -761,6 +775,17 @@ def check_line_wait(plan: tp.Plan, trace: Trace, checks: Checks) -> list[str]:
               f"{min(free)[0]:.3f} ns; offered at clk_ft edge "
               + ", ".join(f"{k} after the write edge: {n} lines"
                           for k, n in sorted(edges_after.items()))]
+    if held:
+        longest = max(held)
+        report.append(f"line wait: {len(held)} more free live lines whose pixel clock stopped "
+                      f"after the last pixel, held to the bound but not to 12 clk_ft cycles: "
+                      f"largest {longest[0] / 1e3:.3f} us camera {longest[1]} line "
+                      f"{longest[2]} at {longest[3] / 1e6:.6f} ms")
+    if padded:
+        longest = max(padded)
+        report.append(f"line wait: {len(padded)} short lines completed with zero pixels by the "
+                      f"capture, not held to the bound: largest {longest[0] / 1e3:.3f} us "
+                      f"camera {longest[1]} line {longest[2]} at {longest[3] / 1e6:.6f} ms")
     if queued:
         longest = max(queued)
         report.append(f"line wait: {len(queued)} live lines queued behind an earlier line of "
