@@ -201,7 +201,7 @@ scenario ``short`` for every live line, to the clk_ft edge that loads the line's
 the packet gate's output register (``line_valid_i`` of ``host_tx``): worst 101.67 ns (10.17
 clk_ft cycles) over 673 lines, each offered at the sixth clk_ft edge after the write edge, since
 without wire delays the first synchronizer stage takes the count at the first clk_ft edge
-(commit 7fb1871, seed 1, and at both SDRAM read-capture corners). The eight lines of that run
+(commit b66d464, seed 1, and at both SDRAM read-capture corners). The eight lines of that run
 that find an earlier line of their camera still waiting in a 1 ms bridge stall are reported
 apart (up to 744 us).
 
