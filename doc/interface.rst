@@ -851,9 +851,9 @@ The outcomes when packets meet on the bridge bus are listed below.
    * - Packets of several sources
      - Packets leave whole, never interleaved. Core packets (RECORD, LIST_DONE, REG_DATA,
        EVENT) go first, and while a pixel line waits at most eight core packets leave in a
-       row. A live line waits from at most 12 clk_ft cycles after the pixel clock edge that
-       takes its last pixel (one pixel clock period and seven clk_ft cycles; specification,
-       section Host link, Outbound arbitration). Pixel lines take turns over cameras 0 to 3
+       row. A live line whose camera has no earlier line waiting waits from at most 12 clk_ft
+       cycles after the pixel clock edge that takes its last pixel (one pixel clock period and
+       seven clk_ft cycles; specification, section Host link, Outbound arbitration). Pixel lines take turns over cameras 0 to 3
        and the replay. Inside the core, lane
        records, the abort scan, the parser's records, REG_DATA and EVENT take turns by packet.
      - host link: bus rules at all times, 2 ms bridge stall with pixel traffic, core packets

@@ -190,8 +190,10 @@ complete packets are sent and a packet cut by a core reset is dropped there. A p
 must offer a packet only when all of its 162 words can follow without gaps; a gap holds the bus
 idle but does not break the packet.
 
-A live line waits at the arbiter from at most one pixel clock period and seven clk_ft cycles
-after the pixel clock edge that takes its last pixel, 12 clk_ft cycles (0.12 us) at 24 MHz:
+A live line whose camera has no earlier line waiting waits at the arbiter from at most one
+pixel clock period and seven clk_ft cycles after the pixel clock edge that takes its last pixel,
+12 clk_ft cycles (0.12 us) at 24 MHz (a line behind a waiting line of its camera, as in a bridge
+stall, follows that line through the FIFO):
 the capture writes the last word into the pixel FIFO on the next pixel clock edge; the FIFO's
 packet count reaches its first synchronizer stage within two clk_ft edges (crossing limit
 10 ns); then the second stage, the count decode, the pointer add, the FIFO's output register
@@ -202,8 +204,9 @@ the packet gate's output register (``line_valid_i`` of ``host_tx``): worst 101.6
 clk_ft cycles) over 673 lines, each offered at the sixth clk_ft edge after the write edge, since
 without wire delays the first synchronizer stage takes the count at the first clk_ft edge
 (commit b66d464, seed 1, and at both SDRAM read-capture corners). The eight lines of that run
-that find an earlier line of their camera still waiting in a 1 ms bridge stall are reported
-apart (up to 744 us).
+that find an earlier line of their camera still waiting in a 1 ms bridge stall are outside the
+bound's condition; the check requires each to fall inside a stall of the scenario and reports
+them apart (up to 744 us).
 
 Registers
 ---------

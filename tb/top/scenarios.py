@@ -252,6 +252,7 @@ def resets(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan = tp.Plan("resets", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
     plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
+    plan.line_wait_cycles = tp.LINE_WAIT_FT_CYCLES
     plan.limit_ns = 45 * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
     # FRAME_ABORTED only for the frames the resets cut, each with its frame number (Specification,
@@ -524,6 +525,7 @@ def replay_reset(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan = tp.Plan("replay_reset", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
     plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
+    plan.line_wait_cycles = tp.LINE_WAIT_FT_CYCLES
     plan.limit_ns = 22 * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
     plan.tolerated_events.add((tp.EVENT_FRAME_ABORTED, None))
@@ -605,6 +607,7 @@ def replay_cut(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan = tp.Plan("replay_cut", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
     plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
+    plan.line_wait_cycles = tp.LINE_WAIT_FT_CYCLES
     plan.limit_ns = 10 * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
     plan.tolerated_events.add((tp.EVENT_FRAME_ABORTED, None))
@@ -643,6 +646,7 @@ def replay_burst(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan = tp.Plan("replay_burst", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
     plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
+    plan.line_wait_cycles = tp.LINE_WAIT_FT_CYCLES
     plan.limit_ns = 14 * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
     plan.tolerated_events.add((tp.EVENT_FRAME_ABORTED, None))
@@ -686,6 +690,7 @@ def replay_flood(directory: pathlib.Path, seed: int, frame_lines: int = 480) -> 
     plan = tp.Plan(name, directory, frame_lines=frame_lines, images=2 if full_size else 8,
                    trigger_period=period, seed=seed)
     plan.build_name = "full" if full_size else "short8"
+    plan.line_wait_cycles = 0 if full_size else tp.LINE_WAIT_FT_CYCLES
     plan.limit_ns = (60 if full_size else 14) * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
     count = 800 if full_size else 20
@@ -733,6 +738,7 @@ def faults(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan = tp.Plan("faults", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
     plan.build_name = "short8"     # 640 x 64, eight images: one model for the four
+    plan.line_wait_cycles = tp.LINE_WAIT_FT_CYCLES
     plan.limit_ns = 40 * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
     pclk_per_frame = int(frame_time / (1000.0 / 24.0))
@@ -1041,6 +1047,7 @@ def host_rules(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan = tp.Plan("host_rules", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
     plan.build_name = "short8"     # 640 x 64, eight images: the model of resets and faults
+    plan.line_wait_cycles = tp.LINE_WAIT_FT_CYCLES
     plan.limit_ns = 64 * MS
     period = plan.trigger_period
     frame_time = period / tp.CORE_MHZ * US
@@ -1330,6 +1337,7 @@ def dead_clock(directory: pathlib.Path, seed: int) -> tp.Plan:
     plan = tp.Plan("dead_clock", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
     plan.build_name = "short8"     # 640 x 64, eight images: the model of resets and faults
+    plan.line_wait_cycles = tp.LINE_WAIT_FT_CYCLES
     plan.plusargs = ["+pclk_hold=8", "+watch_cameras"]
     plan.limit_ns = 16 * MS
     period = plan.trigger_period
@@ -1510,6 +1518,7 @@ def reset_lines(directory: pathlib.Path, seed: int, sdram: bool = True) -> tp.Pl
     plan = tp.Plan("reset_lines", directory, frame_lines=64, images=8, trigger_period=264_000,
                    seed=seed)
     plan.build_name = "short8"     # 640 x 64, eight images: the model of resets and faults
+    plan.line_wait_cycles = tp.LINE_WAIT_FT_CYCLES
     plan.plusargs = ["+watch_cameras"]
     plan.limit_ns = 44 * MS
     frame_time = plan.trigger_period / tp.CORE_MHZ * US
