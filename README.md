@@ -39,7 +39,7 @@ Each check's log is in `build/checks/`. Single checks:
 | `make synth`, `make fit`, `make control-sets` | synthesis of the product, its fit after packing, and its flip-flops by clock, set/reset net and mode (`flow/control_sets.py`) |
 | `make pack SEED=n`, `make timing SEED=n`, `make crossings SEED=n`, `make placement SEED=n` | place, route and pack the product with the floorplan (`flow/floorplan.py`), check its clocks and hold, the routed delay of every crossing, draw its placement and regions (outside CI; `PRODUCT_ROUTER` picks the router) |
 | `make diag-pack SEED=n`, `make diag-timing SEED=n`, `make diag-crossings SEED=n` | place, route and pack the one-lane diagnostic build with the floorplan, check its clocks and hold, and the routed delay of every crossing (outside CI, about 30 minutes) |
-| `make full` | every full-size run (the release run): the product placed, routed and packed on four seeds and the one-lane build, started first; beside them the quality run, every top-level scenario at 640 x 480 and the rate run, the datapaths out of context, the four-state run and the coverage run; then each routed run's clock, hold and crossing checks and placement picture; the simulation chains run at low priority (`SIM_NICE`); logs in `build/full`. Its exit status is the release criterion over the seeds (`flow/release_verdict.py`: the committed seed and one other met, every seed reported) and every other part passing, apart from the parts listed in `FULL_KNOWN_MISSES` |
+| `make full` | every full-size run (the release run): the product placed, routed and packed on four seeds and the one-lane build, started first; beside them the quality run, every top-level scenario at 640 x 480 and the rate run, the datapaths out of context, the four-state run and the coverage run; each seed's clock, hold and crossing checks and placement picture follow its own pack (`make seed-result SEED=n`); a place and route still running after `PNR_TIME_LIMIT` (18,000 s) is stopped and its seed reported as `route fail`; the simulation chains run at low priority (`SIM_NICE`); logs in `build/full`. Its exit status is the release criterion over the seeds (`flow/release_verdict.py`: the committed seed and one other met, every seed reported) and every other part passing, apart from the parts listed in `FULL_KNOWN_MISSES`; `make seed-results` gives the seeds' steps and verdict of a product routed outside `full` |
 | `make netlist`, `make netlist-plant` | the short scenario on the synthesized product netlist with the ECP5 cell models of yosys (outside CI, about two hours); the planted LUT fault must fail |
 | `make coverage`, `make xprop` | line coverage of `rtl/` by the testbenches; four-state run of the real top in Icarus (both outside CI, in `make full`) |
 | `python3 flow/long_nets.py REPORT` | the late register inputs of a routed run, grouped by the units their last net joins |
