@@ -320,3 +320,12 @@ The release run of e99cdea built the one-lane design with ``make diag-pack SEED=
 no hold violation, packed (``summary_e99cdea_seed1.txt``). The crossing check of the final
 commit (``make diag-crossings`` commands on the routed design, the packet FIFO rule of c315dc7
 and the PLL lock search of 78d993e) gives 215 passed, 0 failed (``crossings_e99cdea_seed1.txt``).
+
+Release 1.1: 3973459
+--------------------
+
+The release run of 3973459 built the one-lane design with ``make diag-pack SEED=1`` (router1
+394 s), followed by ``make diag-timing`` (8 passed, 0 failed, no hold violation) and ``make
+diag-crossings`` (215 passed, 0 failed). Its routed design is identical byte for byte to that of
+the run of e99cdea (SHA-256 of ``routed.json``), so its clocks are those above: clk_core 120.09,
+clk_sdr 145.26, clk_ft 132.75 MHz.

@@ -52,42 +52,47 @@ Each check's log is in `build/checks/`. Single checks:
 `build/` may be a link to a folder under `/var/cache`; each flow stage reruns only when the
 content of its inputs changes (`flow/stage.py`).
 
-## Release 1.1 candidate
+## Release 1.1
 
-Release 1.1 is release 1 with the fixes made after release 1.0 (d37da35), laid out again in one
-release run: `make full` in a clean clone of e99cdea (record `runs/release_1.1`). The RTL,
-constraints, Makefile and floorplan of e99cdea are those of this commit (`git diff e99cdea --
-rtl constraints Makefile flow/floorplan.py flow/device_prims.sv flow/stage.py` is empty); the
-commits after it change the crossing check, the four-state probe list, testbenches, tests and
-documents, and the parts they touch were run again on the same routed designs.
+Release 1.1 is release 1 with the fixes made after release 1.0 (d37da35). **Release 1.1 is declared
+on commit 3973459.** Its release run is `make full` in a clean clone of 3973459 with an empty build
+folder (record `runs/release_1.1`, section Release run of 3973459), started 2026-12-25 at 14:18. The
+RTL, constraints and floorplan are those of e99cdea, whose release run (same record) met every clock
+on seeds 1 to 3 but ended with its session while seed 4 was still routing; 3973459 adds the
+place-and-route time limit that lets the release run end (`PNR_TIME_LIMIT`, 18,000 s, section
+Hand-off, Release criterion), runs each seed's steps as soon as its pack ends, and writes the seeds'
+result files without the steps' make output, which would have left every routed seed unreported.
+Synthesis gave a netlist identical byte for byte to e99cdea's, so the routed designs repeat that
+run's. The commits after 3973459 add top-level tests (a replay cut by an SDRAM reset between two
+lines, `replay_cut`; the live line wait measured in the 640 x 64 scenarios), change documents and
+records, and list the new check in `flow/checks.txt` (`git diff 3973459 -- rtl constraints Makefile
+flow/*.py flow/device_prims.sv` is empty).
 
-**Release 1.1 is not declared yet.** Its product meets every clock, hold included, with every
-crossing bounded, its placement checks passed and its bitstream packed, on the committed seed
-(1) and on seeds 2 and 3, with no allow-fail option; every other part of the release run passed, apart
-from the known miss `quality_r2` and the four-state part, which failed on a stale probe list and
-passed once the list was regenerated (4d0a95e). Seed 4 was still routing when this commit
-landed (router1, 30,253 arcs left after 17,308 s of routing, at 13:52), so the criterion's last
-condition, every seed reported, is not yet met and `make full` has not returned its verdict.
+Its release run ended with the release criterion met (`flow/release_verdict.py`): the product meets
+every clock, hold included, with every crossing bounded, its placement checks passed and its
+bitstream packed, on the committed seed (1) and on seeds 2 and 3, with no allow-fail option; seed 4
+stopped at the time limit (router1, 15,030 arcs left after 17,014 s), reported as route fail. Every
+other part of the run passed, apart from the known miss `quality_r2`.
 
 | Sign-off check | Result | Met | Commit, run |
 |---|---|---|---|
-| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets, dead and held pixel clocks and drifting clocks, unit testbenches with planted faults, synthesis and pack of the whole design | 49 passed and the known misses `latency_built` and `latency_r2_budget` (51 checks, 8 jobs) in 27.0 minutes, `.ci/run` with an empty HOME in a clean clone at `nice -n 10` beside the release run; critical path top_short, top_short_tac, i2c_top, top_dead_clock, d_datapath_tb, packet | yes (above the 20-minute aim) | 664688c |
-| Faults planted by CI (at least three, one in constraints or flow) | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | yes | CI of 664688c (`faults`) |
-| Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, every row read by both passes: 96,401 checks, 0 failed, every record exact; 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 147.46, total 221.20 MB/s (budget 372); worst latency window 248.30 MB/s; host link out 90.78 MB/s; worst latency 9.977 ms | yes | e99cdea, release run, `runs/release_1.1` |
-| Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; replay_flood 9.97 ms; every record exact (12,515 to 20,266 checks a scenario, 0 failed) | yes (14 ms) | e99cdea, release run |
-| Faults, resets, replays and interface rules at the real top (640 x 64) | faults 5,448, resets 7,753, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed (release run); host_rules 10,928, reset_lines 8,418, dead_clock 2,936, replay_flood64, short at the tOH and tAC corners, 0 failed (CI) | yes | e99cdea, release run; CI of 664688c |
-| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail | seed 1 (committed), router1 12,109 s: clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2, router1 9,358 s: clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; both: pixel clocks met, no hold violation, 36 placement checks, packed. Seed 3, router1 16,510 s: clk_core 112.07, clk_sdr 135.06 (0.10 ns of slack), clk_ft 118.50 MHz, hold met, packed. Seed 4: still routing at this commit (30,253 arcs left after 17,308 s, at 13:52) | committed seed and two others **yes**; every seed reported **not yet** (seed 4) | e99cdea, release run, `runs/product_pnr` (section Release 1.1) |
-| Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught; pin plan unchanged | yes | CI of 664688c, `flow/check_pins.py` |
-| Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks (the PLL lock crossing added); product of e99cdea, seeds 1 and 2: 229 passed, 0 failed each, seed 3: 229 passed, 0 failed (the PLL locks reach only `u_sync_pll_lock`'s first stages; the pixel FIFOs' Gray counts 0.57 ns of spread or less, their block RAM 25.51 ns of slack); one-lane build 215 passed, 0 failed | yes (seeds 1 to 3) | e99cdea routed, check of c315dc7 and later (`make crossings`, `make diag-crossings`) |
+| CI: lint, self-checking top-level testbench of the real top on short frames with stalls, errors, resets, dead and held pixel clocks and drifting clocks, unit testbenches with planted faults, synthesis and pack of the whole design | 51 passed and the known misses `latency_built` and `latency_r2_budget` (53 checks, 8 jobs) in 23.7 minutes, `.ci/run` with an empty HOME in a clean clone at `nice -n 10` beside the release run; critical path top_short_toh, ring, lane, packet. The CI of 3973459 beside the release run's first hour (load up to 30) failed top_rules on its 1,500 s simulation time-out (1,684 s); the same scenario alone then passed, 10,928 checks in 861 s | yes (above the 20-minute aim) | 7ba288e |
+| Faults planted by CI (at least three, one in constraints or flow) | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | yes | CI of 7ba288e (`faults`) |
+| Full-length rates in Verilator | ten frames, four cameras at 60 fps, 800 keypoints a camera and frame, every row read by both passes: 96,401 checks, 0 failed, every record exact; 192,015 descriptors/s; 18.434 Mpixel/s a camera; SDRAM at the arbiter writes 73.74, reads 147.46, total 221.20 MB/s (budget 372); worst latency window 248.30 MB/s; host link out 90.78 MB/s; worst latency 9.977 ms | yes | 3973459, release run, `runs/release_1.1` |
+| Latency at full size, every review layout, real top, drifting clocks | worst 12.70 ms (corner); full 9.91, spread 9.95, band 10.09, point cluster 10.66, right edge 9.80, sparse plus dense 12.06, full-width tiling 12.12, four lines 12.39, four lines at 45 degrees 12.48, one line at 45 degrees 11.69 ms; replay_flood 9.97 ms; every record exact (12,515 to 20,266 checks a scenario, 0 failed) | yes (14 ms) | 3973459, release run |
+| Faults, resets, replays and interface rules at the real top (640 x 64) | faults 5,582, resets 7,784, replay_reset 3,032, replay_burst 1,856, short 3,524 checks, 0 failed (release run); in CI of 7ba288e, with the live line wait checked: host_rules, reset_lines, dead_clock, replay_reset (now with SDRAM resets inside a replayed line and with the bus running), replay_cut, replay_flood64, short at the tOH and tAC corners, 0 failed | yes | 3973459, release run; CI of 7ba288e |
+| nextpnr meets every clock, hold too, on the committed seed and one of three others, no allow-fail; every seed reported | seed 1 (committed), router1 10,108 s: clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2, router1 7,235 s: clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; seed 3, router1 14,190 s: clk_core 112.07, clk_sdr 135.06 (0.10 ns of slack), clk_ft 118.50 MHz; each: pixel clocks met, no hold violation, 36 placement checks, packed; routed designs and bitstreams identical byte for byte to those of the run of e99cdea. Seed 4: stopped at the place-and-route time limit (18,000 s; router1 had 15,030 arcs left after 17,014 s), reported as `route fail` | **yes**: committed seed and seeds 2 and 3 met; seed 4 reported (missed: not routed within the limit) | 3973459, release run, `runs/product_pnr` (section Release 1.1: 3973459) |
+| Every port has its pin and I/O standard | 156 pins, 2,364 checks; 17 bad cases each caught; pin plan unchanged (`git diff ec000db -- constraints/surf_top.lpf` is empty) | yes | CI of 7ba288e, `flow/check_pins.py` |
+| Every clock crossing listed, synchronized and bounded in routed delays | crossings table in section Clocks (the PLL lock crossing added); product of 3973459, seeds 1 to 3: 229 passed, 0 failed each (the PLL locks reach only `u_sync_pll_lock`'s first stages; the pixel FIFOs' Gray counts 0.57 ns of spread or less); seed 4 not routed; one-lane build 215 passed, 0 failed | yes | 3973459, release run (`make crossings`, `make diag-crossings`) |
 | Each external interface has a timing budget, assumed figures marked | SDRAM closes by calculation; FT601 bridge and sensor figures assumed and marked | yes | document I/O timing budget |
-| Line coverage of the RTL by the testbenches | 92.94 % (2,185 of 2,351 lines), points 94.9 % | yes (90 %) | e99cdea, release run |
-| Smoke test on the synthesized netlist | 3,543 passed, 0 failed (short scenario, 2,942 s), trace and summary identical byte for byte to the RTL run; planted LUT fault 3,456 passed, 90 failed, as it must | yes | e99cdea, `make netlist`, `make netlist-plant` |
-| Short four-state run (Icarus): no unknown control output after reset | the release run's part failed on the stale probe list (0 passed, 1 failed); with the list regenerated for the new registers, 1,047 passed, 0 failed on the same RTL | yes | 4d0a95e (RTL of e99cdea), `make xprop` |
-| The bitstream packs | product of e99cdea, seeds 1 (committed), 2 and 3: packed after meeting every clock (not committed); one-lane build packed | yes | e99cdea, release run |
-| One-lane diagnostic build | seed 1: clk_core 120.09, clk_sdr 145.26, clk_ft 132.75 MHz, router1 398 s, packed; crossings 215 passed, 0 failed | yes | e99cdea, release run, `runs/diag_pnr` |
-| Quality, bit-exact against float | orientation 99.22 % within 3 degrees, nearest-neighbour agreement 98.24 % | yes (98 %, 95 %) | e99cdea, release run |
-| Fit against the requirements' figures | 58,089 LUT4 (71,005 logic cells), 204 DP16KD, 96 multipliers against about 48,600 LUTs, 152 RAMs and 88 multipliers | **no** (known miss) | e99cdea, release run |
-| Hand-off: pin and bank plan, clock and reset plan, floorplan | section Hand-off of the specification, document Pin plan, section Clocks, section Floorplan; no ECO or netlist patch is used | yes | e99cdea |
+| Line coverage of the RTL by the testbenches | 93.02 % (2,187 of 2,351 lines), points 94.9 % | yes (90 %) | 3973459, release run |
+| Smoke test on the synthesized netlist | 3,543 passed, 0 failed (short scenario, 3,041 s), trace and summary identical byte for byte to the release run's RTL run of `short`; planted LUT fault 3,456 passed, 90 failed, as it must | yes | 3973459, `make netlist`, `make netlist-plant` in the release run's checkout |
+| Short four-state run (Icarus): no unknown control output after reset | 1,047 passed, 0 failed on 510 probes; a planted X in the SDRAM controller's state is reported | yes | 3973459, release run |
+| The bitstream packs | product of 3973459, seeds 1 (committed), 2 and 3: packed after meeting every clock (not committed); seed 4 not routed; one-lane build packed | yes | 3973459, release run |
+| One-lane diagnostic build | seed 1: clk_core 120.09, clk_sdr 145.26, clk_ft 132.75 MHz, router1 394 s, packed; crossings 215 passed, 0 failed | yes | 3973459, release run, `runs/diag_pnr` |
+| Quality, bit-exact against float | orientation 99.22 % within 3 degrees, nearest-neighbour agreement 98.24 % | yes (98 %, 95 %) | 3973459, release run |
+| Fit against the requirements' figures | 58,089 LUT4 (71,005 logic cells), 204 DP16KD, 96 multipliers against about 48,600 LUTs, 152 RAMs and 88 multipliers | **no** (known miss) | 3973459, `make fit` |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | section Hand-off of the specification, document Pin plan, section Clocks, section Floorplan; no ECO or netlist patch is used | yes | 3973459 |
 
 The changes since d37da35, each with its unit or scenario figure:
 
@@ -101,6 +106,9 @@ The changes since d37da35, each with its unit or scenario figure:
 | Rate run reads every row of every frame in both passes | writes 73.74, reads 147.46, total 221.20 MB/s at the arbiter (budget 372); worst latency window 248.30 MB/s; host link out 90.78 MB/s; 192,015 descriptors/s; worst latency 9.977 ms; 96,391 checks, every record exact | 52cae70 (RTL of d37da35), `--scenario rate`, `runs/rate` |
 | Crossing check bounds every FIFO's data path through its memory and searches every synchronous input (block RAM, LUT RAM write ports, multipliers, I/O registers) | product of 2094d1d (RTL of d37da35), seed 1: 229 passed, 0 failed (176 under the earlier check), 120,183 inputs searched; one-lane build 215 passed, 0 failed; every new kind of fault fails in `crossing_cases` (38 cases) | 686ad53, `make crossings SEED=1`, `runs/product_pnr`, `runs/diag_pnr` |
 | `make full` exits with the release criterion (committed seed and one other met, every seed reported) | seven cases, failing where the committed seed misses or a seed is not reported (`verdict_cases`, CI) | 7c01ee9 |
+| `make full` ends: a place and route past `PNR_TIME_LIMIT` (18,000 s) is stopped, leaves no report and its seed is reported as `route fail`; each seed's steps run when its pack ends; the result files no longer take the steps' make output (which would have left every routed seed unreported) | verdict cases 15 passed (the two running `make seed-result` fail on the former loop); stage cases 10 passed (5 fail on the former `stage.py`) | 61e551e, 3973459 |
+| An SDRAM reset during a replay, at the pins: inside a replayed line, with the bus running, and between two lines; the interface specification's row names the line under way (begun by the memory system, even with none of its words across the pins) as the one completed with zero words | replay_reset 3,499 passed (seed 1 of the test's commit; 5,073 with the line wait), replay_cut 1,863 passed; a gate filling with stale words fails 2 checks, doctored traces fail each new check | 684945a to 1a1d3a9, 74e38f3, `--scenario replay_reset`, `--scenario replay_cut` (CI) |
+| The live line wait at the outbound arbiter measured for every live line (one pixel clock period and seven clk_ft cycles, 12 cycles at 24 MHz, for a line whose camera has no earlier line waiting) | short 4,207 passed; worst 101.67 ns (10.17 clk_ft cycles) over 673 lines; one extra register stage in the packet gate fails 673 checks | 7fb1871 to 21ca186, 7ba288e (CI) |
 | Comparisons with constants in lookup tables instead of carry chains (packet gate, frame writer, D corner map's wrap, orientation sequencer), each proved sequentially equivalent with a mutant that fails | main packs into 71,026 of 83,640 logic cells (84.9 %) against 71,456 (85.4 %, over the limit) on e81e764 after the I2C master and the event queue; unit testbenches pass | 3964c9a to 5a82d95, `make fit`, `tests/cases/equiv/run.sh`, `runs/fit/savings.rst` |
 | A camera whose pixel clock is dead when its reset releases is dropped with CLOCK_STOPPED: the clock check runs through the camera's reset, and a stopped clock closes assignments before a camera reset does | `dead_clock` (clock held low from power-up, then started; held again with a soft reset of the camera): 2,936 passed, 0 failed; on the RTL before, 2,923 passed, 12 failed (no CAMERA_DROPPED, STATUS 0x90F, `led_o[2]` low) | 380d644, `--scenario dead_clock` (CI) |
 | An SDRAM-domain reset (or PLL B's lock lost) gives up only the storage of the frames being written; their live lines go on | `reset_lines`, resets 50, 200 and 400 us into a frame: every camera's 64 lines exact, LOST_LINES 0; before, 52 to 62 lines of each camera missing, uncounted | 380d644, `--scenario reset_lines` (CI) |
@@ -198,15 +206,15 @@ runs are in `runs/`. Figures of earlier commits stand where no later run replace
 | Ring manager out of context | 182.98 MHz, seed 1, with the registered camera match (0b59157: 187.8 and 181.5) | 146 MHz | yes | 213dac0, `make -C tb/ring_manager ooc` |
 | Host link out of context | clk_core 149.6 and 155.4 MHz, clk_ft 178.3 and 166.5 MHz | 146 and 133 MHz | yes | 43e7941 (on 9fda806), `bash tb/host_link/ooc.sh` |
 | Memory system out of context | clk_sdr 152.79 and 150.49 MHz (f6d693a, frame writer kind flags); c7b72f7: 154.4 and 156.8; d37da35 not run alone | 133.33 MHz, aim 177 | 133.33 yes, aim no | f6d693a, `make -C tb/memory_system ooc` |
-| Product placed, routed and packed | e99cdea: seed 1 (committed) router1 12,109 s, clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2 router1 9,358 s, clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; both: pixel clocks met, no hold violation, 229 crossing checks passed, 36 placement checks, packed; seed 3 router1 16,510 s, clk_core 112.07, clk_sdr 135.06, clk_ft 118.50 MHz, hold met, packed; seed 4 still routing at this commit (30,253 arcs left after 17,308 s, at 13:52). d37da35 (release 1.0): seeds 1, 2 and 4 met, seed 3 missed clk_sdr by 0.10 ns | every clock, hold included, on the committed seed and one other, every seed reported | committed seed and one other **yes**; every seed reported **not yet** | e99cdea, release run, `runs/product_pnr` (section Release 1.1) |
+| Product placed, routed and packed | 3973459: seed 1 (committed), router1 10,108 s: clk_core 114.56, clk_sdr 149.97, clk_ft 123.15 MHz; seed 2, router1 7,235 s: clk_core 120.69, clk_sdr 143.99, clk_ft 128.35 MHz; seed 3, router1 14,190 s: clk_core 112.07, clk_sdr 135.06 (0.10 ns of slack), clk_ft 118.50 MHz; each: pixel clocks met, no hold violation, 36 placement checks, packed; routed designs and bitstreams identical byte for byte to those of the run of e99cdea; seed 4 stopped at the time limit (router1, 15,030 arcs left after 17,014 s), reported as route fail. d37da35 (release 1.0): seeds 1, 2 and 4 met, seed 3 missed clk_sdr by 0.10 ns | every clock, hold included, on the committed seed and one other, every seed reported | yes (seeds 1 to 3; seed 4 not routed within the time limit) | 3973459, release run, `runs/product_pnr` (section Release 1.1: 3973459) |
 | Where the product's routing congestion sits | middle of each lane's region; D read crossbars' cells 1.88 overuse a cell (others 0.39 to 1.44), their nets 21.5 % of the overused wires; stripe rows, kept select copies and an AND-OR crossbar each raised the least overuse from 49,237 to 57,647 to 60,796 wires | | located | 84ec143 seed 2 and 66d84c9 seed 1, `flow/congestion_report.py`, `runs/product_pnr` |
-| One-lane diagnostic build, placed and routed | e99cdea seed 1: clk_core 120.09, clk_sdr 145.26, clk_ft 132.75 MHz, no hold violation, packed; d37da35: 125.45 / 146.18 / 132.03 MHz | every clock | yes (one seed) | e99cdea, release run, `runs/diag_pnr` |
-| Crossings in routed delay, one-lane build | 215 passed, 0 failed | section Clocks, Crossing limits | yes | e99cdea routed, check of c315dc7, `make diag-crossings` |
+| One-lane diagnostic build, placed and routed | 3973459 seed 1 (routed design identical to e99cdea's): clk_core 120.09, clk_sdr 145.26, clk_ft 132.75 MHz, no hold violation, packed; d37da35: 125.45 / 146.18 / 132.03 MHz | every clock | yes (one seed) | 3973459, release run, `runs/diag_pnr` |
+| Crossings in routed delay, one-lane build | 215 passed, 0 failed | section Clocks, Crossing limits | yes | 3973459, release run (`make diag-crossings`) |
 | Faults planted by CI in copies of the design and flow | 6 of 6 caught (4 RTL rows, 2 pin-plan rows) | every row | yes | CI of 117c031, table of b2c4404, `python3 flow/plant_faults.py run` |
-| CI time | 27.0 minutes (51 checks, 8 jobs; 49 passed and the known misses `latency_built` and `latency_r2_budget`), `.ci/run` with an empty HOME in a clean clone of 664688c at `nice -n 10` beside the release run's four routing runs and simulations; critical path top_short, top_short_tac, i2c_top, top_dead_clock, d_datapath_tb, packet | about 20 minutes | **no** (27.0) | 664688c, `.ci/run` |
-| Line coverage of `rtl/` by the testbenches | 92.94 % (2,185 of 2,351 lines, points 94.9 %); uncovered points read by kind on earlier commits (95eaa9d, 97db6a7) | 90 % | yes | e99cdea, release run, `make coverage` |
-| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,047 passed, 0 failed on 510 probes: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; the release run's part had failed on the probe list made stale by the new registers | no X | yes | 4d0a95e (RTL of e99cdea), `make xprop` |
-| Smoke test of the synthesized netlist | e99cdea: 3,543 passed, 0 failed (short scenario, 2,942 s), trace and summary at the bridge pins identical byte for byte to the RTL run of `short`; the planted LUT fault on the same netlist gives 3,456 passed, 90 failed, as it must | short scenario passes | yes | e99cdea, `make netlist`, `runs/release_1.1` |
+| CI time | 23.7 minutes (53 checks, 8 jobs; 51 passed and the known misses `latency_built` and `latency_r2_budget`), `.ci/run` with an empty HOME in a clean clone of 7ba288e at `nice -n 10` beside the release run's routing; critical path top_short_toh, ring, lane, packet | about 20 minutes | **no** (23.7) | 7ba288e, `.ci/run` |
+| Line coverage of `rtl/` by the testbenches | 93.02 % (2,187 of 2,351 lines, points 94.9 %); uncovered points read by kind on earlier commits (95eaa9d, 97db6a7) | 90 % | yes | 3973459, release run, `make coverage` |
+| Four-state run of the real top (Icarus, yosys-written Verilog of the RTL) | 1,047 passed, 0 failed on 510 probes: no output pin, pad enable or valid, ready or state flip-flop unknown after its domain's reset; one payload bit waived with its reason; a planted X in the SDRAM controller's state is reported | no X | yes | 3973459, release run, `make xprop` |
+| Smoke test of the synthesized netlist | 3973459: 3,543 passed, 0 failed (short scenario, 3,041 s), trace and summary at the bridge pins identical byte for byte to the release run's RTL run of `short`; the planted LUT fault on the same netlist gives 3,456 passed, 90 failed, as it must | short scenario passes | yes | 3973459, `make netlist`, `runs/release_1.1` |
 
 ## Known misses and open items
 
@@ -251,12 +259,13 @@ cells; synthesis options, up to about 1,300) are kept for release 2's room.
 
 Open items, not built or not done:
 
-- Release 1.1's verdict waits for seed 4 (30,253 arcs left after 17,308 s of routing, at
-  13:52); the committed seed and seeds 2 and 3 meet every clock (seed 3 clk_sdr by 0.10 ns). Router1 took 2.6, 3.4 and 4.6 hours on seeds 2, 1 and 3 here and stalls for an hour or
-  more between about 28,000 and 35,000 arcs left (record Place and route of the product,
-  section Release 1.1). The host link out of context on 17e0b47 reached clk_core 147.3 and 144.5
-  MHz, seed 2 below the 146 MHz aim; the memory system out of context on 1585928 169.18 and
-  167.48 MHz, below its 177 MHz aim.
+- Seed 4 of release 1.1: seed 4 stopped at the time limit (router1, 15,030 arcs left after 17,014
+  s), reported as route fail (in the run of e99cdea, 30,253 arcs left after 17,308 s). Router1 took
+  2.0, 2.8 and 3.9 hours on seeds 2, 1 and 3 in the release run of 3973459 and slows to a few
+  hundred arcs a minute between about 28,000 and 38,000 arcs left (record Place and route of the
+  product, section Release 1.1: 3973459). The host link out of context on 17e0b47 reached clk_core
+  147.3 and 144.5 MHz, seed 2 below the 146 MHz aim; the memory system out of context on 1585928
+  169.18 and 167.48 MHz, below its 177 MHz aim.
 - Release 2 is not built: its first-round trial fit needs 88.8 % of the logic cells and every
   DP16KD, and the second-round lane is costed by estimate only (section Release 2 above). The
   O stage's issue test must keep the clamped row when its buckets take the unclamped one (RV2-3).
@@ -267,7 +276,7 @@ Open items, not built or not done:
   clk_core 0.17 ns (lane 0's D stage slot memory into its bucket head). The clk_sdr path of least margin on seed 1 of d37da35 (a line FIFO's read side into
   its block RAM, 0.26 ns) was not changed: its cause sits in ``cdc_fifo``'s fetch decision
   (out of context its clock enable takes 4.44 to 4.62 ns).
-- Smoke test of the synthesized netlist: met on e99cdea; it covers the 640 x 64 netlist in
+- Smoke test of the synthesized netlist: met on 3973459; it covers the 640 x 64 netlist in
   zero-delay simulation, not the 480-line product netlist, and its check of the generated C++ is
   written for Verilator 5.046's names (another version makes it fail, not pass).
 - Floorplan: nextpnr 0.11.1's static placer keeps only block RAM and multipliers in the unit
@@ -275,11 +284,11 @@ Open items, not built or not done:
   it (section Floorplan).
 - The one-lane build meets every clock on seed 1 (d37da35: clk_core 125.45, clk_sdr 146.18,
   clk_ft 132.03 MHz); other seeds were not run.
-- CI time: 25.2 minutes on b2f1908 beside four place-and-route runs, above the aim of about 20.
-  Its critical path is the top-level scenario host_rules (simulation 1,184 s after the shared
-  640 x 64 model's build of 317 s, against about 830 s on release 1.0), with the host link mutants
-  (40, 1,050 s) behind; the scenario's growth since release 1.0 was not analysed. Earlier: 9357728
-  14.4 minutes; 3cdbe8e 22.3 beside two release runs.
+- CI time: 23.7 minutes on 7ba288e beside the release run's routing (load 3 to 17), above the
+  aim of about 20; critical path top_short_toh (415 s), the ring manager's checks, the lane and
+  the packet tests. The run of 3973459 beside the release run's first hour (load up to 30) took
+  33.8 minutes and failed top_rules on its simulation time-out of 1,500 s (1,684 s; the scenario
+  alone passed in 861 s). The CI time is not met under the release run's load.
 - The ring manager's mutant release_by_slot_only stopped applying with 213dac0 and CI of 72031b6
   failed on it; the unit's mutants were not rerun before that RTL change was placed.
 - Latency: the schedule model of the built lane misses 14 ms at the budget's read rate with every
@@ -291,7 +300,8 @@ Open items, not built or not done:
   run that read part of each frame (52cae70); read capture simulated at a phase the hardware
   does not use (55abdfc); the crossing check's unbounded FIFO read registers and flip-flop-only
   search (686ad53); `make full` failing on a seed whose miss the release criterion allows
-  (7c01ee9).
+  (7c01ee9); `make full` waiting without end on a seed whose router does not converge, and its
+  result files taking the steps' make output (61e551e, 3973459).
 - I2C master: rise and fall times are calculated, not simulated (ideal edges); a second master on
   the bus and clock stretching inside a byte are not tested; a register write during a transfer is
   tested in the unit testbench only. A REPLAY still waits while 32 EVENTs are queued behind a
